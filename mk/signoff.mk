@@ -1,0 +1,32 @@
+# ----------------------------------------------------------------------------
+# signoff.mk  Sign-off runs of both levels
+# ----------------------------------------------------------------------------
+SIGNOFF       ?= signoff
+SIGNOFF_CORES ?= 4
+LEVELS        := lane retimer
+
+# Quick groups on every landing
+SIGNOFF_CI_CHECKS ?= lock,design,bench
+
+.PHONY: signoff-ci $(addprefix signoff-ci-,$(LEVELS))
+signoff-ci: $(addprefix signoff-ci-,$(LEVELS))
+
+$(addprefix signoff-ci-,$(LEVELS)): signoff-ci-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*.ci
+
+# Constraints and taps before routing
+.PHONY: early $(addprefix early-,$(LEVELS))
+early: $(addprefix early-,$(LEVELS))
+
+early-lane:
+	$(SIGNOFF) run signoff/lane.toml --early $(BUILD)/flow/lane/placed.def -j $(SIGNOFF_CORES)
+
+early-retimer:
+	$(SIGNOFF) run signoff/retimer.toml --early $(BUILD)/synth/retimer/retimer.v -j $(SIGNOFF_CORES)
+
+# Whole sign-off, one level at a time, lane first
+.PHONY: signoff $(addprefix signoff-,$(LEVELS))
+signoff: signoff-lane signoff-retimer
+
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES)
