@@ -1,0 +1,678 @@
+===========================
+Laramie-RTM specification
+===========================
+
+1. Design
+=========
+
+Laramie-RTM is the datapath of a USB4 v2 retimer in ASAP7. It has two ports
+(A and B) of four lanes each. Each lane is one differential pair that either
+receives or transmits, and the retimer forwards 64-bit words from the
+receiving lanes of one port to the transmitting lanes of the other through a
+1.0625 GHz core. A lane carries one 64-bit word per 625 MHz PHY cycle
+(40 Gb/s), so the wide direction of the asymmetric configuration carries
+120 Gb/s. The core carries each lane's word in 10 of every 17 core cycles.
+
+Each lane is a hardened partition, placed eight times. It contains the PHY
+receive and transmit registers, codeword framing lock and alignment, the clock
+crossings into and out of the core domain and the direction control. The top
+holds one elastic buffer SRAM per lane, lane-set deskew, the port-to-port
+crossbar, the transition sequencer that reverses lanes in traffic, and an
+AHB-Lite register slave. The ports and registers are specified in the
+Laramie-RTM interface specification, and integration is described in the
+Laramie-RTM integration notes.
+
+1.1 Levels and instances
+------------------------
+
+The design has two levels, listed below.
+
+=========== ============= ======================================================
+Level       Module        Instances
+=========== ============= ======================================================
+Partition   ``lane``      ``u_lane0`` to ``u_lane3`` (port A, south to north),
+                          ``u_lane4`` to ``u_lane7`` (port B, south to north)
+Top         ``retimer``   one
+=========== ============= ======================================================
+
+Lane ``i`` of the top is lane ``i`` of every bus below it, and its word
+occupies bits ``64i+63:64i`` of every 512-bit bus. Port B lanes are the same
+block placed mirrored about the vertical axis. The top instantiates ``lane``
+with no parameter override, so every lane has the same netlist.
+
+2. Clocks, resets and modes
+===========================
+
+2.1 Clocks
+----------
+
+The block has eleven clocks, listed below with their constraint names. Every
+pair of clocks is asynchronous, and every clock is within 300 ppm of its
+nominal frequency.
+
+============================ =============================== ============== ============ ==================
+Clock                        Top port                        Lane port      Period (ns)  Uncertainty (ps),
+                                                                                         setup / hold
+============================ =============================== ============== ============ ==================
+``core_clk``                 ``core_clk``                    ``core_clk``   0.9412       30 / 8
+``rx_clk_0`` to ``rx_clk_7`` ``rx_clk[7:0]``                 ``rx_clk``     1.600        40 / 8
+``tx_clk_a``                 ``tx_clk_a`` (lanes 0 to 3)     ``tx_clk``     1.600        40 / 8
+``tx_clk_b``                 ``tx_clk_b`` (lanes 4 to 7)     ``tx_clk``     1.600        40 / 8
+``hclk``                     ``hclk``                        none           5.000        150 / 10
+============================ =============================== ============== ============ ==================
+
+``core_clk`` comes from the core PLL and is the main clock. ``rx_clk[i]`` is
+recovered by the PHY of lane ``i``. ``tx_clk_a`` and ``tx_clk_b`` come from
+the transmit PLL of each port. ``hclk`` is the fabric clock of the register
+slave.
+
+2.2 Resets
+----------
+
+Each clock domain has its own active-low reset, listed below. A reset is
+asserted asynchronously and released through a two-flop synchronizer
+(``rst_sync``) in its own domain. Only the two flops of each ``rst_sync``
+have an asynchronous clear, because no ASAP7 scan flop has one. Every other
+flop is reset synchronously from the synchronized reset, and ``test_mode``
+makes each ``rst_sync`` pass its raw input through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Reset
+     - Synchronized
+     - Distribution
+   * - ``core_rst_n``
+     - once, in ``u_core_rst_sync`` at the top
+     - every core flop of the top, and each lane's ``core_rst_n`` pin through
+       one register stage
+   * - ``rx_rst_n[i]``
+     - inside lane ``i``
+     - the rx flops of that lane
+   * - ``tx_rst_n_a``, ``tx_rst_n_b``
+     - once, in the port's ``tx_port``
+     - the tx flops of the port's four lanes through one register stage, so
+       that they leave reset on the same ``tx_clk`` edge
+   * - ``hresetn``
+     - once, at the top
+     - the hclk flops of ``ahb_regs`` and ``reg_cdc``
+
+Every clock crossing (each ``cdc_fifo`` and the register bridge ``reg_cdc``)
+takes the resets of both of its domains. The reset state of each side is
+crossed into the other side through a two-flop synchronizer. A side holds
+while its own reset is asserted or while it sees the other side's reset.
+While it holds it makes no transfer, forces its flag (empty on the read
+side, full on the write side) and clears its pointer synchronizer. A side
+clears its own pointers only while it holds and also sees the other side
+holding, so a pointer never changes while the other side samples it. Both
+ends of a crossing therefore clear together, and the flags stay empty and
+full until both sides are out of reset. Note that a pointer that is cleared
+on one side alone changes several Gray bits at once, so no reset length
+could repair it.
+
+A reset of one domain alone has the effects below. Every other domain runs
+on, and no port accepts a transfer while the logic behind it is in reset.
+
+``core_rst_n``
+   Clears the sequencer, the buffers, the crossbar, the core registers and
+   the core side of every lane. Every regional gate enable is reset to open.
+   Every lane crossing holds, so the receive side of each lane drops its
+   words and every transmitter sends its own idle codewords (section 4.4).
+   The register slave answers every core register access with ERROR, and
+   ``BRIDGE`` reads 0, until the bridge has recovered. After release the
+   configuration is symmetric and no set runs until ``CTRL.ENABLE`` is
+   written to 1.
+
+``rx_rst_n[i]``
+   Clears the framer and aligner of lane ``i`` and holds its receive
+   crossing. The PHY words presented while the rx side is in reset are
+   discarded. The buffer writer of that lane stops, and its set runs on
+   without it. After release the lane hunts for lock and rejoins its set as a
+   reversing lane does (section 6). A transmitting lane ignores its
+   ``rx_rst_n``, apart from holding its unused receive crossing.
+
+``tx_rst_n_a``, ``tx_rst_n_b``
+   Clears ``tx_port`` and the transmit side of the port's four lanes, and
+   holds their transmit crossings. The port's ``phy_tx_data`` is zero during
+   the reset. The core sees the crossings holding, stops reading for the
+   port's transmitting lanes and returns their credits. After release the
+   port's codeword phase starts at the first ``tx_clk`` edge after the
+   release, the transmitters send their own idle codewords, and the sets
+   that feed them start as at set start (section 6).
+
+``hresetn``
+   Clears the hclk side of the register slave and of the bridge. The core
+   registers keep their values, and a core access that was in flight is
+   abandoned on both sides. While ``hresetn`` is low the slave drives
+   ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY, as the AHB-Lite protocol
+   requires. A transfer that starts before the slave has left reset, in the
+   two ``hclk`` cycles after ``hresetn`` rises, is held with wait states
+   until the slave is out of reset and is then performed.
+
+Each reset's minimum length is given below in cycles of the slowest clock that
+it reaches. It covers the longest chain of clocks, pipeline stages and
+handshakes that the reset must clear: the synchronized reset reaching every
+flop of its own domain (including the regional gates opening), the reset
+state crossing into each partner domain (three cycles of the partner clock,
+one for phase and two for the synchronizer), the partner's hold state being
+registered and crossing back, and the pointers clearing. The minimum is about
+one and a half times that chain. Every clock of the domains that a reset
+reaches must run during the reset. A crossing whose far clock is stopped (the
+unused receive crossing of a transmitting lane whose PHY gives no
+``rx_clk``) stays held until that clock runs.
+
+=============== =================== ============================================= ================= ===================
+Reset           Slowest clock       Longest chain                                 Chain (ns)        Minimum length
+=============== =================== ============================================= ================= ===================
+``core_rst_n``  ``hclk``            3 core + 4 hclk (bridge) + 4 core             26.6              8 hclk (40 ns)
+``rx_rst_n[i]`` ``rx_clk[i]``       1 rx + 4 core + 4 rx                          11.8              16 rx (25.6 ns)
+``tx_rst_n_*``  ``tx_clk_*``        2 tx + 4 core + 4 tx                          13.4              16 tx (25.6 ns)
+``hresetn``     ``hclk``            1 hclk + 4 core + 4 hclk                      28.8              8 hclk (40 ns)
+=============== =================== ============================================= ================= ===================
+
+The reset state seen across a crossing is released with the same delay, so a
+domain leaves its hold at most three cycles of the partner clock after both
+resets are released. ``stat_ready`` of a lane (and ``BRIDGE[0]`` for the
+register bridge) is the sign that a crossing has left its hold.
+
+2.3 Modes
+---------
+
+There are two modes. In ``func`` mode ``scan_en`` and ``test_mode`` are held
+at 0. It covers both lane configurations, so the configuration registers are
+not held constant in timing analysis. In ``shift`` mode ``scan_en`` and
+``test_mode`` are held at 1, every clock root runs at 10.0 ns (100 MHz), the
+reset synchronizers are bypassed and all ten regional gates are forced open
+through their test enable, which the top drives from ``scan_en``.
+
+3. Lane configurations
+======================
+
+The link runs in one of the two configurations below. The up direction is
+from port B receivers to port A transmitters, and the down direction is from
+port A receivers to port B transmitters. Lanes 2 and 6 reverse between the
+configurations, and every other lane keeps its direction.
+
+=================================== ==== ==== ==== ==== ==== ==== ==== ====
+Lane                                0    1    2    3    4    5    6    7
+                                    A0   A1   A2   A3   B0   B1   B2   B3
+=================================== ==== ==== ==== ==== ==== ==== ==== ====
+Symmetric (two up, two down)        TX   TX   RX   RX   RX   RX   TX   TX
+Asymmetric (three up, one down)     TX   TX   TX   RX   RX   RX   RX   TX
+=================================== ==== ==== ==== ==== ==== ==== ==== ====
+
+A lane set is the receiving lanes of one direction. The down set is lanes 2
+and 3 (symmetric) or lane 3 (asymmetric), and the up set is lanes 4 and 5
+(symmetric) or lanes 4, 5 and 6 (asymmetric). The crossbar connects each
+transmitting lane ``j`` to receiving lane ``sel[j]`` of the other port, where
+``sel[j]`` is a two-bit index within that port. The reset map is the
+identity (``sel[j] = j mod 4``), which pairs A0 with B0 and so on. Any
+permutation within a lane set can be programmed. A map that selects a lane
+that does not receive in the configuration in force gives idle codewords on
+that transmitter.
+
+4. Codeword framing
+===================
+
+4.1 Codewords
+-------------
+
+A lane stream is a sequence of 16-word codewords. Bit 0 of a word is the
+first bit on the line, so bit ``b`` of word ``n`` is stream bit ``64n+b``.
+The first word of each codeword is a header with the format below. Idle and
+skip codewords carry 15 zero payload words, and data codewords carry 15
+payload words.
+
+======= ================== ==================================================
+Bits    Field              Value
+======= ================== ==================================================
+31:0    marker             ``0xE54B1F0D``
+39:32   sequence number    advances by one (modulo 256) on every data and idle
+                           codeword, and a skip codeword repeats the last one
+41:40   type               0 data, 1 idle, 2 skip (3 is not sent)
+63:42   reserved           zero
+======= ================== ==================================================
+
+The framer and aligner recognize a header by its marker alone. The other
+fields are checked where they are used.
+
+4.2 Lock and alignment
+----------------------
+
+The PHY places the codeword boundary at any bit offset, and a word with
+``phy_rx_valid`` low is not part of the stream. The framer holds the last two
+words as a 128-bit window (the newer word in the upper half) and compares
+bits ``o+31:o`` with the marker for every offset ``o`` from 0 to 63 on every
+``rx_clk`` cycle. A match at offset ``o`` means that a header starts at bit
+``o`` of the older word.
+
+While it has no lock, the framer follows one candidate. With no candidate,
+the lowest matching offset of a window becomes the candidate with a count of
+one. Exactly 16 words later a match at the candidate's offset increments the
+count, and no match there drops the candidate. Matches at other places are
+ignored. Lock is declared when the count reaches four, so four headers at one
+offset with 16-word spacing are needed.
+
+While locked, every word that carries the marker at the locked offset is a
+header. A codeword is judged at its header or at its sixteenth word after the
+last header, whichever comes first. It is good if a header arrives exactly 16
+words after the last one, and bad otherwise, and any header restarts the word
+count. Lock is lost after four bad codewords in a row, and the framer then
+hunts again. A slipped word (one word lost or added by the PHY) therefore
+costs one bad codeword and keeps lock.
+
+The aligner takes the window at the locked offset, so each output word holds
+bits ``o+63:o`` of the window and every header starts at bit 0. It flags
+header words (``rx_hdr``) and the first word written after lock was gained
+(``rx_first``). The first word written is the header that completed the
+lock. No word is written while the lane has no lock.
+
+4.3 Skip codewords and clock tolerance
+--------------------------------------
+
+Skip codewords come in groups of two, on every lane of a set in the same
+place, and at least one group arrives in every 128 codewords. The elastic
+buffer may drop one codeword of a group or repeat one, and never drops both,
+so the retimer's own output keeps the same rule. At 300 ppm on each side
+(600 ppm in all) the fill drifts by 1.2 words in 128 codewords (2,048 words),
+which one dropped or repeated skip codeword corrects many times over.
+
+4.4 Idle codewords
+------------------
+
+A transmitter that has no codeword from the core sends its own idle
+codewords on its port's codeword phase. Each transmitter keeps an 8-bit
+sequence counter and a 6-bit codeword counter, both cleared by the port's
+transmit reset and advanced at every codeword boundary of the port, whatever
+the lane sends. Its own codeword at count 62 and 63 is a skip, repeating the
+sequence number, and every other is an idle with the counter's sequence
+number, which advances after each idle. All transmitters of a port therefore
+send the same sequence numbers and skip places on their own idle codewords.
+
+While another lane of the same set carries data, a transmitter that is
+joining sends filler codewords instead, which the core writes into its
+transmit FIFO. A filler has the header of the set's codeword at the same
+place, with its type changed to idle if it was data and kept if it was a
+skip, and 15 zero payload words. The rules are in section 6.
+
+A transmitter that runs out of words inside a codeword (an underflow, counted
+in ``LANE_STAT_i``) sends zero for the rest of that codeword and starts again
+at the next boundary.
+
+5. Units
+========
+
+5.1 Lane partition
+------------------
+
+The lane partition contains the units below. Cell counts are estimates before
+the clock tree and repair, at a FIFO depth of 16.
+
+======================= =============== ========== ======================================================= ========
+Unit                    Module          Domain     Function                                                Cells
+======================= =============== ========== ======================================================= ========
+Receive capture         lane_rx_capture rx         65 input registers at the outer edge                    70
+Framer                  lane_framer     rx         64-offset marker search, lock, error counts             3,200
+Aligner                 lane_aligner    rx         128-to-64 shifter, header flag, FIFO entry              700
+Receive FIFO            cdc_fifo        rx, core   ``DEPTH`` x 66 bits (data, header, first)               3,000
+Transmit FIFO           cdc_fifo        core, tx   ``DEPTH`` x 65 bits (data, header)                      3,000
+Transmit output         lane_tx_out     tx         64 output registers, own idle codewords, underflow      300
+Direction switch        lane_dir_ctl    core       direction, enables, flush, credits, status              300
+======================= =============== ========== ======================================================= ========
+
+Both FIFOs count their pointers over 2 x ``DEPTH`` states in a cyclic Gray
+code that changes one bit at every step, the wrap included, so any even depth
+is safe. Each pointer crosses through a two-flop synchronizer, and the flags
+are computed after decoding. The flags are conservative. Empty may stay
+asserted and full may stay asserted for a few cycles after the other side has
+moved, and neither is ever late (the Async FIFO black-box specification,
+section 2.2.1, REQ-2 and REQ-7). A crossing may take 0, 1 or 2 extra cycles
+of the capturing clock because of metastability, which the unit test draws
+at random (Coverage of Meta-Stability Using Formal Verification in
+Asynchronous Gray Code FIFO, abstract). ``DEPTH`` is even and from 8 to 24,
+and throughput does not depend on it. Its planned value is 16, and the first
+synthesis sets it within the range to come nearest the requirement's cell
+count.
+
+While ``ctl_enable`` is 0 the lane is disabled, both FIFOs are held in reset
+and the framer is idle. ``ctl_dir_tx`` changes only while the lane is
+disabled. ``phy_tx_data`` of a receiving lane is zero.
+
+5.2 Top
+-------
+
+The top contains the units below. Cell counts are estimates.
+
+=================================== ================= ========== ==================================================== ========
+Unit                                Module            Domain     Function                                             Cells
+=================================== ================= ========== ==================================================== ========
+Buffer write                        ebuf_write x 8    core       codeword-aligned write pointer, overflow             1,200
+SRAM wrapper                        sram_128x64 x 8   core       ``fakeregfile_128x64``, both clocks on core_clk      macro
+Buffer read and deskew              ebuf_read x 2     core       set read pointer, lane offsets, skips, credits       3,000
+Crossbar                            xbar              core       8 x 64-bit 4:1 select, output registers              2,500
+Transition sequencer                seq               core       reversal and rejoin, gate enables, lane outputs      600
+Transmit port                       tx_port x 2       tx         port transmit reset, codeword phase                  100
+Register slave                      ahb_regs          hclk       AHB-Lite slave, hclk registers                       1,500
+Register bridge                     reg_cdc           hclk, core request and acknowledge, ERROR while core resets     500
+Core registers                      core_regs         core       register file of the core side                       (in ahb_regs)
+Pipeline registers                  in the units      core       lane boundary, SRAM data                             2,000
+=================================== ================= ========== ==================================================== ========
+
+These estimates give about 11,000 cells a lane and 12,000 at the top, against
+the requirement's 24,000 and 16,000. Clock gates (``clk_gate``), synchronizers
+(``cdc_sync``, ``rst_sync``) and the SRAM stand behind wrappers.
+
+The sequencer, the core half of the bridge, the core registers, the
+crossbar's shadow map and the ``lane_dir`` and ``lane_state`` registers are on
+the ungated trunk. The down region behind ``u_cg_down`` (west half) holds
+``ebuf_write`` 0 to 3, SRAMs 0 to 3, ``u_ebuf_read_down`` and the crossbar
+outputs to lanes 4 to 7. The up region behind ``u_cg_up`` (east half) is its
+mirror image. Each gate enable is a sequencer flop reset to 1 (open).
+
+The crossbar loads its 16 select bits from the shadow map on one edge. The
+sequencer issues the apply pulse one cycle early, and the pulse is registered
+again beside each transmitting lane's slice, so every select register changes
+on the same edge.
+
+``tx_port`` synchronizes its port's transmit reset, gives a codeword strobe
+(``cw_start``) to its four lanes once every 16 ``tx_clk`` cycles, and sends a
+4-bit Gray count of the word phase into core. The strobe is high in the cycle
+in which a codeword's first word must be presented to the output register, so
+the word appears on ``phy_tx_data`` one cycle later. A restart request from
+core (a toggle, synchronized in ``tx_port``) starts a new phase.
+
+6. Elastic buffer and transitions
+=================================
+
+.. include:: buffer.rst
+
+7. Latency
+==========
+
+Latency is measured by the testbench from a word at ``phy_rx_data`` to the
+same word at ``phy_tx_data``, with ``START_FILL`` at its minimum and every
+lane offset zero. The budget is given below with the asynchronous phases at
+their worst.
+
+=================================================== ============ ========
+Stage                                               Cycles       ns
+=================================================== ============ ========
+Receive capture, aligner writing the FIFO entry     2 rx         3.2
+Receive FIFO synchronization into core, read reg.   4 core       3.8
+SRAM write from the lane's read register            1 core       0.9
+Start fill                                          3 words      4.8
+SRAM read, crossbar, output register                2 core       1.9
+Transmit FIFO write                                 1 core       0.9
+Transmit FIFO fill, output register included        5 words      8.0
+Port phase alignment residual                       1 tx         1.6
+Total                                                            25.1
+=================================================== ============ ========
+
+The requirement's bound is 30 ns, so 4.9 ns is kept in hand. The testbench
+fails any forwarded word whose latency exceeds 30 ns under these conditions.
+No stage may be added on this path without a new budget. For a lane with a
+non-zero bit offset the time is counted from the PHY word that holds the
+aligned word's last bit. The codeword phase wait and the first read's timing that keep the
+last two rows are set in section 6.
+
+8. Floorplan
+============
+
+8.1 Lane partition
+------------------
+
+The partition is 1:1.5 (height to width) at 58% starting utilization, counted
+with every flop as its scan flop (SDFHx1, 0.3645 um2, against 0.2916 um2 for
+DFFHQNx1). Its size is derived from the synthesized cell area A as below, with
+the height rounded up to a whole number of 0.54 um rail pairs.
+
+.. math::
+
+   H = \sqrt{A / (0.58 \times 1.5)}, \qquad W = 1.5\,H
+
+============================================== ============= ===============
+Case                                           A (um2)       H x W (um)
+============================================== ============= ===============
+Unit estimate, 11,000 cells at 0.23 um2        2,500         54.0 x 81.0
+Requirement's estimate, 24,000 cells           5,450         79.4 x 119.1
+============================================== ============= ===============
+
+The unit estimate sets the first floorplan, and the floorplan generator
+recomputes every size from the first synthesis. Counting scan flops matters
+here. About 2,560 flops a lane gain 0.073 um2 each when swapped, about 187
+um2 or 13%, which would take a partition sized without them from 58% to
+about 66%.
+
+Port A lanes use the partition as drawn and port B lanes use it mirrored
+about the vertical axis, so the outer edge is west for port A and east for
+port B. The pins are placed by edge as below (outer and inner as placed).
+
+=============== ==============================================================
+Edge            Pins
+=============== ==============================================================
+Outer           ``rx_clk``, ``rx_rst_n``, ``phy_rx_valid``, ``phy_rx_data``
+                (bit 0 southmost), ``tx_clk``, ``tx_rst_n``, ``tx_cw_start``,
+                ``phy_tx_data`` (bit 0 southmost), in that order from south
+                to north
+Inner           ``core_clk`` at mid-height, ``core_rst_n``, ``ctl_*``,
+                ``rx_*``, ``tx_*``, ``tx_credit``, ``stat_*``, ``scan_en``,
+                ``test_mode``, ``scan_in``, ``scan_out``
+North, south    none
+=============== ==============================================================
+
+The partition routes on M1 to M5, and its supply pins are its M5 straps.
+
+8.2 Die and spine
+-----------------
+
+The outline is a rectangle. Port A partitions stack on the west edge and port
+B partitions on the east edge, lane 0 and lane 4 southmost. Between each
+partition and the die edge is a 4 um strip that holds the PHY pins in lane
+order. The partitions of a stack are separated by 8 um channels (the
+requirement allows 12 um at most), and 8 um strips on the south and north
+edges hold the top's pins. The centre spine, 40 um wide, holds the top.
+
+=================== ======================================== ===========
+Dimension           Derivation                               um
+=================== ======================================== ===========
+Width               2 x (4.0 + 81.0) + 40.0                  210.0
+Height              2 x 8.0 + 4 x 54.0 + 3 x 8.0             256.0
+Spine width         2 x (8.36 + 2 x 1.08) + 19.0             40.0
+=================== ======================================== ===========
+
+Each half of the spine takes one SRAM column (8.36 um with a 1.08 um halo on
+each side) and the spine centre keeps 19 um for the read logic, the crossbar
+and the trunk. The spine's area less the SRAM footprints is about 7,200 um2,
+so the top's estimated 2,800 um2 of cells start at about 38% (51% at the
+requirement's 16,000 cells), which leaves room for the trunk's wide wires and
+the crossbar's 512 wires across the spine.
+
+The west half of the spine is the down region. It holds port A's four SRAMs,
+their buffer writers and read logic, and the crossbar outputs toward port B.
+The east half is the up region and its mirror image. Crossbar outputs are
+registered at the height of their transmitting lane and cross the spine to
+that lane's inner edge.
+
+The top's pins are placed as below.
+
+=============== ==============================================================
+Edge            Pins
+=============== ==============================================================
+West, east      each lane's PHY pins, ``rx_clk[i]`` and ``rx_rst_n[i]`` at the
+                height of its partition. ``tx_clk_a`` and ``tx_rst_n_a``
+                (west), ``tx_clk_b`` and ``tx_rst_n_b`` (east) at the middle
+                of the port's stack, in the channel between lanes 1 and 2
+                (5 and 6)
+South           ``core_clk`` at the centre, ``core_rst_n``, ``lane_dir``,
+                ``lane_state``, ``scan_en``, ``test_mode``, ``scan_in``,
+                ``scan_out``
+North           ``hclk``, ``hresetn`` and the AHB-Lite signals, near
+                ``ahb_regs``
+=============== ==============================================================
+
+The ``lane_dir`` and ``lane_state`` registers are placed beside their pins,
+``tx_port`` beside its port's ``tx_clk`` pin, and ``ahb_regs`` near the
+north edge. The top routes to M7 and crosses the partitions only on M6 and
+M7.
+
+8.3 SRAM placement
+------------------
+
+Each SRAM (8.36 x 33.6 um, every signal pin on one 33.6 um edge) is placed
+at the height of its lane, centred on the partition's mid-height, with its pin
+edge facing the spine centre. Port A's SRAMs are therefore placed mirrored
+(MY) and port B's unmirrored (R0). The 28.4 um gaps between SRAMs of one
+column, and the 1.08 um halo, leave room for the buffer writers and for the
+hold buffers on the SRAM inputs. The SRAM's timing model is typical-only
+(0.7 V, 25 C, 218 ps clock to output), so every timing figure through an
+SRAM is an estimate.
+
+9. Clocking and power
+=====================
+
+9.1 core_clk trunk and regional gates
+-------------------------------------
+
+``core_clk`` enters at the south centre and runs north along the spine centre
+as a buffered trunk, routed with a double-width, double-spacing rule. Ten
+regional gates (``clk_gate``) sit at the trunk's taps. ``u_cg_lane0`` to
+``u_cg_lane7`` feed the lanes' ``core_clk`` pins and sit at the height of
+their lanes, and ``u_cg_down`` and ``u_cg_up`` feed the two halves of the
+buffers and crossbar and sit at mid-height. The sequencer, the bridge, the
+select distribution and the ``lane_dir`` and ``lane_state`` registers are on
+the ungated trunk. A lane's gate is closed only while the lane is disabled
+with both FIFOs held in reset, and is opened before they are released.
+
+The insertion delay and skew are budgeted below at SS. Insertion is counted
+from the ``core_clk`` pin to every flop and SRAM clock pin, the lanes'
+internal trees included.
+
+================================================== ===============
+Item                                               Budget (ps)
+================================================== ===============
+Trunk, pin to the farthest tap                     250
+Regional gate                                      40
+Below the gate (lane pin and lane tree, or region) 200
+Insertion, total                                   490 (limit 595)
+Tap-to-tap mismatch on the trunk                   30
+Gate-to-gate variation                             10
+Within a region (limit 80)                         60
+Skew across the block (limit 100)                  100
+================================================== ===============
+
+Within its 200 ps, a lane's own tree from its ``core_clk`` pin is given
+170 ps, with 60 ps of skew inside the partition.
+
+9.2 Gate enable timing
+----------------------
+
+Each gate enable is launched by a sequencer flop at the trunk's end and
+captured by a gate about 240 ps earlier in the tree. Its setup budget is
+below (the flop and gate figures are estimates from the kit's typical
+tables).
+
+============================================== ==========
+Item                                           ps
+============================================== ==========
+Period                                         941
+Capture earlier than launch                    -240
+Setup uncertainty                              -30
+Clock to output of the launching flop          -45
+Gate setup                                     -40
+OCV, 5% of the 700 ps of unshared tree         -35
+Left for wire and logic                        551
+============================================== ==========
+
+The enable logic is therefore one gate level, registered in the sequencer,
+and the sequencer sits at the spine centre within 130 um of every gate (the
+farthest gate is about 95 um away). Hold is met with 240 ps to spare because
+the launch is late. Every enable meets setup and hold at SS and FF with
+propagated clocks.
+
+9.3 rx_clk and tx_clk
+---------------------
+
+``rx_clk`` and ``tx_clk`` trees are built inside each lane from its
+outer-edge pin. Insertion must stay within 350 ps and skew within 80 ps,
+counted from the partition pin, and the plan targets 150 ps. The port
+registers are balanced with the rest of their domain, because a short
+branch for them would break the 80 ps skew limit. Input hold from the pin is
+met with delay cells. ``tx_clk_a`` and ``tx_clk_b`` enter at the middle of
+their port's stack, clock ``tx_port``, and reach the four partition pins
+balanced within 10 ps, with a budget of 60 ps from the die pin. The PHY
+data budgets count from the clock pin, and ``lane_dir`` and ``lane_state``
+count from the mean ``core_clk`` arrival (Laramie-RTM interface
+specification, section 2).
+
+9.4 Power grid and IR drop
+--------------------------
+
+Each lane has M1 and M2 rails on every row pair and vertical M5 straps, which
+are its supply pins. The top adds horizontal M6 and vertical M7 straps over
+the whole die, dropped onto the lanes' M5 straps, and M5 straps over each
+SRAM, dropped onto the SRAM's M4 supply pins. The static drop limit of 3% per
+rail is shared between the levels, since their drops add, as below.
+
+================== ========== ======================= ==========================
+Level              Share      Drop at 0.63 V (mV)     Covers
+================== ========== ======================= ==========================
+Lane               1.0%       6.3                     M1 to M5 inside the lane
+Top                2.0%       12.6                    M5 to M7, SRAM straps,
+                                                      spine cells
+Total              3.0%       18.9
+================== ========== ======================= ==========================
+
+Each SRAM is counted at 3 mW, 24 mW for the eight. Because the SRAMs sit
+together in the spine, the top's straps are densest over the spine. The drop
+is computed with the activity of the testbench's workload run.
+
+10. Scan
+========
+
+Every flop except those of ``cdc_sync`` and ``rst_sync`` becomes a scan flop
+after the floorplan, and the chains are stitched by placement. A chain stays
+within one clock domain and holds at most 600 flops, so no lockup latch is
+needed, and no chain ends on a synchronizer's first stage. Each lane has 8
+chains with their ports on its inner edge, and the top has 16. Chains are
+shared among the domains in proportion to their flop counts, with at least
+one chain for each domain that has flops. The top ports are
+``scan_in[79:0]`` and ``scan_out[79:0]``, where chain ``k`` of lane ``i`` is
+bit ``8i+k`` and the top's chains are bits 64 to 79. In RTL ``scan_out`` is
+tied low and ``scan_in`` is not read.
+
+Shift runs at 100 MHz on every root with ``scan_en`` and ``test_mode`` at 1.
+The regional gates are open, the reset synchronizers pass their inputs
+through, and each reset input must be held high while shifting.
+
+11. Verification
+================
+
+The Python reference model (``model/retimer_model.py``) predicts each
+transmitting lane's codeword stream from the receive streams and the
+configuration, keeping order and alignment and allowing the skip drops and
+repeats of section 4.3. The self-checking testbench compares the design with
+the model's rules and runs the cases below. A unit test of ``cdc_fifo`` runs
+at depths 8, 12 and 24 with random clock ratios.
+
+=============== ================================================================
+Run             Case
+=============== ================================================================
+workload        sustained asymmetric traffic, prints ``FIGURE wide_gbps``,
+                ``FIGURE lane_gbps`` and ``FIGURE latency_ns``
+symmetric       traffic in the symmetric configuration
+reversal        reversal in both directions in traffic, zero output skew in a
+                set and no gap on the lanes that keep their direction
+skew            lanes locking on different codewords of an idle start
+ppm_plus        +300 ppm on the receive clocks, skip spacing at the outputs
+ppm_minus       -300 ppm on the receive clocks, skip spacing at the outputs
+lockloss        lock loss and rejoin, and a slipped word
+ahb             every register, ERROR cases, accesses during each reset and in
+                the first cycle after it
+reset_alone     each reset alone in mid-traffic
+reset_min       each reset at its minimum length, in each cycle of a transfer
+                between clocks
+reset_all       all resets together from a random start state
+join_late       a lane that joins after the running lanes, and a reversal
+                whose new receiver gets no lock
+=============== ================================================================
