@@ -1,0 +1,518 @@
+======================================
+Laramie-RTM interface specification
+======================================
+
+1. Ports of the top
+===================
+
+The top module ``retimer`` has the ports below. Lane ``i`` of a 512-bit bus
+is bits ``64i+63:64i``, and lane ``i`` of an 8-bit bus is bit ``i``. Budgets
+are for ``func`` mode and are explained in section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 6 6 18 50
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function and budget
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - core clock, 0.9412 ns, south centre
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - ``rx_clk``
+     - in
+     - 8
+     -
+     - recovered receive clock of each lane, 1.600 ns
+   * - ``rx_rst_n``
+     - in
+     - 8
+     - async
+     - receive reset of each lane, active low
+   * - ``tx_clk_a``, ``tx_clk_b``
+     - in
+     - 1
+     -
+     - transmit clock of port A (lanes 0 to 3) and port B (lanes 4 to 7),
+       1.600 ns
+   * - ``tx_rst_n_a``, ``tx_rst_n_b``
+     - in
+     - 1
+     - async
+     - transmit reset of each port, active low
+   * - ``hclk``
+     - in
+     - 1
+     -
+     - register clock, 5.000 ns
+   * - ``hresetn``
+     - in
+     - 1
+     - async
+     - register reset, active low
+   * - ``phy_rx_data``
+     - in
+     - 512
+     - ``rx_clk[i]``
+     - received words. Input delay 1.040 ns max and 0.120 ns min from the
+       ``rx_clk[i]`` pin
+   * - ``phy_rx_valid``
+     - in
+     - 8
+     - ``rx_clk[i]``
+     - word valid, same budget as ``phy_rx_data``
+   * - ``phy_tx_data``
+     - out
+     - 512
+     - ``tx_clk_a``, ``tx_clk_b``
+     - transmitted words, zero while the lane receives. Output delay 1.040 ns
+       max from the port's ``tx_clk`` pin, and 0.100 ns of hold at the PHY
+   * - ``lane_dir``
+     - out
+     - 8
+     - ``core_clk``
+     - 1 while the lane transmits. Output delay 0.420 ns from the mean
+       ``core_clk`` arrival
+   * - ``lane_state``
+     - out
+     - 16
+     - ``core_clk``
+     - bits ``2i+1:2i`` give lane ``i``'s state (section 4.3). Same budget as
+       ``lane_dir``
+   * - ``ahb_hsel``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``,
+       ``ahb_haddr[7:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     -
+     - ``hclk``
+     - AHB-Lite slave inputs. Input delay 2.250 ns
+   * - ``ahb_hrdata[31:0]``, ``ahb_hreadyout``, ``ahb_hresp``
+     - out
+     -
+     - ``hclk``
+     - AHB-Lite slave outputs. Output delay 2.250 ns
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - 0 in ``func`` mode, 1 in ``shift`` mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 80
+     - chain's clock
+     - chain ``k`` of lane ``i`` is bit ``8i+k``, the top's chains are bits
+       64 to 79. Input and output delay 4.0 ns against the 10.0 ns shift
+       period
+
+The AHB-Lite port has no HBURST or HPROT, which a register slave does not
+use. The reset inputs are asynchronous. Each goes only to the asynchronous
+clear of its synchronizer's two flops, so it has no budget.
+
+2. Timing budgets
+=================
+
+The PHY data budgets count from the clock pin, because ``rx_clk`` arrives
+with the data from the PHY and ``tx_clk`` goes to the PHY directly. What is
+left inside the block is given below at SS.
+
+====================== ============================================================== ==========
+Port                   Derivation                                                     Left (ns)
+====================== ============================================================== ==========
+``phy_rx_*`` setup     1.600 - 1.040 - 0.040, plus the capture flop's insertion       0.520
+``phy_rx_*`` hold      0.120 - 0.008, less the capture flop's insertion               0.112
+``phy_tx_data`` setup  1.600 - 1.040 - 0.040, for insertion, clock to output, wire    0.520
+``phy_tx_data`` hold   0.100 + 0.008, to be exceeded by insertion and clock to output 0.108
+``lane_*``             0.941 - 0.420 - 0.030, from the mean ``core_clk`` arrival      0.491
+``ahb_*``              5.000 - 2.250 - 0.150, inside for each direction               2.600
+====================== ============================================================== ==========
+
+Note that 65% of the PHY period is spent outside the block, so the ``rx_clk``
+and ``tx_clk`` insertion delay competes directly with the first and last
+register stages. The input hold is met with a few delay cells between the pin
+and the capture flop.
+
+The ``lane_dir`` and ``lane_state`` budget counts from the mean ``core_clk``
+arrival, because the PHY's control registers are on the chip's balanced
+``core_clk`` tree. Counted from the clock pin, the 0.420 ns output delay would
+leave 0.491 ns for about 0.450 ns of insertion plus clock to output and wire.
+
+3. Ports of the lane partition
+==============================
+
+The partition module ``lane`` has the ports below. Core-side inputs and
+outputs are registered beside their pins inside the lane, and each has a
+budget of 0.50 ns outside the lane (input or output delay, counted from the
+``core_clk`` arrival at the lane's registers). ``tx_rst_n`` and
+``tx_cw_start`` have an input delay of 0.80 ns in the ``tx_clk`` domain. The
+PHY ports have the budgets of section 2, counted from the lane's own clock
+pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 6 10 56
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - from the regional gate ``u_cg_lane<i>``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core
+     - registered copy of the top's synchronized core reset (synchronous)
+   * - ``rx_clk``, ``rx_rst_n``
+     - in
+     - 1
+     -
+     - receive clock and its asynchronous reset, outer edge
+   * - ``tx_clk``
+     - in
+     - 1
+     -
+     - port transmit clock, outer edge
+   * - ``tx_rst_n``
+     - in
+     - 1
+     - tx
+     - synchronous transmit reset from ``tx_port``
+   * - ``tx_cw_start``
+     - in
+     - 1
+     - tx
+     - high in the cycle in which a codeword's first word must be presented
+       to the output register. The word appears on ``phy_tx_data`` one cycle
+       later
+   * - ``phy_rx_data``, ``phy_rx_valid``
+     - in
+     - 64, 1
+     - rx
+     - PHY receive word and valid
+   * - ``phy_tx_data``
+     - out
+     - 64
+     - tx
+     - PHY transmit word
+   * - ``ctl_enable``
+     - in
+     - 1
+     - core
+     - 0 disables the lane. Both FIFOs are held in reset and the framer is
+       idle
+   * - ``ctl_dir_tx``
+     - in
+     - 1
+     - core
+     - 1 to transmit, 0 to receive. Changed only while ``ctl_enable`` is 0
+   * - ``rx_data``, ``rx_hdr``, ``rx_valid``, ``rx_first``
+     - out
+     - 64, 1, 1, 1
+     - core
+     - words read from the receive FIFO, registered. ``rx_hdr`` marks a
+       header. ``rx_first`` marks the first word after lock was gained
+   * - ``tx_data``, ``tx_hdr``, ``tx_valid``
+     - in
+     - 64, 1, 1
+     - core
+     - word into the transmit FIFO. ``tx_hdr`` marks a header. A word is
+       written only with a credit, so the FIFO is never full when written
+   * - ``tx_credit``
+     - out
+     - 1
+     - core
+     - one-cycle pulse for each transmit FIFO entry read by the transmitter,
+       as seen in core (at most one a cycle)
+   * - ``stat_ready``
+     - out
+     - 1
+     - core
+     - both FIFOs of the active direction are out of reset on both sides
+   * - ``stat_locked``
+     - out
+     - 1
+     - core
+     - framing lock, synchronized
+   * - ``stat_hdr_err``
+     - out
+     - 1
+     - core
+     - pulse for each bad codeword while locked
+   * - ``stat_underflow``
+     - out
+     - 1
+     - core
+     - pulse for each transmit underflow
+   * - ``stat_tx_empty``
+     - out
+     - 1
+     - core
+     - the transmit FIFO is empty as seen in core and the transmitter sends
+       its own idle codewords
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - scan controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - chain's clock
+     - scan chains, tied low and not read in RTL
+
+4. Port behaviour
+=================
+
+4.1 PHY receive and transmit
+----------------------------
+
+A word is taken on every ``rx_clk`` edge with ``phy_rx_valid`` high, and a
+word with ``phy_rx_valid`` low is not part of the stream. There is no back
+pressure. Words that arrive while the lane has no lock, is disabled or is in
+receive reset are discarded. A receiving lane's stream must follow the
+codeword rules of the Laramie-RTM specification, section 4.
+
+A transmitting lane presents one word on every ``tx_clk`` cycle. Every
+transmitter of a port starts its codewords on the same ``tx_clk`` cycle, and
+every transmitter fed by one lane set sends the headers of one codeword of
+the set on the same cycle, so the output skew within a set is zero. The
+output keeps the skip rule of the specification, section 4.3. The words of a
+forwarded codeword are exactly those received, apart from skip codewords
+dropped or repeated and codewords damaged by a slipped word at the receiver.
+``phy_tx_data`` is zero during transmit reset and while the lane receives or
+is disabled.
+
+4.2 AHB-Lite
+------------
+
+The register slave accepts word transfers (``ahb_hsize`` = 2) with
+``ahb_htrans`` NONSEQ or SEQ, each treated as a single access. IDLE and BUSY
+get a zero-wait OKAY. Accesses to ``ID`` and ``BRIDGE`` complete without wait
+states. An access to a core register is carried through the register bridge
+and takes at most 8 wait states. The slave gives the two-cycle ERROR response
+for an address that is not in the map, for a size other than word, and for a
+core register while ``BRIDGE[0]`` is 0. A write to a read-only register is
+ignored with OKAY, and a read of ``XBAR_APPLY`` returns zero.
+
+4.3 Lane direction and state
+----------------------------
+
+``lane_dir[i]`` is 1 while lane ``i`` transmits. ``lane_state`` gives each
+lane's state with the codes below. Both change only on ``core_clk`` edges
+from registers beside the pins.
+
+====== ========= =============================================================
+Code   State     Meaning
+====== ========= =============================================================
+0      OFF       disabled, both FIFOs held in reset, direction may change
+1      TRAIN     receiver hunting for lock or waiting to join its set, or
+                 transmitter sending its own idle or filler codewords
+2      RUN       receiver joined to its running set, or transmitter
+                 forwarding its partner's codewords
+3      DRAIN     receiver stopped and its buffer being read out, or
+                 transmitter finishing its codeword before going idle
+====== ========= =============================================================
+
+5. Register map
+===============
+
+The registers are 32 bits wide at the byte addresses below and take word
+accesses only. The hclk registers are read in the register slave, and the
+core registers through the bridge. Bits not listed read zero and ignore
+writes. Counters saturate at their maximum.
+
+=========== =============== ===== ============ =============== ==============
+Address     Register        Side  Access       Reset           Section
+=========== =============== ===== ============ =============== ==============
+0x00        ID              hclk  RO           0x524D_0001     5.1
+0x04        BRIDGE          hclk  RO           0x0000_0000     5.1
+0x10        CTRL            core  RW           0x0000_0000     5.2
+0x14        STATUS          core  RO           see 5.2         5.2
+0x18        START_FILL      core  RW           0x0000_0003     5.3
+0x1C        CREDITS         core  RW           0x0000_0008     5.3
+0x20        LOCK_TIMEOUT    core  RW           0x0000_0400     5.3
+0x24        XBAR_MAP        core  RW           0x0000_E4E4     5.4
+0x28        XBAR_APPLY      core  WO           0x0000_0000     5.4
+0x40 + 4i   OFFSET_i        core  RW           0x0000_0000     5.5
+0x60 + 4i   LANE_STAT_i     core  RO, W clears 0x0000_0000     5.6
+0x80        DROP_REPEAT     core  RO, W clears 0x0000_0000     5.6
+=========== =============== ===== ============ =============== ==============
+
+5.1 ID and BRIDGE
+-----------------
+
+``ID`` reads 0x524D_0001. ``BRIDGE[0]`` is 1 when core is out of reset and
+the register bridge has recovered, and core registers can then be accessed.
+It falls within 4 ``hclk`` cycles of ``core_rst_n`` being asserted and rises
+within 8 ``hclk`` cycles of both resets being released.
+
+5.2 CTRL and STATUS
+-------------------
+
+The fields of ``CTRL`` are below. A write takes effect at once, and the
+rules for writes during a transition are in section 6.
+
+====== =============== ==========================================================
+Bit    Field           Function
+====== =============== ==========================================================
+0      ENABLE          1 lets sets start and lanes join. 0 stops new starts and
+                       joins, and running sets run on
+1      ASYM            requested configuration, 0 symmetric, 1 asymmetric.
+                       When it differs from the configuration in force, the
+                       sequencer reverses lanes 2 and 6
+2      OFFSET_MANUAL   1 uses the programmed offsets of ``OFFSET_i`` at the next
+                       set start or join, 0 measures them
+====== =============== ==========================================================
+
+The fields of ``STATUS`` are below. After core reset it reads 0x00C3_0000
+once the sequencer has enabled the lanes in the symmetric configuration,
+with lock bits as the lanes find lock.
+
+======= ==================== =====================================================
+Bits    Field                Function
+======= ==================== =====================================================
+0       CONFIG               configuration in force, 0 symmetric, 1 asymmetric
+1       BUSY                 a transition is running
+2       FAIL                 the last reversal's wait for lock ended by time-out
+                             or by a new request. Cleared when a reversal starts
+3       DOWN_RUN             the down set is running
+4       UP_RUN               the up set is running
+15:8    LOCK                 framing lock of each lane
+23:16   DIR                  ``lane_dir``, 0xC3 symmetric and 0x87 asymmetric
+======= ==================== =====================================================
+
+5.3 Buffer settings
+-------------------
+
+These settings take effect at the next set start or join, and a running set
+keeps the values it started with.
+
+=============== ======= ========================================================
+Register        Bits    Function
+=============== ======= ========================================================
+START_FILL      4:0     words that every lane of a set must hold past the
+                        start codeword's header before reads start. The low
+                        mark equals it and the high mark is 16 words above.
+                        A write below 3 sets 3
+CREDITS         4:0     transmit credits of each lane. A write is clamped to
+                        1 to ``DEPTH`` (16 as planned)
+LOCK_TIMEOUT    15:0    wait for lock in a reversal, in units of 64 ``core_clk``
+                        cycles. The reset value 1,024 gives about 61.7 us, and
+                        0 waits for ever
+=============== ======= ========================================================
+
+5.4 Crossbar map
+----------------
+
+``XBAR_MAP[2j+1:2j]`` is the index, within the other port, of the receiving
+lane that transmitting lane ``j`` takes. The reset value 0xE4E4 is the
+identity. The map is applied by each reversal at its switch step and by a
+write of 1 to ``XBAR_APPLY[0]``. Each half of the crossbar takes a new map at
+the next codeword boundary of the set that it carries, so no codeword is
+split. A write of 0 to ``XBAR_APPLY`` does nothing.
+
+5.5 Lane offsets
+----------------
+
+``OFFSET_i[2:0]`` is the programmed read offset of lane ``i`` in codewords,
+used when ``CTRL.OFFSET_MANUAL`` is 1. ``OFFSET_i[10:8]`` (read-only) is the
+offset in force, programmed or measured, which is zero while the lane is not
+in a running set.
+
+5.6 Counters
+------------
+
+The lane counters and flags are below. Any write to ``LANE_STAT_i`` clears
+its counters and sticky flags whatever the data, and any write to
+``DROP_REPEAT`` clears its four counters.
+
+=============== ======= ========================================================
+Register        Bits    Function
+=============== ======= ========================================================
+LANE_STAT_i     7:0     bad codewords while locked
+LANE_STAT_i     15:8    alignment errors, words skipped by the buffer writer
+LANE_STAT_i     16      locked
+LANE_STAT_i     17      buffer overflow, sticky
+LANE_STAT_i     18      transmit underflow, sticky
+LANE_STAT_i     21:20   ``lane_state`` of the lane
+DROP_REPEAT     7:0     skip codewords dropped in the down set
+DROP_REPEAT     15:8    skip codewords repeated in the down set
+DROP_REPEAT     23:16   skip codewords dropped in the up set
+DROP_REPEAT     31:24   skip codewords repeated in the up set
+=============== ======= ========================================================
+
+6. Requests that meet
+=====================
+
+Where two requests can meet on one address or resource, the outcome is
+given below. Where the order is free, the testbench accepts either outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - SRAM read and write of one address in one cycle
+     - The read data is undefined. The buffer never does this, because a
+       read stays at least the low mark behind the write pointer and never
+       takes the address written in the same cycle.
+   * - AHB transfer while ``hresetn`` is low
+     - None can start. The slave holds ``ahb_hreadyout`` high and
+       ``ahb_hresp`` OKAY.
+   * - AHB transfer in the first two ``hclk`` cycles after ``hresetn`` rises
+     - Held with wait states until the slave is out of reset, then performed.
+   * - AHB access to a core register while ``core_rst_n`` is low or
+       ``BRIDGE[0]`` is 0, including the first cycle after the reset ends
+     - ERROR. ``ID`` and ``BRIDGE`` answer normally.
+   * - Core access in flight when ``core_rst_n`` is asserted
+     - ERROR. Whether a write took effect is free, and core reset clears the
+       register anyway.
+   * - Core access in flight when ``hresetn`` is asserted
+     - The access is abandoned. Whether a write took effect is free. The
+       first access after ``hresetn`` is answered for itself alone.
+   * - AHB access during ``rx_rst_n`` or ``tx_rst_n_*``
+     - Performed normally. ``LANE_STAT_i`` shows the lane's state.
+   * - Change of ``CTRL.ASYM`` during a transition, before the new receiver
+       waits for lock
+     - The request waits. When the transition ends, the sequencer compares
+       ``ASYM`` with the configuration in force and reverses again if they
+       differ, so only the last value written counts.
+   * - Change of ``CTRL.ASYM`` while the new receiver waits for lock
+     - The wait ends, ``STATUS.FAIL`` is set and the reversal back starts.
+   * - Lock time-out
+     - The wait ends and ``STATUS.FAIL`` is set. The new configuration stays
+       in force, the new receiver keeps hunting and joins its set if it
+       gains lock, and a reversal back may be requested.
+   * - ``CTRL.ENABLE`` written to 0 during a transition
+     - The transition switches the directions and applies the map, and the
+       new receiver does not join until ``ENABLE`` is 1 again.
+   * - ``CTRL.OFFSET_MANUAL``, ``START_FILL``, ``CREDITS`` or ``OFFSET_i``
+       written during a transition or while a set runs
+     - Used from the next set start or join.
+   * - ``XBAR_APPLY`` written during a transition
+     - Held until ``STATUS.BUSY`` falls, then applied as in section 5.4. The
+       transition itself applies ``XBAR_MAP`` as it stands at its switch
+       step.
+   * - ``XBAR_MAP`` written during a transition
+     - The transition uses the value written before its switch step.
+   * - Credit returned in the cycle in which one is taken
+     - The credit count is unchanged.
+   * - Counter cleared in the cycle in which it increments
+     - The counter reads 1 afterwards, so no event is lost. A sticky flag set
+       and cleared in one cycle stays set.
+   * - Lock lost or receive reset on a lane of a running set
+     - The lane stops writing at once. The set runs on without it, and its
+       transmit partner sends filler codewords until the lane rejoins.
