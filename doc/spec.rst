@@ -260,7 +260,10 @@ last header, whichever comes first. It is good if a header arrives exactly 16
 words after the last one, and bad otherwise, and any header restarts the word
 count. Lock is lost after four bad codewords in a row, and the framer then
 hunts again. A slipped word (one word lost or added by the PHY) therefore
-costs one bad codeword and keeps lock.
+costs one bad codeword and keeps lock. At the buffer, a header that arrives
+early moves the write pointer forward to the next codeword boundary, and a
+word that is not a header is never written at a boundary but dropped. Each
+word skipped or dropped counts as an alignment error.
 
 The aligner takes the window at the locked offset, so each output word holds
 bits ``o+63:o`` of the window and every header starts at bit 0. It flags
