@@ -1,0 +1,153 @@
+=============================
+Laramie-RTM integration notes
+=============================
+
+1. Block
+========
+
+Laramie-RTM is the datapath of a USB4 v2 retimer in ASAP7, delivered as a
+hardened block of 210.0 x 256.0 um at the first floorplan (the Laramie-RTM
+specification, section 8, derives the size and the floorplan generator
+recomputes it from synthesis). It contains eight hardened lane partitions
+and the top level. The ports, registers and behaviour at the ports are
+given in the Laramie-RTM interface specification. Which tool runs each step
+of the flow is listed in ``tools/README.rst``.
+
+2. Clocks
+=========
+
+The chip provides the clocks below. Each is within 300 ppm of nominal, and
+every pair is asynchronous.
+
+=============== =========== ================================================ ==========================
+Clock           Frequency   Source                                           Pin
+=============== =========== ================================================ ==========================
+``core_clk``    1.0625 GHz  core PLL, on the chip's balanced core tree       south edge, centre
+``rx_clk[i]``   625 MHz     recovered by the PHY of lane ``i``               west (0 to 3) or east
+                                                                             (4 to 7), at the lane
+``tx_clk_a``    625 MHz     port A transmit PLL                              west edge, mid-stack
+``tx_clk_b``    625 MHz     port B transmit PLL                              east edge, mid-stack
+``hclk``        200 MHz     fabric clock                                     north edge
+=============== =========== ================================================ ==========================
+
+Every clock must run while any reset that reaches its domain is asserted.
+A PHY that has no recovered clock on a lane (a lane that transmits, or one
+without signal) should give its reference clock on ``rx_clk[i]``. If it
+gives none, that lane's receive crossing stays held until the clock runs,
+which is safe but delays the lane's rejoin.
+
+In ``shift`` mode every clock root runs at 100 MHz.
+
+3. Resets
+=========
+
+The four resets are active low and may be asserted and released at any time
+and in any order. Each is synchronized inside the block, and the minimum
+lengths below cover every crossing that the reset must clear (the
+specification, section 2.2, gives the derivation).
+
+=================== =================== ============================================
+Reset               Minimum length      Note
+=================== =================== ============================================
+``core_rst_n``      40 ns (8 ``hclk``)  after release the block is in the symmetric
+                                        configuration and no set runs until
+                                        ``CTRL.ENABLE`` is written
+``rx_rst_n[i]``     25.6 ns (16 rx)     the lane rejoins its set after lock
+``tx_rst_n_a``,     25.6 ns (16 tx)     the port's transmitters restart on one
+``tx_rst_n_b``                          codeword phase
+``hresetn``         40 ns (8 ``hclk``)  the AHB-Lite master may start in the first
+                                        cycle after release
+=================== =================== ============================================
+
+At power-up all four are asserted together with every clock running for at
+least 40 ns. Registers are then written through AHB-Lite, starting when
+``BRIDGE[0]`` reads 1.
+
+4. Timing at the boundary
+=========================
+
+The PHY data budgets count from the clock pin of the block. ``rx_clk[i]``
+comes from the PHY with its data, and ``tx_clk_a`` and ``tx_clk_b`` go to the
+PHY directly, so the PHY's own clock paths to the block's pins must match
+what the budgets assume.
+
+================= ===================================================================
+Interface         Budget
+================= ===================================================================
+PHY receive       input delay 1.040 ns max, 0.120 ns min, from ``rx_clk[i]`` at the
+                  block pin
+PHY transmit      output delay 1.040 ns max from ``tx_clk_a`` or ``tx_clk_b`` at the
+                  block pin, and 0.100 ns of hold at the PHY
+``lane_dir``,     output delay 0.420 ns from the mean ``core_clk`` arrival at the
+``lane_state``    block's registers
+AHB-Lite          input and output delay 2.250 ns from ``hclk``
+================= ===================================================================
+
+The ``lane_dir`` and ``lane_state`` budget assumes that the PHY's control
+registers are on the chip's balanced ``core_clk`` tree. Their clock must
+arrive at the same time as the mean arrival inside the block, which is
+about 490 ps after the block's ``core_clk`` pin (at most 595 ps). The chip
+team balances its tree to the figure given in the block's per-region clock
+report at SS and FF. The block's own outputs then leave 0.491 ns for clock
+to output and wire, with the registers placed beside their south-edge pins.
+
+The PHY must follow ``lane_dir`` and ``lane_state``. The block changes
+``lane_dir[i]`` only while lane ``i`` is in the OFF state, so the PHY turns
+its driver or receiver around while no data passes on that lane.
+
+5. Hand-off views
+=================
+
+Both levels are delivered with the views below. The lane views are used
+inside the top, and the chip uses the top's views.
+
+=================== ==========================================================
+View                Content
+=================== ==========================================================
+GDS                 layout, merged with the kit's cells and the SRAM abstract
+LEF                 abstract with pins and blockages, supply pins on M5
+                    (lane) and M7 (top)
+Liberty             timing model at SS and FF, each from one corner, written
+                    from constraints without the slow library's driving cells
+Verilog netlist     routed netlist with scan chains stitched
+SPEF                extracted parasitics at each corner
+SDC                 constraints of ``func`` and ``shift`` modes
+=================== ==========================================================
+
+The SRAM's timing model is typical-only, so the timing of paths through the
+SRAMs in the Liberty views is an estimate.
+
+6. Scan
+=======
+
+The block has 80 scan chains. Chain ``k`` of lane ``i`` is ``scan_in[8i+k]``
+to ``scan_out[8i+k]``, and the top's 16 chains are bits 64 to 79. Each chain
+holds at most 600 flops of one clock domain and is shifted by that domain's
+clock. The chain lengths and their domains are listed in the scan report of
+the hand-off.
+
+=========== =============== =========================================================
+Mode        Settings        Behaviour
+=========== =============== =========================================================
+``func``    ``scan_en`` 0,  normal operation
+            ``test_mode`` 0
+``shift``   ``scan_en`` 1,  every clock at 100 MHz, regional clock gates open, reset
+            ``test_mode`` 1 synchronizers bypassed, every reset input held high
+=========== =============== =========================================================
+
+Only shift mode is constrained and checked. The capture cycle and at-speed
+test are not covered by the block's constraints. ``scan_in`` and
+``scan_out`` have 4.0 ns of input and output delay against the 10.0 ns shift
+period.
+
+7. Power
+========
+
+The block has one supply pair, VDD and VSS, on the top's vertical M7 straps
+over the whole die. The static IR drop limit of 3% per rail at 0.63 V is
+shared as 1.0% inside each lane and 2.0% at the top, counted from the M7
+straps. The chip's own grid drop to those straps comes on top of it. Each of
+the eight SRAMs is counted at 3 mW, which rests on an abstract SRAM model
+and is an estimate. The block's power is measured with the activity of the
+testbench's sustained workload run and is given in the README's table of
+results.
