@@ -1,0 +1,145 @@
+# ----------------------------------------------------------------------------
+# lane.sdc  Lane partition constraints, functional and shift modes
+# ----------------------------------------------------------------------------
+# Times in ps, capacitance in fF.
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
+if {[info exists ::SIGNOFF_MODE]}      { set mode $::SIGNOFF_MODE }
+if {$mode ni {func shift}} { error "lane.sdc: mode $mode is neither func nor shift" }
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+if {$mode eq "func"} {
+  set core_period 941.2
+  set link_period 1600.0
+} else {
+  set core_period 10000.0
+  set link_period 10000.0
+}
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name rx_clk   -period $link_period [get_ports rx_clk]
+create_clock -name tx_clk   -period $link_period [get_ports tx_clk]
+
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold   8 [get_clocks core_clk]
+set_clock_uncertainty -setup 40 [get_clocks {rx_clk tx_clk}]
+set_clock_uncertainty -hold   8 [get_clocks {rx_clk tx_clk}]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+# Both controls are static within a mode: low in operation, high while
+# shifting, where the reset synchronizers are bypassed.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+} else {
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+}
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+# Timing views are written without drivers, because a view would otherwise
+# count the driver's delay into every arc.
+if {![info exists ::env(SDC_WITHOUT_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 10 [all_inputs]
+set_load 10 [all_outputs]
+set_load 5  [get_ports {phy_rx_data* phy_rx_valid phy_tx_data*}]
+
+# ----------------------------------------------------------------------------
+# PHY receive, rx_clk
+# ----------------------------------------------------------------------------
+# Counted from the clock pin, since rx_clk comes from the PHY with the data.
+set phy_inputs [get_ports {phy_rx_data* phy_rx_valid}]
+set_input_delay -clock rx_clk -max 1040 $phy_inputs
+set_input_delay -clock rx_clk -min  120 $phy_inputs
+
+# ----------------------------------------------------------------------------
+# PHY transmit, tx_clk
+# ----------------------------------------------------------------------------
+set phy_outputs [get_ports phy_tx_data*]
+set_output_delay -clock tx_clk -max 1040 $phy_outputs
+set_output_delay -clock tx_clk -min -100 $phy_outputs
+
+# ----------------------------------------------------------------------------
+# Core interface, core_clk
+# ----------------------------------------------------------------------------
+# The top launches and captures these on the same balanced tree, so they count
+# from the mean arrival. The cycle is split evenly between the two levels.
+source /opt/signoff/sdc.tcl
+
+set core_edge    [at_mean_arrival core_clk]
+set core_inputs  [get_ports {core_rst_n ctl_enable ctl_dir_tx tx_data* tx_hdr tx_valid}]
+set core_outputs [get_ports {rx_data* rx_hdr rx_valid rx_first tx_credit stat_*}]
+set_input_delay  {*}$core_edge -max 470 $core_inputs
+set_input_delay  {*}$core_edge -min   0 $core_inputs
+set_output_delay {*}$core_edge -max 470 $core_outputs
+set_output_delay {*}$core_edge -min   0 $core_outputs
+
+# ----------------------------------------------------------------------------
+# Transmit port interface, tx_clk
+# ----------------------------------------------------------------------------
+set tx_edge   [at_mean_arrival tx_clk]
+set tx_inputs [get_ports {tx_rst_n tx_cw_start}]
+set_input_delay {*}$tx_edge -max 800 $tx_inputs
+set_input_delay {*}$tx_edge -min   0 $tx_inputs
+
+# ----------------------------------------------------------------------------
+# Receive reset
+# ----------------------------------------------------------------------------
+# rx_rst_n is asynchronous and reaches the clear pins of the receive reset
+# synchronizer, or every receive flop through its bypass while shifting. It is
+# bounded at half a receive period, the top taking the other half, and has no
+# hold check against an asynchronous source.
+set_max_delay [expr {$link_period / 2}] -ignore_clock_latency -from [get_ports rx_rst_n]
+set_false_path -hold -from [get_ports rx_rst_n]
+
+# ----------------------------------------------------------------------------
+# Clock crossings
+# ----------------------------------------------------------------------------
+# Every path between the domains ends in a two-flop synchronizer (Gray
+# pointers, reset states, toggles) or is a FIFO word that such a pointer
+# selects after it has settled. The clocks are asynchronous, so each direction
+# is bounded at the faster period without clock latency, which keeps the bits
+# of a Gray pointer within one period of each other, and hold is not checked.
+set crossing_bound [expr {min($core_period, $link_period)}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks rx_clk]   -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tx_clk]   -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tx_clk]
+set_false_path -hold -from [get_clocks rx_clk]   -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk]
+set_false_path -hold -from [get_clocks tx_clk]   -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# A chain may lie in any of the three domains, so each scan pin is timed
+# against all of them. Every shift clock has the same waveform, and a fifth of
+# the shift period is left to the tester on each side.
+set scan_inputs  [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+if {$mode eq "shift"} {
+  foreach clock {core_clk rx_clk tx_clk} {
+    set_input_delay  -clock $clock -add_delay -max 2000 $scan_inputs
+    set_input_delay  -clock $clock -add_delay -min    0 $scan_inputs
+    set_output_delay -clock $clock -add_delay -max 2000 $scan_outputs
+    set_output_delay -clock $clock -add_delay -min    0 $scan_outputs
+  }
+} else {
+  # The chains carry nothing in operation, since scan_en holds every scan
+  # flop on its functional input and the tester reads scan_out only while
+  # shifting.
+  set_false_path -from $scan_inputs
+  set_false_path -to   $scan_outputs
+}

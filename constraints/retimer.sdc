@@ -1,0 +1,189 @@
+# ----------------------------------------------------------------------------
+# retimer.sdc  Top level constraints, functional and shift modes
+# ----------------------------------------------------------------------------
+# Times in ps, capacitance in fF. The lanes are hardened blocks and are timed
+# by their own views.
+
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
+if {[info exists ::SIGNOFF_MODE]}      { set mode $::SIGNOFF_MODE }
+if {$mode ni {func shift}} { error "retimer.sdc: mode $mode is neither func nor shift" }
+
+set lanes 8
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+if {$mode eq "func"} {
+  set core_period 941.2
+  set link_period 1600.0
+  set host_period 5000.0
+} else {
+  set core_period 10000.0
+  set link_period 10000.0
+  set host_period 10000.0
+}
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  create_clock -name rx_clk_$lane -period $link_period [get_ports "rx_clk\[$lane\]"]
+}
+create_clock -name tx_clk_a -period $link_period [get_ports tx_clk_a]
+create_clock -name tx_clk_b -period $link_period [get_ports tx_clk_b]
+create_clock -name hclk     -period $host_period [get_ports hclk]
+
+set_clock_uncertainty -setup  30 [get_clocks core_clk]
+set_clock_uncertainty -hold    8 [get_clocks core_clk]
+set_clock_uncertainty -setup  40 [get_clocks {rx_clk_* tx_clk_*}]
+set_clock_uncertainty -hold    8 [get_clocks {rx_clk_* tx_clk_*}]
+set_clock_uncertainty -setup 150 [get_clocks hclk]
+set_clock_uncertainty -hold   10 [get_clocks hclk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# The SRAM view exists at one corner only, so its delays take a wider margin.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late  1.10 [get_lib_cells */fakeregfile_128x64]
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+# Both controls are static within a mode: low in operation, high while
+# shifting, where the ten regional gates are forced open and the reset
+# synchronizers are bypassed.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+} else {
+  set_case_analysis 1 [get_ports {scan_en test_mode}]
+}
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+# Timing views are written without drivers, because a view would otherwise
+# count the driver's delay into every arc.
+if {![info exists ::env(SDC_WITHOUT_DRIVERS)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 10 [all_inputs]
+set_load 10 [all_outputs]
+set_load 5  [get_ports {phy_rx_data* phy_rx_valid* phy_tx_data*}]
+
+# ----------------------------------------------------------------------------
+# PHY receive, rx_clk_0 to rx_clk_7
+# ----------------------------------------------------------------------------
+# Counted from the clock pin, since each rx_clk comes from the PHY with its
+# lane's data.
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set names [list "phy_rx_valid\[$lane\]"]
+  for {set bit [expr {64 * $lane}]} {$bit < 64 * ($lane + 1)} {incr bit} {
+    lappend names "phy_rx_data\[$bit\]"
+  }
+  set_input_delay -clock rx_clk_$lane -max 1040 [get_ports $names]
+  set_input_delay -clock rx_clk_$lane -min  120 [get_ports $names]
+}
+
+# ----------------------------------------------------------------------------
+# PHY transmit, tx_clk_a and tx_clk_b
+# ----------------------------------------------------------------------------
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  set clock [expr {$lane < 4 ? "tx_clk_a" : "tx_clk_b"}]
+  set names {}
+  for {set bit [expr {64 * $lane}]} {$bit < 64 * ($lane + 1)} {incr bit} {
+    lappend names "phy_tx_data\[$bit\]"
+  }
+  set_output_delay -clock $clock -max 1040 [get_ports $names]
+  set_output_delay -clock $clock -min -100 [get_ports $names]
+}
+
+# ----------------------------------------------------------------------------
+# Lane direction and state, core_clk
+# ----------------------------------------------------------------------------
+# The PHY's control registers are on the chip's balanced core_clk tree, so the
+# budget counts from the mean arrival rather than from the clock pin.
+source /opt/signoff/sdc.tcl
+
+set core_edge   [at_mean_arrival core_clk]
+set lane_status [get_ports {lane_dir* lane_state*}]
+set_output_delay {*}$core_edge -max 420 $lane_status
+set_output_delay {*}$core_edge -min   0 $lane_status
+
+# ----------------------------------------------------------------------------
+# AHB-Lite, hclk
+# ----------------------------------------------------------------------------
+set host_edge    [at_mean_arrival hclk]
+set host_inputs  [get_ports {ahb_hsel ahb_htrans* ahb_hwrite ahb_hsize* ahb_haddr* ahb_hwdata* ahb_hready}]
+set host_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
+set_input_delay  {*}$host_edge -max 2250 $host_inputs
+set_input_delay  {*}$host_edge -min    0 $host_inputs
+set_output_delay {*}$host_edge -max 2250 $host_outputs
+set_output_delay {*}$host_edge -min    0 $host_outputs
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+# Every reset port is asynchronous and reaches only the clear pins of its
+# synchronizer, or the flops behind it through the bypass while shifting.
+# Each is bounded at one period of its domain and has no hold check against
+# an asynchronous source.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $link_period -ignore_clock_latency -from [get_ports {tx_rst_n_a tx_rst_n_b}]
+set_max_delay $host_period -ignore_clock_latency -from [get_ports hresetn]
+set_false_path -hold -from [get_ports {core_rst_n tx_rst_n_a tx_rst_n_b hresetn}]
+
+# The receive resets pass straight to the lanes, which synchronize them and
+# take the other half of the receive period.
+set lane_resets [get_pins -of_objects [get_cells -filter "ref_name == lane"] -filter "name == rx_rst_n"]
+set_max_delay [expr {$link_period / 2}] -ignore_clock_latency -to $lane_resets
+set_false_path -hold -to $lane_resets
+
+# ----------------------------------------------------------------------------
+# Clock crossings
+# ----------------------------------------------------------------------------
+# Every path between the top's domains ends in a two-flop synchronizer (the
+# register bridge's toggles and reset states, the transmit phase in Gray code,
+# the restart toggle). The clocks are asynchronous, so each direction is
+# bounded at the faster period without clock latency, which keeps the bits of
+# the Gray phase within one period of each other, and hold is not checked.
+# The receive domains cross into core inside the lanes.
+set crossing_bound [expr {min($core_period, $link_period, $host_period)}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk]     -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tx_clk_*] -to [get_clocks core_clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tx_clk_*]
+set_false_path -hold -from [get_clocks hclk]     -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks tx_clk_*] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk_*]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Chains 8i to 8i+7 run in lane i and may lie in any of its domains, chains 64
+# to 79 at the top. Every shift clock has the same waveform, and a fifth of
+# the shift period is left to the tester on each side.
+if {$mode eq "shift"} {
+  set chains [llength [get_ports scan_in*]]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set lane [expr {$chain / 8}]
+    if {$lane < $lanes} {
+      set clocks [list core_clk rx_clk_$lane [expr {$lane < 4 ? "tx_clk_a" : "tx_clk_b"}]]
+    } else {
+      set clocks {core_clk tx_clk_a tx_clk_b hclk}
+    }
+    foreach clock $clocks {
+      set_input_delay  -clock $clock -add_delay -max 2000 [get_ports "scan_in\[$chain\]"]
+      set_input_delay  -clock $clock -add_delay -min    0 [get_ports "scan_in\[$chain\]"]
+      set_output_delay -clock $clock -add_delay -max 2000 [get_ports "scan_out\[$chain\]"]
+      set_output_delay -clock $clock -add_delay -min    0 [get_ports "scan_out\[$chain\]"]
+    }
+  }
+} else {
+  # The chains carry nothing in operation, since scan_en holds every scan
+  # flop on its functional input and the tester reads scan_out only while
+  # shifting.
+  set_false_path -from [get_ports scan_in*]
+  set_false_path -to   [get_ports scan_out*]
+}
