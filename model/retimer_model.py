@@ -1,0 +1,601 @@
+# ----------------------------------------------------------------------------
+# retimer_model.py  Word-level reference model of the retimer
+# ----------------------------------------------------------------------------
+from dataclasses import dataclass, field
+
+WORD_MASK = (1 << 64) - 1
+CW_WORDS = 16
+MARKER = 0xE54B1F0D
+TYPE_DATA = 0
+TYPE_IDLE = 1
+TYPE_SKIP = 2
+SRAM_WORDS = 128
+START_FILL_MIN = 3
+LOCK_HEADERS = 4
+LOSS_CODEWORDS = 4
+OWN_PERIOD = 64
+OWN_SKIPS = (62, 63)
+LEAD_CODEWORDS = 8
+
+CONFIGS = {
+    "symmetric": ("tx", "tx", "rx", "rx", "rx", "rx", "tx", "tx"),
+    "asymmetric": ("tx", "tx", "tx", "rx", "rx", "rx", "rx", "tx"),
+}
+
+
+# ----------------------------------------------------------------------------
+# Codewords
+# ----------------------------------------------------------------------------
+def header(seq, kind):
+    return ((kind & 3) << 40) | ((seq & 0xFF) << 32) | MARKER
+
+
+def parse_header(word):
+    if word is None or word & 0xFFFFFFFF != MARKER:
+        return None
+    return (word >> 32) & 0xFF, (word >> 40) & 3
+
+
+@dataclass(frozen=True)
+class Codeword:
+    seq: int
+    kind: int
+    payload: tuple
+    arrival: int = field(default=0, compare=False)
+
+    def words(self):
+        return [header(self.seq, self.kind)] + list(self.payload)
+
+    def zero_payload(self):
+        return all(word == 0 for word in self.payload)
+
+
+def codeword(seq, kind, payload=None):
+    if payload is None:
+        payload = (0,) * (CW_WORDS - 1)
+    assert len(payload) == CW_WORDS - 1
+    return Codeword(seq & 0xFF, kind, tuple(payload))
+
+
+def flatten(codewords):
+    words = []
+    for item in codewords:
+        words.extend(item.words())
+    return words
+
+
+def link_stream(kinds, first_seq=0, payload_of=None):
+    """Codewords for a list of kinds, numbered as a transmitter numbers them.
+
+    payload_of(index) gives the 15 payload words of a data codeword.
+    """
+    seq = first_seq
+    out = []
+    for index, kind in enumerate(kinds):
+        if kind == TYPE_SKIP:
+            out.append(codeword(seq - 1, TYPE_SKIP))
+            continue
+        payload = payload_of(index) if kind == TYPE_DATA and payload_of else None
+        out.append(codeword(seq, kind, payload))
+        seq += 1
+    return out
+
+
+def own_idle(count, first_boundary=0, first_seq=0):
+    """A transmitter's own codewords from a given port boundary count."""
+    seq = first_seq
+    out = []
+    for boundary in range(first_boundary, first_boundary + count):
+        if boundary % OWN_PERIOD in OWN_SKIPS:
+            out.append(codeword(seq - 1, TYPE_SKIP))
+        else:
+            out.append(codeword(seq, TYPE_IDLE))
+            seq += 1
+    return out
+
+
+def filler(reference):
+    kind = TYPE_SKIP if reference.kind == TYPE_SKIP else TYPE_IDLE
+    return codeword(reference.seq, kind)
+
+
+# ----------------------------------------------------------------------------
+# PHY word streams
+# ----------------------------------------------------------------------------
+def to_phy(words, bit_offset, lead=0):
+    """PHY words carrying an aligned stream that starts at bit_offset.
+
+    The low bit_offset bits of the first PHY word come from lead.
+    """
+    if bit_offset == 0:
+        return [word & WORD_MASK for word in words]
+    low_mask = (1 << bit_offset) - 1
+    out = []
+    carry = lead & low_mask
+    for word in words:
+        out.append(((word << bit_offset) | carry) & WORD_MASK)
+        carry = word >> (64 - bit_offset)
+    out.append(carry)
+    return out
+
+
+@dataclass
+class AlignedWord:
+    word: int
+    hdr: bool
+    first: bool
+    arrival: int
+
+
+@dataclass
+class FramerResult:
+    words: list
+    bad_codewords: int = 0
+    locks: list = field(default_factory=list)
+    losses: list = field(default_factory=list)
+    offsets: list = field(default_factory=list)
+
+
+def frame(phy_words, valid=None):
+    """Framer and aligner of one lane: lock rules and aligned words."""
+    stream = [word for index, word in enumerate(phy_words)
+              if valid is None or valid[index]]
+    result = FramerResult(words=[])
+    locked = False
+    offset = 0
+    candidate = None
+    last_header = 0
+    bad_run = 0
+
+    for index in range(len(stream) - 1):
+        window = (stream[index + 1] << 64) | stream[index]
+
+        # hunt
+        if not locked:
+            if candidate is not None and index - candidate[1] == CW_WORDS:
+                if (window >> candidate[0]) & 0xFFFFFFFF == MARKER:
+                    candidate = (candidate[0], index, candidate[2] + 1)
+                else:
+                    candidate = None
+            if candidate is None:
+                matches = [o for o in range(64)
+                           if (window >> o) & 0xFFFFFFFF == MARKER]
+                if matches:
+                    candidate = (matches[0], index, 1)
+            if candidate is not None and candidate[2] == LOCK_HEADERS:
+                locked = True
+                offset = candidate[0]
+                candidate = None
+                last_header = index
+                bad_run = 0
+                result.locks.append(index)
+                result.offsets.append(offset)
+                word = (window >> offset) & WORD_MASK
+                result.words.append(AlignedWord(word, True, True, index + 1))
+            continue
+
+        # locked
+        word = (window >> offset) & WORD_MASK
+        is_header = word & 0xFFFFFFFF == MARKER
+        distance = index - last_header
+        bad = False
+        if is_header:
+            if distance < CW_WORDS:
+                bad = True
+            elif distance == CW_WORDS:
+                bad_run = 0
+            last_header = index
+        elif distance % CW_WORDS == 0:
+            bad = True
+        if bad:
+            result.bad_codewords += 1
+            bad_run += 1
+            if bad_run == LOSS_CODEWORDS:
+                locked = False
+                result.losses.append(index)
+                continue
+        result.words.append(AlignedWord(word, is_header, False, index + 1))
+    return result
+
+
+# ----------------------------------------------------------------------------
+# Buffer writer
+# ----------------------------------------------------------------------------
+@dataclass
+class Segment:
+    codewords: list
+    align_errors: int = 0
+    lost: bool = False
+
+    def kept(self):
+        # The codewords judged bad before a loss of lock are not predicted,
+        # because the reader may or may not have taken them.
+        if self.lost:
+            return self.codewords[:-(LOSS_CODEWORDS + 1)]
+        return self.codewords
+
+
+def write_codewords(aligned):
+    """Codewords as the buffer writer places them, one segment per lock."""
+    segments = []
+    current = None
+    words = []
+    arrival = 0
+
+    def close(pad):
+        nonlocal words
+        if words:
+            if pad:
+                current.align_errors += CW_WORDS - len(words)
+                words += [None] * (CW_WORDS - len(words))
+            seq, kind = parse_header(words[0])
+            current.codewords.append(
+                Codeword(seq, kind, tuple(words[1:]), arrival))
+        words = []
+
+    for item in aligned:
+        if item.first:
+            if current is not None:
+                words = []
+            current = Segment([])
+            segments.append(current)
+        if current is None:
+            continue
+        if item.hdr:
+            close(pad=True)
+            words = [item.word]
+            arrival = item.arrival
+            continue
+        if not words:
+            current.align_errors += 1
+            continue
+        words.append(item.word)
+        if len(words) == CW_WORDS:
+            close(pad=False)
+    return segments
+
+
+# ----------------------------------------------------------------------------
+# Configuration and crossbar
+# ----------------------------------------------------------------------------
+@dataclass
+class Config:
+    asym: bool = False
+    xbar_map: int = 0xE4E4
+    start_fill: int = START_FILL_MIN
+    offsets: dict = None
+
+    def directions(self):
+        return CONFIGS["asymmetric" if self.asym else "symmetric"]
+
+    def lane_dir(self):
+        return sum(1 << lane for lane, d in enumerate(self.directions())
+                   if d == "tx")
+
+    def sets(self):
+        dirs = self.directions()
+        return {
+            "down": [lane for lane in range(4) if dirs[lane] == "rx"],
+            "up": [lane for lane in range(4, 8) if dirs[lane] == "rx"],
+        }
+
+    def source(self, tx_lane):
+        select = (self.xbar_map >> (2 * tx_lane)) & 3
+        return select + (4 if tx_lane < 4 else 0)
+
+    def max_offset(self):
+        fill = max(self.start_fill, START_FILL_MIN)
+        return (80 - fill) // CW_WORDS
+
+
+# ----------------------------------------------------------------------------
+# Lane sets: deskew, lockstep reading, rejoin
+# ----------------------------------------------------------------------------
+GAP_IDLE = "gap_idle"
+GAP_ANY = "gap_any"
+
+
+def _nearest(codewords, seq, arrival):
+    best = None
+    for index, item in enumerate(codewords):
+        if item.kind in (TYPE_DATA, TYPE_IDLE) and item.seq == seq:
+            if best is None or abs(item.arrival - arrival) < \
+                    abs(codewords[best].arrival - arrival):
+                best = index
+    return best
+
+
+def _nearest_arrival(codewords, arrival):
+    return min(range(len(codewords)),
+               key=lambda index: abs(codewords[index].arrival - arrival))
+
+
+@dataclass
+class SetResult:
+    members: list
+    offsets: dict
+    excluded: list
+    streams: dict
+
+
+def run_set(lanes, segments, config):
+    """Token streams of each lane of a set as the reader forwards them."""
+    firsts = {lane: segments[lane][0].codewords for lane in lanes
+              if segments.get(lane) and segments[lane][0].codewords}
+    if not firsts:
+        return SetResult([], {}, list(lanes), {lane: [GAP_IDLE] for lane in lanes})
+
+    # reference codeword
+    last = max(firsts, key=lambda lane: firsts[lane][0].arrival)
+    ref_index = next(index for index, item in enumerate(firsts[last])
+                     if item.kind in (TYPE_DATA, TYPE_IDLE))
+    reference = firsts[last][ref_index]
+
+    # offsets
+    starts = {}
+    offsets = {}
+    excluded = [lane for lane in lanes if lane not in firsts]
+    for lane, codewords in firsts.items():
+        if config.offsets is not None:
+            offset = config.offsets.get(lane, 0)
+            target = reference.arrival - CW_WORDS * offset
+            index = _nearest_arrival(codewords, target)
+        else:
+            index = _nearest(codewords, reference.seq, reference.arrival)
+            if index is None:
+                excluded.append(lane)
+                continue
+            offset = round((reference.arrival - codewords[index].arrival)
+                           / CW_WORDS)
+        if offset > config.max_offset():
+            excluded.append(lane)
+            continue
+        starts[lane] = index
+        offsets[lane] = offset
+
+    members = sorted(starts)
+    streams = {lane: [GAP_IDLE] for lane in lanes}
+    if not members:
+        return SetResult([], offsets, excluded, streams)
+    leader = max(members, key=lambda lane: len(firsts[lane]) - starts[lane])
+    timeline = firsts[leader][starts[leader]:]
+    for lane in members:
+        streams[lane] += segments[lane][0].kept()[starts[lane]:]
+    for lane in excluded:
+        streams[lane].append(GAP_ANY)
+
+    # rejoin after lock loss
+    for lane in members:
+        for later in segments[lane][1:]:
+            if not later.codewords:
+                continue
+            first = next((item for item in later.codewords
+                          if item.kind in (TYPE_DATA, TYPE_IDLE)), None)
+            if first is None:
+                continue
+            index = _nearest(timeline, first.seq, first.arrival)
+            if index is None:
+                continue
+            own = later.codewords.index(first)
+            streams[lane].append(GAP_ANY)
+            streams[lane] += later.kept()[own:]
+    for lane in lanes:
+        streams[lane].append(GAP_ANY)
+    return SetResult(members, offsets, excluded, streams)
+
+
+@dataclass
+class Prediction:
+    config: Config
+    framers: dict
+    segments: dict
+    sets: dict
+    tx: dict
+
+    def tx_lanes_of(self, set_name):
+        members = self.config.sets()[set_name]
+        return [lane for lane, d in enumerate(self.config.directions())
+                if d == "tx" and self.config.source(lane) in members]
+
+
+def predict(inputs, config=None):
+    """Predict each transmitting lane's codeword stream.
+
+    inputs maps a receiving lane to its PHY words, or to a tuple of aligned
+    words and a bit offset, or to a tuple of PHY words and valid flags.
+    """
+    config = config or Config()
+    framers = {}
+    segments = {}
+    dirs = config.directions()
+    for lane, value in inputs.items():
+        if dirs[lane] != "rx":
+            continue
+        valid = None
+        if isinstance(value, tuple) and isinstance(value[1], int):
+            phy = to_phy(value[0], value[1])
+        elif isinstance(value, tuple):
+            phy, valid = value
+        else:
+            phy = value
+        framers[lane] = frame(phy, valid)
+        segments[lane] = write_codewords(framers[lane].words)
+        for index, segment in enumerate(segments[lane]):
+            segment.lost = index < len(framers[lane].losses)
+
+    sets = {name: run_set(lanes, segments, config)
+            for name, lanes in config.sets().items()}
+    tx = {}
+    for lane, d in enumerate(dirs):
+        if d != "tx":
+            continue
+        source = config.source(lane)
+        found = [result for name, result in sets.items()
+                 if source in config.sets()[name]]
+        tx[lane] = found[0].streams[source] if found else [GAP_IDLE, GAP_ANY]
+    return Prediction(config, framers, segments, sets, tx)
+
+
+# ----------------------------------------------------------------------------
+# Checking transmitted words
+# ----------------------------------------------------------------------------
+def split_codewords(words):
+    """Codewords of a transmitted word list, from its first header."""
+    start = next((index for index, word in enumerate(words)
+                  if parse_header(word)), None)
+    if start is None:
+        return 0, []
+    out = []
+    for base in range(start, len(words) - CW_WORDS + 1, CW_WORDS):
+        fields = parse_header(words[base])
+        payload = tuple(words[base + 1:base + CW_WORDS])
+        if fields is None:
+            out.append(Codeword(-1, -1, payload))
+        else:
+            out.append(Codeword(fields[0], fields[1], payload))
+    return start, out
+
+
+def _same(expected, seen):
+    if expected.seq != seen.seq or expected.kind != seen.kind:
+        return False
+    return all(want is None or want == got
+               for want, got in zip(expected.payload, seen.payload))
+
+
+def _tokens(stream):
+    """Group skip runs so that one codeword of each may go or come twice."""
+    tokens = []
+    index = 0
+    while index < len(stream):
+        item = stream[index]
+        if isinstance(item, Codeword) and item.kind == TYPE_SKIP:
+            run = 1
+            while index + run < len(stream) and \
+                    isinstance(stream[index + run], Codeword) and \
+                    stream[index + run].kind == TYPE_SKIP and \
+                    stream[index + run].seq == item.seq:
+                run += 1
+            tokens.append(("skip", item, run))
+            index += run
+            continue
+        tokens.append(item)
+        index += 1
+    return tokens
+
+
+def _step(token, positions, seen):
+    count = len(seen)
+    nxt = set()
+    for position in positions:
+        if token == GAP_ANY:
+            nxt.update(range(position, count + 1))
+        elif token == GAP_IDLE:
+            end = position
+            nxt.add(end)
+            while end < count and seen[end].kind in (TYPE_IDLE, TYPE_SKIP) \
+                    and seen[end].zero_payload():
+                end += 1
+                nxt.add(end)
+        elif isinstance(token, tuple):
+            _, item, run = token
+            for length in (run - 1, run, run + 1):
+                if length < 1 or position + length > count:
+                    continue
+                if all(_same(item, seen[position + k]) for k in range(length)):
+                    nxt.add(position + length)
+        elif position < count and _same(token, seen[position]):
+            nxt.add(position + 1)
+    return nxt
+
+
+def match_stream(stream, words):
+    """Whether transmitted words follow a predicted token stream.
+
+    The forwarded stream may begin at any of the first LEAD_CODEWORDS
+    predicted codewords, after the transmitter's own idle codewords, and
+    may stop anywhere when the words run out.
+    """
+    _, seen = split_codewords(words)
+    tokens = _tokens(stream)
+    count = len(seen)
+    lead = 1 if tokens and tokens[0] == GAP_IDLE else 0
+    body = tokens[lead:]
+    concrete = [index for index, token in enumerate(body)
+                if token not in (GAP_IDLE, GAP_ANY)][:LEAD_CODEWORDS]
+    for begin in concrete or [0]:
+        positions = {0}
+        if lead:
+            positions = _step(GAP_IDLE, positions, seen)
+        for token in body[begin:]:
+            positions = _step(token, positions, seen)
+            if count in positions:
+                return True
+            if not positions:
+                break
+        if count in positions:
+            return True
+    return False
+
+
+def check_set_alignment(words_by_lane):
+    """Transmitters of one set start codewords together with equal headers."""
+    errors = []
+    parsed = {lane: split_codewords(words) for lane, words in words_by_lane.items()}
+    starts = {start for start, _ in parsed.values()}
+    if len(starts) > 1:
+        errors.append(f"codeword phases differ: {sorted(starts)}")
+        return errors
+    length = min(len(seen) for _, seen in parsed.values())
+    lanes = sorted(parsed)
+    for index in range(length):
+        heads = {(parsed[lane][1][index].seq,
+                  parsed[lane][1][index].kind == TYPE_SKIP) for lane in lanes}
+        if len(heads) > 1:
+            errors.append(f"codeword {index}: headers differ across lanes {lanes}")
+    return errors
+
+
+def check(prediction, observed):
+    """Errors found in transmitted words against a prediction.
+
+    observed maps each transmitting lane to its words, all taken from the
+    same tx_clk cycle of their port.
+    """
+    errors = []
+    for lane, words in observed.items():
+        if lane not in prediction.tx:
+            if any(words):
+                errors.append(f"lane {lane} receives but transmits")
+            continue
+        if not match_stream(prediction.tx[lane], words):
+            errors.append(f"lane {lane} does not follow its source "
+                          f"lane {prediction.config.source(lane)}")
+    for name in prediction.sets:
+        group = {lane: observed[lane] for lane in prediction.tx_lanes_of(name)
+                 if lane in observed}
+        if len(group) > 1:
+            errors += [f"{name}: {text}" for text in check_set_alignment(group)]
+    return errors
+
+
+def forward(prediction, tx_lane, drops=(), repeats=(), lead=None):
+    """Transmitted words that a correct design could send on one lane.
+
+    drops and repeats list skip runs, counted from 0 in the forwarded
+    stream, that lose or gain one codeword. lead is a list of codewords sent
+    before the forwarded ones. Gaps of the prediction are left out.
+    """
+    out = list(lead or [])
+    run = 0
+    for token in _tokens(prediction.tx[tx_lane]):
+        if token in (GAP_IDLE, GAP_ANY):
+            continue
+        if isinstance(token, tuple):
+            _, item, length = token
+            length += (run in repeats) - (run in drops)
+            out += [item] * length
+            run += 1
+            continue
+        out.append(token)
+    return flatten(out)

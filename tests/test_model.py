@@ -1,0 +1,362 @@
+# ----------------------------------------------------------------------------
+# test_model.py  Tests of the retimer reference model
+# ----------------------------------------------------------------------------
+import json
+import pathlib
+import sys
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "model"))
+
+import retimer_model as rm  # noqa: E402
+
+D, I, S = rm.TYPE_DATA, rm.TYPE_IDLE, rm.TYPE_SKIP
+
+
+# ----------------------------------------------------------------------------
+# Stimulus
+# ----------------------------------------------------------------------------
+def payload_words(seed):
+    value = (seed * 0x9E3779B97F4A7C15 + 1) & rm.WORD_MASK
+    words = []
+    for _ in range(rm.CW_WORDS - 1):
+        value = (value * 6364136223846793005 + 1442695040888963407) & rm.WORD_MASK
+        word = value
+        if word & 0xFFFFFFFF == rm.MARKER:
+            word ^= 1
+        words.append(word)
+    return tuple(words)
+
+
+def lane_stream(lane, kinds, first_seq=0):
+    return rm.link_stream(kinds, first_seq,
+                          lambda index: payload_words(lane * 10007 + index))
+
+
+def phy_input(codewords, bit_offset=0, delay_words=0):
+    return [0] * delay_words + rm.to_phy(rm.flatten(codewords), bit_offset)
+
+
+def traffic_kinds(count, skip_every=32):
+    kinds = []
+    while len(kinds) < count:
+        kinds += [D] * (skip_every - 2) + [S, S]
+    return kinds[:count]
+
+
+# ----------------------------------------------------------------------------
+# Codewords and framing
+# ----------------------------------------------------------------------------
+def test_header_fields():
+    word = rm.header(0x1A5, S)
+    assert word & 0xFFFFFFFF == 0xE54B1F0D
+    assert rm.parse_header(word) == (0xA5, S)
+    assert word >> 42 == 0
+    assert rm.parse_header(word ^ 1) is None
+
+
+def test_sequence_numbers_repeat_on_skip():
+    stream = rm.link_stream([I, I, S, S, D, I], first_seq=254)
+    assert [(item.seq, item.kind) for item in stream] == [
+        (254, I), (255, I), (255, S), (255, S), (0, D), (1, I)]
+
+
+@pytest.mark.parametrize("offset", [0, 1, 7, 31, 32, 33, 63])
+def test_lock_at_every_offset(offset):
+    codewords = lane_stream(2, [D] * 10)
+    result = rm.frame(phy_input(codewords, offset))
+    assert result.offsets == [offset]
+    assert result.losses == [] and result.bad_codewords == 0
+    words = [item.word for item in result.words]
+    assert result.words[0].first and result.words[0].hdr
+    assert words == rm.flatten(codewords[3:])[:len(words)]
+    assert len(words) >= 6 * rm.CW_WORDS
+
+
+def test_lock_needs_four_headers():
+    codewords = lane_stream(2, [D] * 3)
+    result = rm.frame(phy_input(codewords, 5) + [0] * 40)
+    assert result.locks == [] and result.words == []
+
+
+def test_invalid_words_are_not_part_of_the_stream():
+    phy = phy_input(lane_stream(3, [D] * 8), 17)
+    padded, valid = [], []
+    for index, word in enumerate(phy):
+        padded.append(word)
+        valid.append(True)
+        if index % 5 == 2:
+            padded.append(0xFFFF_FFFF_FFFF_FFFF)
+            valid.append(False)
+    plain = [item.word for item in rm.frame(phy).words]
+    gapped = [item.word for item in rm.frame(padded, valid).words]
+    assert plain == gapped and plain
+
+
+def test_lock_lost_after_four_bad_codewords():
+    codewords = lane_stream(4, [D] * 12)
+    words = rm.flatten(codewords)
+    garbage = words[:8 * 16] + [0] * (4 * 16) + words[12 * 16:]
+    result = rm.frame(rm.to_phy(garbage, 9))
+    assert len(result.losses) == 1 and result.bad_codewords == 4
+
+
+def test_three_bad_codewords_keep_lock():
+    codewords = lane_stream(4, [D] * 14)
+    words = rm.flatten(codewords)
+    for index in (6, 7, 8):
+        words[index * 16] = 0
+    result = rm.frame(rm.to_phy(words, 40))
+    assert result.losses == [] and result.bad_codewords == 3
+
+
+def test_early_slip_costs_one_codeword_and_pads_it():
+    codewords = lane_stream(5, [D] * 12)
+    words = rm.flatten(codewords)
+    del words[6 * 16 + 7]
+    result = rm.frame(rm.to_phy(words, 3))
+    assert result.losses == [] and result.bad_codewords == 1
+    segments = rm.write_codewords(result.words)
+    assert len(segments) == 1 and segments[0].align_errors == 1
+    damaged = segments[0].codewords[6 - 3]
+    assert damaged.payload[-1] is None
+    assert damaged.payload[:6] == codewords[6].payload[:6]
+    assert segments[0].codewords[7 - 3] == codewords[7]
+
+
+def test_late_slip_drops_the_word_at_the_boundary():
+    codewords = lane_stream(5, [D] * 12)
+    words = rm.flatten(codewords)
+    words.insert(6 * 16 + 4, 0x1234)
+    result = rm.frame(rm.to_phy(words, 60))
+    assert result.losses == [] and result.bad_codewords == 1
+    segments = rm.write_codewords(result.words)
+    assert segments[0].align_errors == 1
+    damaged = segments[0].codewords[6 - 3]
+    assert damaged.payload[3] == 0x1234
+    assert segments[0].codewords[7 - 3] == codewords[7]
+
+
+# ----------------------------------------------------------------------------
+# Own idle codewords and configurations
+# ----------------------------------------------------------------------------
+def test_own_idle_pattern():
+    stream = rm.own_idle(200)
+    skips = [index for index, item in enumerate(stream) if item.kind == S]
+    assert skips == [62, 63, 126, 127, 190, 191]
+    assert stream[62].seq == stream[61].seq == stream[63].seq
+    assert stream[64].seq == (stream[61].seq + 1) & 0xFF
+    assert all(item.zero_payload() for item in stream)
+    assert rm.own_idle(200) == stream
+
+
+def test_filler_takes_the_set_header():
+    data = lane_stream(1, [D])[0]
+    skip = rm.codeword(9, S)
+    assert rm.filler(data) == rm.codeword(data.seq, I)
+    assert rm.filler(skip) == skip
+
+
+def test_configurations():
+    symmetric = rm.Config()
+    asymmetric = rm.Config(asym=True)
+    assert symmetric.lane_dir() == 0xC3
+    assert asymmetric.lane_dir() == 0x87
+    assert symmetric.sets() == {"down": [2, 3], "up": [4, 5]}
+    assert asymmetric.sets() == {"down": [3], "up": [4, 5, 6]}
+    assert [symmetric.source(lane) for lane in (0, 1, 6, 7)] == [4, 5, 2, 3]
+    assert [asymmetric.source(lane) for lane in (0, 1, 2, 7)] == [4, 5, 6, 3]
+
+
+def test_offset_limit_follows_start_fill():
+    assert rm.Config(start_fill=3).max_offset() == 4
+    assert rm.Config(start_fill=16).max_offset() == 4
+    assert rm.Config(start_fill=17).max_offset() == 3
+    assert rm.Config(start_fill=1).max_offset() == 4
+
+
+# ----------------------------------------------------------------------------
+# Forwarding
+# ----------------------------------------------------------------------------
+def set_inputs(lanes, kinds, offsets, delays):
+    return {lane: phy_input(lane_stream(lane, kinds), offsets[k], delays[k])
+            for k, lane in enumerate(lanes)}
+
+
+def observe(prediction, lanes, **options):
+    lead = rm.own_idle(5)
+    return {lane: rm.forward(prediction, lane, lead=lead, **options)
+            for lane in lanes}
+
+
+def test_symmetric_forwarding_with_skew():
+    kinds = traffic_kinds(80)
+    inputs = set_inputs([2, 3, 4, 5], kinds, [0, 13, 50, 63], [0, 16, 37, 5])
+    prediction = rm.predict(inputs, rm.Config())
+    assert prediction.sets["up"].members == [4, 5]
+    assert prediction.sets["down"].offsets == {2: 1, 3: 0}
+    observed = observe(prediction, [0, 1, 6, 7])
+    assert rm.check(prediction, observed) == []
+    first = rm.split_codewords(observed[6])[1][5]
+    assert first.kind in (D, I)
+
+
+def test_asymmetric_forwarding():
+    kinds = traffic_kinds(70)
+    inputs = set_inputs([3, 4, 5, 6], kinds, [8, 0, 21, 44], [3, 20, 0, 40])
+    prediction = rm.predict(inputs, rm.Config(asym=True))
+    assert prediction.sets["up"].members == [4, 5, 6]
+    observed = observe(prediction, [0, 1, 2, 7])
+    assert rm.check(prediction, observed) == []
+
+
+def test_crossbar_permutation():
+    kinds = traffic_kinds(40)
+    inputs = set_inputs([4, 5], kinds, [0, 0], [0, 0])
+    swapped = rm.Config(xbar_map=0xE4E1)
+    prediction = rm.predict(inputs, swapped)
+    observed = observe(prediction, [0, 1])
+    assert rm.check(prediction, observed) == []
+    straight = rm.predict(inputs, rm.Config())
+    assert rm.check(straight, observed) != []
+
+
+def test_skip_drop_and_repeat_are_allowed_on_the_whole_set():
+    kinds = traffic_kinds(100)
+    inputs = set_inputs([4, 5], kinds, [3, 4], [0, 9])
+    prediction = rm.predict(inputs, rm.Config())
+    observed = observe(prediction, [0, 1], drops=(0,), repeats=(1,))
+    assert rm.check(prediction, observed) == []
+
+
+def test_both_skips_of_a_group_dropped_fails():
+    kinds = traffic_kinds(100)
+    inputs = set_inputs([4, 5], kinds, [3, 4], [0, 9])
+    prediction = rm.predict(inputs, rm.Config())
+    observed = {}
+    for lane in (0, 1):
+        words = rm.forward(prediction, lane, lead=rm.own_idle(5))
+        start, seen = rm.split_codewords(words)
+        first_skip = next(k for k, item in enumerate(seen) if item.kind == S)
+        kept = seen[:first_skip] + seen[first_skip + 2:]
+        observed[lane] = rm.flatten(kept)
+    errors = rm.check(prediction, observed)
+    assert any("lane 0" in text for text in errors)
+
+
+def test_drop_on_one_lane_only_fails():
+    kinds = traffic_kinds(100)
+    inputs = set_inputs([4, 5], kinds, [3, 4], [0, 9])
+    prediction = rm.predict(inputs, rm.Config())
+    observed = {0: rm.forward(prediction, 0, drops=(1,), lead=rm.own_idle(5)),
+                1: rm.forward(prediction, 1, lead=rm.own_idle(5))}
+    errors = rm.check(prediction, observed)
+    assert any(text.startswith("up:") for text in errors)
+
+
+def test_changed_payload_fails():
+    kinds = traffic_kinds(40)
+    inputs = set_inputs([4, 5], kinds, [0, 0], [0, 0])
+    prediction = rm.predict(inputs, rm.Config())
+    observed = observe(prediction, [0, 1])
+    observed[1][5 * 16 + 16 * 3 + 7] ^= 1 << 40
+    assert rm.check(prediction, observed) == ["lane 1 does not follow its source lane 5"]
+
+
+def test_receiving_lane_must_send_zero():
+    prediction = rm.predict({}, rm.Config())
+    assert rm.check(prediction, {4: [0] * 32}) == []
+    assert rm.check(prediction, {4: [0] * 31 + [1]}) == ["lane 4 receives but transmits"]
+
+
+def test_deskew_on_an_idle_start():
+    kinds = [I] * 60
+    inputs = set_inputs([4, 5], kinds, [11, 0], [0, 2 * 16 + 5])
+    prediction = rm.predict(inputs, rm.Config())
+    assert prediction.sets["up"].offsets == {4: 2, 5: 0}
+    observed = observe(prediction, [0, 1])
+    assert rm.check(prediction, observed) == []
+
+
+def test_deskew_ignores_skip_headers():
+    kinds = [D] * 5 + [S, S] + [D] * 40
+    late = 6 * 16
+    inputs = {4: phy_input(lane_stream(4, kinds), 0, 0),
+              5: phy_input(lane_stream(5, kinds)[3:], 0, late)}
+    prediction = rm.predict(inputs, rm.Config())
+    assert prediction.sets["up"].offsets == {4: 3, 5: 0}
+    observed = observe(prediction, [0, 1])
+    assert rm.check(prediction, observed) == []
+
+
+def test_lane_beyond_the_offset_limit_is_not_joined():
+    kinds = [D] * 60
+    near = set_inputs([4, 5], kinds, [0, 0], [0, 4 * 16])
+    far = set_inputs([4, 5], kinds, [0, 0], [0, 5 * 16])
+    assert rm.predict(near).sets["up"].members == [4, 5]
+    result = rm.predict(far).sets["up"]
+    assert result.members == [5] and result.excluded == [4]
+
+
+def test_manual_offsets():
+    kinds = [D] * 40
+    inputs = set_inputs([4, 5], kinds, [0, 0], [0, 16])
+    config = rm.Config(offsets={4: 1, 5: 0})
+    prediction = rm.predict(inputs, config)
+    assert prediction.sets["up"].offsets == {4: 1, 5: 0}
+    observed = observe(prediction, [0, 1])
+    assert rm.check(prediction, observed) == []
+
+
+def test_rejoin_after_lock_loss_with_fillers():
+    kinds = traffic_kinds(60)
+    lost = rm.flatten(lane_stream(4, kinds))
+    for index in range(10 * 16, 16 * 16):
+        lost[index] = 0
+    inputs = {4: rm.to_phy(lost, 21), 5: phy_input(lane_stream(5, kinds), 2)}
+    prediction = rm.predict(inputs, rm.Config())
+    assert len(prediction.segments[4]) == 2
+
+    partner = [token for token in prediction.tx[1] if isinstance(token, rm.Codeword)]
+    tokens = prediction.tx[0]
+    gap = tokens.index(rm.GAP_ANY, 1)
+    before = tokens[1:gap]
+    after = [token for token in tokens[gap + 1:] if isinstance(token, rm.Codeword)]
+    rejoin = next(k for k, item in enumerate(partner)
+                  if (item.seq, item.kind) == (after[0].seq, after[0].kind))
+    fillers = [rm.filler(item) for item in partner[len(before):rejoin]]
+    lane0 = before + fillers + after[:len(partner) - rejoin]
+
+    lead = rm.own_idle(3)
+    observed = {0: rm.flatten(lead + lane0), 1: rm.flatten(lead + partner)}
+    assert rm.check(prediction, observed) == []
+
+    wrong = [rm.codeword(item.seq + 1, item.kind) if item in fillers else item
+             for item in lane0]
+    observed[0] = rm.flatten(lead + wrong)
+    assert rm.check(prediction, observed) != []
+
+
+# ----------------------------------------------------------------------------
+# Cases written for the project
+# ----------------------------------------------------------------------------
+CASES = sorted((ROOT / "tests" / "cases").glob("model_*.json"))
+
+
+@pytest.mark.parametrize("path", CASES, ids=[path.stem for path in CASES])
+def test_case_files(path):
+    case = json.loads(path.read_text())
+    kinds = [{"D": D, "I": I, "S": S}[letter] for letter in case["kinds"]]
+    lanes = [int(lane) for lane in case["lanes"]]
+    inputs = set_inputs(lanes, kinds,
+                        [case["lanes"][str(lane)]["bit_offset"] for lane in lanes],
+                        [case["lanes"][str(lane)]["delay_words"] for lane in lanes])
+    config = rm.Config(asym=case["asym"], xbar_map=int(case["xbar_map"], 16))
+    prediction = rm.predict(inputs, config)
+    for name, members in case["members"].items():
+        assert prediction.sets[name].members == members
+    observed = observe(prediction, case["observe"], drops=tuple(case["drops"]),
+                       repeats=tuple(case["repeats"]))
+    assert rm.check(prediction, observed) == []
