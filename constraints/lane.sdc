@@ -41,6 +41,9 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 } else {
   set_case_analysis 1 [get_ports {scan_en test_mode}]
+  # The tester holds the raw receive reset high while shifting, because the
+  # bypass would otherwise clear the receive flops on every shift.
+  set_case_analysis 1 [get_ports rx_rst_n]
 }
 
 # ----------------------------------------------------------------------------
@@ -96,10 +99,9 @@ set_input_delay {*}$tx_edge -min   0 $tx_inputs
 # ----------------------------------------------------------------------------
 # Receive reset
 # ----------------------------------------------------------------------------
-# rx_rst_n is asynchronous and reaches the clear pins of the receive reset
-# synchronizer, or every receive flop through its bypass while shifting. It is
-# bounded at half a receive period, the top taking the other half, and has no
-# hold check against an asynchronous source.
+# rx_rst_n is asynchronous and reaches only the clear pins of the receive reset
+# synchronizer. It is bounded at half a receive period, the top taking the
+# other half, and has no hold check against an asynchronous source.
 set_max_delay [expr {$link_period / 2}] -ignore_clock_latency -from [get_ports rx_rst_n]
 set_false_path -hold -from [get_ports rx_rst_n]
 
@@ -125,15 +127,15 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]
 # Scan
 # ----------------------------------------------------------------------------
 # A chain may lie in any of the three domains, so each scan pin is timed
-# against all of them. Every shift clock has the same waveform, and a fifth of
-# the shift period is left to the tester on each side.
+# against all of them. Every shift clock has the same waveform, and the tester
+# takes 40% of the shift period on each side.
 set scan_inputs  [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 if {$mode eq "shift"} {
   foreach clock {core_clk rx_clk tx_clk} {
-    set_input_delay  -clock $clock -add_delay -max 2000 $scan_inputs
+    set_input_delay  -clock $clock -add_delay -max 4000 $scan_inputs
     set_input_delay  -clock $clock -add_delay -min    0 $scan_inputs
-    set_output_delay -clock $clock -add_delay -max 2000 $scan_outputs
+    set_output_delay -clock $clock -add_delay -max 4000 $scan_outputs
     set_output_delay -clock $clock -add_delay -min    0 $scan_outputs
   }
 } else {

@@ -57,6 +57,9 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
 } else {
   set_case_analysis 1 [get_ports {scan_en test_mode}]
+  # The tester holds every reset input high while shifting, because the
+  # bypass would otherwise clear the flops behind it on every shift.
+  set_case_analysis 1 [get_ports {core_rst_n rx_rst_n* tx_rst_n_a tx_rst_n_b hresetn}]
 }
 
 # ----------------------------------------------------------------------------
@@ -125,9 +128,8 @@ set_output_delay {*}$host_edge -min    0 $host_outputs
 # Resets
 # ----------------------------------------------------------------------------
 # Every reset port is asynchronous and reaches only the clear pins of its
-# synchronizer, or the flops behind it through the bypass while shifting.
-# Each is bounded at one period of its domain and has no hold check against
-# an asynchronous source.
+# synchronizer. Each is bounded at one period of its domain and has no hold
+# check against an asynchronous source.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay $link_period -ignore_clock_latency -from [get_ports {tx_rst_n_a tx_rst_n_b}]
 set_max_delay $host_period -ignore_clock_latency -from [get_ports hresetn]
@@ -162,8 +164,8 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk_*]
 # Scan
 # ----------------------------------------------------------------------------
 # Chains 8i to 8i+7 run in lane i and may lie in any of its domains, chains 64
-# to 79 at the top. Every shift clock has the same waveform, and a fifth of
-# the shift period is left to the tester on each side.
+# to 79 at the top. Every shift clock has the same waveform, and the tester
+# takes 40% of the shift period on each side.
 if {$mode eq "shift"} {
   set chains [llength [get_ports scan_in*]]
   for {set chain 0} {$chain < $chains} {incr chain} {
@@ -174,9 +176,9 @@ if {$mode eq "shift"} {
       set clocks {core_clk tx_clk_a tx_clk_b hclk}
     }
     foreach clock $clocks {
-      set_input_delay  -clock $clock -add_delay -max 2000 [get_ports "scan_in\[$chain\]"]
+      set_input_delay  -clock $clock -add_delay -max 4000 [get_ports "scan_in\[$chain\]"]
       set_input_delay  -clock $clock -add_delay -min    0 [get_ports "scan_in\[$chain\]"]
-      set_output_delay -clock $clock -add_delay -max 2000 [get_ports "scan_out\[$chain\]"]
+      set_output_delay -clock $clock -add_delay -max 4000 [get_ports "scan_out\[$chain\]"]
       set_output_delay -clock $clock -add_delay -min    0 [get_ports "scan_out\[$chain\]"]
     }
   }
