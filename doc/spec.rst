@@ -156,8 +156,9 @@ handshakes that the reset must clear: the synchronized reset reaching every
 flop of its own domain (including the regional gates opening), the reset
 state crossing into each partner domain (three cycles of the partner clock,
 one for phase and two for the synchronizer), the partner's hold state being
-registered and crossing back, and the pointers clearing. The minimum is about
-one and a half times that chain. Every clock of the domains that a reset
+registered and crossing back, and the pointers clearing. The minimum is at
+least one and a half times that chain, rounded up to one codeword (16 cycles)
+for the PHY clocks and to 8 cycles for ``hclk``. Every clock of the domains that a reset
 reaches must run during the reset. A crossing whose far clock is stopped (the
 unused receive crossing of a transmitting lane whose PHY gives no
 ``rx_clk``) stays held until that clock runs.
@@ -329,8 +330,8 @@ code that changes one bit at every step, the wrap included, so any even depth
 is safe. Each pointer crosses through a two-flop synchronizer, and the flags
 are computed after decoding. The flags are conservative. Empty may stay
 asserted and full may stay asserted for a few cycles after the other side has
-moved, and neither is ever late (the Async FIFO black-box specification,
-section 2.2.1, REQ-2 and REQ-7). A crossing may take 0, 1 or 2 extra cycles
+moved, and neither is ever late (the RAG-SVA case study of an asynchronous
+FIFO black-box specification, section 2.2.1, REQ-2 and REQ-7). A crossing may take 0, 1 or 2 extra cycles
 of the capturing clock because of metastability, which the unit test draws
 at random (Coverage of Meta-Stability Using Formal Verification in
 Asynchronous Gray Code FIFO, abstract). ``DEPTH`` is even and from 8 to 24,
@@ -481,11 +482,11 @@ Dimension           Derivation                               um
 =================== ======================================== ===========
 Width               2 x (4.0 + 81.0) + 40.0                  210.0
 Height              2 x 8.0 + 4 x 54.0 + 3 x 8.0             256.0
-Spine width         2 x (8.36 + 2 x 1.08) + 19.0             40.0
+Spine width         2 x (8.36 + 2 x 1.08) + 18.96            40.0
 =================== ======================================== ===========
 
 Each half of the spine takes one SRAM column (8.36 um with a 1.08 um halo on
-each side) and the spine centre keeps 19 um for the read logic, the crossbar
+each side) and the spine centre keeps about 19 um for the read logic, the crossbar
 and the trunk. The spine's area less the SRAM footprints is about 7,200 um2,
 so the top's estimated 2,800 um2 of cells start at about 38% (51% at the
 requirement's 16,000 cells), which leaves room for the trunk's wide wires and
