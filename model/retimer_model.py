@@ -102,16 +102,16 @@ def filler(reference):
 # ----------------------------------------------------------------------------
 # PHY word streams
 # ----------------------------------------------------------------------------
-def to_phy(words, bit_offset, lead=0):
+def to_phy(words, bit_offset, leading=0):
     """PHY words carrying an aligned stream that starts at bit_offset.
 
-    The low bit_offset bits of the first PHY word come from lead.
+    The low bit_offset bits of the first PHY word come from leading.
     """
     if bit_offset == 0:
         return [word & WORD_MASK for word in words]
     low_mask = (1 << bit_offset) - 1
     out = []
-    carry = lead & low_mask
+    carry = leading & low_mask
     for word in words:
         out.append(((word << bit_offset) | carry) & WORD_MASK)
         carry = word >> (64 - bit_offset)
@@ -519,13 +519,13 @@ def match_stream(stream, words):
     _, seen = split_codewords(words)
     tokens = _tokens(stream)
     count = len(seen)
-    lead = 1 if tokens and tokens[0] == GAP_IDLE else 0
-    body = tokens[lead:]
+    leading = 1 if tokens and tokens[0] == GAP_IDLE else 0
+    body = tokens[leading:]
     concrete = [index for index, token in enumerate(body)
                 if token not in (GAP_IDLE, GAP_ANY)][:LEAD_CODEWORDS]
     for begin in concrete or [0]:
         positions = {0}
-        if lead:
+        if leading:
             positions = _step(GAP_IDLE, positions, seen)
         for token in body[begin:]:
             positions = _step(token, positions, seen)
@@ -579,14 +579,14 @@ def check(prediction, observed):
     return errors
 
 
-def forward(prediction, tx_lane, drops=(), repeats=(), lead=None):
+def forward(prediction, tx_lane, drops=(), repeats=(), leading=None):
     """Transmitted words that a correct design could send on one lane.
 
     drops and repeats list skip runs, counted from 0 in the forwarded
-    stream, that lose or gain one codeword. lead is a list of codewords sent
+    stream, that lose or gain one codeword. leading is a list of codewords sent
     before the forwarded ones. Gaps of the prediction are left out.
     """
-    out = list(lead or [])
+    out = list(leading or [])
     run = 0
     for token in _tokens(prediction.tx[tx_lane]):
         if token in (GAP_IDLE, GAP_ANY):

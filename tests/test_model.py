@@ -186,8 +186,8 @@ def set_inputs(lanes, kinds, offsets, delays):
 
 
 def observe(prediction, lanes, **options):
-    lead = rm.own_idle(5)
-    return {lane: rm.forward(prediction, lane, lead=lead, **options)
+    leading = rm.own_idle(5)
+    return {lane: rm.forward(prediction, lane, leading=leading, **options)
             for lane in lanes}
 
 
@@ -237,7 +237,7 @@ def test_both_skips_of_a_group_dropped_fails():
     prediction = rm.predict(inputs, rm.Config())
     observed = {}
     for lane in (0, 1):
-        words = rm.forward(prediction, lane, lead=rm.own_idle(5))
+        words = rm.forward(prediction, lane, leading=rm.own_idle(5))
         start, seen = rm.split_codewords(words)
         first_skip = next(k for k, item in enumerate(seen) if item.kind == S)
         kept = seen[:first_skip] + seen[first_skip + 2:]
@@ -250,8 +250,8 @@ def test_drop_on_one_lane_only_fails():
     kinds = traffic_kinds(100)
     inputs = set_inputs([4, 5], kinds, [3, 4], [0, 9])
     prediction = rm.predict(inputs, rm.Config())
-    observed = {0: rm.forward(prediction, 0, drops=(1,), lead=rm.own_idle(5)),
-                1: rm.forward(prediction, 1, lead=rm.own_idle(5))}
+    observed = {0: rm.forward(prediction, 0, drops=(1,), leading=rm.own_idle(5)),
+                1: rm.forward(prediction, 1, leading=rm.own_idle(5))}
     errors = rm.check(prediction, observed)
     assert any(text.startswith("up:") for text in errors)
 
@@ -329,13 +329,13 @@ def test_rejoin_after_lock_loss_with_fillers():
     fillers = [rm.filler(item) for item in partner[len(before):rejoin]]
     lane0 = before + fillers + after[:len(partner) - rejoin]
 
-    lead = rm.own_idle(3)
-    observed = {0: rm.flatten(lead + lane0), 1: rm.flatten(lead + partner)}
+    leading = rm.own_idle(3)
+    observed = {0: rm.flatten(leading + lane0), 1: rm.flatten(leading + partner)}
     assert rm.check(prediction, observed) == []
 
     wrong = [rm.codeword(item.seq + 1, item.kind) if item in fillers else item
              for item in lane0]
-    observed[0] = rm.flatten(lead + wrong)
+    observed[0] = rm.flatten(leading + wrong)
     assert rm.check(prediction, observed) != []
 
 
