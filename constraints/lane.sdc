@@ -127,21 +127,19 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]
 # Scan
 # ----------------------------------------------------------------------------
 # A chain may lie in any of the three domains, so each scan pin is timed
-# against all of them. Every shift clock has the same waveform, and the tester
-# takes 40% of the shift period on each side.
+# against all of them. While shifting, every clock has the same waveform and
+# the tester takes 40% of the period on each side. In operation the pins are
+# idle and get the budget of the core interface.
+if {$mode eq "shift"} {
+  set scan_budget 4000
+} else {
+  set scan_budget 470
+}
 set scan_inputs  [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
-if {$mode eq "shift"} {
-  foreach clock {core_clk rx_clk tx_clk} {
-    set_input_delay  -clock $clock -add_delay -max 4000 $scan_inputs
-    set_input_delay  -clock $clock -add_delay -min    0 $scan_inputs
-    set_output_delay -clock $clock -add_delay -max 4000 $scan_outputs
-    set_output_delay -clock $clock -add_delay -min    0 $scan_outputs
-  }
-} else {
-  # The chains carry nothing in operation, since scan_en holds every scan
-  # flop on its functional input and the tester reads scan_out only while
-  # shifting.
-  set_false_path -from $scan_inputs
-  set_false_path -to   $scan_outputs
+foreach clock {core_clk rx_clk tx_clk} {
+  set_input_delay  -clock $clock -add_delay -max $scan_budget $scan_inputs
+  set_input_delay  -clock $clock -add_delay -min            0 $scan_inputs
+  set_output_delay -clock $clock -add_delay -max $scan_budget $scan_outputs
+  set_output_delay -clock $clock -add_delay -min            0 $scan_outputs
 }

@@ -163,29 +163,27 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk_*]
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-# Chains 8i to 8i+7 run in lane i and may lie in any of its domains, chains 64
-# to 79 at the top. Every shift clock has the same waveform, and the tester
-# takes 40% of the shift period on each side.
+# Chains 8i to 8i+7 run in lane i and may lie in any of its domains, and the
+# chains above them run at the top. While shifting, every clock has the same
+# waveform and the tester takes 40% of the period on each side. In operation
+# the pins are idle and get the budget of the lane's core interface.
 if {$mode eq "shift"} {
-  set chains [llength [get_ports scan_in*]]
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set lane [expr {$chain / 8}]
-    if {$lane < $lanes} {
-      set clocks [list core_clk rx_clk_$lane [expr {$lane < 4 ? "tx_clk_a" : "tx_clk_b"}]]
-    } else {
-      set clocks {core_clk tx_clk_a tx_clk_b hclk}
-    }
-    foreach clock $clocks {
-      set_input_delay  -clock $clock -add_delay -max 4000 [get_ports "scan_in\[$chain\]"]
-      set_input_delay  -clock $clock -add_delay -min    0 [get_ports "scan_in\[$chain\]"]
-      set_output_delay -clock $clock -add_delay -max 4000 [get_ports "scan_out\[$chain\]"]
-      set_output_delay -clock $clock -add_delay -min    0 [get_ports "scan_out\[$chain\]"]
-    }
-  }
+  set scan_budget 4000
 } else {
-  # The chains carry nothing in operation, since scan_en holds every scan
-  # flop on its functional input and the tester reads scan_out only while
-  # shifting.
-  set_false_path -from [get_ports scan_in*]
-  set_false_path -to   [get_ports scan_out*]
+  set scan_budget 470
+}
+set chains [llength [get_ports scan_in*]]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set lane [expr {$chain / 8}]
+  if {$lane < $lanes} {
+    set clocks [list core_clk rx_clk_$lane [expr {$lane < 4 ? "tx_clk_a" : "tx_clk_b"}]]
+  } else {
+    set clocks {core_clk tx_clk_a tx_clk_b hclk}
+  }
+  foreach clock $clocks {
+    set_input_delay  -clock $clock -add_delay -max $scan_budget [get_ports "scan_in\[$chain\]"]
+    set_input_delay  -clock $clock -add_delay -min            0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay -clock $clock -add_delay -max $scan_budget [get_ports "scan_out\[$chain\]"]
+    set_output_delay -clock $clock -add_delay -min            0 [get_ports "scan_out\[$chain\]"]
+  }
 }
