@@ -1,0 +1,398 @@
+# ----------------------------------------------------------------------------
+# clock_report.tcl  Clock insertion, skew and gate enable slack per region
+# ----------------------------------------------------------------------------
+proc setting {name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    if {$default eq ""} {
+        error "$name is not set"
+    }
+    return $default
+}
+
+proc fail_run {message} {
+    puts "CLOCK REPORT ERROR: $message"
+    exit 2
+}
+
+if {[catch {
+    set level  [setting CHECK_LEVEL]
+    set corner [setting CHECK_CORNER]
+    set mode   [setting CHECK_MODE func]
+    set sdc    [setting CHECK_SDC]
+    set libs   [setting CHECK_LIBS]
+} message]} {
+    fail_run $message
+}
+
+# Limits in ps, from the specification's clock targets
+set limit_insertion   595.0
+set limit_block_skew  100.0
+set limit_region_skew  80.0
+set limit_port_insertion 350.0
+set limit_port_skew    80.0
+
+set lane_count [expr {$level eq "retimer" ? 8 : 0}]
+set regions [list trunk]
+for {set i 0} {$i < $lane_count} {incr i} {
+    lappend regions lane$i
+}
+if {$level eq "retimer"} {
+    lappend regions down up
+} elseif {$level eq "lane"} {
+    set regions [list lane]
+} else {
+    fail_run "CHECK_LEVEL must be lane or retimer, not $level"
+}
+
+# ----------------------------------------------------------------------------
+# Design and parasitics
+# ----------------------------------------------------------------------------
+if {[catch {
+    foreach lib $libs {
+        read_liberty $lib
+    }
+
+    if {[info exists ::env(CHECK_DEF)] && $::env(CHECK_DEF) ne ""} {
+        # Before routing: the clock tree database, with wires estimated from placement
+        if {[info commands read_def] eq ""} {
+            error "a DEF needs the OpenROAD shell, and this is plain OpenSTA"
+        }
+        foreach lef [setting CHECK_LEFS] {
+            read_lef $lef
+        }
+        read_def $::env(CHECK_DEF)
+        source [setting CHECK_RC_SETUP]
+        set parasitics estimated
+    } else {
+        foreach netlist [setting CHECK_NETLISTS] {
+            read_verilog $netlist
+        }
+        link_design $level
+        read_spef [setting CHECK_SPEF]
+        for {set i 0} {$i < $lane_count} {incr i} {
+            read_spef -path u_lane$i [setting CHECK_LANE_SPEF]
+        }
+        set parasitics extracted
+    }
+} message]} {
+    fail_run "cannot read the design: $message"
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE   $mode
+set ::SIGNOFF_CORNER $corner
+set ::SIGNOFF_ROLE   [expr {$corner eq "FF" ? "fast" : "slow"}]
+set ::env(SIGNOFF_MODE)   $::SIGNOFF_MODE
+set ::env(SIGNOFF_CORNER) $::SIGNOFF_CORNER
+set ::env(SIGNOFF_ROLE)   $::SIGNOFF_ROLE
+if {[catch {read_sdc $sdc} message]} {
+    fail_run "cannot read $sdc: $message"
+}
+if {[info exists parasitics] && $parasitics eq "estimated"} {
+    estimate_parasitics -placement
+}
+set_propagated_clock [all_clocks]
+
+# Pin arrivals read before the first full timing update crash the timer
+report_worst_slack -max
+report_worst_slack -min
+
+# ----------------------------------------------------------------------------
+# Clock network tracing
+# ----------------------------------------------------------------------------
+proc number {value what} {
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+        error "$what has no usable value ($value)"
+    }
+    return $value
+}
+
+proc port_net {name} {
+    set pin [[sta::top_instance] find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+        error "no port $name"
+    }
+    return [list $pin [[$pin term] net]]
+}
+
+proc lane_of {pin} {
+    if {[regexp {^u_lane([0-7])/} [get_full_name $pin] -> lane]} {
+        return $lane
+    }
+    return ""
+}
+
+# Walks a clock net through buffers, inverters and clock gates. Returns the
+# sinks as {pin region parity}, the gates as {region instance}, and for each
+# lane the pin that drives its partition pin. A gate named u_cg_* on the
+# trunk opens its own region; any other gate stays in the region it is in.
+proc trace_clock {root_pin root_net root_region} {
+    set sinks {}
+    set gates {}
+    set entries [dict create]
+    set others {}
+    set nets {}
+    set queue [list [list $root_net $root_pin $root_region 0]]
+    set seen [dict create]
+
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue item]
+        lassign $item net driver region parity
+        # Dummy loads that the tree builder adds drive nothing
+        if {$net eq "NULL"} {
+            continue
+        }
+        set key [get_full_name $net]
+        if {[dict exists $seen $key]} {
+            continue
+        }
+        dict set seen $key 1
+        lappend nets $net
+
+        set driver_lane [lane_of $driver]
+        foreach load [sta::net_load_pins $net] {
+            if {[$load is_top_level_port]} {
+                lappend others [get_full_name $load]
+                continue
+            }
+            set lane [lane_of $load]
+            if {$lane ne "" && $lane ne $driver_lane && ![dict exists $entries $lane]} {
+                dict set entries $lane [list $driver $parity]
+            }
+
+            set instance [$load instance]
+            set cell [$instance liberty_cell]
+            if {$cell eq "NULL" || $cell eq ""} {
+                lappend others [get_full_name $load]
+                continue
+            }
+            set cell_name [$cell name]
+            set port_name [$load port_name]
+
+            if {[string match ICG* $cell_name]} {
+                if {$port_name ne "CLK"} {
+                    lappend others [get_full_name $load]
+                    continue
+                }
+                set name [get_full_name $instance]
+                set next $region
+                if {$region eq "trunk" && [regexp {u_cg_(lane[0-7]|down|up)\M} $name -> gate_region]} {
+                    set next $gate_region
+                }
+                lappend gates [list $next $instance]
+                set output [$instance find_pin GCLK]
+                lappend queue [list [$output net] $output $next $parity]
+            } elseif {[$cell is_buffer] || [$cell is_inverter]} {
+                set next_parity [expr {[$cell is_inverter] ? 1 - $parity : $parity}]
+                foreach pin [get_pins -of_objects $instance -filter "direction == output"] {
+                    lappend queue [list [$pin net] $pin $region $next_parity]
+                }
+            } elseif {[get_property $load is_register_clock] || [get_property $load is_clock]} {
+                lappend sinks [list $load $region $parity]
+            } else {
+                lappend others [get_full_name $load]
+            }
+        }
+    }
+    return [list $sinks $gates $entries $others $nets]
+}
+
+# Arrival of the edge at a driver that becomes a rising edge at the sink. A
+# port counts from its clock edge, because the timer has no arrival for it.
+proc edge_arrival {pin driver_parity sink_parity} {
+    if {[$pin is_top_level_port]} {
+        return 0.0
+    }
+    set edge [expr {$driver_parity == $sink_parity ? "rise" : "fall"}]
+    return [number [get_property $pin arrival_max_$edge] "arrival at [get_full_name $pin]"]
+}
+
+proc unannotated {nets} {
+    set missing {}
+    foreach net $nets {
+        set highest [$net highest_connected_net]
+        if {[$net wire_capacitance [sta::cmd_scene] max] <= 0.0
+            && [$highest wire_capacitance [sta::cmd_scene] max] <= 0.0} {
+            lappend missing [get_full_name $net]
+        }
+    }
+    return $missing
+}
+
+set failures 0
+set problems {}
+
+proc judge {value limit} {
+    if {$value <= $limit} {
+        return pass
+    }
+    incr ::failures
+    return FAIL
+}
+
+# ----------------------------------------------------------------------------
+# core_clk by region
+# ----------------------------------------------------------------------------
+if {[catch {
+    lassign [port_net core_clk] core_pin core_net
+    set root_region [expr {$level eq "lane" ? "lane" : "trunk"}]
+    lassign [trace_clock $core_pin $core_net $root_region] sinks gates entries others nets
+    set core_ref [edge_arrival $core_pin 0 0]
+
+    foreach region $regions {
+        set arrivals($region) {}
+    }
+    foreach sink $sinks {
+        lassign $sink pin region parity
+        set arrival [expr {[edge_arrival $pin 0 0] - $core_ref}]
+        lappend arrivals($region) $arrival
+    }
+    set missing [unannotated $nets]
+} message]} {
+    fail_run "core_clk: $message\n$::errorInfo"
+}
+
+puts ""
+puts "core_clk at $corner, $mode mode, $parasitics parasitics, from the block pin (ps)"
+puts [format "%-8s %7s %9s %9s %8s %8s %8s  %s" region sinks earliest latest skew "skew lim" "ins lim" result]
+set all_arrivals {}
+foreach region $regions {
+    set values $arrivals($region)
+    if {[llength $values] == 0} {
+        puts [format "%-8s %7d %9s %9s %8s %8.0f %8.0f  FAIL  no sinks found" $region 0 - - - $limit_region_skew $limit_insertion]
+        incr failures
+        continue
+    }
+    set values [lsort -real $values]
+    set earliest [lindex $values 0]
+    set latest [lindex $values end]
+    set skew [expr {$latest - $earliest}]
+    set result pass
+    if {[judge $skew $limit_region_skew] ne "pass" | [judge $latest $limit_insertion] ne "pass"} {
+        set result FAIL
+    }
+    puts [format "%-8s %7d %9.1f %9.1f %8.1f %8.0f %8.0f  %s" $region [llength $values] $earliest $latest $skew $limit_region_skew $limit_insertion $result]
+    set all_arrivals [concat $all_arrivals $values]
+}
+if {[llength $all_arrivals] > 0} {
+    set all_arrivals [lsort -real $all_arrivals]
+    set skew [expr {[lindex $all_arrivals end] - [lindex $all_arrivals 0]}]
+    set result [judge $skew $limit_block_skew]
+    puts [format "%-8s %7d %9.1f %9.1f %8.1f %8.0f %8s  %s" block [llength $all_arrivals] [lindex $all_arrivals 0] [lindex $all_arrivals end] $skew $limit_block_skew - $result]
+}
+if {[llength $others] > 0} {
+    puts "  [llength $others] clock loads that are neither sinks nor tree cells, first: [lrange $others 0 2]"
+}
+if {$parasitics eq "extracted" && [llength $missing] > 0} {
+    puts "  FAIL  [llength $missing] clock nets carry no parasitics, first: [lrange $missing 0 2]"
+    incr failures
+}
+
+# ----------------------------------------------------------------------------
+# Regional gate enables
+# ----------------------------------------------------------------------------
+if {$level eq "retimer"} {
+    puts ""
+    puts "Regional gate enables at $corner, propagated clocks (ps)"
+    puts [format "%-11s %-36s %9s %9s  %s" gate cell setup hold result]
+    foreach region [lrange $regions 1 end] {
+        set found {}
+        foreach gate $gates {
+            if {[lindex $gate 0] eq $region && [regexp {u_cg_} [get_full_name [lindex $gate 1]]]} {
+                lappend found [lindex $gate 1]
+            }
+        }
+        if {[llength $found] != 1} {
+            puts [format "%-11s %-36s %9s %9s  FAIL  %d gates found on the trunk" u_cg_$region - - - [llength $found]]
+            incr failures
+            continue
+        }
+        set instance [lindex $found 0]
+        set enable [$instance find_pin ENA]
+        if {[catch {
+            set setup [number [get_property $enable slack_max] "setup slack of [get_full_name $enable]"]
+            set hold [number [get_property $enable slack_min] "hold slack of [get_full_name $enable]"]
+        } message]} {
+            puts [format "%-11s %-36s %9s %9s  FAIL  %s" u_cg_$region [get_full_name $instance] - - $message]
+            incr failures
+            continue
+        }
+        set result pass
+        if {[judge [expr {-$setup}] 0.0] ne "pass" | [judge [expr {-$hold}] 0.0] ne "pass"} {
+            set result FAIL
+        }
+        puts [format "%-11s %-36s %9.1f %9.1f  %s" u_cg_$region [get_full_name $instance] $setup $hold $result]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# rx_clk and tx_clk inside the lane
+# ----------------------------------------------------------------------------
+if {$level eq "retimer"} {
+    set roots {}
+    for {set i 0} {$i < 8} {incr i} {
+        lappend roots "rx_clk\[$i\]"
+    }
+    lappend roots tx_clk_a tx_clk_b
+} else {
+    set roots [list rx_clk tx_clk]
+}
+
+puts ""
+puts "rx_clk and tx_clk at $corner, from the partition pin (ps)"
+puts [format "%-8s %-10s %7s %9s %9s %8s %8s %8s  %s" lane root sinks earliest latest skew "skew lim" "ins lim" result]
+foreach root $roots {
+    if {[catch {
+        lassign [port_net $root] root_pin root_net
+        lassign [trace_clock $root_pin $root_net lane] sinks gates entries others nets
+        set by_lane [dict create]
+        foreach sink $sinks {
+            lassign $sink pin region parity
+            set lane [lane_of $pin]
+            if {$level eq "lane"} {
+                set lane 0
+                set reference [edge_arrival $root_pin 0 $parity]
+            } elseif {$lane eq ""} {
+                continue
+            } else {
+                lassign [dict get $entries $lane] driver driver_parity
+                set reference [edge_arrival $driver $driver_parity $parity]
+            }
+            dict lappend by_lane $lane [expr {[edge_arrival $pin 0 0] - $reference}]
+        }
+    } message]} {
+        puts [format "%-8s %-10s %7s %9s %9s %8s %8.0f %8.0f  FAIL  %s" - $root - - - - $limit_port_skew $limit_port_insertion $message]
+        incr failures
+        continue
+    }
+    if {[dict size $by_lane] == 0} {
+        puts [format "%-8s %-10s %7d %9s %9s %8s %8.0f %8.0f  FAIL  no sinks inside a lane" - $root 0 - - - $limit_port_skew $limit_port_insertion]
+        incr failures
+        continue
+    }
+    foreach lane [lsort [dict keys $by_lane]] {
+        set values [lsort -real [dict get $by_lane $lane]]
+        set earliest [lindex $values 0]
+        set latest [lindex $values end]
+        set skew [expr {$latest - $earliest}]
+        set result pass
+        if {[judge $skew $limit_port_skew] ne "pass" | [judge $latest $limit_port_insertion] ne "pass"} {
+            set result FAIL
+        }
+        set name [expr {$level eq "lane" ? "lane" : "u_lane$lane"}]
+        puts [format "%-8s %-10s %7d %9.1f %9.1f %8.1f %8.0f %8.0f  %s" $name $root [llength $values] $earliest $latest $skew $limit_port_skew $limit_port_insertion $result]
+    }
+}
+
+puts ""
+if {$failures > 0} {
+    puts "CLOCK REPORT $corner: FAIL ($failures misses)"
+    exit 1
+}
+puts "CLOCK REPORT $corner: PASS"
+exit 0

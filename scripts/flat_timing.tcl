@@ -1,0 +1,154 @@
+# ----------------------------------------------------------------------------
+# flat_timing.tcl  Setup and hold per clock across the hierarchy
+# ----------------------------------------------------------------------------
+proc setting {name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    if {$default eq ""} {
+        error "$name is not set"
+    }
+    return $default
+}
+
+proc fail_run {message} {
+    puts "FLAT TIMING ERROR: $message"
+    exit 2
+}
+
+# A SPEF that names what the netlist lacks is only warned about, so the
+# messages are caught and any net or pin left out fails the run.
+proc read_parasitics {args} {
+    sta::redirect_string_begin
+    set failed [catch {read_spef {*}$args} message]
+    set text [sta::redirect_string_end]
+    puts -nonewline $text
+    if {$failed} {
+        error $message
+    }
+    set misses [regexp -all -line {^Warning.*(not found|unknown)} $text]
+    if {$misses > 0} {
+        error "[lindex $args end]: $misses names not found in the netlist"
+    }
+}
+
+if {[catch {
+    set level   [setting CHECK_LEVEL]
+    set corner  [setting CHECK_CORNER]
+    set mode    [setting CHECK_MODE func]
+    set sdc     [setting CHECK_SDC]
+    set libs    [setting CHECK_LIBS]
+    set netlists [setting CHECK_NETLISTS]
+    set spef    [setting CHECK_SPEF]
+} message]} {
+    fail_run $message
+}
+
+# ----------------------------------------------------------------------------
+# Netlists and parasitics
+# ----------------------------------------------------------------------------
+if {[catch {
+    foreach lib $libs {
+        read_liberty $lib
+    }
+    foreach netlist $netlists {
+        read_verilog $netlist
+    }
+    link_design $level
+    read_parasitics $spef
+    if {$level eq "retimer"} {
+        set lane_spef [setting CHECK_LANE_SPEF]
+        for {set i 0} {$i < 8} {incr i} {
+            read_parasitics -path u_lane$i $lane_spef
+        }
+    }
+} message]} {
+    fail_run "cannot read the design: $message"
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE   $mode
+set ::SIGNOFF_CORNER $corner
+set ::SIGNOFF_ROLE   [expr {$corner eq "FF" ? "fast" : "slow"}]
+set ::env(SIGNOFF_MODE)   $::SIGNOFF_MODE
+set ::env(SIGNOFF_CORNER) $::SIGNOFF_CORNER
+set ::env(SIGNOFF_ROLE)   $::SIGNOFF_ROLE
+if {[catch {read_sdc $sdc} message]} {
+    fail_run "cannot read $sdc: $message"
+}
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Worst slack per clock
+# ----------------------------------------------------------------------------
+proc worst_by_group {delay} {
+    set worst [dict create]
+    foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] {
+        set clock [get_property $path_end endpoint_clock]
+        set name [expr {$clock eq "" || $clock eq "NULL" ? "unclocked" : [get_property $clock full_name]}]
+        set slack [get_property $path_end slack]
+        if {![string is double -strict $slack]} {
+            error "slack of a $name path is not a number ($slack)"
+        }
+        if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+            dict set worst $name $slack
+        }
+    }
+    return $worst
+}
+
+if {[catch {
+    set setup [worst_by_group max]
+    set hold [worst_by_group min]
+} message]} {
+    fail_run "cannot time the design: $message"
+}
+
+set failures 0
+puts ""
+puts "Flat timing of $level at $corner, $mode mode, propagated clocks (ps)"
+puts [format "%-14s %10s %10s  %s" clock setup hold result]
+set clocks {}
+foreach clock [all_clocks] {
+    lappend clocks [get_property $clock full_name]
+}
+foreach clock [lsort $clocks] {
+    set text {}
+    foreach figure [list $setup $hold] {
+        if {[dict exists $figure $clock]} {
+            lappend text [format %10.1f [dict get $figure $clock]]
+        } else {
+            lappend text [format %10s -]
+        }
+    }
+    set result pass
+    foreach figure [list $setup $hold] {
+        if {[dict exists $figure $clock] && [dict get $figure $clock] < 0.0} {
+            set result FAIL
+        }
+    }
+    if {![dict exists $setup $clock] && ![dict exists $hold $clock]} {
+        set result "FAIL  no timed path"
+    }
+    if {$result ne "pass"} {
+        incr failures
+    }
+    puts [format "%-14s %s %s  %s" $clock {*}$text $result]
+}
+foreach figure [list $setup $hold] {
+    if {[dict exists $figure unclocked]} {
+        puts "  FAIL  paths that end on no clock: worst slack [dict get $figure unclocked]"
+        incr failures
+    }
+}
+
+puts ""
+if {$failures > 0} {
+    puts "FLAT TIMING $corner: FAIL ($failures misses)"
+    exit 1
+}
+puts "FLAT TIMING $corner: PASS"
+exit 0
