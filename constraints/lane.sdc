@@ -56,7 +56,12 @@ if {![info exists ::env(SDC_WITHOUT_DRIVERS)]} {
 }
 set_load 10 [all_inputs]
 set_load 10 [all_outputs]
-set_load 5  [get_ports {phy_rx_data* phy_rx_valid phy_tx_data*}]
+
+# The PHY load of 5 fF holds in operation. While shifting, the PHY pins take
+# the 10 fF of every other port.
+if {$mode eq "func"} {
+  set_load 5 [get_ports {phy_rx_data* phy_rx_valid phy_tx_data*}]
+}
 
 # ----------------------------------------------------------------------------
 # PHY receive, rx_clk
