@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------------
+# config.mk  Lane partition layout settings
+# ----------------------------------------------------------------------------
+# Read by the layout flow's Makefile. PROJECT_ROOT, FLOORPLAN_DIR and
+# SYNTH_DIR come from mk/flow.mk.
+FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+
+export DESIGN_NAME     = lane
+export DESIGN_NICKNAME = lane
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+export SYNTH_NETLIST_FILES ?= $(SYNTH_DIR)/lane/lane.v
+export SDC_FILE            ?= $(PROJECT_ROOT)/constraints/lane.sdc
+export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# The platform sets this list after the design's settings, so it is held with
+# override. DFFHQx4 and DFFLQx4 have no scan twin with the same output.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+include $(FLOORPLAN_DIR)/lane.mk
+export FLOORPLAN_DATA     = $(FLOORPLAN_DIR)/lane.tcl
+export TAPCELL_TCL        = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL            = $(FLOW_SCRIPTS)/lane_pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_PDN_TCL       = $(FLOW_SCRIPTS)/floorplan_done.tcl
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M5
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY                 = 0.65
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/pins.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_done.tcl
+export SKIP_REPORT_METRICS           = 1

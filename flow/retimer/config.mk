@@ -1,0 +1,69 @@
+# ----------------------------------------------------------------------------
+# config.mk  Retimer top layout settings
+# ----------------------------------------------------------------------------
+# Read by the layout flow's Makefile. PROJECT_ROOT, FLOORPLAN_DIR, SYNTH_DIR
+# and LANE_VIEWS come from mk/flow.mk.
+FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+
+export DESIGN_NAME     = retimer
+export DESIGN_NICKNAME = retimer
+export PLATFORM        = asap7
+
+# ----------------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------------
+export SYNTH_NETLIST_FILES ?= $(SYNTH_DIR)/retimer/retimer.v
+export SDC_FILE            ?= $(PROJECT_ROOT)/constraints/retimer.sdc
+export VERILOG_FILES       = $(SYNTH_NETLIST_FILES)
+
+# ----------------------------------------------------------------------------
+# Libraries, macros and corners
+# ----------------------------------------------------------------------------
+SRAM_VIEWS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SRAM_LIB   = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(SRAM_VIEWS) $(LANE_VIEWS)/lane.lef
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(LANE_VIEWS)/lane_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(LANE_VIEWS)/lane_fast.lib
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(LANE_VIEWS)/lane_slow.lib
+
+# The platform sets this list after the design's settings, so it is held with
+# override. DFFHQx4 and DFFLQx4 have no scan twin with the same output.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+include $(FLOORPLAN_DIR)/retimer.mk
+export FLOORPLAN_DATA      = $(FLOORPLAN_DIR)/retimer.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export MACRO_ROWS_HALO_X   = 2.0
+export MACRO_ROWS_HALO_Y   = 2.0
+export TAPCELL_TCL         = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL             = $(FLOW_SCRIPTS)/retimer_pdn.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_PDN_TCL        = $(FLOW_SCRIPTS)/floorplan_done.tcl
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+export IO_PLACER_H           = M4
+export IO_PLACER_V           = M5
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+# PHY ports run straight into the partitions across a strip without rows,
+# so the top puts no buffer on its ports.
+export DONT_BUFFER_PORTS             = 1
+export PLACE_DENSITY                 = 0.65
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/pins.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_done.tcl
+export SKIP_REPORT_METRICS           = 1

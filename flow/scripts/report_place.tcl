@@ -1,0 +1,68 @@
+# ----------------------------------------------------------------------------
+# report_place.tcl  Placed slack per clock, area and congestion
+# ----------------------------------------------------------------------------
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
+
+# Slow corner, 5% on-chip variation
+set corner slow
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+estimate_parasitics -placement
+
+set report [open $::env(REPORTS_DIR)/3_place_summary.rpt w]
+puts $report [format "%-12s %12s %12s %10s" clock "worst (ns)" "TNS (ns)" failing]
+set clock_names {}
+foreach clock [all_clocks] {
+  lappend clock_names [get_name $clock]
+}
+foreach clock [lsort $clock_names] {
+  set paths [find_timing_paths -path_group $clock -corner $corner -group_path_count 100000 \
+    -endpoint_path_count 1 -sort_by_slack]
+  set worst ""
+  set total 0.0
+  set failing 0
+  foreach path $paths {
+    set slack [get_property $path slack]
+    if { $worst eq "" || $slack < $worst } {
+      set worst $slack
+    }
+    if { $slack < 0 } {
+      set total [expr { $total + $slack }]
+      incr failing
+    }
+  }
+  if { $worst eq "" } {
+    puts $report [format "%-12s %12s %12s %10s" $clock - - -]
+    continue
+  }
+  set scale [expr { [sta::unit_scale time] / 1e-9 }]
+  puts $report [format "%-12s %12.3f %12.3f %10d" $clock [expr { $worst * $scale }] \
+    [expr { $total * $scale }] $failing]
+}
+
+# Area
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_area [expr { [ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]] }]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr { [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] }]
+  if { [$master isBlock] } {
+    set macro_area [expr { $macro_area + $area }]
+  } elseif { ![$master isFiller] } {
+    set cell_area [expr { $cell_area + $area }]
+  }
+}
+set die [$block getDieArea]
+puts $report [format "die            %.3f x %.3f um" [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
+puts $report [format "cell area      %.1f um2" $cell_area]
+puts $report [format "utilization    %.1f %%" [expr { 100.0 * $cell_area / ($core_area - $macro_area) }]]
+
+close $report
+
+# Congestion from a global route, read from the log
+source $::env(FASTROUTE_TCL)
+global_route -allow_congestion -verbose -congestion_report_file $::env(REPORTS_DIR)/3_place_congestion.rpt

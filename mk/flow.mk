@@ -1,0 +1,140 @@
+# ----------------------------------------------------------------------------
+# flow.mk  Floorplan, placement and partition views
+# ----------------------------------------------------------------------------
+FLOW_HOME     ?= /opt/orfs/flow
+FLOW_BUILD    := $(BUILD)/flow
+FLOW_DATA     := $(FLOW_BUILD)/floorplan
+FLOW_THREADS  := 4
+FLOW_PNR      ?= $(shell command -v openroad)
+FLOW_PICTURE  ?= $(shell command -v openroad)
+LANE_NETLIST  ?= $(BUILD)/synth/lane/lane.v
+LANE_SDC      ?= constraints/lane.sdc
+TOP_NETLIST   ?= $(BUILD)/synth/retimer/retimer.v
+TOP_SDC       ?= constraints/retimer.sdc
+LANE_RESULTS  := $(FLOW_BUILD)/lane/results/asap7/lane/base
+TOP_RESULTS   := $(FLOW_BUILD)/retimer/results/asap7/retimer/base
+LANE_VIEWS    := $(FLOW_BUILD)/lane/views
+KIT_LEF       := $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS  := $(KIT_LEF)/asap7_tech_1x_201209.lef $(wildcard $(KIT_LEF)/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(KIT_LEF)/fakeregfile_128x64.lef
+
+# Layout flow for one level: $(1) level, $(2) netlist, $(3) SDC
+flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	SYNTH_NETLIST_FILES=$(abspath $(2)) \
+	SDC_FILE=$(abspath $(3)) \
+	WORK_HOME=$(abspath $(FLOW_BUILD)/$(1)) \
+	PROJECT_ROOT=$(CURDIR) \
+	FLOORPLAN_DIR=$(abspath $(FLOW_DATA)) \
+	SYNTH_DIR=$(abspath $(BUILD)/synth) \
+	LANE_VIEWS=$(abspath $(LANE_VIEWS)) \
+	NUM_CORES=$(FLOW_THREADS) \
+	OPENROAD_EXE=$(FLOW_PNR)
+
+# Placement summary with the global route's overflow: $(1) level
+flow_summary = grep -h "GRT-9038\|GRT-0018" $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base/3_report.log \
+	>> $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base/3_place_summary.rpt && \
+	cat $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base/3_place_summary.rpt
+
+# A stage runs when the hash of its inputs differs from its stamp, so a
+# change anywhere upstream reaches it through the earlier stage's stamp.
+# $(1) stamp, $(2) inputs, $(3) commands
+define flow_stage
+	@mkdir -p $(dir $(1))
+	@hash=$$(sha256sum $(2) | sha256sum | cut -c1-64); \
+	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$hash" ]; then \
+	  echo "$(notdir $(1)): inputs unchanged"; \
+	else \
+	  rm -f $(1); \
+	  ( $(3) ) && echo $$hash > $(1); \
+	fi; \
+	test -f $(1)
+endef
+
+# ----------------------------------------------------------------------------
+# Lane
+# ----------------------------------------------------------------------------
+LANE_FLOORPLAN_INPUTS = $(LANE_NETLIST) $(LANE_SDC) flow/lane/config.mk \
+	$(FLOW_DATA)/lane.tcl $(FLOW_DATA)/lane.mk tools/flow.mk \
+	flow/scripts/tapcell.tcl flow/scripts/lane_pdn.tcl flow/scripts/scan_swap.tcl \
+	flow/scripts/floorplan_done.tcl
+LANE_PLACE_INPUTS = $(FLOW_BUILD)/lane/floorplan.hash flow/scripts/pins.tcl \
+	flow/scripts/scan_stitch.tcl flow/scripts/place_done.tcl flow/scripts/report_place.tcl
+LANE_VIEW_INPUTS = $(FLOW_BUILD)/lane/place.hash flow/scripts/abstract.tcl
+
+.PHONY: floorplan-lane place-lane views-lane picture-lane
+floorplan-lane:
+	@test -f $(LANE_NETLIST) || { echo "floorplan-lane: no netlist $(LANE_NETLIST)"; exit 1; }
+	$(PYTHON) flow/floorplan.py lane --netlist $(LANE_NETLIST) --out $(FLOW_DATA)
+	$(call flow_stage,$(FLOW_BUILD)/lane/floorplan.hash,$(LANE_FLOORPLAN_INPUTS), \
+	  mkdir -p $(LANE_RESULTS) && \
+	  cp $(LANE_NETLIST) $(LANE_RESULTS)/1_2_yosys.v && \
+	  cp $(LANE_SDC) $(LANE_RESULTS)/1_2_yosys.sdc && \
+	  $(call flow_make,lane,$(LANE_NETLIST),$(LANE_SDC)) do-1_synth && \
+	  $(call flow_make,lane,$(LANE_NETLIST),$(LANE_SDC)) do-floorplan)
+
+place-lane: floorplan-lane
+	$(call flow_stage,$(FLOW_BUILD)/lane/place.hash,$(LANE_PLACE_INPUTS), \
+	  $(call flow_make,lane,$(LANE_NETLIST),$(LANE_SDC)) do-place && \
+	  $(call flow_make,lane,$(LANE_NETLIST),$(LANE_SDC)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl \
+	    RUN_LOG_NAME_STEM=3_report && \
+	  $(call flow_summary,lane))
+
+views-lane: place-lane
+	$(call flow_stage,$(FLOW_BUILD)/lane/views.hash,$(LANE_VIEW_INPUTS), \
+	  $(call flow_make,lane,$(LANE_NETLIST),$(LANE_SDC)) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+	    RUN_LOG_NAME_STEM=3_abstract_slow && \
+	  $(call flow_make,lane,$(LANE_NETLIST),$(LANE_SDC)) run CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+	    RUN_LOG_NAME_STEM=3_abstract_fast && \
+	  mkdir -p $(LANE_VIEWS) && \
+	  cp $(LANE_RESULTS)/lane.lef $(LANE_RESULTS)/lane_slow.lib $(LANE_RESULTS)/lane_fast.lib $(LANE_VIEWS)/)
+
+picture-lane: place-lane
+	PICTURE_DEF=$(LANE_RESULTS)/3_place.def PICTURE_PNG=$(FLOW_BUILD)/lane/lane_place.png \
+	PICTURE_LEFS="$(PICTURE_LEFS)" QT_QPA_PLATFORM=offscreen \
+	  $(FLOW_PICTURE) -exit -no_splash -threads $(FLOW_THREADS) scripts/layout_picture.tcl
+
+# ----------------------------------------------------------------------------
+# Retimer
+# ----------------------------------------------------------------------------
+TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(TOP_SDC) flow/retimer/config.mk \
+	$(FLOW_DATA)/retimer.tcl $(FLOW_DATA)/retimer.mk tools/flow.mk $(FLOW_BUILD)/lane/views.hash \
+	flow/scripts/macro_place.tcl flow/scripts/tapcell.tcl flow/scripts/retimer_pdn.tcl \
+	flow/scripts/scan_swap.tcl flow/scripts/floorplan_done.tcl
+TOP_PLACE_INPUTS = $(FLOW_BUILD)/retimer/floorplan.hash flow/scripts/pins.tcl \
+	flow/scripts/scan_stitch.tcl flow/scripts/place_done.tcl flow/scripts/report_place.tcl
+
+.PHONY: floorplan-retimer place-retimer picture-retimer
+floorplan-retimer: views-lane
+	@test -f $(TOP_NETLIST) || { echo "floorplan-retimer: no netlist $(TOP_NETLIST)"; exit 1; }
+	$(PYTHON) flow/floorplan.py retimer --netlist $(TOP_NETLIST) --out $(FLOW_DATA)
+	$(call flow_stage,$(FLOW_BUILD)/retimer/floorplan.hash,$(TOP_FLOORPLAN_INPUTS), \
+	  mkdir -p $(TOP_RESULTS) && \
+	  cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v && \
+	  cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc && \
+	  $(call flow_make,retimer,$(TOP_NETLIST),$(TOP_SDC)) do-1_synth && \
+	  $(call flow_make,retimer,$(TOP_NETLIST),$(TOP_SDC)) do-floorplan)
+
+place-retimer: floorplan-retimer
+	$(call flow_stage,$(FLOW_BUILD)/retimer/place.hash,$(TOP_PLACE_INPUTS), \
+	  $(call flow_make,retimer,$(TOP_NETLIST),$(TOP_SDC)) do-place && \
+	  $(call flow_make,retimer,$(TOP_NETLIST),$(TOP_SDC)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl \
+	    RUN_LOG_NAME_STEM=3_report && \
+	  $(call flow_summary,retimer))
+
+picture-retimer: place-retimer
+	PICTURE_DEF=$(TOP_RESULTS)/3_place.def PICTURE_PNG=$(FLOW_BUILD)/retimer/retimer_place.png \
+	PICTURE_LEFS="$(PICTURE_LEFS) $(LANE_VIEWS)/lane.lef" QT_QPA_PLATFORM=offscreen \
+	  $(FLOW_PICTURE) -exit -no_splash -threads $(FLOW_THREADS) scripts/layout_picture.tcl
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan check
+# ----------------------------------------------------------------------------
+.PHONY: check-floorplan
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py lane --def $(LANE_RESULTS)/3_place.def \
+	  --floorplan-def $(LANE_RESULTS)/2_floorplan.def --data $(FLOW_DATA)/lane.json \
+	  --config flow/lane/config.mk --limits signoff/lane.limits.toml
+	$(PYTHON) scripts/check_floorplan.py retimer --def $(TOP_RESULTS)/3_place.def \
+	  --floorplan-def $(TOP_RESULTS)/2_floorplan.def --data $(FLOW_DATA)/retimer.json \
+	  --config flow/retimer/config.mk --limits signoff/retimer.limits.toml

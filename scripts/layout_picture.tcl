@@ -1,0 +1,19 @@
+# ----------------------------------------------------------------------------
+# layout_picture.tcl  Small PNG of a placed or routed level
+# ----------------------------------------------------------------------------
+# PICTURE_DEF, PICTURE_PNG and PICTURE_LEFS (technology LEF first) come
+# from the environment.
+foreach lef $::env(PICTURE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Cells, macros and straps, without the rails that would hide them
+set options {}
+foreach {control value} {
+  "Nets/Signal" false "Nets/Clock" false
+  "Layers/M1" false "Layers/M2" false
+} {
+  lappend options -display_option [list $control $value]
+}
+save_image -width 640 {*}$options $::env(PICTURE_PNG)
