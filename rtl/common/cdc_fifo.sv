@@ -1,0 +1,260 @@
+// ----------------------------------------------------------------------------
+// cdc_fifo.sv  Two-clock FIFO with cyclic Gray pointers
+// ----------------------------------------------------------------------------
+module cdc_fifo #(
+  parameter int WIDTH = 66,
+  parameter int DEPTH = 16
+) (
+  input  logic             wr_clk,
+  input  logic             wr_rst_n,
+  input  logic             wr_en,
+  input  logic [WIDTH-1:0] wr_data,
+  output logic             wr_full,
+  output logic             wr_empty,
+  output logic             wr_freed,
+  output logic             wr_ready,
+
+  input  logic             rd_clk,
+  input  logic             rd_rst_n,
+  input  logic             rd_en,
+  output logic [WIDTH-1:0] rd_data,
+  output logic             rd_empty,
+  output logic             rd_ready
+);
+
+  // --------------------------------------------------------------------------
+  // Pointer code
+  // --------------------------------------------------------------------------
+  // A pointer takes 2 x DEPTH states. They are the middle run of the reflected
+  // Gray code of PTR_BITS bits, whose first and last codes differ in the top
+  // bit alone, so the wrap is a single-bit step for any depth. Counts are kept
+  // in binary between FIRST and LAST, and the code crosses XORed with the code
+  // of FIRST so that a cleared synchronizer reads as position zero.
+  localparam int                  STATES    = 2 * DEPTH;
+  localparam int                  PTR_BITS  = $clog2(STATES);
+  localparam int                  ADDR_BITS = $clog2(DEPTH);
+  localparam int                  OFFSET    = (2 ** PTR_BITS - STATES) / 2;
+  localparam logic [PTR_BITS-1:0] FIRST     = PTR_BITS'(OFFSET);
+  localparam logic [PTR_BITS-1:0] LAST      = PTR_BITS'(OFFSET + STATES - 1);
+  localparam logic [PTR_BITS-1:0] CODE_MASK = FIRST ^ (FIRST >> 1);
+  localparam logic [ADDR_BITS-1:0] ADDR_LAST = ADDR_BITS'(DEPTH - 1);
+  localparam logic [PTR_BITS:0]   SPAN_UP   = (PTR_BITS + 1)'(DEPTH);
+  localparam logic [PTR_BITS:0]   SPAN_DOWN = (PTR_BITS + 1)'(2 ** (PTR_BITS + 1) - DEPTH);
+
+  function automatic logic [PTR_BITS-1:0] step(input logic [PTR_BITS-1:0] count);
+    logic [PTR_BITS-1:0] next;
+    if (count == LAST) begin
+      next = FIRST;
+    end else begin
+      next = count + 1'b1;
+    end
+    return next;
+  endfunction
+
+  function automatic logic [PTR_BITS-1:0] to_code(input logic [PTR_BITS-1:0] count);
+    return count ^ (count >> 1) ^ CODE_MASK;
+  endfunction
+
+  function automatic logic [PTR_BITS-1:0] from_code(input logic [PTR_BITS-1:0] code);
+    logic [PTR_BITS-1:0] gray;
+    logic [PTR_BITS-1:0] count;
+    gray = code ^ CODE_MASK;
+    count[PTR_BITS-1] = gray[PTR_BITS-1];
+    for (int i = PTR_BITS - 2; i >= 0; i--) begin
+      count[i] = count[i+1] ^ gray[i];
+    end
+    return count;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Reset exchange
+  // --------------------------------------------------------------------------
+  // A reset raises its side's request, which stays up until the other side
+  // acknowledges it. The acknowledge is raised on the same edge as the other
+  // side clears its pointers. Each side holds while it requests, while it sees
+  // a request and until it sees the acknowledge of its own request fall, so a
+  // pointer only jumps while the other side's pointer synchronizer is held
+  // clear and both ends leave hold with empty pointers.
+  //
+  // A request is raised only while the acknowledge is seen low, because an
+  // acknowledge still high from the last request would end the new one at
+  // once. A reset that ends inside that window needs no request, since the
+  // side has held with cleared pointers since its last request. The
+  // synchronizers below have no clear, since a local clear would hide the
+  // other side.
+  logic wr_request;
+  logic wr_ack;
+  logic rd_request;
+  logic rd_ack;
+  logic wr_peer_request;
+  logic wr_peer_ack;
+  logic rd_peer_request;
+  logic rd_peer_ack;
+  logic wr_hold;
+  logic wr_run;
+  logic wr_clear;
+  logic rd_hold;
+  logic rd_run;
+  logic rd_clear;
+
+  // Write side handshake
+  assign wr_hold  = !wr_rst_n | wr_request | wr_peer_request | wr_peer_ack;
+  assign wr_run   = !wr_hold;
+  assign wr_clear = (wr_request & wr_peer_ack) | wr_peer_request;
+
+  always_ff @(posedge wr_clk) begin
+    wr_request <= (!wr_rst_n & (wr_request | !wr_peer_ack)) | (wr_request & !wr_peer_ack);
+    wr_ack     <= wr_peer_request;
+  end
+
+  cdc_sync #(.WIDTH(2)) u_rd_state_sync (
+    .clk   (wr_clk),
+    .rst_n (1'b1),
+    .d     ({rd_request, rd_ack}),
+    .q     ({wr_peer_request, wr_peer_ack})
+  );
+
+  // Read side handshake
+  assign rd_hold  = !rd_rst_n | rd_request | rd_peer_request | rd_peer_ack;
+  assign rd_run   = !rd_hold;
+  assign rd_clear = (rd_request & rd_peer_ack) | rd_peer_request;
+
+  always_ff @(posedge rd_clk) begin
+    rd_request <= (!rd_rst_n & (rd_request | !rd_peer_ack)) | (rd_request & !rd_peer_ack);
+    rd_ack     <= rd_peer_request;
+  end
+
+  cdc_sync #(.WIDTH(2)) u_wr_state_sync (
+    .clk   (rd_clk),
+    .rst_n (1'b1),
+    .d     ({wr_request, wr_ack}),
+    .q     ({rd_peer_request, rd_peer_ack})
+  );
+
+  // --------------------------------------------------------------------------
+  // Write side
+  // --------------------------------------------------------------------------
+  logic [PTR_BITS-1:0] wr_count;
+  logic [PTR_BITS-1:0] wr_count_next;
+  logic [PTR_BITS-1:0] wr_code;
+  logic [DEPTH-1:0]    wr_slot;
+  logic [PTR_BITS-1:0] wr_peer_code;
+  logic [PTR_BITS-1:0] wr_peer_count;
+  logic [PTR_BITS-1:0] wr_freed_count;
+  logic [PTR_BITS:0]   wr_distance;
+  logic                wr_accept;
+  logic [WIDTH-1:0]    entries [DEPTH];
+  logic [PTR_BITS-1:0] rd_code;
+
+  // Read pointer into the write clock
+  cdc_sync #(.WIDTH(PTR_BITS)) u_rd_code_sync (
+    .clk   (wr_clk),
+    .rst_n (wr_run),
+    .d     (rd_code),
+    .q     (wr_peer_code)
+  );
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_hold) begin
+      wr_peer_count <= FIRST;
+    end else begin
+      wr_peer_count <= from_code(wr_peer_code);
+    end
+  end
+
+  // Flags from decoded pointers
+  assign wr_distance = {1'b0, wr_count} - {1'b0, wr_peer_count};
+  assign wr_full     = wr_hold | (wr_distance == SPAN_UP) | (wr_distance == SPAN_DOWN);
+  assign wr_empty    = wr_count == wr_peer_count;
+  assign wr_ready    = wr_run;
+  assign wr_accept   = wr_en & !wr_full;
+
+  // Write pointer
+  assign wr_count_next = step(wr_count);
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_clear) begin
+      wr_count <= FIRST;
+      wr_code  <= '0;
+      wr_slot  <= DEPTH'(1);
+    end else if (wr_accept) begin
+      wr_count <= wr_count_next;
+      wr_code  <= to_code(wr_count_next);
+      wr_slot  <= {wr_slot[DEPTH-2:0], wr_slot[DEPTH-1]};
+    end
+  end
+
+  // Storage
+  always_ff @(posedge wr_clk) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (wr_accept && wr_slot[i]) begin
+        entries[i] <= wr_data;
+      end
+    end
+  end
+
+  // Entries released by the reader
+  assign wr_freed = wr_run & (wr_freed_count != wr_peer_count);
+
+  always_ff @(posedge wr_clk) begin
+    if (wr_clear) begin
+      wr_freed_count <= FIRST;
+    end else if (wr_freed) begin
+      wr_freed_count <= step(wr_freed_count);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read side
+  // --------------------------------------------------------------------------
+  logic [PTR_BITS-1:0]  rd_count;
+  logic [PTR_BITS-1:0]  rd_count_next;
+  logic [ADDR_BITS-1:0] rd_addr;
+  logic [PTR_BITS-1:0]  rd_peer_code;
+  logic [PTR_BITS-1:0]  rd_peer_count;
+  logic                 rd_accept;
+
+  // Write pointer into the read clock
+  cdc_sync #(.WIDTH(PTR_BITS)) u_wr_code_sync (
+    .clk   (rd_clk),
+    .rst_n (rd_run),
+    .d     (wr_code),
+    .q     (rd_peer_code)
+  );
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_hold) begin
+      rd_peer_count <= FIRST;
+    end else begin
+      rd_peer_count <= from_code(rd_peer_code);
+    end
+  end
+
+  // Flags from decoded pointers
+  assign rd_empty  = rd_hold | (rd_count == rd_peer_count);
+  assign rd_ready  = rd_run;
+  assign rd_accept = rd_en & !rd_empty;
+
+  // Read pointer
+  assign rd_count_next = step(rd_count);
+
+  always_ff @(posedge rd_clk) begin
+    if (rd_clear) begin
+      rd_count <= FIRST;
+      rd_code  <= '0;
+      rd_addr  <= '0;
+    end else if (rd_accept) begin
+      rd_count <= rd_count_next;
+      rd_code  <= to_code(rd_count_next);
+      if (rd_addr == ADDR_LAST) begin
+        rd_addr <= '0;
+      end else begin
+        rd_addr <= rd_addr + 1'b1;
+      end
+    end
+  end
+
+  // Head of the queue, shown ahead of the read
+  assign rd_data = entries[rd_addr];
+
+endmodule
