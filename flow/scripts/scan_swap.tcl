@@ -4,9 +4,13 @@
 source $::env(FLOORPLAN_DATA)
 
 # A flop is a synchronizer stage when its path holds a cdc_sync or rst_sync
-# instance. Those keep their own cells, so no chain reaches them.
+# instance, or when it carries the wrappers' register names stage1 and stage2.
+# Those keep their own cells, so no chain reaches them.
 proc synchronizer_flop { name } {
   set path [string map {. / \\ {}} $name]
+  if { [regexp {^stage[12]([^0-9]|$)} [lindex [split $path /] end]] } {
+    return 1
+  }
   foreach prefix $::floorplan_sync_paths {
     if { [string first "[string map {. / \\ {}} $prefix]/" $path] == 0 } {
       return 1
