@@ -81,6 +81,23 @@ if {[catch {read_sdc $sdc} message]} {
 }
 set_propagated_clock [all_clocks]
 
+# Crossings inside the lanes are bounded by the lane constraints, which name the
+# lane's own clocks. The same bound is set here on the top's names for them, so
+# that the flat session does not time the lane's synchronizer inputs as
+# synchronous paths between asynchronous clocks.
+if {$level eq "retimer"} {
+    set core [get_clocks core_clk]
+    set links [get_clocks {rx_clk_* tx_clk_*}]
+    set crossing_bound [get_property $core period]
+    foreach link $links {
+        set crossing_bound [expr {min($crossing_bound, [get_property $link period])}]
+    }
+    set_max_delay $crossing_bound -ignore_clock_latency -from $links -to $core
+    set_max_delay $crossing_bound -ignore_clock_latency -from $core -to $links
+    set_false_path -hold -from $links -to $core
+    set_false_path -hold -from $core -to $links
+}
+
 # ----------------------------------------------------------------------------
 # Worst slack per clock
 # ----------------------------------------------------------------------------
