@@ -213,9 +213,10 @@ class Flat:
             if child is None:
                 for pin, bits in connections.items():
                     nets = self.local(module, prefix, bits)
-                    if len(nets) > 1:
+                    # Macros such as the SRAM take buses, and no chain passes through them
+                    if len(nets) > 1 and "_ASAP7_75t_" in cell:
                         raise NetlistError(f"{path}: bus on the pin {pin} of the cell {cell}")
-                    if nets:
+                    if len(nets) == 1:
                         self.pins.append((cell, path, pin, nets[0]))
                 continue
             inner = f"{path}/"
