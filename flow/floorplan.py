@@ -2,14 +2,6 @@
 # ----------------------------------------------------------------------------
 # floorplan.py  Lane and die outlines, macro and pin places
 # ----------------------------------------------------------------------------
-"""Size the lane partition and the retimer die from synthesized netlists.
-
-    floorplan.py lane    --netlist LANE.v    --out DIR
-    floorplan.py retimer --netlist RETIMER.v --out DIR     (needs DIR/lane.json)
-
-Each run writes LEVEL.json (all figures), LEVEL.tcl (data for the flow's
-scripts), LEVEL.mk (outline for the flow's settings) and LEVEL.txt (summary).
-"""
 
 import argparse
 import glob
@@ -200,10 +192,14 @@ def count_cells(modules, top, sizes):
                     totals["scan_area"] += max(area, scan_area)
                 else:
                     totals["scan_area"] += area
-            else:
+            elif cell in (SRAM_CELL, LANE_CELL):
                 totals["macros"][cell] = totals["macros"].get(cell, 0) + 1
+            else:
+                totals["unknown"].add(cell)
 
     walk(top, "")
+    if totals["unknown"]:
+        sys.exit("floorplan.py: no LEF size for " + " ".join(sorted(totals["unknown"])[:8]))
     totals["scan_flop_area"] = scan_area
     totals["sync_paths"] = sync_paths
     return totals
@@ -334,11 +330,6 @@ def lane_plan(summary):
 # ----------------------------------------------------------------------------
 # Retimer
 # ----------------------------------------------------------------------------
-def lane_index(name):
-    numbers = re.findall(r"\d+", name)
-    return int(numbers[-1]) if numbers else None
-
-
 def top_port_for(lane, pin):
     """Top port joined to a lane's PHY pin: lane i owns bits 64i+63:64i."""
     match = re.fullmatch(r"(\w+)(?:\[(\d+)\])?", pin)

@@ -78,7 +78,8 @@ place-lane: floorplan-lane
 	  $(call flow_make,lane,$(LANE_NETLIST),$(LANE_SDC)) do-place && \
 	  $(call flow_make,lane,$(LANE_NETLIST),$(LANE_SDC)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl \
 	    RUN_LOG_NAME_STEM=3_report && \
-	  $(call flow_summary,lane))
+	  $(call flow_summary,lane) && \
+	  cp $(LANE_RESULTS)/3_place.def $(FLOW_BUILD)/lane/placed.def)
 
 views-lane: place-lane
 	$(call flow_stage,$(FLOW_BUILD)/lane/views.hash,$(LANE_VIEW_INPUTS), \
@@ -120,7 +121,8 @@ place-retimer: floorplan-retimer
 	  $(call flow_make,retimer,$(TOP_NETLIST),$(TOP_SDC)) do-place && \
 	  $(call flow_make,retimer,$(TOP_NETLIST),$(TOP_SDC)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl \
 	    RUN_LOG_NAME_STEM=3_report && \
-	  $(call flow_summary,retimer))
+	  $(call flow_summary,retimer) && \
+	  cp $(TOP_RESULTS)/3_place.def $(FLOW_BUILD)/retimer/placed.def)
 
 picture-retimer: place-retimer
 	PICTURE_DEF=$(TOP_RESULTS)/3_place.def PICTURE_PNG=$(FLOW_BUILD)/retimer/retimer_place.png \

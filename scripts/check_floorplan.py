@@ -2,15 +2,6 @@
 # ----------------------------------------------------------------------------
 # check_floorplan.py  Placed layout against floorplan and scan targets
 # ----------------------------------------------------------------------------
-"""Hold a placed level to its floorplan and scan targets.
-
-    check_floorplan.py lane    --def 3_place.def --floorplan-def 2_floorplan.def
-                               --data lane.json --config flow/lane/config.mk
-                               --limits signoff/lane.limits.toml
-    check_floorplan.py retimer ... [--lane-lef views/lane.lef]
-
-Exit 0 when every item passes; 1 when one fails or cannot be judged.
-"""
 
 import argparse
 import glob
@@ -20,7 +11,6 @@ import re
 import sys
 import tomllib
 
-START_UTILIZATION = 58.0
 UTILIZATION_BAND  = (56.5, 59.5)
 LANE_ASPECT       = 1.5
 ASPECT_BAND       = 0.02
@@ -320,7 +310,7 @@ def check_lane_pins(design, data):
 def check_top(design, data, cells):
     die = design["die"]
     components = design["components"]
-    lanes = sorted((name for name, part in components.items() if part["cell"] == "lane"), key=pin_index_name)
+    lanes = sorted((name for name, part in components.items() if part["cell"] == "lane"), key=natural)
     srams = sorted((name for name, part in components.items() if part["cell"] == "fakeregfile_128x64"),
                    key=natural)
     item("macros: eight partitions and eight SRAMs", len(lanes) == LANES and len(srams) == LANES,
@@ -428,8 +418,9 @@ def natural(name):
     return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", clean(name))]
 
 
-def pin_index_name(name):
-    return natural(name)
+def lane_number(name):
+    numbers = re.findall(r"\d+", clean(name))
+    return int(numbers[-1]) if numbers else None
 
 
 def check_scan(level, design, cells, data):
@@ -506,7 +497,7 @@ def check_scan(level, design, cells, data):
         for name, part in design["components"].items():
             if part["cell"] != "lane":
                 continue
-            lane = pin_index_name(name)[-2] if isinstance(pin_index_name(name)[-2], int) else None
+            lane = lane_number(name)
             for k in range(LANE_CHAINS):
                 bit = lane * LANE_CHAINS + k if lane is not None else -1
                 for direction in ("scan_in", "scan_out"):
