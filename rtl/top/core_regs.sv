@@ -7,7 +7,7 @@ module core_regs
   input  logic        clk,
   input  logic        rst_n,
 
-  // Access from the register bridge, read data one cycle later
+  // Access from the register bridge, read data two cycles later
   input  logic        reg_valid,
   input  logic        reg_write,
   input  logic [5:0]  reg_addr,
@@ -64,27 +64,51 @@ module core_regs
   // --------------------------------------------------------------------------
   // Write decode
   // --------------------------------------------------------------------------
-  logic       write_ctrl;
-  logic       write_start_fill;
-  logic       write_credits;
-  logic       write_lock_timeout;
-  logic       write_xbar_map;
-  logic       write_xbar_apply;
-  logic       write_drop_repeat;
-  logic [7:0] write_offset;
-  logic [7:0] write_lane_stat;
+  // Writes take effect one cycle after the access, so the address compare
+  // and the counter update each get a cycle of their own.
+  logic        write_ctrl;
+  logic        write_start_fill;
+  logic        write_credits;
+  logic        write_lock_timeout;
+  logic        write_xbar_map;
+  logic        write_xbar_apply;
+  logic        write_drop_repeat;
+  logic [7:0]  write_offset;
+  logic [7:0]  write_lane_stat;
+  logic [15:0] write_data;
+  logic        write_access;
 
-  always_comb begin
-    write_ctrl         = reg_valid && reg_write && (reg_addr == WORD_CTRL);
-    write_start_fill   = reg_valid && reg_write && (reg_addr == WORD_START_FILL);
-    write_credits      = reg_valid && reg_write && (reg_addr == WORD_CREDITS);
-    write_lock_timeout = reg_valid && reg_write && (reg_addr == WORD_LOCK_TIMEOUT);
-    write_xbar_map     = reg_valid && reg_write && (reg_addr == WORD_XBAR_MAP);
-    write_xbar_apply   = reg_valid && reg_write && (reg_addr == WORD_XBAR_APPLY);
-    write_drop_repeat  = reg_valid && reg_write && (reg_addr == WORD_DROP_REPEAT);
-    for (int i = 0; i < 8; i++) begin
-      write_offset[i]    = reg_valid && reg_write && (reg_addr == {OFFSET_BLOCK, 3'(i)});
-      write_lane_stat[i] = reg_valid && reg_write && (reg_addr == {LANE_STAT_BLOCK, 3'(i)});
+  assign write_access = reg_valid && reg_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ctrl         <= 1'b0;
+      write_start_fill   <= 1'b0;
+      write_credits      <= 1'b0;
+      write_lock_timeout <= 1'b0;
+      write_xbar_map     <= 1'b0;
+      write_xbar_apply   <= 1'b0;
+      write_drop_repeat  <= 1'b0;
+      write_offset       <= 8'd0;
+      write_lane_stat    <= 8'd0;
+    end else begin
+      write_ctrl         <= write_access && (reg_addr == WORD_CTRL);
+      write_start_fill   <= write_access && (reg_addr == WORD_START_FILL);
+      write_credits      <= write_access && (reg_addr == WORD_CREDITS);
+      write_lock_timeout <= write_access && (reg_addr == WORD_LOCK_TIMEOUT);
+      write_xbar_map     <= write_access && (reg_addr == WORD_XBAR_MAP);
+      write_xbar_apply   <= write_access && (reg_addr == WORD_XBAR_APPLY) && reg_wdata[0];
+      write_drop_repeat  <= write_access && (reg_addr == WORD_DROP_REPEAT);
+      for (int i = 0; i < 8; i++) begin
+        write_offset[i]    <= write_access && (reg_addr == {OFFSET_BLOCK, 3'(i)});
+        write_lane_stat[i] <= write_access && (reg_addr == {LANE_STAT_BLOCK, 3'(i)});
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_access) begin
+      write_data <= reg_wdata;
     end
   end
 
@@ -97,9 +121,9 @@ module core_regs
       ctrl_asym          <= 1'b0;
       ctrl_offset_manual <= 1'b0;
     end else if (write_ctrl) begin
-      ctrl_enable        <= reg_wdata[0];
-      ctrl_asym          <= reg_wdata[1];
-      ctrl_offset_manual <= reg_wdata[2];
+      ctrl_enable        <= write_data[0];
+      ctrl_asym          <= write_data[1];
+      ctrl_offset_manual <= write_data[2];
     end
   end
 
@@ -108,10 +132,10 @@ module core_regs
     if (!rst_n) begin
       start_fill <= START_FILL_LOW;
     end else if (write_start_fill) begin
-      if (reg_wdata[4:0] < START_FILL_LOW) begin
+      if (write_data[4:0] < START_FILL_LOW) begin
         start_fill <= START_FILL_LOW;
       end else begin
-        start_fill <= reg_wdata[4:0];
+        start_fill <= write_data[4:0];
       end
     end
   end
@@ -121,12 +145,12 @@ module core_regs
     if (!rst_n) begin
       credits <= 5'(CREDITS_DEFAULT);
     end else if (write_credits) begin
-      if (reg_wdata[4:0] == 5'd0) begin
+      if (write_data[4:0] == 5'd0) begin
         credits <= 5'd1;
-      end else if (reg_wdata[4:0] > CREDITS_MAX) begin
+      end else if (write_data[4:0] > CREDITS_MAX) begin
         credits <= CREDITS_MAX;
       end else begin
-        credits <= reg_wdata[4:0];
+        credits <= write_data[4:0];
       end
     end
   end
@@ -135,7 +159,7 @@ module core_regs
     if (!rst_n) begin
       lock_timeout <= 16'd1024;
     end else if (write_lock_timeout) begin
-      lock_timeout <= reg_wdata[15:0];
+      lock_timeout <= write_data[15:0];
     end
   end
 
@@ -144,24 +168,18 @@ module core_regs
     if (!rst_n) begin
       xbar_map <= 16'hE4E4;
     end else if (write_xbar_map) begin
-      xbar_map <= reg_wdata[15:0];
+      xbar_map <= write_data[15:0];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      xbar_apply <= 1'b0;
-    end else begin
-      xbar_apply <= write_xbar_apply && reg_wdata[0];
-    end
-  end
+  assign xbar_apply = write_xbar_apply;
 
   for (genvar i = 0; i < 8; i++) begin : g_offset
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         offset_prog[3*i +: 3] <= 3'd0;
       end else if (write_offset[i]) begin
-        offset_prog[3*i +: 3] <= reg_wdata[2:0];
+        offset_prog[3*i +: 3] <= write_data[2:0];
       end
     end
   end
@@ -242,57 +260,69 @@ module core_regs
   end
 
   // --------------------------------------------------------------------------
-  // Read data
+  // Read data, two cycles after the access
   // --------------------------------------------------------------------------
-  logic [31:0] read_value;
+  // The first stage selects among the fixed registers and among the eight
+  // lanes, and the second picks the block. Both run freely, because the
+  // bridge holds the address and takes the data on a fixed cycle.
+  logic [31:0] fixed_value;
+  logic [31:0] fixed_read;
+  logic [5:0]  offset_read;
+  logic [20:0] lane_stat_read;
+  logic [2:0]  block_read;
 
   always_comb begin
-    read_value = 32'd0;
+    fixed_value = 32'd0;
     case (reg_addr)
       WORD_CTRL: begin
-        read_value[2:0] = {ctrl_offset_manual, ctrl_asym, ctrl_enable};
+        fixed_value[2:0] = {ctrl_offset_manual, ctrl_asym, ctrl_enable};
       end
       WORD_STATUS: begin
-        read_value[4:0]   = {status_up_run, status_down_run, status_fail, status_busy, status_config};
-        read_value[15:8]  = lane_locked;
-        read_value[23:16] = lane_dir;
+        fixed_value[4:0]   = {status_up_run, status_down_run, status_fail, status_busy, status_config};
+        fixed_value[15:8]  = lane_locked;
+        fixed_value[23:16] = lane_dir;
       end
       WORD_START_FILL: begin
-        read_value[4:0] = start_fill;
+        fixed_value[4:0] = start_fill;
       end
       WORD_CREDITS: begin
-        read_value[4:0] = credits;
+        fixed_value[4:0] = credits;
       end
       WORD_LOCK_TIMEOUT: begin
-        read_value[15:0] = lock_timeout;
+        fixed_value[15:0] = lock_timeout;
       end
       WORD_XBAR_MAP: begin
-        read_value[15:0] = xbar_map;
+        fixed_value[15:0] = xbar_map;
       end
       WORD_DROP_REPEAT: begin
-        read_value = {drop_repeat_count[3], drop_repeat_count[2], drop_repeat_count[1], drop_repeat_count[0]};
+        fixed_value = {drop_repeat_count[3], drop_repeat_count[2], drop_repeat_count[1], drop_repeat_count[0]};
       end
       default: begin
-        if (reg_addr[5:3] == OFFSET_BLOCK) begin
-          read_value[2:0]  = offset_prog[3*reg_addr[2:0] +: 3];
-          read_value[10:8] = offset_force[3*reg_addr[2:0] +: 3];
-        end else if (reg_addr[5:3] == LANE_STAT_BLOCK) begin
-          read_value[7:0]   = hdr_err_count[reg_addr[2:0]];
-          read_value[15:8]  = align_err_count[reg_addr[2:0]];
-          read_value[16]    = lane_locked[reg_addr[2:0]];
-          read_value[17]    = overflow_seen[reg_addr[2:0]];
-          read_value[18]    = underflow_seen[reg_addr[2:0]];
-          read_value[21:20] = lane_state[2*reg_addr[2:0] +: 2];
-        end
+        fixed_value = 32'd0;
       end
     endcase
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      reg_rdata <= 32'd0;
-    end else if (reg_valid) begin
-      reg_rdata <= read_value;
+    fixed_read            <= fixed_value;
+    block_read            <= reg_addr[5:3];
+    offset_read[2:0]      <= offset_prog[3*reg_addr[2:0] +: 3];
+    offset_read[5:3]      <= offset_force[3*reg_addr[2:0] +: 3];
+    lane_stat_read[7:0]   <= hdr_err_count[reg_addr[2:0]];
+    lane_stat_read[15:8]  <= align_err_count[reg_addr[2:0]];
+    lane_stat_read[16]    <= lane_locked[reg_addr[2:0]];
+    lane_stat_read[17]    <= overflow_seen[reg_addr[2:0]];
+    lane_stat_read[18]    <= underflow_seen[reg_addr[2:0]];
+    lane_stat_read[20:19] <= lane_state[2*reg_addr[2:0] +: 2];
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_read == OFFSET_BLOCK) begin
+      reg_rdata <= {21'd0, offset_read[5:3], 5'd0, offset_read[2:0]};
+    end else if (block_read == LANE_STAT_BLOCK) begin
+      reg_rdata <= {10'd0, lane_stat_read[20:19], 1'b0, lane_stat_read[18:0]};
+    end else begin
+      reg_rdata <= fixed_read;
     end
   end
 

@@ -44,7 +44,8 @@ module reg_cdc (
   typedef enum logic [1:0] {
     CORE_IDLE   = 2'd0,
     CORE_ACCESS = 2'd1,
-    CORE_REPLY  = 2'd2
+    CORE_WAIT   = 2'd2,
+    CORE_REPLY  = 2'd3
   } core_state_t;
 
   core_state_t core_state;
@@ -161,6 +162,9 @@ module reg_cdc (
           end
         end
         CORE_ACCESS: begin
+          core_state <= CORE_WAIT;
+        end
+        CORE_WAIT: begin
           core_state <= CORE_REPLY;
         end
         default: begin
@@ -179,7 +183,13 @@ module reg_cdc (
     end
   end
 
-  assign reg_valid = (core_state == CORE_ACCESS);
+  always_ff @(posedge clk) begin
+    if (!rst_n || core_hold) begin
+      reg_valid <= 1'b0;
+    end else begin
+      reg_valid <= (core_state == CORE_IDLE) && (req_seen != ack_toggle);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (core_hold && hclk_hold_seen) begin
