@@ -36,13 +36,14 @@ flow_summary = grep -h "GRT-9038\|GRT-0018" $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/b
 	>> $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base/3_place_summary.rpt && \
 	cat $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base/3_place_summary.rpt
 
-# A stage runs when the hash of its inputs differs from its stamp, so a
-# change anywhere upstream reaches it through the earlier stage's stamp.
-# $(1) stamp, $(2) inputs, $(3) commands
+# A stage runs when the hash of its inputs differs from its stamp or its
+# product is missing, so a change anywhere upstream reaches it through the
+# earlier stage's stamp.
+# $(1) stamp, $(2) inputs, $(3) commands, $(4) product
 define flow_stage
 	@mkdir -p $(dir $(1))
 	@hash=$$(sha256sum $(2) | sha256sum | cut -c1-64); \
-	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$hash" ]; then \
+	if [ -f $(1) ] && [ -f $(4) ] && [ "$$(cat $(1))" = "$$hash" ]; then \
 	  echo "$(notdir $(1)): inputs unchanged"; \
 	else \
 	  rm -f $(1); \
@@ -71,7 +72,8 @@ floorplan-lane:
 	  cp $(LANE_NETLIST) $(LANE_RESULTS)/1_2_yosys.v && \
 	  cp $(LANE_SDC) $(LANE_RESULTS)/1_2_yosys.sdc && \
 	  $(call flow_make,lane,$(LANE_NETLIST),$(LANE_SDC)) do-1_synth && \
-	  $(call flow_make,lane,$(LANE_NETLIST),$(LANE_SDC)) do-floorplan)
+	  $(call flow_make,lane,$(LANE_NETLIST),$(LANE_SDC)) do-floorplan, \
+	  $(LANE_RESULTS)/2_floorplan.odb)
 
 place-lane: floorplan-lane
 	$(call flow_stage,$(FLOW_BUILD)/lane/place.hash,$(LANE_PLACE_INPUTS), \
@@ -79,7 +81,8 @@ place-lane: floorplan-lane
 	  $(call flow_make,lane,$(LANE_NETLIST),$(LANE_SDC)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl \
 	    RUN_LOG_NAME_STEM=3_report && \
 	  $(call flow_summary,lane) && \
-	  cp $(LANE_RESULTS)/3_place.def $(FLOW_BUILD)/lane/placed.def)
+	  cp $(LANE_RESULTS)/3_place.def $(FLOW_BUILD)/lane/placed.def, \
+	  $(LANE_RESULTS)/3_place.odb)
 
 views-lane: place-lane
 	$(call flow_stage,$(FLOW_BUILD)/lane/views.hash,$(LANE_VIEW_INPUTS), \
@@ -88,7 +91,8 @@ views-lane: place-lane
 	  $(call flow_make,lane,$(LANE_NETLIST),$(LANE_SDC)) run CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
 	    RUN_LOG_NAME_STEM=3_abstract_fast && \
 	  mkdir -p $(LANE_VIEWS) && \
-	  cp $(LANE_RESULTS)/lane.lef $(LANE_RESULTS)/lane_slow.lib $(LANE_RESULTS)/lane_fast.lib $(LANE_VIEWS)/)
+	  cp $(LANE_RESULTS)/lane.lef $(LANE_RESULTS)/lane_slow.lib $(LANE_RESULTS)/lane_fast.lib $(LANE_VIEWS)/, \
+	  $(LANE_VIEWS)/lane.lef)
 
 picture-lane: place-lane
 	PICTURE_DEF=$(LANE_RESULTS)/3_place.def PICTURE_PNG=$(FLOW_BUILD)/lane/lane_place.png \
@@ -114,7 +118,8 @@ floorplan-retimer: views-lane
 	  cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v && \
 	  cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc && \
 	  $(call flow_make,retimer,$(TOP_NETLIST),$(TOP_SDC)) do-1_synth && \
-	  $(call flow_make,retimer,$(TOP_NETLIST),$(TOP_SDC)) do-floorplan)
+	  $(call flow_make,retimer,$(TOP_NETLIST),$(TOP_SDC)) do-floorplan, \
+	  $(TOP_RESULTS)/2_floorplan.odb)
 
 place-retimer: floorplan-retimer
 	$(call flow_stage,$(FLOW_BUILD)/retimer/place.hash,$(TOP_PLACE_INPUTS), \
@@ -122,7 +127,8 @@ place-retimer: floorplan-retimer
 	  $(call flow_make,retimer,$(TOP_NETLIST),$(TOP_SDC)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place.tcl \
 	    RUN_LOG_NAME_STEM=3_report && \
 	  $(call flow_summary,retimer) && \
-	  cp $(TOP_RESULTS)/3_place.def $(FLOW_BUILD)/retimer/placed.def)
+	  cp $(TOP_RESULTS)/3_place.def $(FLOW_BUILD)/retimer/placed.def, \
+	  $(TOP_RESULTS)/3_place.odb)
 
 picture-retimer: place-retimer
 	PICTURE_DEF=$(TOP_RESULTS)/3_place.def PICTURE_PNG=$(FLOW_BUILD)/retimer/retimer_place.png \
