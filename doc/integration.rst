@@ -6,9 +6,9 @@ Laramie-RTM integration notes
 ========
 
 Laramie-RTM is the datapath of a USB4 v2 retimer in ASAP7, delivered as a
-hardened block of 210.0 x 256.0 um at the first floorplan (the Laramie-RTM
-specification, section 8, derives the size and the floorplan generator
-recomputes it from synthesis). It contains eight hardened lane partitions
+hardened block of about 205.6 x 257.0 um at the first floorplan (an
+estimate, which the floorplan generator recomputes from synthesis as the
+Laramie-RTM specification, section 8, describes). It contains eight hardened lane partitions
 and the top level. The ports, registers and behaviour at the ports are
 given in the Laramie-RTM interface specification. Which tool runs each step
 of the flow is listed in ``tools/README.rst``.

@@ -423,74 +423,68 @@ last two rows are set in section 6.
 8. Floorplan
 ============
 
+The floorplan generator computes every size below from the synthesized
+netlists, and the Laramie-RTM floorplan document gives its exact rounding,
+pin order and grids. The figures here are estimates from the unit cell
+counts of section 5 and set the first floorplan.
+
 8.1 Lane partition
 ------------------
 
-The partition is 1:1.5 (height to width) at 58% starting utilization, counted
-with every flop as its scan flop (SDFHx1, 0.3645 um2, against 0.2916 um2 for
-DFFHQNx1). Its size is derived from the synthesized cell area A as below, with
-the height rounded up to a whole number of 0.54 um rail pairs.
+The partition core is 1:1.5 (height to width) at 58% starting utilization,
+counted with every flop as its scan flop (SDFHx1, 0.3645 um2, against
+0.2916 um2 for DFFHQNx1). Its height is a whole number of 0.27 um rows, and a
+margin of 1.08 um on each side gives the outline.
 
 .. math::
 
    H = \sqrt{A / (0.58 \times 1.5)}, \qquad W = 1.5\,H
 
-============================================== ============= ===============
-Case                                           A (um2)       H x W (um)
-============================================== ============= ===============
-Unit estimate, 11,000 cells at 0.23 um2        2,500         54.0 x 81.0
-Requirement's estimate, 24,000 cells           5,450         79.4 x 119.1
-============================================== ============= ===============
+============================================== ============= =============== ===============
+Case                                           A (um2)       Core (um)       Outline (um)
+============================================== ============= =============== ===============
+Unit estimate, 11,000 cells at 0.23 um2        2,500         53.7 x 80.2     55.9 x 82.4
+Requirement's estimate, 24,000 cells           5,450         79.1 x 118.8    81.3 x 121.0
+============================================== ============= =============== ===============
 
-The unit estimate sets the first floorplan, and the floorplan generator
-recomputes every size from the first synthesis. Counting scan flops matters
-here. About 2,560 flops a lane gain 0.073 um2 each when swapped, about 187
-um2 or 13%, which would take a partition sized without them from 58% to
-about 66%.
+Counting scan flops matters here. About 2,560 flops a lane gain 0.073 um2
+each when swapped, about 187 um2 or 13%, which would take a partition sized
+without them from 58% to about 66%.
 
 Port A lanes use the partition as drawn and port B lanes use it mirrored
 about the vertical axis, so the outer edge is west for port A and east for
-port B. The pins are placed by edge as below (outer and inner as placed).
-
-=============== ==============================================================
-Edge            Pins
-=============== ==============================================================
-Outer           ``rx_clk``, ``rx_rst_n``, ``phy_rx_valid``, ``phy_rx_data``
-                (bit 0 southmost), ``tx_clk``, ``tx_rst_n``, ``tx_cw_start``,
-                ``phy_tx_data`` (bit 0 southmost), in that order from south
-                to north
-Inner           ``core_clk`` at mid-height, ``core_rst_n``, ``ctl_*``,
-                ``rx_*``, ``tx_*``, ``tx_credit``, ``stat_*``, ``scan_en``,
-                ``test_mode``, ``scan_in``, ``scan_out``
-North, south    none
-=============== ==============================================================
-
-The partition routes on M1 to M5, and its supply pins are its M5 straps.
+port B. The outer edge holds the PHY pins of both directions in bit order,
+with ``rx_clk`` and ``rx_rst_n`` at the middle of the receive bits and
+``tx_clk``, ``tx_rst_n`` and ``tx_cw_start`` at the middle of the transmit
+bits, so that the port registers need no long clock branch. The inner edge
+holds ``core_clk`` at its middle and every other pin (core-side words,
+control, status and scan). The north and south edges have no pins. The
+partition routes on M1 to M5, and its supply pins are its M5 straps.
 
 8.2 Die and spine
 -----------------
 
 The outline is a rectangle. Port A partitions stack on the west edge and port
-B partitions on the east edge, lane 0 and lane 4 southmost. Between each
-partition and the die edge is a 4 um strip that holds the PHY pins in lane
-order. The partitions of a stack are separated by 8 um channels (the
-requirement allows 12 um at most), and 8 um strips on the south and north
-edges hold the top's pins. The centre spine, 40 um wide, holds the top.
+B partitions on the east edge, lane 0 and lane 4 southmost. A 4 um strip
+between each partition and the die edge holds the PHY pins in lane order.
+The partitions of a stack are separated by 8 um channels (the requirement
+allows 12 um at most), and 4 um strips on the south and north edges hold the
+top's pins. The centre spine holds the top.
 
-=================== ======================================== ===========
-Dimension           Derivation                               um
-=================== ======================================== ===========
-Width               2 x (4.0 + 81.0) + 40.0                  210.0
-Height              2 x 8.0 + 4 x 54.0 + 3 x 8.0             256.0
-Spine width         2 x (8.36 + 2 x 1.08) + 18.96            40.0
-=================== ======================================== ===========
+Each half of the spine holds a column of four SRAMs with, from the partition
+toward the centre, a 2 um gap, the SRAM (8.36 um wide) and 3 um of room for
+the hold buffers in front of its pins, and 6 um is kept at the centre for the
+``core_clk`` trunk and its gates. The spine is the wider of that column
+figure and the width that holds the top's cells at 58% beside the SRAM
+keep-outs. The die sizes at the unit estimate are below.
 
-Each half of the spine takes one SRAM column (8.36 um with a 1.08 um halo on
-each side) and the spine centre keeps about 19 um for the read logic, the crossbar
-and the trunk. The spine's area less the SRAM footprints is about 7,200 um2,
-so the top's estimated 2,800 um2 of cells start at about 38% (51% at the
-requirement's 16,000 cells), which leaves room for the trunk's wide wires and
-the crossbar's 512 wires across the spine.
+=================== ======================================================= =============
+Dimension           Derivation                                              um (estimate)
+=================== ======================================================= =============
+Spine width         2 x (2 + 8.36 + 3) + 6, larger than the area figure     32.7
+Height              2 x 4 + 4 x 55.9 + 3 x 8, rounded up to 2.16 um          257.0
+Width               2 x (4 + 82.4) + 32.7, rounded up to 0.432 um            205.6
+=================== ======================================================= =============
 
 The west half of the spine is the down region. It holds port A's four SRAMs,
 their buffer writers and read logic, and the crossbar outputs toward port B.
@@ -504,15 +498,13 @@ The top's pins are placed as below.
 Edge            Pins
 =============== ==============================================================
 West, east      each lane's PHY pins, ``rx_clk[i]`` and ``rx_rst_n[i]`` at the
-                height of its partition. ``tx_clk_a`` and ``tx_rst_n_a``
-                (west), ``tx_clk_b`` and ``tx_rst_n_b`` (east) at the middle
-                of the port's stack, in the channel between lanes 1 and 2
-                (5 and 6)
-South           ``core_clk`` at the centre, ``core_rst_n``, ``lane_dir``,
-                ``lane_state``, ``scan_en``, ``test_mode``, ``scan_in``,
-                ``scan_out``
-North           ``hclk``, ``hresetn`` and the AHB-Lite signals, near
-                ``ahb_regs``
+                height of the partition's own pins. ``tx_clk_a`` and
+                ``tx_rst_n_a`` (west), ``tx_clk_b`` and ``tx_rst_n_b`` (east)
+                at the middle of the port's stack
+South           ``core_clk`` at the centre, and ``core_rst_n``, ``lane_dir``,
+                ``lane_state``, ``scan_en``, ``test_mode``, ``scan_in`` and
+                ``scan_out`` along the spine
+North           ``hclk``, ``hresetn`` and the AHB-Lite signals along the spine
 =============== ==============================================================
 
 The ``lane_dir`` and ``lane_state`` registers are placed beside their pins,
@@ -523,14 +515,13 @@ M7.
 8.3 SRAM placement
 ------------------
 
-Each SRAM (8.36 x 33.6 um, every signal pin on one 33.6 um edge) is placed
-at the height of its lane, centred on the partition's mid-height, with its pin
-edge facing the spine centre. Port A's SRAMs are therefore placed mirrored
-(MY) and port B's unmirrored (R0). The 28.4 um gaps between SRAMs of one
-column, and the 1.08 um halo, leave room for the buffer writers and for the
-hold buffers on the SRAM inputs. The SRAM's timing model is typical-only
-(0.7 V, 25 C, 218 ps clock to output), so every timing figure through an
-SRAM is an estimate.
+Each SRAM (8.36 x 33.6 um, every signal pin on one 33.6 um edge) is centred
+on its partition's height with its pin edge facing the spine centre. Port A's
+SRAMs are therefore placed mirrored (MY) and port B's unmirrored (R0). The
+hold buffers on the SRAM inputs, about five on each of some 80 switching
+inputs, fit in the 3 um room in front of the pins. The SRAM's timing model
+is typical-only (0.7 V, 25 C, 218 ps clock to output), so every timing
+figure through an SRAM is an estimate.
 
 9. Clocking and power
 =====================
