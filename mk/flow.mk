@@ -31,8 +31,8 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(FLOW_THREADS) \
 	OPENROAD_EXE=$(FLOW_PNR)
 
-# Placement summary with the global route's overflow: $(1) level
-flow_summary = grep -h "GRT-9038\|GRT-0018" $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base/3_report.log \
+# Placement summary with the global route's final congestion: $(1) level
+flow_summary = grep -h "^Total \|GRT-0018" $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base/3_report.log \
 	>> $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base/3_place_summary.rpt && \
 	cat $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base/3_place_summary.rpt
 
