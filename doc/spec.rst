@@ -603,7 +603,7 @@ specification, section 2).
 9.4 Power grid and IR drop
 --------------------------
 
-Each lane has M1 and M2 rails on every row pair and vertical M5 straps, which
+Each lane has M1 and M2 rails on every row and vertical M5 straps, which
 are its supply pins. The top adds horizontal M6 and vertical M7 straps over
 the whole die, dropped onto the lanes' M5 straps, and M5 straps over each
 SRAM, dropped onto the SRAM's M4 supply pins. The static drop limit of 3% per
