@@ -16,4 +16,4 @@ foreach {control value} {
 } {
   lappend options -display_option [list $control $value]
 }
-save_image -width 640 {*}$options $::env(PICTURE_PNG)
+save_image -width 480 {*}$options $::env(PICTURE_PNG)
