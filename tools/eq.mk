@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 # make eq-lane [EQ_LANE_NETLIST=placed netlist]
 
-EQ_LANE_NETLIST ?= $(SYNTH_DIR)/lane/lane.v
+EQ_LANE_NETLIST ?= $(BUILD)/synth/lane/lane.v
 EQ_LIBS = $(foreach vt,$(SYNTH_VTS),$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 
 # eqcheck refuses a path through a symbolic link, and build/ is one.
@@ -22,7 +22,7 @@ eq-lane: $(EQ_LANE_NETLIST)
 	  -o $(EQ_LANE_DIR)/in/ref.v $(LANE_FILES) > $(EQ_LANE_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQ_LANE_DIR)/ref.log; exit 1; }
 	$(PYTHON) scripts/strip_ports.py $(EQ_LANE_NETLIST) lane scan_out > $(EQ_LANE_DIR)/in/lane.v
-	cp -r $(SYNTH_DIR)/lane/stages $(EQ_LANE_DIR)/in/stages
+	cp -r $(BUILD)/synth/lane/stages $(EQ_LANE_DIR)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/lane.v', 'in/ref.v.boxes']"; \
