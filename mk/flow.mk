@@ -7,6 +7,7 @@ FLOW_DATA     := $(FLOW_BUILD)/floorplan
 FLOW_THREADS  := 4
 FLOW_PNR      ?= $(shell command -v openroad)
 FLOW_PICTURE  ?= $(shell command -v openroad)
+PALETTE       ?= convert
 LANE_NETLIST  ?= $(BUILD)/synth/lane/lane.v
 LANE_SDC      ?= constraints/lane.sdc
 TOP_NETLIST   ?= $(BUILD)/synth/retimer/retimer.v
@@ -98,6 +99,7 @@ picture-lane: place-lane
 	PICTURE_DEF=$(LANE_RESULTS)/3_place.def PICTURE_PNG=$(FLOW_BUILD)/lane/lane_place.png \
 	PICTURE_LEFS="$(PICTURE_LEFS)" QT_QPA_PLATFORM=offscreen \
 	  $(FLOW_PICTURE) -exit -no_splash -threads $(FLOW_THREADS) scripts/layout_picture.tcl
+	$(PALETTE) $(FLOW_BUILD)/lane/lane_place.png -colors 16 PNG8:$(FLOW_BUILD)/lane/lane_place.png
 
 # ----------------------------------------------------------------------------
 # Retimer
@@ -134,6 +136,7 @@ picture-retimer: place-retimer
 	PICTURE_DEF=$(TOP_RESULTS)/3_place.def PICTURE_PNG=$(FLOW_BUILD)/retimer/retimer_place.png \
 	PICTURE_LEFS="$(PICTURE_LEFS) $(LANE_VIEWS)/lane.lef" QT_QPA_PLATFORM=offscreen \
 	  $(FLOW_PICTURE) -exit -no_splash -threads $(FLOW_THREADS) scripts/layout_picture.tcl
+	$(PALETTE) $(FLOW_BUILD)/retimer/retimer_place.png -colors 16 PNG8:$(FLOW_BUILD)/retimer/retimer_place.png
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan check
