@@ -4,21 +4,13 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 
-# Slow corner, 5% on-chip variation
-set corner slow
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
-estimate_parasitics -placement
-
-set report [open $::env(REPORTS_DIR)/3_place_summary.rpt w]
-puts $report [format "%-12s %12s %12s %10s" clock "worst (ns)" "TNS (ns)" failing]
-set clock_names {}
-foreach clock [all_clocks] {
-  lappend clock_names [get_name $clock]
-}
-foreach clock [lsort $clock_names] {
-  set paths [find_timing_paths -path_group $clock -corner $corner -group_path_count 100000 \
-    -endpoint_path_count 1 -sort_by_slack]
+# Slack of one clock's endpoints: worst, total negative and failing count
+proc clock_slack { clock corner delay } {
+  set paths [find_timing_paths -path_group $clock -corner $corner -path_delay $delay \
+    -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+  if { [llength $paths] == 0 } {
+    return [format "%12s %12s %8s" - - -]
+  }
   set worst ""
   set total 0.0
   set failing 0
@@ -32,13 +24,24 @@ foreach clock [lsort $clock_names] {
       incr failing
     }
   }
-  if { $worst eq "" } {
-    puts $report [format "%-12s %12s %12s %10s" $clock - - -]
-    continue
-  }
   set scale [expr { [sta::unit_scale time] / 1e-9 }]
-  puts $report [format "%-12s %12.3f %12.3f %10d" $clock [expr { $worst * $scale }] \
-    [expr { $total * $scale }] $failing]
+  return [format "%12.3f %12.3f %8d" [expr { $worst * $scale }] [expr { $total * $scale }] $failing]
+}
+
+# Setup at the slow corner and hold at the fast one, 5% on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+estimate_parasitics -placement
+
+set report [open $::env(REPORTS_DIR)/3_place_summary.rpt w]
+puts $report [format "%-12s %12s %12s %8s %12s %12s %8s" clock "setup (ns)" "TNS (ns)" failing \
+  "hold (ns)" "THS (ns)" failing]
+set clock_names {}
+foreach clock [all_clocks] {
+  lappend clock_names [get_name $clock]
+}
+foreach clock [lsort $clock_names] {
+  puts $report [format "%-12s %s %s" $clock [clock_slack $clock slow max] [clock_slack $clock fast min]]
 }
 
 # Area
