@@ -24,7 +24,7 @@ synth-retimer: $(SYNTH_DIR)/retimer/retimer.v
 # is synthesized again after an edit and not after a mere touch or checkout.
 define synth_stamp
 	@mkdir -p $(@D)
-	@{ echo "vts $(SYNTH_VTS)"; sha256sum $(1) tools/synth.tcl scripts/cell_count.py; } > $@.new
+	@{ echo "vts $(SYNTH_VTS)"; sha256sum $(1) tools/synth.tcl tools/synth.mk scripts/cell_count.py; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -44,6 +44,7 @@ define synth_level
 	gatesyn --run-record $(@D)/run.json tools/synth.tcl $(1) $(@D) constraints/$(1).sdc $(2) \
 	  > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	@grep -h "FLOW-04[0-9]\|SDC-00" $(@D)/synth.log || true
+	@grep -m1 -H "^Endpoint" $(@D)/paths_*.rpt
 	$(PYTHON) scripts/cell_count.py $@ --top $(1) --json $(@D)/counts.json | tee $(@D)/counts.txt
 endef
 
