@@ -4,7 +4,8 @@
 # make eq-lane [EQ_LANE_NETLIST=placed netlist]
 
 EQ_LANE_NETLIST ?= $(BUILD)/synth/lane/lane.v
-EQ_LIBS = $(foreach vt,$(SYNTH_VTS),$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+# Every threshold flavour is read, since repair in layout may swap any cell.
+EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 
 # eqcheck refuses a path through a symbolic link, and build/ is one.
 EQ_LANE_DIR = $(realpath $(BUILD))/synth/lane/eq
