@@ -35,6 +35,8 @@ def kind(cell):
     """Macro, flop, buffer, tie or logic, by the kit's cell names."""
     if not SUFFIX.search(cell):
         return "macro"
+    if re.match(r"(TAPCELL|FILLER|DECAP)", cell):
+        return "physical"
     if re.match(r"(DFF|SDF|ASYNC_DFF)", cell):
         return "flop"
     if re.match(r"(DHL|DLL)", cell):
@@ -60,7 +62,7 @@ def count(text, top=None):
     for cell, number in cells.items():
         kinds[kind(cell)] += number
         found = SUFFIX.search(cell)
-        if found:
+        if found and kind(cell) != "physical":
             vts[found.group(1)] += number
     standard = sum(vts.values())
     figures = {
@@ -72,6 +74,7 @@ def count(text, top=None):
         "ties": kinds["tie"],
         "clock_gates": kinds["clock_gate"],
         "macros": kinds["macro"],
+        "physical": kinds["physical"],
         "lvt": vts["L"],
         "rvt": vts["R"],
         "slvt": vts["SL"],
