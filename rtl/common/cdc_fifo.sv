@@ -79,9 +79,10 @@ module cdc_fifo #(
   // A request is raised only while the acknowledge is seen low, because an
   // acknowledge still high from the last request would end the new one at
   // once. A reset that ends inside that window needs no request, since the
-  // side has held with cleared pointers since its last request. The
-  // synchronizers below have no clear, since a local clear would hide the
-  // other side.
+  // side has held with cleared pointers since its last request. A side in
+  // reset acknowledges nothing, which gives every handshake flop a known
+  // value while both resets are asserted. The synchronizers below have no
+  // clear, since a local clear would hide the other side.
   logic wr_request;
   logic wr_ack;
   logic rd_request;
@@ -104,7 +105,7 @@ module cdc_fifo #(
 
   always_ff @(posedge wr_clk) begin
     wr_request <= (!wr_rst_n & (wr_request | !wr_peer_ack)) | (wr_request & !wr_peer_ack);
-    wr_ack     <= wr_peer_request;
+    wr_ack     <= wr_rst_n & wr_peer_request;
   end
 
   cdc_sync #(.WIDTH(2)) u_rd_state_sync (
@@ -121,7 +122,7 @@ module cdc_fifo #(
 
   always_ff @(posedge rd_clk) begin
     rd_request <= (!rd_rst_n & (rd_request | !rd_peer_ack)) | (rd_request & !rd_peer_ack);
-    rd_ack     <= rd_peer_request;
+    rd_ack     <= rd_rst_n & rd_peer_request;
   end
 
   cdc_sync #(.WIDTH(2)) u_wr_state_sync (
