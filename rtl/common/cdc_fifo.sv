@@ -30,16 +30,16 @@ module cdc_fifo #(
   // bit alone, so the wrap is a single-bit step for any depth. Counts are kept
   // in binary between FIRST and LAST, and the code crosses XORed with the code
   // of FIRST so that a cleared synchronizer reads as position zero.
-  localparam int                  STATES    = 2 * DEPTH;
-  localparam int                  PTR_BITS  = $clog2(STATES);
-  localparam int                  ADDR_BITS = $clog2(DEPTH);
-  localparam int                  OFFSET    = (2 ** PTR_BITS - STATES) / 2;
-  localparam logic [PTR_BITS-1:0] FIRST     = PTR_BITS'(OFFSET);
-  localparam logic [PTR_BITS-1:0] LAST      = PTR_BITS'(OFFSET + STATES - 1);
-  localparam logic [PTR_BITS-1:0] CODE_MASK = FIRST ^ (FIRST >> 1);
+  localparam int                   STATES    = 2 * DEPTH;
+  localparam int                   PTR_BITS  = $clog2(STATES);
+  localparam int                   ADDR_BITS = $clog2(DEPTH);
+  localparam int                   OFFSET    = (2 ** PTR_BITS - STATES) / 2;
+  localparam logic [PTR_BITS-1:0]  FIRST     = PTR_BITS'(OFFSET);
+  localparam logic [PTR_BITS-1:0]  LAST      = PTR_BITS'(OFFSET + STATES - 1);
+  localparam logic [PTR_BITS-1:0]  CODE_MASK = FIRST ^ (FIRST >> 1);
   localparam logic [ADDR_BITS-1:0] ADDR_LAST = ADDR_BITS'(DEPTH - 1);
-  localparam logic [PTR_BITS:0]   SPAN_UP   = (PTR_BITS + 1)'(DEPTH);
-  localparam logic [PTR_BITS:0]   SPAN_DOWN = (PTR_BITS + 1)'(2 ** (PTR_BITS + 1) - DEPTH);
+  localparam logic [PTR_BITS:0]    SPAN_UP   = (PTR_BITS + 1)'(DEPTH);
+  localparam logic [PTR_BITS:0]    SPAN_DOWN = (PTR_BITS + 1)'(2 ** (PTR_BITS + 1) - DEPTH);
 
   function automatic logic [PTR_BITS-1:0] step(input logic [PTR_BITS-1:0] count);
     logic [PTR_BITS-1:0] next;
