@@ -14,7 +14,8 @@ SIM_BENCH   := $(call design_field,' '.join(d['bench']['files']))
 SIM_TOP     := $(call design_field,d['bench']['top'])
 SIM_RUNS    := $(call design_field,' '.join(p.partition('=')[2] for p in d['bench']['plusargs']))
 SIM_PERIOD  := $(call design_field,d['clocks'][0]['period_ns'])
-SIM_SOURCES := $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH) $(wildcard tb/*.svh)
+SIM_SOURCES := $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
+SIM_INCLUDES := $(wildcard tb/*.svh)
 
 FIFO_DEPTHS  := 8 12 24
 FIFO_SOURCES := rtl/retimer_pkg.sv rtl/common/cdc_sync.sv rtl/common/cdc_fifo.sv tests/cdc_fifo_tb.sv
@@ -34,7 +35,7 @@ endef
 FORCE:
 
 $(SIM_DIR)/verilator/sources.sha: FORCE
-	$(call stamp,$@,$(SIM_SOURCES))
+	$(call stamp,$@,$(SIM_SOURCES) $(SIM_INCLUDES))
 
 $(SIM_DIR)/verilator/V$(SIM_TOP): $(SIM_DIR)/verilator/sources.sha
 	$(VERILATOR) $(VERILATOR_FLAGS) --top-module $(SIM_TOP) -Itb \

@@ -1,0 +1,430 @@
+// ----------------------------------------------------------------------------
+// retimer_tb_check.svh  Transmit-side checkers of the testbench
+// ----------------------------------------------------------------------------
+
+// ============================================================================
+// Checker state, one per lane
+// ============================================================================
+localparam int TX_FREE      = 0;
+localparam int TX_SYNCED    = 1;
+localparam int PAYLOAD_ZERO = 0;
+localparam int PAYLOAD_DATA = 1;
+localparam int PAYLOAD_ANY  = 2;
+localparam int SKIP_SPACING = 126;
+localparam int ZERO_SETTLE  = 40;
+
+bit         tx_framed        [LANES];
+int         tx_pos           [LANES];
+int         tx_state         [LANES];
+int         tx_source        [LANES];
+int         tx_source_alt    [LANES];
+int         tx_k             [LANES];
+int         tx_last_k        [LANES];
+bit         tx_group         [LANES];
+int         tx_group_count   [LANES];
+int         tx_group_k       [LANES];
+int         tx_payload       [LANES];
+bit         tx_disturbed     [LANES];
+bit         tx_want_filler   [LANES];
+bit         tx_own_valid     [LANES];
+logic [1:0] tx_own_type      [LANES];
+logic [7:0] tx_own_seq       [LANES];
+int         tx_quiet_run     [LANES];
+int         tx_since_skip    [LANES];
+int         tx_receive_run   [LANES];
+int         tx_synced_count  [LANES];
+int         tx_drops         [LANES];
+int         tx_repeats       [LANES];
+longint     tx_forwarded     [LANES];
+bit         tx_header_now    [LANES];
+logic [1:0] tx_header_type   [LANES];
+logic [7:0] tx_header_seq    [LANES];
+logic [63:0] tx_delayed      [LANES];
+
+// Measurement window
+bit      measuring     = 1'b0;
+realtime measure_start = 0.0;
+realtime measure_end   = 0.0;
+realtime latency_max   = 0.0;
+realtime latency_sum   = 0.0;
+longint  latency_count = 0;
+
+// Self-test: one deliberate corruption of what a checker sees
+string   corrupt_kind = "";
+int      corrupt_lane = 0;
+bit      corrupt_done = 1'b0;
+
+function automatic bit corrupt_now(input string kind, input int lane);
+  if (corrupt_done || corrupt_kind != kind || corrupt_lane != lane)
+    return 1'b0;
+  corrupt_done = 1'b1;
+  $display("self-test: corrupting %s on lane %0d at %0t", kind, lane, $realtime);
+  return 1'b1;
+endfunction
+
+function automatic string kind_name(input logic [1:0] kind);
+  case (kind)
+    TYPE_DATA: return "data";
+    TYPE_IDLE: return "idle";
+    TYPE_SKIP: return "skip";
+    default:   return "bad";
+  endcase
+endfunction
+
+function automatic bit is_header(input logic [63:0] word);
+  return word[31:0] == HDR_MARKER && word[63:42] == '0 && word[41:40] != 2'd3;
+endfunction
+
+// Transmitting lane j takes receiving lane sel[j] of the other port
+function automatic int source_of(input int lane, input logic [15:0] map);
+  int select;
+
+  select = map[2*lane +: 2];
+  return (lane < 4) ? 4 + select : select;
+endfunction
+
+task automatic reset_checker(input int j);
+  tx_framed[j]       = 1'b0;
+  tx_state[j]        = TX_FREE;
+  tx_group[j]        = 1'b0;
+  tx_payload[j]      = PAYLOAD_ANY;
+  tx_own_valid[j]    = 1'b0;
+  tx_since_skip[j]   = -1000;
+  tx_synced_count[j] = 0;
+  tx_last_k[j]       = -1;
+endtask
+
+task automatic lose_sync(input int j);
+  if (tx_state[j] == TX_SYNCED)
+    tx_last_k[j] = tx_k[j];
+  tx_state[j]        = TX_FREE;
+  tx_group[j]        = 1'b0;
+  tx_payload[j]      = PAYLOAD_ANY;
+  tx_synced_count[j] = 0;
+  tx_since_skip[j]   = -1000;
+endtask
+
+// A deviation is an error unless the run has disturbed this lane's source
+task automatic deviation(input int j, input string message);
+  if (!tx_disturbed[j])
+    fail_now($sformatf("lane %0d (from lane %0d): %s", j, tx_source[j], message));
+  lose_sync(j);
+endtask
+
+// Most recent data codeword of a receive lane with this sequence number
+function automatic int find_codeword(input int lane, input logic [7:0] sequence_number);
+  int direction;
+
+  direction = direction_of(lane);
+  for (int k = rx_last_k[lane]; k >= 0 && k > rx_last_k[lane] - 64; k--)
+    if (schedule_type[direction][k] == TYPE_DATA && schedule_seq[direction][k] == sequence_number)
+      return k;
+  return -1;
+endfunction
+
+// ============================================================================
+// Header of each transmitted codeword
+// ============================================================================
+task automatic take_header(input int j, input logic [63:0] word, input realtime launch);
+  logic [1:0] kind;
+  logic [7:0] sequence_number;
+  int         direction;
+  int         expect_k;
+
+  kind            = word[41:40];
+  sequence_number = word[39:32];
+  direction       = direction_of(tx_source[j]);
+  tx_header_now[j]  = 1'b1;
+  tx_header_type[j] = kind;
+  tx_header_seq[j]  = sequence_number;
+
+  // Synced: the next codeword of the source, with the skip rules
+  if (tx_state[j] == TX_SYNCED) begin
+    if (tx_group[j]) begin
+      if (kind == TYPE_SKIP && sequence_number == schedule_seq[direction][tx_group_k[j]]) begin
+        tx_group_count[j] += corrupt_now("skipcount", j) ? 3 : 1;
+        if (tx_group_count[j] > 3)
+          deviation(j, $sformatf("skip group at codeword %0d sent %0d times, more than one repeat",
+                                 tx_group_k[j], tx_group_count[j]));
+        else
+          tx_payload[j] = PAYLOAD_ZERO;
+        return;
+      end
+      if (tx_group_count[j] == 1)
+        tx_drops[j]++;
+      if (tx_group_count[j] == 3)
+        tx_repeats[j]++;
+      tx_group[j] = 1'b0;
+      expect_k    = tx_group_k[j] + 2;
+    end else begin
+      expect_k = tx_k[j] + 1;
+    end
+
+    if (expect_k >= CODEWORDS) begin
+      fail_now($sformatf("lane %0d: checker ran past the codeword schedule", j));
+      return;
+    end
+
+    if (schedule_type[direction][expect_k] == TYPE_SKIP) begin
+      if (kind == TYPE_SKIP && sequence_number == schedule_seq[direction][expect_k]
+          && !corrupt_now("dropgroup", j)) begin
+        if (tx_since_skip[j] > SKIP_SPACING || corrupt_now("spacing", j))
+          deviation(j, $sformatf("%0d codewords between skip groups, more than %0d",
+                                 tx_since_skip[j], SKIP_SPACING));
+        tx_since_skip[j]  = 0;
+        tx_group[j]       = 1'b1;
+        tx_group_count[j] = 1;
+        tx_group_k[j]     = expect_k;
+        tx_k[j]           = expect_k;
+        tx_payload[j]     = PAYLOAD_ZERO;
+        tx_synced_count[j]++;
+        return;
+      end
+      deviation(j, $sformatf("expected skip group (codeword %0d, seq %0d), seen %s seq %0d; a whole group was dropped or order broke",
+                             expect_k, schedule_seq[direction][expect_k], kind_name(kind), sequence_number));
+    end else if (kind == schedule_type[direction][expect_k]
+                 && sequence_number == schedule_seq[direction][expect_k]) begin
+      tx_k[j] = expect_k;
+      tx_since_skip[j]++;
+      tx_synced_count[j]++;
+      tx_payload[j] = (kind == TYPE_DATA) ? PAYLOAD_DATA : PAYLOAD_ZERO;
+      if (measuring) begin
+        realtime latency;
+
+        latency = launch - rx_arrival[tx_source[j]][expect_k];
+        latency_sum += latency;
+        latency_count++;
+        if (latency > latency_max)
+          latency_max = latency;
+      end
+      return;
+    end else begin
+      deviation(j, $sformatf("expected %s seq %0d (codeword %0d), seen %s seq %0d",
+                             kind_name(schedule_type[direction][expect_k]), schedule_seq[direction][expect_k],
+                             expect_k, kind_name(kind), sequence_number));
+    end
+  end
+
+  // Free: own idle or filler codewords until a data codeword names its source
+  if (kind == TYPE_DATA) begin
+    int k;
+
+    k = find_codeword(tx_source[j], sequence_number);
+    if (k < 0 && tx_source_alt[j] >= 0)
+      k = find_codeword(tx_source_alt[j], sequence_number);
+    if (k < 0) begin
+      fail_now($sformatf("lane %0d: data codeword seq %0d was not sent on lane %0d in the last 64 codewords",
+                         j, sequence_number, tx_source[j]));
+      tx_payload[j] = PAYLOAD_ANY;
+      return;
+    end
+    if (k <= tx_last_k[j])
+      fail_now($sformatf("lane %0d: codeword %0d sent again after codeword %0d", j, k, tx_last_k[j]));
+    tx_state[j]        = TX_SYNCED;
+    tx_k[j]            = k;
+    tx_payload[j]      = PAYLOAD_DATA;
+    tx_synced_count[j] = 1;
+    tx_since_skip[j]   = -1000;
+  end else begin
+    tx_payload[j] = PAYLOAD_ZERO;
+  end
+endtask
+
+// ============================================================================
+// Every transmitted word
+// ============================================================================
+task automatic take_word(input int j, input logic [63:0] sampled, input realtime launch);
+  logic [63:0] word;
+
+  word = sampled;
+  tx_header_now[j] = 1'b0;
+
+  // Receiving lanes send zero
+  if (lane_dir[j] !== 1'b1) begin
+    if (tx_framed[j])
+      reset_checker(j);
+    tx_receive_run[j]++;
+    if (tx_receive_run[j] > ZERO_SETTLE && corrupt_now("zero", j))
+      word[17] = ~word[17];
+    if (tx_receive_run[j] > ZERO_SETTLE && word !== '0 && !in_reset && !port_quiet[j / 4])
+      fail_now($sformatf("lane %0d receives but phy_tx_data is %h", j, word));
+    return;
+  end
+  tx_receive_run[j] = 0;
+  if (port_quiet[j / 4]) begin
+    tx_quiet_run[j]++;
+    if (tx_quiet_run[j] > 4 && word !== '0)
+      fail_now($sformatf("lane %0d: phy_tx_data %h during transmit reset", j, word));
+    return;
+  end
+  tx_quiet_run[j] = 0;
+  if (in_reset)
+    return;
+
+  if ($isunknown(word)) begin
+    fail_now($sformatf("lane %0d: unknown bits on phy_tx_data %h", j, word));
+    return;
+  end
+
+  // Self-test corruptions
+  if (tx_state[j] == TX_SYNCED && tx_synced_count[j] > 20) begin
+    if (tx_pos[j] == 15 && corrupt_now("header", j))
+      word[3] = ~word[3];
+    if (tx_pos[j] == 15 && corrupt_now("seq", j))
+      word[33] = ~word[33];
+    if (tx_pos[j] == 4 && tx_payload[j] == PAYLOAD_DATA && corrupt_now("payload", j))
+      word[9] = ~word[9];
+    if (corrupt_now("skew", j))
+      corrupt_kind = "skew-active";
+  end
+  if (corrupt_kind == "skew-active" && j == corrupt_lane) begin
+    logic [63:0] delayed;
+
+    delayed       = tx_delayed[j];
+    tx_delayed[j] = word;
+    word          = delayed;
+  end
+
+  // Framing
+  if (!tx_framed[j]) begin
+    if (!is_header(word)) begin
+      if (word != '0)
+        fail_now($sformatf("lane %0d: word %h before the first header", j, word));
+      return;
+    end
+    tx_framed[j] = 1'b1;
+    tx_pos[j]    = 0;
+  end else begin
+    tx_pos[j] = (tx_pos[j] + 1) % CW_WORDS;
+  end
+
+  if (tx_pos[j] == 0) begin
+    if (!is_header(word)) begin
+      fail_now($sformatf("lane %0d: header expected 16 words after the last, seen %h", j, word));
+      tx_framed[j] = 1'b0;
+      lose_sync(j);
+      return;
+    end
+    take_header(j, word, launch);
+  end else begin
+    case (tx_payload[j])
+      PAYLOAD_ZERO:
+        if (word != '0)
+          deviation(j, $sformatf("word %0d of an idle or skip codeword is %h", tx_pos[j], word));
+      PAYLOAD_DATA: begin
+        logic [63:0] expected;
+
+        expected = payload_word(tx_source[j], tx_k[j], tx_pos[j]);
+        if (word != expected && tx_source_alt[j] >= 0
+            && word == payload_word(tx_source_alt[j], tx_k[j], tx_pos[j])) begin
+          tx_source[j]     = tx_source_alt[j];
+          tx_source_alt[j] = -1;
+          expected         = word;
+        end
+        if (word != expected)
+          deviation(j, $sformatf("codeword %0d word %0d: expected %h, seen %h",
+                                 tx_k[j], tx_pos[j], expected, word));
+      end
+      default: ;
+    endcase
+  end
+
+  if (tx_state[j] == TX_SYNCED && measuring)
+    tx_forwarded[j]++;
+endtask
+
+// ============================================================================
+// One port: every lane, then the lanes against each other
+// ============================================================================
+task automatic take_port(input int port, input realtime launch);
+  int reference;
+  int own;
+  int position;
+
+  for (int q = 0; q < 4; q++)
+    take_word(4 * port + q, phy_tx_data[64 * (4 * port + q) +: 64], launch);
+  if (in_reset || port_quiet[port])
+    return;
+
+  // Every framed transmitter of a port sends its headers on one cycle
+  position = -1;
+  for (int q = 0; q < 4; q++) begin
+    int j;
+
+    j = 4 * port + q;
+    if (lane_dir[j] === 1'b1 && tx_framed[j]) begin
+      if (position < 0)
+        position = tx_pos[j];
+      else if (tx_pos[j] != position)
+        fail_now($sformatf("port %s: lane %0d is at word %0d of its codeword, another lane at word %0d",
+                           port == 0 ? "A" : "B", j, tx_pos[j], position));
+    end
+  end
+
+  // Forwarding lanes carry the same codeword. A lane that does not forward
+  // sends filler (the same header as idle, skip kept) or its own idle
+  // codewords, which are the same on every lane of the port.
+  reference = -1;
+  for (int q = 0; q < 4; q++) begin
+    int j;
+
+    j = 4 * port + q;
+    if (reference < 0 && lane_dir[j] === 1'b1 && tx_header_now[j] && tx_state[j] == TX_SYNCED)
+      reference = j;
+  end
+  own = -1;
+  for (int q = 0; q < 4; q++) begin
+    int j;
+    bit filler;
+
+    j = 4 * port + q;
+    if (j == reference || lane_dir[j] !== 1'b1 || !tx_header_now[j])
+      continue;
+    if (tx_state[j] == TX_SYNCED) begin
+      if (reference >= 0 && (tx_header_seq[j] != tx_header_seq[reference]
+                             || tx_header_type[j] != tx_header_type[reference]))
+        fail_now($sformatf("port %s: lane %0d sends %s seq %0d while lane %0d of its set sends %s seq %0d",
+                           port == 0 ? "A" : "B", j, kind_name(tx_header_type[j]), tx_header_seq[j],
+                           reference, kind_name(tx_header_type[reference]), tx_header_seq[reference]));
+      continue;
+    end
+    filler = reference >= 0 && tx_header_seq[j] == tx_header_seq[reference]
+             && (tx_header_type[j] == TYPE_SKIP) == (tx_header_type[reference] == TYPE_SKIP)
+             && tx_header_type[j] != TYPE_DATA;
+    if (filler) begin
+      tx_own_valid[j] = 1'b0;
+      continue;
+    end
+    if (tx_want_filler[j] && reference >= 0)
+      fail_now($sformatf("port %s: lane %0d sends %s seq %0d, not filler for lane %0d's %s seq %0d",
+                         port == 0 ? "A" : "B", j, kind_name(tx_header_type[j]), tx_header_seq[j],
+                         reference, kind_name(tx_header_type[reference]), tx_header_seq[reference]));
+
+    // Own idle codewords follow the sequence rule and agree across the port
+    if (tx_own_valid[j]) begin
+      logic [7:0] expected;
+
+      expected = (tx_header_type[j] == TYPE_SKIP) ? tx_own_seq[j] : tx_own_seq[j] + 8'd1;
+      if (tx_header_seq[j] != expected)
+        fail_now($sformatf("lane %0d: own %s codeword seq %0d after %s seq %0d",
+                           j, kind_name(tx_header_type[j]), tx_header_seq[j],
+                           kind_name(tx_own_type[j]), tx_own_seq[j]));
+    end
+    tx_own_valid[j] = 1'b1;
+    tx_own_type[j]  = tx_header_type[j];
+    tx_own_seq[j]   = tx_header_seq[j];
+    if (own < 0)
+      own = j;
+    else if (tx_header_seq[j] != tx_header_seq[own] || tx_header_type[j] != tx_header_type[own])
+      fail_now($sformatf("port %s: own codewords differ, lane %0d %s seq %0d, lane %0d %s seq %0d",
+                         port == 0 ? "A" : "B", j, kind_name(tx_header_type[j]), tx_header_seq[j],
+                         own, kind_name(tx_header_type[own]), tx_header_seq[own]));
+  end
+endtask
+
+// Sampled mid-cycle; the word was launched at the rising edge before
+always @(negedge tx_clk_a)
+  take_port(0, $realtime - 0.5 * clock_period[9]);
+
+always @(negedge tx_clk_b)
+  take_port(1, $realtime - 0.5 * clock_period[10]);

@@ -1,0 +1,919 @@
+// ----------------------------------------------------------------------------
+// retimer_tb_runs.svh  Runs of the testbench
+// ----------------------------------------------------------------------------
+
+// ============================================================================
+// Settings
+// ============================================================================
+real         rx_ppm [DIRECTIONS] = '{0.0, 0.0};
+real         tx_ppm [2]          = '{0.0, 0.0};
+logic [15:0] xbar_map            = 16'hE4E4;
+
+// Minimum reset lengths: 8 hclk for core_rst_n and hresetn, 16 cycles of
+// the PHY clock for rx_rst_n and tx_rst_n
+realtime core_reset_ns = 8 * 5.0;
+realtime rx_reset_ns   = 16 * 1.6;
+realtime tx_reset_ns   = 16 * 1.6;
+realtime h_reset_ns    = 8 * 5.0;
+
+localparam logic [7:0] TRANSMIT_SYM  = 8'b1100_0011;
+localparam logic [7:0] TRANSMIT_ASYM = 8'b1000_0111;
+localparam logic [7:0] WIDE_LANES    = 8'b0000_0111;
+localparam real        LATENCY_LIMIT = 30.0;
+
+// Traffic lengths
+realtime workload_ns = 2500.0;
+realtime ppm_ns      = 4000.0;
+
+function automatic logic [7:0] transmit_mask(input bit asym);
+  return asym ? TRANSMIT_ASYM : TRANSMIT_SYM;
+endfunction
+
+// ============================================================================
+// Common steps
+// ============================================================================
+task automatic set_sources(input bit asym);
+  for (int j = 0; j < LANES; j++) begin
+    if (transmit_mask(asym)[j] && tx_source[j] != source_of(j, xbar_map)) begin
+      tx_source[j] = source_of(j, xbar_map);
+      tx_last_k[j] = -1;
+    end
+    tx_source_alt[j] = -1;
+  end
+endtask
+
+task automatic wait_ns(input realtime delay);
+  #(delay);
+endtask
+
+// Polls on hclk until every lane of the mask forwards, or fails at the limit
+task automatic wait_synced(input logic [7:0] mask, input realtime limit, input string what);
+  realtime deadline;
+  bit      done;
+
+  deadline = $realtime + limit;
+  done     = 1'b0;
+  while (!done) begin
+    done = 1'b1;
+    for (int j = 0; j < LANES; j++)
+      if (mask[j] && (tx_state[j] != TX_SYNCED || tx_synced_count[j] < 4))
+        done = 1'b0;
+    if (!done && $realtime > deadline) begin
+      for (int j = 0; j < LANES; j++)
+        if (mask[j] && (tx_state[j] != TX_SYNCED || tx_synced_count[j] < 4))
+          fail_now($sformatf("%s: lane %0d forwards nothing from lane %0d after %0.0f ns (lane_dir %b, lane_state %h)",
+                             what, j, tx_source[j], limit, lane_dir, lane_state));
+      return;
+    end
+    if (!done)
+      @(posedge hclk);
+  end
+endtask
+
+task automatic disturb(input logic [7:0] mask);
+  for (int j = 0; j < LANES; j++)
+    if (mask[j])
+      tx_disturbed[j] = 1'b1;
+endtask
+
+// The partner of a receiver that leaves a running set sends filler
+task automatic disturb_receiver(input logic [7:0] mask);
+  disturb(mask);
+  for (int j = 0; j < LANES; j++)
+    if (mask[j])
+      tx_want_filler[j] = 1'b1;
+endtask
+
+// The disturbed lanes must forward again, then every deviation is an error
+task automatic settle(input logic [7:0] mask, input realtime limit, input string what);
+  wait_synced(mask, limit, what);
+  for (int j = 0; j < LANES; j++)
+    if (mask[j]) begin
+      tx_disturbed[j]   = 1'b0;
+      tx_want_filler[j] = 1'b0;
+    end
+endtask
+
+task automatic wait_bridge(input realtime limit);
+  logic [31:0] value;
+  realtime     deadline;
+
+  deadline = $realtime + limit;
+  value    = '0;
+  while (value[0] !== 1'b1) begin
+    reg_read(ADDR_BRIDGE, value);
+    if ($realtime > deadline) begin
+      fail_now($sformatf("BRIDGE not ready %0.0f ns after reset", limit));
+      return;
+    end
+  end
+endtask
+
+task automatic wait_config(input bit asym, input realtime limit, input string what);
+  logic [31:0] status;
+  realtime     deadline;
+
+  deadline = $realtime + limit;
+  forever begin
+    reg_read(ADDR_STATUS, status);
+    if (status[0] == asym && !status[1])
+      break;
+    if ($realtime > deadline) begin
+      fail_now($sformatf("%s: STATUS %h, configuration %0d not in force after %0.0f ns", what, status, asym, limit));
+      return;
+    end
+  end
+  if (lane_dir !== ~transmit_mask(asym) && lane_dir !== transmit_mask(asym))
+    fail_now($sformatf("%s: lane_dir %b does not match the configuration", what, lane_dir));
+  if (lane_dir !== transmit_mask(asym))
+    fail_now($sformatf("%s: lane_dir %b, expected %b", what, lane_dir, transmit_mask(asym)));
+  if (status[23:16] !== lane_dir)
+    fail_now($sformatf("%s: STATUS lane_dir field %b, port %b", what, status[23:16], lane_dir));
+endtask
+
+task automatic configure(input bit asym);
+  reg_write(ADDR_START_FILL, START_FILL_MIN);
+  reg_write(ADDR_CTRL, {30'd0, asym, 1'b0});
+  reg_write(ADDR_CTRL, {30'd0, asym, 1'b1});
+  wait_config(asym, 4000.0, "configure");
+  set_sources(asym);
+endtask
+
+// Every lane of the mask counts no error of any kind
+task automatic check_lane_stats(input logic [7:0] clean, input logic [7:0] no_underflow);
+  logic [31:0] value;
+
+  for (int i = 0; i < LANES; i++) begin
+    reg_read(ADDR_LANE_STAT + 8'(4 * i), value);
+    if (clean[i] && (value[15:0] != 0 || value[17]))
+      fail_now($sformatf("LANE_STAT_%0d %h: header, alignment or overflow errors on an undisturbed lane", i, value));
+    if (no_underflow[i] && value[18])
+      fail_now($sformatf("LANE_STAT_%0d %h: underflow on an undisturbed transmitter", i, value));
+  end
+endtask
+
+// Counts of the register against what the transmit checkers saw
+task automatic check_drop_repeat();
+  logic [31:0] value;
+  int          seen [2][2];
+
+  for (int port = 0; port < 2; port++) begin
+    int first;
+
+    first = -1;
+    seen[port][0] = 0;
+    seen[port][1] = 0;
+    for (int q = 0; q < 4; q++) begin
+      int j;
+
+      j = 4 * port + q;
+      if (lane_dir[j] !== 1'b1 || tx_state[j] != TX_SYNCED)
+        continue;
+      if (first < 0) begin
+        first = j;
+        seen[port][0] = tx_drops[j];
+        seen[port][1] = tx_repeats[j];
+      end else if (tx_drops[j] != tx_drops[first] || tx_repeats[j] != tx_repeats[first]) begin
+        fail_now($sformatf("lanes %0d and %0d of one set saw %0d/%0d and %0d/%0d drops/repeats",
+                           first, j, tx_drops[first], tx_repeats[first], tx_drops[j], tx_repeats[j]));
+      end
+    end
+  end
+  reg_read(ADDR_DROP_REPEAT, value);
+  $display("drops/repeats seen: down %0d/%0d, up %0d/%0d; DROP_REPEAT %h",
+           seen[1][0], seen[1][1], seen[0][0], seen[0][1], value);
+  if (value[7:0] != seen[1][0] || value[15:8] != seen[1][1]
+      || value[23:16] != seen[0][0] || value[31:24] != seen[0][1])
+    fail_now($sformatf("DROP_REPEAT %h does not match the drops and repeats seen at the transmitters", value));
+endtask
+
+// ============================================================================
+// Resets
+// ============================================================================
+task automatic power_on_reset();
+  core_rst_n = 1'b0;
+  rx_rst_n   = '0;
+  tx_rst_n_a = 1'b0;
+  tx_rst_n_b = 1'b0;
+  hresetn    = 1'b0;
+  in_reset   = 1'b1;
+  wait_ns(2.0 * core_reset_ns + $urandom_range(20));
+  core_rst_n = 1'b1;
+  rx_rst_n   = '1;
+  tx_rst_n_a = 1'b1;
+  tx_rst_n_b = 1'b1;
+  hresetn    = 1'b1;
+  in_reset   = 1'b0;
+  for (int j = 0; j < LANES; j++)
+    reset_checker(j);
+  wait_bridge(2000.0);
+endtask
+
+// Released just after a rising edge of hclk, so that the next address phase
+// falls in the first hclk cycle after the reset ends
+task automatic pulse_reset(input string which, input realtime length);
+  case (which)
+    "core":  core_rst_n = 1'b0;
+    "h":     hresetn    = 1'b0;
+    "tx_a":  tx_rst_n_a = 1'b0;
+    "tx_b":  tx_rst_n_b = 1'b0;
+    default: rx_rst_n[which.atoi()] = 1'b0;
+  endcase
+  if (which == "tx_a" || which == "tx_b") begin
+    int port;
+
+    port = (which == "tx_a") ? 0 : 1;
+    port_quiet[port] = 1'b1;
+    for (int q = 0; q < 4; q++)
+      reset_checker(4 * port + q);
+  end
+  wait_ns(length);
+  @(posedge hclk);
+  #0.1;
+  case (which)
+    "core":  core_rst_n = 1'b1;
+    "h":     hresetn    = 1'b1;
+    "tx_a":  tx_rst_n_a = 1'b1;
+    "tx_b":  tx_rst_n_b = 1'b1;
+    default: rx_rst_n[which.atoi()] = 1'b1;
+  endcase
+  if (which == "tx_a" || which == "tx_b") begin
+    int port;
+
+    port = (which == "tx_a") ? 0 : 1;
+    port_quiet[port] = 1'b0;
+  end
+endtask
+
+// A transfer in the first cycles after hresetn is held, then performed. A
+// core register may still answer ERROR until the bridge has recovered, and
+// then the write must leave no effect.
+task automatic first_cycle_write(input logic [7:0] address, input logic [31:0] value,
+                                 input logic [31:0] old_value, input string what);
+  logic [31:0] unused;
+  logic [31:0] after;
+  bit          error;
+
+  ahb_transfer(1'b1, address, value, HSIZE_WORD, unused, error);
+  wait_bridge(2000.0);
+  reg_read(address, after);
+  if (!error && after !== value)
+    fail_now($sformatf("%s: write of %h to %h in the first cycle got OKAY but reads back %h",
+                       what, value, address, after));
+  if (error && after !== old_value)
+    fail_now($sformatf("%s: write of %h to %h in the first cycle got ERROR but changed it to %h",
+                       what, value, address, after));
+endtask
+
+task automatic first_cycle_read_id(input string what);
+  logic [31:0] value;
+  bit          error;
+
+  ahb_transfer(1'b0, ADDR_ID, '0, HSIZE_WORD, value, error);
+  if (error || value !== ID_VALUE)
+    fail_now($sformatf("%s: ID read in the first cycle got %s %h", what, error ? "ERROR" : "OKAY", value));
+endtask
+
+// ============================================================================
+// Runs
+// ============================================================================
+task automatic run_workload();
+  realtime window;
+  real     lane_rate [LANES];
+  real     wide_rate;
+  real     lane_low;
+
+  power_on_reset();
+  configure(1'b1);
+  wait_synced(TRANSMIT_ASYM, 4000.0, "set start");
+
+  // Measurement window
+  for (int j = 0; j < LANES; j++)
+    tx_forwarded[j] = 0;
+  measure_start = $realtime;
+  measuring     = 1'b1;
+  wait_ns(workload_ns);
+  measuring   = 1'b0;
+  measure_end = $realtime;
+  window      = measure_end - measure_start;
+
+  wide_rate = 0.0;
+  lane_low  = 1.0e9;
+  for (int j = 0; j < LANES; j++) begin
+    lane_rate[j] = tx_forwarded[j] * 64.0 / window;
+    if (WIDE_LANES[j]) begin
+      wide_rate += lane_rate[j];
+      if (lane_rate[j] < lane_low)
+        lane_low = lane_rate[j];
+    end
+  end
+  $display("forwarded Gb/s per lane: 0 %0.2f  1 %0.2f  2 %0.2f  7 %0.2f over %0.1f ns",
+           lane_rate[0], lane_rate[1], lane_rate[2], lane_rate[7], window);
+  if (latency_count == 0) begin
+    fail_now("no codeword forwarded in the measurement window");
+  end else begin
+    $display("latency over %0d codewords: mean %0.2f ns, max %0.2f ns",
+             latency_count, latency_sum / latency_count, latency_max);
+    if (latency_max > LATENCY_LIMIT)
+      fail_now($sformatf("latency %0.2f ns, over the %0.1f ns limit", latency_max, LATENCY_LIMIT));
+  end
+  $display("FIGURE wide_gbps %0.2f", wide_rate);
+  $display("FIGURE lane_gbps %0.2f", lane_low);
+  $display("FIGURE latency_ns %0.2f", latency_max);
+
+  check_drop_repeat();
+  check_lane_stats(8'hFF, TRANSMIT_ASYM);
+endtask
+
+task automatic run_symmetric();
+  logic [15:0] swapped;
+
+  power_on_reset();
+  configure(1'b0);
+  wait_synced(TRANSMIT_SYM, 4000.0, "set start");
+  wait_ns(600.0);
+
+  // Swap the sources within each set at one codeword boundary
+  swapped = 16'hB4E1;
+  for (int j = 0; j < LANES; j++)
+    if (TRANSMIT_SYM[j])
+      tx_source_alt[j] = source_of(j, swapped);
+  reg_write(ADDR_XBAR_MAP, {16'd0, swapped});
+  reg_write(ADDR_XBAR_APPLY, 32'd1);
+  reg_expect(ADDR_XBAR_APPLY, 32'hFFFF_FFFF, 32'd0, "XBAR_APPLY reads zero");
+  wait_ns(800.0);
+  xbar_map = swapped;
+  for (int j = 0; j < LANES; j++)
+    if (TRANSMIT_SYM[j] && tx_source[j] != source_of(j, swapped))
+      fail_now($sformatf("lane %0d still forwards lane %0d after XBAR_APPLY, expected lane %0d",
+                         j, tx_source[j], source_of(j, swapped)));
+  reg_expect(ADDR_XBAR_MAP, 32'hFFFF, {16'd0, swapped}, "map after apply");
+  wait_ns(400.0);
+  check_drop_repeat();
+  check_lane_stats(8'hFF, TRANSMIT_SYM);
+endtask
+
+task automatic run_reversal();
+  power_on_reset();
+  configure(1'b0);
+  wait_synced(TRANSMIT_SYM, 4000.0, "set start");
+  wait_ns(300.0);
+
+  // Symmetric to asymmetric: lane 2 stops receiving, lane 6 starts
+  disturb(8'b0100_0000);
+  reg_write(ADDR_CTRL, 32'h3);
+  wait_config(1'b1, 6000.0, "reversal to asymmetric");
+  set_sources(1'b1);
+  wait_synced(TRANSMIT_ASYM, 4000.0, "after reversal to asymmetric");
+  tx_disturbed[6] = 1'b0;
+  wait_ns(400.0);
+
+  // And back
+  disturb(8'b0000_0100);
+  reg_write(ADDR_CTRL, 32'h1);
+  wait_config(1'b0, 6000.0, "reversal to symmetric");
+  set_sources(1'b0);
+  wait_synced(TRANSMIT_SYM, 4000.0, "after reversal to symmetric");
+  tx_disturbed[2] = 1'b0;
+  wait_ns(400.0);
+  check_lane_stats(8'b1011_1011, 8'b1000_0011);
+endtask
+
+task automatic run_skew();
+  logic [31:0] value;
+
+  power_on_reset();
+  configure(1'b1);
+  wait_synced(TRANSMIT_ASYM, 6000.0, "set start after idle");
+  for (int i = 0; i < LANES; i++) begin
+    reg_read(ADDR_OFFSET + 8'(4 * i), value);
+    $display("lane %0d: skew %0d words, bit offset %0d, late %0d ns, OFFSET %h",
+             i, rx_skew[i], rx_bit_offset[i], rx_late_ns[i], value);
+  end
+  wait_ns(600.0);
+  check_lane_stats(8'hFF, TRANSMIT_ASYM);
+endtask
+
+task automatic run_ppm();
+  power_on_reset();
+  configure(1'b1);
+  wait_synced(TRANSMIT_ASYM, 4000.0, "set start");
+  wait_ns(ppm_ns);
+  check_drop_repeat();
+  check_lane_stats(8'hFF, TRANSMIT_ASYM);
+endtask
+
+task automatic run_lockloss();
+  logic [31:0] value;
+
+  power_on_reset();
+  configure(1'b1);
+  wait_synced(TRANSMIT_ASYM, 4000.0, "set start");
+  wait_ns(300.0);
+
+  // Lane 4 loses lock on garbage, then rejoins
+  disturb_receiver(8'b0000_0001);
+  rx_garbage[4] = 1'b1;
+  wait_ns(400.0);
+  reg_read(ADDR_STATUS, value);
+  if (value[8 + 4] !== 1'b0)
+    fail_now($sformatf("STATUS %h: lane 4 still locked after 400 ns of garbage", value));
+  rx_garbage[4] = 1'b0;
+  settle(8'b0000_0001, 4000.0, "lane 4 rejoin");
+  reg_read(ADDR_LANE_STAT + 8'(4 * 4), value);
+  if (value[7:0] < 4)
+    fail_now($sformatf("LANE_STAT_4 %h: fewer than four bad codewords counted for the lock loss", value));
+  wait_ns(300.0);
+
+  // Lane 5 loses one word and keeps lock
+  disturb_receiver(8'b0000_0010);
+  rx_slip[5] = 1'b1;
+  wait_ns(300.0);
+  reg_read(ADDR_STATUS, value);
+  if (value[8 + 5] !== 1'b1)
+    fail_now($sformatf("STATUS %h: lane 5 lost lock on a slipped word", value));
+  settle(8'b0000_0010, 4000.0, "lane 5 after a slipped word");
+  reg_read(ADDR_LANE_STAT + 8'(4 * 5), value);
+  if (value[7:0] != 1)
+    fail_now($sformatf("LANE_STAT_5 %h: a slipped word must count one bad codeword", value));
+  if (value[15:8] == 0)
+    fail_now($sformatf("LANE_STAT_5 %h: no alignment error counted for the slipped word", value));
+  wait_ns(300.0);
+
+  // Counters clear on any write
+  reg_write(ADDR_LANE_STAT + 8'(4 * 5), 32'h0);
+  reg_expect(ADDR_LANE_STAT + 8'(4 * 5), 32'h0000_FFFF, 32'h0, "LANE_STAT_5 after a write");
+  check_lane_stats(8'b1100_1111, 8'b1000_0100);
+endtask
+
+task automatic run_ahb();
+  logic [31:0] value;
+  logic [7:0]  unmapped [8] = '{8'h08, 8'h0C, 8'h2C, 8'h30, 8'h3C, 8'h84, 8'hA0, 8'hFC};
+  realtime     deadline;
+
+  power_on_reset();
+
+  // Identity and reset values
+  reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+  reg_expect(ADDR_BRIDGE, 32'hFFFF_FFFF, 32'h1, "BRIDGE after reset");
+  reg_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL reset");
+  reg_expect(ADDR_START_FILL, 32'hFFFF_FFFF, 32'd3, "START_FILL reset");
+  reg_expect(ADDR_CREDITS, 32'hFFFF_FFFF, 32'd8, "CREDITS reset");
+  reg_expect(ADDR_LOCK_TIMEOUT, 32'hFFFF_FFFF, 32'd1024, "LOCK_TIMEOUT reset");
+  reg_expect(ADDR_XBAR_MAP, 32'hFFFF_FFFF, 32'hE4E4, "XBAR_MAP reset");
+  reg_expect(ADDR_XBAR_APPLY, 32'hFFFF_FFFF, 32'h0, "XBAR_APPLY reads zero");
+  reg_expect(ADDR_DROP_REPEAT, 32'hFFFF_FFFF, 32'h0, "DROP_REPEAT reset");
+  for (int i = 0; i < LANES; i++)
+    reg_expect(ADDR_OFFSET + 8'(4 * i), 32'hFFFF_FFFF, 32'h0, "OFFSET reset");
+  deadline = $realtime + 2000.0;
+  do
+    reg_read(ADDR_STATUS, value);
+  while ((value & 32'hFFFF_00FF) != 32'h00C3_0000 && $realtime < deadline);
+  if ((value & 32'hFFFF_00FF) != 32'h00C3_0000)
+    fail_now($sformatf("STATUS %h after reset, expected 00C3_0000 apart from the lock bits", value));
+
+  // Read-write registers, their clamps and unused bits
+  reg_write(ADDR_START_FILL, 32'hFFFF_FFF1);
+  reg_expect(ADDR_START_FILL, 32'hFFFF_FFFF, 32'd17, "START_FILL 17, upper bits dropped");
+  reg_write(ADDR_START_FILL, 32'd1);
+  reg_expect(ADDR_START_FILL, 32'hFFFF_FFFF, 32'd3, "START_FILL below 3");
+  reg_write(ADDR_START_FILL, 32'd31);
+  reg_expect(ADDR_START_FILL, 32'hFFFF_FFFF, 32'd31, "START_FILL 31");
+  reg_write(ADDR_CREDITS, 32'd5);
+  reg_expect(ADDR_CREDITS, 32'hFFFF_FFFF, 32'd5, "CREDITS 5");
+  reg_write(ADDR_CREDITS, 32'd0);
+  reg_expect(ADDR_CREDITS, 32'hFFFF_FFFF, 32'd1, "CREDITS 0 clamps to 1");
+  reg_write(ADDR_CREDITS, 32'd31);
+  reg_expect(ADDR_CREDITS, 32'hFFFF_FFFF, FIFO_DEPTH, "CREDITS 31 clamps to the depth");
+  reg_write(ADDR_LOCK_TIMEOUT, 32'hFFFF_ABCD);
+  reg_expect(ADDR_LOCK_TIMEOUT, 32'hFFFF_FFFF, 32'hABCD, "LOCK_TIMEOUT");
+  reg_write(ADDR_XBAR_MAP, 32'hFFFF_1B4E);
+  reg_expect(ADDR_XBAR_MAP, 32'hFFFF_FFFF, 32'h1B4E, "XBAR_MAP");
+  reg_write(ADDR_CTRL, 32'hFFFF_FFF8);
+  reg_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL unused bits");
+  reg_write(ADDR_OFFSET + 8'd8, 32'hFFFF_FFFD);
+  reg_expect(ADDR_OFFSET + 8'd8, 32'hFFFF_FFFF, 32'h5, "OFFSET_2 programmed, none in force");
+
+  // Writes to read-only registers are ignored with OKAY
+  reg_write(ADDR_ID, 32'h0);
+  reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+  reg_write(ADDR_BRIDGE, 32'h0);
+  reg_expect(ADDR_BRIDGE, 32'hFFFF_FFFF, 32'h1, "BRIDGE after a write");
+  reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+  reg_expect(ADDR_STATUS, 32'hFFFF_00FF, 32'h00C3_0000, "STATUS after a write");
+
+  // Transfers that are not accesses, and SEQ as a single access
+  ahb_no_transfer(HTRANS_IDLE);
+  ahb_no_transfer(HTRANS_BUSY);
+  reg_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after IDLE and BUSY");
+  ahb_trans_kind = HTRANS_SEQ;
+  reg_write(ADDR_LOCK_TIMEOUT, 32'h0000_0777);
+  reg_expect(ADDR_LOCK_TIMEOUT, 32'hFFFF_FFFF, 32'h0777, "LOCK_TIMEOUT by SEQ transfers");
+  ahb_trans_kind = HTRANS_NONSEQ;
+
+  // ERROR cases: unmapped addresses and sizes other than a word
+  foreach (unmapped[n]) begin
+    reg_expect_error(1'b0, unmapped[n], HSIZE_WORD, "read of an unmapped address");
+    reg_expect_error(1'b1, unmapped[n], HSIZE_WORD, "write to an unmapped address");
+  end
+  reg_expect_error(1'b1, ADDR_LOCK_TIMEOUT, HSIZE_BYTE, "byte write");
+  reg_expect_error(1'b1, ADDR_LOCK_TIMEOUT, HSIZE_HALF, "halfword write");
+  reg_expect_error(1'b0, ADDR_LOCK_TIMEOUT, HSIZE_BYTE, "byte read");
+  reg_expect_error(1'b0, ADDR_ID, HSIZE_HALF, "halfword read");
+  reg_expect(ADDR_LOCK_TIMEOUT, 32'hFFFF_FFFF, 32'h0777, "LOCK_TIMEOUT after refused writes");
+
+  // Core registers while core is in reset, and in the first cycle after
+  core_rst_n = 1'b0;
+  repeat (4)
+    @(posedge hclk);
+  reg_expect(ADDR_BRIDGE, 32'h1, 32'h0, "BRIDGE 4 hclk cycles into core reset");
+  reg_expect_error(1'b0, ADDR_CTRL, HSIZE_WORD, "core read during core reset");
+  reg_expect_error(1'b1, ADDR_START_FILL, HSIZE_WORD, "core write during core reset");
+  reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID during core reset");
+  wait_ns(core_reset_ns);
+  @(posedge hclk);
+  #0.1;
+  core_rst_n = 1'b1;
+  reg_expect_error(1'b0, ADDR_START_FILL, HSIZE_WORD, "core read in the first cycle after core reset");
+  repeat (6)
+    @(posedge hclk);
+  reg_expect(ADDR_BRIDGE, 32'h1, 32'h1, "BRIDGE 8 hclk cycles after core reset");
+  reg_expect(ADDR_LOCK_TIMEOUT, 32'hFFFF_FFFF, 32'd1024, "LOCK_TIMEOUT after core reset");
+  reg_expect(ADDR_XBAR_MAP, 32'hFFFF_FFFF, 32'hE4E4, "XBAR_MAP after core reset");
+
+  // Bus reset alone keeps the core registers, and holds an early transfer
+  reg_write(ADDR_XBAR_MAP, 32'h0000_4EB1);
+  pulse_reset("h", h_reset_ns);
+  first_cycle_read_id("hresetn");
+  pulse_reset("h", h_reset_ns);
+  first_cycle_write(ADDR_LOCK_TIMEOUT, 32'h0000_1234, 32'd1024, "hresetn");
+  reg_expect(ADDR_XBAR_MAP, 32'hFFFF_FFFF, 32'h4EB1, "XBAR_MAP kept over hresetn");
+  reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after hresetn");
+
+  // Accesses are performed during datapath resets
+  fork
+    pulse_reset("tx_b", 200.0);
+    pulse_reset("3", 200.0);
+    begin
+      wait_ns(20.0);
+      reg_write(ADDR_LOCK_TIMEOUT, 32'h0000_0042);
+      reg_expect(ADDR_LOCK_TIMEOUT, 32'hFFFF_FFFF, 32'h0042, "LOCK_TIMEOUT during rx and tx resets");
+    end
+  join
+  reg_read(ADDR_LANE_STAT + 8'd12, value);
+endtask
+
+// Each reset alone in mid-traffic, with a transfer in its first cycle after
+task automatic run_reset_alone();
+  logic [31:0] value;
+
+  power_on_reset();
+  configure(1'b1);
+  wait_synced(TRANSMIT_ASYM, 4000.0, "set start");
+  wait_ns(200.0 + $urandom_range(100));
+
+  // Bus: traffic runs on untouched
+  pulse_reset("h", h_reset_ns + $urandom_range(20));
+  first_cycle_write(ADDR_LOCK_TIMEOUT, 32'd77, 32'd1024, "hresetn in traffic");
+  reg_expect(ADDR_CTRL, 32'h7, 32'h3, "CTRL kept over hresetn");
+  wait_ns(200.0);
+
+  // Each receiver, and one transmitter whose receive side is unused
+  foreach (rx_rst_n[i]) begin
+    logic [7:0] affected;
+
+    if (TRANSMIT_ASYM[i] && i != 0)
+      continue;
+    affected = '0;
+    for (int j = 0; j < LANES; j++)
+      if (TRANSMIT_ASYM[j] && tx_source[j] == i)
+        affected[j] = 1'b1;
+    disturb_receiver(affected);
+    pulse_reset($sformatf("%0d", i), rx_reset_ns + $urandom_range(10));
+    reg_read(ADDR_LANE_STAT + 8'(4 * i), value);
+    settle(affected, 4000.0, $sformatf("rejoin after rx_rst_n[%0d]", i));
+    wait_ns(150.0 + $urandom_range(100));
+  end
+
+  // Each transmit port
+  disturb(8'b0000_0111);
+  pulse_reset("tx_a", tx_reset_ns + $urandom_range(10));
+  reg_read(ADDR_STATUS, value);
+  settle(8'b0000_0111, 4000.0, "port A after tx_rst_n_a");
+  wait_ns(200.0);
+  disturb(8'b1000_0000);
+  pulse_reset("tx_b", tx_reset_ns + $urandom_range(10));
+  reg_read(ADDR_STATUS, value);
+  settle(8'b1000_0000, 4000.0, "port B after tx_rst_n_b");
+  wait_ns(200.0);
+
+  // Core: everything restarts and is set up again
+  disturb(8'hFF);
+  pulse_reset("core", core_reset_ns + $urandom_range(20));
+  reg_expect_error(1'b0, ADDR_CTRL, HSIZE_WORD, "core read in the first cycle after core reset");
+  wait_bridge(2000.0);
+  reg_expect(ADDR_CTRL, 32'h7, 32'h0, "CTRL after core reset");
+  configure(1'b1);
+  settle(TRANSMIT_ASYM, 4000.0, "sets after core reset");
+  wait_ns(300.0);
+endtask
+
+// Minimum lengths, and resets in each cycle of a register transfer
+task automatic run_reset_min();
+  power_on_reset();
+
+  // Core reset in each core cycle of a write crossing into core. An access
+  // in flight when the reset comes gets ERROR, unless it ends before the
+  // reset can be seen in hclk (4 cycles).
+  for (int step = 0; step < 24; step++) begin
+    logic [31:0] unused;
+    bit          error;
+    realtime     reset_time;
+    realtime     done_time;
+
+    fork
+      begin
+        ahb_transfer(1'b1, ADDR_LOCK_TIMEOUT, 32'(100 + step), HSIZE_WORD, unused, error);
+        done_time = $realtime;
+      end
+      begin
+        @(posedge hclk);
+        wait_ns(0.1 + step * clock_period[0]);
+        core_rst_n = 1'b0;
+        reset_time = $realtime;
+        wait_ns(core_reset_ns);
+        core_rst_n = 1'b1;
+      end
+    join
+    if (!error && done_time > reset_time + 4 * clock_period[11])
+      fail_now($sformatf("write in flight when core reset came (step %0d) got OKAY %0.1f ns after the reset, %0d wait states",
+                         step, done_time - reset_time, ahb_waits));
+    wait_bridge(2000.0);
+    reg_expect(ADDR_LOCK_TIMEOUT, 32'hFFFF, 32'd1024, $sformatf("LOCK_TIMEOUT after core reset at step %0d", step));
+    reg_write(ADDR_LOCK_TIMEOUT, 32'(200 + step));
+    reg_expect(ADDR_LOCK_TIMEOUT, 32'hFFFF, 32'(200 + step), $sformatf("write after core reset at step %0d", step));
+  end
+
+  // Bus reset in each hclk cycle of a write crossing into core. The access
+  // is abandoned, and the next one is answered for itself alone.
+  for (int step = 0; step < 6; step++) begin
+    logic [31:0] unused;
+    bit          error;
+
+    fork
+      ahb_transfer(1'b1, ADDR_LOCK_TIMEOUT, 32'(300 + step), HSIZE_WORD, unused, error);
+      begin
+        @(posedge hclk);
+        repeat (step)
+          @(posedge hclk);
+        #0.1;
+        hresetn = 1'b0;
+        wait_ns(h_reset_ns);
+        @(posedge hclk);
+        #0.1;
+        hresetn = 1'b1;
+      end
+    join
+    first_cycle_read_id($sformatf("hresetn at step %0d", step));
+    wait_bridge(2000.0);
+    reg_write(ADDR_LOCK_TIMEOUT, 32'(400 + step));
+    reg_expect(ADDR_LOCK_TIMEOUT, 32'hFFFF, 32'(400 + step), $sformatf("write after hresetn at step %0d", step));
+  end
+
+  // Datapath resets at their minimum, in traffic
+  configure(1'b1);
+  wait_synced(TRANSMIT_ASYM, 4000.0, "set start");
+  for (int step = 0; step < 3; step++) begin
+    disturb_receiver(8'b0000_0001);
+    pulse_reset("4", rx_reset_ns);
+    settle(8'b0000_0001, 4000.0, $sformatf("rejoin after a minimum rx_rst_n[4], step %0d", step));
+    wait_ns(50.0 + $urandom_range(30));
+    disturb(8'b0000_0111);
+    pulse_reset("tx_a", tx_reset_ns);
+    settle(8'b0000_0111, 4000.0, $sformatf("port A after a minimum tx_rst_n_a, step %0d", step));
+    wait_ns(50.0 + $urandom_range(30));
+  end
+  disturb(8'hFF);
+  pulse_reset("core", core_reset_ns);
+  wait_bridge(2000.0);
+  configure(1'b1);
+  settle(TRANSMIT_ASYM, 4000.0, "sets after a minimum core reset");
+  wait_ns(200.0);
+endtask
+
+// All resets together from a random point of traffic, a reversal and a bus access
+task automatic run_reset_all();
+  logic [31:0] value;
+
+  power_on_reset();
+  configure(1'b0);
+  wait_synced(TRANSMIT_SYM, 4000.0, "set start");
+  disturb(8'hFF);
+
+  fork
+    reg_write(ADDR_CTRL, 32'h3);
+    begin
+      realtime longest;
+
+      wait_ns(10.0 + $urandom_range(400));
+      in_reset   = 1'b1;
+      core_rst_n = 1'b0;
+      rx_rst_n   = '0;
+      tx_rst_n_a = 1'b0;
+      tx_rst_n_b = 1'b0;
+      hresetn    = 1'b0;
+      longest    = core_reset_ns > h_reset_ns ? core_reset_ns : h_reset_ns;
+      wait_ns(longest);
+      fork
+        begin wait_ns($urandom_range(20)); core_rst_n = 1'b1; end
+        begin wait_ns($urandom_range(20)); rx_rst_n   = '1;   end
+        begin wait_ns($urandom_range(20)); tx_rst_n_a = 1'b1; end
+        begin wait_ns($urandom_range(20)); tx_rst_n_b = 1'b1; end
+        begin wait_ns($urandom_range(20)); hresetn    = 1'b1; end
+      join
+      for (int j = 0; j < LANES; j++)
+        reset_checker(j);
+      in_reset = 1'b0;
+    end
+  join
+  wait (in_reset == 1'b0);
+  wait_bridge(2000.0);
+  reg_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after all resets");
+  reg_expect(ADDR_XBAR_MAP, 32'hFFFF_FFFF, 32'hE4E4, "XBAR_MAP after all resets");
+  reg_expect(ADDR_START_FILL, 32'hFFFF_FFFF, 32'd3, "START_FILL after all resets");
+  configure(1'b1);
+  settle(TRANSMIT_ASYM, 4000.0, "sets after all resets");
+  wait_ns(400.0);
+endtask
+
+// A joining lane that arrives late, then a reversal that never locks
+task automatic run_join_late();
+  logic [31:0] value;
+  realtime     deadline;
+
+  power_on_reset();
+  configure(1'b0);
+  wait_synced(TRANSMIT_SYM, 4000.0, "set start");
+  wait_ns(200.0);
+
+  rx_late_ns[6] = 900;
+  rx_skew[6]    = rx_skew[4] + 40;
+  disturb(8'b0100_0000);
+  reg_write(ADDR_CTRL, 32'h3);
+  wait_config(1'b1, 8000.0, "reversal with a late lane 6");
+  set_sources(1'b1);
+  wait_synced(TRANSMIT_ASYM, 4000.0, "late lane 6 joined");
+  tx_disturbed[6] = 1'b0;
+  wait_ns(300.0);
+
+  // Lane 2 never locks: the time-out ends the wait with FAIL, and the
+  // symmetric configuration stays in force
+  reg_write(ADDR_LOCK_TIMEOUT, 32'd8);
+  rx_garbage[2] = 1'b1;
+  disturb(8'b0000_0100);
+  reg_write(ADDR_CTRL, 32'h1);
+  deadline = $realtime + 6000.0;
+  forever begin
+    reg_read(ADDR_STATUS, value);
+    if (value[2] === 1'b1 && value[1] === 1'b0)
+      break;
+    if ($realtime > deadline) begin
+      fail_now($sformatf("STATUS %h: FAIL not set by the lock time-out", value));
+      break;
+    end
+  end
+  if (value[0] !== 1'b0 || lane_dir !== TRANSMIT_SYM)
+    fail_now($sformatf("STATUS %h, lane_dir %b: symmetric configuration not in force after the time-out",
+                       value, lane_dir));
+  wait_ns(300.0);
+
+  // The reversal back works and clears FAIL
+  rx_garbage[2] = 1'b0;
+  disturb(8'b0100_0000);
+  reg_write(ADDR_CTRL, 32'h3);
+  wait_config(1'b1, 8000.0, "reversal back after the time-out");
+  reg_read(ADDR_STATUS, value);
+  if (value[2] !== 1'b0)
+    fail_now($sformatf("STATUS %h: FAIL not cleared by the next reversal", value));
+  set_sources(1'b1);
+  settle(8'b0100_0111 & TRANSMIT_ASYM, 4000.0, "after the reversal back");
+  tx_disturbed[6] = 1'b0;
+  wait_ns(300.0);
+  check_lane_stats(8'b1011_1011, 8'b1000_0011);
+endtask
+
+// ============================================================================
+// Run selection
+// ============================================================================
+int unsigned seed = 1;
+
+initial begin
+  real period;
+
+  void'($value$plusargs("test=%s", test_name));
+  if ($value$plusargs("seed=%d", seed))
+    void'($urandom(seed));
+  else
+    void'($urandom(test_name.len() * 7919 + test_name[0]));
+  period = 0.9412;
+  if (!$value$plusargs("period_ns=%f", period))
+    $display("no +period_ns given, core_clk at %0.4f ns", period);
+  void'($value$plusargs("corrupt=%s", corrupt_kind));
+  void'($value$plusargs("corrupt_lane=%d", corrupt_lane));
+  payload_seed = {$urandom(), $urandom()};
+
+  // Run shapes
+  for (int i = 0; i < LANES; i++) begin
+    rx_skew[i]       = 0;
+    rx_bit_offset[i] = $urandom_range(63);
+    rx_slip[i]       = 1'b0;
+  end
+  for (int j = 0; j < LANES; j++) begin
+    reset_checker(j);
+    tx_source[j]     = source_of(j, xbar_map);
+    tx_source_alt[j] = -1;
+    tx_disturbed[j]  = 1'b0;
+    tx_want_filler[j] = 1'b0;
+    tx_quiet_run[j]  = 0;
+    tx_drops[j]      = 0;
+    tx_repeats[j]    = 0;
+    tx_forwarded[j]  = 0;
+    tx_receive_run[j] = 0;
+  end
+  case (test_name)
+    "symmetric": begin
+      idle_percent = 20;
+      for (int i = 0; i < LANES; i++)
+        rx_skew[i] = $urandom_range(8);
+    end
+    "skew": begin
+      idle_codewords  = 80;
+      skip_spacing_lo = 2;
+      skip_spacing_hi = 9;
+      for (int i = 0; i < LANES; i++) begin
+        rx_late_ns[i] = 20 + $urandom_range(300);
+        rx_skew[i]    = $urandom_range(40);
+      end
+    end
+    "ppm_plus", "ppm_minus": begin
+      rx_ppm[DOWN]    = (test_name == "ppm_plus") ? 300.0 : -300.0;
+      rx_ppm[UP]      = rx_ppm[DOWN];
+      tx_ppm[0]       = -rx_ppm[DOWN];
+      tx_ppm[1]       = -rx_ppm[DOWN];
+      skip_spacing_lo = 8;
+      skip_spacing_hi = 126;
+    end
+    "reset_all", "reset_alone", "reset_min", "lockloss", "join_late", "reversal": begin
+      idle_percent = 10;
+    end
+    default: ;
+  endcase
+  build_schedule(DOWN);
+  build_schedule(UP);
+
+  // Clocks
+  clock_period[0]  = period;
+  clock_period[9]  = offset_period(1.6, tx_ppm[0]);
+  clock_period[10] = offset_period(1.6, tx_ppm[1]);
+  clock_period[11] = 5.0;
+  for (int i = 0; i < LANES; i++)
+    clock_period[1 + i] = offset_period(1.6, rx_ppm[direction_of(i)]);
+  for (int c = 0; c < CLOCKS; c++)
+    clock_phase[c] = 0.5 + $urandom_range(1000) * clock_period[c] / 1000.0;
+  power_on_state();
+  clocks_go  = 1'b1;
+  streams_on = 1'b1;
+
+  case (test_name)
+    "workload":    run_workload();
+    "symmetric":   run_symmetric();
+    "reversal":    run_reversal();
+    "skew":        run_skew();
+    "ppm_plus":    run_ppm();
+    "ppm_minus":   run_ppm();
+    "lockloss":    run_lockloss();
+    "ahb":         run_ahb();
+    "reset_alone": run_reset_alone();
+    "reset_min":   run_reset_min();
+    "reset_all":   run_reset_all();
+    "join_late":   run_join_late();
+    default:       fail_now($sformatf("unknown run %s", test_name));
+  endcase
+
+  if (corrupt_kind != "" && !corrupt_done)
+    fail_now($sformatf("self-test: corruption %s never applied", corrupt_kind));
+  $display("run %s ended at %0.1f ns with %0d errors", test_name, $realtime, error_count);
+  if (error_count == 0)
+    $display("BENCH PASS");
+  else
+    $display("BENCH FAIL  %0d errors", error_count);
+  $finish;
+end
+
+task automatic power_on_state();
+  core_rst_n = 1'b0;
+  rx_rst_n   = '0;
+  tx_rst_n_a = 1'b0;
+  tx_rst_n_b = 1'b0;
+  hresetn    = 1'b0;
+endtask

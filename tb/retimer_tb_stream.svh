@@ -1,0 +1,202 @@
+// ----------------------------------------------------------------------------
+// retimer_tb_stream.svh  PHY receive streams of the testbench
+// ----------------------------------------------------------------------------
+
+// ============================================================================
+// Codeword schedules
+// ============================================================================
+// Every lane of one direction carries the same schedule of types and sequence
+// numbers, as a far-end transmitter sends it; only the payload differs.
+localparam int CODEWORDS  = 4096;
+localparam int DIRECTIONS = 2;
+localparam int DOWN       = 0;
+localparam int UP         = 1;
+
+logic [1:0]  schedule_type [DIRECTIONS][CODEWORDS];
+logic [7:0]  schedule_seq  [DIRECTIONS][CODEWORDS];
+logic [63:0] payload_seed  = 64'h2545_F491_4F6C_DD1D;
+
+// Stream shape, set by each run before its streams start
+int idle_codewords  = 0;
+int idle_percent    = 0;
+int skip_spacing_lo = 20;
+int skip_spacing_hi = 126;
+
+function automatic int direction_of(input int lane);
+  return (lane < 4) ? DOWN : UP;
+endfunction
+
+task automatic build_schedule(input int direction);
+  logic [7:0] sequence_number;
+  int         until_skip;
+  int         k;
+
+  sequence_number = 8'($urandom());
+  until_skip      = $urandom_range(skip_spacing_lo, skip_spacing_hi);
+  k               = 0;
+  while (k < CODEWORDS) begin
+    if (until_skip == 0 && k + 1 < CODEWORDS) begin
+      schedule_type[direction][k]     = TYPE_SKIP;
+      schedule_seq[direction][k]      = sequence_number;
+      schedule_type[direction][k + 1] = TYPE_SKIP;
+      schedule_seq[direction][k + 1]  = sequence_number;
+      k          += 2;
+      until_skip = $urandom_range(skip_spacing_lo, skip_spacing_hi);
+    end else begin
+      sequence_number++;
+      if (k < idle_codewords || $urandom_range(99) < idle_percent)
+        schedule_type[direction][k] = TYPE_IDLE;
+      else
+        schedule_type[direction][k] = TYPE_DATA;
+      schedule_seq[direction][k] = sequence_number;
+      k++;
+      if (until_skip > 0)
+        until_skip--;
+    end
+  end
+endtask
+
+function automatic logic [63:0] mix(input logic [63:0] value);
+  logic [63:0] x;
+
+  x = value + 64'h9E37_79B9_7F4A_7C15;
+  x = (x ^ (x >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+  x = (x ^ (x >> 27)) * 64'h94D0_49BB_1331_11EB;
+  return x ^ (x >> 31);
+endfunction
+
+function automatic logic [63:0] header_word(input logic [1:0] kind, input logic [7:0] sequence_number);
+  return {22'd0, kind, sequence_number, HDR_MARKER};
+endfunction
+
+function automatic logic [63:0] payload_word(input int lane, input int k, input int w);
+  return mix(payload_seed ^ {28'd0, 4'(lane), 16'(k), 12'(w), 4'd0});
+endfunction
+
+function automatic logic [63:0] stream_word(input int lane, input int m);
+  int direction;
+  int k;
+  int w;
+
+  if (m < 0)
+    return '0;
+  direction = direction_of(lane);
+  k = m / CW_WORDS;
+  w = m % CW_WORDS;
+  if (k >= CODEWORDS)
+    return '0;
+  if (w == 0)
+    return header_word(schedule_type[direction][k], schedule_seq[direction][k]);
+  if (schedule_type[direction][k] != TYPE_DATA)
+    return '0;
+  return payload_word(lane, k, w);
+endfunction
+
+// ============================================================================
+// Receive lanes
+// ============================================================================
+localparam int RX_OFF     = 0;
+localparam int RX_STREAM  = 1;
+localparam int RX_GARBAGE = 2;
+
+int      rx_mode       [LANES];
+bit      rx_started    [LANES];
+int      rx_word       [LANES];
+int      rx_skew       [LANES];
+int      rx_bit_offset [LANES];
+bit      rx_slip       [LANES];
+bit      rx_follow     [LANES];
+int      rx_late_ns    [LANES];
+bit      rx_force_off  [LANES];
+bit      rx_garbage    [LANES];
+logic [63:0] rx_previous [LANES];
+realtime rx_arrival    [LANES][CODEWORDS];
+int      rx_last_k     [LANES];
+
+logic [63:0] rx_data_lane  [LANES];
+logic        rx_valid_lane [LANES];
+
+for (genvar i = 0; i < LANES; i++) begin : g_rx_lane
+  assign phy_rx_data[64*i +: 64] = rx_data_lane[i];
+  assign phy_rx_valid[i]         = rx_valid_lane[i];
+
+  initial begin
+    rx_data_lane[i]  = '0;
+    rx_valid_lane[i] = 1'b0;
+    rx_mode[i]       = RX_OFF;
+    rx_started[i]    = 1'b0;
+    rx_last_k[i]     = -1;
+  end
+
+  // Word stream, launched mid-cycle
+  always @(negedge rx_clk[i]) begin
+    logic [63:0]  current;
+    logic [127:0] window;
+    int           b;
+
+    if (rx_mode[i] == RX_STREAM) begin
+      b = rx_bit_offset[i];
+      if (!rx_started[i]) begin
+        rx_word[i]     = int'(($realtime + 0.5 * clock_period[1 + i]) / clock_period[1 + i]) - rx_skew[i];
+        rx_previous[i] = stream_word(i, rx_word[i] - 1);
+        rx_started[i]  = 1'b1;
+      end
+      if (rx_slip[i]) begin
+        rx_word[i]++;
+        rx_slip[i] = 1'b0;
+      end
+      current = stream_word(i, rx_word[i]);
+      window  = {current, rx_previous[i]};
+      if (b == 0)
+        rx_data_lane[i] = current;
+      else
+        rx_data_lane[i] = 64'(window >> (64 - b));
+      rx_valid_lane[i] = 1'b1;
+      rx_previous[i]   = current;
+
+      // A header is complete in the word that carries its last bit
+      if (rx_word[i] >= 0 && rx_word[i] % CW_WORDS == ((b == 0) ? 0 : 1)) begin
+        int k;
+
+        k = rx_word[i] / CW_WORDS;
+        if (k < CODEWORDS) begin
+          rx_arrival[i][k] = $realtime;
+          rx_last_k[i]     = k;
+        end
+      end
+      if (rx_word[i] / CW_WORDS >= CODEWORDS - 1)
+        fail_now($sformatf("lane %0d ran past the end of its codeword schedule", i));
+      rx_word[i]++;
+    end else if (rx_mode[i] == RX_GARBAGE) begin
+      rx_data_lane[i]  = {$urandom(), $urandom()};
+      rx_valid_lane[i] = 1'b1;
+      rx_started[i]    = 1'b0;
+    end else begin
+      rx_data_lane[i]  = '0;
+      rx_valid_lane[i] = 1'b0;
+      rx_started[i]    = 1'b0;
+    end
+  end
+
+  // The far end follows the lane direction: it sends while the lane receives
+  initial begin
+    rx_follow[i]    = 1'b1;
+    rx_late_ns[i]   = 20;
+    rx_force_off[i] = 1'b0;
+    rx_garbage[i]   = 1'b0;
+    forever begin
+      @(posedge core_clk);
+      if (rx_follow[i]) begin
+        if (rx_force_off[i] || lane_dir[i] !== 1'b0 || !streams_on) begin
+          rx_mode[i] = RX_OFF;
+        end else if (rx_garbage[i]) begin
+          rx_mode[i] = RX_GARBAGE;
+        end else if (rx_mode[i] != RX_STREAM) begin
+          #(rx_late_ns[i]);
+          if (lane_dir[i] === 1'b0 && !rx_force_off[i] && !rx_garbage[i] && streams_on)
+            rx_mode[i] = RX_STREAM;
+        end
+      end
+    end
+  end
+end
