@@ -50,17 +50,26 @@ CHECKS_CLOCK_TOP = CHECK_LEVEL=retimer CHECK_SDC=constraints/retimer.sdc \
 	CHECK_NETLISTS="$(CHECKS_LANE)/final.v $(CHECKS_TOP)/final.v" \
 	CHECK_SPEF=$(CHECKS_TOP)/final.spef CHECK_LANE_SPEF=$(CHECKS_LANE)/final.spef
 
-clock-report:
+# Both corners of one level: $(1) level, $(2) settings
+define checks_clock_run
 	@mkdir -p $(CHECKS_DIR)/clock_report
 	@status=0; \
 	for corner in $(CHECKS_CORNERS); do \
 	  libs="$(call checks_libs,SS)"; [ $$corner = FF ] && libs="$(call checks_libs,FF)"; \
-	  ( $(call checks_time,scripts/clock_report.tcl,$(CHECKS_DIR)/clock_report/lane_$$corner.log, \
-	    $(CHECKS_CLOCK_LANE) CHECK_CORNER=$$corner CHECK_LIBS="$$libs") ) || status=1; \
-	  ( $(call checks_time,scripts/clock_report.tcl,$(CHECKS_DIR)/clock_report/retimer_$$corner.log, \
-	    $(CHECKS_CLOCK_TOP) CHECK_CORNER=$$corner CHECK_LIBS="$$libs") ) || status=1; \
+	  ( $(call checks_time,scripts/clock_report.tcl,$(CHECKS_DIR)/clock_report/$(1)_$$corner.log, \
+	    $(2) CHECK_CORNER=$$corner CHECK_LIBS="$$libs") ) || status=1; \
 	done; \
 	exit $$status
+endef
+
+.PHONY: clock-report-lane clock-report-retimer
+clock-report: clock-report-lane clock-report-retimer
+
+clock-report-lane:
+	$(call checks_clock_run,lane,$(CHECKS_CLOCK_LANE))
+
+clock-report-retimer:
+	$(call checks_clock_run,retimer,$(CHECKS_CLOCK_TOP))
 
 # Before routing, from the lane's clock tree database with estimated wires
 CHECKS_CTS_DEF ?= $(CHECKS_LANE)/cts.def
@@ -121,9 +130,15 @@ define checks_scan_run
 	  grep -q '^SCAN SHIFT PASS' $(1)/sim.log && exit $$status; exit 1
 endef
 
-scan-shift: $(CHECKS_VT_MODELS)
+.PHONY: scan-shift-lane scan-shift-retimer
+scan-shift: scan-shift-lane scan-shift-retimer
+
+scan-shift-lane: $(CHECKS_VT_MODELS)
 	$(checks_need_simulator)
 	$(call checks_scan_run,$(CHECKS_DIR)/scan_shift/lane,lane,$(CHECKS_LANE)/final.v,)
+
+scan-shift-retimer: $(CHECKS_VT_MODELS)
+	$(checks_need_simulator)
 	$(call checks_scan_run,$(CHECKS_DIR)/scan_shift/retimer,retimer,$(CHECKS_LANE)/final.v $(CHECKS_TOP)/final.v,tb/models/fakeregfile_128x64.sv)
 
 # ============================================================================
@@ -180,8 +195,8 @@ selftest-checks: $(CHECKS_VT_MODELS)
 	$(call checks_must_fail,slvt_share,$(PYTHON) scripts/slvt_share.py $(CHECKS_CASES)/slvt_share/slvt_heavy.v,slvt_heavy.v .* FAIL$$)
 	$(call checks_must_fail,ir_split,$(PYTHON) scripts/ir_split.py --report lane=$(CHECKS_CASES)/ir_split/lane_over.json \
 	  --report retimer=$(CHECKS_CASES)/ir_split/retimer.json,^lane .* FAIL$$)
-	$(call checks_must_fail,scan_shift,$(MAKE) --no-print-directory scan-shift-case,SCAN SHIFT FAIL)
-	$(call checks_must_fail,reset_x,$(MAKE) --no-print-directory reset-x-case,RESET X FAIL)
+	$(call checks_must_fail,scan_shift,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift-case,SCAN SHIFT FAIL)
+	$(call checks_must_fail,reset_x,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-x-case,RESET X FAIL)
 
 .PHONY: scan-shift-case reset-x-case
 scan-shift-case: $(CHECKS_VT_MODELS)
