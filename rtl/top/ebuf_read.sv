@@ -18,14 +18,14 @@ module ebuf_read
   input  logic [3:0]                  member,
   input  logic [3:0]                  drain,
   input  logic [3:0]                  tx_active,
-  input  logic [7:0]                  map_shadow,
-  input  logic                        map_apply,
+  input  logic                        hold,
   output logic [3:0]                  running,
   output logic [3:0]                  drained,
-  output logic                        boundary,
+  output logic [3:0]                  fed,
+  output logic                        held,
 
   // writers of the set
-  input  logic [4*(SRAM_ADDR_BITS+1)-1:0] wr_ptr,
+  input  logic [4*SRAM_ADDR_BITS-1:0] wr_ptr,
   input  logic [3:0]                  hdr_write,
   input  logic [31:0]                 hdr_seq,
   input  logic [7:0]                  hdr_type,
@@ -39,14 +39,13 @@ module ebuf_read
   output logic [4*SRAM_ADDR_BITS-1:0] rd_addr,
   input  logic [4*WORD_BITS-1:0]      rd_data,
 
-  // words to the crossbar
+  // words to the crossbar, by receiving lane
   output logic [3:0]                  out_valid,
   output logic [3:0]                  out_hdr,
   output logic [4*WORD_BITS-1:0]      out_data,
 
   // transmit port
   input  logic [3:0]                  tx_credit,
-  input  logic [3:0]                  phase_gray,
   output logic                        restart,
 
   // status
@@ -56,22 +55,474 @@ module ebuf_read
   output logic                        repeat_skip
 );
 
+  // Transmit path words counted in the fill level at the earliest start phase,
+  // less one word, so a steady set sits one to three words above start_fill.
+  localparam logic [7:0] PATH_WORDS   = 8'd9;
+  localparam logic [7:0] TARGET_AHEAD = 8'd4;
+  localparam logic [6:0] GIVE_UP_FILL = 7'd80;
+  localparam logic [6:0] FILL_LIMIT   = 7'd111;
+
+  // ===========================================================================
+  // Unpacked views
+  // ===========================================================================
+  logic [6:0] write_ptr [4];
+  logic [7:0] write_seq [4];
+  logic [1:0] write_type [4];
+  logic [2:0] write_slot [4];
+  logic [7:0] skip_table [4];
+  logic [2:0] prog [4];
+
   always_comb begin
-    running     = '0;
-    drained     = '0;
-    boundary    = 1'b0;
-    read_slot   = '0;
-    read_hold   = '0;
-    rd_en       = '0;
-    rd_addr     = '0;
-    out_valid   = '0;
-    out_hdr     = '0;
-    out_data    = '0;
-    restart     = 1'b0;
-    set_running = 1'b0;
-    offset_used = '0;
-    drop        = 1'b0;
-    repeat_skip = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      write_ptr[k]  = wr_ptr[7*k +: 7];
+      write_seq[k]  = hdr_seq[8*k +: 8];
+      write_type[k] = hdr_type[2*k +: 2];
+      write_slot[k] = hdr_slot[3*k +: 3];
+      skip_table[k] = slot_skip[8*k +: 8];
+      prog[k]       = offset_prog[3*k +: 3];
+    end
   end
+
+  // ===========================================================================
+  // State
+  // ===========================================================================
+  logic       set_run;
+  logic [6:0] rptr;
+  logic [2:0] offset [4];
+  logic [3:0] waiting;
+  logic [3:0] drained_q;
+  logic [4:0] avail [4];
+  logic       marks_on;
+  logic       last_skip;
+  logic       repeating;
+  logic       settled;
+  logic       restart_q;
+  logic [2:0] base_prog;
+
+  // offset measure
+  logic       armed;
+  logic [7:0] target;
+  logic [3:0] match_valid;
+  logic [2:0] match_slot [4];
+
+  // registered flags
+  logic [6:0] fill_q [4];
+  logic [3:0] readable_q;
+  logic [3:0] empty_q;
+  logic [3:0] join_ok_q;
+  logic [3:0] start_ok_q;
+  logic [3:0] below_lane_q;
+  logic [3:0] above_lane_q;
+  logic       below_q;
+  logic       above_q;
+  logic [4:0] used_q;
+  logic       skip_q;
+  logic       skip_next_q;
+  logic [1:0] ref_run_q;
+  logic       give_up_q;
+
+  // read pipeline
+  logic       issue_q;
+  logic       issue_qq;
+  logic       out_hdr_q;
+  logic [3:0] filler_q;
+  logic [1:0] filler_ref_q;
+
+  // ===========================================================================
+  // Pointers and fill
+  // ===========================================================================
+  logic [6:0] lane_ptr [4];
+  logic [6:0] fill [4];
+  logic       at_boundary;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      lane_ptr[k] = {rptr[6:4] + offset[k], rptr[3:0]};
+      fill[k]     = write_ptr[k] - lane_ptr[k];
+    end
+  end
+
+  assign at_boundary = (rptr[3:0] == 4'd0);
+
+  // ===========================================================================
+  // Reference lanes
+  // ===========================================================================
+  // lowest member leads a start, lowest running lane leads joins and fillers
+  function automatic logic [1:0] lowest(input logic [3:0] lanes);
+    logic [1:0] index;
+    index = 2'd0;
+    for (int k = 3; k >= 0; k--) begin
+      if (lanes[k]) begin
+        index = 2'(k);
+      end
+    end
+    return index;
+  endfunction
+
+  logic [1:0] ref_member;
+  logic [1:0] ref_lane;
+
+  assign ref_member = lowest(member);
+  assign ref_lane   = set_run ? ref_run_q : ref_member;
+
+  // ===========================================================================
+  // Read step
+  // ===========================================================================
+  logic [3:0] leave_now;
+  logic [3:0] join_now;
+  logic [3:0] run_next;
+  logic [3:0] fed_next;
+  logic [3:0] credit_ok;
+  logic [3:0] lanes_behind;
+  logic       decide;
+  logic       first_of_group;
+  logic       repeat_now;
+  logic       drop_now;
+  logic       step;
+  logic       last_word;
+
+  assign decide = set_run && at_boundary && settled && !hold;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      leave_now[k] = running[k] && (!member[k] || (decide && drain[k] && empty_q[k]));
+      join_now[k]  = decide && waiting[k] && member[k] && !drain[k] && join_ok_q[k];
+      fed_next[k]  = decide ? tx_active[k] : fed[k] && tx_active[k];
+      credit_ok[k] = !fed_next[k] || (avail[k] != 5'd0);
+    end
+  end
+
+  assign run_next     = (running & ~leave_now) | join_now;
+  assign lanes_behind = waiting & member & ~join_ok_q;
+
+  assign first_of_group = skip_q && !last_skip;
+  assign repeat_now     = decide && first_of_group && ((marks_on && below_q) || (lanes_behind != 4'd0));
+  assign drop_now       = decide && first_of_group && marks_on && above_q && skip_next_q
+                          && !repeat_now && (waiting == 4'd0) && (run_next != 4'd0);
+
+  assign step = set_run && !drop_now && (run_next != 4'd0)
+                && (!at_boundary || decide)
+                && ((readable_q | ~run_next) == 4'hF)
+                && (credit_ok == 4'hF);
+
+  assign last_word = (rptr[3:0] == 4'd15);
+
+  // SRAM read pins: the address is flop based, the enable one gate deep
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      rd_en[k]                = step && run_next[k];
+      rd_addr[7*k +: 7]       = lane_ptr[k];
+      read_slot[3*k +: 3]     = lane_ptr[k][6:4] - {2'd0, at_boundary};
+    end
+  end
+
+  assign read_hold = running;
+
+  // ===========================================================================
+  // Set start
+  // ===========================================================================
+  logic [2:0] start_offset [4];
+  logic [6:0] start_fill_of [4];
+  logic [3:0] start_lanes;
+  logic       start_go;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      if (offset_manual) begin
+        start_offset[k] = prog[k] - prog[ref_member];
+      end else begin
+        start_offset[k] = match_slot[k] - match_slot[ref_member];
+      end
+      start_fill_of[k] = write_ptr[k] - {match_slot[ref_member] + start_offset[k], 4'd0};
+    end
+  end
+
+  assign start_lanes = member & (match_valid | {4{offset_manual}}) & start_ok_q;
+  assign start_go    = !set_run && enable && armed && match_valid[ref_member] && member[ref_member]
+                       && start_ok_q[ref_member] && ((start_lanes == member) || give_up_q);
+
+  // ===========================================================================
+  // Main state
+  // ===========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      set_run   <= 1'b0;
+      rptr      <= '0;
+      running   <= '0;
+      waiting   <= '0;
+      fed       <= '0;
+      drained_q <= '0;
+      marks_on  <= 1'b0;
+      last_skip <= 1'b0;
+      repeating <= 1'b0;
+      settled   <= 1'b0;
+      restart_q <= 1'b0;
+      base_prog <= '0;
+      for (int k = 0; k < 4; k++) begin
+        offset[k] <= '0;
+      end
+    end else begin
+      settled <= !(step || drop_now || start_go);
+
+      if (start_go) begin
+        set_run   <= 1'b1;
+        rptr      <= {match_slot[ref_member], 4'd0};
+        running   <= start_lanes;
+        waiting   <= '0;
+        fed       <= tx_active;
+        marks_on  <= 1'b0;
+        last_skip <= 1'b0;
+        repeating <= 1'b0;
+        restart_q <= !restart_q;
+        base_prog <= prog[ref_member];
+        for (int k = 0; k < 4; k++) begin
+          offset[k] <= start_offset[k];
+        end
+      end else if (set_run) begin
+        running <= run_next;
+        fed     <= fed_next;
+        waiting <= waiting & member & ~join_now;
+
+        if (run_next == 4'd0) begin
+          set_run <= 1'b0;
+        end
+
+        if ((tx_credit & fed) != 4'd0) begin
+          marks_on <= 1'b1;
+        end
+
+        if (drop_now) begin
+          rptr      <= rptr + 7'd16;
+          last_skip <= 1'b1;
+        end else if (step) begin
+          if (at_boundary) begin
+            last_skip <= skip_q;
+            repeating <= repeat_now;
+          end
+          if (last_word && repeating) begin
+            rptr      <= {rptr[6:4], 4'd0};
+            repeating <= 1'b0;
+          end else begin
+            rptr <= rptr + 7'd1;
+          end
+        end
+
+        // offsets of joining lanes
+        for (int k = 0; k < 4; k++) begin
+          if (member[k] && !running[k] && !waiting[k]) begin
+            if (offset_manual) begin
+              offset[k]  <= prog[k] - base_prog;
+              waiting[k] <= 1'b1;
+            end else if (armed && match_valid[k] && match_valid[ref_lane]) begin
+              offset[k]  <= match_slot[k] - match_slot[ref_lane] + offset[ref_lane];
+              waiting[k] <= 1'b1;
+            end
+          end
+        end
+      end else begin
+        fed     <= tx_active;
+        running <= '0;
+        waiting <= '0;
+      end
+
+      for (int k = 0; k < 4; k++) begin
+        if (!drain[k]) begin
+          drained_q[k] <= 1'b0;
+        end else if (leave_now[k] || !running[k]) begin
+          drained_q[k] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign drained     = drained_q;
+  assign set_running = set_run;
+  assign restart     = restart_q;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      offset_used[3*k +: 3] = offset[k];
+    end
+  end
+
+  // ===========================================================================
+  // Credits
+  // ===========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        avail[k] <= CREDITS_DEFAULT[4:0];
+      end
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        if (!fed_next[k] && !fed[k]) begin
+          avail[k] <= credits;
+        end else if (step && fed_next[k] && !tx_credit[k]) begin
+          avail[k] <= avail[k] - 5'd1;
+        end else if (!(step && fed_next[k]) && tx_credit[k] && (avail[k] != credits)) begin
+          avail[k] <= avail[k] + 5'd1;
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Offset measure
+  // ===========================================================================
+  logic [3:0] candidates;
+  logic       arm_wanted;
+  logic       ref_data_hdr;
+
+  assign candidates   = set_run ? (member & ~running & ~waiting) : member;
+  assign arm_wanted   = !offset_manual && (set_run ? (candidates != 4'd0) : (enable && (member != 4'd0)));
+  assign ref_data_hdr = hdr_write[ref_lane] && (write_type[ref_lane] != TYPE_SKIP);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed       <= 1'b0;
+      target      <= '0;
+      match_valid <= '0;
+      for (int k = 0; k < 4; k++) begin
+        match_slot[k] <= '0;
+      end
+    end else begin
+      if (!armed) begin
+        match_valid <= '0;
+        if (arm_wanted && ref_data_hdr) begin
+          armed  <= 1'b1;
+          target <= write_seq[ref_lane] + TARGET_AHEAD;
+        end
+      end else if (start_go || !arm_wanted || !member[ref_lane]
+                   || (ref_data_hdr && (write_seq[ref_lane] == target + TARGET_AHEAD))
+                   || (set_run && ((candidates & ~match_valid) == 4'd0) && match_valid[ref_lane])) begin
+        armed <= 1'b0;
+      end else begin
+        for (int k = 0; k < 4; k++) begin
+          if (hdr_write[k] && (write_type[k] != TYPE_SKIP) && (write_seq[k] == target) && !match_valid[k]) begin
+            match_valid[k] <= 1'b1;
+            match_slot[k]  <= write_slot[k];
+          end
+        end
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Registered flags
+  // ===========================================================================
+  logic [4:0] used_lane [4];
+  logic [4:0] used_max;
+  logic [7:0] low_mark;
+  logic [7:0] high_mark;
+  logic [7:0] level [4];
+
+  always_comb begin
+    used_max = '0;
+    for (int k = 0; k < 4; k++) begin
+      used_lane[k] = fed[k] ? credits - avail[k] : 5'd0;
+      if (used_lane[k] > used_max) begin
+        used_max = used_lane[k];
+      end
+    end
+  end
+
+  assign low_mark  = {3'd0, start_fill} + PATH_WORDS;
+  assign high_mark = low_mark + 8'd16;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      level[k] = {1'b0, fill_q[k]} + {3'd0, used_q};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      readable_q   <= '0;
+      empty_q      <= '0;
+      join_ok_q    <= '0;
+      start_ok_q   <= '0;
+      below_lane_q <= '0;
+      above_lane_q <= '0;
+      below_q      <= 1'b0;
+      above_q      <= 1'b0;
+      used_q       <= '0;
+      skip_q       <= 1'b0;
+      skip_next_q  <= 1'b0;
+      ref_run_q    <= '0;
+      give_up_q    <= 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        fill_q[k] <= '0;
+      end
+    end else begin
+      used_q    <= used_max;
+      ref_run_q <= lowest(run_next);
+      give_up_q <= start_fill_of[ref_member] >= GIVE_UP_FILL;
+      for (int k = 0; k < 4; k++) begin
+        fill_q[k]       <= fill[k];
+        readable_q[k]   <= fill[k] >= 7'd2;
+        empty_q[k]      <= fill[k] == 7'd0;
+        join_ok_q[k]    <= (fill[k] > {2'd0, start_fill}) && (fill[k] <= FILL_LIMIT);
+        start_ok_q[k]   <= (start_fill_of[k] > {2'd0, start_fill}) && (start_fill_of[k] <= FILL_LIMIT);
+        below_lane_q[k] <= running[k] && (level[k] < low_mark);
+        above_lane_q[k] <= !running[k] || (level[k] > high_mark);
+      end
+      below_q     <= below_lane_q != 4'd0;
+      above_q     <= above_lane_q == 4'hF;
+      skip_q      <= skip_table[ref_run_q][lane_ptr[ref_run_q][6:4]];
+      skip_next_q <= skip_table[ref_run_q][lane_ptr[ref_run_q][6:4] + 3'd1];
+    end
+  end
+
+  // ===========================================================================
+  // Words to the crossbar
+  // ===========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_q      <= 1'b0;
+      issue_qq     <= 1'b0;
+      out_hdr_q    <= 1'b0;
+      filler_q     <= '0;
+      filler_ref_q <= '0;
+      drop         <= 1'b0;
+      repeat_skip  <= 1'b0;
+    end else begin
+      issue_q      <= step;
+      issue_qq     <= issue_q;
+      out_hdr_q    <= step && at_boundary;
+      filler_q     <= ~run_next;
+      filler_ref_q <= lowest(run_next);
+      drop         <= drop_now;
+      repeat_skip  <= repeat_now && step;
+    end
+  end
+
+  // Filler header: a running lane's header with data turned into idle
+  logic [39:0]          ref_marker_seq;
+  logic                 ref_skip;
+  logic [WORD_BITS-1:0] filler_word;
+
+  assign ref_marker_seq = rd_data[WORD_BITS*filler_ref_q +: 40];
+  assign ref_skip       = rd_data[WORD_BITS*filler_ref_q + 41];
+
+  always_comb begin
+    filler_word = '0;
+    if (out_hdr_q) begin
+      filler_word[39:0]  = ref_marker_seq;
+      filler_word[41:40] = ref_skip ? TYPE_SKIP : TYPE_IDLE;
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      out_valid[k] = issue_q;
+      out_hdr[k]   = out_hdr_q;
+      out_data[WORD_BITS*k +: WORD_BITS] = filler_q[k] ? filler_word : rd_data[WORD_BITS*k +: WORD_BITS];
+    end
+  end
+
+  // ===========================================================================
+  // Crossbar hold
+  // ===========================================================================
+  assign held = hold && (!set_run || (at_boundary && settled && !issue_q && !issue_qq));
 
 endmodule

@@ -9,6 +9,7 @@ module ebuf_write
 
   // sequencer
   input  logic                      enable,
+  input  logic                      locked,
   output logic                      stopped,
 
   // lane receive words
@@ -23,7 +24,7 @@ module ebuf_write
   output logic [WORD_BITS-1:0]      wr_data,
 
   // pointer and headers to the reader
-  output logic [SRAM_ADDR_BITS:0]   wr_ptr,
+  output logic [SRAM_ADDR_BITS-1:0] wr_ptr,
   output logic                      hdr_write,
   output logic [7:0]                hdr_seq,
   output logic [1:0]                hdr_type,
@@ -40,20 +41,82 @@ module ebuf_write
   output logic                      overflow
 );
 
-  always_comb begin
-    stopped     = 1'b0;
-    wr_en       = 1'b0;
-    wr_addr     = '0;
-    wr_data     = '0;
-    wr_ptr      = '0;
-    hdr_write   = 1'b0;
-    hdr_seq     = '0;
-    hdr_type    = '0;
-    hdr_slot    = '0;
-    slot_skip   = '0;
-    align_err   = 1'b0;
-    align_words = '0;
-    overflow    = 1'b0;
+  logic [SRAM_ADDR_BITS-1:0] pointer;
+  logic [2:0]                next_slot;
+  logic                      writing;
+  logic                      misaligned;
+  logic [2:0]                target_slot;
+  logic                      collide;
+  logic                      start_ok;
+  logic                      carry_on;
+  logic                      accept;
+
+  // ---------------------------------------------------------------------------
+  // Write address
+  // ---------------------------------------------------------------------------
+  // A header moves the pointer up to the next codeword boundary, never back.
+  assign next_slot   = pointer[6:4] + 3'd1;
+  assign misaligned  = rx_hdr && (pointer[3:0] != 4'd0);
+  assign target_slot = misaligned ? next_slot : pointer[6:4];
+  assign collide     = rx_hdr && read_hold && (target_slot == read_slot);
+
+  // a codeword starts only at a header, and only while enabled
+  assign start_ok = rx_hdr && enable;
+  assign carry_on = !(rx_hdr && !enable) && !(rx_first && !rx_hdr);
+  assign accept   = rx_valid && (writing ? carry_on : start_ok) && !collide;
+
+  assign wr_en   = accept;
+  assign wr_addr = misaligned ? {next_slot, 4'd0} : pointer;
+  assign wr_data = rx_data;
+
+  // ---------------------------------------------------------------------------
+  // Pointer and state
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer <= '0;
+      writing <= 1'b0;
+    end else begin
+      if (accept) begin
+        pointer <= wr_addr + 7'd1;
+      end
+
+      if (!locked || (rx_valid && rx_first && !rx_hdr)) begin
+        writing <= 1'b0;
+      end else if (rx_valid && rx_hdr) begin
+        writing <= enable && !collide;
+      end
+    end
+  end
+
+  assign wr_ptr  = pointer;
+  assign stopped = !enable && !writing;
+
+  // ---------------------------------------------------------------------------
+  // Header table and events
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hdr_write   <= 1'b0;
+      hdr_seq     <= '0;
+      hdr_type    <= '0;
+      hdr_slot    <= '0;
+      slot_skip   <= '0;
+      align_err   <= 1'b0;
+      align_words <= '0;
+      overflow    <= 1'b0;
+    end else begin
+      hdr_write   <= accept && rx_hdr;
+      align_err   <= accept && misaligned;
+      align_words <= 4'd0 - pointer[3:0];
+      overflow    <= rx_valid && collide;
+      if (accept && rx_hdr) begin
+        hdr_seq              <= rx_data[39:32];
+        hdr_type             <= rx_data[41:40];
+        hdr_slot             <= target_slot;
+        slot_skip[target_slot] <= (rx_data[41:40] == TYPE_SKIP);
+      end
+    end
   end
 
 endmodule

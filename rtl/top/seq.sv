@@ -40,14 +40,16 @@ module seq
   output logic [3:0]  drain_up,
   output logic [3:0]  tx_active_down,
   output logic [3:0]  tx_active_up,
-  output logic        map_apply_down,
-  output logic        map_apply_up,
+  output logic        hold_down,
+  output logic        hold_up,
   input  logic [3:0]  running_down,
   input  logic [3:0]  running_up,
   input  logic [3:0]  drained_down,
   input  logic [3:0]  drained_up,
-  input  logic        boundary_down,
-  input  logic        boundary_up,
+  input  logic [3:0]  fed_down,
+  input  logic [3:0]  fed_up,
+  input  logic        held_down,
+  input  logic        held_up,
 
   // crossbar apply, bit 0 port A slices, bit 1 port B slices
   output logic [1:0]  xbar_apply,
@@ -58,27 +60,286 @@ module seq
   output logic        status_fail
 );
 
+  // lanes 2 and 6 reverse between the configurations
+  localparam logic [7:0] RX_SYMMETRIC  = 8'b0011_1100;
+  localparam logic [7:0] RX_ASYMMETRIC = 8'b0111_1000;
+  localparam logic [7:0] PAIR          = 8'b0100_0100;
+  localparam logic [1:0] APPLY_WAIT    = 2'd3;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    STOP,
+    DISABLE,
+    GATE_OFF,
+    SWITCH,
+    GATE_ON,
+    ENABLE,
+    LOCK,
+    APPLY_HOLD,
+    APPLY
+  } state_t;
+
+  state_t      state;
+  logic        asym;
+  logic        enable_q;
+  logic        request_q;
+  logic        apply_pending;
+  logic        fail;
+  logic [7:0]  enabled;
+  logic [7:0]  gates;
+  logic        gate_down_q;
+  logic        gate_up_q;
+  logic [7:0]  stopping;
+  logic [7:0]  releasing;
+  logic [1:0]  apply_count;
+  logic [5:0]  prescale;
+  logic [15:0] lock_count;
+  logic [7:0]  dir_q;
+  logic [15:0] state_q;
+
+  // ===========================================================================
+  // Lane roles
+  // ===========================================================================
+  logic [7:0] receivers;
+  logic [7:0] transmitters;
+  logic [7:0] old_receiver;
+  logic [7:0] old_transmitter;
+  logic [7:0] running;
+  logic [7:0] drained;
+  logic [7:0] fed;
+  logic [7:0] active_rx;
+
+  assign receivers       = asym ? RX_ASYMMETRIC : RX_SYMMETRIC;
+  assign transmitters    = ~receivers;
+  assign old_receiver    = receivers & PAIR;
+  assign old_transmitter = transmitters & PAIR;
+
+  // fed is indexed by transmitting lane: down set feeds port B
+  assign running = {running_up, running_down};
+  assign drained = {drained_up, drained_down};
+  assign fed     = {fed_down, fed_up};
+
+  assign active_rx = receivers & enabled & lane_ready & lane_locked & {8{enable_q}};
+
   always_comb begin
-    lane_enable    = '0;
-    lane_dir_tx    = '0;
-    lane_dir       = '0;
-    lane_state     = '0;
-    gate_lane      = '0;
-    gate_down      = 1'b0;
-    gate_up        = 1'b0;
-    write_enable   = '0;
-    member_down    = '0;
-    member_up      = '0;
-    drain_down     = '0;
-    drain_up       = '0;
-    tx_active_down = '0;
-    tx_active_up   = '0;
-    map_apply_down = 1'b0;
-    map_apply_up   = 1'b0;
-    xbar_apply     = '0;
-    status_config  = 1'b0;
-    status_busy    = 1'b0;
-    status_fail    = 1'b0;
+    for (int i = 0; i < 8; i++) begin
+      write_enable[i] = active_rx[i] && !stopping[i];
+    end
   end
+
+  logic [7:0] member;
+  logic [7:0] tx_active;
+
+  assign member    = active_rx & ~(stopping & drained);
+  assign tx_active = transmitters & enabled & lane_ready & ~releasing;
+
+  assign member_down    = member[3:0];
+  assign member_up      = member[7:4];
+  // drain only once the writer has ended its last codeword
+  assign drain_down     = stopping[3:0] & write_stopped[3:0];
+  assign drain_up       = stopping[7:4] & write_stopped[7:4];
+  assign tx_active_down = tx_active[7:4];
+  assign tx_active_up   = tx_active[3:0];
+
+  // ===========================================================================
+  // Lock wait
+  // ===========================================================================
+  logic timed_out;
+
+  assign timed_out = (lock_timeout != 16'd0) && (lock_count >= lock_timeout);
+
+  // ===========================================================================
+  // Sequence
+  // ===========================================================================
+  logic pair_stopped;
+  logic pair_down;
+  logic pair_up;
+  logic joined;
+
+  assign pair_stopped = ((drained | ~stopping) & old_receiver) == old_receiver
+                        && ((fed | lane_tx_empty) & old_transmitter) == old_transmitter
+                        && (fed & old_transmitter) == 8'd0;
+  assign pair_down    = (lane_ready & PAIR) == 8'd0;
+  assign pair_up      = (lane_ready & PAIR) == PAIR;
+  assign joined       = (running & old_receiver) == old_receiver;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state         <= IDLE;
+      asym          <= 1'b0;
+      enable_q      <= 1'b0;
+      request_q     <= 1'b0;
+      apply_pending <= 1'b0;
+      fail          <= 1'b0;
+      enabled       <= '1;
+      gates         <= '1;
+      stopping      <= '0;
+      releasing     <= '0;
+      apply_count   <= '0;
+      prescale      <= '0;
+      lock_count    <= '0;
+      xbar_apply    <= '0;
+      hold_down     <= 1'b0;
+      hold_up       <= 1'b0;
+    end else begin
+      enable_q   <= ctrl_enable;
+      request_q  <= ctrl_asym;
+      xbar_apply <= '0;
+      if (apply_request) begin
+        apply_pending <= 1'b1;
+      end
+
+      case (state)
+        IDLE: begin
+          if (enable_q && (request_q != asym)) begin
+            fail      <= 1'b0;
+            stopping  <= old_receiver;
+            releasing <= old_transmitter;
+            state     <= STOP;
+          end else if (apply_pending) begin
+            hold_down <= 1'b1;
+            hold_up   <= 1'b1;
+            state     <= APPLY_HOLD;
+          end
+        end
+
+        STOP: begin
+          if (pair_stopped) begin
+            enabled <= enabled & ~PAIR;
+            state   <= DISABLE;
+          end
+        end
+
+        DISABLE: begin
+          if (pair_down) begin
+            gates     <= gates & ~PAIR;
+            hold_down <= 1'b1;
+            hold_up   <= 1'b1;
+            state     <= GATE_OFF;
+          end
+        end
+
+        GATE_OFF: begin
+          if (held_down && held_up) begin
+            asym          <= !asym;
+            stopping      <= '0;
+            releasing     <= '0;
+            xbar_apply    <= 2'b11;
+            apply_pending <= 1'b0;
+            apply_count   <= '0;
+            state         <= SWITCH;
+          end
+        end
+
+        SWITCH: begin
+          apply_count <= apply_count + 2'd1;
+          if (apply_count == APPLY_WAIT) begin
+            hold_down <= 1'b0;
+            hold_up   <= 1'b0;
+            gates     <= '1;
+            state     <= GATE_ON;
+          end
+        end
+
+        GATE_ON: begin
+          enabled <= '1;
+          state   <= ENABLE;
+        end
+
+        ENABLE: begin
+          prescale   <= '0;
+          lock_count <= '0;
+          if (pair_up) begin
+            state <= LOCK;
+          end
+        end
+
+        LOCK: begin
+          prescale <= prescale + 6'd1;
+          if (prescale == 6'd63) begin
+            lock_count <= lock_count + 16'd1;
+          end
+          if (joined) begin
+            state <= IDLE;
+          end else if (timed_out || (request_q != asym)) begin
+            fail  <= 1'b1;
+            state <= IDLE;
+          end
+        end
+
+        APPLY_HOLD: begin
+          if (held_down && held_up) begin
+            xbar_apply    <= 2'b11;
+            apply_pending <= 1'b0;
+            apply_count   <= '0;
+            state         <= APPLY;
+          end
+        end
+
+        APPLY: begin
+          apply_count <= apply_count + 2'd1;
+          if (apply_count == APPLY_WAIT) begin
+            hold_down <= 1'b0;
+            hold_up   <= 1'b0;
+            state     <= IDLE;
+          end
+        end
+
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign lane_enable   = enabled;
+  assign lane_dir_tx   = transmitters;
+  assign gate_lane     = gates;
+  assign status_config = asym;
+  assign status_busy   = (state != IDLE);
+  assign status_fail   = fail;
+
+  // ===========================================================================
+  // Half gates
+  // ===========================================================================
+  // A half stays clocked while its set runs or feeds, or sets may start.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gate_down_q <= 1'b1;
+      gate_up_q   <= 1'b1;
+    end else begin
+      gate_down_q <= ctrl_enable || enable_q || (running_down != 4'd0) || (fed_down != 4'd0) || hold_down;
+      gate_up_q   <= ctrl_enable || enable_q || (running_up != 4'd0) || (fed_up != 4'd0) || hold_up;
+    end
+  end
+
+  assign gate_down = gate_down_q;
+  assign gate_up   = gate_up_q;
+
+  // ===========================================================================
+  // Pin registers
+  // ===========================================================================
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dir_q   <= RX_SYMMETRIC ^ 8'hFF;
+      state_q <= '0;
+    end else begin
+      dir_q <= transmitters;
+      for (int i = 0; i < 8; i++) begin
+        if (!enabled[i]) begin
+          state_q[2*i +: 2] <= STATE_OFF;
+        end else if (stopping[i] || releasing[i]) begin
+          state_q[2*i +: 2] <= STATE_DRAIN;
+        end else if ((receivers[i] && running[i]) || (transmitters[i] && fed[i])) begin
+          state_q[2*i +: 2] <= STATE_RUN;
+        end else begin
+          state_q[2*i +: 2] <= STATE_TRAIN;
+        end
+      end
+    end
+  end
+
+  assign lane_dir   = dir_q;
+  assign lane_state = state_q;
 
 endmodule

@@ -2,25 +2,72 @@
 // tx_port.sv  Port transmit reset and codeword phase
 // ----------------------------------------------------------------------------
 module tx_port (
-  input  logic       tx_clk,
-  input  logic       tx_rst_n,
-  input  logic       test_mode,
+  input  logic tx_clk,
+  input  logic tx_rst_n,
+  input  logic test_mode,
 
   // core requests
-  input  logic       restart,
+  input  logic restart,
 
   // to the four lanes
-  output logic       lane_tx_rst_n,
-  output logic       cw_start,
-
-  // phase into core
-  output logic [3:0] phase_gray
+  output logic lane_tx_rst_n,
+  output logic cw_start
 );
 
-  always_comb begin
-    lane_tx_rst_n = 1'b0;
-    cw_start      = 1'b0;
-    phase_gray    = '0;
+  // A restart places the next boundary this many cycles after the synchronized
+  // toggle is seen, so the set's first header has waited about five words in
+  // the transmit FIFO (read, crossbar, FIFO write and its synchronizer first).
+  localparam logic [3:0] RESTART_PHASE = 4'd12;
+
+  logic       rst_n;
+  logic       restart_sync;
+  logic       restart_seen;
+  logic       restart_edge;
+  logic [3:0] phase;
+
+  // ---------------------------------------------------------------------------
+  // Reset and restart synchronizers
+  // ---------------------------------------------------------------------------
+  rst_sync u_rst_sync (
+    .clk        (tx_clk),
+    .rst_n      (tx_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_sync (rst_n)
+  );
+
+  cdc_sync #(
+    .WIDTH (1)
+  ) u_restart_sync (
+    .clk   (tx_clk),
+    .rst_n (rst_n),
+    .d     (restart),
+    .q     (restart_sync)
+  );
+
+  assign restart_edge = restart_sync ^ restart_seen;
+
+  // ---------------------------------------------------------------------------
+  // Codeword phase
+  // ---------------------------------------------------------------------------
+  always_ff @(posedge tx_clk) begin
+    if (!rst_n) begin
+      restart_seen <= 1'b0;
+      phase        <= '0;
+      cw_start     <= 1'b0;
+    end else begin
+      restart_seen <= restart_sync;
+      if (restart_edge) begin
+        phase <= RESTART_PHASE;
+      end else begin
+        phase <= phase + 4'd1;
+      end
+      cw_start <= !restart_edge && (phase == 4'd15);
+    end
+  end
+
+  // lane reset, registered so all four lanes leave reset on one edge
+  always_ff @(posedge tx_clk) begin
+    lane_tx_rst_n <= rst_n;
   end
 
 endmodule
