@@ -176,7 +176,8 @@
   "spec": "doc/spec.rst",
   "model": "model/retimer_model.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "lane"
   ],
   "platform": "asap7",
   "flow": {
