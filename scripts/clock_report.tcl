@@ -272,10 +272,9 @@ foreach region $regions {
     set earliest [lindex $values 0]
     set latest [lindex $values end]
     set skew [expr {$latest - $earliest}]
-    set result pass
-    if {[judge $skew $limit_region_skew] ne "pass" | [judge $latest $limit_insertion] ne "pass"} {
-        set result FAIL
-    }
+    set skew_result [judge $skew $limit_region_skew]
+    set insertion_result [judge $latest $limit_insertion]
+    set result [expr {$skew_result eq "pass" && $insertion_result eq "pass" ? "pass" : "FAIL"}]
     puts [format "%-8s %7d %9.1f %9.1f %8.1f %8.0f %8.0f  %s" $region [llength $values] $earliest $latest $skew $limit_region_skew $limit_insertion $result]
     set all_arrivals [concat $all_arrivals $values]
 }
@@ -322,10 +321,9 @@ if {$level eq "retimer"} {
             incr failures
             continue
         }
-        set result pass
-        if {[judge [expr {-$setup}] 0.0] ne "pass" | [judge [expr {-$hold}] 0.0] ne "pass"} {
-            set result FAIL
-        }
+        set setup_result [judge [expr {-$setup}] 0.0]
+        set hold_result [judge [expr {-$hold}] 0.0]
+        set result [expr {$setup_result eq "pass" && $hold_result eq "pass" ? "pass" : "FAIL"}]
         puts [format "%-11s %-36s %9.1f %9.1f  %s" u_cg_$region [get_full_name $instance] $setup $hold $result]
     }
 }
@@ -380,10 +378,9 @@ foreach root $roots {
         set earliest [lindex $values 0]
         set latest [lindex $values end]
         set skew [expr {$latest - $earliest}]
-        set result pass
-        if {[judge $skew $limit_port_skew] ne "pass" | [judge $latest $limit_port_insertion] ne "pass"} {
-            set result FAIL
-        }
+        set skew_result [judge $skew $limit_port_skew]
+        set insertion_result [judge $latest $limit_port_insertion]
+        set result [expr {$skew_result eq "pass" && $insertion_result eq "pass" ? "pass" : "FAIL"}]
         set name [expr {$level eq "lane" ? "lane" : "u_lane$lane"}]
         puts [format "%-8s %-10s %7d %9.1f %9.1f %8.1f %8.0f %8.0f  %s" $name $root [llength $values] $earliest $latest $skew $limit_port_skew $limit_port_insertion $result]
     }
