@@ -128,8 +128,6 @@ task automatic reg_read(input logic [7:0] address, output logic [31:0] value);
   bit error;
 
   ahb_transfer(1'b0, address, '0, HSIZE_WORD, value, error);
-  if (corrupt_now("register", 0))
-    value[0] = ~value[0];
   if (error)
     fail_now($sformatf("AHB: read of %h got ERROR", address));
 endtask
@@ -139,6 +137,8 @@ task automatic reg_expect(input logic [7:0] address, input logic [31:0] mask, in
   logic [31:0] value;
 
   reg_read(address, value);
+  if (corrupt_now("register", 0))
+    value = ~value;
   if ((value & mask) !== (expected & mask))
     fail_now($sformatf("register %h (%s): expected %h under mask %h, read %h", address, what, expected, mask, value));
 endtask

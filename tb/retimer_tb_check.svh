@@ -14,6 +14,7 @@ localparam int SKIP_SPACING = 126;
 localparam int ZERO_SETTLE  = 40;
 
 bit         tx_framed        [LANES];
+bit         tx_rehunt        [LANES];
 int         tx_pos           [LANES];
 int         tx_state         [LANES];
 int         tx_source        [LANES];
@@ -26,9 +27,6 @@ int         tx_group_k       [LANES];
 int         tx_payload       [LANES];
 bit         tx_disturbed     [LANES];
 bit         tx_want_filler   [LANES];
-bit         tx_own_valid     [LANES];
-logic [1:0] tx_own_type      [LANES];
-logic [7:0] tx_own_seq       [LANES];
 int         tx_quiet_run     [LANES];
 int         tx_since_skip    [LANES];
 int         tx_receive_run   [LANES];
@@ -36,10 +34,15 @@ int         tx_synced_count  [LANES];
 int         tx_drops         [LANES];
 int         tx_repeats       [LANES];
 longint     tx_forwarded     [LANES];
+longint     tx_window_cycles [LANES];
 bit         tx_header_now    [LANES];
 logic [1:0] tx_header_type   [LANES];
 logic [7:0] tx_header_seq    [LANES];
 logic [63:0] tx_delayed      [LANES];
+
+// Phase restarts seen on each port, and whether a lane of the port forwards
+int      port_restarts   [2] = '{0, 0};
+bit      port_forwarding [2] = '{1'b0, 1'b0};
 
 // Measurement window
 bit      measuring     = 1'b0;
@@ -85,10 +88,10 @@ endfunction
 
 task automatic reset_checker(input int j);
   tx_framed[j]       = 1'b0;
+  tx_rehunt[j]       = 1'b0;
   tx_state[j]        = TX_FREE;
   tx_group[j]        = 1'b0;
   tx_payload[j]      = PAYLOAD_ANY;
-  tx_own_valid[j]    = 1'b0;
   tx_since_skip[j]   = -1000;
   tx_synced_count[j] = 0;
   tx_last_k[j]       = -1;
@@ -238,13 +241,15 @@ task automatic take_word(input int j, input logic [63:0] sampled, input realtime
 
   word = sampled;
   tx_header_now[j] = 1'b0;
+  if (measuring)
+    tx_window_cycles[j]++;
 
   // Receiving lanes send zero
   if (lane_dir[j] !== 1'b1) begin
     if (tx_framed[j])
       reset_checker(j);
     tx_receive_run[j]++;
-    if (tx_receive_run[j] > ZERO_SETTLE && corrupt_now("zero", j))
+    if (tx_receive_run[j] > ZERO_SETTLE && !in_reset && corrupt_now("zero", j))
       word[17] = ~word[17];
     if (tx_receive_run[j] > ZERO_SETTLE && word !== '0 && !in_reset && !port_quiet[j / 4])
       fail_now($sformatf("lane %0d receives but phy_tx_data is %h", j, word));
@@ -288,13 +293,21 @@ task automatic take_word(input int j, input logic [63:0] sampled, input realtime
   // Framing
   if (!tx_framed[j]) begin
     if (!is_header(word)) begin
-      if (word != '0)
+      if (word != '0 && !tx_rehunt[j])
         fail_now($sformatf("lane %0d: word %h before the first header", j, word));
       return;
     end
     tx_framed[j] = 1'b1;
+    tx_rehunt[j] = 1'b0;
     tx_pos[j]    = 0;
   end else begin
+    // A set start restarts the port phase while no lane of the port
+    // forwards, which cuts the own idle codeword in progress short
+    if (tx_pos[j] != CW_WORDS - 1 && is_header(word) && tx_state[j] != TX_SYNCED && !port_forwarding[j / 4]) begin
+      tx_pos[j] = CW_WORDS - 1;
+      if (j % 4 == 0 || lane_dir[j - 1] !== 1'b1)
+        port_restarts[j / 4]++;
+    end
     tx_pos[j] = (tx_pos[j] + 1) % CW_WORDS;
   end
 
@@ -302,6 +315,7 @@ task automatic take_word(input int j, input logic [63:0] sampled, input realtime
     if (!is_header(word)) begin
       fail_now($sformatf("lane %0d: header expected 16 words after the last, seen %h", j, word));
       tx_framed[j] = 1'b0;
+      tx_rehunt[j] = 1'b1;
       lose_sync(j);
       return;
     end
@@ -341,6 +355,11 @@ task automatic take_port(input int port, input realtime launch);
   int own;
   int position;
 
+  port_forwarding[port] = 1'b0;
+  for (int q = 0; q < 4; q++)
+    if (lane_dir[4 * port + q] === 1'b1 && tx_state[4 * port + q] == TX_SYNCED)
+      port_forwarding[port] = 1'b1;
+
   for (int q = 0; q < 4; q++)
     take_word(4 * port + q, phy_tx_data[64 * (4 * port + q) +: 64], launch);
   if (in_reset || port_quiet[port])
@@ -352,6 +371,8 @@ task automatic take_port(input int port, input realtime launch);
     int j;
 
     j = 4 * port + q;
+    if (tx_state[j] == TX_SYNCED && tx_synced_count[j] > 20 && corrupt_now("position", j))
+      tx_pos[j] = (tx_pos[j] + 1) % CW_WORDS;
     if (lane_dir[j] === 1'b1 && tx_framed[j]) begin
       if (position < 0)
         position = tx_pos[j];
@@ -363,7 +384,9 @@ task automatic take_port(input int port, input realtime launch);
 
   // Forwarding lanes carry the same codeword. A lane that does not forward
   // sends filler (the same header as idle, skip kept) or its own idle
-  // codewords, which are the same on every lane of the port.
+  // codewords, which are the same on every lane of the port. Forwarded idle
+  // codewords look like own ones until data names the source, so the own
+  // sequence is not followed from codeword to codeword.
   reference = -1;
   for (int q = 0; q < 4; q++) begin
     int j;
@@ -381,6 +404,8 @@ task automatic take_port(input int port, input realtime launch);
     if (j == reference || lane_dir[j] !== 1'b1 || !tx_header_now[j])
       continue;
     if (tx_state[j] == TX_SYNCED) begin
+      if (reference >= 0 && corrupt_now("crosslane", j))
+        tx_header_seq[j]++;
       if (reference >= 0 && (tx_header_seq[j] != tx_header_seq[reference]
                              || tx_header_type[j] != tx_header_type[reference]))
         fail_now($sformatf("port %s: lane %0d sends %s seq %0d while lane %0d of its set sends %s seq %0d",
@@ -392,7 +417,6 @@ task automatic take_port(input int port, input realtime launch);
              && (tx_header_type[j] == TYPE_SKIP) == (tx_header_type[reference] == TYPE_SKIP)
              && tx_header_type[j] != TYPE_DATA;
     if (filler) begin
-      tx_own_valid[j] = 1'b0;
       continue;
     end
     if (tx_want_filler[j] && reference >= 0)
@@ -400,19 +424,7 @@ task automatic take_port(input int port, input realtime launch);
                          port == 0 ? "A" : "B", j, kind_name(tx_header_type[j]), tx_header_seq[j],
                          reference, kind_name(tx_header_type[reference]), tx_header_seq[reference]));
 
-    // Own idle codewords follow the sequence rule and agree across the port
-    if (tx_own_valid[j]) begin
-      logic [7:0] expected;
-
-      expected = (tx_header_type[j] == TYPE_SKIP) ? tx_own_seq[j] : tx_own_seq[j] + 8'd1;
-      if (tx_header_seq[j] != expected)
-        fail_now($sformatf("lane %0d: own %s codeword seq %0d after %s seq %0d",
-                           j, kind_name(tx_header_type[j]), tx_header_seq[j],
-                           kind_name(tx_own_type[j]), tx_own_seq[j]));
-    end
-    tx_own_valid[j] = 1'b1;
-    tx_own_type[j]  = tx_header_type[j];
-    tx_own_seq[j]   = tx_header_seq[j];
+    // Own idle codewords agree across the port
     if (own < 0)
       own = j;
     else if (tx_header_seq[j] != tx_header_seq[own] || tx_header_type[j] != tx_header_type[own])

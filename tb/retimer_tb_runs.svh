@@ -288,8 +288,10 @@ task automatic run_workload();
   wait_synced(TRANSMIT_ASYM, 4000.0, "set start");
 
   // Measurement window
-  for (int j = 0; j < LANES; j++)
-    tx_forwarded[j] = 0;
+  for (int j = 0; j < LANES; j++) begin
+    tx_forwarded[j]     = 0;
+    tx_window_cycles[j] = 0;
+  end
   measure_start = $realtime;
   measuring     = 1'b1;
   wait_ns(workload_ns);
@@ -300,7 +302,8 @@ task automatic run_workload();
   wide_rate = 0.0;
   lane_low  = 1.0e9;
   for (int j = 0; j < LANES; j++) begin
-    lane_rate[j] = tx_forwarded[j] * 64.0 / window;
+    lane_rate[j] = (tx_window_cycles[j] == 0) ? 0.0
+                   : tx_forwarded[j] * 64.0 / (tx_window_cycles[j] * clock_period[9 + j / 4]);
     if (WIDE_LANES[j]) begin
       wide_rate += lane_rate[j];
       if (lane_rate[j] < lane_low)
@@ -321,16 +324,27 @@ task automatic run_workload();
   $display("FIGURE lane_gbps %0.2f", lane_low);
   $display("FIGURE latency_ns %0.2f", latency_max);
 
+  // Without a clock offset no skip is dropped or repeated
   check_drop_repeat();
+  for (int j = 0; j < LANES; j++)
+    if (tx_drops[j] != 0 || tx_repeats[j] != 0)
+      fail_now($sformatf("lane %0d: %0d drops and %0d repeats with no clock offset", j, tx_drops[j], tx_repeats[j]));
   check_lane_stats(8'hFF, TRANSMIT_ASYM);
 endtask
 
 task automatic run_symmetric();
   logic [15:0] swapped;
 
+  // Lane 3 locks after lane 2 has started the down set, and joins it after
+  // repeats; its partner sends filler meanwhile
   power_on_reset();
+  rx_force_off[3] = 1'b1;
   configure(1'b0);
-  wait_synced(TRANSMIT_SYM, 4000.0, "set start");
+  wait_synced(8'b0100_0011, 4000.0, "set start without lane 3");
+  disturb_receiver(8'b1000_0000);
+  rx_skew[3]      = rx_skew[2] + 6;
+  rx_force_off[3] = 1'b0;
+  settle(8'b1000_0000, 4000.0, "late lane 3 joined");
   wait_ns(600.0);
 
   // Swap the sources within each set at one codeword boundary
@@ -789,6 +803,8 @@ task automatic run_join_late();
 
   // The reversal back works and clears FAIL
   rx_garbage[2] = 1'b0;
+  rx_late_ns[6] = 20;
+  reg_write(ADDR_LOCK_TIMEOUT, 32'd1024);
   disturb(8'b0100_0000);
   reg_write(ADDR_CTRL, 32'h3);
   wait_config(1'b1, 8000.0, "reversal back after the time-out");
@@ -799,6 +815,7 @@ task automatic run_join_late();
   settle(8'b0100_0111 & TRANSMIT_ASYM, 4000.0, "after the reversal back");
   tx_disturbed[6] = 1'b0;
   wait_ns(300.0);
+  check_drop_repeat();
   check_lane_stats(8'b1011_1011, 8'b1000_0011);
 endtask
 
@@ -841,6 +858,10 @@ initial begin
     tx_receive_run[j] = 0;
   end
   case (test_name)
+    "workload": begin
+      skip_spacing_lo = 14;
+      skip_spacing_hi = 14;
+    end
     "symmetric": begin
       idle_percent = 20;
       for (int i = 0; i < LANES; i++)
