@@ -18,7 +18,8 @@ SIM_SOURCES := $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 SIM_INCLUDES := $(wildcard tb/*.svh)
 
 FIFO_DEPTHS  := 8 12 24
-FIFO_SOURCES := rtl/retimer_pkg.sv rtl/common/cdc_sync.sv rtl/common/cdc_fifo.sv tests/cdc_fifo_tb.sv
+# The test brings its own synchronizer, which draws the resolution time
+FIFO_SOURCES := rtl/retimer_pkg.sv rtl/common/cdc_fifo.sv tests/cdc_fifo_tb.sv
 FIFO_SEED    ?= 1
 
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \

@@ -235,20 +235,21 @@ module cdc_fifo_tb;
     slow_period = 2.0 * ((wr_half > rd_half) ? wr_half : rd_half);
   endtask
 
-  // Resets are released on their own clock edge, as the synchronizer in
-  // front of the FIFO does.
+  // Resets change on a falling edge of their own clock, as a synchronous
+  // reset from the synchronizer in front of the FIFO would, and away from the
+  // rising edge at which the scoreboard samples them.
   // Words written before the release of a reset may be lost, so the epoch
   // moves on at the release.
   task automatic reset_side(input bit write_side, input bit read_side, input int length);
     read_held = 1'b0;
     fork
       if (write_side) begin
-        @(posedge wr_clk);
+        @(negedge wr_clk);
         wr_rst_n       <= 1'b0;
         wr_reset_start = $realtime;
       end
       if (read_side) begin
-        @(posedge rd_clk);
+        @(negedge rd_clk);
         rd_rst_n       <= 1'b0;
         rd_reset_start = $realtime;
       end
@@ -258,11 +259,11 @@ module cdc_fifo_tb;
     read_count  = 0;
     fork
       if (write_side) begin
-        @(posedge wr_clk);
+        @(negedge wr_clk);
         wr_rst_n <= 1'b1;
       end
       if (read_side) begin
-        @(posedge rd_clk);
+        @(negedge rd_clk);
         rd_rst_n <= 1'b1;
       end
     join
@@ -293,13 +294,15 @@ module cdc_fifo_tb;
 
   // The slower side must move every cycle once the faster side always
   // offers, at every depth.
-  task automatic check_rate();
+  task automatic check_rate(input realtime write_period, input realtime read_period);
     int unsigned stalls;
     int unsigned cycles;
     bit          write_slow;
 
-    pick_clocks(1.5, 3.0);
-    write_slow = wr_half > rd_half;
+    wr_half     = 0.5 * write_period;
+    rd_half     = 0.5 * read_period;
+    slow_period = (write_period > read_period) ? write_period : read_period;
+    write_slow  = wr_half > rd_half;
     wr_percent = 100;
     rd_percent = 100;
     traffic    = 1'b1;
@@ -342,11 +345,11 @@ module cdc_fifo_tb;
     #(RESET_MIN * 4.0);
     fork
       begin
-        @(posedge wr_clk);
+        @(negedge wr_clk);
         wr_rst_n <= 1'b1;
       end
       begin
-        @(posedge rd_clk);
+        @(negedge rd_clk);
         rd_rst_n <= 1'b1;
       end
     join
@@ -373,9 +376,14 @@ module cdc_fifo_tb;
       #(4 * slow_period);
     end
 
-    // Throughput at the slower clock
-    repeat (4)
-      check_rate();
+    // Throughput at the slower clock: the receive and transmit crossings of
+    // a lane, then random ratios
+    check_rate(1.6, 0.9412);
+    check_rate(0.9412, 1.6);
+    repeat (4) begin
+      pick_clocks(1.5, 3.0);
+      check_rate(2.0 * wr_half, 2.0 * rd_half);
+    end
 
     $display("words read %0d over %0d segments", words_read, SEGMENTS);
     if (errors == 0)
@@ -391,5 +399,55 @@ module cdc_fifo_tb;
     $display("BENCH FAIL  watchdog at %0t", $realtime);
     $finish;
   end
+
+endmodule
+
+// ----------------------------------------------------------------------------
+// Synchronizer with random resolution time
+// ----------------------------------------------------------------------------
+// Stands in for the two-flop synchronizer in this test. Only a bit that
+// changes just before an edge can be metastable, so the first flop takes a
+// value that its input held at this edge or at one of the two before, never
+// older than what it took last. A crossing then takes 0, 1 or 2 extra cycles.
+module cdc_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] first  = '0;
+  logic [WIDTH-1:0] second = '0;
+  logic [WIDTH-1:0] past [3];
+  int               taken_age = 0;
+  bit               nominal   = 1'b0;
+
+  // +nominal_sync takes every value at once, for comparison
+  initial
+    nominal = $test$plusargs("nominal_sync");
+
+  always @(posedge clk) begin
+    int age;
+
+    past[2] = past[1];
+    past[1] = past[0];
+    past[0] = d;
+    if (!rst_n) begin
+      first     <= '0;
+      second    <= '0;
+      taken_age = 0;
+    end else begin
+      age = nominal ? 0 : $urandom_range(2);
+      if (age > taken_age + 1)
+        age = taken_age + 1;
+      first     <= past[age];
+      taken_age = age;
+      second    <= first;
+    end
+  end
+
+  assign q = second;
 
 endmodule
