@@ -65,6 +65,7 @@ module retimer
   logic [8*WORD_BITS-1:0] lane_tx_data;
   logic [7:0]             lane_tx_hdr;
   logic [7:0]             lane_tx_valid;
+  logic [7:0]             xbar_tx_valid;
   logic [7:0]             lane_tx_credit;
   logic [7:0]             lane_ready;
   logic [7:0]             lane_locked;
@@ -77,11 +78,9 @@ module retimer
   // Transmit ports
   logic                   port_a_tx_rst_n;
   logic                   port_a_cw_start;
-  logic [3:0]             port_a_phase_gray;
   logic                   port_a_restart;
   logic                   port_b_tx_rst_n;
   logic                   port_b_cw_start;
-  logic [3:0]             port_b_phase_gray;
   logic                   port_b_restart;
 
   // Buffer writers and SRAMs
@@ -95,7 +94,7 @@ module retimer
   logic [7:0]             overflow;
 
   // Set readers, down half (lanes 0-3) and up half (lanes 4-7)
-  logic [31:0]            down_wr_ptr;
+  logic [27:0]            down_wr_ptr;
   logic [3:0]             down_hdr_write;
   logic [31:0]            down_hdr_seq;
   logic [7:0]             down_hdr_type;
@@ -111,12 +110,13 @@ module retimer
   logic [255:0]           down_out_data;
   logic [3:0]             down_running;
   logic [3:0]             down_drained;
-  logic                   down_boundary;
+  logic [3:0]             down_fed;
+  logic                   down_held;
   logic                   down_set_running;
   logic [11:0]            down_offset_used;
   logic                   down_drop;
   logic                   down_repeat;
-  logic [31:0]            up_wr_ptr;
+  logic [27:0]            up_wr_ptr;
   logic [3:0]             up_hdr_write;
   logic [31:0]            up_hdr_seq;
   logic [7:0]             up_hdr_type;
@@ -132,7 +132,8 @@ module retimer
   logic [255:0]           up_out_data;
   logic [3:0]             up_running;
   logic [3:0]             up_drained;
-  logic                   up_boundary;
+  logic [3:0]             up_fed;
+  logic                   up_held;
   logic                   up_set_running;
   logic [11:0]            up_offset_used;
   logic                   up_drop;
@@ -147,8 +148,8 @@ module retimer
   logic [3:0]             drain_up;
   logic [3:0]             tx_active_down;
   logic [3:0]             tx_active_up;
-  logic                   map_apply_down;
-  logic                   map_apply_up;
+  logic                   hold_down;
+  logic                   hold_up;
   logic [1:0]             xbar_apply;
   logic                   status_config;
   logic                   status_busy;
@@ -547,8 +548,7 @@ module retimer
     .test_mode     (test_mode),
     .restart       (port_a_restart),
     .lane_tx_rst_n (port_a_tx_rst_n),
-    .cw_start      (port_a_cw_start),
-    .phase_gray    (port_a_phase_gray)
+    .cw_start      (port_a_cw_start)
   );
 
   tx_port u_tx_port_b (
@@ -557,8 +557,7 @@ module retimer
     .test_mode     (test_mode),
     .restart       (port_b_restart),
     .lane_tx_rst_n (port_b_tx_rst_n),
-    .cw_start      (port_b_cw_start),
-    .phase_gray    (port_b_phase_gray)
+    .cw_start      (port_b_cw_start)
   );
 
   // --------------------------------------------------------------------------
@@ -568,6 +567,7 @@ module retimer
     .clk         (gclk_down),
     .rst_n       (down_rst_n),
     .enable      (write_enable[0]),
+    .locked      (lane_locked[0]),
     .stopped     (write_stopped[0]),
     .rx_data     (lane_rx_data[0]),
     .rx_hdr      (lane_rx_hdr[0]),
@@ -576,7 +576,7 @@ module retimer
     .wr_en       (sram_wr_en[0]),
     .wr_addr     (sram_wr_addr[0]),
     .wr_data     (sram_wr_data[0]),
-    .wr_ptr      (down_wr_ptr[8*0 +: 8]),
+    .wr_ptr      (down_wr_ptr[7*0 +: 7]),
     .hdr_write   (down_hdr_write[0]),
     .hdr_seq     (down_hdr_seq[8*0 +: 8]),
     .hdr_type    (down_hdr_type[2*0 +: 2]),
@@ -593,6 +593,7 @@ module retimer
     .clk         (gclk_down),
     .rst_n       (down_rst_n),
     .enable      (write_enable[1]),
+    .locked      (lane_locked[1]),
     .stopped     (write_stopped[1]),
     .rx_data     (lane_rx_data[1]),
     .rx_hdr      (lane_rx_hdr[1]),
@@ -601,7 +602,7 @@ module retimer
     .wr_en       (sram_wr_en[1]),
     .wr_addr     (sram_wr_addr[1]),
     .wr_data     (sram_wr_data[1]),
-    .wr_ptr      (down_wr_ptr[8*1 +: 8]),
+    .wr_ptr      (down_wr_ptr[7*1 +: 7]),
     .hdr_write   (down_hdr_write[1]),
     .hdr_seq     (down_hdr_seq[8*1 +: 8]),
     .hdr_type    (down_hdr_type[2*1 +: 2]),
@@ -618,6 +619,7 @@ module retimer
     .clk         (gclk_down),
     .rst_n       (down_rst_n),
     .enable      (write_enable[2]),
+    .locked      (lane_locked[2]),
     .stopped     (write_stopped[2]),
     .rx_data     (lane_rx_data[2]),
     .rx_hdr      (lane_rx_hdr[2]),
@@ -626,7 +628,7 @@ module retimer
     .wr_en       (sram_wr_en[2]),
     .wr_addr     (sram_wr_addr[2]),
     .wr_data     (sram_wr_data[2]),
-    .wr_ptr      (down_wr_ptr[8*2 +: 8]),
+    .wr_ptr      (down_wr_ptr[7*2 +: 7]),
     .hdr_write   (down_hdr_write[2]),
     .hdr_seq     (down_hdr_seq[8*2 +: 8]),
     .hdr_type    (down_hdr_type[2*2 +: 2]),
@@ -643,6 +645,7 @@ module retimer
     .clk         (gclk_down),
     .rst_n       (down_rst_n),
     .enable      (write_enable[3]),
+    .locked      (lane_locked[3]),
     .stopped     (write_stopped[3]),
     .rx_data     (lane_rx_data[3]),
     .rx_hdr      (lane_rx_hdr[3]),
@@ -651,7 +654,7 @@ module retimer
     .wr_en       (sram_wr_en[3]),
     .wr_addr     (sram_wr_addr[3]),
     .wr_data     (sram_wr_data[3]),
-    .wr_ptr      (down_wr_ptr[8*3 +: 8]),
+    .wr_ptr      (down_wr_ptr[7*3 +: 7]),
     .hdr_write   (down_hdr_write[3]),
     .hdr_seq     (down_hdr_seq[8*3 +: 8]),
     .hdr_type    (down_hdr_type[2*3 +: 2]),
@@ -668,6 +671,7 @@ module retimer
     .clk         (gclk_up),
     .rst_n       (up_rst_n),
     .enable      (write_enable[4]),
+    .locked      (lane_locked[4]),
     .stopped     (write_stopped[4]),
     .rx_data     (lane_rx_data[4]),
     .rx_hdr      (lane_rx_hdr[4]),
@@ -676,7 +680,7 @@ module retimer
     .wr_en       (sram_wr_en[4]),
     .wr_addr     (sram_wr_addr[4]),
     .wr_data     (sram_wr_data[4]),
-    .wr_ptr      (up_wr_ptr[8*0 +: 8]),
+    .wr_ptr      (up_wr_ptr[7*0 +: 7]),
     .hdr_write   (up_hdr_write[0]),
     .hdr_seq     (up_hdr_seq[8*0 +: 8]),
     .hdr_type    (up_hdr_type[2*0 +: 2]),
@@ -693,6 +697,7 @@ module retimer
     .clk         (gclk_up),
     .rst_n       (up_rst_n),
     .enable      (write_enable[5]),
+    .locked      (lane_locked[5]),
     .stopped     (write_stopped[5]),
     .rx_data     (lane_rx_data[5]),
     .rx_hdr      (lane_rx_hdr[5]),
@@ -701,7 +706,7 @@ module retimer
     .wr_en       (sram_wr_en[5]),
     .wr_addr     (sram_wr_addr[5]),
     .wr_data     (sram_wr_data[5]),
-    .wr_ptr      (up_wr_ptr[8*1 +: 8]),
+    .wr_ptr      (up_wr_ptr[7*1 +: 7]),
     .hdr_write   (up_hdr_write[1]),
     .hdr_seq     (up_hdr_seq[8*1 +: 8]),
     .hdr_type    (up_hdr_type[2*1 +: 2]),
@@ -718,6 +723,7 @@ module retimer
     .clk         (gclk_up),
     .rst_n       (up_rst_n),
     .enable      (write_enable[6]),
+    .locked      (lane_locked[6]),
     .stopped     (write_stopped[6]),
     .rx_data     (lane_rx_data[6]),
     .rx_hdr      (lane_rx_hdr[6]),
@@ -726,7 +732,7 @@ module retimer
     .wr_en       (sram_wr_en[6]),
     .wr_addr     (sram_wr_addr[6]),
     .wr_data     (sram_wr_data[6]),
-    .wr_ptr      (up_wr_ptr[8*2 +: 8]),
+    .wr_ptr      (up_wr_ptr[7*2 +: 7]),
     .hdr_write   (up_hdr_write[2]),
     .hdr_seq     (up_hdr_seq[8*2 +: 8]),
     .hdr_type    (up_hdr_type[2*2 +: 2]),
@@ -743,6 +749,7 @@ module retimer
     .clk         (gclk_up),
     .rst_n       (up_rst_n),
     .enable      (write_enable[7]),
+    .locked      (lane_locked[7]),
     .stopped     (write_stopped[7]),
     .rx_data     (lane_rx_data[7]),
     .rx_hdr      (lane_rx_hdr[7]),
@@ -751,7 +758,7 @@ module retimer
     .wr_en       (sram_wr_en[7]),
     .wr_addr     (sram_wr_addr[7]),
     .wr_data     (sram_wr_data[7]),
-    .wr_ptr      (up_wr_ptr[8*3 +: 8]),
+    .wr_ptr      (up_wr_ptr[7*3 +: 7]),
     .hdr_write   (up_hdr_write[3]),
     .hdr_seq     (up_hdr_seq[8*3 +: 8]),
     .hdr_type    (up_hdr_type[2*3 +: 2]),
@@ -862,11 +869,11 @@ module retimer
     .member        (member_down),
     .drain         (drain_down),
     .tx_active     (tx_active_down),
-    .map_shadow    (xbar_map[15:8]),
-    .map_apply     (map_apply_down),
+    .hold          (hold_down),
     .running       (down_running),
     .drained       (down_drained),
-    .boundary      (down_boundary),
+    .fed           (down_fed),
+    .held          (down_held),
     .wr_ptr        (down_wr_ptr),
     .hdr_write     (down_hdr_write),
     .hdr_seq       (down_hdr_seq),
@@ -882,7 +889,6 @@ module retimer
     .out_hdr       (down_out_hdr),
     .out_data      (down_out_data),
     .tx_credit     (lane_tx_credit[7:4]),
-    .phase_gray    (port_b_phase_gray),
     .restart       (port_b_restart),
     .set_running   (down_set_running),
     .offset_used   (down_offset_used),
@@ -901,11 +907,11 @@ module retimer
     .member        (member_up),
     .drain         (drain_up),
     .tx_active     (tx_active_up),
-    .map_shadow    (xbar_map[7:0]),
-    .map_apply     (map_apply_up),
+    .hold          (hold_up),
     .running       (up_running),
     .drained       (up_drained),
-    .boundary      (up_boundary),
+    .fed           (up_fed),
+    .held          (up_held),
     .wr_ptr        (up_wr_ptr),
     .hdr_write     (up_hdr_write),
     .hdr_seq       (up_hdr_seq),
@@ -921,7 +927,6 @@ module retimer
     .out_hdr       (up_out_hdr),
     .out_data      (up_out_data),
     .tx_credit     (lane_tx_credit[3:0]),
-    .phase_gray    (port_a_phase_gray),
     .restart       (port_a_restart),
     .set_running   (up_set_running),
     .offset_used   (up_offset_used),
@@ -945,10 +950,14 @@ module retimer
     .up_valid   (up_out_valid),
     .up_hdr     (up_out_hdr),
     .up_data    (up_out_data),
-    .tx_valid   (lane_tx_valid),
+    .tx_valid   (xbar_tx_valid),
     .tx_hdr     (lane_tx_hdr),
     .tx_data    (lane_tx_data)
   );
+
+  // The readers feed every source index, so a lane that receives or is
+  // disabled must not take the crossbar's words into its transmit FIFO.
+  assign lane_tx_valid = xbar_tx_valid & lane_dir_tx & lane_enable;
 
   // --------------------------------------------------------------------------
   // Transition sequencer
@@ -978,14 +987,16 @@ module retimer
     .drain_up       (drain_up),
     .tx_active_down (tx_active_down),
     .tx_active_up   (tx_active_up),
-    .map_apply_down (map_apply_down),
-    .map_apply_up   (map_apply_up),
+    .hold_down      (hold_down),
+    .hold_up        (hold_up),
     .running_down   (down_running),
     .running_up     (up_running),
     .drained_down   (down_drained),
     .drained_up     (up_drained),
-    .boundary_down  (down_boundary),
-    .boundary_up    (up_boundary),
+    .fed_down       (down_fed),
+    .fed_up         (up_fed),
+    .held_down      (down_held),
+    .held_up        (up_held),
     .xbar_apply     (xbar_apply),
     .status_config  (status_config),
     .status_busy    (status_busy),
