@@ -6,7 +6,7 @@ package retimer_pkg;
   // Sizes
   localparam int LANES            = 8;
   localparam int WORD_BITS        = 64;
-  localparam int FIFO_DEPTH       = 16;
+  localparam int FIFO_DEPTH       = 24;
   localparam int SRAM_WORDS       = 128;
   localparam int SRAM_ADDR_BITS   = 7;
   localparam int CW_WORDS         = 16;
