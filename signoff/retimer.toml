@@ -36,3 +36,51 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Shift-mode budgets of the PHY, lane state and AHB ports, and the scan ports
+[[timing.port]]
+name      = "phy_rx_*"
+modes     = ["shift"]
+input_ns  = [0.120, 1.040]
+against   = "pin"
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "phy_tx_*"
+modes     = ["shift"]
+output_ns = [-0.100, 1.040]
+against   = "pin"
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "lane_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.420]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = "ahb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.250]
+output_ns = [0.0, 2.250]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10.0
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10.0
