@@ -27,6 +27,7 @@ int         tx_group_k       [LANES];
 int         tx_payload       [LANES];
 bit         tx_disturbed     [LANES];
 bit         tx_want_filler   [LANES];
+bit         tx_no_forward    [LANES];
 int         tx_quiet_run     [LANES];
 int         tx_since_skip    [LANES];
 int         tx_receive_run   [LANES];
@@ -223,6 +224,8 @@ task automatic take_header(input int j, input logic [63:0] word, input realtime 
     end
     if (k <= tx_last_k[j])
       fail_now($sformatf("lane %0d: codeword %0d sent again after codeword %0d", j, k, tx_last_k[j]));
+    if (tx_no_forward[j])
+      fail_now($sformatf("lane %0d: forwards codeword %0d of lane %0d, which must not join", j, k, tx_source[j]));
     tx_state[j]        = TX_SYNCED;
     tx_k[j]            = k;
     tx_payload[j]      = PAYLOAD_DATA;
@@ -329,7 +332,8 @@ task automatic take_word(input int j, input logic [63:0] sampled, input realtime
         logic [63:0] expected;
 
         expected = payload_word(tx_source[j], tx_k[j], tx_pos[j]);
-        if (word != expected && tx_source_alt[j] >= 0
+        // A new crossbar map takes effect at a codeword boundary only
+        if (word != expected && tx_source_alt[j] >= 0 && tx_pos[j] == 1
             && word == payload_word(tx_source_alt[j], tx_k[j], tx_pos[j])) begin
           tx_source[j]     = tx_source_alt[j];
           tx_source_alt[j] = -1;

@@ -391,6 +391,22 @@ task automatic run_reversal();
   tx_disturbed[2] = 1'b0;
   wait_ns(400.0);
   check_lane_stats(8'b1011_1011, 8'b1000_0011);
+
+  // Case M1: the request comes while lane 2 has no lock, and lane 2 locks
+  // during the drain. The reversal completes and lane 2 never joins.
+  disturb_receiver(8'b0100_0000);
+  rx_garbage[2] = 1'b1;
+  wait_ns(300.0);
+  tx_no_forward[6] = 1'b1;
+  reg_write(ADDR_CTRL, 32'h3);
+  rx_garbage[2] = 1'b0;
+  wait_config(1'b1, 6000.0, "reversal with lane 2 locking during the drain");
+  tx_no_forward[6] = 1'b0;
+  set_sources(1'b1);
+  wait_synced(TRANSMIT_ASYM, 4000.0, "after the reversal of case M1");
+  tx_disturbed[6]   = 1'b0;
+  tx_want_filler[6] = 1'b0;
+  wait_ns(300.0);
 endtask
 
 task automatic run_skew();
@@ -851,6 +867,7 @@ initial begin
     tx_source_alt[j] = -1;
     tx_disturbed[j]  = 1'b0;
     tx_want_filler[j] = 1'b0;
+    tx_no_forward[j]  = 1'b0;
     tx_quiet_run[j]  = 0;
     tx_drops[j]      = 0;
     tx_repeats[j]    = 0;
