@@ -8,10 +8,10 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells, macros and straps, without the rails that would hide them
+# Cells and macros, without the wires and straps that would hide them
 set options {}
 foreach {control value} {
-  "Nets/Signal" false "Nets/Clock" false
+  "Nets/Signal" false "Nets/Clock" false "Nets/Power" false "Nets/Ground" false
   "Layers/M1" false "Layers/M2" false
 } {
   lappend options -display_option [list $control $value]

@@ -5,9 +5,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_place.odb 3_place.sdc
 
 # Slack of one clock's endpoints: worst, total negative and failing count
-proc clock_slack { clock corner delay } {
+proc clock_slack { clock corner delay endpoints } {
   set paths [find_timing_paths -path_group $clock -corner $corner -path_delay $delay \
-    -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
+    -to $endpoints -group_path_count 100000 -endpoint_path_count 1 -sort_by_slack]
   if { [llength $paths] == 0 } {
     return [format "%12s %12s %8s" - - -]
   }
@@ -33,15 +33,29 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 estimate_parasitics -placement
 
+# Every endpoint, then the functional ones alone, because the shift paths
+# through scan_in, SI and scan_out are timed at the functional period too
+set all_endpoints [concat [all_registers -data_pins] [all_outputs]]
+set functional {}
+foreach endpoint $all_endpoints {
+  if { ![regexp {(/SI|scan_in\[[0-9]+\]|^scan_out\[[0-9]+\])$} [get_full_name $endpoint]] } {
+    lappend functional $endpoint
+  }
+}
+
 set report [open $::env(REPORTS_DIR)/3_place_summary.rpt w]
-puts $report [format "%-12s %12s %12s %8s %12s %12s %8s" clock "setup (ns)" "TNS (ns)" failing \
-  "hold (ns)" "THS (ns)" failing]
 set clock_names {}
 foreach clock [all_clocks] {
   lappend clock_names [get_name $clock]
 }
-foreach clock [lsort $clock_names] {
-  puts $report [format "%-12s %s %s" $clock [clock_slack $clock slow max] [clock_slack $clock fast min]]
+foreach {title endpoints} [list "all endpoints" $all_endpoints "functional endpoints" $functional] {
+  puts $report $title
+  puts $report [format "%-12s %12s %12s %8s %12s %12s %8s" clock "setup (ns)" "TNS (ns)" failing \
+    "hold (ns)" "THS (ns)" failing]
+  foreach clock [lsort $clock_names] {
+    puts $report [format "%-12s %s %s" $clock [clock_slack $clock slow max $endpoints] \
+      [clock_slack $clock fast min $endpoints]]
+  }
 }
 
 # Area
@@ -62,7 +76,7 @@ foreach inst [$block getInsts] {
 set die [$block getDieArea]
 puts $report [format "die            %.3f x %.3f um" [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]]
 puts $report [format "cell area      %.1f um2" $cell_area]
-puts $report [format "utilization    %.1f %%" [expr { 100.0 * $cell_area / ($core_area - $macro_area) }]]
+puts $report [format "utilization    %.1f %% of the core less macros" [expr { 100.0 * $cell_area / ($core_area - $macro_area) }]]
 
 close $report
 
