@@ -227,7 +227,8 @@ too.
 Item                Rule
 =================== ==========================================================================
 Outline             lane height to width 1:1.5 within 2%
-Utilization         lane cells after the scan swap, taps excluded, 56.5% to 59.5% of the core
+Utilization         lane cells after the scan swap, taps excluded, 56.5% to 59.5% of the core,
+                    and top cells at most 59.5% of the spine less the SRAM keep-outs
 Routing             ``MAX_ROUTING_LAYER`` equals the limits' top layer, no signal pin above it,
                     lane supply pins on the limits' supply layer and no strap above it
 Pins                fixed pins where the generator put them, sides and bit order as in 2.2

@@ -461,6 +461,7 @@ def retimer_plan(summary, lane):
         "spine_area_width": round(spine_area_w, 3),
         "spine_min_width": round(spine_min_w, 3),
         "spine_utilization": round(summary["scan_area"] / (spine_w * core_h - blocked), 4),
+        "sram_keepout": round(blocked / LANES, 3),
         "free_area": round(free_area, 1),
         "channels": channels,
         "lanes": lanes,

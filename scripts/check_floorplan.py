@@ -307,7 +307,7 @@ def check_lane_pins(design, data):
          f"{len(east)} of {len(inner)}: " + " ".join(clean(name) for name in inner if name not in east)[:80])
 
 
-def check_top(design, data, cells):
+def check_top(design, floorplan_design, data, cells):
     die = design["die"]
     components = design["components"]
     lanes = sorted((name for name, part in components.items() if part["cell"] == "lane"), key=natural)
@@ -317,6 +317,14 @@ def check_top(design, data, cells):
          f"{len(lanes)} partitions, {len(srams)} SRAMs")
     if len(lanes) != LANES or len(srams) != LANES:
         return
+
+    # Spine utilization at the start
+    core = data["core"]
+    spine = (data["spine"][1] - data["spine"][0]) * (core[3] - core[1])
+    spine -= LANES * data["sram_keepout"]
+    start = 100.0 * cell_area(floorplan_design, cells) / spine
+    item("utilization: spine within the 58% sizing at the start", start <= UTILIZATION_BAND[1],
+         f"{start:.1f} % of {spine:.1f} um2 after the scan swap")
     lane_w, lane_h = cells["lane"]["size"]
     sram_w, sram_h = cells["fakeregfile_128x64"]["size"]
     centre = (die[0] + die[2]) / 2
@@ -544,7 +552,7 @@ def main():
             check_lane_outline(data, floorplan_design, placed, cells)
             check_lane_pins(placed, data)
         else:
-            check_top(placed, data, cells)
+            check_top(placed, floorplan_design, data, cells)
         check_scan(args.level, placed, cells, data)
     except (OSError, KeyError, ValueError, AttributeError, IndexError, TypeError) as error:
         item("check ran to the end", False, f"{type(error).__name__}: {error}")
