@@ -24,17 +24,21 @@ proc drive_port { name net } {
     return
   }
   $bterm connect $net
-  if { $old ne "NULL" && [llength [$old getBTerms]] == 0 } {
-    foreach iterm [$old getITerms] {
-      set inst [$iterm getInst]
-      if { [string match TIE* [[$inst getMaster] getName]] } {
-        odb::dbInst_destroy $inst
-      }
-    }
-    if { [llength [$old getITerms]] == 0 } {
-      odb::dbNet_destroy $old
-    }
+  if { $old eq "NULL" || [llength [$old getBTerms]] > 0 } {
+    return
   }
+  set ties {}
+  foreach iterm [$old getITerms] {
+    set inst [$iterm getInst]
+    if { ![string match TIE* [[$inst getMaster] getName]] } {
+      return
+    }
+    lappend ties $inst
+  }
+  foreach inst $ties {
+    odb::dbInst_destroy $inst
+  }
+  odb::dbNet_destroy $old
 }
 
 proc output_net { inst } {
