@@ -186,9 +186,13 @@ module cdc_fifo #(
   end
 
   // Storage
+  // The slot at the write pointer is loaded on every cycle that the FIFO is
+  // not full, and only the pointer waits for wr_en. The reader never takes
+  // that slot before the pointer has passed it, so the late write enable
+  // drives a few pointer flops instead of every entry.
   always_ff @(posedge wr_clk) begin
     for (int i = 0; i < DEPTH; i++) begin
-      if (wr_accept && wr_slot[i]) begin
+      if (!wr_full && wr_slot[i]) begin
         entries[i] <= wr_data;
       end
     end

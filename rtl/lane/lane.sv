@@ -99,9 +99,9 @@ module lane
     .enable      (rx_fifo_ready_rx),
     .word        (rx_word),
     .word_valid  (rx_word_valid),
-    .aligned_hdr (rx_aligned_hdr),
     .window      (rx_window),
     .offset      (rx_offset),
+    .aligned_hdr (rx_aligned_hdr),
     .write       (rx_write),
     .first       (rx_write_first),
     .locked      (rx_locked),
@@ -111,9 +111,9 @@ module lane
   lane_aligner u_aligner (
     .window      (rx_window),
     .offset      (rx_offset),
+    .aligned_hdr (rx_aligned_hdr),
     .write       (rx_write),
     .first       (rx_write_first),
-    .aligned_hdr (rx_aligned_hdr),
     .fifo_write  (rx_fifo_write),
     .fifo_data   (rx_fifo_entry)
   );

@@ -1,14 +1,12 @@
 // ----------------------------------------------------------------------------
-// lane_aligner.sv  Window shifter, header flag and receive FIFO entry
+// lane_aligner.sv  Window shifter and receive FIFO entry
 // ----------------------------------------------------------------------------
-module lane_aligner
-  import retimer_pkg::*;
-(
+module lane_aligner (
   input  logic [127:0] window,
   input  logic [5:0]   offset,
+  input  logic         aligned_hdr,
   input  logic         write,
   input  logic         first,
-  output logic         aligned_hdr,
   output logic         fifo_write,
   output logic [65:0]  fifo_data
 );
@@ -16,8 +14,7 @@ module lane_aligner
   logic [63:0] aligned;
 
   // Word at the framing offset
-  assign aligned     = window[{1'b0, offset} +: 64];
-  assign aligned_hdr = aligned[31:0] == HDR_MARKER;
+  assign aligned = window[{1'b0, offset} +: 64];
 
   // Receive FIFO entry
   assign fifo_write = write;

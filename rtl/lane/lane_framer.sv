@@ -9,9 +9,9 @@ module lane_framer
   input  logic         enable,
   input  logic [63:0]  word,
   input  logic         word_valid,
-  input  logic         aligned_hdr,
   output logic [127:0] window,
   output logic [5:0]   offset,
+  output logic         aligned_hdr,
   output logic         write,
   output logic         first,
   output logic         locked,
@@ -60,6 +60,10 @@ module lane_framer
       match[o] = window[o +: 32] == HDR_MARKER;
     end
   end
+
+  // The header flag takes the search result at the framing offset rather than
+  // comparing the shifted word, which keeps the shifter off the FIFO write.
+  assign aligned_hdr = match[offset];
 
   // The search result is registered, so a new candidate comes from the window
   // one cycle old. seed_q marks a window that arrived with no candidate.
