@@ -15,30 +15,47 @@ proc port_net { name } {
   return [$bterm getNet]
 }
 
-# Drive a scan output port from a net, dropping the tie cell that held it
+# Remove a net that drives nothing, with the tie, buffer or inverter cone
+# that held it
+proc drop_unloaded { net } {
+  if { [llength [$net getBTerms]] > 0 } {
+    return
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      return
+    }
+    set driver [$iterm getInst]
+  }
+  if { $driver ne "" && [regexp {^(TIE|BUF|INV|HB)} [[$driver getMaster] getName]] } {
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    foreach input $inputs {
+      drop_unloaded $input
+    }
+  }
+  if { [llength [$net getITerms]] == 0 } {
+    odb::dbNet_destroy $net
+  }
+}
+
+# Drive a scan output port from a net
 proc drive_port { name net } {
-  set block [ord::get_db_block]
-  set bterm [$block findBTerm $name]
+  set bterm [[ord::get_db_block] findBTerm $name]
   set old [$bterm getNet]
   if { $old eq $net } {
     return
   }
   $bterm connect $net
-  if { $old eq "NULL" || [llength [$old getBTerms]] > 0 } {
-    return
+  if { $old ne "NULL" } {
+    drop_unloaded $old
   }
-  set ties {}
-  foreach iterm [$old getITerms] {
-    set inst [$iterm getInst]
-    if { ![string match TIE* [[$inst getMaster] getName]] } {
-      return
-    }
-    lappend ties $inst
-  }
-  foreach inst $ties {
-    odb::dbInst_destroy $inst
-  }
-  odb::dbNet_destroy $old
 }
 
 proc output_net { inst } {
