@@ -188,7 +188,8 @@ pins.
      - in
      - 1
      - tx
-     - synchronous transmit reset from ``tx_port``
+     - synchronous transmit reset from ``tx_port``, registered once at the
+       input
    * - ``tx_cw_start``
      - in
      - 1

@@ -92,8 +92,9 @@ makes each ``rst_sync`` pass its raw input through.
      - the rx flops of that lane
    * - ``tx_rst_n_a``, ``tx_rst_n_b``
      - once, in the port's ``tx_port``
-     - the tx flops of the port's four lanes through one register stage, so
-       that they leave reset on the same ``tx_clk`` edge
+     - the tx flops of the port's four lanes through a register in
+       ``tx_port`` and one at each lane's input, so that they leave reset on
+       the same ``tx_clk`` edge
    * - ``hresetn``
      - once, at the top
      - the hclk flops of ``ahb_regs`` and ``reg_cdc``
@@ -168,7 +169,7 @@ Reset           Slowest clock       Longest chain                               
 =============== =================== ============================================= ================= ===================
 ``core_rst_n``  ``hclk``            3 core + 4 hclk (bridge) + 4 core             26.6              8 hclk (40 ns)
 ``rx_rst_n[i]`` ``rx_clk[i]``       1 rx + 4 core + 4 rx                          11.8              16 rx (25.6 ns)
-``tx_rst_n_*``  ``tx_clk_*``        2 tx + 4 core + 4 tx                          13.4              16 tx (25.6 ns)
+``tx_rst_n_*``  ``tx_clk_*``        3 tx + 4 core + 4 tx                          15.0              16 tx (25.6 ns)
 ``hresetn``     ``hclk``            1 hclk + 4 core + 4 hclk                      28.8              8 hclk (40 ns)
 =============== =================== ============================================= ================= ===================
 

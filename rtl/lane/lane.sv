@@ -59,6 +59,7 @@ module lane
   logic         rx_fifo_read;
   logic         rx_path_rst_n;
   logic         tx_path_rst_n;
+  logic         tx_reset_n;
   logic         transmit;
   logic         tx_fifo_write;
   logic [64:0]  tx_fifo_entry;
@@ -183,6 +184,13 @@ module lane
   // --------------------------------------------------------------------------
   // Transmit FIFO, core_clk to tx_clk
   // --------------------------------------------------------------------------
+  // tx_rst_n arrives late in the cycle from tx_port, so it is registered once
+  // on entry. Every lane does the same, and the lanes of a port still leave
+  // reset on one edge.
+  always_ff @(posedge tx_clk) begin
+    tx_reset_n <= tx_rst_n;
+  end
+
   cdc_fifo #(
     .WIDTH (65),
     .DEPTH (FIFO_DEPTH)
@@ -196,7 +204,7 @@ module lane
     .wr_freed (tx_fifo_freed),
     .wr_ready (tx_fifo_ready),
     .rd_clk   (tx_clk),
-    .rd_rst_n (tx_rst_n),
+    .rd_rst_n (tx_reset_n),
     .rd_en    (tx_fifo_read),
     .rd_data  (tx_fifo_head),
     .rd_empty (tx_fifo_head_empty),
@@ -208,7 +216,7 @@ module lane
   // --------------------------------------------------------------------------
   lane_tx_out u_tx_out (
     .clk              (tx_clk),
-    .rst_n            (tx_rst_n),
+    .rst_n            (tx_reset_n),
     .cw_start         (tx_cw_start),
     .transmit         (transmit),
     .head_data        (tx_fifo_head[63:0]),

@@ -26,6 +26,8 @@ module lane_tx_out
   logic [63:0] own_header;
   logic        head_is_header;
   logic        head_is_payload;
+  logic [63:0] boundary_word;
+  logic [63:0] inside_word;
   logic [63:0] word_next;
   logic        forwarding_next;
   logic        underflow;
@@ -70,27 +72,18 @@ module lane_tx_out
   assign head_is_payload = !head_empty & !head_hdr;
 
   always_comb begin
-    word_next       = '0;
     head_read       = 1'b0;
     forwarding_next = forwarding;
     underflow       = 1'b0;
 
     // Codeword boundary
     if (cw_start) begin
-      if (head_is_header) begin
-        word_next       = head_data;
-        head_read       = 1'b1;
-        forwarding_next = 1'b1;
-      end else begin
-        word_next       = own_header;
-        head_read       = head_is_payload;
-        forwarding_next = 1'b0;
-      end
+      head_read       = !head_empty;
+      forwarding_next = head_is_header;
 
     // Inside a forwarded codeword
     end else if (forwarding) begin
       if (head_is_payload) begin
-        word_next = head_data;
         head_read = 1'b1;
       end else begin
         forwarding_next = 1'b0;
@@ -102,6 +95,12 @@ module lane_tx_out
       head_read = head_is_payload;
     end
   end
+
+  // The boundary strobe comes late from tx_port, so it is kept as the last
+  // select in front of the output register.
+  assign boundary_word = head_is_header ? head_data : own_header;
+  assign inside_word   = (forwarding && head_is_payload) ? head_data : '0;
+  assign word_next     = cw_start ? boundary_word : inside_word;
 
   // --------------------------------------------------------------------------
   // Output registers
