@@ -53,6 +53,11 @@ realtime latency_max   = 0.0;
 realtime latency_sum   = 0.0;
 longint  latency_count = 0;
 
+// Word trace of one lane for diagnosis (+trace_lane, +trace_from, +trace_to in ns)
+int      trace_lane = -1;
+realtime trace_from = 0.0;
+realtime trace_to   = 0.0;
+
 // Self-test: one deliberate corruption of what a checker sees
 string   corrupt_kind = "";
 int      corrupt_lane = 0;
@@ -244,6 +249,9 @@ task automatic take_word(input int j, input logic [63:0] sampled, input realtime
 
   word = sampled;
   tx_header_now[j] = 1'b0;
+  if (j == trace_lane && $realtime >= trace_from && $realtime <= trace_to)
+    $display("trace %0.3f lane %0d dir %b pos %0d state %0d k %0d: %h",
+             $realtime, j, lane_dir[j], tx_pos[j], tx_state[j], tx_k[j], sampled);
   if (measuring)
     tx_window_cycles[j]++;
 

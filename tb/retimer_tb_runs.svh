@@ -853,6 +853,9 @@ initial begin
     $display("no +period_ns given, core_clk at %0.4f ns", period);
   void'($value$plusargs("corrupt=%s", corrupt_kind));
   void'($value$plusargs("corrupt_lane=%d", corrupt_lane));
+  void'($value$plusargs("trace_lane=%d", trace_lane));
+  void'($value$plusargs("trace_from=%f", trace_from));
+  void'($value$plusargs("trace_to=%f", trace_to));
   payload_seed = {$urandom(), $urandom()};
 
   // Run shapes
@@ -908,6 +911,9 @@ initial begin
   endcase
   build_schedule(DOWN);
   build_schedule(UP);
+  for (int i = 0; i < LANES; i++)
+    $display("lane %0d stream: skew %0d words, bit offset %0d, start %0d ns after lane_dir falls",
+             i, rx_skew[i], rx_bit_offset[i], rx_late_ns[i]);
 
   // Clocks
   clock_period[0]  = period;
