@@ -14,6 +14,11 @@ localparam int         CORE_WAIT_MAX = 8;
 
 logic [1:0] ahb_trans_kind = HTRANS_NONSEQ;
 int         ahb_waits      = 0;
+realtime    hresetn_rise   = -1.0e9;
+
+// A transfer in the first two hclk cycles after hresetn rises is held
+always @(posedge hresetn)
+  hresetn_rise = $realtime;
 
 // One master and one slave: HREADY is the slave's own HREADYOUT
 assign ahb_hready = ahb_hreadyout;
@@ -36,10 +41,12 @@ endtask
 // Address phase on the next falling edge, data phase until HREADYOUT
 task automatic ahb_transfer(input bit write, input logic [7:0] address, input logic [31:0] wdata,
                             input logic [2:0] size, output logic [31:0] rdata, output bit error);
-  int  waits;
-  bit  error_first;
+  int      waits;
+  bit      error_first;
+  realtime start;
 
   @(negedge hclk);
+  start = $realtime;
   ahb_hsel   = 1'b1;
   ahb_htrans = ahb_trans_kind;
   ahb_hwrite = write;
@@ -86,9 +93,10 @@ task automatic ahb_transfer(input bit write, input logic [7:0] address, input lo
     fail_now($sformatf("AHB: ERROR on %h without its first cycle (HREADYOUT low, HRESP high)", address));
   if (!error && !write && $isunknown(rdata))
     fail_now($sformatf("AHB: read of %h returned %h", address, rdata));
-  if (!error && (address == ADDR_ID || address == ADDR_BRIDGE) && waits != 0)
+  if (!error && (address == ADDR_ID || address == ADDR_BRIDGE) && waits != 0
+      && start - hresetn_rise > 3 * clock_period[11])
     fail_now($sformatf("AHB: access to %h took %0d wait states, expected none", address, waits));
-  if (!error && waits > CORE_WAIT_MAX)
+  if (!error && waits > CORE_WAIT_MAX && start - hresetn_rise > 3 * clock_period[11])
     fail_now($sformatf("AHB: access to %h took %0d wait states, more than %0d", address, waits, CORE_WAIT_MAX));
   @(posedge hclk);
 endtask

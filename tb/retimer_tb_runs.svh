@@ -206,6 +206,8 @@ task automatic power_on_reset();
   in_reset   = 1'b0;
   for (int j = 0; j < LANES; j++)
     reset_checker(j);
+  repeat (4)
+    @(posedge hclk);
   wait_bridge(2000.0);
 endtask
 
@@ -863,6 +865,10 @@ initial begin
     rx_skew[i]       = 0;
     rx_bit_offset[i] = $urandom_range(63);
     rx_slip[i]       = 1'b0;
+    rx_follow[i]     = 1'b1;
+    rx_late_ns[i]    = 20;
+    rx_force_off[i]  = 1'b0;
+    rx_garbage[i]    = 1'b0;
   end
   for (int j = 0; j < LANES; j++) begin
     reset_checker(j);

@@ -180,10 +180,7 @@ for (genvar i = 0; i < LANES; i++) begin : g_rx_lane
 
   // The far end follows the lane direction: it sends while the lane receives
   initial begin
-    rx_follow[i]    = 1'b1;
-    rx_late_ns[i]   = 20;
-    rx_force_off[i] = 1'b0;
-    rx_garbage[i]   = 1'b0;
+    wait (clocks_go);
     forever begin
       @(posedge core_clk);
       if (rx_follow[i]) begin
