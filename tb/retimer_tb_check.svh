@@ -440,7 +440,7 @@ task automatic take_port(input int port, input realtime launch);
     if (own < 0)
       own = j;
     else if (tx_header_seq[j] != tx_header_seq[own] || tx_header_type[j] != tx_header_type[own])
-      fail_now($sformatf("port %s: own codewords differ, lane %0d %s seq %0d, lane %0d %s seq %0d",
+      fail_now($sformatf("port %s: lanes that forward no data differ, lane %0d %s seq %0d, lane %0d %s seq %0d",
                          port == 0 ? "A" : "B", j, kind_name(tx_header_type[j]), tx_header_seq[j],
                          own, kind_name(tx_header_type[own]), tx_header_seq[own]));
   end

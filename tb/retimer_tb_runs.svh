@@ -23,7 +23,7 @@ localparam real        LATENCY_LIMIT = 30.0;
 
 // Traffic lengths
 realtime workload_ns = 2500.0;
-realtime ppm_ns      = 4000.0;
+realtime ppm_ns      = 8000.0;
 
 function automatic logic [7:0] transmit_mask(input bit asym);
   return asym ? TRANSMIT_ASYM : TRANSMIT_SYM;
