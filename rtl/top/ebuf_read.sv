@@ -18,6 +18,7 @@ module ebuf_read
   input  logic [3:0]                  member,
   input  logic [3:0]                  drain,
   input  logic [3:0]                  tx_active,
+  input  logic [3:0]                  tx_release,
   input  logic                        hold,
   output logic [3:0]                  running,
   output logic [3:0]                  drained,
@@ -103,6 +104,7 @@ module ebuf_read
   logic       armed;
   logic [7:0] target;
   logic [3:0] match_valid;
+  logic [3:0] match_ready;
   logic [2:0] match_slot [4];
 
   // registered flags
@@ -187,7 +189,7 @@ module ebuf_read
     for (int k = 0; k < 4; k++) begin
       leave_now[k] = running[k] && (!member[k] || (decide && drain[k] && empty_q[k]));
       join_now[k]  = decide && waiting[k] && member[k] && !drain[k] && join_ok_q[k];
-      fed_next[k]  = decide ? tx_active[k] : fed[k] && tx_active[k];
+      fed_next[k]  = decide ? tx_active[k] && !tx_release[k] : fed[k] && tx_active[k];
       credit_ok[k] = !fed_next[k] || (avail[k] != 5'd0);
     end
   end
@@ -237,8 +239,9 @@ module ebuf_read
     end
   end
 
-  assign start_lanes = member & (match_valid | {4{offset_manual}}) & start_ok_q;
-  assign start_go    = !set_run && enable && armed && match_valid[ref_member] && member[ref_member]
+  // start flags lag the match by one cycle, so only settled matches count
+  assign start_lanes = member & (match_ready | {4{offset_manual}}) & start_ok_q;
+  assign start_go    = !set_run && enable && armed && match_ready[ref_member] && member[ref_member]
                        && start_ok_q[ref_member] && ((start_lanes == member) || give_up_q);
 
   // ===========================================================================
@@ -269,7 +272,7 @@ module ebuf_read
         rptr      <= {match_slot[ref_member], 4'd0};
         running   <= start_lanes;
         waiting   <= '0;
-        fed       <= tx_active;
+        fed       <= tx_active & ~tx_release;
         marks_on  <= 1'b0;
         last_skip <= 1'b0;
         repeating <= 1'b0;
@@ -320,7 +323,7 @@ module ebuf_read
           end
         end
       end else begin
-        fed     <= tx_active;
+        fed     <= tx_active & ~tx_release;
         running <= '0;
         waiting <= '0;
       end
@@ -382,10 +385,12 @@ module ebuf_read
       armed       <= 1'b0;
       target      <= '0;
       match_valid <= '0;
+      match_ready <= '0;
       for (int k = 0; k < 4; k++) begin
         match_slot[k] <= '0;
       end
     end else begin
+      match_ready <= match_valid;
       if (!armed) begin
         match_valid <= '0;
         if (arm_wanted && ref_data_hdr) begin

@@ -40,6 +40,8 @@ module seq
   output logic [3:0]  drain_up,
   output logic [3:0]  tx_active_down,
   output logic [3:0]  tx_active_up,
+  output logic [3:0]  tx_release_down,
+  output logic [3:0]  tx_release_up,
   output logic        hold_down,
   output logic        hold_up,
   input  logic [3:0]  running_down,
@@ -131,7 +133,7 @@ module seq
   logic [7:0] tx_active;
 
   assign member    = active_rx & ~(stopping & drained);
-  assign tx_active = transmitters & enabled & lane_ready & ~releasing;
+  assign tx_active = transmitters & enabled & lane_ready;
 
   assign member_down    = member[3:0];
   assign member_up      = member[7:4];
@@ -140,6 +142,10 @@ module seq
   assign drain_up       = stopping[7:4] & write_stopped[7:4];
   assign tx_active_down = tx_active[7:4];
   assign tx_active_up   = tx_active[3:0];
+
+  // a released transmitter finishes its codeword at the set's next boundary
+  assign tx_release_down = releasing[7:4];
+  assign tx_release_up   = releasing[3:0];
 
   // ===========================================================================
   // Lock wait
