@@ -113,8 +113,10 @@ are for ``func`` mode and are explained in section 2.
        period
 
 The AHB-Lite port has no HBURST or HPROT, which a register slave does not
-use. The reset inputs are asynchronous. Each goes only to the asynchronous
-clear of its synchronizer's two flops, so it has no budget.
+use. The reset inputs are asynchronous. Each goes to the asynchronous clear
+of its synchronizer's two flops, so it has no budget. ``hresetn`` also clears
+the register slave's capture of an early transfer at the ``hclk`` edge
+(section 4.2), and that path is bounded at one ``hclk`` period.
 
 2. Timing budgets
 =================
@@ -306,6 +308,12 @@ and takes at most 8 wait states. The slave gives the two-cycle ERROR response
 for an address that is not in the map, for a size other than word, and for a
 core register while ``BRIDGE[0]`` is 0. A write to a read-only register is
 ignored with OKAY, and a read of ``XBAR_APPLY`` returns zero.
+
+A transfer whose address phase falls in the two ``hclk`` cycles after
+``hresetn`` rises is captured and held with wait states until the slave is
+out of reset, and is then performed as above. A held access to ``ID`` or
+``BRIDGE`` therefore takes 1 or 2 wait states, and one more if the reset
+synchronizer takes an extra cycle to resolve.
 
 4.3 Lane direction and state
 ----------------------------

@@ -149,7 +149,11 @@ on, and no port accepts a transfer while the logic behind it is in reset.
    ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY, as the AHB-Lite protocol
    requires. A transfer that starts before the slave has left reset, in the
    two ``hclk`` cycles after ``hresetn`` rises, is held with wait states
-   until the slave is out of reset and is then performed.
+   until the slave is out of reset and is then performed. It is captured in
+   flops that ``hresetn`` clears at the ``hclk`` edge without the
+   synchronizer, the only flops other than a synchronizer's that a raw reset
+   reaches. This is safe because no master drives a transfer while
+   ``hresetn`` is low.
 
 Each reset's minimum length is given below in cycles of the slowest clock that
 it reaches. It covers the longest chain of clocks, pipeline stages and

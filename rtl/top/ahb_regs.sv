@@ -5,6 +5,7 @@ module ahb_regs
   import retimer_pkg::*;
 (
   input  logic        hclk,
+  input  logic        hresetn,
   input  logic        hrst_n,
 
   // AHB-Lite slave
@@ -41,6 +42,15 @@ module ahb_regs
 
   bus_state_t  bus_state;
   logic        bus_free;
+  logic        early;
+  logic        held;
+  logic        held_write;
+  logic [2:0]  held_size;
+  logic [7:0]  held_addr;
+  logic        request_write;
+  logic [2:0]  request_size;
+  logic [7:0]  request_addr;
+  logic        hreadyout_q;
   logic        accept;
   logic        is_local;
   logic        is_core;
@@ -48,18 +58,52 @@ module ahb_regs
   logic [16:0] unused_inputs;
 
   // --------------------------------------------------------------------------
+  // Transfer held over the reset release
+  // --------------------------------------------------------------------------
+  // hrst_n rises two hclk edges after hresetn, and a transfer that starts in
+  // between is captured here and stretched with wait states until the slave
+  // runs. These flops are cleared by hresetn itself at the clock edge, so they
+  // work from the first edge after the release. No master drives a transfer
+  // while hresetn is low, so the release never meets a changing input here.
+  assign early = !hrst_n && !held && hsel && htrans[1] && hready;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      held <= 1'b0;
+    end else if (early) begin
+      held <= 1'b1;
+    end else if (hrst_n) begin
+      held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (early) begin
+      held_write <= hwrite;
+      held_size  <= hsize;
+      held_addr  <= haddr;
+    end
+  end
+
+  assign hreadyout = hreadyout_q && !held;
+
+  // --------------------------------------------------------------------------
   // Address phase decode
   // --------------------------------------------------------------------------
   // A new address phase is taken on the last cycle of the previous transfer,
-  // which includes the second cycle of an ERROR response.
-  assign bus_free = (bus_state == BUS_IDLE) || (bus_state == BUS_LAST);
-  assign accept   = hsel && htrans[1] && hready && bus_free;
+  // which includes the second cycle of an ERROR response. A held transfer is
+  // taken at the first edge out of reset, while HREADY is low on the bus.
+  assign bus_free      = (bus_state == BUS_IDLE) || (bus_state == BUS_LAST);
+  assign accept        = (held || (hsel && htrans[1] && hready)) && bus_free;
+  assign request_write = held ? held_write : hwrite;
+  assign request_size  = held ? held_size : hsize;
+  assign request_addr  = held ? held_addr : haddr;
 
   always_comb begin
     is_local    = 1'b0;
     is_core     = 1'b0;
     local_value = 32'd0;
-    case (haddr)
+    case (request_addr)
       ADDR_ID: begin
         is_local    = 1'b1;
         local_value = ID_VALUE;
@@ -73,8 +117,8 @@ module ahb_regs
         is_core = 1'b1;
       end
       default: begin
-        is_core = (haddr[1:0] == 2'b00)
-               && (haddr[7:5] == ADDR_OFFSET[7:5] || haddr[7:5] == ADDR_LANE_STAT[7:5]);
+        is_core = (request_addr[1:0] == 2'b00)
+               && (request_addr[7:5] == ADDR_OFFSET[7:5] || request_addr[7:5] == ADDR_LANE_STAT[7:5]);
       end
     endcase
   end
@@ -103,7 +147,7 @@ module ahb_regs
         default: begin
           if (!accept) begin
             bus_state <= BUS_IDLE;
-          end else if (hsize != SIZE_WORD || !(is_local || is_core)) begin
+          end else if (request_size != SIZE_WORD || !(is_local || is_core)) begin
             bus_state <= BUS_ERROR;
           end else if (is_core && !bridge_ready) begin
             bus_state <= BUS_ERROR;
@@ -119,31 +163,31 @@ module ahb_regs
 
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
-      hreadyout <= 1'b1;
+      hreadyout_q <= 1'b1;
       hresp     <= 1'b0;
     end else begin
       case (bus_state)
         BUS_LAUNCH: begin
-          hreadyout <= 1'b0;
+          hreadyout_q <= 1'b0;
           hresp     <= !bridge_ready;
         end
         BUS_WAIT: begin
-          hreadyout <= done;
+          hreadyout_q <= done;
           hresp     <= !done && !bridge_ready;
         end
         BUS_ERROR: begin
-          hreadyout <= 1'b1;
+          hreadyout_q <= 1'b1;
           hresp     <= 1'b1;
         end
         default: begin
-          if (accept && (hsize != SIZE_WORD || !(is_local || is_core) || (is_core && !bridge_ready))) begin
-            hreadyout <= 1'b0;
+          if (accept && (request_size != SIZE_WORD || !(is_local || is_core) || (is_core && !bridge_ready))) begin
+            hreadyout_q <= 1'b0;
             hresp     <= 1'b1;
           end else if (accept && is_core) begin
-            hreadyout <= 1'b0;
+            hreadyout_q <= 1'b0;
             hresp     <= 1'b0;
           end else begin
-            hreadyout <= 1'b1;
+            hreadyout_q <= 1'b1;
             hresp     <= 1'b0;
           end
         end
@@ -156,8 +200,8 @@ module ahb_regs
   // --------------------------------------------------------------------------
   always_ff @(posedge hclk) begin
     if (accept) begin
-      start_write <= hwrite;
-      start_addr  <= haddr[7:2];
+      start_write <= request_write;
+      start_addr  <= request_addr[7:2];
     end
   end
 

@@ -1015,6 +1015,7 @@ module retimer
   // --------------------------------------------------------------------------
   ahb_regs u_ahb_regs (
     .hclk         (hclk),
+    .hresetn      (hresetn),
     .hrst_n       (hclk_rst_sync_n),
     .hsel         (ahb_hsel),
     .htrans       (ahb_htrans),
