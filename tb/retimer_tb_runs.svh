@@ -209,6 +209,9 @@ task automatic power_on_reset();
   repeat (4)
     @(posedge hclk);
   wait_bridge(2000.0);
+  if ($isunknown({lane_dir, lane_state, ahb_hreadyout, ahb_hresp, phy_tx_data}))
+    fail_now($sformatf("unknown bits after reset: lane_dir %b, lane_state %b, hreadyout %b, hresp %b",
+                       lane_dir, lane_state, ahb_hreadyout, ahb_hresp));
 endtask
 
 // Released just after a rising edge of hclk, so that the next address phase
