@@ -28,6 +28,7 @@ Target                           Result under ``build/flow/<level>/``
 ``make floorplan-retimer``       top outline, partitions and SRAMs placed, power grid
 ``make place-retimer``           top scan chains, pins and placement
 ``make check-floorplan``         both placed levels held to this document
+``make picture-<level>``         a small picture of the placed level
 ================================ ===================================================
 
 2. Lane partition
