@@ -83,7 +83,13 @@ module retimer_tb;
     if (error_count <= 30)
       $display("BENCH FAIL  t=%0.3f ns  run=%s  %s", $realtime, test_name, message);
     if (error_count == 30)
-      $display("BENCH FAIL  further errors not printed");
+      $display("BENCH FAIL  further word errors not printed");
+  endtask
+
+  // Errors of a run's steps are always printed
+  task automatic fail_step(input string message);
+    error_count++;
+    $display("BENCH FAIL  t=%0.3f ns  run=%s  %s", $realtime, test_name, message);
   endtask
 
   // ==========================================================================

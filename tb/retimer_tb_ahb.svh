@@ -58,7 +58,7 @@ task automatic ahb_transfer(input bit write, input logic [7:0] address, input lo
     @(negedge hclk);
     ahb_settle();
     if (++waits > AHB_WAIT_MAX) begin
-      fail_now($sformatf("AHB: HREADYOUT low for %0d cycles before the address phase at %h", waits, address));
+      fail_step($sformatf("AHB: HREADYOUT low for %0d cycles before the address phase at %h", waits, address));
       break;
     end
   end
@@ -78,7 +78,7 @@ task automatic ahb_transfer(input bit write, input logic [7:0] address, input lo
     @(negedge hclk);
     ahb_settle();
     if (++waits > AHB_WAIT_MAX) begin
-      fail_now($sformatf("AHB: access to %h not done after %0d cycles", address, waits));
+      fail_step($sformatf("AHB: access to %h not done after %0d cycles", address, waits));
       break;
     end
   end
@@ -88,16 +88,16 @@ task automatic ahb_transfer(input bit write, input logic [7:0] address, input lo
   if (corrupt_now("hresp", 0))
     error = ~error;
   if ($isunknown(ahb_hresp))
-    fail_now($sformatf("AHB: HRESP unknown at the end of the access to %h", address));
+    fail_step($sformatf("AHB: HRESP unknown at the end of the access to %h", address));
   if (error && !error_first)
-    fail_now($sformatf("AHB: ERROR on %h without its first cycle (HREADYOUT low, HRESP high)", address));
+    fail_step($sformatf("AHB: ERROR on %h without its first cycle (HREADYOUT low, HRESP high)", address));
   if (!error && !write && $isunknown(rdata))
-    fail_now($sformatf("AHB: read of %h returned %h", address, rdata));
+    fail_step($sformatf("AHB: read of %h returned %h", address, rdata));
   if (!error && (address == ADDR_ID || address == ADDR_BRIDGE) && waits != 0
       && start - hresetn_rise > 3 * clock_period[11])
-    fail_now($sformatf("AHB: access to %h took %0d wait states, expected none", address, waits));
+    fail_step($sformatf("AHB: access to %h took %0d wait states, expected none", address, waits));
   if (!error && waits > CORE_WAIT_MAX && start - hresetn_rise > 3 * clock_period[11])
-    fail_now($sformatf("AHB: access to %h took %0d wait states, more than %0d", address, waits, CORE_WAIT_MAX));
+    fail_step($sformatf("AHB: access to %h took %0d wait states, more than %0d", address, waits, CORE_WAIT_MAX));
   @(posedge hclk);
 endtask
 
@@ -115,7 +115,7 @@ task automatic ahb_no_transfer(input logic [1:0] kind);
   ahb_hwrite = 1'b0;
   ahb_settle();
   if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
-    fail_now($sformatf("AHB: HTRANS %b got HREADYOUT %b HRESP %b, expected a zero-wait OKAY",
+    fail_step($sformatf("AHB: HTRANS %b got HREADYOUT %b HRESP %b, expected a zero-wait OKAY",
                        kind, ahb_hreadyout, ahb_hresp));
   @(posedge hclk);
 endtask
@@ -129,7 +129,7 @@ task automatic reg_write(input logic [7:0] address, input logic [31:0] value);
 
   ahb_transfer(1'b1, address, value, HSIZE_WORD, unused, error);
   if (error)
-    fail_now($sformatf("AHB: write of %h to %h got ERROR", value, address));
+    fail_step($sformatf("AHB: write of %h to %h got ERROR", value, address));
 endtask
 
 task automatic reg_read(input logic [7:0] address, output logic [31:0] value);
@@ -137,7 +137,7 @@ task automatic reg_read(input logic [7:0] address, output logic [31:0] value);
 
   ahb_transfer(1'b0, address, '0, HSIZE_WORD, value, error);
   if (error)
-    fail_now($sformatf("AHB: read of %h got ERROR", address));
+    fail_step($sformatf("AHB: read of %h got ERROR", address));
 endtask
 
 task automatic reg_expect(input logic [7:0] address, input logic [31:0] mask, input logic [31:0] expected,
@@ -148,7 +148,7 @@ task automatic reg_expect(input logic [7:0] address, input logic [31:0] mask, in
   if (corrupt_now("register", 0))
     value = ~value;
   if ((value & mask) !== (expected & mask))
-    fail_now($sformatf("register %h (%s): expected %h under mask %h, read %h", address, what, expected, mask, value));
+    fail_step($sformatf("register %h (%s): expected %h under mask %h, read %h", address, what, expected, mask, value));
 endtask
 
 // An access that must end in ERROR and leave no effect
@@ -159,5 +159,5 @@ task automatic reg_expect_error(input bit write, input logic [7:0] address, inpu
 
   ahb_transfer(write, address, 32'hFFFF_FFFF, size, value, error);
   if (!error)
-    fail_now($sformatf("AHB: %s at %h (size %0d) got OKAY, expected ERROR", what, address, size));
+    fail_step($sformatf("AHB: %s at %h (size %0d) got OKAY, expected ERROR", what, address, size));
 endtask

@@ -61,7 +61,7 @@ task automatic wait_synced(input logic [7:0] mask, input realtime limit, input s
     if (!done && $realtime > deadline) begin
       for (int j = 0; j < LANES; j++)
         if (mask[j] && (tx_state[j] != TX_SYNCED || tx_synced_count[j] < 4))
-          fail_now($sformatf("%s: lane %0d forwards nothing from lane %0d after %0.0f ns (lane_dir %b, lane_state %h)",
+          fail_step($sformatf("%s: lane %0d forwards nothing from lane %0d after %0.0f ns (lane_dir %b, lane_state %h)",
                              what, j, tx_source[j], limit, lane_dir, lane_state));
       return;
     end
@@ -103,7 +103,7 @@ task automatic wait_bridge(input realtime limit);
   while (value[0] !== 1'b1) begin
     reg_read(ADDR_BRIDGE, value);
     if ($realtime > deadline) begin
-      fail_now($sformatf("BRIDGE not ready %0.0f ns after reset", limit));
+      fail_step($sformatf("BRIDGE not ready %0.0f ns after reset", limit));
       return;
     end
   end
@@ -119,16 +119,16 @@ task automatic wait_config(input bit asym, input realtime limit, input string wh
     if (status[0] == asym && !status[1])
       break;
     if ($realtime > deadline) begin
-      fail_now($sformatf("%s: STATUS %h, configuration %0d not in force after %0.0f ns", what, status, asym, limit));
+      fail_step($sformatf("%s: STATUS %h, configuration %0d not in force after %0.0f ns", what, status, asym, limit));
       return;
     end
   end
   if (lane_dir !== ~transmit_mask(asym) && lane_dir !== transmit_mask(asym))
-    fail_now($sformatf("%s: lane_dir %b does not match the configuration", what, lane_dir));
+    fail_step($sformatf("%s: lane_dir %b does not match the configuration", what, lane_dir));
   if (lane_dir !== transmit_mask(asym))
-    fail_now($sformatf("%s: lane_dir %b, expected %b", what, lane_dir, transmit_mask(asym)));
+    fail_step($sformatf("%s: lane_dir %b, expected %b", what, lane_dir, transmit_mask(asym)));
   if (status[23:16] !== lane_dir)
-    fail_now($sformatf("%s: STATUS lane_dir field %b, port %b", what, status[23:16], lane_dir));
+    fail_step($sformatf("%s: STATUS lane_dir field %b, port %b", what, status[23:16], lane_dir));
 endtask
 
 task automatic configure(input bit asym);
@@ -146,9 +146,9 @@ task automatic check_lane_stats(input logic [7:0] clean, input logic [7:0] no_un
   for (int i = 0; i < LANES; i++) begin
     reg_read(ADDR_LANE_STAT + 8'(4 * i), value);
     if (clean[i] && (value[15:0] != 0 || value[17]))
-      fail_now($sformatf("LANE_STAT_%0d %h: header, alignment or overflow errors on an undisturbed lane", i, value));
+      fail_step($sformatf("LANE_STAT_%0d %h: header, alignment or overflow errors on an undisturbed lane", i, value));
     if (no_underflow[i] && value[18])
-      fail_now($sformatf("LANE_STAT_%0d %h: underflow on an undisturbed transmitter", i, value));
+      fail_step($sformatf("LANE_STAT_%0d %h: underflow on an undisturbed transmitter", i, value));
   end
 endtask
 
@@ -174,7 +174,7 @@ task automatic check_drop_repeat();
         seen[port][0] = tx_drops[j];
         seen[port][1] = tx_repeats[j];
       end else if (tx_drops[j] != tx_drops[first] || tx_repeats[j] != tx_repeats[first]) begin
-        fail_now($sformatf("lanes %0d and %0d of one set saw %0d/%0d and %0d/%0d drops/repeats",
+        fail_step($sformatf("lanes %0d and %0d of one set saw %0d/%0d and %0d/%0d drops/repeats",
                            first, j, tx_drops[first], tx_repeats[first], tx_drops[j], tx_repeats[j]));
       end
     end
@@ -184,7 +184,7 @@ task automatic check_drop_repeat();
            seen[1][0], seen[1][1], seen[0][0], seen[0][1], value);
   if (value[7:0] != seen[1][0] || value[15:8] != seen[1][1]
       || value[23:16] != seen[0][0] || value[31:24] != seen[0][1])
-    fail_now($sformatf("DROP_REPEAT %h does not match the drops and repeats seen at the transmitters", value));
+    fail_step($sformatf("DROP_REPEAT %h does not match the drops and repeats seen at the transmitters", value));
 endtask
 
 // ============================================================================
@@ -210,7 +210,7 @@ task automatic power_on_reset();
     @(posedge hclk);
   wait_bridge(2000.0);
   if ($isunknown({lane_dir, lane_state, ahb_hreadyout, ahb_hresp, phy_tx_data}))
-    fail_now($sformatf("unknown bits after reset: lane_dir %b, lane_state %b, hreadyout %b, hresp %b",
+    fail_step($sformatf("unknown bits after reset: lane_dir %b, lane_state %b, hreadyout %b, hresp %b",
                        lane_dir, lane_state, ahb_hreadyout, ahb_hresp));
 endtask
 
@@ -263,10 +263,10 @@ task automatic first_cycle_write(input logic [7:0] address, input logic [31:0] v
   wait_bridge(2000.0);
   reg_read(address, after);
   if (!error && after !== value)
-    fail_now($sformatf("%s: write of %h to %h in the first cycle got OKAY but reads back %h",
+    fail_step($sformatf("%s: write of %h to %h in the first cycle got OKAY but reads back %h",
                        what, value, address, after));
   if (error && after !== old_value)
-    fail_now($sformatf("%s: write of %h to %h in the first cycle got ERROR but changed it to %h",
+    fail_step($sformatf("%s: write of %h to %h in the first cycle got ERROR but changed it to %h",
                        what, value, address, after));
 endtask
 
@@ -276,7 +276,7 @@ task automatic first_cycle_read_id(input string what);
 
   ahb_transfer(1'b0, ADDR_ID, '0, HSIZE_WORD, value, error);
   if (error || value !== ID_VALUE)
-    fail_now($sformatf("%s: ID read in the first cycle got %s %h", what, error ? "ERROR" : "OKAY", value));
+    fail_step($sformatf("%s: ID read in the first cycle got %s %h", what, error ? "ERROR" : "OKAY", value));
 endtask
 
 // ============================================================================
@@ -318,12 +318,12 @@ task automatic run_workload();
   $display("forwarded Gb/s per lane: 0 %0.2f  1 %0.2f  2 %0.2f  7 %0.2f over %0.1f ns",
            lane_rate[0], lane_rate[1], lane_rate[2], lane_rate[7], window);
   if (latency_count == 0) begin
-    fail_now("no codeword forwarded in the measurement window");
+    fail_step("no codeword forwarded in the measurement window");
   end else begin
     $display("latency over %0d codewords: mean %0.2f ns, max %0.2f ns",
              latency_count, latency_sum / latency_count, latency_max);
     if (latency_max > LATENCY_LIMIT)
-      fail_now($sformatf("latency %0.2f ns, over the %0.1f ns limit", latency_max, LATENCY_LIMIT));
+      fail_step($sformatf("latency %0.2f ns, over the %0.1f ns limit", latency_max, LATENCY_LIMIT));
   end
   $display("FIGURE wide_gbps %0.2f", wide_rate);
   $display("FIGURE lane_gbps %0.2f", lane_low);
@@ -333,7 +333,7 @@ task automatic run_workload();
   check_drop_repeat();
   for (int j = 0; j < LANES; j++)
     if (tx_drops[j] != 0 || tx_repeats[j] != 0)
-      fail_now($sformatf("lane %0d: %0d drops and %0d repeats with no clock offset", j, tx_drops[j], tx_repeats[j]));
+      fail_step($sformatf("lane %0d: %0d drops and %0d repeats with no clock offset", j, tx_drops[j], tx_repeats[j]));
   check_lane_stats(8'hFF, TRANSMIT_ASYM);
 endtask
 
@@ -364,7 +364,7 @@ task automatic run_symmetric();
   xbar_map = swapped;
   for (int j = 0; j < LANES; j++)
     if (TRANSMIT_SYM[j] && tx_source[j] != source_of(j, swapped))
-      fail_now($sformatf("lane %0d still forwards lane %0d after XBAR_APPLY, expected lane %0d",
+      fail_step($sformatf("lane %0d still forwards lane %0d after XBAR_APPLY, expected lane %0d",
                          j, tx_source[j], source_of(j, swapped)));
   reg_expect(ADDR_XBAR_MAP, 32'hFFFF, {16'd0, swapped}, "map after apply");
   wait_ns(400.0);
@@ -452,12 +452,12 @@ task automatic run_lockloss();
   wait_ns(400.0);
   reg_read(ADDR_STATUS, value);
   if (value[8 + 4] !== 1'b0)
-    fail_now($sformatf("STATUS %h: lane 4 still locked after 400 ns of garbage", value));
+    fail_step($sformatf("STATUS %h: lane 4 still locked after 400 ns of garbage", value));
   rx_garbage[4] = 1'b0;
   settle(8'b0000_0001, 4000.0, "lane 4 rejoin");
   reg_read(ADDR_LANE_STAT + 8'(4 * 4), value);
   if (value[7:0] < 4)
-    fail_now($sformatf("LANE_STAT_4 %h: fewer than four bad codewords counted for the lock loss", value));
+    fail_step($sformatf("LANE_STAT_4 %h: fewer than four bad codewords counted for the lock loss", value));
   wait_ns(300.0);
 
   // Lane 5 loses one word and keeps lock
@@ -466,13 +466,13 @@ task automatic run_lockloss();
   wait_ns(300.0);
   reg_read(ADDR_STATUS, value);
   if (value[8 + 5] !== 1'b1)
-    fail_now($sformatf("STATUS %h: lane 5 lost lock on a slipped word", value));
+    fail_step($sformatf("STATUS %h: lane 5 lost lock on a slipped word", value));
   settle(8'b0000_0010, 4000.0, "lane 5 after a slipped word");
   reg_read(ADDR_LANE_STAT + 8'(4 * 5), value);
   if (value[7:0] != 1)
-    fail_now($sformatf("LANE_STAT_5 %h: a slipped word must count one bad codeword", value));
+    fail_step($sformatf("LANE_STAT_5 %h: a slipped word must count one bad codeword", value));
   if (value[15:8] == 0)
-    fail_now($sformatf("LANE_STAT_5 %h: no alignment error counted for the slipped word", value));
+    fail_step($sformatf("LANE_STAT_5 %h: no alignment error counted for the slipped word", value));
   wait_ns(300.0);
 
   // Counters clear on any write
@@ -505,7 +505,7 @@ task automatic run_ahb();
     reg_read(ADDR_STATUS, value);
   while ((value & 32'hFFFF_00FF) != 32'h00C3_0000 && $realtime < deadline);
   if ((value & 32'hFFFF_00FF) != 32'h00C3_0000)
-    fail_now($sformatf("STATUS %h after reset, expected 00C3_0000 apart from the lock bits", value));
+    fail_step($sformatf("STATUS %h after reset, expected 00C3_0000 apart from the lock bits", value));
 
   // Read-write registers, their clamps and unused bits
   reg_write(ADDR_START_FILL, 32'hFFFF_FFF1);
@@ -681,7 +681,7 @@ task automatic run_reset_min();
       end
     join
     if (!error && done_time > reset_time + 4 * clock_period[11])
-      fail_now($sformatf("write in flight when core reset came (step %0d) got OKAY %0.1f ns after the reset, %0d wait states",
+      fail_step($sformatf("write in flight when core reset came (step %0d) got OKAY %0.1f ns after the reset, %0d wait states",
                          step, done_time - reset_time, ahb_waits));
     wait_bridge(2000.0);
     reg_expect(ADDR_LOCK_TIMEOUT, 32'hFFFF, 32'd1024, $sformatf("LOCK_TIMEOUT after core reset at step %0d", step));
@@ -813,12 +813,12 @@ task automatic run_join_late();
     if (value[2] === 1'b1 && value[1] === 1'b0)
       break;
     if ($realtime > deadline) begin
-      fail_now($sformatf("STATUS %h: FAIL not set by the lock time-out", value));
+      fail_step($sformatf("STATUS %h: FAIL not set by the lock time-out", value));
       break;
     end
   end
   if (value[0] !== 1'b0 || lane_dir !== TRANSMIT_SYM)
-    fail_now($sformatf("STATUS %h, lane_dir %b: symmetric configuration not in force after the time-out",
+    fail_step($sformatf("STATUS %h, lane_dir %b: symmetric configuration not in force after the time-out",
                        value, lane_dir));
   wait_ns(300.0);
 
@@ -831,7 +831,7 @@ task automatic run_join_late();
   wait_config(1'b1, 8000.0, "reversal back after the time-out");
   reg_read(ADDR_STATUS, value);
   if (value[2] !== 1'b0)
-    fail_now($sformatf("STATUS %h: FAIL not cleared by the next reversal", value));
+    fail_step($sformatf("STATUS %h: FAIL not cleared by the next reversal", value));
   set_sources(1'b1);
   settle(8'b0100_0111 & TRANSMIT_ASYM, 4000.0, "after the reversal back");
   tx_disturbed[6] = 1'b0;
@@ -950,11 +950,11 @@ initial begin
     "reset_min":   run_reset_min();
     "reset_all":   run_reset_all();
     "join_late":   run_join_late();
-    default:       fail_now($sformatf("unknown run %s", test_name));
+    default:       fail_step($sformatf("unknown run %s", test_name));
   endcase
 
   if (corrupt_kind != "" && !corrupt_done)
-    fail_now($sformatf("self-test: corruption %s never applied", corrupt_kind));
+    fail_step($sformatf("self-test: corruption %s never applied", corrupt_kind));
   $display("run %s ended at %0.1f ns with %0d errors", test_name, $realtime, error_count);
   if (error_count == 0)
     $display("BENCH PASS");
