@@ -397,7 +397,7 @@ task automatic run_reversal();
   wait_ns(400.0);
   check_lane_stats(8'b1011_1011, 8'b1000_0011);
 
-  // Case M1: the request comes while lane 2 has no lock, and lane 2 locks
+  // The request comes while lane 2 has no lock, and lane 2 locks
   // during the drain. The reversal completes and lane 2 never joins.
   disturb_receiver(8'b0100_0000);
   rx_garbage[2] = 1'b1;
@@ -408,7 +408,7 @@ task automatic run_reversal();
   wait_config(1'b1, 6000.0, "reversal with lane 2 locking during the drain");
   tx_no_forward[6] = 1'b0;
   set_sources(1'b1);
-  wait_synced(TRANSMIT_ASYM, 4000.0, "after the reversal of case M1");
+  wait_synced(TRANSMIT_ASYM, 4000.0, "after a reversal requested while lane 2 had no lock");
   tx_disturbed[6]   = 1'b0;
   tx_want_filler[6] = 1'b0;
   wait_ns(300.0);
