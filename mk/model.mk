@@ -1,0 +1,56 @@
+# ----------------------------------------------------------------------------
+# model.mk  Murphi models of the buffer and the reversal protocol
+# ----------------------------------------------------------------------------
+MODEL_DIR     := $(BUILD)/bufseq/murphi
+MODEL_THREADS ?= 2
+MODEL_TIMEOUT ?= 300
+RUMUR         ?= rumur
+MODEL_CC      ?= gcc
+MODEL_CFLAGS  := -O2 -mcx16
+MODEL_NAMES   := reversal pointers
+
+.PHONY: model
+model: $(foreach m,$(MODEL_NAMES),$(MODEL_DIR)/$(m).pass)
+
+# Content stamp of a model, so a verifier is rebuilt only when its text changes
+$(MODEL_DIR)/%.sha: model/murphi/%.m FORCE
+	@mkdir -p $(dir $@)
+	@command -v $(RUMUR) > /dev/null || { echo "model: $(RUMUR) not found (apt package rumur)"; exit 1; }
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Clean model: no error within the time limit
+$(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.sha
+	@rm -f $@
+	$(RUMUR) --threads $(MODEL_THREADS) --output $(MODEL_DIR)/$*.c model/murphi/$*.m
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_DIR)/$* $(MODEL_DIR)/$*.c -lpthread
+	@timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/$* > $(MODEL_DIR)/$*.log 2>&1; \
+	 status=$$?; \
+	 grep -E "states, |No error|error\(s\)" $(MODEL_DIR)/$*.log; \
+	 if [ $$status -eq 124 ]; then echo "model $*: time-out after $(MODEL_TIMEOUT) s"; exit 1; fi; \
+	 if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_DIR)/$*.log; then \
+	   echo "model $*: FAIL, trace in $(MODEL_DIR)/$*.log"; exit 1; fi
+	@touch $@
+
+# Planted faults: each model runs once more with one constant set to true,
+# and must stop with the named property
+define model_fault
+model: $(MODEL_DIR)/fault_$(2).caught
+$(MODEL_DIR)/fault_$(2).caught: $(MODEL_DIR)/$(1).sha
+	@rm -f $$@
+	@sed "s/^  $(2): *false;/  $(2): true;/" model/murphi/$(1).m > $(MODEL_DIR)/fault_$(2).m
+	@grep -q "^  $(2): true;" $(MODEL_DIR)/fault_$(2).m || { echo "fault $(2): constant not found"; exit 1; }
+	$(RUMUR) --threads $(MODEL_THREADS) --output $(MODEL_DIR)/fault_$(2).c $(MODEL_DIR)/fault_$(2).m
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_DIR)/fault_$(2) $(MODEL_DIR)/fault_$(2).c -lpthread
+	@timeout $(MODEL_TIMEOUT) $(MODEL_DIR)/fault_$(2) > $(MODEL_DIR)/fault_$(2).log 2>&1; \
+	 if grep -q "$(3)" $(MODEL_DIR)/fault_$(2).log; then \
+	   echo "fault $(2): caught ($(3))"; \
+	 else \
+	   echo "fault $(2): NOT caught, log in $(MODEL_DIR)/fault_$(2).log"; exit 1; fi
+	@touch $$@
+endef
+
+$(eval $(call model_fault,reversal,PLANTED,transition ends))
+$(eval $(call model_fault,pointers,JOIN_ANY_FILL,write over an unread word))
+$(eval $(call model_fault,pointers,MATCH_ON_SKIP,misaligned))
+$(eval $(call model_fault,pointers,FILL_ONLY_MARKS,repeat without a clock offset))

@@ -1,0 +1,603 @@
+-- ----------------------------------------------------------------------------
+-- pointers.m  Elastic buffer pointer pipeline, cycle by cycle
+-- ----------------------------------------------------------------------------
+-- One rule is one core cycle. The set has two lanes: lane 0 starts the set
+-- and lane 1 locks later and joins it. The far end sends both lanes from one
+-- clock, so they carry the same codewords, one of them late by a fixed skew.
+-- A receive word reaches the core every other cycle, and so does a transmit
+-- read, with one extra word on one side after a skip group (clock offset).
+
+const
+  CW:        4;    -- words per codeword
+  SLOTS:     4;    -- codewords per buffer
+  WORDS:     16;
+  SEQS:      4;
+  START_FILL: 2;
+  CREDITS:   5;
+  DEPTH:     5;    -- transmit FIFO
+  PATH:      4;    -- transmit path words at the lowest start phase, less one
+  LOW:       START_FILL + PATH;
+  HIGH:      LOW + CW + 2;
+  GAP:       1;    -- most data codewords between skip groups
+  SKEW_MAX:  3;    -- words
+  RESTART_READS: 5; -- transmit reads from restart to the first boundary
+
+  -- planted faults, each must be found
+  JOIN_ANY_FILL:   false;
+  MATCH_ON_SKIP:   false;  -- also takes the target at the current header
+  FILL_ONLY_MARKS: false;
+
+type
+  Addr: 0..WORDS-1;
+  Slot: 0..SLOTS-1;
+  Pos: 0..CW-1;
+  Seq: 0..SEQS-1;
+  LaneId: 0..1;
+  TxLane: 0..0;   -- lane 1 leaves in step with lane 0, checked at the read
+  Count: 0..WORDS;
+
+  Word: record
+    seq:    Seq;
+    skip:   boolean;
+    pos:    Pos;
+  end;
+
+  Stage: record
+    valid: boolean;
+    word:  Word;
+  end;
+
+  Header: record
+    seq:  Seq;
+    skip: boolean;
+  end;
+
+  Fifo: record
+    count:   0..DEPTH;
+    visible: 0..DEPTH;
+    entry:   array [0..DEPTH-1] of Word;
+  end;
+
+  Drift: enum { RX_FAST, TX_FAST };
+  Join: enum { J_OFF, J_MEASURE, J_WAIT, J_IN };
+
+var
+  -- far end and its clock
+  even:       boolean;
+  tx_even:    boolean;
+  drift:      Drift;
+  slip_token: boolean;
+  src:        Word;
+  src_group:  boolean;          -- second skip of a group comes next
+  src_since:  0..GAP;
+  drift_count: 0..GAP+1;
+  slips_left:  0..2;
+
+  -- lane skew
+  late_lane: LaneId;
+  skew:      0..SKEW_MAX;
+  history:   array [0..SKEW_MAX-1] of Stage;
+
+  -- receive side of each lane
+  hold:     array [LaneId] of Stage;
+  locked:   array [LaneId] of boolean;
+  started:  array [LaneId] of boolean;
+  wr:       array [LaneId] of Addr;
+  slot_hdr: array [LaneId] of array [Slot] of Header;
+  match:    array [LaneId] of Stage;    -- address of the target header (pos unused)
+  match_addr: array [LaneId] of Addr;
+
+  -- set reader
+  set_run:    boolean;
+  start_hdr:  Stage;
+  start_addr: Addr;
+  rd:         Addr;
+  offset1:    Slot;
+  join1:      Join;
+  target:     Seq;
+  repeating:  boolean;
+  last_skip:  boolean;
+  marks_on:   boolean;
+  avail:      array [LaneId] of 0..CREDITS;
+  return_now: array [LaneId] of 0..CREDITS;
+  return_next: array [LaneId] of 0..CREDITS;
+  tx_slip:    0..2;
+  rx_slip:    0..2;
+  join_repeats: 0..2;
+
+  -- read pipeline
+  sram_out: array [LaneId] of Stage;
+  xbar_out: array [LaneId] of Stage;
+  fifo:     array [LaneId] of Fifo;
+  pushed:   array [LaneId] of boolean;
+
+  -- transmit port
+  tx_run:   boolean;
+  tx_wait:  0..RESTART_READS;
+  tx_pos:   Pos;
+  sending:  array [LaneId] of boolean;
+  last_out: array [LaneId] of Stage;
+  skip_run: array [LaneId] of 0..3;
+
+-- ============================================================================
+-- Helpers
+-- ============================================================================
+
+function next_seq(s: Seq): Seq;
+begin
+  return (s + 1) % SEQS;
+end;
+
+function fill(l: LaneId): Count;
+var base: Addr;
+begin
+  if l = 0 then base := rd; else base := (rd + offset1 * CW) % WORDS; endif;
+  return (wr[l] + WORDS - base) % WORDS;
+end;
+
+function read_addr(l: LaneId): Addr;
+begin
+  if l = 0 then return rd; else return (rd + offset1 * CW) % WORDS; endif;
+end;
+
+function used(l: LaneId): 0..CREDITS;
+begin
+  return CREDITS - avail[l];
+end;
+
+function slot_of(a: Addr): Slot;
+begin
+  return a / CW;
+end;
+
+function join_fill_ok(): boolean;
+begin
+  return fill(1) >= START_FILL + 1 & fill(1) <= WORDS - CW;
+end;
+
+-- ============================================================================
+-- Start state
+-- ============================================================================
+
+-- skew of none or the largest only, to keep the run under five minutes
+ruleset late: LaneId; wide: boolean; tx_fast: boolean do
+startstate "lanes skewed, clocks offset"
+  even := true;
+  tx_even := true;
+  if tx_fast then drift := TX_FAST; else drift := RX_FAST; endif;
+  slip_token := false;
+  src.seq := 0;
+  src.skip := false;
+  src.pos := 0;
+  src_group := false;
+  src_since := 0;
+  drift_count := 0;
+  slips_left := 2;
+  late_lane := late;
+  if wide then skew := SKEW_MAX; else skew := 0; endif;
+  for i: 0..SKEW_MAX-1 do
+    history[i].valid := false;
+    undefine history[i].word;
+  endfor;
+  for l: LaneId do
+    hold[l].valid := false;
+    undefine hold[l].word;
+    locked[l] := (l = 0);
+    started[l] := false;
+    wr[l] := 0;
+    undefine slot_hdr[l];
+    match[l].valid := false;
+    undefine match[l].word;
+    undefine match_addr[l];
+    avail[l] := CREDITS;
+    return_now[l] := 0;
+    return_next[l] := 0;
+    sram_out[l].valid := false;
+    undefine sram_out[l].word;
+    xbar_out[l].valid := false;
+    undefine xbar_out[l].word;
+    fifo[l].count := 0;
+    fifo[l].visible := 0;
+    undefine fifo[l].entry;
+    pushed[l] := false;
+    sending[l] := false;
+    last_out[l].valid := false;
+    undefine last_out[l].word;
+    skip_run[l] := 0;
+  endfor;
+  set_run := false;
+  start_hdr.valid := false;
+  undefine start_hdr.word;
+  undefine start_addr;
+  rd := 0;
+  offset1 := 0;
+  join1 := J_OFF;
+  target := 0;
+  repeating := false;
+  last_skip := false;
+  marks_on := false;
+  tx_slip := 0;
+  rx_slip := 0;
+  join_repeats := 0;
+  tx_run := false;
+  tx_wait := 0;
+  tx_pos := 0;
+end;
+endruleset;
+
+-- ============================================================================
+-- Lane 1 gains lock
+-- ============================================================================
+
+-- Lane 1 locks once the set's transmitters run, so it always joins.
+rule "lane 1 locks"
+  !locked[1] & marks_on
+==>
+begin
+  locked[1] := true;
+end;
+
+-- ============================================================================
+-- One core cycle
+-- ============================================================================
+
+ruleset
+  hold1: boolean;                  -- receive FIFO jitter of lane 1
+  slow_sync: boolean;              -- FIFO flag and credit return take one more cycle
+  slip: boolean;                   -- clock offset word
+  start_skip: boolean              -- far end starts a skip group
+do
+rule "core cycle"
+  (!slip | (slip_token & tx_wait = 0 & slips_left > 0))
+  & (!start_skip | (!src_group & !src.skip & src.pos = CW - 1))
+  & (start_skip | src.pos != CW - 1 | src_group | src_since < GAP)
+==>
+var
+  rx_strobe: boolean;
+  tx_strobe: boolean;
+  arrive:    array [LaneId] of Stage;
+  w:         Word;
+  boundary:  boolean;
+  can_read:  boolean;
+  level_min: Count;
+  do_drop:   boolean;
+  do_repeat: boolean;
+  repeat_cause_offset: boolean;
+  a:         Addr;
+  ref:       Word;
+  popped:    array [LaneId] of Stage;
+  push_now:  array [LaneId] of boolean;
+begin
+  rx_strobe := even | (slip & drift = RX_FAST);
+  tx_strobe := (even = tx_even) | (slip & drift = TX_FAST);
+  if slip then
+    slip_token := false;
+    drift_count := 0;
+    slips_left := slips_left - 1;
+    if drift = RX_FAST then
+      if rx_slip < 2 then rx_slip := rx_slip + 1; endif;
+    else
+      if tx_slip < 2 then tx_slip := tx_slip + 1; endif;
+    endif;
+  endif;
+
+  -- credits back from the transmitters
+  for l: TxLane do
+    assert avail[l] + return_now[l] <= CREDITS "credit count overflow";
+    avail[l] := avail[l] + return_now[l];
+    return_now[l] := return_next[l];
+    return_next[l] := 0;
+  endfor;
+
+  -- transmit port reads
+  for l: LaneId do
+    popped[l].valid := false;
+    undefine popped[l].word;
+  endfor;
+  if tx_strobe then
+    if tx_run then
+      tx_pos := (tx_pos + 1) % CW;
+    elsif tx_wait > 0 then
+      tx_wait := tx_wait - 1;
+      if tx_wait = 0 then
+        tx_run := true;
+        tx_pos := 0;
+      endif;
+    endif;
+    if tx_run then
+      for l: TxLane do
+        if tx_pos = 0 then
+          sending[l] := fifo[l].visible > 0;
+          if sending[l] then
+            assert fifo[l].entry[0].pos = 0 "codeword boundary without a header";
+          else
+            assert !set_run "header missed the port boundary";
+          endif;
+        endif;
+        if sending[l] then
+          assert fifo[l].visible > 0 "transmit underflow";
+          assert fifo[l].entry[0].pos = tx_pos "word out of place";
+          popped[l].valid := true;
+          popped[l].word := fifo[l].entry[0];
+          for i: 0..DEPTH-2 do
+            fifo[l].entry[i] := fifo[l].entry[i+1];
+          endfor;
+          undefine fifo[l].entry[DEPTH-1];
+          fifo[l].count := fifo[l].count - 1;
+          fifo[l].visible := fifo[l].visible - 1;
+          if slow_sync then
+            return_next[l] := return_next[l] + 1;
+          else
+            return_now[l] := return_now[l] + 1;
+          endif;
+          marks_on := true;
+        endif;
+      endfor;
+
+      -- output order and alignment
+      if tx_pos = 0 then
+        for l: TxLane do
+          if popped[l].valid then
+            w := popped[l].word;
+            if last_out[l].valid then
+              if w.skip then
+                assert w.seq = last_out[l].word.seq "skip with a new sequence number";
+                skip_run[l] := skip_run[l] + 1;
+              else
+                assert w.seq = next_seq(last_out[l].word.seq) "data codeword lost or repeated";
+                skip_run[l] := 0;
+              endif;
+            endif;
+            last_out[l].valid := true;
+            last_out[l].word := w;
+          endif;
+        endfor;
+      endif;
+    endif;
+  endif;
+
+  -- pipeline into the transmit FIFOs
+  for l: TxLane do
+    push_now[l] := xbar_out[l].valid;
+    if xbar_out[l].valid then
+      assert fifo[l].count < DEPTH "transmit FIFO overflow";
+      fifo[l].entry[fifo[l].count] := xbar_out[l].word;
+      fifo[l].count := fifo[l].count + 1;
+    endif;
+    xbar_out[l] := sram_out[l];
+    sram_out[l].valid := false;
+    undefine sram_out[l].word;
+  endfor;
+
+  -- set start
+  if !set_run & start_hdr.valid
+     & (wr[0] + WORDS - start_addr) % WORDS >= START_FILL + 1 then
+    set_run := true;
+    rd := start_addr;
+    tx_wait := RESTART_READS;
+    last_skip := false;
+  endif;
+
+  -- joining lane: offset from the target header, then fill at a boundary
+  if set_run & join1 = J_MEASURE & match[0].valid & match[1].valid then
+    offset1 := slot_of((match_addr[1] + WORDS - match_addr[0]) % WORDS);
+    join1 := J_WAIT;
+    for l: LaneId do
+      match[l].valid := false;
+      undefine match_addr[l];
+    endfor;
+    target := 0;
+  endif;
+
+  -- set read
+  if set_run then
+    boundary := rd % CW = 0;
+    do_drop := false;
+    do_repeat := false;
+    if boundary & !repeating then
+      if join1 = J_WAIT & (join_fill_ok() | JOIN_ANY_FILL) then
+        join1 := J_IN;
+      endif;
+      if fill(0) >= 1 & slot_hdr[0][slot_of(rd)].skip & !last_skip then
+        level_min := fill(0) + used(0);
+        if join1 = J_IN & fill(1) + used(0) < level_min then
+          level_min := fill(1) + used(0);
+        endif;
+        if FILL_ONLY_MARKS then
+          level_min := fill(0);
+        endif;
+        if marks_on & level_min < LOW then
+          do_repeat := true;
+          repeat_cause_offset := true;
+        elsif join1 = J_WAIT then
+          do_repeat := true;
+          repeat_cause_offset := false;
+        elsif marks_on & level_min > HIGH
+              & fill(0) >= CW + 1 & slot_hdr[0][(slot_of(rd) + 1) % SLOTS].skip then
+          do_drop := true;
+          assert rx_slip > 0 "drop without a clock offset";
+          rx_slip := rx_slip - 1;
+        endif;
+      endif;
+    endif;
+
+    if do_drop then
+      -- the group's first skip codeword is not read
+      undefine slot_hdr[0][slot_of(rd)];
+      if join1 = J_IN then
+        undefine slot_hdr[1][slot_of(read_addr(1))];
+      endif;
+      rd := (rd + CW) % WORDS;
+      last_skip := true;
+    else
+      can_read := fill(0) >= 1;
+      if join1 = J_IN then
+        can_read := can_read & fill(1) >= 1;
+      endif;
+      can_read := can_read & avail[0] > 0;
+      if can_read then
+        if do_repeat then
+          repeating := true;
+          if repeat_cause_offset then
+            assert tx_slip > 0 "repeat without a clock offset";
+            tx_slip := tx_slip - 1;
+          else
+            assert join_repeats < 2 "joining lane never joins";
+            join_repeats := join_repeats + 1;
+          endif;
+        endif;
+        if boundary then last_skip := slot_hdr[0][slot_of(rd)].skip; endif;
+        ref.seq := slot_hdr[0][slot_of(rd)].seq;
+        ref.skip := slot_hdr[0][slot_of(rd)].skip;
+        ref.pos := rd % CW;
+        sram_out[0].valid := true;
+        sram_out[0].word := ref;
+        if join1 = J_IN then
+          a := read_addr(1);
+          assert fill(1) >= 1 & fill(1) <= WORDS - CW "joining lane read before it is written";
+          if boundary then
+            assert slot_hdr[1][slot_of(a)].seq = ref.seq
+                 & slot_hdr[1][slot_of(a)].skip = ref.skip "lanes misaligned in the buffer";
+          endif;
+          assert a % CW = ref.pos "lanes misaligned in the buffer";
+        endif;
+        avail[0] := avail[0] - 1;
+        rd := (rd + 1) % WORDS;
+        if rd % CW = 0 & repeating then
+          rd := (rd + WORDS - CW) % WORDS;
+          repeating := false;
+        elsif rd % CW = 0 then
+          -- slot left behind is dead
+          undefine slot_hdr[0][(slot_of(rd) + SLOTS - 1) % SLOTS];
+          if join1 = J_IN then
+            undefine slot_hdr[1][(slot_of(read_addr(1)) + SLOTS - 1) % SLOTS];
+          endif;
+        endif;
+      endif;
+    endif;
+  endif;
+
+  -- far end emits a word
+  if rx_strobe then
+    w := src;
+    if src.pos = CW - 1 then
+      src.pos := 0;
+      if drift_count = GAP + 1 then
+        slip_token := true;
+      else
+        drift_count := drift_count + 1;
+      endif;
+      if src_group then
+        src_group := false;
+        src.skip := true;
+      elsif start_skip then
+        src_group := true;
+        src.skip := true;
+        src_since := 0;
+      else
+        src.skip := false;
+        src.seq := next_seq(src.seq);
+        if src_since < GAP then src_since := src_since + 1; endif;
+      endif;
+    else
+      src.pos := src.pos + 1;
+    endif;
+
+    -- skew line
+    for l: LaneId do
+      arrive[l].valid := false;
+      undefine arrive[l].word;
+    endfor;
+    arrive[1 - late_lane].valid := true;
+    arrive[1 - late_lane].word := w;
+    if skew = 0 then
+      arrive[late_lane].valid := true;
+      arrive[late_lane].word := w;
+    else
+      arrive[late_lane] := history[skew - 1];
+      for i: 0..SKEW_MAX-2 do
+        if SKEW_MAX - 1 - i < skew then
+          history[SKEW_MAX - 1 - i] := history[SKEW_MAX - 2 - i];
+        endif;
+      endfor;
+      history[0].valid := true;
+      history[0].word := w;
+    endif;
+  else
+    for l: LaneId do
+      arrive[l].valid := false;
+      undefine arrive[l].word;
+    endfor;
+  endif;
+
+  -- receive FIFO jitter, then the buffer write
+  for l: LaneId do
+    if hold[l].valid then
+      w := hold[l].word;
+      hold[l] := arrive[l];
+      arrive[l].valid := true;
+      arrive[l].word := w;
+    elsif arrive[l].valid & l = 1 & hold1 then
+      hold[l] := arrive[l];
+      arrive[l].valid := false;
+      undefine arrive[l].word;
+    endif;
+    if arrive[l].valid & locked[l] then
+      w := arrive[l].word;
+      if w.pos = 0 then started[l] := true; endif;
+      if started[l] then
+        if l = 0 | join1 = J_IN then
+          assert fill(l) < WORDS - 1 | !set_run "write over an unread word";
+        endif;
+        if w.pos = 0 then
+          slot_hdr[l][slot_of(wr[l])].seq := w.seq;
+          slot_hdr[l][slot_of(wr[l])].skip := w.skip;
+          -- target header of the offset measure
+          if (!w.skip | MATCH_ON_SKIP) & !match[l].valid & join1 = J_MEASURE & w.seq = target then
+            match[l].valid := true;
+            match_addr[l] := wr[l];
+          endif;
+          if l = 0 & !set_run & !start_hdr.valid & !w.skip then
+            start_hdr.valid := true;
+            start_addr := wr[l];
+          endif;
+        endif;
+        assert wr[l] % CW = w.pos "word written out of place";
+        wr[l] := (wr[l] + 1) % WORDS;
+      endif;
+    endif;
+  endfor;
+
+  -- lane 1 becomes a member: pick a target two codewords ahead
+  if set_run & locked[1] & join1 = J_OFF & arrive[0].valid & arrive[0].word.pos = 0
+     & !arrive[0].word.skip then
+    join1 := J_MEASURE;
+    if MATCH_ON_SKIP then
+      target := arrive[0].word.seq;
+    else
+      target := (arrive[0].word.seq + 2) % SEQS;
+    endif;
+  endif;
+
+  -- transmit FIFO synchronizer
+  for l: TxLane do
+    fifo[l].visible := fifo[l].count;
+    if push_now[l] then
+      fifo[l].visible := fifo[l].visible - 1;
+    endif;
+    if slow_sync & pushed[l] & fifo[l].visible > 0 then
+      fifo[l].visible := fifo[l].visible - 1;
+    endif;
+    pushed[l] := push_now[l];
+  endfor;
+
+  even := !even;
+end;
+endruleset;
+
+-- ============================================================================
+-- Properties
+-- ============================================================================
+
+invariant "credits bound the transmit FIFO"
+  forall l: LaneId do fifo[l].count <= CREDITS endforall;
