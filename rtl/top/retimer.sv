@@ -150,6 +150,8 @@ module retimer
   logic [3:0]             tx_active_up;
   logic                   hold_down;
   logic                   hold_up;
+  logic [3:0]             tx_release_down;
+  logic [3:0]             tx_release_up;
   logic [1:0]             xbar_apply;
   logic                   status_config;
   logic                   status_busy;
@@ -869,6 +871,7 @@ module retimer
     .member        (member_down),
     .drain         (drain_down),
     .tx_active     (tx_active_down),
+    .tx_release    (tx_release_down),
     .hold          (hold_down),
     .running       (down_running),
     .drained       (down_drained),
@@ -907,6 +910,7 @@ module retimer
     .member        (member_up),
     .drain         (drain_up),
     .tx_active     (tx_active_up),
+    .tx_release    (tx_release_up),
     .hold          (hold_up),
     .running       (up_running),
     .drained       (up_drained),
@@ -987,6 +991,8 @@ module retimer
     .drain_up       (drain_up),
     .tx_active_down (tx_active_down),
     .tx_active_up   (tx_active_up),
+    .tx_release_down(tx_release_down),
+    .tx_release_up  (tx_release_up),
     .hold_down      (hold_down),
     .hold_up        (hold_up),
     .running_down   (down_running),
