@@ -66,25 +66,35 @@ if {$mode eq "func"} {
 # ----------------------------------------------------------------------------
 # PHY receive, rx_clk
 # ----------------------------------------------------------------------------
-# Counted from the clock pin, since rx_clk comes from the PHY with the data.
+# In operation the budget counts from the clock pin, since rx_clk comes from
+# the PHY with the data. While shifting it counts from the mean arrival, as at
+# every other port.
+source /opt/signoff/sdc.tcl
+
+if {$mode eq "func"} {
+  set rx_phy_edge [list -clock rx_clk]
+  set tx_phy_edge [list -clock tx_clk]
+} else {
+  set rx_phy_edge [at_mean_arrival rx_clk]
+  set tx_phy_edge [at_mean_arrival tx_clk]
+}
+
 set phy_inputs [get_ports {phy_rx_data* phy_rx_valid}]
-set_input_delay -clock rx_clk -max 1040 $phy_inputs
-set_input_delay -clock rx_clk -min  120 $phy_inputs
+set_input_delay {*}$rx_phy_edge -max 1040 $phy_inputs
+set_input_delay {*}$rx_phy_edge -min  120 $phy_inputs
 
 # ----------------------------------------------------------------------------
 # PHY transmit, tx_clk
 # ----------------------------------------------------------------------------
 set phy_outputs [get_ports phy_tx_data*]
-set_output_delay -clock tx_clk -max 1040 $phy_outputs
-set_output_delay -clock tx_clk -min -100 $phy_outputs
+set_output_delay {*}$tx_phy_edge -max 1040 $phy_outputs
+set_output_delay {*}$tx_phy_edge -min -100 $phy_outputs
 
 # ----------------------------------------------------------------------------
 # Core interface, core_clk
 # ----------------------------------------------------------------------------
 # The top launches and captures these on the same balanced tree, so they count
 # from the mean arrival. The cycle is split evenly between the two levels.
-source /opt/signoff/sdc.tcl
-
 set core_edge    [at_mean_arrival core_clk]
 set core_inputs  [get_ports {core_rst_n ctl_enable ctl_dir_tx tx_data* tx_hdr tx_valid}]
 set core_outputs [get_ports {rx_data* rx_hdr rx_valid rx_first tx_credit stat_*}]
@@ -143,8 +153,9 @@ if {$mode eq "shift"} {
 set scan_inputs  [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 foreach clock {core_clk rx_clk tx_clk} {
-  set_input_delay  -clock $clock -add_delay -max $scan_budget $scan_inputs
-  set_input_delay  -clock $clock -add_delay -min            0 $scan_inputs
-  set_output_delay -clock $clock -add_delay -max $scan_budget $scan_outputs
-  set_output_delay -clock $clock -add_delay -min            0 $scan_outputs
+  set scan_edge [at_mean_arrival $clock]
+  set_input_delay  {*}$scan_edge -add_delay -max $scan_budget $scan_inputs
+  set_input_delay  {*}$scan_edge -add_delay -min            0 $scan_inputs
+  set_output_delay {*}$scan_edge -add_delay -max $scan_budget $scan_outputs
+  set_output_delay {*}$scan_edge -add_delay -min            0 $scan_outputs
 }

@@ -82,15 +82,24 @@ if {$mode eq "func"} {
 # ----------------------------------------------------------------------------
 # PHY receive, rx_clk_0 to rx_clk_7
 # ----------------------------------------------------------------------------
-# Counted from the clock pin, since each rx_clk comes from the PHY with its
-# lane's data.
+# In operation the budget counts from the clock pin, since each rx_clk comes
+# from the PHY with its lane's data. While shifting it counts from the mean
+# arrival, as at every other port.
+source /opt/signoff/sdc.tcl
+
+proc phy_edge {mode clock} {
+  if {$mode eq "func"} { return [list -clock $clock] }
+  return [at_mean_arrival $clock]
+}
+
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set names [list "phy_rx_valid\[$lane\]"]
   for {set bit [expr {64 * $lane}]} {$bit < 64 * ($lane + 1)} {incr bit} {
     lappend names "phy_rx_data\[$bit\]"
   }
-  set_input_delay -clock rx_clk_$lane -max 1040 [get_ports $names]
-  set_input_delay -clock rx_clk_$lane -min  120 [get_ports $names]
+  set edge [phy_edge $mode rx_clk_$lane]
+  set_input_delay {*}$edge -max 1040 [get_ports $names]
+  set_input_delay {*}$edge -min  120 [get_ports $names]
 }
 
 # ----------------------------------------------------------------------------
@@ -102,8 +111,9 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   for {set bit [expr {64 * $lane}]} {$bit < 64 * ($lane + 1)} {incr bit} {
     lappend names "phy_tx_data\[$bit\]"
   }
-  set_output_delay -clock $clock -max 1040 [get_ports $names]
-  set_output_delay -clock $clock -min -100 [get_ports $names]
+  set edge [phy_edge $mode $clock]
+  set_output_delay {*}$edge -max 1040 [get_ports $names]
+  set_output_delay {*}$edge -min -100 [get_ports $names]
 }
 
 # ----------------------------------------------------------------------------
@@ -111,7 +121,6 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 # ----------------------------------------------------------------------------
 # The PHY's control registers are on the chip's balanced core_clk tree, so the
 # budget counts from the mean arrival rather than from the clock pin.
-source /opt/signoff/sdc.tcl
 
 set core_edge   [at_mean_arrival core_clk]
 set lane_status [get_ports {lane_dir* lane_state*}]
@@ -186,9 +195,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set clocks {core_clk tx_clk_a tx_clk_b hclk}
   }
   foreach clock $clocks {
-    set_input_delay  -clock $clock -add_delay -max $scan_budget [get_ports "scan_in\[$chain\]"]
-    set_input_delay  -clock $clock -add_delay -min            0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay -clock $clock -add_delay -max $scan_budget [get_ports "scan_out\[$chain\]"]
-    set_output_delay -clock $clock -add_delay -min            0 [get_ports "scan_out\[$chain\]"]
+    set scan_edge [at_mean_arrival $clock]
+    set_input_delay  {*}$scan_edge -add_delay -max $scan_budget [get_ports "scan_in\[$chain\]"]
+    set_input_delay  {*}$scan_edge -add_delay -min            0 [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$scan_edge -add_delay -max $scan_budget [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$scan_edge -add_delay -min            0 [get_ports "scan_out\[$chain\]"]
   }
 }

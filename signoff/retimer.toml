@@ -42,7 +42,6 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 name      = "phy_rx_*"
 modes     = ["shift"]
 input_ns  = [0.120, 1.040]
-against   = "pin"
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
 
@@ -50,7 +49,6 @@ load_ff   = 5.0
 name      = "phy_tx_*"
 modes     = ["shift"]
 output_ns = [-0.100, 1.040]
-against   = "pin"
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
 
