@@ -250,8 +250,9 @@ layer to M6, and the check must fail on it.
 6. Figures
 ==========
 
-The sizes below come from the generator on the first synthesized netlists
-(``build/flow/floorplan/<level>.txt``). They change with every new netlist.
+The sizes below come from the generator on the current synthesized netlists
+(``build/flow/floorplan/<level>.txt``), with the FIFO depth at 24. They change
+with every new netlist.
 
 6.1 Lane
 --------
@@ -261,13 +262,13 @@ The lane netlist gives the partition below.
 ============================= ======================
 Figure                        Value
 ============================= ======================
-Cells                         9,122
-Flops                         2,717
-Cell area                     1,461.1 um2
-Cell area with scan flops     1,658.9 um2
-Core                          66.204 x 43.200 um
-Die                           68.364 x 45.360 um
-Width over height             1.507
+Cells                         13,290
+Flops                         3,805
+Cell area                     2,037.0 um2
+Cell area with scan flops     2,314.2 um2
+Core                          77.760 x 51.300 um
+Die                           79.920 x 53.460 um
+Width over height             1.495
 Starting utilization          58.0%
 PHY pins on the outer edge    134
 Pins on the inner edge        161
@@ -282,17 +283,17 @@ takes its least width, since the top's logic needs less.
 ============================= ======================
 Figure                        Value
 ============================= ======================
-Cells                         9,714
-Flops                         1,956
-Cell area                     1,329.0 um2
-Cell area with scan flops     1,470.7 um2
-Die                           181.872 x 213.840 um
-Core                          179.712 x 211.680 um
-Spine                         72.396 to 109.500 um
-Spine width, by area          33.769 um
+Cells                         9,934
+Flops                         1,974
+Cell area                     1,367.4 um2
+Cell area with scan flops     1,510.4 um2
+Die                           204.768 x 246.240 um
+Core                          202.608 x 244.080 um
+Spine                         83.952 to 120.840 um
+Spine width, by area          29.567 um
 Spine width, least            36.720 um
-Spine utilization             45.2%
-Channels                      7.968 to 8.016 um
+Spine utilization             34.3%
+Channels                      7.980 to 8.028 um
 ============================= ======================
 
 The partitions and SRAMs are placed as below (lower left corners, um).
@@ -300,12 +301,12 @@ The partitions and SRAMs are placed as below (lower left corners, um).
 ========== ========== ========== ======= ========== ========== =======
 Partition  x          y          Orient  SRAM x     SRAM y     Orient
 ========== ========== ========== ======= ========== ========== =======
-u_lane0    4.032      4.176      R0      76.410     9.990      MY
-u_lane1    4.032      57.552     R0      76.410     63.450     MY
-u_lane2    4.032      110.880    R0      76.410     116.640    MY
-u_lane3    4.032      164.256    R0      76.410     170.100    MY
-u_lane4    109.500    4.176      MY      97.092     9.990      R0
-u_lane5    109.500    57.552     MY      97.092     63.450     R0
-u_lane6    109.500    110.880    MY      97.092     116.640    R0
-u_lane7    109.500    164.256    MY      97.092     170.100    R0
+u_lane0    4.032      4.176      R0      87.966     14.040     MY
+u_lane1    4.032      65.616     R0      87.966     75.600     MY
+u_lane2    4.032      127.104    R0      87.966     137.160    MY
+u_lane3    4.032      188.544    R0      87.966     198.450    MY
+u_lane4    120.840    4.176      MY      108.432    14.040     R0
+u_lane5    120.840    65.616     MY      108.432    75.600     R0
+u_lane6    120.840    127.104    MY      108.432    137.160    R0
+u_lane7    120.840    188.544    MY      108.432    198.450    R0
 ========== ========== ========== ======= ========== ========== =======
