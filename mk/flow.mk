@@ -62,7 +62,7 @@ LANE_FLOORPLAN_INPUTS = $(LANE_NETLIST) $(LANE_SDC) flow/lane/config.mk \
 	flow/scripts/floorplan_done.tcl
 LANE_PLACE_INPUTS = $(FLOW_BUILD)/lane/floorplan.hash flow/scripts/pins.tcl \
 	flow/scripts/scan_stitch.tcl flow/scripts/place_done.tcl flow/scripts/report_place.tcl
-LANE_VIEW_INPUTS = $(FLOW_BUILD)/lane/place.hash flow/scripts/abstract.tcl
+LANE_VIEW_INPUTS = $(FLOW_BUILD)/lane/place.hash flow/scripts/abstract.tcl flow/lane/config.mk
 
 .PHONY: floorplan-lane place-lane views-lane picture-lane
 floorplan-lane:
@@ -91,8 +91,11 @@ views-lane: place-lane
 	    RUN_LOG_NAME_STEM=3_abstract_slow && \
 	  $(call flow_make,lane,$(LANE_NETLIST),$(LANE_SDC)) run CORNERS=fast RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
 	    RUN_LOG_NAME_STEM=3_abstract_fast && \
+	  $(call flow_make,lane,$(LANE_NETLIST),$(LANE_SDC)) run CORNERS=typical RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
+	    RUN_LOG_NAME_STEM=3_abstract_typical && \
 	  mkdir -p $(LANE_VIEWS) && \
-	  cp $(LANE_RESULTS)/lane.lef $(LANE_RESULTS)/lane_slow.lib $(LANE_RESULTS)/lane_fast.lib $(LANE_VIEWS)/, \
+	  cp $(LANE_RESULTS)/lane.lef $(LANE_RESULTS)/lane_slow.lib $(LANE_RESULTS)/lane_fast.lib \
+	    $(LANE_RESULTS)/lane_typical.lib $(LANE_VIEWS)/, \
 	  $(LANE_VIEWS)/lane.lef)
 
 picture-lane: place-lane

@@ -25,6 +25,10 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
+# Typical libraries for the partition's typical view only, which the top's
+# power and drop analysis reads
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
+
 # The platform sets this list after the design's settings, so it is held with
 # override. DFFHQx4 and DFFLQx4 have no scan twin with the same output.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
