@@ -24,6 +24,13 @@ passed on both placed levels, and failed on
     FAIL  routing: top layer in the settings  (MAX_ROUTING_LAYER M6, limit M5)
     lane: 14 passed, 1 failed
 
+The early sign-off run on each placed DEF judged taps, constraints,
+constrained endpoints and exceptions, and gave its best verdict::
+
+    PASS  placement    2 of 2 items passed, 3 s
+    PASS  sdc          31 of 31 items passed, 82 s
+    SIGNOFF PARTIAL retimer (not signed off): 5 passed; not run: ...
+
 2. Results
 ==========
 
