@@ -180,11 +180,13 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk_*]
 # Chains 8i to 8i+7 run in lane i and may lie in any of its domains, and the
 # chains above them run at the top. While shifting, every clock has the same
 # waveform and the tester takes 40% of the period on each side. In operation
-# the pins are idle and get the budget of the lane's core interface.
+# the pins are held static, and the top takes only 100 ps outside the die,
+# because a partition chain already spends the lane's own 470 ps budget
+# between its pin and its first or last flop.
 if {$mode eq "shift"} {
   set scan_budget 4000
 } else {
-  set scan_budget 470
+  set scan_budget 100
 }
 set chains [llength [get_ports scan_in*]]
 for {set chain 0} {$chain < $chains} {incr chain} {

@@ -78,7 +78,7 @@ load_ff   = 10.0
 [[timing.port]]
 name      = "scan_*"
 modes     = ["func"]
-input_ns  = [0.0, 0.470]
-output_ns = [0.0, 0.470]
+input_ns  = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 10.0
