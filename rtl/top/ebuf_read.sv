@@ -23,6 +23,7 @@ module ebuf_read
   output logic [3:0]                  running,
   output logic [3:0]                  drained,
   output logic [3:0]                  fed,
+  output logic [3:0]                  feed,
   output logic                        held,
 
   // writers of the set
@@ -58,7 +59,7 @@ module ebuf_read
 
   // Transmit path words counted in the fill level at the earliest start phase,
   // less one word, so a steady set sits one to three words above start_fill.
-  localparam logic [7:0] PATH_WORDS   = 8'd9;
+  localparam logic [7:0] PATH_WORDS   = 8'd8;
   localparam logic [7:0] TARGET_AHEAD = 8'd4;
   localparam logic [6:0] GIVE_UP_FILL = 7'd80;
   localparam logic [6:0] FILL_LIMIT   = 7'd111;
@@ -125,8 +126,8 @@ module ebuf_read
 
   // read pipeline
   logic       issue_q;
-  logic       issue_qq;
   logic       out_hdr_q;
+  logic [3:0] feed_q;
   logic [3:0] filler_q;
   logic [1:0] filler_ref_q;
 
@@ -431,8 +432,10 @@ module ebuf_read
     end
   end
 
+  // The marks are a codeword plus twice the level's jitter apart, so a repeat
+  // never leaves the level above the high mark and a drop never below the low.
   assign low_mark  = {3'd0, start_fill} + PATH_WORDS;
-  assign high_mark = low_mark + 8'd16;
+  assign high_mark = low_mark + 8'd20;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -464,7 +467,7 @@ module ebuf_read
       give_up_q <= start_fill_of[ref_member] >= GIVE_UP_FILL;
       for (int k = 0; k < 4; k++) begin
         fill_q[k]       <= fill[k];
-        readable_q[k]   <= fill[k] >= 7'd2;
+        readable_q[k]   <= ((fill[k] >= 7'd2) || ((fill[k] == 7'd1) && !step)) && (fill[k] <= FILL_LIMIT);
         empty_q[k]      <= fill[k] == 7'd0;
         join_ok_q[k]    <= (fill[k] > {2'd0, start_fill}) && (fill[k] <= FILL_LIMIT);
         start_ok_q[k]   <= (start_fill_of[k] > {2'd0, start_fill}) && (start_fill_of[k] <= FILL_LIMIT);
@@ -484,16 +487,16 @@ module ebuf_read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_q      <= 1'b0;
-      issue_qq     <= 1'b0;
       out_hdr_q    <= 1'b0;
+      feed_q       <= '0;
       filler_q     <= '0;
       filler_ref_q <= '0;
       drop         <= 1'b0;
       repeat_skip  <= 1'b0;
     end else begin
       issue_q      <= step;
-      issue_qq     <= issue_q;
       out_hdr_q    <= step && at_boundary;
+      feed_q       <= fed_next & {4{step}};
       filler_q     <= ~run_next;
       filler_ref_q <= lowest(run_next);
       drop         <= drop_now;
@@ -517,6 +520,9 @@ module ebuf_read
     end
   end
 
+  // which transmitting lanes take this step's words, in step with out_valid
+  assign feed = feed_q;
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       out_valid[k] = issue_q;
@@ -528,6 +534,9 @@ module ebuf_read
   // ===========================================================================
   // Crossbar hold
   // ===========================================================================
-  assign held = hold && (!set_run || (at_boundary && settled && !issue_q && !issue_qq));
+  // The last word of the codeword left the SRAM in the cycle the pointer
+  // reached the boundary, so selects that change two cycles after this flag
+  // miss it.
+  assign held = hold && (!set_run || at_boundary);
 
 endmodule

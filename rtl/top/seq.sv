@@ -66,19 +66,16 @@ module seq
   localparam logic [7:0] RX_SYMMETRIC  = 8'b0011_1100;
   localparam logic [7:0] RX_ASYMMETRIC = 8'b0111_1000;
   localparam logic [7:0] PAIR          = 8'b0100_0100;
-  localparam logic [1:0] APPLY_WAIT    = 2'd3;
 
   typedef enum logic [3:0] {
     IDLE,
     STOP,
     DISABLE,
     GATE_OFF,
-    SWITCH,
     GATE_ON,
     ENABLE,
     LOCK,
-    APPLY_HOLD,
-    APPLY
+    APPLY_HOLD
   } state_t;
 
   state_t      state;
@@ -93,7 +90,7 @@ module seq
   logic        gate_up_q;
   logic [7:0]  stopping;
   logic [7:0]  releasing;
-  logic [1:0]  apply_count;
+  logic [1:0]  applied;
   logic [5:0]  prescale;
   logic [15:0] lock_count;
   logic [7:0]  dir_q;
@@ -169,6 +166,27 @@ module seq
   assign pair_up      = (lane_ready & PAIR) == PAIR;
   assign joined       = (running & old_receiver) == old_receiver;
 
+  // Each port's selects change while its own reader holds at a boundary: the
+  // pulse goes out the cycle after the hold is seen, and the hold ends one
+  // cycle after the pulse, so the first word of the next codeword meets the
+  // new selects. A port is applied alone, so no set waits for the other.
+  task automatic apply_port(input logic down_ready, input logic up_ready);
+    if (hold_up && up_ready && !applied[0]) begin
+      xbar_apply[0] <= 1'b1;
+      applied[0]    <= 1'b1;
+    end
+    if (hold_down && down_ready && !applied[1]) begin
+      xbar_apply[1] <= 1'b1;
+      applied[1]    <= 1'b1;
+    end
+    if (applied[0]) begin
+      hold_up <= 1'b0;
+    end
+    if (applied[1]) begin
+      hold_down <= 1'b0;
+    end
+  endtask
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state         <= IDLE;
@@ -181,7 +199,7 @@ module seq
       gates         <= '1;
       stopping      <= '0;
       releasing     <= '0;
-      apply_count   <= '0;
+      applied       <= '0;
       prescale      <= '0;
       lock_count    <= '0;
       xbar_apply    <= '0;
@@ -198,19 +216,23 @@ module seq
       case (state)
         IDLE: begin
           if (enable_q && (request_q != asym)) begin
-            fail      <= 1'b0;
-            stopping  <= old_receiver;
-            releasing <= old_transmitter;
-            state     <= STOP;
+            fail     <= 1'b0;
+            stopping <= old_receiver;
+            state    <= STOP;
           end else if (apply_pending) begin
             hold_down <= 1'b1;
             hold_up   <= 1'b1;
+            applied   <= '0;
             state     <= APPLY_HOLD;
           end
         end
 
         STOP: begin
-          if (pair_stopped) begin
+          // the old transmitter is released once it has the last codeword
+          if (((drained | ~stopping) & old_receiver) == old_receiver) begin
+            releasing <= old_transmitter;
+          end
+          if (pair_stopped && ((releasing & old_transmitter) == old_transmitter)) begin
             enabled <= enabled & ~PAIR;
             state   <= DISABLE;
           end
@@ -221,27 +243,17 @@ module seq
             gates     <= gates & ~PAIR;
             hold_down <= 1'b1;
             hold_up   <= 1'b1;
+            applied   <= '0;
             state     <= GATE_OFF;
           end
         end
 
         GATE_OFF: begin
-          if (held_down && held_up) begin
-            asym          <= !asym;
-            stopping      <= '0;
-            releasing     <= '0;
-            xbar_apply    <= 2'b11;
-            apply_pending <= 1'b0;
-            apply_count   <= '0;
-            state         <= SWITCH;
-          end
-        end
-
-        SWITCH: begin
-          apply_count <= apply_count + 2'd1;
-          if (apply_count == APPLY_WAIT) begin
-            hold_down <= 1'b0;
-            hold_up   <= 1'b0;
+          apply_port(held_down, held_up);
+          if (applied == 2'b11) begin
+            asym      <= !asym;
+            stopping  <= '0;
+            releasing <= '0;
             gates     <= '1;
             state     <= GATE_ON;
           end
@@ -274,20 +286,10 @@ module seq
         end
 
         APPLY_HOLD: begin
-          if (held_down && held_up) begin
-            xbar_apply    <= 2'b11;
+          apply_port(held_down, held_up);
+          if (applied == 2'b11) begin
             apply_pending <= 1'b0;
-            apply_count   <= '0;
-            state         <= APPLY;
-          end
-        end
-
-        APPLY: begin
-          apply_count <= apply_count + 2'd1;
-          if (apply_count == APPLY_WAIT) begin
-            hold_down <= 1'b0;
-            hold_up   <= 1'b0;
-            state     <= IDLE;
+            state         <= IDLE;
           end
         end
 

@@ -17,7 +17,7 @@ module tx_port (
   // A restart places the next boundary this many cycles after the synchronized
   // toggle is seen, so the set's first header has waited about five words in
   // the transmit FIFO (read, crossbar, FIFO write and its synchronizer first).
-  localparam logic [3:0] RESTART_PHASE = 4'd12;
+  localparam logic [3:0] RESTART_PHASE = 4'd13;
 
   logic       rst_n;
   logic       restart_sync;
