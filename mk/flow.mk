@@ -62,7 +62,7 @@ LANE_FLOORPLAN_INPUTS = $(LANE_NETLIST) $(LANE_SDC) flow/lane/config.mk \
 	flow/scripts/floorplan_done.tcl
 LANE_PLACE_INPUTS = $(FLOW_BUILD)/lane/floorplan.hash flow/scripts/pins.tcl \
 	flow/scripts/scan_stitch.tcl flow/scripts/place_done.tcl flow/scripts/report_place.tcl
-LANE_VIEW_INPUTS = $(FLOW_BUILD)/lane/place.hash flow/scripts/abstract.tcl flow/lane/config.mk
+LANE_VIEW_INPUTS = $(FLOW_BUILD)/lane/final.hash flow/scripts/abstract.tcl flow/lane/config.mk
 
 .PHONY: floorplan-lane place-lane views-lane picture-lane
 floorplan-lane:
@@ -85,7 +85,7 @@ place-lane: floorplan-lane
 	  cp $(LANE_RESULTS)/3_place.def $(FLOW_BUILD)/lane/placed.def, \
 	  $(LANE_RESULTS)/3_place.odb)
 
-views-lane: place-lane
+views-lane: final-lane
 	$(call flow_stage,$(FLOW_BUILD)/lane/views.hash,$(LANE_VIEW_INPUTS), \
 	  $(call flow_make,lane,$(LANE_NETLIST),$(LANE_SDC)) run CORNERS=slow RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
 	    RUN_LOG_NAME_STEM=3_abstract_slow && \

@@ -60,3 +60,32 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/pins.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_done.tcl
 export SKIP_REPORT_METRICS           = 1
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# Each tree grows from its own port. The skew bound is the partition's share
+# of the core_clk budget (60 ps), less room for routing, and the slew aim
+# keeps the clock pins under the kit's 60 ps at the typical corner.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+  -max_skew 40 -max_slew 45 -apply_ndr root_only
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/lane_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_done.tcl
+export LAYOUT_SDC             = $(SDC_FILE)
+
+# Hold is repaired at the fast corner with a margin for the flat timing of
+# the top, where the partition's hold reads a few ps worse.
+export HOLD_SLACK_MARGIN  = 8
+export SETUP_SLACK_MARGIN = 0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_wires.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_done.tcl
+
+# ----------------------------------------------------------------------------
+# Final products
+# ----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_wires.tcl

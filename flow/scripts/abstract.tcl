@@ -1,23 +1,19 @@
 # ----------------------------------------------------------------------------
-# abstract.tcl  Placed partition LEF and one corner's timing view
+# abstract.tcl  Routed partition LEF and one corner's timing view
 # ----------------------------------------------------------------------------
 source $::env(SCRIPTS_DIR)/load.tcl
 
-# The views are written from an SDC without set_driving_cell, because the
-# timing model would count the driving cell into every arc.
-set source [open $::env(RESULTS_DIR)/3_place.sdc]
-set target [open $::env(RESULTS_DIR)/3_place_abstract.sdc w]
-foreach line [split [read $source] \n] {
-  if { ![string match "set_driving_cell*" [string trim $line]] } {
-    puts $target $line
-  }
-}
-close $source
-close $target
+# The views are timed from the constraints without set_driving_cell, because
+# the timing model would count the driving cell into every arc.
+set ::env(SDC_WITHOUT_DRIVERS) 1
+set ::clock_tree_built 1
+set constraints [open $::env(RESULTS_DIR)/6_final_abstract.sdc w]
+puts $constraints "source $::env(LAYOUT_SDC)"
+close $constraints
 
-load_design 3_place.odb 3_place_abstract.sdc
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
+load_design 6_final.odb 6_final_abstract.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/6_final.spef
 
 # One corner a session, so each view keeps its own clock to output
 set corner [lindex $::env(CORNERS) 0]

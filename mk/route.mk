@@ -1,0 +1,93 @@
+# ----------------------------------------------------------------------------
+# route.mk  Clock tree, routing and final layout of both levels
+# ----------------------------------------------------------------------------
+# Products of one level's final stage: $(1) level, $(2) results folder
+define route_products
+	cp $(2)/6_final.def $(FLOW_BUILD)/$(1)/final.def && \
+	cp $(2)/6_final.gds $(FLOW_BUILD)/$(1)/final.gds && \
+	cp $(2)/6_final.v $(FLOW_BUILD)/$(1)/final.v && \
+	cp $(2)/6_final.spef $(FLOW_BUILD)/$(1)/final.spef && \
+	cp $(2)/6_final.sdc $(FLOW_BUILD)/$(1)/final.sdc
+endef
+
+# Global route must finish without overflow: $(1) level
+route_overflow = grep -h "^Total\|GRT-0018\|GRT-0116" $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base/5_1_grt.log | \
+	tee $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base/5_1_grt_summary.rpt && \
+	! grep -q "GRT-0116" $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base/5_1_grt.log
+
+# Picture of a routed level: $(1) level, $(2) results folder, $(3) extra LEFs
+define route_picture
+	PICTURE_DEF=$(2)/6_final.def PICTURE_PNG=$(FLOW_BUILD)/$(1)/$(1)_route.png \
+	PICTURE_LEFS="$(PICTURE_LEFS) $(3)" QT_QPA_PLATFORM=offscreen \
+	  $(FLOW_PICTURE) -exit -no_splash -threads $(FLOW_THREADS) scripts/layout_picture.tcl
+	$(PALETTE) $(FLOW_BUILD)/$(1)/$(1)_route.png -colors 16 PNG8:$(FLOW_BUILD)/$(1)/$(1)_route.png
+endef
+
+# ----------------------------------------------------------------------------
+# Lane
+# ----------------------------------------------------------------------------
+LANE_CTS_INPUTS = $(FLOW_BUILD)/lane/place.hash flow/scripts/lane_cts.tcl \
+	flow/scripts/cts_done.tcl
+LANE_GRT_INPUTS = $(FLOW_BUILD)/lane/cts.hash flow/scripts/route_wires.tcl \
+	flow/scripts/global_route_done.tcl
+LANE_ROUTE_INPUTS = $(FLOW_BUILD)/lane/grt.hash
+LANE_FINAL_INPUTS = $(FLOW_BUILD)/lane/route.hash flow/scripts/final_wires.tcl
+LANE_FLOW = $(call flow_make,lane,$(LANE_NETLIST),$(LANE_SDC))
+
+.PHONY: cts-lane route-lane final-lane picture-route-lane
+cts-lane: place-lane
+	$(call flow_stage,$(FLOW_BUILD)/lane/cts.hash,$(LANE_CTS_INPUTS), \
+	  $(LANE_FLOW) do-cts, \
+	  $(LANE_RESULTS)/4_cts.odb)
+
+route-lane: cts-lane
+	$(call flow_stage,$(FLOW_BUILD)/lane/grt.hash,$(LANE_GRT_INPUTS), \
+	  $(LANE_FLOW) do-grt && $(call route_overflow,lane), \
+	  $(LANE_RESULTS)/5_1_grt.odb)
+	$(call flow_stage,$(FLOW_BUILD)/lane/route.hash,$(LANE_ROUTE_INPUTS), \
+	  $(LANE_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc, \
+	  $(LANE_RESULTS)/5_route.odb)
+
+final-lane: route-lane
+	$(call flow_stage,$(FLOW_BUILD)/lane/final.hash,$(LANE_FINAL_INPUTS), \
+	  $(LANE_FLOW) do-finish && $(LANE_FLOW) do-gds && \
+	  $(call route_products,lane,$(LANE_RESULTS)), \
+	  $(FLOW_BUILD)/lane/final.gds)
+
+picture-route-lane: final-lane
+	$(call route_picture,lane,$(LANE_RESULTS),)
+
+# ----------------------------------------------------------------------------
+# Retimer
+# ----------------------------------------------------------------------------
+TOP_CTS_INPUTS = $(FLOW_BUILD)/retimer/place.hash flow/scripts/retimer_cts.tcl \
+	flow/scripts/cts_done.tcl
+TOP_GRT_INPUTS = $(FLOW_BUILD)/retimer/cts.hash flow/scripts/route_wires.tcl \
+	flow/scripts/global_route_done.tcl
+TOP_ROUTE_INPUTS = $(FLOW_BUILD)/retimer/grt.hash
+TOP_FINAL_INPUTS = $(FLOW_BUILD)/retimer/route.hash flow/scripts/final_wires.tcl \
+	$(FLOW_BUILD)/lane/final.hash
+TOP_FLOW = $(call flow_make,retimer,$(TOP_NETLIST),$(TOP_SDC))
+
+.PHONY: cts-retimer route-retimer final-retimer picture-route-retimer
+cts-retimer: place-retimer
+	$(call flow_stage,$(FLOW_BUILD)/retimer/cts.hash,$(TOP_CTS_INPUTS), \
+	  $(TOP_FLOW) do-cts, \
+	  $(TOP_RESULTS)/4_cts.odb)
+
+route-retimer: cts-retimer
+	$(call flow_stage,$(FLOW_BUILD)/retimer/grt.hash,$(TOP_GRT_INPUTS), \
+	  $(TOP_FLOW) do-grt && $(call route_overflow,retimer), \
+	  $(TOP_RESULTS)/5_1_grt.odb)
+	$(call flow_stage,$(FLOW_BUILD)/retimer/route.hash,$(TOP_ROUTE_INPUTS), \
+	  $(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc, \
+	  $(TOP_RESULTS)/5_route.odb)
+
+final-retimer: route-retimer final-lane
+	$(call flow_stage,$(FLOW_BUILD)/retimer/final.hash,$(TOP_FINAL_INPUTS), \
+	  $(TOP_FLOW) do-finish && $(TOP_FLOW) do-gds && \
+	  $(call route_products,retimer,$(TOP_RESULTS)), \
+	  $(FLOW_BUILD)/retimer/final.gds)
+
+picture-route-retimer: final-retimer
+	$(call route_picture,retimer,$(TOP_RESULTS),$(LANE_VIEWS)/lane.lef)
