@@ -27,11 +27,11 @@ module ebuf_read
   output logic                        held,
 
   // writers of the set
-  input  logic [4*SRAM_ADDR_BITS-1:0] wr_ptr,
+  input  logic [4*SRAM_ADDR_BITS+3:0] wr_ptr,
   input  logic [3:0]                  hdr_write,
   input  logic [31:0]                 hdr_seq,
   input  logic [7:0]                  hdr_type,
-  input  logic [11:0]                 hdr_slot,
+  input  logic [15:0]                 hdr_slot,
   input  logic [31:0]                 slot_skip,
   output logic [11:0]                 read_slot,
   output logic [3:0]                  read_hold,
@@ -61,25 +61,25 @@ module ebuf_read
   // less one word, so a steady set sits one to three words above start_fill.
   localparam logic [7:0] PATH_WORDS   = 8'd8;
   localparam logic [7:0] TARGET_AHEAD = 8'd4;
-  localparam logic [6:0] GIVE_UP_FILL = 7'd80;
-  localparam logic [6:0] FILL_LIMIT   = 7'd111;
+  localparam logic [7:0] GIVE_UP_FILL = 8'd80;
+  localparam logic [7:0] FILL_LIMIT   = 8'd111;
 
   // ===========================================================================
   // Unpacked views
   // ===========================================================================
-  logic [6:0] write_ptr [4];
+  logic [7:0] write_ptr [4];
   logic [7:0] write_seq [4];
   logic [1:0] write_type [4];
-  logic [2:0] write_slot [4];
+  logic [3:0] write_slot [4];
   logic [7:0] skip_table [4];
   logic [2:0] prog [4];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      write_ptr[k]  = wr_ptr[7*k +: 7];
+      write_ptr[k]  = wr_ptr[8*k +: 8];
       write_seq[k]  = hdr_seq[8*k +: 8];
       write_type[k] = hdr_type[2*k +: 2];
-      write_slot[k] = hdr_slot[3*k +: 3];
+      write_slot[k] = hdr_slot[4*k +: 4];
       skip_table[k] = slot_skip[8*k +: 8];
       prog[k]       = offset_prog[3*k +: 3];
     end
@@ -89,8 +89,8 @@ module ebuf_read
   // State
   // ===========================================================================
   logic       set_run;
-  logic [6:0] rptr;
-  logic [2:0] offset [4];
+  logic [7:0] rptr;
+  logic [3:0] offset [4];
   logic [3:0] waiting;
   logic [3:0] drained_q;
   logic [4:0] avail [4];
@@ -100,16 +100,17 @@ module ebuf_read
   logic       settled;
   logic       restart_q;
   logic [2:0] base_prog;
+  logic [2:0] join_step [4];
 
   // offset measure
   logic       armed;
   logic [7:0] target;
   logic [3:0] match_valid;
   logic [3:0] match_ready;
-  logic [2:0] match_slot [4];
+  logic [3:0] match_slot [4];
 
   // registered flags
-  logic [6:0] fill_q [4];
+  logic [7:0] fill_q [4];
   logic [3:0] readable_q;
   logic [3:0] empty_q;
   logic [3:0] join_ok_q;
@@ -134,18 +135,25 @@ module ebuf_read
   // ===========================================================================
   // Pointers and fill
   // ===========================================================================
-  logic [6:0] lane_ptr [4];
-  logic [6:0] fill [4];
+  logic [7:0] lane_ptr [4];
+  logic [7:0] fill [4];
   logic       at_boundary;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      lane_ptr[k] = {rptr[6:4] + offset[k], rptr[3:0]};
+      lane_ptr[k] = {rptr[7:4] + offset[k], rptr[3:0]};
       fill[k]     = write_ptr[k] - lane_ptr[k];
     end
   end
 
   assign at_boundary = (rptr[3:0] == 4'd0);
+
+  // manual offsets are signed codeword steps from the set's first lane
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      join_step[k] = prog[k] - base_prog;
+    end
+  end
 
   // ===========================================================================
   // Reference lanes
@@ -214,7 +222,7 @@ module ebuf_read
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       rd_en[k]                = step && run_next[k];
-      rd_addr[7*k +: 7]       = lane_ptr[k];
+      rd_addr[7*k +: 7]       = lane_ptr[k][6:0];
       read_slot[3*k +: 3]     = lane_ptr[k][6:4] - {2'd0, at_boundary};
     end
   end
@@ -224,15 +232,17 @@ module ebuf_read
   // ===========================================================================
   // Set start
   // ===========================================================================
-  logic [2:0] start_offset [4];
-  logic [6:0] start_fill_of [4];
+  logic [3:0] start_offset [4];
+  logic [7:0] start_fill_of [4];
+  logic [2:0] prog_step [4];
   logic [3:0] start_lanes;
   logic       start_go;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
+      prog_step[k] = prog[k] - prog[ref_member];
       if (offset_manual) begin
-        start_offset[k] = prog[k] - prog[ref_member];
+        start_offset[k] = {prog_step[k][2], prog_step[k]};
       end else begin
         start_offset[k] = match_slot[k] - match_slot[ref_member];
       end
@@ -296,7 +306,7 @@ module ebuf_read
         end
 
         if (drop_now) begin
-          rptr      <= rptr + 7'd16;
+          rptr      <= rptr + 8'd16;
           last_skip <= 1'b1;
         end else if (step) begin
           if (at_boundary) begin
@@ -304,10 +314,10 @@ module ebuf_read
             repeating <= repeat_now;
           end
           if (last_word && repeating) begin
-            rptr      <= {rptr[6:4], 4'd0};
+            rptr      <= {rptr[7:4], 4'd0};
             repeating <= 1'b0;
           end else begin
-            rptr <= rptr + 7'd1;
+            rptr <= rptr + 8'd1;
           end
         end
 
@@ -315,7 +325,7 @@ module ebuf_read
         for (int k = 0; k < 4; k++) begin
           if (member[k] && !running[k] && !waiting[k]) begin
             if (offset_manual) begin
-              offset[k]  <= prog[k] - base_prog;
+              offset[k]  <= {join_step[k][2], join_step[k]};
               waiting[k] <= 1'b1;
             end else if (armed && match_valid[k] && match_valid[ref_lane]) begin
               offset[k]  <= match_slot[k] - match_slot[ref_lane] + offset[ref_lane];
@@ -345,7 +355,7 @@ module ebuf_read
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      offset_used[3*k +: 3] = offset[k];
+      offset_used[3*k +: 3] = offset[k][2:0];
     end
   end
 
@@ -439,7 +449,7 @@ module ebuf_read
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      level[k] = {1'b0, fill_q[k]} + {3'd0, used_q};
+      level[k] = fill_q[k] + {3'd0, used_q};
     end
   end
 
@@ -467,17 +477,17 @@ module ebuf_read
       give_up_q <= start_fill_of[ref_member] >= GIVE_UP_FILL;
       for (int k = 0; k < 4; k++) begin
         fill_q[k]       <= fill[k];
-        readable_q[k]   <= ((fill[k] >= 7'd2) || ((fill[k] == 7'd1) && !step)) && (fill[k] <= FILL_LIMIT);
-        empty_q[k]      <= fill[k] == 7'd0;
-        join_ok_q[k]    <= (fill[k] > {2'd0, start_fill}) && (fill[k] <= FILL_LIMIT);
-        start_ok_q[k]   <= (start_fill_of[k] > {2'd0, start_fill}) && (start_fill_of[k] <= FILL_LIMIT);
+        readable_q[k]   <= ((fill[k] >= 8'd2) || ((fill[k] == 8'd1) && !step)) && (fill[k] <= FILL_LIMIT);
+        empty_q[k]      <= fill[k] == 8'd0;
+        join_ok_q[k]    <= (fill[k] > {3'd0, start_fill}) && (fill[k] <= FILL_LIMIT);
+        start_ok_q[k]   <= (start_fill_of[k] > {3'd0, start_fill}) && (start_fill_of[k] <= FILL_LIMIT);
         below_lane_q[k] <= running[k] && (level[k] < low_mark);
         above_lane_q[k] <= !running[k] || (level[k] > high_mark);
       end
       below_q     <= below_lane_q != 4'd0;
       above_q     <= above_lane_q == 4'hF;
       skip_q      <= skip_table[ref_run_q][lane_ptr[ref_run_q][6:4]];
-      skip_next_q <= skip_table[ref_run_q][lane_ptr[ref_run_q][6:4] + 3'd1];
+      skip_next_q <= skip_table[ref_run_q][3'(lane_ptr[ref_run_q][6:4] + 3'd1)];
     end
   end
 

@@ -24,11 +24,11 @@ module ebuf_write
   output logic [WORD_BITS-1:0]      wr_data,
 
   // pointer and headers to the reader
-  output logic [SRAM_ADDR_BITS-1:0] wr_ptr,
+  output logic [SRAM_ADDR_BITS:0]   wr_ptr,
   output logic                      hdr_write,
   output logic [7:0]                hdr_seq,
   output logic [1:0]                hdr_type,
-  output logic [2:0]                hdr_slot,
+  output logic [3:0]                hdr_slot,
   output logic [7:0]                slot_skip,
 
   // reader position
@@ -41,11 +41,12 @@ module ebuf_write
   output logic                      overflow
 );
 
-  logic [SRAM_ADDR_BITS-1:0] pointer;
-  logic [2:0]                next_slot;
+  logic [SRAM_ADDR_BITS:0]   pointer;
+  logic [SRAM_ADDR_BITS:0]   start;
+  logic [3:0]                next_slot;
   logic                      writing;
   logic                      misaligned;
-  logic [2:0]                target_slot;
+  logic [3:0]                target_slot;
   logic                      collide;
   logic                      start_ok;
   logic                      carry_on;
@@ -55,10 +56,10 @@ module ebuf_write
   // Write address
   // ---------------------------------------------------------------------------
   // A header moves the pointer up to the next codeword boundary, never back.
-  assign next_slot   = pointer[6:4] + 3'd1;
+  assign next_slot   = pointer[7:4] + 4'd1;
   assign misaligned  = rx_hdr && (pointer[3:0] != 4'd0);
-  assign target_slot = misaligned ? next_slot : pointer[6:4];
-  assign collide     = rx_hdr && read_hold && (target_slot == read_slot);
+  assign target_slot = misaligned ? next_slot : pointer[7:4];
+  assign collide     = rx_hdr && read_hold && (target_slot[2:0] == read_slot);
 
   // a codeword starts only at a header, and only while enabled
   assign start_ok = rx_hdr && enable;
@@ -66,7 +67,8 @@ module ebuf_write
   assign accept   = rx_valid && (writing ? carry_on : start_ok) && !collide;
 
   assign wr_en   = accept;
-  assign wr_addr = misaligned ? {next_slot, 4'd0} : pointer;
+  assign start   = misaligned ? {next_slot, 4'd0} : pointer;
+  assign wr_addr = start[SRAM_ADDR_BITS-1:0];
   assign wr_data = rx_data;
 
   // ---------------------------------------------------------------------------
@@ -78,7 +80,7 @@ module ebuf_write
       writing <= 1'b0;
     end else begin
       if (accept) begin
-        pointer <= wr_addr + 7'd1;
+        pointer <= start + 8'd1;
       end
 
       if (!locked || (rx_valid && rx_first && !rx_hdr)) begin
@@ -114,7 +116,7 @@ module ebuf_write
         hdr_seq              <= rx_data[39:32];
         hdr_type             <= rx_data[41:40];
         hdr_slot             <= target_slot;
-        slot_skip[target_slot] <= (rx_data[41:40] == TYPE_SKIP);
+        slot_skip[target_slot[2:0]] <= (rx_data[41:40] == TYPE_SKIP);
       end
     end
   end
