@@ -32,12 +32,10 @@ module cdc_fifo #(
   // of FIRST so that a cleared synchronizer reads as position zero.
   localparam int                   STATES    = 2 * DEPTH;
   localparam int                   PTR_BITS  = $clog2(STATES);
-  localparam int                   ADDR_BITS = $clog2(DEPTH);
   localparam int                   OFFSET    = (2 ** PTR_BITS - STATES) / 2;
   localparam logic [PTR_BITS-1:0]  FIRST     = PTR_BITS'(OFFSET);
   localparam logic [PTR_BITS-1:0]  LAST      = PTR_BITS'(OFFSET + STATES - 1);
   localparam logic [PTR_BITS-1:0]  CODE_MASK = FIRST ^ (FIRST >> 1);
-  localparam logic [ADDR_BITS-1:0] ADDR_LAST = ADDR_BITS'(DEPTH - 1);
   localparam logic [PTR_BITS:0]    SPAN_UP   = (PTR_BITS + 1)'(DEPTH);
   localparam logic [PTR_BITS:0]    SPAN_DOWN = (PTR_BITS + 1)'(2 ** (PTR_BITS + 1) - DEPTH);
 
@@ -214,7 +212,7 @@ module cdc_fifo #(
   // --------------------------------------------------------------------------
   logic [PTR_BITS-1:0]  rd_count;
   logic [PTR_BITS-1:0]  rd_count_next;
-  logic [ADDR_BITS-1:0] rd_addr;
+  logic [DEPTH-1:0]     rd_slot;
   logic [PTR_BITS-1:0]  rd_peer_code;
   logic [PTR_BITS-1:0]  rd_peer_count;
   logic                 rd_accept;
@@ -247,19 +245,23 @@ module cdc_fifo #(
     if (rd_clear) begin
       rd_count <= FIRST;
       rd_code  <= '0;
-      rd_addr  <= '0;
+      rd_slot  <= DEPTH'(1);
     end else if (rd_accept) begin
       rd_count <= rd_count_next;
       rd_code  <= to_code(rd_count_next);
-      if (rd_addr == ADDR_LAST) begin
-        rd_addr <= '0;
-      end else begin
-        rd_addr <= rd_addr + 1'b1;
-      end
+      rd_slot  <= {rd_slot[DEPTH-2:0], rd_slot[DEPTH-1]};
     end
   end
 
   // Head of the queue, shown ahead of the read
-  assign rd_data = entries[rd_addr];
+  // The read slot is one-hot like the write slot, so the head is a single
+  // AND-OR level. The head crosses into the reader's clock, where its path is
+  // bounded at the faster period.
+  always_comb begin
+    rd_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      rd_data = rd_data | ({WIDTH{rd_slot[i]}} & entries[i]);
+    end
+  end
 
 endmodule
