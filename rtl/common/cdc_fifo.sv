@@ -36,8 +36,6 @@ module cdc_fifo #(
   localparam logic [PTR_BITS-1:0]  FIRST     = PTR_BITS'(OFFSET);
   localparam logic [PTR_BITS-1:0]  LAST      = PTR_BITS'(OFFSET + STATES - 1);
   localparam logic [PTR_BITS-1:0]  CODE_MASK = FIRST ^ (FIRST >> 1);
-  localparam logic [PTR_BITS:0]    SPAN_UP   = (PTR_BITS + 1)'(DEPTH);
-  localparam logic [PTR_BITS:0]    SPAN_DOWN = (PTR_BITS + 1)'(2 ** (PTR_BITS + 1) - DEPTH);
 
   function automatic logic [PTR_BITS-1:0] step(input logic [PTR_BITS-1:0] count);
     logic [PTR_BITS-1:0] next;
@@ -53,15 +51,15 @@ module cdc_fifo #(
     return count ^ (count >> 1) ^ CODE_MASK;
   endfunction
 
-  function automatic logic [PTR_BITS-1:0] from_code(input logic [PTR_BITS-1:0] code);
-    logic [PTR_BITS-1:0] gray;
-    logic [PTR_BITS-1:0] count;
-    gray = code ^ CODE_MASK;
-    count[PTR_BITS-1] = gray[PTR_BITS-1];
-    for (int i = PTR_BITS - 2; i >= 0; i--) begin
-      count[i] = count[i+1] ^ gray[i];
+  // Position DEPTH steps on, where the read pointer stands when full
+  function automatic logic [PTR_BITS-1:0] opposite(input logic [PTR_BITS-1:0] count);
+    logic [PTR_BITS-1:0] next;
+    if (count >= PTR_BITS'(OFFSET + DEPTH)) begin
+      next = count - PTR_BITS'(DEPTH);
+    end else begin
+      next = count + PTR_BITS'(DEPTH);
     end
-    return count;
+    return next;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -136,11 +134,10 @@ module cdc_fifo #(
   logic [PTR_BITS-1:0] wr_count;
   logic [PTR_BITS-1:0] wr_count_next;
   logic [PTR_BITS-1:0] wr_code;
+  logic [PTR_BITS-1:0] wr_full_code;
   logic [DEPTH-1:0]    wr_slot;
   logic [PTR_BITS-1:0] wr_peer_code;
-  logic [PTR_BITS-1:0] wr_peer_count;
   logic [PTR_BITS-1:0] wr_freed_count;
-  logic [PTR_BITS:0]   wr_distance;
   logic                wr_accept;
   logic [WIDTH-1:0]    entries [DEPTH];
   logic [PTR_BITS-1:0] rd_code;
@@ -153,33 +150,30 @@ module cdc_fifo #(
     .q     (wr_peer_code)
   );
 
-  always_ff @(posedge wr_clk) begin
-    if (wr_hold) begin
-      wr_peer_count <= FIRST;
-    end else begin
-      wr_peer_count <= from_code(wr_peer_code);
-    end
-  end
-
-  // Flags from decoded pointers
-  assign wr_distance = {1'b0, wr_count} - {1'b0, wr_peer_count};
-  assign wr_full     = wr_hold | (wr_distance == SPAN_UP) | (wr_distance == SPAN_DOWN);
-  assign wr_empty    = wr_count == wr_peer_count;
-  assign wr_ready    = wr_run;
-  assign wr_accept   = wr_en & !wr_full;
+  // Flags from the synchronized code
+  // The synchronizer output is compared as it stands, because a decode
+  // register would add a cycle on each side to the round trip of a pointer,
+  // and depth 8 then stalls at the lane's clock ratio. wr_full_code is the
+  // read code at which the FIFO is full.
+  assign wr_full   = wr_hold | (wr_peer_code == wr_full_code);
+  assign wr_empty  = wr_peer_code == wr_code;
+  assign wr_ready  = wr_run;
+  assign wr_accept = wr_en & !wr_full;
 
   // Write pointer
   assign wr_count_next = step(wr_count);
 
   always_ff @(posedge wr_clk) begin
     if (wr_clear) begin
-      wr_count <= FIRST;
-      wr_code  <= '0;
-      wr_slot  <= DEPTH'(1);
+      wr_count     <= FIRST;
+      wr_code      <= '0;
+      wr_full_code <= to_code(opposite(FIRST));
+      wr_slot      <= DEPTH'(1);
     end else if (wr_accept) begin
-      wr_count <= wr_count_next;
-      wr_code  <= to_code(wr_count_next);
-      wr_slot  <= {wr_slot[DEPTH-2:0], wr_slot[DEPTH-1]};
+      wr_count     <= wr_count_next;
+      wr_code      <= to_code(wr_count_next);
+      wr_full_code <= to_code(opposite(wr_count_next));
+      wr_slot      <= {wr_slot[DEPTH-2:0], wr_slot[DEPTH-1]};
     end
   end
 
@@ -197,7 +191,7 @@ module cdc_fifo #(
   end
 
   // Entries released by the reader
-  assign wr_freed = wr_run & (wr_freed_count != wr_peer_count);
+  assign wr_freed = wr_run & (wr_peer_code != to_code(wr_freed_count));
 
   always_ff @(posedge wr_clk) begin
     if (wr_clear) begin
@@ -214,7 +208,6 @@ module cdc_fifo #(
   logic [PTR_BITS-1:0]  rd_count_next;
   logic [DEPTH-1:0]     rd_slot;
   logic [PTR_BITS-1:0]  rd_peer_code;
-  logic [PTR_BITS-1:0]  rd_peer_count;
   logic                 rd_accept;
 
   // Write pointer into the read clock
@@ -225,16 +218,8 @@ module cdc_fifo #(
     .q     (rd_peer_code)
   );
 
-  always_ff @(posedge rd_clk) begin
-    if (rd_hold) begin
-      rd_peer_count <= FIRST;
-    end else begin
-      rd_peer_count <= from_code(rd_peer_code);
-    end
-  end
-
-  // Flags from decoded pointers
-  assign rd_empty  = rd_hold | (rd_count == rd_peer_count);
+  // Flags from the synchronized code
+  assign rd_empty  = rd_hold | (rd_peer_code == rd_code);
   assign rd_ready  = rd_run;
   assign rd_accept = rd_en & !rd_empty;
 
