@@ -332,15 +332,25 @@ Direction switch        lane_dir_ctl    core       direction, enables, flush, cr
 
 Both FIFOs count their pointers over 2 x ``DEPTH`` states in a cyclic Gray
 code that changes one bit at every step, the wrap included, so any even depth
-is safe. Each pointer crosses through a two-flop synchronizer, and the flags
-are computed after decoding. The flags are conservative. Empty may stay
-asserted and full may stay asserted for a few cycles after the other side has
-moved, and neither is ever late (the RAG-SVA case study of an asynchronous
-FIFO black-box specification, section 2.2.1, REQ-2 and REQ-7). A crossing may take 0, 1 or 2 extra cycles
+is safe. Each pointer crosses through a two-flop synchronizer, and each flag
+compares the synchronizer output, without decoding it, with a code held on
+its own side (the local pointer, or for full the code ``DEPTH`` steps on).
+The flags are conservative. Empty may stay asserted and full may stay
+asserted for a few cycles after the other side has moved, and neither is ever
+late (the RAG-SVA case study of an asynchronous FIFO black-box specification,
+section 2.2.1, REQ-2 and REQ-7). A crossing may take 0, 1 or 2 extra cycles
 of the capturing clock because of metastability, which the unit test draws
 at random (Coverage of Meta-Stability Using Formal Verification in
-Asynchronous Gray Code FIFO, abstract). ``DEPTH`` is even and from 8 to 24,
-and throughput does not depend on it. Its planned value is 16, and the first
+Asynchronous Gray Code FIFO, abstract).
+
+An entry that the slower side writes or reads is returned to its flag at most
+3 + e cycles of the faster clock and 1 + e cycles of the slower clock later,
+where e is the extra synchronizer delay of up to 2 cycles, and the sum is
+counted in whole cycles of the slower clock. The slower side therefore moves
+in every cycle when ``DEPTH`` >= 4 + ceil(5 x Tfast / Tslow). At the lane's
+clocks (0.9412 ns and 1.6 ns) this asks for 7 entries, and 8 entries hold the
+rate for period ratios down to 1.25. ``DEPTH`` is even and from 8 to 24, and
+throughput does not depend on it. Its planned value is 16, and the first
 synthesis sets it within the range to come nearest the requirement's cell
 count.
 
@@ -408,17 +418,17 @@ their worst.
 Stage                                               Cycles       ns
 =================================================== ============ ========
 Receive capture, aligner writing the FIFO entry     2 rx         3.2
-Receive FIFO synchronization into core, read reg.   4 core       3.8
+Receive FIFO synchronization into core, read reg.   3 core       2.8
 SRAM write from the lane's read register            1 core       0.9
 Start fill                                          3 words      4.8
 SRAM read, crossbar, output register                2 core       1.9
 Transmit FIFO write                                 1 core       0.9
 Transmit FIFO fill, output register included        5 words      8.0
 Port phase alignment residual                       1 tx         1.6
-Total                                                            25.1
+Total                                                            24.1
 =================================================== ============ ========
 
-The requirement's bound is 30 ns, so 4.9 ns is kept in hand. The testbench
+The requirement's bound is 30 ns, so 5.9 ns is kept in hand. The testbench
 fails any forwarded word whose latency exceeds 30 ns under these conditions.
 No stage may be added on this path without a new budget. For a lane with a
 non-zero bit offset the time is counted from the PHY word that holds the
