@@ -50,6 +50,8 @@ module ebuf_write
   logic                      collide;
   logic                      start_ok;
   logic                      carry_on;
+  logic                      at_slot;
+  logic                      stray;
   logic                      accept;
 
   // ---------------------------------------------------------------------------
@@ -61,9 +63,13 @@ module ebuf_write
   assign target_slot = misaligned ? next_slot : pointer[7:4];
   assign collide     = rx_hdr && read_hold && (target_slot[2:0] == read_slot);
 
-  // a codeword starts only at a header, and only while enabled
+  // A codeword starts only at a header, and only while enabled. A payload
+  // word that would land on a slot boundary belongs to a codeword without
+  // its header and is dropped, so every slot the reader sees starts with one.
+  assign at_slot  = (pointer[3:0] == 4'd0);
+  assign stray    = rx_valid && writing && !rx_hdr && at_slot;
   assign start_ok = rx_hdr && enable;
-  assign carry_on = !(rx_hdr && !enable) && !(rx_first && !rx_hdr);
+  assign carry_on = !(rx_hdr && !enable) && !(rx_first && !rx_hdr) && !(!rx_hdr && at_slot);
   assign accept   = rx_valid && (writing ? carry_on : start_ok) && !collide;
 
   assign wr_en   = accept;
@@ -109,8 +115,8 @@ module ebuf_write
       overflow    <= 1'b0;
     end else begin
       hdr_write   <= accept && rx_hdr;
-      align_err   <= accept && misaligned;
-      align_words <= 4'd0 - pointer[3:0];
+      align_err   <= (accept && misaligned) || stray;
+      align_words <= stray ? 4'd1 : 4'd0 - pointer[3:0];
       overflow    <= rx_valid && collide;
       if (accept && rx_hdr) begin
         hdr_seq              <= rx_data[39:32];

@@ -1,0 +1,376 @@
+Each receiving lane writes its words into its own 128-word SRAM, and each
+lane set reads its lanes' SRAMs with one set read pointer. A lane's read
+address is the set pointer plus the lane's offset, a whole number of
+codewords, so lanes that arrive skewed leave aligned. Reads are paced by
+credits from the transmit FIFOs, and the set keeps its fill between two marks
+by dropping or repeating one skip codeword of a group. The set's first header
+is timed to a restart of the transmit port's codeword phase, and every later
+header of the set then meets a port boundary without waiting. The numbers
+below are for the full design. The Murphi models of section 6.9 use the same
+rules at a smaller size.
+
+6.1 Buffer write
+----------------
+
+The SRAM of a lane holds eight codeword slots of 16 words. The write pointer
+has 8 bits (the SRAM address and a wrap bit), and bits 3:0 give a word's
+place in its codeword. A header is
+always written at a slot boundary. A header that arrives while the pointer is
+inside a slot moves the pointer to the next boundary, and the words skipped
+are counted as an alignment error. A payload word that would be written at
+a slot boundary belongs to a codeword that lost its header, so it is dropped
+and counted as an alignment error too. The pointer never moves back.
+
+The writer starts at the first header after ``enable`` rises and after a
+discontinuity (``rx_first`` on a payload word). When ``enable`` falls it
+completes the codeword in progress and stops before the next header. It
+stops at once when the lane loses lock, because no further header will come.
+``stopped`` is high when ``enable`` is low and no codeword is being written.
+
+For every header written, the writer reports its sequence number, type and
+slot to the reader, and it keeps one bit per slot that marks a skip
+codeword. A header that would enter the slot the reader is reading is not
+written, the codeword is dropped and ``overflow`` pulses.
+
+The write port is driven from the lane's read register and the pointer
+register through one multiplexer, so a word reaches the SRAM one core cycle
+after it leaves the lane.
+
+6.2 Set read and deskew offsets
+-------------------------------
+
+The write pointers and the set read pointer ``R`` have 8 bits, the SRAM
+address and a wrap bit. Lane k reads at ``R + 16 * offset_k``, with
+``offset_k`` a 4-bit slot count. The fill of lane k is its write pointer
+minus its read address, modulo 256. A fill of 128 or more means that the
+lane is behind the read address. A fill from 112 to 127 is never reached,
+because the writer cannot enter a slot being read.
+
+A read step reads one word of every running lane at the same address
+offset. A step is allowed when every running lane has a fill of at least one
+word, so a word is never read in the cycle in which it is written, and every
+transmitting lane that the set feeds has a credit. The fill test uses a
+registered flag that is set at a fill of two words or more, because at most
+one step can pass between its sample and its use.
+
+Offsets are measured from headers that carry the same sequence number on
+every lane. Only data and idle headers take part, because a skip codeword
+repeats the sequence number of the codeword before it. The set picks a
+target four sequence numbers ahead of the next data or idle header of its
+reference lane (the lowest member before the start, the lowest running lane
+after it), and every lane records the slot in which it writes a data or idle
+header with the target number. The offset of lane k is the difference between
+its slot and the reference lane's slot, plus the reference lane's offset. The
+measure gives up when the reference lane reaches the target plus four, and
+starts again. With ``CTRL.OFFSET_MANUAL`` set, lane k takes
+``OFFSET_k - OFFSET_r``, where r is the set's first lane, and no measure is
+made. ``OFFSET_i[10:8]`` reads back the offset in force.
+
+Lanes of one set may be skewed by up to three codewords (76.8 ns). The
+target is four numbers ahead, so within that skew every lane writes the
+target header after the measure has begun, and the first header with the
+target number that a lane writes is its data or idle header. A lane with a
+larger skew is not matched before the measure gives up, and it joins later
+only if it comes within the limit.
+
+6.3 Credits and feeding
+-----------------------
+
+Each transmitting lane of the destination port has its own credit counter,
+loaded with ``CREDITS`` while the lane is not fed. The round trip of a
+credit is 13 to 18 ns (section 6.5), so at least 10 credits are needed for
+the full word rate. A read step takes one
+credit from every fed lane, and each ``tx_credit`` pulse returns one. The
+counter never exceeds ``CREDITS``, so a credit that returns after the lane
+was released is dropped.
+
+A transmitting lane is fed from the first codeword boundary of the set after
+the sequencer marks it active (``tx_active``), and it stops being fed at the
+first boundary after the mark is removed. ``fed`` reports the state. While
+the set is stopped, ``fed`` follows ``tx_active`` at once.
+
+The reader emits a word for every source lane of the set on every step, and
+the crossbar passes each transmitting lane the word of its source.
+``feed`` marks, in step with the words, the transmitting lanes that take
+them, and a lane that is not fed is never written. A source
+that is not running gives a filler word. The filler header is the header of
+the set's lowest running lane with a data type turned into idle and a skip
+type kept, so it carries the set's sequence number and skip places. Filler
+payload words are zero. A transmitting lane whose partner is joining, or has
+lost lock, therefore sends idle codewords that a second retimer can deskew
+against the data lanes.
+
+6.4 Fill level, skip drop and repeat
+------------------------------------
+
+Words that have left the SRAM but whose transmit FIFO read has not yet been
+seen in core still count toward the latency, so the marks are tested on the
+level of each running lane, its fill plus the credits in use. The marks are
+given below.
+
+=========== ================================== =====================================
+Mark        Value (words of level)             Action at the first skip of a group
+=========== ================================== =====================================
+Low         ``START_FILL`` + 8                 repeat if any running lane is below
+High        ``START_FILL`` + 8 + 20            drop if every running lane is above
+=========== ================================== =====================================
+
+The constant 8 is the transmit path at the earliest start phase, less one
+word, so a set that has just started sits one to three words above the low
+mark (section 6.5). The level moves by up to two words with the phase of
+the credit return and the receive jitter, so the marks are a codeword plus
+four words apart. A repeat therefore never leaves the level above the high
+mark, and a drop never leaves it below the low mark.
+
+A decision is taken only at the first skip codeword of a group, read after a
+codeword that was not a skip, and only once the set's transmitters have
+returned their first credit. A repeat reads the skip codeword twice. A drop
+steps the pointer over the first skip codeword and needs the second one
+already written. No drop is made while a lane is joining. At most one
+codeword of a group is dropped or repeated, so a group of two leaves the
+retimer with one to three skip codewords. Each drop and repeat is counted in
+``DROP_REPEAT``.
+
+The read pointer stops for one cycle at every codeword boundary, so the skip
+and fill flags that decide the boundary are taken from the new slot. The
+core has about 40% spare read cycles, so the pause costs no throughput.
+
+6.5 Set start and port phase
+----------------------------
+
+A set starts when ``CTRL.ENABLE`` is set, it has members, and every member
+holds ``START_FILL`` words past its target header (a fill of
+``START_FILL`` + 1 to 111). When the reference lane alone holds 80 words past
+its target, the set starts with the lanes that are ready, and the others
+join. At the start the read pointer is set to the reference lane's target
+header, the offsets are loaded, and the reader toggles ``restart`` to the
+transmit port.
+
+All transmitting lanes of the destination port send their own idle codewords
+while the set is stopped, so the port phase is free. ``tx_port`` restarts
+its phase on the synchronized toggle, and ``cw_start`` rises four ``tx_clk``
+cycles after the phase is loaded. The idle codeword in progress is cut short
+on every lane of the port, and the next receiver sees one misplaced header
+on each lane before the set's first data. The first header reaches the
+transmit FIFO three core cycles after the start and waits there for the
+restarted boundary. Every later header of the set follows at the word rate
+and meets a boundary of the same phase, and a lane that joins later keeps
+that phase.
+
+The latency of the first header, and of every word after it, follows from
+this start. The header is written to the SRAM 7.9 ns after it leaves
+``phy_rx_data`` (the first three rows of the budget in section 7), and the
+set starts one or two core cycles after the third word behind it is
+written. From the start to ``phy_tx_data`` the toggle crosses two ``tx_clk``
+flops, the phase is loaded one cycle later, ``cw_start`` follows four cycles
+after that, and the output register adds one cycle, about 12 ns in all with
+up to one ``tx_clk`` cycle of phase. The header reaches the transmit FIFO
+four core cycles after the start (SRAM, crossbar and the lane's input
+register), so it waits about four words there. The results of the
+workload run are given below, with ``CREDITS`` at 10.
+
+=========================== ============ =========== =============
+Figure                      Mean         Maximum     Limit
+=========================== ============ =========== =============
+Latency, 340 codewords      22.33 ns     22.58 ns    30 ns
+Throughput, wide direction  120.0 Gb/s               120 Gb/s
+Credit round trip           13 to 15 ns  18 ns
+=========================== ============ =========== =============
+
+The credit round trip is longer than the 10.4 ns of the plan, because the
+lane registers the transmit word once more before its FIFO and the credit
+once more after the pointer crossing. At the default of 8 credits the
+transmitters of the workload run fell short of their words and underflowed,
+so ``CREDITS`` must be at least 10 (section 6.3). The workload run with the
+default reaches 9.5 Gb/s per lane.
+
+6.6 Joining, leaving and rejoin
+-------------------------------
+
+A member that is not running is measured as in section 6.2, and then waits.
+It joins at the first codeword boundary at which its fill lies between
+``START_FILL`` + 1 and 111 words. While it waits, every skip group that
+reaches the read pointer is repeated, which adds 16 words to the waiting
+lane's fill, until the lane holds enough. A lane that arrives later than the
+running lanes is therefore never read before it is written. Its transmitting
+partner sends filler codewords until the join.
+
+A running lane leaves at once when it stops being a member (lock lost, a
+receive reset seen as lock loss, or the lane disabled). The rest of its
+codeword is filler, so its partner keeps its phase. A lane that the
+sequencer drains leaves at the first codeword boundary at which its fill is
+zero after its writer has stopped, so its last codeword is sent whole. A lane
+that regains lock rejoins as a new member. The set stops when no lane runs.
+
+6.7 Transition sequence
+-----------------------
+
+The sequencer reverses lane 2 and lane 6 when ``CTRL.ASYM`` differs from the
+configuration in force and ``CTRL.ENABLE`` is set. A request that arrives
+during a transition waits until it ends. The steps are given below, for the
+lane that stops receiving (x) and the lane that stops transmitting (y).
+
+==== =========================================================== ======================================
+Step Action                                                      Ends when
+==== =========================================================== ======================================
+1    Writer of x disabled, x drained, y released                  x drained, y not fed, y FIFO empty
+2    ``ctl_enable`` of x and y cleared                            both lanes report not ready
+3    Gates of x and y closed, both readers hold                   both readers hold
+4    Directions switched, crossbar map applied                    four cycles
+5    Gates opened, holds released                                 next cycle
+6    ``ctl_enable`` of x and y set                                both lanes ready
+7    Wait for lock on y, then y joins its set                     y runs, or the wait ends
+==== =========================================================== ======================================
+
+A released transmitter is fed to the end of its codeword, so its last
+codeword leaves whole. Lanes that keep their direction run on throughout.
+Step 7 ends without the join when ``LOCK_TIMEOUT`` units of 64 core cycles
+pass or when ``CTRL.ASYM`` changes again. ``STATUS.FAIL`` is then set, the
+configuration stays in force, and the reversal back may start at once. Lane
+y still joins whenever it gains lock. ``STATUS.FAIL`` clears at the start of
+the next reversal.
+
+A lane's regional gate is closed only while the lane is disabled with both
+FIFOs held in reset, and it is opened one cycle before ``ctl_enable`` rises.
+A half gate (``u_cg_down``, ``u_cg_up``) is open while ``CTRL.ENABLE`` is set,
+while its set runs or feeds a lane, and while it holds.
+
+6.8 Crossbar apply
+------------------
+
+A write of 1 to ``XBAR_APPLY``, or step 4 of a reversal, asks both readers to
+hold. A reader holds at its next codeword boundary, once the words already
+read have left the SRAM and the crossbar, and a stopped set holds at once.
+The sequencer then pulses ``xbar_apply`` for both ports and releases the
+holds four cycles later, so no word passes the crossbar while its selects
+change.
+
+6.9 Protocol models
+-------------------
+
+Two Murphi models check the rules above before the RTL. ``make model`` runs
+them with rumur, compiled with ``-O2 -mcx16``, outside CI. Each model also
+runs once with a planted fault, and the target fails unless the verifier
+reports it.
+
+The reversal model (``model/murphi/reversal.m``) exchanges messages between
+the sequencer, the writers and lanes of the pair that reverses, and both
+readers. Every message that a unit does not expect in its state is an error.
+It checks that a writer and a reader act only on a receiving lane, that a
+gate closes only on a disabled lane, that the configuration in force matches
+the lane directions whenever the sequencer is idle, and that every transition
+can end. Lock gain, lock loss, lock time-out and register writes occur at any
+point, except that the far end sends nothing on the pair while it reverses.
+Lanes that keep their direction are left out.
+
+The pointer model (``model/murphi/pointers.m``) runs the read and write
+pointers, offsets, credits, the read pipeline, the transmit FIFO and the
+transmit port cycle by cycle, for a set of two lanes with 4-word codewords,
+4 slots, a start fill of 2 words, 5 credits, a transmit FIFO of 5 entries,
+the low mark at the level of the start fill plus 4 and the high mark 6 words
+above it. Lane 0 starts the set, and lane 1 locks later and joins it. The
+model checks that no word is read before it is written or overwritten
+before it is read, that lane 1 reads the same sequence number, type and word
+place as lane 0, that no data codeword leaves lost or repeated, that the
+transmit FIFO never underflows or misses a boundary, that no skip is dropped
+or repeated without a clock offset or a joining lane behind, and that a
+joining lane needs at most two repeats. Receive words reach the core every
+other cycle, the transmit FIFO flag and the credit return may take one more
+cycle, and one transmit or receive word may be added per widest skip spacing.
+
+The pointer model was cut down to run within five minutes. It leaves out the
+following.
+
+* Lane skews other than none and 3 words (both lanes may be the late one).
+* Receive jitter on lane 0. Lane 1's receive FIFO may add a cycle.
+* More than two clock offset words in a run, and runs with more than one
+  data codeword between skip groups.
+* Lane 1's transmit path, which moves in step with lane 0's and is checked
+  where lane 1 is read.
+* A set that starts with two lanes. Lane 1 locks only once the transmitters
+  run, so every start in the model is a start of one lane and every second
+  lane joins.
+* The core to word rate of 17 to 10, modelled as 2 to 1, misplaced headers,
+  overflow, manual offsets, a lane that leaves, and the crossbar hold.
+
+The results are given below.
+
+===================== ============= ========= =============================================
+Run                   States        Time      Result
+===================== ============= ========= =============================================
+reversal              57,576        1 s       no error
+pointers              13,054,332    196 s     no error
+fault PLANTED         57,576        1 s       "transition ends" violated
+fault JOIN_ANY_FILL   1,613,368     23 s      write over an unread word
+fault MATCH_ON_SKIP   66,468        1 s       lanes misaligned in the buffer
+fault FILL_ONLY_MARKS 1,914         0 s       repeat without a clock offset
+===================== ============= ========= =============================================
+
+The models led to the decisions below, each now part of sections 6.1 to 6.8.
+
+* A lock report reaches the sequencer at any time. The sequencer keeps a
+  view of each lane's lock and starts a join from that view only while it is
+  idle or waiting for lock, never from the report itself.
+* A join that completes after the sequencer has asked the lane to leave is
+  stale and is ignored. The leave follows in order.
+* A release of a transmitter cancels an activation that has not reached a
+  boundary, and a lock wait that ends also ends the wait for the activation.
+* An offset is measured on a target header that every lane writes after
+  the measure has begun, and only data and idle headers match. With the
+  target at the current header and skip headers allowed (the planted fault
+  ``MATCH_ON_SKIP``), a lane that is early matches the skip codeword that
+  follows the target, and its offset is one codeword off.
+* A writer told to stop ends at the next header or at once without lock.
+  Waiting for a header alone hangs the reversal when the old receiver loses
+  lock while it drains (the planted fault of the reversal model).
+* A lane joins only with its start fill at a boundary. Joined at once, a
+  lane that is behind is read ahead of its writer, which then writes over
+  words the reader holds (the planted fault ``JOIN_ANY_FILL``).
+* The fill level counts the words in the transmit path. On the SRAM fill
+  alone, a set that has just started sits below the low mark and repeats a
+  skip without cause (the planted fault ``FILL_ONLY_MARKS``).
+* The read floor is one word, and ``START_FILL`` applies only at the start
+  and at a join. A floor of ``START_FILL`` after a drop stalls the reads, and
+  both transmitters miss the next boundary.
+* The low mark sits below the level that the restart wait gives, by the
+  credits still on their way back. With it one word higher, a set repeats a
+  skip with no clock offset at all.
+* The restart wait covers the read pipeline, the transmit FIFO flag, one
+  word of receive jitter and one word of drift, so the first boundary finds
+  more than the header in the FIFO. With a wait of three words, one late
+  flag and one drift word emptied the FIFO after the first boundary.
+* The credits cover the round trip with one to spare. At 3 credits against a
+  round trip of 3.5 words the FIFO ran empty, as the full design's 7 of 8.
+* The marks are more than a codeword apart. With exactly one codeword, a
+  repeat for a slow receive clock was followed by a drop at the next group.
+
+6.10 Tests from the models
+--------------------------
+
+Each counterexample that the models found is a test case for the
+testbench, listed below.
+
+==== =============================================================== ==========================================
+Case Stimulus                                                        Expected
+==== =============================================================== ==========================================
+M1   Write ``CTRL.ASYM`` while lane 2 is not yet locked, then let it Reversal completes, lane 6 joins the up
+     lock during the drain                                           set, lane 2 never joins the down set
+M2   Lane 2 locks, and ``CTRL.ASYM`` is written before it has        Reversal completes with no error, and lane
+     joined                                                          2 leaves before its first codeword is sent
+M3   Reversal with lane 6 held out of lock until ``LOCK_TIMEOUT``,   ``STATUS.FAIL`` set, the reversal back
+     then ``CTRL.ASYM`` written back at once                         ends with lane 2 fed again
+M4   Lane 2 loses lock while it drains in a reversal                 Reversal completes, and lane 2's partial
+                                                                     codeword is not forwarded
+M5   Set start with ``START_FILL`` = 3, no clock offset, 2,000       ``DROP_REPEAT`` stays zero
+     codewords with a skip group every 16
+M6   Transmit clock fast by one word per skip spacing, from the      No transmit underflow, one repeat per
+     first codeword after the start                                  16 words of drift
+M7   Lane 3 locks 6 words after lane 2 has started the down set      Lane 3 joins after repeats and leaves
+                                                                     aligned with lane 2
+M8   Lane 3 locks one codeword earlier than lane 2, with skip        Offsets taken from data headers only,
+     groups right after the target header                            lanes leave aligned
+M9   Transmit clock 300 ppm fast, run on for 200 codewords past      No drop follows a repeat
+     the first repeat
+M10  Receive clock 300 ppm fast, skip group at the first codeword    One drop, no transmit underflow, and both
+     after the level exceeds the high mark                           transmitters keep the port boundary
+==== =============================================================== ==========================================
