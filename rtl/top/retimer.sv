@@ -66,6 +66,8 @@ module retimer
   logic [7:0]             lane_tx_hdr;
   logic [7:0]             lane_tx_valid;
   logic [7:0]             xbar_tx_valid;
+  logic [3:0]             feed_down_q;
+  logic [3:0]             feed_up_q;
   logic [7:0]             lane_tx_credit;
   logic [7:0]             lane_ready;
   logic [7:0]             lane_locked;
@@ -94,11 +96,11 @@ module retimer
   logic [7:0]             overflow;
 
   // Set readers, down half (lanes 0-3) and up half (lanes 4-7)
-  logic [27:0]            down_wr_ptr;
+  logic [31:0]            down_wr_ptr;
   logic [3:0]             down_hdr_write;
   logic [31:0]            down_hdr_seq;
   logic [7:0]             down_hdr_type;
-  logic [11:0]            down_hdr_slot;
+  logic [15:0]            down_hdr_slot;
   logic [31:0]            down_slot_skip;
   logic [11:0]            down_read_slot;
   logic [3:0]             down_read_hold;
@@ -111,16 +113,17 @@ module retimer
   logic [3:0]             down_running;
   logic [3:0]             down_drained;
   logic [3:0]             down_fed;
+  logic [3:0]             down_feed;
   logic                   down_held;
   logic                   down_set_running;
   logic [11:0]            down_offset_used;
   logic                   down_drop;
   logic                   down_repeat;
-  logic [27:0]            up_wr_ptr;
+  logic [31:0]            up_wr_ptr;
   logic [3:0]             up_hdr_write;
   logic [31:0]            up_hdr_seq;
   logic [7:0]             up_hdr_type;
-  logic [11:0]            up_hdr_slot;
+  logic [15:0]            up_hdr_slot;
   logic [31:0]            up_slot_skip;
   logic [11:0]            up_read_slot;
   logic [3:0]             up_read_hold;
@@ -133,6 +136,7 @@ module retimer
   logic [3:0]             up_running;
   logic [3:0]             up_drained;
   logic [3:0]             up_fed;
+  logic [3:0]             up_feed;
   logic                   up_held;
   logic                   up_set_running;
   logic [11:0]            up_offset_used;
@@ -578,11 +582,11 @@ module retimer
     .wr_en       (sram_wr_en[0]),
     .wr_addr     (sram_wr_addr[0]),
     .wr_data     (sram_wr_data[0]),
-    .wr_ptr      (down_wr_ptr[7*0 +: 7]),
+    .wr_ptr      (down_wr_ptr[8*0 +: 8]),
     .hdr_write   (down_hdr_write[0]),
     .hdr_seq     (down_hdr_seq[8*0 +: 8]),
     .hdr_type    (down_hdr_type[2*0 +: 2]),
-    .hdr_slot    (down_hdr_slot[3*0 +: 3]),
+    .hdr_slot    (down_hdr_slot[4*0 +: 4]),
     .slot_skip   (down_slot_skip[8*0 +: 8]),
     .read_slot   (down_read_slot[3*0 +: 3]),
     .read_hold   (down_read_hold[0]),
@@ -604,11 +608,11 @@ module retimer
     .wr_en       (sram_wr_en[1]),
     .wr_addr     (sram_wr_addr[1]),
     .wr_data     (sram_wr_data[1]),
-    .wr_ptr      (down_wr_ptr[7*1 +: 7]),
+    .wr_ptr      (down_wr_ptr[8*1 +: 8]),
     .hdr_write   (down_hdr_write[1]),
     .hdr_seq     (down_hdr_seq[8*1 +: 8]),
     .hdr_type    (down_hdr_type[2*1 +: 2]),
-    .hdr_slot    (down_hdr_slot[3*1 +: 3]),
+    .hdr_slot    (down_hdr_slot[4*1 +: 4]),
     .slot_skip   (down_slot_skip[8*1 +: 8]),
     .read_slot   (down_read_slot[3*1 +: 3]),
     .read_hold   (down_read_hold[1]),
@@ -630,11 +634,11 @@ module retimer
     .wr_en       (sram_wr_en[2]),
     .wr_addr     (sram_wr_addr[2]),
     .wr_data     (sram_wr_data[2]),
-    .wr_ptr      (down_wr_ptr[7*2 +: 7]),
+    .wr_ptr      (down_wr_ptr[8*2 +: 8]),
     .hdr_write   (down_hdr_write[2]),
     .hdr_seq     (down_hdr_seq[8*2 +: 8]),
     .hdr_type    (down_hdr_type[2*2 +: 2]),
-    .hdr_slot    (down_hdr_slot[3*2 +: 3]),
+    .hdr_slot    (down_hdr_slot[4*2 +: 4]),
     .slot_skip   (down_slot_skip[8*2 +: 8]),
     .read_slot   (down_read_slot[3*2 +: 3]),
     .read_hold   (down_read_hold[2]),
@@ -656,11 +660,11 @@ module retimer
     .wr_en       (sram_wr_en[3]),
     .wr_addr     (sram_wr_addr[3]),
     .wr_data     (sram_wr_data[3]),
-    .wr_ptr      (down_wr_ptr[7*3 +: 7]),
+    .wr_ptr      (down_wr_ptr[8*3 +: 8]),
     .hdr_write   (down_hdr_write[3]),
     .hdr_seq     (down_hdr_seq[8*3 +: 8]),
     .hdr_type    (down_hdr_type[2*3 +: 2]),
-    .hdr_slot    (down_hdr_slot[3*3 +: 3]),
+    .hdr_slot    (down_hdr_slot[4*3 +: 4]),
     .slot_skip   (down_slot_skip[8*3 +: 8]),
     .read_slot   (down_read_slot[3*3 +: 3]),
     .read_hold   (down_read_hold[3]),
@@ -682,11 +686,11 @@ module retimer
     .wr_en       (sram_wr_en[4]),
     .wr_addr     (sram_wr_addr[4]),
     .wr_data     (sram_wr_data[4]),
-    .wr_ptr      (up_wr_ptr[7*0 +: 7]),
+    .wr_ptr      (up_wr_ptr[8*0 +: 8]),
     .hdr_write   (up_hdr_write[0]),
     .hdr_seq     (up_hdr_seq[8*0 +: 8]),
     .hdr_type    (up_hdr_type[2*0 +: 2]),
-    .hdr_slot    (up_hdr_slot[3*0 +: 3]),
+    .hdr_slot    (up_hdr_slot[4*0 +: 4]),
     .slot_skip   (up_slot_skip[8*0 +: 8]),
     .read_slot   (up_read_slot[3*0 +: 3]),
     .read_hold   (up_read_hold[0]),
@@ -708,11 +712,11 @@ module retimer
     .wr_en       (sram_wr_en[5]),
     .wr_addr     (sram_wr_addr[5]),
     .wr_data     (sram_wr_data[5]),
-    .wr_ptr      (up_wr_ptr[7*1 +: 7]),
+    .wr_ptr      (up_wr_ptr[8*1 +: 8]),
     .hdr_write   (up_hdr_write[1]),
     .hdr_seq     (up_hdr_seq[8*1 +: 8]),
     .hdr_type    (up_hdr_type[2*1 +: 2]),
-    .hdr_slot    (up_hdr_slot[3*1 +: 3]),
+    .hdr_slot    (up_hdr_slot[4*1 +: 4]),
     .slot_skip   (up_slot_skip[8*1 +: 8]),
     .read_slot   (up_read_slot[3*1 +: 3]),
     .read_hold   (up_read_hold[1]),
@@ -734,11 +738,11 @@ module retimer
     .wr_en       (sram_wr_en[6]),
     .wr_addr     (sram_wr_addr[6]),
     .wr_data     (sram_wr_data[6]),
-    .wr_ptr      (up_wr_ptr[7*2 +: 7]),
+    .wr_ptr      (up_wr_ptr[8*2 +: 8]),
     .hdr_write   (up_hdr_write[2]),
     .hdr_seq     (up_hdr_seq[8*2 +: 8]),
     .hdr_type    (up_hdr_type[2*2 +: 2]),
-    .hdr_slot    (up_hdr_slot[3*2 +: 3]),
+    .hdr_slot    (up_hdr_slot[4*2 +: 4]),
     .slot_skip   (up_slot_skip[8*2 +: 8]),
     .read_slot   (up_read_slot[3*2 +: 3]),
     .read_hold   (up_read_hold[2]),
@@ -760,11 +764,11 @@ module retimer
     .wr_en       (sram_wr_en[7]),
     .wr_addr     (sram_wr_addr[7]),
     .wr_data     (sram_wr_data[7]),
-    .wr_ptr      (up_wr_ptr[7*3 +: 7]),
+    .wr_ptr      (up_wr_ptr[8*3 +: 8]),
     .hdr_write   (up_hdr_write[3]),
     .hdr_seq     (up_hdr_seq[8*3 +: 8]),
     .hdr_type    (up_hdr_type[2*3 +: 2]),
-    .hdr_slot    (up_hdr_slot[3*3 +: 3]),
+    .hdr_slot    (up_hdr_slot[4*3 +: 4]),
     .slot_skip   (up_slot_skip[8*3 +: 8]),
     .read_slot   (up_read_slot[3*3 +: 3]),
     .read_hold   (up_read_hold[3]),
@@ -877,6 +881,7 @@ module retimer
     .drained       (down_drained),
     .fed           (down_fed),
     .held          (down_held),
+    .feed          (down_feed),
     .wr_ptr        (down_wr_ptr),
     .hdr_write     (down_hdr_write),
     .hdr_seq       (down_hdr_seq),
@@ -916,6 +921,7 @@ module retimer
     .drained       (up_drained),
     .fed           (up_fed),
     .held          (up_held),
+    .feed          (up_feed),
     .wr_ptr        (up_wr_ptr),
     .hdr_write     (up_hdr_write),
     .hdr_seq       (up_hdr_seq),
@@ -959,9 +965,27 @@ module retimer
     .tx_data    (lane_tx_data)
   );
 
-  // The readers feed every source index, so a lane that receives or is
-  // disabled must not take the crossbar's words into its transmit FIFO.
-  assign lane_tx_valid = xbar_tx_valid & lane_dir_tx & lane_enable;
+  // The readers emit a word for every source index on each step, so a lane
+  // takes the crossbar's word only when its reader fed it on that step, and
+  // only while it transmits. The feed flags are registered alongside the
+  // crossbar's output registers, in the same half.
+  always_ff @(posedge gclk_down) begin
+    if (!down_rst_n) begin
+      feed_down_q <= '0;
+    end else begin
+      feed_down_q <= down_feed;
+    end
+  end
+
+  always_ff @(posedge gclk_up) begin
+    if (!up_rst_n) begin
+      feed_up_q <= '0;
+    end else begin
+      feed_up_q <= up_feed;
+    end
+  end
+
+  assign lane_tx_valid = xbar_tx_valid & {feed_down_q, feed_up_q} & lane_dir_tx & lane_enable;
 
   // --------------------------------------------------------------------------
   // Transition sequencer
