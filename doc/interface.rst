@@ -350,7 +350,7 @@ Address     Register        Side  Access       Reset           Section
 0x10        CTRL            core  RW           0x0000_0000     5.2
 0x14        STATUS          core  RO           see 5.2         5.2
 0x18        START_FILL      core  RW           0x0000_0003     5.3
-0x1C        CREDITS         core  RW           0x0000_0008     5.3
+0x1C        CREDITS         core  RW           0x0000_000A     5.3
 0x20        LOCK_TIMEOUT    core  RW           0x0000_0400     5.3
 0x24        XBAR_MAP        core  RW           0x0000_E4E4     5.4
 0x28        XBAR_APPLY      core  WO           0x0000_0000     5.4
@@ -416,7 +416,7 @@ START_FILL      4:0     words that every lane of a set must hold past the
                         mark equals it and the high mark is 16 words above.
                         A write below 3 sets 3
 CREDITS         4:0     transmit credits of each lane. A write is clamped to
-                        1 to ``DEPTH`` (16 as planned)
+                        1 to ``DEPTH`` (24 as built)
 LOCK_TIMEOUT    15:0    wait for lock in a reversal, in units of 64 ``core_clk``
                         cycles. The reset value 1,024 gives about 61.7 us, and
                         0 waits for ever

@@ -22,7 +22,7 @@ package retimer_pkg;
 
   // Buffer defaults
   localparam int START_FILL_MIN  = 3;
-  localparam int CREDITS_DEFAULT = 8;
+  localparam int CREDITS_DEFAULT = 10;
 
   // Lane states on lane_state
   localparam logic [1:0] STATE_OFF   = 2'd0;
