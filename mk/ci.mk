@@ -1,15 +1,23 @@
 # ----------------------------------------------------------------------------
 # ci.mk  Checks run on every landing
 # ----------------------------------------------------------------------------
+CI_STEPS := signoff-ci test-model test-fifo place-lane eq-lane-placed early check-floorplan
+
+# Every step runs, so one failure does not hide the others, and the last line
+# counts them.
 .PHONY: ci
 ci:
-	$(MAKE) --no-print-directory signoff-ci
-	$(MAKE) --no-print-directory test-model
-	$(MAKE) --no-print-directory test-fifo
-	$(MAKE) --no-print-directory place-lane
-	$(MAKE) --no-print-directory eq-lane-placed
-	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory check-floorplan
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) -k --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "=== $$step FAILED"; failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Reference model tests
 .PHONY: test-model
