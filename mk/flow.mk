@@ -29,6 +29,7 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOORPLAN_DIR=$(abspath $(FLOW_DATA)) \
 	SYNTH_DIR=$(abspath $(BUILD)/synth) \
 	LANE_VIEWS=$(abspath $(LANE_VIEWS)) \
+	LANE_GDS=$(abspath $(FLOW_BUILD)/lane/final.gds) \
 	NUM_CORES=$(FLOW_THREADS) \
 	OPENROAD_EXE=$(FLOW_PNR)
 

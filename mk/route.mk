@@ -26,7 +26,7 @@ endef
 # ----------------------------------------------------------------------------
 # Lane
 # ----------------------------------------------------------------------------
-LANE_CTS_INPUTS = $(FLOW_BUILD)/lane/place.hash flow/scripts/lane_cts.tcl \
+LANE_CTS_INPUTS = $(FLOW_BUILD)/lane/place.hash flow/scripts/lane_cts.tcl flow/scripts/shift_scenes.tcl \
 	flow/scripts/cts_done.tcl
 LANE_GRT_INPUTS = $(FLOW_BUILD)/lane/cts.hash flow/scripts/route_wires.tcl \
 	flow/scripts/global_route_done.tcl
@@ -60,7 +60,7 @@ picture-route-lane: final-lane
 # ----------------------------------------------------------------------------
 # Retimer
 # ----------------------------------------------------------------------------
-TOP_CTS_INPUTS = $(FLOW_BUILD)/retimer/place.hash flow/scripts/retimer_cts.tcl \
+TOP_CTS_INPUTS = $(FLOW_BUILD)/retimer/place.hash flow/scripts/retimer_cts.tcl flow/scripts/shift_scenes.tcl \
 	flow/scripts/cts_done.tcl
 TOP_GRT_INPUTS = $(FLOW_BUILD)/retimer/cts.hash flow/scripts/route_wires.tcl \
 	flow/scripts/global_route_done.tcl

@@ -1,8 +1,8 @@
 # ----------------------------------------------------------------------------
 # config.mk  Retimer top layout settings
 # ----------------------------------------------------------------------------
-# Read by the layout flow's Makefile. PROJECT_ROOT, FLOORPLAN_DIR, SYNTH_DIR
-# and LANE_VIEWS come from mk/flow.mk.
+# Read by the layout flow's Makefile. PROJECT_ROOT, FLOORPLAN_DIR, SYNTH_DIR,
+# LANE_VIEWS and LANE_GDS come from mk/flow.mk.
 FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
 
 export DESIGN_NAME     = retimer
@@ -67,3 +67,32 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/pins.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_done.tcl
 export SKIP_REPORT_METRICS           = 1
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# The core_clk trunk and its taps are built by the pre-tree script, which
+# adds the nets below the gates, the ungated registers and the other clocks
+# to these arguments.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+  -max_skew 40 -max_slew 45 -apply_ndr root_only
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/retimer_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_done.tcl
+export LAYOUT_SDC             = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 8
+export SETUP_SLACK_MARGIN     = 0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_wires.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_done.tcl
+
+# ----------------------------------------------------------------------------
+# Final products
+# ----------------------------------------------------------------------------
+# The SRAM model has no layout, and the partitions come from the routed lane.
+export GDS_ALLOW_EMPTY      = fake.*
+export ADDITIONAL_GDS       = $(LANE_GDS)
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_wires.tcl

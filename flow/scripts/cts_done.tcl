@@ -4,10 +4,83 @@
 
 # The constraints are read again with the tree in place, so that the port
 # budgets counted from the mean clock arrival follow the tree.
-set ::clock_tree_built 1
-read_sdc $::env(LAYOUT_SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] shift_scenes.tcl]
 set_wire_rc -clock -layer M5
+
+# SRAM clock pins on the register tree
+# Each SRAM set aside before the tree gets a leaf buffer of its own beside
+# its clock pins, a copy of the nearest leaf buffer of its region on the same
+# parent net, so the SRAM is clocked with the registers around it.
+proc leaf_buffers { net } {
+  set leaves {}
+  set queue [list $net]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { ![regexp {^BUF} [[$inst getMaster] getName]] } {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      set drives_registers 0
+      foreach load [$output getITerms] {
+        if { [$load isInputSignal] && [regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]] } {
+          set drives_registers 1
+        }
+      }
+      if { $drives_registers } {
+        lappend leaves $inst
+      } else {
+        lappend queue $output
+      }
+    }
+  }
+  return $leaves
+}
+
+if { [info exists ::sram_clock_pins] } {
+  set block [ord::get_db_block]
+  set macros [dict create]
+  foreach entry $::sram_clock_pins {
+    lassign $entry inst_name pin_name region_net
+    dict lappend macros $inst_name [list $pin_name $region_net]
+  }
+  dict for {inst_name pins} $macros {
+    set macro [$block findInst $inst_name]
+    lassign [lindex $pins 0] pin_name region_net
+    set pin_box [[$macro findITerm $pin_name] getBBox]
+    set best ""
+    foreach leaf [leaf_buffers [$block findNet $region_net]] {
+      set box [$leaf getBBox]
+      set distance [expr { abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin]) }]
+      if { $best eq "" || $distance < $best_distance } {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if { $best eq "" } {
+      utl::error FLW 951 "no register tree below $region_net for $inst_name"
+    }
+    set name [string map {. _ / _} $inst_name]_clock
+    set buffer [odb::dbInst_create $block [$best getMaster] $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $output
+    $buffer setLocation [expr { [$pin_box xMin] < [[$macro getBBox] xMin] + [[$macro getBBox] getDX] / 2 ?
+      [[$macro getBBox] xMin] - [[$buffer getMaster] getWidth] - [ord::microns_to_dbu 0.5] :
+      [[$macro getBBox] xMax] + [ord::microns_to_dbu 0.5] }] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    foreach pin $pins {
+      [$macro findITerm [lindex $pin 0]] connect $output
+    }
+    puts "$inst_name clocked by $name, a copy of [$best getName] on [[[$best findITerm A] getNet] getName]"
+  }
+}
+
 estimate_parasitics -placement
 
 # Tree before repair

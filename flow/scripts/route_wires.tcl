@@ -1,4 +1,5 @@
 # ----------------------------------------------------------------------------
-# route_wires.tcl  Clock wire estimate ahead of global routing
+# route_wires.tcl  Constraints and clock wires ahead of global routing
 # ----------------------------------------------------------------------------
 set_wire_rc -clock -layer M5
+source [file join [file dirname [info script]] shift_scenes.tcl]

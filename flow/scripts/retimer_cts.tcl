@@ -1,0 +1,190 @@
+# ----------------------------------------------------------------------------
+# retimer_cts.tcl  core_clk trunk, regional gates and SRAM clock pins
+# ----------------------------------------------------------------------------
+set block [ord::get_db_block]
+set db [ord::get_db]
+set ::trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set gate_width [[$db findMaster ICGx2_ASAP7_75t_L] getWidth]
+
+# The platform estimates clock wires at 51 ohm/um, while the M4 and M5 wires
+# that the tree is routed on have about 20, so the estimate is taken from M5.
+set_wire_rc -clock -layer M5
+
+proc centre_y { inst } {
+  set box [$inst getBBox]
+  return [expr { ([$box yMin] + [$box yMax]) / 2 }]
+}
+
+proc place_at { inst x y } {
+  $inst setLocation [expr { $x - [[$inst getMaster] getWidth] / 2 }] $y
+  $inst setPlacementStatus PLACED
+}
+
+# A trunk buffer at x y between two nets
+proc trunk_buffer { name x y input output_name } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $::trunk_master $name]
+  set output [odb::dbNet_create $block $output_name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  place_at $buffer $x $y
+  lappend ::trunk_nets $output
+  return $output
+}
+
+# ----------------------------------------------------------------------------
+# Sinks of the root
+# ----------------------------------------------------------------------------
+set root_port [$block findBTerm core_clk]
+set root_net [$root_port getNet]
+set root_box [$root_port getBBox]
+set spine_x [expr { ([$root_box xMin] + [$root_box xMax]) / 2 }]
+set core [$block getCoreArea]
+
+set lane_height [dict create]
+foreach inst [$block getInsts] {
+  if { [regexp {^u_lane([0-7])$} [$inst getName] -> lane] } {
+    dict set lane_height $lane [centre_y $inst]
+  }
+}
+
+set gates [dict create]
+set free_sinks {}
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  if { [regexp {^u_cg_(lane[0-7]|down|up)\.} [$inst getName] -> region] } {
+    dict set gates $region $inst
+  } else {
+    lappend free_sinks $iterm
+  }
+}
+if { [dict size $gates] != 10 || [dict size $lane_height] != 8 } {
+  utl::error FLW 950 "[dict size $gates] regional gates and [dict size $lane_height] partitions on core_clk"
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins
+# ----------------------------------------------------------------------------
+# The tree builder would put the SRAMs on a macro tree of their own, clocked
+# well before the registers around them. Their clock pins are set aside here
+# and hung on the register tree of their region once it is built.
+set ::sram_clock_pins {}
+foreach region [dict keys $gates] {
+  set gated [[[dict get $gates $region] findITerm GCLK] getNet]
+  foreach iterm [$gated getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if { [$master isBlock] && [$master getName] ne "lane" } {
+      lappend ::sram_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$gated getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "[llength $::sram_clock_pins] SRAM clock pins set aside"
+
+# ----------------------------------------------------------------------------
+# Regional gates at the trunk's taps
+# ----------------------------------------------------------------------------
+# Port A's gates sit just west of the spine centre and port B's just east,
+# each at its partition's height. The two buffer halves sit at mid-height.
+set middle [expr { ([$core yMin] + [$core yMax]) / 2 }]
+foreach lane [dict keys $lane_height] {
+  set side [expr { $lane < 4 ? -1 : 1 }]
+  place_at [dict get $gates lane$lane] [expr { $spine_x + $side * $gate_width }] \
+    [dict get $lane_height $lane]
+}
+place_at [dict get $gates down] [expr { $spine_x - $gate_width }] $middle
+place_at [dict get $gates up] [expr { $spine_x + $gate_width }] $middle
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+# Pin, root buffer, spine buffer at mid-height, then three taps: one between
+# the two southern lane pairs, one between the two northern pairs and one at
+# the centre for the buffer halves and the ungated registers. Every regional
+# gate is therefore four cells from the pin.
+set ::trunk_nets [list $root_net]
+set foot [expr { [$core yMin] + [ord::microns_to_dbu 1.0] }]
+set trunk [trunk_buffer core_clk_trunk_root $spine_x $foot $root_net core_clk_trunk]
+set spine [trunk_buffer core_clk_trunk_spine $spine_x $middle $trunk core_clk_spine]
+
+set south_y [expr { ([dict get $lane_height 0] + [dict get $lane_height 1]) / 2 }]
+set north_y [expr { ([dict get $lane_height 2] + [dict get $lane_height 3]) / 2 }]
+set south [trunk_buffer core_clk_tap_south $spine_x $south_y $spine core_clk_tap_south]
+set north [trunk_buffer core_clk_tap_north $spine_x $north_y $spine core_clk_tap_north]
+set centre [trunk_buffer core_clk_tap_centre $spine_x \
+  [expr { $middle + [ord::microns_to_dbu 2.0] }] $spine core_clk_tap_centre]
+
+foreach region {lane0 lane4 lane1 lane5} {
+  [[dict get $gates $region] findITerm CLK] connect $south
+}
+foreach region {lane2 lane6 lane3 lane7} {
+  [[dict get $gates $region] findITerm CLK] connect $north
+}
+foreach region {down up} {
+  [[dict get $gates $region] findITerm CLK] connect $centre
+}
+
+# The ungated registers get their own buffer at the centre tap
+set free [trunk_buffer core_clk_tap_free $spine_x [expr { $middle - [ord::microns_to_dbu 2.0] }] \
+  $centre core_clk_free]
+set ::trunk_nets [lrange $::trunk_nets 0 end-1]
+foreach iterm $free_sinks {
+  $iterm disconnect
+  $iterm connect $free
+}
+
+# ----------------------------------------------------------------------------
+# Transmit clocks
+# ----------------------------------------------------------------------------
+# One buffer beside each tx_clk pin drives the four partition pins of its
+# port straight, which keeps them within the 60 ps from the die pin. The
+# tx_port registers get their own buffer there and a tree of their own.
+set tx_nets {}
+foreach port {tx_clk_a tx_clk_b} {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set box [$bterm getBBox]
+  set x [expr { max([$core xMin], min([$core xMax], [$box xMin])) }]
+  set x [expr { $x < $spine_x ? $x + [ord::microns_to_dbu 1.0] : $x - [ord::microns_to_dbu 1.0] }]
+  set y [$box yMin]
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if { ![[[$iterm getInst] getMaster] isBlock] } {
+      lappend registers $iterm
+    }
+  }
+  set partitions [trunk_buffer ${port}_root $x $y $net ${port}_partitions]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && [[$iterm getInst] getName] ne "${port}_root" } {
+      $iterm disconnect
+      $iterm connect $partitions
+    }
+  }
+  set local [trunk_buffer ${port}_local $x [expr { $y + [ord::microns_to_dbu 1.0] }] $partitions ${port}_local]
+  set ::trunk_nets [lrange $::trunk_nets 0 end-1]
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $local
+  }
+  lappend tx_nets [$local getName]
+}
+
+# Double width and spacing on the trunks
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+foreach net $::trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# ----------------------------------------------------------------------------
+# Nets that get a tree
+# ----------------------------------------------------------------------------
+# Below each gate, the ungated registers and the other clocks from their
+# ports. The trunk itself is left as built.
+set tree_nets [list [$free getName]]
+foreach region [lsort [dict keys $gates]] {
+  lappend tree_nets [[[[dict get $gates $region] findITerm GCLK] getNet] getName]
+}
+lappend tree_nets {*}$tx_nets [[[$block findBTerm hclk] getNet] getName]
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $tree_nets]]
+puts "trees on: $tree_nets"
