@@ -145,11 +145,15 @@ picture-retimer: place-retimer
 # ----------------------------------------------------------------------------
 # Floorplan and scan check
 # ----------------------------------------------------------------------------
-.PHONY: check-floorplan
-check-floorplan:
+.PHONY: check-floorplan check-floorplan-lane check-floorplan-retimer
+check-floorplan: check-floorplan-lane check-floorplan-retimer
+
+check-floorplan-lane:
 	$(PYTHON) scripts/check_floorplan.py lane --def $(LANE_RESULTS)/3_place.def \
 	  --floorplan-def $(LANE_RESULTS)/2_floorplan.def --data $(FLOW_DATA)/lane.json \
 	  --config flow/lane/config.mk --limits signoff/lane.limits.toml
+
+check-floorplan-retimer:
 	$(PYTHON) scripts/check_floorplan.py retimer --def $(TOP_RESULTS)/3_place.def \
 	  --floorplan-def $(TOP_RESULTS)/2_floorplan.def --data $(FLOW_DATA)/retimer.json \
 	  --config flow/retimer/config.mk --limits signoff/retimer.limits.toml
