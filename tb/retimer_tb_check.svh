@@ -10,8 +10,10 @@ localparam int TX_SYNCED    = 1;
 localparam int PAYLOAD_ZERO = 0;
 localparam int PAYLOAD_DATA = 1;
 localparam int PAYLOAD_ANY  = 2;
+localparam int PAYLOAD_CUT  = 3;
 localparam int SKIP_SPACING = 126;
 localparam int ZERO_SETTLE  = 40;
+localparam int SHORT_MAX    = 1;
 
 bit         tx_framed        [LANES];
 bit         tx_rehunt        [LANES];
@@ -32,8 +34,8 @@ int         tx_quiet_run     [LANES];
 int         tx_since_skip    [LANES];
 int         tx_receive_run   [LANES];
 int         tx_synced_count  [LANES];
-int         tx_drops         [LANES];
-int         tx_repeats       [LANES];
+bit         tx_cut_check     [LANES];
+int         tx_restarted     [LANES];
 longint     tx_forwarded     [LANES];
 longint     tx_window_cycles [LANES];
 bit         tx_header_now    [LANES];
@@ -44,6 +46,14 @@ logic [63:0] tx_delayed      [LANES];
 // Phase restarts seen on each port, and whether a lane of the port forwards
 int      port_restarts   [2] = '{0, 0};
 bit      port_forwarding [2] = '{1'b0, 1'b0};
+
+// Skip drops and repeats of the set that feeds each port, counted once a
+// cycle over its forwarding lanes
+int      port_drops        [2] = '{0, 0};
+int      port_repeats      [2] = '{0, 0};
+bit      port_drop_now     [2] = '{1'b0, 1'b0};
+bit      port_repeat_now   [2] = '{1'b0, 1'b0};
+realtime port_first_repeat [2] = '{-1.0, -1.0};
 
 // Measurement window
 bit      measuring     = 1'b0;
@@ -101,6 +111,7 @@ task automatic reset_checker(input int j);
   tx_since_skip[j]   = -1000;
   tx_synced_count[j] = 0;
   tx_last_k[j]       = -1;
+  tx_restarted[j]    = 0;
 endtask
 
 task automatic lose_sync(input int j);
@@ -160,9 +171,9 @@ task automatic take_header(input int j, input logic [63:0] word, input realtime 
         return;
       end
       if (tx_group_count[j] == 1)
-        tx_drops[j]++;
+        port_drop_now[j / 4] = 1'b1;
       if (tx_group_count[j] == 3)
-        tx_repeats[j]++;
+        port_repeat_now[j / 4] = 1'b1;
       tx_group[j] = 1'b0;
       expect_k    = tx_group_k[j] + 2;
     end else begin
@@ -313,9 +324,16 @@ task automatic take_word(input int j, input logic [63:0] sampled, input realtime
     tx_pos[j]    = 0;
   end else begin
     // A set start restarts the port phase while no lane of the port
-    // forwards, which cuts the own idle codeword in progress short
+    // forwards. That cuts the own idle codeword in progress short, once on
+    // each lane, and a codeword that grows past 16 words is an error.
+    if (tx_pos[j] == 5 && tx_restarted[j] > 0 && !port_forwarding[j / 4] && corrupt_now("restart", j))
+      word = header_word(TYPE_IDLE, 8'd0);
     if (tx_pos[j] != CW_WORDS - 1 && is_header(word) && tx_state[j] != TX_SYNCED && !port_forwarding[j / 4]) begin
-      tx_pos[j] = CW_WORDS - 1;
+      tx_restarted[j]++;
+      if (tx_restarted[j] > SHORT_MAX)
+        fail_now($sformatf("lane %0d: short codeword %0d (header after %0d words) at one set start, %0d allowed",
+                           j, tx_restarted[j], tx_pos[j] + 1, SHORT_MAX));
+      tx_pos[j]       = CW_WORDS - 1;
       if (j % 4 == 0 || lane_dir[j - 1] !== 1'b1)
         port_restarts[j / 4]++;
     end
@@ -340,6 +358,8 @@ task automatic take_word(input int j, input logic [63:0] sampled, input realtime
         logic [63:0] expected;
 
         expected = payload_word(tx_source[j], tx_k[j], tx_pos[j]);
+        if (tx_cut_check[j] && tx_pos[j] == 3 && corrupt_now("cutword", j))
+          word[5] = ~word[5];
         // A new crossbar map takes effect at a codeword boundary only
         if (word != expected && tx_source_alt[j] >= 0 && tx_pos[j] == 1
             && word == payload_word(tx_source_alt[j], tx_k[j], tx_pos[j])) begin
@@ -347,10 +367,20 @@ task automatic take_word(input int j, input logic [63:0] sampled, input realtime
           tx_source_alt[j] = -1;
           expected         = word;
         end
-        if (word != expected)
+        // A lane that leaves in its codeword sends filler for the rest
+        if (word != expected && tx_cut_check[j] && word == '0)
+          tx_payload[j] = PAYLOAD_CUT;
+        else if (word != expected && tx_cut_check[j])
+          fail_now($sformatf("lane %0d: codeword %0d word %0d of lane %0d is %h, neither the word received (%h) nor filler",
+                             j, tx_k[j], tx_pos[j], tx_source[j], word, expected));
+        else if (word != expected)
           deviation(j, $sformatf("codeword %0d word %0d: expected %h, seen %h",
                                  tx_k[j], tx_pos[j], expected, word));
       end
+      PAYLOAD_CUT:
+        if (word != '0)
+          fail_now($sformatf("lane %0d: word %0d of codeword %0d is %h after the filler of a lane that left",
+                             j, tx_pos[j], tx_k[j], word));
       default: ;
     endcase
   end
@@ -372,8 +402,28 @@ task automatic take_port(input int port, input realtime launch);
     if (lane_dir[4 * port + q] === 1'b1 && tx_state[4 * port + q] == TX_SYNCED)
       port_forwarding[port] = 1'b1;
 
+  if (port_forwarding[port])
+    for (int q = 0; q < 4; q++)
+      tx_restarted[4 * port + q] = 0;
+
+  port_drop_now[port]   = 1'b0;
+  port_repeat_now[port] = 1'b0;
   for (int q = 0; q < 4; q++)
     take_word(4 * port + q, phy_tx_data[64 * (4 * port + q) +: 64], launch);
+  if (port_repeat_now[port] && corrupt_now("repeatmiss", 4 * port))
+    port_repeat_now[port] = 1'b0;
+  if (port_drop_now[port] && corrupt_now("dropmiss", 4 * port))
+    port_drop_now[port] = 1'b0;
+  if (port_drop_now[port]) begin
+    port_drops[port]++;
+    $display("port %s: skip dropped at %0.1f ns", port == 0 ? "A" : "B", $realtime);
+  end
+  if (port_repeat_now[port]) begin
+    port_repeats[port]++;
+    if (port_first_repeat[port] < 0.0)
+      port_first_repeat[port] = $realtime;
+    $display("port %s: skip repeated at %0.1f ns", port == 0 ? "A" : "B", $realtime);
+  end
   if (in_reset || port_quiet[port])
     return;
 

@@ -22,7 +22,7 @@ localparam logic [7:0] WIDE_LANES    = 8'b0000_0111;
 localparam real        LATENCY_LIMIT = 30.0;
 
 // Traffic lengths
-realtime workload_ns = 2500.0;
+realtime workload_ns = 2000 * 16 * 1.6;
 realtime ppm_ns      = 8000.0;
 
 function automatic logic [7:0] transmit_mask(input bit asym);
@@ -152,39 +152,46 @@ task automatic check_lane_stats(input logic [7:0] clean, input logic [7:0] no_un
   end
 endtask
 
-// Counts of the register against what the transmit checkers saw
+// Counts of the register against what the transmit ports carried. Filler
+// carries the skips of its set, so every lane of a port counts.
 task automatic check_drop_repeat();
   logic [31:0] value;
-  int          seen [2][2];
 
-  for (int port = 0; port < 2; port++) begin
-    int first;
-
-    first = -1;
-    seen[port][0] = 0;
-    seen[port][1] = 0;
-    for (int q = 0; q < 4; q++) begin
-      int j;
-
-      j = 4 * port + q;
-      if (lane_dir[j] !== 1'b1 || tx_state[j] != TX_SYNCED)
-        continue;
-      if (first < 0) begin
-        first = j;
-        seen[port][0] = tx_drops[j];
-        seen[port][1] = tx_repeats[j];
-      end else if (tx_drops[j] != tx_drops[first] || tx_repeats[j] != tx_repeats[first]) begin
-        fail_step($sformatf("lanes %0d and %0d of one set saw %0d/%0d and %0d/%0d drops/repeats",
-                           first, j, tx_drops[first], tx_repeats[first], tx_drops[j], tx_repeats[j]));
-      end
-    end
-  end
   reg_read(ADDR_DROP_REPEAT, value);
   $display("drops/repeats seen: down %0d/%0d, up %0d/%0d; DROP_REPEAT %h",
-           seen[1][0], seen[1][1], seen[0][0], seen[0][1], value);
-  if (value[7:0] != seen[1][0] || value[15:8] != seen[1][1]
-      || value[23:16] != seen[0][0] || value[31:24] != seen[0][1])
+           port_drops[1], port_repeats[1], port_drops[0], port_repeats[0], value);
+  if (value[7:0] != port_drops[1] || value[15:8] != port_repeats[1]
+      || value[23:16] != port_drops[0] || value[31:24] != port_repeats[0])
     fail_step($sformatf("DROP_REPEAT %h does not match the drops and repeats seen at the transmitters", value));
+endtask
+
+// Drift in words of one direction since a time, receive words less transmit words
+function automatic real drift_words(input int port, input realtime since);
+  realtime receive_period;
+
+  receive_period = clock_period[1 + (port == 0 ? 4 : 0)];
+  return ($realtime - since) * (1.0 / receive_period - 1.0 / clock_period[9 + port]);
+endfunction
+
+// A set starts one to three words above the low mark and the level moves by
+// up to two words, so the first repeat comes after -1 to 5 words of drift and
+// the first drop after 15 to 21. Each later one follows 16 words on, and a
+// decision waits up to 1.5 words of drift for its skip group.
+task automatic check_drift_count(input int port, input real drift, input int count, input string what);
+  real first_low;
+  real first_high;
+  int  least;
+  int  most;
+
+  first_low  = (what == "drops") ? 15.0 : -1.0;
+  first_high = first_low + 6.0 + 1.5;
+  least = (drift > first_high) ? int'($floor((drift - first_high) / 16.0)) + 1 : 0;
+  most  = (drift > first_low) ? int'($floor((drift - first_low) / 16.0)) + 1 : 0;
+  $display("port %s: %0.2f words of drift, %0d %s, %0d to %0d expected",
+           port == 0 ? "A" : "B", drift, count, what, least, most);
+  if (count < least || count > most)
+    fail_step($sformatf("port %s: %0d %s for %0.2f words of drift, expected %0d to %0d",
+                       port == 0 ? "A" : "B", count, what, drift, least, most));
 endtask
 
 // ============================================================================
@@ -331,9 +338,10 @@ task automatic run_workload();
 
   // Without a clock offset no skip is dropped or repeated
   check_drop_repeat();
-  for (int j = 0; j < LANES; j++)
-    if (tx_drops[j] != 0 || tx_repeats[j] != 0)
-      fail_step($sformatf("lane %0d: %0d drops and %0d repeats with no clock offset", j, tx_drops[j], tx_repeats[j]));
+  for (int port = 0; port < 2; port++)
+    if (port_drops[port] != 0 || port_repeats[port] != 0)
+      fail_step($sformatf("port %s: %0d drops and %0d repeats with no clock offset",
+                         port == 0 ? "A" : "B", port_drops[port], port_repeats[port]));
   check_lane_stats(8'hFF, TRANSMIT_ASYM);
 endtask
 
@@ -350,6 +358,9 @@ task automatic run_symmetric();
   rx_skew[3]      = rx_skew[2] + 6;
   rx_force_off[3] = 1'b0;
   settle(8'b1000_0000, 4000.0, "late lane 3 joined");
+  if (port_repeats[1] < 1 || port_repeats[1] > 2 || port_drops[1] != 0)
+    fail_step($sformatf("down set: %0d repeats and %0d drops for lane 3 joining 6 words behind, expected 1 or 2 repeats",
+                       port_repeats[1], port_drops[1]));
   wait_ns(600.0);
 
   // Swap the sources within each set at one codeword boundary
@@ -372,16 +383,27 @@ task automatic run_symmetric();
   check_lane_stats(8'hFF, TRANSMIT_SYM);
 endtask
 
+// Lane 3 runs a codeword ahead of lane 2, with skip groups every few
+// codewords, so targets are often followed by skips
 task automatic run_reversal();
+  logic [31:0] value;
+  realtime     deadline;
+
   power_on_reset();
   configure(1'b0);
   wait_synced(TRANSMIT_SYM, 4000.0, "set start");
   wait_ns(300.0);
 
-  // Symmetric to asymmetric: lane 2 stops receiving, lane 6 starts
+  // Symmetric to asymmetric, lane 2 reset while it drains. Lane 6 may cut
+  // the codeword short with filler, never send a word that lane 2 did not
+  // receive.
   disturb(8'b0100_0000);
+  tx_cut_check[6] = 1'b1;
   reg_write(ADDR_CTRL, 32'h3);
-  wait_config(1'b1, 6000.0, "reversal to asymmetric");
+  wait_ns($urandom_range(15));
+  pulse_reset("2", rx_reset_ns);
+  wait_config(1'b1, 6000.0, "reversal to asymmetric with lane 2 reset in the drain");
+  tx_cut_check[6] = 1'b0;
   set_sources(1'b1);
   wait_synced(TRANSMIT_ASYM, 4000.0, "after reversal to asymmetric");
   tx_disturbed[6] = 1'b0;
@@ -397,21 +419,56 @@ task automatic run_reversal();
   wait_ns(400.0);
   check_lane_stats(8'b1011_1011, 8'b1000_0011);
 
+  // Lane 2 regains lock after a receive reset, and the request comes before
+  // it has joined: joins are held off by ENABLE until the request. Lane 6
+  // never forwards lane 2 again, and its release allows own idle codewords.
+  disturb_receiver(8'b0100_0000);
+  reg_write(ADDR_CTRL, 32'h0);
+  tx_no_forward[6] = 1'b1;
+  pulse_reset("2", rx_reset_ns);
+  deadline = $realtime + 4000.0;
+  do
+    reg_read(ADDR_STATUS, value);
+  while (value[8 + 2] !== 1'b1 && $realtime < deadline);
+  if (value[8 + 2] !== 1'b1)
+    fail_step($sformatf("STATUS %h: lane 2 without lock 4000 ns after its receive reset", value));
+  tx_want_filler[6] = 1'b0;
+  reg_write(ADDR_CTRL, 32'h3);
+  wait_config(1'b1, 6000.0, "reversal requested before lane 2 joined");
+  reg_read(ADDR_STATUS, value);
+  if (value[2] !== 1'b0)
+    fail_step($sformatf("STATUS %h: FAIL set by a reversal requested before lane 2 joined", value));
+  tx_no_forward[6] = 1'b0;
+  set_sources(1'b1);
+  wait_synced(TRANSMIT_ASYM, 4000.0, "after a reversal requested before lane 2 joined");
+  tx_disturbed[6] = 1'b0;
+  wait_ns(300.0);
+
+  // And back
+  disturb(8'b0000_0100);
+  reg_write(ADDR_CTRL, 32'h1);
+  wait_config(1'b0, 6000.0, "second reversal to symmetric");
+  set_sources(1'b0);
+  wait_synced(TRANSMIT_SYM, 4000.0, "after the second reversal to symmetric");
+  tx_disturbed[2] = 1'b0;
+  wait_ns(300.0);
+
   // The request comes while lane 2 has no lock, and lane 2 locks
   // during the drain. The reversal completes and lane 2 never joins.
   disturb_receiver(8'b0100_0000);
   rx_garbage[2] = 1'b1;
   wait_ns(300.0);
-  tx_no_forward[6] = 1'b1;
+  tx_no_forward[6]  = 1'b1;
+  tx_want_filler[6] = 1'b0;
   reg_write(ADDR_CTRL, 32'h3);
   rx_garbage[2] = 1'b0;
   wait_config(1'b1, 6000.0, "reversal with lane 2 locking during the drain");
   tx_no_forward[6] = 1'b0;
   set_sources(1'b1);
   wait_synced(TRANSMIT_ASYM, 4000.0, "after a reversal requested while lane 2 had no lock");
-  tx_disturbed[6]   = 1'b0;
-  tx_want_filler[6] = 1'b0;
+  tx_disturbed[6] = 1'b0;
   wait_ns(300.0);
+  check_drop_repeat();
 endtask
 
 task automatic run_skew();
@@ -429,12 +486,35 @@ task automatic run_skew();
   check_lane_stats(8'hFF, TRANSMIT_ASYM);
 endtask
 
+// A fast receive clock gives drops only and a fast transmit clock repeats only
 task automatic run_ppm();
+  realtime start;
+  bit      fast_receive;
+
+  fast_receive = rx_ppm[DOWN] > 0.0;
   power_on_reset();
   configure(1'b1);
   wait_synced(TRANSMIT_ASYM, 4000.0, "set start");
+  start = $realtime;
   wait_ns(ppm_ns);
   check_drop_repeat();
+  for (int port = 0; port < 2; port++) begin
+    real drift;
+
+    drift = drift_words(port, start);
+    if (fast_receive) begin
+      check_drift_count(port, drift, port_drops[port], "drops");
+      if (port_repeats[port] != 0)
+        fail_step($sformatf("port %s: %0d repeats with a fast receive clock", port == 0 ? "A" : "B", port_repeats[port]));
+    end else begin
+      check_drift_count(port, -drift, port_repeats[port], "repeats");
+      if (port_drops[port] != 0)
+        fail_step($sformatf("port %s: %0d drops with a fast transmit clock", port == 0 ? "A" : "B", port_drops[port]));
+      if (port_first_repeat[port] < 0.0 || $realtime - port_first_repeat[port] < 200 * CW_WORDS * 1.6)
+        fail_step($sformatf("port %s: run ended less than 200 codewords after the first repeat (at %0.1f ns)",
+                           port == 0 ? "A" : "B", port_first_repeat[port]));
+    end
+  end
   check_lane_stats(8'hFF, TRANSMIT_ASYM);
 endtask
 
@@ -791,6 +871,37 @@ task automatic run_join_late();
   wait_synced(TRANSMIT_SYM, 4000.0, "set start");
   wait_ns(200.0);
 
+  // Lane 6 never locks: the time-out sets FAIL with the asymmetric
+  // configuration in force, and the reversal back, written at once, feeds
+  // lane 6 from lane 2 again
+  reg_write(ADDR_LOCK_TIMEOUT, 32'd8);
+  rx_garbage[6] = 1'b1;
+  disturb(8'b0100_0000);
+  reg_write(ADDR_CTRL, 32'h3);
+  deadline = $realtime + 6000.0;
+  forever begin
+    reg_read(ADDR_STATUS, value);
+    if (value[2] === 1'b1 && value[1] === 1'b0)
+      break;
+    if ($realtime > deadline) begin
+      fail_step($sformatf("STATUS %h: FAIL not set by the lock time-out on lane 6", value));
+      break;
+    end
+  end
+  if (value[0] !== 1'b1 || lane_dir !== TRANSMIT_ASYM)
+    fail_step($sformatf("STATUS %h, lane_dir %b: asymmetric configuration not in force after the time-out",
+                       value, lane_dir));
+  reg_write(ADDR_CTRL, 32'h1);
+  wait_config(1'b0, 8000.0, "reversal back after the time-out on lane 6");
+  rx_garbage[6] = 1'b0;
+  reg_read(ADDR_STATUS, value);
+  if (value[2] !== 1'b0)
+    fail_step($sformatf("STATUS %h: FAIL not cleared by the reversal back", value));
+  set_sources(1'b0);
+  settle(TRANSMIT_SYM, 4000.0, "lane 6 fed from lane 2 after the reversal back");
+  reg_write(ADDR_LOCK_TIMEOUT, 32'd1024);
+  wait_ns(300.0);
+
   rx_late_ns[6] = 900;
   rx_skew[6]    = rx_skew[4] + 40;
   disturb(8'b0100_0000);
@@ -881,8 +992,7 @@ initial begin
     tx_want_filler[j] = 1'b0;
     tx_no_forward[j]  = 1'b0;
     tx_quiet_run[j]  = 0;
-    tx_drops[j]      = 0;
-    tx_repeats[j]    = 0;
+    tx_cut_check[j]  = 1'b0;
     tx_forwarded[j]  = 0;
     tx_receive_run[j] = 0;
   end
@@ -905,15 +1015,37 @@ initial begin
         rx_skew[i]    = $urandom_range(40);
       end
     end
-    "ppm_plus", "ppm_minus": begin
-      rx_ppm[DOWN]    = (test_name == "ppm_plus") ? 300.0 : -300.0;
-      rx_ppm[UP]      = rx_ppm[DOWN];
-      tx_ppm[0]       = -rx_ppm[DOWN];
-      tx_ppm[1]       = -rx_ppm[DOWN];
-      skip_spacing_lo = 8;
-      skip_spacing_hi = 126;
+    // 26 words of drift give exactly one drop, with a skip group at most
+    // 16 codewords after the level passes the high mark
+    "ppm_plus": begin
+      rx_ppm[DOWN]    = 300.0;
+      rx_ppm[UP]      = 300.0;
+      tx_ppm[0]       = -300.0;
+      tx_ppm[1]       = -300.0;
+      skip_spacing_lo = 6;
+      skip_spacing_hi = 14;
+      ppm_ns          = 69500.0;
     end
-    "reset_all", "reset_alone", "reset_min", "lockloss", "join_late", "reversal": begin
+
+    // One word of drift for every 104-codeword skip spacing, and 11 words
+    // in all give exactly one repeat
+    "ppm_minus": begin
+      rx_ppm[DOWN]    = -300.0;
+      rx_ppm[UP]      = -300.0;
+      tx_ppm[0]       = 300.0;
+      tx_ppm[1]       = 300.0;
+      skip_spacing_lo = 102;
+      skip_spacing_hi = 102;
+      ppm_ns          = 29500.0;
+    end
+    "reversal": begin
+      idle_percent    = 10;
+      skip_spacing_lo = 2;
+      skip_spacing_hi = 4;
+      rx_skew[2]      = 16;
+      rx_late_ns[2]   = 20 + 26;
+    end
+    "reset_all", "reset_alone", "reset_min", "lockloss", "join_late": begin
       idle_percent = 10;
     end
     default: ;
