@@ -136,8 +136,9 @@ The die width is then 2 x (4 + partition width) + spine width, rounded up to
 Partitions ``u_lane0`` to ``u_lane3`` are placed at 4 um from the west edge in
 R0, and ``u_lane4`` to ``u_lane7`` at 4 um from the east edge in MY, so the
 PHY edge of every partition faces the die edge. Each SRAM is centred on its
-partition's height (on the row grid) with its pin edge toward the spine
-centre. The SRAM's pins are on its left edge, so port A's SRAMs are placed in
+partition's height with its pin edge toward the spine centre, on a 2.16 um
+grid that holds both the rows and the M4 tracks of its pins, since the router
+finds no access point on a pin off its track. The SRAM's pins are on its left edge, so port A's SRAMs are placed in
 MY and port B's in R0. The SRAM of lane ``i`` is the wrapper ``u_sram<i>``.
 
 Rows narrower than 14 um get no well tap, so the tap step drops them. No cell

@@ -389,8 +389,10 @@ def retimer_plan(summary, lane):
     srams = []
     blockages = []
     for part in lanes:
+        # The grid holds both the rows and the M4 tracks of the pins, which
+        # the router cannot reach off track.
         centre_y = part["y"] + lane_h / 2
-        y = snap(centre_y - sram_h / 2, ROW_HEIGHT)
+        y = snap(centre_y - sram_h / 2, lcm_step(ROW_HEIGHT, M4_PITCH))
         if part["index"] < 4:
             x = snap(part["x"] + lane_w + SRAM_GAP, SITE_WIDTH, "up")
             orient = "MY"
