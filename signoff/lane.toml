@@ -80,3 +80,33 @@ input_ns  = [0.0, 0.470]
 output_ns = [0.0, 0.470]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 10.0
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["rx_rst_n"]
+to     = ["u_rx_rst_sync.stage1", "u_rx_rst_sync.stage2"]
+reason = "asynchronous receive reset, asserted at once and released through the two-flop synchronizer in rx_clk"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_rx_fifo.wr_code", "u_rx_fifo.rd_code", "u_tx_fifo.wr_code", "u_tx_fifo.rd_code"]
+gated_by = ["u_dir_ctl.rx_path_rst_n", "u_dir_ctl.tx_path_rst_n",
+            "u_rx_fifo.wr_request", "u_rx_fifo.rd_request", "u_tx_fifo.wr_request", "u_tx_fifo.rd_request",
+            "u_rx_fifo.u_rd_state_sync.stage2", "u_rx_fifo.u_wr_state_sync.stage2",
+            "u_tx_fifo.u_rd_state_sync.stage2", "u_tx_fifo.u_wr_state_sync.stage2"]
+reason   = "FIFO pointers in a cyclic Gray code, one bit changing per step, each bit into its own two-flop stage; the stages are cleared while their side holds in the reset handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_dir_ctl.transmit", "u_framer.bad_toggle", "u_framer.locked", "u_tx_out.forwarding", "u_tx_out.underflow_toggle",
+          "u_rx_fifo.rd_ack", "u_rx_fifo.rd_request", "u_rx_fifo.wr_ack", "u_rx_fifo.wr_request",
+          "u_tx_fifo.rd_ack", "u_tx_fifo.rd_request", "u_tx_fifo.wr_ack", "u_tx_fifo.wr_request"]
+reason = "single-bit levels, event toggles and the FIFO reset handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_rx_fifo.entries", "u_tx_fifo.entries"]
+reason = "FIFO words, read only from a slot that the synchronized Gray write pointer shows as written and stable"
