@@ -58,7 +58,7 @@ endef
 # Lane
 # ----------------------------------------------------------------------------
 LANE_FLOORPLAN_INPUTS = $(LANE_NETLIST) $(LANE_SDC) flow/lane/config.mk \
-	$(FLOW_DATA)/lane.tcl $(FLOW_DATA)/lane.mk tools/flow.mk \
+	$(FLOW_DATA)/lane.tcl $(FLOW_DATA)/lane.mk tools/flow.mk tools/router_settings.tcl \
 	flow/scripts/tapcell.tcl flow/scripts/lane_pdn.tcl flow/scripts/scan_swap.tcl \
 	flow/scripts/floorplan_done.tcl
 LANE_PLACE_INPUTS = $(FLOW_BUILD)/lane/floorplan.hash flow/scripts/pins.tcl \
@@ -109,7 +109,7 @@ picture-lane: place-lane
 # Retimer
 # ----------------------------------------------------------------------------
 TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(TOP_SDC) flow/retimer/config.mk \
-	$(FLOW_DATA)/retimer.tcl $(FLOW_DATA)/retimer.mk tools/flow.mk $(FLOW_BUILD)/lane/views.hash \
+	$(FLOW_DATA)/retimer.tcl $(FLOW_DATA)/retimer.mk tools/flow.mk tools/router_settings.tcl $(FLOW_BUILD)/lane/views.hash \
 	flow/scripts/macro_place.tcl flow/scripts/tapcell.tcl flow/scripts/retimer_pdn.tcl \
 	flow/scripts/scan_swap.tcl flow/scripts/floorplan_done.tcl
 TOP_PLACE_INPUTS = $(FLOW_BUILD)/retimer/floorplan.hash flow/scripts/pins.tcl \

@@ -6,6 +6,11 @@
 # that the tree is routed on have about 20, so the estimate is taken from M5.
 set_wire_rc -clock -layer M5
 
+# Settings of the router that are kept in the database
+if { [info exists ::env(ROUTER_SETTINGS)] } {
+  source $::env(ROUTER_SETTINGS)
+}
+
 # Roots on the partition's own ports
 foreach clock [all_clocks] {
   set sources [get_property $clock sources]

@@ -10,6 +10,11 @@ set gate_width [[$db findMaster ICGx2_ASAP7_75t_L] getWidth]
 # that the tree is routed on have about 20, so the estimate is taken from M5.
 set_wire_rc -clock -layer M5
 
+# Settings of the router that are kept in the database
+if { [info exists ::env(ROUTER_SETTINGS)] } {
+  source $::env(ROUTER_SETTINGS)
+}
+
 proc centre_y { inst } {
   set box [$inst getBBox]
   return [expr { ([$box yMin] + [$box yMax]) / 2 }]
@@ -138,36 +143,27 @@ foreach iterm $free_sinks {
 # Transmit clocks
 # ----------------------------------------------------------------------------
 # One buffer beside each tx_clk pin drives the four partition pins of its
-# port straight, which keeps them within the 60 ps from the die pin. The
-# tx_port registers get their own buffer there and a tree of their own.
-set tx_nets {}
+# port and the few tx_port registers straight, which keeps the partitions
+# within the 60 ps from the die pin. The registers must not be clocked after
+# the partitions, because the shift-mode PHY budgets count from their mean
+# arrival.
 foreach port {tx_clk_a tx_clk_b} {
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
   set box [$bterm getBBox]
   set x [expr { max([$core xMin], min([$core xMax], [$box xMin])) }]
   set x [expr { $x < $spine_x ? $x + [ord::microns_to_dbu 1.0] : $x - [ord::microns_to_dbu 1.0] }]
-  set y [$box yMin]
-  set registers {}
+  set loads {}
   foreach iterm [$net getITerms] {
-    if { ![[[$iterm getInst] getMaster] isBlock] } {
-      lappend registers $iterm
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
     }
   }
-  set partitions [trunk_buffer ${port}_root $x $y $net ${port}_partitions]
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && [[$iterm getInst] getName] ne "${port}_root" } {
-      $iterm disconnect
-      $iterm connect $partitions
-    }
-  }
-  set local [trunk_buffer ${port}_local $x [expr { $y + [ord::microns_to_dbu 1.0] }] $partitions ${port}_local]
-  set ::trunk_nets [lrange $::trunk_nets 0 end-1]
-  foreach iterm $registers {
+  set partitions [trunk_buffer ${port}_root $x [$box yMin] $net ${port}_partitions]
+  foreach iterm $loads {
     $iterm disconnect
-    $iterm connect $local
+    $iterm connect $partitions
   }
-  lappend tx_nets [$local getName]
 }
 
 # Double width and spacing on the trunks
@@ -185,6 +181,6 @@ set tree_nets [list [$free getName]]
 foreach region [lsort [dict keys $gates]] {
   lappend tree_nets [[[[dict get $gates $region] findITerm GCLK] getNet] getName]
 }
-lappend tree_nets {*}$tx_nets [[[$block findBTerm hclk] getNet] getName]
+lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $tree_nets]]
 puts "trees on: $tree_nets"
