@@ -491,8 +491,11 @@ given below. Where the order is free, the testbench accepts either outcome.
        ``BRIDGE[0]`` is 0, including the first cycle after the reset ends
      - ERROR. ``ID`` and ``BRIDGE`` answer normally.
    * - Core access in flight when ``core_rst_n`` is asserted
-     - ERROR. Whether a write took effect is free, and core reset clears the
-       register anyway.
+     - ERROR if the response ends more than 4 ``hclk`` cycles after the
+       assertion, the time in which ``BRIDGE[0]`` falls (section 5.1). A
+       response that ends sooner can be OKAY, and only for an access that
+       core completed before its reset. Whether a write took effect is free,
+       and core reset clears the register anyway.
    * - Core access in flight when ``hresetn`` is asserted
      - The access is abandoned. Whether a write took effect is free. The
        first access after ``hresetn`` is answered for itself alone.

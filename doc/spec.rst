@@ -121,7 +121,11 @@ on, and no port accepts a transfer while the logic behind it is in reset.
    Every lane crossing holds, so the receive side of each lane drops its
    words and every transmitter sends its own idle codewords (section 4.4).
    The register slave answers every core register access with ERROR, and
-   ``BRIDGE`` reads 0, until the bridge has recovered. After release the
+   ``BRIDGE`` reads 0, until the bridge has recovered. The core side of the
+   bridge gives no acknowledge while it is in reset, and the hclk side
+   refuses one from the moment it sees the core reset state. An access in
+   flight therefore ends in ERROR unless it ends within the time given in
+   the Laramie-RTM interface specification, section 6. After release the
    configuration is symmetric and no set runs until ``CTRL.ENABLE`` is
    written to 1.
 

@@ -135,7 +135,7 @@ module ahb_regs
           bus_state <= bridge_ready ? BUS_WAIT : BUS_ERROR;
         end
         BUS_WAIT: begin
-          if (done) begin
+          if (done && bridge_ready) begin
             bus_state <= BUS_IDLE;
           end else if (!bridge_ready) begin
             bus_state <= BUS_ERROR;
@@ -172,8 +172,8 @@ module ahb_regs
           hresp     <= !bridge_ready;
         end
         BUS_WAIT: begin
-          hreadyout_q <= done;
-          hresp     <= !done && !bridge_ready;
+          hreadyout_q <= done && bridge_ready;
+          hresp     <= !bridge_ready;
         end
         BUS_ERROR: begin
           hreadyout_q <= 1'b1;
@@ -215,7 +215,7 @@ module ahb_regs
   always_ff @(posedge hclk) begin
     if (!hrst_n) begin
       hrdata <= 32'd0;
-    end else if (bus_state == BUS_WAIT && done) begin
+    end else if (bus_state == BUS_WAIT && done && bridge_ready) begin
       hrdata <= done_rdata;
     end else if (accept && is_local) begin
       hrdata <= local_value;

@@ -84,7 +84,10 @@ module reg_cdc (
     end
   end
 
-  assign bridge_ready = !hclk_hold;
+  // Ready falls straight from the synchronized core state, a cycle ahead of
+  // the hold, so that an acknowledge still crossing when core resets is
+  // refused and the access ends in ERROR.
+  assign bridge_ready = !hclk_hold && core_active_seen;
 
   always_ff @(posedge hclk) begin
     if (hclk_hold && core_hold_seen) begin
@@ -104,7 +107,7 @@ module reg_cdc (
   end
 
   always_ff @(posedge hclk) begin
-    if (!hrst_n || hclk_hold) begin
+    if (!hrst_n || !bridge_ready) begin
       waiting <= 1'b0;
       done    <= 1'b0;
     end else if (start) begin
@@ -191,10 +194,12 @@ module reg_cdc (
     end
   end
 
+  // The hold is only registered at the first edge of a core reset, so the
+  // reset itself stops an acknowledge on that edge.
   always_ff @(posedge clk) begin
     if (core_hold && hclk_hold_seen) begin
       ack_toggle <= 1'b0;
-    end else if (core_state == CORE_REPLY && !core_hold) begin
+    end else if (core_state == CORE_REPLY && rst_n && !core_hold) begin
       ack_toggle <= !ack_toggle;
     end
   end
