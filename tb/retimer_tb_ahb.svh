@@ -121,7 +121,7 @@ task automatic ahb_no_transfer(input logic [1:0] kind);
 endtask
 
 // ============================================================================
-// Register helpers
+// Register access tasks
 // ============================================================================
 task automatic reg_write(input logic [7:0] address, input logic [31:0] value);
   logic [31:0] unused;
