@@ -150,8 +150,12 @@ All transmitting lanes of the destination port send their own idle codewords
 while the set is stopped, so the port phase is free. ``tx_port`` restarts
 its phase on the synchronized toggle, and ``cw_start`` rises four ``tx_clk``
 cycles after the phase is loaded. The idle codeword in progress is cut short
-on every lane of the port, and the next receiver sees one misplaced header
-on each lane before the set's first data. The first header reaches the
+on every lane of the port. A boundary of the old phase that falls in the
+three cycles before the restarted one is moved to the first cycle after the
+toggle is seen, when no transmit FIFO of the set can yet hold its header,
+so no codeword is ever longer than 16 words. The next receiver therefore
+sees one or two short idle codewords on each lane before the set's first
+data. The first header reaches the
 transmit FIFO three core cycles after the start and waits there for the
 restarted boundary. Every later header of the set follows at the word rate
 and meets a boundary of the same phase, and a lane that joins later keeps

@@ -108,7 +108,11 @@ named.
        boundary, against 1.6 ns in the latency budget.
      - high
      - The port's codeword phase is restarted at set start while all its
-       lanes send idle, and later joiners keep that phase (section 6).
+       lanes send idle, and later joiners keep that phase (section 6). A
+       boundary of the old phase due in the three cycles before the
+       restarted one is pulled in to the first cycle after the restart is
+       seen, because suppressing it lengthened the idle codeword to as much
+       as 19 words.
      - workload latency, join_late
    * - DR-13
      - The transmit FIFO filled from the 3-word start fill and left about

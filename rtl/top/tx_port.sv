@@ -61,7 +61,15 @@ module tx_port (
       end else begin
         phase <= phase + 4'd1;
       end
-      cw_start <= !restart_edge && (phase == 4'd15);
+
+      // A boundary due before the restarted one is pulled in to the next
+      // cycle, while the transmit FIFOs are still empty, so the codeword in
+      // progress is cut short and never runs past 16 words.
+      if (restart_edge) begin
+        cw_start <= (phase >= RESTART_PHASE);
+      end else begin
+        cw_start <= (phase == 4'd15);
+      end
     end
   end
 
