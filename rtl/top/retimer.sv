@@ -552,6 +552,7 @@ module retimer
     .tx_clk        (tx_clk_a),
     .tx_rst_n      (tx_rst_n_a),
     .test_mode     (test_mode),
+    .core_rst_n    (up_rst_n),
     .restart       (port_a_restart),
     .lane_tx_rst_n (port_a_tx_rst_n),
     .cw_start      (port_a_cw_start)
@@ -561,6 +562,7 @@ module retimer
     .tx_clk        (tx_clk_b),
     .tx_rst_n      (tx_rst_n_b),
     .test_mode     (test_mode),
+    .core_rst_n    (down_rst_n),
     .restart       (port_b_restart),
     .lane_tx_rst_n (port_b_tx_rst_n),
     .cw_start      (port_b_cw_start)

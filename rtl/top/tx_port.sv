@@ -7,6 +7,7 @@ module tx_port (
   input  logic test_mode,
 
   // core requests
+  input  logic core_rst_n,
   input  logic restart,
 
   // to the four lanes
@@ -20,6 +21,7 @@ module tx_port (
   localparam logic [3:0] RESTART_PHASE = 4'd13;
 
   logic       rst_n;
+  logic       core_ready;
   logic       restart_sync;
   logic       restart_seen;
   logic       restart_edge;
@@ -44,7 +46,19 @@ module tx_port (
     .q     (restart_sync)
   );
 
-  assign restart_edge = restart_sync ^ restart_seen;
+  // The core reset clears the toggle, and it is synchronized beside it so
+  // that it is seen no later than the toggle and the reset is not taken for
+  // a restart. The reference follows the toggle while the core is in reset.
+  cdc_sync #(
+    .WIDTH (1)
+  ) u_core_rst_sync (
+    .clk   (tx_clk),
+    .rst_n (rst_n),
+    .d     (core_rst_n),
+    .q     (core_ready)
+  );
+
+  assign restart_edge = core_ready && (restart_sync ^ restart_seen);
 
   // ---------------------------------------------------------------------------
   // Codeword phase
