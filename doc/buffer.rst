@@ -26,6 +26,9 @@ discontinuity (``rx_first`` on a payload word). When ``enable`` falls it
 completes the codeword in progress and stops before the next header. It
 stops at once when the lane loses lock, because no further header will come.
 ``stopped`` is high when ``enable`` is low and no codeword is being written.
+``header_lost`` is set when a payload word is dropped at a slot boundary or
+``rx_first`` comes on a payload word, and it is cleared by the next header
+written or by the loss of lock.
 
 For every header written, the writer reports its sequence number, type and
 slot to the reader, and it keeps one bit per slot that marks a skip
@@ -204,7 +207,12 @@ receive reset seen as lock loss, or the lane disabled). The rest of its
 codeword is filler, so its partner keeps its phase. A lane that the
 sequencer drains leaves at the first codeword boundary at which its fill is
 zero after its writer has stopped, so its last codeword is sent whole. A lane
-that regains lock rejoins as a new member. The set stops when no lane runs.
+whose writer reports ``header_lost`` leaves in the same way, at the first
+codeword boundary at which its fill is zero, and then rejoins as a member
+that is not running. A lane that receives words without headers while its
+framer still holds lock (up to four codewords) therefore does not stall the
+set. A lane that regains lock rejoins as a new member. The set stops when no
+lane runs.
 
 6.7 Transition sequence
 -----------------------

@@ -6,7 +6,8 @@ The plan was reviewed against the requirements before design work, and its
 faults were fixed in the plan. The table below keeps each failing case, its
 severity, the fix and the test or run that covers it. Rows DR-1 to DR-11 come
 from the first review of the plan and DR-12 to DR-17 from the second. Rows
-from DR-18 on were found while the specification was written. Section numbers
+DR-18 to DR-22 were found while the specification was written, and DR-23 in
+simulation of the RTL. Section numbers
 refer to the Laramie-RTM specification unless the interface specification is
 named.
 
@@ -192,3 +193,14 @@ named.
      - A word that is not a header is never written at a codeword boundary.
        It is dropped and counted as an alignment error (section 4.2).
      - lockloss (slipped word both ways)
+   * - DR-23
+     - A running lane that receives words without headers keeps lock for
+       up to four codewords. Its writer drops every payload word at the
+       slot boundary, its fill stays at zero, and the whole set stops
+       reading until the lock is lost, so every transmitter of the set
+       sends its own idle codewords for two codewords.
+     - high
+     - The writer reports the lost header, and the lane leaves its set at
+       the first boundary at which its fill is zero, as a drained lane
+       does. Its partner sends filler until it rejoins (section 6.6).
+     - lockloss (lane 4 on garbage), reversal (lane 2 without lock)

@@ -33,6 +33,7 @@ module ebuf_read
   input  logic [7:0]                  hdr_type,
   input  logic [15:0]                 hdr_slot,
   input  logic [31:0]                 slot_skip,
+  input  logic [3:0]                  header_lost,
   output logic [11:0]                 read_slot,
   output logic [3:0]                  read_hold,
 
@@ -196,7 +197,7 @@ module ebuf_read
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      leave_now[k] = running[k] && (!member[k] || (decide && drain[k] && empty_q[k]));
+      leave_now[k] = running[k] && (!member[k] || (decide && (drain[k] || header_lost[k]) && empty_q[k]));
       join_now[k]  = decide && waiting[k] && member[k] && !drain[k] && join_ok_q[k];
       fed_next[k]  = decide ? tx_active[k] && !tx_release[k] : fed[k] && tx_active[k];
       credit_ok[k] = !fed_next[k] || (avail[k] != 5'd0);
@@ -453,6 +454,25 @@ module ebuf_read
     end
   end
 
+  // Skip places come from the running lanes whose header at the slot is
+  // written. A lane that is about to leave empty has none there, and its
+  // table still holds the codeword of the previous lap.
+  logic skip_here;
+  logic skip_after;
+
+  always_comb begin
+    skip_here  = 1'b0;
+    skip_after = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (running[k] && (fill[k] != 8'd0) && (fill[k] <= FILL_LIMIT)) begin
+        skip_here = skip_here || skip_table[k][lane_ptr[k][6:4]];
+      end
+      if (running[k] && (fill[k] > 8'd16) && (fill[k] <= FILL_LIMIT)) begin
+        skip_after = skip_after || skip_table[k][3'(lane_ptr[k][6:4] + 3'd1)];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       readable_q   <= '0;
@@ -486,8 +506,8 @@ module ebuf_read
       end
       below_q     <= below_lane_q != 4'd0;
       above_q     <= above_lane_q == 4'hF;
-      skip_q      <= skip_table[ref_run_q][lane_ptr[ref_run_q][6:4]];
-      skip_next_q <= skip_table[ref_run_q][3'(lane_ptr[ref_run_q][6:4] + 3'd1)];
+      skip_q      <= skip_here;
+      skip_next_q <= skip_after;
     end
   end
 

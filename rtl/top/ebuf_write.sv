@@ -11,6 +11,7 @@ module ebuf_write
   input  logic                      enable,
   input  logic                      locked,
   output logic                      stopped,
+  output logic                      header_lost,
 
   // lane receive words
   input  logic [WORD_BITS-1:0]      rx_data,
@@ -99,6 +100,18 @@ module ebuf_write
 
   assign wr_ptr  = pointer;
   assign stopped = !enable && !writing;
+
+  // A broken codeword is reported until the next header, so the reader can
+  // let the lane go at its boundary instead of waiting for a lock loss.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !locked) begin
+      header_lost <= 1'b0;
+    end else if (accept && rx_hdr) begin
+      header_lost <= 1'b0;
+    end else if (stray || (rx_valid && rx_first && !rx_hdr && writing)) begin
+      header_lost <= 1'b1;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Header table and events

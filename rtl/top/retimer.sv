@@ -88,6 +88,7 @@ module retimer
   // Buffer writers and SRAMs
   logic [7:0]             write_enable;
   logic [7:0]             write_stopped;
+  logic [7:0]             header_lost;
   logic [7:0]             sram_wr_en;
   logic [7:0][6:0]        sram_wr_addr;
   logic [7:0][63:0]       sram_wr_data;
@@ -577,6 +578,7 @@ module retimer
     .enable      (write_enable[0]),
     .locked      (lane_locked[0]),
     .stopped     (write_stopped[0]),
+    .header_lost (header_lost[0]),
     .rx_data     (lane_rx_data[0]),
     .rx_hdr      (lane_rx_hdr[0]),
     .rx_valid    (lane_rx_valid[0]),
@@ -603,6 +605,7 @@ module retimer
     .enable      (write_enable[1]),
     .locked      (lane_locked[1]),
     .stopped     (write_stopped[1]),
+    .header_lost (header_lost[1]),
     .rx_data     (lane_rx_data[1]),
     .rx_hdr      (lane_rx_hdr[1]),
     .rx_valid    (lane_rx_valid[1]),
@@ -629,6 +632,7 @@ module retimer
     .enable      (write_enable[2]),
     .locked      (lane_locked[2]),
     .stopped     (write_stopped[2]),
+    .header_lost (header_lost[2]),
     .rx_data     (lane_rx_data[2]),
     .rx_hdr      (lane_rx_hdr[2]),
     .rx_valid    (lane_rx_valid[2]),
@@ -655,6 +659,7 @@ module retimer
     .enable      (write_enable[3]),
     .locked      (lane_locked[3]),
     .stopped     (write_stopped[3]),
+    .header_lost (header_lost[3]),
     .rx_data     (lane_rx_data[3]),
     .rx_hdr      (lane_rx_hdr[3]),
     .rx_valid    (lane_rx_valid[3]),
@@ -681,6 +686,7 @@ module retimer
     .enable      (write_enable[4]),
     .locked      (lane_locked[4]),
     .stopped     (write_stopped[4]),
+    .header_lost (header_lost[4]),
     .rx_data     (lane_rx_data[4]),
     .rx_hdr      (lane_rx_hdr[4]),
     .rx_valid    (lane_rx_valid[4]),
@@ -707,6 +713,7 @@ module retimer
     .enable      (write_enable[5]),
     .locked      (lane_locked[5]),
     .stopped     (write_stopped[5]),
+    .header_lost (header_lost[5]),
     .rx_data     (lane_rx_data[5]),
     .rx_hdr      (lane_rx_hdr[5]),
     .rx_valid    (lane_rx_valid[5]),
@@ -733,6 +740,7 @@ module retimer
     .enable      (write_enable[6]),
     .locked      (lane_locked[6]),
     .stopped     (write_stopped[6]),
+    .header_lost (header_lost[6]),
     .rx_data     (lane_rx_data[6]),
     .rx_hdr      (lane_rx_hdr[6]),
     .rx_valid    (lane_rx_valid[6]),
@@ -759,6 +767,7 @@ module retimer
     .enable      (write_enable[7]),
     .locked      (lane_locked[7]),
     .stopped     (write_stopped[7]),
+    .header_lost (header_lost[7]),
     .rx_data     (lane_rx_data[7]),
     .rx_hdr      (lane_rx_hdr[7]),
     .rx_valid    (lane_rx_valid[7]),
@@ -890,6 +899,7 @@ module retimer
     .hdr_type      (down_hdr_type),
     .hdr_slot      (down_hdr_slot),
     .slot_skip     (down_slot_skip),
+    .header_lost   (header_lost[3:0]),
     .read_slot     (down_read_slot),
     .read_hold     (down_read_hold),
     .rd_en         (down_rd_en),
@@ -930,6 +940,7 @@ module retimer
     .hdr_type      (up_hdr_type),
     .hdr_slot      (up_hdr_slot),
     .slot_skip     (up_slot_skip),
+    .header_lost   (header_lost[7:4]),
     .read_slot     (up_read_slot),
     .read_hold     (up_read_hold),
     .rd_en         (up_rd_en),
