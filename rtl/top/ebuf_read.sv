@@ -195,17 +195,28 @@ module ebuf_read
 
   assign decide = set_run && at_boundary && settled && !hold;
 
+  // joins wait for CTRL.ENABLE, running lanes do not
+  logic enable_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_q <= 1'b0;
+    end else begin
+      enable_q <= enable;
+    end
+  end
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       leave_now[k] = running[k] && (!member[k] || (decide && (drain[k] || header_lost[k]) && empty_q[k]));
-      join_now[k]  = decide && waiting[k] && member[k] && !drain[k] && join_ok_q[k];
+      join_now[k]  = decide && waiting[k] && member[k] && !drain[k] && join_ok_q[k] && enable_q;
       fed_next[k]  = decide ? tx_active[k] && !tx_release[k] : fed[k] && tx_active[k];
       credit_ok[k] = !fed_next[k] || (avail[k] != 5'd0);
     end
   end
 
   assign run_next     = (running & ~leave_now) | join_now;
-  assign lanes_behind = waiting & member & ~join_ok_q;
+  assign lanes_behind = waiting & member & ~join_ok_q & {4{enable_q}};
 
   assign first_of_group = skip_q && !last_skip;
   assign repeat_now     = decide && first_of_group && ((marks_on && below_q) || (lanes_behind != 4'd0));

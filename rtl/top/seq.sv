@@ -118,7 +118,9 @@ module seq
   assign drained = {drained_up, drained_down};
   assign fed     = {fed_down, fed_up};
 
-  assign active_rx = receivers & enabled & lane_ready & lane_locked & {8{enable_q}};
+  // CTRL.ENABLE only holds back starts and joins, which the readers gate, so
+  // a running set runs on while it is 0.
+  assign active_rx = receivers & enabled & lane_ready & lane_locked;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
