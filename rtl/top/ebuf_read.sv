@@ -112,6 +112,7 @@ module ebuf_read
 
   // registered flags
   logic [7:0] fill_q [4];
+  logic [7:0] fill_level_q [4];
   logic [3:0] readable_q;
   logic [3:0] empty_q;
   logic [3:0] join_ok_q;
@@ -124,6 +125,8 @@ module ebuf_read
   logic       skip_q;
   logic       skip_next_q;
   logic [1:0] ref_run_q;
+  logic [3:0] ref_base_q;
+  logic       ref_matched_q;
   logic       give_up_q;
 
   // read pipeline
@@ -139,6 +142,8 @@ module ebuf_read
   logic [7:0] lane_ptr [4];
   logic [7:0] fill [4];
   logic       at_boundary;
+  logic       last_word;
+  logic [2:0] read_base;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -147,7 +152,6 @@ module ebuf_read
     end
   end
 
-  assign at_boundary = (rptr[3:0] == 4'd0);
 
   // manual offsets are signed codeword steps from the set's first lane
   always_comb begin
@@ -171,11 +175,27 @@ module ebuf_read
     return index;
   endfunction
 
+  logic [3:0] member_q;
   logic [1:0] ref_member;
   logic [1:0] ref_lane;
+  logic       enable_q;
 
-  assign ref_member = lowest(member);
-  assign ref_lane   = set_run ? ref_run_q : ref_member;
+  // Membership comes from the sequencer's lock logic across the spine, so it
+  // is registered here with its lowest lane before any use. The measure's
+  // reference lane is registered once more, because it selects wide fields.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      member_q   <= '0;
+      ref_member <= '0;
+      ref_lane   <= '0;
+      enable_q   <= 1'b0;
+    end else begin
+      member_q   <= member;
+      ref_member <= lowest(member);
+      ref_lane   <= set_run ? ref_run_q : ref_member;
+      enable_q   <= enable;
+    end
+  end
 
   // ===========================================================================
   // Read step
@@ -191,32 +211,20 @@ module ebuf_read
   logic       repeat_now;
   logic       drop_now;
   logic       step;
-  logic       last_word;
 
   assign decide = set_run && at_boundary && settled && !hold;
 
-  // joins wait for CTRL.ENABLE, running lanes do not
-  logic enable_q;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      enable_q <= 1'b0;
-    end else begin
-      enable_q <= enable;
-    end
-  end
-
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      leave_now[k] = running[k] && (!member[k] || (decide && (drain[k] || header_lost[k]) && empty_q[k]));
-      join_now[k]  = decide && waiting[k] && member[k] && !drain[k] && join_ok_q[k] && enable_q;
+      leave_now[k] = running[k] && (!member_q[k] || (decide && (drain[k] || header_lost[k]) && empty_q[k]));
+      join_now[k]  = decide && waiting[k] && member_q[k] && !drain[k] && join_ok_q[k] && enable_q;
       fed_next[k]  = decide ? tx_active[k] && !tx_release[k] : fed[k] && tx_active[k];
-      credit_ok[k] = !fed_next[k] || (avail[k] != 5'd0);
+      credit_ok[k] = !fed_next[k] || (feed_q[k] ? (avail[k] > 5'd1) : (avail[k] != 5'd0));
     end
   end
 
   assign run_next     = (running & ~leave_now) | join_now;
-  assign lanes_behind = waiting & member & ~join_ok_q & {4{enable_q}};
+  assign lanes_behind = waiting & member_q & ~join_ok_q & {4{enable_q}};
 
   assign first_of_group = skip_q && !last_skip;
   assign repeat_now     = decide && first_of_group && ((marks_on && below_q) || (lanes_behind != 4'd0));
@@ -228,14 +236,12 @@ module ebuf_read
                 && ((readable_q | ~run_next) == 4'hF)
                 && (credit_ok == 4'hF);
 
-  assign last_word = (rptr[3:0] == 4'd15);
-
   // SRAM read pins: the address is flop based, the enable one gate deep
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       rd_en[k]                = step && run_next[k];
       rd_addr[7*k +: 7]       = lane_ptr[k][6:0];
-      read_slot[3*k +: 3]     = lane_ptr[k][6:4] - {2'd0, at_boundary};
+      read_slot[3*k +: 3]     = read_base + offset[k][2:0];
     end
   end
 
@@ -254,41 +260,74 @@ module ebuf_read
     for (int k = 0; k < 4; k++) begin
       prog_step[k] = prog[k] - prog[ref_member];
       if (offset_manual) begin
-        start_offset[k] = {prog_step[k][2], prog_step[k]};
+        start_offset[k]  = {prog_step[k][2], prog_step[k]};
+        start_fill_of[k] = write_ptr[k] - {match_slot[ref_member] + start_offset[k], 4'd0};
       end else begin
-        start_offset[k] = match_slot[k] - match_slot[ref_member];
+        start_offset[k]  = match_slot[k] - match_slot[ref_member];
+        start_fill_of[k] = write_ptr[k] - {match_slot[k], 4'd0};
       end
-      start_fill_of[k] = write_ptr[k] - {match_slot[ref_member] + start_offset[k], 4'd0};
+    end
+  end
+
+  // The reference lane's own fill is counted from its match in both modes,
+  // so the give-up test is formed per lane and only then selected.
+  logic [3:0] give_up_lane;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      give_up_lane[k] = (write_ptr[k] - {match_slot[k], 4'd0}) >= GIVE_UP_FILL;
     end
   end
 
   // start flags lag the match by one cycle, so only settled matches count
-  assign start_lanes = member & (match_ready | {4{offset_manual}}) & start_ok_q;
-  assign start_go    = !set_run && enable && armed && match_ready[ref_member] && member[ref_member]
-                       && start_ok_q[ref_member] && ((start_lanes == member) || give_up_q);
+  assign start_lanes = member_q & (match_ready | {4{offset_manual}}) & start_ok_q;
+  assign start_go    = !set_run && enable && armed && match_ready[ref_member] && member_q[ref_member]
+                       && start_ok_q[ref_member] && ((start_lanes == member_q) || give_up_q);
 
   // ===========================================================================
   // Main state
   // ===========================================================================
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      set_run   <= 1'b0;
-      rptr      <= '0;
-      running   <= '0;
-      waiting   <= '0;
-      fed       <= '0;
-      drained_q <= '0;
-      marks_on  <= 1'b0;
-      last_skip <= 1'b0;
-      repeating <= 1'b0;
-      settled   <= 1'b0;
-      restart_q <= 1'b0;
-      base_prog <= '0;
+      set_run     <= 1'b0;
+      rptr        <= '0;
+      at_boundary <= 1'b1;
+      last_word   <= 1'b0;
+      read_base   <= 3'd7;
+      running     <= '0;
+      waiting     <= '0;
+      fed         <= '0;
+      drained_q   <= '0;
+      marks_on    <= 1'b0;
+      last_skip   <= 1'b0;
+      repeating   <= 1'b0;
+      settled     <= 1'b0;
+      restart_q   <= 1'b0;
+      base_prog   <= '0;
       for (int k = 0; k < 4; k++) begin
         offset[k] <= '0;
       end
     end else begin
       settled <= !(step || drop_now || start_go);
+
+      // Word place flags of the next pointer, kept as flops because every
+      // read decision starts from them. The slot still being read is the
+      // one before the pointer's while it waits at a boundary.
+      if (start_go) begin
+        at_boundary <= 1'b1;
+        last_word   <= 1'b0;
+        read_base   <= match_slot[ref_member][2:0] - 3'd1;
+      end else if (drop_now) begin
+        read_base   <= read_base + 3'd1;
+      end else if (step) begin
+        at_boundary <= last_word;
+        last_word   <= !last_word && (rptr[3:0] == 4'd14);
+        if (at_boundary) begin
+          read_base <= read_base + 3'd1;
+        end else if (last_word && repeating) begin
+          read_base <= read_base - 3'd1;
+        end
+      end
 
       if (start_go) begin
         set_run   <= 1'b1;
@@ -307,7 +346,7 @@ module ebuf_read
       end else if (set_run) begin
         running <= run_next;
         fed     <= fed_next;
-        waiting <= waiting & member & ~join_now;
+        waiting <= waiting & member_q & ~join_now;
 
         if (run_next == 4'd0) begin
           set_run <= 1'b0;
@@ -335,12 +374,12 @@ module ebuf_read
 
         // offsets of joining lanes
         for (int k = 0; k < 4; k++) begin
-          if (member[k] && !running[k] && !waiting[k]) begin
+          if (member_q[k] && !running[k] && !waiting[k]) begin
             if (offset_manual) begin
               offset[k]  <= {join_step[k][2], join_step[k]};
               waiting[k] <= 1'b1;
-            end else if (armed && match_valid[k] && match_valid[ref_lane]) begin
-              offset[k]  <= match_slot[k] - match_slot[ref_lane] + offset[ref_lane];
+            end else if (armed && match_valid[k] && ref_matched_q) begin
+              offset[k]  <= match_slot[k] + ref_base_q;
               waiting[k] <= 1'b1;
             end
           end
@@ -374,6 +413,8 @@ module ebuf_read
   // ===========================================================================
   // Credits
   // ===========================================================================
+  // A step's credit leaves the count one cycle later, from feed_q, and the
+  // credit test allows for it, so the step is not on the counter's path.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
@@ -383,9 +424,9 @@ module ebuf_read
       for (int k = 0; k < 4; k++) begin
         if (!fed_next[k] && !fed[k]) begin
           avail[k] <= credits;
-        end else if (step && fed_next[k] && !tx_credit[k]) begin
+        end else if (feed_q[k] && !tx_credit[k]) begin
           avail[k] <= avail[k] - 5'd1;
-        end else if (!(step && fed_next[k]) && tx_credit[k] && (avail[k] != credits)) begin
+        end else if (!feed_q[k] && tx_credit[k] && (avail[k] != credits)) begin
           avail[k] <= avail[k] + 5'd1;
         end
       end
@@ -399,8 +440,8 @@ module ebuf_read
   logic       arm_wanted;
   logic       ref_data_hdr;
 
-  assign candidates   = set_run ? (member & ~running & ~waiting) : member;
-  assign arm_wanted   = !offset_manual && (set_run ? (candidates != 4'd0) : (enable && (member != 4'd0)));
+  assign candidates   = set_run ? (member_q & ~running & ~waiting) : member_q;
+  assign arm_wanted   = !offset_manual && (set_run ? (candidates != 4'd0) : (enable && (member_q != 4'd0)));
   assign ref_data_hdr = hdr_write[ref_lane] && (write_type[ref_lane] != TYPE_SKIP);
 
   always_ff @(posedge clk) begin
@@ -420,9 +461,9 @@ module ebuf_read
           armed  <= 1'b1;
           target <= write_seq[ref_lane] + TARGET_AHEAD;
         end
-      end else if (start_go || !arm_wanted || !member[ref_lane]
+      end else if (start_go || !arm_wanted || !member_q[ref_lane]
                    || (ref_data_hdr && (write_seq[ref_lane] == target + TARGET_AHEAD))
-                   || (set_run && ((candidates & ~match_valid) == 4'd0) && match_valid[ref_lane])) begin
+                   || (set_run && ((candidates & ~match_valid) == 4'd0) && ref_matched_q)) begin
         armed <= 1'b0;
       end else begin
         for (int k = 0; k < 4; k++) begin
@@ -444,10 +485,24 @@ module ebuf_read
   logic [7:0] high_mark;
   logic [7:0] level [4];
 
+  // Credits in use per lane are registered before their maximum, and the
+  // fill is delayed to match, because a step moves a word from one to the
+  // other and a skew between them reads as a level one word low.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 0; k < 4; k++) begin
+        used_lane[k] <= '0;
+      end
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        used_lane[k] <= fed[k] ? credits - avail[k] + {4'd0, feed_q[k]} : 5'd0;
+      end
+    end
+  end
+
   always_comb begin
     used_max = '0;
     for (int k = 0; k < 4; k++) begin
-      used_lane[k] = fed[k] ? credits - avail[k] : 5'd0;
       if (used_lane[k] > used_max) begin
         used_max = used_lane[k];
       end
@@ -461,7 +516,7 @@ module ebuf_read
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      level[k] = fill_q[k] + {3'd0, used_q};
+      level[k] = fill_level_q[k] + {3'd0, used_q};
     end
   end
 
@@ -486,28 +541,34 @@ module ebuf_read
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      readable_q   <= '0;
-      empty_q      <= '0;
-      join_ok_q    <= '0;
-      start_ok_q   <= '0;
-      below_lane_q <= '0;
-      above_lane_q <= '0;
-      below_q      <= 1'b0;
-      above_q      <= 1'b0;
-      used_q       <= '0;
-      skip_q       <= 1'b0;
-      skip_next_q  <= 1'b0;
-      ref_run_q    <= '0;
-      give_up_q    <= 1'b0;
+      readable_q    <= '0;
+      empty_q       <= '0;
+      join_ok_q     <= '0;
+      start_ok_q    <= '0;
+      below_lane_q  <= '0;
+      above_lane_q  <= '0;
+      below_q       <= 1'b0;
+      above_q       <= 1'b0;
+      used_q        <= '0;
+      skip_q        <= 1'b0;
+      skip_next_q   <= 1'b0;
+      ref_run_q     <= '0;
+      ref_base_q    <= '0;
+      ref_matched_q <= 1'b0;
+      give_up_q     <= 1'b0;
       for (int k = 0; k < 4; k++) begin
-        fill_q[k] <= '0;
+        fill_q[k]       <= '0;
+        fill_level_q[k] <= '0;
       end
     end else begin
-      used_q    <= used_max;
-      ref_run_q <= lowest(run_next);
-      give_up_q <= start_fill_of[ref_member] >= GIVE_UP_FILL;
+      used_q        <= used_max;
+      ref_run_q     <= lowest(run_next);
+      ref_base_q    <= offset[ref_lane] - match_slot[ref_lane];
+      ref_matched_q <= armed && match_valid[ref_lane];
+      give_up_q     <= give_up_lane[ref_member];
       for (int k = 0; k < 4; k++) begin
         fill_q[k]       <= fill[k];
+        fill_level_q[k] <= fill_q[k];
         readable_q[k]   <= ((fill[k] >= 8'd2) || ((fill[k] == 8'd1) && !step)) && (fill[k] <= FILL_LIMIT);
         empty_q[k]      <= fill[k] == 8'd0;
         join_ok_q[k]    <= (fill[k] > {3'd0, start_fill}) && (fill[k] <= FILL_LIMIT);
