@@ -13,7 +13,7 @@ localparam int PAYLOAD_ANY  = 2;
 localparam int PAYLOAD_CUT  = 3;
 localparam int SKIP_SPACING = 126;
 localparam int ZERO_SETTLE  = 40;
-localparam int SHORT_MAX    = 1;
+localparam int SHORT_MAX    = 2;
 
 bit         tx_framed        [LANES];
 bit         tx_rehunt        [LANES];
