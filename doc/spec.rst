@@ -86,7 +86,9 @@ makes each ``rst_sync`` pass its raw input through.
    * - ``core_rst_n``
      - once, in ``u_core_rst_sync`` at the top
      - every core flop of the top, and each lane's ``core_rst_n`` pin through
-       one register stage
+       one register stage. The copy of each half's region also reaches the
+       ``tx_port`` of the port that the half feeds, which synchronizes it into
+       ``tx_clk`` (section 5.2)
    * - ``rx_rst_n[i]``
      - inside lane ``i``
      - the rx flops of that lane
@@ -100,17 +102,24 @@ makes each ``rst_sync`` pass its raw input through.
      - the hclk flops of ``ahb_regs`` and ``reg_cdc``
 
 Every clock crossing (each ``cdc_fifo`` and the register bridge ``reg_cdc``)
-takes the resets of both of its domains. The reset state of each side is
-crossed into the other side through a two-flop synchronizer. A side holds
-while its own reset is asserted or while it sees the other side's reset.
-While it holds it makes no transfer, forces its flag (empty on the read
-side, full on the write side) and clears its pointer synchronizer. A side
-clears its own pointers only while it holds and also sees the other side
-holding, so a pointer never changes while the other side samples it. Both
-ends of a crossing therefore clear together, and the flags stay empty and
-full until both sides are out of reset. Note that a pointer that is cleared
-on one side alone changes several Gray bits at once, so no reset length
-could repair it.
+takes the resets of both of its domains, and the reset state of each side
+reaches the other side through a two-flop synchronizer. While a side holds
+it makes no transfer, forces its flag (empty on the read side, full on the
+write side) and keeps its pointer synchronizer clear.
+
+In a ``cdc_fifo`` a reset raises its side's request, which stays up until
+the other side acknowledges it, so even a short reset completes the
+exchange. The other side clears its pointers on the edge on which it raises
+the acknowledge, and the requesting side clears its own when it sees the
+acknowledge. A side holds while it is in reset, while it requests, while it
+sees a request and until it sees the acknowledge of its own request fall.
+In ``reg_cdc`` each side holds while it is in reset or sees the other side's
+reset, and it clears its toggle only while it also sees the other side
+holding. In both, a pointer or toggle changes only while the other side's
+copy of it is held clear, so both ends leave the hold cleared and the flags
+stay empty and full until both sides are out of reset. Note that a pointer
+that is cleared on one side alone changes several Gray bits at once, so no
+reset length could repair it.
 
 A reset of one domain alone has the effects below. Every other domain runs
 on, and no port accepts a transfer while the logic behind it is in reset.
@@ -120,6 +129,8 @@ on, and no port accepts a transfer while the logic behind it is in reset.
    the core side of every lane. Every regional gate enable is reset to open.
    Every lane crossing holds, so the receive side of each lane drops its
    words and every transmitter sends its own idle codewords (section 4.4).
+   Each ``tx_port`` ignores the restart toggle while it sees the core reset,
+   so the port phase runs on and no codeword is cut short.
    The register slave answers every core register access with ERROR, and
    ``BRIDGE`` reads 0, until the bridge has recovered. The core side of the
    bridge gives no acknowledge while it is in reset, and the hclk side
@@ -140,11 +151,12 @@ on, and no port accepts a transfer while the logic behind it is in reset.
 ``tx_rst_n_a``, ``tx_rst_n_b``
    Clears ``tx_port`` and the transmit side of the port's four lanes, and
    holds their transmit crossings. The port's ``phy_tx_data`` is zero during
-   the reset. The core sees the crossings holding, stops reading for the
-   port's transmitting lanes and returns their credits. After release the
-   port's codeword phase starts at the first ``tx_clk`` edge after the
-   release, the transmitters send their own idle codewords, and the sets
-   that feed them start as at set start (section 6).
+   the reset. The core sees the crossings holding and stops feeding the
+   port's transmitting lanes, whose credit counters are loaded again. After
+   release the port's codeword phase starts at the first ``tx_clk`` edge
+   after the release, and the transmitters send their own idle codewords
+   until the set that feeds them marks them active again. Each is then fed
+   from the set's next codeword boundary (section 6.3).
 
 ``hresetn``
    Clears the hclk side of the register slave and of the bridge. The core
@@ -181,10 +193,10 @@ Reset           Slowest clock       Longest chain                               
 ``hresetn``     ``hclk``            1 hclk + 4 core + 4 hclk                      28.8              8 hclk (40 ns)
 =============== =================== ============================================= ================= ===================
 
-The reset state seen across a crossing is released with the same delay, so a
-domain leaves its hold at most three cycles of the partner clock after both
-resets are released. ``stat_ready`` of a lane (and ``BRIDGE[0]`` for the
-register bridge) is the sign that a crossing has left its hold.
+After the later release a ``cdc_fifo`` side leaves its hold once its request
+has been acknowledged and it has seen the acknowledge fall, which takes two
+trips through the synchronizers. ``stat_ready`` of a lane (and ``BRIDGE[0]``
+for the register bridge) is the sign that a crossing has left its hold.
 
 2.3 Modes
 ---------
@@ -273,7 +285,8 @@ hunts again. A slipped word (one word lost or added by the PHY) therefore
 costs one bad codeword and keeps lock. At the buffer, a header that arrives
 early moves the write pointer forward to the next codeword boundary, and a
 word that is not a header is never written at a boundary but dropped. Each
-word skipped or dropped counts as an alignment error.
+word skipped or dropped counts as an alignment error, and a dropped word
+also marks the lane's header as lost (section 6.1).
 
 The aligner takes the window at the locked offset, so each output word holds
 bits ``o+63:o`` of the window and every header starts at bit 0. It flags
@@ -353,10 +366,12 @@ where e is the extra synchronizer delay of up to 2 cycles, and the sum is
 counted in whole cycles of the slower clock. The slower side therefore moves
 in every cycle when ``DEPTH`` >= 4 + ceil(5 x Tfast / Tslow). At the lane's
 clocks (0.9412 ns and 1.6 ns) this asks for 7 entries, and 8 entries hold the
-rate for period ratios down to 1.25. ``DEPTH`` is even and from 8 to 24, and
-throughput does not depend on it. Its planned value is 16, and the first
-synthesis sets it within the range to come nearest the requirement's cell
-count.
+rate for period ratios down to 1.25. ``DEPTH`` is even and from 8 to 24.
+Its planned value was 16, and it is built at 24, the depth that comes
+nearest the requirement's lane cell count. Note that ``CREDITS`` is clamped
+to ``DEPTH``, so at the smallest depths the clamp gives fewer credits than
+the round trip of section 6.3 needs, and the transmit word rate is not held.
+No run covers a depth other than 24 on the full design.
 
 While ``ctl_enable`` is 0 the lane is disabled, both FIFOs are held in reset
 and the framer is idle. ``ctl_dir_tx`` changes only while the lane is
@@ -375,7 +390,7 @@ SRAM wrapper                        sram_128x64 x 8   core       ``fakeregfile_1
 Buffer read and deskew              ebuf_read x 2     core       set read pointer, lane offsets, skips, credits       3,000
 Crossbar                            xbar              core       8 x 64-bit 4:1 select, output registers              2,500
 Transition sequencer                seq               core       reversal and rejoin, gate enables, lane outputs      600
-Transmit port                       tx_port x 2       tx         port transmit reset, codeword phase                  100
+Transmit port                       tx_port x 2       tx         port transmit reset, codeword phase, restart         100
 Register slave                      ahb_regs          hclk       AHB-Lite slave, hclk registers                       1,500
 Register bridge                     reg_cdc           hclk, core request and acknowledge, ERROR while core resets     500
 Core registers                      core_regs         core       register file of the core side                       (in ahb_regs)
@@ -398,12 +413,18 @@ sequencer issues the apply pulse one cycle early, and the pulse is registered
 again beside each transmitting lane's slice, so every select register changes
 on the same edge.
 
-``tx_port`` synchronizes its port's transmit reset, gives a codeword strobe
-(``cw_start``) to its four lanes once every 16 ``tx_clk`` cycles, and sends a
-4-bit Gray count of the word phase into core. The strobe is high in the cycle
-in which a codeword's first word must be presented to the output register, so
-the word appears on ``phy_tx_data`` one cycle later. A restart request from
-core (a toggle, synchronized in ``tx_port``) starts a new phase.
+``tx_port`` synchronizes its port's transmit reset and gives a codeword
+strobe (``cw_start``) to its four lanes once every 16 ``tx_clk`` cycles. The
+strobe is high in the cycle in which a codeword's first word must be
+presented to the output register, so the word appears on ``phy_tx_data`` one
+cycle later. No phase count is sent into core. Instead the set reader toggles
+``restart`` at a set start, and ``tx_port`` synchronizes the toggle and
+restarts its phase as section 6.5 gives. The core reset of the region that
+feeds the port is synchronized beside the toggle, and the toggle is ignored
+while that reset is seen. Core reset clears the toggle, which would otherwise
+look like a restart and cut the codeword in progress short. The lane reset
+``lane_tx_rst_n`` is registered in ``tx_port`` and again at each lane's
+input, so the four lanes leave reset on one edge.
 
 6. Elastic buffer and transitions
 =================================
@@ -426,18 +447,22 @@ Receive FIFO synchronization into core, read reg.   3 core       2.8
 SRAM write from the lane's read register            1 core       0.9
 Start fill                                          3 words      4.8
 SRAM read, crossbar, output register                2 core       1.9
+Lane transmit input register                        1 core       0.9
 Transmit FIFO write                                 1 core       0.9
 Transmit FIFO fill, output register included        5 words      8.0
 Port phase alignment residual                       1 tx         1.6
-Total                                                            24.1
+Total                                                            25.0
 =================================================== ============ ========
 
-The requirement's bound is 30 ns, so 5.9 ns is kept in hand. The testbench
-fails any forwarded word whose latency exceeds 30 ns under these conditions.
-No stage may be added on this path without a new budget. For a lane with a
-non-zero bit offset the time is counted from the PHY word that holds the
-aligned word's last bit. The codeword phase wait and the first read's timing that keep the
-last two rows are set in section 6.
+The requirement's bound is 30 ns, so 5.0 ns is kept in hand. The lane's
+transmit input register was added for timing at the lane boundary and is
+counted here. The testbench fails any forwarded word whose latency exceeds
+30 ns under these conditions, and the workload run's measured mean and
+maximum are given in section 6.5. No stage may be added on this path without
+a new budget. For a lane with a non-zero bit offset the time is counted from
+the PHY word that holds the aligned word's last bit. The codeword phase wait
+and the first read's timing that keep the last two rows are set in
+section 6.5.
 
 8. Floorplan
 ============
@@ -491,18 +516,20 @@ allows 12 um at most), and 4 um strips on the south and north edges hold the
 top's pins. The centre spine holds the top.
 
 Each half of the spine holds a column of four SRAMs with, from the partition
-toward the centre, a 2 um gap, the SRAM (8.36 um wide) and 3 um of room for
+toward the centre, a 4 um gap, the SRAM (8.36 um wide) and 3 um of room for
 the hold buffers in front of its pins, and 6 um is kept at the centre for the
 ``core_clk`` trunk and its gates. The spine is the wider of that column
 figure and the width that holds the top's cells at 58% beside the SRAM
-keep-outs. The die sizes at the unit estimate are below.
+keep-outs. The die sizes at the unit estimate are below, and
+the sizes from the current netlists are given in the Laramie-RTM floorplan
+document, section 6.
 
 =================== ======================================================= =============
 Dimension           Derivation                                              um (estimate)
 =================== ======================================================= =============
-Spine width         2 x (2 + 8.36 + 3) + 6, larger than the area figure     32.7
+Spine width         2 x (4 + 8.36 + 3) + 6, larger than the area figure     36.7
 Height              2 x 4 + 4 x 55.9 + 3 x 8, rounded up to 2.16 um          257.0
-Width               2 x (4 + 82.4) + 32.7, rounded up to 0.432 um            205.6
+Width               2 x (4 + 82.4) + 36.7, rounded up to 0.432 um            209.5
 =================== ======================================================= =============
 
 The west half of the spine is the down region. It holds port A's four SRAMs,
@@ -674,18 +701,20 @@ Run             Case
 =============== ================================================================
 workload        sustained asymmetric traffic, prints ``FIGURE wide_gbps``,
                 ``FIGURE lane_gbps`` and ``FIGURE latency_ns``
-symmetric       traffic in the symmetric configuration
+symmetric       traffic in the symmetric configuration, a lane that joins
+                its running set late, and a crossbar map applied in traffic
 reversal        reversal in both directions in traffic, zero output skew in a
                 set and no gap on the lanes that keep their direction
 skew            lanes locking on different codewords of an idle start
 ppm_plus        +300 ppm on the receive clocks, skip spacing at the outputs
 ppm_minus       -300 ppm on the receive clocks, skip spacing at the outputs
-lockloss        lock loss and rejoin, and a slipped word
+lockloss        lock loss on words without headers and rejoin, a slipped
+                word, counters cleared by a write
 ahb             every register, ERROR cases, accesses during each reset and in
                 the first cycle after it
 reset_alone     each reset alone in mid-traffic
-reset_min       each reset at its minimum length, in each cycle of a transfer
-                between clocks
+reset_min       each reset at its minimum length in traffic, and the core and
+                bus resets in each cycle of a register transfer
 reset_all       all resets together from a random start state
 join_late       a lane that joins after the running lanes, and a reversal
                 whose new receiver gets no lock
