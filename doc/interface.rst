@@ -230,8 +230,9 @@ pins.
      - in
      - 64, 1, 1
      - core
-     - word into the transmit FIFO. ``tx_hdr`` marks a header. A word is
-       written only with a credit, so the FIFO is never full when written
+     - word into the transmit FIFO, registered at the input and written one
+       cycle later. ``tx_hdr`` marks a header. A word is sent only with a
+       credit, so the FIFO is never full when written
    * - ``tx_credit``
      - out
      - 1
@@ -293,7 +294,9 @@ every transmitter fed by one lane set sends the headers of one codeword of
 the set on the same cycle, so the output skew within a set is zero. The
 output keeps the skip rule of the specification, section 4.3. The words of a
 forwarded codeword are exactly those received, apart from skip codewords
-dropped or repeated and codewords damaged by a slipped word at the receiver.
+dropped or repeated, codewords damaged by a slipped word at the receiver,
+and the rest of a codeword in which its source leaves the set, which is
+filler (specification, section 6.6).
 ``phy_tx_data`` is zero during transmit reset and while the lane receives or
 is disabled.
 
@@ -376,11 +379,13 @@ rules for writes during a transition are in section 6.
 ====== =============== ==========================================================
 Bit    Field           Function
 ====== =============== ==========================================================
-0      ENABLE          1 lets sets start and lanes join. 0 stops new starts and
-                       joins, and running sets run on
+0      ENABLE          1 lets sets start, lanes join and reversals start. 0
+                       holds back set starts, joins and rejoins, the skip
+                       repeats made for a waiting lane and new reversals.
+                       Running sets run on, and their lanes keep writing
 1      ASYM            requested configuration, 0 symmetric, 1 asymmetric.
-                       When it differs from the configuration in force, the
-                       sequencer reverses lanes 2 and 6
+                       When it differs from the configuration in force while
+                       ``ENABLE`` is 1, the sequencer reverses lanes 2 and 6
 2      OFFSET_MANUAL   1 uses the programmed offsets of ``OFFSET_i`` at the next
                        set start or join, 0 measures them
 ====== =============== ==========================================================
@@ -413,10 +418,12 @@ Register        Bits    Function
 =============== ======= ========================================================
 START_FILL      4:0     words that every lane of a set must hold past the
                         start codeword's header before reads start. The low
-                        mark equals it and the high mark is 16 words above.
-                        A write below 3 sets 3
-CREDITS         4:0     transmit credits of each lane. A write is clamped to
-                        1 to ``DEPTH`` (24 as built)
+                        and high marks are set from it as the specification,
+                        section 6.4, gives. A write below 3 sets 3
+CREDITS         4:0     transmit credits of each lane. The reset value covers
+                        the credit round trip (specification, section 6.3). A
+                        write is clamped to 1 to ``DEPTH`` (specification,
+                        section 5.1)
 LOCK_TIMEOUT    15:0    wait for lock in a reversal, in units of 64 ``core_clk``
                         cycles. The reset value 1,024 gives about 61.7 us, and
                         0 waits for ever
@@ -487,8 +494,9 @@ given below. Where the order is free, the testbench accepts either outcome.
        ``ahb_hresp`` OKAY.
    * - AHB transfer in the first two ``hclk`` cycles after ``hresetn`` rises
      - Held with wait states until the slave is out of reset, then performed.
-   * - AHB access to a core register while ``core_rst_n`` is low or
-       ``BRIDGE[0]`` is 0, including the first cycle after the reset ends
+   * - AHB access to a core register that starts while ``core_rst_n`` is
+       low or ``BRIDGE[0]`` is 0, including the first cycle after the reset
+       ends
      - ERROR. ``ID`` and ``BRIDGE`` answer normally.
    * - Core access in flight when ``core_rst_n`` is asserted
      - ERROR if the response ends more than 4 ``hclk`` cycles after the
@@ -515,6 +523,10 @@ given below. Where the order is free, the testbench accepts either outcome.
    * - ``CTRL.ENABLE`` written to 0 during a transition
      - The transition switches the directions and applies the map, and the
        new receiver does not join until ``ENABLE`` is 1 again.
+   * - ``CTRL.ENABLE`` written to 0 while a set runs
+     - The set runs on with its running lanes. A lane that leaves does not
+       rejoin, and a change of ``CTRL.ASYM`` starts no reversal, until
+       ``ENABLE`` is 1 again.
    * - ``CTRL.OFFSET_MANUAL``, ``START_FILL``, ``CREDITS`` or ``OFFSET_i``
        written during a transition or while a set runs
      - Used from the next set start or join.
@@ -532,3 +544,8 @@ given below. Where the order is free, the testbench accepts either outcome.
    * - Lock lost or receive reset on a lane of a running set
      - The lane stops writing at once. The set runs on without it, and its
        transmit partner sends filler codewords until the lane rejoins.
+   * - Words without headers on a locked lane of a running set
+     - The lane leaves at the first codeword boundary at which its buffer is
+       empty, and its partner sends filler from there. The codeword in
+       progress is forwarded with the words received. The set runs on, and
+       the lane is measured again and rejoins (specification, section 6.6).
