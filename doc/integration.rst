@@ -5,13 +5,14 @@ Laramie-RTM integration notes
 1. Block
 ========
 
-Laramie-RTM is the datapath of a USB4 v2 retimer in ASAP7, delivered as a
-hardened block of about 205.6 x 257.0 um at the first floorplan (an
-estimate, which the floorplan generator recomputes from synthesis as the
-Laramie-RTM specification, section 8, describes). It contains eight hardened lane partitions
-and the top level. The ports, registers and behaviour at the ports are
-given in the Laramie-RTM interface specification. Which tool runs each step
-of the flow is listed in ``tools/README.rst``.
+Laramie-RTM is the datapath of a USB4 v2 retimer in ASAP7, delivered as one
+hardened block that contains eight hardened lane partitions and the top
+level. Its outline is computed by the floorplan generator from the
+synthesized netlists, and the current figures, at a FIFO depth of 24, are
+given in the Laramie-RTM floorplan document, section 6. The ports,
+registers and behaviour at the ports are given in the Laramie-RTM interface
+specification. Which tool runs each step of the flow is listed in the
+Laramie-RTM tool flow document.
 
 2. Clocks
 =========
@@ -54,14 +55,17 @@ Reset               Minimum length      Note
                                         ``CTRL.ENABLE`` is written
 ``rx_rst_n[i]``     25.6 ns (16 rx)     the lane rejoins its set after lock
 ``tx_rst_n_a``,     25.6 ns (16 tx)     the port's transmitters restart on one
-``tx_rst_n_b``                          codeword phase
+``tx_rst_n_b``                          codeword phase and are fed again from
+                                        their set's next codeword boundary
 ``hresetn``         40 ns (8 ``hclk``)  the AHB-Lite master may start in the first
                                         cycle after release
 =================== =================== ============================================
 
 At power-up all four are asserted together with every clock running for at
 least 40 ns. Registers are then written through AHB-Lite, starting when
-``BRIDGE[0]`` reads 1.
+``BRIDGE[0]`` reads 1. ``CREDITS`` must not be written below its reset
+value, which the credit round trip needs for the full word rate
+(Laramie-RTM specification, section 6.3).
 
 4. Timing at the boundary
 =========================
