@@ -445,11 +445,12 @@ split. A write of 0 to ``XBAR_APPLY`` does nothing.
 ``OFFSET_i[2:0]`` is the programmed read offset of lane ``i`` in codewords,
 used when ``CTRL.OFFSET_MANUAL`` is 1. ``OFFSET_i[10:8]`` (read-only) is the
 offset in force, programmed or measured, which is zero while the lane is not
-in a running set. The largest offset used is (80 - ``START_FILL``) / 16
-codewords, rounded down, which is 4 at the minimum fill, so that a lane at
-its high mark still leaves the codeword being written and the one being read
-inside the 128-word buffer. A lane whose measured or programmed offset is
-larger is not joined and stays in TRAIN.
+in a running set. A measure matches lanes within the skew given in the
+specification, section 6.2, and a lane starts or joins only while its fill
+at its offset lies in the range of section 6.5 and 6.6 of that document, so
+that the codeword being written and the one being read stay inside the
+128-word buffer. A lane whose measured or programmed offset puts it outside
+that range is not joined and stays in TRAIN.
 
 5.6 Counters
 ------------
