@@ -7,9 +7,12 @@ faults were fixed in the plan. The table below keeps each failing case, its
 severity, the fix and the test or run that covers it. Rows DR-1 to DR-11 come
 from the first review of the plan and DR-12 to DR-17 from the second. Rows
 DR-18 to DR-22 were found while the specification was written, and DR-23 in
-simulation of the RTL. Section numbers
-refer to the Laramie-RTM specification unless the interface specification is
-named.
+simulation of the RTL. Rows from DR-24 on record the changes to the
+architecture made since, each worked through a concrete case in the same way.
+A fix column that starts with "Open" names a case that no change has closed
+yet. The covering run is named for each row, and whether it passes is shown
+only by the run itself. Section numbers refer to the Laramie-RTM
+specification unless the interface specification is named.
 
 .. list-table::
    :header-rows: 1
@@ -26,62 +29,71 @@ named.
        1.6 ns always counts 3 or more, reads stop and the transmitter
        underflows. Throughput falls to about a third.
      - high
-     - Reads are paced by credits taken at the SRAM read and returned when
-       the FIFO read is seen in core. About 10.4 ns round trip needs 7
-       credits, and the default is 8 (section 6).
-     - workload throughput figures, ``cdc_fifo`` test at depth 8
+     - Fixed. Reads are paced by credits taken at the SRAM read and returned
+       when the FIFO read is seen in core (section 6.3). The default was
+       raised later, see DR-24.
+     - workload throughput figures, ``cdc_fifo`` unit test at depth 8
    * - DR-2
      - Each transmitter framed idles from its own reset release. The first
        forwarded header waits up to 15 words for a boundary (48.8 ns at the
        worst phase), and lanes of one set leave with unrelated phases.
      - high
-     - One transmit reset and one codeword strobe per port from ``tx_port``,
-       with the phase crossed into core. Set starts and joins are timed to
-       it (section 5.2, section 6).
-     - workload latency at every start phase drawn, reversal output skew
+     - Fixed. One transmit reset and one codeword strobe per port from
+       ``tx_port``. No phase is crossed into core, and a set start restarts
+       the port phase instead (DR-12). Joins keep that phase (sections 5.2
+       and 6.5).
+     - workload latency at every start phase drawn, and the check in every
+       run that all framed transmitters of a port send headers on one cycle
    * - DR-3
      - The sequence number advanced only on data, so on an idle start every
        header carried the same number and skewed lanes got offset 0.
      - high
-     - The number advances on data and idle and is repeated on skip.
-       Reads start only on a header with a common number (section 4.1).
+     - Fixed. The number advances on data and idle and is repeated on skip.
+       Reads start only on a header with a common number (sections 4.1 and
+       6.2).
      - skew
    * - DR-4
      - A reset of one domain alone cleared a Gray pointer by several bits
        at once, so the far side read stale words. No length repairs it.
      - high
-     - Every crossing takes both resets and clears both ends together.
-       Minimum lengths in cycles of the slowest clock (section 2.2).
+     - Fixed. Every crossing takes both resets and clears both ends
+       together through a request and acknowledge. Minimum lengths in cycles
+       of the slowest clock (section 2.2).
      - reset_alone, reset_min, reset_all
    * - DR-5
      - With core in reset and hclk running, a core register access waited
        for ever or completed falsely, and a stale acknowledge completed the
        first access after ``hresetn``.
      - high
-     - Core reset state is crossed into hclk, accesses get ERROR until the
-       bridge recovers, and both ends of the handshake reset together.
-     - ahb
+     - Fixed. Core reset state is crossed into hclk, accesses get ERROR
+       until the bridge recovers, and both ends of the handshake reset
+       together. An access in flight at a core reset is covered by DR-32.
+     - ahb, reset_min (core and bus reset in each cycle of a register
+       transfer), reset_alone (access in the first cycle after each reset)
    * - DR-6
      - At ``DEPTH`` 24 a binary-reflected Gray count modulo 48 changes three
        bits at the wrap, so a capture could decode far from the truth.
      - high
-     - Cyclic Gray code over 2 x ``DEPTH`` states, one bit per step, flags
-       after decoding, ``DEPTH`` even (section 5.1).
-     - ``cdc_fifo`` test at depths 8, 12 and 24, crossings check
+     - Fixed. Cyclic Gray code over 2 x ``DEPTH`` states, one bit per step,
+       the wrap included, ``DEPTH`` even. The flags compare the synchronized
+       code with a code held on their own side (section 5.1, DR-27).
+     - ``cdc_fifo`` unit test at depths 8, 12 and 24, sign-off crossing
+       check
    * - DR-7
      - A 2-word start fill did not cover 2.45 words of drift between skips
        spaced 256 codewords apart, and the write pointer could rewind behind
        the reader.
      - medium
-     - Skip groups at least every 128 codewords, minimum ``START_FILL`` of
-       3 words, write pointer that only moves forward (section 4.3).
-     - ppm_plus, ppm_minus, lockloss
+     - Fixed. Skip groups at least every 128 codewords, minimum
+       ``START_FILL`` of 3 words, write pointer that only moves forward
+       (sections 4.3 and 6.1).
+     - ppm_plus, ppm_minus, lockloss (slipped word)
    * - DR-8
      - Dropping a whole skip codeword doubled the skip spacing seen by the
        next receiver.
      - low
-     - Skips come in pairs and at most one of a pair is dropped
-       (section 4.3).
+     - Fixed. Skips come in pairs and at most one of a pair is dropped
+       (sections 4.3 and 6.4).
      - ppm_plus, ppm_minus skip spacing at the outputs
    * - DR-9
      - Counted from the ``core_clk`` pin, the 0.420 ns lane state budget
@@ -95,103 +107,108 @@ named.
      - Swapping about 2,560 flops a lane to scan flops adds 13% of area, so
        a lane sized at 58% starts placement at about 66%.
      - medium
-     - Sizes count every flop as its scan flop (section 8.1).
-     - CI floorplan check of utilization
+     - Fixed. Sizes count every flop as its scan flop (section 8.1).
+     - floorplan check of the placed lane's utilization in CI
    * - DR-11
      - A short branch of ``rx_clk`` to the port registers gave about 110 ps
        of skew against the 80 ps limit.
      - low
-     - Port registers balanced with their domain, input hold met with delay
-       cells (section 9.3).
+     - Fixed in the clock plan. Port registers balanced with their domain,
+       input hold met with delay cells (section 9.3).
      - per-region clock report, sign-off port skew
    * - DR-12
      - A set start waited up to 25.6 ns for the port's next codeword
        boundary, against 1.6 ns in the latency budget.
      - high
-     - The port's codeword phase is restarted at set start while all its
-       lanes send idle, and later joiners keep that phase (section 6). A
-       boundary of the old phase due in the three cycles before the
-       restarted one is pulled in to the first cycle after the restart is
-       seen, because suppressing it lengthened the idle codeword to as much
-       as 19 words.
+     - Fixed in ``tx_port`` and the set reader. The port's codeword phase
+       is restarted at set start while all its lanes send idle, and later
+       joiners keep that phase (section 6.5). The boundary of the old phase
+       is handled as DR-26 gives.
      - workload latency, join_late
    * - DR-13
      - The transmit FIFO filled from the 3-word start fill and left about
        1.5 words in the SRAM, below the drift allowance and the low mark.
      - high
-     - The first read is timed so that the header waits the budgeted 5
-       words in the transmit FIFO, and reads from an empty buffer are blocked
-       during the first burst (section 6).
-     - workload, ppm_minus
+     - Fixed in the set reader. The restart places the first boundary so
+       that the header waits in the transmit FIFO, a read needs one word of
+       fill, and the marks are tested on the fill plus the credits in use
+       (sections 6.2, 6.4 and 6.5).
+     - workload (no drop or repeat without a clock offset), ppm_minus
    * - DR-14
      - A lane joining later than the running lanes was read before it was
        written.
      - high
-     - The joining lane's fill counts in the low-mark test, so skips are
-       repeated until it is sufficient, and its reads start only when it
-       holds ``START_FILL`` past a codeword boundary. The same applies to a
-       rejoin after lock loss or receive reset (section 6).
-     - join_late, lockloss, reset_alone
+     - Fixed in the set reader. Skips are repeated while a lane waits, and
+       it joins only with its fill in range at a codeword boundary. The same
+       applies to a rejoin after lock loss or receive reset (section 6.6),
+       and pointers carry a wrap bit (DR-28).
+     - symmetric (lane 3 joins late), join_late, lockloss, reset_alone
    * - DR-15
      - Idle codewords of a joining lane carried sequence numbers unrelated
        to the running lanes, so the next receiver deskewed it wrongly.
      - medium
-     - While other lanes of the port carry data, the joining lane sends
-       filler codewords with the set's numbers and skip places, written by
-       core into its transmit FIFO (section 4.4).
-     - join_late, reversal
+     - Fixed in the set reader. While other lanes of the port carry data,
+       the joining lane sends filler codewords with the set's numbers and
+       skip places, written by core into its transmit FIFO (sections 4.4
+       and 6.3).
+     - join_late, reversal, lockloss (filler on the partner)
    * - DR-16
      - A reversal hung for ever if the new receiver never gained lock.
      - high
-     - A new request or the ``LOCK_TIMEOUT`` ends the wait, sets
-       ``STATUS.FAIL`` and allows the reversal back (interface
-       specification, section 6).
-     - join_late
+     - Fixed in the sequencer. A new request or the ``LOCK_TIMEOUT`` ends
+       the wait, sets ``STATUS.FAIL`` and allows the reversal back
+       (section 6.7, interface specification, section 6).
+     - join_late, reversal (request while lane 2 has no lock)
    * - DR-17
      - Deskew could match a data header with a skip header of the same
        sequence number and give a one-codeword error.
      - medium
-     - Offsets are measured on data and idle headers only (section 6).
-     - skew
+     - Fixed in the set reader. Offsets are measured on data and idle
+       headers only, on a target four numbers ahead (section 6.2).
+     - skew, reversal (lane 3 a codeword ahead with skips after the target)
    * - DR-18
      - Core reset clears the source of the phase restart toggle, which
        ``tx_port`` sees as a request, so a port restarts its phase in the
        middle of its own idle codewords and sends a short codeword.
      - low
-     - ``tx_port`` ignores the toggle while it sees core in reset and takes
-       its reference from the synchronized level when core leaves reset.
-     - reset_alone (core reset, framing check at the transmit ports)
+     - Fixed in ``tx_port``. The core reset of the region that feeds the
+       port is synchronized beside the toggle, and the toggle is ignored
+       while that reset is seen (section 5.2).
+     - reset_alone and reset_all (core reset, framing check at the transmit
+       ports)
    * - DR-19
      - ``hresetn`` is released through a two-flop synchronizer, so a
        transfer in the first two ``hclk`` cycles after release would be
        completed with OKAY while the slave is still in reset.
      - medium
-     - Such a transfer is held with wait states until the slave leaves reset
-       and is then performed (section 2.2).
-     - ahb (access in the first cycle after ``hresetn``)
+     - Fixed in ``ahb_regs``. Such a transfer is held with wait states until
+       the slave leaves reset and is then performed (section 2.2).
+     - ahb, reset_alone (access in the first cycle after ``hresetn``)
    * - DR-20
      - A port that sends only its own idle codewords sent no skip codewords,
        so after 128 idle codewords the next receiver had no skip to drift on.
      - medium
-     - Own idle streams carry a skip pair at codeword counts 62 and 63 of
-       every 64, the same on every lane of the port (section 4.4).
+     - Fixed in ``lane_tx_out``. Own idle streams carry a skip pair at
+       codeword counts 62 and 63 of every 64, the same on every lane of the
+       port (section 4.4).
      - skew (idle start), ppm_plus, ppm_minus skip spacing
    * - DR-21
      - ``OFFSET_i`` allows 7 codewords. A lane at offset 7 with the fill at
        its high mark needs 112 + 19 words plus the codewords being written and
        read, more than the 128-word buffer, so it overflows.
      - medium
-     - The largest offset used is (80 - ``START_FILL``) / 16 codewords,
-       rounded down (4 at the minimum fill). A lane beyond it is not joined
-       (interface specification, section 5.5).
+     - Fixed in the set reader. A lane starts or joins only with its fill at
+       its offset in range, so one beyond it is not joined (sections 6.5 and
+       6.6, interface specification, section 5.5).
      - skew (largest skew drawn), ahb (programmed offset above the limit)
    * - DR-22
      - After a late slipped word the buffer writer wrote a word that is not
        a header at a codeword boundary, so the reader sent a codeword with no
        header on one lane of the set.
      - medium
-     - A word that is not a header is never written at a codeword boundary.
-       It is dropped and counted as an alignment error (section 4.2).
+     - Fixed in ``ebuf_write``. A word that is not a header is never written
+       at a codeword boundary. It is dropped and counted as an alignment
+       error (sections 4.2 and 6.1).
      - lockloss (slipped word both ways)
    * - DR-23
      - A running lane that receives words without headers keeps lock for
@@ -200,7 +217,110 @@ named.
        reading until the lock is lost, so every transmitter of the set
        sends its own idle codewords for two codewords.
      - high
-     - The writer reports the lost header, and the lane leaves its set at
-       the first boundary at which its fill is zero, as a drained lane
-       does. Its partner sends filler until it rejoins (section 6.6).
+     - Fixed in ``ebuf_write`` and the set reader. The writer reports the
+       lost header, and the lane leaves its set at the first boundary at
+       which its fill is zero, as a drained lane does. Skip places are taken
+       only from lanes whose header is written. Its partner sends filler
+       until it rejoins (sections 6.1 and 6.6, interface specification,
+       section 6).
      - lockloss (lane 4 on garbage), reversal (lane 2 without lock)
+   * - DR-24
+     - The credit round trip measured in the workload run is 13 to 18 ns,
+       not the 10.4 ns of the plan, because the lane registers the transmit
+       word before its FIFO and the credit after the pointer crossing. With
+       the default of 8 credits the transmitters underflowed and each lane
+       carried 9.5 Gb/s.
+     - high
+     - Fixed. The ``CREDITS`` reset value is 10 (sections 6.3 and 6.5,
+       interface specification, section 5.3), and the latency budget counts
+       the lane's transmit input register (section 7).
+     - workload throughput figures
+   * - DR-25
+     - ``CREDITS`` is clamped to ``DEPTH``. At a depth of 8, inside the
+       range that the requirement accepts, the clamp gives 8 credits, fewer
+       than the round trip of DR-24 needs, so throughput would fall with the
+       depth.
+     - medium
+     - Open. The design is built at a depth of 24, where the clamp does not
+       act. No change yet shortens the round trip or decouples the credits
+       from the depth, and the requirement's range stands (section 5.1).
+     - none. Throughput at a depth of 8 is not shown by any run, and the
+       ``cdc_fifo`` unit test at depth 8 covers the FIFO alone
+   * - DR-26
+     - A phase restart at set start kept every boundary of the old phase
+       and the restarted one. An old boundary that fell in the three cycles
+       before the restarted one was suppressed, so the idle codeword in
+       progress ran to 17 to 19 words and the next receiver counted a bad
+       codeword.
+     - medium
+     - Fixed in ``tx_port``. Such a boundary is moved to the first cycle
+       after the toggle is seen, while no transmit FIFO of the set yet holds
+       its header. The next receiver sees one or two short idle codewords
+       on each lane before the set's first data, and none is longer than 16
+       words (section 6.5).
+     - every set start in workload, symmetric, reversal, lockloss,
+       join_late, reset_alone and reset_min (framing check, at most two
+       short codewords a lane)
+   * - DR-27
+     - With the flags computed after a decode register, each side added a
+       cycle to the round trip of a pointer. At a depth of 8 and the lane's
+       clocks, with up to two extra synchronizer cycles, the slower side
+       stalled, and the receive side, which has no back pressure, lost
+       words.
+     - high
+     - Fixed in ``cdc_fifo``. Each flag compares the synchronizer output
+       with a code held on its own side, without decoding it. The depth rule
+       for full rate and the shorter receive crossing in the latency budget
+       follow (sections 5.1 and 7).
+     - ``cdc_fifo`` unit test at depths 8, 12 and 24 at the lane's clock
+       ratio, sign-off crossing check
+   * - DR-28
+     - The buffer pointers had no wrap bit, so a joining lane more than a
+       codeword behind the read address read as ahead and was joined onto
+       words of the previous lap.
+     - high
+     - Fixed in ``ebuf_write`` and the set reader. Pointers have 8 bits, the
+       SRAM address and a wrap bit, and a fill of 128 or more reads as behind
+       (section 6.2).
+     - join_late, symmetric (lane 3 joins late)
+   * - DR-29
+     - With the marks tested on the SRAM fill and one codeword apart, a set
+       that had just started sat below the low mark and repeated a skip with
+       no clock offset, and a repeat for a slow receive clock was followed by
+       a drop at the next group.
+     - medium
+     - Fixed in the set reader. The marks are tested on the fill plus the
+       credits in use and are a codeword plus four words apart (section 6.4),
+       as the pointer model showed (section 6.9).
+     - workload (no drop or repeat without a clock offset), ppm_plus,
+       ppm_minus, ``make model``
+   * - DR-30
+     - A transmitter released at a reversal request stopped being fed at
+       once, so the reversing lane's last codeword left cut short.
+     - medium
+     - Fixed in the set reader and the sequencer. A released transmitter is
+       fed to the set's next codeword boundary, and the old transmitter is
+       released only after the last codeword (section 6.7).
+     - reversal (no word that lane 2 did not receive, last codeword whole)
+   * - DR-31
+     - ``CTRL.ENABLE`` written to 0 in traffic removed the running lanes from
+       their sets, so both sets stopped and both ports restarted their phase,
+       against the register description.
+     - medium
+     - Fixed in the sequencer and the set reader. Running lanes stay members
+       and keep writing, and only set starts, joins and the repeats for a
+       waiting lane are held back (interface specification, sections 5.2
+       and 6).
+     - reversal (``CTRL`` written to 0 in symmetric traffic)
+   * - DR-32
+     - A core register write in flight when ``core_rst_n`` was asserted got
+       OKAY 20.8 to 25.5 ns after the reset, because an acknowledge still
+       crossing was accepted after the reset state was seen.
+     - medium
+     - Fixed in ``reg_cdc`` and ``ahb_regs``. The core side gives no
+       acknowledge on the first edge of its reset, and the ready flag falls
+       straight from the synchronized core state. OKAY is allowed only for
+       a response that ends within 4 ``hclk`` cycles of the reset
+       (interface specification, section 6).
+     - reset_min (core reset in each core cycle of a write crossing into
+       core)
