@@ -26,9 +26,12 @@ proc place_at { inst x y } {
 }
 
 # A trunk buffer at x y between two nets
-proc trunk_buffer { name x y input output_name } {
+proc trunk_buffer { name x y input output_name { master "" } } {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $::trunk_master $name]
+  if { $master eq "" } {
+    set master $::trunk_master
+  }
+  set buffer [odb::dbInst_create $block $master $name]
   set output [odb::dbNet_create $block $output_name]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $input
@@ -115,9 +118,9 @@ set spine [trunk_buffer core_clk_trunk_spine $spine_x $middle $trunk core_clk_sp
 
 set south_y [expr { ([dict get $lane_height 0] + [dict get $lane_height 1]) / 2 }]
 set north_y [expr { ([dict get $lane_height 2] + [dict get $lane_height 3]) / 2 }]
-set south [trunk_buffer core_clk_tap_south $spine_x $south_y $spine core_clk_tap_south]
-set north [trunk_buffer core_clk_tap_north $spine_x $north_y $spine core_clk_tap_north]
-set centre [trunk_buffer core_clk_tap_centre $spine_x \
+set south [trunk_buffer core_clk_tap_south_buffer $spine_x $south_y $spine core_clk_tap_south]
+set north [trunk_buffer core_clk_tap_north_buffer $spine_x $north_y $spine core_clk_tap_north]
+set centre [trunk_buffer core_clk_tap_centre_buffer $spine_x \
   [expr { $middle + [ord::microns_to_dbu 2.0] }] $spine core_clk_tap_centre]
 
 foreach region {lane0 lane4 lane1 lane5} {
@@ -143,27 +146,52 @@ foreach iterm $free_sinks {
 # Transmit clocks
 # ----------------------------------------------------------------------------
 # One buffer beside each tx_clk pin drives the four partition pins of its
-# port and the few tx_port registers straight, which keeps the partitions
-# within the 60 ps from the die pin. The registers must not be clocked after
-# the partitions, because the shift-mode PHY budgets count from their mean
-# arrival.
+# port, which keeps them within the 60 ps from the die pin. The tx_port
+# registers get a small buffer of their own on the pin, beside them, so they
+# are clocked with the partitions and never after them. The shift-mode PHY
+# budgets count from their mean arrival.
+set ::partition_master [$db findMaster BUFx24_ASAP7_75t_L]
+set ::local_master [$db findMaster BUFx4f_ASAP7_75t_L]
 foreach port {tx_clk_a tx_clk_b} {
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
   set box [$bterm getBBox]
   set x [expr { max([$core xMin], min([$core xMax], [$box xMin])) }]
   set x [expr { $x < $spine_x ? $x + [ord::microns_to_dbu 1.0] : $x - [ord::microns_to_dbu 1.0] }]
-  set loads {}
+  set partition_pins {}
+  set registers {}
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      lappend loads $iterm
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { [[[$iterm getInst] getMaster] isBlock] } {
+      lappend partition_pins $iterm
+    } else {
+      lappend registers $iterm
     }
   }
-  set partitions [trunk_buffer ${port}_root $x [$box yMin] $net ${port}_partitions]
-  foreach iterm $loads {
+  set partitions [trunk_buffer ${port}_root $x [$box yMin] $net ${port}_partitions $::partition_master]
+  foreach iterm $partition_pins {
     $iterm disconnect
     $iterm connect $partitions
   }
+
+  set local [odb::dbInst_create $block $::local_master ${port}_local]
+  set local_net [odb::dbNet_create $block ${port}_local]
+  $local_net setSigType CLOCK
+  [$local findITerm A] connect $net
+  [$local findITerm Y] connect $local_net
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $registers {
+    set register_box [[$iterm getInst] getBBox]
+    incr sum_x [$register_box xMin]
+    incr sum_y [$register_box yMin]
+    $iterm disconnect
+    $iterm connect $local_net
+  }
+  set count [llength $registers]
+  place_at $local [expr { $sum_x / $count }] [expr { $sum_y / $count }]
 }
 
 # Double width and spacing on the trunks
