@@ -17,7 +17,7 @@ route_overflow = grep -h "^Total\|GRT-0018\|GRT-0116" $(FLOW_BUILD)/$(1)/logs/as
 
 # Picture of a routed level: $(1) level, $(2) results folder, $(3) extra LEFs
 define route_picture
-	PICTURE_DEF=$(2)/6_final.def PICTURE_PNG=$(FLOW_BUILD)/$(1)/$(1)_route.png \
+	PICTURE_DEF=$(2)/6_final.def PICTURE_PNG=$(FLOW_BUILD)/$(1)/$(1)_route.png PICTURE_WIRES=1 \
 	PICTURE_LEFS="$(PICTURE_LEFS) $(3)" QT_QPA_PLATFORM=offscreen \
 	  $(FLOW_PICTURE) -exit -no_splash -threads $(FLOW_THREADS) scripts/layout_picture.tcl
 	$(PALETTE) $(FLOW_BUILD)/$(1)/$(1)_route.png -colors 16 PNG8:$(FLOW_BUILD)/$(1)/$(1)_route.png
@@ -65,11 +65,12 @@ TOP_CTS_INPUTS = $(FLOW_BUILD)/retimer/place.hash flow/scripts/retimer_cts.tcl f
 TOP_GRT_INPUTS = $(FLOW_BUILD)/retimer/cts.hash flow/scripts/route_wires.tcl \
 	flow/scripts/global_route_done.tcl
 TOP_ROUTE_INPUTS = $(FLOW_BUILD)/retimer/grt.hash
-TOP_FINAL_INPUTS = $(FLOW_BUILD)/retimer/route.hash flow/scripts/final_wires.tcl \
+TOP_ECO_INPUTS = $(FLOW_BUILD)/retimer/route.hash flow/scripts/eco.tcl
+TOP_FINAL_INPUTS = $(FLOW_BUILD)/retimer/eco.hash flow/scripts/final_wires.tcl \
 	$(FLOW_BUILD)/lane/final.hash
 TOP_FLOW = $(call flow_make,retimer,$(TOP_NETLIST),$(TOP_SDC))
 
-.PHONY: cts-retimer route-retimer final-retimer picture-route-retimer
+.PHONY: cts-retimer route-retimer eco-retimer final-retimer picture-route-retimer
 cts-retimer: place-retimer
 	$(call flow_stage,$(FLOW_BUILD)/retimer/cts.hash,$(TOP_CTS_INPUTS), \
 	  $(TOP_FLOW) do-cts, \
@@ -83,7 +84,14 @@ route-retimer: cts-retimer
 	  $(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc, \
 	  $(TOP_RESULTS)/5_route.odb)
 
-final-retimer: route-retimer final-lane
+# The repair on the routed database reads the filled route and writes the
+# database that the final stage takes
+eco-retimer: route-retimer
+	$(call flow_stage,$(FLOW_BUILD)/retimer/eco.hash,$(TOP_ECO_INPUTS), \
+	  $(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco, \
+	  $(TOP_RESULTS)/5_route.odb)
+
+final-retimer: eco-retimer final-lane
 	$(call flow_stage,$(FLOW_BUILD)/retimer/final.hash,$(TOP_FINAL_INPUTS), \
 	  $(TOP_FLOW) do-finish && $(TOP_FLOW) do-gds && \
 	  $(call route_products,retimer,$(TOP_RESULTS)), \

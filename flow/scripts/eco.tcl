@@ -1,0 +1,45 @@
+# ----------------------------------------------------------------------------
+# eco.tcl  Timing repair on the routed database
+# ----------------------------------------------------------------------------
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+source [file join [file dirname [info script]] shift_scenes.tcl]
+if { [info exists ::env(ROUTER_SETTINGS)] } {
+  source $::env(ROUTER_SETTINGS)
+}
+
+# Extracted wires, as sign-off reads them
+proc extract_wires { } {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+extract_wires
+puts "before the repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair
+# Fill is taken out so that new and resized cells find room, and every wire
+# is routed again, which the router does in seconds at this size.
+remove_fillers
+repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+
+# Routing
+source $::env(FASTROUTE_TCL)
+global_route -congestion_iterations 30 -verbose
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+extract_wires
+puts "after the repair"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc $::env(RESULTS_DIR)/5_route.sdc
