@@ -78,7 +78,7 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
   -max_skew 40 -max_slew 45 -apply_ndr root_only
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/retimer_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_done.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/retimer_cts_done.tcl
 export LAYOUT_SDC             = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 8
 export SETUP_SLACK_MARGIN     = 0

@@ -134,7 +134,7 @@ foreach region {down up} {
 }
 
 # The ungated registers get their own buffer at the centre tap
-set free [trunk_buffer core_clk_tap_free $spine_x [expr { $middle - [ord::microns_to_dbu 2.0] }] \
+set free [trunk_buffer core_clk_tap_free_buffer $spine_x [expr { $middle - [ord::microns_to_dbu 2.0] }] \
   $centre core_clk_free]
 set ::trunk_nets [lrange $::trunk_nets 0 end-1]
 foreach iterm $free_sinks {
@@ -176,7 +176,7 @@ foreach port {tx_clk_a tx_clk_b} {
     $iterm connect $partitions
   }
 
-  set local [odb::dbInst_create $block $::local_master ${port}_local]
+  set local [odb::dbInst_create $block $::local_master ${port}_local_buffer]
   set local_net [odb::dbNet_create $block ${port}_local]
   $local_net setSigType CLOCK
   [$local findITerm A] connect $net
