@@ -82,3 +82,57 @@ input_ns  = [0.0, 0.100]
 output_ns = [0.0, 0.100]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 10.0
+
+# ----------------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_rst_sync.stage1", "u_core_rst_sync.stage2"]
+reason = "asynchronous core reset, asserted at once and released through the two-flop synchronizer in core_clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+to     = ["u_hclk_rst_sync.stage1", "u_hclk_rst_sync.stage2"]
+reason = "asynchronous bus reset, released through the two-flop synchronizer in hclk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["tx_rst_n_a"]
+to     = ["u_tx_port_a.u_rst_sync.stage1", "u_tx_port_a.u_rst_sync.stage2"]
+reason = "asynchronous transmit reset of port A, released once in tx_port for its four lanes"
+
+[[crossing]]
+scheme = "reset"
+from   = ["tx_rst_n_b"]
+to     = ["u_tx_port_b.u_rst_sync.stage1", "u_tx_port_b.u_rst_sync.stage2"]
+reason = "asynchronous transmit reset of port B, released once in tx_port for its four lanes"
+
+[[crossing]]
+scheme = "other"
+from   = ["rx_rst_n"]
+to     = ["u_lane*.rx_rst_n"]
+reason = "each receive reset goes straight to its partition pin; the partition releases it through its own two-flop synchronizer, which the partition's own sign-off run holds to the reset scheme"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reg_cdc.core_active", "u_reg_cdc.core_hold", "u_reg_cdc.hclk_active", "u_reg_cdc.hclk_hold"]
+reason = "reset and hold states of the register bridge, each crossed as a level into a two-flop synchronizer so both ends clear together"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ebuf_read_down.restart_q", "u_ebuf_read_up.restart_q", "u_reg_cdc.ack_toggle", "u_reg_cdc.req_toggle"]
+reason = "phase restart and bridge request and acknowledge toggles, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_cdc.req_write", "u_reg_cdc.req_wdata", "u_reg_cdc.req_addr", "u_reg_cdc.core_rdata"]
+reason = "bridge request fields and read data, held stable from before the toggle that announces them until the acknowledge"
+
+[[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+to     = ["u_ahb_regs.held"]
+reason = "the raw bus reset is sampled on hclk to hold a transfer that starts while the synchronized reset is still low; no master starts a transfer while hresetn is asserted, so a metastable sample at its release is resolved before it is used"
