@@ -136,3 +136,27 @@ scheme = "other"
 from   = ["hresetn"]
 to     = ["u_ahb_regs.held"]
 reason = "the raw bus reset is sampled on hclk to hold a transfer that starts while the synchronized reset is still low; no master starts a transfer while hresetn is asserted, so a metastable sample at its release is resolved before it is used"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]",
+          "ahb_hwdata[16]",
+          "ahb_hwdata[17]",
+          "ahb_hwdata[18]",
+          "ahb_hwdata[19]",
+          "ahb_hwdata[20]",
+          "ahb_hwdata[21]",
+          "ahb_hwdata[22]",
+          "ahb_hwdata[23]",
+          "ahb_hwdata[24]",
+          "ahb_hwdata[25]",
+          "ahb_hwdata[26]",
+          "ahb_hwdata[27]",
+          "ahb_hwdata[28]",
+          "ahb_hwdata[29]",
+          "ahb_hwdata[30]",
+          "ahb_hwdata[31]"]
+reason = "an AHB-Lite slave tells a transfer from IDLE and BUSY by HTRANS[1] alone, and no writable register of the interface specification holds a bit above 15, so the upper write data bits are not read"
