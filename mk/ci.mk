@@ -10,7 +10,7 @@ ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
-	  if $(MAKE) -k --no-print-directory $$step; then \
+	  if $(MAKE) -k --no-print-directory $$step SIGNOFF_CORES=12; then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    echo "=== $$step FAILED"; failed=$$((failed + 1)); \

@@ -5,8 +5,9 @@ SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= 4
 LEVELS        := lane retimer
 
-# Quick groups on every landing
-SIGNOFF_CI_CHECKS ?= lock,design,bench
+# Function groups on every landing; coverage and mutants joined once the
+# bench passed on the frozen RTL
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: signoff-ci $(addprefix signoff-ci-,$(LEVELS))
 signoff-ci: $(addprefix signoff-ci-,$(LEVELS))
