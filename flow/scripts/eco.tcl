@@ -21,9 +21,12 @@ report_tns
 
 # Repair
 # Fill is taken out so that new and resized cells find room, and every wire
-# is routed again, which the router does in seconds at this size.
+# is routed again, which the router does in seconds at this size. Only hold
+# is repaired here: a setup pass on the routed top took out 1,892 buffers
+# and left 57 pins over the slew limit.
 remove_fillers
-repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_design
 detailed_placement
 check_placement -verbose
 
