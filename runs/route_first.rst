@@ -166,8 +166,24 @@ buffer of their own, and ``clocks`` passes all 28 items. The repair on the
 routed database then removed 1,892 buffers for setup and left 57 pins over
 the slew limit and more transmit outputs failing. It now repairs hold alone
 and then slew and load, which on the next build inserted two hold buffers
-and ended with +3.6 ps of hold at the router's estimate. That build is not
-yet through sign-off.
+and ended with +3.6 ps of hold at the router's estimate. That build, on
+the top synthesized again at 08:33 from the newer RTL, was then timed by the
+timing groups alone (second timing run, figures below).
+
+============================== ====================
+Figure                         Second timing run
+============================== ====================
+Setup slack, func SS           -709 ps (scan ports)
+Setup failing ends, func SS    59 + 510
+Hold slack, func FF            -17 ps (11 ends)
+Slew, func SS                  6 pins over (lane test_mode inputs, 319 ps)
+Ports without a buffer         834
+Clock pin slew at TT           97 ps (13 tx_port_b pins)
+============================== ====================
+
+The tx_port registers grew with the newer RTL, and their single BUFx4f at
+the pin no longer holds their clock slew under 60 ps. A tree on that net,
+with its first buffer at the pin, is the next step.
 
 The routed levels are shown below (signal and clock wires, without the
 supply straps).
