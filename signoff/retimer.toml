@@ -160,3 +160,8 @@ names  = ["ahb_htrans[0]",
           "ahb_hwdata[30]",
           "ahb_hwdata[31]"]
 reason = "an AHB-Lite slave tells a transfer from IDLE and BUSY by HTRANS[1] alone, and no writable register of the interface specification holds a bit above 15, so the upper write data bits are not read"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["down_rst_n", "up_rst_n"]
+reason = "the core reset of the buffer half that feeds a port, registered in core_clk and crossed as a level into the port's two-flop synchronizer, so a core reset is never taken for a phase restart"
