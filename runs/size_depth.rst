@@ -1,6 +1,6 @@
-=================================
+==================================
 Lane size and clock-crossing depth
-=================================
+==================================
 
 1. Run
 ======

@@ -1,0 +1,34 @@
+=====================
+Laramie-RTM run table
+=====================
+
+Each row below is one run that decided something, with the stage that it
+reached and its main figures. Setup and hold are the worst slack at the slow
+and fast corners, with the specification's uncertainties and 5% on-chip
+variation. Placement figures use ideal clocks and the placement estimate of
+the wires, and top figures before routing rest on the lane's abstract, so
+they are estimates. Each run has its record, named in the last column.
+
+=== ====================== =========== ============= ========== ========== ========== ======== ======= =================== ===========================
+No  Level and netlist      Stage       Setup WNS     Setup TNS  Hold WNS   Overflow   DRC      Cells   Die (um)            Record
+=== ====================== =========== ============= ========== ========== ========== ======== ======= =================== ===========================
+1   lane, depth 16         placement   +0.205 ns     0          -0.055 ns  0          \-       9,122   68.4 x 45.4         ``placement_first.rst``
+2   top, 2 um SRAM gap     global      -0.248 ns     -0.791 ns  -0.054 ns  16 edges   \-       9,714   177.6 x 213.8       ``placement_first.rst``
+3   top, 4 um SRAM gap     global      -0.248 ns     -0.791 ns  -0.054 ns  1 edge     \-       9,714   181.9 x 213.8       ``placement_first.rst``
+4   lane, depth 24         placement   +0.180 ns     0          -0.055 ns  0          \-       13,290  79.9 x 53.5         ``placement_first.rst``
+5   top, depth 24          placement   +0.093 ns     0          -0.054 ns  0          \-       9,934   204.8 x 246.2       ``placement_first.rst``
+6   top, buffer pipelining synthesis   +0.038 ns     \-         \-         \-         \-       11,069  \-                  ``top_reader_timing.rst``
+7   lane, depth 24         sign-off    +0.059 ns     0          +0.006 ns  0          0        12,365  80.0 x 53.2         ``route_first.rst``
+8   top, 07:00 netlist     sign-off    -0.715 ns     -79 ns     -0.027 ns  0          0        \-      204.8 x 246.2       ``route_first.rst``
+9   top, frozen RTL        sign-off    -0.709 ns     -70 ns     -0.017 ns  0          0        11,053  204.8 x 246.2       ``route_first.rst``
+=== ====================== =========== ============= ========== ========== ========== ======== ======= =================== ===========================
+
+The DRC column counts markers of the rules that the kit's deck judges at
+sign-off. Cells are synthesized cells. Run 6 is a synthesis run of the top
+alone and has no layout. Runs 7 and 9 are the lane and top built from the
+frozen RTL (commit d5aebd8): the lane's whole run failed only on mutants and
+the missing record, and the top's setup and hold misses are all on the
+partition scan pins (``signoff/pending``).
+
+The figures of the whole sign-off runs that ``--record`` writes stand in
+``signoff.csv`` once a run is recorded.
