@@ -159,21 +159,22 @@ toggle is seen, when no transmit FIFO of the set can yet hold its header,
 so no codeword is ever longer than 16 words. The next receiver therefore
 sees one or two short idle codewords on each lane before the set's first
 data. The first header reaches the
-transmit FIFO three core cycles after the start and waits there for the
+transmit FIFO about five core cycles after the start and waits there for the
 restarted boundary. Every later header of the set follows at the word rate
 and meets a boundary of the same phase, and a lane that joins later keeps
 that phase.
 
 The latency of the first header, and of every word after it, follows from
-this start. The header is written to the SRAM 7.9 ns after it leaves
+this start. The header is written to the SRAM 6.9 ns after it leaves
 ``phy_rx_data`` (the first three rows of the budget in section 7), and the
 set starts one or two core cycles after the third word behind it is
 written. From the start to ``phy_tx_data`` the toggle crosses two ``tx_clk``
 flops, the phase is loaded one cycle later, ``cw_start`` follows four cycles
 after that, and the output register adds one cycle, about 12 ns in all with
-up to one ``tx_clk`` cycle of phase. The header reaches the transmit FIFO
-four core cycles after the start (SRAM, crossbar and the lane's input
-register), so it waits about four words there. The results of the
+up to one ``tx_clk`` cycle of phase. The header is written into the transmit FIFO
+about five core cycles after the start (SRAM read, crossbar, the lane's input
+register and the FIFO write, as the workload run's trace shows), so it waits
+about four words there. The results of the
 workload run are given below, with ``CREDITS`` at 10.
 
 =========================== ============ =========== =============
