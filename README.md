@@ -70,6 +70,8 @@ Open (each row of `signoff/pending` gives its figure and cause):
   synchronizer's bypass mux, so the raw core reset reaches core flops.
 * Top electrical: ports without a buffer, and the test_mode net 18 ps over
   the slew limit.
+* Top clocks: 13 clock pins of `u_tx_port_b` are over the 60 ps slew limit,
+  because the grown port registers have no tree of their own.
 * Top LVS: 25 n-wells on the spine centre reach no tap.
 * No whole run was recorded in `runs/signoff.csv`.
 * Throughput at FIFO depth 8 is not shown, because the credits clamp to the
