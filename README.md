@@ -86,11 +86,13 @@ The landing checks are the test command:
 
     bash .ci/run          # installs what it needs, then runs `make ci`
 
-`make ci` runs the sign-off command's lock, design and bench groups on both
-levels, the reference model's tests, the FIFO unit test at depths 8, 12 and
+`make ci` runs the sign-off command's lock, design, bench, coverage and
+mutants checks on both levels, the reference model's tests, the FIFO unit test at depths 8, 12 and
 24, synthesis of both levels, the lane through placement, the equivalence
 proof of the placed lane against its RTL, the early sign-off of both levels
-and the floorplan check of the placed lane. Other targets:
+and the floorplan check of the placed lane. The mutants take most of the
+time: each level's draw ran about 25 minutes on six cores, so the landing
+checks take about an hour, over their 20-minute aim. Other targets:
 
 | Target | Result |
 |---|---|
