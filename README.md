@@ -72,6 +72,8 @@ Open (each row of `signoff/pending` gives its figure and cause):
   the slew limit.
 * Top clocks: 13 clock pins of `u_tx_port_b` are over the 60 ps slew limit,
   because the grown port registers have no tree of their own.
+* Top shift-mode constraints: the PHY receive budgets read 0.90 ns against
+  the 1.04 ns that the limits ask, counted from the mean clock arrival.
 * Top LVS: 25 n-wells on the spine centre reach no tap.
 * No whole run was recorded in `runs/signoff.csv`.
 * Throughput at FIFO depth 8 is not shown, because the credits clamp to the
