@@ -47,6 +47,18 @@ logic [63:0] tx_delayed      [LANES];
 int      port_restarts   [2] = '{0, 0};
 bit      port_forwarding [2] = '{1'b0, 1'b0};
 
+// Own codeword counters of each port, followed from a transmit reset until
+// a set may feed the port. OWN_FIRST checks only the first boundary.
+localparam int OWN_OFF   = 0;
+localparam int OWN_LEARN = 1;
+localparam int OWN_RUN   = 2;
+localparam int OWN_FIRST = 3;
+localparam int OWN_EARLY = 3;
+
+int      own_mode      [2] = '{OWN_OFF, OWN_OFF};
+bit      sets_enabled      = 1'b0;
+int      own_count     [2] = '{0, 0};
+
 // Skip drops and repeats of the set that feeds each port, counted once a
 // cycle over its forwarding lanes
 int      port_drops        [2] = '{0, 0};
@@ -390,12 +402,94 @@ task automatic take_word(input int j, input logic [63:0] sampled, input realtime
 endtask
 
 // ============================================================================
+// Own idle and skip codewords
+// ============================================================================
+// Both counters of every transmitter start at zero with the port's transmit
+// reset and advance at every port boundary. Boundary c gives an idle codeword
+// numbered by the idle boundaries before it (62 in each group of 64), and the
+// boundaries at counts 62 and 63 give skips that repeat the last idle number.
+function automatic logic [9:0] own_expected(input int count);
+  int          place;
+  logic [7:0]  number;
+
+  place  = count % 64;
+  number = 8'(62 * (count / 64) + ((place < 62) ? place : 62));
+  if (place >= 62)
+    return {TYPE_SKIP, 8'(number - 8'd1)};
+  return {TYPE_IDLE, number};
+endfunction
+
+task automatic check_own(input int port, input int restarts_before);
+  bit visible;
+  bit boundary;
+
+  if (own_mode[port] == OWN_OFF)
+    return;
+  // Once sets may start, a restart or a fed lane can come at any boundary,
+  // and forwarded idle codewords look like own ones
+  if (in_reset || port_quiet[port] || port_restarts[port] != restarts_before || port_forwarding[port]
+      || (sets_enabled && own_mode[port] != OWN_FIRST)) begin
+    own_mode[port] = OWN_OFF;
+    return;
+  end
+  visible  = 1'b0;
+  boundary = 1'b0;
+  for (int q = 0; q < 4; q++) begin
+    int j;
+
+    j = 4 * port + q;
+    if (lane_dir[j] === 1'b1 && tx_framed[j])
+      visible = 1'b1;
+    if (lane_dir[j] === 1'b1 && tx_header_now[j])
+      boundary = 1'b1;
+  end
+  if (!visible && own_mode[port] == OWN_RUN) begin
+    own_mode[port] = OWN_OFF;
+    return;
+  end
+  if (!boundary)
+    return;
+  if (own_mode[port] == OWN_RUN)
+    own_count[port]++;
+  for (int q = 0; q < 4; q++) begin
+    int         j;
+    logic [9:0] expected;
+
+    j = 4 * port + q;
+    if (lane_dir[j] !== 1'b1 || !tx_header_now[j])
+      continue;
+    if (own_mode[port] != OWN_RUN) begin
+      // Boundaries before the lane shows its words still count
+      if (tx_header_type[j] != TYPE_IDLE || tx_header_seq[j] > OWN_EARLY) begin
+        fail_now($sformatf("port %s: lane %0d sends %s seq %0d at its first boundary after the transmit reset, expected its own idle codeword 0 to %0d",
+                           port == 0 ? "A" : "B", j, kind_name(tx_header_type[j]), tx_header_seq[j], OWN_EARLY));
+        own_mode[port] = OWN_OFF;
+        return;
+      end
+      own_count[port] = tx_header_seq[j];
+      own_mode[port]  = (own_mode[port] == OWN_FIRST) ? OWN_OFF : OWN_RUN;
+      if (own_mode[port] == OWN_OFF)
+        return;
+      continue;
+    end
+    expected = own_expected(own_count[port]);
+    if (corrupt_now("own", j))
+      expected[7:0]++;
+    if ({tx_header_type[j], tx_header_seq[j]} != expected)
+      fail_now($sformatf("port %s: lane %0d sends %s seq %0d at boundary %0d after the transmit reset, expected its own %s seq %0d",
+                         port == 0 ? "A" : "B", j, kind_name(tx_header_type[j]), tx_header_seq[j], own_count[port],
+                         kind_name(expected[9:8]), expected[7:0]));
+  end
+endtask
+
+// ============================================================================
 // One port: every lane, then the lanes against each other
 // ============================================================================
 task automatic take_port(input int port, input realtime launch);
   int reference;
   int own;
   int position;
+  int restarts_before;
 
   port_forwarding[port] = 1'b0;
   for (int q = 0; q < 4; q++)
@@ -408,8 +502,10 @@ task automatic take_port(input int port, input realtime launch);
 
   port_drop_now[port]   = 1'b0;
   port_repeat_now[port] = 1'b0;
+  restarts_before       = port_restarts[port];
   for (int q = 0; q < 4; q++)
     take_word(4 * port + q, phy_tx_data[64 * (4 * port + q) +: 64], launch);
+  check_own(port, restarts_before);
   if (port_repeat_now[port] && corrupt_now("repeatmiss", 4 * port))
     port_repeat_now[port] = 1'b0;
   if (port_drop_now[port] && corrupt_now("dropmiss", 4 * port))

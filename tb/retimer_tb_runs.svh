@@ -84,6 +84,19 @@ task automatic disturb_receiver(input logic [7:0] mask);
       tx_want_filler[j] = 1'b1;
 endtask
 
+// Every lane of a running configuration is in RUN, at its pins and in its
+// LANE_STAT
+task automatic check_states(input logic [7:0] transmitters, input string what);
+  logic [31:0] value;
+
+  for (int i = 0; i < LANES; i++) begin
+    reg_read(ADDR_LANE_STAT + 8'(4 * i), value);
+    if (lane_state[2 * i +: 2] !== STATE_RUN || value[21:20] !== STATE_RUN)
+      fail_step($sformatf("%s: lane %0d %s in state %0d at lane_state and %0d in LANE_STAT, expected RUN",
+                         what, i, transmitters[i] ? "transmits" : "receives", lane_state[2 * i +: 2], value[21:20]));
+  end
+endtask
+
 // The disturbed lanes must forward again, then every deviation is an error
 task automatic settle(input logic [7:0] mask, input realtime limit, input string what);
   wait_synced(mask, limit, what);
@@ -132,6 +145,7 @@ task automatic wait_config(input bit asym, input realtime limit, input string wh
 endtask
 
 task automatic configure(input bit asym);
+  sets_enabled = 1'b1;
   reg_write(ADDR_START_FILL, START_FILL_MIN);
   reg_write(ADDR_CTRL, {30'd0, asym, 1'b0});
   reg_write(ADDR_CTRL, {30'd0, asym, 1'b1});
@@ -213,6 +227,8 @@ task automatic power_on_reset();
   in_reset   = 1'b0;
   for (int j = 0; j < LANES; j++)
     reset_checker(j);
+  sets_enabled = 1'b0;
+  own_mode     = '{OWN_LEARN, OWN_LEARN};
   repeat (4)
     @(posedge hclk);
   wait_bridge(2000.0);
@@ -254,7 +270,10 @@ task automatic pulse_reset(input string which, input realtime length);
 
     port = (which == "tx_a") ? 0 : 1;
     port_quiet[port] = 1'b0;
+    own_mode[port]   = sets_enabled ? OWN_FIRST : OWN_LEARN;
   end
+  if (which == "core")
+    sets_enabled = 1'b0;
 endtask
 
 // A transfer in the first cycles after hresetn is held, then performed. A
@@ -343,6 +362,7 @@ task automatic run_workload();
       fail_step($sformatf("port %s: %0d drops and %0d repeats with no clock offset",
                          port == 0 ? "A" : "B", port_drops[port], port_repeats[port]));
   check_lane_stats(8'hFF, TRANSMIT_ASYM);
+  check_states(TRANSMIT_ASYM, "workload");
 endtask
 
 task automatic run_symmetric();
@@ -484,6 +504,18 @@ task automatic run_skew();
   end
   wait_ns(600.0);
   check_lane_stats(8'hFF, TRANSMIT_ASYM);
+
+  // A transmitting lane holds its receive crossing, so a stream sent to it
+  // is discarded and gives no lock
+  for (int i = 0; i < LANES; i++)
+    if (TRANSMIT_ASYM[i]) begin
+      rx_follow[i] = 1'b0;
+      rx_mode[i]   = RX_STREAM;
+    end
+  wait_ns(400.0);
+  reg_read(ADDR_STATUS, value);
+  if ((value[15:8] & TRANSMIT_ASYM) != 8'd0)
+    fail_step($sformatf("STATUS %h: a transmitting lane locked on a stream sent to it", value));
 endtask
 
 // A fast receive clock gives drops only and a fast transmit clock repeats only
@@ -520,6 +552,7 @@ endtask
 
 task automatic run_lockloss();
   logic [31:0] value;
+  realtime     deadline;
 
   power_on_reset();
   configure(1'b1);
@@ -533,7 +566,18 @@ task automatic run_lockloss();
   reg_read(ADDR_STATUS, value);
   if (value[8 + 4] !== 1'b0)
     fail_step($sformatf("STATUS %h: lane 4 still locked after 400 ns of garbage", value));
+  // Its stream comes back with a word of valid low in each of the first
+  // twelve codewords. Four headers 16 valid words apart give lock, so the
+  // gaps must not delay it past five codewords and the sync.
+  rx_gaps[4]    = 12;
   rx_garbage[4] = 1'b0;
+  deadline      = $realtime + rx_late_ns[4] + 6 * CW_WORDS * 1.6 + 60.0;
+  do
+    reg_read(ADDR_STATUS, value);
+  while (value[8 + 4] !== 1'b1 && $realtime < deadline);
+  if (value[8 + 4] !== 1'b1)
+    fail_step($sformatf("STATUS %h: lane 4 not locked %0.0f ns after its stream came back with gaps in twelve codewords",
+                       value, $realtime - deadline + rx_late_ns[4] + 6 * CW_WORDS * 1.6 + 60.0));
   settle(8'b0000_0001, 4000.0, "lane 4 rejoin");
   reg_read(ADDR_LANE_STAT + 8'(4 * 4), value);
   if (value[7:0] < 4)
@@ -558,6 +602,28 @@ task automatic run_lockloss();
   // Counters clear on any write
   reg_write(ADDR_LANE_STAT + 8'(4 * 5), 32'h0);
   reg_expect(ADDR_LANE_STAT + 8'(4 * 5), 32'h0000_FFFF, 32'h0, "LANE_STAT_5 after a write");
+
+  // Four slipped words with good codewords between them are not four bad
+  // codewords in a row, so lane 5 keeps lock throughout
+  disturb_receiver(8'b0000_0010);
+  for (int slip = 0; slip < 4; slip++) begin
+    rx_slip[5] = 1'b1;
+    deadline   = $realtime + 3 * CW_WORDS * 1.6;
+    do begin
+      reg_read(ADDR_STATUS, value);
+      if (value[8 + 5] !== 1'b1)
+        fail_step($sformatf("STATUS %h: lane 5 lost lock after slipped word %0d with good codewords between", value, slip + 1));
+    end while ($realtime < deadline && value[8 + 5] === 1'b1);
+    settle(8'b0000_0010, 4000.0, $sformatf("lane 5 after slipped word %0d", slip + 1));
+    disturb_receiver(8'b0000_0010);
+  end
+  settle(8'b0000_0010, 4000.0, "lane 5 after four slipped words");
+  reg_expect(ADDR_LANE_STAT + 8'(4 * 5), 32'h0001_00FF, 32'h0001_0004, "LANE_STAT_5 after four slipped words");
+
+  // One word of valid low on locked lane 6, where its next header is due,
+  // is no bad codeword
+  rx_gaps[6] = 1;
+  wait_ns(200.0);
   check_lane_stats(8'b1100_1111, 8'b1000_0100);
 endtask
 
@@ -705,7 +771,12 @@ task automatic run_reset_alone();
         affected[j] = 1'b1;
     disturb_receiver(affected);
     pulse_reset($sformatf("%0d", i), rx_reset_ns + $urandom_range(10));
+
+    // Four headers are needed after the release, so the first access still
+    // sees the lane without lock
     reg_read(ADDR_LANE_STAT + 8'(4 * i), value);
+    if (value[16] !== 1'b0)
+      fail_step($sformatf("LANE_STAT_%0d %h: locked in the first access after its receive reset", i, value));
     settle(affected, 4000.0, $sformatf("rejoin after rx_rst_n[%0d]", i));
     wait_ns(150.0 + $urandom_range(100));
   end
@@ -731,6 +802,16 @@ task automatic run_reset_alone();
   configure(1'b1);
   settle(TRANSMIT_ASYM, 4000.0, "sets after core reset");
   wait_ns(300.0);
+  check_states(TRANSMIT_ASYM, "sets after core reset");
+
+  // Lane 7 is fed again after its port's reset with two credits, too few for
+  // the credit round trip, so it runs out of words inside its codewords
+  disturb(8'b1000_0000);
+  reg_write(ADDR_LANE_STAT + 8'(4 * 7), 32'h0);
+  reg_write(ADDR_CREDITS, 32'd2);
+  pulse_reset("tx_b", tx_reset_ns);
+  wait_ns(600.0);
+  reg_expect(ADDR_LANE_STAT + 8'(4 * 7), 32'h0004_0000, 32'h0004_0000, "LANE_STAT_7 underflow with two credits");
 endtask
 
 // Minimum lengths, and resets in each cycle of a register transfer
@@ -848,7 +929,9 @@ task automatic run_reset_all();
       join
       for (int j = 0; j < LANES; j++)
         reset_checker(j);
-      in_reset = 1'b0;
+      sets_enabled = 1'b0;
+      own_mode     = '{OWN_LEARN, OWN_LEARN};
+      in_reset     = 1'b0;
     end
   join
   wait (in_reset == 1'b0);
@@ -1045,7 +1128,13 @@ initial begin
       rx_skew[2]      = 16;
       rx_late_ns[2]   = 20 + 26;
     end
-    "reset_all", "reset_alone", "reset_min", "lockloss", "join_late": begin
+    // Lane 6 frames above bit 32, so a missing word at its header leaves the
+    // marker outside the search window
+    "lockloss": begin
+      idle_percent     = 10;
+      rx_bit_offset[6] = 33 + $urandom_range(30);
+    end
+    "reset_all", "reset_alone", "reset_min", "join_late": begin
       idle_percent = 10;
     end
     default: ;

@@ -109,6 +109,8 @@ bit      rx_follow     [LANES];
 int      rx_late_ns    [LANES];
 bit      rx_force_off  [LANES];
 bit      rx_garbage    [LANES];
+int      rx_gaps       [LANES];
+bit      rx_gap_taken  [LANES];
 logic [63:0] rx_previous [LANES];
 realtime rx_arrival    [LANES][CODEWORDS];
 int      rx_last_k     [LANES];
@@ -126,6 +128,8 @@ for (genvar i = 0; i < LANES; i++) begin : g_rx_lane
     rx_mode[i]       = RX_OFF;
     rx_started[i]    = 1'b0;
     rx_last_k[i]     = -1;
+    rx_gaps[i]       = 0;
+    rx_gap_taken[i]  = 1'b0;
   end
 
   // Word stream, launched mid-cycle
@@ -145,28 +149,40 @@ for (genvar i = 0; i < LANES; i++) begin : g_rx_lane
         rx_word[i]++;
         rx_slip[i] = 1'b0;
       end
-      current = stream_word(i, rx_word[i]);
-      window  = {current, rx_previous[i]};
-      if (b == 0)
-        rx_data_lane[i] = current;
-      else
-        rx_data_lane[i] = 64'(window >> (64 - b));
-      rx_valid_lane[i] = 1'b1;
-      rx_previous[i]   = current;
 
-      // A header is complete in the word that carries its last bit
-      if (rx_word[i] >= 0 && rx_word[i] % CW_WORDS == ((b == 0) ? 0 : 1)) begin
-        int k;
+      // A word with valid low is not part of the stream. It is placed just
+      // after the word that starts a header, where a framer that counted it
+      // would judge the codeword one word early.
+      if (rx_gaps[i] > 0 && !rx_gap_taken[i] && rx_word[i] > 0 && rx_word[i] % CW_WORDS == 1) begin
+        rx_gaps[i]--;
+        rx_gap_taken[i]  = 1'b1;
+        rx_data_lane[i]  = {$urandom(), $urandom()};
+        rx_valid_lane[i] = 1'b0;
+      end else begin
+        rx_gap_taken[i] = 1'b0;
+        current = stream_word(i, rx_word[i]);
+        window  = {current, rx_previous[i]};
+        if (b == 0)
+          rx_data_lane[i] = current;
+        else
+          rx_data_lane[i] = 64'(window >> (64 - b));
+        rx_valid_lane[i] = 1'b1;
+        rx_previous[i]   = current;
 
-        k = rx_word[i] / CW_WORDS;
-        if (k < CODEWORDS) begin
-          rx_arrival[i][k] = $realtime;
-          rx_last_k[i]     = k;
+        // A header is complete in the word that carries its last bit
+        if (rx_word[i] >= 0 && rx_word[i] % CW_WORDS == ((b == 0) ? 0 : 1)) begin
+          int k;
+
+          k = rx_word[i] / CW_WORDS;
+          if (k < CODEWORDS) begin
+            rx_arrival[i][k] = $realtime;
+            rx_last_k[i]     = k;
+          end
         end
+        if (rx_word[i] / CW_WORDS >= CODEWORDS - 1)
+          fail_now($sformatf("lane %0d ran past the end of its codeword schedule", i));
+        rx_word[i]++;
       end
-      if (rx_word[i] / CW_WORDS >= CODEWORDS - 1)
-        fail_now($sformatf("lane %0d ran past the end of its codeword schedule", i));
-      rx_word[i]++;
     end else if (rx_mode[i] == RX_GARBAGE) begin
       rx_data_lane[i]  = {$urandom(), $urandom()};
       rx_valid_lane[i] = 1'b1;
