@@ -22,7 +22,23 @@ module rst_sync (
     end
   end
 
-  // Scan shift drives the raw reset so that the flops behind it stay controllable.
-  assign rst_n_sync = test_mode ? rst_n : stage2;
+  // Scan shift drives the raw reset so that the flops behind it stay
+  // controllable. The bypass is built from kit cells, because synthesis
+  // otherwise adds a consensus term that passes the raw reset with test_mode
+  // low and defeats the synchronizer.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_L u_bypass_inv (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x2_ASAP7_75t_L u_bypass_mux (
+    .A1 (test_mode),
+    .A2 (rst_n),
+    .B1 (test_mode_n),
+    .B2 (stage2),
+    .Y  (rst_n_sync)
+  );
 
 endmodule
