@@ -66,18 +66,12 @@ if {$mode eq "func"} {
 # ----------------------------------------------------------------------------
 # PHY receive, rx_clk
 # ----------------------------------------------------------------------------
-# In operation the budget counts from the clock pin, since rx_clk comes from
-# the PHY with the data. While shifting it counts from the mean arrival, as at
-# every other port.
+# The budget counts from the clock pin in both modes, since rx_clk comes from
+# the PHY with the data.
 source /opt/signoff/sdc.tcl
 
-if {$mode eq "func"} {
-  set rx_phy_edge [list -clock rx_clk]
-  set tx_phy_edge [list -clock tx_clk]
-} else {
-  set rx_phy_edge [at_mean_arrival rx_clk]
-  set tx_phy_edge [at_mean_arrival tx_clk]
-}
+set rx_phy_edge [list -clock rx_clk]
+set tx_phy_edge [list -clock tx_clk]
 
 set phy_inputs [get_ports {phy_rx_data* phy_rx_valid}]
 set_input_delay {*}$rx_phy_edge -max 1040 $phy_inputs
@@ -141,21 +135,20 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk]
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-# A chain may lie in any of the three domains, so each scan pin is timed
-# against all of them. While shifting, every clock has the same waveform and
-# the tester takes 40% of the period on each side. In operation the pins are
-# idle and get the budget of the core interface.
+# Each chain stays within one domain, in the scan plan's order, and its pins
+# are timed against that clock alone. While shifting, every clock has the
+# same waveform and the tester takes 40% of the period on each side. In
+# operation the pins are idle and get the budget of the core interface.
 if {$mode eq "shift"} {
   set scan_budget 4000
 } else {
   set scan_budget 470
 }
-set scan_inputs  [get_ports scan_in*]
-set scan_outputs [get_ports scan_out*]
-foreach clock {core_clk rx_clk tx_clk} {
-  set scan_edge [at_mean_arrival $clock]
-  set_input_delay  {*}$scan_edge -add_delay -max $scan_budget $scan_inputs
-  set_input_delay  {*}$scan_edge -add_delay -min            0 $scan_inputs
-  set_output_delay {*}$scan_edge -add_delay -max $scan_budget $scan_outputs
-  set_output_delay {*}$scan_edge -add_delay -min            0 $scan_outputs
+set scan_clocks {tx_clk core_clk core_clk core_clk rx_clk rx_clk rx_clk rx_clk}
+for {set chain 0} {$chain < [llength $scan_clocks]} {incr chain} {
+  set scan_edge [at_mean_arrival [lindex $scan_clocks $chain]]
+  set_input_delay  {*}$scan_edge -max $scan_budget [get_ports "scan_in\[$chain\]"]
+  set_input_delay  {*}$scan_edge -min            0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$scan_edge -max $scan_budget [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$scan_edge -min            0 [get_ports "scan_out\[$chain\]"]
 }

@@ -82,22 +82,16 @@ if {$mode eq "func"} {
 # ----------------------------------------------------------------------------
 # PHY receive, rx_clk_0 to rx_clk_7
 # ----------------------------------------------------------------------------
-# In operation the budget counts from the clock pin, since each rx_clk comes
-# from the PHY with its lane's data. While shifting it counts from the mean
-# arrival, as at every other port.
+# The budget counts from the clock pin in both modes, since each rx_clk comes
+# from the PHY with its lane's data.
 source /opt/signoff/sdc.tcl
-
-proc phy_edge {mode clock} {
-  if {$mode eq "func"} { return [list -clock $clock] }
-  return [at_mean_arrival $clock]
-}
 
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set names [list "phy_rx_valid\[$lane\]"]
   for {set bit [expr {64 * $lane}]} {$bit < 64 * ($lane + 1)} {incr bit} {
     lappend names "phy_rx_data\[$bit\]"
   }
-  set edge [phy_edge $mode rx_clk_$lane]
+  set edge [list -clock rx_clk_$lane]
   set_input_delay {*}$edge -max 1040 [get_ports $names]
   set_input_delay {*}$edge -min  120 [get_ports $names]
 }
@@ -111,7 +105,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   for {set bit [expr {64 * $lane}]} {$bit < 64 * ($lane + 1)} {incr bit} {
     lappend names "phy_tx_data\[$bit\]"
   }
-  set edge [phy_edge $mode $clock]
+  set edge [list -clock $clock]
   set_output_delay {*}$edge -max 1040 [get_ports $names]
   set_output_delay {*}$edge -min -100 [get_ports $names]
 }
@@ -177,30 +171,39 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk_*]
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-# Chains 8i to 8i+7 run in lane i and may lie in any of its domains, and the
-# chains above them run at the top. While shifting, every clock has the same
-# waveform and the tester takes 40% of the period on each side. In operation
-# the pins are held static, and the top takes only 100 ps outside the die,
-# because a partition chain already spends the lane's own 470 ps budget
-# between its pin and its first or last flop.
+# Chains 8i to 8i+7 run in lane i, in the lane's scan plan, and the chains
+# above them run at the top. Each pin is timed against its own chain's clock
+# alone. While shifting, every clock has the same waveform and the tester
+# takes 40% of the period on each side. In operation the pins are held
+# static, and the top takes only 100 ps outside the die, because a partition
+# chain already spends the lane's own 470 ps budget between its pin and its
+# first or last flop.
 if {$mode eq "shift"} {
   set scan_budget 4000
 } else {
   set scan_budget 100
 }
-set chains [llength [get_ports scan_in*]]
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set lane [expr {$chain / 8}]
-  if {$lane < $lanes} {
-    set clocks [list core_clk rx_clk_$lane [expr {$lane < 4 ? "tx_clk_a" : "tx_clk_b"}]]
-  } else {
-    set clocks {core_clk tx_clk_a tx_clk_b hclk}
+set lane_scan_clocks {tx core core core rx rx rx rx}
+set scan_clocks {}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+  foreach domain $lane_scan_clocks {
+    switch $domain {
+      tx      { lappend scan_clocks [expr {$lane < 4 ? "tx_clk_a" : "tx_clk_b"}] }
+      rx      { lappend scan_clocks rx_clk_$lane }
+      default { lappend scan_clocks core_clk }
+    }
   }
-  foreach clock $clocks {
-    set scan_edge [at_mean_arrival $clock]
-    set_input_delay  {*}$scan_edge -add_delay -max $scan_budget [get_ports "scan_in\[$chain\]"]
-    set_input_delay  {*}$scan_edge -add_delay -min            0 [get_ports "scan_in\[$chain\]"]
-    set_output_delay {*}$scan_edge -add_delay -max $scan_budget [get_ports "scan_out\[$chain\]"]
-    set_output_delay {*}$scan_edge -add_delay -min            0 [get_ports "scan_out\[$chain\]"]
-  }
+}
+lappend scan_clocks core_clk core_clk core_clk core_clk core_clk core_clk core_clk \
+                    core_clk core_clk core_clk core_clk core_clk core_clk \
+                    hclk tx_clk_a tx_clk_b
+if {[llength $scan_clocks] != [llength [get_ports scan_in*]]} {
+  error "retimer.sdc: scan plan has [llength $scan_clocks] chains"
+}
+for {set chain 0} {$chain < [llength $scan_clocks]} {incr chain} {
+  set scan_edge [at_mean_arrival [lindex $scan_clocks $chain]]
+  set_input_delay  {*}$scan_edge -max $scan_budget [get_ports "scan_in\[$chain\]"]
+  set_input_delay  {*}$scan_edge -min            0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$scan_edge -max $scan_budget [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$scan_edge -min            0 [get_ports "scan_out\[$chain\]"]
 }

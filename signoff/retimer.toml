@@ -37,11 +37,13 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# Shift-mode budgets of the PHY, lane state and AHB ports, and the scan ports
+# Shift-mode budgets of the PHY, lane state and AHB ports, and the scan ports.
+# The PHY ports count from the clock pin in both modes.
 [[timing.port]]
 name      = "phy_rx_*"
 modes     = ["shift"]
 input_ns  = [0.120, 1.040]
+against   = "pin"
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
 
@@ -49,6 +51,7 @@ load_ff   = 5.0
 name      = "phy_tx_*"
 modes     = ["shift"]
 output_ns = [-0.100, 1.040]
+against   = "pin"
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
 

@@ -61,6 +61,10 @@ export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/pins.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_done.tcl
 export SKIP_REPORT_METRICS           = 1
 
+# Scan plan: the clock of each chain in port order, which the constraints
+# repeat so that each scan pin is timed against its own chain's clock
+export SCAN_CHAIN_CLOCKS = tx_clk core_clk core_clk core_clk rx_clk rx_clk rx_clk rx_clk
+
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------

@@ -59,14 +59,22 @@ export IO_PLACER_V           = M5
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-# PHY ports run straight into the partitions across a strip without rows,
-# so the top puts no buffer on its ports.
-export DONT_BUFFER_PORTS             = 1
 export PLACE_DENSITY                 = 0.65
+
+# Electrical repair stays 20% inside the kit's slew and capacitance limits,
+# because the long spine nets read slower once extracted than estimated.
+export SLEW_MARGIN                   = 20
+export CAP_MARGIN                    = 20
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/pins.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_done.tcl
 export SKIP_REPORT_METRICS           = 1
+
+# Scan plan for the top's own chains (ports 64 to 79), which the
+# constraints repeat so that each scan pin is timed against its own clock
+export SCAN_CHAIN_CLOCKS = core_clk core_clk core_clk core_clk core_clk core_clk core_clk \
+                           core_clk core_clk core_clk core_clk core_clk core_clk \
+                           hclk tx_clk_a tx_clk_b
 
 # ----------------------------------------------------------------------------
 # Clock trees

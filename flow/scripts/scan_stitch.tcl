@@ -92,34 +92,34 @@ foreach inst [$block getInsts] {
   dict lappend by_domain [lindex $clocks 0] $inst
 }
 
-# Chains per domain: enough for the length limit, then the rest to the longest
+# Chains per domain as the scan plan gives them, in the plan's order, since
+# the constraints time each scan pin against its own chain's clock
 set chains $::floorplan_scan_chains
+set plan $::env(SCAN_CHAIN_CLOCKS)
+if { [llength $plan] != $chains } {
+  utl::error FLW 923 "scan plan has [llength $plan] chains, the block has $chains ports"
+}
 set share [dict create]
-set used 0
+foreach domain $plan {
+  dict incr share $domain
+}
 dict for {domain flops} $by_domain {
-  set count [expr { ([llength $flops] + $max_length - 1) / $max_length }]
-  dict set share $domain $count
-  incr used $count
-}
-if { $used > $chains } {
-  utl::error FLW 923 "$used chains needed for $max_length flops each, $chains ports"
-}
-while { $used < $chains } {
-  set longest ""
-  set longest_length 0
-  dict for {domain flops} $by_domain {
-    set length [expr { double([llength $flops]) / [dict get $share $domain] }]
-    if { $length > $longest_length } {
-      set longest $domain
-      set longest_length $length
-    }
+  if { ![dict exists $share $domain] } {
+    utl::error FLW 924 "scan plan has no chain for the [llength $flops] flops of $domain"
   }
-  dict incr share $longest
-  incr used
+  set length [expr { ([llength $flops] + [dict get $share $domain] - 1) / [dict get $share $domain] }]
+  if { $length > $max_length } {
+    utl::error FLW 925 "$domain chains would hold $length flops, over $max_length"
+  }
+}
+dict for {domain count} $share {
+  if { ![dict exists $by_domain $domain] } {
+    utl::error FLW 926 "scan plan names $domain, which clocks no scan flop"
+  }
 }
 
 # Order each domain in strips along x, serpentine in bands along y
-set chain_lists {}
+set strips [dict create]
 dict for {domain flops} $by_domain {
   set located {}
   foreach inst $flops {
@@ -148,8 +148,15 @@ dict for {domain flops} $by_domain {
       }
       set forward [expr { !$forward }]
     }
-    lappend chain_lists [list $domain $order]
+    dict lappend strips $domain $order
   }
+}
+set chain_lists {}
+set taken [dict create]
+foreach domain $plan {
+  set strip [expr { [dict exists $taken $domain] ? [dict get $taken $domain] : 0 }]
+  dict set taken $domain [expr { $strip + 1 }]
+  lappend chain_lists [list $domain [lindex [dict get $strips $domain] $strip]]
 }
 
 # Stitch: scan_in, SI through QN, scan_out

@@ -1,10 +1,9 @@
 # ----------------------------------------------------------------------------
 # shift_scenes.tcl  Functional and shift constraints side by side
 # ----------------------------------------------------------------------------
-# While shifting, the PHY budgets count from the mean clock arrival rather
-# than from the pin, so hold at the PHY outputs binds in shift mode alone.
-# Both modes are therefore loaded, each with a slow and a fast scene, and
-# repair sees every one. The functional mode stays the mode of commands.
+# The scan paths are timed in shift mode alone, so both modes are loaded,
+# each with a slow and a fast scene, and repair sees every one. The
+# functional mode stays the mode of commands.
 set ::clock_tree_built 1
 read_sdc -mode func $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
