@@ -653,6 +653,15 @@ task automatic run_ahb();
   if ((value & 32'hFFFF_00FF) != 32'h00C3_0000)
     fail_step($sformatf("STATUS %h after reset, expected 00C3_0000 apart from the lock bits", value));
 
+  // No set may start, so every lane trains: receivers hunt or wait and
+  // transmitters send their own idle codewords
+  for (int i = 0; i < LANES; i++) begin
+    reg_read(ADDR_LANE_STAT + 8'(4 * i), value);
+    if (lane_state[2 * i +: 2] !== STATE_TRAIN || value[21:20] !== STATE_TRAIN)
+      fail_step($sformatf("lane %0d in state %0d at lane_state and %0d in LANE_STAT with no set enabled, expected TRAIN",
+                         i, lane_state[2 * i +: 2], value[21:20]));
+  end
+
   // Read-write registers, their clamps and unused bits
   reg_write(ADDR_START_FILL, 32'hFFFF_FFF1);
   reg_expect(ADDR_START_FILL, 32'hFFFF_FFFF, 32'd17, "START_FILL 17, upper bits dropped");
