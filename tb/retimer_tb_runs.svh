@@ -625,6 +625,15 @@ task automatic run_lockloss();
   rx_gaps[6] = 1;
   wait_ns(200.0);
   check_lane_stats(8'b1100_1111, 8'b1000_0100);
+
+  // Lane 5 has counted five bad codewords. A receive reset clears the
+  // framer's count, and no bad codeword comes while it relocks, so the
+  // cleared counter stays at zero.
+  disturb_receiver(8'b0000_0010);
+  reg_write(ADDR_LANE_STAT + 8'(4 * 5), 32'h0);
+  pulse_reset("5", rx_reset_ns);
+  settle(8'b0000_0010, 4000.0, "lane 5 after its receive reset");
+  reg_expect(ADDR_LANE_STAT + 8'(4 * 5), 32'h0000_00FF, 32'h0, "LANE_STAT_5 bad codewords after a receive reset");
 endtask
 
 task automatic run_ahb();
