@@ -5,6 +5,8 @@ CHECKS_DIR     := $(BUILD)/checks
 CHECKS_KIT     ?= $(FLOW_HOME)/platforms/asap7
 CHECKS_TIMER   ?= sta
 CHECKS_ROUTER  ?= openroad
+CHECKS_FLAT_TIMER ?= $(CHECKS_TIMER)
+CHECKS_TIMER_THREADS ?= 4
 CHECKS_LANE    ?= $(BUILD)/flow/lane
 CHECKS_TOP     ?= $(BUILD)/flow/retimer
 CHECKS_CORNERS := SS FF
@@ -29,7 +31,7 @@ CHECKS_CELL_MODELS = $(wildcard $(CHECKS_KIT)/verilog/stdcell/asap7sc7p5t_*_RVT_
 CHECKS_VT_MODELS = $(CHECKS_DIR)/models/vt_models.v
 
 # Timer session with the check's settings: $(1) script, $(2) log, $(3) settings
-checks_time = env $(3) $(CHECKS_TIMER) -no_splash -exit $(1) > $(2) 2>&1; \
+checks_time = env $(3) $(CHECKS_TIMER) -threads $(CHECKS_TIMER_THREADS) -no_splash -exit $(1) > $(2) 2>&1; \
 	status=$$?; grep -v -e '^Warning' -e '^\[WARNING' -e '^\[INFO' $(2) | sed -n -e '/ERROR/p' -e '/^$$/,$$p'; \
 	exit $$status
 
@@ -38,7 +40,7 @@ define checks_need_simulator
 	@if [ -z "$(checks_simulate)" ]; then echo "checks: no simulator binding (tools/checks.mk)"; exit 1; fi
 endef
 
-.PHONY: checks clock-report clock-report-cts slvt-share flat-timing ir-split scan-shift reset-x selftest-checks
+.PHONY: checks clock-report clock-report-cts slvt-share flat-timing ir-split ir-sources scan-shift reset-x selftest-checks
 checks: clock-report slvt-share flat-timing ir-split scan-shift reset-x
 
 # ============================================================================
@@ -68,8 +70,35 @@ clock-report: clock-report-lane clock-report-retimer
 clock-report-lane:
 	$(call checks_clock_run,lane,$(CHECKS_CLOCK_LANE))
 
+# The top's port budgets count from the mean clock arrival, which its SDC
+# measures by walking every register. Across the flat hierarchy that did not
+# end in 15 minutes, so the SDC is first read on the top with lane views, as
+# sign-off reads it, and written out with its reference pins in place.
+CHECKS_RESOLVED = $(CHECKS_DIR)/resolved
+
+# Resolved top constraints of one corner and mode, in a recipe loop that sets
+# corner, mode and libs
+define checks_resolve
+	view=$(CHECKS_LANE)/views/lane_slow.lib; [ $$corner = FF ] && view=$(CHECKS_LANE)/views/lane_fast.lib; \
+	mkdir -p $(CHECKS_RESOLVED); \
+	( $(call checks_time,scripts/resolve_sdc.tcl,$(CHECKS_RESOLVED)/retimer_$${mode}_$$corner.log, \
+	  CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_LIBS="$$libs" CHECK_SDC=constraints/retimer.sdc \
+	  CHECK_LANE_VIEW=$$view CHECK_TOP_NETLIST=$(CHECKS_TOP)/final.v CHECK_SPEF=$(CHECKS_TOP)/final.spef \
+	  CHECK_RESOLVED=$(CHECKS_RESOLVED)/retimer_$${mode}_$$corner.sdc) )
+endef
+
+clock-report-retimer flat-timing: CHECKS_TIMER = $(CHECKS_FLAT_TIMER)
 clock-report-retimer:
-	$(call checks_clock_run,retimer,$(CHECKS_CLOCK_TOP))
+	@mkdir -p $(CHECKS_DIR)/clock_report
+	@status=0; mode=func; \
+	for corner in $(CHECKS_CORNERS); do \
+	  libs="$(call checks_libs,SS)"; [ $$corner = FF ] && libs="$(call checks_libs,FF)"; \
+	  $(checks_resolve) || { status=1; continue; }; \
+	  ( $(call checks_time,scripts/clock_report.tcl,$(CHECKS_DIR)/clock_report/retimer_$$corner.log, \
+	    $(CHECKS_CLOCK_TOP) CHECK_SDC=$(CHECKS_RESOLVED)/retimer_func_$$corner.sdc \
+	    CHECK_CORNER=$$corner CHECK_LIBS="$$libs") ) || status=1; \
+	done; \
+	exit $$status
 
 # Before routing, from the lane's clock tree database with estimated wires
 CHECKS_CTS_DEF ?= $(CHECKS_LANE)/cts.def
@@ -97,21 +126,35 @@ slvt-share:
 # ============================================================================
 # Flat timing
 # ============================================================================
+CHECKS_FLAT_MODES ?= func shift
+
 flat-timing:
 	@mkdir -p $(CHECKS_DIR)/flat_timing
 	@status=0; \
+	for mode in $(CHECKS_FLAT_MODES); do \
 	for corner in $(CHECKS_CORNERS); do \
 	  libs="$(call checks_libs,SS)"; [ $$corner = FF ] && libs="$(call checks_libs,FF)"; \
-	  ( $(call checks_time,scripts/flat_timing.tcl,$(CHECKS_DIR)/flat_timing/retimer_$$corner.log, \
-	    $(CHECKS_CLOCK_TOP) CHECK_CORNER=$$corner CHECK_LIBS="$$libs") ) || status=1; \
+	  $(checks_resolve) || { status=1; continue; }; \
+	  ( $(call checks_time,scripts/flat_timing.tcl,$(CHECKS_DIR)/flat_timing/retimer_$${mode}_$$corner.log, \
+	    $(CHECKS_CLOCK_TOP) CHECK_SDC=$(CHECKS_RESOLVED)/retimer_$${mode}_$$corner.sdc \
+	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBS="$$libs") ) || status=1; \
+	done; \
 	done; \
 	exit $$status
 
 # ============================================================================
 # IR drop shares
 # ============================================================================
+# Sign-off reports of each level; the top's must come from a run with power.sources
+CHECKS_IR_LANE ?= $(BUILD)/signoff/lane/report.json
+CHECKS_IR_TOP  ?= $(BUILD)/signoff/retimer/report.json
+
 ir-split:
-	$(PYTHON) scripts/ir_split.py --build $(BUILD)
+	$(PYTHON) scripts/ir_split.py --report lane=$(CHECKS_IR_LANE) --report retimer=$(CHECKS_IR_TOP)
+
+# Feed points of the bump array over the top's straps, for [power] sources
+ir-sources:
+	$(PYTHON) scripts/ir_split.py --sources $(CHECKS_TOP)/final.def
 
 # ============================================================================
 # Scan shift
@@ -145,9 +188,9 @@ scan-shift-retimer: $(CHECKS_VT_MODELS)
 # Unknown outputs after reset
 # ============================================================================
 CHECKS_RTL     = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/retimer.json'))['files']))")
-CHECKS_SYNTH   ?= $(BUILD)/synth
-CHECKS_GATES   = $(CHECKS_SYNTH)/retimer/retimer.v \
-	$(if $(shell grep -ls '^ *module  *lane\b' $(CHECKS_SYNTH)/retimer/retimer.v),,$(CHECKS_SYNTH)/lane/lane.v)
+
+# The routed netlists of both levels, which must come from one build
+CHECKS_GATES   = $(CHECKS_LANE)/final.v $(CHECKS_TOP)/final.v
 
 # One reset run: $(1) folder, $(2) sources
 define checks_reset_run
@@ -191,16 +234,30 @@ CHECKS_CASE_CLOCK = CHECK_LEVEL=retimer CHECK_CORNER=SS CHECK_LIBS="$(call check
 selftest-checks: $(CHECKS_VT_MODELS)
 	$(checks_need_simulator)
 	$(call checks_must_fail,clock_report,env $(CHECKS_CASE_CLOCK) $(CHECKS_TIMER) -no_splash -exit scripts/clock_report.tcl,^down .* FAIL$$)
+	$(call checks_must_fail,resolve_sdc,env $(CHECKS_CASE_CLOCK) CHECK_TOP_NETLIST=$(CHECKS_CASES)/clock_report/region_skew.v \
+	  CHECK_LANE_VIEW=$(CHECKS_LANE)/views/lane_slow.lib CHECK_RESOLVED=$(CHECKS_SELF)/resolved.sdc \
+	  $(CHECKS_TIMER) -no_splash -exit scripts/resolve_sdc.tcl,holds no reference pin)
 	$(call checks_must_fail,flat_timing,env $(CHECKS_CASE_CLOCK) $(CHECKS_TIMER) -no_splash -exit scripts/flat_timing.tcl,^core_clk .* FAIL$$)
 	$(call checks_must_fail,slvt_share,$(PYTHON) scripts/slvt_share.py $(CHECKS_CASES)/slvt_share/slvt_heavy.v,slvt_heavy.v .* FAIL$$)
 	$(call checks_must_fail,ir_split,$(PYTHON) scripts/ir_split.py --report lane=$(CHECKS_CASES)/ir_split/lane_over.json \
 	  --report retimer=$(CHECKS_CASES)/ir_split/retimer.json,^lane .* FAIL$$)
 	$(call checks_must_fail,scan_shift,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift-case,SCAN SHIFT FAIL)
 	$(call checks_must_fail,reset_x,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-x-case,RESET X FAIL)
+	$(call checks_must_fail,reset_x_netlist,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-x-netlist-case,RESET X FAIL)
+	$(call checks_must_fail,ir_split_ideal,$(PYTHON) scripts/ir_split.py --report lane=$(CHECKS_CASES)/ir_split/retimer.json \
+	  --report retimer=$(CHECKS_CASES)/ir_split/retimer_ideal.json,^retimer .* FAIL  cannot read: .*ideal supplies)
 
-.PHONY: scan-shift-case reset-x-case
+.PHONY: scan-shift-case reset-x-case reset-x-netlist-case
 scan-shift-case: $(CHECKS_VT_MODELS)
 	$(call checks_scan_run,$(CHECKS_SELF)/scan_shift,lane,$(CHECKS_CASES)/scan_shift/stuck_enable.v,)
 
 reset-x-case:
 	$(call checks_reset_run,$(CHECKS_SELF)/reset_x,$(CHECKS_CASES)/reset_x/unreset_state.sv,$(call checks_simulate,$(CHECKS_SELF)/reset_x/files.f,reset_x_tb,1))
+
+# The final top netlist with the driver of lane_dir[0] cut, which leaves it floating
+CHECKS_CUT = $(CHECKS_SELF)/reset_x_cut/retimer.v
+reset-x-netlist-case: $(CHECKS_VT_MODELS)
+	@mkdir -p $(dir $(CHECKS_CUT))
+	@sed -e 's/\.Y(lane_dir\[0\]));/.Y(lane_dir_cut));/' $(CHECKS_TOP)/final.v > $(CHECKS_CUT)
+	@grep -q 'lane_dir_cut' $(CHECKS_CUT) || { echo "reset-x: no driver of lane_dir[0] to cut in $(CHECKS_TOP)/final.v"; exit 1; }
+	$(call checks_reset_run,$(CHECKS_SELF)/reset_x_netlist,$(CHECKS_CELL_MODELS) $(CHECKS_VT_MODELS) tb/models/fakeregfile_128x64.sv $(CHECKS_LANE)/final.v $(CHECKS_CUT),$(call checks_simulate_netlist,$(CHECKS_SELF)/reset_x_netlist/files.f,reset_x_tb,1))

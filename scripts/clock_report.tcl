@@ -251,6 +251,7 @@ if {[catch {
         lassign $sink pin region parity
         set arrival [expr {[edge_arrival $pin 0 0] - $core_ref}]
         lappend arrivals($region) $arrival
+        lappend named($region) [list $arrival [get_full_name $pin]]
     }
     set missing [unannotated $nets]
 } message]} {
@@ -276,6 +277,10 @@ foreach region $regions {
     set insertion_result [judge $latest $limit_insertion]
     set result [expr {$skew_result eq "pass" && $insertion_result eq "pass" ? "pass" : "FAIL"}]
     puts [format "%-8s %7d %9.1f %9.1f %8.1f %8.0f %8.0f  %s" $region [llength $values] $earliest $latest $skew $limit_region_skew $limit_insertion $result]
+    if {$result ne "pass"} {
+        set ends [lsort -real -index 0 $named($region)]
+        puts "  earliest [lindex $ends 0 1], latest [lindex $ends end 1]"
+    }
     set all_arrivals [concat $all_arrivals $values]
 }
 if {[llength $all_arrivals] > 0} {

@@ -117,9 +117,27 @@ proc worst_by_group {delay} {
     return $worst
 }
 
+# Total negative slack per clock, one path an endpoint, and its worst endpoint
+proc negative_by_group {delay} {
+    set total [dict create]
+    foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0 -sort_by_slack] {
+        set clock [get_property $path_end endpoint_clock]
+        set name [expr {$clock eq "" || $clock eq "NULL" ? "unclocked" : [get_property $clock full_name]}]
+        set slack [get_property $path_end slack]
+        if {![dict exists $total $name]} {
+            dict set total $name [list 0.0 0 [get_full_name [get_property $path_end endpoint]]]
+        }
+        lassign [dict get $total $name] sum count endpoint
+        dict set total $name [list [expr {$sum + $slack}] [incr count] $endpoint]
+    }
+    return $total
+}
+
 if {[catch {
     set setup [worst_by_group max]
     set hold [worst_by_group min]
+    set setup_negative [negative_by_group max]
+    set hold_negative [negative_by_group min]
 } message]} {
     fail_run "cannot time the design: $message"
 }
@@ -127,18 +145,23 @@ if {[catch {
 set failures 0
 puts ""
 puts "Flat timing of $level at $corner, $mode mode, propagated clocks (ps)"
-puts [format "%-14s %10s %10s  %s" clock setup hold result]
+puts [format "%-14s %10s %10s %10s %10s  %s" clock "setup WNS" "setup TNS" "hold WNS" "hold TNS" result]
 set clocks {}
 foreach clock [all_clocks] {
     lappend clocks [get_property $clock full_name]
 }
 foreach clock [lsort $clocks] {
     set text {}
-    foreach figure [list $setup $hold] {
+    foreach figure [list $setup $hold] negative [list $setup_negative $hold_negative] {
         if {[dict exists $figure $clock]} {
             lappend text [format %10.1f [dict get $figure $clock]]
         } else {
             lappend text [format %10s -]
+        }
+        if {[dict exists $negative $clock]} {
+            lappend text [format %10.1f [lindex [dict get $negative $clock] 0]]
+        } else {
+            lappend text [format %10.1f 0.0]
         }
     }
     set result pass
@@ -153,7 +176,13 @@ foreach clock [lsort $clocks] {
     if {$result ne "pass"} {
         incr failures
     }
-    puts [format "%-14s %s %s  %s" $clock {*}$text $result]
+    puts [format "%-14s %s %s %s %s  %s" $clock {*}$text $result]
+    foreach check {setup hold} negative [list $setup_negative $hold_negative] {
+        if {[dict exists $negative $clock]} {
+            lassign [dict get $negative $clock] sum count endpoint
+            puts "  $check: $count endpoints below zero, worst at $endpoint"
+        }
+    }
 }
 foreach figure [list $setup $hold] {
     if {[dict exists $figure unclocked]} {
@@ -164,8 +193,8 @@ foreach figure [list $setup $hold] {
 
 puts ""
 if {$failures > 0} {
-    puts "FLAT TIMING $corner: FAIL ($failures misses)"
+    puts "FLAT TIMING $corner $mode: FAIL ($failures misses)"
     exit 1
 }
-puts "FLAT TIMING $corner: PASS"
+puts "FLAT TIMING $corner $mode: PASS"
 exit 0
