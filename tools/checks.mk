@@ -10,3 +10,6 @@ checks_simulate = $(CHECKS_POPPY) sim -f $(1) --top $(2) --seed $(3) \
 
 # Gate netlists start from X with the kit's cell models and no timing
 checks_simulate_netlist = $(call checks_simulate,$(1),$(2),$(3)) -nospecify
+
+# The router's timer takes the flat top, lanes and all, in seconds
+CHECKS_FLAT_TIMER ?= laypnr
