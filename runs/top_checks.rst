@@ -126,8 +126,9 @@ only in the two levels' own runs.
 
 The top was fed from a C4 bump array over its M7 straps instead of from every
 strap end. Sites are 25 um apart in a checkerboard of VDD and VSS, so each
-rail's bumps repeat every 50 um in x and y, which is the bump pitch of an
-ASAP7 grid at about 1.5 W/mm2 (77.4 mW over 0.050 mm2 here). Each pad is 16 um
+rail's bumps repeat every 50 um in x and y. That is a fine flip-chip pitch
+for a block of about 1.5 W/mm2 (77.4 mW over 0.050 mm2 here), and leaves each
+VDD bump about 2.8 mA of the 110 mA supply current. Each pad is 16 um
 wide and feeds every strap of its rail that runs under it, at three points
 along the pad. The die holds 8 by 10 sites, 40 per rail, with 210 VDD and
 225 VSS feed points (``make ir-sources`` prints them).
