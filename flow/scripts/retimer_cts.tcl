@@ -146,11 +146,11 @@ foreach iterm $free_sinks {
 # Transmit clocks
 # ----------------------------------------------------------------------------
 # One buffer beside each tx_clk pin drives the four partition pins of its
-# port, which keeps them within the 60 ps from the die pin. The tx_port
-# registers get a small buffer of their own on the pin, beside them, so they
-# are clocked with the partitions and never after them. The shift-mode PHY
-# budgets count from their mean arrival.
+# port, which keeps them within the 60 ps from the die pin. A second buffer
+# beside it roots a tree of its own for the tx_port registers, so the port
+# net stays short and the pin sees little load.
 set ::partition_master [$db findMaster BUFx24_ASAP7_75t_L]
+set ::port_tree_nets {}
 set ::local_master [$db findMaster BUFx4f_ASAP7_75t_L]
 foreach port {tx_clk_a tx_clk_b} {
   set bterm [$block findBTerm $port]
@@ -181,17 +181,37 @@ foreach port {tx_clk_a tx_clk_b} {
   $local_net setSigType CLOCK
   [$local findITerm A] connect $net
   [$local findITerm Y] connect $local_net
-  set sum_x 0
-  set sum_y 0
   foreach iterm $registers {
-    set register_box [[$iterm getInst] getBBox]
-    incr sum_x [$register_box xMin]
-    incr sum_y [$register_box yMin]
     $iterm disconnect
     $iterm connect $local_net
   }
-  set count [llength $registers]
-  place_at $local [expr { $sum_x / $count }] [expr { $sum_y / $count }]
+  place_at $local $x [expr { [$box yMin] + [ord::microns_to_dbu 1.0] }]
+  lappend ::port_tree_nets [$local_net getName]
+}
+
+# ----------------------------------------------------------------------------
+# Receive clocks
+# ----------------------------------------------------------------------------
+# Each rx_clk pin drives its partition through one buffer beside the pin.
+set ::receive_master [$db findMaster BUFx12f_ASAP7_75t_L]
+for { set lane 0 } { $lane < 8 } { incr lane } {
+  set bterm [$block findBTerm "rx_clk\[$lane\]"]
+  set net [$bterm getNet]
+  set box [$bterm getBBox]
+  set x [expr { max([$core xMin], min([$core xMax], [$box xMin])) }]
+  set x [expr { $x < $spine_x ? $x + [ord::microns_to_dbu 1.0] : $x - [ord::microns_to_dbu 1.0] }]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  set partition [trunk_buffer rx_clk_${lane}_root $x [$box yMin] $net rx_clk_${lane}_partition \
+    $::receive_master]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $partition
+  }
 }
 
 # Double width and spacing on the trunks
@@ -209,6 +229,6 @@ set tree_nets [list [$free getName]]
 foreach region [lsort [dict keys $gates]] {
   lappend tree_nets [[[[dict get $gates $region] findITerm GCLK] getNet] getName]
 }
-lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
+lappend tree_nets [[[$block findBTerm hclk] getNet] getName] {*}$::port_tree_nets
 set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $tree_nets]]
 puts "trees on: $tree_nets"

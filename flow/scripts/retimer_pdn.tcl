@@ -12,7 +12,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top_grid -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top_grid -layer M5 -width 0.120 -spacing 0.072 -pitch 4.320 -offset 1.080 -snap_to_grid
+# The M5 offset puts a strap pair in each PHY strip, on both die edges.
+add_pdn_stripe -grid top_grid -layer M5 -width 0.120 -spacing 0.072 -pitch 4.320 -offset 2.700 -snap_to_grid
 add_pdn_stripe -grid top_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 4.320 -offset 1.080 \
   -snap_to_grid -extend_to_boundary
 add_pdn_stripe -grid top_grid -layer M7 -width 0.544 -spacing 0.128 -pitch 8.640 -offset 2.160 \
