@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # retimer.toml  Sign-off configuration of the top level
 # ----------------------------------------------------------------------------
-include = "signoff/retimer.limits.toml"
+include = ["signoff/retimer.limits.toml", "signoff/retimer_supply.toml"]
 design  = "designs/retimer.json"
 patience = 4
 
