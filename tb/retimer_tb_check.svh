@@ -278,8 +278,8 @@ task automatic take_word(input int j, input logic [63:0] sampled, input realtime
   if (measuring)
     tx_window_cycles[j]++;
 
-  // Receiving lanes send zero
-  if (lane_dir[j] !== 1'b1) begin
+  // Receiving and disabled lanes send zero
+  if (lane_dir[j] !== 1'b1 || (lane_state[2 * j +: 2] === STATE_OFF && core_rst_n === 1'b1 && !in_reset)) begin
     if (tx_framed[j])
       reset_checker(j);
     tx_receive_run[j]++;

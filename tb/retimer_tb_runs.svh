@@ -967,9 +967,15 @@ task automatic run_join_late();
   logic [31:0] value;
   realtime     deadline;
 
+  // Lane 3 runs 8 words behind lane 2, so the down set waits for it and
+  // starts with both, and no skip is repeated for a joining lane
   power_on_reset();
   configure(1'b0);
   wait_synced(TRANSMIT_SYM, 4000.0, "set start");
+  reg_read(ADDR_DROP_REPEAT, value);
+  if (value[15:8] != 0)
+    fail_step($sformatf("DROP_REPEAT %h: the down set repeated a skip at its start with lane 3 8 words behind lane 2",
+                       value));
   wait_ns(200.0);
 
   // Lane 6 never locks: the time-out sets FAIL with the asymmetric
@@ -1152,7 +1158,11 @@ initial begin
       idle_percent     = 10;
       rx_bit_offset[6] = 33 + $urandom_range(30);
     end
-    "reset_all", "reset_alone", "reset_min", "join_late": begin
+    "join_late": begin
+      idle_percent = 10;
+      rx_skew[3]   = 8;
+    end
+    "reset_all", "reset_alone", "reset_min": begin
       idle_percent = 10;
     end
     default: ;
