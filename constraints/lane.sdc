@@ -66,23 +66,35 @@ if {$mode eq "func"} {
 # ----------------------------------------------------------------------------
 # PHY receive, rx_clk
 # ----------------------------------------------------------------------------
-# The budget counts from the clock pin in both modes, since rx_clk comes from
-# the PHY with the data.
+# In operation the budget counts from the clock pin, since rx_clk comes from
+# the PHY with the data. While shifting the PHY pins take the tester's 40% of
+# the period on each side, counted from the mean arrival as at every port.
 source /opt/signoff/sdc.tcl
 
-set rx_phy_edge [list -clock rx_clk]
-set tx_phy_edge [list -clock tx_clk]
+if {$mode eq "func"} {
+  set rx_phy_edge [list -clock rx_clk]
+  set tx_phy_edge [list -clock tx_clk]
+  set phy_max     1040
+  set rx_phy_min   120
+  set tx_phy_min  -100
+} else {
+  set rx_phy_edge [at_mean_arrival rx_clk]
+  set tx_phy_edge [at_mean_arrival tx_clk]
+  set phy_max     4000
+  set rx_phy_min     0
+  set tx_phy_min     0
+}
 
 set phy_inputs [get_ports {phy_rx_data* phy_rx_valid}]
-set_input_delay {*}$rx_phy_edge -max 1040 $phy_inputs
-set_input_delay {*}$rx_phy_edge -min  120 $phy_inputs
+set_input_delay {*}$rx_phy_edge -max $phy_max    $phy_inputs
+set_input_delay {*}$rx_phy_edge -min $rx_phy_min $phy_inputs
 
 # ----------------------------------------------------------------------------
 # PHY transmit, tx_clk
 # ----------------------------------------------------------------------------
 set phy_outputs [get_ports phy_tx_data*]
-set_output_delay {*}$tx_phy_edge -max 1040 $phy_outputs
-set_output_delay {*}$tx_phy_edge -min -100 $phy_outputs
+set_output_delay {*}$tx_phy_edge -max $phy_max    $phy_outputs
+set_output_delay {*}$tx_phy_edge -min $tx_phy_min $phy_outputs
 
 # ----------------------------------------------------------------------------
 # Core interface, core_clk

@@ -82,18 +82,34 @@ if {$mode eq "func"} {
 # ----------------------------------------------------------------------------
 # PHY receive, rx_clk_0 to rx_clk_7
 # ----------------------------------------------------------------------------
-# The budget counts from the clock pin in both modes, since each rx_clk comes
-# from the PHY with its lane's data.
+# In operation the budget counts from the clock pin, since each rx_clk comes
+# from the PHY with its lane's data. While shifting the PHY pins take the
+# tester's 40% of the period on each side, counted from the mean arrival as
+# at every port.
 source /opt/signoff/sdc.tcl
+
+proc phy_edge {mode clock} {
+  if {$mode eq "func"} { return [list -clock $clock] }
+  return [at_mean_arrival $clock]
+}
+if {$mode eq "func"} {
+  set phy_max    1040
+  set rx_phy_min  120
+  set tx_phy_min -100
+} else {
+  set phy_max    4000
+  set rx_phy_min    0
+  set tx_phy_min    0
+}
 
 for {set lane 0} {$lane < $lanes} {incr lane} {
   set names [list "phy_rx_valid\[$lane\]"]
   for {set bit [expr {64 * $lane}]} {$bit < 64 * ($lane + 1)} {incr bit} {
     lappend names "phy_rx_data\[$bit\]"
   }
-  set edge [list -clock rx_clk_$lane]
-  set_input_delay {*}$edge -max 1040 [get_ports $names]
-  set_input_delay {*}$edge -min  120 [get_ports $names]
+  set edge [phy_edge $mode rx_clk_$lane]
+  set_input_delay {*}$edge -max $phy_max    [get_ports $names]
+  set_input_delay {*}$edge -min $rx_phy_min [get_ports $names]
 }
 
 # ----------------------------------------------------------------------------
@@ -105,9 +121,9 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   for {set bit [expr {64 * $lane}]} {$bit < 64 * ($lane + 1)} {incr bit} {
     lappend names "phy_tx_data\[$bit\]"
   }
-  set edge [list -clock $clock]
-  set_output_delay {*}$edge -max 1040 [get_ports $names]
-  set_output_delay {*}$edge -min -100 [get_ports $names]
+  set edge [phy_edge $mode $clock]
+  set_output_delay {*}$edge -max $phy_max    [get_ports $names]
+  set_output_delay {*}$edge -min $tx_phy_min [get_ports $names]
 }
 
 # ----------------------------------------------------------------------------
@@ -138,35 +154,33 @@ set_output_delay {*}$host_edge -min    0 $host_outputs
 # Every reset port is asynchronous and reaches only the clear pins of its
 # synchronizer. Each is bounded at one period of its domain and has no hold
 # check against an asynchronous source.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
-set_max_delay $link_period -ignore_clock_latency -from [get_ports {tx_rst_n_a tx_rst_n_b}]
-set_max_delay $host_period -ignore_clock_latency -from [get_ports hresetn]
-set_false_path -hold -from [get_ports {core_rst_n tx_rst_n_a tx_rst_n_b hresetn}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -comment "asynchronous reset into its synchronizer"
+set_max_delay $link_period -ignore_clock_latency -from [get_ports {tx_rst_n_a tx_rst_n_b}] -comment "asynchronous reset into its synchronizer"
+set_max_delay $host_period -ignore_clock_latency -from [get_ports hresetn] -comment "asynchronous reset into its synchronizer"
+set_false_path -hold -from [get_ports {core_rst_n tx_rst_n_a tx_rst_n_b hresetn}] -comment "no hold against an asynchronous reset"
 
 # The receive resets pass straight to the lanes, which synchronize them and
 # take the other half of the receive period.
 set lane_resets [get_pins -of_objects [get_cells -filter "ref_name == lane"] -filter "name == rx_rst_n"]
-set_max_delay [expr {$link_period / 2}] -ignore_clock_latency -to $lane_resets
-set_false_path -hold -to $lane_resets
+set_max_delay [expr {$link_period / 2}] -ignore_clock_latency -to $lane_resets -comment "receive reset, synchronized inside the lane"
+set_false_path -hold -to $lane_resets -comment "no hold against an asynchronous reset"
 
 # ----------------------------------------------------------------------------
 # Clock crossings
 # ----------------------------------------------------------------------------
 # Every path between the top's domains ends in a two-flop synchronizer (the
-# register bridge's toggles and reset states, the transmit phase in Gray code,
-# the restart toggle). The clocks are asynchronous, so each direction is
-# bounded at the faster period without clock latency, which keeps the bits of
-# the Gray phase within one period of each other, and hold is not checked.
-# The receive domains cross into core inside the lanes.
+# register bridge's toggles and reset states, the core reset and the restart
+# toggle into each tx_port). The clocks are asynchronous, so each direction
+# is bounded at the faster period without clock latency, and hold is not
+# checked. No path runs from tx_clk_a or tx_clk_b into core at the top, and
+# the receive domains cross into core inside the lanes.
 set crossing_bound [expr {min($core_period, $link_period, $host_period)}]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk]     -to [get_clocks core_clk]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tx_clk_*] -to [get_clocks core_clk]
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tx_clk_*]
-set_false_path -hold -from [get_clocks hclk]     -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks tx_clk_*] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk_*]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk]     -to [get_clocks core_clk] -comment "asynchronous crossing into a two-flop synchronizer"
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk] -comment "asynchronous crossing into a two-flop synchronizer"
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tx_clk_*] -comment "asynchronous crossing into a two-flop synchronizer"
+set_false_path -hold -from [get_clocks hclk]     -to [get_clocks core_clk] -comment "no hold between asynchronous clocks"
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk] -comment "no hold between asynchronous clocks"
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tx_clk_*] -comment "no hold between asynchronous clocks"
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -31,21 +31,20 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # Budgets of the partition's own ports. The core-side ports split the core
-# cycle evenly with the top, counted from the mean core_clk arrival. The PHY
-# ports count from the clock pin in both modes.
+# cycle evenly with the top, counted from the mean core_clk arrival. While
+# shifting, the PHY pins take the tester's 40% of the shift period on each
+# side, as the scan ports do.
 [[timing.port]]
 name      = "phy_rx_*"
 modes     = ["shift"]
-input_ns  = [0.120, 1.040]
-against   = "pin"
+input_ns  = [0.0, 4.0]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
 
 [[timing.port]]
 name      = "phy_tx_*"
 modes     = ["shift"]
-output_ns = [-0.100, 1.040]
-against   = "pin"
+output_ns = [0.0, 4.0]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
 
