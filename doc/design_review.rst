@@ -324,3 +324,25 @@ specification unless the interface specification is named.
        (interface specification, section 6).
      - reset_min (core reset in each core cycle of a write crossing into
        core)
+   * - DR-33
+     - Four slipped words on lane 5, three codewords apart with no rejoin
+       between them, left lane 5 rejoined one codeword ahead of lane 4, and
+       lane 1 then sent data sequence 47 while lane 0 sent 46 to the end of
+       the run.
+     - high
+     - Open. Found by a bench probe that removes the rejoin between the
+       slips in the lockloss run. The committed lockloss run lets the lane
+       rejoin between slips and does not show the fault. The set reader's
+       rejoin after repeated slips must be reworked, with this case as a
+       run, before the design is signed off.
+     - none yet (probe only)
+   * - DR-34
+     - The top buffered none of its ports, because the PHY strips had no
+       rows (834 ports met logic or a partition pin with no buffer), and the
+       filler left the sites of the SRAM hold-buffer blockages empty, so 25
+       n-wells at the spine centre reached no tap.
+     - medium
+     - Fixed in the flow. The strips get rows with a tap at each end and an
+       M5 supply pair, every input port gets a buffer that timing repair
+       keeps, and the blockages are removed after global routing.
+     - sign-off electrical and lvs on the top
