@@ -21,6 +21,8 @@ No  Level and netlist      Stage       Setup WNS     Setup TNS  Hold WNS   Overf
 7   lane, depth 24         sign-off    +0.059 ns     0          +0.006 ns  0          0        12,365  80.0 x 53.2         ``route_first.rst``
 8   top, 07:00 netlist     sign-off    -0.715 ns     -79 ns     -0.027 ns  0          0        \-      204.8 x 246.2       ``route_first.rst``
 9   top, frozen RTL        sign-off    -0.709 ns     -70 ns     -0.017 ns  0          0        11,053  204.8 x 246.2       ``route_first.rst``
+10  lane, 4ff44b0          sign-off    +0.218 ns     0          +0.008 ns  0          0        12,365  80.0 x 53.2         ``route_second.rst``
+11  top, 4ff44b0           sign-off    +0.046 ns     0          +0.008 ns  0          0        10,854  204.8 x 246.2       ``route_second.rst``
 === ====================== =========== ============= ========== ========== ========== ======== ======= =================== ===========================
 
 The DRC column counts markers of the rules that the kit's deck judges at
@@ -30,5 +32,6 @@ frozen RTL (commit d5aebd8): the lane's whole run failed only on mutants and
 the missing record, and the top's setup and hold misses are all on the
 partition scan pins (``signoff/pending``).
 
-The figures of the whole sign-off runs that ``--record`` writes stand in
-``signoff.csv`` once a run is recorded.
+Runs 10 and 11 are the whole sign-off runs of commit 4ff44b0, made with
+``--record``, and their figures stand in ``signoff.csv``. Run 10 is SIGNOFF
+PASS.

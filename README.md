@@ -21,66 +21,67 @@ its typical-only timing model and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, wide direction | at least 120 Gb/s | 120.00 Gb/s | bench workload, RTL at d5aebd8 |
-| Throughput, one lane | at least 40 Gb/s | 40.00 Gb/s | bench workload, RTL at d5aebd8 |
-| Latency, PHY receive to PHY transmit | at most 30 ns | 22.58 ns (mean 22.33) | bench workload, RTL at d5aebd8 |
-| Lane cells (estimate 24,000) | 48,000 planned, 72,000 at most | 12,365 synthesized, 15,060 placed | lane sign-off run 7 |
-| Top cells (estimate 16,000) | 32,000 planned | 11,053 synthesized | synthesis at d5aebd8 |
-| Partition shape and start utilization | 1:1.5, 58% | 53.5 x 79.9 um, 57.9% | `runs/placement_first.rst` |
-| Die | from the floorplan generator | 204.8 x 246.2 um | `runs/placement_first.rst` |
-| Channels between partitions | at most 12 um | 8 um | floorplan generator, `doc/floorplan.rst` section 3 |
-| Lane setup, every mode and corner | at least 0 | +59 ps (func, SS) | lane sign-off run 7 |
-| Lane hold, every mode and corner | at least 0 | +5.5 ps (FF) | lane sign-off run 7 |
-| Lane core_clk insertion and skew | 595 ps, 80 ps in a region | 199 ps, 5.4 ps (SS) | `make clock-report-lane` |
-| Lane rx_clk and tx_clk insertion and skew | 350 ps, 80 ps | 218 / 162 ps, 4.7 / 3.2 ps (SS) | `make clock-report-lane` |
-| Top setup and hold, every mode and corner | at least 0 | -0.709 ns setup, -17 ps hold, on the partition scan pins | top sign-off run 9 |
-| Top core_clk insertion and skew, gate enable slack | 595 ps, 100 ps, 80 ps a region | not measured | |
-| SLVT share | at most 25% | lane 0%, top 11.5% (routed) | `make slvt-share` on runs 7 and 9 |
-| Static IR drop | 1.0% lane, 2.0% top | lane 0.15%, fed over its pins; top not measured with real sources | lane sign-off run 7 |
-
+| Throughput, wide direction | at least 120 Gb/s | 120.00 Gb/s | bench workload, sign-off runs 10 and 11 |
+| Throughput, one lane | at least 40 Gb/s | 40.00 Gb/s | bench workload, runs 10 and 11 |
+| Latency, PHY receive to PHY transmit | at most 30 ns | 22.58 ns | bench workload, runs 10 and 11 |
+| Lane cells (estimate 24,000) | 48,000 planned, 72,000 at most | 12,365 synthesized, 14,706 placed | lane sign-off run 10 |
+| Top cells (estimate 16,000) | 32,000 planned | 10,854 synthesized, 21,637 placed | top sign-off run 11 |
+| Partition shape and start utilization | 1:1.5, 58% | 53.2 x 80.0 um, 58% start, 63.4% routed | run 10 |
+| Die | from the floorplan generator | 204.8 x 246.2 um | run 11 |
+| Lane setup, every mode and corner | at least 0 | +218 ps (func, SS) | run 10 |
+| Lane hold, every mode and corner | at least 0 | +8.0 ps (FF) | run 10 |
+| Lane mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | run 10 |
+| Top setup, every mode and corner | at least 0 | +45.7 ps (func, SS) | run 11 |
+| Top hold, every mode and corner | at least 0 | +8.1 ps (FF) | run 11 |
+| Top mutants | 26 of 30, 14 of 20 in control | 20 of 30, 19 of 20 | `build/signoff/mut_top_3` on the tests of run 11 |
+| Flat timing across the hierarchy | at least 0 | passes, both modes, SS and FF | `make flat-timing` on run 11's layout |
+| Top core_clk insertion, skew | 595 ps, 100 ps block, 80 ps a region | 407 ps, 114 ps block (miss), 56.7 ps worst region (SS) | `make clock-report-retimer` on run 11's layout |
+| Regional gate enable slack | at least 0 | passes at SS and FF | `make clock-report-retimer` |
+| Lane core_clk, rx_clk, tx_clk | 595 / 350 / 350 ps, 80 ps skew | pass | `make clock-report-lane` |
+| SLVT share | at most 25% | lane 0.01%, top 0.05% | `make slvt-share` on runs 10 and 11 |
+| Static IR drop, from the bump array | 1.0% lane, 2.0% top, 3% in all | lane 0.25%, top 1.85%, sum 2.10% (VSS) | `make ir-split` on runs 10 and 11 |
+| Power | none | lane 6.1 mW, top 78.0 mW | runs 10 and 11 |
 
 ## Status
 
-The figures above come from commit d5aebd8 of the RTL, which is the RTL
-freeze, with the layouts rebuilt from it (runs 7 and 9 of `runs/README.rst`).
-From the freeze on, an RTL change needs a reason from a report, a review or a
-failing test.
+The figures above come from commit 4ff44b0, built from the RTL freeze
+(d5aebd8) with one later RTL change that the crossings report called for:
+the reset synchronizer's bypass is built from kit cells (83a0fdb). Runs 10
+and 11 of `runs/README.rst` are the whole sign-off runs of that build, both
+recorded in `runs/signoff.csv`. From the freeze on, an RTL change needs a
+reason from a report, a review or a failing test.
 
 Closed:
 
 * Specification, interface, floorplan, integration notes and design review
-  (`doc/`, rows DR-1 to DR-32, with DR-25 open).
+  (`doc/`, rows DR-1 to DR-34).
 * Python reference model with 33 tests, and two Murphi models of the reversal
   protocol and the buffer pointers (`make model`, about 4 minutes, not in CI).
 * Every unit of the plan in RTL, at full size with 24-entry FIFOs.
-* The testbench's twelve runs pass on the RTL (11.4 s in all) and on the
-  synthesized and final lane netlists from four starts each; coverage passes.
-* The FIFO unit test passes at depths 8, 12 and 24.
-* The lane routed to GDS on M1 to M5: its whole sign-off run passes 25
-  checks (timing in both modes and every corner, clocks, crossings,
-  equivalence, DRC, LVS, power at 6.1 mW and 0.15% static drop).
+* The testbench's twelve runs pass on the RTL and on the synthesized and
+  final netlists from four starts each; coverage passes at both levels.
+* The lane: **SIGNOFF PASS** in its whole run (run 10), routed to GDS on M1
+  to M5, with its views written one corner a session.
+* The top, run 11: every sign-off check passes except the ones listed below.
+  Timing in both modes and every corner, clocks, crossings, electrical
+  (every port buffered), LVS, DRC, equivalence, gate simulation and the
+  static drop from a bump array all pass.
+* Flat timing, the regional gate enables, the SLVT share, the drop split and
+  the four-state reset check pass on these layouts.
 
 Open (each row of `signoff/pending` gives its figure and cause):
 
-* The mutant bars: lane 24 of 30, top 19 of 30 and 13 of 20 in control logic.
-  The survivors need better tests.
-* Top timing: the partition scan pins are timed against every clock of their
-  lane, which misses by up to 0.71 ns. The worst paths are all on these pins.
-* Top crossings: synthesis adds a consensus term to the core reset
-  synchronizer's bypass mux, so the raw core reset reaches core flops.
-* Top electrical: ports without a buffer, and the test_mode net 18 ps over
-  the slew limit.
-* Top clocks: 13 clock pins of `u_tx_port_b` are over the 60 ps slew limit,
-  because the grown port registers have no tree of their own.
-* Top shift-mode constraints: the PHY receive budgets read 0.90 ns against
-  the 1.04 ns that the limits ask, counted from the mean clock arrival.
-* Top LVS: 25 n-wells on the spine centre reach no tap.
-* No whole run was recorded in `runs/signoff.csv`.
+* Top mutants: 20 of 30 over all modules against 26. Most survivors sit in
+  lanes or reader slices that no configuration uses in that role.
+* The top's core_clk block skew is 114 ps against 100 at SS, because the
+  ungated registers on the trunk's free tap are clocked about 100 ps before
+  the regional trees.
+* DR-33: four slipped words on one lane without a rejoin between them leave
+  the lane one codeword ahead after it rejoins. A bench probe showed it, and
+  no committed run covers it yet.
 * Throughput at FIFO depth 8 is not shown, because the credits clamp to the
   depth (DR-25).
-* Not run yet: the top's per-region clock report and gate enable slack, flat
-  timing across the hierarchy, the static drop with real supply sources, and
-  the four-state reset check on the final netlists.
+* The top is not signed off, since its whole run is not PASS.
 
 ## Use
 
@@ -93,8 +94,7 @@ mutants checks on both levels, the reference model's tests, the FIFO unit test a
 24, synthesis of both levels, the lane through placement, the equivalence
 proof of the placed lane against its RTL, the early sign-off of both levels
 and the floorplan check of the placed lane. The mutants take most of the
-time: each level's draw ran about 25 minutes on six cores, so the landing
-checks take about an hour, over their 20-minute aim. Other targets:
+time. The last landing's checks took 828 s. Other targets:
 
 | Target | Result |
 |---|---|
