@@ -11,7 +11,12 @@ top run passed 26 checks. It failed ``sdc`` only on a pending row that no
 longer had a miss under it, its mutants run did not start ("Text file busy"
 from the bench launcher), and ``levels`` found no judged run of the lane,
 because the lane's run ended while the top's was under way. A second top
-run with the pending list corrected was started.
+run (``build/signoff/retimer.rec2``) passed 27 checks, ``levels`` among
+them. Its mutants check ran (20 of 30, on the pending list), and its only
+failure was the pending row for ``levels``, which it had read before the row
+was removed. With the committed pending list the top's verdict is therefore
+SIGNOFF OPEN, with mutants as the one open check; this was not confirmed by a
+third run.
 
 2. Causes and fixes
 ===================
@@ -58,7 +63,7 @@ Top setup, func SS                      -709 ps               +45.7 ps
 Top hold, FF                            -17 ps                +8.1 ps
 Top ports with no buffer                834                   0
 Top static drop, worst rail             1.77% (ideal feed)    1.85% (bump array)
-Top verdict, checks passed              19                    26
+Top verdict, checks passed              19                    27 (second run)
 ======================================  ====================  ====================
 
 Lines from the top's run:

@@ -62,7 +62,8 @@ Closed:
   final netlists from four starts each; coverage passes at both levels.
 * The lane: **SIGNOFF PASS** in its whole run (run 10), routed to GDS on M1
   to M5, with its views written one corner a session.
-* The top, run 11: every sign-off check passes except the ones listed below.
+* The top, run 11 and its repeat: 27 checks pass, and mutants is the one
+  open check (the repeat read a pending row for levels that is now removed).
   Timing in both modes and every corner, clocks, crossings, electrical
   (every port buffered), LVS, DRC, equivalence, gate simulation and the
   static drop from a bump array all pass.
