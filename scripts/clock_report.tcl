@@ -1,20 +1,8 @@
 # ----------------------------------------------------------------------------
 # clock_report.tcl  Clock insertion, skew and gate enable slack per region
 # ----------------------------------------------------------------------------
-proc setting {name {default ""}} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    if {$default eq ""} {
-        error "$name is not set"
-    }
-    return $default
-}
-
-proc fail_run {message} {
-    puts "CLOCK REPORT ERROR: $message"
-    exit 2
-}
+set check_name "CLOCK REPORT"
+source [file join [file dirname [info script]] check_session.tcl]
 
 if {[catch {
     set level  [setting CHECK_LEVEL]
@@ -83,16 +71,7 @@ if {[catch {
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-set ::clock_tree_built 1
-set ::SIGNOFF_MODE   $mode
-set ::SIGNOFF_CORNER $corner
-set ::SIGNOFF_ROLE   [expr {$corner eq "FF" ? "fast" : "slow"}]
-set ::env(SIGNOFF_MODE)   $::SIGNOFF_MODE
-set ::env(SIGNOFF_CORNER) $::SIGNOFF_CORNER
-set ::env(SIGNOFF_ROLE)   $::SIGNOFF_ROLE
-if {[catch {read_sdc $sdc} message]} {
-    fail_run "cannot read $sdc: $message"
-}
+read_check_sdc $sdc $mode $corner
 if {[info exists parasitics] && $parasitics eq "estimated"} {
     estimate_parasitics -placement
 }

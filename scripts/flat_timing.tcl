@@ -1,20 +1,8 @@
 # ----------------------------------------------------------------------------
 # flat_timing.tcl  Setup and hold per clock across the hierarchy
 # ----------------------------------------------------------------------------
-proc setting {name {default ""}} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    if {$default eq ""} {
-        error "$name is not set"
-    }
-    return $default
-}
-
-proc fail_run {message} {
-    puts "FLAT TIMING ERROR: $message"
-    exit 2
-}
+set check_name "FLAT TIMING"
+source [file join [file dirname [info script]] check_session.tcl]
 
 # A SPEF that names what the netlist lacks is only warned about, so the
 # messages are caught and any net or pin left out fails the run.
@@ -69,16 +57,7 @@ if {[catch {
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
-set ::clock_tree_built 1
-set ::SIGNOFF_MODE   $mode
-set ::SIGNOFF_CORNER $corner
-set ::SIGNOFF_ROLE   [expr {$corner eq "FF" ? "fast" : "slow"}]
-set ::env(SIGNOFF_MODE)   $::SIGNOFF_MODE
-set ::env(SIGNOFF_CORNER) $::SIGNOFF_CORNER
-set ::env(SIGNOFF_ROLE)   $::SIGNOFF_ROLE
-if {[catch {read_sdc $sdc} message]} {
-    fail_run "cannot read $sdc: $message"
-}
+read_check_sdc $sdc $mode $corner
 set_propagated_clock [all_clocks]
 
 # Crossings inside the lanes are bounded by the lane constraints, which name the

@@ -6,20 +6,8 @@
 # walk runs once per port group over all lane registers and did not end in
 # 15 minutes. The top is therefore timed here with the lanes as their views,
 # as sign-off times it, and written out with each reference pin in place.
-proc setting {name {default ""}} {
-    if {[info exists ::env($name)] && $::env($name) ne ""} {
-        return $::env($name)
-    }
-    if {$default eq ""} {
-        error "$name is not set"
-    }
-    return $default
-}
-
-proc fail_run {message} {
-    puts "RESOLVE SDC ERROR: $message"
-    exit 2
-}
+set check_name "RESOLVE SDC"
+source [file join [file dirname [info script]] check_session.tcl]
 
 if {[catch {
     set corner  [setting CHECK_CORNER]
@@ -49,16 +37,7 @@ if {[catch {
     fail_run "cannot read the top: $message"
 }
 
-set ::clock_tree_built 1
-set ::SIGNOFF_MODE   $mode
-set ::SIGNOFF_CORNER $corner
-set ::SIGNOFF_ROLE   [expr {$corner eq "FF" ? "fast" : "slow"}]
-set ::env(SIGNOFF_MODE)   $::SIGNOFF_MODE
-set ::env(SIGNOFF_CORNER) $::SIGNOFF_CORNER
-set ::env(SIGNOFF_ROLE)   $::SIGNOFF_ROLE
-if {[catch {read_sdc $sdc} message]} {
-    fail_run "cannot read $sdc: $message"
-}
+read_check_sdc $sdc $mode $corner
 
 # ----------------------------------------------------------------------------
 # Resolved constraints
