@@ -66,3 +66,8 @@ output_ns = [-0.100, 1.040]
 against = "pin"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
+
+# Outline at RTL freeze: 1:1.5 at 58% starting utilization (79.974 x 53.190 um)
+[[goal]]
+figure = "die_area_um2"
+max = 4254.0

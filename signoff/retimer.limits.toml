@@ -116,3 +116,9 @@ min = 40.0
 [[goal]]
 figure = "bench_latency_ns"
 max = 30.0
+
+# Outline at RTL freeze: eight partitions at 58% starting utilization,
+# channels and the centre spine (204.768 x 246.240 um)
+[[goal]]
+figure = "die_area_um2"
+max = 50423.0
