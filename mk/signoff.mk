@@ -25,9 +25,22 @@ early-lane:
 early-retimer:
 	$(SIGNOFF) run signoff/retimer.toml --early $(BUILD)/synth/retimer/retimer.v -j $(SIGNOFF_CORES)
 
-# Whole sign-off, one level at a time, lane first
+# ============================================================================
+# Whole sign-off
+# ============================================================================
+# Both levels are built to GDS first. The lane is judged before the top,
+# because the top's levels check reads the lane's verdict, and every step
+# runs even when an earlier one fails. SIGNOFF_FLAGS takes --record for a
+# recorded run or --release for the release.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
-signoff: signoff-lane signoff-retimer
+signoff: final-lane views-lane final-retimer
+	@status=0; \
+	$(SIGNOFF) run signoff/lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/retimer.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
