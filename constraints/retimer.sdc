@@ -141,7 +141,7 @@ set_output_delay {*}$core_edge -min   0 $lane_status
 # AHB-Lite, hclk
 # ----------------------------------------------------------------------------
 set host_edge    [at_mean_arrival hclk]
-set host_inputs  [get_ports {ahb_hsel ahb_htrans* ahb_hwrite ahb_hsize* ahb_haddr* ahb_hwdata* ahb_hready}]
+set host_inputs  [get_ports {ahb_hsel ahb_htrans* ahb_hwrite ahb_hsize* ahb_haddr* ahb_hwdata* ahb_hready hresetn}]
 set host_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
 set_input_delay  {*}$host_edge -max 2250 $host_inputs
 set_input_delay  {*}$host_edge -min    0 $host_inputs
@@ -151,13 +151,12 @@ set_output_delay {*}$host_edge -min    0 $host_outputs
 # ----------------------------------------------------------------------------
 # Resets
 # ----------------------------------------------------------------------------
-# Every reset port is asynchronous and reaches only the clear pins of its
-# synchronizer. Each is bounded at one period of its domain and has no hold
-# check against an asynchronous source.
+# The other reset ports are asynchronous and reach only the clear pins of
+# their synchronizers. Each is bounded at one period of its domain and has no
+# hold check against an asynchronous source.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -comment "asynchronous reset into its synchronizer"
 set_max_delay $link_period -ignore_clock_latency -from [get_ports {tx_rst_n_a tx_rst_n_b}] -comment "asynchronous reset into its synchronizer"
-set_max_delay $host_period -ignore_clock_latency -from [get_ports hresetn] -comment "asynchronous reset into its synchronizer"
-set_false_path -hold -from [get_ports {core_rst_n tx_rst_n_a tx_rst_n_b hresetn}] -comment "no hold against an asynchronous reset"
+set_false_path -hold -from [get_ports {core_rst_n tx_rst_n_a tx_rst_n_b}] -comment "no hold against an asynchronous reset"
 
 # The receive resets pass straight to the lanes, which synchronize them and
 # take the other half of the receive period.

@@ -57,7 +57,7 @@ are for ``func`` mode and are explained in section 2.
    * - ``hresetn``
      - in
      - 1
-     - async
+     - ``hclk``
      - register reset, active low
    * - ``phy_rx_data``
      - in
@@ -113,10 +113,16 @@ are for ``func`` mode and are explained in section 2.
        period
 
 The AHB-Lite port has no HBURST or HPROT, which a register slave does not
-use. The reset inputs are asynchronous. Each goes to the asynchronous clear
-of its synchronizer's two flops, so it has no budget. ``hresetn`` also clears
-the register slave's capture of an early transfer at the ``hclk`` edge
-(section 4.2), and that path is bounded at one ``hclk`` period.
+use. The reset inputs other than ``hresetn`` are asynchronous. Each goes to
+the asynchronous clear of its synchronizer's two flops, so it has no budget.
+
+``hresetn`` is asserted asynchronously and released synchronously to a
+rising edge of ``hclk``, as the AMBA AHB Protocol Specification requires of
+HRESETn (section 7.1.2, Reset). Its release is therefore timed as an
+ordinary AHB input, with the budget of the other AHB inputs. Besides its
+synchronizer, it clears the register slave's capture of an early transfer
+at the ``hclk`` edge (section 4.2). The bus reset must stay low for at
+least two ``hclk`` cycles.
 
 2. Timing budgets
 =================

@@ -168,8 +168,9 @@ on, and no port accepts a transfer while the logic behind it is in reset.
    until the slave is out of reset and is then performed. It is captured in
    flops that ``hresetn`` clears at the ``hclk`` edge without the
    synchronizer, the only flops other than a synchronizer's that a raw reset
-   reaches. This is safe because no master drives a transfer while
-   ``hresetn`` is low.
+   reaches. This is safe because the AHB protocol releases ``hresetn``
+   synchronously to ``hclk`` (AMBA AHB Protocol Specification, section
+   7.1.2), so these flops sample it as a timed input.
 
 Each reset's minimum length is given below in cycles of the slowest clock that
 it reaches. It covers the longest chain of clocks, pipeline stages and

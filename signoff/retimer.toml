@@ -96,12 +96,6 @@ reason = "asynchronous core reset, asserted at once and released through the two
 
 [[crossing]]
 scheme = "reset"
-from   = ["hresetn"]
-to     = ["u_hclk_rst_sync.stage1", "u_hclk_rst_sync.stage2"]
-reason = "asynchronous bus reset, released through the two-flop synchronizer in hclk"
-
-[[crossing]]
-scheme = "reset"
 from   = ["tx_rst_n_a"]
 to     = ["u_tx_port_a.u_rst_sync.stage1", "u_tx_port_a.u_rst_sync.stage2"]
 reason = "asynchronous transmit reset of port A, released once in tx_port for its four lanes"
@@ -132,12 +126,6 @@ reason = "phase restart and bridge request and acknowledge toggles, each into a 
 scheme = "qualified"
 from   = ["u_reg_cdc.req_write", "u_reg_cdc.req_wdata", "u_reg_cdc.req_addr", "u_reg_cdc.core_rdata"]
 reason = "bridge request fields and read data, held stable from before the toggle that announces them until the acknowledge"
-
-[[crossing]]
-scheme = "other"
-from   = ["hresetn"]
-to     = ["u_ahb_regs.held"]
-reason = "the raw bus reset is sampled on hclk to hold a transfer that starts while the synchronized reset is still low; no master starts a transfer while hresetn is asserted, so a metastable sample at its release is resolved before it is used"
 
 # ----------------------------------------------------------------------------
 # Structure

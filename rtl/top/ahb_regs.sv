@@ -63,8 +63,8 @@ module ahb_regs
   // hrst_n rises two hclk edges after hresetn, and a transfer that starts in
   // between is captured here and stretched with wait states until the slave
   // runs. These flops are cleared by hresetn itself at the clock edge, so they
-  // work from the first edge after the release. No master drives a transfer
-  // while hresetn is low, so the release never meets a changing input here.
+  // work from the first edge after the release. The bus releases hresetn
+  // synchronously to hclk, so it is sampled here as a timed input.
   assign early = !hrst_n && !held && hsel && htrans[1] && hready;
 
   always_ff @(posedge hclk) begin
