@@ -346,3 +346,16 @@ specification unless the interface specification is named.
        M5 supply pair, every input port gets a buffer that timing repair
        keeps, and the blockages are removed after global routing.
      - sign-off electrical and lvs on the top
+   * - DR-35
+     - The register slave's early-transfer capture (``held``) sampled the
+       raw ``hresetn`` on ``hclk`` without a synchronizer, under a crossing
+       entry whose reason did not show that its release is safe.
+     - medium
+     - Fixed in the interface and constraints. ``hresetn`` is released
+       synchronously to ``hclk``, as the AMBA AHB Protocol Specification
+       requires (section 7.1.2), and is timed with the budget of the other
+       AHB inputs (interface specification, section 1). The crossing
+       entries for ``hresetn`` are removed, and no crossing remains.
+     - sign-off crossings and timing on the top; bench ahb run with an
+       access in the first and in the second ``hclk`` cycle after the
+       release
