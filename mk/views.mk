@@ -47,3 +47,54 @@ handoff-retimer: final-retimer
 	  $(call views_write,retimer,$(TOP_FLOW),$(VIEWS_TOP_TYPICAL)), \
 	  $(VIEWS_DIR)/retimer/README.txt)
 
+# ============================================================================
+# Read-back check
+# ============================================================================
+VIEWS_CHECKED   ?= $(VIEWS_DIR)
+VIEWS_CHECK_LOG := $(CHECKS_DIR)/views
+VIEWS_READER    ?= $(CHECKS_ROUTER)
+
+# One level: $(1) level, $(2) folder, $(3) extra LEFs, $(4) extra Liberty,
+# $(5) typical-only macros, $(6) cells that may have no layout
+define views_check
+	@mkdir -p $(VIEWS_CHECK_LOG)
+	@status=0; \
+	for kind in plain supply; do \
+	  log=$(VIEWS_CHECK_LOG)/$(1)_$$kind.log; \
+	  env CHECK_LEVEL=$(1) CHECK_VIEWS=$(2) CHECK_NETLIST=$$kind CHECK_TYPICAL_ONLY="$(5)" \
+	    CHECK_LEFS="$(CHECKS_LEFS) $(3)" CHECK_LIBS="$(call checks_libs,SS) $(4)" \
+	    $(VIEWS_READER) -threads $(CHECKS_TIMER_THREADS) -no_splash -exit scripts/check_views.tcl > $$log 2>&1 \
+	    || status=1; \
+	  grep -E '^$(1) |^CHECK VIEWS' $$log; \
+	  grep -q "^CHECK VIEWS $(1) $$kind: PASS" $$log || status=1; \
+	done; \
+	$(PYTHON) scripts/check_gds.py $(1) $(2)/$(1).gds $(2)/$(1).lef --allow-empty '$(6)' || status=1; \
+	exit $$status
+endef
+
+.PHONY: check-views check-views-lane check-views-retimer check-views-case
+check-views: check-views-lane check-views-retimer
+
+check-views-lane:
+	$(call views_check,lane,$(VIEWS_CHECKED)/lane,,,none,)
+
+check-views-retimer:
+	$(call views_check,retimer,$(VIEWS_CHECKED)/retimer,$(VIEWS_CHECKED)/lane/lane.lef, \
+	  $(VIEWS_CHECKED)/lane/lane_ss.lib,fakeregfile_128x64,fake.*)
+
+# The lane's views with the parasitics cut short after a third of the nets,
+# which must fail the check
+VIEWS_DAMAGED := $(CHECKS_DIR)/selftest/views
+check-views-case:
+	@rm -rf $(VIEWS_DAMAGED) && mkdir -p $(VIEWS_DAMAGED)/lane
+	@for file in $(VIEWS_DIR)/lane/*; do ln -s $(abspath $$file) $(VIEWS_DAMAGED)/lane/; done
+	@rm $(VIEWS_DAMAGED)/lane/lane.spef
+	@nets=$$(grep -c '^\*D_NET' $(VIEWS_DIR)/lane/lane.spef); \
+	cut=$$(grep -n '^\*D_NET' $(VIEWS_DIR)/lane/lane.spef | sed -n "$$((nets / 3))p" | cut -d: -f1); \
+	head -n $$((cut - 1)) $(VIEWS_DIR)/lane/lane.spef > $(VIEWS_DAMAGED)/lane/lane.spef; \
+	echo "lane.spef cut before net $$((nets / 3)) of $$nets, at line $$cut"
+	@if $(MAKE) --no-print-directory check-views-lane VIEWS_CHECKED=$(VIEWS_DAMAGED); then \
+	  echo "check-views: PASSED a damaged SPEF"; exit 1; \
+	else \
+	  echo "check-views: fails on the damaged SPEF, as it must"; \
+	fi
