@@ -102,24 +102,58 @@ its driver or receiver around while no data passes on that lane.
 5. Hand-off views
 =================
 
-Both levels are delivered with the views below. The lane views are used
-inside the top, and the chip uses the top's views.
+Both levels are delivered with the views below, which ``make views`` writes
+from the final layout of each level into ``build/views/<level>/``. The lane
+views are used inside the top, and the chip uses the top's views. Each
+timing view and each mode is written in a session of its own, so a view
+carries the clock to output of its own corner only.
 
-=================== ==========================================================
-View                Content
-=================== ==========================================================
-GDS                 layout, merged with the kit's cells and the SRAM abstract
-LEF                 abstract with pins and blockages, supply pins on M5
-                    (lane) and M7 (top)
-Liberty             timing model at SS and FF, each from one corner, written
-                    from constraints without the slow library's driving cells
-Verilog netlist     routed netlist with scan chains stitched
-SPEF                extracted parasitics at each corner
-SDC                 constraints of ``func`` and ``shift`` modes
-=================== ==========================================================
+====================== =========================================================
+File                   Content
+====================== =========================================================
+``<level>.gds``        layout, merged with the kit's cells and, at the top, the
+                       routed lane
+``<level>.lef``        abstract with pins, blockages and supply pins on M5
+                       (lane) and M7 (top)
+``<level>_ss.lib``     timing model in ``func`` mode at SS
+``<level>_tt.lib``     timing model in ``func`` mode at TT
+``<level>_ff.lib``     timing model in ``func`` mode at FF
+``<level>.v``          routed netlist with scan chains stitched, without fill
+                       and tap cells
+``<level>_supply.v``   the same netlist with ``VDD`` and ``VSS``
+``<level>.spef``       extracted parasitics
+``<level>_func.sdc``   the level's own constraints in ``func`` mode
+``<level>_shift.sdc``  the level's own constraints in ``shift`` mode
+``README.txt``         list of the files with sizes and checksums
+====================== =========================================================
 
-The SRAM's timing model is typical-only, so the timing of paths through the
-SRAMs in the Liberty views is an estimate.
+The timing models are written from the constraints without driving cells,
+because a model would otherwise count the driving cell into every arc.
+ASAP7 has one extraction rule set, so the one SPEF serves all three corners.
+The SDC files are written from the committed constraints on the routed
+layout at SS. A port budget that counts from the mean clock arrival is
+written with the register nearest that mean at SS as its reference pin.
+The receive clocks reach no register of the top, so the top's PHY receive
+budgets in ``shift`` mode count from the clock edge at the pin. Port
+drivers and loads (``set_driving_cell``, ``set_input_transition`` and
+``set_load``) are left out, because the chip sets them.
+
+The SRAM has a typical timing model only, which the top uses unchanged at
+every corner with a 10% cell derate. The figures of paths through the SRAMs
+in the top's Liberty views are therefore estimates, and each of those files
+opens with a comment that says so, as does ``README.txt``. The kit's SRAM
+has no layout either, so the top's GDS holds ``fakeregfile_128x64`` as an
+empty cell, and the memory layout must be merged by the chip.
+
+``make check-views`` reads every view of both levels back. The LEF, Liberty
+and SDC files must parse, the netlists must link against the kit's LEF and
+Liberty and the lane views, and the block's LEF and Liberty pins must match
+the netlist's ports. Every net of the SPEF that has a load must carry
+parasitics. Nets that have a driver and no load (unused full-adder outputs
+and lane status outputs) are not routed and are only counted. The GDS must
+hold the level as its top cell, no smaller than the LEF outline. The check
+fails on a missing view, a parse error or an unannotated net, and
+``make check-views-case`` shows it failing on a lane SPEF cut short.
 
 6. Scan
 =======
