@@ -52,17 +52,31 @@ CHECKS_CLOCK_TOP = CHECK_LEVEL=retimer CHECK_SDC=constraints/retimer.sdc \
 	CHECK_NETLISTS="$(CHECKS_LANE)/final.v $(CHECKS_TOP)/final.v" \
 	CHECK_SPEF=$(CHECKS_TOP)/final.spef CHECK_LANE_SPEF=$(CHECKS_LANE)/final.spef
 
-# Both corners of one level: $(1) level, $(2) settings
+# One session, whose report file holds only the tables and must end in a
+# verdict: $(1) path without extension, $(2) settings
+checks_clock_session = rm -f $(1).rpt; \
+	env $(2) CHECK_REPORT=$(1).rpt $(CHECKS_TIMER) -threads $(CHECKS_TIMER_THREADS) -no_splash -exit \
+	  scripts/clock_report.tcl > $(1).log 2>&1; \
+	session=$$?; \
+	if [ -f $(1).rpt ]; then cat $(1).rpt; else grep -e ERROR $(1).log | head -5; fi; \
+	[ $$session = 0 ] && grep -q '^CLOCK REPORT .*: PASS$$' $(1).rpt
+
+# Both corners of one level into one report: $(1) level, $(2) settings
 define checks_clock_run
 	@mkdir -p $(CHECKS_DIR)/clock_report
 	@status=0; \
 	for corner in $(CHECKS_CORNERS); do \
 	  libs="$(call checks_libs,SS)"; [ $$corner = FF ] && libs="$(call checks_libs,FF)"; \
-	  ( $(call checks_time,scripts/clock_report.tcl,$(CHECKS_DIR)/clock_report/$(1)_$$corner.log, \
+	  ( $(call checks_clock_session,$(CHECKS_DIR)/clock_report/$(1)_$$corner, \
 	    $(2) CHECK_CORNER=$$corner CHECK_LIBS="$$libs") ) || status=1; \
 	done; \
+	$(call checks_clock_join,$(1)); \
 	exit $$status
 endef
+
+# Level report from the corners' reports: $(1) level
+checks_clock_join = cat $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_DIR)/clock_report/$(1)_$(corner).rpt) \
+	> $(CHECKS_DIR)/clock_report/$(1).rpt 2>/dev/null || status=1
 
 .PHONY: clock-report-lane clock-report-retimer
 clock-report: clock-report-lane clock-report-retimer
@@ -94,10 +108,11 @@ clock-report-retimer:
 	for corner in $(CHECKS_CORNERS); do \
 	  libs="$(call checks_libs,SS)"; [ $$corner = FF ] && libs="$(call checks_libs,FF)"; \
 	  $(checks_resolve) || { status=1; continue; }; \
-	  ( $(call checks_time,scripts/clock_report.tcl,$(CHECKS_DIR)/clock_report/retimer_$$corner.log, \
+	  ( $(call checks_clock_session,$(CHECKS_DIR)/clock_report/retimer_$$corner, \
 	    $(CHECKS_CLOCK_TOP) CHECK_SDC=$(CHECKS_RESOLVED)/retimer_func_$$corner.sdc \
 	    CHECK_CORNER=$$corner CHECK_LIBS="$$libs") ) || status=1; \
 	done; \
+	$(call checks_clock_join,retimer); \
 	exit $$status
 
 # Before routing, from the lane's clock tree database with estimated wires
@@ -107,7 +122,7 @@ clock-report-cts:
 	@status=0; \
 	for corner in $(CHECKS_CORNERS); do \
 	  libs="$(call checks_libs,SS)"; [ $$corner = FF ] && libs="$(call checks_libs,FF)"; \
-	  ( $(call checks_time,scripts/clock_report.tcl,$(CHECKS_DIR)/clock_report/lane_cts_$$corner.log, \
+	  ( $(call checks_clock_session,$(CHECKS_DIR)/clock_report/lane_cts_$$corner, \
 	    CHECK_LEVEL=lane CHECK_SDC=constraints/lane.sdc CHECK_DEF=$(CHECKS_CTS_DEF) \
 	    CHECK_LEFS="$(CHECKS_LEFS)" CHECK_RC_SETUP=$(CHECKS_KIT)/setRC.tcl \
 	    CHECK_CORNER=$$corner CHECK_LIBS="$$libs") ) || status=1; \

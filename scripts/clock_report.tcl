@@ -22,7 +22,7 @@ set limit_port_insertion 350.0
 set limit_port_skew    80.0
 
 set lane_count [expr {$level eq "retimer" ? 8 : 0}]
-set regions [list trunk]
+set regions [list free]
 for {set i 0} {$i < $lane_count} {incr i} {
     lappend regions lane$i
 }
@@ -110,6 +110,7 @@ proc lane_of {pin} {
 # sinks as {pin region parity}, the gates as {region instance}, and for each
 # lane the pin that drives its partition pin. A gate named u_cg_* on the
 # trunk opens its own region; any other gate stays in the region it is in.
+# Sinks that reach no regional gate form the free (ungated) branch.
 proc trace_clock {root_pin root_net root_region} {
     set sinks {}
     set gates {}
@@ -160,7 +161,7 @@ proc trace_clock {root_pin root_net root_region} {
                 }
                 set name [get_full_name $instance]
                 set next $region
-                if {$region eq "trunk" && [regexp {u_cg_(lane[0-7]|down|up)\M} $name -> gate_region]} {
+                if {$region eq "free" && [regexp {u_cg_(lane[0-7]|down|up)\M} $name -> gate_region]} {
                     set next $gate_region
                 }
                 lappend gates [list $next $instance]
@@ -204,7 +205,8 @@ proc unannotated {nets} {
 }
 
 set failures 0
-set problems {}
+set report {}
+set section_rows [dict create]
 
 proc judge {value limit} {
     if {$value <= $limit} {
@@ -214,65 +216,108 @@ proc judge {value limit} {
     return FAIL
 }
 
+# A report line, kept for the report file as well
+proc say {line} {
+    lappend ::report $line
+    puts $line
+}
+
+proc row {section line} {
+    dict incr ::section_rows $section
+    say $line
+}
+
+# SRAM clock pins count as sinks, as the insertion target names them
+proc memory_sink {pin} {
+    set cell [[$pin instance] liberty_cell]
+    return [expr {$cell ne "NULL" && [get_property $cell is_memory] ? 1 : 0}]
+}
+
+set core_format "%-8s %7s %6s %9s %9s %9s %8s %8s %8s  %s"
+set port_format "%-8s %-10s %7s %9s %9s %8s %8s %8s  %s"
+
+say "CLOCK REPORT $level $corner, $mode mode, $parasitics parasitics, propagated clocks, times in ps"
+
 # ----------------------------------------------------------------------------
 # core_clk by region
 # ----------------------------------------------------------------------------
 if {[catch {
     lassign [port_net core_clk] core_pin core_net
-    set root_region [expr {$level eq "lane" ? "lane" : "trunk"}]
+    set root_region [expr {$level eq "lane" ? "lane" : "free"}]
     lassign [trace_clock $core_pin $core_net $root_region] sinks gates entries others nets
     set core_ref [edge_arrival $core_pin 0 0]
 
     foreach region $regions {
         set arrivals($region) {}
+        set macros($region) 0
     }
     foreach sink $sinks {
         lassign $sink pin region parity
         set arrival [expr {[edge_arrival $pin 0 0] - $core_ref}]
         lappend arrivals($region) $arrival
         lappend named($region) [list $arrival [get_full_name $pin]]
+        incr macros($region) [memory_sink $pin]
     }
     set missing [unannotated $nets]
 } message]} {
     fail_run "core_clk: $message\n$::errorInfo"
 }
 
-puts ""
-puts "core_clk at $corner, $mode mode, $parasitics parasitics, from the block pin (ps)"
-puts [format "%-8s %7s %9s %9s %8s %8s %8s  %s" region sinks earliest latest skew "skew lim" "ins lim" result]
+say ""
+say "core_clk at $corner from the block pin: insertion and skew by region"
+say [format $core_format region sinks sram earliest latest mean skew "skew lim" "ins lim" result]
 set all_arrivals {}
+set all_named {}
+set all_macros 0
 foreach region $regions {
     set values $arrivals($region)
     if {[llength $values] == 0} {
-        puts [format "%-8s %7d %9s %9s %8s %8.0f %8.0f  FAIL  no sinks found" $region 0 - - - $limit_region_skew $limit_insertion]
+        row core_clk [format $core_format $region 0 0 - - - - [format %.0f $limit_region_skew] \
+            [format %.0f $limit_insertion] "FAIL  no sinks found"]
         incr failures
         continue
     }
     set values [lsort -real $values]
     set earliest [lindex $values 0]
     set latest [lindex $values end]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     set skew [expr {$latest - $earliest}]
     set skew_result [judge $skew $limit_region_skew]
     set insertion_result [judge $latest $limit_insertion]
     set result [expr {$skew_result eq "pass" && $insertion_result eq "pass" ? "pass" : "FAIL"}]
-    puts [format "%-8s %7d %9.1f %9.1f %8.1f %8.0f %8.0f  %s" $region [llength $values] $earliest $latest $skew $limit_region_skew $limit_insertion $result]
+    row core_clk [format $core_format $region [llength $values] $macros($region) [format %.1f $earliest] \
+        [format %.1f $latest] [format %.1f $mean] [format %.1f $skew] [format %.0f $limit_region_skew] \
+        [format %.0f $limit_insertion] $result]
     if {$result ne "pass"} {
         set ends [lsort -real -index 0 $named($region)]
-        puts "  earliest [lindex $ends 0 1], latest [lindex $ends end 1]"
+        say "  earliest [lindex $ends 0 1], latest [lindex $ends end 1]"
     }
     set all_arrivals [concat $all_arrivals $values]
+    set all_named [concat $all_named $named($region)]
+    incr all_macros $macros($region)
 }
 if {[llength $all_arrivals] > 0} {
     set all_arrivals [lsort -real $all_arrivals]
-    set skew [expr {[lindex $all_arrivals end] - [lindex $all_arrivals 0]}]
-    set result [judge $skew $limit_block_skew]
-    puts [format "%-8s %7d %9.1f %9.1f %8.1f %8.0f %8s  %s" block [llength $all_arrivals] [lindex $all_arrivals 0] [lindex $all_arrivals end] $skew $limit_block_skew - $result]
+    set earliest [lindex $all_arrivals 0]
+    set latest [lindex $all_arrivals end]
+    set mean [expr {[tcl::mathop::+ {*}$all_arrivals] / [llength $all_arrivals]}]
+    set skew [expr {$latest - $earliest}]
+    set skew_result [judge $skew $limit_block_skew]
+    set insertion_result [judge $latest $limit_insertion]
+    set result [expr {$skew_result eq "pass" && $insertion_result eq "pass" ? "pass" : "FAIL"}]
+    row core_clk [format $core_format block [llength $all_arrivals] $all_macros [format %.1f $earliest] \
+        [format %.1f $latest] [format %.1f $mean] [format %.1f $skew] [format %.0f $limit_block_skew] \
+        [format %.0f $limit_insertion] $result]
+    if {$result ne "pass"} {
+        set ends [lsort -real -index 0 $all_named]
+        say "  earliest [lindex $ends 0 1], latest [lindex $ends end 1]"
+    }
 }
 if {[llength $others] > 0} {
-    puts "  [llength $others] clock loads that are neither sinks nor tree cells, first: [lrange $others 0 2]"
+    say "  [llength $others] clock loads that are neither sinks nor tree cells, first: [lrange $others 0 2]"
 }
 if {$parasitics eq "extracted" && [llength $missing] > 0} {
-    puts "  FAIL  [llength $missing] clock nets carry no parasitics, first: [lrange $missing 0 2]"
+    say "  FAIL  [llength $missing] clock nets carry no parasitics, first: [lrange $missing 0 2]"
     incr failures
 }
 
@@ -280,9 +325,9 @@ if {$parasitics eq "extracted" && [llength $missing] > 0} {
 # Regional gate enables
 # ----------------------------------------------------------------------------
 if {$level eq "retimer"} {
-    puts ""
-    puts "Regional gate enables at $corner, propagated clocks (ps)"
-    puts [format "%-11s %-36s %9s %9s  %s" gate cell setup hold result]
+    say ""
+    say "Regional gate enables at $corner: setup and hold slack with propagated clocks"
+    say [format "%-11s %-36s %9s %9s  %s" gate cell setup hold result]
     foreach region [lrange $regions 1 end] {
         set found {}
         foreach gate $gates {
@@ -291,7 +336,7 @@ if {$level eq "retimer"} {
             }
         }
         if {[llength $found] != 1} {
-            puts [format "%-11s %-36s %9s %9s  FAIL  %d gates found on the trunk" u_cg_$region - - - [llength $found]]
+            row gates [format "%-11s %-36s %9s %9s  FAIL  %d gates found on the trunk" u_cg_$region - - - [llength $found]]
             incr failures
             continue
         }
@@ -301,20 +346,23 @@ if {$level eq "retimer"} {
             set setup [number [get_property $enable slack_max] "setup slack of [get_full_name $enable]"]
             set hold [number [get_property $enable slack_min] "hold slack of [get_full_name $enable]"]
         } message]} {
-            puts [format "%-11s %-36s %9s %9s  FAIL  %s" u_cg_$region [get_full_name $instance] - - $message]
+            row gates [format "%-11s %-36s %9s %9s  FAIL  %s" u_cg_$region [get_full_name $instance] - - $message]
             incr failures
             continue
         }
         set setup_result [judge [expr {-$setup}] 0.0]
         set hold_result [judge [expr {-$hold}] 0.0]
         set result [expr {$setup_result eq "pass" && $hold_result eq "pass" ? "pass" : "FAIL"}]
-        puts [format "%-11s %-36s %9.1f %9.1f  %s" u_cg_$region [get_full_name $instance] $setup $hold $result]
+        row gates [format "%-11s %-36s %9.1f %9.1f  %s" u_cg_$region [get_full_name $instance] $setup $hold $result]
     }
 }
 
 # ----------------------------------------------------------------------------
-# rx_clk and tx_clk inside the lane
+# rx_clk and tx_clk
 # ----------------------------------------------------------------------------
+# Inside a lane each root counts from the partition pin, taken at the output
+# that drives it, so the top's wire to the pin is included. The top's own
+# transmit registers count from the block pin.
 if {$level eq "retimer"} {
     set roots {}
     for {set i 0} {$i < 8} {incr i} {
@@ -325,9 +373,9 @@ if {$level eq "retimer"} {
     set roots [list rx_clk tx_clk]
 }
 
-puts ""
-puts "rx_clk and tx_clk at $corner, from the partition pin (ps)"
-puts [format "%-8s %-10s %7s %9s %9s %8s %8s %8s  %s" lane root sinks earliest latest skew "skew lim" "ins lim" result]
+say ""
+say "rx_clk and tx_clk at $corner from the partition pin: insertion and skew"
+say [format $port_format lane root sinks earliest latest skew "skew lim" "ins lim" result]
 foreach root $roots {
     if {[catch {
         lassign [port_net $root] root_pin root_net
@@ -337,23 +385,27 @@ foreach root $roots {
             lassign $sink pin region parity
             set lane [lane_of $pin]
             if {$level eq "lane"} {
-                set lane 0
+                set lane lane
                 set reference [edge_arrival $root_pin 0 $parity]
             } elseif {$lane eq ""} {
-                continue
+                set lane top
+                set reference [edge_arrival $root_pin 0 $parity]
             } else {
                 lassign [dict get $entries $lane] driver driver_parity
                 set reference [edge_arrival $driver $driver_parity $parity]
+                set lane u_lane$lane
             }
             dict lappend by_lane $lane [expr {[edge_arrival $pin 0 0] - $reference}]
         }
     } message]} {
-        puts [format "%-8s %-10s %7s %9s %9s %8s %8.0f %8.0f  FAIL  %s" - $root - - - - $limit_port_skew $limit_port_insertion $message]
+        row ports [format $port_format - $root - - - - [format %.0f $limit_port_skew] \
+            [format %.0f $limit_port_insertion] "FAIL  $message"]
         incr failures
         continue
     }
-    if {[dict size $by_lane] == 0} {
-        puts [format "%-8s %-10s %7d %9s %9s %8s %8.0f %8.0f  FAIL  no sinks inside a lane" - $root 0 - - - $limit_port_skew $limit_port_insertion]
+    if {![dict exists $by_lane lane] && [llength [lsearch -all -glob [dict keys $by_lane] u_lane*]] == 0} {
+        row ports [format $port_format - $root 0 - - - [format %.0f $limit_port_skew] \
+            [format %.0f $limit_port_insertion] "FAIL  no sinks inside a lane"]
         incr failures
         continue
     }
@@ -365,15 +417,33 @@ foreach root $roots {
         set skew_result [judge $skew $limit_port_skew]
         set insertion_result [judge $latest $limit_port_insertion]
         set result [expr {$skew_result eq "pass" && $insertion_result eq "pass" ? "pass" : "FAIL"}]
-        set name [expr {$level eq "lane" ? "lane" : "u_lane$lane"}]
-        puts [format "%-8s %-10s %7d %9.1f %9.1f %8.1f %8.0f %8.0f  %s" $name $root [llength $values] $earliest $latest $skew $limit_port_skew $limit_port_insertion $result]
+        row ports [format $port_format $lane $root [llength $values] [format %.1f $earliest] \
+            [format %.1f $latest] [format %.1f $skew] [format %.0f $limit_port_skew] \
+            [format %.0f $limit_port_insertion] $result]
     }
 }
 
-puts ""
-if {$failures > 0} {
-    puts "CLOCK REPORT $corner: FAIL ($failures misses)"
-    exit 1
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+# Every section must have rows, so a section that a fault skipped fails
+set sections [expr {$level eq "retimer" ? {core_clk gates ports} : {core_clk ports}}]
+foreach section $sections {
+    if {![dict exists $section_rows $section]} {
+        say "  FAIL  section $section has no rows"
+        incr failures
+    }
 }
-puts "CLOCK REPORT $corner: PASS"
-exit 0
+
+say ""
+if {$failures > 0} {
+    say "CLOCK REPORT $level $corner: FAIL ($failures misses)"
+} else {
+    say "CLOCK REPORT $level $corner: PASS"
+}
+if {[info exists ::env(CHECK_REPORT)] && $::env(CHECK_REPORT) ne ""} {
+    set handle [open $::env(CHECK_REPORT) w]
+    puts $handle [join $report \n]
+    close $handle
+}
+exit [expr {$failures > 0 ? 1 : 0}]
