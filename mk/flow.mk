@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # flow.mk  Floorplan, placement and partition views
 # ----------------------------------------------------------------------------
-FLOW_HOME     ?= /opt/orfs/flow
+export FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD    := $(BUILD)/flow
 FLOW_DATA     := $(FLOW_BUILD)/floorplan
 FLOW_THREADS  := 4
