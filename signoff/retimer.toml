@@ -69,6 +69,15 @@ output_ns = [0.0, 2.250]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 10.0
 
+# The bus reset is released synchronously to hclk and takes the AHB inputs'
+# budget (interface specification, section 1)
+[[timing.port]]
+name      = "hresetn"
+modes     = ["func", "shift"]
+input_ns  = [0.0, 2.250]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10.0
+
 [[timing.port]]
 name      = "scan_*"
 modes     = ["shift"]
