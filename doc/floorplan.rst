@@ -168,9 +168,9 @@ same                                     east    lanes 4 to 7, likewise
 
 Top port bit ``64i+k`` of ``phy_rx_data`` and ``phy_tx_data`` is bit ``k`` of
 partition ``i``, and bit ``i`` of ``phy_rx_valid``, ``rx_clk`` and
-``rx_rst_n`` belongs to partition ``i``. The top puts no buffer on its ports,
-because the PHY ports run straight into the partitions across a strip
-without rows.
+``rx_rst_n`` belongs to partition ``i``. Each PHY strip has rows with a tap
+cell at each end, so every input port gets a buffer beside its pin, which
+timing repair keeps (design review, DR-34).
 
 3.5 Power and routing layers
 ----------------------------

@@ -121,8 +121,8 @@ rising edge of ``hclk``, as the AMBA AHB Protocol Specification requires of
 HRESETn (section 7.1.2, Reset). Its release is therefore timed as an
 ordinary AHB input, with the budget of the other AHB inputs. Besides its
 synchronizer, it clears the register slave's capture of an early transfer
-at the ``hclk`` edge (section 4.2). The bus reset must stay low for at
-least two ``hclk`` cycles.
+at the ``hclk`` edge (section 4.2). Its minimum length is 8 ``hclk``
+cycles (Laramie-RTM specification, section 2.2).
 
 2. Timing budgets
 =================
