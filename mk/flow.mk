@@ -66,7 +66,7 @@ LANE_PLACE_INPUTS = $(FLOW_BUILD)/lane/floorplan.hash flow/scripts/pins.tcl \
 LANE_VIEW_INPUTS = $(FLOW_BUILD)/lane/final.hash flow/scripts/abstract.tcl flow/lane/config.mk
 
 .PHONY: floorplan-lane place-lane views-lane picture-lane
-floorplan-lane:
+floorplan-lane: synth-lane
 	@test -f $(LANE_NETLIST) || { echo "floorplan-lane: no netlist $(LANE_NETLIST)"; exit 1; }
 	$(PYTHON) flow/floorplan.py lane --netlist $(LANE_NETLIST) --out $(FLOW_DATA)
 	$(call flow_stage,$(FLOW_BUILD)/lane/floorplan.hash,$(LANE_FLOORPLAN_INPUTS), \
@@ -116,7 +116,7 @@ TOP_PLACE_INPUTS = $(FLOW_BUILD)/retimer/floorplan.hash flow/scripts/pins.tcl \
 	flow/scripts/scan_stitch.tcl flow/scripts/place_done.tcl flow/scripts/report_place.tcl
 
 .PHONY: floorplan-retimer place-retimer picture-retimer
-floorplan-retimer: views-lane
+floorplan-retimer: views-lane synth-retimer
 	@test -f $(TOP_NETLIST) || { echo "floorplan-retimer: no netlist $(TOP_NETLIST)"; exit 1; }
 	$(PYTHON) flow/floorplan.py retimer --netlist $(TOP_NETLIST) --out $(FLOW_DATA)
 	$(call flow_stage,$(FLOW_BUILD)/retimer/floorplan.hash,$(TOP_FLOORPLAN_INPUTS), \
