@@ -66,6 +66,12 @@ export PLACE_DENSITY                 = 0.65
 export SLEW_MARGIN                   = 20
 export CAP_MARGIN                    = 20
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# The router's settings that the database keeps are read before the timed
+# placement, not first at the clock tree. Without them the placement's
+# repair buffered the partition inputs and the wires over the SRAMs against
+# switching neighbours, about 4,100 buffers that no limit asks for.
+export PRE_GLOBAL_PLACE_TCL          = $(ROUTER_SETTINGS)
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/pins.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_done.tcl
 export SKIP_REPORT_METRICS           = 1
