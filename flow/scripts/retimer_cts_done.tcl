@@ -1,6 +1,117 @@
 # ----------------------------------------------------------------------------
-# retimer_cts_done.tcl  Top repair after the tree, SRAM buffer names
+# retimer_cts_done.tcl  Branch balance, top repair and SRAM buffer names
 # ----------------------------------------------------------------------------
+# ----------------------------------------------------------------------------
+# Branch balance
+# ----------------------------------------------------------------------------
+# The tree of the ungated registers on the free tap is two levels deep below
+# one buffer, while each buffer half's tree is three levels deep below its
+# gate, and the trees are built one at a time. The ungated registers came out
+# about 70 ps (SS) ahead of the halves, and the two halves up to 45 ps apart.
+# Each of these three trees therefore gets buffers in series at its root, as
+# long as a stage brings the mean arrival of its registers at SS nearer the
+# latest of the three. The partitions' own trees end later still, so this
+# moves no register past them.
+set block [ord::get_db_block]
+set ::stage_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+proc branch_registers { net } {
+  set pins {}
+  set queue [list $net]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [regexp {^BUF} [[$inst getMaster] getName]] } {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif { [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] } {
+        lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc branch_arrival { net } {
+  set total 0.0
+  set pins [branch_registers $net]
+  foreach pin $pins {
+    set total [expr { $total + [get_property $pin arrival_max_rise] }]
+  }
+  return [expr { $total / [llength $pins] }]
+}
+
+# A buffer between the root driver and every load of its net
+proc delay_stage { root_net name } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $::stage_master ${name}_buffer]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  foreach iterm [$root_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$buffer findITerm A] connect $root_net
+  [$buffer findITerm Y] connect $output
+  set driver [[$root_net getFirstOutput] getInst]
+  set box [$driver getBBox]
+  $buffer setLocation [$box xMin] [expr { [$box yMin] + [[$driver getMaster] getHeight] }]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# The last stage out again, its loads back on its input
+proc remove_stage { output } {
+  set buffer [[$output getFirstOutput] getInst]
+  set input [[$buffer findITerm A] getNet]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm Y] disconnect
+  foreach iterm [$output getITerms] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+set branches [dict create free [$block findNet core_clk_free]]
+foreach region {down up} {
+  dict set branches $region [[[$block findInst u_cg_$region.u_icg] findITerm GCLK] getNet]
+}
+set arrivals [dict create]
+dict for {region net} $branches {
+  dict set arrivals $region [branch_arrival $net]
+}
+set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+
+dict for {region root} $branches {
+  set tail $root
+  set arrival [dict get $arrivals $region]
+  set stages 0
+  while { $stages < 8 } {
+    set stage [delay_stage $tail core_clk_${region}_delay_[expr { $stages + 1 }]]
+    estimate_parasitics -placement
+    set next [branch_arrival $root]
+    if { abs($target - $next) >= abs($target - $arrival) } {
+      remove_stage $stage
+      estimate_parasitics -placement
+      break
+    }
+    set tail $stage
+    set arrival $next
+    incr stages
+  }
+  puts [format "branch %-5s %d delay stages, register mean %.1f ps against %.1f ps" \
+    $region $stages $arrival $target]
+}
+
 source [file join [file dirname [info script]] cts_done.tcl]
 
 # Each SRAM's own clock buffer takes a name apart from its net, because a
