@@ -100,7 +100,7 @@ export SETUP_SLACK_MARGIN     = 0
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_wires.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/retimer_route_wires.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_done.tcl
 
 # ----------------------------------------------------------------------------

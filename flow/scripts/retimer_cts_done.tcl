@@ -112,6 +112,10 @@ dict for {region root} $branches {
     $region $stages $arrival $target]
 }
 
+# Repair mends the hold ends that miss and pads no other
+if { [info exists ::env(HOLD_REPAIR_SETTINGS)] } {
+  source $::env(HOLD_REPAIR_SETTINGS)
+}
 source [file join [file dirname [info script]] cts_done.tcl]
 
 # Each SRAM's own clock buffer takes a name apart from its net, because a
