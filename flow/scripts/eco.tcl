@@ -25,6 +25,10 @@ report_tns
 # is repaired here: a setup pass on the routed top took out 1,892 buffers
 # and left 57 pins over the slew limit.
 remove_fillers
+
+# The stage scripts bar the platform's list of cells and this session does
+# not, so hold repair here had reached for the HB*xp67 delay cells.
+set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 repair_design
 detailed_placement
