@@ -100,3 +100,14 @@ final-retimer: eco-retimer final-lane
 
 picture-route-retimer: final-retimer
 	$(call route_picture,retimer,$(TOP_RESULTS),$(LANE_VIEWS)/lane.lef)
+
+# ----------------------------------------------------------------------------
+# Placed cells by kind
+# ----------------------------------------------------------------------------
+.PHONY: placed-cells-retimer selftest-placed-cells
+placed-cells-retimer:
+	$(PYTHON) scripts/placed_cells.py --masters $(FLOW_BUILD)/retimer/final.def
+
+# A component without a placement status must stop the count
+selftest-placed-cells:
+	$(call checks_must_fail,placed_cells,$(PYTHON) scripts/placed_cells.py tests/cases/placed_cells/unplaced.def,has no placement status)
