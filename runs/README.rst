@@ -23,6 +23,7 @@ No  Level and netlist      Stage       Setup WNS     Setup TNS  Hold WNS   Overf
 9   top, frozen RTL        sign-off    -0.709 ns     -70 ns     -0.017 ns  0          0        11,053  204.8 x 246.2       ``route_first.rst``
 10  lane, 4ff44b0          sign-off    +0.218 ns     0          +0.008 ns  0          0        12,365  80.0 x 53.2         ``route_second.rst``
 11  top, 4ff44b0           sign-off    +0.046 ns     0          +0.008 ns  0          0        10,854  204.8 x 246.2       ``route_second.rst``
+12  top, balanced tree     timing      +0.013 ns     0          +0.004 ns  0          0        10,854  204.8 x 246.2       ``top_balance.rst``
 === ====================== =========== ============= ========== ========== ========== ======== ======= =================== ===========================
 
 The DRC column counts markers of the rules that the kit's deck judges at
@@ -35,3 +36,7 @@ partition scan pins (``signoff/pending``).
 Runs 10 and 11 are the whole sign-off runs of commit 4ff44b0, made with
 ``--record``, and their figures stand in ``signoff.csv``. Run 10 is SIGNOFF
 PASS.
+
+Run 12 rebuilt the top from placement with the lane of run 10, and only the
+timing checks of sign-off ran on it. Its clock report passes at both
+corners, with a core_clk block skew of 66.8 ps at SS.
