@@ -62,9 +62,9 @@ picture-route-lane: final-lane
 # ----------------------------------------------------------------------------
 TOP_CTS_INPUTS = $(FLOW_BUILD)/retimer/place.hash flow/scripts/retimer_cts.tcl flow/scripts/shift_scenes.tcl \
 	flow/scripts/retimer_cts_done.tcl \
-	flow/scripts/cts_done.tcl
+	flow/scripts/cts_done.tcl $(HOLD_REPAIR_FILE)
 TOP_GRT_INPUTS = $(FLOW_BUILD)/retimer/cts.hash flow/scripts/route_wires.tcl \
-	flow/scripts/global_route_done.tcl
+	flow/scripts/retimer_route_wires.tcl flow/scripts/global_route_done.tcl $(HOLD_REPAIR_FILE)
 TOP_ROUTE_INPUTS = $(FLOW_BUILD)/retimer/grt.hash
 TOP_ECO_INPUTS = $(FLOW_BUILD)/retimer/route.hash flow/scripts/eco.tcl
 TOP_FINAL_INPUTS = $(FLOW_BUILD)/retimer/eco.hash flow/scripts/final_wires.tcl \
@@ -100,3 +100,14 @@ final-retimer: eco-retimer final-lane
 
 picture-route-retimer: final-retimer
 	$(call route_picture,retimer,$(TOP_RESULTS),$(LANE_VIEWS)/lane.lef)
+
+# ----------------------------------------------------------------------------
+# Placed cells by kind
+# ----------------------------------------------------------------------------
+.PHONY: placed-cells-retimer selftest-placed-cells
+placed-cells-retimer:
+	$(PYTHON) scripts/placed_cells.py --masters $(FLOW_BUILD)/retimer/final.def
+
+# A component without a placement status must stop the count
+selftest-placed-cells:
+	$(call checks_must_fail,placed_cells,$(PYTHON) scripts/placed_cells.py tests/cases/placed_cells/unplaced.def,has no placement status)
