@@ -141,9 +141,11 @@ grid that holds both the rows and the M4 tracks of its pins, since the router
 finds no access point on a pin off its track. The SRAM's pins are on its left edge, so port A's SRAMs are placed in
 MY and port B's in R0. The SRAM of lane ``i`` is the wrapper ``u_sram<i>``.
 
-Rows narrower than 14 um get no well tap, so the tap step drops them. No cell
-can then be placed in the 4 um PHY strips or in the 4 um gaps between
-partitions and SRAMs.
+Rows narrower than 14 um get no well tap, so the tap step drops them, and no
+cell can be placed in the 4 um gaps between partitions and SRAMs. The 4 um
+PHY strips get rows of their own with a tap at each end, which fill the
+wells beside the partitions, and hold the buffers of the ports beside their
+pins. No other cell belongs there.
 
 3.4 Pins
 --------
@@ -237,7 +239,7 @@ Pins                fixed pins where the generator put them, sides and bit order
                     and 3.4, ``core_clk`` within 1 um of the south centre
 Macros              partitions and SRAMs fixed in the orientations of 3.3, SRAMs at their
                     partition's height between it and the spine centre
-Keep-outs           no cell in a PHY strip, a 50% blockage at every SRAM pin edge, channels
+Keep-outs           only taps and port buffers in a PHY strip, a 50% blockage at every SRAM pin edge, channels
                     at most 12 um
 Scan                no plain flop but synchronizer stages, no synchronizer stage swapped,
                     the level's chain count from ``scan_in`` to ``scan_out``, one clock

@@ -20,6 +20,7 @@ LANE_CHAINS       = 8
 TOP_CHAINS        = 16
 LANES             = 8
 CLOCK_CENTRE_BAND = 1.0
+PORT_BUFFER       = re.compile(r"^(input|output)\d+$|_port_buffer$")
 PIN_TOLERANCE     = 0.05
 THROUGH_CELLS     = re.compile(r"^(BUF|INV|HB|CKINV|CKBUF)")
 CLOCK_THROUGH     = re.compile(r"^(BUF|INV|HB|ICG|CKINV|CKBUF)")
@@ -362,6 +363,10 @@ def check_top(design, floorplan_design, data, cells):
         cell = cells.get(part["cell"], {})
         if cell.get("class", "").startswith("BLOCK") or part["x"] is None:
             continue
+
+        # The strips' rows hold their taps and the port buffers beside the pins
+        if "WELLTAP" in cell.get("class", "") or PORT_BUFFER.match(name):
+            continue
         for lane in lanes:
             box = components[lane]
             west = box["x"] < centre
@@ -369,7 +374,7 @@ def check_top(design, floorplan_design, data, cells):
             inside_y = box["y"] <= part["y"] <= box["y"] + lane_h
             if inside_y and ((west and part["x"] < outer_edge) or (not west and part["x"] >= outer_edge)):
                 strip.append(name)
-    item("keep-outs: no cells in the PHY strips", not strip, " ".join(clean(name) for name in strip[:4]))
+    item("keep-outs: only taps and port buffers in the PHY strips", not strip, " ".join(clean(name) for name in strip[:4]))
     holds = [block for block in design["blockages"] if block["partial"]]
     faced = 0
     for sram in srams:
