@@ -163,13 +163,11 @@
       "+test=symmetric",
       "+test=reversal",
       "+test=skew",
-      "+test=ppm_plus",
-      "+test=ppm_minus",
+      "+test=ppm",
       "+test=lockloss",
       "+test=ahb",
       "+test=reset_alone",
       "+test=reset_min",
-      "+test=reset_all",
       "+test=join_late"
     ]
   },

@@ -237,43 +237,38 @@ task automatic power_on_reset();
                        lane_dir, lane_state, ahb_hreadyout, ahb_hresp));
 endtask
 
+// One reset input, and the checker's view of a port in transmit reset
+task automatic drive_reset(input string which, input bit level);
+  case (which)
+    "core":  core_rst_n = level;
+    "h":     hresetn    = level;
+    "tx_a":  tx_rst_n_a = level;
+    "tx_b":  tx_rst_n_b = level;
+    default: rx_rst_n[which.atoi()] = level;
+  endcase
+  if (which == "tx_a" || which == "tx_b") begin
+    int port;
+
+    port = (which == "tx_a") ? 0 : 1;
+    port_quiet[port] = !level;
+    if (!level)
+      for (int q = 0; q < 4; q++)
+        reset_checker(4 * port + q);
+    else
+      own_mode[port] = sets_enabled ? OWN_FIRST : OWN_LEARN;
+  end
+  if (which == "core" && level)
+    sets_enabled = 1'b0;
+endtask
+
 // Released just after a rising edge of hclk, so that the next address phase
 // falls in the first hclk cycle after the reset ends
 task automatic pulse_reset(input string which, input realtime length);
-  case (which)
-    "core":  core_rst_n = 1'b0;
-    "h":     hresetn    = 1'b0;
-    "tx_a":  tx_rst_n_a = 1'b0;
-    "tx_b":  tx_rst_n_b = 1'b0;
-    default: rx_rst_n[which.atoi()] = 1'b0;
-  endcase
-  if (which == "tx_a" || which == "tx_b") begin
-    int port;
-
-    port = (which == "tx_a") ? 0 : 1;
-    port_quiet[port] = 1'b1;
-    for (int q = 0; q < 4; q++)
-      reset_checker(4 * port + q);
-  end
+  drive_reset(which, 1'b0);
   wait_ns(length);
   @(posedge hclk);
   #0.1;
-  case (which)
-    "core":  core_rst_n = 1'b1;
-    "h":     hresetn    = 1'b1;
-    "tx_a":  tx_rst_n_a = 1'b1;
-    "tx_b":  tx_rst_n_b = 1'b1;
-    default: rx_rst_n[which.atoi()] = 1'b1;
-  endcase
-  if (which == "tx_a" || which == "tx_b") begin
-    int port;
-
-    port = (which == "tx_a") ? 0 : 1;
-    port_quiet[port] = 1'b0;
-    own_mode[port]   = sets_enabled ? OWN_FIRST : OWN_LEARN;
-  end
-  if (which == "core")
-    sets_enabled = 1'b0;
+  drive_reset(which, 1'b1);
 endtask
 
 // A transfer in the first cycles after hresetn is held, then performed. A
@@ -518,12 +513,11 @@ task automatic run_skew();
     fail_step($sformatf("STATUS %h: a transmitting lane locked on a stream sent to it", value));
 endtask
 
-// A fast receive clock gives drops only and a fast transmit clock repeats only
+// A fast receive clock gives drops only and a fast transmit clock repeats
+// only. Port A carries the up set and port B the down set.
 task automatic run_ppm();
   realtime start;
-  bit      fast_receive;
 
-  fast_receive = rx_ppm[DOWN] > 0.0;
   power_on_reset();
   configure(1'b1);
   wait_synced(TRANSMIT_ASYM, 4000.0, "set start");
@@ -534,7 +528,7 @@ task automatic run_ppm();
     real drift;
 
     drift = drift_words(port, start);
-    if (fast_receive) begin
+    if (rx_ppm[port == 0 ? UP : DOWN] > 0.0) begin
       check_drift_count(port, drift, port_drops[port], "drops");
       if (port_repeats[port] != 0)
         fail_step($sformatf("port %s: %0d repeats with a fast receive clock", port == 0 ? "A" : "B", port_repeats[port]));
@@ -749,6 +743,7 @@ task automatic run_ahb();
   reg_expect(ADDR_XBAR_MAP, 32'hFFFF_FFFF, 32'h4EB1, "XBAR_MAP kept over hresetn");
   reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after hresetn");
 
+
   // Accesses are performed during datapath resets
   fork
     pulse_reset("tx_b", 200.0);
@@ -832,7 +827,8 @@ task automatic run_reset_alone();
   reg_expect(ADDR_LANE_STAT + 8'(4 * 7), 32'h0004_0000, 32'h0004_0000, "LANE_STAT_7 underflow with two credits");
 endtask
 
-// Minimum lengths, and resets in each cycle of a register transfer
+// Minimum lengths, alone and together, and resets in each cycle of a
+// register transfer
 task automatic run_reset_min();
   power_on_reset();
 
@@ -913,19 +909,12 @@ task automatic run_reset_min();
   configure(1'b1);
   settle(TRANSMIT_ASYM, 4000.0, "sets after a minimum core reset");
   wait_ns(200.0);
-endtask
 
-// All resets together from a random point of traffic, a reversal and a bus access
-task automatic run_reset_all();
-  logic [31:0] value;
-
-  power_on_reset();
-  configure(1'b0);
-  wait_synced(TRANSMIT_SYM, 4000.0, "set start");
+  // All resets together at the longest minimum, from a random point of
+  // traffic, a reversal and a bus access
   disturb(8'hFF);
-
   fork
-    reg_write(ADDR_CTRL, 32'h3);
+    reg_write(ADDR_CTRL, 32'h1);
     begin
       realtime longest;
 
@@ -1105,8 +1094,8 @@ initial begin
   end
   case (test_name)
     "workload": begin
-      skip_spacing_lo = 14;
-      skip_spacing_hi = 14;
+      skip_spacing_lo = '{14, 14};
+      skip_spacing_hi = '{14, 14};
     end
     "symmetric": begin
       idle_percent = 20;
@@ -1115,40 +1104,32 @@ initial begin
     end
     "skew": begin
       idle_codewords  = 80;
-      skip_spacing_lo = 2;
-      skip_spacing_hi = 9;
+      skip_spacing_lo = '{2, 2};
+      skip_spacing_hi = '{9, 9};
       for (int i = 0; i < LANES; i++) begin
         rx_late_ns[i] = 20 + $urandom_range(300);
         rx_skew[i]    = $urandom_range(40);
       end
     end
-    // 26 words of drift give exactly one drop, with a skip group at most
-    // 16 codewords after the level passes the high mark
-    "ppm_plus": begin
-      rx_ppm[DOWN]    = 300.0;
-      rx_ppm[UP]      = 300.0;
-      tx_ppm[0]       = -300.0;
-      tx_ppm[1]       = -300.0;
-      skip_spacing_lo = 6;
-      skip_spacing_hi = 14;
-      ppm_ns          = 69500.0;
-    end
 
-    // One word of drift for every 104-codeword skip spacing, and 11 words
-    // in all give exactly one repeat
-    "ppm_minus": begin
-      rx_ppm[DOWN]    = -300.0;
+    // The down set gets a fast receive clock and a slow port B, and drops.
+    // Its 26 words of drift give exactly one drop, with a skip group at most
+    // 16 codewords after the level passes the high mark. The up set gets the
+    // reverse and repeats, one word of drift for every 104-codeword skip
+    // spacing, which gives exactly two repeats in the same time.
+    "ppm": begin
+      rx_ppm[DOWN]    = 300.0;
+      tx_ppm[1]       = -300.0;
       rx_ppm[UP]      = -300.0;
       tx_ppm[0]       = 300.0;
-      tx_ppm[1]       = 300.0;
-      skip_spacing_lo = 102;
-      skip_spacing_hi = 102;
-      ppm_ns          = 29500.0;
+      skip_spacing_lo = '{6, 102};
+      skip_spacing_hi = '{14, 102};
+      ppm_ns          = 69500.0;
     end
     "reversal": begin
       idle_percent    = 10;
-      skip_spacing_lo = 2;
-      skip_spacing_hi = 4;
+      skip_spacing_lo = '{2, 2};
+      skip_spacing_hi = '{4, 4};
       rx_skew[2]      = 16;
       rx_late_ns[2]   = 20 + 26;
     end
@@ -1162,7 +1143,7 @@ initial begin
       idle_percent = 10;
       rx_skew[3]   = 8;
     end
-    "reset_all", "reset_alone", "reset_min": begin
+    "reset_alone", "reset_min": begin
       idle_percent = 10;
     end
     default: ;
@@ -1191,13 +1172,11 @@ initial begin
     "symmetric":   run_symmetric();
     "reversal":    run_reversal();
     "skew":        run_skew();
-    "ppm_plus":    run_ppm();
-    "ppm_minus":   run_ppm();
+    "ppm":         run_ppm();
     "lockloss":    run_lockloss();
     "ahb":         run_ahb();
     "reset_alone": run_reset_alone();
     "reset_min":   run_reset_min();
-    "reset_all":   run_reset_all();
     "join_late":   run_join_late();
     default:       fail_step($sformatf("unknown run %s", test_name));
   endcase

@@ -17,10 +17,10 @@ logic [7:0]  schedule_seq  [DIRECTIONS][CODEWORDS];
 logic [63:0] payload_seed  = 64'h2545_F491_4F6C_DD1D;
 
 // Stream shape, set by each run before its streams start
-int idle_codewords  = 0;
-int idle_percent    = 0;
-int skip_spacing_lo = 20;
-int skip_spacing_hi = 126;
+int idle_codewords               = 0;
+int idle_percent                 = 0;
+int skip_spacing_lo [DIRECTIONS] = '{20, 20};
+int skip_spacing_hi [DIRECTIONS] = '{126, 126};
 
 function automatic int direction_of(input int lane);
   return (lane < 4) ? DOWN : UP;
@@ -32,7 +32,7 @@ task automatic build_schedule(input int direction);
   int         k;
 
   sequence_number = 8'($urandom());
-  until_skip      = $urandom_range(skip_spacing_lo, skip_spacing_hi);
+  until_skip      = $urandom_range(skip_spacing_lo[direction], skip_spacing_hi[direction]);
   k               = 0;
   while (k < CODEWORDS) begin
     if (until_skip == 0 && k + 1 < CODEWORDS) begin
@@ -41,7 +41,7 @@ task automatic build_schedule(input int direction);
       schedule_type[direction][k + 1] = TYPE_SKIP;
       schedule_seq[direction][k + 1]  = sequence_number;
       k          += 2;
-      until_skip = $urandom_range(skip_spacing_lo, skip_spacing_hi);
+      until_skip = $urandom_range(skip_spacing_lo[direction], skip_spacing_hi[direction]);
     end else begin
       sequence_number++;
       if (k < idle_codewords || $urandom_range(99) < idle_percent)
