@@ -291,6 +291,47 @@ task automatic first_cycle_write(input logic [7:0] address, input logic [31:0] v
                        what, value, address, after));
 endtask
 
+// One access whose address phase falls in the given hclk cycle after a
+// minimum bus reset. It is held until the slave runs, 1 or 2 wait states
+// and one more for a slow synchronizer, and then performed: ID and BRIDGE
+// always answer, and a core register may answer ERROR until the bridge has
+// recovered, with no effect. A read must return the value held.
+task automatic early_access(input int cycle, input bit write, input logic [7:0] address,
+                            input logic [31:0] wdata, input logic [31:0] held);
+  logic [31:0] rdata;
+  logic [31:0] after;
+  bit          error;
+  bit          local_register;
+  string       what;
+
+  local_register = (address == ADDR_ID || address == ADDR_BRIDGE);
+  what = $sformatf("%s of %h in hclk cycle %0d after hresetn", write ? "write" : "read", address, cycle);
+  pulse_reset("h", h_reset_ns);
+  repeat (cycle - 1)
+    @(posedge hclk);
+  ahb_transfer(write, address, wdata, HSIZE_WORD, rdata, error);
+  if (corrupt_now("early", cycle))
+    ahb_waits = 0;
+  $display("%s: %s with %0d wait states, data %h", what, error ? "ERROR" : "OKAY", ahb_waits, rdata);
+  if (error && local_register)
+    fail_step($sformatf("%s: ERROR", what));
+  if (!error && (ahb_waits < 1 || ahb_waits > 3))
+    fail_step($sformatf("%s: %0d wait states, 1 to 3 expected for a held transfer", what, ahb_waits));
+  if (!error && !write && address == ADDR_BRIDGE && rdata[31:1] !== '0)
+    fail_step($sformatf("%s: BRIDGE reads %h", what, rdata));
+  if (!error && !write && address != ADDR_BRIDGE && rdata !== held)
+    fail_step($sformatf("%s: read %h, expected %h", what, rdata, held));
+  if (write && !local_register) begin
+    wait_bridge(2000.0);
+    reg_read(address, after);
+    if (!error && after !== wdata)
+      fail_step($sformatf("%s: OKAY but reads back %h, expected %h", what, after, wdata));
+    if (error && after !== held)
+      fail_step($sformatf("%s: ERROR but changed %h to %h", what, held, after));
+  end
+  wait_bridge(2000.0);
+endtask
+
 task automatic first_cycle_read_id(input string what);
   logic [31:0] value;
   bit          error;
@@ -349,6 +390,14 @@ task automatic run_workload();
   $display("FIGURE wide_gbps %0.2f", wide_rate);
   $display("FIGURE lane_gbps %0.2f", lane_low);
   $display("FIGURE latency_ns %0.2f", latency_max);
+
+  // Full rate on every lane, judged as printed
+  if (corrupt_now("rate", 0))
+    lane_low -= 0.01;
+  if (int'(lane_low * 100.0) < 4000)
+    fail_step($sformatf("lowest wide lane carries %0.2f Gb/s, 40.00 required", lane_low));
+  if (int'(wide_rate * 100.0) < 12000)
+    fail_step($sformatf("wide direction carries %0.2f Gb/s, 120.00 required", wide_rate));
 
   // Without a clock offset no skip is dropped or repeated
   check_drop_repeat();
@@ -743,6 +792,20 @@ task automatic run_ahb();
   reg_expect(ADDR_XBAR_MAP, 32'hFFFF_FFFF, 32'h4EB1, "XBAR_MAP kept over hresetn");
   reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after hresetn");
 
+  // Each kind of access with its address phase in the first and in the
+  // second hclk cycle after a minimum bus reset
+  for (int cycle = 1; cycle <= 2; cycle++) begin
+    logic [31:0] held;
+
+    early_access(cycle, 1'b0, ADDR_ID, '0, ID_VALUE);
+    early_access(cycle, 1'b0, ADDR_BRIDGE, '0, '0);
+    reg_read(ADDR_LOCK_TIMEOUT, held);
+    early_access(cycle, 1'b1, ADDR_LOCK_TIMEOUT, 32'(16'h5A00 + cycle), held);
+    reg_read(ADDR_LOCK_TIMEOUT, held);
+    early_access(cycle, 1'b0, ADDR_LOCK_TIMEOUT, '0, held);
+    early_access(cycle, 1'b0, ADDR_XBAR_MAP, '0, 32'h0000_4EB1);
+  end
+  reg_expect(ADDR_XBAR_MAP, 32'hFFFF_FFFF, 32'h4EB1, "XBAR_MAP kept over the early accesses");
 
   // Accesses are performed during datapath resets
   fork
