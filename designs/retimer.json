@@ -165,6 +165,7 @@
       "+test=skew",
       "+test=ppm",
       "+test=lockloss",
+      "+test=slip_repeat",
       "+test=ahb",
       "+test=reset_alone",
       "+test=reset_min",

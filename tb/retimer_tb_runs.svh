@@ -209,6 +209,55 @@ task automatic check_drift_count(input int port, input real drift, input int cou
 endtask
 
 // ============================================================================
+// Port watches
+// ============================================================================
+// Sampled at the rising edge after the checker's sample
+bit         watch_set          [2] = '{1'b0, 1'b0};
+logic [7:0] watch_set_mask     [2] = '{8'h00, 8'h00};
+int         watch_set_count    [2] = '{0, 0};
+
+// Every lane of the set forwards the same codeword at every boundary
+task automatic take_set(input int port);
+  int reference;
+  bit boundary;
+
+  boundary = 1'b0;
+  for (int j = 0; j < LANES; j++)
+    if (watch_set_mask[port][j] && tx_header_now[j])
+      boundary = 1'b1;
+  if (!boundary)
+    return;
+  watch_set_count[port]++;
+  reference = -1;
+  for (int j = 0; j < LANES; j++) begin
+    if (!watch_set_mask[port][j])
+      continue;
+    if (lane_dir[j] !== 1'b1 || !tx_header_now[j] || tx_state[j] != TX_SYNCED) begin
+      fail_now($sformatf("port %s: lane %0d forwards nothing at a boundary of its set (header %b, state %0d)",
+                         port == 0 ? "A" : "B", j, tx_header_now[j], tx_state[j]));
+      continue;
+    end
+    if (corrupt_now("setword", j))
+      tx_k[j]++;
+    if (reference < 0)
+      reference = j;
+    else if (tx_k[j] != tx_k[reference] || tx_header_seq[j] != tx_header_seq[reference]
+             || tx_header_type[j] != tx_header_type[reference])
+      fail_now($sformatf("port %s: lane %0d sends codeword %0d (%s seq %0d) while lane %0d sends codeword %0d (%s seq %0d)",
+                         port == 0 ? "A" : "B", j, tx_k[j], kind_name(tx_header_type[j]), tx_header_seq[j],
+                         reference, tx_k[reference], kind_name(tx_header_type[reference]), tx_header_seq[reference]));
+  end
+endtask
+
+always @(posedge tx_clk_a)
+  if (watch_set[0])
+    take_set(0);
+
+always @(posedge tx_clk_b)
+  if (watch_set[1])
+    take_set(1);
+
+// ============================================================================
 // Resets
 // ============================================================================
 task automatic power_on_reset();
@@ -677,6 +726,95 @@ task automatic run_lockloss();
   pulse_reset("5", rx_reset_ns);
   settle(8'b0000_0010, 4000.0, "lane 5 after its receive reset");
   reg_expect(ADDR_LANE_STAT + 8'(4 * 5), 32'h0000_00FF, 32'h0, "LANE_STAT_5 bad codewords after a receive reset");
+endtask
+
+// Four words lost on lane 5 exactly three codewords apart, with no wait for
+// the lane to rejoin between them. Each costs one bad codeword between good
+// ones, so the lane keeps lock. A group starts at each word of the codeword
+// in turn, because whether a lost word takes a header with it depends on
+// its place and the lane's bit offset.
+localparam int SLIP_GROUPS = 16;
+
+task automatic slip_group(input int place);
+  logic [31:0] value;
+  bit          slipping;
+
+  disturb_receiver(8'b0000_0010);
+  slipping = 1'b1;
+  fork
+    begin
+      do
+        @(posedge rx_clk[5]);
+      while (rx_word[5] % CW_WORDS != place);
+      for (int slip = 0; slip < 4; slip++) begin
+        if (slip > 0) begin
+          repeat (3 * CW_WORDS - 1)
+            @(negedge rx_clk[5]);
+          @(posedge rx_clk[5]);
+        end
+        rx_slip[5] = 1'b1;
+        wait (rx_slip[5] == 1'b0);
+      end
+      repeat (2 * CW_WORDS)
+        @(negedge rx_clk[5]);
+      slipping = 1'b0;
+    end
+    while (slipping) begin
+      reg_read(ADDR_STATUS, value);
+      if (value[8 + 5] !== 1'b1) begin
+        fail_step($sformatf("STATUS %h: lane 5 lost lock with slipped words three codewords apart, first at word %0d",
+                           value, place));
+        wait (!slipping);
+      end
+    end
+  join
+  reg_read(ADDR_LANE_STAT + 8'(4 * 5), value);
+  if (value[7:0] != 4 || value[16] !== 1'b1 || value[15:8] == 0)
+    fail_step($sformatf("LANE_STAT_5 %h after four slipped words from word %0d: 4 bad codewords, alignment errors and lock expected",
+                       value, place));
+  reg_write(ADDR_LANE_STAT + 8'(4 * 5), 32'h0);
+endtask
+
+// Once lane 5 has rejoined, every codeword of the up set is compared for a
+// number of codewords, with no skip dropped or repeated
+task automatic compare_up_set(input int codewords, input string what);
+  int      drops_before;
+  int      repeats_before;
+  realtime deadline;
+
+  settle(8'b0000_0010, 4000.0, what);
+  drops_before    = port_drops[0];
+  repeats_before  = port_repeats[0];
+  watch_set_mask  = '{8'b0000_0111, 8'h00};
+  watch_set_count = '{0, 0};
+  watch_set       = '{1'b1, 1'b0};
+  deadline        = $realtime + (codewords + 20) * CW_WORDS * 1.6;
+  while (watch_set_count[0] < codewords && $realtime < deadline)
+    @(posedge hclk);
+  watch_set = '{1'b0, 1'b0};
+  if (watch_set_count[0] < codewords)
+    fail_step($sformatf("%s: %0d codewords of the up set compared, %0d expected", what, watch_set_count[0], codewords));
+  if (port_drops[0] != drops_before || port_repeats[0] != repeats_before)
+    fail_step($sformatf("%s: %0d drops and %0d repeats with no clock offset", what,
+                       port_drops[0] - drops_before, port_repeats[0] - repeats_before));
+endtask
+
+task automatic run_slip_repeat();
+  power_on_reset();
+  configure(1'b1);
+  wait_synced(TRANSMIT_ASYM, 4000.0, "set start");
+  wait_ns(300.0);
+  reg_write(ADDR_LANE_STAT + 8'(4 * 5), 32'h0);
+
+  for (int group = 0; group < SLIP_GROUPS; group++) begin
+    slip_group(group);
+    compare_up_set((group == SLIP_GROUPS - 1) ? 200 : 24,
+                   $sformatf("up set after four slipped words from word %0d", group));
+  end
+  $display("up set: %0d groups of four slipped words on lane 5", SLIP_GROUPS);
+  check_drop_repeat();
+  check_lane_stats(8'b1101_1111, TRANSMIT_ASYM);
+  check_states(TRANSMIT_ASYM, "after the slipped words");
 endtask
 
 task automatic run_ahb();
@@ -1198,7 +1336,7 @@ initial begin
     end
     // Lane 6 frames above bit 32, so a missing word at its header leaves the
     // marker outside the search window
-    "lockloss": begin
+    "lockloss", "slip_repeat": begin
       idle_percent     = 10;
       rx_bit_offset[6] = 33 + $urandom_range(30);
     end
@@ -1237,6 +1375,7 @@ initial begin
     "skew":        run_skew();
     "ppm":         run_ppm();
     "lockloss":    run_lockloss();
+    "slip_repeat": run_slip_repeat();
     "ahb":         run_ahb();
     "reset_alone": run_reset_alone();
     "reset_min":   run_reset_min();
