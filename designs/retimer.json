@@ -169,6 +169,7 @@
       "+test=ahb",
       "+test=reset_alone",
       "+test=reset_min",
+      "+test=tx_reset",
       "+test=join_late"
     ]
   },

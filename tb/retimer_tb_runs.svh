@@ -211,10 +211,50 @@ endtask
 // ============================================================================
 // Port watches
 // ============================================================================
-// Sampled at the rising edge after the checker's sample
+// Sampled at the rising edge after the checker's sample, so a header seen
+// there was launched one period before.
+bit         watch_latency      [2] = '{1'b0, 1'b0};
+realtime    watch_latency_max  [2] = '{0.0, 0.0};
+realtime    watch_latency_sum  [2] = '{0.0, 0.0};
+longint     watch_latency_count[2] = '{0, 0};
+realtime    watch_first_fed    [2] = '{-1.0, -1.0};
 bit         watch_set          [2] = '{1'b0, 1'b0};
 logic [7:0] watch_set_mask     [2] = '{8'h00, 8'h00};
 int         watch_set_count    [2] = '{0, 0};
+
+task automatic clear_latency(input int port);
+  watch_latency_max[port]   = 0.0;
+  watch_latency_sum[port]   = 0.0;
+  watch_latency_count[port] = 0;
+  watch_first_fed[port]     = -1.0;
+endtask
+
+// Forwarded headers of the port, the first after a sync included, and skip
+// codewords left out because a repeat is older than its place
+task automatic take_latency(input int port);
+  realtime launch;
+
+  launch = $realtime - clock_period[9 + port];
+  for (int q = 0; q < 4; q++) begin
+    int      j;
+    realtime latency;
+
+    j = 4 * port + q;
+    if (lane_dir[j] !== 1'b1 || !tx_header_now[j] || tx_state[j] != TX_SYNCED)
+      continue;
+    if (watch_first_fed[port] < 0.0)
+      watch_first_fed[port] = launch;
+    if (tx_header_type[j] == TYPE_SKIP)
+      continue;
+    latency = launch - rx_arrival[tx_source[j]][tx_k[j]];
+    if (corrupt_now("latency", j))
+      latency += 10.0;
+    watch_latency_sum[port] += latency;
+    watch_latency_count[port]++;
+    if (latency > watch_latency_max[port])
+      watch_latency_max[port] = latency;
+  end
+endtask
 
 // Every lane of the set forwards the same codeword at every boundary
 task automatic take_set(input int port);
@@ -249,13 +289,26 @@ task automatic take_set(input int port);
   end
 endtask
 
-always @(posedge tx_clk_a)
+always @(posedge tx_clk_a) begin
+  if (watch_latency[0])
+    take_latency(0);
   if (watch_set[0])
     take_set(0);
+end
 
-always @(posedge tx_clk_b)
+always @(posedge tx_clk_b) begin
+  if (watch_latency[1])
+    take_latency(1);
   if (watch_set[1])
     take_set(1);
+end
+
+task automatic port_edge(input int port);
+  if (port == 0)
+    @(posedge tx_clk_a);
+  else
+    @(posedge tx_clk_b);
+endtask
 
 // ============================================================================
 // Resets
@@ -1152,6 +1205,159 @@ task automatic run_reset_min();
   wait_ns(400.0);
 endtask
 
+// Each port's transmit reset alone in traffic, held for exactly its minimum
+// length and released at a random phase. The set that feeds the port stops
+// and starts again as at any set start, within 12 codewords of the release
+// for lanes without skew and one skip group in the measure, and the other
+// set runs on. A codeword sent before the reset is never sent again.
+localparam int      TX_RESET_ROUNDS = 3;
+localparam int      TX_WINDOW_WORDS = 100 * CW_WORDS;
+localparam realtime TX_REFEED_LIMIT = 12 * CW_WORDS * 1.6;
+
+task automatic run_tx_reset();
+  realtime latency_worst [2] = '{0.0, 0.0};
+  realtime refeed_worst  [2] = '{0.0, 0.0};
+  int      first_worst   [2] = '{0, 0};
+  real     rate_low      [2] = '{1.0e9, 1.0e9};
+
+  power_on_reset();
+  configure(1'b1);
+  wait_synced(TRANSMIT_ASYM, 4000.0, "set start");
+
+  for (int round = 0; round < TX_RESET_ROUNDS; round++)
+    for (int port = 0; port < 2; port++) begin
+      string      which;
+      string      name;
+      logic [7:0] lanes;
+      logic [7:0] receivers;
+      int         last_k [LANES];
+      realtime    release_time;
+      realtime    period;
+      realtime    first_header;
+      realtime    refeed;
+      int         first_cycles;
+      logic [31:0] value;
+
+      which     = (port == 0) ? "tx_a" : "tx_b";
+      name      = (port == 0) ? "port A" : "port B";
+      lanes     = TRANSMIT_ASYM & ((port == 0) ? 8'h0F : 8'hF0);
+      receivers = ~TRANSMIT_ASYM & ((port == 0) ? 8'hF0 : 8'h0F);
+      period    = clock_period[9 + port];
+      for (int j = 0; j < LANES; j++)
+        if (lanes[j])
+          reg_write(ADDR_LANE_STAT + 8'(4 * j), 32'h0);
+      wait_ns(200.0 + $urandom_range(25599) / 1000.0);
+
+      // Reset of exactly the minimum length
+      disturb(lanes);
+      for (int j = 0; j < LANES; j++)
+        last_k[j] = (tx_state[j] == TX_SYNCED) ? tx_k[j] : tx_last_k[j];
+      drive_reset(which, 1'b0);
+      for (int j = 0; j < LANES; j++)
+        if (lanes[j])
+          tx_last_k[j] = last_k[j];
+      wait_ns(tx_reset_ns);
+      drive_reset(which, 1'b1);
+      release_time = $realtime;
+      clear_latency(port);
+      watch_latency[port] = 1'b1;
+
+      // The set is stopped, and its receivers train until it starts again
+      fork
+        begin
+          logic [31:0] status;
+
+          reg_read(ADDR_STATUS, status);
+          if (corrupt_now("stopped", port))
+            status[4 - port] = 1'b1;
+          if (status[4 - port] !== 1'b0)
+            fail_step($sformatf("STATUS %h just after the transmit reset of %s: its set still runs", status, name));
+          for (int i = 0; i < LANES; i++)
+            if (receivers[i] && lane_state[2 * i +: 2] !== STATE_TRAIN)
+              fail_step($sformatf("lane %0d in state %0d %0.1f ns after the transmit reset of %s, expected TRAIN",
+                                 i, lane_state[2 * i +: 2], $realtime - release_time, name));
+        end
+      join_none
+
+      // First header of the port's own codewords, then the first forwarded one
+      first_header = -1.0;
+      while (first_header < 0.0 && $realtime < release_time + 400.0) begin
+        port_edge(port);
+        for (int j = 0; j < LANES; j++)
+          if (lanes[j] && tx_framed[j] && first_header < 0.0)
+            first_header = $realtime - period;
+      end
+      if (first_header < 0.0) begin
+        fail_step($sformatf("%s: no header 400 ns after the transmit reset ended", name));
+        first_cycles = 999;
+      end else begin
+        first_cycles = int'($ceil((first_header - release_time) / period - 0.001));
+      end
+      settle(lanes, 4000.0, $sformatf("%s after a minimum transmit reset, round %0d", name, round));
+      refeed = watch_first_fed[port] - release_time;
+
+      // Latency and rate from the first forwarded codeword on
+      for (int j = 0; j < LANES; j++) begin
+        tx_forwarded[j]     = 0;
+        tx_window_cycles[j] = 0;
+      end
+      measuring = 1'b1;
+      repeat (TX_WINDOW_WORDS)
+        port_edge(port);
+      measuring           = 1'b0;
+      watch_latency[port] = 1'b0;
+
+      $display("%s round %0d: released at %0.3f ns, first header after %0d cycles, fed again after %0.1f ns, latency mean %0.2f ns max %0.2f ns over %0d codewords",
+               name, round, release_time, first_cycles, refeed,
+               watch_latency_count[port] == 0 ? 0.0 : watch_latency_sum[port] / watch_latency_count[port],
+               watch_latency_max[port], watch_latency_count[port]);
+      if (watch_latency_count[port] == 0)
+        fail_step($sformatf("%s: no codeword forwarded after the transmit reset", name));
+      if (refeed > TX_REFEED_LIMIT)
+        fail_step($sformatf("%s: first codeword forwarded %0.1f ns after the transmit reset ended, %0.1f ns allowed",
+                           name, refeed, TX_REFEED_LIMIT));
+      if (watch_latency_max[port] > LATENCY_LIMIT)
+        fail_step($sformatf("%s: latency %0.2f ns after a minimum transmit reset, over the %0.1f ns limit",
+                           name, watch_latency_max[port], LATENCY_LIMIT));
+      if (watch_latency_max[port] > latency_worst[port])
+        latency_worst[port] = watch_latency_max[port];
+      if (refeed > refeed_worst[port])
+        refeed_worst[port] = refeed;
+      if (first_cycles > first_worst[port])
+        first_worst[port] = first_cycles;
+      for (int j = 0; j < LANES; j++) begin
+        real rate;
+
+        if (!lanes[j])
+          continue;
+        rate = (tx_window_cycles[j] == 0) ? 0.0 : tx_forwarded[j] * 64.0 / (tx_window_cycles[j] * period);
+        if (rate < rate_low[port])
+          rate_low[port] = rate;
+        if (int'(rate * 100.0) < 4000)
+          fail_step($sformatf("lane %0d: %0.2f Gb/s after the transmit reset of %s, below 40", j, rate, name));
+        reg_read(ADDR_LANE_STAT + 8'(4 * j), value);
+        if (value[18] !== 1'b0)
+          fail_step($sformatf("LANE_STAT_%0d %h: underflow after a minimum transmit reset of %s", j, value, name));
+      end
+    end
+
+  $display("FIGURE tx_a_first_header_cycles %0d", first_worst[0]);
+  $display("FIGURE tx_b_first_header_cycles %0d", first_worst[1]);
+  $display("FIGURE tx_a_refeed_ns %0.2f", refeed_worst[0]);
+  $display("FIGURE tx_b_refeed_ns %0.2f", refeed_worst[1]);
+  $display("FIGURE tx_a_lane_gbps %0.2f", rate_low[0]);
+  $display("FIGURE tx_b_lane_gbps %0.2f", rate_low[1]);
+  $display("FIGURE tx_a_latency_ns %0.2f", latency_worst[0]);
+  $display("FIGURE tx_b_latency_ns %0.2f", latency_worst[1]);
+  check_drop_repeat();
+  for (int port = 0; port < 2; port++)
+    if (port_drops[port] != 0 || port_repeats[port] != 0)
+      fail_step($sformatf("port %s: %0d drops and %0d repeats with no clock offset",
+                         port == 0 ? "A" : "B", port_drops[port], port_repeats[port]));
+  check_lane_stats(~TRANSMIT_ASYM, 8'h00);
+  check_states(TRANSMIT_ASYM, "after the transmit resets");
+endtask
+
 // A joining lane that arrives late, then a reversal that never locks
 task automatic run_join_late();
   logic [31:0] value;
@@ -1294,7 +1500,7 @@ initial begin
     tx_receive_run[j] = 0;
   end
   case (test_name)
-    "workload": begin
+    "workload", "tx_reset": begin
       skip_spacing_lo = '{14, 14};
       skip_spacing_hi = '{14, 14};
     end
@@ -1379,6 +1585,7 @@ initial begin
     "ahb":         run_ahb();
     "reset_alone": run_reset_alone();
     "reset_min":   run_reset_min();
+    "tx_reset":    run_tx_reset();
     "join_late":   run_join_late();
     default:       fail_step($sformatf("unknown run %s", test_name));
   endcase
