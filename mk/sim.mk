@@ -89,3 +89,65 @@ test-fifo: $(FIFO_BINS)
 	  fi; \
 	done; \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Workload at every accepted FIFO depth
+# ----------------------------------------------------------------------------
+# FIFO_DEPTH is a package constant, so each build reads a copy of the package
+# with the depth replaced. A copy in which the replacement found nothing fails.
+# These builds skip C++ optimization, which takes about 50 s a build instead
+# of five minutes, for a workload run of about 15 s instead of 2.5 s. The
+# depths build and run side by side, one thread each.
+SIM_DEPTHS    := 8 16 24
+DEPTH_JOBS    ?= 3
+DEPTH_PACKAGE := rtl/retimer_pkg.sv
+DEPTH_FLAGS   := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 1 --threads 1 \
+                 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
+DEPTH_LOGS    := $(foreach depth,$(SIM_DEPTHS),$(SIM_DIR)/depth$(depth)/workload.log)
+
+.PRECIOUS: $(SIM_DIR)/depth%/retimer_pkg.sv $(SIM_DIR)/depth%/V$(SIM_TOP)
+
+$(SIM_DIR)/depth%/retimer_pkg.sv: $(SIM_DIR)/verilator/sources.sha
+	@mkdir -p $(@D)
+	sed -E 's/(localparam int FIFO_DEPTH +=) *[0-9]+;/\1 $*;/' $(DEPTH_PACKAGE) > $@
+	@grep -Eq 'localparam int FIFO_DEPTH += $*;' $@ || { echo "no FIFO_DEPTH constant in $(DEPTH_PACKAGE)"; exit 1; }
+
+$(SIM_DIR)/depth%/V$(SIM_TOP): $(SIM_DIR)/depth%/retimer_pkg.sv
+	$(VERILATOR) $(DEPTH_FLAGS) --top-module $(SIM_TOP) -Itb \
+	  --Mdir $(@D)/obj -o $(abspath $@) $< $(filter-out $(DEPTH_PACKAGE),$(SIM_SOURCES)) \
+	  > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
+
+# A run's verdict is read from its log, so a failing run still gives one
+$(SIM_DIR)/depth%/workload.log: $(SIM_DIR)/depth%/V$(SIM_TOP) FORCE
+	@start=$$(date +%s.%N); \
+	$< +test=workload +period_ns=$(SIM_PERIOD) > $@ 2>&1; \
+	echo "RUN SECONDS $$(echo "$$(date +%s.%N) - $$start" | bc)" >> $@
+
+.PHONY: depth-logs
+depth-logs: $(DEPTH_LOGS)
+
+# Each depth must pass the run and carry 40 Gb/s a lane, 120 Gb/s wide and at
+# most 30 ns of latency, as printed. A missing figure fails.
+.PHONY: sim-depths
+sim-depths:
+	@$(MAKE) --no-print-directory -j $(DEPTH_JOBS) depth-logs
+	@failed=0; \
+	for depth in $(SIM_DEPTHS); do \
+	  log=$(SIM_DIR)/depth$$depth/workload.log; \
+	  lane=$$(awk '$$1 == "FIGURE" && $$2 == "lane_gbps" {print $$3}' $$log); \
+	  wide=$$(awk '$$1 == "FIGURE" && $$2 == "wide_gbps" {print $$3}' $$log); \
+	  latency=$$(awk '$$1 == "FIGURE" && $$2 == "latency_ns" {print $$3}' $$log); \
+	  seconds=$$(awk '$$1 == "RUN" && $$2 == "SECONDS" {print $$3}' $$log); \
+	  last=$$(grep -v -e '^- ' -e '^RUN SECONDS' $$log | tail -1); \
+	  if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log \
+	     && awk -v l="$$lane" -v w="$$wide" -v t="$$latency" \
+	          'BEGIN { exit !(l != "" && w != "" && t != "" && l + 0 >= 40.00 && w + 0 >= 120.00 && t + 0 <= 30.00) }'; then \
+	    verdict=PASS; \
+	  else \
+	    verdict=FAIL; failed=1; \
+	  fi; \
+	  printf 'depth %-3s %s  lane %6s Gb/s  wide %6s Gb/s  latency %6s ns  %6.2f s\n' \
+	    $$depth $$verdict "$${lane:-none}" "$${wide:-none}" "$${latency:-none}" "$${seconds:-0}"; \
+	  [ $$verdict = PASS ] || grep -m1 -e 'BENCH FAIL' -e '%Error' $$log | sed 's/^/          /'; \
+	done; \
+	exit $$failed
