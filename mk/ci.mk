@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # ci.mk  Checks run on every landing
 # ----------------------------------------------------------------------------
-CI_STEPS := signoff-ci test-model test-fifo synth-lane synth-retimer place-lane eq-lane-placed early check-floorplan-lane
+CI_STEPS := signoff-ci test-model test-fifo sim-depths synth-lane synth-retimer place-lane eq-lane-placed early check-floorplan-lane
 
 # Every step runs, so one failure does not hide the others, and the last line
 # counts them.
