@@ -700,22 +700,32 @@ at depths 8, 12 and 24 with random clock ratios.
 Run             Case
 =============== ================================================================
 workload        sustained asymmetric traffic, prints ``FIGURE wide_gbps``,
-                ``FIGURE lane_gbps`` and ``FIGURE latency_ns``
+                ``FIGURE lane_gbps`` and ``FIGURE latency_ns`` and fails below
+                40 Gb/s a lane or 120 Gb/s wide
 symmetric       traffic in the symmetric configuration, a lane that joins
                 its running set late, and a crossbar map applied in traffic
 reversal        reversal in both directions in traffic, zero output skew in a
                 set and no gap on the lanes that keep their direction
 skew            lanes locking on different codewords of an idle start
-ppm_plus        +300 ppm on the receive clocks, skip spacing at the outputs
-ppm_minus       -300 ppm on the receive clocks, skip spacing at the outputs
+ppm             receive clocks +300 ppm in the down direction and -300 ppm
+                in the up direction, each against the opposite offset at its
+                transmit port, skip spacing at the outputs
 lockloss        lock loss on words without headers and rejoin, a slipped
                 word, counters cleared by a write
-ahb             every register, ERROR cases, accesses during each reset and in
-                the first cycle after it
+slip_repeat     four slipped words on lane 5 three codewords apart with no
+                rejoin between them, from each word of the codeword in turn,
+                then every codeword of the set compared across its lanes
+ahb             every register, ERROR cases, accesses during each reset, and
+                each kind of access in the first and in the second ``hclk``
+                cycle after a bus reset
 reset_alone     each reset alone in mid-traffic
-reset_min       each reset at its minimum length in traffic, and the core and
-                bus resets in each cycle of a register transfer
-reset_all       all resets together from a random start state
+reset_min       each reset at its minimum length in traffic, all resets
+                together from a random point of traffic, and the core and bus
+                resets in each cycle of a register transfer
+tx_reset        each port's transmit reset alone at its minimum length in
+                traffic at random phases, the set stopped and started again
+                within its time, latency and rate of the words forwarded
+                afterwards, prints ``FIGURE tx_a_latency_ns`` and the like
 join_late       a lane that joins after the running lanes, and a reversal
                 whose new receiver gets no lock
 =============== ================================================================
