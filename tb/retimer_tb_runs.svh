@@ -1226,16 +1226,16 @@ task automatic run_tx_reset();
 
   for (int round = 0; round < TX_RESET_ROUNDS; round++)
     for (int port = 0; port < 2; port++) begin
-      string      which;
-      string      name;
-      logic [7:0] lanes;
-      logic [7:0] receivers;
-      int         last_k [LANES];
-      realtime    release_time;
-      realtime    period;
-      realtime    first_header;
-      realtime    refeed;
-      int         first_cycles;
+      string       which;
+      string       name;
+      logic [7:0]  lanes;
+      logic [7:0]  receivers;
+      int          last_k [LANES];
+      realtime     release_time;
+      realtime     period;
+      realtime     first_header;
+      realtime     refeed;
+      int          first_cycles;
       logic [31:0] value;
 
       which     = (port == 0) ? "tx_a" : "tx_b";
