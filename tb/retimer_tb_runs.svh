@@ -97,6 +97,24 @@ task automatic check_states(input logic [7:0] transmitters, input string what);
   end
 endtask
 
+// A receiver that leaves its set shows at its partner only at the next
+// boundary, so settling straight after a short receive reset would clear the
+// partner's mark before the filler comes. Waits until each lane of the mask
+// has dropped out of step once, or three codewords.
+task automatic wait_dropped(input logic [7:0] mask);
+  logic [7:0] dropped;
+  realtime    deadline;
+
+  dropped  = ~mask;
+  deadline = $realtime + 3 * CW_WORDS * 1.6;
+  while (dropped != 8'hFF && $realtime < deadline) begin
+    @(posedge hclk);
+    for (int j = 0; j < LANES; j++)
+      if (tx_state[j] != TX_SYNCED)
+        dropped[j] = 1'b1;
+  end
+endtask
+
 // The disturbed lanes must forward again, then every deviation is an error
 task automatic settle(input logic [7:0] mask, input realtime limit, input string what);
   wait_synced(mask, limit, what);
@@ -777,6 +795,7 @@ task automatic run_lockloss();
   disturb_receiver(8'b0000_0010);
   reg_write(ADDR_LANE_STAT + 8'(4 * 5), 32'h0);
   pulse_reset("5", rx_reset_ns);
+  wait_dropped(8'b0000_0010);
   settle(8'b0000_0010, 4000.0, "lane 5 after its receive reset");
   reg_expect(ADDR_LANE_STAT + 8'(4 * 5), 32'h0000_00FF, 32'h0, "LANE_STAT_5 bad codewords after a receive reset");
 endtask
@@ -1044,6 +1063,7 @@ task automatic run_reset_alone();
     reg_read(ADDR_LANE_STAT + 8'(4 * i), value);
     if (value[16] !== 1'b0)
       fail_step($sformatf("LANE_STAT_%0d %h: locked in the first access after its receive reset", i, value));
+    wait_dropped(affected);
     settle(affected, 4000.0, $sformatf("rejoin after rx_rst_n[%0d]", i));
     wait_ns(150.0 + $urandom_range(100));
   end
@@ -1150,6 +1170,7 @@ task automatic run_reset_min();
   for (int step = 0; step < 3; step++) begin
     disturb_receiver(8'b0000_0001);
     pulse_reset("4", rx_reset_ns);
+    wait_dropped(8'b0000_0001);
     settle(8'b0000_0001, 4000.0, $sformatf("rejoin after a minimum rx_rst_n[4], step %0d", step));
     wait_ns(50.0 + $urandom_range(30));
     disturb(8'b0000_0111);
@@ -1219,10 +1240,17 @@ task automatic run_tx_reset();
   realtime refeed_worst  [2] = '{0.0, 0.0};
   int      first_worst   [2] = '{0, 0};
   real     rate_low      [2] = '{1.0e9, 1.0e9};
+  int      drops_before  [2];
+  int      repeats_before[2];
 
   power_on_reset();
   configure(1'b1);
   wait_synced(TRANSMIT_ASYM, 4000.0, "set start");
+
+  // A lane that joins after the first start is given repeats, so drops and
+  // repeats count from the first reset on
+  drops_before   = port_drops;
+  repeats_before = port_repeats;
 
   for (int round = 0; round < TX_RESET_ROUNDS; round++)
     for (int port = 0; port < 2; port++) begin
@@ -1337,7 +1365,8 @@ task automatic run_tx_reset();
           fail_step($sformatf("lane %0d: %0.2f Gb/s after the transmit reset of %s, below 40", j, rate, name));
         reg_read(ADDR_LANE_STAT + 8'(4 * j), value);
         if (value[18] !== 1'b0)
-          fail_step($sformatf("LANE_STAT_%0d %h: underflow after a minimum transmit reset of %s", j, value, name));
+          fail_step($sformatf("LANE_STAT_%0d %h: underflow counted from before the minimum transmit reset of %s to the end of its window",
+                             j, value, name));
       end
     end
 
@@ -1351,9 +1380,10 @@ task automatic run_tx_reset();
   $display("FIGURE tx_b_latency_ns %0.2f", latency_worst[1]);
   check_drop_repeat();
   for (int port = 0; port < 2; port++)
-    if (port_drops[port] != 0 || port_repeats[port] != 0)
-      fail_step($sformatf("port %s: %0d drops and %0d repeats with no clock offset",
-                         port == 0 ? "A" : "B", port_drops[port], port_repeats[port]));
+    if (port_drops[port] != drops_before[port] || port_repeats[port] != repeats_before[port])
+      fail_step($sformatf("port %s: %0d drops and %0d repeats after the transmit resets, with no clock offset",
+                         port == 0 ? "A" : "B", port_drops[port] - drops_before[port],
+                         port_repeats[port] - repeats_before[port]));
   check_lane_stats(~TRANSMIT_ASYM, 8'h00);
   check_states(TRANSMIT_ASYM, "after the transmit resets");
 endtask
