@@ -97,6 +97,24 @@ task automatic check_states(input logic [7:0] transmitters, input string what);
   end
 endtask
 
+// A receiver that leaves its set shows at its partner only at the next
+// boundary, so settling straight after a short receive reset would clear the
+// partner's mark before the filler comes. Waits until each lane of the mask
+// has dropped out of step once, or three codewords.
+task automatic wait_dropped(input logic [7:0] mask);
+  logic [7:0] dropped;
+  realtime    deadline;
+
+  dropped  = ~mask;
+  deadline = $realtime + 3 * CW_WORDS * 1.6;
+  while (dropped != 8'hFF && $realtime < deadline) begin
+    @(posedge hclk);
+    for (int j = 0; j < LANES; j++)
+      if (tx_state[j] != TX_SYNCED)
+        dropped[j] = 1'b1;
+  end
+endtask
+
 // The disturbed lanes must forward again, then every deviation is an error
 task automatic settle(input logic [7:0] mask, input realtime limit, input string what);
   wait_synced(mask, limit, what);
@@ -209,6 +227,108 @@ task automatic check_drift_count(input int port, input real drift, input int cou
 endtask
 
 // ============================================================================
+// Port watches
+// ============================================================================
+// Sampled at the rising edge after the checker's sample, so a header seen
+// there was launched one period before.
+bit         watch_latency      [2] = '{1'b0, 1'b0};
+realtime    watch_latency_max  [2] = '{0.0, 0.0};
+realtime    watch_latency_sum  [2] = '{0.0, 0.0};
+longint     watch_latency_count[2] = '{0, 0};
+realtime    watch_first_fed    [2] = '{-1.0, -1.0};
+bit         watch_set          [2] = '{1'b0, 1'b0};
+logic [7:0] watch_set_mask     [2] = '{8'h00, 8'h00};
+int         watch_set_count    [2] = '{0, 0};
+
+task automatic clear_latency(input int port);
+  watch_latency_max[port]   = 0.0;
+  watch_latency_sum[port]   = 0.0;
+  watch_latency_count[port] = 0;
+  watch_first_fed[port]     = -1.0;
+endtask
+
+// Forwarded headers of the port, the first after a sync included, and skip
+// codewords left out because a repeat is older than its place
+task automatic take_latency(input int port);
+  realtime launch;
+
+  launch = $realtime - clock_period[9 + port];
+  for (int q = 0; q < 4; q++) begin
+    int      j;
+    realtime latency;
+
+    j = 4 * port + q;
+    if (lane_dir[j] !== 1'b1 || !tx_header_now[j] || tx_state[j] != TX_SYNCED)
+      continue;
+    if (watch_first_fed[port] < 0.0)
+      watch_first_fed[port] = launch;
+    if (tx_header_type[j] == TYPE_SKIP)
+      continue;
+    latency = launch - rx_arrival[tx_source[j]][tx_k[j]];
+    if (corrupt_now("latency", j))
+      latency += 10.0;
+    watch_latency_sum[port] += latency;
+    watch_latency_count[port]++;
+    if (latency > watch_latency_max[port])
+      watch_latency_max[port] = latency;
+  end
+endtask
+
+// Every lane of the set forwards the same codeword at every boundary
+task automatic take_set(input int port);
+  int reference;
+  bit boundary;
+
+  boundary = 1'b0;
+  for (int j = 0; j < LANES; j++)
+    if (watch_set_mask[port][j] && tx_header_now[j])
+      boundary = 1'b1;
+  if (!boundary)
+    return;
+  watch_set_count[port]++;
+  reference = -1;
+  for (int j = 0; j < LANES; j++) begin
+    if (!watch_set_mask[port][j])
+      continue;
+    if (lane_dir[j] !== 1'b1 || !tx_header_now[j] || tx_state[j] != TX_SYNCED) begin
+      fail_now($sformatf("port %s: lane %0d forwards nothing at a boundary of its set (header %b, state %0d)",
+                         port == 0 ? "A" : "B", j, tx_header_now[j], tx_state[j]));
+      continue;
+    end
+    if (corrupt_now("setword", j))
+      tx_k[j]++;
+    if (reference < 0)
+      reference = j;
+    else if (tx_k[j] != tx_k[reference] || tx_header_seq[j] != tx_header_seq[reference]
+             || tx_header_type[j] != tx_header_type[reference])
+      fail_now($sformatf("port %s: lane %0d sends codeword %0d (%s seq %0d) while lane %0d sends codeword %0d (%s seq %0d)",
+                         port == 0 ? "A" : "B", j, tx_k[j], kind_name(tx_header_type[j]), tx_header_seq[j],
+                         reference, tx_k[reference], kind_name(tx_header_type[reference]), tx_header_seq[reference]));
+  end
+endtask
+
+always @(posedge tx_clk_a) begin
+  if (watch_latency[0])
+    take_latency(0);
+  if (watch_set[0])
+    take_set(0);
+end
+
+always @(posedge tx_clk_b) begin
+  if (watch_latency[1])
+    take_latency(1);
+  if (watch_set[1])
+    take_set(1);
+end
+
+task automatic port_edge(input int port);
+  if (port == 0)
+    @(posedge tx_clk_a);
+  else
+    @(posedge tx_clk_b);
+endtask
+
+// ============================================================================
 // Resets
 // ============================================================================
 task automatic power_on_reset();
@@ -237,43 +357,38 @@ task automatic power_on_reset();
                        lane_dir, lane_state, ahb_hreadyout, ahb_hresp));
 endtask
 
+// One reset input, and the checker's view of a port in transmit reset
+task automatic drive_reset(input string which, input bit level);
+  case (which)
+    "core":  core_rst_n = level;
+    "h":     hresetn    = level;
+    "tx_a":  tx_rst_n_a = level;
+    "tx_b":  tx_rst_n_b = level;
+    default: rx_rst_n[which.atoi()] = level;
+  endcase
+  if (which == "tx_a" || which == "tx_b") begin
+    int port;
+
+    port = (which == "tx_a") ? 0 : 1;
+    port_quiet[port] = !level;
+    if (!level)
+      for (int q = 0; q < 4; q++)
+        reset_checker(4 * port + q);
+    else
+      own_mode[port] = sets_enabled ? OWN_FIRST : OWN_LEARN;
+  end
+  if (which == "core" && level)
+    sets_enabled = 1'b0;
+endtask
+
 // Released just after a rising edge of hclk, so that the next address phase
 // falls in the first hclk cycle after the reset ends
 task automatic pulse_reset(input string which, input realtime length);
-  case (which)
-    "core":  core_rst_n = 1'b0;
-    "h":     hresetn    = 1'b0;
-    "tx_a":  tx_rst_n_a = 1'b0;
-    "tx_b":  tx_rst_n_b = 1'b0;
-    default: rx_rst_n[which.atoi()] = 1'b0;
-  endcase
-  if (which == "tx_a" || which == "tx_b") begin
-    int port;
-
-    port = (which == "tx_a") ? 0 : 1;
-    port_quiet[port] = 1'b1;
-    for (int q = 0; q < 4; q++)
-      reset_checker(4 * port + q);
-  end
+  drive_reset(which, 1'b0);
   wait_ns(length);
   @(posedge hclk);
   #0.1;
-  case (which)
-    "core":  core_rst_n = 1'b1;
-    "h":     hresetn    = 1'b1;
-    "tx_a":  tx_rst_n_a = 1'b1;
-    "tx_b":  tx_rst_n_b = 1'b1;
-    default: rx_rst_n[which.atoi()] = 1'b1;
-  endcase
-  if (which == "tx_a" || which == "tx_b") begin
-    int port;
-
-    port = (which == "tx_a") ? 0 : 1;
-    port_quiet[port] = 1'b0;
-    own_mode[port]   = sets_enabled ? OWN_FIRST : OWN_LEARN;
-  end
-  if (which == "core")
-    sets_enabled = 1'b0;
+  drive_reset(which, 1'b1);
 endtask
 
 // A transfer in the first cycles after hresetn is held, then performed. A
@@ -294,6 +409,47 @@ task automatic first_cycle_write(input logic [7:0] address, input logic [31:0] v
   if (error && after !== old_value)
     fail_step($sformatf("%s: write of %h to %h in the first cycle got ERROR but changed it to %h",
                        what, value, address, after));
+endtask
+
+// One access whose address phase falls in the given hclk cycle after a
+// minimum bus reset. It is held until the slave runs, 1 or 2 wait states
+// and one more for a slow synchronizer, and then performed: ID and BRIDGE
+// always answer, and a core register may answer ERROR until the bridge has
+// recovered, with no effect. A read must return the value held.
+task automatic early_access(input int cycle, input bit write, input logic [7:0] address,
+                            input logic [31:0] wdata, input logic [31:0] held);
+  logic [31:0] rdata;
+  logic [31:0] after;
+  bit          error;
+  bit          local_register;
+  string       what;
+
+  local_register = (address == ADDR_ID || address == ADDR_BRIDGE);
+  what = $sformatf("%s of %h in hclk cycle %0d after hresetn", write ? "write" : "read", address, cycle);
+  pulse_reset("h", h_reset_ns);
+  repeat (cycle - 1)
+    @(posedge hclk);
+  ahb_transfer(write, address, wdata, HSIZE_WORD, rdata, error);
+  if (corrupt_now("early", cycle))
+    ahb_waits = 0;
+  $display("%s: %s with %0d wait states, data %h", what, error ? "ERROR" : "OKAY", ahb_waits, rdata);
+  if (error && local_register)
+    fail_step($sformatf("%s: ERROR", what));
+  if (!error && (ahb_waits < 1 || ahb_waits > 3))
+    fail_step($sformatf("%s: %0d wait states, 1 to 3 expected for a held transfer", what, ahb_waits));
+  if (!error && !write && address == ADDR_BRIDGE && rdata[31:1] !== '0)
+    fail_step($sformatf("%s: BRIDGE reads %h", what, rdata));
+  if (!error && !write && address != ADDR_BRIDGE && rdata !== held)
+    fail_step($sformatf("%s: read %h, expected %h", what, rdata, held));
+  if (write && !local_register) begin
+    wait_bridge(2000.0);
+    reg_read(address, after);
+    if (!error && after !== wdata)
+      fail_step($sformatf("%s: OKAY but reads back %h, expected %h", what, after, wdata));
+    if (error && after !== held)
+      fail_step($sformatf("%s: ERROR but changed %h to %h", what, held, after));
+  end
+  wait_bridge(2000.0);
 endtask
 
 task automatic first_cycle_read_id(input string what);
@@ -354,6 +510,14 @@ task automatic run_workload();
   $display("FIGURE wide_gbps %0.2f", wide_rate);
   $display("FIGURE lane_gbps %0.2f", lane_low);
   $display("FIGURE latency_ns %0.2f", latency_max);
+
+  // Full rate on every lane, judged as printed
+  if (corrupt_now("rate", 0))
+    lane_low -= 0.01;
+  if (int'(lane_low * 100.0) < 4000)
+    fail_step($sformatf("lowest wide lane carries %0.2f Gb/s, 40.00 required", lane_low));
+  if (int'(wide_rate * 100.0) < 12000)
+    fail_step($sformatf("wide direction carries %0.2f Gb/s, 120.00 required", wide_rate));
 
   // Without a clock offset no skip is dropped or repeated
   check_drop_repeat();
@@ -518,12 +682,11 @@ task automatic run_skew();
     fail_step($sformatf("STATUS %h: a transmitting lane locked on a stream sent to it", value));
 endtask
 
-// A fast receive clock gives drops only and a fast transmit clock repeats only
+// A fast receive clock gives drops only and a fast transmit clock repeats
+// only. Port A carries the up set and port B the down set.
 task automatic run_ppm();
   realtime start;
-  bit      fast_receive;
 
-  fast_receive = rx_ppm[DOWN] > 0.0;
   power_on_reset();
   configure(1'b1);
   wait_synced(TRANSMIT_ASYM, 4000.0, "set start");
@@ -534,7 +697,7 @@ task automatic run_ppm();
     real drift;
 
     drift = drift_words(port, start);
-    if (fast_receive) begin
+    if (rx_ppm[port == 0 ? UP : DOWN] > 0.0) begin
       check_drift_count(port, drift, port_drops[port], "drops");
       if (port_repeats[port] != 0)
         fail_step($sformatf("port %s: %0d repeats with a fast receive clock", port == 0 ? "A" : "B", port_repeats[port]));
@@ -632,8 +795,98 @@ task automatic run_lockloss();
   disturb_receiver(8'b0000_0010);
   reg_write(ADDR_LANE_STAT + 8'(4 * 5), 32'h0);
   pulse_reset("5", rx_reset_ns);
+  wait_dropped(8'b0000_0010);
   settle(8'b0000_0010, 4000.0, "lane 5 after its receive reset");
   reg_expect(ADDR_LANE_STAT + 8'(4 * 5), 32'h0000_00FF, 32'h0, "LANE_STAT_5 bad codewords after a receive reset");
+endtask
+
+// Four words lost on lane 5 exactly three codewords apart, with no wait for
+// the lane to rejoin between them. Each costs one bad codeword between good
+// ones, so the lane keeps lock. A group starts at each word of the codeword
+// in turn, because whether a lost word takes a header with it depends on
+// its place and the lane's bit offset.
+localparam int SLIP_GROUPS = 16;
+
+task automatic slip_group(input int place);
+  logic [31:0] value;
+  bit          slipping;
+
+  disturb_receiver(8'b0000_0010);
+  slipping = 1'b1;
+  fork
+    begin
+      do
+        @(posedge rx_clk[5]);
+      while (rx_word[5] % CW_WORDS != place);
+      for (int slip = 0; slip < 4; slip++) begin
+        if (slip > 0) begin
+          repeat (3 * CW_WORDS - 1)
+            @(negedge rx_clk[5]);
+          @(posedge rx_clk[5]);
+        end
+        rx_slip[5] = 1'b1;
+        wait (rx_slip[5] == 1'b0);
+      end
+      repeat (2 * CW_WORDS)
+        @(negedge rx_clk[5]);
+      slipping = 1'b0;
+    end
+    while (slipping) begin
+      reg_read(ADDR_STATUS, value);
+      if (value[8 + 5] !== 1'b1) begin
+        fail_step($sformatf("STATUS %h: lane 5 lost lock with slipped words three codewords apart, first at word %0d",
+                           value, place));
+        wait (!slipping);
+      end
+    end
+  join
+  reg_read(ADDR_LANE_STAT + 8'(4 * 5), value);
+  if (value[7:0] != 4 || value[16] !== 1'b1 || value[15:8] == 0)
+    fail_step($sformatf("LANE_STAT_5 %h after four slipped words from word %0d: 4 bad codewords, alignment errors and lock expected",
+                       value, place));
+  reg_write(ADDR_LANE_STAT + 8'(4 * 5), 32'h0);
+endtask
+
+// Once lane 5 has rejoined, every codeword of the up set is compared for a
+// number of codewords, with no skip dropped or repeated
+task automatic compare_up_set(input int codewords, input string what);
+  int      drops_before;
+  int      repeats_before;
+  realtime deadline;
+
+  settle(8'b0000_0010, 4000.0, what);
+  drops_before    = port_drops[0];
+  repeats_before  = port_repeats[0];
+  watch_set_mask  = '{8'b0000_0111, 8'h00};
+  watch_set_count = '{0, 0};
+  watch_set       = '{1'b1, 1'b0};
+  deadline        = $realtime + (codewords + 20) * CW_WORDS * 1.6;
+  while (watch_set_count[0] < codewords && $realtime < deadline)
+    @(posedge hclk);
+  watch_set = '{1'b0, 1'b0};
+  if (watch_set_count[0] < codewords)
+    fail_step($sformatf("%s: %0d codewords of the up set compared, %0d expected", what, watch_set_count[0], codewords));
+  if (port_drops[0] != drops_before || port_repeats[0] != repeats_before)
+    fail_step($sformatf("%s: %0d drops and %0d repeats with no clock offset", what,
+                       port_drops[0] - drops_before, port_repeats[0] - repeats_before));
+endtask
+
+task automatic run_slip_repeat();
+  power_on_reset();
+  configure(1'b1);
+  wait_synced(TRANSMIT_ASYM, 4000.0, "set start");
+  wait_ns(300.0);
+  reg_write(ADDR_LANE_STAT + 8'(4 * 5), 32'h0);
+
+  for (int group = 0; group < SLIP_GROUPS; group++) begin
+    slip_group(group);
+    compare_up_set((group == SLIP_GROUPS - 1) ? 200 : 24,
+                   $sformatf("up set after four slipped words from word %0d", group));
+  end
+  $display("up set: %0d groups of four slipped words on lane 5", SLIP_GROUPS);
+  check_drop_repeat();
+  check_lane_stats(8'b1101_1111, TRANSMIT_ASYM);
+  check_states(TRANSMIT_ASYM, "after the slipped words");
 endtask
 
 task automatic run_ahb();
@@ -749,6 +1002,21 @@ task automatic run_ahb();
   reg_expect(ADDR_XBAR_MAP, 32'hFFFF_FFFF, 32'h4EB1, "XBAR_MAP kept over hresetn");
   reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after hresetn");
 
+  // Each kind of access with its address phase in the first and in the
+  // second hclk cycle after a minimum bus reset
+  for (int cycle = 1; cycle <= 2; cycle++) begin
+    logic [31:0] held;
+
+    early_access(cycle, 1'b0, ADDR_ID, '0, ID_VALUE);
+    early_access(cycle, 1'b0, ADDR_BRIDGE, '0, '0);
+    reg_read(ADDR_LOCK_TIMEOUT, held);
+    early_access(cycle, 1'b1, ADDR_LOCK_TIMEOUT, 32'(16'h5A00 + cycle), held);
+    reg_read(ADDR_LOCK_TIMEOUT, held);
+    early_access(cycle, 1'b0, ADDR_LOCK_TIMEOUT, '0, held);
+    early_access(cycle, 1'b0, ADDR_XBAR_MAP, '0, 32'h0000_4EB1);
+  end
+  reg_expect(ADDR_XBAR_MAP, 32'hFFFF_FFFF, 32'h4EB1, "XBAR_MAP kept over the early accesses");
+
   // Accesses are performed during datapath resets
   fork
     pulse_reset("tx_b", 200.0);
@@ -795,6 +1063,7 @@ task automatic run_reset_alone();
     reg_read(ADDR_LANE_STAT + 8'(4 * i), value);
     if (value[16] !== 1'b0)
       fail_step($sformatf("LANE_STAT_%0d %h: locked in the first access after its receive reset", i, value));
+    wait_dropped(affected);
     settle(affected, 4000.0, $sformatf("rejoin after rx_rst_n[%0d]", i));
     wait_ns(150.0 + $urandom_range(100));
   end
@@ -832,7 +1101,8 @@ task automatic run_reset_alone();
   reg_expect(ADDR_LANE_STAT + 8'(4 * 7), 32'h0004_0000, 32'h0004_0000, "LANE_STAT_7 underflow with two credits");
 endtask
 
-// Minimum lengths, and resets in each cycle of a register transfer
+// Minimum lengths, alone and together, and resets in each cycle of a
+// register transfer
 task automatic run_reset_min();
   power_on_reset();
 
@@ -900,6 +1170,7 @@ task automatic run_reset_min();
   for (int step = 0; step < 3; step++) begin
     disturb_receiver(8'b0000_0001);
     pulse_reset("4", rx_reset_ns);
+    wait_dropped(8'b0000_0001);
     settle(8'b0000_0001, 4000.0, $sformatf("rejoin after a minimum rx_rst_n[4], step %0d", step));
     wait_ns(50.0 + $urandom_range(30));
     disturb(8'b0000_0111);
@@ -913,19 +1184,12 @@ task automatic run_reset_min();
   configure(1'b1);
   settle(TRANSMIT_ASYM, 4000.0, "sets after a minimum core reset");
   wait_ns(200.0);
-endtask
 
-// All resets together from a random point of traffic, a reversal and a bus access
-task automatic run_reset_all();
-  logic [31:0] value;
-
-  power_on_reset();
-  configure(1'b0);
-  wait_synced(TRANSMIT_SYM, 4000.0, "set start");
+  // All resets together at the longest minimum, from a random point of
+  // traffic, a reversal and a bus access
   disturb(8'hFF);
-
   fork
-    reg_write(ADDR_CTRL, 32'h3);
+    reg_write(ADDR_CTRL, 32'h1);
     begin
       realtime longest;
 
@@ -960,6 +1224,168 @@ task automatic run_reset_all();
   configure(1'b1);
   settle(TRANSMIT_ASYM, 4000.0, "sets after all resets");
   wait_ns(400.0);
+endtask
+
+// Each port's transmit reset alone in traffic, held for exactly its minimum
+// length and released at a random phase. The set that feeds the port stops
+// and starts again as at any set start, within 12 codewords of the release
+// for lanes without skew and one skip group in the measure, and the other
+// set runs on. A codeword sent before the reset is never sent again.
+localparam int      TX_RESET_ROUNDS = 3;
+localparam int      TX_WINDOW_WORDS = 100 * CW_WORDS;
+localparam realtime TX_REFEED_LIMIT = 12 * CW_WORDS * 1.6;
+
+task automatic run_tx_reset();
+  realtime latency_worst [2] = '{0.0, 0.0};
+  realtime refeed_worst  [2] = '{0.0, 0.0};
+  int      first_worst   [2] = '{0, 0};
+  real     rate_low      [2] = '{1.0e9, 1.0e9};
+  int      drops_before  [2];
+  int      repeats_before[2];
+
+  power_on_reset();
+  configure(1'b1);
+  wait_synced(TRANSMIT_ASYM, 4000.0, "set start");
+
+  // A lane that joins after the first start is given repeats, so drops and
+  // repeats count from the first reset on
+  drops_before   = port_drops;
+  repeats_before = port_repeats;
+
+  for (int round = 0; round < TX_RESET_ROUNDS; round++)
+    for (int port = 0; port < 2; port++) begin
+      string       which;
+      string       name;
+      logic [7:0]  lanes;
+      logic [7:0]  receivers;
+      int          last_k [LANES];
+      realtime     release_time;
+      realtime     period;
+      realtime     first_header;
+      realtime     refeed;
+      int          first_cycles;
+      logic [31:0] value;
+
+      which     = (port == 0) ? "tx_a" : "tx_b";
+      name      = (port == 0) ? "port A" : "port B";
+      lanes     = TRANSMIT_ASYM & ((port == 0) ? 8'h0F : 8'hF0);
+      receivers = ~TRANSMIT_ASYM & ((port == 0) ? 8'hF0 : 8'h0F);
+      period    = clock_period[9 + port];
+      for (int j = 0; j < LANES; j++)
+        if (lanes[j])
+          reg_write(ADDR_LANE_STAT + 8'(4 * j), 32'h0);
+      wait_ns(200.0 + $urandom_range(25599) / 1000.0);
+
+      // Reset of exactly the minimum length
+      disturb(lanes);
+      for (int j = 0; j < LANES; j++)
+        last_k[j] = (tx_state[j] == TX_SYNCED) ? tx_k[j] : tx_last_k[j];
+      drive_reset(which, 1'b0);
+      for (int j = 0; j < LANES; j++)
+        if (lanes[j])
+          tx_last_k[j] = last_k[j];
+      wait_ns(tx_reset_ns);
+      drive_reset(which, 1'b1);
+      release_time = $realtime;
+      clear_latency(port);
+      watch_latency[port] = 1'b1;
+
+      // The set is stopped, and its receivers train until it starts again
+      fork
+        begin
+          logic [31:0] status;
+
+          reg_read(ADDR_STATUS, status);
+          if (corrupt_now("stopped", port))
+            status[4 - port] = 1'b1;
+          if (status[4 - port] !== 1'b0)
+            fail_step($sformatf("STATUS %h just after the transmit reset of %s: its set still runs", status, name));
+          for (int i = 0; i < LANES; i++)
+            if (receivers[i] && lane_state[2 * i +: 2] !== STATE_TRAIN)
+              fail_step($sformatf("lane %0d in state %0d %0.1f ns after the transmit reset of %s, expected TRAIN",
+                                 i, lane_state[2 * i +: 2], $realtime - release_time, name));
+        end
+      join_none
+
+      // First header of the port's own codewords, then the first forwarded one
+      first_header = -1.0;
+      while (first_header < 0.0 && $realtime < release_time + 400.0) begin
+        port_edge(port);
+        for (int j = 0; j < LANES; j++)
+          if (lanes[j] && tx_framed[j] && first_header < 0.0)
+            first_header = $realtime - period;
+      end
+      if (first_header < 0.0) begin
+        fail_step($sformatf("%s: no header 400 ns after the transmit reset ended", name));
+        first_cycles = 999;
+      end else begin
+        first_cycles = int'($ceil((first_header - release_time) / period - 0.001));
+      end
+      settle(lanes, 4000.0, $sformatf("%s after a minimum transmit reset, round %0d", name, round));
+      refeed = watch_first_fed[port] - release_time;
+
+      // Latency and rate from the first forwarded codeword on
+      for (int j = 0; j < LANES; j++) begin
+        tx_forwarded[j]     = 0;
+        tx_window_cycles[j] = 0;
+      end
+      measuring = 1'b1;
+      repeat (TX_WINDOW_WORDS)
+        port_edge(port);
+      measuring           = 1'b0;
+      watch_latency[port] = 1'b0;
+
+      $display("%s round %0d: released at %0.3f ns, first header after %0d cycles, fed again after %0.1f ns, latency mean %0.2f ns max %0.2f ns over %0d codewords",
+               name, round, release_time, first_cycles, refeed,
+               watch_latency_count[port] == 0 ? 0.0 : watch_latency_sum[port] / watch_latency_count[port],
+               watch_latency_max[port], watch_latency_count[port]);
+      if (watch_latency_count[port] == 0)
+        fail_step($sformatf("%s: no codeword forwarded after the transmit reset", name));
+      if (refeed > TX_REFEED_LIMIT)
+        fail_step($sformatf("%s: first codeword forwarded %0.1f ns after the transmit reset ended, %0.1f ns allowed",
+                           name, refeed, TX_REFEED_LIMIT));
+      if (watch_latency_max[port] > LATENCY_LIMIT)
+        fail_step($sformatf("%s: latency %0.2f ns after a minimum transmit reset, over the %0.1f ns limit",
+                           name, watch_latency_max[port], LATENCY_LIMIT));
+      if (watch_latency_max[port] > latency_worst[port])
+        latency_worst[port] = watch_latency_max[port];
+      if (refeed > refeed_worst[port])
+        refeed_worst[port] = refeed;
+      if (first_cycles > first_worst[port])
+        first_worst[port] = first_cycles;
+      for (int j = 0; j < LANES; j++) begin
+        real rate;
+
+        if (!lanes[j])
+          continue;
+        rate = (tx_window_cycles[j] == 0) ? 0.0 : tx_forwarded[j] * 64.0 / (tx_window_cycles[j] * period);
+        if (rate < rate_low[port])
+          rate_low[port] = rate;
+        if (int'(rate * 100.0) < 4000)
+          fail_step($sformatf("lane %0d: %0.2f Gb/s after the transmit reset of %s, below 40", j, rate, name));
+        reg_read(ADDR_LANE_STAT + 8'(4 * j), value);
+        if (value[18] !== 1'b0)
+          fail_step($sformatf("LANE_STAT_%0d %h: underflow counted from before the minimum transmit reset of %s to the end of its window",
+                             j, value, name));
+      end
+    end
+
+  $display("FIGURE tx_a_first_header_cycles %0d", first_worst[0]);
+  $display("FIGURE tx_b_first_header_cycles %0d", first_worst[1]);
+  $display("FIGURE tx_a_refeed_ns %0.2f", refeed_worst[0]);
+  $display("FIGURE tx_b_refeed_ns %0.2f", refeed_worst[1]);
+  $display("FIGURE tx_a_lane_gbps %0.2f", rate_low[0]);
+  $display("FIGURE tx_b_lane_gbps %0.2f", rate_low[1]);
+  $display("FIGURE tx_a_latency_ns %0.2f", latency_worst[0]);
+  $display("FIGURE tx_b_latency_ns %0.2f", latency_worst[1]);
+  check_drop_repeat();
+  for (int port = 0; port < 2; port++)
+    if (port_drops[port] != drops_before[port] || port_repeats[port] != repeats_before[port])
+      fail_step($sformatf("port %s: %0d drops and %0d repeats after the transmit resets, with no clock offset",
+                         port == 0 ? "A" : "B", port_drops[port] - drops_before[port],
+                         port_repeats[port] - repeats_before[port]));
+  check_lane_stats(~TRANSMIT_ASYM, 8'h00);
+  check_states(TRANSMIT_ASYM, "after the transmit resets");
 endtask
 
 // A joining lane that arrives late, then a reversal that never locks
@@ -1104,9 +1530,9 @@ initial begin
     tx_receive_run[j] = 0;
   end
   case (test_name)
-    "workload": begin
-      skip_spacing_lo = 14;
-      skip_spacing_hi = 14;
+    "workload", "tx_reset": begin
+      skip_spacing_lo = '{14, 14};
+      skip_spacing_hi = '{14, 14};
     end
     "symmetric": begin
       idle_percent = 20;
@@ -1115,46 +1541,38 @@ initial begin
     end
     "skew": begin
       idle_codewords  = 80;
-      skip_spacing_lo = 2;
-      skip_spacing_hi = 9;
+      skip_spacing_lo = '{2, 2};
+      skip_spacing_hi = '{9, 9};
       for (int i = 0; i < LANES; i++) begin
         rx_late_ns[i] = 20 + $urandom_range(300);
         rx_skew[i]    = $urandom_range(40);
       end
     end
-    // 26 words of drift give exactly one drop, with a skip group at most
-    // 16 codewords after the level passes the high mark
-    "ppm_plus": begin
-      rx_ppm[DOWN]    = 300.0;
-      rx_ppm[UP]      = 300.0;
-      tx_ppm[0]       = -300.0;
-      tx_ppm[1]       = -300.0;
-      skip_spacing_lo = 6;
-      skip_spacing_hi = 14;
-      ppm_ns          = 69500.0;
-    end
 
-    // One word of drift for every 104-codeword skip spacing, and 11 words
-    // in all give exactly one repeat
-    "ppm_minus": begin
-      rx_ppm[DOWN]    = -300.0;
+    // The down set gets a fast receive clock and a slow port B, and drops.
+    // Its 26 words of drift give exactly one drop, with a skip group at most
+    // 16 codewords after the level passes the high mark. The up set gets the
+    // reverse and repeats, one word of drift for every 104-codeword skip
+    // spacing, which gives exactly two repeats in the same time.
+    "ppm": begin
+      rx_ppm[DOWN]    = 300.0;
+      tx_ppm[1]       = -300.0;
       rx_ppm[UP]      = -300.0;
       tx_ppm[0]       = 300.0;
-      tx_ppm[1]       = 300.0;
-      skip_spacing_lo = 102;
-      skip_spacing_hi = 102;
-      ppm_ns          = 29500.0;
+      skip_spacing_lo = '{6, 102};
+      skip_spacing_hi = '{14, 102};
+      ppm_ns          = 69500.0;
     end
     "reversal": begin
       idle_percent    = 10;
-      skip_spacing_lo = 2;
-      skip_spacing_hi = 4;
+      skip_spacing_lo = '{2, 2};
+      skip_spacing_hi = '{4, 4};
       rx_skew[2]      = 16;
       rx_late_ns[2]   = 20 + 26;
     end
     // Lane 6 frames above bit 32, so a missing word at its header leaves the
     // marker outside the search window
-    "lockloss": begin
+    "lockloss", "slip_repeat": begin
       idle_percent     = 10;
       rx_bit_offset[6] = 33 + $urandom_range(30);
     end
@@ -1162,7 +1580,7 @@ initial begin
       idle_percent = 10;
       rx_skew[3]   = 8;
     end
-    "reset_all", "reset_alone", "reset_min": begin
+    "reset_alone", "reset_min": begin
       idle_percent = 10;
     end
     default: ;
@@ -1191,13 +1609,13 @@ initial begin
     "symmetric":   run_symmetric();
     "reversal":    run_reversal();
     "skew":        run_skew();
-    "ppm_plus":    run_ppm();
-    "ppm_minus":   run_ppm();
+    "ppm":         run_ppm();
     "lockloss":    run_lockloss();
+    "slip_repeat": run_slip_repeat();
     "ahb":         run_ahb();
     "reset_alone": run_reset_alone();
     "reset_min":   run_reset_min();
-    "reset_all":   run_reset_all();
+    "tx_reset":    run_tx_reset();
     "join_late":   run_join_late();
     default:       fail_step($sformatf("unknown run %s", test_name));
   endcase
