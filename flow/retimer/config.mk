@@ -61,6 +61,13 @@ export IO_PLACER_V           = M5
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY                 = 0.65
 
+# Hard blockages cover the PHY strips from the first placement to the fill,
+# except under the taps and the port buffers beside their pins, so that no
+# placement, repair or tree step can put other cells there.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_SCRIPTS)/strips.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_SCRIPTS)/strips.tcl
+export PRE_DETAIL_PLACE_TCL          = $(FLOW_SCRIPTS)/strips.tcl
+
 # Electrical repair stays 20% inside the kit's slew and capacitance limits,
 # because the long spine nets read slower once extracted than estimated.
 export SLEW_MARGIN                   = 20
@@ -101,7 +108,7 @@ export SETUP_SLACK_MARGIN     = 0
 # Routing
 # ----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/retimer_route_wires.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_done.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/retimer_global_route_done.tcl
 
 # ----------------------------------------------------------------------------
 # Final products

@@ -38,6 +38,14 @@ check_placement -verbose
 source $::env(FASTROUTE_TCL)
 global_route -congestion_iterations 30 -verbose
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+
+# Fill
+# The PHY strip blockages, which kept every repair out of the strips, are
+# taken away only now, so that fill joins the wells of the port buffers to
+# the taps at the row ends.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

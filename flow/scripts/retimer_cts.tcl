@@ -193,6 +193,8 @@ foreach port {tx_clk_a tx_clk_b} {
 # Receive clocks
 # ----------------------------------------------------------------------------
 # Each rx_clk pin drives its partition through one buffer beside the pin.
+# It is named as a port buffer, because it is the only cell besides the
+# port buffers of the data pins that the PHY strip may hold.
 set ::receive_master [$db findMaster BUFx12f_ASAP7_75t_L]
 for { set lane 0 } { $lane < 8 } { incr lane } {
   set bterm [$block findBTerm "rx_clk\[$lane\]"]
@@ -206,13 +208,16 @@ for { set lane 0 } { $lane < 8 } { incr lane } {
       lappend loads $iterm
     }
   }
-  set partition [trunk_buffer rx_clk_${lane}_root $x [$box yMin] $net rx_clk_${lane}_partition \
+  set partition [trunk_buffer rx_clk_${lane}_port_buffer $x [$box yMin] $net rx_clk_${lane}_partition \
     $::receive_master]
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $partition
   }
 }
+
+# Receive clock buffers into the PHY strips
+source [file join [file dirname [info script]] strips.tcl]
 
 # Double width and spacing on the trunks
 create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
