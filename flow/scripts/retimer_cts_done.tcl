@@ -128,3 +128,34 @@ foreach entry $::sram_clock_pins {
     $buffer rename ${name}_buffer
   }
 }
+
+# ----------------------------------------------------------------------------
+# SRAM clock buffers and test control slew
+# ----------------------------------------------------------------------------
+# Each SRAM's clock buffer copies the size of the nearest leaf buffer, which
+# suits that leaf's registers. A BUFx4 copy left one SRAM 24 ps behind the
+# latest partition register at SS, so every SRAM clock buffer is at least a
+# BUFx10.
+set sram_floor [[ord::get_db] findMaster BUFx10_ASAP7_75t_R]
+foreach entry $::sram_clock_pins {
+  set buffer [$block findInst [string map {. _ / _} [lindex $entry 0]]_clock_buffer]
+  if { $buffer ne "NULL" && [[$buffer getMaster] getWidth] < [$sram_floor getWidth] } {
+    puts "[$buffer getName] from [[$buffer getMaster] getName] to BUFx10_ASAP7_75t_R"
+    $buffer swapMaster $sram_floor
+  }
+}
+
+# Timing repair resized cells on the scan enable tree after its one repair
+# with the test controls free, and signoff then read 11 scan enable pins
+# over the slew limit, so the tree is repaired again once timing is done.
+set_mode func
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+write_def $::env(RESULTS_DIR)/4_cts.def
