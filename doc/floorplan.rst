@@ -239,7 +239,7 @@ Pins                fixed pins where the generator put them, sides and bit order
                     and 3.4, ``core_clk`` within 1 um of the south centre
 Macros              partitions and SRAMs fixed in the orientations of 3.3, SRAMs at their
                     partition's height between it and the spine centre
-Keep-outs           only taps and port buffers in a PHY strip, a 50% blockage at every SRAM pin edge, channels
+Keep-outs           only taps, port buffers and fill in a PHY strip, a 50% blockage at every SRAM pin edge, channels
                     at most 12 um
 Scan                no plain flop but synchronizer stages, no synchronizer stage swapped,
                     the level's chain count from ``scan_in`` to ``scan_out``, one clock

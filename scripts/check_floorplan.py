@@ -364,8 +364,8 @@ def check_top(design, floorplan_design, data, cells):
         if cell.get("class", "").startswith("BLOCK") or part["x"] is None:
             continue
 
-        # The strips' rows hold their taps and the port buffers beside the pins
-        if "WELLTAP" in cell.get("class", "") or PORT_BUFFER.match(name):
+        # The strips' rows hold their taps, the port buffers beside the pins and fill
+        if "WELLTAP" in cell.get("class", "") or "SPACER" in cell.get("class", "") or PORT_BUFFER.search(name):
             continue
         for lane in lanes:
             box = components[lane]
@@ -374,7 +374,7 @@ def check_top(design, floorplan_design, data, cells):
             inside_y = box["y"] <= part["y"] <= box["y"] + lane_h
             if inside_y and ((west and part["x"] < outer_edge) or (not west and part["x"] >= outer_edge)):
                 strip.append(name)
-    item("keep-outs: only taps and port buffers in the PHY strips", not strip, " ".join(clean(name) for name in strip[:4]))
+    item("keep-outs: only taps, port buffers and fill in the PHY strips", not strip, " ".join(clean(name) for name in strip[:4]))
     holds = [block for block in design["blockages"] if block["partial"]]
     faced = 0
     for sram in srams:
