@@ -141,7 +141,8 @@ core has about 40% spare read cycles, so the pause costs no throughput.
 6.5 Set start and port phase
 ----------------------------
 
-A set starts when ``CTRL.ENABLE`` is set, it has members, and every member
+A set starts when ``CTRL.ENABLE`` is set, it has members, a transmitting
+lane of its destination port is active (``tx_active``), and every member
 holds ``START_FILL`` words past its target header (a fill of
 ``START_FILL`` + 1 to 111). When the reference lane alone holds 80 words past
 its target, the set starts with the lanes that are ready, and the others
@@ -191,6 +192,46 @@ once more after the pointer crossing. At the default of 8 credits the
 transmitters of the workload run fell short of their words and underflowed,
 so ``CREDITS`` must be at least 10 (section 6.3). The workload run with the
 default reaches 9.5 Gb/s per lane.
+
+A set runs only while it feeds a transmitting lane. A transmit reset of the
+destination port holds the port's crossings, so every lane of the port stops
+being fed at once, and the set stops one cycle later. Its lanes stay
+members and their writers run on, but no word is read. Without the stop,
+the port phase that starts at the release would bear no relation to the
+set's headers, and the first header fed afterwards would wait up to 15 words
+in the transmit FIFO. The reads would stall on credits for that wait, so the
+set would keep up to 15 words (24 ns) of extra latency. After a short wait
+the level would instead lie below the low mark, and the next skip group
+would be repeated with no clock offset. Either breaks the latency bound of
+section 7.
+
+The set starts again as above once a transmitter of the port is active and
+``CTRL.ENABLE`` is set. The offsets are measured again, the start fill is
+held, and the restart toggle places the port phase for the first header.
+The port therefore sends one or two short idle codewords a lane, as at any
+start, and the latency and level afterwards are those of a set start. The
+bound of section 7 holds for every word forwarded after the reset. The
+times after the release of a transmit reset are given below for lanes
+within one codeword of each other and at most one skip group in the
+measure.
+
+=================================================== =============================
+Step                                                Time after the release
+=================================================== =============================
+Transmit crossings leave their hold                 at most 20 ns
+Next data or idle header of the reference lane      1 codeword, 3 with skips
+Target header written on every lane                 4 codewords, 1 more of skew
+Start fill held, set started                        4 words and 2 cycles
+First header at ``phy_tx_data``                     about 12 ns
+Total                                               12 codewords (307 ns)
+=================================================== =============================
+
+A larger skew within the limit of section 6.2 adds up to two codewords, and
+each further skip group in the measure adds two. The minimum length of a
+transmit reset is 16 ``tx_clk`` cycles (section 2.2). A reset of that
+length always stops the set, because the crossing's request stays up until
+the core side acknowledges it. While the set is stopped ``STATUS`` shows it
+not running and its receivers are in TRAIN.
 
 6.6 Joining, leaving and rejoin
 -------------------------------

@@ -346,3 +346,17 @@ specification unless the interface specification is named.
        M5 supply pair, every input port gets a buffer that timing repair
        keeps, and the blockages are removed after global routing.
      - sign-off electrical and lvs on the top
+   * - DR-35
+     - A transmit reset alone, asserted in traffic, restarts the port's
+       codeword phase at its release with no relation to the set that feeds
+       the port. The set's next header waits up to 15 words in the transmit
+       FIFO while the reads stall on credits, so the set keeps up to 24 ns of
+       extra latency, or after a short wait its level lies below the low mark
+       and a skip group is repeated with no clock offset.
+     - high
+     - Specified, RTL open. A set runs only while it feeds a transmitting
+       lane, so it stops when the reset holds the port's crossings and
+       starts again as at any set start, which restarts the port phase for
+       its first header (sections 2.2 and 6.5).
+     - reset_alone and reset_min (transmit resets in traffic, latency of
+       the words forwarded afterwards)

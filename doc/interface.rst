@@ -545,6 +545,11 @@ given below. Where the order is free, the testbench accepts either outcome.
    * - Lock lost or receive reset on a lane of a running set
      - The lane stops writing at once. The set runs on without it, and its
        transmit partner sends filler codewords until the lane rejoins.
+   * - Transmit reset of the port that a running set feeds
+     - The set stops, and its lanes stay members and keep writing. After
+       the release the port sends its own idle codewords until the set
+       starts again, with the latency and fill of a set start
+       (specification, section 6.5). The other set runs on.
    * - Words without headers on a locked lane of a running set
      - The lane leaves at the first codeword boundary at which its buffer is
        empty, and its partner sends filler from there. The codeword in

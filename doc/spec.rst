@@ -152,11 +152,15 @@ on, and no port accepts a transfer while the logic behind it is in reset.
    Clears ``tx_port`` and the transmit side of the port's four lanes, and
    holds their transmit crossings. The port's ``phy_tx_data`` is zero during
    the reset. The core sees the crossings holding and stops feeding the
-   port's transmitting lanes, whose credit counters are loaded again. After
-   release the port's codeword phase starts at the first ``tx_clk`` edge
-   after the release, and the transmitters send their own idle codewords
-   until the set that feeds them marks them active again. Each is then fed
-   from the set's next codeword boundary (section 6.3).
+   port's transmitting lanes at once, and their credit counters are loaded
+   again. The set that feeds the port is then left with no fed lane, so it
+   stops. Its lanes stay members and their writers run on, and the other set
+   runs on untouched. After release the port's codeword phase starts at the
+   first ``tx_clk`` edge after the release, and the transmitters send their
+   own idle codewords until the set starts again. The set starts as at any
+   set start, with new offsets, its start fill and a restart of the port
+   phase, so the latency and fill afterwards are those of a set start. The
+   times are given in section 6.5.
 
 ``hresetn``
    Clears the hclk side of the register slave and of the bridge. The core
