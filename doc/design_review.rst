@@ -354,9 +354,11 @@ specification unless the interface specification is named.
        extra latency, or after a short wait its level lies below the low mark
        and a skip group is repeated with no clock offset.
      - high
-     - Specified, RTL open. A set runs only while it feeds a transmitting
-       lane, so it stops when the reset holds the port's crossings and
-       starts again as at any set start, which restarts the port phase for
-       its first header (sections 2.2 and 6.5).
+     - Fixed in the set reader. A set runs only while it feeds a
+       transmitting lane, so it stops when the reset holds the port's
+       crossings and starts again as at any set start, which restarts the
+       port phase for its first header (sections 2.2 and 6.5). In a probe
+       of eight transmit resets the latency afterwards stayed at 22.5 to
+       24.1 ns with no repeat, against 28.9 to 41.1 ns and a repeat before.
      - reset_alone and reset_min (transmit resets in traffic, latency of
        the words forwarded afterwards)

@@ -281,8 +281,11 @@ module ebuf_read
 
   // start flags lag the match by one cycle, so only settled matches count
   assign start_lanes = member_q & (match_ready | {4{offset_manual}}) & start_ok_q;
+  // While stopped, fed follows the active transmitters, so a set starts only
+  // with a port to restart and runs only while it feeds one.
   assign start_go    = !set_run && enable && armed && match_ready[ref_member] && member_q[ref_member]
-                       && start_ok_q[ref_member] && ((start_lanes == member_q) || give_up_q);
+                       && start_ok_q[ref_member] && ((start_lanes == member_q) || give_up_q)
+                       && (fed != 4'd0);
 
   // ===========================================================================
   // Main state
@@ -348,7 +351,10 @@ module ebuf_read
         fed     <= fed_next;
         waiting <= waiting & member_q & ~join_now;
 
-        if (run_next == 4'd0) begin
+        // A transmit reset leaves no lane fed, and the port phase that
+        // follows its release is unrelated to the set, so the set stops and
+        // starts again with a restart.
+        if ((run_next == 4'd0) || (fed == 4'd0)) begin
           set_run <= 1'b0;
         end
 
