@@ -26,9 +26,16 @@ discontinuity (``rx_first`` on a payload word). When ``enable`` falls it
 completes the codeword in progress and stops before the next header. It
 stops at once when the lane loses lock, because no further header will come.
 ``stopped`` is high when ``enable`` is low and no codeword is being written.
-``header_lost`` is set when a payload word is dropped at a slot boundary or
-``rx_first`` comes on a payload word, and it is cleared by the next header
-written or by the loss of lock.
+One payload word dropped at a slot boundary is a word added by the PHY, and
+the next header still belongs at that boundary. A second one in a row means
+that the codeword's header was lost, and the next header would be written
+one slot early, so every later codeword of the lane would sit one slot away
+from the other lanes' copies. ``header_lost`` is set on that second word or
+when ``rx_first`` comes on a payload word, and it is cleared by the next
+header written or by the loss of lock. While ``header_lost`` is set and the
+lane's set reads the lane (``read_hold``), the writer writes no word, so the
+lane's fill falls to zero at the boundary where the lost codeword began.
+Each word dropped this way counts as an alignment error.
 
 For every header written, the writer reports its sequence number, type and
 slot to the reader, and it keeps one bit per slot that marks a skip
@@ -251,10 +258,20 @@ sequencer drains leaves at the first codeword boundary at which its fill is
 zero after its writer has stopped, so its last codeword is sent whole. A lane
 whose writer reports ``header_lost`` leaves in the same way, at the first
 codeword boundary at which its fill is zero, and then rejoins as a member
-that is not running. A lane that receives words without headers while its
+that is not running. Because the writer holds while the lane runs, that
+boundary is the one where the lost codeword began, however far the read
+address lags the write pointer, and no slot written after the loss is read
+at the old offset. A lane that receives words without headers while its
 framer still holds lock (up to four codewords) therefore does not stall the
 set. A lane that regains lock rejoins as a new member. The set stops when no
 lane runs.
+
+A lane that is not running when its header is lost has its measure voided:
+a match already taken is dropped, and a lane that waits to join is measured
+again, because its later slots have moved. Further lost headers while the
+lane is measured or waits therefore never join it on a stale offset. Words
+lost from inside a codeword move no slot, since the next header is placed
+at the next boundary, and leave the lane running.
 
 6.7 Transition sequence
 -----------------------
@@ -331,11 +348,18 @@ or repeated without a clock offset or a joining lane behind, and that a
 joining lane needs at most two repeats. Receive words reach the core every
 other cycle, the transmit FIFO flag and the credit return may take one more
 cycle, and one transmit or receive word may be added per widest skip spacing.
+Lane 1 may lose one header at any point after it has locked, whether it is
+measured, waits or runs. Its writer then drops words as section 6.1 gives,
+and the model checks that the lane leaves and rejoins without a misaligned
+read.
 
 The pointer model was cut down to run within five minutes. It leaves out the
 following.
 
 * Lane skews other than none and 3 words (both lanes may be the late one).
+* A lost header together with lane skew or a clock offset word. A run with
+  a loss has neither, and the writer reports the loss at the lost header
+  rather than at the second dropped word.
 * Receive jitter on lane 0. Lane 1's receive FIFO may add a cycle.
 * More than two clock offset words in a run, and runs with more than one
   data codeword between skip groups.
@@ -353,11 +377,12 @@ The results are given below.
 Run                   States        Time      Result
 ===================== ============= ========= =============================================
 reversal              57,576        1 s       no error
-pointers              13,054,332    196 s     no error
+pointers              14,331,436    237 s     no error
 fault PLANTED         57,576        1 s       "transition ends" violated
-fault JOIN_ANY_FILL   1,613,368     23 s      write over an unread word
-fault MATCH_ON_SKIP   66,468        1 s       lanes misaligned in the buffer
-fault FILL_ONLY_MARKS 1,914         0 s       repeat without a clock offset
+fault JOIN_ANY_FILL   1,769,631     27 s      write over an unread word
+fault MATCH_ON_SKIP   69,296        1 s       lanes misaligned in the buffer
+fault FILL_ONLY_MARKS 2,070         0 s       repeat without a clock offset
+fault WRITE_ON_LOSS   3,705,435     58 s      lanes misaligned in the buffer
 ===================== ============= ========= =============================================
 
 The models led to the decisions below, each now part of sections 6.1 to 6.8.
@@ -397,6 +422,10 @@ The models led to the decisions below, each now part of sections 6.1 to 6.8.
   round trip of 3.5 words the FIFO ran empty, as the full design's 7 of 8.
 * The marks are more than a codeword apart. With exactly one codeword, a
   repeat for a slow receive clock was followed by a drop at the next group.
+* A writer that has lost a header writes nothing while its lane is read.
+  With the writer going on at the next header (the planted fault
+  ``WRITE_ON_LOSS``), a lane whose fill is above a codeword is read on at
+  its old offset into the slots written after the loss.
 
 6.10 Tests from the models
 --------------------------
@@ -427,4 +456,6 @@ M9   Transmit clock 300 ppm fast, run on for 200 codewords past      No drop fol
      the first repeat
 M10  Receive clock 300 ppm fast, skip group at the first codeword    One drop, no transmit underflow, and both
      after the level exceeds the high mark                           transmitters keep the port boundary
+M11  Lane 3 joins after repeats, then loses one header while its     Lane 3 leaves at the lost codeword and
+     fill is above one codeword                                      rejoins aligned with lane 2
 ==== =============================================================== ==========================================

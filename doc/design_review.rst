@@ -330,12 +330,22 @@ specification unless the interface specification is named.
        lane 1 then sent data sequence 47 while lane 0 sent 46 to the end of
        the run.
      - high
-     - Open. Found by a bench probe that removes the rejoin between the
-       slips in the lockloss run. The committed lockloss run lets the lane
-       rejoin between slips and does not show the fault. The set reader's
-       rejoin after repeated slips must be reworked, with this case as a
-       run, before the design is signed off.
-     - none yet (probe only)
+     - Fixed in ``ebuf_write`` and the set reader. The slip that took a
+       header left the writer dropping payload words at the boundary, and
+       the next header was written one slot early. The writer cleared
+       ``header_lost`` at that header, but lane 5's fill was 21 words after
+       the repeats of an earlier join, so the reader reached the boundary
+       only after the flag had gone and read on at the old offset. The
+       writer now writes nothing while ``header_lost`` is set and the set
+       reads the lane, so the lane leaves exactly at the lost codeword
+       whatever its fill, and ``header_lost`` is set only on the second
+       dropped word, which keeps a lane with one added word in its set. A
+       lane that is measured or waits when its header is lost is measured
+       again (sections 6.1 and 6.6). The reference model treats a lost
+       header as a leave and rejoin.
+     - slip_repeat (four slipped words three codewords apart, no rejoin
+       between them), lockloss, model test of lost headers three codewords
+       apart
    * - DR-34
      - The top buffered none of its ports, because the PHY strips had no
        rows (834 ports met logic or a partition pin with no buffer), and the

@@ -550,8 +550,12 @@ given below. Where the order is free, the testbench accepts either outcome.
        the release the port sends its own idle codewords until the set
        starts again, with the latency and fill of a set start
        (specification, section 6.5). The other set runs on.
-   * - Words without headers on a locked lane of a running set
-     - The lane leaves at the first codeword boundary at which its buffer is
-       empty, and its partner sends filler from there. The codeword in
-       progress is forwarded with the words received. The set runs on, and
-       the lane is measured again and rejoins (specification, section 6.6).
+   * - Words without headers on a locked lane of a running set, a lost
+       header among them
+     - From the second such word in a row, the lane writes nothing more
+       until it leaves its set. It leaves at the codeword boundary where the
+       codeword without a header began, and its partner sends filler from
+       there. The codewords before it are forwarded whole. The set runs on,
+       and the lane is measured again and rejoins (specification, sections
+       6.1 and 6.6). A single word added by the PHY moves no codeword, and
+       the lane stays in its set.

@@ -289,8 +289,9 @@ hunts again. A slipped word (one word lost or added by the PHY) therefore
 costs one bad codeword and keeps lock. At the buffer, a header that arrives
 early moves the write pointer forward to the next codeword boundary, and a
 word that is not a header is never written at a boundary but dropped. Each
-word skipped or dropped counts as an alignment error, and a dropped word
-also marks the lane's header as lost (section 6.1).
+word skipped or dropped counts as an alignment error. Two words dropped in
+a row mark the lane's header as lost, and the lane then leaves its set and
+rejoins (sections 6.1 and 6.6).
 
 The aligner takes the window at the locked offset, so each output word holds
 bits ``o+63:o`` of the window and every header starts at bit 0. It flags

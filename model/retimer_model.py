@@ -206,6 +206,7 @@ class Segment:
     codewords: list
     align_errors: int = 0
     lost: bool = False
+    lock: int = 0
 
     def kept(self):
         # The codewords judged bad before a loss of lock are not predicted,
@@ -216,11 +217,19 @@ class Segment:
 
 
 def write_codewords(aligned):
-    """Codewords as the buffer writer places them, one segment per lock."""
+    """Codewords as the buffer writer places them.
+
+    A segment starts at each lock and after each lost header. One payload
+    word without a header is a word added by the PHY and is dropped. A
+    second one in a row means that a header was lost, so the lane leaves its
+    set after the codewords already written and rejoins from a later header.
+    """
     segments = []
     current = None
     words = []
     arrival = 0
+    strays = 0
+    broken = False
 
     def close(pad):
         nonlocal words
@@ -237,17 +246,27 @@ def write_codewords(aligned):
         if item.first:
             if current is not None:
                 words = []
-            current = Segment([])
+            lock = current.lock + 1 if current is not None else 0
+            current = Segment([], lock=lock)
             segments.append(current)
+            strays = 0
+            broken = False
         if current is None:
             continue
         if item.hdr:
             close(pad=True)
+            if broken:
+                current = Segment([], lock=current.lock)
+                segments.append(current)
+                broken = False
+            strays = 0
             words = [item.word]
             arrival = item.arrival
             continue
         if not words:
             current.align_errors += 1
+            strays += 1
+            broken = broken or strays == 2
             continue
         words.append(item.word)
         if len(words) == CW_WORDS:
@@ -364,7 +383,7 @@ def run_set(lanes, segments, config):
     for lane in excluded:
         streams[lane].append(GAP_ANY)
 
-    # rejoin after lock loss
+    # rejoin after lock loss or a lost header
     for lane in members:
         for later in segments[lane][1:]:
             if not later.codewords:
@@ -420,8 +439,10 @@ def predict(inputs, config=None):
             phy = value
         framers[lane] = frame(phy, valid)
         segments[lane] = write_codewords(framers[lane].words)
-        for index, segment in enumerate(segments[lane]):
-            segment.lost = index < len(framers[lane].losses)
+        pieces = segments[lane]
+        for index, segment in enumerate(pieces):
+            last_of_lock = index + 1 == len(pieces) or pieces[index + 1].lock != segment.lock
+            segment.lost = last_of_lock and segment.lock < len(framers[lane].losses)
 
     sets = {name: run_set(lanes, segments, config)
             for name, lanes in config.sets().items()}

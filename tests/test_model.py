@@ -339,6 +339,49 @@ def test_rejoin_after_lock_loss_with_fillers():
     assert rm.check(prediction, observed) != []
 
 
+def test_lost_headers_three_codewords_apart_rejoin_aligned():
+    kinds = traffic_kinds(60)
+    slipped = rm.flatten(lane_stream(5, kinds))
+    # four lost words three codewords apart, the third one a header, and no
+    # rejoin between them; later deletions first so the places hold
+    for place in (19 * 16 + 1, 16 * 16, 13 * 16 + 15, 10 * 16 + 14):
+        del slipped[place]
+    inputs = {4: phy_input(lane_stream(4, kinds), 2), 5: rm.to_phy(slipped, 37)}
+    prediction = rm.predict(inputs, rm.Config())
+    assert prediction.framers[5].losses == []
+    assert prediction.framers[5].bad_codewords == 4
+    assert len(prediction.segments[5]) == 2
+
+    partner = [token for token in prediction.tx[0] if isinstance(token, rm.Codeword)]
+    tokens = prediction.tx[1]
+    gap = tokens.index(rm.GAP_ANY, 1)
+    before = tokens[1:gap]
+    after = [token for token in tokens[gap + 1:] if isinstance(token, rm.Codeword)]
+    rejoin = next(k for k, item in enumerate(partner)
+                  if (item.seq, item.kind) == (after[0].seq, after[0].kind))
+    fillers = [rm.filler(item) for item in partner[len(before):rejoin]]
+    lane1 = before + fillers + after[:len(partner) - rejoin]
+
+    leading = rm.own_idle(3)
+    observed = {0: rm.flatten(leading + partner), 1: rm.flatten(leading + lane1)}
+    assert rm.check(prediction, observed) == []
+
+    # the lane read on at its old offset, one codeword ahead of its partner
+    ahead = before + after[:len(partner) - len(before)]
+    observed[1] = rm.flatten(leading + ahead)
+    assert rm.check(prediction, observed) != []
+
+
+def test_added_word_keeps_the_lane_in_its_set():
+    kinds = traffic_kinds(40)
+    added = rm.flatten(lane_stream(5, kinds))
+    added.insert(12 * 16 + 6, 0x5A5A)
+    inputs = {4: phy_input(lane_stream(4, kinds), 0), 5: rm.to_phy(added, 11)}
+    prediction = rm.predict(inputs, rm.Config())
+    assert len(prediction.segments[5]) == 1
+    assert rm.GAP_ANY not in prediction.tx[1][1:-1]
+
+
 # ----------------------------------------------------------------------------
 # Cases written for the project
 # ----------------------------------------------------------------------------

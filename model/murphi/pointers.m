@@ -26,6 +26,7 @@ const
   JOIN_ANY_FILL:   false;
   MATCH_ON_SKIP:   false;  -- also takes the target at the current header
   FILL_ONLY_MARKS: false;
+  WRITE_ON_LOSS:   false;  -- writer goes on at the next header after a loss
 
 type
   Addr: 0..WORDS-1;
@@ -72,6 +73,7 @@ var
   src_since:  0..GAP;
   drift_count: 0..GAP+1;
   slips_left:  0..2;
+  lose_left:   0..1;            -- lane 1 may lose one header
 
   -- lane skew
   late_lane: LaneId;
@@ -86,6 +88,7 @@ var
   slot_hdr: array [LaneId] of array [Slot] of Header;
   match:    array [LaneId] of Stage;    -- address of the target header (pos unused)
   match_addr: array [LaneId] of Addr;
+  lost1:    boolean;            -- lane 1's writer reports a lost header
 
   -- set reader
   set_run:    boolean;
@@ -173,6 +176,8 @@ startstate "lanes skewed, clocks offset"
   src_since := 0;
   drift_count := 0;
   slips_left := 2;
+  lose_left := 1;
+  lost1 := false;
   late_lane := late;
   if wide then skew := SKEW_MAX; else skew := 0; endif;
   for i: 0..SKEW_MAX-1 do
@@ -245,10 +250,13 @@ ruleset
   hold1: boolean;                  -- receive FIFO jitter of lane 1
   slow_sync: boolean;              -- FIFO flag and credit return take one more cycle
   slip: boolean;                   -- clock offset word
+  lose: boolean;                   -- lane 1 loses the header that arrives
   start_skip: boolean              -- far end starts a skip group
 do
 rule "core cycle"
   (!slip | (slip_token & tx_wait = 0 & slips_left > 0))
+  & (!lose | (lose_left > 0 & slips_left = 2 & skew = 0 & late_lane = 0 & drift = RX_FAST
+              & locked[1] & started[1]))
   & (!start_skip | (!src_group & !src.skip & src.pos = CW - 1))
   & (start_skip | src.pos != CW - 1 | src_group | src_since < GAP)
 ==>
@@ -394,6 +402,20 @@ begin
     boundary := rd % CW = 0;
     do_drop := false;
     do_repeat := false;
+    -- a lost header voids a measure or an offset, and a running lane
+    -- leaves where its writer holds
+    if lost1 & (join1 = J_MEASURE | join1 = J_WAIT) then
+      join1 := J_OFF;
+      join_repeats := 0;
+      for l: LaneId do
+        match[l].valid := false;
+        undefine match_addr[l];
+      endfor;
+    endif;
+    if boundary & !repeating & join1 = J_IN & lost1 & fill(1) = 0 then
+      join1 := J_OFF;
+      join_repeats := 0;
+    endif;
     if boundary & !repeating then
       if join1 = J_WAIT & (join_fill_ok() | JOIN_ANY_FILL) then
         join1 := J_IN;
@@ -542,8 +564,18 @@ begin
       arrive[l].valid := false;
       undefine arrive[l].word;
     endif;
-    if arrive[l].valid & locked[l] then
+    if arrive[l].valid & locked[l] & l = 1 & lose & lose_left > 0 & arrive[l].word.pos = 0 then
+      -- header lost, and its payload words are dropped at the boundary. A
+      -- run with a loss has no skew and no clock offset, to keep it short.
+      lose_left := 0;
+      slips_left := 0;
+      lost1 := true;
+    elsif arrive[l].valid & locked[l] & l = 1 & lost1
+          & (arrive[l].word.pos != 0 | (join1 = J_IN & !WRITE_ON_LOSS)) then
+      -- dropped while the set still reads the lane
+    elsif arrive[l].valid & locked[l] then
       w := arrive[l].word;
+      if l = 1 & w.pos = 0 then lost1 := false; endif;
       if w.pos = 0 then started[l] := true; endif;
       if started[l] then
         if l = 0 | join1 = J_IN then

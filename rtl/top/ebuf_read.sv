@@ -349,7 +349,8 @@ module ebuf_read
       end else if (set_run) begin
         running <= run_next;
         fed     <= fed_next;
-        waiting <= waiting & member_q & ~join_now;
+        // a lost header moves the lane's later slots, so its offset is void
+        waiting <= waiting & member_q & ~join_now & ~header_lost;
 
         // A transmit reset leaves no lane fed, and the port phase that
         // follows its release is unrelated to the set, so the set stops and
@@ -380,7 +381,7 @@ module ebuf_read
 
         // offsets of joining lanes
         for (int k = 0; k < 4; k++) begin
-          if (member_q[k] && !running[k] && !waiting[k]) begin
+          if (member_q[k] && !running[k] && !waiting[k] && !header_lost[k]) begin
             if (offset_manual) begin
               offset[k]  <= {join_step[k][2], join_step[k]};
               waiting[k] <= 1'b1;
@@ -473,7 +474,9 @@ module ebuf_read
         armed <= 1'b0;
       end else begin
         for (int k = 0; k < 4; k++) begin
-          if (hdr_write[k] && (write_type[k] != TYPE_SKIP) && (write_seq[k] == target) && !match_valid[k]) begin
+          if (header_lost[k]) begin
+            match_valid[k] <= 1'b0;
+          end else if (hdr_write[k] && (write_type[k] != TYPE_SKIP) && (write_seq[k] == target) && !match_valid[k]) begin
             match_valid[k] <= 1'b1;
             match_slot[k]  <= write_slot[k];
           end

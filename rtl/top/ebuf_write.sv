@@ -53,6 +53,8 @@ module ebuf_write
   logic                      carry_on;
   logic                      at_slot;
   logic                      stray;
+  logic                      stray_seen;
+  logic                      held_back;
   logic                      accept;
 
   // ---------------------------------------------------------------------------
@@ -71,7 +73,7 @@ module ebuf_write
   assign stray    = rx_valid && writing && !rx_hdr && at_slot;
   assign start_ok = rx_hdr && enable;
   assign carry_on = !(rx_hdr && !enable) && !(rx_first && !rx_hdr) && !(!rx_hdr && at_slot);
-  assign accept   = rx_valid && (writing ? carry_on : start_ok) && !collide;
+  assign accept   = rx_valid && (writing ? carry_on : start_ok) && !collide && !held_back;
 
   assign wr_en   = accept;
   assign start   = misaligned ? {next_slot, 4'd0} : pointer;
@@ -101,17 +103,27 @@ module ebuf_write
   assign wr_ptr  = pointer;
   assign stopped = !enable && !writing;
 
-  // A broken codeword is reported until the next header, so the reader can
-  // let the lane go at its boundary instead of waiting for a lock loss.
+  // One stray word is a word added by the PHY, and the next header still
+  // belongs at this boundary. A second one means that a header was lost, so
+  // the next header would land one slot early. The writer then drops every
+  // word until its set lets the lane go at this boundary, because the reader
+  // may be more than a codeword behind and would otherwise read on into the
+  // shifted slots.
   always_ff @(posedge clk) begin
     if (!rst_n || !locked) begin
+      stray_seen  <= 1'b0;
       header_lost <= 1'b0;
     end else if (accept && rx_hdr) begin
+      stray_seen  <= 1'b0;
       header_lost <= 1'b0;
-    end else if (stray || (rx_valid && rx_first && !rx_hdr && writing)) begin
+    end else if ((stray && stray_seen) || (rx_valid && rx_first && !rx_hdr && writing)) begin
       header_lost <= 1'b1;
+    end else if (stray) begin
+      stray_seen <= 1'b1;
     end
   end
+
+  assign held_back = header_lost && read_hold;
 
   // ---------------------------------------------------------------------------
   // Header table and events
@@ -128,7 +140,7 @@ module ebuf_write
       overflow    <= 1'b0;
     end else begin
       hdr_write   <= accept && rx_hdr;
-      align_err   <= (accept && misaligned) || stray;
+      align_err   <= (accept && misaligned) || stray || (rx_valid && rx_hdr && held_back);
       align_words <= stray ? 4'd1 : 4'd0 - pointer[3:0];
       overflow    <= rx_valid && collide;
       if (accept && rx_hdr) begin
