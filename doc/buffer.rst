@@ -87,12 +87,26 @@ only if it comes within the limit.
 -----------------------
 
 Each transmitting lane of the destination port has its own credit counter,
-loaded with ``CREDITS`` while the lane is not fed. The round trip of a
-credit is 13 to 18 ns (section 6.5), so at least 10 credits are needed for
-the full word rate. A read step takes one
-credit from every fed lane, and each ``tx_credit`` pulse returns one. The
-counter never exceeds ``CREDITS``, so a credit that returns after the lane
-was released is dropped.
+loaded with ``CREDITS`` while the lane is not fed. A credit stands for one
+word from its read out of the SRAM until core sees the transmit FIFO read
+it. A read step takes one credit from every fed lane, and each
+``tx_credit`` pulse returns one. The counter never exceeds ``CREDITS``, so a
+credit that returns after the lane was released is dropped.
+
+The credits bound the words in the transmit FIFO. While a transmitter waits
+for its codeword boundary, after a set start or after an underflow, it
+reads nothing, and every word in use reaches its FIFO within the three
+cycles of the read pipeline. ``CREDITS`` is therefore clamped to ``DEPTH``,
+and so is its reset value of 10. At other times the read pipeline and the
+two cycles of the credit return hold some of the words in use.
+
+With an empty FIFO, the loop of a credit takes 7 words at the nominal
+synchronizer delays. In the workload run with ``CREDITS`` written before the
+start, 7 credits hold the full word rate and 6 do not. Each of the loop's
+two crossings may take up to two more cycles of its capturing clock
+(section 5.1), 3.2 words for both, and the reset value leaves 3 words for
+them from a depth of 10 on. At depths of 8 and 9 the credits are one and two
+words above the nominal loop.
 
 A transmitting lane is fed from the first codeword boundary of the set after
 the sequencer marks it active (``tx_active``), and it stops being fed at the
@@ -195,10 +209,20 @@ Credit round trip           13 to 15 ns  18 ns
 
 The credit round trip is longer than the 10.4 ns of the plan, because the
 lane registers the transmit word once more before its FIFO and the credit
-once more after the pointer crossing. At the default of 8 credits the
-transmitters of the workload run fell short of their words and underflowed,
-so ``CREDITS`` must be at least 10 (section 6.3). The workload run with the
-default reaches 9.5 Gb/s per lane.
+once more after the pointer crossing. It includes the wait in the transmit
+FIFO, so it grows with the credits. It was first measured while each FIFO
+flag still came from a decode register, and 8 credits then fell short of
+the word rate. With the flags taken from the synchronizer output, 7 credits
+hold the rate (section 6.3). The workload run gives the figures below at
+each accepted depth, with ``CREDITS`` at its reset value.
+
+=========== ========= ============ ============ ============ ===============
+Depth       Credits   Wide         Lane         Latency max  FIFO overflows
+=========== ========= ============ ============ ============ ===============
+8           8         120.00 Gb/s  40.00 Gb/s   22.58 ns     none
+16          10        120.00 Gb/s  40.00 Gb/s   22.58 ns     none
+24          10        120.00 Gb/s  40.00 Gb/s   22.58 ns     none
+=========== ========= ============ ============ ============ ===============
 
 A set runs only while it feeds a transmitting lane. A transmit reset of the
 destination port holds the port's crossings, so every lane of the port stops

@@ -241,11 +241,18 @@ specification unless the interface specification is named.
        than the round trip of DR-24 needs, so throughput would fall with the
        depth.
      - medium
-     - Open. The design is built at a depth of 24, where the clamp does not
-       act. No change yet shortens the round trip or decouples the credits
-       from the depth, and the requirement's range stands (section 5.1).
-     - none. Throughput at a depth of 8 is not shown by any run, and the
-       ``cdc_fifo`` unit test at depth 8 covers the FIFO alone
+     - Fixed in the core registers. The round trip of DR-24 was measured
+       while each FIFO flag came from a decode register. With the flags of
+       DR-27 the loop takes 7 credits and 6 fall short, so the clamp costs
+       no rate at any accepted depth. The clamp stays, since a transmitter
+       that waits for its boundary holds every word in use in its FIFO. The
+       reset value of 10 was not clamped, and at a depth of 8 it overfilled
+       every transmit FIFO at the set start and damaged a codeword on each
+       lane. It is now clamped to the depth too (sections 5.1, 6.3 and
+       6.5). Below a depth of 10 fewer than the 3 words that extra
+       synchronizer cycles can take are left in the loop.
+     - workload built at depths 8, 16 and 24, ``cdc_fifo`` unit test at
+       depth 8
    * - DR-26
      - A phase restart at set start kept every boundary of the old phase
        and the restarted one. An old boundary that fell in the three cycles

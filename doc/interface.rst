@@ -420,10 +420,10 @@ START_FILL      4:0     words that every lane of a set must hold past the
                         start codeword's header before reads start. The low
                         and high marks are set from it as the specification,
                         section 6.4, gives. A write below 3 sets 3
-CREDITS         4:0     transmit credits of each lane. The reset value covers
-                        the credit round trip (specification, section 6.3). A
-                        write is clamped to 1 to ``DEPTH`` (specification,
-                        section 5.1)
+CREDITS         4:0     transmit credits of each lane. The reset value is 10,
+                        or ``DEPTH`` where that is smaller, and covers the
+                        credit loop (specification, section 6.3). A write is
+                        clamped to 1 to ``DEPTH`` (specification, section 5.1)
 LOCK_TIMEOUT    15:0    wait for lock in a reversal, in units of 64 ``core_clk``
                         cycles. The reset value 1,024 gives about 61.7 us, and
                         0 waits for ever

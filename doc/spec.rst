@@ -373,10 +373,12 @@ in every cycle when ``DEPTH`` >= 4 + ceil(5 x Tfast / Tslow). At the lane's
 clocks (0.9412 ns and 1.6 ns) this asks for 7 entries, and 8 entries hold the
 rate for period ratios down to 1.25. ``DEPTH`` is even and from 8 to 24.
 Its planned value was 16, and it is built at 24, the depth that comes
-nearest the requirement's lane cell count. Note that ``CREDITS`` is clamped
-to ``DEPTH``, so at the smallest depths the clamp gives fewer credits than
-the round trip of section 6.3 needs, and the transmit word rate is not held.
-No run covers a depth other than 24 on the full design.
+nearest the requirement's lane cell count. ``CREDITS`` is clamped to
+``DEPTH`` (section 6.3). The transmit word rate needs 7 credits at the
+nominal synchronizer delays, so it holds at every accepted depth, and the
+workload run gives the same figures at depths 8, 16 and 24 (section 6.5).
+Below a depth of 10 fewer than the 3 words that extra synchronizer cycles
+can take are left in the credit loop.
 
 While ``ctl_enable`` is 0 the lane is disabled, both FIFOs are held in reset
 and the framer is idle. ``ctl_dir_tx`` changes only while the lane is

@@ -24,6 +24,10 @@ package retimer_pkg;
   localparam int START_FILL_MIN  = 3;
   localparam int CREDITS_DEFAULT = 10;
 
+  // A credit count above the FIFO depth could overfill a FIFO whose
+  // transmitter waits for its boundary, so the reset value is clamped too.
+  localparam int CREDITS_RESET   = (CREDITS_DEFAULT < FIFO_DEPTH) ? CREDITS_DEFAULT : FIFO_DEPTH;
+
   // Lane states on lane_state
   localparam logic [1:0] STATE_OFF   = 2'd0;
   localparam logic [1:0] STATE_TRAIN = 2'd1;

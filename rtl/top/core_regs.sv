@@ -143,7 +143,7 @@ module core_regs
   // Credits are clamped to 1 .. FIFO_DEPTH
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits <= 5'(CREDITS_DEFAULT);
+      credits <= 5'(CREDITS_RESET);
     end else if (write_credits) begin
       if (write_data[4:0] == 5'd0) begin
         credits <= 5'd1;

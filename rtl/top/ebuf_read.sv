@@ -425,7 +425,7 @@ module ebuf_read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
-        avail[k] <= CREDITS_DEFAULT[4:0];
+        avail[k] <= 5'(CREDITS_RESET);
       end
     end else begin
       for (int k = 0; k < 4; k++) begin
