@@ -26,9 +26,16 @@ discontinuity (``rx_first`` on a payload word). When ``enable`` falls it
 completes the codeword in progress and stops before the next header. It
 stops at once when the lane loses lock, because no further header will come.
 ``stopped`` is high when ``enable`` is low and no codeword is being written.
-``header_lost`` is set when a payload word is dropped at a slot boundary or
-``rx_first`` comes on a payload word, and it is cleared by the next header
-written or by the loss of lock.
+One payload word dropped at a slot boundary is a word added by the PHY, and
+the next header still belongs at that boundary. A second one in a row means
+that the codeword's header was lost, and the next header would be written
+one slot early, so every later codeword of the lane would sit one slot away
+from the other lanes' copies. ``header_lost`` is set on that second word or
+when ``rx_first`` comes on a payload word, and it is cleared by the next
+header written or by the loss of lock. While ``header_lost`` is set and the
+lane's set reads the lane (``read_hold``), the writer writes no word, so the
+lane's fill falls to zero at the boundary where the lost codeword began.
+Each word dropped this way counts as an alignment error.
 
 For every header written, the writer reports its sequence number, type and
 slot to the reader, and it keeps one bit per slot that marks a skip
@@ -80,12 +87,26 @@ only if it comes within the limit.
 -----------------------
 
 Each transmitting lane of the destination port has its own credit counter,
-loaded with ``CREDITS`` while the lane is not fed. The round trip of a
-credit is 13 to 18 ns (section 6.5), so at least 10 credits are needed for
-the full word rate. A read step takes one
-credit from every fed lane, and each ``tx_credit`` pulse returns one. The
-counter never exceeds ``CREDITS``, so a credit that returns after the lane
-was released is dropped.
+loaded with ``CREDITS`` while the lane is not fed. A credit stands for one
+word from its read out of the SRAM until core sees the transmit FIFO read
+it. A read step takes one credit from every fed lane, and each
+``tx_credit`` pulse returns one. The counter never exceeds ``CREDITS``, so a
+credit that returns after the lane was released is dropped.
+
+The credits bound the words in the transmit FIFO. While a transmitter waits
+for its codeword boundary, after a set start or after an underflow, it
+reads nothing, and every word in use reaches its FIFO within the three
+cycles of the read pipeline. ``CREDITS`` is therefore clamped to ``DEPTH``,
+and so is its reset value of 10. At other times the read pipeline and the
+two cycles of the credit return hold some of the words in use.
+
+With an empty FIFO, the loop of a credit takes 7 words at the nominal
+synchronizer delays. In the workload run with ``CREDITS`` written before the
+start, 7 credits hold the full word rate and 6 do not. Each of the loop's
+two crossings may take up to two more cycles of its capturing clock
+(section 5.1), 3.2 words for both, and the reset value leaves 3 words for
+them from a depth of 10 on. At depths of 8 and 9 the credits are one and two
+words above the nominal loop.
 
 A transmitting lane is fed from the first codeword boundary of the set after
 the sequencer marks it active (``tx_active``), and it stops being fed at the
@@ -141,7 +162,8 @@ core has about 40% spare read cycles, so the pause costs no throughput.
 6.5 Set start and port phase
 ----------------------------
 
-A set starts when ``CTRL.ENABLE`` is set, it has members, and every member
+A set starts when ``CTRL.ENABLE`` is set, it has members, a transmitting
+lane of its destination port is active (``tx_active``), and every member
 holds ``START_FILL`` words past its target header (a fill of
 ``START_FILL`` + 1 to 111). When the reference lane alone holds 80 words past
 its target, the set starts with the lanes that are ready, and the others
@@ -187,10 +209,60 @@ Credit round trip           13 to 15 ns  18 ns
 
 The credit round trip is longer than the 10.4 ns of the plan, because the
 lane registers the transmit word once more before its FIFO and the credit
-once more after the pointer crossing. At the default of 8 credits the
-transmitters of the workload run fell short of their words and underflowed,
-so ``CREDITS`` must be at least 10 (section 6.3). The workload run with the
-default reaches 9.5 Gb/s per lane.
+once more after the pointer crossing. It includes the wait in the transmit
+FIFO, so it grows with the credits. It was first measured while each FIFO
+flag still came from a decode register, and 8 credits then fell short of
+the word rate. With the flags taken from the synchronizer output, 7 credits
+hold the rate (section 6.3). The workload run gives the figures below at
+each accepted depth, with ``CREDITS`` at its reset value.
+
+=========== ========= ============ ============ ============ ===============
+Depth       Credits   Wide         Lane         Latency max  FIFO overflows
+=========== ========= ============ ============ ============ ===============
+8           8         120.00 Gb/s  40.00 Gb/s   22.58 ns     none
+16          10        120.00 Gb/s  40.00 Gb/s   22.58 ns     none
+24          10        120.00 Gb/s  40.00 Gb/s   22.58 ns     none
+=========== ========= ============ ============ ============ ===============
+
+A set runs only while it feeds a transmitting lane. A transmit reset of the
+destination port holds the port's crossings, so every lane of the port stops
+being fed at once, and the set stops one cycle later. Its lanes stay
+members and their writers run on, but no word is read. Without the stop,
+the port phase that starts at the release would bear no relation to the
+set's headers, and the first header fed afterwards would wait up to 15 words
+in the transmit FIFO. The reads would stall on credits for that wait, so the
+set would keep up to 15 words (24 ns) of extra latency. After a short wait
+the level would instead lie below the low mark, and the next skip group
+would be repeated with no clock offset. Either breaks the latency bound of
+section 7.
+
+The set starts again as above once a transmitter of the port is active and
+``CTRL.ENABLE`` is set. The offsets are measured again, the start fill is
+held, and the restart toggle places the port phase for the first header.
+The port therefore sends one or two short idle codewords a lane, as at any
+start, and the latency and level afterwards are those of a set start. The
+bound of section 7 holds for every word forwarded after the reset. The
+times after the release of a transmit reset are given below for lanes
+within one codeword of each other and at most one skip group in the
+measure.
+
+=================================================== =============================
+Step                                                Time after the release
+=================================================== =============================
+Transmit crossings leave their hold                 at most 20 ns
+Next data or idle header of the reference lane      1 codeword, 3 with skips
+Target header written on every lane                 4 codewords, 1 more of skew
+Start fill held, set started                        4 words and 2 cycles
+First header at ``phy_tx_data``                     about 12 ns
+Total                                               12 codewords (307 ns)
+=================================================== =============================
+
+A larger skew within the limit of section 6.2 adds up to two codewords, and
+each further skip group in the measure adds two. The minimum length of a
+transmit reset is 16 ``tx_clk`` cycles (section 2.2). A reset of that
+length always stops the set, because the crossing's request stays up until
+the core side acknowledges it. While the set is stopped ``STATUS`` shows it
+not running and its receivers are in TRAIN.
 
 6.6 Joining, leaving and rejoin
 -------------------------------
@@ -210,10 +282,20 @@ sequencer drains leaves at the first codeword boundary at which its fill is
 zero after its writer has stopped, so its last codeword is sent whole. A lane
 whose writer reports ``header_lost`` leaves in the same way, at the first
 codeword boundary at which its fill is zero, and then rejoins as a member
-that is not running. A lane that receives words without headers while its
+that is not running. Because the writer holds while the lane runs, that
+boundary is the one where the lost codeword began, however far the read
+address lags the write pointer, and no slot written after the loss is read
+at the old offset. A lane that receives words without headers while its
 framer still holds lock (up to four codewords) therefore does not stall the
 set. A lane that regains lock rejoins as a new member. The set stops when no
 lane runs.
+
+A lane that is not running when its header is lost has its measure voided:
+a match already taken is dropped, and a lane that waits to join is measured
+again, because its later slots have moved. Further lost headers while the
+lane is measured or waits therefore never join it on a stale offset. Words
+lost from inside a codeword move no slot, since the next header is placed
+at the next boundary, and leave the lane running.
 
 6.7 Transition sequence
 -----------------------
@@ -290,11 +372,18 @@ or repeated without a clock offset or a joining lane behind, and that a
 joining lane needs at most two repeats. Receive words reach the core every
 other cycle, the transmit FIFO flag and the credit return may take one more
 cycle, and one transmit or receive word may be added per widest skip spacing.
+Lane 1 may lose one header at any point after it has locked, whether it is
+measured, waits or runs. Its writer then drops words as section 6.1 gives,
+and the model checks that the lane leaves and rejoins without a misaligned
+read.
 
 The pointer model was cut down to run within five minutes. It leaves out the
 following.
 
 * Lane skews other than none and 3 words (both lanes may be the late one).
+* A lost header together with lane skew or a clock offset word. A run with
+  a loss has neither, and the writer reports the loss at the lost header
+  rather than at the second dropped word.
 * Receive jitter on lane 0. Lane 1's receive FIFO may add a cycle.
 * More than two clock offset words in a run, and runs with more than one
   data codeword between skip groups.
@@ -312,11 +401,12 @@ The results are given below.
 Run                   States        Time      Result
 ===================== ============= ========= =============================================
 reversal              57,576        1 s       no error
-pointers              13,054,332    196 s     no error
+pointers              14,331,436    237 s     no error
 fault PLANTED         57,576        1 s       "transition ends" violated
-fault JOIN_ANY_FILL   1,613,368     23 s      write over an unread word
-fault MATCH_ON_SKIP   66,468        1 s       lanes misaligned in the buffer
-fault FILL_ONLY_MARKS 1,914         0 s       repeat without a clock offset
+fault JOIN_ANY_FILL   1,769,631     27 s      write over an unread word
+fault MATCH_ON_SKIP   69,296        1 s       lanes misaligned in the buffer
+fault FILL_ONLY_MARKS 2,070         0 s       repeat without a clock offset
+fault WRITE_ON_LOSS   3,705,435     58 s      lanes misaligned in the buffer
 ===================== ============= ========= =============================================
 
 The models led to the decisions below, each now part of sections 6.1 to 6.8.
@@ -356,6 +446,10 @@ The models led to the decisions below, each now part of sections 6.1 to 6.8.
   round trip of 3.5 words the FIFO ran empty, as the full design's 7 of 8.
 * The marks are more than a codeword apart. With exactly one codeword, a
   repeat for a slow receive clock was followed by a drop at the next group.
+* A writer that has lost a header writes nothing while its lane is read.
+  With the writer going on at the next header (the planted fault
+  ``WRITE_ON_LOSS``), a lane whose fill is above a codeword is read on at
+  its old offset into the slots written after the loss.
 
 6.10 Tests from the models
 --------------------------
@@ -386,4 +480,6 @@ M9   Transmit clock 300 ppm fast, run on for 200 codewords past      No drop fol
      the first repeat
 M10  Receive clock 300 ppm fast, skip group at the first codeword    One drop, no transmit underflow, and both
      after the level exceeds the high mark                           transmitters keep the port boundary
+M11  Lane 3 joins after repeats, then loses one header while its     Lane 3 leaves at the lost codeword and
+     fill is above one codeword                                      rejoins aligned with lane 2
 ==== =============================================================== ==========================================

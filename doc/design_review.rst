@@ -241,11 +241,18 @@ specification unless the interface specification is named.
        than the round trip of DR-24 needs, so throughput would fall with the
        depth.
      - medium
-     - Open. The design is built at a depth of 24, where the clamp does not
-       act. No change yet shortens the round trip or decouples the credits
-       from the depth, and the requirement's range stands (section 5.1).
-     - none. Throughput at a depth of 8 is not shown by any run, and the
-       ``cdc_fifo`` unit test at depth 8 covers the FIFO alone
+     - Fixed in the core registers. The round trip of DR-24 was measured
+       while each FIFO flag came from a decode register. With the flags of
+       DR-27 the loop takes 7 credits and 6 fall short, so the clamp costs
+       no rate at any accepted depth. The clamp stays, since a transmitter
+       that waits for its boundary holds every word in use in its FIFO. The
+       reset value of 10 was not clamped, and at a depth of 8 it overfilled
+       every transmit FIFO at the set start and damaged a codeword on each
+       lane. It is now clamped to the depth too (sections 5.1, 6.3 and
+       6.5). Below a depth of 10 fewer than the 3 words that extra
+       synchronizer cycles can take are left in the loop.
+     - workload built at depths 8, 16 and 24, ``cdc_fifo`` unit test at
+       depth 8
    * - DR-26
      - A phase restart at set start kept every boundary of the old phase
        and the restarted one. An old boundary that fell in the three cycles
@@ -330,12 +337,22 @@ specification unless the interface specification is named.
        lane 1 then sent data sequence 47 while lane 0 sent 46 to the end of
        the run.
      - high
-     - Open. Found by a bench probe that removes the rejoin between the
-       slips in the lockloss run. The committed lockloss run lets the lane
-       rejoin between slips and does not show the fault. The set reader's
-       rejoin after repeated slips must be reworked, with this case as a
-       run, before the design is signed off.
-     - none yet (probe only)
+     - Fixed in ``ebuf_write`` and the set reader. The slip that took a
+       header left the writer dropping payload words at the boundary, and
+       the next header was written one slot early. The writer cleared
+       ``header_lost`` at that header, but lane 5's fill was 21 words after
+       the repeats of an earlier join, so the reader reached the boundary
+       only after the flag had gone and read on at the old offset. The
+       writer now writes nothing while ``header_lost`` is set and the set
+       reads the lane, so the lane leaves exactly at the lost codeword
+       whatever its fill, and ``header_lost`` is set only on the second
+       dropped word, which keeps a lane with one added word in its set. A
+       lane that is measured or waits when its header is lost is measured
+       again (sections 6.1 and 6.6). The reference model treats a lost
+       header as a leave and rejoin.
+     - slip_repeat (four slipped words three codewords apart, no rejoin
+       between them), lockloss, model test of lost headers three codewords
+       apart
    * - DR-34
      - The top buffered none of its ports, because the PHY strips had no
        rows (834 ports met logic or a partition pin with no buffer), and the
@@ -347,6 +364,22 @@ specification unless the interface specification is named.
        keeps, and the blockages are removed after global routing.
      - sign-off electrical and lvs on the top
    * - DR-35
+     - A transmit reset alone, asserted in traffic, restarts the port's
+       codeword phase at its release with no relation to the set that feeds
+       the port. The set's next header waits up to 15 words in the transmit
+       FIFO while the reads stall on credits, so the set keeps up to 24 ns of
+       extra latency, or after a short wait its level lies below the low mark
+       and a skip group is repeated with no clock offset.
+     - high
+     - Fixed in the set reader. A set runs only while it feeds a
+       transmitting lane, so it stops when the reset holds the port's
+       crossings and starts again as at any set start, which restarts the
+       port phase for its first header (sections 2.2 and 6.5). In a probe
+       of eight transmit resets the latency afterwards stayed at 22.5 to
+       24.1 ns with no repeat, against 28.9 to 41.1 ns and a repeat before.
+     - tx_reset (each port's transmit reset alone in traffic at its
+       minimum length, latency and rate afterwards)
+   * - DR-36
      - The register slave's early-transfer capture (``held``) sampled the
        raw ``hresetn`` on ``hclk`` without a synchronizer, under a crossing
        entry whose reason did not show that its release is safe.

@@ -426,10 +426,10 @@ START_FILL      4:0     words that every lane of a set must hold past the
                         start codeword's header before reads start. The low
                         and high marks are set from it as the specification,
                         section 6.4, gives. A write below 3 sets 3
-CREDITS         4:0     transmit credits of each lane. The reset value covers
-                        the credit round trip (specification, section 6.3). A
-                        write is clamped to 1 to ``DEPTH`` (specification,
-                        section 5.1)
+CREDITS         4:0     transmit credits of each lane. The reset value is 10,
+                        or ``DEPTH`` where that is smaller, and covers the
+                        credit loop (specification, section 6.3). A write is
+                        clamped to 1 to ``DEPTH`` (specification, section 5.1)
 LOCK_TIMEOUT    15:0    wait for lock in a reversal, in units of 64 ``core_clk``
                         cycles. The reset value 1,024 gives about 61.7 us, and
                         0 waits for ever
@@ -551,8 +551,17 @@ given below. Where the order is free, the testbench accepts either outcome.
    * - Lock lost or receive reset on a lane of a running set
      - The lane stops writing at once. The set runs on without it, and its
        transmit partner sends filler codewords until the lane rejoins.
-   * - Words without headers on a locked lane of a running set
-     - The lane leaves at the first codeword boundary at which its buffer is
-       empty, and its partner sends filler from there. The codeword in
-       progress is forwarded with the words received. The set runs on, and
-       the lane is measured again and rejoins (specification, section 6.6).
+   * - Transmit reset of the port that a running set feeds
+     - The set stops, and its lanes stay members and keep writing. After
+       the release the port sends its own idle codewords until the set
+       starts again, with the latency and fill of a set start
+       (specification, section 6.5). The other set runs on.
+   * - Words without headers on a locked lane of a running set, a lost
+       header among them
+     - From the second such word in a row, the lane writes nothing more
+       until it leaves its set. It leaves at the codeword boundary where the
+       codeword without a header began, and its partner sends filler from
+       there. The codewords before it are forwarded whole. The set runs on,
+       and the lane is measured again and rejoins (specification, sections
+       6.1 and 6.6). A single word added by the PHY moves no codeword, and
+       the lane stays in its set.

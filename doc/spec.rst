@@ -152,11 +152,15 @@ on, and no port accepts a transfer while the logic behind it is in reset.
    Clears ``tx_port`` and the transmit side of the port's four lanes, and
    holds their transmit crossings. The port's ``phy_tx_data`` is zero during
    the reset. The core sees the crossings holding and stops feeding the
-   port's transmitting lanes, whose credit counters are loaded again. After
-   release the port's codeword phase starts at the first ``tx_clk`` edge
-   after the release, and the transmitters send their own idle codewords
-   until the set that feeds them marks them active again. Each is then fed
-   from the set's next codeword boundary (section 6.3).
+   port's transmitting lanes at once, and their credit counters are loaded
+   again. The set that feeds the port is then left with no fed lane, so it
+   stops. Its lanes stay members and their writers run on, and the other set
+   runs on untouched. After release the port's codeword phase starts at the
+   first ``tx_clk`` edge after the release, and the transmitters send their
+   own idle codewords until the set starts again. The set starts as at any
+   set start, with new offsets, its start fill and a restart of the port
+   phase, so the latency and fill afterwards are those of a set start. The
+   times are given in section 6.5.
 
 ``hresetn``
    Clears the hclk side of the register slave and of the bridge. The core
@@ -286,8 +290,9 @@ hunts again. A slipped word (one word lost or added by the PHY) therefore
 costs one bad codeword and keeps lock. At the buffer, a header that arrives
 early moves the write pointer forward to the next codeword boundary, and a
 word that is not a header is never written at a boundary but dropped. Each
-word skipped or dropped counts as an alignment error, and a dropped word
-also marks the lane's header as lost (section 6.1).
+word skipped or dropped counts as an alignment error. Two words dropped in
+a row mark the lane's header as lost, and the lane then leaves its set and
+rejoins (sections 6.1 and 6.6).
 
 The aligner takes the window at the locked offset, so each output word holds
 bits ``o+63:o`` of the window and every header starts at bit 0. It flags
@@ -369,10 +374,12 @@ in every cycle when ``DEPTH`` >= 4 + ceil(5 x Tfast / Tslow). At the lane's
 clocks (0.9412 ns and 1.6 ns) this asks for 7 entries, and 8 entries hold the
 rate for period ratios down to 1.25. ``DEPTH`` is even and from 8 to 24.
 Its planned value was 16, and it is built at 24, the depth that comes
-nearest the requirement's lane cell count. Note that ``CREDITS`` is clamped
-to ``DEPTH``, so at the smallest depths the clamp gives fewer credits than
-the round trip of section 6.3 needs, and the transmit word rate is not held.
-No run covers a depth other than 24 on the full design.
+nearest the requirement's lane cell count. ``CREDITS`` is clamped to
+``DEPTH`` (section 6.3). The transmit word rate needs 7 credits at the
+nominal synchronizer delays, so it holds at every accepted depth, and the
+workload run gives the same figures at depths 8, 16 and 24 (section 6.5).
+Below a depth of 10 fewer than the 3 words that extra synchronizer cycles
+can take are left in the credit loop.
 
 While ``ctl_enable`` is 0 the lane is disabled, both FIFOs are held in reset
 and the framer is idle. ``ctl_dir_tx`` changes only while the lane is

@@ -281,8 +281,11 @@ module ebuf_read
 
   // start flags lag the match by one cycle, so only settled matches count
   assign start_lanes = member_q & (match_ready | {4{offset_manual}}) & start_ok_q;
+  // While stopped, fed follows the active transmitters, so a set starts only
+  // with a port to restart and runs only while it feeds one.
   assign start_go    = !set_run && enable && armed && match_ready[ref_member] && member_q[ref_member]
-                       && start_ok_q[ref_member] && ((start_lanes == member_q) || give_up_q);
+                       && start_ok_q[ref_member] && ((start_lanes == member_q) || give_up_q)
+                       && (fed != 4'd0);
 
   // ===========================================================================
   // Main state
@@ -346,9 +349,13 @@ module ebuf_read
       end else if (set_run) begin
         running <= run_next;
         fed     <= fed_next;
-        waiting <= waiting & member_q & ~join_now;
+        // a lost header moves the lane's later slots, so its offset is void
+        waiting <= waiting & member_q & ~join_now & ~header_lost;
 
-        if (run_next == 4'd0) begin
+        // A transmit reset leaves no lane fed, and the port phase that
+        // follows its release is unrelated to the set, so the set stops and
+        // starts again with a restart.
+        if ((run_next == 4'd0) || (fed == 4'd0)) begin
           set_run <= 1'b0;
         end
 
@@ -374,7 +381,7 @@ module ebuf_read
 
         // offsets of joining lanes
         for (int k = 0; k < 4; k++) begin
-          if (member_q[k] && !running[k] && !waiting[k]) begin
+          if (member_q[k] && !running[k] && !waiting[k] && !header_lost[k]) begin
             if (offset_manual) begin
               offset[k]  <= {join_step[k][2], join_step[k]};
               waiting[k] <= 1'b1;
@@ -418,7 +425,7 @@ module ebuf_read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
-        avail[k] <= CREDITS_DEFAULT[4:0];
+        avail[k] <= 5'(CREDITS_RESET);
       end
     end else begin
       for (int k = 0; k < 4; k++) begin
@@ -467,7 +474,9 @@ module ebuf_read
         armed <= 1'b0;
       end else begin
         for (int k = 0; k < 4; k++) begin
-          if (hdr_write[k] && (write_type[k] != TYPE_SKIP) && (write_seq[k] == target) && !match_valid[k]) begin
+          if (header_lost[k]) begin
+            match_valid[k] <= 1'b0;
+          end else if (hdr_write[k] && (write_type[k] != TYPE_SKIP) && (write_seq[k] == target) && !match_valid[k]) begin
             match_valid[k] <= 1'b1;
             match_slot[k]  <= write_slot[k];
           end
