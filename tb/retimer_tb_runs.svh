@@ -901,7 +901,7 @@ task automatic run_ahb();
   reg_expect(ADDR_BRIDGE, 32'hFFFF_FFFF, 32'h1, "BRIDGE after reset");
   reg_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL reset");
   reg_expect(ADDR_START_FILL, 32'hFFFF_FFFF, 32'd3, "START_FILL reset");
-  reg_expect(ADDR_CREDITS, 32'hFFFF_FFFF, 32'd10, "CREDITS reset");
+  reg_expect(ADDR_CREDITS, 32'hFFFF_FFFF, (FIFO_DEPTH < 10) ? FIFO_DEPTH : 10, "CREDITS reset, 10 or the depth if smaller");
   reg_expect(ADDR_LOCK_TIMEOUT, 32'hFFFF_FFFF, 32'd1024, "LOCK_TIMEOUT reset");
   reg_expect(ADDR_XBAR_MAP, 32'hFFFF_FFFF, 32'hE4E4, "XBAR_MAP reset");
   reg_expect(ADDR_XBAR_APPLY, 32'hFFFF_FFFF, 32'h0, "XBAR_APPLY reads zero");
