@@ -40,6 +40,9 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DF
 include $(FLOORPLAN_DIR)/retimer.mk
 export FLOORPLAN_DATA      = $(FLOORPLAN_DIR)/retimer.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+# The partitions and SRAMs are placed by script with the plan's channels, so
+# the macro placer adds no halos of its own, which would take the spine
+export MACRO_PLACE_HALO    = 0 0
 export MACRO_ROWS_HALO_X   = 2.0
 export MACRO_ROWS_HALO_Y   = 2.0
 export TAPCELL_TCL         = $(FLOW_SCRIPTS)/tapcell.tcl

@@ -30,9 +30,11 @@ add_pdn_connect -grid top_grid -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name lane_grid -voltage_domains CORE -macro -cells lane -halo {0 0 0 0}
 add_pdn_connect -grid lane_grid -layers {M5 M6}
 
-# SRAMs: M5 straps across their M4 supply lines
+# SRAMs: M5 straps across their M4 supply lines. The top's straps stop 1 um
+# above and below an SRAM, so that they still reach the rails of the rows
+# cut 2 um from it; the rail beside the SRAM otherwise had no via up.
 define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells fakeregfile_128x64 \
-  -halo {2.0 2.0 2.0 2.0}
+  -halo {2.0 1.0 2.0 1.0}
 add_pdn_stripe -grid sram_grid -layer M5 -width 0.120 -spacing 0.072 -pitch 2.160 -offset 0.540 \
   -snap_to_grid
 add_pdn_connect -grid sram_grid -layers {M4 M5}
