@@ -137,12 +137,13 @@ module retimer_tb;
   endfunction
 
   // ==========================================================================
-  // Stream, checker and bus parts
+  // Stream, checker, bus and monitor parts
   // ==========================================================================
   `include "retimer_tb_stream.svh"
   `include "retimer_tb_check.svh"
   `include "retimer_tb_ahb.svh"
   `include "retimer_tb_runs.svh"
+  `include "retimer_tb_assert.svh"
 
   // ==========================================================================
   // Watchdog
