@@ -769,6 +769,7 @@ task automatic run_reset_alone();
   power_on_reset();
   configure(1'b1);
   wait_synced(TRANSMIT_ASYM, 4000.0, "set start");
+  check_apply_filler();
   wait_ns(200.0 + $urandom_range(100));
 
   // Bus: traffic runs on untouched
