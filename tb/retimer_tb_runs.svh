@@ -632,6 +632,7 @@ task automatic run_lockloss();
   disturb_receiver(8'b0000_0010);
   reg_write(ADDR_LANE_STAT + 8'(4 * 5), 32'h0);
   pulse_reset("5", rx_reset_ns);
+  wait (tx_state[1] != TX_SYNCED);
   settle(8'b0000_0010, 4000.0, "lane 5 after its receive reset");
   reg_expect(ADDR_LANE_STAT + 8'(4 * 5), 32'h0000_00FF, 32'h0, "LANE_STAT_5 bad codewords after a receive reset");
 endtask
@@ -1154,10 +1155,13 @@ initial begin
       rx_late_ns[2]   = 20 + 26;
     end
     // Lane 6 frames above bit 32, so a missing word at its header leaves the
-    // marker outside the search window
+    // marker outside the search window. Lane 5 starts 24 words behind lane 4
+    // and stays behind it after lane 4's 12 gaps and its own 5 slips, so its
+    // rejoin is measured after lane 4, its reference, has matched.
     "lockloss": begin
       idle_percent     = 10;
       rx_bit_offset[6] = 33 + $urandom_range(30);
+      rx_skew[5]       = 24;
     end
     "join_late": begin
       idle_percent = 10;
