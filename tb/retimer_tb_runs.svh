@@ -1037,6 +1037,7 @@ task automatic run_reset_alone();
   power_on_reset();
   configure(1'b1);
   wait_synced(TRANSMIT_ASYM, 4000.0, "set start");
+  check_apply_filler();
   wait_ns(200.0 + $urandom_range(100));
 
   // Bus: traffic runs on untouched
@@ -1572,9 +1573,17 @@ initial begin
     end
     // Lane 6 frames above bit 32, so a missing word at its header leaves the
     // marker outside the search window
-    "lockloss", "slip_repeat": begin
+    "slip_repeat": begin
       idle_percent     = 10;
       rx_bit_offset[6] = 33 + $urandom_range(30);
+    end
+    // As above, and lane 5 starts 24 words behind lane 4 and stays behind it after lane
+    // 4's 12 gaps and its own 5 slips, so its rejoin is measured after lane
+    // 4, its reference, has matched.
+    "lockloss": begin
+      idle_percent     = 10;
+      rx_bit_offset[6] = 33 + $urandom_range(30);
+      rx_skew[5]       = 24;
     end
     "join_late": begin
       idle_percent = 10;
