@@ -269,11 +269,14 @@ not running and its receivers are in TRAIN.
 
 A member that is not running is measured as in section 6.2, and then waits.
 It joins at the first codeword boundary at which its fill lies between
-``START_FILL`` + 1 and 111 words. While it waits, every skip group that
-reaches the read pointer is repeated, which adds 16 words to the waiting
-lane's fill, until the lane holds enough. A lane that arrives later than the
-running lanes is therefore never read before it is written. Its transmitting
-partner sends filler codewords until the join.
+``START_FILL`` + 1 and 111 words and its read address has reached the slot
+of its matched header. With ``CTRL.OFFSET_MANUAL`` set, the fill alone
+decides. While it waits, every skip group that reaches the read pointer
+with the lane's fill out of that range is repeated, which adds 16 words to
+the waiting lane's fill, until the lane holds enough. A lane that holds
+enough but reads before its matched slot causes no repeat. A lane that
+arrives later than the running lanes is therefore never read before it is
+written. Its transmitting partner sends filler codewords until the join.
 
 A running lane leaves at once when it stops being a member (lock lost, a
 receive reset seen as lock loss, or the lane disabled). The rest of its
@@ -285,10 +288,15 @@ codeword boundary at which its fill is zero, and then rejoins as a member
 that is not running. Because the writer holds while the lane runs, that
 boundary is the one where the lost codeword began, however far the read
 address lags the write pointer, and no slot written after the loss is read
-at the old offset. A lane that receives words without headers while its
-framer still holds lock (up to four codewords) therefore does not stall the
-set. A lane that regains lock rejoins as a new member. The set stops when no
-lane runs.
+at the old offset. Every codeword that arrives while the writer holds is
+dropped, so the first header written after the release lands in that same
+slot with a later sequence number, and the slots before it hold the words
+from before the loss. The rejoin therefore waits for the matched slot,
+because at its new offset the lane would read those older words one or more
+codewords early while its fill still lay in range. A lane that receives
+words without headers while its framer still holds lock (up to four
+codewords) therefore does not stall the set. A lane that regains lock
+rejoins as a new member. The set stops when no lane runs.
 
 A lane that is not running when its header is lost has its measure voided:
 a match already taken is dropped, and a lane that waits to join is measured

@@ -350,6 +350,12 @@ specification unless the interface specification is named.
        lane that is measured or waits when its header is lost is measured
        again (sections 6.1 and 6.6). The reference model treats a lost
        header as a leave and rejoin.
+       A lane 76 words ahead of its set then held its writer for five
+       codewords, so seq 45 was written in the slot after seq 40, and the
+       rejoin at the new offset read seq 40 one codeword before its match
+       with a fill of 80 words, inside the join range. A waiting lane now
+       joins only once its read address reaches its matched slot (section
+       6.6).
      - slip_repeat (four slipped words three codewords apart, no rejoin
        between them), lockloss, model test of lost headers three codewords
        apart

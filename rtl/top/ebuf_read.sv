@@ -116,6 +116,7 @@ module ebuf_read
   logic [3:0] readable_q;
   logic [3:0] empty_q;
   logic [3:0] join_ok_q;
+  logic [3:0] past_match_q;
   logic [3:0] start_ok_q;
   logic [3:0] below_lane_q;
   logic [3:0] above_lane_q;
@@ -217,7 +218,7 @@ module ebuf_read
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       leave_now[k] = running[k] && (!member_q[k] || (decide && (drain[k] || header_lost[k]) && empty_q[k]));
-      join_now[k]  = decide && waiting[k] && member_q[k] && !drain[k] && join_ok_q[k] && enable_q;
+      join_now[k]  = decide && waiting[k] && member_q[k] && !drain[k] && join_ok_q[k] && past_match_q[k] && enable_q;
       fed_next[k]  = decide ? tx_active[k] && !tx_release[k] : fed[k] && tx_active[k];
       credit_ok[k] = !fed_next[k] || (feed_q[k] ? (avail[k] > 5'd1) : (avail[k] != 5'd0));
     end
@@ -548,11 +549,23 @@ module ebuf_read
     end
   end
 
+  // A rejoining lane's slots before its match may hold words from before a
+  // held writer's gap, so a lane joins only once it reads at or past the
+  // match. Lanes that wait at a good fill are not behind and cause no repeat.
+  logic [3:0] slot_from_match [4];
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      slot_from_match[k] = lane_ptr[k][7:4] - match_slot[k];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       readable_q    <= '0;
       empty_q       <= '0;
       join_ok_q     <= '0;
+      past_match_q  <= '0;
       start_ok_q    <= '0;
       below_lane_q  <= '0;
       above_lane_q  <= '0;
@@ -581,6 +594,7 @@ module ebuf_read
         readable_q[k]   <= ((fill[k] >= 8'd2) || ((fill[k] == 8'd1) && !step)) && (fill[k] <= FILL_LIMIT);
         empty_q[k]      <= fill[k] == 8'd0;
         join_ok_q[k]    <= (fill[k] > {3'd0, start_fill}) && (fill[k] <= FILL_LIMIT);
+        past_match_q[k] <= offset_manual || !slot_from_match[k][3];
         start_ok_q[k]   <= (start_fill_of[k] > {3'd0, start_fill}) && (start_fill_of[k] <= FILL_LIMIT);
         below_lane_q[k] <= running[k] && (level[k] < low_mark);
         above_lane_q[k] <= !running[k] || (level[k] > high_mark);
