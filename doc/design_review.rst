@@ -59,7 +59,7 @@ specification unless the interface specification is named.
      - Fixed. Every crossing takes both resets and clears both ends
        together through a request and acknowledge. Minimum lengths in cycles
        of the slowest clock (section 2.2).
-     - reset_alone, reset_min, reset_all
+     - reset_alone, reset_min (with the all-resets case)
    * - DR-5
      - With core in reset and hclk running, a core register access waited
        for ever or completed falsely, and a stale acknowledge completed the
@@ -87,14 +87,14 @@ specification unless the interface specification is named.
      - Fixed. Skip groups at least every 128 codewords, minimum
        ``START_FILL`` of 3 words, write pointer that only moves forward
        (sections 4.3 and 6.1).
-     - ppm_plus, ppm_minus, lockloss (slipped word)
+     - ppm, lockloss (slipped word)
    * - DR-8
      - Dropping a whole skip codeword doubled the skip spacing seen by the
        next receiver.
      - low
      - Fixed. Skips come in pairs and at most one of a pair is dropped
        (sections 4.3 and 6.4).
-     - ppm_plus, ppm_minus skip spacing at the outputs
+     - ppm skip spacing at the outputs
    * - DR-9
      - Counted from the ``core_clk`` pin, the 0.420 ns lane state budget
        misses by 50 to 100 ps.
@@ -133,7 +133,7 @@ specification unless the interface specification is named.
        that the header waits in the transmit FIFO, a read needs one word of
        fill, and the marks are tested on the fill plus the credits in use
        (sections 6.2, 6.4 and 6.5).
-     - workload (no drop or repeat without a clock offset), ppm_minus
+     - workload (no drop or repeat without a clock offset), ppm
    * - DR-14
      - A lane joining later than the running lanes was read before it was
        written.
@@ -174,7 +174,7 @@ specification unless the interface specification is named.
      - Fixed in ``tx_port``. The core reset of the region that feeds the
        port is synchronized beside the toggle, and the toggle is ignored
        while that reset is seen (section 5.2).
-     - reset_alone and reset_all (core reset, framing check at the transmit
+     - reset_alone and reset_min (core reset, framing check at the transmit
        ports)
    * - DR-19
      - ``hresetn`` is released through a two-flop synchronizer, so a
@@ -191,7 +191,7 @@ specification unless the interface specification is named.
      - Fixed in ``lane_tx_out``. Own idle streams carry a skip pair at
        codeword counts 62 and 63 of every 64, the same on every lane of the
        port (section 4.4).
-     - skew (idle start), ppm_plus, ppm_minus skip spacing
+     - skew (idle start), ppm skip spacing
    * - DR-21
      - ``OFFSET_i`` allows 7 codewords. A lane at offset 7 with the fill at
        its high mark needs 112 + 19 words plus the codewords being written and
@@ -251,7 +251,7 @@ specification unless the interface specification is named.
        lane. It is now clamped to the depth too (sections 5.1, 6.3 and
        6.5). Below a depth of 10 fewer than the 3 words that extra
        synchronizer cycles can take are left in the loop.
-     - workload built at depths 8, 16 and 24, ``cdc_fifo`` unit test at
+     - ``make sim-depths`` (workload at depths 8, 16 and 24), ``cdc_fifo`` unit test at
        depth 8
    * - DR-26
      - A phase restart at set start kept every boundary of the old phase
@@ -299,8 +299,8 @@ specification unless the interface specification is named.
      - Fixed in the set reader. The marks are tested on the fill plus the
        credits in use and are a codeword plus four words apart (section 6.4),
        as the pointer model showed (section 6.9).
-     - workload (no drop or repeat without a clock offset), ppm_plus,
-       ppm_minus, ``make model``
+     - workload (no drop or repeat without a clock offset), ppm,
+       ``make model``
    * - DR-30
      - A transmitter released at a reversal request stopped being fed at
        once, so the reversing lane's last codeword left cut short.
@@ -398,3 +398,41 @@ specification unless the interface specification is named.
      - sign-off crossings and timing on the top; bench ahb run with an
        access in the first and in the second ``hclk`` cycle after the
        release
+   * - DR-37
+     - The core_clk registers on the trunk's free tap were clocked at 293
+       to 307 ps at SS and the latest regional sink at 407 ps, a block skew
+       of 114 ps against 100. The free tree and the two buffer halves are
+       built apart from the gated trees, so nothing lined them up.
+     - medium
+     - Fixed in the flow. After the trees are built, buffers are added in
+       series at the root of the free tree and of each half while a stage
+       brings its mean arrival at SS nearer the latest of the three, and
+       every SRAM clock buffer is at least a BUFx10.
+     - ``make clock-report-retimer`` at SS and FF (run records
+       ``top_balance.rst`` and ``top_strips.rst``, and the whole run)
+   * - DR-38
+     - The top placed 21,637 cells for 10,854 synthesized. Placement ran
+       without the router settings that the tree stage reads and added
+       5,320 buffers that served no limit, and hold repair after the tree
+       and global route also padded ends that met the margin (1,580 buffers
+       for 38 failing ends).
+     - medium
+     - Fixed in the flow. The router settings are read before placement,
+       and hold repair touches only the ends that miss. The placed count
+       fell to about 16,400 (``make placed-cells-retimer``).
+     - run records ``top_balance.rst``; placed-cell breakdown of the whole
+       run
+   * - DR-39
+     - Logic and hold buffers were placed in the PHY strips' rows (998 hold
+       buffers and the port B transmit reset inverter), which the floorplan
+       keeps for the port buffers. The macro placer also put halos of its
+       own around the fixed partitions and SRAMs, which took the spine, and
+       the rail beside each SRAM had no via up to the straps, so the top's
+       static drop on VSS reached 2.75% beside SRAM 5 against 2%.
+     - high
+     - Fixed in the flow. Hard blockages cover the strip rows but for the
+       taps and port buffers, the macro placer adds no halos, and the top's
+       straps stop 1 um from an SRAM so that they reach the rail of the row
+       cut 2 um from it. The drop fell to 1.61% on that layout.
+     - ``make check-floorplan-retimer``; sign-off ir on the top (run record
+       ``top_strips.rst`` and the whole run)
