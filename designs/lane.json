@@ -74,13 +74,13 @@
       "+test=symmetric",
       "+test=reversal",
       "+test=skew",
-      "+test=ppm_plus",
-      "+test=ppm_minus",
+      "+test=ppm",
       "+test=lockloss",
+      "+test=slip_repeat",
       "+test=ahb",
       "+test=reset_alone",
       "+test=reset_min",
-      "+test=reset_all",
+      "+test=tx_reset",
       "+test=join_late"
     ]
   },

@@ -10,6 +10,9 @@
 // through the two-flop synchronizer, so the pins show every lane OFF and the
 // symmetric directions from the second core_clk edge of a reset, and show
 // every lane in TRAIN from the fourth edge after its release, not before.
+// The first reset is not judged while it is held, because a netlist started
+// from random values clears its pipeline only within the reset's minimum
+// length.
 localparam logic [7:0] FIXED_LANES     = 8'b1011_1011;
 localparam int         CORE_PIN_EDGES  = 2;
 localparam int         CORE_LEAVE_EDGE = 4;
@@ -17,6 +20,7 @@ localparam int         CORE_LEAVE_EDGE = 4;
 int          core_reset_edges   = 0;
 int          core_release_edges = 0;
 bit          core_reset_long    = 1'b0;
+bit          core_reset_seen    = 1'b0;
 logic [7:0]  pin_dir_last       = 'x;
 
 always @(negedge core_rst_n)
@@ -25,6 +29,7 @@ always @(negedge core_rst_n)
 always @(posedge core_rst_n) begin
   core_reset_long    = core_reset_edges > CORE_PIN_EDGES;
   core_release_edges = 0;
+  core_reset_seen    = 1'b1;
 end
 
 always @(posedge core_clk) begin
@@ -42,7 +47,7 @@ always @(negedge core_clk) begin
   direction = lane_dir;
 
   // Reset held
-  if (core_rst_n === 1'b0 && core_reset_edges >= CORE_PIN_EDGES) begin
+  if (core_rst_n === 1'b0 && core_reset_seen && core_reset_edges >= CORE_PIN_EDGES) begin
     if (corrupt_now("coreoff", 0))
       state[1] = 1'b1;
     if (state !== '0 || direction !== TRANSMIT_SYM)
