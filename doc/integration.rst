@@ -6,98 +6,153 @@ Laramie-RTM integration notes
 ========
 
 Laramie-RTM is the datapath of a USB4 v2 retimer in ASAP7, delivered as one
-hardened block that contains eight hardened lane partitions and the top
-level. Its outline is computed by the floorplan generator from the
-synthesized netlists, and the current figures, at a FIFO depth of 24, are
-given in the Laramie-RTM floorplan document, section 6. The ports,
-registers and behaviour at the ports are given in the Laramie-RTM interface
-specification. Which tool runs each step of the flow is listed in the
-Laramie-RTM tool flow document.
+hardened block (``retimer``) that contains eight hardened lane partitions
+(``lane``) and the top level. The die is 204.768 x 246.240 um and each
+partition is 79.974 x 53.190 um (Laramie-RTM floorplan, section 6). The
+ports, registers and behaviour at the ports are given in the Laramie-RTM
+interface specification. The figures in these notes come from the closing
+build, runs 14 and 15 of ``runs/README.rst`` (``runs/closure.rst``).
 
-2. Clocks
+2. Pins
+=======
+
+The pin groups of the block are listed below with the clock that times
+them, their budget in ``func`` mode and the die edge that holds them.
+Budgets count from the clock pin where the clock travels with the data, and
+from the mean clock arrival inside the block otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 40 18
+
+   * - Pins
+     - Clock
+     - Budget (``func``)
+     - Edge
+   * - ``phy_rx_data``, ``phy_rx_valid``
+     - ``rx_clk[i]``
+     - input 0.120 to 1.040 ns from the ``rx_clk[i]`` pin
+     - west (lanes 0 to 3), east (4 to 7)
+   * - ``phy_tx_data``
+     - ``tx_clk_a``, ``tx_clk_b``
+     - output 1.040 ns max from the port's ``tx_clk`` pin, 0.100 ns hold at the PHY
+     - west, east
+   * - ``rx_clk``, ``rx_rst_n``
+     - own
+     - clock and asynchronous reset of each lane
+     - beside the lane
+   * - ``tx_clk_a``, ``tx_rst_n_a``
+     - own
+     - clock and asynchronous reset of port A
+     - west, middle
+   * - ``tx_clk_b``, ``tx_rst_n_b``
+     - own
+     - clock and asynchronous reset of port B
+     - east, middle
+   * - ``core_clk``
+     - own
+     - from the chip's balanced core tree
+     - south, centre
+   * - ``core_rst_n``
+     - asynchronous
+     - one ``core_clk`` period to its synchronizer
+     - south
+   * - ``lane_dir``, ``lane_state``
+     - ``core_clk``
+     - output 0.420 ns from the mean arrival
+     - south
+   * - ``ahb_*`` inputs, ``hresetn``
+     - ``hclk``
+     - input 0 to 2.250 ns
+     - north
+   * - ``ahb_*`` outputs
+     - ``hclk``
+     - output 0 to 2.250 ns
+     - north
+   * - ``hclk``
+     - own
+     - fabric clock
+     - north
+   * - ``scan_en``, ``test_mode``
+     - none
+     - 0 in ``func``, 1 in ``shift``
+     - south
+   * - ``scan_in``, ``scan_out``
+     - chain's clock
+     - 4.0 ns in ``shift`` mode against 10.0 ns
+     - south
+
+The ``lane_dir`` and ``lane_state`` budget assumes that the PHY's control
+registers are on the chip's balanced ``core_clk`` tree and are clocked at
+the mean arrival inside the block (section 3). The block changes
+``lane_dir[i]`` only while lane ``i`` is in the OFF state, so the PHY turns
+its driver or receiver around while no data passes on that lane.
+``hresetn`` is released synchronously to ``hclk``, as the AHB protocol
+requires, and is timed with the other AHB inputs.
+
+3. Clocks
 =========
 
-The chip provides the clocks below. Each is within 300 ppm of nominal, and
-every pair is asynchronous.
+The chip provides the clocks below. Each is within 300 ppm of nominal and
+every pair is asynchronous. The uncertainty is the specification's, for
+hold and setup. Insertion is from the block's pin to the registers, with
+the lane's own tree included for core_clk, and from the partition pin for
+the PHY clocks, as ``make clock-report`` gives it on the closing build
+(commit 9c57bb0, ``runs/closure.rst``).
 
-=============== =========== ================================================ ==========================
-Clock           Frequency   Source                                           Pin
-=============== =========== ================================================ ==========================
-``core_clk``    1.0625 GHz  core PLL, on the chip's balanced core tree       south edge, centre
-``rx_clk[i]``   625 MHz     recovered by the PHY of lane ``i``               west (0 to 3) or east
-                                                                             (4 to 7), at the lane
-``tx_clk_a``    625 MHz     port A transmit PLL                              west edge, mid-stack
-``tx_clk_b``    625 MHz     port B transmit PLL                              east edge, mid-stack
-``hclk``        200 MHz     fabric clock                                     north edge
-=============== =========== ================================================ ==========================
+=============== ======== =========== ============== =============================== ===============================
+Clock           Period   Source      Uncertainty    Insertion at SS                 Insertion at FF
+=============== ======== =========== ============== =============================== ===============================
+``core_clk``    0.941 ns core PLL    8 / 30 ps      297 to 398 ps, mean 378 ps                     171 to 230 ps, mean 217 ps
+``rx_clk[i]``   1.600 ns PHY of      8 / 40 ps      174 to 178 ps                       96 to 101 ps
+                         lane ``i``
+``tx_clk_a``,   1.600 ns transmit    8 / 40 ps      106 to 160 ps                       61 to 89 ps
+``tx_clk_b``             PLL
+``hclk``        5.000 ns fabric      10 / 150 ps    not balanced                    not balanced
+=============== ======== =========== ============== =============================== ===============================
 
 Every clock must run while any reset that reaches its domain is asserted.
 A PHY that has no recovered clock on a lane (a lane that transmits, or one
 without signal) should give its reference clock on ``rx_clk[i]``. If it
 gives none, that lane's receive crossing stays held until the clock runs,
-which is safe but delays the lane's rejoin.
+which is safe but delays the lane's rejoin. In ``shift`` mode every clock
+root runs at 100 MHz.
 
-In ``shift`` mode every clock root runs at 100 MHz.
+The chip balances its ``core_clk`` tree to the mean arrival at the block's
+registers, 378 ps at SS and 217 ps at FF, which the
+``lane_dir`` and ``lane_state`` budget assumes. ``make clock-report`` gives
+these figures with the skew of each of the ten gated regions, the ungated
+branch and each regional gate's enable slack.
 
-3. Resets
+4. Resets
 =========
 
-The four resets are active low and may be asserted and released at any time
-and in any order. Each is synchronized inside the block, and the minimum
-lengths below cover every crossing that the reset must clear (the
-specification, section 2.2, gives the derivation).
+The resets are active low and may be asserted and released at any time
+and in any order, except that ``hresetn`` is released on an ``hclk`` edge.
+Each is synchronized inside the block. The minimum lengths below cover
+every crossing that the reset must clear (Laramie-RTM specification,
+section 2.2).
 
-=================== =================== ============================================
-Reset               Minimum length      Note
-=================== =================== ============================================
-``core_rst_n``      40 ns (8 ``hclk``)  after release the block is in the symmetric
-                                        configuration and no set runs until
-                                        ``CTRL.ENABLE`` is written
-``rx_rst_n[i]``     25.6 ns (16 rx)     the lane rejoins its set after lock
-``tx_rst_n_a``,     25.6 ns (16 tx)     the port's transmitters restart on one
-``tx_rst_n_b``                          codeword phase and are fed again from
-                                        their set's next codeword boundary
-``hresetn``         40 ns (8 ``hclk``)  the AHB-Lite master may start in the first
-                                        cycle after release
-=================== =================== ============================================
+=================== ==================== ==================================================
+Reset               Minimum length       Clears
+=================== ==================== ==================================================
+``core_rst_n``      40 ns (8 ``hclk``)   every ``core_clk`` register and the core side of
+                                         each crossing; afterwards the block is in the
+                                         symmetric configuration and no set runs until
+                                         ``CTRL.ENABLE`` is written
+``rx_rst_n[i]``     25.6 ns (16 rx)      the receive side of lane ``i``; the lane rejoins
+                                         its set after lock
+``tx_rst_n_a``,     25.6 ns (16 tx)      ``tx_port`` and the transmit side of the port's
+``tx_rst_n_b``                           four lanes; the set that feeds the port stops and
+                                         starts again as at any set start
+``hresetn``         40 ns (8 ``hclk``)   the ``hclk`` side of the register slave and of the
+                                         bridge; the core registers keep their values
+=================== ==================== ==================================================
 
-At power-up all four are asserted together with every clock running for at
-least 40 ns. Registers are then written through AHB-Lite, starting when
-``BRIDGE[0]`` reads 1. ``CREDITS`` must not be written below its reset
-value, which the credit round trip needs for the full word rate
-(Laramie-RTM specification, section 6.3).
-
-4. Timing at the boundary
-=========================
-
-The PHY data budgets count from the clock pin of the block. ``rx_clk[i]``
-comes from the PHY with its data, and ``tx_clk_a`` and ``tx_clk_b`` go to the
-PHY directly, so the PHY's own clock paths to the block's pins must match
-what the budgets assume.
-
-================= ===================================================================
-Interface         Budget
-================= ===================================================================
-PHY receive       input delay 1.040 ns max, 0.120 ns min, from ``rx_clk[i]`` at the
-                  block pin
-PHY transmit      output delay 1.040 ns max from ``tx_clk_a`` or ``tx_clk_b`` at the
-                  block pin, and 0.100 ns of hold at the PHY
-``lane_dir``,     output delay 0.420 ns from the mean ``core_clk`` arrival at the
-``lane_state``    block's registers
-AHB-Lite          input and output delay 2.250 ns from ``hclk``
-================= ===================================================================
-
-The ``lane_dir`` and ``lane_state`` budget assumes that the PHY's control
-registers are on the chip's balanced ``core_clk`` tree. Their clock must
-arrive at the same time as the mean arrival inside the block, which is
-about 490 ps after the block's ``core_clk`` pin (at most 595 ps). The chip
-team balances its tree to the figure given in the block's per-region clock
-report at SS and FF. The block's own outputs then leave 0.491 ns for clock
-to output and wire, with the registers placed beside their south-edge pins.
-
-The PHY must follow ``lane_dir`` and ``lane_state``. The block changes
-``lane_dir[i]`` only while lane ``i`` is in the OFF state, so the PHY turns
-its driver or receiver around while no data passes on that lane.
+At power-up all of them are asserted together, with every clock running,
+for at least 40 ns. Registers are then written through AHB-Lite, starting
+when ``BRIDGE[0]`` reads 1. A transfer that starts in the first two ``hclk``
+cycles after ``hresetn`` rises is held with wait states and then performed.
 
 5. Hand-off views
 =================
@@ -158,34 +213,80 @@ fails on a missing view, a parse error or an unannotated net, and
 6. Scan
 =======
 
-The block has 80 scan chains. Chain ``k`` of lane ``i`` is ``scan_in[8i+k]``
-to ``scan_out[8i+k]``, and the top's 16 chains are bits 64 to 79. Each chain
-holds at most 600 flops of one clock domain and is shifted by that domain's
-clock. The chain lengths and their domains are listed in the scan report of
-the hand-off.
+The block has 80 scan chains, each of one clock domain and shifted by that
+domain's clock. Chain ``k`` of lane ``i`` is ``scan_in[8i+k]`` to
+``scan_out[8i+k]``, and the top's own chains are bits 64 to 79. The chains
+and their lengths are listed below, from the scan shift check of the
+closing build. SDFH flops have only an inverted output, so a chain
+that passes an odd number of them delivers its pattern inverted.
 
-=========== =============== =========================================================
-Mode        Settings        Behaviour
-=========== =============== =========================================================
-``func``    ``scan_en`` 0,  normal operation
-            ``test_mode`` 0
-``shift``   ``scan_en`` 1,  every clock at 100 MHz, regional clock gates open, reset
-            ``test_mode`` 1 synchronizers bypassed, every reset input held high
-=========== =============== =========================================================
+======================== ================== ============ ================
+Chains                   Clock              Per lane     Flops a chain
+======================== ================== ============ ================
+``8i``                   ``tx_clk``         1            119
+``8i+1`` to ``8i+3``     ``core_clk``       3            598 to 599
+``8i+4`` to ``8i+7``     ``rx_clk[i]``      4            460
+64 to 76                 ``core_clk``       top          156 to 157
+77                       ``hclk``           top          117
+78, 79                   ``tx_clk_a``,      top          7
+                         ``tx_clk_b``
+======================== ================== ============ ================
+
+The test controls take the values below in each mode.
+
+=========== ============ ============= ==============================================================
+Mode        ``scan_en``  ``test_mode`` Behaviour
+=========== ============ ============= ==============================================================
+``func``    0            0             normal operation
+``shift``   1            1             every clock at 100 MHz, regional clock gates open, reset
+                                       synchronizers bypassed, every reset input held high
+=========== ============ ============= ==============================================================
 
 Only shift mode is constrained and checked. The capture cycle and at-speed
 test are not covered by the block's constraints. ``scan_in`` and
-``scan_out`` have 4.0 ns of input and output delay against the 10.0 ns shift
-period.
+``scan_out`` have 4.0 ns of input and output delay against the 10.0 ns
+shift period, and the PHY pins take the same 40% of the shift period.
 
 7. Power
 ========
 
-The block has one supply pair, VDD and VSS, on the top's vertical M7 straps
-over the whole die. The static IR drop limit of 3% per rail at 0.63 V is
-shared as 1.0% inside each lane and 2.0% at the top, counted from the M7
-straps. The chip's own grid drop to those straps comes on top of it. Each of
-the eight SRAMs is counted at 3 mW, which rests on an abstract SRAM model
-and is an estimate. The block's power is measured with the activity of the
-testbench's sustained workload run and is given in the README's table of
-results.
+The block has one supply pair, ``VDD`` and ``VSS`` at 0.63 V, on the top's
+vertical M7 straps over the whole die. The lanes' grids end on M5 and are
+joined by the top's M6 and M7 straps. The static IR drop limit of 3% per
+rail is shared as 1.0% inside each lane and 2.0% at the top. The drop
+analysis feeds the top from a checkerboard bump array of 50 um pitch with
+16 um pads, alternating ``VDD`` and ``VSS``, with three feed points on each
+M7 strap under a pad. The chip's own drop to its bumps comes on top.
+
+=============== ============= ================ ================================
+Level           Supply pins   Layer            Static drop (limit)
+=============== ============= ================ ================================
+``lane``        VDD, VSS      M5 straps        0.25% (1.0%)
+``retimer``     VDD, VSS      M7 straps        1.66% (2.0%)
+both                                           1.91% (3.0%)
+=============== ============= ================ ================================
+
+Each of the eight SRAMs is counted at 3 mW, which rests on an abstract SRAM
+model and is an estimate. The block's power is measured with the activity
+of the testbench's sustained workload run: 6.1 mW for each lane and 126.3 mW for the whole block, the lanes and the SRAM estimate included (runs 14 and 15).
+
+8. Known limits and open items
+==============================
+
+The lane is signed off. The top's whole run is SIGNOFF OPEN, and the block
+is not signed off. The open items are listed below, and
+``signoff/pending`` gives each with its figure.
+
+======================== =============================================================
+Item                     State
+======================== =============================================================
+Top mutants              21 of 30 caught against 26; the survivors sit in logic that
+                         no configuration uses in that role, or are masked
+core_clk block skew      100.3 ps at SS against 100; every region within 80 ps, every
+                         gate enable met, FF passes
+SRAM timing              typical-only model with a 10% derate, so SRAM paths and
+                         power are estimates
+Other seeds              some bench runs fail at seeds that sign-off does not use,
+                         the workload at seed 3 with 48.96 ns of latency
+Capture and at-speed     not constrained or checked
+======================== =============================================================

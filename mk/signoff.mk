@@ -39,7 +39,7 @@ signoff: final-lane views-lane final-retimer
 	@status=0; \
 	$(SIGNOFF) run signoff/lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/retimer.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) checks || status=1; \
+	$(MAKE) -k checks || status=1; \
 	exit $$status
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:

@@ -25,6 +25,8 @@ No  Level and netlist      Stage       Setup WNS     Setup TNS  Hold WNS   Overf
 11  top, 4ff44b0           sign-off    +0.046 ns     0          +0.008 ns  0          0        10,854  204.8 x 246.2       ``route_second.rst``
 12  top, balanced tree     timing      +0.013 ns     0          +0.004 ns  0          0        10,854  204.8 x 246.2       ``top_balance.rst``
 13  top, strips blocked    timing      +0.092 ns     0          +0.007 ns  0          \-       10,854  204.8 x 246.2       ``top_strips.rst``
+14  lane, 06137f7          sign-off    +0.218 ns     0          +0.008 ns  0          0        12,365  80.0 x 53.2         ``closure.rst``
+15  top, 9c57bb0           sign-off    +0.101 ns     0          +0.008 ns  0          0        10,997  204.8 x 246.2       ``closure.rst``
 === ====================== =========== ============= ========== ========== ========== ======== ======= =================== ===========================
 
 The DRC column counts markers of the rules that the kit's deck judges at
@@ -45,3 +47,7 @@ corners, with a core_clk block skew of 66.8 ps at SS.
 Run 13 rebuilt the top from its floorplan with hard blockages over the PHY
 strips, and only the timing and placement checks of sign-off ran on it. Its placed top
 passes the floorplan check, and its core_clk block skew is 82.8 ps at SS.
+
+Runs 14 and 15 are the whole sign-off runs of the closing build, made with
+``--record`` from a clean checkout. Run 14 is SIGNOFF PASS, and run 15 is
+SIGNOFF OPEN with only the top's mutants open.

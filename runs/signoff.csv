@@ -1,6 +1,14 @@
 name,figure,value
 lane,bench_lane_gbps,40
 lane,bench_latency_ns,22.58
+lane,bench_tx_a_first_header_cycles,19
+lane,bench_tx_a_lane_gbps,40
+lane,bench_tx_a_latency_ns,25.08
+lane,bench_tx_a_refeed_ns,167.81
+lane,bench_tx_b_first_header_cycles,19
+lane,bench_tx_b_lane_gbps,40
+lane,bench_tx_b_latency_ns,23.04
+lane,bench_tx_b_refeed_ns,159.09
 lane,bench_wide_gbps,120
 lane,cell_area_um2,2498.4
 lane,core_area_um2,3970.85
@@ -17,17 +25,25 @@ lane,timed_endpoints,15463
 lane,wire_length_um,81726.8
 retimer,bench_lane_gbps,40
 retimer,bench_latency_ns,22.58
+retimer,bench_tx_a_first_header_cycles,19
+retimer,bench_tx_a_lane_gbps,40
+retimer,bench_tx_a_latency_ns,25.08
+retimer,bench_tx_a_refeed_ns,167.81
+retimer,bench_tx_b_first_header_cycles,19
+retimer,bench_tx_b_lane_gbps,40
+retimer,bench_tx_b_latency_ns,23.04
+retimer,bench_tx_b_refeed_ns,159.09
 retimer,bench_wide_gbps,120
-retimer,cell_area_um2,2611.12
+retimer,cell_area_um2,2173.88
 retimer,core_area_um2,49452.6
 retimer,die_area_um2,50422.1
-retimer,excepted_endpoints,302
-retimer,exceptions,15
-retimer,hold_slack_ns,0.008062
+retimer,excepted_endpoints,294
+retimer,exceptions,14
+retimer,hold_slack_ns,0.008116
 retimer,max_delays_ns,18.3412
 retimer,period_ns,0.9412
-retimer,power_mw,126.977
-retimer,setup_slack_ns,0.045703
-retimer,synth_cells,10854
-retimer,timed_endpoints,13573
-retimer,wire_length_um,258727
+retimer,power_mw,126.344
+retimer,setup_slack_ns,0.101273
+retimer,synth_cells,10997
+retimer,timed_endpoints,13636
+retimer,wire_length_um,257535
