@@ -180,6 +180,20 @@ def test_offset_limit_follows_start_fill():
 # ----------------------------------------------------------------------------
 # Forwarding
 # ----------------------------------------------------------------------------
+def rejoined_stream(prediction, lane, partner_lane):
+    """Partner's codewords, the lane's codewords before and after its gap, the
+    fillers that the rejoin leaves between them and the partner's rejoin index."""
+    partner = [token for token in prediction.tx[partner_lane] if isinstance(token, rm.Codeword)]
+    tokens = prediction.tx[lane]
+    gap = tokens.index(rm.GAP_ANY, 1)
+    before = tokens[1:gap]
+    after = [token for token in tokens[gap + 1:] if isinstance(token, rm.Codeword)]
+    rejoin = next(k for k, item in enumerate(partner)
+                  if (item.seq, item.kind) == (after[0].seq, after[0].kind))
+    fillers = [rm.filler(item) for item in partner[len(before):rejoin]]
+    return partner, before, after, fillers, rejoin
+
+
 def set_inputs(lanes, kinds, offsets, delays):
     return {lane: phy_input(lane_stream(lane, kinds), offsets[k], delays[k])
             for k, lane in enumerate(lanes)}
@@ -319,14 +333,7 @@ def test_rejoin_after_lock_loss_with_fillers():
     prediction = rm.predict(inputs, rm.Config())
     assert len(prediction.segments[4]) == 2
 
-    partner = [token for token in prediction.tx[1] if isinstance(token, rm.Codeword)]
-    tokens = prediction.tx[0]
-    gap = tokens.index(rm.GAP_ANY, 1)
-    before = tokens[1:gap]
-    after = [token for token in tokens[gap + 1:] if isinstance(token, rm.Codeword)]
-    rejoin = next(k for k, item in enumerate(partner)
-                  if (item.seq, item.kind) == (after[0].seq, after[0].kind))
-    fillers = [rm.filler(item) for item in partner[len(before):rejoin]]
+    partner, before, after, fillers, rejoin = rejoined_stream(prediction, 0, 1)
     lane0 = before + fillers + after[:len(partner) - rejoin]
 
     leading = rm.own_idle(3)
@@ -352,14 +359,7 @@ def test_lost_headers_three_codewords_apart_rejoin_aligned():
     assert prediction.framers[5].bad_codewords == 4
     assert len(prediction.segments[5]) == 2
 
-    partner = [token for token in prediction.tx[0] if isinstance(token, rm.Codeword)]
-    tokens = prediction.tx[1]
-    gap = tokens.index(rm.GAP_ANY, 1)
-    before = tokens[1:gap]
-    after = [token for token in tokens[gap + 1:] if isinstance(token, rm.Codeword)]
-    rejoin = next(k for k, item in enumerate(partner)
-                  if (item.seq, item.kind) == (after[0].seq, after[0].kind))
-    fillers = [rm.filler(item) for item in partner[len(before):rejoin]]
+    partner, before, after, fillers, rejoin = rejoined_stream(prediction, 1, 0)
     lane1 = before + fillers + after[:len(partner) - rejoin]
 
     leading = rm.own_idle(3)
