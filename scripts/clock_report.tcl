@@ -236,6 +236,27 @@ proc memory_sink {pin} {
 set core_format "%-8s %7s %6s %9s %9s %9s %8s %8s %8s  %s"
 set port_format "%-8s %-10s %7s %9s %9s %8s %8s %8s  %s"
 
+# One core_clk row: insertion and skew of a set of sinks against its limits,
+# with the earliest and latest sink named on a miss
+proc arrival_row {name values macros named skew_limit} {
+    set values [lsort -real $values]
+    set earliest [lindex $values 0]
+    set latest [lindex $values end]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set skew [expr {$latest - $earliest}]
+    set skew_result [judge $skew $skew_limit]
+    set insertion_result [judge $latest $::limit_insertion]
+    set result [expr {$skew_result eq "pass" && $insertion_result eq "pass" ? "pass" : "FAIL"}]
+    row core_clk [format $::core_format $name [llength $values] $macros [format %.1f $earliest] \
+        [format %.1f $latest] [format %.1f $mean] [format %.1f $skew] [format %.0f $skew_limit] \
+        [format %.0f $::limit_insertion] $result]
+    if {$result ne "pass"} {
+        set ends [lsort -real -index 0 $named]
+        say "  earliest [lindex $ends 0 1], latest [lindex $ends end 1]"
+    }
+}
+
+
 say "CLOCK REPORT $level $corner, $mode mode, $parasitics parasitics, propagated clocks, times in ps"
 
 # ----------------------------------------------------------------------------
@@ -277,41 +298,13 @@ foreach region $regions {
         incr failures
         continue
     }
-    set values [lsort -real $values]
-    set earliest [lindex $values 0]
-    set latest [lindex $values end]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    set skew [expr {$latest - $earliest}]
-    set skew_result [judge $skew $limit_region_skew]
-    set insertion_result [judge $latest $limit_insertion]
-    set result [expr {$skew_result eq "pass" && $insertion_result eq "pass" ? "pass" : "FAIL"}]
-    row core_clk [format $core_format $region [llength $values] $macros($region) [format %.1f $earliest] \
-        [format %.1f $latest] [format %.1f $mean] [format %.1f $skew] [format %.0f $limit_region_skew] \
-        [format %.0f $limit_insertion] $result]
-    if {$result ne "pass"} {
-        set ends [lsort -real -index 0 $named($region)]
-        say "  earliest [lindex $ends 0 1], latest [lindex $ends end 1]"
-    }
+    arrival_row $region $values $macros($region) $named($region) $limit_region_skew
     set all_arrivals [concat $all_arrivals $values]
     set all_named [concat $all_named $named($region)]
     incr all_macros $macros($region)
 }
 if {[llength $all_arrivals] > 0} {
-    set all_arrivals [lsort -real $all_arrivals]
-    set earliest [lindex $all_arrivals 0]
-    set latest [lindex $all_arrivals end]
-    set mean [expr {[tcl::mathop::+ {*}$all_arrivals] / [llength $all_arrivals]}]
-    set skew [expr {$latest - $earliest}]
-    set skew_result [judge $skew $limit_block_skew]
-    set insertion_result [judge $latest $limit_insertion]
-    set result [expr {$skew_result eq "pass" && $insertion_result eq "pass" ? "pass" : "FAIL"}]
-    row core_clk [format $core_format block [llength $all_arrivals] $all_macros [format %.1f $earliest] \
-        [format %.1f $latest] [format %.1f $mean] [format %.1f $skew] [format %.0f $limit_block_skew] \
-        [format %.0f $limit_insertion] $result]
-    if {$result ne "pass"} {
-        set ends [lsort -real -index 0 $all_named]
-        say "  earliest [lindex $ends 0 1], latest [lindex $ends end 1]"
-    }
+    arrival_row block $all_arrivals $all_macros $all_named $limit_block_skew
 }
 if {[llength $others] > 0} {
     say "  [llength $others] clock loads that are neither sinks nor tree cells, first: [lrange $others 0 2]"
