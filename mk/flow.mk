@@ -96,7 +96,7 @@ views-lane: final-lane
 	    RUN_LOG_NAME_STEM=3_abstract_typical && \
 	  mkdir -p $(LANE_VIEWS) && \
 	  cp $(LANE_RESULTS)/lane.lef $(LANE_RESULTS)/lane_slow.lib $(LANE_RESULTS)/lane_fast.lib \
-	    $(LANE_RESULTS)/lane_typical.lib $(LANE_VIEWS)/, \
+	    $(LANE_RESULTS)/lane_typical.lib $(LANE_RESULTS)/lane_slow_insertion.txt $(LANE_VIEWS)/, \
 	  $(LANE_VIEWS)/lane.lef)
 
 picture-lane: place-lane

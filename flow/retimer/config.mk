@@ -104,6 +104,7 @@ export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/retimer_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/retimer_cts_done.tcl
 export LAYOUT_SDC             = $(SDC_FILE)
+export LANE_INSERTION         = $(LANE_VIEWS)/lane_slow_insertion.txt
 export HOLD_SLACK_MARGIN      = 8
 export SETUP_SLACK_MARGIN     = 0
 

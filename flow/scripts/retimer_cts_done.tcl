@@ -7,11 +7,15 @@
 # The tree of the ungated registers on the free tap is two levels deep below
 # one buffer, while each buffer half's tree is three levels deep below its
 # gate, and the trees are built one at a time. The ungated registers came out
-# about 70 ps (SS) ahead of the halves, and the two halves up to 45 ps apart.
+# about 70 ps (SS) ahead of the halves, and the two halves up to 45 ps apart,
+# while the partitions' registers sit about 165 ps behind their core_clk pins.
 # Each of these three trees therefore gets buffers in series at its root, as
-# long as a stage brings the mean arrival of its registers at SS nearer the
-# latest of the three. The partitions' own trees end later still, so this
-# moves no register past them.
+# long as a stage brings the latest register of the tree at SS nearer the
+# latest of the partitions' registers. Those are the partition pins'
+# arrivals plus the register insertion that the lane's slow view reports
+# beside it (LANE_INSERTION). The block's skew is then about the widest
+# tree's own spread, and no top register is clocked after the partitions',
+# which keeps hold buffers off the partition outputs.
 set block [ord::get_db_block]
 set ::stage_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set_wire_rc -clock -layer M5
@@ -37,13 +41,42 @@ proc branch_registers { net } {
   return $pins
 }
 
+# Latest register of a branch
 proc branch_arrival { net } {
-  set total 0.0
-  set pins [branch_registers $net]
-  foreach pin $pins {
-    set total [expr { $total + [get_property $pin arrival_max_rise] }]
+  set arrivals {}
+  foreach pin [branch_registers $net] {
+    lappend arrivals [get_property $pin arrival_max_rise]
   }
-  return [expr { $total / [llength $pins] }]
+  return [tcl::mathfunc::max {*}$arrivals]
+}
+
+# Latest core_clk register of the partitions
+proc partition_latest { } {
+  set source [open $::env(LANE_INSERTION)]
+  set insertion {}
+  while { [gets $source line] >= 0 } {
+    if { ![string match "#*" $line] } {
+      set insertion $line
+    }
+  }
+  close $source
+  if { [llength $insertion] != 4 } {
+    utl::error FLW 966 "no insertion line in $::env(LANE_INSERTION)"
+  }
+  lassign $insertion sinks earliest mean latest
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] eq "lane" } {
+      lappend pins [get_property [get_pins [$inst getName]/core_clk] arrival_max_rise]
+    }
+  }
+  if { [llength $pins] != 8 } {
+    utl::error FLW 967 "[llength $pins] partitions found, not 8"
+  }
+  set first [expr { [tcl::mathfunc::min {*}$pins] + $earliest }]
+  set last [expr { [tcl::mathfunc::max {*}$pins] + $latest }]
+  puts [format "partitions' core_clk registers %.1f to %.1f ps" $first $last]
+  return $last
 }
 
 # A buffer between the root driver and every load of its net
@@ -89,13 +122,13 @@ set arrivals [dict create]
 dict for {region net} $branches {
   dict set arrivals $region [branch_arrival $net]
 }
-set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+set target [partition_latest]
 
 dict for {region root} $branches {
   set tail $root
   set arrival [dict get $arrivals $region]
   set stages 0
-  while { $stages < 8 } {
+  while { $stages < 10 } {
     set stage [delay_stage $tail core_clk_${region}_delay_[expr { $stages + 1 }]]
     estimate_parasitics -placement
     set next [branch_arrival $root]
@@ -108,7 +141,7 @@ dict for {region root} $branches {
     set arrival $next
     incr stages
   }
-  puts [format "branch %-5s %d delay stages, register mean %.1f ps against %.1f ps" \
+  puts [format "branch %-5s %d delay stages, latest register %.1f ps against %.1f ps" \
     $region $stages $arrival $target]
 }
 

@@ -9,7 +9,7 @@ set output [file join $::env(VIEW_DIR) ${design}_[string tolower $view_corner].l
 
 # One corner a session
 if {[llength $::env(CORNERS)] != 1} {
-  utl::error FLW 960 "a timing view needs one corner in the session, not $::env(CORNERS)"
+  utl::error FLW 964 "a timing view needs one corner in the session, not $::env(CORNERS)"
 }
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
