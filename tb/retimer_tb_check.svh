@@ -157,11 +157,22 @@ endfunction
 // ============================================================================
 // Header of each transmitted codeword
 // ============================================================================
+// A skip group is judged by the codeword that follows it on the same lane.
+// A lane that stops forwarding inside a group, because it is released or its
+// source leaves, has cut the group short but dropped nothing.
+task automatic count_group(input int j, input int group_count);
+  if (group_count == 1)
+    port_drop_now[j / 4] = 1'b1;
+  if (group_count == 3)
+    port_repeat_now[j / 4] = 1'b1;
+endtask
+
 task automatic take_header(input int j, input logic [63:0] word, input realtime launch);
   logic [1:0] kind;
   logic [7:0] sequence_number;
   int         direction;
   int         expect_k;
+  int         group_count;
 
   kind            = word[41:40];
   sequence_number = word[39:32];
@@ -182,14 +193,12 @@ task automatic take_header(input int j, input logic [63:0] word, input realtime 
           tx_payload[j] = PAYLOAD_ZERO;
         return;
       end
-      if (tx_group_count[j] == 1)
-        port_drop_now[j / 4] = 1'b1;
-      if (tx_group_count[j] == 3)
-        port_repeat_now[j / 4] = 1'b1;
       tx_group[j] = 1'b0;
       expect_k    = tx_group_k[j] + 2;
+      group_count = tx_group_count[j];
     end else begin
-      expect_k = tx_k[j] + 1;
+      expect_k    = tx_k[j] + 1;
+      group_count = 0;
     end
 
     if (expect_k >= CODEWORDS) begin
@@ -200,6 +209,7 @@ task automatic take_header(input int j, input logic [63:0] word, input realtime 
     if (schedule_type[direction][expect_k] == TYPE_SKIP) begin
       if (kind == TYPE_SKIP && sequence_number == schedule_seq[direction][expect_k]
           && !corrupt_now("dropgroup", j)) begin
+        count_group(j, group_count);
         if (tx_since_skip[j] > SKIP_SPACING || corrupt_now("spacing", j))
           deviation(j, $sformatf("%0d codewords between skip groups, more than %0d",
                                  tx_since_skip[j], SKIP_SPACING));
@@ -216,6 +226,7 @@ task automatic take_header(input int j, input logic [63:0] word, input realtime 
                              expect_k, schedule_seq[direction][expect_k], kind_name(kind), sequence_number));
     end else if (kind == schedule_type[direction][expect_k]
                  && sequence_number == schedule_seq[direction][expect_k]) begin
+      count_group(j, group_count);
       tx_k[j] = expect_k;
       tx_since_skip[j]++;
       tx_synced_count[j]++;
