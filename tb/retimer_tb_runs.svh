@@ -470,8 +470,21 @@ task automatic run_workload();
   real     wide_rate;
   real     lane_low;
 
+  // The latency bound holds at the start fill, and a lane that joins the
+  // running up set behind it is given a repeat, which adds a codeword. Lane 6
+  // receives only after the reversal, so the streams of lanes 4 and 5 are held
+  // back until then and the set starts with all three.
+  rx_force_off[4] = 1'b1;
+  rx_force_off[5] = 1'b1;
   power_on_reset();
-  configure(1'b1);
+  fork
+    configure(1'b1);
+    begin
+      wait (lane_dir[6] === 1'b0);
+      rx_force_off[4] = 1'b0;
+      rx_force_off[5] = 1'b0;
+    end
+  join
   wait_synced(TRANSMIT_ASYM, 4000.0, "set start");
 
   // Measurement window
