@@ -1449,11 +1449,13 @@ task automatic run_join_late();
   reg_write(ADDR_LOCK_TIMEOUT, 32'd1024);
   wait_ns(300.0);
 
+  // Lane 6 is 40 words behind the up set, so it joins after three repeats,
+  // and skip groups may come 128 codewords apart
   rx_late_ns[6] = 900;
   rx_skew[6]    = rx_skew[4] + 40;
   disturb(8'b0100_0000);
   reg_write(ADDR_CTRL, 32'h3);
-  wait_config(1'b1, 8000.0, "reversal with a late lane 6");
+  wait_config(1'b1, 2000.0 + rx_late_ns[6] + 3 * 128 * CW_WORDS * 1.6, "reversal with a late lane 6");
   set_sources(1'b1);
   wait_synced(TRANSMIT_ASYM, 4000.0, "late lane 6 joined");
   tx_disturbed[6] = 1'b0;
