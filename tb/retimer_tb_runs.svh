@@ -565,6 +565,11 @@ task automatic run_symmetric();
   wait_ns(400.0);
   check_drop_repeat();
   check_lane_stats(8'hFF, TRANSMIT_SYM);
+
+  // A header lost on lane 2 while it runs
+  lose_header(2);
+  wait_ns(300.0);
+  check_drop_repeat();
 endtask
 
 // Lane 3 runs a codeword ahead of lane 2, with skip groups every few
