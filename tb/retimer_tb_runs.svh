@@ -1384,6 +1384,12 @@ task automatic run_tx_reset();
   $display("FIGURE tx_b_lane_gbps %0.2f", rate_low[1]);
   $display("FIGURE tx_a_latency_ns %0.2f", latency_worst[0]);
   $display("FIGURE tx_b_latency_ns %0.2f", latency_worst[1]);
+
+  // Restarts at a skip group of each reference lane
+  tx_reset_at_skip(1, 3);
+  wait_ns(40 * CW_WORDS * 1.6);
+  tx_reset_at_skip(0, 4);
+  wait_ns(40 * CW_WORDS * 1.6);
   check_drop_repeat();
   for (int port = 0; port < 2; port++)
     if (port_drops[port] != drops_before[port] || port_repeats[port] != repeats_before[port])

@@ -32,3 +32,94 @@ task automatic lose_header(input int lane);
     fail_step($sformatf("LANE_STAT_%0d %h after a lost header: lock, one bad codeword and alignment errors expected",
                        lane, value));
 endtask
+
+// ============================================================================
+// Transmit reset at a skip group
+// ============================================================================
+// The reset comes six words before the first skip header of a group reaches
+// the reference lane's PHY pins, so the set stops between the data header
+// before the group and the second skip header. Its new measure ignores both
+// skips and targets four sequence numbers past the data or idle header after
+// the group, and the set starts again at that codeword. Every lane of the
+// port must forward it first.
+localparam int SKIP_LEAD_WORDS = 6;
+
+task automatic tx_reset_at_skip(input int port, input int reference);
+  string   which;
+  string   name;
+  int      direction;
+  int      header_word;
+  int      group;
+  int      after;
+  int      target;
+  int      last_k [LANES];
+  int      first_k [LANES];
+  logic [7:0] lanes;
+  logic [7:0] pending;
+  realtime deadline;
+
+  which     = (port == 0) ? "tx_a" : "tx_b";
+  name      = (port == 0) ? "port A" : "port B";
+  direction = direction_of(reference);
+  lanes     = TRANSMIT_ASYM & ((port == 0) ? 8'h0F : 8'hF0);
+
+  // Next skip group far enough ahead, and the codeword that the set must restart on
+  group = rx_word[reference] / CW_WORDS + 2;
+  while (group + 12 < CODEWORDS
+         && !(schedule_type[direction][group] == TYPE_SKIP && schedule_type[direction][group - 1] != TYPE_SKIP))
+    group++;
+  after = group;
+  while (after < CODEWORDS && schedule_type[direction][after] == TYPE_SKIP)
+    after++;
+  target = after;
+  while (target < CODEWORDS
+         && !(schedule_type[direction][target] != TYPE_SKIP
+              && schedule_seq[direction][target] == 8'(schedule_seq[direction][after] + 8'd4)))
+    target++;
+  if (target + 16 >= CODEWORDS || schedule_type[direction][target] != TYPE_DATA) begin
+    fail_step($sformatf("%s: no data codeword four numbers past skip group %0d to restart on", name, group));
+    return;
+  end
+
+  // A header is complete in the word that carries its last bit
+  header_word = group * CW_WORDS + ((rx_bit_offset[reference] == 0) ? 0 : 1);
+  do begin
+    @(negedge rx_clk[reference]);
+    #0.1;
+  end while (rx_word[reference] < header_word - SKIP_LEAD_WORDS);
+
+  disturb(lanes);
+  for (int j = 0; j < LANES; j++)
+    last_k[j] = (tx_state[j] == TX_SYNCED) ? tx_k[j] : tx_last_k[j];
+  drive_reset(which, 1'b0);
+  for (int j = 0; j < LANES; j++)
+    if (lanes[j])
+      tx_last_k[j] = last_k[j];
+  wait_ns(tx_reset_ns);
+  drive_reset(which, 1'b1);
+
+  // First codeword forwarded on each lane of the port
+  pending  = lanes;
+  deadline = $realtime + TX_REFEED_LIMIT + 400.0;
+  while (pending != 8'h00 && $realtime < deadline) begin
+    port_edge(port);
+    for (int j = 0; j < LANES; j++)
+      if (pending[j] && tx_state[j] == TX_SYNCED) begin
+        first_k[j] = tx_k[j];
+        pending[j] = 1'b0;
+      end
+  end
+  for (int j = 0; j < LANES; j++) begin
+    if (!lanes[j])
+      continue;
+    if (pending[j])
+      fail_step($sformatf("%s: lane %0d forwards nothing after a transmit reset at skip group %0d", name, j, group));
+    else if (first_k[j] != target)
+      fail_step($sformatf("%s: lane %0d restarts on codeword %0d (seq %0d), expected codeword %0d (seq %0d), four numbers past the data header after skip group %0d of lane %0d",
+                         name, j, first_k[j], schedule_seq[direction][first_k[j]], target,
+                         schedule_seq[direction][target], group, reference));
+  end
+  $display("%s: transmit reset %0d words before skip group %0d of lane %0d, restarted on codeword %0d",
+           name, SKIP_LEAD_WORDS, group, reference, target);
+  settle(lanes, 4000.0, $sformatf("%s after a transmit reset at a skip group", name));
+endtask
