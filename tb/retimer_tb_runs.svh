@@ -578,6 +578,11 @@ task automatic run_symmetric();
   wait_ns(400.0);
   check_drop_repeat();
   check_lane_stats(8'hFF, TRANSMIT_SYM);
+
+  // A header lost on lane 2 while it runs
+  lose_header(2);
+  wait_ns(300.0);
+  check_drop_repeat();
 endtask
 
 // Lane 3 runs a codeword ahead of lane 2, with skip groups every few
@@ -1392,6 +1397,12 @@ task automatic run_tx_reset();
   $display("FIGURE tx_b_lane_gbps %0.2f", rate_low[1]);
   $display("FIGURE tx_a_latency_ns %0.2f", latency_worst[0]);
   $display("FIGURE tx_b_latency_ns %0.2f", latency_worst[1]);
+
+  // Restarts at a skip group of each reference lane
+  tx_reset_at_skip(1, 3);
+  wait_ns(40 * CW_WORDS * 1.6);
+  tx_reset_at_skip(0, 4);
+  wait_ns(40 * CW_WORDS * 1.6);
   check_drop_repeat();
   for (int port = 0; port < 2; port++)
     if (port_drops[port] != drops_before[port] || port_repeats[port] != repeats_before[port])
