@@ -63,8 +63,11 @@ module tx_port (
   // ---------------------------------------------------------------------------
   // Codeword phase
   // ---------------------------------------------------------------------------
+  // The lanes take the reset one edge after lane_tx_rst_n falls, so the phase
+  // runs on until then and no lane still out of reset misses a boundary. The
+  // release is not delayed.
   always_ff @(posedge tx_clk) begin
-    if (!rst_n) begin
+    if (!rst_n && !lane_tx_rst_n) begin
       restart_seen <= 1'b0;
       phase        <= '0;
       cw_start     <= 1'b0;
