@@ -68,8 +68,11 @@ set_wire_rc -clock -layer M5
 
 # SRAM clock pins on the register tree
 # Each SRAM set aside before the tree gets a leaf buffer of its own beside
-# its clock pins, a copy of the nearest leaf buffer of its region on the same
-# parent net, so the SRAM is clocked with the registers around it.
+# its clock pins, a copy of the nearest leaf buffer of its region. It hangs
+# one level above that leaf, on the net that feeds the leaf's parent. On the
+# leaf's own parent net the SRAM was clocked 30 to 50 ps after the registers
+# around it at SS, and hold repair put about five buffers on each write pin
+# to meet the SRAM's 50 ps of hold.
 proc leaf_buffers { net } {
   set leaves {}
   set queue [list $net]
@@ -123,11 +126,16 @@ if { [info exists ::sram_clock_pins] } {
     if { $best eq "" } {
       utl::error FLW 951 "no register tree below $region_net for $inst_name"
     }
+    set feed [[$best findITerm A] getNet]
+    set parent [[$feed getFirstOutput] getInst]
+    if { [regexp {^BUF} [[$parent getMaster] getName]] } {
+      set feed [[$parent findITerm A] getNet]
+    }
     set name [string map {. _ / _} $inst_name]_clock
     set buffer [odb::dbInst_create $block [$best getMaster] $name]
     set output [odb::dbNet_create $block $name]
     $output setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $output
     $buffer setLocation [expr { [$pin_box xMin] < [[$macro getBBox] xMin] + [[$macro getBBox] getDX] / 2 ?
       [[$macro getBBox] xMin] - [[$buffer getMaster] getWidth] - [ord::microns_to_dbu 0.5] :
@@ -136,7 +144,7 @@ if { [info exists ::sram_clock_pins] } {
     foreach pin $pins {
       [$macro findITerm [lindex $pin 0]] connect $output
     }
-    puts "$inst_name clocked by $name, a copy of [$best getName] on [[[$best findITerm A] getNet] getName]"
+    puts "$inst_name clocked by $name, a copy of [$best getName] on [$feed getName]"
   }
 }
 
