@@ -1249,7 +1249,9 @@ endtask
 // length and released at a random phase. The set that feeds the port stops
 // and starts again as at any set start, within 12 codewords of the release
 // for lanes without skew and one skip group in the measure, and the other
-// set runs on. A codeword sent before the reset is never sent again.
+// set runs on. A codeword sent before the reset is never sent again. Each
+// port is then reset at every word of its codeword phase, again at word 14
+// in each fifth of the core_clk cycle, and at a skip group.
 localparam int      TX_RESET_ROUNDS = 3;
 localparam int      TX_WINDOW_WORDS = 100 * CW_WORDS;
 localparam realtime TX_REFEED_LIMIT = 12 * CW_WORDS * 1.6;
@@ -1397,6 +1399,15 @@ task automatic run_tx_reset();
   $display("FIGURE tx_b_lane_gbps %0.2f", rate_low[1]);
   $display("FIGURE tx_a_latency_ns %0.2f", latency_worst[0]);
   $display("FIGURE tx_b_latency_ns %0.2f", latency_worst[1]);
+
+  // Each word of the codeword phase, then the last word before a boundary
+  // that the lanes must still take, in each fifth of the core_clk cycle
+  for (int position = 0; position < CW_WORDS; position++)
+    for (int port = 0; port < 2; port++)
+      tx_reset_at_word(port, position, -1);
+  for (int slot = 0; slot < CORE_SLOTS; slot++)
+    for (int port = 0; port < 2; port++)
+      tx_reset_at_word(port, LAST_BOUNDARY_WORD, slot);
 
   // Restarts at a skip group of each reference lane
   tx_reset_at_skip(1, 3);

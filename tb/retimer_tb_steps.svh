@@ -123,3 +123,95 @@ task automatic tx_reset_at_skip(input int port, input int reference);
            name, SKIP_LEAD_WORDS, group, reference, target);
   settle(lanes, 4000.0, $sformatf("%s after a transmit reset at a skip group", name));
 endtask
+
+// ============================================================================
+// Transmit reset at one word of the codeword phase
+// ============================================================================
+// tx_rst_n falls mid-cycle after the edge that launched word "position" of
+// the reference lane's codeword. It is registered in tx_port and again at
+// each lane, so the lanes take it on the third tx_clk edge after the fall and
+// must still launch a header due on the second (after word 14). No lane of
+// the port may count an underflow.
+//
+// The lane's status crossing drops an underflow that comes as the reset
+// reaches the core, so whether one is counted depends on where the core_clk
+// edges fall. A slot other than -1 holds the fall until it lies in that fifth
+// of the core_clk cycle. Successive codewords step through all five, because
+// 16 tx_clk cycles are 27.2 core_clk cycles.
+localparam int CORE_SLOTS         = 5;
+localparam int LAST_BOUNDARY_WORD = CW_WORDS - 2;
+
+realtime core_rise_time = 0.0;
+
+always @(posedge core_clk)
+  core_rise_time = $realtime;
+
+function automatic int core_slot();
+  int slot;
+
+  slot = int'($floor(($realtime - core_rise_time) / clock_period[0] * CORE_SLOTS));
+  return (slot < CORE_SLOTS) ? slot : CORE_SLOTS - 1;
+endfunction
+
+task automatic tx_reset_at_word(input int port, input int position, input int slot);
+  string       which;
+  string       name;
+  string       place;
+  int          reference;
+  int          last_k [LANES];
+  logic [7:0]  lanes;
+  logic [31:0] value;
+  realtime     deadline;
+
+  which     = (port == 0) ? "tx_a" : "tx_b";
+  name      = (port == 0) ? "port A" : "port B";
+  place     = (slot < 0) ? $sformatf("word %0d", position)
+                         : $sformatf("word %0d, core_clk fifth %0d", position, slot);
+  lanes     = TRANSMIT_ASYM & ((port == 0) ? 8'h0F : 8'hF0);
+  reference = -1;
+  for (int j = LANES - 1; j >= 0; j--)
+    if (lanes[j])
+      reference = j;
+
+  for (int j = 0; j < LANES; j++)
+    if (lanes[j])
+      reg_write(ADDR_LANE_STAT + 8'(4 * j), 32'h0);
+  repeat (4 * CW_WORDS)
+    port_edge(port);
+
+  // Mid-cycle after the launch of the chosen word
+  deadline = $realtime + 12 * CW_WORDS * clock_period[9 + port];
+  do begin
+    if (port == 0)
+      @(negedge tx_clk_a);
+    else
+      @(negedge tx_clk_b);
+    #0.1;
+  end while (!(tx_state[reference] == TX_SYNCED && tx_pos[reference] == position
+               && (slot < 0 || core_slot() == slot))
+             && $realtime < deadline);
+  if ($realtime >= deadline) begin
+    fail_step($sformatf("%s: lane %0d never forwarded %s before a transmit reset", name, reference, place));
+    return;
+  end
+
+  disturb(lanes);
+  for (int j = 0; j < LANES; j++)
+    last_k[j] = (tx_state[j] == TX_SYNCED) ? tx_k[j] : tx_last_k[j];
+  drive_reset(which, 1'b0);
+  for (int j = 0; j < LANES; j++)
+    if (lanes[j])
+      tx_last_k[j] = last_k[j];
+  wait_ns(tx_reset_ns);
+  drive_reset(which, 1'b1);
+  settle(lanes, 4000.0, $sformatf("%s after a minimum transmit reset at %s", name, place));
+
+  for (int j = 0; j < LANES; j++) begin
+    if (!lanes[j])
+      continue;
+    reg_read(ADDR_LANE_STAT + 8'(4 * j), value);
+    if (value[18] !== 1'b0)
+      fail_step($sformatf("LANE_STAT_%0d %h: underflow counted from before the minimum transmit reset of %s at %s until its set forwards again",
+                         j, value, name, place));
+  end
+endtask
