@@ -406,8 +406,11 @@ specification unless the interface specification is named.
      - medium
      - Fixed in the flow. After the trees are built, buffers are added in
        series at the root of the free tree and of each half while a stage
-       brings its mean arrival at SS nearer the latest of the three, and
-       every SRAM clock buffer is at least a BUFx10.
+       brings its latest register at SS nearer the partitions' latest
+       register (the partition pin's arrival plus the insertion that the
+       lane's slow view reports), and every SRAM clock buffer is at least a
+       BUFx10. Balancing the three trees only among themselves had left
+       them 70 ps ahead of the partitions, at 100.3 ps of block skew.
      - ``make clock-report-retimer`` at SS and FF (run records
        ``top_balance.rst`` and ``top_strips.rst``, and the whole run)
    * - DR-38
@@ -436,3 +439,30 @@ specification unless the interface specification is named.
        cut 2 um from it. The drop fell to 1.61% on that layout.
      - ``make check-floorplan-retimer``; sign-off ir on the top (run record
        ``top_strips.rst`` and the whole run)
+   * - DR-40
+     - A transmit reset alone stopped the port's codeword phase at the first
+       tx_clk edge after tx_rst_n fell, while its lanes take the reset two
+       edges later. A lane still out of reset then met a header inside a
+       codeword and counted an underflow in ``LANE_STAT`` (section 4.4
+       counts one only when a transmitter runs out of words inside a
+       codeword). The bench saw it at two seeds other than the default.
+     - medium
+     - Fixed in the RTL. The phase register of ``tx_port`` runs on until
+       ``lane_tx_rst_n`` has fallen, so it stops on the edge at which the
+       lanes take the reset. The release is unchanged.
+     - tx_reset run, with transmit resets at every word position of the
+       codeword phase
+   * - DR-41
+     - A waiting lane that arrives one word behind its set joins only after
+       a skip group has been repeated for it (section 6.6). The set's level
+       then sits about 29 words deep, below the high mark of 31, so no drop
+       takes the extra codeword back and latency stays near 48 ns until the
+       set restarts. The 30 ns bound is stated at minimum fill and holds
+       again after a restart.
+     - low
+     - Open. The workload run starts the up set with all three lanes, as
+       the bound's conditions require. Lowering the high mark after a join
+       repeat would bring the level back, but the fill rules of section 6.4
+       are not changed after the freeze.
+     - workload run (all lanes at the start); a late-join latency figure is
+       not measured

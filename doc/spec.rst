@@ -731,8 +731,9 @@ reset_min       each reset at its minimum length in traffic, all resets
                 together from a random point of traffic, and the core and bus
                 resets in each cycle of a register transfer
 tx_reset        each port's transmit reset alone at its minimum length in
-                traffic at random phases, the set stopped and started again
-                within its time, latency and rate of the words forwarded
+                traffic at random phases and at every word of the codeword
+                phase, the set stopped and started again within its time,
+                no underflow counted, latency and rate of the words forwarded
                 afterwards, prints ``FIGURE tx_a_latency_ns`` and the like
 join_late       a lane that joins after the running lanes, and a reversal
                 whose new receiver gets no lock
