@@ -48,12 +48,14 @@ eq-lane: $(EQ_LANE_NETLIST)
 # ----------------------------------------------------------------------------
 # make eq-mutants | eq-mutant-N [EQ_MUTANT_WALL=seconds] [EQ_MUTANT_BOXES=lane]
 #                                [EQ_MUTANT_UNSET=coupled|chosen_after_reset]
+#                                [EQ_MUTANT_SETTLE=each_clock]
 # Mutant 0 is seen by the testbench, so make eq-mutant-0 has to fail.
 
 EQ_MUTANTS       ?= 1 2 16 24
 EQ_MUTANT_WALL   ?= 1200
 EQ_MUTANT_BOXES  ?=
 EQ_MUTANT_UNSET  ?= coupled
+EQ_MUTANT_SETTLE ?=
 EQ_MUTANT_DIR     = $(realpath $(BUILD))/eq/mutant
 EQ_MUTANT_NLDM    = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQ_MUTANT_LIBS    = $(wildcard $(EQ_MUTANT_NLDM)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*) \
@@ -110,6 +112,7 @@ eq-mutant-%:
 	  echo "reset: $(EQ_MUTANT_RESETS)"; \
 	  echo "reset_cycles: 16"; \
 	  echo "unset_registers: $(EQ_MUTANT_UNSET)"; \
+	  $(if $(EQ_MUTANT_SETTLE),echo "settle_on: $(EQ_MUTANT_SETTLE)";) \
 	  echo "clock: $(EQ_MUTANT_CLOCKS)"; \
 	  echo "constants: {scan_en: 0, test_mode: 0}"; \
 	  echo "control_rule: off"; \
