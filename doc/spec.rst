@@ -735,6 +735,8 @@ tx_reset        each port's transmit reset alone at its minimum length in
                 phase, the set stopped and started again within its time,
                 no underflow counted, latency and rate of the words forwarded
                 afterwards, prints ``FIGURE tx_a_latency_ns`` and the like
-join_late       a lane that joins after the running lanes, and a reversal
-                whose new receiver gets no lock
+join_late       a lane that joins after the running lanes, a lane that
+                rejoins at a programmed offset after lock loss on words
+                without headers, and a reversal whose new receiver gets no
+                lock
 =============== ================================================================

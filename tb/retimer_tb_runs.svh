@@ -1440,6 +1440,10 @@ task automatic run_join_late();
                        value));
   wait_ns(200.0);
 
+  // Lane 4 leaves the up set and rejoins it at its programmed offset
+  manual_rejoin(4);
+  wait_ns(200.0);
+
   // Lane 6 never locks: the time-out sets FAIL with the asymmetric
   // configuration in force, and the reversal back, written at once, feeds
   // lane 6 from lane 2 again

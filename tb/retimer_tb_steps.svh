@@ -215,3 +215,70 @@ task automatic tx_reset_at_word(input int port, input int position, input int sl
                          j, value, name, place));
   end
 endtask
+
+// ============================================================================
+// Rejoin at a programmed offset
+// ============================================================================
+// The lane's headers are left out of 13 codewords, so it loses lock after
+// four of them and relocks on the fourth header that returns. Its writer
+// stops at the boundary of the first codeword left out and starts again
+// exactly 16 codewords later, so its slots keep their place and the offset
+// that the lane had at the set start still aligns it. The lane must lead
+// the set at offset 0, and with every OFFSET_i equal it rejoins at 0 again.
+//
+// The fill alone decides a join at a programmed offset, and the slot before
+// the restart holds a codeword from before the loss. The set's lanes must
+// therefore arrive within a few words of each other, so that the reader
+// reaches the restart slot before the lane can join.
+localparam int BLANK_CODEWORDS = 13;
+
+task automatic manual_rejoin(input int lane);
+  logic [7:0]  partners;
+  logic [31:0] control;
+  logic [31:0] value;
+  realtime     deadline;
+
+  partners = '0;
+  for (int j = 0; j < LANES; j++)
+    if (lane_dir[j] === 1'b1 && tx_source[j] == lane)
+      partners[j] = 1'b1;
+  reg_read(ADDR_OFFSET + 8'(4 * lane), value);
+  if (value[10:8] != 3'd0 || value[2:0] != 3'd0)
+    fail_step($sformatf("OFFSET_%0d %h before its rejoin: offset 0 in force and programmed expected", lane, value));
+  reg_read(ADDR_CTRL, control);
+  reg_write(ADDR_CTRL, control | 32'h4);
+  disturb_receiver(partners);
+  blank_first[lane] = rx_word[lane] / CW_WORDS + 2;
+  blank_count[lane] = BLANK_CODEWORDS;
+
+  // Lock lost on the missing headers, and regained after them
+  deadline = $realtime + (BLANK_CODEWORDS + 4) * CW_WORDS * 1.6;
+  do
+    reg_read(ADDR_STATUS, value);
+  while (value[8 + lane] !== 1'b0 && $realtime < deadline);
+  if (value[8 + lane] !== 1'b0)
+    fail_step($sformatf("STATUS %h: lane %0d still locked after %0d codewords without headers", value, lane, BLANK_CODEWORDS));
+  deadline = $realtime + (BLANK_CODEWORDS + 8) * CW_WORDS * 1.6;
+  do
+    reg_read(ADDR_STATUS, value);
+  while (value[8 + lane] !== 1'b1 && $realtime < deadline);
+  if (value[8 + lane] !== 1'b1)
+    fail_step($sformatf("STATUS %h: lane %0d not locked again after its headers returned", value, lane));
+  settle(partners, 4000.0, $sformatf("lane %0d rejoin with OFFSET_MANUAL", lane));
+
+  // Offset in force is OFFSET_lane less OFFSET of the set's first lane
+  reg_read(ADDR_OFFSET + 8'(4 * lane), value);
+  if (corrupt_now("manualoffset", lane))
+    value[10] = ~value[10];
+  if (value[10:8] != 3'd0)
+    fail_step($sformatf("OFFSET_%0d %h after a rejoin with OFFSET_MANUAL and every OFFSET_i zero: offset %0d in force, 0 expected",
+                       lane, value, value[10:8]));
+  reg_write(ADDR_CTRL, control);
+  blank_count[lane] = 0;
+
+  // The lock loss is counted, then cleared for the run's own checks
+  reg_read(ADDR_LANE_STAT + 8'(4 * lane), value);
+  if (value[7:0] < 4)
+    fail_step($sformatf("LANE_STAT_%0d %h: fewer than four bad codewords counted for the lock loss", lane, value));
+  reg_write(ADDR_LANE_STAT + 8'(4 * lane), 32'h0);
+endtask

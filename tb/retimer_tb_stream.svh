@@ -22,6 +22,10 @@ int idle_percent                 = 0;
 int skip_spacing_lo [DIRECTIONS] = '{20, 20};
 int skip_spacing_hi [DIRECTIONS] = '{126, 126};
 
+// Codewords sent without their header word, per lane
+int blank_first [LANES];
+int blank_count [LANES];
+
 function automatic int direction_of(input int lane);
   return (lane < 4) ? DOWN : UP;
 endfunction
@@ -85,6 +89,8 @@ function automatic logic [63:0] stream_word(input int lane, input int m);
   w = m % CW_WORDS;
   if (k >= CODEWORDS)
     return '0;
+  if (w == 0 && k >= blank_first[lane] && k < blank_first[lane] + blank_count[lane])
+    return '0;
   if (w == 0)
     return header_word(schedule_type[direction][k], schedule_seq[direction][k]);
   if (schedule_type[direction][k] != TYPE_DATA)
@@ -130,6 +136,8 @@ for (genvar i = 0; i < LANES; i++) begin : g_rx_lane
     rx_last_k[i]     = -1;
     rx_gaps[i]       = 0;
     rx_gap_taken[i]  = 1'b0;
+    blank_first[i]   = 0;
+    blank_count[i]   = 0;
   end
 
   // Word stream, launched mid-cycle
