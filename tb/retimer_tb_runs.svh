@@ -560,12 +560,22 @@ task automatic run_symmetric();
                        port_repeats[1], port_drops[1]));
   wait_ns(600.0);
 
-  // Swap the sources within each set at one codeword boundary
+  // Only XBAR_APPLY puts a staged map in force, so writes of unchanged
+  // values with bit 0 set, to START_FILL and CTRL, must leave the sources
   swapped = 16'hB4E1;
+  reg_write(ADDR_XBAR_MAP, {16'd0, swapped});
+  reg_write(ADDR_START_FILL, START_FILL_MIN);
+  reg_write(ADDR_CTRL, 32'h1);
+  wait_ns(4 * CW_WORDS * 1.6);
+  for (int j = 0; j < LANES; j++)
+    if (TRANSMIT_SYM[j] && tx_source[j] != source_of(j, xbar_map))
+      fail_step($sformatf("lane %0d forwards lane %0d before XBAR_APPLY, expected lane %0d",
+                         j, tx_source[j], source_of(j, xbar_map)));
+
+  // Swap the sources within each set at one codeword boundary
   for (int j = 0; j < LANES; j++)
     if (TRANSMIT_SYM[j])
       tx_source_alt[j] = source_of(j, swapped);
-  reg_write(ADDR_XBAR_MAP, {16'd0, swapped});
   reg_write(ADDR_XBAR_APPLY, 32'd1);
   reg_expect(ADDR_XBAR_APPLY, 32'hFFFF_FFFF, 32'd0, "XBAR_APPLY reads zero");
   wait_ns(800.0);
