@@ -70,6 +70,33 @@ task automatic wait_synced(input logic [7:0] mask, input realtime limit, input s
   end
 endtask
 
+// Lock comes with the fourth header at one offset. A stream that starts one
+// word past a header meets its first whole header 15 words later, so lock
+// is due 63 words after the start. The limit of eight codewords leaves
+// about 100 ns for the lock bit to reach STATUS and for the polls to read it.
+task automatic check_lock_time(input int lane, input string what);
+  logic [31:0] status;
+  realtime     deadline;
+
+  deadline = $realtime + 4000.0;
+  while (!rx_started[lane] && $realtime < deadline)
+    @(posedge hclk);
+  if (!rx_started[lane]) begin
+    fail_step($sformatf("%s: lane %0d receives no stream", what, lane));
+    return;
+  end
+
+  deadline = rx_start_ns[lane] + 8 * CW_WORDS * clock_period[1 + lane];
+  do
+    reg_read(ADDR_STATUS, status);
+  while (status[8 + lane] !== 1'b1 && $realtime < deadline);
+  if (status[8 + lane] !== 1'b1)
+    fail_step($sformatf("%s: lane %0d not locked %0.1f ns after its stream started one word past a header",
+                       what, lane, $realtime - rx_start_ns[lane]));
+  else
+    $display("lane %0d locked %0.1f ns after its stream started", lane, $realtime - rx_start_ns[lane]);
+endtask
+
 task automatic disturb(input logic [7:0] mask);
   for (int j = 0; j < LANES; j++)
     if (mask[j])
@@ -614,6 +641,7 @@ task automatic run_reversal();
   reg_write(ADDR_CTRL, 32'h3);
   wait_ns($urandom_range(15));
   pulse_reset("2", rx_reset_ns);
+  check_lock_time(6, "reversal to asymmetric");
   wait_config(1'b1, 6000.0, "reversal to asymmetric with lane 2 reset in the drain");
   tx_cut_check[6] = 1'b0;
   set_sources(1'b1);
@@ -1611,12 +1639,14 @@ initial begin
       skip_spacing_hi = '{14, 102};
       ppm_ns          = 69500.0;
     end
+    // Lane 6 starts its stream one word past a header, for the lock time
     "reversal": begin
-      idle_percent    = 10;
-      skip_spacing_lo = '{2, 2};
-      skip_spacing_hi = '{4, 4};
-      rx_skew[2]      = 16;
-      rx_late_ns[2]   = 20 + 26;
+      idle_percent     = 10;
+      skip_spacing_lo  = '{2, 2};
+      skip_spacing_hi  = '{4, 4};
+      rx_skew[2]       = 16;
+      rx_late_ns[2]    = 20 + 26;
+      rx_start_word[6] = 1;
     end
     // Lane 6 frames above bit 32, so a missing word at its header leaves the
     // marker outside the search window

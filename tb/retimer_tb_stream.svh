@@ -108,6 +108,8 @@ bit      rx_slip       [LANES];
 bit      rx_follow     [LANES];
 int      rx_late_ns    [LANES];
 bit      rx_force_off  [LANES];
+int      rx_start_word [LANES];
+realtime rx_start_ns   [LANES];
 bit      rx_garbage    [LANES];
 int      rx_gaps       [LANES];
 bit      rx_gap_taken  [LANES];
@@ -130,6 +132,7 @@ for (genvar i = 0; i < LANES; i++) begin : g_rx_lane
     rx_last_k[i]     = -1;
     rx_gaps[i]       = 0;
     rx_gap_taken[i]  = 1'b0;
+    rx_start_word[i] = -1;
   end
 
   // Word stream, launched mid-cycle
@@ -138,12 +141,21 @@ for (genvar i = 0; i < LANES; i++) begin : g_rx_lane
     logic [127:0] window;
     int           b;
 
-    if (rx_mode[i] == RX_STREAM) begin
+    if (rx_mode[i] == RX_STREAM && !rx_started[i]) begin
+      rx_word[i] = int'(($realtime + 0.5 * clock_period[1 + i]) / clock_period[1 + i]) - rx_skew[i];
+    end
+
+    // A stream given a start word stays off until that word of a codeword
+    if (rx_mode[i] == RX_STREAM && !rx_started[i] && rx_start_word[i] >= 0
+        && (rx_word[i] % CW_WORDS + CW_WORDS) % CW_WORDS != rx_start_word[i]) begin
+      rx_data_lane[i]  = '0;
+      rx_valid_lane[i] = 1'b0;
+    end else if (rx_mode[i] == RX_STREAM) begin
       b = rx_bit_offset[i];
       if (!rx_started[i]) begin
-        rx_word[i]     = int'(($realtime + 0.5 * clock_period[1 + i]) / clock_period[1 + i]) - rx_skew[i];
         rx_previous[i] = stream_word(i, rx_word[i] - 1);
         rx_started[i]  = 1'b1;
+        rx_start_ns[i] = $realtime;
       end
       if (rx_slip[i]) begin
         rx_word[i]++;
