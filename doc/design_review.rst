@@ -466,3 +466,24 @@ specification unless the interface specification is named.
        are not changed after the freeze.
      - workload run (all lanes at the start); a late-join latency figure is
        not measured
+   * - DR-42
+     - With ``CTRL.OFFSET_MANUAL`` set, a lane that rejoins while the reader
+       trails it by more than a codeword (lane 4 with the lockloss run's
+       streams, in which lane 5 arrives 24 words behind) joins one slot
+       early, and the set forwards a codeword received before the lane's
+       loss. Section 6.6 lets the fill alone
+       decide a manual join, while the interface specification (section 4.1)
+       asks that the words forwarded are exactly those received.
+     - medium
+     - Open. Found while a test for the manual join step was written. The
+       join_late run covers a manual rejoin without skew, where the set
+       forwards the right codewords.
+     - no run covers the skewed case
+   * - DR-43
+     - The interface specification (section 5.5) says that
+       ``OFFSET_i[10:8]`` reads zero while lane i is not in a running set.
+       The reader returns the offset register itself, which keeps its last
+       value after the lane leaves the set.
+     - low
+     - Open, found by reading the RTL and not tested.
+     - none

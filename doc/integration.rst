@@ -11,7 +11,7 @@ hardened block (``retimer``) that contains eight hardened lane partitions
 partition is 79.974 x 53.190 um (Laramie-RTM floorplan, section 6). The
 ports, registers and behaviour at the ports are given in the Laramie-RTM
 interface specification. The figures in these notes come from the closing
-build, runs 14 and 15 of ``runs/README.rst`` (``runs/closure.rst``).
+build, runs 19 to 22 of ``runs/README.rst`` (``runs/closure_second.rst``).
 
 2. Pins
 =======
@@ -98,15 +98,15 @@ every pair is asynchronous. The uncertainty is the specification's, for
 hold and setup. Insertion is from the block's pin to the registers, with
 the lane's own tree included for core_clk, and from the partition pin for
 the PHY clocks, as ``make clock-report`` gives it on the closing build
-(commit 9c57bb0, ``runs/closure.rst``).
+(commit c0d01c1, ``runs/closure_second.rst``).
 
 =============== ======== =========== ============== =============================== ===============================
 Clock           Period   Source      Uncertainty    Insertion at SS                 Insertion at FF
 =============== ======== =========== ============== =============================== ===============================
-``core_clk``    0.941 ns core PLL    8 / 30 ps      297 to 398 ps, mean 378 ps                     171 to 230 ps, mean 217 ps
+``core_clk``    0.941 ns core PLL    8 / 30 ps      360 to 409 ps, mean 391 ps                     207 to 238 ps, mean 225 ps
 ``rx_clk[i]``   1.600 ns PHY of      8 / 40 ps      174 to 178 ps                       96 to 101 ps
                          lane ``i``
-``tx_clk_a``,   1.600 ns transmit    8 / 40 ps      106 to 160 ps                       61 to 89 ps
+``tx_clk_a``,   1.600 ns transmit    8 / 40 ps      106 to 157 ps                       61 to 82 ps
 ``tx_clk_b``             PLL
 ``hclk``        5.000 ns fabric      10 / 150 ps    not balanced                    not balanced
 =============== ======== =========== ============== =============================== ===============================
@@ -119,7 +119,7 @@ which is safe but delays the lane's rejoin. In ``shift`` mode every clock
 root runs at 100 MHz.
 
 The chip balances its ``core_clk`` tree to the mean arrival at the block's
-registers, 378 ps at SS and 217 ps at FF, which the
+registers, 391 ps at SS and 225 ps at FF, which the
 ``lane_dir`` and ``lane_state`` budget assumes. ``make clock-report`` gives
 these figures with the skew of each of the ten gated regions, the ungated
 branch and each regional gate's enable slack.
@@ -268,7 +268,7 @@ both                                           1.91% (3.0%)
 
 Each of the eight SRAMs is counted at 3 mW, which rests on an abstract SRAM
 model and is an estimate. The block's power is measured with the activity
-of the testbench's sustained workload run: 6.1 mW for each lane and 126.3 mW for the whole block, the lanes and the SRAM estimate included (runs 14 and 15).
+of the testbench's sustained workload run: 6.1 mW for each lane and 126.5 mW for the whole block, the lanes and the SRAM estimate included (runs 19 and 20).
 
 8. Known limits and open items
 ==============================
@@ -280,13 +280,16 @@ is not signed off. The open items are listed below, and
 ======================== =============================================================
 Item                     State
 ======================== =============================================================
-Top mutants              21 of 30 caught against 26; the survivors sit in logic that
-                         no configuration uses in that role, or are masked
-core_clk block skew      100.3 ps at SS against 100; every region within 80 ps, every
-                         gate enable met, FF passes
+Top mutants              23 of 30 caught against 26; two survivors sit in lane 7,
+                         which never receives, and five change nothing that the
+                         specification defines at the ports (``runs/mutants.rst``)
 SRAM timing              typical-only model with a 10% derate, so SRAM paths and
                          power are estimates
-Other seeds              some bench runs fail at seeds that sign-off does not use,
-                         the workload at seed 3 with 48.96 ns of latency
+Late join                a lane that joins its running set one word late leaves the
+                         set one codeword deep, near 48 ns, until it restarts (DR-41)
+Manual offsets           a rejoin that the reader trails by more than a codeword can
+                         forward a codeword from before the loss, and
+                         ``OFFSET_i[10:8]`` is not masked outside a running set;
+                         neither is tested
 Capture and at-speed     not constrained or checked
 ======================== =============================================================

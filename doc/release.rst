@@ -1,16 +1,23 @@
 ===============================
-Laramie-RTM release 1.0 note
+Laramie-RTM release 1.1 note
 ===============================
 
 1. Release
 ==========
 
-Release 1.0 of Laramie-RTM is the commit that carries this note. Its
-figures come from the closing build, made from a clean checkout with
-``make signoff SIGNOFF_FLAGS=--record``: the lane at commit 06137f7 and the
-top at 9c57bb0, which adds only a row of ``signoff/pending``. Later commits
-change documents and run records only. ``make views`` and
-``make check-views`` were run on that build.
+Release 1.1 of Laramie-RTM is the commit that carries this note. Its
+layouts come from the closing build, made from a clean checkout of commit
+c0d01c1 with ``make signoff SIGNOFF_FLAGS=--record`` (runs 19 and 20). The
+testbench then gained three checks, and both levels were judged again on
+the same layouts at commit c2bcce2 (runs 21 and 22). Later commits change
+documents and run records only. ``make views`` and ``make check-views``
+were run on that build.
+
+Since release 1.0 the top's core_clk trees are balanced against the
+partitions' registers and each SRAM is clocked one level above its nearest
+leaf (DR-37), the transmit port's codeword phase runs until its lanes take a
+transmit reset (DR-40), and the testbench's seed-dependent faults are
+fixed.
 
 2. Verdicts
 ===========
@@ -21,16 +28,15 @@ The verdict of each level is given below.
 Level       Verdict         Open
 =========== =============== =====================================================
 ``lane``    SIGNOFF PASS    nothing, 27 checks passed
-``retimer`` SIGNOFF OPEN    mutants, 21 of 30 against 26; 28 checks passed
+``retimer`` SIGNOFF OPEN    mutants, 23 of 30 against 26; 28 checks passed
 =========== =============== =====================================================
 
 The block is therefore **not signed off**. The top's routed database of the
-closing build is the release database. The project's own checks pass,
-except the clock report, whose core_clk block skew at SS is 100.3 ps
-against 100 (scan shift of 80 chains, four-state reset on RTL and netlist,
-flat timing in both modes at SS and FF, SLVT share, IR split and the view
-read-back all pass). ``signoff run --release`` was not run, because items
-are open.
+closing build is the release database. The project's own checks all pass:
+the clock report at SS and FF, scan shift of 80 chains, four-state reset on
+RTL and netlist, flat timing in both modes at SS and FF, SLVT share, IR
+split and the view read-back. ``signoff run --release`` was not run,
+because an item is open.
 
 3. Views built and checked
 ==========================
@@ -51,16 +57,19 @@ in ps.
 ======== ================= ============= ================ ===============================
 Corner   Insertion         Block skew    Worst region     Gate enable slack, least
 ======== ================= ============= ================ ===============================
-SS       297.3 to 397.6    100.3 (miss)  64.8 (up)        setup 456.1, hold 212.1
-FF       171.1 to 229.5    58.4          40.0 (up)        setup 680.0, hold 109.1
+SS       360.2 to 409.4    49.2          49.2 (down)      setup 457.8, hold 260.8
+FF       206.9 to 238.1    31.2          31.2 (down)      setup 671.9, hold 142.4
 ======== ================= ============= ================ ===============================
 
 5. Not run, and open
 ====================
 
-The top's mutants miss their bar, and the reasons for each survivor are
-given in ``signoff/pending``. Bench runs at seeds other than the default
-fail in some cases (the workload at seed 3 with 48.96 ns of latency), and
-their cause has not been found. The landing checks took 1,372 s, over the
-20-minute aim. The Murphi models were run before the last change to the
-set reader's join (DR-33), which the models do not cover.
+The top's mutants miss their bar after tests in two rounds and equivalence
+proofs that ended with no answer, and ``runs/mutants.rst`` gives the reason
+for each survivor. A lane that joins its running set one word late leaves
+the set one codeword deep until it restarts (DR-41). With manual offsets,
+a rejoin that the reader trails by more than a codeword can forward a
+codeword from before the loss, and ``OFFSET_i[10:8]`` is not masked outside
+a running set; neither is tested. The landing checks took 1,313 s, over the
+20-minute aim. The Murphi models were run before the last change to the set
+reader's join (DR-33), which the models do not cover.

@@ -27,6 +27,13 @@ No  Level and netlist      Stage       Setup WNS     Setup TNS  Hold WNS   Overf
 13  top, strips blocked    timing      +0.092 ns     0          +0.007 ns  0          \-       10,854  204.8 x 246.2       ``top_strips.rst``
 14  lane, 06137f7          sign-off    +0.218 ns     0          +0.008 ns  0          0        12,365  80.0 x 53.2         ``closure.rst``
 15  top, 9c57bb0           sign-off    +0.101 ns     0          +0.008 ns  0          0        10,997  204.8 x 246.2       ``closure.rst``
+16  top, 99df2c3           timing      +0.037 ns     0          +0.007 ns  0          \-       10,997  204.8 x 246.2       ``top_partition_balance.rst``
+17  top, 3f6451e           timing      +0.076 ns     0          +0.006 ns  0          \-       10,982  204.8 x 246.2       ``top_partition_balance.rst``
+18  top, 74ce976           timing      +0.109 ns     0          +0.007 ns  0          \-       10,982  204.8 x 246.2       ``top_partition_balance.rst``
+19  lane, c0d01c1          sign-off    +0.218 ns     0          +0.008 ns  0          0        12,365  80.0 x 53.2         ``closure_second.rst``
+20  top, c0d01c1           sign-off    +0.109 ns     0          +0.007 ns  0          0        10,982  204.8 x 246.2       ``closure_second.rst``
+21  top, c2bcce2           sign-off    +0.109 ns     0          +0.007 ns  0          0        10,982  204.8 x 246.2       ``closure_second.rst``
+22  lane, c2bcce2          sign-off    +0.218 ns     0          +0.008 ns  0          0        12,365  80.0 x 53.2         ``closure_second.rst``
 === ====================== =========== ============= ========== ========== ========== ======== ======= =================== ===========================
 
 The DRC column counts markers of the rules that the kit's deck judges at
@@ -51,3 +58,14 @@ passes the floorplan check, and its core_clk block skew is 82.8 ps at SS.
 Runs 14 and 15 are the whole sign-off runs of the closing build, made with
 ``--record`` from a clean checkout. Run 14 is SIGNOFF PASS, and run 15 is
 SIGNOFF OPEN with only the top's mutants open.
+
+Runs 16 to 18 rebuilt the top with its trees balanced against the
+partitions' registers, and only the timing checks of sign-off ran on them.
+Run 17 adds the transmit phase fix, and run 18 clocks each SRAM one level
+above its nearest leaf, which took the block skew at SS to 49.2 ps.
+
+Runs 19 and 20 are the whole sign-off runs of the closing build of release
+1.1, made with ``--record`` from a clean checkout. Runs 21 and 22 judged the
+same layouts again after the testbench gained three checks. The lane is
+SIGNOFF PASS in both of its runs, and the top is SIGNOFF OPEN with only its
+mutants open.

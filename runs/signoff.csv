@@ -18,7 +18,7 @@ lane,exceptions,13
 lane,hold_slack_ns,0.008031
 lane,max_delays_ns,16.7412
 lane,period_ns,0.9412
-lane,power_mw,6.12273
+lane,power_mw,6.12099
 lane,setup_slack_ns,0.218255
 lane,synth_cells,12365
 lane,timed_endpoints,15463
@@ -34,16 +34,16 @@ retimer,bench_tx_b_lane_gbps,40
 retimer,bench_tx_b_latency_ns,23.04
 retimer,bench_tx_b_refeed_ns,159.09
 retimer,bench_wide_gbps,120
-retimer,cell_area_um2,2173.88
+retimer,cell_area_um2,2170.04
 retimer,core_area_um2,49452.6
 retimer,die_area_um2,50422.1
 retimer,excepted_endpoints,294
 retimer,exceptions,14
-retimer,hold_slack_ns,0.008116
+retimer,hold_slack_ns,0.007016
 retimer,max_delays_ns,18.3412
 retimer,period_ns,0.9412
-retimer,power_mw,126.344
-retimer,setup_slack_ns,0.101273
-retimer,synth_cells,10997
+retimer,power_mw,126.513
+retimer,setup_slack_ns,0.109373
+retimer,synth_cells,10982
 retimer,timed_endpoints,13636
-retimer,wire_length_um,257535
+retimer,wire_length_um,258181

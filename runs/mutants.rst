@@ -1,0 +1,94 @@
+===========
+Top mutants
+===========
+
+1. Draw
+=======
+
+Sign-off draws 30 mutants over all modules of the top and 20 more in control
+logic, and replaces each that its own proof shows to change no output. The
+bar is 26 of 30 and 14 of 20. The draw follows each expression's text, so it
+moved only a little with this session's RTL change to ``tx_port``. The table
+gives the survivors of the whole run of commit c0d01c1 (run 20) and what
+answered each since.
+
+====== =============================================== ==================================
+No.    Mutant                                          Answer
+====== =============================================== ==================================
+0      ``core_regs.sv:100``, every register write       caught again by a bench check
+       also applies the staged crossbar map             (section 3)
+1      ``ebuf_read.sv:547``, the down reader's member   no legal input shows it
+       3 reads the skip flag of the current slot
+2      ``cdc_fifo.sv:172``, lane 7's receive FIFO        lane 7 never receives
+       write side
+10     ``lane_framer.sv:156``, lane 6's framer seed     caught again by a bench check
+                                                        (section 3)
+11     ``rst_sync.sv:15``, lane 6's receive reset       inside the crossing time that
+       released one rx_clk edge early                   section 5.1 leaves free
+15     ``sram_128x64.sv:15``, lane 7's SRAM write       lane 7 never receives
+       address
+17     ``clk_gate.sv:11``, lane 3's gate enable held    power only
+       open
+24     ``ebuf_read.sv:160``, the up reader's join step  caught by join_late
+       of member 0 (lane 4) with manual offsets
+35     ``ebuf_read.sv:508``, one bit of a lane's        the lanes' credits stay equal
+       credit count in the up reader
+36     ``cdc_fifo.sv:100``, lane 4's receive FIFO       stale words dropped while the
+       write side keeps its pointer after a reset       lane has no lock
+====== =============================================== ==================================
+
+2. Attempts
+===========
+
+Three different attempts were made on the survivors.
+
+Tests in two rounds. The first round (before this session) took the top
+from 20 to 21 of 30. The second added a skip header on the reference lane
+before a transmit reset (mutant 33 of the earlier draw, now caught by
+tx_reset), a lost header on lane 2 in a running set (a control mutant of
+``header_lost``, caught by symmetric) and a rejoin of lane 4 with manual
+offsets (mutant 24, caught by join_late, ``OFFSET_4 00000400 after a rejoin
+with OFFSET_MANUAL and every OFFSET_i zero``). For mutants 11, 35 and 36 the
+stimulus reaches the mutated logic, but nothing that the specification
+defines at the ports changes. Mutant 1 changes a drop only when a skip
+codeword is followed by a codeword that is not a skip, which section 4.3
+rules out (skips come in groups of two). An experiment with single skips,
+outside the committed bench, caught it.
+
+Equivalence proofs. ``make eq-mutants`` proves the top with and without a
+mutant equal at its ports after reset (tools/README.rst, section 4). Each of
+mutants 1, 2, 15 (16 in the earlier draw) and 24 ended with no answer within
+1,200 seconds, with the lanes as RTL and as boxes. The bad case, mutant 0,
+ends with a difference in 71 seconds. The proofs also showed that mutants 1
+and 24 sit in members that both configurations use, which led to the test
+for mutant 24.
+
+3. Checks restored
+==================
+
+The seed fixes of the bench (workload, reversal and join_late) lost two
+mutants that the bench had caught before, 0 and 10. Neither loss removed a
+check. Mutant 0 had shown only as extra latency, because the old workload
+started the up set without lane 6, and mutant 10 only through the
+miscounted drop that the reversal fix removed. The symmetric run now writes
+two registers with bit 0 set while a new crossbar map is staged and requires
+every transmitter to keep its source (interface specification, section
+5.4), and the reversal run starts lane 6 one word past a header and requires
+lock within 8 codewords (section 4.2):
+
+.. code-block:: text
+
+   BENCH FAIL  t=3898.967 ns  run=symmetric  lane 6 (from lane 2): codeword 150 word 1: expected d4ca7d1469198de0, seen c3da269a96f7a28f
+   BENCH FAIL  t=1238.500 ns  run=reversal  reversal to asymmetric: lane 6 not locked 238.5 ns after its stream started one word past a header
+
+4. Result
+=========
+
+Run 21 (commit c2bcce2) catches 23 of 30 over all modules, against a bar of
+26, and 20 of 20 in control logic. The survivors are 1, 2, 11, 15, 17, 35
+and 36 of the table above. The three attempts leave the miss standing: two
+survivors sit in lane 7, which receives in neither configuration, and the
+other five change nothing that the specification defines at the ports for
+legal input. ``signoff/pending`` lists the miss.
+
+Twelve runs together take 12.5 s in ``make sim``, against 40 s.
