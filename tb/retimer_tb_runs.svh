@@ -70,6 +70,25 @@ task automatic wait_synced(input logic [7:0] mask, input realtime limit, input s
   end
 endtask
 
+// Transmitters that forward a lane
+function automatic logic [7:0] partners_of(input int lane);
+  logic [7:0] partners;
+
+  partners = '0;
+  for (int j = 0; j < LANES; j++)
+    if (lane_dir[j] === 1'b1 && tx_source[j] == lane)
+      partners[j] = 1'b1;
+  return partners;
+endfunction
+
+// STATUS read until a lane's lock bit takes a level or the deadline passes
+task automatic poll_lock(input int lane, input logic level, input realtime deadline,
+                         output logic [31:0] status);
+  do
+    reg_read(ADDR_STATUS, status);
+  while (status[8 + lane] !== level && $realtime < deadline);
+endtask
+
 // Lock comes with the fourth header at one offset. A stream that starts one
 // word past a header meets its first whole header 15 words later, so lock
 // is due 63 words after the start. The limit of eight codewords leaves
@@ -87,9 +106,7 @@ task automatic check_lock_time(input int lane, input string what);
   end
 
   deadline = rx_start_ns[lane] + 8 * CW_WORDS * clock_period[1 + lane];
-  do
-    reg_read(ADDR_STATUS, status);
-  while (status[8 + lane] !== 1'b1 && $realtime < deadline);
+  poll_lock(lane, 1'b1, deadline, status);
   if (status[8 + lane] !== 1'b1)
     fail_step($sformatf("%s: lane %0d not locked %0.1f ns after its stream started one word past a header",
                        what, lane, $realtime - rx_start_ns[lane]));

@@ -12,10 +12,7 @@ task automatic lose_header(input int lane);
   logic [7:0]  partners;
   logic [31:0] value;
 
-  partners = '0;
-  for (int j = 0; j < LANES; j++)
-    if (lane_dir[j] === 1'b1 && tx_source[j] == lane)
-      partners[j] = 1'b1;
+  partners = partners_of(lane);
   reg_write(ADDR_LANE_STAT + 8'(4 * lane), 32'h0);
   disturb_receiver(partners);
 
@@ -238,10 +235,7 @@ task automatic manual_rejoin(input int lane);
   logic [31:0] value;
   realtime     deadline;
 
-  partners = '0;
-  for (int j = 0; j < LANES; j++)
-    if (lane_dir[j] === 1'b1 && tx_source[j] == lane)
-      partners[j] = 1'b1;
+  partners = partners_of(lane);
   reg_read(ADDR_OFFSET + 8'(4 * lane), value);
   if (value[10:8] != 3'd0 || value[2:0] != 3'd0)
     fail_step($sformatf("OFFSET_%0d %h before its rejoin: offset 0 in force and programmed expected", lane, value));
@@ -253,15 +247,11 @@ task automatic manual_rejoin(input int lane);
 
   // Lock lost on the missing headers, and regained after them
   deadline = $realtime + (BLANK_CODEWORDS + 4) * CW_WORDS * 1.6;
-  do
-    reg_read(ADDR_STATUS, value);
-  while (value[8 + lane] !== 1'b0 && $realtime < deadline);
+  poll_lock(lane, 1'b0, deadline, value);
   if (value[8 + lane] !== 1'b0)
     fail_step($sformatf("STATUS %h: lane %0d still locked after %0d codewords without headers", value, lane, BLANK_CODEWORDS));
   deadline = $realtime + (BLANK_CODEWORDS + 8) * CW_WORDS * 1.6;
-  do
-    reg_read(ADDR_STATUS, value);
-  while (value[8 + lane] !== 1'b1 && $realtime < deadline);
+  poll_lock(lane, 1'b1, deadline, value);
   if (value[8 + lane] !== 1'b1)
     fail_step($sformatf("STATUS %h: lane %0d not locked again after its headers returned", value, lane));
   settle(partners, 4000.0, $sformatf("lane %0d rejoin with OFFSET_MANUAL", lane));
