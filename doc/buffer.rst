@@ -136,6 +136,8 @@ given below.
 Mark        Value (words of level)             Action at the first skip of a group
 =========== ================================== =====================================
 Low         ``START_FILL`` + 8                 repeat if any running lane is below
+Return      ``START_FILL`` + 8 + 16            drop if a join repeat is unpaid and
+                                               every running lane is above
 High        ``START_FILL`` + 8 + 20            drop if every running lane is above
 =========== ================================== =====================================
 
@@ -154,6 +156,22 @@ already written. No drop is made while a lane is joining. At most one
 codeword of a group is dropped or repeated, so a group of two leaves the
 retimer with one to three skip codewords. Each drop and repeat is counted in
 ``DROP_REPEAT``.
+
+A repeat made for a waiting lane that is behind (section 6.6) adds a
+codeword to the level of every running lane, and no clock offset takes it
+back. The set therefore counts each such join repeat as a codeword of debt,
+up to three. While a debt is unpaid, the first skip of a group is dropped
+once every running lane's level lies above the return mark, under the other
+conditions of a drop, and each drop pays one codeword. A repeat for the low
+mark clears the debt, because a clock offset has then used the codeword, and
+a set start clears it too. A lane that joins one word behind the set thus
+leaves every level about 18 words above the low mark, and the next skip group
+after the join brings it back to one to three words above. A lane that joins
+two or more words behind keeps the extra codeword while its own level lies
+at or below the return mark, because a drop would then leave it below the
+low mark. The return mark is a codeword above the low mark, so a debt drop
+never leaves a level below the low mark. Release 1.1 has no return mark and
+keeps a join repeat's codeword until the set restarts (design review, DR-41).
 
 The read pointer stops for one cycle at every codeword boundary, so the skip
 and fill flags that decide the boundary are taken from the new slot. The
@@ -270,13 +288,21 @@ not running and its receivers are in TRAIN.
 A member that is not running is measured as in section 6.2, and then waits.
 It joins at the first codeword boundary at which its fill lies between
 ``START_FILL`` + 1 and 111 words and its read address has reached the slot
-of its matched header. With ``CTRL.OFFSET_MANUAL`` set, the fill alone
-decides. While it waits, every skip group that reaches the read pointer
-with the lane's fill out of that range is repeated, which adds 16 words to
-the waiting lane's fill, until the lane holds enough. A lane that holds
-enough but reads before its matched slot causes no repeat. A lane that
-arrives later than the running lanes is therefore never read before it is
-written. Its transmitting partner sends filler codewords until the join.
+of its matched header. With ``CTRL.OFFSET_MANUAL`` set, no header is
+matched, and the slot of the first header that the lane writes after it
+left the set takes the matched slot's place. While the lane is not a member,
+that slot follows the latest header written, and a header lost while the
+lane waits clears it until the next header. While it waits, every skip
+group that reaches the read pointer with the lane's fill out of that range
+is repeated, which adds 16 words to the waiting lane's fill, until the lane
+holds enough. A lane that holds enough but reads before its matched slot
+causes no repeat. A lane that arrives later than the running lanes is
+therefore never read before it is written, and a rejoining lane never reads
+a slot written before it left, whatever the reader's lag. Its transmitting
+partner sends filler codewords until the join. In release 1.1 the fill
+alone decides a manual join, so a lane that the reader trails by more than a
+codeword could rejoin one slot early and forward a codeword received before
+its loss (design review, DR-42).
 
 A running lane leaves at once when it stops being a member (lock lost, a
 receive reset seen as lock loss, or the lane disabled). The rest of its

@@ -450,8 +450,11 @@ split. A write of 0 to ``XBAR_APPLY`` does nothing.
 
 ``OFFSET_i[2:0]`` is the programmed read offset of lane ``i`` in codewords,
 used when ``CTRL.OFFSET_MANUAL`` is 1. ``OFFSET_i[10:8]`` (read-only) is the
-offset in force, programmed or measured, which is zero while the lane is not
-in a running set. A measure matches lanes within the skew given in the
+offset in force, programmed or measured, while lane ``i`` is read by its
+running set, and zero otherwise: before its set starts, while it waits to
+join, and from the cycle after it leaves. A read returns the value of the
+core cycle in which the register bridge samples it. Release 1.1 returns the
+last offset instead of zero once the lane has left (design review, DR-43). A measure matches lanes within the skew given in the
 specification, section 6.2, and a lane starts or joins only while its fill
 at its offset lies in the range of section 6.5 and 6.6 of that document, so
 that the codeword being written and the one being read stay inside the
