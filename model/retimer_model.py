@@ -620,3 +620,380 @@ def forward(prediction, tx_lane, drops=(), repeats=(), leading=None):
             continue
         out.append(token)
     return flatten(out)
+
+
+# ----------------------------------------------------------------------------
+# Set reader in time
+# ----------------------------------------------------------------------------
+# One tick is one word time, with the receive and transmit clocks equal and
+# the credits never short, so the level of a running lane is its fill plus
+# a fixed count of words in the transmit path. The read pointer does not
+# pause at a boundary, and the flags that the reader registers are taken in
+# the tick in which they are used.
+PATH_WORDS = 8
+HIGH_WORDS = 20
+FILL_LIMIT = 111
+GIVE_UP_FILL = 80
+TARGET_AHEAD = 4
+POINTER_WORDS = 2 * SRAM_WORDS
+
+
+@dataclass
+class Decision:
+    tick: int
+    slot: int
+    action: str
+    levels: dict
+    running: tuple
+
+
+@dataclass
+class LaneState:
+    lane: int
+    arrivals: dict
+    lock_spans: list
+    pointer: int = 0
+    writing: bool = False
+    stray_seen: bool = False
+    header_lost: bool = False
+    locked: bool = False
+    member: bool = False
+    memory: list = None
+    headers: list = None
+    match: int = None
+    offset: int = 0
+    offset_register: int = 0
+    running: bool = False
+    waiting: bool = False
+
+    def __post_init__(self):
+        self.memory = [None] * SRAM_WORDS
+        self.headers = [None] * (SRAM_WORDS // CW_WORDS)
+
+
+def _fill(lane, address):
+    return (lane.pointer - address) % POINTER_WORDS
+
+
+class SetReader:
+    """Cycle model of one lane set's writers and reader at word rate.
+
+    framers maps each lane of the set to its FramerResult, whose word
+    arrival indices are the ticks. start_phase (0 to 2) is the transmit
+    path above its earliest start, so a set starts 1 + start_phase words
+    above the low mark. manual gives the programmed OFFSET_i of each lane
+    when CTRL.OFFSET_MANUAL is set.
+    """
+
+    def __init__(self, framers, start_fill=START_FILL_MIN, start_phase=1,
+                 manual=None):
+        self.start_fill = max(start_fill, START_FILL_MIN)
+        self.used = PATH_WORDS + start_phase
+        self.low = self.start_fill + PATH_WORDS
+        self.high = self.low + HIGH_WORDS
+        self.manual = manual
+        self.lanes = {}
+        for lane, result in sorted(framers.items()):
+            spans = []
+            for index, lock in enumerate(result.locks):
+                end = result.losses[index] if index < len(result.losses) else None
+                spans.append((lock + 1, end))
+            arrivals = {item.arrival: item for item in result.words}
+            self.lanes[lane] = LaneState(lane, arrivals, spans)
+        self.set_run = False
+        self.pointer = 0
+        self.repeating = False
+        self.last_skip = False
+        self.marks_on = False
+        self.start_tick = None
+        self.target = None
+        self.decisions = []
+        self.output = {lane: [] for lane in self.lanes}
+        self.offset_reads = {lane: [] for lane in self.lanes}
+        self.leaves = {lane: [] for lane in self.lanes}
+        self.joins = {lane: [] for lane in self.lanes}
+        self.tick = 0
+
+    # ------------------------------------------------------------------------
+    # Helpers
+    # ------------------------------------------------------------------------
+    def running(self):
+        return [lane for lane in self.lanes.values() if lane.running]
+
+    def reference(self):
+        running = self.running()
+        if running:
+            return running[0]
+        members = [lane for lane in self.lanes.values() if lane.member]
+        return members[0] if members else None
+
+    def address(self, lane):
+        return (self.pointer + CW_WORDS * lane.offset) % POINTER_WORDS
+
+    def level(self, lane):
+        return _fill(lane, self.address(lane)) + self.used
+
+    def header_at(self, lane, address):
+        return lane.headers[(address // CW_WORDS) % len(lane.headers)]
+
+    def past_match(self, lane):
+        if self.manual is not None:
+            return True
+        slot = self.address(lane) // CW_WORDS
+        return (slot - lane.match // CW_WORDS) % 16 < 8
+
+    def join_ok(self, lane):
+        fill = _fill(lane, self.address(lane))
+        return self.start_fill < fill <= FILL_LIMIT
+
+    # ------------------------------------------------------------------------
+    # Writer
+    # ------------------------------------------------------------------------
+    def write(self, lane):
+        locked = any(begin <= self.tick and (end is None or self.tick <= end)
+                     for begin, end in lane.lock_spans)
+        if not locked:
+            lane.locked = False
+            lane.writing = False
+            lane.stray_seen = False
+            lane.header_lost = False
+            lane.member = False
+            return
+        lane.locked = True
+        item = lane.arrivals.get(self.tick)
+        if item is None:
+            return
+        at_slot = lane.pointer % CW_WORDS == 0
+        held = lane.header_lost and lane.running
+        if item.hdr:
+            if held:
+                return
+            if not at_slot:
+                lane.pointer += CW_WORDS - lane.pointer % CW_WORDS
+            lane.writing = True
+            lane.stray_seen = False
+            lane.header_lost = False
+            lane.member = True
+            self.put(lane, item.word)
+            self.header_written(lane, item.word)
+            return
+        if item.first:
+            if lane.writing:
+                lane.header_lost = True
+            lane.writing = False
+            return
+        if not lane.writing:
+            return
+        if at_slot:
+            if lane.stray_seen:
+                lane.header_lost = True
+                self.header_voided(lane)
+            lane.stray_seen = True
+            return
+        if held:
+            return
+        self.put(lane, item.word)
+
+    def put(self, lane, word):
+        lane.memory[lane.pointer % SRAM_WORDS] = (word, self.tick)
+        lane.pointer = (lane.pointer + 1) % POINTER_WORDS
+        if lane.pointer % CW_WORDS == 1:
+            lane.headers[(lane.pointer // CW_WORDS) % len(lane.headers)] = \
+                parse_header(word)
+
+    def header_voided(self, lane):
+        if not lane.running:
+            lane.match = None
+            lane.waiting = False
+
+    # ------------------------------------------------------------------------
+    # Offset measure
+    # ------------------------------------------------------------------------
+    def header_written(self, lane, word):
+        seq, kind = parse_header(word)
+        if kind not in (TYPE_DATA, TYPE_IDLE):
+            return
+        address = (lane.pointer - 1) % POINTER_WORDS
+        reference = self.reference()
+        if self.target is None:
+            if lane is reference and self.needs_measure():
+                self.target = (seq + TARGET_AHEAD) & 0xFF
+                for other in self.lanes.values():
+                    if other.running or not other.waiting:
+                        other.match = None
+            return
+        if seq == self.target and lane.match is None:
+            lane.match = address
+        if lane is reference and seq == (self.target + TARGET_AHEAD) & 0xFF:
+            self.target = None
+            for other in self.lanes.values():
+                if not other.running and not other.waiting:
+                    other.match = None
+
+    def needs_measure(self):
+        if self.manual is not None and self.set_run:
+            return False
+        return any(lane.member and not lane.running and not lane.waiting
+                   and lane.match is None for lane in self.lanes.values())
+
+    def offsets_of_waiting(self):
+        reference = self.reference()
+        for lane in self.lanes.values():
+            if not lane.member or lane.running or lane.waiting or lane.header_lost:
+                continue
+            if self.manual is not None:
+                first = min(self.lanes)
+                lane.offset = (self.manual.get(lane.lane, 0)
+                               - self.manual.get(first, 0)) % 16
+            elif lane.match is not None and reference.match is not None:
+                lane.offset = ((lane.match - reference.match) // CW_WORDS
+                               + reference.offset) % 16
+            else:
+                continue
+            lane.offset_register = lane.offset
+            lane.waiting = True
+
+    # ------------------------------------------------------------------------
+    # Set start
+    # ------------------------------------------------------------------------
+    def try_start(self):
+        members = [lane for lane in self.lanes.values() if lane.member]
+        if not members:
+            return
+        reference = members[0]
+        if reference.match is None:
+            return
+        past = {lane.lane: _fill(lane, lane.match) for lane in members
+                if lane.match is not None}
+        ready = [lane for lane in members if lane.lane in past
+                 and self.start_fill < past[lane.lane] <= FILL_LIMIT]
+        everyone = len(ready) == len(members)
+        if not everyone and past[reference.lane] < GIVE_UP_FILL:
+            return
+        if reference not in ready:
+            return
+        self.set_run = True
+        self.start_tick = self.tick
+        self.pointer = reference.match
+        self.repeating = False
+        self.last_skip = False
+        for lane in ready:
+            if self.manual is not None:
+                lane.offset = (self.manual.get(lane.lane, 0)
+                               - self.manual.get(reference.lane, 0)) % 16
+            else:
+                lane.offset = ((lane.match - reference.match) // CW_WORDS) % 16
+            lane.offset_register = lane.offset
+            lane.running = True
+        for lane in self.lanes.values():
+            lane.match = lane.match if lane.running else None
+        self.target = None
+
+    # ------------------------------------------------------------------------
+    # Reader
+    # ------------------------------------------------------------------------
+    def decide(self):
+        running = self.running()
+        leave = [lane for lane in running
+                 if lane.header_lost and _fill(lane, self.address(lane)) == 0]
+        waiting = [lane for lane in self.lanes.values() if lane.waiting]
+        joining = [lane for lane in waiting if lane.member
+                   and self.join_ok(lane) and self.past_match(lane)]
+        behind = [lane for lane in waiting if lane.member and not self.join_ok(lane)]
+        staying = [lane for lane in running if lane not in leave]
+
+        reference = running[0] if running else None
+        header = self.header_at(reference, self.address(reference)) if reference else None
+        skip_here = header is not None and header[1] == TYPE_SKIP
+        first_of_group = skip_here and not self.last_skip
+        levels = {lane.lane: self.level(lane) for lane in running}
+        below = any(level < self.low for level in levels.values())
+        above = all(level > self.high for level in levels.values())
+        next_address = (self.address(reference) + CW_WORDS) % POINTER_WORDS if reference else 0
+        skip_next = reference is not None and \
+            1 <= _fill(reference, next_address) <= FILL_LIMIT and \
+            self.header_at(reference, next_address)[1] == TYPE_SKIP
+
+        action = None
+        if first_of_group and ((self.marks_on and below) or behind):
+            action = "repeat"
+        elif first_of_group and self.marks_on and above and skip_next \
+                and not waiting and (staying or joining):
+            action = "drop"
+        if first_of_group:
+            self.decisions.append(Decision(
+                self.tick, self.pointer // CW_WORDS, action, levels,
+                tuple(lane.lane for lane in running)))
+
+        for lane in leave:
+            lane.running = False
+            self.leaves[lane.lane].append(self.tick)
+        for lane in joining:
+            lane.running = True
+            lane.waiting = False
+            self.joins[lane.lane].append(self.tick)
+        return action, skip_here
+
+    def read(self):
+        for lane in self.running():
+            if not lane.member:
+                lane.running = False
+                self.leaves[lane.lane].append(self.tick)
+        if not self.running():
+            self.set_run = False
+            return
+        at_boundary = self.pointer % CW_WORDS == 0
+        action = None
+        if at_boundary:
+            action, skip_here = self.decide()
+            if not self.running():
+                self.set_run = False
+                return
+            if action == "drop":
+                self.pointer = (self.pointer + CW_WORDS) % POINTER_WORDS
+                skip_here = True
+            self.last_skip = skip_here
+            self.repeating = action == "repeat"
+        if any(_fill(lane, self.address(lane)) < 1 for lane in self.running()):
+            return
+
+        reference = self.running()[0]
+        for lane in self.lanes.values():
+            if lane.running:
+                word, _ = lane.memory[self.address(lane) % SRAM_WORDS]
+            elif self.pointer % CW_WORDS == 0:
+                seq, kind = self.header_at(reference, self.address(reference))
+                word = header(seq, TYPE_SKIP if kind == TYPE_SKIP else TYPE_IDLE)
+            else:
+                word = 0
+            self.output[lane.lane].append(word)
+        self.pointer = (self.pointer + 1) % POINTER_WORDS
+        if self.pointer % CW_WORDS == 0:
+            self.marks_on = self.marks_on or \
+                self.tick - self.start_tick >= CW_WORDS + PATH_WORDS
+            if self.repeating:
+                self.pointer = (self.pointer - CW_WORDS) % POINTER_WORDS
+                self.repeating = False
+
+    # ------------------------------------------------------------------------
+    # Run
+    # ------------------------------------------------------------------------
+    def run(self, ticks):
+        for self.tick in range(ticks):
+            if self.set_run:
+                self.read()
+            for lane in self.lanes.values():
+                self.write(lane)
+            if not self.set_run:
+                self.try_start()
+            else:
+                self.offsets_of_waiting()
+            for lane in self.lanes.values():
+                self.offset_reads[lane.lane].append(lane.offset_register & 7)
+        return self
+
+    def codewords(self, lane):
+        """Codewords that the set forwarded for a source lane."""
+        words = self.output[lane]
+        return [Codeword(*parse_header(words[base]), tuple(words[base + 1:base + CW_WORDS]))
+                for base in range(0, len(words) - CW_WORDS + 1, CW_WORDS)]
