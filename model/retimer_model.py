@@ -631,7 +631,9 @@ def forward(prediction, tx_lane, drops=(), repeats=(), leading=None):
 # pause at a boundary, and the flags that the reader registers are taken in
 # the tick in which they are used.
 PATH_WORDS = 8
+RETURN_WORDS = 16
 HIGH_WORDS = 20
+DEBT_MAX = 3
 FILL_LIMIT = 111
 GIVE_UP_FILL = 80
 TARGET_AHEAD = 4
@@ -665,6 +667,7 @@ class LaneState:
     offset_register: int = 0
     running: bool = False
     waiting: bool = False
+    fresh: int = None
 
     def __post_init__(self):
         self.memory = [None] * SRAM_WORDS
@@ -691,6 +694,8 @@ class SetReader:
         self.used = PATH_WORDS + start_phase
         self.low = self.start_fill + PATH_WORDS
         self.high = self.low + HIGH_WORDS
+        self.return_mark = self.low + RETURN_WORDS
+        self.debt = 0
         self.manual = manual
         self.lanes = {}
         for lane, result in sorted(framers.items()):
@@ -709,6 +714,8 @@ class SetReader:
         self.target = None
         self.decisions = []
         self.output = {lane: [] for lane in self.lanes}
+        self.written = {lane: [] for lane in self.lanes}
+        self.read_ticks = []
         self.offset_reads = {lane: [] for lane in self.lanes}
         self.leaves = {lane: [] for lane in self.lanes}
         self.joins = {lane: [] for lane in self.lanes}
@@ -737,9 +744,9 @@ class SetReader:
         return lane.headers[(address // CW_WORDS) % len(lane.headers)]
 
     def past_match(self, lane):
-        if self.manual is not None:
-            return True
         slot = self.address(lane) // CW_WORDS
+        if self.manual is not None:
+            return lane.fresh is not None and (slot - lane.fresh) % 16 < 8
         return (slot - lane.match // CW_WORDS) % 16 < 8
 
     def join_ok(self, lane):
@@ -773,7 +780,10 @@ class SetReader:
             lane.writing = True
             lane.stray_seen = False
             lane.header_lost = False
+            member = lane.member
             lane.member = True
+            if self.set_run and not lane.running and (lane.fresh is None or not member):
+                lane.fresh = lane.pointer // CW_WORDS
             self.put(lane, item.word)
             self.header_written(lane, item.word)
             return
@@ -802,6 +812,7 @@ class SetReader:
                 parse_header(word)
 
     def header_voided(self, lane):
+        lane.fresh = None
         if not lane.running:
             lane.match = None
             lane.waiting = False
@@ -874,6 +885,7 @@ class SetReader:
             return
         self.set_run = True
         self.start_tick = self.tick
+        self.debt = 0
         self.pointer = reference.match
         self.repeating = False
         self.last_skip = False
@@ -909,6 +921,7 @@ class SetReader:
         levels = {lane.lane: self.level(lane) for lane in running}
         below = any(level < self.low for level in levels.values())
         above = all(level > self.high for level in levels.values())
+        returned = all(level > self.return_mark for level in levels.values())
         next_address = (self.address(reference) + CW_WORDS) % POINTER_WORDS if reference else 0
         skip_next = reference is not None and \
             1 <= _fill(reference, next_address) <= FILL_LIMIT and \
@@ -917,9 +930,17 @@ class SetReader:
         action = None
         if first_of_group and ((self.marks_on and below) or behind):
             action = "repeat"
-        elif first_of_group and self.marks_on and above and skip_next \
-                and not waiting and (staying or joining):
+        elif first_of_group and self.marks_on and (above or (self.debt and returned)) \
+                and skip_next and not waiting and (staying or joining):
             action = "drop"
+
+        # join debt
+        if action == "drop":
+            self.debt = max(self.debt - 1, 0)
+        elif action == "repeat" and self.marks_on and below:
+            self.debt = 0
+        elif action == "repeat":
+            self.debt = min(self.debt + 1, DEBT_MAX)
         if first_of_group:
             self.decisions.append(Decision(
                 self.tick, self.pointer // CW_WORDS, action, levels,
@@ -959,14 +980,17 @@ class SetReader:
 
         reference = self.running()[0]
         for lane in self.lanes.values():
+            written = None
             if lane.running:
-                word, _ = lane.memory[self.address(lane) % SRAM_WORDS]
+                word, written = lane.memory[self.address(lane) % SRAM_WORDS]
             elif self.pointer % CW_WORDS == 0:
                 seq, kind = self.header_at(reference, self.address(reference))
                 word = header(seq, TYPE_SKIP if kind == TYPE_SKIP else TYPE_IDLE)
             else:
                 word = 0
             self.output[lane.lane].append(word)
+            self.written[lane.lane].append(written)
+        self.read_ticks.append(self.tick)
         self.pointer = (self.pointer + 1) % POINTER_WORDS
         if self.pointer % CW_WORDS == 0:
             self.marks_on = self.marks_on or \
@@ -989,8 +1013,19 @@ class SetReader:
             else:
                 self.offsets_of_waiting()
             for lane in self.lanes.values():
-                self.offset_reads[lane.lane].append(lane.offset_register & 7)
+                if not self.set_run or lane.running:
+                    lane.fresh = None
+                self.offset_reads[lane.lane].append(
+                    lane.offset & 7 if lane.running else 0)
         return self
+
+    def waits(self, lane):
+        """Ticks from the write of each forwarded header to its read."""
+        out = []
+        for base in range(0, len(self.output[lane]) - CW_WORDS + 1, CW_WORDS):
+            written = self.written[lane][base]
+            out.append(None if written is None else self.read_ticks[base] - written)
+        return out
 
     def codewords(self, lane):
         """Codewords that the set forwarded for a source lane."""

@@ -403,3 +403,144 @@ def test_case_files(path):
     observed = observe(prediction, case["observe"], drops=tuple(case["drops"]),
                        repeats=tuple(case["repeats"]))
     assert rm.check(prediction, observed) == []
+
+
+# ----------------------------------------------------------------------------
+# Set reader in time
+# ----------------------------------------------------------------------------
+WIDEST_GROUPS = [D] * 126 + [S, S]
+WORD_NS = 1.6
+LATENCY_AT_START_NS = 22.58    # workload run, specification section 6.5
+LATENCY_LIMIT_NS = 30.0
+
+
+def late_join(behind, start_phase, groups=3, late_codewords=10):
+    kinds = WIDEST_GROUPS * groups
+    early = lane_stream(4, kinds)
+    late = lane_stream(5, kinds)
+    inputs = {4: phy_input(early, 0, 0),
+              5: phy_input(late[late_codewords:], 0, late_codewords * rm.CW_WORDS + behind)}
+    framers = {lane: rm.frame(words) for lane, words in inputs.items()}
+    reader = rm.SetReader(framers, start_phase=start_phase)
+    return reader.run(len(kinds) * rm.CW_WORDS)
+
+
+@pytest.mark.parametrize("start_phase", [1, 2])
+def test_late_join_debt_is_dropped_at_the_next_group(start_phase):
+    reader = late_join(behind=1, start_phase=start_phase)
+    actions = [item.action for item in reader.decisions]
+    assert actions == ["repeat", "drop", None]
+    assert reader.joins[5] and reader.joins[5][0] > reader.decisions[0].tick
+    assert reader.decisions[1].running == (4, 5)
+
+    # level back to one to three words above the low mark, no restart
+    settled = reader.decisions[2]
+    assert settled.running == (4, 5)
+    assert settled.levels[4] == reader.low + 1 + start_phase
+    assert all(reader.low < level <= reader.low + 3 for level in settled.levels.values())
+    assert reader.start_tick is not None and reader.leaves == {4: [], 5: []}
+
+    # latency bound from the next group on, over it before
+    waits = reader.waits(4)
+    start_wait = waits[0]
+    dropped_at = next(index for index, tick in enumerate(reader.read_ticks[::rm.CW_WORDS])
+                      if tick >= reader.decisions[1].tick)
+    joined_at = next(index for index, tick in enumerate(reader.read_ticks[::rm.CW_WORDS])
+                     if tick >= reader.joins[5][0])
+    for index, wait in enumerate(waits):
+        latency = LATENCY_AT_START_NS + WORD_NS * (wait - start_wait)
+        if index >= dropped_at:
+            assert wait == start_wait and latency <= LATENCY_LIMIT_NS
+        elif index >= joined_at:
+            assert latency > LATENCY_LIMIT_NS
+
+    # the join's group repeated, the next one dropped, data forwarded once
+    runs = []
+    for index, item in enumerate(reader.codewords(4)):
+        if item.kind == S and index and reader.codewords(4)[index - 1].kind == S:
+            runs[-1] += 1
+        elif item.kind == S:
+            runs.append(1)
+    assert runs[:2] == [3, 1]
+    for lane in (4, 5):
+        data = [item for item in reader.codewords(lane) if item.kind == D]
+        assert [item.seq for item in data[1:]] == \
+            [(item.seq + 1) & 0xFF for item in data[:-1]]
+
+
+def test_join_two_words_late_keeps_the_codeword():
+    reader = late_join(behind=2, start_phase=1)
+    assert [item.action for item in reader.decisions] == ["repeat", None, None]
+    levels = reader.decisions[1].levels
+    assert levels[5] <= reader.return_mark < levels[4]
+
+
+def manual_rejoin_after_blank_codewords(first_blank=30, blank=13, skew=24):
+    kinds = traffic_kinds(120)
+    early = lane_stream(4, kinds)
+    late = lane_stream(5, kinds)
+    words = rm.flatten(early)
+    for index in range(first_blank, first_blank + blank):
+        words[index * rm.CW_WORDS] = 0x0123_4567_89AB_CDEF
+    inputs = {4: rm.to_phy(words, 0), 5: phy_input(late, 0, skew)}
+    framers = {lane: rm.frame(stream) for lane, stream in inputs.items()}
+    reader = rm.SetReader(framers, manual={4: 0, 5: 0})
+    return early, late, framers, reader.run(len(kinds) * rm.CW_WORDS)
+
+
+def test_manual_rejoin_with_a_trailing_reader_forwards_no_old_codeword():
+    early, late, framers, reader = manual_rejoin_after_blank_codewords()
+    assert len(framers[4].locks) == 2 and len(framers[4].losses) == 1
+    assert len(reader.leaves[4]) == 1 and len(reader.joins[4]) == 1
+    assert reader.leaves[5] == [] and reader.joins[5] == []
+
+    # lane 5 runs throughout: every codeword once, in order
+    partner = reader.codewords(5)
+    first = late.index(partner[0])
+    assert partner == late[first:first + len(partner)]
+
+    # lane 4: its codewords to the loss, fillers, then from its relock header
+    relock = framers[4].locks[1] // rm.CW_WORDS
+    sent = reader.codewords(4)
+    before = next(index for index, item in enumerate(sent) if item.zero_payload())
+    after = next(index for index, item in enumerate(sent)
+                 if index > before and not item.zero_payload())
+    expected = (early[first:first + before]
+                + [rm.filler(item) for item in partner[before:after]]
+                + early[relock:relock + len(sent) - after])
+    assert sent == expected
+    assert all(early.index(item) >= relock for item in sent[after:])
+
+    # the reader trailed lane 4's writer by more than a codeword
+    assert min(wait for wait in reader.waits(4) if wait is not None) > rm.CW_WORDS
+
+
+def test_offset_reads_zero_from_the_cycle_after_a_leave():
+    kinds = traffic_kinds(160)
+    early = lane_stream(4, kinds)
+    late = rm.flatten(lane_stream(5, kinds))
+    lost = 90 * rm.CW_WORDS
+    late[lost] = 0x0123_4567_89AB_CDEF
+    inputs = {4: phy_input(early, 0, 0),
+              5: [0] * (10 * rm.CW_WORDS + 3) + late[10 * rm.CW_WORDS:]}
+    framers = {lane: rm.frame(words) for lane, words in inputs.items()}
+    reader = rm.SetReader(framers).run(len(kinds) * rm.CW_WORDS)
+    reads = reader.offset_reads[5]
+    joins, leaves = reader.joins[5], reader.leaves[5]
+    assert len(joins) == 2 and len(leaves) == 1
+    assert joins[0] < leaves[0] < joins[1]
+
+    # zero before the first join, in force while running, zero after the leave
+    in_force = reads[joins[0] + 1]
+    assert in_force != 0
+    assert set(reads[:joins[0]]) == {0}
+    assert set(reads[joins[0] + 1:leaves[0]]) == {in_force}
+    assert reads[leaves[0] + 1] == 0
+    assert set(reads[leaves[0] + 1:joins[1]]) == {0}
+    assert reads[joins[1] + 1] == reader.lanes[5].offset & 7 != 0
+    assert reader.offset_reads[4][joins[0] + 1] == 0
+
+    # the offset measured again at the rejoin keeps the lanes aligned
+    for index, (mine, partner) in enumerate(zip(reader.codewords(5), reader.codewords(4))):
+        if not mine.zero_payload():
+            assert (mine.seq, mine.kind) == (partner.seq, partner.kind), index
