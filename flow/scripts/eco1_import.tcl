@@ -335,7 +335,10 @@ proc sweepable { inst } {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] eq "CLOCK" } {
+    if { $net eq "NULL" || [$net getSigType] in {POWER GROUND} } {
+      continue
+    }
+    if { [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]] > 0 } {
       return 0
     }
   }
@@ -382,6 +385,12 @@ while { [llength $queue] > 0 } {
     if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
       lappend outputs [$iterm getNet]
     }
+  }
+  # The tree step marks buffers that it found beside ports as dont_touch,
+  # and timing repair may have moved such a buffer into the cone since. A
+  # dead one is taken out all the same.
+  if { [$inst isDoNotTouch] } {
+    $inst setDoNotTouch 0
   }
   lappend removed [list [$inst getName] [[$inst getMaster] getName]]
   odb::dbInst_destroy $inst
