@@ -61,11 +61,15 @@ int      own_count     [2] = '{0, 0};
 
 // Skip drops and repeats of the set that feeds each port, counted once a
 // cycle over its forwarding lanes
-int      port_drops        [2] = '{0, 0};
-int      port_repeats      [2] = '{0, 0};
-bit      port_drop_now     [2] = '{1'b0, 1'b0};
-bit      port_repeat_now   [2] = '{1'b0, 1'b0};
-realtime port_first_repeat [2] = '{-1.0, -1.0};
+int      port_drops          [2] = '{0, 0};
+int      port_repeats        [2] = '{0, 0};
+bit      port_drop_now       [2] = '{1'b0, 1'b0};
+bit      port_repeat_now     [2] = '{1'b0, 1'b0};
+int      port_group_size     [2] = '{0, 0};
+int      port_group_k        [2] = '{0, 0};
+int      port_first_drop_k   [2] = '{-1, -1};
+int      port_first_repeat_k [2] = '{-1, -1};
+realtime port_first_repeat   [2] = '{-1.0, -1.0};
 
 // Measurement window
 bit      measuring     = 1'b0;
@@ -157,15 +161,30 @@ endfunction
 // ============================================================================
 // Header of each transmitted codeword
 // ============================================================================
-// A skip group is judged by the codeword that follows it on the same lane.
+// A skip group is judged by the codeword that follows it on the same lane,
+// against its size in the schedule, which may be a single skip codeword.
 // A lane that stops forwarding inside a group, because it is released or its
 // source leaves, has cut the group short but dropped nothing.
-task automatic count_group(input int j, input int group_count);
-  if (group_count == 1)
+task automatic count_group(input int j, input int group_count, input int group_size);
+  if (group_size > 0) begin
+    port_group_size[j / 4] = group_size;
+    port_group_k[j / 4]    = tx_group_k[j];
+  end
+  if (group_count == group_size - 1)
     port_drop_now[j / 4] = 1'b1;
-  if (group_count == 3)
+  if (group_count == group_size + 1)
     port_repeat_now[j / 4] = 1'b1;
 endtask
+
+// Skip codewords of the group that starts at codeword k of a schedule
+function automatic int group_size(input int direction, input int k);
+  int size;
+
+  size = 0;
+  while (k + size < CODEWORDS && schedule_type[direction][k + size] == TYPE_SKIP)
+    size++;
+  return size;
+endfunction
 
 task automatic take_header(input int j, input logic [63:0] word, input realtime launch);
   logic [1:0] kind;
@@ -173,6 +192,7 @@ task automatic take_header(input int j, input logic [63:0] word, input realtime 
   int         direction;
   int         expect_k;
   int         group_count;
+  int         size;
 
   kind            = word[41:40];
   sequence_number = word[39:32];
@@ -184,19 +204,21 @@ task automatic take_header(input int j, input logic [63:0] word, input realtime 
   // Synced: the next codeword of the source, with the skip rules
   if (tx_state[j] == TX_SYNCED) begin
     if (tx_group[j]) begin
+      size = group_size(direction, tx_group_k[j]);
       if (kind == TYPE_SKIP && sequence_number == schedule_seq[direction][tx_group_k[j]]) begin
         tx_group_count[j] += corrupt_now("skipcount", j) ? 3 : 1;
-        if (tx_group_count[j] > 3)
-          deviation(j, $sformatf("skip group at codeword %0d sent %0d times, more than one repeat",
-                                 tx_group_k[j], tx_group_count[j]));
+        if (tx_group_count[j] > size + 1)
+          deviation(j, $sformatf("skip group of %0d at codeword %0d sent %0d times, more than one repeat",
+                                 size, tx_group_k[j], tx_group_count[j]));
         else
           tx_payload[j] = PAYLOAD_ZERO;
         return;
       end
       tx_group[j] = 1'b0;
-      expect_k    = tx_group_k[j] + 2;
+      expect_k    = tx_group_k[j] + size;
       group_count = tx_group_count[j];
     end else begin
+      size        = 0;
       expect_k    = tx_k[j] + 1;
       group_count = 0;
     end
@@ -209,7 +231,7 @@ task automatic take_header(input int j, input logic [63:0] word, input realtime 
     if (schedule_type[direction][expect_k] == TYPE_SKIP) begin
       if (kind == TYPE_SKIP && sequence_number == schedule_seq[direction][expect_k]
           && !corrupt_now("dropgroup", j)) begin
-        count_group(j, group_count);
+        count_group(j, group_count, size);
         if (tx_since_skip[j] > SKIP_SPACING || corrupt_now("spacing", j))
           deviation(j, $sformatf("%0d codewords between skip groups, more than %0d",
                                  tx_since_skip[j], SKIP_SPACING));
@@ -226,7 +248,7 @@ task automatic take_header(input int j, input logic [63:0] word, input realtime 
                              expect_k, schedule_seq[direction][expect_k], kind_name(kind), sequence_number));
     end else if (kind == schedule_type[direction][expect_k]
                  && sequence_number == schedule_seq[direction][expect_k]) begin
-      count_group(j, group_count);
+      count_group(j, group_count, size);
       tx_k[j] = expect_k;
       tx_since_skip[j]++;
       tx_synced_count[j]++;
@@ -523,13 +545,19 @@ task automatic take_port(input int port, input realtime launch);
     port_drop_now[port] = 1'b0;
   if (port_drop_now[port]) begin
     port_drops[port]++;
-    $display("port %s: skip dropped at %0.1f ns", port == 0 ? "A" : "B", $realtime);
+    if (port_first_drop_k[port] < 0)
+      port_first_drop_k[port] = port_group_k[port];
+    $display("port %s: skip dropped at %0.1f ns, group of %0d at codeword %0d",
+             port == 0 ? "A" : "B", $realtime, port_group_size[port], port_group_k[port]);
   end
   if (port_repeat_now[port]) begin
     port_repeats[port]++;
-    if (port_first_repeat[port] < 0.0)
-      port_first_repeat[port] = $realtime;
-    $display("port %s: skip repeated at %0.1f ns", port == 0 ? "A" : "B", $realtime);
+    if (port_first_repeat[port] < 0.0) begin
+      port_first_repeat[port]   = $realtime;
+      port_first_repeat_k[port] = port_group_k[port];
+    end
+    $display("port %s: skip repeated at %0.1f ns, group of %0d at codeword %0d",
+             port == 0 ? "A" : "B", $realtime, port_group_size[port], port_group_k[port]);
   end
   if (in_reset || port_quiet[port])
     return;

@@ -253,6 +253,9 @@ endfunction
 // up to two words, so the first repeat comes after -1 to 5 words of drift and
 // the first drop after 15 to 21. Each later one follows 16 words on, and a
 // decision waits up to 1.5 words of drift for its skip group.
+localparam real DROP_DUE_WORDS   = 15.0 + 6.0 + 1.5;
+localparam real REPEAT_DUE_WORDS = -1.0 + 6.0 + 1.5;
+
 task automatic check_drift_count(input int port, input real drift, input int count, input string what);
   real first_low;
   real first_high;
@@ -260,7 +263,7 @@ task automatic check_drift_count(input int port, input real drift, input int cou
   int  most;
 
   first_low  = (what == "drops") ? 15.0 : -1.0;
-  first_high = first_low + 6.0 + 1.5;
+  first_high = (what == "drops") ? DROP_DUE_WORDS : REPEAT_DUE_WORDS;
   least = (drift > first_high) ? int'($floor((drift - first_high) / 16.0)) + 1 : 0;
   most  = (drift > first_low) ? int'($floor((drift - first_low) / 16.0)) + 1 : 0;
   $display("port %s: %0.2f words of drift, %0d %s, %0d to %0d expected",
@@ -764,6 +767,18 @@ task automatic run_ppm();
   configure(1'b1);
   wait_synced(TRANSMIT_ASYM, 4000.0, "set start");
   start = $realtime;
+
+  // Groups of two cut by a lost header, on lane 5 at its second skip and on
+  // lane 4, the reference, at its first
+  fork
+    begin
+      while (rx_word[5] / CW_WORDS < lone_until[UP])
+        @(posedge hclk);
+      cut_skip_group(5, 1);
+      wait_ns(3000.0);
+      cut_skip_group(4, 0);
+    end
+  join_none
   wait_ns(ppm_ns);
   check_drop_repeat();
   for (int port = 0; port < 2; port++) begin
@@ -782,8 +797,38 @@ task automatic run_ppm();
         fail_step($sformatf("port %s: run ended less than 200 codewords after the first repeat (at %0.1f ns)",
                            port == 0 ? "A" : "B", port_first_repeat[port]));
     end
+    check_single_skips(port, start);
   end
   check_lane_stats(8'hFF, TRANSMIT_ASYM);
+endtask
+
+// A single skip codeword is never dropped, because a drop needs the second
+// one of its group, but it may be repeated. So a drop that falls due among
+// single skips is made at the first group of two, and a repeat that falls
+// due among them is made at one of them.
+task automatic check_single_skips(input int port, input realtime start);
+  int      direction;
+  int      reference;
+  int      first_pair;
+  real     drift;
+  string   name;
+
+  name       = (port == 0) ? "A" : "B";
+  direction  = (port == 0) ? UP : DOWN;
+  reference  = (port == 0) ? 4 : 3;
+  first_pair = lone_until[direction];
+  while (first_pair < CODEWORDS && schedule_type[direction][first_pair] != TYPE_SKIP)
+    first_pair++;
+  drift = (rx_arrival[reference][first_pair] - start)
+          * (1.0 / clock_period[1 + reference] - 1.0 / clock_period[9 + port]);
+  $display("port %s: single skips up to codeword %0d, %0.2f words of drift there; first drop at codeword %0d, first repeat at codeword %0d",
+           name, first_pair, drift, port_first_drop_k[port], port_first_repeat_k[port]);
+  if (drift > DROP_DUE_WORDS && port_first_drop_k[port] != first_pair)
+    fail_step($sformatf("port %s: first drop at codeword %0d, expected at the first group of two (codeword %0d) after single skips to %0.2f words of drift",
+                       name, port_first_drop_k[port], first_pair, drift));
+  if (-drift > REPEAT_DUE_WORDS && (port_first_repeat_k[port] < 0 || port_first_repeat_k[port] >= first_pair))
+    fail_step($sformatf("port %s: first repeat at codeword %0d, expected at a single skip before codeword %0d after %0.2f words of drift",
+                       name, port_first_repeat_k[port], first_pair, -drift));
 endtask
 
 task automatic run_lockloss();
@@ -1650,7 +1695,10 @@ initial begin
     // Its 26 words of drift give exactly one drop, with a skip group at most
     // 16 codewords after the level passes the high mark. The up set gets the
     // reverse and repeats, one word of drift for every 104-codeword skip
-    // spacing, which gives exactly two repeats in the same time.
+    // spacing, which gives exactly two repeats in the same time. Each
+    // direction sends every group as a single skip codeword until its first
+    // decision is due, to codeword 2500 (about 23 words of drift) down and
+    // to codeword 1200 up.
     "ppm": begin
       rx_ppm[DOWN]    = 300.0;
       tx_ppm[1]       = -300.0;
@@ -1658,6 +1706,7 @@ initial begin
       tx_ppm[0]       = 300.0;
       skip_spacing_lo = '{6, 102};
       skip_spacing_hi = '{14, 102};
+      lone_until      = '{2500, 1200};
       ppm_ns          = 69500.0;
     end
     // Lane 6 starts its stream one word past a header, for the lock time

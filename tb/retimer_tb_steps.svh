@@ -272,3 +272,43 @@ task automatic manual_rejoin(input int lane);
     fail_step($sformatf("LANE_STAT_%0d %h: fewer than four bad codewords counted for the lock loss", lane, value));
   reg_write(ADDR_LANE_STAT + 8'(4 * lane), 32'h0);
 endtask
+
+// ============================================================================
+// Lost header inside a skip group
+// ============================================================================
+// The header word of one skip codeword of the next group of two is sent as
+// zero on one lane, as a bit error would leave it. The lane keeps lock,
+// leaves its set at that codeword and rejoins, and the other lanes forward
+// the group whole.
+task automatic cut_skip_group(input int lane, input int place);
+  logic [7:0]  partners;
+  logic [31:0] value;
+  int          direction;
+  int          k;
+
+  partners  = partners_of(lane);
+  direction = direction_of(lane);
+  reg_write(ADDR_LANE_STAT + 8'(4 * lane), 32'h0);
+  disturb_receiver(partners);
+
+  k = rx_word[lane] / CW_WORDS + 3;
+  while (k + 4 < CODEWORDS && !(schedule_type[direction][k] == TYPE_SKIP
+                                && schedule_type[direction][k - 1] != TYPE_SKIP
+                                && group_size(direction, k) == 2))
+    k++;
+  blank_first[lane] = k + place;
+  blank_count[lane] = 1;
+  while (rx_word[lane] < (k + 2) * CW_WORDS)
+    @(posedge hclk);
+  wait_dropped(partners);
+  settle(partners, 4000.0, $sformatf("lane %0d after the header of skip %0d of the group at codeword %0d was lost",
+                                     lane, place + 1, k));
+  blank_count[lane] = 0;
+
+  reg_read(ADDR_LANE_STAT + 8'(4 * lane), value);
+  if (value[16] !== 1'b1 || value[7:0] != 1 || value[15:8] == 0)
+    fail_step($sformatf("LANE_STAT_%0d %h after a lost skip header: lock, one bad codeword and alignment errors expected",
+                       lane, value));
+  reg_write(ADDR_LANE_STAT + 8'(4 * lane), 32'h0);
+  $display("lane %0d: header of skip %0d of the group at codeword %0d lost, lane rejoined", lane, place + 1, k);
+endtask

@@ -16,11 +16,13 @@ logic [1:0]  schedule_type [DIRECTIONS][CODEWORDS];
 logic [7:0]  schedule_seq  [DIRECTIONS][CODEWORDS];
 logic [63:0] payload_seed  = 64'h2545_F491_4F6C_DD1D;
 
-// Stream shape, set by each run before its streams start
+// Stream shape, set by each run before its streams start. Every skip group
+// that starts before codeword lone_until is sent as one skip codeword.
 int idle_codewords               = 0;
 int idle_percent                 = 0;
 int skip_spacing_lo [DIRECTIONS] = '{20, 20};
 int skip_spacing_hi [DIRECTIONS] = '{126, 126};
+int lone_until      [DIRECTIONS] = '{0, 0};
 
 // Codewords sent without their header word, per lane
 int blank_first [LANES];
@@ -39,7 +41,12 @@ task automatic build_schedule(input int direction);
   until_skip      = $urandom_range(skip_spacing_lo[direction], skip_spacing_hi[direction]);
   k               = 0;
   while (k < CODEWORDS) begin
-    if (until_skip == 0 && k + 1 < CODEWORDS) begin
+    if (until_skip == 0 && k < lone_until[direction]) begin
+      schedule_type[direction][k] = TYPE_SKIP;
+      schedule_seq[direction][k]  = sequence_number;
+      k++;
+      until_skip = $urandom_range(skip_spacing_lo[direction], skip_spacing_hi[direction]);
+    end else if (until_skip == 0 && k + 1 < CODEWORDS) begin
       schedule_type[direction][k]     = TYPE_SKIP;
       schedule_seq[direction][k]      = sequence_number;
       schedule_type[direction][k + 1] = TYPE_SKIP;
