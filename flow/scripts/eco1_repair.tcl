@@ -49,12 +49,17 @@ proc worst { side } {
   return $slack
 }
 
+# Sign-off times setup with 5% of on-chip variation, which this session
+# leaves out, and read a new flop's path 18 ps worse than the repair had left
+# it. Setup is therefore repaired to a margin of 25 ps.
+set ::env(SETUP_SLACK_MARGIN) 25
+
 set_dont_use $::env(DONT_USE_CELLS)
 set start [cell_masters]
 set moved {}
 set nets {}
 for { set round 1 } { $round <= 3 } { incr round } {
-  set setup [worst max]
+  set setup [expr { [worst max] - $::env(SETUP_SLACK_MARGIN) }]
   set hold [expr { [worst min] - $::env(HOLD_SLACK_MARGIN) }]
   set before [cell_masters]
   if { $round == 1 } {
