@@ -152,7 +152,8 @@ A decision is taken only at the first skip codeword of a group, read after a
 codeword that was not a skip, and only once the set's transmitters have
 returned their first credit. A repeat reads the skip codeword twice. A drop
 steps the pointer over the first skip codeword and needs the second one
-already written. No drop is made while a lane is joining. At most one
+already written, so a skip codeword that arrives alone is never dropped,
+though it can be repeated. No drop is made while a lane is joining. At most one
 codeword of a group is dropped or repeated, so a group of two leaves the
 retimer with one to three skip codewords. Each drop and repeat is counted in
 ``DROP_REPEAT``.

@@ -310,6 +310,17 @@ so the retimer's own output keeps the same rule. At 300 ppm on each side
 (600 ppm in all) the fill drifts by 1.2 words in 128 codewords (2,048 words),
 which one dropped or repeated skip codeword corrects many times over.
 
+A bit error on the link can break a group. A skip codeword that arrives
+alone on every lane of a set is never dropped, because a drop needs the
+second skip codeword of its group (section 6.4), so a drop that falls due
+at it is made at the next group of two. It may be repeated, and it then
+leaves the retimer as a group of two. When one lane loses the header of a
+skip codeword, that lane leaves its set at the lost codeword and rejoins
+(section 6.6), and its transmitting partner sends filler, which keeps the
+skip type. The other lanes forward the group whole, with a repeat if one is
+due, and no drop is made until the lane has rejoined. The ppm run of the
+testbench sends lone skip codewords and cuts two groups by a lost header.
+
 4.4 Idle codewords
 ------------------
 
