@@ -173,11 +173,12 @@ reason = "the core reset of the buffer half that feeds a port, registered in cor
 # exceptions are the gates of the old cones that the patch leaves without a
 # load (194 cells, hold and repair buffers among them), which are removed, and
 # the patch's new flops, which hang on the leaves of the regional gates of
-# the set readers.
+# the set readers, and two released cells that the setup repair resized.
 [frozen]
 start  = "build/flow/retimer/final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_ebuf_read_*.fresh_slot*", "u_ebuf_read_*.fresh_valid*", "u_ebuf_read_*.join_debt*", "u_ebuf_read_*.return_lane_q*", "u_ebuf_read_*.return_q*",
+except = ["_12991_", "rebuffer2749",
+           "u_ebuf_read_*.fresh_slot*", "u_ebuf_read_*.fresh_valid*", "u_ebuf_read_*.join_debt*", "u_ebuf_read_*.return_lane_q*", "u_ebuf_read_*.return_q*",
            "_13073_", "_13222_", "_13257_", "_13316_", "_13348_", "_13533_", "_13564_", "_13636_",
            "_14231_", "_14232_", "_14233_", "_14234_", "_14235_", "_14236_", "_14237_", "_14238_",
            "_14239_", "_14240_", "_14243_", "_14246_", "_14248_", "_14249_", "_14250_", "_18768_",
@@ -203,7 +204,7 @@ except = ["u_ebuf_read_*.fresh_slot*", "u_ebuf_read_*.fresh_valid*", "u_ebuf_rea
            "_20758_", "_20759_", "_20760_", "_20761_", "_20762_", "_20763_", "_20765_", "_20766_",
            "_20767_", "_20768_", "_20769_", "_20770_", "rebuffer2638", "rebuffer2922", "rebuffer2931", "rebuffer2935",
            "rebuffer3475", "rebuffer3476"]
-reason = "the new flops fresh_slot, fresh_valid, join_debt, return_lane_q and return_q of both set readers join the clock tree at the leaves of their regional gate; the listed cells are the gates and buffers of the old cones that the patched cones leave without a load, and are removed"
+reason = "_12991_ and rebuffer2749 are released cells that the setup repair resized, which the legalizer moved by at most 1.1 um; the new flops fresh_slot, fresh_valid, join_debt, return_lane_q and return_q of both set readers join the clock tree at the leaves of their regional gate; the listed cells are the gates and buffers of the old cones that the patched cones leave without a load, and are removed"
 
 # ----------------------------------------------------------------------------
 # Size of the change
