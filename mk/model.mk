@@ -2,7 +2,7 @@
 # model.mk  Murphi models of the buffer and the reversal protocol
 # ----------------------------------------------------------------------------
 MODEL_DIR     := $(BUILD)/bufseq/murphi
-MODEL_THREADS ?= 2
+MODEL_THREADS ?= 4
 MODEL_TIMEOUT ?= 300
 RUMUR         ?= rumur
 MODEL_CC      ?= gcc
@@ -55,3 +55,5 @@ $(eval $(call model_fault,pointers,JOIN_ANY_FILL,write over an unread word))
 $(eval $(call model_fault,pointers,MATCH_ON_SKIP,misaligned))
 $(eval $(call model_fault,pointers,FILL_ONLY_MARKS,repeat without a clock offset))
 $(eval $(call model_fault,pointers,WRITE_ON_LOSS,misaligned))
+$(eval $(call model_fault,pointers,RETURN_AT_CODEWORD,repeat without a clock offset))
+$(eval $(call model_fault,pointers,MANUAL_FILL_ONLY,slot written before the lane left))

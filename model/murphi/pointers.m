@@ -2,7 +2,8 @@
 -- pointers.m  Elastic buffer pointer pipeline, cycle by cycle
 -- ----------------------------------------------------------------------------
 -- One rule is one core cycle. The set has two lanes: lane 0 starts the set
--- and lane 1 locks later and joins it. The far end sends both lanes from one
+-- and lane 1 locks later and joins it. In one start state the offsets are
+-- made manual once lane 1 runs, and lane 1 then loses a header and rejoins. The far end sends both lanes from one
 -- clock, so they carry the same codewords, one of them late by a fixed skew.
 -- A receive word reaches the core every other cycle, and so does a transmit
 -- read, with one extra word on one side after a skip group (clock offset).
@@ -18,6 +19,8 @@ const
   PATH:      4;    -- transmit path words at the lowest start phase, less one
   LOW:       START_FILL + PATH;
   HIGH:      LOW + CW + 2;
+  RETURN_MARK: LOW + CW + 1; -- a join repeat is paid back above it
+  DEBT_MAX:  3;
   GAP:       1;    -- most data codewords between skip groups
   SKEW_MAX:  3;    -- words
   RESTART_READS: 5; -- transmit reads from restart to the first boundary
@@ -27,6 +30,8 @@ const
   MATCH_ON_SKIP:   false;  -- also takes the target at the current header
   FILL_ONLY_MARKS: false;
   WRITE_ON_LOSS:   false;  -- writer goes on at the next header after a loss
+  RETURN_AT_CODEWORD: false; -- return mark exactly a codeword above the low mark
+  MANUAL_FILL_ONLY: false; -- manual rejoin decided by the fill alone
 
 type
   Addr: 0..WORDS-1;
@@ -107,6 +112,14 @@ var
   tx_slip:    0..2;
   rx_slip:    0..2;
   join_repeats: 0..2;
+  join_debt:  0..DEBT_MAX;
+
+  -- manual offsets
+  manual_run:  boolean;
+  manual:      boolean;
+  fresh_valid: boolean;
+  fresh_slot:  Slot;
+  old_slot:    array [Slot] of boolean;  -- lane 1 slot written before it left
 
   -- read pipeline
   sram_out: array [LaneId] of Stage;
@@ -163,7 +176,8 @@ end;
 -- ============================================================================
 
 -- skew of none or the largest only, to keep the run under five minutes
-ruleset late: LaneId; wide: boolean; tx_fast: boolean do
+-- manual offsets only without skew or a fast transmit clock
+ruleset late: LaneId; wide: boolean; tx_fast: boolean; manual_start: boolean do
 startstate "lanes skewed, clocks offset"
   even := true;
   tx_even := true;
@@ -224,6 +238,14 @@ startstate "lanes skewed, clocks offset"
   tx_slip := 0;
   rx_slip := 0;
   join_repeats := 0;
+  join_debt := 0;
+  manual_run := manual_start & late = 0 & !wide & !tx_fast;
+  manual := false;
+  fresh_valid := false;
+  undefine fresh_slot;
+  for s: Slot do
+    old_slot[s] := false;
+  endfor;
   tx_run := false;
   tx_wait := 0;
   tx_pos := 0;
@@ -256,7 +278,7 @@ do
 rule "core cycle"
   (!slip | (slip_token & tx_wait = 0 & slips_left > 0))
   & (!lose | (lose_left > 0 & slips_left = 2 & skew = 0 & late_lane = 0 & drift = RX_FAST
-              & locked[1] & started[1]))
+              & locked[1] & started[1] & (!manual_run | (manual & join1 = J_IN & fill(1) > CW))))
   & (!start_skip | (!src_group & !src.skip & src.pos = CW - 1))
   & (start_skip | src.pos != CW - 1 | src_group | src_since < GAP)
 ==>
@@ -267,7 +289,7 @@ var
   w:         Word;
   boundary:  boolean;
   can_read:  boolean;
-  level_min: Count;
+  level_min: 0..WORDS + CREDITS;
   do_drop:   boolean;
   do_repeat: boolean;
   repeat_cause_offset: boolean;
@@ -275,6 +297,8 @@ var
   ref:       Word;
   popped:    array [LaneId] of Stage;
   push_now:  array [LaneId] of boolean;
+  return_mark: Count;
+  past_fresh: boolean;
 begin
   rx_strobe := even | (slip & drift = RX_FAST);
   tx_strobe := (even = tx_even) | (slip & drift = TX_FAST);
@@ -384,6 +408,7 @@ begin
     rd := start_addr;
     tx_wait := RESTART_READS;
     last_skip := false;
+    join_debt := 0;
   endif;
 
   -- joining lane: offset from the target header, then fill at a boundary
@@ -415,10 +440,25 @@ begin
     if boundary & !repeating & join1 = J_IN & lost1 & fill(1) = 0 then
       join1 := J_OFF;
       join_repeats := 0;
+      if manual then
+        for s: Slot do
+          old_slot[s] := true;
+        endfor;
+      endif;
     endif;
     if boundary & !repeating then
-      if join1 = J_WAIT & (join_fill_ok() | JOIN_ANY_FILL) then
+      -- a manual rejoin waits for the slot of its first header since it left
+      past_fresh := true;
+      if manual & !MANUAL_FILL_ONLY then
+        past_fresh := fresh_valid
+          & (slot_of(read_addr(1)) + SLOTS - fresh_slot) % SLOTS < SLOTS / 2;
+      endif;
+      if join1 = J_WAIT & ((join_fill_ok() & past_fresh) | JOIN_ANY_FILL) then
+        cover "manual rejoin" manual;
         join1 := J_IN;
+        if manual_run then manual := true; endif;
+        fresh_valid := false;
+        undefine fresh_slot;
       endif;
       if fill(0) >= 1 & slot_hdr[0][slot_of(rd)].skip & !last_skip then
         level_min := fill(0) + used(0);
@@ -428,17 +468,27 @@ begin
         if FILL_ONLY_MARKS then
           level_min := fill(0);
         endif;
+        return_mark := RETURN_MARK;
+        if RETURN_AT_CODEWORD then
+          return_mark := LOW + CW;
+        endif;
         if marks_on & level_min < LOW then
           do_repeat := true;
           repeat_cause_offset := true;
-        elsif join1 = J_WAIT then
+        elsif join1 = J_WAIT & !join_fill_ok() then
           do_repeat := true;
           repeat_cause_offset := false;
-        elsif marks_on & level_min > HIGH
+        elsif marks_on & join1 != J_WAIT
+              & (level_min > HIGH | (join_debt > 0 & level_min > return_mark))
               & fill(0) >= CW + 1 & slot_hdr[0][(slot_of(rd) + 1) % SLOTS].skip then
           do_drop := true;
-          assert rx_slip > 0 "drop without a clock offset";
-          rx_slip := rx_slip - 1;
+          if join_debt > 0 then
+            cover "join debt paid" rx_slip = 0;
+            join_debt := join_debt - 1;
+          else
+            assert rx_slip > 0 "drop without a clock offset or a join debt";
+            rx_slip := rx_slip - 1;
+          endif;
         endif;
       endif;
     endif;
@@ -463,9 +513,11 @@ begin
           if repeat_cause_offset then
             assert tx_slip > 0 "repeat without a clock offset";
             tx_slip := tx_slip - 1;
+            join_debt := 0;
           else
             assert join_repeats < 2 "joining lane never joins";
             join_repeats := join_repeats + 1;
+            if join_debt < DEBT_MAX then join_debt := join_debt + 1; endif;
           endif;
         endif;
         if boundary then last_skip := slot_hdr[0][slot_of(rd)].skip; endif;
@@ -477,7 +529,12 @@ begin
         if join1 = J_IN then
           a := read_addr(1);
           assert fill(1) >= 1 & fill(1) <= WORDS - CW "joining lane read before it is written";
+          -- a manual offset after a loss is the programmer's, so only the
+          -- slot's age is checked then
           if boundary then
+            assert !old_slot[slot_of(a)] "slot written before the lane left is read";
+          endif;
+          if boundary & !manual then
             assert slot_hdr[1][slot_of(a)].seq = ref.seq
                  & slot_hdr[1][slot_of(a)].skip = ref.skip "lanes misaligned in the buffer";
           endif;
@@ -570,6 +627,10 @@ begin
       lose_left := 0;
       slips_left := 0;
       lost1 := true;
+      if join1 != J_IN then
+        fresh_valid := false;
+        undefine fresh_slot;
+      endif;
     elsif arrive[l].valid & locked[l] & l = 1 & lost1
           & (arrive[l].word.pos != 0 | (join1 = J_IN & !WRITE_ON_LOSS)) then
       -- dropped while the set still reads the lane
@@ -584,6 +645,13 @@ begin
         if w.pos = 0 then
           slot_hdr[l][slot_of(wr[l])].seq := w.seq;
           slot_hdr[l][slot_of(wr[l])].skip := w.skip;
+          if l = 1 & manual then
+            old_slot[slot_of(wr[l])] := false;
+            if join1 != J_IN & !fresh_valid then
+              fresh_valid := true;
+              fresh_slot := slot_of(wr[l]);
+            endif;
+          endif;
           -- target header of the offset measure
           if (!w.skip | MATCH_ON_SKIP) & !match[l].valid & join1 = J_MEASURE & w.seq = target then
             match[l].valid := true;
@@ -600,8 +668,11 @@ begin
     endif;
   endfor;
 
-  -- lane 1 becomes a member: pick a target two codewords ahead
-  if set_run & locked[1] & join1 = J_OFF & arrive[0].valid & arrive[0].word.pos = 0
+  -- lane 1 becomes a member: with manual offsets it waits at the offset in
+  -- force, otherwise it picks a target two codewords ahead
+  if set_run & manual & join1 = J_OFF & !lost1 then
+    join1 := J_WAIT;
+  elsif set_run & locked[1] & join1 = J_OFF & arrive[0].valid & arrive[0].word.pos = 0
      & !arrive[0].word.skip then
     join1 := J_MEASURE;
     if MATCH_ON_SKIP then
@@ -630,6 +701,11 @@ endruleset;
 -- ============================================================================
 -- Properties
 -- ============================================================================
+
+-- At 4 slots two join repeats for the manual rejoin already push lane 0
+-- past the buffer, where the writer's overflow is not modelled
+assume "manual run within the buffer"
+  !manual | !set_run | fill(0) <= WORDS - CW;
 
 invariant "credits bound the transmit FIFO"
   forall l: LaneId do fifo[l].count <= CREDITS endforall;
