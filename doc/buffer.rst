@@ -412,6 +412,27 @@ measured, waits or runs. Its writer then drops words as section 6.1 gives,
 and the model checks that the lane leaves and rejoins without a misaligned
 read.
 
+Each join repeat leaves a codeword of debt, and the model checks that a
+drop made for the debt keeps every property above. A cover point requires
+that a debt is paid with no clock offset in the run. In one start state the
+offsets become manual once lane 1 runs, and lane 1 then loses a header while
+the reader trails its writer by more than a codeword. The lane leaves,
+waits at the offset in force and rejoins at or past the slot of its first
+header written after the leave, taken with the half-range slot compare of
+section 6.6. The model checks that no slot written before the leave is read
+after the rejoin, and a second cover point requires that the rejoin occurs.
+The sequence numbers of lane 1 are not compared with lane 0 after a manual
+rejoin, because the programmed offset no longer matches once the writer has
+dropped codewords.
+
+With the return mark exactly a codeword above the low mark (the planted
+fault ``RETURN_AT_CODEWORD``), a lane that joins three words behind is
+dropped from a level read at the top of its jitter. At the next skip group
+its level reads below the low mark, and the skip is repeated with no clock
+offset. The model therefore places the return mark one word higher, at the
+start fill plus 9 words, so its return mark is one word above the rule of
+section 6.4.
+
 The pointer model was cut down to run within five minutes. It leaves out the
 following.
 
@@ -419,6 +440,11 @@ following.
 * A lost header together with lane skew or a clock offset word. A run with
   a loss has neither, and the writer reports the loss at the lost header
   rather than at the second dropped word.
+* Manual offsets other than after lane 1's first join, with skew or a fast
+  transmit clock, or with a loss at a fill of a codeword or less. States
+  of the manual run in which lane 0's fill passes 12 words are discarded,
+  because at 4 slots two join repeats already fill the buffer, and the
+  writer's overflow is not modelled.
 * Receive jitter on lane 0. Lane 1's receive FIFO may add a cycle.
 * More than two clock offset words in a run, and runs with more than one
   data codeword between skip groups.
@@ -428,21 +454,24 @@ following.
   run, so every start in the model is a start of one lane and every second
   lane joins.
 * The core to word rate of 17 to 10, modelled as 2 to 1, misplaced headers,
-  overflow, manual offsets, a lane that leaves, and the crossbar hold.
+  overflow, a lane that leaves other than on a lost header, the
+  ``OFFSET_i`` read-back, and the crossbar hold.
 
-The results are given below.
+The results of ``make model`` with four verifier threads are given below.
 
-===================== ============= ========= =============================================
-Run                   States        Time      Result
-===================== ============= ========= =============================================
-reversal              57,576        1 s       no error
-pointers              14,331,436    237 s     no error
-fault PLANTED         57,576        1 s       "transition ends" violated
-fault JOIN_ANY_FILL   1,769,631     27 s      write over an unread word
-fault MATCH_ON_SKIP   69,296        1 s       lanes misaligned in the buffer
-fault FILL_ONLY_MARKS 2,070         0 s       repeat without a clock offset
-fault WRITE_ON_LOSS   3,705,435     58 s      lanes misaligned in the buffer
-===================== ============= ========= =============================================
+======================== ============= ========= =============================================
+Run                      States        Time      Result
+======================== ============= ========= =============================================
+reversal                 57,576        1 s       no error
+pointers                 18,494,070    170 s     no error, both cover points reached
+fault PLANTED            57,576        1 s       "transition ends" violated
+fault JOIN_ANY_FILL      1,546,913     13 s      write over an unread word
+fault MATCH_ON_SKIP      62,270        0 s       lanes misaligned in the buffer
+fault FILL_ONLY_MARKS    1,452         0 s       repeat without a clock offset
+fault WRITE_ON_LOSS      6,450,677     56 s      lanes misaligned in the buffer
+fault RETURN_AT_CODEWORD 4,947,896     44 s      repeat without a clock offset
+fault MANUAL_FILL_ONLY   5,342,107     46 s      slot written before the lane left is read
+======================== ============= ========= =============================================
 
 The models led to the decisions below, each now part of sections 6.1 to 6.8.
 
