@@ -136,7 +136,7 @@ given below.
 Mark        Value (words of level)             Action at the first skip of a group
 =========== ================================== =====================================
 Low         ``START_FILL`` + 8                 repeat if any running lane is below
-Return      ``START_FILL`` + 8 + 16            drop if a join repeat is unpaid and
+Return      ``START_FILL`` + 8 + 17            drop if a join repeat is unpaid and
                                                every running lane is above
 High        ``START_FILL`` + 8 + 20            drop if every running lane is above
 =========== ================================== =====================================
@@ -165,14 +165,16 @@ up to three. While a debt is unpaid, the first skip of a group is dropped
 once every running lane's level lies above the return mark, under the other
 conditions of a drop, and each drop pays one codeword. A repeat for the low
 mark clears the debt, because a clock offset has then used the codeword, and
-a set start clears it too. A lane that joins one word behind the set thus
-leaves every level about 18 words above the low mark, and the next skip group
-after the join brings it back to one to three words above. A lane that joins
-two or more words behind keeps the extra codeword while its own level lies
-at or below the return mark, because a drop would then leave it below the
-low mark. The return mark is a codeword above the low mark, so a debt drop
-never leaves a level below the low mark. Release 1.1 has no return mark and
-keeps a join repeat's codeword until the set restarts (design review, DR-41).
+a set start clears it too. The return mark lies a codeword and one word above
+the low mark. The level moves by up to two words, so a level read above the
+return mark never reads less than a codeword above the low mark, and a debt
+drop never leaves a level below the low mark. A lane that joins one word behind the set leaves the levels 16 to 18
+words above the low mark, and the first group after the join at which every
+level reads more than 17 words above it brings them back to one to three
+words above. A lane that joins two or more words behind keeps the extra
+codeword, because a drop would then leave it below the low mark. Release 1.1
+has no return mark and keeps a join repeat's codeword until the set restarts
+(design review, DR-41).
 
 The read pointer stops for one cycle at every codeword boundary, so the skip
 and fill flags that decide the boundary are taken from the new slot. The
@@ -429,9 +431,8 @@ With the return mark exactly a codeword above the low mark (the planted
 fault ``RETURN_AT_CODEWORD``), a lane that joins three words behind is
 dropped from a level read at the top of its jitter. At the next skip group
 its level reads below the low mark, and the skip is repeated with no clock
-offset. The model therefore places the return mark one word higher, at the
-start fill plus 9 words, so its return mark is one word above the rule of
-section 6.4.
+offset. The return mark of section 6.4 therefore lies one word higher, at
+the start fill plus 9 words in the model.
 
 The pointer model was cut down to run within five minutes. It leaves out the
 following.

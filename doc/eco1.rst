@@ -35,7 +35,7 @@ Fault  Section                      Rule from release 1.2                       
 DR-41  Specification, 6.4           A join repeat leaves a codeword of debt,     ``join_debt[1:0]``,
                                     dropped at the first group in which every    ``return_lane_q[3:0]``,
                                     running lane lies above the return mark      ``return_q``
-                                    (``START_FILL`` + 8 + 16)
+                                    (``START_FILL`` + 8 + 17)
 DR-42  Specification, 6.6;          With ``CTRL.OFFSET_MANUAL`` set, a lane      ``fresh_valid[3:0]``,
        interface, 4.1               joins only once it reads at or past the      ``fresh_slot[4][3:0]``
                                     slot of its first header written since it

@@ -631,7 +631,7 @@ def forward(prediction, tx_lane, drops=(), repeats=(), leading=None):
 # pause at a boundary, and the flags that the reader registers are taken in
 # the tick in which they are used.
 PATH_WORDS = 8
-RETURN_WORDS = 16
+RETURN_WORDS = 17
 HIGH_WORDS = 20
 DEBT_MAX = 3
 FILL_LIMIT = 111
