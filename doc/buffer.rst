@@ -72,9 +72,15 @@ after it), and every lane records the slot in which it writes a data or idle
 header with the target number. The offset of lane k is the difference between
 its slot and the reference lane's slot, plus the reference lane's offset. The
 measure gives up when the reference lane reaches the target plus four, and
-starts again. With ``CTRL.OFFSET_MANUAL`` set, lane k takes
-``OFFSET_k - OFFSET_r``, where r is the set's first lane, and no measure is
-made. ``OFFSET_i[10:8]`` reads back the offset in force.
+starts again. With ``CTRL.OFFSET_MANUAL`` set, each lane that starts the set
+takes ``OFFSET_k - OFFSET_r``, where r is the set's first lane. The target
+header of lane r is still measured, because it places the read pointer at
+the start, and a lane that joins a running set is measured in both modes,
+because a lost header or lock moves the lane's later slots away from the
+programmed offset. ``OFFSET_i[10:8]`` reads back the offset in force. In
+release 1.1 no measure is made with ``CTRL.OFFSET_MANUAL`` set, so no set
+starts in that mode and a lane rejoins at its programmed offset (design
+review, DR-42 and DR-44).
 
 Lanes of one set may be skewed by up to three codewords (76.8 ns). The
 target is four numbers ahead, so within that skew every lane writes the
@@ -136,8 +142,8 @@ given below.
 Mark        Value (words of level)             Action at the first skip of a group
 =========== ================================== =====================================
 Low         ``START_FILL`` + 8                 repeat if any running lane is below
-Return      ``START_FILL`` + 8 + 17            drop if a join repeat is unpaid and
-                                               every running lane is above
+Return      ``START_FILL`` + 8 + 16            drop if a join repeat is unpaid and
+                                               no running lane is below
 High        ``START_FILL`` + 8 + 20            drop if every running lane is above
 =========== ================================== =====================================
 
@@ -162,19 +168,19 @@ A repeat made for a waiting lane that is behind (section 6.6) adds a
 codeword to the level of every running lane, and no clock offset takes it
 back. The set therefore counts each such join repeat as a codeword of debt,
 up to three. While a debt is unpaid, the first skip of a group is dropped
-once every running lane's level lies above the return mark, under the other
+once no running lane's level lies below the return mark, under the other
 conditions of a drop, and each drop pays one codeword. A repeat for the low
 mark clears the debt, because a clock offset has then used the codeword, and
-a set start clears it too. The return mark lies a codeword and one word above
-the low mark. The level moves by up to two words, so a level read above the
-return mark never reads less than a codeword above the low mark, and a debt
-drop never leaves a level below the low mark. A lane that joins one word behind the set leaves the levels 16 to 18
-words above the low mark, and the first group after the join at which every
-level reads more than 17 words above it brings them back to one to three
-words above. A lane that joins two or more words behind keeps the extra
-codeword, because a drop would then leave it below the low mark. Release 1.1
-has no return mark and keeps a join repeat's codeword until the set restarts
-(design review, DR-41).
+a set start clears it too. The return mark lies a codeword above the low
+mark, so a debt drop leaves no level below the low mark as it was read at
+the decision. A lane that joins one or two words behind the set leaves its
+own level 16 to 17 words above the low mark, and the first group after the
+join brings the levels back to the low mark or up to three words above it.
+Because the level moves by up to two words, a lane that sits at the low mark
+after a debt drop can later read below it. That group is then repeated and
+the debt is cleared, so the lane keeps the codeword, and no data codeword is
+dropped or repeated. Release 1.1 has no return mark and keeps a join
+repeat's codeword until the set restarts (design review, DR-41).
 
 The read pointer stops for one cycle at every codeword boundary, so the skip
 and fill flags that decide the boundary are taken from the new slot. The
@@ -291,21 +297,18 @@ not running and its receivers are in TRAIN.
 A member that is not running is measured as in section 6.2, and then waits.
 It joins at the first codeword boundary at which its fill lies between
 ``START_FILL`` + 1 and 111 words and its read address has reached the slot
-of its matched header. With ``CTRL.OFFSET_MANUAL`` set, no header is
-matched, and the slot of the first header that the lane writes after it
-left the set takes the matched slot's place. While the lane is not a member,
-that slot follows the latest header written, and a header lost while the
-lane waits clears it until the next header. While it waits, every skip
-group that reaches the read pointer with the lane's fill out of that range
-is repeated, which adds 16 words to the waiting lane's fill, until the lane
-holds enough. A lane that holds enough but reads before its matched slot
-causes no repeat. A lane that arrives later than the running lanes is
-therefore never read before it is written, and a rejoining lane never reads
-a slot written before it left, whatever the reader's lag. Its transmitting
-partner sends filler codewords until the join. In release 1.1 the fill
-alone decides a manual join, so a lane that the reader trails by more than a
-codeword could rejoin one slot early and forward a codeword received before
-its loss (design review, DR-42).
+of its matched header, with ``CTRL.OFFSET_MANUAL`` set or not. While it
+waits, every skip group that reaches the read pointer with the lane's fill
+out of that range is repeated, which adds 16 words to the waiting lane's
+fill, until the lane holds enough. A lane that holds enough but reads before
+its matched slot causes no repeat. A lane that arrives later than the running
+lanes is therefore never read before it is written, and a rejoining lane
+never reads a slot written before it left, whatever the reader's lag. Its
+transmitting partner sends filler codewords until the join. In release 1.1 a
+lane joins at its programmed offset with ``CTRL.OFFSET_MANUAL`` set, and the
+fill alone decides, so a lane that the reader trails by more than a codeword
+could rejoin one slot early and forward a codeword received before its loss
+(design review, DR-42).
 
 A running lane leaves at once when it stops being a member (lock lost, a
 receive reset seen as lock loss, or the lane disabled). The rest of its

@@ -9,6 +9,8 @@ from the first review of the plan and DR-12 to DR-17 from the second. Rows
 DR-18 to DR-22 were found while the specification was written, and DR-23 in
 simulation of the RTL. Rows from DR-24 on record the changes to the
 architecture made since, each worked through a concrete case in the same way.
+Rows DR-44 to DR-50 come from the review of functional ECO 1 against the
+specification, with the concrete cases named in each row.
 A fix column that starts with "Open" names a case that no change has closed
 yet. The covering run is named for each row, and whether it passes is shown
 only by the run itself. Section numbers refer to the Laramie-RTM
@@ -460,12 +462,13 @@ specification unless the interface specification is named.
        set restarts. The 30 ns bound is stated at minimum fill and holds
        again after a restart.
      - low
-     - Open. The workload run starts the up set with all three lanes, as
-       the bound's conditions require. Lowering the high mark after a join
-       repeat would bring the level back, but the fill rules of section 6.4
-       are not changed after the freeze.
-     - workload run (all lanes at the start); a late-join latency figure is
-       not measured
+     - Fixed in functional ECO 1 (release 1.2). A join repeat leaves a
+       codeword of debt, which a drop pays back at the first group at which
+       no running lane lies below the return mark, a codeword above the low
+       mark (section 6.4). Release 1.1 keeps the fault.
+     - join_late run of the ECO bench (latency after a late join once the
+       level has settled, and the time it takes); model test of a join one
+       word late at the widest skip spacing; pointer model
    * - DR-42
      - With ``CTRL.OFFSET_MANUAL`` set, a lane that rejoins while the reader
        trails it by more than a codeword (lane 4 with the lockloss run's
@@ -475,15 +478,104 @@ specification unless the interface specification is named.
        decide a manual join, while the interface specification (section 4.1)
        asks that the words forwarded are exactly those received.
      - medium
-     - Open. Found while a test for the manual join step was written. The
-       join_late run covers a manual rejoin without skew, where the set
-       forwards the right codewords.
-     - no run covers the skewed case
+     - Fixed in functional ECO 1 (release 1.2). A lane that joins a running
+       set is measured with ``CTRL.OFFSET_MANUAL`` set too, and joins only
+       once it reads at or past its matched header (sections 6.2 and 6.6).
+       Release 1.1 keeps the fault.
+     - lockloss run of the ECO bench (manual offsets, lane 5 24 words behind
+       lane 4, every word of every lane of the set compared after the
+       rejoin); model test of the manual rejoin; pointer model
    * - DR-43
      - The interface specification (section 5.5) says that
        ``OFFSET_i[10:8]`` reads zero while lane i is not in a running set.
        The reader returns the offset register itself, which keeps its last
        value after the lane leaves the set.
      - low
-     - Open, found by reading the RTL and not tested.
+     - Fixed in functional ECO 1 (release 1.2). The read-back is zero unless
+       the set runs and reads the lane. Release 1.1 keeps the fault.
+     - join_late run of the ECO bench (``OFFSET_i`` read after the lane
+       leaves its set and after it rejoins); model test of the read-back
+   * - DR-44
+     - With ``CTRL.OFFSET_MANUAL`` set, no set can start, because the start
+       waits for the reference lane's match and no measure is made in that
+       mode. In a review run, port A's transmit reset stopped the up set, and
+       3 us later it had not started again, against the 307 ns of section
+       6.5. The bench set the bit only while a set ran, so no run saw it.
+     - high
+     - Fixed in functional ECO 1 (release 1.2). The reference lane's target
+       header is measured in both modes (section 6.2). Release 1.1 keeps the
+       fault, so manual offsets must not be used with it.
+     - tx_reset run of the ECO bench with ``CTRL.OFFSET_MANUAL`` set
+   * - DR-45
+     - With ``CTRL.OFFSET_MANUAL`` set, a lane that lost a header rejoined at
+       its programmed offset, which no longer fits its slots, because every
+       lost header moves the lane's later slots by the codewords dropped. In
+       a review run with the lockloss streams (lane 5 24 words behind lane
+       4), lane 4 lost a header and rejoined two codewords off (it sent
+       sequence 114 while its partners sent 112). Lane 5 rejoined one off
+       after its own loss.
+     - high
+     - Fixed in functional ECO 1 together with DR-42: a joining lane is
+       measured in both modes. A first draft of the ECO kept the programmed
+       offset and waited for the lane's first header written since it left,
+       which kept old codewords out but not the misalignment.
+     - lockloss run of the ECO bench (as DR-42, every word compared)
+   * - DR-46
+     - With the first draft of the ECO, a lane that joined one word behind
+       its set sat at 27 or 28 words of level after the join repeat, and the
+       debt drop needed more than 27. At 2 of 13 seeds in a review run the
+       phase held the lane at 27 and the drop never came (latency 48 ns for
+       23 us), and at another it came at the seventh group. A lane two words
+       behind held 27 at every group.
+     - medium
+     - Fixed in the ECO's rule. The drop is made once no running lane lies
+       below the return mark, a codeword above the low mark, so a lane one or
+       two words late returns at the next group (section 6.4). A return mark
+       one word higher, which the pointer model asked for, would have kept
+       the codeword at most phases. A lane that sits at the low mark after
+       the drop can read below it later, and that group is then repeated
+       with no data codeword touched (section 6.4).
+     - join_late run of the ECO bench at several seeds; model test; pointer
+       model (the repeat after a debt drop is allowed there)
+   * - DR-47
+     - With the first draft of the ECO, a lane that lost lock or took a
+       receive reset while it waited to rejoin kept the slot of its first
+       header written after the leave, so slots written before the reset
+       stayed joinable. Shown with a probe: the slot stayed at 2 while the
+       first header after relock went to slot 6. A manual-offset rejoin after
+       a lock loss also met an arbitrary fill, and the set repeated up to ten
+       groups for it, so the running lanes 5 and 6 overflowed and lost data
+       codewords.
+     - high
+     - Fixed in the ECO by the measured join of DR-45, which needs no such
+       slot and always gives a fill in range.
+     - lockloss run of the ECO bench
+   * - DR-48
+     - With ``CTRL.ENABLE`` at 0, a lane out of its set still waits, and no
+       drop is made while a lane waits, so no high-mark drop comes. With the
+       receive clock 600 ppm fast the level would reach the writer's limit
+       in about 240 us and the lane would overflow. Found by reading.
+     - low
+     - Open, in release 1.1 and 1.2. Software keeps ``CTRL.ENABLE`` at 1
+       while sets run (integration notes).
      - none
+   * - DR-49
+     - The ECO's first draft showed the offset for one core cycle after a
+       transmit reset stopped the set, because the lane's running flag
+       clears one cycle after the set.
+     - low
+     - Fixed in the ECO: the read-back also needs the set running.
+     - tx_reset and join_late runs of the ECO bench (``OFFSET_i`` reads)
+   * - DR-50
+     - A read of ``OFFSET_i`` cannot be aimed at one core cycle from the AHB
+       port, because the register bridge samples it a synchronizer later,
+       and the first interface text named no cycle that a test could use.
+       The slot compare of a waiting lane is four bits wide, so a lane held
+       out by ``CTRL.ENABLE`` at 0 for eight or more codewords past its
+       matched slot joins up to eight codewords late.
+     - low
+     - The interface specification (section 5.5) now gives the window in
+       which a read may return either value. The slot compare is open, in
+       release 1.1 and 1.2.
+     - join_late run of the ECO bench (reads outside the window); none for
+       the slot compare

@@ -27,36 +27,41 @@ specifies the response to a lone skip codeword.
 ---------
 
 The table below gives each change by the section of the specification that
-it amends, the registers that carry it, and the tests that cover it.
+it amends, the registers that carry it, and the tests that cover it. DR-44
+to DR-50 were found by the review of the ECO (design review record).
 
 ====== ============================ ============================================ ===================================
-Fault  Section                      Rule from release 1.2                        Registers added in ``ebuf_read``
+Fault  Section                      Rule from release 1.2                        Registers in ``ebuf_read``
 ====== ============================ ============================================ ===================================
 DR-41  Specification, 6.4           A join repeat leaves a codeword of debt,     ``join_debt[1:0]``,
-                                    dropped at the first group in which every    ``return_lane_q[3:0]``,
-                                    running lane lies above the return mark      ``return_q``
-                                    (``START_FILL`` + 8 + 17)
-DR-42  Specification, 6.6;          With ``CTRL.OFFSET_MANUAL`` set, a lane      ``fresh_valid[3:0]``,
-       interface, 4.1               joins only once it reads at or past the      ``fresh_slot[4][3:0]``
-                                    slot of its first header written since it
-                                    left the set
-DR-43  Interface, 5.5               ``OFFSET_i[10:8]`` reads zero while lane     none (the read-back is gated by
-                                    ``i`` is not read by its running set         ``running``)
+                                    dropped at the first group at which no       ``return_lane_q[3:0]``,
+                                    running lane lies below the return mark      ``return_q`` added
+                                    (``START_FILL`` + 8 + 16)
+DR-42, Specification, 6.2 and 6.6   A lane that joins a running set is           ``base_prog[2:0]`` removed
+DR-45                               measured with ``CTRL.OFFSET_MANUAL`` set
+                                    too, and joins at or past its matched
+                                    header
+DR-44  Specification, 6.2;          The reference lane's target header is        none
+       interface, 5.2               measured in both modes, so a set starts
+                                    with manual offsets
+DR-43, Interface, 5.5               ``OFFSET_i[10:8]`` reads zero unless the     none (the read-back is gated by
+DR-49                               set runs and reads lane ``i``                ``set_run`` and ``running``)
 ====== ============================ ============================================ ===================================
 
 2.2 Reference model and tests
 -----------------------------
 
-The reference model (``model/retimer_model.py``) follows the three rules,
-and ``tests/test_model.py`` has a test for each case below. Each fails on the
+The reference model (``model/retimer_model.py``) follows the rules, and
+``tests/test_model.py`` has a test for each case below. Each fails on the
 rules of release 1.1.
 
 * A lane that joins one word late at the widest skip spacing. The level
-  returns to one to three words above the low mark after the next skip
+  returns to the low mark or up to three words above it after the next skip
   group, with no restart.
 * A manual-offset rejoin with the skewed streams of the lockloss run (lane 5
-  arriving 24 words behind lane 4) after lane 4 loses a header. No codeword
-  from before the loss is forwarded, and every word of the set is compared.
+  arriving 24 words behind lane 4) after lane 4 loses its headers. No
+  codeword from before the loss is forwarded, and every word of the set is
+  compared.
 * A read of ``OFFSET_i`` in the cycle after the lane leaves its set, and
   after it rejoins.
 
@@ -67,23 +72,9 @@ planted fault that the verifier reports (section 6.9 of the specification).
 2.3 Testbench
 -------------
 
-The testbench patch adds a check for each fault to existing runs, so the
-bench keeps twelve runs. Each check fails on release 1.1 and passes on the
-patched copy.
-
-====== ============ ==================================================================
-Fault  Run          Check
-====== ============ ==================================================================
-DR-41  join_late    latency after a late join once the level has settled, with the
-                    time that it takes
-DR-42  lockloss     manual-offset rejoin of lane 4 with lane 5 arriving 24 words
-                    behind, every word of every lane of the set compared afterwards
-DR-43  join_late    ``OFFSET_i`` read in the cycle after the lane leaves its set, and
-                    after it rejoins
-====== ============ ==================================================================
-
-The runs that expect no drop without a clock offset allow one drop for each
-join repeat that came before it, as section 6.4 now gives.
+The testbench patch adds checks to existing runs, so the bench keeps twelve
+runs. Each check fails on release 1.1 and passes on the patched copy. The
+checks and their figures are listed in the run record of the ECO.
 
 3. Netlist and layout
 =====================

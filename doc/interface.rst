@@ -392,8 +392,9 @@ Bit    Field           Function
 1      ASYM            requested configuration, 0 symmetric, 1 asymmetric.
                        When it differs from the configuration in force while
                        ``ENABLE`` is 1, the sequencer reverses lanes 2 and 6
-2      OFFSET_MANUAL   1 uses the programmed offsets of ``OFFSET_i`` at the next
-                       set start or join, 0 measures them
+2      OFFSET_MANUAL   1 uses the programmed offsets of ``OFFSET_i`` for the
+                       lanes of the next set start, 0 measures them. A lane
+                       that joins a running set is measured in both cases
 ====== =============== ==========================================================
 
 The fields of ``STATUS`` are below. After core reset it reads 0x00C3_0000
@@ -452,9 +453,12 @@ split. A write of 0 to ``XBAR_APPLY`` does nothing.
 used when ``CTRL.OFFSET_MANUAL`` is 1. ``OFFSET_i[10:8]`` (read-only) is the
 offset in force, programmed or measured, while lane ``i`` is read by its
 running set, and zero otherwise: before its set starts, while it waits to
-join, and from the cycle after it leaves. A read returns the value of the
-core cycle in which the register bridge samples it. Release 1.1 returns the
-last offset instead of zero once the lane has left (design review, DR-43). A measure matches lanes within the skew given in the
+join, and from the core cycle after it leaves or its set stops. The register
+bridge samples the field in one core cycle some cycles after the AHB
+transfer, so a read that starts within 20 core cycles of a leave or a join
+may return either value, and a read that starts later while ``LANE_STAT_i``
+shows the lane out of RUN returns zero. Release 1.1 returns the last offset
+instead of zero once the lane has left (design review, DR-43). A measure matches lanes within the skew given in the
 specification, section 6.2, and a lane starts or joins only while its fill
 at its offset lies in the range of section 6.5 and 6.6 of that document, so
 that the codeword being written and the one being read stay inside the
