@@ -1,9 +1,10 @@
 # ----------------------------------------------------------------------------
 # eq.mk  eqcheck proof of the lane netlist against its RTL
 # ----------------------------------------------------------------------------
-# make eq-lane [EQ_LANE_NETLIST=placed netlist]
+# make eq-lane [EQ_LANE_NETLIST=placed netlist] [EQ_LANE_THREADS=4]
 
 EQ_LANE_NETLIST ?= $(BUILD)/synth/lane/lane.v
+EQ_LANE_THREADS ?= 4
 # Every threshold flavour is read, since repair in layout may swap any cell.
 EQ_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 
@@ -37,7 +38,7 @@ eq-lane: $(EQ_LANE_NETLIST)
 	  echo "constants: {scan_en: 0}"; \
 	  echo "control_rule: off"; \
 	  echo "hints: [in/stages]"; \
-	  echo "threads: 4"; \
+	  echo "threads: $(EQ_LANE_THREADS)"; \
 	  echo "budget_wall_s: 3600"; \
 	  echo "report_json: report.json"; \
 	  echo "log_file: eq.log"; } > $(EQ_LANE_DIR)/job.yaml
