@@ -57,3 +57,18 @@ $(eval $(call model_fault,pointers,FILL_ONLY_MARKS,repeat without a clock offset
 $(eval $(call model_fault,pointers,WRITE_ON_LOSS,misaligned))
 $(eval $(call model_fault,pointers,RETURN_AT_CODEWORD,repeat without a clock offset))
 $(eval $(call model_fault,pointers,MANUAL_FILL_ONLY,slot written before the lane left))
+
+# Tests of functional ECO 1 on the set reader's rules of release 1.1: each
+# must fail there, or it does not show the fault that it covers
+MODEL_ECO_TESTS := late_join_debt or join_two_words or manual_rejoin or set_starts_with or offset_reads
+
+.PHONY: test-model-release11
+test-model-release11:
+	@mkdir -p $(MODEL_DIR)
+	@SET_READER_RULES=1.1 $(PYTHON) -m pytest -q -rA -p no:cacheprovider -k "$(MODEL_ECO_TESTS)" \
+	   tests/test_model.py > $(MODEL_DIR)/release11.log 2>&1; \
+	 grep -E "^(PASSED|FAILED|ERROR) " $(MODEL_DIR)/release11.log | cut -d' ' -f1-2; \
+	 if grep -q "^PASSED " $(MODEL_DIR)/release11.log; then \
+	   echo "test-model-release11: a test passes on release 1.1"; exit 1; fi; \
+	 grep -q "^FAILED " $(MODEL_DIR)/release11.log || { echo "test-model-release11: no test ran"; exit 1; }
+	@echo "test-model-release11: every ECO test fails on release 1.1"

@@ -631,13 +631,14 @@ def forward(prediction, tx_lane, drops=(), repeats=(), leading=None):
 # pause at a boundary, and the flags that the reader registers are taken in
 # the tick in which they are used.
 PATH_WORDS = 8
-RETURN_WORDS = 17
+RETURN_WORDS = 16
 HIGH_WORDS = 20
 DEBT_MAX = 3
 FILL_LIMIT = 111
 GIVE_UP_FILL = 80
 TARGET_AHEAD = 4
 POINTER_WORDS = 2 * SRAM_WORDS
+RULES = ("1.1", "1.2")
 
 
 @dataclass
@@ -664,10 +665,8 @@ class LaneState:
     headers: list = None
     match: int = None
     offset: int = 0
-    offset_register: int = 0
     running: bool = False
     waiting: bool = False
-    fresh: int = None
 
     def __post_init__(self):
         self.memory = [None] * SRAM_WORDS
@@ -684,12 +683,16 @@ class SetReader:
     framers maps each lane of the set to its FramerResult, whose word
     arrival indices are the ticks. start_phase (0 to 2) is the transmit
     path above its earliest start, so a set starts 1 + start_phase words
-    above the low mark. manual gives the programmed OFFSET_i of each lane
-    when CTRL.OFFSET_MANUAL is set.
+    above the low mark. manual gives the programmed OFFSET_i of each lane,
+    and CTRL.OFFSET_MANUAL is set from tick manual_from on. stops lists
+    the (first, end) ticks of transmit resets, which stop the set. rules
+    selects release 1.1 or the rules of functional ECO 1 (1.2).
     """
 
     def __init__(self, framers, start_fill=START_FILL_MIN, start_phase=1,
-                 manual=None):
+                 manual=None, manual_from=0, stops=(), rules="1.2"):
+        assert rules in RULES
+        self.rules = rules
         self.start_fill = max(start_fill, START_FILL_MIN)
         self.used = PATH_WORDS + start_phase
         self.low = self.start_fill + PATH_WORDS
@@ -697,6 +700,9 @@ class SetReader:
         self.return_mark = self.low + RETURN_WORDS
         self.debt = 0
         self.manual = manual
+        self.manual_from = manual_from
+        self.base_program = 0
+        self.stops = list(stops)
         self.lanes = {}
         for lane, result in sorted(framers.items()):
             spans = []
@@ -711,6 +717,7 @@ class SetReader:
         self.last_skip = False
         self.marks_on = False
         self.start_tick = None
+        self.starts = []
         self.target = None
         self.decisions = []
         self.output = {lane: [] for lane in self.lanes}
@@ -743,10 +750,20 @@ class SetReader:
     def header_at(self, lane, address):
         return lane.headers[(address // CW_WORDS) % len(lane.headers)]
 
+    def manual_on(self):
+        return self.manual is not None and self.tick >= self.manual_from
+
+    def programmed(self, lane):
+        return self.manual.get(lane.lane, 0)
+
+    def programmed_only(self):
+        """Release 1.1 makes no measure with CTRL.OFFSET_MANUAL set."""
+        return self.rules == "1.1" and self.manual_on()
+
     def past_match(self, lane):
+        if self.programmed_only():
+            return True
         slot = self.address(lane) // CW_WORDS
-        if self.manual is not None:
-            return lane.fresh is not None and (slot - lane.fresh) % 16 < 8
         return (slot - lane.match // CW_WORDS) % 16 < 8
 
     def join_ok(self, lane):
@@ -780,10 +797,7 @@ class SetReader:
             lane.writing = True
             lane.stray_seen = False
             lane.header_lost = False
-            member = lane.member
             lane.member = True
-            if self.set_run and not lane.running and (lane.fresh is None or not member):
-                lane.fresh = lane.pointer // CW_WORDS
             self.put(lane, item.word)
             self.header_written(lane, item.word)
             return
@@ -812,7 +826,6 @@ class SetReader:
                 parse_header(word)
 
     def header_voided(self, lane):
-        lane.fresh = None
         if not lane.running:
             lane.match = None
             lane.waiting = False
@@ -842,7 +855,7 @@ class SetReader:
                     other.match = None
 
     def needs_measure(self):
-        if self.manual is not None and self.set_run:
+        if self.programmed_only():
             return False
         return any(lane.member and not lane.running and not lane.waiting
                    and lane.match is None for lane in self.lanes.values())
@@ -852,16 +865,13 @@ class SetReader:
         for lane in self.lanes.values():
             if not lane.member or lane.running or lane.waiting or lane.header_lost:
                 continue
-            if self.manual is not None:
-                first = min(self.lanes)
-                lane.offset = (self.manual.get(lane.lane, 0)
-                               - self.manual.get(first, 0)) % 16
+            if self.programmed_only():
+                lane.offset = (self.programmed(lane) - self.base_program) % 16
             elif lane.match is not None and reference.match is not None:
                 lane.offset = ((lane.match - reference.match) // CW_WORDS
                                + reference.offset) % 16
             else:
                 continue
-            lane.offset_register = lane.offset
             lane.waiting = True
 
     # ------------------------------------------------------------------------
@@ -874,8 +884,18 @@ class SetReader:
         reference = members[0]
         if reference.match is None:
             return
-        past = {lane.lane: _fill(lane, lane.match) for lane in members
-                if lane.match is not None}
+
+        # start offsets, programmed or measured
+        offsets = {}
+        for lane in members:
+            if self.manual_on():
+                offsets[lane.lane] = (self.programmed(lane)
+                                      - self.programmed(reference)) % 16
+            elif lane.match is not None:
+                offsets[lane.lane] = ((lane.match - reference.match) // CW_WORDS) % 16
+        past = {number: _fill(self.lanes[number],
+                              (reference.match + CW_WORDS * offset) % POINTER_WORDS)
+                for number, offset in offsets.items()}
         ready = [lane for lane in members if lane.lane in past
                  and self.start_fill < past[lane.lane] <= FILL_LIMIT]
         everyone = len(ready) == len(members)
@@ -885,17 +905,16 @@ class SetReader:
             return
         self.set_run = True
         self.start_tick = self.tick
+        self.starts.append(len(self.read_ticks))
         self.debt = 0
         self.pointer = reference.match
         self.repeating = False
         self.last_skip = False
+        self.marks_on = False
+        if self.manual is not None:
+            self.base_program = self.programmed(reference)
         for lane in ready:
-            if self.manual is not None:
-                lane.offset = (self.manual.get(lane.lane, 0)
-                               - self.manual.get(reference.lane, 0)) % 16
-            else:
-                lane.offset = ((lane.match - reference.match) // CW_WORDS) % 16
-            lane.offset_register = lane.offset
+            lane.offset = offsets[lane.lane]
             lane.running = True
         for lane in self.lanes.values():
             lane.match = lane.match if lane.running else None
@@ -921,7 +940,8 @@ class SetReader:
         levels = {lane.lane: self.level(lane) for lane in running}
         below = any(level < self.low for level in levels.values())
         above = all(level > self.high for level in levels.values())
-        returned = all(level > self.return_mark for level in levels.values())
+        returned = self.rules != "1.1" and \
+            all(level >= self.return_mark for level in levels.values())
         next_address = (self.address(reference) + CW_WORDS) % POINTER_WORDS if reference else 0
         skip_next = reference is not None and \
             1 <= _fill(reference, next_address) <= FILL_LIMIT and \
@@ -934,8 +954,10 @@ class SetReader:
                 and skip_next and not waiting and (staying or joining):
             action = "drop"
 
-        # join debt
-        if action == "drop":
+        # join debt, which release 1.1 does not keep
+        if self.rules == "1.1":
+            self.debt = 0
+        elif action == "drop":
             self.debt = max(self.debt - 1, 0)
         elif action == "repeat" and self.marks_on and below:
             self.debt = 0
@@ -1000,23 +1022,45 @@ class SetReader:
                 self.repeating = False
 
     # ------------------------------------------------------------------------
+    # Transmit reset
+    # ------------------------------------------------------------------------
+    def held(self):
+        return any(first <= self.tick < end for first, end in self.stops)
+
+    def stop(self):
+        # Lanes stay members and their writers run on. The running flags
+        # clear one tick after the set, and the offsets are measured again.
+        self.set_run = False
+        self.target = None
+        for lane in self.lanes.values():
+            lane.match = None
+            lane.waiting = False
+
+    def offset_read(self, lane):
+        if self.rules == "1.1":
+            return lane.offset & 7
+        return lane.offset & 7 if self.set_run and lane.running else 0
+
+    # ------------------------------------------------------------------------
     # Run
     # ------------------------------------------------------------------------
     def run(self, ticks):
         for self.tick in range(ticks):
-            if self.set_run:
+            if self.set_run and self.held():
+                self.stop()
+            elif self.set_run:
                 self.read()
+            else:
+                for lane in self.lanes.values():
+                    lane.running = False
             for lane in self.lanes.values():
                 self.write(lane)
-            if not self.set_run:
+            if not self.set_run and not self.held():
                 self.try_start()
-            else:
+            elif self.set_run:
                 self.offsets_of_waiting()
             for lane in self.lanes.values():
-                if not self.set_run or lane.running:
-                    lane.fresh = None
-                self.offset_reads[lane.lane].append(
-                    lane.offset & 7 if lane.running else 0)
+                self.offset_reads[lane.lane].append(self.offset_read(lane))
         return self
 
     def waits(self, lane):
@@ -1027,8 +1071,11 @@ class SetReader:
             out.append(None if written is None else self.read_ticks[base] - written)
         return out
 
-    def codewords(self, lane):
-        """Codewords that the set forwarded for a source lane."""
-        words = self.output[lane]
+    def codewords(self, lane, start=0):
+        """Codewords that the set forwarded for a source lane from a start."""
+        if start >= len(self.starts):
+            return []
+        bounds = self.starts[start:start + 2] + [None]
+        words = self.output[lane][bounds[0]:bounds[1]]
         return [Codeword(*parse_header(words[base]), tuple(words[base + 1:base + CW_WORDS]))
                 for base in range(0, len(words) - CW_WORDS + 1, CW_WORDS)]

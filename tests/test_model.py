@@ -2,6 +2,7 @@
 # test_model.py  Tests of the retimer reference model
 # ----------------------------------------------------------------------------
 import json
+import os
 import pathlib
 import sys
 
@@ -408,12 +409,59 @@ def test_case_files(path):
 # ----------------------------------------------------------------------------
 # Set reader in time
 # ----------------------------------------------------------------------------
+# SET_READER_RULES=1.1 runs these tests on the rules of release 1.1, on
+# which every test of functional ECO 1 must fail (make test-model-release11)
+RULES = os.environ.get("SET_READER_RULES", "1.2")
 WIDEST_GROUPS = [D] * 126 + [S, S]
 WORD_NS = 1.6
 LATENCY_AT_START_NS = 22.58    # workload run, specification section 6.5
 LATENCY_LIMIT_NS = 30.0
 
 
+def set_reader(framers, ticks, **options):
+    return rm.SetReader(framers, rules=RULES, **options).run(ticks)
+
+
+def set_errors(reader, sources, start=0):
+    """Every forwarded word of every lane against the lanes' own streams."""
+    sent = {lane: reader.codewords(lane, start) for lane in sources}
+    places = {lane: {item: index for index, item in enumerate(stream)}
+              for lane, stream in sources.items()}
+    errors = []
+    previous = None
+    for index in range(min(len(items) for items in sent.values())):
+        real = {lane: places[lane][sent[lane][index]] for lane in sources
+                if sent[lane][index] in places[lane]}
+        if len(set(real.values())) != 1:
+            errors.append((index, "misaligned", real))
+            continue
+        place = next(iter(real.values()))
+        reference = sources[min(real)][place]
+        for lane in sources:
+            if lane not in real and sent[lane][index] != rm.filler(reference):
+                errors.append((index, "neither own codeword nor filler", lane))
+
+        # each step forwards the next codeword, or repeats or drops a skip
+        if previous is not None:
+            step = place - previous
+            skip = sources[min(real)][place].kind == S
+            dropped = step == 2 and sources[min(real)][previous + 1].kind == S
+            if not (step == 1 or (step == 0 and skip) or dropped):
+                errors.append((index, "codeword lost or repeated", previous, place))
+        previous = place
+    return errors
+
+
+def learned_offsets(framers, ticks):
+    """Offsets in force after a measured start, as software reads them."""
+    reader = rm.SetReader(framers).run(ticks)
+    assert reader.set_run
+    return {lane: (state.offset + 8) % 16 - 8 for lane, state in reader.lanes.items()}
+
+
+# ----------------------------------------------------------------------------
+# Late join and its debt
+# ----------------------------------------------------------------------------
 def late_join(behind, start_phase, groups=3, late_codewords=10):
     kinds = WIDEST_GROUPS * groups
     early = lane_stream(4, kinds)
@@ -421,24 +469,26 @@ def late_join(behind, start_phase, groups=3, late_codewords=10):
     inputs = {4: phy_input(early, 0, 0),
               5: phy_input(late[late_codewords:], 0, late_codewords * rm.CW_WORDS + behind)}
     framers = {lane: rm.frame(words) for lane, words in inputs.items()}
-    reader = rm.SetReader(framers, start_phase=start_phase)
-    return reader.run(len(kinds) * rm.CW_WORDS)
+    reader = set_reader(framers, len(kinds) * rm.CW_WORDS, start_phase=start_phase)
+    return reader, {4: early, 5: late}
 
 
-@pytest.mark.parametrize("start_phase", [2])
-def test_late_join_debt_is_dropped_at_the_next_group(start_phase):
-    reader = late_join(behind=1, start_phase=start_phase)
+@pytest.mark.parametrize("behind, start_phase", [(1, 0), (1, 1), (1, 2), (2, 1), (2, 2)])
+def test_late_join_debt_is_dropped_at_the_next_group(behind, start_phase):
+    reader, sources = late_join(behind, start_phase)
     actions = [item.action for item in reader.decisions]
     assert actions == ["repeat", "drop", None]
     assert reader.joins[5] and reader.joins[5][0] > reader.decisions[0].tick
     assert reader.decisions[1].running == (4, 5)
+    assert min(reader.decisions[1].levels.values()) >= reader.return_mark
 
-    # level back to one to three words above the low mark, no restart
+    # level back to the low mark or up to three words above it, no restart
     settled = reader.decisions[2]
     assert settled.running == (4, 5)
     assert settled.levels[4] == reader.low + 1 + start_phase
-    assert all(reader.low < level <= reader.low + 3 for level in settled.levels.values())
-    assert reader.start_tick is not None and reader.leaves == {4: [], 5: []}
+    assert settled.levels[5] == settled.levels[4] - behind
+    assert all(reader.low <= level <= reader.low + 3 for level in settled.levels.values())
+    assert len(reader.starts) == 1 and reader.leaves == {4: [], 5: []}
 
     # latency bound from the next group on, over it before
     waits = reader.waits(4)
@@ -454,7 +504,7 @@ def test_late_join_debt_is_dropped_at_the_next_group(start_phase):
         elif index >= joined_at:
             assert latency > LATENCY_LIMIT_NS
 
-    # the join's group repeated, the next one dropped, data forwarded once
+    # the join's group repeated, the next one dropped, every word forwarded
     runs = []
     for index, item in enumerate(reader.codewords(4)):
         if item.kind == S and index and reader.codewords(4)[index - 1].kind == S:
@@ -462,60 +512,95 @@ def test_late_join_debt_is_dropped_at_the_next_group(start_phase):
         elif item.kind == S:
             runs.append(1)
     assert runs[:2] == [3, 1]
-    for lane in (4, 5):
-        data = [item for item in reader.codewords(lane) if item.kind == D]
-        assert [item.seq for item in data[1:]] == \
-            [(item.seq + 1) & 0xFF for item in data[:-1]]
+    assert set_errors(reader, sources) == []
 
 
-# The model has no level jitter, so a lane that sits on the return mark keeps
-# the codeword, as a lane two words late does at every phase
-@pytest.mark.parametrize("behind, start_phase", [(1, 1), (2, 1), (2, 2)])
-def test_join_at_the_return_mark_keeps_the_codeword(behind, start_phase):
-    reader = late_join(behind=behind, start_phase=start_phase)
+# The model has no level jitter, so a lane two words late at the earliest
+# start phase reads a word below the return mark at every group
+def test_join_two_words_late_at_the_earliest_phase_keeps_the_codeword():
+    reader, sources = late_join(behind=2, start_phase=0)
     assert [item.action for item in reader.decisions] == ["repeat", None, None]
     levels = reader.decisions[1].levels
-    assert levels[5] <= reader.return_mark
+    assert levels[5] == reader.return_mark - 1 and reader.debt == 1
+    assert set_errors(reader, sources) == []
 
 
-def manual_rejoin_after_blank_codewords(first_blank=30, blank=13, skew=24):
-    kinds = traffic_kinds(120)
-    early = lane_stream(4, kinds)
-    late = lane_stream(5, kinds)
-    words = rm.flatten(early)
-    for index in range(first_blank, first_blank + blank):
-        words[index * rm.CW_WORDS] = 0x0123_4567_89AB_CDEF
-    inputs = {4: rm.to_phy(words, 0), 5: phy_input(late, 0, skew)}
+# ----------------------------------------------------------------------------
+# Manual offsets
+# ----------------------------------------------------------------------------
+LOST_AT = 30
+SKEW_WORDS = 24
+MANUAL_FROM = 20 * rm.CW_WORDS
+STOP = (60 * rm.CW_WORDS + 5, 63 * rm.CW_WORDS)
+
+
+def skewed_streams(loss, count=120, lead=2):
+    """Lane 5 24 words behind lane 4, with a lock loss or one lost header.
+
+    Lane 5's stream begins lead codewords later, so its slots differ.
+    """
+    kinds = traffic_kinds(count)
+    sources = {4: lane_stream(4, kinds), 5: lane_stream(5, kinds)}
+    words = {lane: rm.flatten(stream) for lane, stream in sources.items()}
+    lost = {"lock4": (4, 13), "header4": (4, 1), "header5": (5, 1), None: (4, 0)}
+    lane, blank = lost[loss]
+    for index in range(LOST_AT, LOST_AT + blank):
+        words[lane][index * rm.CW_WORDS] = 0x0123_4567_89AB_CDEF
+    inputs = {4: rm.to_phy(words[4], 0),
+              5: [0] * (SKEW_WORDS + lead * rm.CW_WORDS)
+              + rm.to_phy(words[5][lead * rm.CW_WORDS:], 0)}
     framers = {lane: rm.frame(stream) for lane, stream in inputs.items()}
-    reader = rm.SetReader(framers, manual={4: 0, 5: 0})
-    return early, late, framers, reader.run(len(kinds) * rm.CW_WORDS)
+    return sources, framers, len(kinds) * rm.CW_WORDS
 
 
-def test_manual_rejoin_with_a_trailing_reader_forwards_no_old_codeword():
-    early, late, framers, reader = manual_rejoin_after_blank_codewords()
-    assert len(framers[4].locks) == 2 and len(framers[4].losses) == 1
-    assert len(reader.leaves[4]) == 1 and len(reader.joins[4]) == 1
-    assert reader.leaves[5] == [] and reader.joins[5] == []
+@pytest.mark.parametrize("manual_from", ["start", "running"])
+@pytest.mark.parametrize("loss", ["lock4", "header4", "header5"])
+def test_manual_rejoin_is_measured_and_aligned(loss, manual_from):
+    sources, framers, ticks = skewed_streams(loss)
+    offsets = learned_offsets(framers, MANUAL_FROM)
+    program = {lane: 2 + offset for lane, offset in offsets.items()}
+    first = 0 if manual_from == "start" else MANUAL_FROM
+    reader = set_reader(framers, ticks, manual=program, manual_from=first)
+    assert len(reader.starts) == 1 and reader.start_tick < MANUAL_FROM
 
-    # lane 5 runs throughout: every codeword once, in order
-    partner = reader.codewords(5)
-    first = late.index(partner[0])
-    assert partner == late[first:first + len(partner)]
+    # one leave and one rejoin of the lane that lost its header
+    lane = int(loss[-1])
+    partner = 9 - lane
+    assert len(reader.leaves[lane]) == 1 and len(reader.joins[lane]) == 1
+    assert reader.leaves[partner] == [] and reader.joins[partner] == []
+    assert reader.leaves[lane][0] > first
 
-    # lane 4: its codewords to the loss, fillers, then from its relock header
-    relock = framers[4].locks[1] // rm.CW_WORDS
-    sent = reader.codewords(4)
-    before = next(index for index, item in enumerate(sent) if item.zero_payload())
-    after = next(index for index, item in enumerate(sent)
-                 if index > before and not item.zero_payload())
-    expected = (early[first:first + before]
-                + [rm.filler(item) for item in partner[before:after]]
-                + early[relock:relock + len(sent) - after])
-    assert sent == expected
-    assert all(early.index(item) >= relock for item in sent[after:])
+    # every word of both lanes, fillers only between the leave and the join
+    assert set_errors(reader, sources) == []
+    sent = reader.codewords(lane)
+    fillers = [index for index, item in enumerate(sent) if item not in sources[lane]]
+    assert fillers == list(range(fillers[0], fillers[-1] + 1))
+    assert len(sent) - fillers[-1] > 20
 
     # the reader trailed lane 4's writer by more than a codeword
     assert min(wait for wait in reader.waits(4) if wait is not None) > rm.CW_WORDS
+
+
+@pytest.mark.parametrize("case", ["reset", "transmit_reset"])
+def test_set_starts_with_manual_offsets(case):
+    sources, framers, ticks = skewed_streams(None)
+    offsets = learned_offsets(framers, MANUAL_FROM)
+    assert offsets[5] != 0
+    program = {lane: 5 + offset for lane, offset in offsets.items()}
+    if case == "reset":
+        reader = set_reader(framers, ticks, manual=program)
+    else:
+        reader = set_reader(framers, ticks, manual=program, manual_from=MANUAL_FROM,
+                            stops=[STOP])
+        assert len(reader.starts) == 2 and reader.start_tick > STOP[1]
+        assert set_errors(reader, sources, start=0) == []
+
+    # the starting lanes take OFFSET_k - OFFSET_r, and every word is aligned
+    start = len(reader.starts) - 1
+    assert reader.lanes[5].running and reader.joins == {4: [], 5: []}
+    assert reader.lanes[5].offset == (program[5] - program[4]) % 16
+    assert len(reader.codewords(4, start)) > 30
+    assert set_errors(reader, sources, start) == []
 
 
 def test_offset_reads_zero_from_the_cycle_after_a_leave():
@@ -527,7 +612,7 @@ def test_offset_reads_zero_from_the_cycle_after_a_leave():
     inputs = {4: phy_input(early, 0, 0),
               5: [0] * (10 * rm.CW_WORDS + 3) + late[10 * rm.CW_WORDS:]}
     framers = {lane: rm.frame(words) for lane, words in inputs.items()}
-    reader = rm.SetReader(framers).run(len(kinds) * rm.CW_WORDS)
+    reader = set_reader(framers, len(kinds) * rm.CW_WORDS)
     reads = reader.offset_reads[5]
     joins, leaves = reader.joins[5], reader.leaves[5]
     assert len(joins) == 2 and len(leaves) == 1
@@ -547,3 +632,20 @@ def test_offset_reads_zero_from_the_cycle_after_a_leave():
     for index, (mine, partner) in enumerate(zip(reader.codewords(5), reader.codewords(4))):
         if not mine.zero_payload():
             assert (mine.seq, mine.kind) == (partner.seq, partner.kind), index
+
+
+def test_offset_reads_zero_while_the_set_is_stopped():
+    sources, framers, ticks = skewed_streams(None)
+    reader = set_reader(framers, ticks, stops=[STOP])
+    assert len(reader.starts) == 2
+    restart = reader.start_tick
+    reads = reader.offset_reads[5]
+
+    # in force to the stop, zero from its first cycle to the restart
+    in_force = reads[STOP[0] - 1]
+    assert in_force != 0
+    assert reader.lanes[5].offset & 7 == in_force
+    assert set(reads[STOP[0]:restart]) == {0}
+    assert set(reader.offset_reads[4][STOP[0]:restart]) == {0}
+    assert set(reads[restart:]) == {in_force}
+    assert set_errors(reader, sources, start=1) == []
