@@ -164,3 +164,32 @@ picture-route-eco1: final-eco1
 	PICTURE_LEFS="$(PICTURE_LEFS) $(LANE_VIEWS)/lane.lef" QT_QPA_PLATFORM=offscreen \
 	  $(FLOW_PICTURE) -exit -no_splash -threads $(FLOW_THREADS) scripts/layout_picture.tcl
 	$(PALETTE) $(ECO1_DIR)/retimer_eco1_route.png -colors 16 PNG8:$(ECO1_DIR)/retimer_eco1_route.png
+
+# ============================================================================
+# Frozen-layout exceptions
+# ============================================================================
+# The removed, moved and new cells of the ECO come from the released and the
+# ECO's DEF, and the sign-off configuration holds them as written here
+ECO1_FROZEN = $(PYTHON) scripts/eco_frozen.py $(FLOW_BUILD)/retimer/final.def $(ECO1_DIR)/final.def \
+	--cones $(ECO1_CONE_DATA) --toml signoff/retimer_eco1.toml
+
+.PHONY: frozen-eco1 check-frozen-eco1 selftest-eco-frozen
+frozen-eco1:
+	$(ECO1_FROZEN)
+
+check-frozen-eco1:
+	$(ECO1_FROZEN) --check
+
+# A list from another layout must fail the check
+selftest-eco-frozen:
+	@mkdir -p $(ECO1_DIR)/selftest
+	@cp tests/cases/eco_frozen/stale.toml $(ECO1_DIR)/selftest/stale.toml
+	@if $(PYTHON) scripts/eco_frozen.py tests/cases/eco_frozen/start.def tests/cases/eco_frozen/final.def \
+	    --cones tests/cases/eco_frozen/cones.json --toml $(ECO1_DIR)/selftest/stale.toml --check \
+	    > $(ECO1_DIR)/selftest/stale.log 2>&1; then \
+	  echo "selftest eco_frozen: PASSED a stale list"; exit 1; \
+	elif ! grep -q '^ECO FROZEN FAIL' $(ECO1_DIR)/selftest/stale.log; then \
+	  echo "selftest eco_frozen: failed without a verdict"; cat $(ECO1_DIR)/selftest/stale.log; exit 1; \
+	else \
+	  echo "selftest eco_frozen: fails on its bad input: $$(cat $(ECO1_DIR)/selftest/stale.log)"; \
+	fi

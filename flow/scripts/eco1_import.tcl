@@ -318,6 +318,22 @@ foreach name $removed_registers {
     }
     lappend touched [$net getName]
   }
+
+  # A removed scan flop leaves its chain, so the flop that shifted from it
+  # takes its scan input instead
+  set scan_in [$inst findITerm SI]
+  set scan_out [$inst findITerm QN]
+  if { $scan_in ne "NULL" && [$scan_in getNet] ne "NULL" && [$scan_out getNet] ne "NULL" } {
+    set chain_net [$scan_in getNet]
+    foreach load [[$scan_out getNet] getITerms] {
+      if { [$load getInst] ne $inst && [[$load getMTerm] getName] eq "SI" } {
+        $load disconnect
+        $load connect $chain_net
+        lappend touched [$chain_net getName]
+        utl::info FLW 1016 "scan chain: [[$load getInst] getName]/SI now follows [$chain_net getName]"
+      }
+    }
+  }
   lappend removed [list $name [[$inst getMaster] getName]]
   odb::dbInst_destroy $inst
 }
