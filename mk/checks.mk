@@ -11,6 +11,11 @@ CHECKS_LANE    ?= $(BUILD)/flow/lane
 CHECKS_TOP     ?= $(BUILD)/flow/retimer
 CHECKS_CORNERS := SS FF
 
+# Top level whose layout is checked: report name, sources and bench models
+CHECKS_TOP_NAME  ?= retimer
+CHECKS_DESIGN    ?= designs/retimer.json
+CHECKS_MODELS    ?= tb/models
+
 # Liberty of every threshold flavour at one corner, the SRAM last: $(1) corner
 CHECKS_NLDM = $(CHECKS_KIT)/lib/NLDM
 checks_libs = $(foreach vt,RVT LVT SLVT, \
@@ -41,7 +46,7 @@ define checks_need_simulator
 endef
 
 .PHONY: checks clock-report clock-report-cts slvt-share flat-timing ir-split ir-sources scan-shift reset-x selftest-checks
-checks: clock-report slvt-share flat-timing ir-split scan-shift reset-x
+checks: clock-report slvt-share flat-timing ir-split scan-shift reset-x checks-retimer_eco1
 
 # ============================================================================
 # Clock report
@@ -95,10 +100,10 @@ CHECKS_RESOLVED = $(CHECKS_DIR)/resolved
 define checks_resolve
 	view=$(CHECKS_LANE)/views/lane_slow.lib; [ $$corner = FF ] && view=$(CHECKS_LANE)/views/lane_fast.lib; \
 	mkdir -p $(CHECKS_RESOLVED); \
-	( $(call checks_time,scripts/resolve_sdc.tcl,$(CHECKS_RESOLVED)/retimer_$${mode}_$$corner.log, \
+	( $(call checks_time,scripts/resolve_sdc.tcl,$(CHECKS_RESOLVED)/$(CHECKS_TOP_NAME)_$${mode}_$$corner.log, \
 	  CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_LIBS="$$libs" CHECK_SDC=constraints/retimer.sdc \
 	  CHECK_LANE_VIEW=$$view CHECK_TOP_NETLIST=$(CHECKS_TOP)/final.v CHECK_SPEF=$(CHECKS_TOP)/final.spef \
-	  CHECK_RESOLVED=$(CHECKS_RESOLVED)/retimer_$${mode}_$$corner.sdc) )
+	  CHECK_RESOLVED=$(CHECKS_RESOLVED)/$(CHECKS_TOP_NAME)_$${mode}_$$corner.sdc) )
 endef
 
 clock-report-retimer flat-timing: CHECKS_TIMER = $(CHECKS_FLAT_TIMER)
@@ -108,11 +113,11 @@ clock-report-retimer:
 	for corner in $(CHECKS_CORNERS); do \
 	  libs="$(call checks_libs,SS)"; [ $$corner = FF ] && libs="$(call checks_libs,FF)"; \
 	  $(checks_resolve) || { status=1; continue; }; \
-	  ( $(call checks_clock_session,$(CHECKS_DIR)/clock_report/retimer_$$corner, \
-	    $(CHECKS_CLOCK_TOP) CHECK_SDC=$(CHECKS_RESOLVED)/retimer_func_$$corner.sdc \
+	  ( $(call checks_clock_session,$(CHECKS_DIR)/clock_report/$(CHECKS_TOP_NAME)_$$corner, \
+	    $(CHECKS_CLOCK_TOP) CHECK_SDC=$(CHECKS_RESOLVED)/$(CHECKS_TOP_NAME)_func_$$corner.sdc \
 	    CHECK_CORNER=$$corner CHECK_LIBS="$$libs") ) || status=1; \
 	done; \
-	$(call checks_clock_join,retimer); \
+	$(call checks_clock_join,$(CHECKS_TOP_NAME)); \
 	exit $$status
 
 # Before routing, from the lane's clock tree database with estimated wires
@@ -150,8 +155,8 @@ flat-timing:
 	for corner in $(CHECKS_CORNERS); do \
 	  libs="$(call checks_libs,SS)"; [ $$corner = FF ] && libs="$(call checks_libs,FF)"; \
 	  $(checks_resolve) || { status=1; continue; }; \
-	  ( $(call checks_time,scripts/flat_timing.tcl,$(CHECKS_DIR)/flat_timing/retimer_$${mode}_$$corner.log, \
-	    $(CHECKS_CLOCK_TOP) CHECK_SDC=$(CHECKS_RESOLVED)/retimer_$${mode}_$$corner.sdc \
+	  ( $(call checks_time,scripts/flat_timing.tcl,$(CHECKS_DIR)/flat_timing/$(CHECKS_TOP_NAME)_$${mode}_$$corner.log, \
+	    $(CHECKS_CLOCK_TOP) CHECK_SDC=$(CHECKS_RESOLVED)/$(CHECKS_TOP_NAME)_$${mode}_$$corner.sdc \
 	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBS="$$libs") ) || status=1; \
 	done; \
 	done; \
@@ -197,12 +202,16 @@ scan-shift-lane: $(CHECKS_VT_MODELS)
 
 scan-shift-retimer: $(CHECKS_VT_MODELS)
 	$(checks_need_simulator)
-	$(call checks_scan_run,$(CHECKS_DIR)/scan_shift/retimer,retimer,$(CHECKS_LANE)/final.v $(CHECKS_TOP)/final.v,tb/models/fakeregfile_128x64.sv)
+	$(call checks_scan_run,$(CHECKS_DIR)/scan_shift/$(CHECKS_TOP_NAME),retimer,$(CHECKS_LANE)/final.v $(CHECKS_TOP)/final.v,$(CHECKS_MODELS)/fakeregfile_128x64.sv)
 
 # ============================================================================
 # Unknown outputs after reset
 # ============================================================================
-CHECKS_RTL     = $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/retimer.json'))['files']))")
+CHECKS_RESET_DIR ?= $(CHECKS_DIR)/reset_x
+
+# A design description names its files from the repository root, where a
+# patched copy lies under build/, so that prefix follows BUILD
+CHECKS_RTL     = $(patsubst build/%,$(BUILD)/%,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(CHECKS_DESIGN)'))['files']))"))
 
 # The routed netlists of both levels, which must come from one build
 CHECKS_GATES   = $(CHECKS_LANE)/final.v $(CHECKS_TOP)/final.v
@@ -219,8 +228,34 @@ endef
 
 reset-x: $(CHECKS_VT_MODELS)
 	$(checks_need_simulator)
-	$(call checks_reset_run,$(CHECKS_DIR)/reset_x/rtl,$(CHECKS_RTL) $(wildcard tb/models/*.sv),$(call checks_simulate,$(CHECKS_DIR)/reset_x/rtl/files.f,reset_x_tb,1))
-	$(call checks_reset_run,$(CHECKS_DIR)/reset_x/netlist,$(CHECKS_CELL_MODELS) $(CHECKS_VT_MODELS) tb/models/fakeregfile_128x64.sv $(CHECKS_GATES),$(call checks_simulate_netlist,$(CHECKS_DIR)/reset_x/netlist/files.f,reset_x_tb,1))
+	$(call checks_reset_run,$(CHECKS_RESET_DIR)/rtl,$(CHECKS_RTL) $(wildcard $(CHECKS_MODELS)/*.sv),$(call checks_simulate,$(CHECKS_RESET_DIR)/rtl/files.f,reset_x_tb,1))
+	$(call checks_reset_run,$(CHECKS_RESET_DIR)/netlist,$(CHECKS_CELL_MODELS) $(CHECKS_VT_MODELS) $(CHECKS_MODELS)/fakeregfile_128x64.sv $(CHECKS_GATES),$(call checks_simulate_netlist,$(CHECKS_RESET_DIR)/netlist/files.f,reset_x_tb,1))
+
+# ============================================================================
+# Functional ECO 1
+# ============================================================================
+# The ECO's layout is a third level beside the lane and the top. It runs the
+# top's checks on its own netlist, parasitics and DEF, with the patched RTL
+# and bench models, and its reports carry its name.
+CHECKS_ECO1 = CHECKS_TOP=$(BUILD)/eco1 CHECKS_TOP_NAME=retimer_eco1 \
+	CHECKS_DESIGN=designs/retimer_eco1.json CHECKS_MODELS=$(BUILD)/eco1/src/tb/models \
+	CHECKS_RESET_DIR=$(CHECKS_DIR)/reset_x/retimer_eco1 \
+	CHECKS_IR_TOP=$(BUILD)/signoff/retimer_eco1/report.json
+
+# Every check runs even after one fails; the shares print only, so they are
+# also written beside the other reports
+.PHONY: checks-retimer_eco1
+checks-retimer_eco1:
+	@mkdir -p $(CHECKS_DIR)/slvt_share $(CHECKS_DIR)/ir_split
+	@status=0; \
+	for check in clock-report-retimer flat-timing scan-shift-retimer reset-x; do \
+	  $(MAKE) --no-print-directory $$check $(CHECKS_ECO1) || status=1; \
+	done; \
+	for check in slvt-share ir-split; do \
+	  $(MAKE) --no-print-directory $$check $(CHECKS_ECO1) > $(CHECKS_DIR)/$${check/-/_}/retimer_eco1.rpt 2>&1 || status=1; \
+	  cat $(CHECKS_DIR)/$${check/-/_}/retimer_eco1.rpt; \
+	done; \
+	exit $$status
 
 # ============================================================================
 # Each check on its bad input
