@@ -55,8 +55,9 @@ $(eval $(call model_fault,pointers,JOIN_ANY_FILL,write over an unread word))
 $(eval $(call model_fault,pointers,MATCH_ON_SKIP,misaligned))
 $(eval $(call model_fault,pointers,FILL_ONLY_MARKS,repeat without a clock offset))
 $(eval $(call model_fault,pointers,WRITE_ON_LOSS,misaligned))
-$(eval $(call model_fault,pointers,RETURN_AT_CODEWORD,repeat without a clock offset))
-$(eval $(call model_fault,pointers,MANUAL_FILL_ONLY,slot written before the lane left))
+$(eval $(call model_fault,pointers,MANUAL_PROGRAMMED,slot written before the lane left))
+$(eval $(call model_fault,pointers,DEBT_WHILE_WAITING,joining lane never joins))
+$(eval $(call model_fault,pointers,RETURN_OFF_BY_ONE,drop below the low mark))
 
 # Tests of functional ECO 1 on the set reader's rules of release 1.1: each
 # must fail there, or it does not show the fault that it covers

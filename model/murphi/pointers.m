@@ -3,7 +3,8 @@
 -- ----------------------------------------------------------------------------
 -- One rule is one core cycle. The set has two lanes: lane 0 starts the set
 -- and lane 1 locks later and joins it. In one start state the offsets are
--- made manual once lane 1 runs, and lane 1 then loses a header and rejoins. The far end sends both lanes from one
+-- made manual once lane 1 runs, and lane 1 then loses a header and rejoins
+-- on a measured offset. The far end sends both lanes from one
 -- clock, so they carry the same codewords, one of them late by a fixed skew.
 -- A receive word reaches the core every other cycle, and so does a transmit
 -- read, with one extra word on one side after a skip group (clock offset).
@@ -19,7 +20,7 @@ const
   PATH:      4;    -- transmit path words at the lowest start phase, less one
   LOW:       START_FILL + PATH;
   HIGH:      LOW + CW + 2;
-  RETURN_MARK: LOW + CW + 1; -- a join repeat is paid back above it
+  RETURN_MARK: LOW + CW;  -- a join repeat is paid back from here on
   DEBT_MAX:  3;
   GAP:       1;    -- most data codewords between skip groups
   SKEW_MAX:  3;    -- words
@@ -30,8 +31,9 @@ const
   MATCH_ON_SKIP:   false;  -- also takes the target at the current header
   FILL_ONLY_MARKS: false;
   WRITE_ON_LOSS:   false;  -- writer goes on at the next header after a loss
-  RETURN_AT_CODEWORD: false; -- return mark exactly a codeword above the low mark
-  MANUAL_FILL_ONLY: false; -- manual rejoin decided by the fill alone
+  MANUAL_PROGRAMMED: false; -- manual rejoin at the offset in force, on the fill alone
+  DEBT_WHILE_WAITING: false; -- debt drop ahead of the repeat for a waiting lane
+  RETURN_OFF_BY_ONE: false;  -- return mark compared one word low
 
 type
   Addr: 0..WORDS-1;
@@ -113,12 +115,11 @@ var
   rx_slip:    0..2;
   join_repeats: 0..2;
   join_debt:  0..DEBT_MAX;
+  debt_dropped: boolean;        -- the next repeat may come without an offset
 
   -- manual offsets
   manual_run:  boolean;
   manual:      boolean;
-  fresh_valid: boolean;
-  fresh_slot:  Slot;
   old_slot:    array [Slot] of boolean;  -- lane 1 slot written before it left
 
   -- read pipeline
@@ -239,10 +240,9 @@ startstate "lanes skewed, clocks offset"
   rx_slip := 0;
   join_repeats := 0;
   join_debt := 0;
+  debt_dropped := false;
   manual_run := manual_start & late = 0 & !wide & !tx_fast;
   manual := false;
-  fresh_valid := false;
-  undefine fresh_slot;
   for s: Slot do
     old_slot[s] := false;
   endfor;
@@ -298,7 +298,7 @@ var
   popped:    array [LaneId] of Stage;
   push_now:  array [LaneId] of boolean;
   return_mark: Count;
-  past_fresh: boolean;
+  debt_drop: boolean;
 begin
   rx_strobe := even | (slip & drift = RX_FAST);
   tx_strobe := (even = tx_even) | (slip & drift = TX_FAST);
@@ -409,6 +409,7 @@ begin
     tx_wait := RESTART_READS;
     last_skip := false;
     join_debt := 0;
+    debt_dropped := false;
   endif;
 
   -- joining lane: offset from the target header, then fill at a boundary
@@ -447,18 +448,10 @@ begin
       endif;
     endif;
     if boundary & !repeating then
-      -- a manual rejoin waits for the slot of its first header since it left
-      past_fresh := true;
-      if manual & !MANUAL_FILL_ONLY then
-        past_fresh := fresh_valid
-          & (slot_of(read_addr(1)) + SLOTS - fresh_slot) % SLOTS < SLOTS / 2;
-      endif;
-      if join1 = J_WAIT & ((join_fill_ok() & past_fresh) | JOIN_ANY_FILL) then
+      if join1 = J_WAIT & (join_fill_ok() | JOIN_ANY_FILL) then
         cover "manual rejoin" manual;
         join1 := J_IN;
         if manual_run then manual := true; endif;
-        fresh_valid := false;
-        undefine fresh_slot;
       endif;
       if fill(0) >= 1 & slot_hdr[0][slot_of(rd)].skip & !last_skip then
         level_min := fill(0) + used(0);
@@ -469,27 +462,36 @@ begin
           level_min := fill(0);
         endif;
         return_mark := RETURN_MARK;
-        if RETURN_AT_CODEWORD then
-          return_mark := LOW + CW;
+        if RETURN_OFF_BY_ONE then
+          return_mark := RETURN_MARK - 1;
         endif;
+        debt_drop := marks_on & join_debt > 0 & level_min >= return_mark
+                     & fill(0) >= CW + 1 & slot_hdr[0][(slot_of(rd) + 1) % SLOTS].skip;
         if marks_on & level_min < LOW then
           do_repeat := true;
           repeat_cause_offset := true;
+        elsif DEBT_WHILE_WAITING & join1 = J_WAIT & debt_drop then
+          do_drop := true;
         elsif join1 = J_WAIT & !join_fill_ok() then
           do_repeat := true;
           repeat_cause_offset := false;
-        elsif marks_on & join1 != J_WAIT
-              & (level_min > HIGH | (join_debt > 0 & level_min > return_mark))
-              & fill(0) >= CW + 1 & slot_hdr[0][(slot_of(rd) + 1) % SLOTS].skip then
+        elsif join1 != J_WAIT
+              & (debt_drop | (marks_on & level_min > HIGH & fill(0) >= CW + 1
+                              & slot_hdr[0][(slot_of(rd) + 1) % SLOTS].skip)) then
           do_drop := true;
-          if join_debt > 0 then
-            cover "join debt paid" rx_slip = 0;
-            join_debt := join_debt - 1;
-          else
-            assert rx_slip > 0 "drop without a clock offset or a join debt";
-            rx_slip := rx_slip - 1;
-          endif;
         endif;
+
+        -- a debt drop is paid from the join repeats, any other from a
+        -- receive clock offset
+        if do_drop & join_debt > 0 then
+          cover "join debt paid" rx_slip = 0;
+          join_debt := join_debt - 1;
+          debt_dropped := true;
+        elsif do_drop then
+          assert rx_slip > 0 "drop without a clock offset or a join debt";
+          rx_slip := rx_slip - 1;
+        endif;
+        assert !do_drop | level_min >= LOW + CW "drop below the low mark";
       endif;
     endif;
 
@@ -511,8 +513,15 @@ begin
         if do_repeat then
           repeating := true;
           if repeat_cause_offset then
-            assert tx_slip > 0 "repeat without a clock offset";
-            tx_slip := tx_slip - 1;
+            -- a lane left at the low mark by a debt drop may read below
+            -- it once, and that repeat takes the codeword back
+            if debt_dropped then
+              cover "repeat after a debt drop" tx_slip = 0;
+              debt_dropped := false;
+            else
+              assert tx_slip > 0 "repeat without a clock offset";
+              tx_slip := tx_slip - 1;
+            endif;
             join_debt := 0;
           else
             assert join_repeats < 2 "joining lane never joins";
@@ -529,12 +538,8 @@ begin
         if join1 = J_IN then
           a := read_addr(1);
           assert fill(1) >= 1 & fill(1) <= WORDS - CW "joining lane read before it is written";
-          -- a manual offset after a loss is the programmer's, so only the
-          -- slot's age is checked then
           if boundary then
             assert !old_slot[slot_of(a)] "slot written before the lane left is read";
-          endif;
-          if boundary & !manual then
             assert slot_hdr[1][slot_of(a)].seq = ref.seq
                  & slot_hdr[1][slot_of(a)].skip = ref.skip "lanes misaligned in the buffer";
           endif;
@@ -627,10 +632,6 @@ begin
       lose_left := 0;
       slips_left := 0;
       lost1 := true;
-      if join1 != J_IN then
-        fresh_valid := false;
-        undefine fresh_slot;
-      endif;
     elsif arrive[l].valid & locked[l] & l = 1 & lost1
           & (arrive[l].word.pos != 0 | (join1 = J_IN & !WRITE_ON_LOSS)) then
       -- dropped while the set still reads the lane
@@ -647,10 +648,6 @@ begin
           slot_hdr[l][slot_of(wr[l])].skip := w.skip;
           if l = 1 & manual then
             old_slot[slot_of(wr[l])] := false;
-            if join1 != J_IN & !fresh_valid then
-              fresh_valid := true;
-              fresh_slot := slot_of(wr[l]);
-            endif;
           endif;
           -- target header of the offset measure
           if (!w.skip | MATCH_ON_SKIP) & !match[l].valid & join1 = J_MEASURE & w.seq = target then
@@ -668,9 +665,9 @@ begin
     endif;
   endfor;
 
-  -- lane 1 becomes a member: with manual offsets it waits at the offset in
-  -- force, otherwise it picks a target two codewords ahead
-  if set_run & manual & join1 = J_OFF & !lost1 then
+  -- lane 1 becomes a member and picks a target two codewords ahead, with
+  -- manual offsets too
+  if MANUAL_PROGRAMMED & set_run & manual & join1 = J_OFF & !lost1 then
     join1 := J_WAIT;
   elsif set_run & locked[1] & join1 = J_OFF & arrive[0].valid & arrive[0].word.pos = 0
      & !arrive[0].word.skip then
