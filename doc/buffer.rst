@@ -417,25 +417,31 @@ measured, waits or runs. Its writer then drops words as section 6.1 gives,
 and the model checks that the lane leaves and rejoins without a misaligned
 read.
 
-Each join repeat leaves a codeword of debt, and the model checks that a
-drop made for the debt keeps every property above. A cover point requires
-that a debt is paid with no clock offset in the run. In one start state the
-offsets become manual once lane 1 runs, and lane 1 then loses a header while
-the reader trails its writer by more than a codeword. The lane leaves,
-waits at the offset in force and rejoins at or past the slot of its first
-header written after the leave, taken with the half-range slot compare of
-section 6.6. The model checks that no slot written before the leave is read
-after the rejoin, and a second cover point requires that the rejoin occurs.
-The sequence numbers of lane 1 are not compared with lane 0 after a manual
-rejoin, because the programmed offset no longer matches once the writer has
-dropped codewords.
+Each join repeat leaves a codeword of debt, which a drop pays once no
+level lies below the return mark, a codeword above the low mark (the start
+fill plus 8 words in the model). The model checks that no drop leaves the
+level read at the decision below the low mark. A skip repeated for the low
+mark with no clock offset is allowed only as the first such repeat after a
+debt drop, and that repeat clears the debt. Two cover points require that a
+debt is paid and that such a repeat occurs, both with no clock offset
+outstanding, so a lane left at the low mark by a debt drop does read below
+it later, as section 6.4 gives.
 
-With the return mark exactly a codeword above the low mark (the planted
-fault ``RETURN_AT_CODEWORD``), a lane that joins three words behind is
-dropped from a level read at the top of its jitter. At the next skip group
-its level reads below the low mark, and the skip is repeated with no clock
-offset. The return mark of section 6.4 therefore lies one word higher, at
-the start fill plus 9 words in the model.
+In one start state the offsets become manual once lane 1 runs, and lane 1
+then loses a header while the reader trails its writer by more than a
+codeword. The lane leaves, is measured again as without manual offsets, and
+rejoins once its fill lies in range. The model checks that no slot written
+before the leave is read after the rejoin and that lane 1 reads the same
+sequence number and type as lane 0, as after every join. A third cover
+point requires that the rejoin occurs.
+
+Three planted faults cover the rules of functional ECO 1. With the rejoin
+of release 1.1 (``MANUAL_PROGRAMMED``), lane 1 waits at the offset in force
+and the fill alone decides, so it reads a slot written before it left. With
+a debt drop taken ahead of the repeat for a waiting lane
+(``DEBT_WHILE_WAITING``), the lane is left behind and needs a third join
+repeat. With the return mark compared one word low
+(``RETURN_OFF_BY_ONE``), a debt drop leaves a level below the low mark.
 
 The pointer model was cut down to run within five minutes. It leaves out the
 following.
@@ -445,10 +451,14 @@ following.
   a loss has neither, and the writer reports the loss at the lost header
   rather than at the second dropped word.
 * Manual offsets other than after lane 1's first join, with skew or a fast
-  transmit clock, or with a loss at a fill of a codeword or less. States
-  of the manual run in which lane 0's fill passes 12 words are discarded,
-  because at 4 slots two join repeats already fill the buffer, and the
-  writer's overflow is not modelled.
+  transmit clock, or with a loss at a fill of a codeword or less. A set
+  start on programmed offsets is not modelled, because lane 0 starts alone.
+  States of the manual run in which lane 0's fill passes 12 words are
+  discarded, because at 4 slots two join repeats already fill the buffer,
+  and the writer's overflow is not modelled.
+* The matched slot of a waiting lane. Lane 1 joins on its fill alone.
+* A low-mark repeat that fails to clear the debt. No property compares the
+  debt with the join repeats that made it.
 * Receive jitter on lane 0. Lane 1's receive FIFO may add a cycle.
 * More than two clock offset words in a run, and runs with more than one
   data codeword between skip groups.
@@ -458,8 +468,9 @@ following.
   run, so every start in the model is a start of one lane and every second
   lane joins.
 * The core to word rate of 17 to 10, modelled as 2 to 1, misplaced headers,
-  overflow, a lane that leaves other than on a lost header, the
-  ``OFFSET_i`` read-back, and the crossbar hold.
+  overflow, a lane that leaves other than on a lost header, a transmit
+  reset that stops the set, the ``OFFSET_i`` read-back, and the crossbar
+  hold.
 
 The results of ``make model`` with four verifier threads are given below.
 
@@ -467,15 +478,19 @@ The results of ``make model`` with four verifier threads are given below.
 Run                      States        Time      Result
 ======================== ============= ========= =============================================
 reversal                 57,576        1 s       no error
-pointers                 18,494,070    170 s     no error, both cover points reached
+pointers                 17,770,134    169 s     no error, all three cover points reached
 fault PLANTED            57,576        1 s       "transition ends" violated
-fault JOIN_ANY_FILL      1,546,913     13 s      write over an unread word
-fault MATCH_ON_SKIP      62,270        0 s       lanes misaligned in the buffer
-fault FILL_ONLY_MARKS    1,452         0 s       repeat without a clock offset
-fault WRITE_ON_LOSS      6,450,677     56 s      lanes misaligned in the buffer
-fault RETURN_AT_CODEWORD 4,947,896     44 s      repeat without a clock offset
-fault MANUAL_FILL_ONLY   5,342,107     46 s      slot written before the lane left is read
+fault JOIN_ANY_FILL      1,547,980     13 s      write over an unread word
+fault MATCH_ON_SKIP      58,507        0 s       lanes misaligned in the buffer
+fault FILL_ONLY_MARKS    1,835         0 s       repeat without a clock offset
+fault WRITE_ON_LOSS      3,584,646     31 s      lanes misaligned in the buffer
+fault MANUAL_PROGRAMMED  5,397,908     47 s      slot written before the lane left is read
+fault DEBT_WHILE_WAITING 9,452,158     88 s      joining lane never joins
+fault RETURN_OFF_BY_ONE  3,641,122     33 s      drop below the low mark
 ======================== ============= ========= =============================================
+
+A faulted run stops at the first error that a thread finds, so its state
+count varies from run to run.
 
 The models led to the decisions below, each now part of sections 6.1 to 6.8.
 
