@@ -173,9 +173,11 @@ conditions of a drop, and each drop pays one codeword. A repeat for the low
 mark clears the debt, because a clock offset has then used the codeword, and
 a set start clears it too. The return mark lies a codeword above the low
 mark, so a debt drop leaves no level below the low mark as it was read at
-the decision. A lane that joins one or two words behind the set leaves its
-own level 16 to 17 words above the low mark, and the first group after the
-join brings the levels back to the low mark or up to three words above it.
+the decision. A lane that joins one word behind the set sits 16 to 18 words
+above the low mark after its join repeat, and the first group after the join
+brings the levels back to the low mark or up to three words above it. A lane
+two words behind sits 15 to 17 words above it, and keeps the codeword at the
+start phases that leave it below the return mark.
 Because the level moves by up to two words, a lane that sits at the low mark
 after a debt drop can later read below it. That group is then repeated and
 the debt is cleared, so the lane keeps the codeword, and no data codeword is
