@@ -1,23 +1,75 @@
 # ----------------------------------------------------------------------------
 # ci.mk  Checks run on every landing
 # ----------------------------------------------------------------------------
-CI_STEPS := signoff-ci test-model test-fifo sim-depths synth-lane synth-retimer place-lane eq-lane-placed early check-floorplan-lane
+CI_DIR := $(BUILD)/ci
 
-# Every step runs, so one failure does not hide the others, and the last line
-# counts them.
-.PHONY: ci
+# Steps, in the order of their logs
+CI_STEPS := signoff-ci-lane signoff-ci-retimer signoff-ci-retimer_eco1 test-model test-fifo sim-depths \
+	synth-lane synth-retimer place-lane eq-lane-placed early-lane early-retimer check-floorplan-lane
+
+# ============================================================================
+# Queues
+# ============================================================================
+# The steps run in three queues side by side, one step at a time in each. A
+# step that reads what another step builds stands after it in the same queue.
+# Every tool in a queue is pinned to the queue's width, and the widths add up
+# to the 15 cores of the CI machine. The top's mutants take longest, so the
+# top has the widest queue. Synthesis keeps its own four threads.
+CI_QUEUES := top lane rest
+
+CI_QUEUE_top  := signoff-ci-retimer
+CI_QUEUE_lane := signoff-ci-lane
+CI_QUEUE_rest := signoff-ci-retimer_eco1 synth-lane place-lane eq-lane-placed check-floorplan-lane early-lane \
+	synth-retimer early-retimer test-model test-fifo sim-depths
+
+CI_WIDTH_top  ?= 8
+CI_WIDTH_lane ?= 3
+CI_WIDTH_rest ?= 4
+
+# Thread settings of a queue: $(1) width
+ci_threads = SIGNOFF_CORES=$(1) FLOW_THREADS=$(1) EQ_LANE_THREADS=$(1) \
+	SIM_THREADS=$(if $(filter 1,$(1)),1,2) DEPTH_JOBS=$(if $(filter 1 2,$(1)),$(1),3)
+
+# ============================================================================
+# Landing run
+# ============================================================================
+# Every step runs, so one failure does not hide the others. Each step writes
+# its own log, exit status and times, and the logs are printed in the order
+# of CI_STEPS once all queues end. A step without a status counts as failed.
+.PHONY: ci $(addprefix ci-queue-,$(CI_QUEUES))
 ci:
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@start=$$(date +%s); \
+	for queue in $(CI_QUEUES); do $(MAKE) --no-print-directory ci-queue-$$queue & done; \
+	wait; \
+	echo "all queues $$(( $$(date +%s) - start )) s" > $(CI_DIR)/wall.txt
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
-	  if $(MAKE) -k --no-print-directory $$step SIGNOFF_CORES=12; then \
+	  cat $(CI_DIR)/$$step.log 2>/dev/null || echo "no log"; \
+	  if [ "$$(cat $(CI_DIR)/$$step.status 2>/dev/null)" = 0 ]; then \
 	    passed=$$((passed + 1)); \
 	  else \
 	    echo "=== $$step FAILED"; failed=$$((failed + 1)); \
 	  fi; \
 	done; \
+	echo "=== times (s): step, queue, wall, cpu"; \
+	for step in $(CI_STEPS); do cat $(CI_DIR)/$$step.time 2>/dev/null || echo "$$step  none"; done; \
+	cat $(CI_DIR)/wall.txt; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# One queue: each step with its status and its wall and processor seconds
+$(addprefix ci-queue-,$(CI_QUEUES)): ci-queue-%:
+	@mkdir -p $(CI_DIR)
+	@for step in $(CI_QUEUE_$*); do \
+	  TIMEFORMAT="%R %U %S"; \
+	  { time $(MAKE) -k --no-print-directory $$step $(call ci_threads,$(CI_WIDTH_$*)) \
+	      > $(CI_DIR)/$$step.log 2>&1; echo $$? > $(CI_DIR)/$$step.status; } 2> $(CI_DIR)/$$step.seconds; \
+	  read wall user system < $(CI_DIR)/$$step.seconds; \
+	  printf '%-24s %-5s %7.0f %7.0f\n' $$step $* $$wall $$(echo "$$user + $$system" | bc) > $(CI_DIR)/$$step.time; \
+	  if [ "$$(cat $(CI_DIR)/$$step.status)" = 0 ]; then echo "$$step passed"; else echo "$$step FAILED"; fi; \
+	done
 
 # Reference model tests
 .PHONY: test-model
