@@ -45,7 +45,7 @@ synth-eco1: $(ECO1_SYNTH)/retimer.v
 # routed netlist that the layout stage edits
 ECO1_RELEASED = $(SYNTH_DIR)/retimer/retimer.v
 ECO1_ROUTED   = $(BUILD)/flow/retimer/final.v
-ECO1_LIBS     = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*)) \
+ECO1_LIBS     = $(sort $(wildcard $(foreach vt,LVT RVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib $(BUILD)/flow/lane/views/lane_slow.lib
 ECO1_CONE_INPUTS = $(ECO1_RELEASED) $(ECO1_SYNTH)/retimer.v $(ECO1_ROUTED) $(ECO1_LIBS) scripts/eco_cones.py
 

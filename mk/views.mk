@@ -11,41 +11,54 @@ VIEWS_SCRIPTS := flow/scripts/view_layout.tcl flow/scripts/view_timing.tcl flow/
 VIEWS_TOP_TYPICAL = TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIB) $$(LANE_VIEWS)/lane_typical.lib'
 
 # One session of the layout flow on a final database: $(1) flow call,
-# $(2) level, $(3) script, $(4) log stem, $(5) settings
+# $(2) level, $(3) script, $(4) log stem, $(5) settings, $(6) views folder
 views_session = $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(3).tcl RUN_LOG_NAME_STEM=7_$(4) \
-	VIEW_DIR=$(abspath $(VIEWS_DIR)/$(2)) VIEW_SDC=$(abspath constraints/$(2).sdc) VIEW_BLOCKS=lane $(5)
+	VIEW_DIR=$(abspath $(6)) VIEW_SDC=$(abspath constraints/$(2).sdc) VIEW_BLOCKS=lane $(5)
 
 # Every view of one level, each timing view and each mode in a session of
-# its own: $(1) level, $(2) flow call, $(3) typical libraries
+# its own: $(1) level, $(2) flow call, $(3) typical libraries, $(4) folder
+# of the final products, $(5) views folder, $(6) the final stage's stamp
 define views_write
-	rm -rf $(VIEWS_DIR)/$(1) && mkdir -p $(VIEWS_DIR)/$(1) && \
-	$(call views_session,$(2),$(1),view_layout,view_layout,CORNERS=slow) && \
-	$(call views_session,$(2),$(1),view_timing,view_ss,CORNERS=slow VIEW_CORNER=SS) && \
-	$(call views_session,$(2),$(1),view_timing,view_tt,CORNERS=typical VIEW_CORNER=TT $(3)) && \
-	$(call views_session,$(2),$(1),view_timing,view_ff,CORNERS=fast VIEW_CORNER=FF) && \
-	$(call views_session,$(2),$(1),view_sdc,view_func,CORNERS=slow VIEW_CORNER=SS VIEW_MODE=func) && \
-	$(call views_session,$(2),$(1),view_sdc,view_shift,CORNERS=slow VIEW_CORNER=SS VIEW_MODE=shift) && \
-	cp $(FLOW_BUILD)/$(1)/final.gds $(VIEWS_DIR)/$(1)/$(1).gds && \
-	cp $(FLOW_BUILD)/$(1)/final.spef $(VIEWS_DIR)/$(1)/$(1).spef && \
-	$(PYTHON) scripts/view_manifest.py $(1) $(VIEWS_DIR)/$(1) --stamp $(FLOW_BUILD)/$(1)/final.hash
+	rm -rf $(5) && mkdir -p $(5) && \
+	$(call views_session,$(2),$(1),view_layout,view_layout,CORNERS=slow,$(5)) && \
+	$(call views_session,$(2),$(1),view_timing,view_ss,CORNERS=slow VIEW_CORNER=SS,$(5)) && \
+	$(call views_session,$(2),$(1),view_timing,view_tt,CORNERS=typical VIEW_CORNER=TT $(3),$(5)) && \
+	$(call views_session,$(2),$(1),view_timing,view_ff,CORNERS=fast VIEW_CORNER=FF,$(5)) && \
+	$(call views_session,$(2),$(1),view_sdc,view_func,CORNERS=slow VIEW_CORNER=SS VIEW_MODE=func,$(5)) && \
+	$(call views_session,$(2),$(1),view_sdc,view_shift,CORNERS=slow VIEW_CORNER=SS VIEW_MODE=shift,$(5)) && \
+	cp $(4)/final.gds $(5)/$(1).gds && \
+	cp $(4)/final.spef $(5)/$(1).spef && \
+	$(PYTHON) scripts/view_manifest.py $(1) $(5) --stamp $(6)
 endef
 
 VIEWS_LANE_INPUTS = $(FLOW_BUILD)/lane/final.hash constraints/lane.sdc $(VIEWS_SCRIPTS)
 VIEWS_TOP_INPUTS  = $(FLOW_BUILD)/retimer/final.hash $(FLOW_BUILD)/lane/views.hash constraints/retimer.sdc \
 	$(VIEWS_SCRIPTS)
 
-.PHONY: views handoff-lane handoff-retimer
-views: handoff-lane handoff-retimer
+# The ECO's top keeps the module name retimer, and its views go to a
+# folder of their own
+VIEWS_ECO1_INPUTS = $(ECO1_FLOW_BUILD)/final.hash $(FLOW_BUILD)/lane/views.hash constraints/retimer.sdc \
+	$(VIEWS_SCRIPTS)
+
+.PHONY: views handoff-lane handoff-retimer handoff-eco1
+views: handoff-lane handoff-retimer handoff-eco1
 
 handoff-lane: final-lane
 	$(call flow_stage,$(VIEWS_DIR)/lane.hash,$(VIEWS_LANE_INPUTS), \
-	  $(call views_write,lane,$(LANE_FLOW),), \
+	  $(call views_write,lane,$(LANE_FLOW),,$(FLOW_BUILD)/lane,$(VIEWS_DIR)/lane,$(FLOW_BUILD)/lane/final.hash), \
 	  $(VIEWS_DIR)/lane/README.txt)
 
 handoff-retimer: final-retimer
 	$(call flow_stage,$(VIEWS_DIR)/retimer.hash,$(VIEWS_TOP_INPUTS), \
-	  $(call views_write,retimer,$(TOP_FLOW),$(VIEWS_TOP_TYPICAL)), \
+	  $(call views_write,retimer,$(TOP_FLOW),$(VIEWS_TOP_TYPICAL),$(FLOW_BUILD)/retimer,$(VIEWS_DIR)/retimer, \
+	    $(FLOW_BUILD)/retimer/final.hash), \
 	  $(VIEWS_DIR)/retimer/README.txt)
+
+handoff-eco1: final-eco1
+	$(call flow_stage,$(VIEWS_DIR)/retimer_eco1.hash,$(VIEWS_ECO1_INPUTS), \
+	  $(call views_write,retimer,$(ECO1_FLOW),$(VIEWS_TOP_TYPICAL),$(ECO1_DIR),$(VIEWS_DIR)/retimer_eco1, \
+	    $(ECO1_FLOW_BUILD)/final.hash), \
+	  $(VIEWS_DIR)/retimer_eco1/README.txt)
 
 # ============================================================================
 # Read-back check
@@ -72,14 +85,18 @@ define views_check
 	exit $$status
 endef
 
-.PHONY: check-views check-views-lane check-views-retimer check-views-case
-check-views: check-views-lane check-views-retimer
+.PHONY: check-views check-views-lane check-views-retimer check-views-eco1 check-views-case
+check-views: check-views-lane check-views-retimer check-views-eco1
 
 check-views-lane:
 	$(call views_check,lane,$(VIEWS_CHECKED)/lane,,,none,)
 
 check-views-retimer:
 	$(call views_check,retimer,$(VIEWS_CHECKED)/retimer,$(VIEWS_CHECKED)/lane/lane.lef, \
+	  $(VIEWS_CHECKED)/lane/lane_ss.lib,fakeregfile_128x64,fake.*)
+
+check-views-eco1:
+	$(call views_check,retimer,$(VIEWS_CHECKED)/retimer_eco1,$(VIEWS_CHECKED)/lane/lane.lef, \
 	  $(VIEWS_CHECKED)/lane/lane_ss.lib,fakeregfile_128x64,fake.*)
 
 # The lane's views with the parasitics cut short after a third of the nets,

@@ -586,6 +586,23 @@ def shared_nets(released, revised, routed, nets, prover):
     return {new: old for new, old, _ in candidates if new not in failed}
 
 
+def routed_shared(released, revised, routed, shared, compiled, folder):
+    """Of the shared nets, those whose driver computes the same function in
+    the routed netlist. Layout repair moves inverters across gates, so a gate
+    that keeps its name can compute the complement of its released net."""
+    pairs = []
+    for new, old in sorted(shared.items()):
+        instance, pin = released.driver[old]
+        pairs.append((new, routed_pin(routed.netlist, instance, pin), new))
+    rounds_routed = [simulate(routed, random_leaves(r), compiled) for r in range(SIMULATION_ROUNDS)]
+    rounds_revised = [simulate(revised, random_leaves(r), compiled) for r in range(SIMULATION_ROUNDS)]
+    failed = {new for new, routed_net, _ in pairs
+              if any(old[routed_net] != now[new] for old, now in zip(rounds_routed, rounds_revised))}
+    prover = Prover(routed, revised, compiled, folder)
+    failed |= set(prover.differing([pair for pair in pairs if pair[0] not in failed]))
+    return {new: old for new, old in shared.items() if new not in failed}, sorted(failed)
+
+
 def register_status(released, revised, differing):
     """Registers that are new, removed or changed, with how it was decided."""
     status = {}
@@ -660,6 +677,10 @@ def cones(arguments):
     inner_nets = {net for name in full_cells for pin, net in revised.netlist.instances[name].pins.items()
                   if revised.cells[revised.netlist.instances[name].master].directions.get(pin) == "output"}
     shared = shared_nets(released, revised, routed, inner_nets, prover)
+    routed_design = Design(routed, cells)
+    compiled.update(compile_cells([routed_design]))
+    shared, unshared = routed_shared(released, revised, routed_design, shared, compiled,
+                                     os.path.join(arguments.out, "routed_proof"))
     per_owner_new = defaultdict(set)
     new_cells, leaf_nets = set(), set()
     for end, owner in rewired.items():
@@ -836,6 +857,7 @@ def cones(arguments):
         "new logic cells       %d" % len(new_cells),
         "  copied whole        %d" % len(full_cells),
         "  nets taken over     %d" % len(shared),
+        "  not taken over      %d  (the routed gate computes another function)" % len(unshared),
         "new cells in all      %d" % (len(new_cells) + new_registers),
         "leaves                %d" % len(leaves),
         "old cone cells        %d" % len(old_cells),
