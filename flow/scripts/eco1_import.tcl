@@ -118,7 +118,10 @@ proc create_cell { name master_name } {
   if { $master eq "NULL" } {
     utl::error FLW 1005 "no master $master_name for $name"
   }
-  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  # Bus brackets in a register's name are escaped as the netlist reader
+  # stores them, or the timer reads the name as a bus bit and finds no
+  # parasitics for its nets
+  set inst [odb::dbInst_create [ord::get_db_block] $master [string map {[ \\[ ] \\]} $name]]
   if { $inst eq "NULL" } {
     utl::error FLW 1006 "instance $name already exists"
   }
