@@ -45,10 +45,10 @@ index 2029141..53d022c 100644
        port_first_repeat[port]   = $realtime;
        port_first_repeat_k[port] = port_group_k[port];
 diff --git a/tb/retimer_tb_runs.svh b/tb/retimer_tb_runs.svh
-index 9a64f0f..4a3372c 100644
+index 9a64f0f..2815a81 100644
 --- a/tb/retimer_tb_runs.svh
 +++ b/tb/retimer_tb_runs.svh
-@@ -840,6 +840,12 @@ task automatic run_lockloss();
+@@ -840,6 +840,17 @@ task automatic run_lockloss();
    wait_synced(TRANSMIT_ASYM, 4000.0, "set start");
    wait_ns(300.0);
  
@@ -58,10 +58,15 @@ index 9a64f0f..4a3372c 100644
 +  compare_up_set(8'b0000_0001, 100, "up set after lane 4 rejoined with OFFSET_MANUAL");
 +  wait_ns(300.0);
 +
++  // Lane 4 loses one header with CTRL.OFFSET_MANUAL set, lane 5 still 24
++  // words behind it
++  manual_lost_header(4);
++  wait_ns(300.0);
++
    // Lane 4 loses lock on garbage, then rejoins
    disturb_receiver(8'b0000_0001);
    rx_garbage[4] = 1'b1;
-@@ -965,15 +971,16 @@ task automatic slip_group(input int place);
+@@ -965,15 +976,16 @@ task automatic slip_group(input int place);
    reg_write(ADDR_LANE_STAT + 8'(4 * 5), 32'h0);
  endtask
  
@@ -83,7 +88,7 @@ index 9a64f0f..4a3372c 100644
    repeats_before  = port_repeats[0];
    watch_set_mask  = '{8'b0000_0111, 8'h00};
    watch_set_count = '{0, 0};
-@@ -984,9 +991,9 @@ task automatic compare_up_set(input int codewords, input string what);
+@@ -984,9 +996,9 @@ task automatic compare_up_set(input int codewords, input string what);
    watch_set = '{1'b0, 1'b0};
    if (watch_set_count[0] < codewords)
      fail_step($sformatf("%s: %0d codewords of the up set compared, %0d expected", what, watch_set_count[0], codewords));
@@ -96,7 +101,7 @@ index 9a64f0f..4a3372c 100644
  endtask
  
  task automatic run_slip_repeat();
-@@ -998,7 +1005,7 @@ task automatic run_slip_repeat();
+@@ -998,7 +1010,7 @@ task automatic run_slip_repeat();
  
    for (int group = 0; group < SLIP_GROUPS; group++) begin
      slip_group(group);
@@ -105,7 +110,7 @@ index 9a64f0f..4a3372c 100644
                     $sformatf("up set after four slipped words from word %0d", group));
    end
    $display("up set: %0d groups of four slipped words on lane 5", SLIP_GROUPS);
-@@ -1368,9 +1375,10 @@ task automatic run_tx_reset();
+@@ -1368,9 +1380,10 @@ task automatic run_tx_reset();
    configure(1'b1);
    wait_synced(TRANSMIT_ASYM, 4000.0, "set start");
  
@@ -119,7 +124,69 @@ index 9a64f0f..4a3372c 100644
    repeats_before = port_repeats;
  
    for (int round = 0; round < TX_RESET_ROUNDS; round++)
-@@ -1516,9 +1524,9 @@ task automatic run_tx_reset();
+@@ -1385,6 +1398,11 @@ task automatic run_tx_reset();
+       realtime     first_header;
+       realtime     refeed;
+       int          first_cycles;
++      int          first_lane;
++      bit          manual;
++      logic [2:0]  programmed [LANES];
++      logic [2:0]  offset;
++      logic [31:0] control;
+       logic [31:0] value;
+ 
+       which     = (port == 0) ? "tx_a" : "tx_b";
+@@ -1392,6 +1410,21 @@ task automatic run_tx_reset();
+       lanes     = TRANSMIT_ASYM & ((port == 0) ? 8'h0F : 8'hF0);
+       receivers = ~TRANSMIT_ASYM & ((port == 0) ? 8'hF0 : 8'h0F);
+       period    = clock_period[9 + port];
++
++      // The last round restarts the down set with CTRL.OFFSET_MANUAL set, on
++      // the offset in force while it runs. The up set is left out, because
++      // lane 6 starts writing after the reversal at an arbitrary slot, and
++      // its four-bit offset can lie outside what three bits of OFFSET_i hold.
++      manual = (round == TX_RESET_ROUNDS - 1) && (port == 1);
++      if (manual) begin
++        for (int i = 0; i < LANES; i++)
++          if (receivers[i]) begin
++            read_offset_in_force(i, $sformatf("before the transmit reset of %s", name), programmed[i]);
++            reg_write(ADDR_OFFSET + 8'(4 * i), 32'(programmed[i]));
++          end
++        reg_read(ADDR_CTRL, control);
++        reg_write(ADDR_CTRL, control | 32'h4);
++      end
+       for (int j = 0; j < LANES; j++)
+         if (lanes[j])
+           reg_write(ADDR_LANE_STAT + 8'(4 * j), 32'h0);
+@@ -1489,6 +1522,27 @@ task automatic run_tx_reset();
+           fail_step($sformatf("LANE_STAT_%0d %h: underflow counted from before the minimum transmit reset of %s to the end of its window",
+                              j, value, name));
+       end
++
++      // Offsets in force after a manual start, OFFSET_k less OFFSET of the
++      // set's first lane
++      if (manual) begin
++        first_lane = -1;
++        for (int i = LANES - 1; i >= 0; i--)
++          if (receivers[i])
++            first_lane = i;
++        for (int i = 0; i < LANES; i++) begin
++          if (!receivers[i])
++            continue;
++          read_offset_in_force(i, $sformatf("after the restart of %s with OFFSET_MANUAL", name), offset);
++          if (corrupt_now("manualstart", i))
++            offset = ~offset;
++          if (offset != 3'(programmed[i] - programmed[first_lane]))
++            fail_step($sformatf("OFFSET_%0d: offset %0d in force after the restart of %s with OFFSET_MANUAL, %0d programmed and %0d for lane %0d, so %0d expected",
++                               i, offset, name, programmed[i], programmed[first_lane], first_lane,
++                               3'(programmed[i] - programmed[first_lane])));
++        end
++        reg_write(ADDR_CTRL, control);
++      end
+     end
+ 
+   $display("FIGURE tx_a_first_header_cycles %0d", first_worst[0]);
+@@ -1516,9 +1570,9 @@ task automatic run_tx_reset();
    wait_ns(40 * CW_WORDS * 1.6);
    check_drop_repeat();
    for (int port = 0; port < 2; port++)
@@ -132,7 +199,7 @@ index 9a64f0f..4a3372c 100644
                           port_repeats[port] - repeats_before[port]));
    check_lane_stats(~TRANSMIT_ASYM, 8'h00);
    check_states(TRANSMIT_ASYM, "after the transmit resets");
-@@ -1540,7 +1548,12 @@ task automatic run_join_late();
+@@ -1540,7 +1594,12 @@ task automatic run_join_late();
                         value));
    wait_ns(200.0);
  
@@ -146,7 +213,7 @@ index 9a64f0f..4a3372c 100644
    manual_rejoin(4);
    wait_ns(200.0);
  
-@@ -1551,6 +1564,10 @@ task automatic run_join_late();
+@@ -1551,6 +1610,10 @@ task automatic run_join_late();
    rx_garbage[6] = 1'b1;
    disturb(8'b0100_0000);
    reg_write(ADDR_CTRL, 32'h3);
@@ -157,7 +224,7 @@ index 9a64f0f..4a3372c 100644
    deadline = $realtime + 6000.0;
    forever begin
      reg_read(ADDR_STATUS, value);
-@@ -1733,8 +1750,11 @@ initial begin
+@@ -1733,8 +1796,11 @@ initial begin
        rx_skew[5]       = 24;
      end
      "join_late": begin
@@ -171,7 +238,7 @@ index 9a64f0f..4a3372c 100644
      end
      "reset_alone", "reset_min": begin
        idle_percent = 10;
-@@ -1756,6 +1776,10 @@ initial begin
+@@ -1756,6 +1822,10 @@ initial begin
      clock_period[1 + i] = offset_period(1.6, rx_ppm[direction_of(i)]);
    for (int c = 0; c < CLOCKS; c++)
      clock_phase[c] = 0.5 + $urandom_range(1000) * clock_period[c] / 1000.0;
@@ -183,10 +250,10 @@ index 9a64f0f..4a3372c 100644
    clocks_go  = 1'b1;
    streams_on = 1'b1;
 diff --git a/tb/retimer_tb_steps.svh b/tb/retimer_tb_steps.svh
-index a32a51a..f621f27 100644
+index a32a51a..32c09f3 100644
 --- a/tb/retimer_tb_steps.svh
 +++ b/tb/retimer_tb_steps.svh
-@@ -214,19 +214,20 @@ task automatic tx_reset_at_word(input int port, input int position, input int sl
+@@ -214,31 +214,34 @@ task automatic tx_reset_at_word(input int port, input int position, input int sl
  endtask
  
  // ============================================================================
@@ -213,7 +280,21 @@ index a32a51a..f621f27 100644
  localparam int BLANK_CODEWORDS = 13;
  
  task automatic manual_rejoin(input int lane);
-@@ -250,18 +251,19 @@ task automatic manual_rejoin(input int lane);
+   logic [7:0]  partners;
+   logic [31:0] control;
+   logic [31:0] value;
++  logic [2:0]  previous;
+   realtime     deadline;
+ 
+   partners = partners_of(lane);
+   reg_read(ADDR_OFFSET + 8'(4 * lane), value);
+   if (value[10:8] != 3'd0 || value[2:0] != 3'd0)
+     fail_step($sformatf("OFFSET_%0d %h before its rejoin: offset 0 in force and programmed expected", lane, value));
++  previous = value[10:8];
+   reg_read(ADDR_CTRL, control);
+   reg_write(ADDR_CTRL, control | 32'h4);
+   disturb_receiver(partners);
+@@ -250,19 +253,20 @@ task automatic manual_rejoin(input int lane);
    poll_lock(lane, 1'b0, deadline, value);
    if (value[8 + lane] !== 1'b0)
      fail_step($sformatf("STATUS %h: lane %0d still locked after %0d codewords without headers", value, lane, BLANK_CODEWORDS));
@@ -229,13 +310,25 @@ index a32a51a..f621f27 100644
    reg_read(ADDR_OFFSET + 8'(4 * lane), value);
    if (corrupt_now("manualoffset", lane))
      value[10] = ~value[10];
-   if (value[10:8] != 3'd0)
+-  if (value[10:8] != 3'd0)
 -    fail_step($sformatf("OFFSET_%0d %h after a rejoin with OFFSET_MANUAL and every OFFSET_i zero: offset %0d in force, 0 expected",
-+    fail_step($sformatf("OFFSET_%0d %h after a measured rejoin with OFFSET_MANUAL: offset %0d in force, 0 expected",
-                        lane, value, value[10:8]));
+-                       lane, value, value[10:8]));
++  if (value[10:8] != previous)
++    fail_step($sformatf("OFFSET_%0d %h after a measured rejoin with OFFSET_MANUAL: offset %0d in force, %0d before the loss expected",
++                       lane, value, value[10:8], previous));
    reg_write(ADDR_CTRL, control);
    blank_count[lane] = 0;
-@@ -312,3 +314,136 @@ task automatic cut_skip_group(input int lane, input int place);
+ 
+@@ -301,7 +305,7 @@ task automatic cut_skip_group(input int lane, input int place);
+   while (rx_word[lane] < (k + 2) * CW_WORDS)
+     @(posedge hclk);
+   wait_dropped(partners);
+-  settle(partners, 4000.0, $sformatf("lane %0d after the header of skip %0d of the group at codeword %0d was lost",
++  settle(partners, 4000.0, $sformatf("lane %0d after the header of skip %0d of the group at codeword %0d previous lost",
+                                      lane, place + 1, k));
+   blank_count[lane] = 0;
+ 
+@@ -312,3 +316,189 @@ task automatic cut_skip_group(input int lane, input int place);
    reg_write(ADDR_LANE_STAT + 8'(4 * lane), 32'h0);
    $display("lane %0d: header of skip %0d of the group at codeword %0d lost, lane rejoined", lane, place + 1, k);
  endtask
@@ -371,4 +464,57 @@ index a32a51a..f621f27 100644
 +  settle(partners, 4000.0, $sformatf("lane %0d back at its own skew", lane));
 +  reg_read(ADDR_OFFSET + 8'(4 * lane), value);
 +  $display("OFFSET_%0d %h after the lane joined at its own skew", lane, value);
++endtask
++
++// ============================================================================
++// Offset in force
++// ============================================================================
++// OFFSET_i[10:8] of a lane that LANE_STAT_i shows in RUN. Callers read it at
++// least 20 core cycles after the lane's join, outside the window in which
++// either value may be returned.
++task automatic read_offset_in_force(input int lane, input string what, output logic [2:0] offset);
++  logic [31:0] value;
++
++  offset = 3'd0;
++  reg_read(ADDR_LANE_STAT + 8'(4 * lane), value);
++  if (value[21:20] !== STATE_RUN) begin
++    fail_step($sformatf("LANE_STAT_%0d %h %s: lane not in RUN, so no offset in force", lane, value, what));
++    return;
++  end
++  reg_read(ADDR_OFFSET + 8'(4 * lane), value);
++  offset = value[10:8];
++  $display("OFFSET_%0d %h %s", lane, value, what);
++endtask
++
++// ============================================================================
++// Lost header with manual offsets
++// ============================================================================
++// The lane loses one header and keeps lock while CTRL.OFFSET_MANUAL is set.
++// Every codeword that arrives while its writer holds is dropped, so its
++// later slots move back by one codeword or more and less than a buffer, and
++// its programmed offset no longer aligns it. The rejoin is measured, so
++// every codeword of the set must match afterwards and the offset in force
++// must differ from the one before the loss.
++task automatic manual_lost_header(input int lane);
++  logic [7:0]  partners;
++  logic [31:0] control;
++  logic [2:0]  previous;
++  logic [2:0]  current;
++
++  partners = partners_of(lane);
++  read_offset_in_force(lane, "before its header is lost", previous);
++  reg_read(ADDR_CTRL, control);
++  reg_write(ADDR_CTRL, control | 32'h4);
++
++  lose_header(lane);
++  compare_up_set(partners, 100, $sformatf("up set after lane %0d lost a header with OFFSET_MANUAL", lane));
++
++  read_offset_in_force(lane, "after its rejoin on a lost header", current);
++  if (corrupt_now("lostoffset", lane))
++    current = previous;
++  if (current == previous)
++    fail_step($sformatf("OFFSET_%0d: offset %0d in force both before a lost header and after the rejoin with OFFSET_MANUAL, so the rejoin was not measured",
++                       lane, current));
++  reg_write(ADDR_CTRL, control);
++  reg_write(ADDR_LANE_STAT + 8'(4 * lane), 32'h0);
 +endtask
