@@ -10,7 +10,8 @@ DR-18 to DR-22 were found while the specification was written, and DR-23 in
 simulation of the RTL. Rows from DR-24 on record the changes to the
 architecture made since, each worked through a concrete case in the same way.
 Rows DR-44 to DR-50 come from the review of functional ECO 1 against the
-specification, with the concrete cases named in each row.
+specification, with the concrete cases named in each row, and DR-51 from the
+ECO's testbench.
 A fix column that starts with "Open" names a case that no change has closed
 yet. The covering run is named for each row, and whether it passes is shown
 only by the run itself. Section numbers refer to the Laramie-RTM
@@ -579,3 +580,18 @@ specification unless the interface specification is named.
        release 1.1 and 1.2.
      - join_late run of the ECO bench (reads outside the window); none for
        the slot compare
+   * - DR-51
+     - The offset in force is a four-bit slot count, while ``OFFSET_i``
+       holds three bits and reads back three. After a reversal lane 6 starts
+       writing at any slot, so its measured offset can lie outside -4 to +3
+       codewords. In a bench trial the up set was restarted with the offsets
+       read back and ``CTRL.OFFSET_MANUAL`` set, and at three of five seeds
+       it started only when lane 4 alone held 80 words, with 143 to 145 ns of
+       latency until the next restart.
+     - medium
+     - Open, in release 1.1 and 1.2: the register map is unchanged by the
+       ECO. Manual offsets serve sets whose lanes' measured offsets lie within
+       -4 to +3 codewords (integration notes). The read-back field needs a
+       fourth bit.
+     - tx_reset run of the ECO bench restarts the down set on manual offsets;
+       none for the up set
