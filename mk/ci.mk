@@ -14,7 +14,9 @@ CI_STEPS := signoff-ci-lane signoff-ci-retimer signoff-ci-retimer_eco1 test-mode
 # step that reads what another step builds stands after it in the same queue.
 # Every tool in a queue is pinned to the queue's width, and the widths add up
 # to the 15 cores of the CI machine. The top's mutants take longest, so the
-# top has the widest queue. Synthesis keeps its own four threads.
+# top has the widest queue. The lane's sign-off builds the whole bench three
+# times, and at three cores it built them one after another, so it has five.
+# Synthesis keeps its own four threads for its few seconds.
 CI_QUEUES := top lane rest
 
 CI_QUEUE_top  := signoff-ci-retimer
@@ -23,8 +25,8 @@ CI_QUEUE_rest := signoff-ci-retimer_eco1 synth-lane place-lane eq-lane-placed ch
 	synth-retimer early-retimer test-model test-fifo sim-depths
 
 CI_WIDTH_top  ?= 8
-CI_WIDTH_lane ?= 3
-CI_WIDTH_rest ?= 4
+CI_WIDTH_lane ?= 5
+CI_WIDTH_rest ?= 2
 
 # Thread settings of a queue: $(1) width
 ci_threads = SIGNOFF_CORES=$(1) FLOW_THREADS=$(1) EQ_LANE_THREADS=$(1) \

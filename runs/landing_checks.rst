@@ -1,0 +1,134 @@
+=================================
+Landing checks in parallel queues
+=================================
+
+1. Cause
+========
+
+The landing checks of commit c2bcce2 took 1,313 s in a clean clone, over
+the 20-minute aim, because ``make ci`` ran its steps one after another. The
+two sign-off runs of the function checks took most of it, and most of their
+time is spent in single-threaded work: the mutant draw, and one C++ build
+of the whole bench for the bench, coverage and mutants checks each. The
+cores given to a run by ``-j`` idle through those stretches, while the
+other steps wait.
+
+2. Steps alone
+==============
+
+Each step was first run alone, in the order of the old ``make ci``, in a
+clean clone of commit 5c6681f with sign-off and the early runs at ``-j 7``.
+The machine carried other work (load average 9 to 21), including a whole
+sign-off run of the lane on four cores during the top's step, so these
+figures are high. The table gives the wall time of each step.
+
+========================== ========= =======
+Step                       Wall (s)  Result
+========================== ========= =======
+``signoff-ci-lane``        756       pass
+``signoff-ci-retimer``     1,274     pass
+``test-model``             2         pass
+``test-fifo``              25        pass
+``sim-depths``             94        pass
+``synth-lane``             4         pass
+``synth-retimer``          5         pass
+``place-lane``             30        pass
+``eq-lane-placed``         8         pass
+``early-lane``             72        pass
+``early-retimer``          49        pass
+``check-floorplan-lane``   3         pass
+Sum                        2,321
+========================== ========= =======
+
+The top's run has one chain that no core count shortens much. The table
+below gives its parts, read from the times of the run's files in the runs
+of this section and section 4.
+
+================================= ============ ============ ============
+Part of the top's mutants check   ``-j 3``     ``-j 7``     ``-j 8``
+================================= ============ ============ ============
+Draw and proofs of the mutants    12.2 min     6.5 min      6.1 min
+Build of the mutated bench        5.5 min      6.1 min      6.0 min
+Mutant runs                       12.5 min     7.4 min      5.7 min
+================================= ============ ============ ============
+
+The lane's mutated bench holds all eight lanes and takes 10.5 to 12.5 min
+to build on one core at any ``-j``. Its runs then take two to four minutes.
+
+3. Fix
+======
+
+``make ci`` now runs three queues side by side, each one step at a time. A
+step that reads what another builds stands after it in its queue. Every tool
+in a queue is pinned to the queue's width through ``SIGNOFF_CORES``,
+``FLOW_THREADS``, ``EQ_LANE_THREADS``, ``SIM_THREADS`` and ``DEPTH_JOBS``,
+and the widths add up to the 15 cores of the CI machine. Synthesis keeps its
+four threads for its few seconds. Each step writes its log, exit status and
+wall and processor seconds to ``build/ci/``, and the logs are printed in the
+order of ``CI_STEPS`` once every queue has ended, followed by a table of the
+times and the count of passed and failed steps. A step without a status
+counts as failed. The bench of functional ECO 1 on its patched copy joined
+the checks as a thirteenth step.
+
+The queues are listed below with their widths.
+
+===== ====== ==============================================================
+Queue Cores  Steps
+===== ====== ==============================================================
+top   8      ``signoff-ci-retimer``
+lane  5      ``signoff-ci-lane``
+rest  2      ``signoff-ci-retimer_eco1``, ``synth-lane``, ``place-lane``,
+             ``eq-lane-placed``, ``check-floorplan-lane``, ``early-lane``,
+             ``synth-retimer``, ``early-retimer``, ``test-model``,
+             ``test-fifo``, ``sim-depths``
+===== ====== ==============================================================
+
+4. Runs
+=======
+
+Two runs of ``bash .ci/run`` were made with an empty HOME, the first at
+seven cores (widths 3, 2 and 2) on commit 9063e12 with these changes, and the
+second at the full 15 (widths 8, 3 and 4) in a clean clone of commit
+65a2ad3. The table gives each step's wall and processor seconds.
+
+============================= ============ ============ ============ ============
+Step                          7 cores,     7 cores,     15 cores,    15 cores,
+                              wall (s)     cpu (s)      wall (s)     cpu (s)
+============================= ============ ============ ============ ============
+``signoff-ci-lane``           1,331        1,713        1,356        1,809
+``signoff-ci-retimer``        1,848        3,627        1,105        3,703
+``signoff-ci-retimer_eco1``   387          435          480          543
+``test-model``                2            2            2            2
+``test-fifo``                 20           34           24           41
+``sim-depths``                140          250          98           284
+``synth-lane``                4            4            3            4
+``synth-retimer``             3            4            4            6
+``place-lane``                27           33           26           37
+``eq-lane-placed``            7            13           8            16
+``early-lane``                104          154          71           175
+``early-retimer``             60           80           45           91
+``check-floorplan-lane``      2            2            2            2
+All queues                    1,849                     1,357
+============================= ============ ============ ============ ============
+
+The run at seven cores gave 12 passed and 1 failed: the ECO's bench failed
+in ``tx_reset`` (one drop after the transmit resets), because the bench
+patch of the ECO was not yet in the tree. The run at 15 cores gave 13
+passed and 0 failed. The load average reached 17 during it, from other work
+on the machine.
+
+At 15 cores the lane's queue was the longest. With ``-j 3`` the lane's run
+built its plain bench only after the mutated one, so its bench check took
+1,204 s. The lane therefore has five cores and the rest two, which took
+756 s at two cores in the first run. Alone at ``-j 5``, where the three
+builds ran at once, the lane's run took 892 s (1,915 processor seconds).
+
+5. Not run, and open
+====================
+
+The widths 8, 5 and 2 were not run together. Their time follows from the
+top's 1,105 s at ``-j 8``, the lane's 892 s at ``-j 5`` and the
+rest's 756 s at two cores, each measured on the shared machine, which puts
+the landing checks at about 1,105 s (18.4 min), set by the top's queue. The
+old steps took 1,313 s here and were reported at about 1,160 s on the CI
+machine, so about 980 s is expected there. The CI machine itself was not measured.

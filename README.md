@@ -123,13 +123,16 @@ The landing checks are the test command:
     bash .ci/run          # installs what it needs, then runs `make ci`
 
 `make ci` runs the sign-off command's lock, design, bench, coverage and
-mutants checks on both levels, the reference model's tests, the FIFO unit test at depths 8, 12 and
+mutants checks on both levels, the bench of functional ECO 1 on its patched
+copy, the reference model's tests, the FIFO unit test at depths 8, 12 and
 24, synthesis of both levels, the lane through placement, the equivalence
-proof of the placed lane against its RTL, the early sign-off of both levels
+proof of the placed lane against its RTL, the early sign-off of both levels,
 the floorplan check of the placed lane and the workload at FIFO depths 8,
-16 and 24. The mutants take most of the time. The landing checks of commit
-c2bcce2 took 1,313 s in a clean clone with an empty HOME, over the
-20-minute aim. Other targets:
+16 and 24. The steps run in three queues side by side, pinned to 8, 5 and
+2 of the CI machine's 15 cores, with the top's sign-off run in the widest.
+Each step leaves its log, status and times in `build/ci/`, and the logs are
+printed in order at the end with the count of passed and failed steps. The
+queues and their times are in `runs/landing_checks.rst`. Other targets:
 
 | Target | Result |
 |---|---|
@@ -144,8 +147,9 @@ c2bcce2 took 1,313 s in a clean clone with an empty HOME, over the
 | `make sim-depths` | the workload at FIFO depths 8, 16 and 24 |
 | `make placed-cells-retimer` | the top's placed cells by kind |
 | `make eq-mutants` | equivalence proofs of the top against its surviving mutants |
-| `make signoff` | whole sign-off of the lane, then the top |
+| `make signoff` | whole sign-off of the lane, the top and functional ECO 1, then `make checks` |
 | `make clock-report`, `make flat-timing`, `make slvt-share`, `make ir-split`, `make scan-shift`, `make reset-x` | the project's own checks beyond sign-off |
+| `make checks`, `make checks-retimer_eco1` | every own check on the lane, the top and ECO 1, or on ECO 1 alone |
 
 `build/` is a link to a folder outside the checkout, made by hand. Every
 result is rebuilt from committed files, and a stage is redone when the
