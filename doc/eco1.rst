@@ -93,6 +93,9 @@ Target                Step
                       swept, new cells placed with every other cell locked,
                       incremental routing, routed timing repair where needed, fill,
                       GDS, netlist, SPEF and SDC
+``frozen-eco1``       the frozen-layout exceptions of the sign-off configuration,
+                      written from the released and the ECO's DEF
+``handoff-eco1``      hand-off views of the ECO layout in ``build/views/retimer_eco1/``
 ===================== =============================================================
 
 Register names match between the synthesized netlist and the routed
@@ -109,3 +112,7 @@ routed database and keeps ports, pins, pin order, outline, placement and the
 clock tree, with each exception named and its reason given. Its goals bound
 the cells added, removed and moved and the nets rerouted, from the size of
 the patched cones. Equivalence compares the ECO netlist with the patched RTL.
+``make signoff`` builds and judges the ECO after the top, and ``make checks``
+runs the project's own checks on the ECO layout as a third level
+(``make checks-retimer_eco1``). The landing checks run the ECO's bench on the
+patched copy.

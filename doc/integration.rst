@@ -11,7 +11,9 @@ hardened block (``retimer``) that contains eight hardened lane partitions
 partition is 79.974 x 53.190 um (Laramie-RTM floorplan, section 6). The
 ports, registers and behaviour at the ports are given in the Laramie-RTM
 interface specification. The figures in these notes come from the closing
-build, runs 19 to 22 of ``runs/README.rst`` (``runs/closure_second.rst``).
+build of release 1.2, runs 25 to 27 of ``runs/README.rst``
+(``runs/eco1.rst``), and the release database is the layout of functional
+ECO 1 (section 8).
 
 2. Pins
 =======
@@ -270,26 +272,54 @@ Each of the eight SRAMs is counted at 3 mW, which rests on an abstract SRAM
 model and is an estimate. The block's power is measured with the activity
 of the testbench's sustained workload run: 6.1 mW for each lane and 126.5 mW for the whole block, the lanes and the SRAM estimate included (runs 19 and 20).
 
-8. Known limits and open items
+8. Release 1.2
+==============
+
+Release 1.2 is release 1.1 with functional ECO 1 on the routed top
+(``doc/eco1.rst``, ``runs/eco1.rst``). The lane is unchanged. For the chip,
+the changes are the ones below.
+
+======================== =============================================================
+Item                     Change from release 1.1
+======================== =============================================================
+Pins, pin order, outline none; sign-off holds them to the released layout (frozen)
+LEF, SDC                 the same files as release 1.1's
+GDS, netlist, SPEF       from the ECO layout, ``build/views/retimer_eco1/``
+Liberty (SS, TT, FF)     from the ECO layout; arcs differ by the load of the moved
+                         wires only, since no port's logic changed
+``OFFSET_i[10:8]``       reads zero unless the lane's set runs and reads the lane
+                         (interface specification, section 5.5)
+``CTRL.OFFSET_MANUAL``   a set now starts with manual offsets, and a lane that joins a
+                         running set is measured (sections 5.2 and 6.2)
+Late join                a join repeat is paid back by a drop at the next skip group
+                         at which no lane lies below the return mark (section 6.4)
+Scan                     the six ``base_prog`` flops are gone from their chains, so two
+                         chains of the top are three flops shorter, and the ECO's
+                         14 new flops are not on a chain
+======================== =============================================================
+
+Software that uses manual offsets must keep each lane's offset within -4 to
++3 codewords of the set's first lane, because ``OFFSET_i`` holds three bits
+of the four-bit offset in force (DR-51). ``CTRL.ENABLE`` must stay at 1
+while a set runs with a lane out of it, or no drop is made (DR-48).
+
+9. Known limits and open items
 ==============================
 
-The lane is signed off. The top's whole run is SIGNOFF OPEN, and the block
-is not signed off. The open items are listed below, and
-``signoff/pending`` gives each with its figure.
+The lane is signed off. The whole runs of the top and of the ECO are
+SIGNOFF OPEN, and the block is not signed off. The open items are listed
+below, and ``signoff/pending`` gives each with its figure.
 
 ======================== =============================================================
 Item                     State
 ======================== =============================================================
-Top mutants              23 of 30 caught against 26; two survivors sit in lane 7,
-                         which never receives, and five change nothing that the
-                         specification defines at the ports (``runs/mutants.rst``)
+Top and ECO mutants      24 and 23 of 30 caught against 26; two survivors sit in lane
+                         7, which never receives, and the others change nothing that
+                         the specification defines at the ports (``runs/mutants.rst``)
 SRAM timing              typical-only model with a 10% derate, so SRAM paths and
                          power are estimates
-Late join                a lane that joins its running set one word late leaves the
-                         set one codeword deep, near 48 ns, until it restarts (DR-41)
-Manual offsets           a rejoin that the reader trails by more than a codeword can
-                         forward a codeword from before the loss, and
-                         ``OFFSET_i[10:8]`` is not masked outside a running set;
-                         neither is tested
+Manual offsets           offsets outside -4 to +3 codewords cannot be programmed or
+                         read back in full (DR-51)
+``CTRL.ENABLE`` at 0     no drop is made while a lane is out of its set (DR-48)
 Capture and at-speed     not constrained or checked
 ======================== =============================================================

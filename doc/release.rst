@@ -1,75 +1,107 @@
 ===============================
-Laramie-RTM release 1.1 note
+Laramie-RTM release 1.2 note
 ===============================
 
 1. Release
 ==========
 
-Release 1.1 of Laramie-RTM is the commit that carries this note. Its
-layouts come from the closing build, made from a clean checkout of commit
-c0d01c1 with ``make signoff SIGNOFF_FLAGS=--record`` (runs 19 and 20). The
-testbench then gained three checks, and both levels were judged again on
-the same layouts at commit c2bcce2 (runs 21 and 22). Later commits change
-documents and run records only. ``make views`` and ``make check-views``
-were run on that build.
+Release 1.2 is the design of commit 6f18f5a: the RTL of release 1.1 with
+functional ECO 1 applied by ``eco/eco1/rtl.patch`` on the routed top, and
+the lane of release 1.1 unchanged. Its layouts and figures come from the
+closing build, made from a clean checkout of that commit with
+``make signoff SIGNOFF_FLAGS=--record`` (runs 25 to 27). Later commits change
+the landing script, documents and run records only. ``make views`` and
+``make check-views`` were run on that build.
 
-Since release 1.0 the top's core_clk trees are balanced against the
-partitions' registers and each SRAM is clocked one level above its nearest
-leaf (DR-37), the transmit port's codeword phase runs until its lanes take a
-transmit reset (DR-40), and the testbench's seed-dependent faults are
-fixed.
+Release 1.1 (commit d18bbef) stays buildable from the same checkout, since
+``rtl/`` and the flow scripts of the released levels are unchanged, and its
+layout is the start of the ECO. The ECO changes the set readers only.
+
+* A skip codeword repeated for a lane that joins late is paid back by a drop
+  at the next skip group at which no running lane lies below the return
+  mark, so the latency bound holds again after a late join (DR-41, DR-46).
+* A lane that joins a running set is measured with ``CTRL.OFFSET_MANUAL``
+  set too, so a rejoin never forwards a codeword from before its loss and
+  never rejoins misaligned (DR-42, DR-45, DR-47).
+* The reference lane is measured in both modes, so a set starts with manual
+  offsets (DR-44).
+* ``OFFSET_i[10:8]`` reads zero unless the set runs and reads lane ``i``
+  (DR-43, DR-49).
+
+The specification also states the response to a lone skip codeword and to a
+skip group cut by a lost header (section 4.3), which release 1.1 already
+gives and the ppm run now tests.
 
 2. Verdicts
 ===========
 
 The verdict of each level is given below.
 
-=========== =============== =====================================================
-Level       Verdict         Open
-=========== =============== =====================================================
-``lane``    SIGNOFF PASS    nothing, 27 checks passed
-``retimer`` SIGNOFF OPEN    mutants, 23 of 30 against 26; 28 checks passed
-=========== =============== =====================================================
+================ =============== =====================================================
+Level            Verdict         Open
+================ =============== =====================================================
+``lane``         SIGNOFF PASS    nothing, 27 checks passed
+``retimer``      SIGNOFF OPEN    mutants, 24 of 30 against 26; 28 checks passed
+``retimer_eco1`` SIGNOFF OPEN    mutants, 23 of 30 against 26; 29 checks passed
+================ =============== =====================================================
 
-The block is therefore **not signed off**. The top's routed database of the
-closing build is the release database. The project's own checks all pass:
+The block is therefore **not signed off**. The ECO's routed database is the
+release database. The project's own checks all pass on the three levels:
 the clock report at SS and FF, scan shift of 80 chains, four-state reset on
-RTL and netlist, flat timing in both modes at SS and FF, SLVT share, IR
-split and the view read-back. ``signoff run --release`` was not run,
-because an item is open.
+RTL and netlist, flat timing in both modes at SS and FF, SLVT share, IR split
+and the view read-back. ``signoff run --release`` was not run, because items
+are open.
 
-3. Views built and checked
+3. Timing of the ECO
+====================
+
+The table gives the worst slack of the released top and of the ECO in ps,
+as sign-off reads them. TNS is 0 everywhere.
+
+========= ============= ============= ============= ============= ============= =============
+Level     func SS       func TT       func FF       shift SS      shift TT      shift FF
+========= ============= ============= ============= ============= ============= =============
+Setup 1.1 +109.4        +241.1        +301.7        +5143.0       +5406.7       +5557.1
+Setup 1.2 +38.4         +241.1        +302.6        +5138.8       +5403.6       +5555.1
+Hold 1.1  +25.7         +14.8         +7.0          +25.7         +14.8         +7.0
+Hold 1.2  +25.6         +14.7         +6.1          +25.6         +14.7         +7.4
+========= ============= ============= ============= ============= ============= =============
+
+4. Views built and checked
 ==========================
 
-``make views`` wrote, for ``lane`` and ``retimer``, the GDS, the LEF, the
-Liberty views at SS, TT and FF, the netlist with and without supply pins,
-the SPEF and the SDC of ``func`` and ``shift`` mode, under
-``build/views/``. ``make check-views`` read every view back and passed.
-Nothing built is committed. The figures of paths through the SRAMs rest on
-its typical-only model and are estimates.
+``make views`` wrote, for ``lane``, ``retimer`` and the ECO, the GDS, the
+LEF, the Liberty views at SS, TT and FF, the netlist with and without supply
+pins, the SPEF and the SDC of ``func`` and ``shift`` mode, under
+``build/views/``. The ECO's views are in ``build/views/retimer_eco1/``; its
+LEF and SDC equal release 1.1's. ``make check-views`` read every view back
+and passed. Nothing built is committed. The figures of paths through the
+SRAMs rest on its typical-only model and are estimates.
 
-4. Clock figures
+5. Clock figures
 ================
 
-The clock report gives, for core_clk from the block pin, the figures below
-in ps.
+The clock report gives, for core_clk of the ECO layout from the block pin,
+the figures below in ps.
 
 ======== ================= ============= ================ ===============================
 Corner   Insertion         Block skew    Worst region     Gate enable slack, least
 ======== ================= ============= ================ ===============================
-SS       360.2 to 409.4    49.2          49.2 (down)      setup 457.8, hold 260.8
-FF       206.9 to 238.1    31.2          31.2 (down)      setup 671.9, hold 142.4
+SS       366.0 to 423.5    57.5          57.5 (down)      setup 450.6, hold 261.2
+FF       211.2 to 248.0    36.9          36.9 (down)      setup 665.7, hold 143.1
 ======== ================= ============= ================ ===============================
 
-5. Not run, and open
+The new flops of the ECO hang on the leaves of their regional gate, which
+moves the down region's earliest and latest sinks.
+
+6. Not run, and open
 ====================
 
-The top's mutants miss their bar after tests in two rounds and equivalence
-proofs that ended with no answer, and ``runs/mutants.rst`` gives the reason
-for each survivor. A lane that joins its running set one word late leaves
-the set one codeword deep until it restarts (DR-41). With manual offsets,
-a rejoin that the reader trails by more than a codeword can forward a
-codeword from before the loss, and ``OFFSET_i[10:8]`` is not masked outside
-a running set; neither is tested. The landing checks took 1,313 s, over the
-20-minute aim. The Murphi models were run before the last change to the set
-reader's join (DR-33), which the models do not cover.
+The top's and the ECO's mutants miss their bar after tests in three rounds
+and equivalence proofs that ended with no answer, and ``runs/mutants.rst``
+gives the reason for each survivor. With ``CTRL.ENABLE`` at 0 and a lane out
+of its set no drop is made (DR-48), a set cannot always be restarted on the
+offsets read back (DR-51), and a lane held out eight codewords past its
+matched slot joins late (DR-50). The landing checks took 1,357 s in a clean
+clone before their last split of the cores, over the 20-minute aim
+(``runs/landing_checks.rst``).

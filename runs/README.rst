@@ -34,6 +34,11 @@ No  Level and netlist      Stage       Setup WNS     Setup TNS  Hold WNS   Overf
 20  top, c0d01c1           sign-off    +0.109 ns     0          +0.007 ns  0          0        10,982  204.8 x 246.2       ``closure_second.rst``
 21  top, c2bcce2           sign-off    +0.109 ns     0          +0.007 ns  0          0        10,982  204.8 x 246.2       ``closure_second.rst``
 22  lane, c2bcce2          sign-off    +0.218 ns     0          +0.008 ns  0          0        12,365  80.0 x 53.2         ``closure_second.rst``
+23  ECO, first cones       logic       +0.029 ns     0          +0.006 ns  0          \-       10,967  204.8 x 246.2       ``eco1.rst``
+24  ECO, routed cones      sign-off    +0.037 ns     0          +0.006 ns  0          0        10,967  204.8 x 246.2       ``eco1.rst``
+25  lane, 6f18f5a          sign-off    +0.218 ns     0          +0.008 ns  0          0        12,365  80.0 x 53.2         ``eco1.rst``
+26  top, 6f18f5a           sign-off    +0.109 ns     0          +0.007 ns  0          0        10,982  204.8 x 246.2       ``eco1.rst``
+27  ECO, 6f18f5a           sign-off    +0.038 ns     0          +0.006 ns  0          0        10,967  204.8 x 246.2       ``eco1.rst``
 === ====================== =========== ============= ========== ========== ========== ======== ======= =================== ===========================
 
 The DRC column counts markers of the rules that the kit's deck judges at
@@ -69,3 +74,15 @@ Runs 19 and 20 are the whole sign-off runs of the closing build of release
 same layouts again after the testbench gained three checks. The lane is
 SIGNOFF PASS in both of its runs, and the top is SIGNOFF OPEN with only its
 mutants open.
+
+Runs 23 and 24 are layouts of functional ECO 1 on the released top of run
+20, judged by parts of sign-off. Run 23 failed equivalence in 22 registers,
+because its cones took over a released gate whose routed function had been
+inverted by layout repair. Run 24 passed equivalence, frozen, timing, DRC
+and LVS, and left 29 nets of the new flops without parasitics, because of
+their names.
+
+Runs 25 to 27 are the whole sign-off runs of the closing build of release
+1.2, made with ``--record`` from a clean checkout of commit 6f18f5a. Run 25
+is SIGNOFF PASS, and runs 26 and 27 are SIGNOFF OPEN with only the mutants
+of the top and of the ECO open.

@@ -92,3 +92,36 @@ other five change nothing that the specification defines at the ports for
 legal input. ``signoff/pending`` lists the miss.
 
 Twelve runs together take 12.5 s in ``make sim``, against 40 s.
+
+5. Lone skip codewords
+======================
+
+Section 4.3 now states the response to a skip codeword that arrives alone
+and to a skip group cut by a lost header, so the case behind mutant 1 is
+legal input. The ppm run sends single skip codewords until each set's first
+decision is due, requires the due drop at the first group of two and the
+first repeat at a single skip, and cuts two groups by a lost header on lanes
+5 and 4. It catches mutant 1:
+
+.. code-block:: text
+
+   lane 7 (from lane 3): expected skip group (codeword 1912, seq 139), seen data seq 140; a whole group was dropped or order broke
+
+A mutant run of the top on that bench (``--only mutants``, commit 41ac1de)
+caught 24 of 30, and so does the whole run of release 1.2 (run 26), with
+20 of 20 in control logic. The survivors are 2, 11, 15, 17, 35 and 36.
+
+6. The ECO level
+================
+
+Sign-off draws the mutants of ``retimer_eco1`` from the patched copy, so its
+draw differs from the top's. The whole run of release 1.2 (run 27) catches
+23 of 30 over all modules and 19 of 20 in control logic, as a mutant run
+before the last bench checks had. Its survivors are the top's five that the patch leaves alone (2, 11,
+15, 17 and 35 in its numbering, the same places as the top's 2, 11, 15, 17
+and 36), a credit count bit of the up reader (34), lane 3's header-error
+status held in reset (37), and in control logic the join debt counted on a
+stalled cycle of a repeat instead of its step (93). Mutant 93 leaves the
+debt at one codeword or more either way, and the next drop brings the level
+back as before. ``signoff/pending`` carries the top's miss to the ECO level
+with its own figure.

@@ -47,3 +47,29 @@ retimer,setup_slack_ns,0.109373
 retimer,synth_cells,10982
 retimer,timed_endpoints,13636
 retimer,wire_length_um,258181
+retimer_eco1,bench_lane_gbps,40
+retimer_eco1,bench_late_join_latency_ns,23.06
+retimer_eco1,bench_late_join_settle_ns,3250
+retimer_eco1,bench_latency_ns,22.58
+retimer_eco1,bench_tx_a_first_header_cycles,19
+retimer_eco1,bench_tx_a_lane_gbps,40
+retimer_eco1,bench_tx_a_latency_ns,25.08
+retimer_eco1,bench_tx_a_refeed_ns,167.81
+retimer_eco1,bench_tx_b_first_header_cycles,19
+retimer_eco1,bench_tx_b_lane_gbps,40
+retimer_eco1,bench_tx_b_latency_ns,23.04
+retimer_eco1,bench_tx_b_refeed_ns,168.53
+retimer_eco1,bench_wide_gbps,120
+retimer_eco1,cell_area_um2,2177.17
+retimer_eco1,core_area_um2,49452.6
+retimer_eco1,die_area_um2,50422.1
+retimer_eco1,excepted_endpoints,294
+retimer_eco1,exceptions,14
+retimer_eco1,hold_slack_ns,0.006137
+retimer_eco1,max_delays_ns,18.3412
+retimer_eco1,period_ns,0.9412
+retimer_eco1,power_mw,126.603
+retimer_eco1,setup_slack_ns,0.038364
+retimer_eco1,synth_cells,10967
+retimer_eco1,timed_endpoints,13640
+retimer_eco1,wire_length_um,275090
