@@ -102,6 +102,6 @@ and equivalence proofs that ended with no answer, and ``runs/mutants.rst``
 gives the reason for each survivor. With ``CTRL.ENABLE`` at 0 and a lane out
 of its set no drop is made (DR-48), a set cannot always be restarted on the
 offsets read back (DR-51), and a lane held out eight codewords past its
-matched slot joins late (DR-50). The landing checks took 1,357 s in a clean
-clone before their last split of the cores, over the 20-minute aim
+matched slot joins late (DR-50). The landing checks passed at commit 7aa0aaa
+in a clean clone with an empty HOME in 984 s, within the 20-minute aim
 (``runs/landing_checks.rst``).

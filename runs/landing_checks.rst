@@ -123,12 +123,29 @@ built its plain bench only after the mutated one, so its bench check took
 756 s at two cores in the first run. Alone at ``-j 5``, where the three
 builds ran at once, the lane's run took 892 s (1,915 processor seconds).
 
-5. Not run, and open
+5. Widths 8, 5 and 2
 ====================
 
-The widths 8, 5 and 2 were not run together. Their time follows from the
-top's 1,105 s at ``-j 8``, the lane's 892 s at ``-j 5`` and the
-rest's 756 s at two cores, each measured on the shared machine, which puts
-the landing checks at about 1,105 s (18.4 min), set by the top's queue. The
-old steps took 1,313 s here and were reported at about 1,160 s on the CI
-machine, so about 980 s is expected there. The CI machine itself was not measured.
+``.ci/run`` ran at commit 7aa0aaa in a clean clone with an empty HOME and a
+bare PATH, on a quiet machine. It first had to install pytest from the
+system's packages, because pip refuses the system's externally managed
+Python, which the script now handles. It gave 13 passed and 0 failed in
+984 s of wall time, package installation included.
+
+============================= ======= ============ ============
+Step                          Queue   Wall (s)     CPU (s)
+============================= ======= ============ ============
+``signoff-ci-lane``           lane    737          1,564
+``signoff-ci-retimer``        top     979          3,447
+``signoff-ci-retimer_eco1``   rest    482          523
+``sim-depths``                rest    138          241
+``early-lane``                rest    103          154
+``early-retimer``             rest    49           66
+Other steps                   rest    55           81
+All queues                            979
+============================= ======= ============ ============
+
+6. Not run, and open
+====================
+
+The CI machine itself was not measured.

@@ -133,7 +133,8 @@ the floorplan check of the placed lane and the workload at FIFO depths 8,
 2 of the CI machine's 15 cores, with the top's sign-off run in the widest.
 Each step leaves its log, status and times in `build/ci/`, and the logs are
 printed in order at the end with the count of passed and failed steps. The
-queues and their times are in `runs/landing_checks.rst`. Other targets:
+queues and their times are in `runs/landing_checks.rst`; at commit 7aa0aaa the
+landing checks passed in a clean clone with an empty HOME in 984 s. Other targets:
 
 | Target | Result |
 |---|---|
