@@ -290,6 +290,7 @@ class Design:
             if cell.kind == "register":
                 self.registers[register_key(instance.name)] = instance.name
         self.order = self.logic_order()
+        self.rounds = None
 
     def kind(self, name):
         return self.cells[self.netlist.instances[name].master].kind
@@ -416,6 +417,13 @@ def simulate(design, leaf_value, compiled):
             function, order = compiled[(cell.name, pin)]
             values[net] = function(*[values[instance.pins[p]] if p in instance.pins else 0 for p in order])
     return values
+
+
+def simulation_rounds(design, compiled):
+    """The design's values over the random rounds, simulated once and kept."""
+    if design.rounds is None:
+        design.rounds = [simulate(design, random_leaves(r), compiled) for r in range(SIMULATION_ROUNDS)]
+    return design.rounds
 
 
 def compile_cells(designs):
@@ -551,9 +559,8 @@ def compare(released, revised, prover):
     """Ends whose function differs, by simulation first and proof after."""
     common = sorted(set(released.ends_map) & set(revised.ends_map))
     differing = {}
-    for round_index in range(SIMULATION_ROUNDS):
-        old_values = simulate(released, random_leaves(round_index), prover.compiled)
-        new_values = simulate(revised, random_leaves(round_index), prover.compiled)
+    rounds = zip(simulation_rounds(released, prover.compiled), simulation_rounds(revised, prover.compiled))
+    for old_values, new_values in rounds:
         for key in common:
             if key not in differing and old_values[released.ends_map[key]] != new_values[revised.ends_map[key]]:
                 differing[key] = "simulation"
@@ -567,8 +574,8 @@ def shared_nets(released, revised, routed, nets, prover):
     """Nets of the new cones that equal a net of the released logic whose
     driver stands in the routed netlist under the same name and pin."""
     signatures = defaultdict(list)
-    old_rounds = [simulate(released, random_leaves(r), prover.compiled) for r in range(SIMULATION_ROUNDS)]
-    new_rounds = [simulate(revised, random_leaves(r), prover.compiled) for r in range(SIMULATION_ROUNDS)]
+    old_rounds = simulation_rounds(released, prover.compiled)
+    new_rounds = simulation_rounds(revised, prover.compiled)
     for net, source in released.driver.items():
         instance, pin = source
         if instance == "port" or released.kind(instance) != "logic":
@@ -594,8 +601,8 @@ def routed_shared(released, revised, routed, shared, compiled, folder):
     for new, old in sorted(shared.items()):
         instance, pin = released.driver[old]
         pairs.append((new, routed_pin(routed.netlist, instance, pin), new))
-    rounds_routed = [simulate(routed, random_leaves(r), compiled) for r in range(SIMULATION_ROUNDS)]
-    rounds_revised = [simulate(revised, random_leaves(r), compiled) for r in range(SIMULATION_ROUNDS)]
+    rounds_routed = simulation_rounds(routed, compiled)
+    rounds_revised = simulation_rounds(revised, compiled)
     failed = {new for new, routed_net, _ in pairs
               if any(old[routed_net] != now[new] for old, now in zip(rounds_routed, rounds_revised))}
     prover = Prover(routed, revised, compiled, folder)
