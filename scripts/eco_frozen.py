@@ -7,30 +7,18 @@ import json
 import re
 import sys
 
+from placed_cells import ReadError, read_components
+
 FILL_MASTER = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 
 
 def components(path):
-    cells = {}
-    inside = False
-    with open(path) as handle:
-        for line in handle:
-            if line.startswith("COMPONENTS"):
-                inside = True
-                continue
-            if line.startswith("END COMPONENTS"):
-                break
-            if not inside or not line.lstrip().startswith("-"):
-                continue
-            fields = line.split()
-            name, master = fields[1], fields[2]
-            place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", line)
-            if place is None:
-                sys.exit(f"ECO FROZEN FAIL: component {name} in {path} has no placement on its line")
-            cells[name.replace("\\", "")] = (master, int(place.group(2)), int(place.group(3)), place.group(4))
-    if not cells:
-        sys.exit(f"ECO FROZEN FAIL: no COMPONENTS in {path}")
-    return cells
+    """Master and location of every component of a DEF, by name."""
+    try:
+        text = open(path).read()
+        return {name: (master, *location) for name, master, location in read_components(text)}
+    except (OSError, ReadError) as error:
+        sys.exit(f"ECO FROZEN FAIL: {path}: {error}")
 
 
 def register_patterns(cones):

@@ -10,7 +10,7 @@ from pathlib import Path
 
 KIT_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 COMPONENT = re.compile(r"^-\s+(\S+)\s+(\S+)(.*)$", re.S)
-STATUS = re.compile(r"\+\s+(PLACED|FIXED|COVER|UNPLACED)\b")
+STATUS = re.compile(r"\+\s+(PLACED|FIXED|COVER|UNPLACED)\b(?:\s*\(\s*(-?\d+)\s+(-?\d+)\s*\))?")
 
 # Kinds in report order: name, description
 KINDS = [
@@ -40,7 +40,7 @@ class ReadError(Exception):
 
 
 def read_components(text):
-    """(name, master) of every placed component; fails on what it cannot read."""
+    """(name, master, location) of every placed component; fails on what it cannot read."""
     section = re.search(r"^\s*COMPONENTS\s+(\d+)\s*;(.*?)^\s*END\s+COMPONENTS\b", text, re.S | re.M)
     if not section:
         raise ReadError("no COMPONENTS section")
@@ -58,7 +58,10 @@ def read_components(text):
             raise ReadError(f"component {match.group(1)} has no placement status")
         if status.group(1) == "UNPLACED":
             raise ReadError(f"component {match.group(1)} is not placed")
-        components.append((match.group(1).replace("\\", ""), match.group(2)))
+        if status.group(2) is None:
+            raise ReadError(f"component {match.group(1)} has no location")
+        location = (int(status.group(2)), int(status.group(3)))
+        components.append((match.group(1).replace("\\", ""), match.group(2), location))
     if len(components) != declared:
         raise ReadError(f"COMPONENTS declares {declared} instances, {len(components)} were read")
     return components
@@ -97,7 +100,7 @@ def count(path):
     kinds = Counter()
     masters = {name: Counter() for name, _ in KINDS}
     fill = 0
-    for name, master in read_components(text):
+    for name, master, _ in read_components(text):
         found = kind(name, master)
         if found is None:
             fill += 1
