@@ -71,6 +71,13 @@ int      port_first_drop_k   [2] = '{-1, -1};
 int      port_first_repeat_k [2] = '{-1, -1};
 realtime port_first_repeat   [2] = '{-1.0, -1.0};
 
+// Without a clock offset every repeat is made for a joining lane, and each
+// such repeat, up to three, allows one later drop until the set restarts
+localparam int JOIN_DEBT_MAX = 3;
+
+int      port_join_debt      [2] = '{0, 0};
+int      port_unpaid_drops   [2] = '{0, 0};
+
 // Measurement window
 bit      measuring     = 1'b0;
 realtime measure_start = 0.0;
@@ -539,12 +546,18 @@ task automatic take_port(input int port, input realtime launch);
   for (int q = 0; q < 4; q++)
     take_word(4 * port + q, phy_tx_data[64 * (4 * port + q) +: 64], launch);
   check_own(port, restarts_before);
+  if (port_restarts[port] != restarts_before)
+    port_join_debt[port] = 0;
   if (port_repeat_now[port] && corrupt_now("repeatmiss", 4 * port))
     port_repeat_now[port] = 1'b0;
   if (port_drop_now[port] && corrupt_now("dropmiss", 4 * port))
     port_drop_now[port] = 1'b0;
   if (port_drop_now[port]) begin
     port_drops[port]++;
+    if (port_join_debt[port] > 0)
+      port_join_debt[port]--;
+    else
+      port_unpaid_drops[port]++;
     if (port_first_drop_k[port] < 0)
       port_first_drop_k[port] = port_group_k[port];
     $display("port %s: skip dropped at %0.1f ns, group of %0d at codeword %0d",
@@ -552,6 +565,8 @@ task automatic take_port(input int port, input realtime launch);
   end
   if (port_repeat_now[port]) begin
     port_repeats[port]++;
+    if (port_join_debt[port] < JOIN_DEBT_MAX)
+      port_join_debt[port]++;
     if (port_first_repeat[port] < 0.0) begin
       port_first_repeat[port]   = $realtime;
       port_first_repeat_k[port] = port_group_k[port];

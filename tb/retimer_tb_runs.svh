@@ -840,6 +840,17 @@ task automatic run_lockloss();
   wait_synced(TRANSMIT_ASYM, 4000.0, "set start");
   wait_ns(300.0);
 
+  // Lane 4 rejoins with CTRL.OFFSET_MANUAL set while the reader trails it by
+  // lane 5's 24 words, and every codeword of the set is compared afterwards
+  manual_rejoin(4);
+  compare_up_set(8'b0000_0001, 100, "up set after lane 4 rejoined with OFFSET_MANUAL");
+  wait_ns(300.0);
+
+  // Lane 4 loses one header with CTRL.OFFSET_MANUAL set, lane 5 still 24
+  // words behind it
+  manual_lost_header(4);
+  wait_ns(300.0);
+
   // Lane 4 loses lock on garbage, then rejoins
   disturb_receiver(8'b0000_0001);
   rx_garbage[4] = 1'b1;
@@ -965,15 +976,16 @@ task automatic slip_group(input int place);
   reg_write(ADDR_LANE_STAT + 8'(4 * 5), 32'h0);
 endtask
 
-// Once lane 5 has rejoined, every codeword of the up set is compared for a
-// number of codewords, with no skip dropped or repeated
-task automatic compare_up_set(input int codewords, input string what);
+// Once a lane has rejoined, every codeword of the up set is compared for a
+// number of codewords, with no skip repeated and no drop beyond the join
+// repeats before it
+task automatic compare_up_set(input logic [7:0] partners, input int codewords, input string what);
   int      drops_before;
   int      repeats_before;
   realtime deadline;
 
-  settle(8'b0000_0010, 4000.0, what);
-  drops_before    = port_drops[0];
+  settle(partners, 4000.0, what);
+  drops_before    = port_unpaid_drops[0];
   repeats_before  = port_repeats[0];
   watch_set_mask  = '{8'b0000_0111, 8'h00};
   watch_set_count = '{0, 0};
@@ -984,9 +996,9 @@ task automatic compare_up_set(input int codewords, input string what);
   watch_set = '{1'b0, 1'b0};
   if (watch_set_count[0] < codewords)
     fail_step($sformatf("%s: %0d codewords of the up set compared, %0d expected", what, watch_set_count[0], codewords));
-  if (port_drops[0] != drops_before || port_repeats[0] != repeats_before)
-    fail_step($sformatf("%s: %0d drops and %0d repeats with no clock offset", what,
-                       port_drops[0] - drops_before, port_repeats[0] - repeats_before));
+  if (port_unpaid_drops[0] != drops_before || port_repeats[0] != repeats_before)
+    fail_step($sformatf("%s: %0d drops beyond the join repeats before them and %0d repeats with no clock offset", what,
+                       port_unpaid_drops[0] - drops_before, port_repeats[0] - repeats_before));
 endtask
 
 task automatic run_slip_repeat();
@@ -998,7 +1010,7 @@ task automatic run_slip_repeat();
 
   for (int group = 0; group < SLIP_GROUPS; group++) begin
     slip_group(group);
-    compare_up_set((group == SLIP_GROUPS - 1) ? 200 : 24,
+    compare_up_set(8'b0000_0010, (group == SLIP_GROUPS - 1) ? 200 : 24,
                    $sformatf("up set after four slipped words from word %0d", group));
   end
   $display("up set: %0d groups of four slipped words on lane 5", SLIP_GROUPS);
@@ -1368,9 +1380,10 @@ task automatic run_tx_reset();
   configure(1'b1);
   wait_synced(TRANSMIT_ASYM, 4000.0, "set start");
 
-  // A lane that joins after the first start is given repeats, so drops and
-  // repeats count from the first reset on
-  drops_before   = port_drops;
+  // A lane that joins after the first start is given repeats, so repeats
+  // count from the first reset on, and drops beyond the join repeats before
+  // them
+  drops_before   = port_unpaid_drops;
   repeats_before = port_repeats;
 
   for (int round = 0; round < TX_RESET_ROUNDS; round++)
@@ -1385,6 +1398,11 @@ task automatic run_tx_reset();
       realtime     first_header;
       realtime     refeed;
       int          first_cycles;
+      int          first_lane;
+      bit          manual;
+      logic [2:0]  programmed [LANES];
+      logic [2:0]  offset;
+      logic [31:0] control;
       logic [31:0] value;
 
       which     = (port == 0) ? "tx_a" : "tx_b";
@@ -1392,6 +1410,21 @@ task automatic run_tx_reset();
       lanes     = TRANSMIT_ASYM & ((port == 0) ? 8'h0F : 8'hF0);
       receivers = ~TRANSMIT_ASYM & ((port == 0) ? 8'hF0 : 8'h0F);
       period    = clock_period[9 + port];
+
+      // The last round restarts the down set with CTRL.OFFSET_MANUAL set, on
+      // the offset in force while it runs. The up set is left out, because
+      // lane 6 starts writing after the reversal at an arbitrary slot, and
+      // its four-bit offset can lie outside what three bits of OFFSET_i hold.
+      manual = (round == TX_RESET_ROUNDS - 1) && (port == 1);
+      if (manual) begin
+        for (int i = 0; i < LANES; i++)
+          if (receivers[i]) begin
+            read_offset_in_force(i, $sformatf("before the transmit reset of %s", name), programmed[i]);
+            reg_write(ADDR_OFFSET + 8'(4 * i), 32'(programmed[i]));
+          end
+        reg_read(ADDR_CTRL, control);
+        reg_write(ADDR_CTRL, control | 32'h4);
+      end
       for (int j = 0; j < LANES; j++)
         if (lanes[j])
           reg_write(ADDR_LANE_STAT + 8'(4 * j), 32'h0);
@@ -1489,6 +1522,27 @@ task automatic run_tx_reset();
           fail_step($sformatf("LANE_STAT_%0d %h: underflow counted from before the minimum transmit reset of %s to the end of its window",
                              j, value, name));
       end
+
+      // Offsets in force after a manual start, OFFSET_k less OFFSET of the
+      // set's first lane
+      if (manual) begin
+        first_lane = -1;
+        for (int i = LANES - 1; i >= 0; i--)
+          if (receivers[i])
+            first_lane = i;
+        for (int i = 0; i < LANES; i++) begin
+          if (!receivers[i])
+            continue;
+          read_offset_in_force(i, $sformatf("after the restart of %s with OFFSET_MANUAL", name), offset);
+          if (corrupt_now("manualstart", i))
+            offset = ~offset;
+          if (offset != 3'(programmed[i] - programmed[first_lane]))
+            fail_step($sformatf("OFFSET_%0d: offset %0d in force after the restart of %s with OFFSET_MANUAL, %0d programmed and %0d for lane %0d, so %0d expected",
+                               i, offset, name, programmed[i], programmed[first_lane], first_lane,
+                               3'(programmed[i] - programmed[first_lane])));
+        end
+        reg_write(ADDR_CTRL, control);
+      end
     end
 
   $display("FIGURE tx_a_first_header_cycles %0d", first_worst[0]);
@@ -1516,9 +1570,9 @@ task automatic run_tx_reset();
   wait_ns(40 * CW_WORDS * 1.6);
   check_drop_repeat();
   for (int port = 0; port < 2; port++)
-    if (port_drops[port] != drops_before[port] || port_repeats[port] != repeats_before[port])
-      fail_step($sformatf("port %s: %0d drops and %0d repeats after the transmit resets, with no clock offset",
-                         port == 0 ? "A" : "B", port_drops[port] - drops_before[port],
+    if (port_unpaid_drops[port] != drops_before[port] || port_repeats[port] != repeats_before[port])
+      fail_step($sformatf("port %s: %0d drops beyond the join repeats before them and %0d repeats after the transmit resets, with no clock offset",
+                         port == 0 ? "A" : "B", port_unpaid_drops[port] - drops_before[port],
                          port_repeats[port] - repeats_before[port]));
   check_lane_stats(~TRANSMIT_ASYM, 8'h00);
   check_states(TRANSMIT_ASYM, "after the transmit resets");
@@ -1540,7 +1594,12 @@ task automatic run_join_late();
                        value));
   wait_ns(200.0);
 
-  // Lane 4 leaves the up set and rejoins it at its programmed offset
+  // Lane 2 comes back one word behind lane 3, with skip groups 128
+  // codewords apart
+  late_join(2, 3);
+  wait_ns(200.0);
+
+  // Lane 4 leaves the up set and rejoins it with CTRL.OFFSET_MANUAL set
   manual_rejoin(4);
   wait_ns(200.0);
 
@@ -1551,6 +1610,10 @@ task automatic run_join_late();
   rx_garbage[6] = 1'b1;
   disturb(8'b0100_0000);
   reg_write(ADDR_CTRL, 32'h3);
+  deadline = $realtime + 4000.0;
+  while (lane_state[5:4] !== STATE_OFF && $realtime < deadline)
+    @(posedge hclk);
+  check_offset_clear(2, "right after lane 2 was drained out of the down set");
   deadline = $realtime + 6000.0;
   forever begin
     reg_read(ADDR_STATUS, value);
@@ -1733,8 +1796,11 @@ initial begin
       rx_skew[5]       = 24;
     end
     "join_late": begin
-      idle_percent = 10;
-      rx_skew[3]   = 8;
+      idle_percent     = 10;
+      rx_skew[3]       = 8;
+      rx_bit_offset[2] = rx_bit_offset[3];
+      skip_spacing_lo  = '{SKIP_SPACING, 20};
+      skip_spacing_hi  = '{SKIP_SPACING, 126};
     end
     "reset_alone", "reset_min": begin
       idle_percent = 10;
@@ -1756,6 +1822,10 @@ initial begin
     clock_period[1 + i] = offset_period(1.6, rx_ppm[direction_of(i)]);
   for (int c = 0; c < CLOCKS; c++)
     clock_phase[c] = 0.5 + $urandom_range(1000) * clock_period[c] / 1000.0;
+
+  // Lane 2 later comes back exactly one word behind lane 3
+  if (test_name == "join_late")
+    clock_phase[1 + 2] = clock_phase[1 + 3];
   power_on_state();
   clocks_go  = 1'b1;
   streams_on = 1'b1;

@@ -214,31 +214,34 @@ task automatic tx_reset_at_word(input int port, input int position, input int sl
 endtask
 
 // ============================================================================
-// Rejoin at a programmed offset
+// Rejoin with manual offsets
 // ============================================================================
 // The lane's headers are left out of 13 codewords, so it loses lock after
 // four of them and relocks on the fourth header that returns. Its writer
 // stops at the boundary of the first codeword left out and starts again
 // exactly 16 codewords later, so its slots keep their place and the offset
 // that the lane had at the set start still aligns it. The lane must lead
-// the set at offset 0, and with every OFFSET_i equal it rejoins at 0 again.
+// the set at offset 0. A join is measured with CTRL.OFFSET_MANUAL set too,
+// so it rejoins at offset 0 again.
 //
-// The fill alone decides a join at a programmed offset, and the slot before
-// the restart holds a codeword from before the loss. The set's lanes must
-// therefore arrive within a few words of each other, so that the reader
-// reaches the restart slot before the lane can join.
+// The slot before the restart holds a codeword from before the loss, so the
+// lane joins only once the reader has reached its matched slot. A reader
+// that trails the lane by more than a codeword, behind a skewed lane of the
+// set, must still wait for it.
 localparam int BLANK_CODEWORDS = 13;
 
 task automatic manual_rejoin(input int lane);
   logic [7:0]  partners;
   logic [31:0] control;
   logic [31:0] value;
+  logic [2:0]  previous;
   realtime     deadline;
 
   partners = partners_of(lane);
   reg_read(ADDR_OFFSET + 8'(4 * lane), value);
   if (value[10:8] != 3'd0 || value[2:0] != 3'd0)
     fail_step($sformatf("OFFSET_%0d %h before its rejoin: offset 0 in force and programmed expected", lane, value));
+  previous = value[10:8];
   reg_read(ADDR_CTRL, control);
   reg_write(ADDR_CTRL, control | 32'h4);
   disturb_receiver(partners);
@@ -250,19 +253,20 @@ task automatic manual_rejoin(input int lane);
   poll_lock(lane, 1'b0, deadline, value);
   if (value[8 + lane] !== 1'b0)
     fail_step($sformatf("STATUS %h: lane %0d still locked after %0d codewords without headers", value, lane, BLANK_CODEWORDS));
+  check_offset_clear(lane, "after it left its set on lock loss");
   deadline = $realtime + (BLANK_CODEWORDS + 8) * CW_WORDS * 1.6;
   poll_lock(lane, 1'b1, deadline, value);
   if (value[8 + lane] !== 1'b1)
     fail_step($sformatf("STATUS %h: lane %0d not locked again after its headers returned", value, lane));
   settle(partners, 4000.0, $sformatf("lane %0d rejoin with OFFSET_MANUAL", lane));
 
-  // Offset in force is OFFSET_lane less OFFSET of the set's first lane
+  // The rejoin is measured, and the lane's slots kept their place
   reg_read(ADDR_OFFSET + 8'(4 * lane), value);
   if (corrupt_now("manualoffset", lane))
     value[10] = ~value[10];
-  if (value[10:8] != 3'd0)
-    fail_step($sformatf("OFFSET_%0d %h after a rejoin with OFFSET_MANUAL and every OFFSET_i zero: offset %0d in force, 0 expected",
-                       lane, value, value[10:8]));
+  if (value[10:8] != previous)
+    fail_step($sformatf("OFFSET_%0d %h after a measured rejoin with OFFSET_MANUAL: offset %0d in force, %0d before the loss expected",
+                       lane, value, value[10:8], previous));
   reg_write(ADDR_CTRL, control);
   blank_count[lane] = 0;
 
@@ -301,7 +305,7 @@ task automatic cut_skip_group(input int lane, input int place);
   while (rx_word[lane] < (k + 2) * CW_WORDS)
     @(posedge hclk);
   wait_dropped(partners);
-  settle(partners, 4000.0, $sformatf("lane %0d after the header of skip %0d of the group at codeword %0d was lost",
+  settle(partners, 4000.0, $sformatf("lane %0d after the header of skip %0d of the group at codeword %0d previous lost",
                                      lane, place + 1, k));
   blank_count[lane] = 0;
 
@@ -311,4 +315,190 @@ task automatic cut_skip_group(input int lane, input int place);
                        lane, value));
   reg_write(ADDR_LANE_STAT + 8'(4 * lane), 32'h0);
   $display("lane %0d: header of skip %0d of the group at codeword %0d lost, lane rejoined", lane, place + 1, k);
+endtask
+
+// ============================================================================
+// Offset read-back outside a running set
+// ============================================================================
+// A read that starts within 20 core cycles of a leave may still return the
+// offset, so the read waits that long and first confirms from LANE_STAT_i
+// that the lane is out of RUN.
+localparam int OFFSET_SETTLE_CYCLES = 20;
+
+task automatic check_offset_clear(input int lane, input string what);
+  logic [31:0] value;
+
+  repeat (OFFSET_SETTLE_CYCLES)
+    @(posedge core_clk);
+  reg_read(ADDR_LANE_STAT + 8'(4 * lane), value);
+  if (value[21:20] === STATE_RUN) begin
+    fail_step($sformatf("LANE_STAT_%0d %h %s: lane in RUN, expected out of its set", lane, value, what));
+    return;
+  end
+  reg_read(ADDR_OFFSET + 8'(4 * lane), value);
+  if (corrupt_now("offsetclear", lane))
+    value[9] = 1'b1;
+  if (value[10:8] != 3'd0)
+    fail_step($sformatf("OFFSET_%0d %h %s: offset %0d shown, zero expected while the lane is not read by a running set",
+                       lane, value, what, value[10:8]));
+endtask
+
+// ============================================================================
+// Late join and the return to minimum fill
+// ============================================================================
+// The lane loses lock on garbage and comes back one word behind the latest
+// lane of its set, so it joins after one skip group is repeated for it. The
+// next skip group is dropped to pay the repeat back, which brings the level
+// to minimum fill without a restart, and the latency bound holds again. The
+// lane then leaves once more and returns at its own skew. The offset in
+// force reads zero from each leave until the join.
+localparam int JOIN_WINDOW_WORDS  = 100 * CW_WORDS;
+localparam int JOIN_RETURN_WORDS  = (SKIP_SPACING + 2 + 4) * CW_WORDS;
+localparam int GARBAGE_START_WORD = 4;
+
+// Lock lost on garbage, and regained with the stream at a new skew
+task automatic relock(input int lane, input int skew);
+  logic [31:0] value;
+
+  // Garbage that starts inside a header would leave the marker with random
+  // fields in the aligned word, so it starts a few words into a codeword
+  do begin
+    @(negedge rx_clk[lane]);
+    #0.1;
+  end while (rx_word[lane] % CW_WORDS != GARBAGE_START_WORD);
+  rx_garbage[lane] = 1'b1;
+  poll_lock(lane, 1'b0, $realtime + 1000.0, value);
+  if (value[8 + lane] !== 1'b0)
+    fail_step($sformatf("STATUS %h: lane %0d still locked on garbage", value, lane));
+  check_offset_clear(lane, "right after the lane left its set");
+
+  rx_skew[lane]    = skew;
+  rx_garbage[lane] = 1'b0;
+  poll_lock(lane, 1'b1, $realtime + 1000.0, value);
+  if (value[8 + lane] !== 1'b1)
+    fail_step($sformatf("STATUS %h: lane %0d not locked again after the garbage", value, lane));
+  check_offset_clear(lane, "while the lane waits to join");
+endtask
+
+task automatic late_join(input int lane, input int latest);
+  logic [7:0]  partners;
+  logic [31:0] value;
+  string       name;
+  int          port;
+  int          own_skew;
+  int          repeats_before;
+  int          drops_before;
+  realtime     deadline;
+  realtime     repeat_time;
+  realtime     drop_time;
+
+  partners = partners_of(lane);
+  port     = (lane < 4) ? 1 : 0;
+  name     = (port == 0) ? "A" : "B";
+  own_skew = rx_skew[lane];
+  reg_read(ADDR_OFFSET + 8'(4 * lane), value);
+  $display("OFFSET_%0d %h before the lane leaves its set", lane, value);
+
+  // One word behind the latest lane: one repeat, then the join
+  disturb_receiver(partners);
+  repeats_before = port_repeats[port];
+  drops_before   = port_drops[port];
+  relock(lane, rx_skew[latest] + 1);
+  deadline = $realtime + 2 * (SKIP_SPACING + 2) * CW_WORDS * 1.6;
+  while (port_repeats[port] == repeats_before && $realtime < deadline)
+    @(posedge hclk);
+  repeat_time = $realtime;
+  settle(partners, 2000.0, $sformatf("lane %0d joining one word behind lane %0d", lane, latest));
+  if (port_repeats[port] - repeats_before != 1 || port_drops[port] != drops_before)
+    fail_step($sformatf("port %s: %0d repeats and %0d drops before lane %0d joined one word behind lane %0d, one repeat expected",
+                       name, port_repeats[port] - repeats_before, port_drops[port] - drops_before, lane, latest));
+  reg_read(ADDR_OFFSET + 8'(4 * lane), value);
+  $display("OFFSET_%0d %h after the lane joined one word behind lane %0d", lane, value, latest);
+
+  // The first skip group after the join pays the repeat back
+  deadline = repeat_time + JOIN_RETURN_WORDS * 1.6;
+  while (port_drops[port] == drops_before && $realtime < deadline)
+    @(posedge hclk);
+  drop_time = $realtime;
+  if (port_drops[port] == drops_before)
+    fail_step($sformatf("port %s: no skip dropped at the first skip group after the join repeat for lane %0d (%0.0f ns), so the level stays a codeword above minimum fill",
+                       name, lane, drop_time - repeat_time));
+  else
+    $display("FIGURE late_join_settle_ns %0.1f", drop_time - repeat_time);
+
+  // Latency at minimum fill again
+  clear_latency(port);
+  watch_latency[port] = 1'b1;
+  repeat (JOIN_WINDOW_WORDS)
+    port_edge(port);
+  watch_latency[port] = 1'b0;
+  $display("port %s after the late join of lane %0d: latency mean %0.2f ns, max %0.2f ns over %0d codewords",
+           name, lane, watch_latency_count[port] == 0 ? 0.0 : watch_latency_sum[port] / watch_latency_count[port],
+           watch_latency_max[port], watch_latency_count[port]);
+  $display("FIGURE late_join_latency_ns %0.2f", watch_latency_max[port]);
+  if (watch_latency_count[port] == 0)
+    fail_step($sformatf("port %s: no codeword forwarded after the late join", name));
+  if (watch_latency_max[port] > LATENCY_LIMIT)
+    fail_step($sformatf("port %s: latency %0.2f ns after the late join of lane %0d, over the %0.1f ns limit",
+                       name, watch_latency_max[port], lane, LATENCY_LIMIT));
+
+  // Back at its own skew
+  disturb_receiver(partners);
+  relock(lane, own_skew);
+  settle(partners, 4000.0, $sformatf("lane %0d back at its own skew", lane));
+  reg_read(ADDR_OFFSET + 8'(4 * lane), value);
+  $display("OFFSET_%0d %h after the lane joined at its own skew", lane, value);
+endtask
+
+// ============================================================================
+// Offset in force
+// ============================================================================
+// OFFSET_i[10:8] of a lane that LANE_STAT_i shows in RUN. Callers read it at
+// least 20 core cycles after the lane's join, outside the window in which
+// either value may be returned.
+task automatic read_offset_in_force(input int lane, input string what, output logic [2:0] offset);
+  logic [31:0] value;
+
+  offset = 3'd0;
+  reg_read(ADDR_LANE_STAT + 8'(4 * lane), value);
+  if (value[21:20] !== STATE_RUN) begin
+    fail_step($sformatf("LANE_STAT_%0d %h %s: lane not in RUN, so no offset in force", lane, value, what));
+    return;
+  end
+  reg_read(ADDR_OFFSET + 8'(4 * lane), value);
+  offset = value[10:8];
+  $display("OFFSET_%0d %h %s", lane, value, what);
+endtask
+
+// ============================================================================
+// Lost header with manual offsets
+// ============================================================================
+// The lane loses one header and keeps lock while CTRL.OFFSET_MANUAL is set.
+// Every codeword that arrives while its writer holds is dropped, so its
+// later slots move back by one codeword or more and less than a buffer, and
+// its programmed offset no longer aligns it. The rejoin is measured, so
+// every codeword of the set must match afterwards and the offset in force
+// must differ from the one before the loss.
+task automatic manual_lost_header(input int lane);
+  logic [7:0]  partners;
+  logic [31:0] control;
+  logic [2:0]  previous;
+  logic [2:0]  current;
+
+  partners = partners_of(lane);
+  read_offset_in_force(lane, "before its header is lost", previous);
+  reg_read(ADDR_CTRL, control);
+  reg_write(ADDR_CTRL, control | 32'h4);
+
+  lose_header(lane);
+  compare_up_set(partners, 100, $sformatf("up set after lane %0d lost a header with OFFSET_MANUAL", lane));
+
+  read_offset_in_force(lane, "after its rejoin on a lost header", current);
+  if (corrupt_now("lostoffset", lane))
+    current = previous;
+  if (current == previous)
+    fail_step($sformatf("OFFSET_%0d: offset %0d in force both before a lost header and after the rejoin with OFFSET_MANUAL, so the rejoin was not measured",
+                       lane, current));
+  reg_write(ADDR_CTRL, control);
+  reg_write(ADDR_LANE_STAT + 8'(4 * lane), 32'h0);
 endtask
