@@ -13,9 +13,8 @@ closing build, made from a clean checkout of that commit with
 the landing script, documents and run records only. ``make views`` and
 ``make check-views`` were run on that build.
 
-Release 1.1 (commit d18bbef) stays buildable from the same checkout, since
-``rtl/`` and the flow scripts of the released levels are unchanged, and its
-layout is the start of the ECO. The ECO changes the set readers only.
+The ECO changes the set readers only. Section 7 gives the commit and the
+command that rebuild each release.
 
 * A skip codeword repeated for a lane that joins late is paid back by a drop
   at the next skip group at which no running lane lies below the return
@@ -105,3 +104,24 @@ offsets read back (DR-51), and a lane held out eight codewords past its
 matched slot joins late (DR-50). The landing checks passed at commit 7aa0aaa
 in a clean clone with an empty HOME in 984 s, within the 20-minute aim
 (``runs/landing_checks.rst``).
+
+7. Rebuilding a release
+=======================
+
+From release 1.3 on, ``rtl/`` and ``tb/`` hold the function of release 1.2,
+and the ECO level (its patches, make stages, scripts and sign-off
+configuration) is retired from the tree. Each release is rebuilt from a clean
+checkout of its own commit, as the table gives. The lock check of such a run
+compares the locked files of today, so at the older commits it reports the
+bench files that have changed since.
+
+======== ========= ==============================================================
+Release  Commit    Command, in a clean clone
+======== ========= ==============================================================
+1.1      d18bbef   ``git checkout d18bbef && make signoff SIGNOFF_FLAGS=--record``
+1.2      6f18f5a   ``git checkout 6f18f5a && make signoff SIGNOFF_FLAGS=--record``
+======== ========= ==============================================================
+
+At commit 6f18f5a, ``make signoff`` builds release 1.1's lane and top first
+and then the ECO on the top's routed database, so one run rebuilds both
+releases.

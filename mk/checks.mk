@@ -46,7 +46,7 @@ define checks_need_simulator
 endef
 
 .PHONY: checks clock-report clock-report-cts slvt-share flat-timing ir-split ir-sources scan-shift reset-x selftest-checks
-checks: clock-report slvt-share flat-timing ir-split scan-shift reset-x checks-retimer_eco1
+checks: clock-report slvt-share flat-timing ir-split scan-shift reset-x
 
 # ============================================================================
 # Clock report
@@ -230,32 +230,6 @@ reset-x: $(CHECKS_VT_MODELS)
 	$(checks_need_simulator)
 	$(call checks_reset_run,$(CHECKS_RESET_DIR)/rtl,$(CHECKS_RTL) $(wildcard $(CHECKS_MODELS)/*.sv),$(call checks_simulate,$(CHECKS_RESET_DIR)/rtl/files.f,reset_x_tb,1))
 	$(call checks_reset_run,$(CHECKS_RESET_DIR)/netlist,$(CHECKS_CELL_MODELS) $(CHECKS_VT_MODELS) $(CHECKS_MODELS)/fakeregfile_128x64.sv $(CHECKS_GATES),$(call checks_simulate_netlist,$(CHECKS_RESET_DIR)/netlist/files.f,reset_x_tb,1))
-
-# ============================================================================
-# Functional ECO 1
-# ============================================================================
-# The ECO's layout is a third level beside the lane and the top. It runs the
-# top's checks on its own netlist, parasitics and DEF, with the patched RTL
-# and bench models, and its reports carry its name.
-CHECKS_ECO1 = CHECKS_TOP=$(BUILD)/eco1 CHECKS_TOP_NAME=retimer_eco1 \
-	CHECKS_DESIGN=designs/retimer_eco1.json CHECKS_MODELS=$(BUILD)/eco1/src/tb/models \
-	CHECKS_RESET_DIR=$(CHECKS_DIR)/reset_x/retimer_eco1 \
-	CHECKS_IR_TOP=$(BUILD)/signoff/retimer_eco1/report.json
-
-# Every check runs even after one fails; the shares print only, so they are
-# also written beside the other reports
-.PHONY: checks-retimer_eco1
-checks-retimer_eco1:
-	@mkdir -p $(CHECKS_DIR)/slvt_share $(CHECKS_DIR)/ir_split
-	@status=0; \
-	for check in clock-report-retimer flat-timing scan-shift-retimer reset-x; do \
-	  $(MAKE) --no-print-directory $$check $(CHECKS_ECO1) || status=1; \
-	done; \
-	for check in slvt-share ir-split; do \
-	  $(MAKE) --no-print-directory $$check $(CHECKS_ECO1) > $(CHECKS_DIR)/$${check/-/_}/retimer_eco1.rpt 2>&1 || status=1; \
-	  cat $(CHECKS_DIR)/$${check/-/_}/retimer_eco1.rpt; \
-	done; \
-	exit $$status
 
 # ============================================================================
 # Each check on its bad input

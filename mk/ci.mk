@@ -4,7 +4,7 @@
 CI_DIR := $(BUILD)/ci
 
 # Steps, in the order of their logs
-CI_STEPS := signoff-ci-lane signoff-ci-retimer signoff-ci-retimer_eco1 test-model test-fifo sim-depths \
+CI_STEPS := signoff-ci-lane signoff-ci-retimer test-model test-fifo sim-depths \
 	synth-lane synth-retimer place-lane eq-lane-placed early-lane early-retimer check-floorplan-lane
 
 # ============================================================================
@@ -21,7 +21,7 @@ CI_QUEUES := top lane rest
 
 CI_QUEUE_top  := signoff-ci-retimer
 CI_QUEUE_lane := signoff-ci-lane
-CI_QUEUE_rest := signoff-ci-retimer_eco1 synth-lane place-lane eq-lane-placed check-floorplan-lane early-lane \
+CI_QUEUE_rest := synth-lane place-lane eq-lane-placed check-floorplan-lane early-lane \
 	synth-retimer early-retimer test-model test-fifo sim-depths
 
 CI_WIDTH_top  ?= 8

@@ -4,7 +4,6 @@
 SIGNOFF       ?= signoff
 SIGNOFF_CORES ?= 4
 LEVELS        := lane retimer
-ECO_LEVELS    := retimer_eco1
 
 # Function groups on every landing; coverage and mutants joined once the
 # bench passed on the frozen RTL
@@ -15,11 +14,6 @@ signoff-ci: $(addprefix signoff-ci-,$(LEVELS))
 
 $(addprefix signoff-ci-,$(LEVELS)): signoff-ci-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*.ci
-
-# The ECO's bench on the patched copy of the sources
-.PHONY: signoff-ci-retimer_eco1
-signoff-ci-retimer_eco1: eco1-src
-	$(SIGNOFF) run signoff/retimer_eco1.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/retimer_eco1.ci
 
 # Constraints and taps before routing
 .PHONY: early $(addprefix early-,$(LEVELS))
@@ -34,21 +28,19 @@ early-retimer:
 # ============================================================================
 # Whole sign-off
 # ============================================================================
-# Every level is built to GDS first, the ECO on the top's routed database.
-# The lane is judged before the top and the top before its ECO, because a
+# Every level is built to GDS first. The lane is judged before the top, because a
 # levels check reads the verdict of the level below, and every step runs even
 # when an earlier one fails. SIGNOFF_FLAGS takes --record for a recorded run
 # or --release for the release.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff $(addprefix signoff-,$(LEVELS) $(ECO_LEVELS))
-signoff: final-lane views-lane final-retimer final-eco1
+.PHONY: signoff $(addprefix signoff-,$(LEVELS))
+signoff: final-lane views-lane final-retimer
 	@status=0; \
 	$(SIGNOFF) run signoff/lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/retimer.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/retimer_eco1.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 
-$(addprefix signoff-,$(LEVELS) $(ECO_LEVELS)): signoff-%:
+$(addprefix signoff-,$(LEVELS)): signoff-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)

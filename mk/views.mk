@@ -35,13 +35,8 @@ VIEWS_LANE_INPUTS = $(FLOW_BUILD)/lane/final.hash constraints/lane.sdc $(VIEWS_S
 VIEWS_TOP_INPUTS  = $(FLOW_BUILD)/retimer/final.hash $(FLOW_BUILD)/lane/views.hash constraints/retimer.sdc \
 	$(VIEWS_SCRIPTS)
 
-# The ECO's top keeps the module name retimer, and its views go to a
-# folder of their own
-VIEWS_ECO1_INPUTS = $(ECO1_FLOW_BUILD)/final.hash $(FLOW_BUILD)/lane/views.hash constraints/retimer.sdc \
-	$(VIEWS_SCRIPTS)
-
-.PHONY: views handoff-lane handoff-retimer handoff-eco1
-views: handoff-lane handoff-retimer handoff-eco1
+.PHONY: views handoff-lane handoff-retimer
+views: handoff-lane handoff-retimer
 
 handoff-lane: final-lane
 	$(call flow_stage,$(VIEWS_DIR)/lane.hash,$(VIEWS_LANE_INPUTS), \
@@ -53,12 +48,6 @@ handoff-retimer: final-retimer
 	  $(call views_write,retimer,$(TOP_FLOW),$(VIEWS_TOP_TYPICAL),$(FLOW_BUILD)/retimer,$(VIEWS_DIR)/retimer, \
 	    $(FLOW_BUILD)/retimer/final.hash), \
 	  $(VIEWS_DIR)/retimer/README.txt)
-
-handoff-eco1: final-eco1
-	$(call flow_stage,$(VIEWS_DIR)/retimer_eco1.hash,$(VIEWS_ECO1_INPUTS), \
-	  $(call views_write,retimer,$(ECO1_FLOW),$(VIEWS_TOP_TYPICAL),$(ECO1_DIR),$(VIEWS_DIR)/retimer_eco1, \
-	    $(ECO1_FLOW_BUILD)/final.hash), \
-	  $(VIEWS_DIR)/retimer_eco1/README.txt)
 
 # ============================================================================
 # Read-back check
@@ -85,18 +74,14 @@ define views_check
 	exit $$status
 endef
 
-.PHONY: check-views check-views-lane check-views-retimer check-views-eco1 check-views-case
-check-views: check-views-lane check-views-retimer check-views-eco1
+.PHONY: check-views check-views-lane check-views-retimer check-views-case
+check-views: check-views-lane check-views-retimer
 
 check-views-lane:
 	$(call views_check,lane,$(VIEWS_CHECKED)/lane,,,none,)
 
 check-views-retimer:
 	$(call views_check,retimer,$(VIEWS_CHECKED)/retimer,$(VIEWS_CHECKED)/lane/lane.lef, \
-	  $(VIEWS_CHECKED)/lane/lane_ss.lib,fakeregfile_128x64,fake.*)
-
-check-views-eco1:
-	$(call views_check,retimer,$(VIEWS_CHECKED)/retimer_eco1,$(VIEWS_CHECKED)/lane/lane.lef, \
 	  $(VIEWS_CHECKED)/lane/lane_ss.lib,fakeregfile_128x64,fake.*)
 
 # The lane's views with the parasitics cut short after a third of the nets,
