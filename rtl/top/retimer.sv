@@ -792,83 +792,91 @@ module retimer
   // Elastic buffer SRAMs
   // --------------------------------------------------------------------------
   sram_128x64 u_sram0 (
-    .clk     (gclk_down),
-    .wr_en   (sram_wr_en[0]),
-    .wr_addr (sram_wr_addr[0]),
-    .wr_data (sram_wr_data[0]),
-    .rd_en   (down_rd_en[0]),
-    .rd_addr (down_rd_addr[7*0 +: 7]),
-    .rd_data (down_rd_data[64*0 +: 64])
+    .clk         (gclk_down),
+    .test_enable (scan_en),
+    .wr_en       (sram_wr_en[0]),
+    .wr_addr     (sram_wr_addr[0]),
+    .wr_data     (sram_wr_data[0]),
+    .rd_en       (down_rd_en[0]),
+    .rd_addr     (down_rd_addr[7*0 +: 7]),
+    .rd_data     (down_rd_data[64*0 +: 64])
   );
 
   sram_128x64 u_sram1 (
-    .clk     (gclk_down),
-    .wr_en   (sram_wr_en[1]),
-    .wr_addr (sram_wr_addr[1]),
-    .wr_data (sram_wr_data[1]),
-    .rd_en   (down_rd_en[1]),
-    .rd_addr (down_rd_addr[7*1 +: 7]),
-    .rd_data (down_rd_data[64*1 +: 64])
+    .clk         (gclk_down),
+    .test_enable (scan_en),
+    .wr_en       (sram_wr_en[1]),
+    .wr_addr     (sram_wr_addr[1]),
+    .wr_data     (sram_wr_data[1]),
+    .rd_en       (down_rd_en[1]),
+    .rd_addr     (down_rd_addr[7*1 +: 7]),
+    .rd_data     (down_rd_data[64*1 +: 64])
   );
 
   sram_128x64 u_sram2 (
-    .clk     (gclk_down),
-    .wr_en   (sram_wr_en[2]),
-    .wr_addr (sram_wr_addr[2]),
-    .wr_data (sram_wr_data[2]),
-    .rd_en   (down_rd_en[2]),
-    .rd_addr (down_rd_addr[7*2 +: 7]),
-    .rd_data (down_rd_data[64*2 +: 64])
+    .clk         (gclk_down),
+    .test_enable (scan_en),
+    .wr_en       (sram_wr_en[2]),
+    .wr_addr     (sram_wr_addr[2]),
+    .wr_data     (sram_wr_data[2]),
+    .rd_en       (down_rd_en[2]),
+    .rd_addr     (down_rd_addr[7*2 +: 7]),
+    .rd_data     (down_rd_data[64*2 +: 64])
   );
 
   sram_128x64 u_sram3 (
-    .clk     (gclk_down),
-    .wr_en   (sram_wr_en[3]),
-    .wr_addr (sram_wr_addr[3]),
-    .wr_data (sram_wr_data[3]),
-    .rd_en   (down_rd_en[3]),
-    .rd_addr (down_rd_addr[7*3 +: 7]),
-    .rd_data (down_rd_data[64*3 +: 64])
+    .clk         (gclk_down),
+    .test_enable (scan_en),
+    .wr_en       (sram_wr_en[3]),
+    .wr_addr     (sram_wr_addr[3]),
+    .wr_data     (sram_wr_data[3]),
+    .rd_en       (down_rd_en[3]),
+    .rd_addr     (down_rd_addr[7*3 +: 7]),
+    .rd_data     (down_rd_data[64*3 +: 64])
   );
 
   sram_128x64 u_sram4 (
-    .clk     (gclk_up),
-    .wr_en   (sram_wr_en[4]),
-    .wr_addr (sram_wr_addr[4]),
-    .wr_data (sram_wr_data[4]),
-    .rd_en   (up_rd_en[0]),
-    .rd_addr (up_rd_addr[7*0 +: 7]),
-    .rd_data (up_rd_data[64*0 +: 64])
+    .clk         (gclk_up),
+    .test_enable (scan_en),
+    .wr_en       (sram_wr_en[4]),
+    .wr_addr     (sram_wr_addr[4]),
+    .wr_data     (sram_wr_data[4]),
+    .rd_en       (up_rd_en[0]),
+    .rd_addr     (up_rd_addr[7*0 +: 7]),
+    .rd_data     (up_rd_data[64*0 +: 64])
   );
 
   sram_128x64 u_sram5 (
-    .clk     (gclk_up),
-    .wr_en   (sram_wr_en[5]),
-    .wr_addr (sram_wr_addr[5]),
-    .wr_data (sram_wr_data[5]),
-    .rd_en   (up_rd_en[1]),
-    .rd_addr (up_rd_addr[7*1 +: 7]),
-    .rd_data (up_rd_data[64*1 +: 64])
+    .clk         (gclk_up),
+    .test_enable (scan_en),
+    .wr_en       (sram_wr_en[5]),
+    .wr_addr     (sram_wr_addr[5]),
+    .wr_data     (sram_wr_data[5]),
+    .rd_en       (up_rd_en[1]),
+    .rd_addr     (up_rd_addr[7*1 +: 7]),
+    .rd_data     (up_rd_data[64*1 +: 64])
   );
 
   sram_128x64 u_sram6 (
-    .clk     (gclk_up),
-    .wr_en   (sram_wr_en[6]),
-    .wr_addr (sram_wr_addr[6]),
-    .wr_data (sram_wr_data[6]),
-    .rd_en   (up_rd_en[2]),
-    .rd_addr (up_rd_addr[7*2 +: 7]),
-    .rd_data (up_rd_data[64*2 +: 64])
+    .clk         (gclk_up),
+    .test_enable (scan_en),
+    .wr_en       (sram_wr_en[6]),
+    .wr_addr     (sram_wr_addr[6]),
+    .wr_data     (sram_wr_data[6]),
+    .rd_en       (up_rd_en[2]),
+    .rd_addr     (up_rd_addr[7*2 +: 7]),
+    .rd_data     (up_rd_data[64*2 +: 64])
   );
 
   sram_128x64 u_sram7 (
-    .clk     (gclk_up),
-    .wr_en   (sram_wr_en[7]),
-    .wr_addr (sram_wr_addr[7]),
-    .wr_data (sram_wr_data[7]),
-    .rd_en   (up_rd_en[3]),
-    .rd_addr (up_rd_addr[7*3 +: 7]),
-    .rd_data (up_rd_data[64*3 +: 64])
+    .clk         (gclk_up),
+    .test_enable (scan_en),
+    .wr_en       (sram_wr_en[7]),
+    .wr_addr     (sram_wr_addr[7]),
+    .wr_data     (sram_wr_data[7]),
+    .rd_en       (up_rd_en[3]),
+    .rd_addr     (up_rd_addr[7*3 +: 7]),
+    .rd_data     (up_rd_data[64*3 +: 64])
   );
 
   // --------------------------------------------------------------------------
