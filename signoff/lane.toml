@@ -112,3 +112,19 @@ reason = "single-bit levels, event toggles and the FIFO reset handshake, each in
 scheme = "qualified"
 from   = ["u_rx_fifo.entries", "u_tx_fifo.entries"]
 reason = "FIFO words, read only from a slot that the synchronized Gray write pointer shows as written and stable"
+
+# ----------------------------------------------------------------------------
+# Area and power targets of release 1.3
+# ----------------------------------------------------------------------------
+# No higher than release 1.2's lane (run 25)
+[[goal]]
+figure = "placed_cells"
+max    = 14706
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 2498.4
+
+[[goal]]
+figure = "power_mw"
+max    = 6.121
