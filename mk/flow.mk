@@ -111,7 +111,7 @@ picture-lane: place-lane
 TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(TOP_SDC) flow/retimer/config.mk \
 	$(FLOW_DATA)/retimer.tcl $(FLOW_DATA)/retimer.mk tools/flow.mk tools/router_settings.tcl $(FLOW_BUILD)/lane/views.hash \
 	flow/scripts/macro_place.tcl flow/scripts/tapcell.tcl flow/scripts/retimer_pdn.tcl \
-	flow/scripts/scan_swap.tcl flow/scripts/floorplan_done.tcl
+	flow/scripts/scan_swap.tcl flow/scripts/floorplan_done.tcl flow/scripts/retimer_floorplan_done.tcl
 TOP_PLACE_INPUTS = $(FLOW_BUILD)/retimer/floorplan.hash flow/scripts/pins.tcl \
 	flow/scripts/scan_stitch.tcl flow/scripts/place_done.tcl flow/scripts/report_place.tcl \
 	flow/scripts/strips.tcl

@@ -47,7 +47,7 @@ export MACRO_ROWS_HALO_X   = 2.0
 export MACRO_ROWS_HALO_Y   = 2.0
 export TAPCELL_TCL         = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL             = $(FLOW_SCRIPTS)/retimer_pdn.tcl
-export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/retimer_floorplan_done.tcl
 export POST_PDN_TCL        = $(FLOW_SCRIPTS)/floorplan_done.tcl
 
 # ----------------------------------------------------------------------------
@@ -106,6 +106,12 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/retimer_cts_done.tcl
 export LAYOUT_SDC             = $(SDC_FILE)
 export LANE_INSERTION         = $(LANE_VIEWS)/lane_slow_insertion.txt
 export HOLD_SLACK_MARGIN      = 8
+
+# The SRAMs need 50 ps of hold on every input at every corner, and the
+# partition outputs into them leave about 135 ps after the partition's clock
+# pin at FF. Each SRAM's clock gates are hung where the SRAM is clocked this
+# far ahead of the latest partition register at SS, about 35 ps at FF.
+export SRAM_CLOCK_LEAD        = 60
 export SETUP_SLACK_MARGIN     = 0
 
 # ----------------------------------------------------------------------------

@@ -66,13 +66,14 @@ repair_design
 source [file join [file dirname [info script]] shift_scenes.tcl]
 set_wire_rc -clock -layer M5
 
-# SRAM clock pins on the register tree
-# Each SRAM set aside before the tree gets a leaf buffer of its own beside
-# its clock pins, a copy of the nearest leaf buffer of its region. It hangs
-# one level above that leaf, on the net that feeds the leaf's parent. On the
+# SRAM clock gates on the register tree
+# Each SRAM's two port clock gates, set aside before the tree, get a clock
+# buffer of their own beside the SRAM, a copy of the nearest leaf buffer of
+# its region. The buffer hangs on the net above that leaf, or higher, at the
+# level whose SRAM clock arrival at SS lies nearest sram_clock_target. On the
 # leaf's own parent net the SRAM was clocked 30 to 50 ps after the registers
-# around it at SS, and hold repair put about five buffers on each write pin
-# to meet the SRAM's 50 ps of hold.
+# around it, and hold repair put two or more buffers on every write pin to
+# meet the SRAM's 50 ps of hold.
 proc leaf_buffers { net } {
   set leaves {}
   set queue [list $net]
@@ -103,17 +104,26 @@ proc leaf_buffers { net } {
   return $leaves
 }
 
+# Latest clock arrival at an SRAM's two clock pins
+proc sram_arrival { macro } {
+  set arrivals {}
+  foreach pin {rclk wclk} {
+    lappend arrivals [get_property [get_pins [$macro getName]/$pin] arrival_max_rise]
+  }
+  return [tcl::mathfunc::max {*}$arrivals]
+}
+
 if { [info exists ::sram_clock_pins] } {
   set block [ord::get_db_block]
   set macros [dict create]
   foreach entry $::sram_clock_pins {
-    lassign $entry inst_name pin_name region_net
-    dict lappend macros $inst_name [list $pin_name $region_net]
+    lassign $entry macro_name gate_name region_net
+    dict lappend macros $macro_name [list $gate_name $region_net]
   }
-  dict for {inst_name pins} $macros {
-    set macro [$block findInst $inst_name]
-    lassign [lindex $pins 0] pin_name region_net
-    set pin_box [[$macro findITerm $pin_name] getBBox]
+  dict for {macro_name gates} $macros {
+    set macro [$block findInst $macro_name]
+    lassign [lindex $gates 0] gate_name region_net
+    set pin_box [[$macro findITerm rclk] getBBox]
     set best ""
     foreach leaf [leaf_buffers [$block findNet $region_net]] {
       set box [$leaf getBBox]
@@ -124,27 +134,64 @@ if { [info exists ::sram_clock_pins] } {
       }
     }
     if { $best eq "" } {
-      utl::error FLW 951 "no register tree below $region_net for $inst_name"
+      utl::error FLW 951 "no register tree below $region_net for $macro_name"
     }
+
+    # Feed nets from the leaf's parent up to the region's root
+    set feeds {}
     set feed [[$best findITerm A] getNet]
-    set parent [[$feed getFirstOutput] getInst]
-    if { [regexp {^BUF} [[$parent getMaster] getName]] } {
-      set feed [[$parent findITerm A] getNet]
+    while { 1 } {
+      lappend feeds $feed
+      set driver [[$feed getFirstOutput] getInst]
+      if { [$feed getName] eq $region_net || ![regexp {^BUF} [[$driver getMaster] getName]] } {
+        break
+      }
+      set feed [[$driver findITerm A] getNet]
     }
-    set name [string map {. _ / _} $inst_name]_clock
-    set buffer [odb::dbInst_create $block [$best getMaster] $name]
+
+    set name [string map {. _ / _} $macro_name]_clock
+    set master [$best getMaster]
+    set floor [[ord::get_db] findMaster BUFx10_ASAP7_75t_R]
+    if { [$master getWidth] < [$floor getWidth] } {
+      set master $floor
+    }
+    set buffer [odb::dbInst_create $block $master $name]
     set output [odb::dbNet_create $block $name]
     $output setSigType CLOCK
-    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $output
-    $buffer setLocation [expr { [$pin_box xMin] < [[$macro getBBox] xMin] + [[$macro getBBox] getDX] / 2 ?
-      [[$macro getBBox] xMin] - [[$buffer getMaster] getWidth] - [ord::microns_to_dbu 0.5] :
-      [[$macro getBBox] xMax] + [ord::microns_to_dbu 0.5] }] [$pin_box yMin]
-    $buffer setPlacementStatus PLACED
-    foreach pin $pins {
-      [$macro findITerm [lindex $pin 0]] connect $output
+    foreach gate $gates {
+      [[$block findInst [lindex $gate 0]] findITerm CLK] connect $output
     }
-    puts "$inst_name clocked by $name, a copy of [$best getName] on [$feed getName]"
+
+    # Each level is tried with the buffer beside the SRAM's gates and beside
+    # the level's driver, which then drives the long wire to the gates.
+    set first_gate [$block findInst $gate_name]
+    set near_sram [list [[$first_gate getBBox] xMin] \
+      [expr { [[$first_gate getBBox] yMin] + [[$first_gate getMaster] getHeight] }]]
+    set chosen ""
+    foreach feed $feeds {
+      set driver [[$feed getFirstOutput] getInst]
+      set near_driver [list [[$driver getBBox] xMin] \
+        [expr { [[$driver getBBox] yMin] + [[$driver getMaster] getHeight] }]]
+      foreach location [list $near_sram $near_driver] {
+        $buffer setLocation {*}$location
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $feed
+        estimate_parasitics -placement
+        set arrival [sram_arrival $macro]
+        puts [format "%s on %s at (%d %d): %.1f ps" $macro_name [$feed getName] {*}$location $arrival]
+        if { $chosen eq "" || abs($arrival - $::sram_clock_target) < abs($chosen_arrival - $::sram_clock_target) } {
+          set chosen $feed
+          set chosen_location $location
+          set chosen_arrival $arrival
+        }
+        [$buffer findITerm A] disconnect
+      }
+    }
+    $buffer setLocation {*}$chosen_location
+    [$buffer findITerm A] connect $chosen
+    puts [format "%s clocked by %s on %s at %.1f ps, target %.1f ps" $macro_name $name \
+      [$chosen getName] $chosen_arrival $::sram_clock_target]
   }
 }
 

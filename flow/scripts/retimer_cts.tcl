@@ -72,23 +72,42 @@ if { [dict size $gates] != 10 || [dict size $lane_height] != 8 } {
 }
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins
+# SRAM port clock gates
 # ----------------------------------------------------------------------------
-# The tree builder would put the SRAMs on a macro tree of their own, clocked
-# well before the registers around them. Their clock pins are set aside here
-# and hung on the register tree of their region once it is built.
+# Each SRAM port has its own clock gate on its region's clock. The tree
+# builder would cluster those gates with the registers, and the SRAM would
+# then be clocked a gate delay after them. The gates are set aside here,
+# moved beside their SRAM's clock pins, and hung on the register tree once it
+# is built, at the level that clocks the SRAM ahead of the registers.
 set ::sram_clock_pins {}
 foreach region [dict keys $gates] {
   set gated [[[dict get $gates $region] findITerm GCLK] getNet]
   foreach iterm [$gated getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if { [$master isBlock] && [$master getName] ne "lane" } {
-      lappend ::sram_clock_pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$gated getName]]
-      $iterm disconnect
+    set inst [$iterm getInst]
+    if { ![regexp {^(u_sram[0-7])\.u_cg_(read|write)\.} [$inst getName] -> sram port] } {
+      continue
     }
+    set macro [$block findInst $sram.u_macro]
+    if { $macro eq "NULL" } {
+      utl::error FLW 952 "no SRAM $sram.u_macro for clock gate [$inst getName]"
+    }
+    set pin_box [[$macro findITerm [expr { $port eq "read" ? "rclk" : "wclk" }]] getBBox]
+    set macro_box [$macro getBBox]
+    if { [$pin_box xMin] < [$macro_box xMin] + [$macro_box getDX] / 2 } {
+      set x [expr { [$macro_box xMin] - [[$inst getMaster] getWidth] - [ord::microns_to_dbu 0.5] }]
+    } else {
+      set x [expr { [$macro_box xMax] + [ord::microns_to_dbu 0.5] }]
+    }
+    $inst setLocation $x [$pin_box yMin]
+    $inst setPlacementStatus PLACED
+    lappend ::sram_clock_pins [list [$macro getName] [$inst getName] [$gated getName]]
+    $iterm disconnect
   }
 }
-puts "[llength $::sram_clock_pins] SRAM clock pins set aside"
+if { [llength $::sram_clock_pins] != 16 } {
+  utl::error FLW 953 "[llength $::sram_clock_pins] SRAM port clock gates found, not 16"
+}
+puts "[llength $::sram_clock_pins] SRAM port clock gates set aside"
 
 # ----------------------------------------------------------------------------
 # Regional gates at the trunk's taps

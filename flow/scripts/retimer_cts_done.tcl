@@ -124,6 +124,9 @@ dict for {region net} $branches {
 }
 set target [partition_latest]
 
+# SRAM clocks lead the latest partition register by SRAM_CLOCK_LEAD at SS
+set ::sram_clock_target [expr { $target - $::env(SRAM_CLOCK_LEAD) }]
+
 dict for {region root} $branches {
   set tail $root
   set arrival [dict get $arrivals $region]
