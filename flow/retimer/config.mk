@@ -64,6 +64,12 @@ export IO_PLACER_V           = M5
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY                 = 0.65
 
+# Timed placement weights nets by slack but leaves the netlist alone. Its
+# buffering and sizing had kept about 1,440 buffers and inverters (73 um2)
+# that the repair after the clock tree, on real clock arrivals, does not ask
+# for.
+export GPL_KEEP_OVERFLOW             = 0
+
 # Hard blockages cover the PHY strips from the first placement to the fill,
 # except under the taps and the port buffers beside their pins, so that no
 # placement, repair or tree step can put other cells there.

@@ -9,6 +9,8 @@ source [file join [file dirname [info script]] scan_swap.tcl]
 # Tie repair gives each of the 512 mask pins its own tie cell. The pins are
 # held at one value in every mode and the tie output carries no capacitance
 # limit, so each run of 16 neighbouring mask pins of an SRAM shares one tie.
+# The shared nets are kept whole, since the repair would give each pin its
+# own tie again.
 set block [ord::get_db_block]
 set group_size 16
 set removed 0
@@ -40,6 +42,7 @@ foreach inst $srams {
       }
       if { $shared eq "" } {
         set shared $net
+        set shared_tie $driver
         continue
       }
       $iterm disconnect
@@ -50,6 +53,8 @@ foreach inst $srams {
         incr removed
       }
     }
+    $shared setDoNotTouch 1
+    $shared_tie setDoNotTouch 1
   }
 }
 puts "shared SRAM mask ties: $removed tie cells removed"
