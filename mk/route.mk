@@ -109,6 +109,15 @@ picture-route-retimer: final-retimer
 placed-cells-retimer:
 	$(PYTHON) scripts/placed_cells.py --masters $(FLOW_BUILD)/retimer/final.def
 
-# A component without a placement status must stop the count
+# Hold buffers and delay cells of the top, against release 1.3's target
+TOP_HOLD_CELLS_MAX ?= 1000
+
+.PHONY: check-cells-retimer
+check-cells-retimer:
+	$(PYTHON) scripts/placed_cells.py --masters --max hold_buffers=$(TOP_HOLD_CELLS_MAX) $(FLOW_BUILD)/retimer/final.def
+
+# A component without a placement status must stop the count, and so must
+# a kind over its limit
 selftest-placed-cells:
 	$(call checks_must_fail,placed_cells,$(PYTHON) scripts/placed_cells.py tests/cases/placed_cells/unplaced.def,has no placement status)
+	$(call checks_must_fail,placed_cells_limit,$(PYTHON) scripts/placed_cells.py --max hold_buffers=2 tests/cases/placed_cells/hold_over.def,PLACED CELLS: FAIL)

@@ -114,7 +114,16 @@ def main():
     parser = argparse.ArgumentParser(description="Placed cells of a DEF by kind")
     parser.add_argument("def_file")
     parser.add_argument("--masters", action="store_true", help="list the commonest masters of each kind")
+    parser.add_argument("--max", action="append", default=[], metavar="KIND=CELLS",
+                        help="fail when a kind, or placed, holds more cells")
     arguments = parser.parse_args()
+    limits = {}
+    for limit in arguments.max:
+        name, _, cells = limit.partition("=")
+        if name not in [kind_name for kind_name, _ in KINDS] + ["placed"] or not cells.isdigit():
+            print(f"placed_cells: cannot read limit '{limit}'")
+            sys.exit(1)
+        limits[name] = int(cells)
     try:
         kinds, masters, fill = count(arguments.def_file)
     except ReadError as error:
@@ -130,6 +139,17 @@ def main():
             print(f"{'':<16} {'':>7}  {common}")
     print(f"{'placed':<16} {placed:>7}  standard cells, taps and macros aside")
     print(f"{'fill':<16} {fill:>7}  filler and decap cells, not counted")
+
+    kinds["placed"] = placed
+    over = [name for name, cells in limits.items() if kinds[name] > cells]
+    for name, cells in limits.items():
+        verdict = "over" if name in over else "pass"
+        print(f"limit {name:<16} {kinds[name]:>7} of at most {cells:>7}  {verdict}")
+    if over:
+        print(f"PLACED CELLS: FAIL, over the limit: {' '.join(over)}")
+        sys.exit(1)
+    if limits:
+        print("PLACED CELLS: PASS")
 
 
 if __name__ == "__main__":
