@@ -405,7 +405,7 @@ The top contains the units below. Cell counts are estimates.
 Unit                                Module            Domain     Function                                             Cells
 =================================== ================= ========== ==================================================== ========
 Buffer write                        ebuf_write x 8    core       codeword-aligned write pointer, overflow             1,200
-SRAM wrapper                        sram_128x64 x 8   core       ``fakeregfile_128x64``, both clocks on core_clk      macro
+SRAM wrapper                        sram_128x64 x 8   core       ``fakeregfile_128x64``, a clock gate on each port    macro
 Buffer read and deskew              ebuf_read x 2     core       set read pointer, lane offsets, skips, credits       3,000
 Crossbar                            xbar              core       8 x 64-bit 4:1 select, output registers              2,500
 Transition sequencer                seq               core       reversal and rejoin, gate enables, lane outputs      600
@@ -582,11 +582,12 @@ M7.
 
 Each SRAM (8.36 x 33.6 um, every signal pin on one 33.6 um edge) is centred
 on its partition's height with its pin edge facing the spine centre. Port A's
-SRAMs are therefore placed mirrored (MY) and port B's unmirrored (R0). The
-hold buffers on the SRAM inputs, about five on each of some 80 switching
-inputs, fit in the 3 um room in front of the pins. The SRAM's timing model
-is typical-only (0.7 V, 25 C, 218 ps clock to output), so every timing
-figure through an SRAM is an estimate.
+SRAMs are therefore placed mirrored (MY) and port B's unmirrored (R0). Each
+SRAM is clocked ahead of the registers that drive it (section 9.1), so that
+its 50 ps of input hold needs few hold cells, and those fit in the 3 um room
+in front of the pins. The SRAM's timing model is typical-only (0.7 V, 25 C,
+218 ps clock to output), so every timing figure through an SRAM is an
+estimate.
 
 9. Clocking and power
 =====================
@@ -603,6 +604,14 @@ buffers and crossbar and sit at mid-height. The sequencer, the bridge, the
 select distribution and the ``lane_dir`` and ``lane_state`` registers are on
 the ungated trunk. A lane's gate is closed only while the lane is disabled
 with both FIFOs held in reset, and is opened before they are released.
+
+Below its region's gate, each SRAM port has a clock gate of its own in the
+SRAM wrapper, enabled by the port's read or write enable, because the SRAM
+view charges its clock pin energy on every edge. The SRAM ignores an edge
+whose enable is low, so the gate changes no function. The two gates of an
+SRAM sit beside its clock pins and hang on the region's tree at the level
+that clocks the SRAM about 60 ps (SS) ahead of the latest partition
+register, which covers the SRAM's 50 ps of input hold at FF.
 
 The insertion delay and skew are budgeted below at SS. Insertion is counted
 from the ``core_clk`` pin to every flop and SRAM clock pin, the lanes'
