@@ -324,7 +324,7 @@ if {$level eq "retimer"} {
     foreach region [lrange $regions 1 end] {
         set found {}
         foreach gate $gates {
-            if {[lindex $gate 0] eq $region && [regexp {u_cg_} [get_full_name [lindex $gate 1]]]} {
+            if {[lindex $gate 0] eq $region && [regexp {^u_cg_(lane[0-7]|down|up)\.} [get_full_name [lindex $gate 1]]]} {
                 lappend found [lindex $gate 1]
             }
         }
@@ -347,6 +347,38 @@ if {$level eq "retimer"} {
         set hold_result [judge [expr {-$hold}] 0.0]
         set result [expr {$setup_result eq "pass" && $hold_result eq "pass" ? "pass" : "FAIL"}]
         row gates [format "%-11s %-36s %9.1f %9.1f  %s" u_cg_$region [get_full_name $instance] $setup $hold $result]
+    }
+}
+
+# SRAM port gates
+# Each SRAM port's gate below its region's gate, judged like the regional
+# gates. Eight SRAMs have two each.
+if {$level eq "retimer"} {
+    say ""
+    say "SRAM port gate enables at $corner: setup and hold slack with propagated clocks"
+    say [format "%-11s %-36s %9s %9s  %s" region cell setup hold result]
+    set port_gates 0
+    foreach gate $gates {
+        lassign $gate region instance
+        if {![regexp {^u_sram[0-7]\.u_cg_(read|write)\.} [get_full_name $instance]]} {
+            continue
+        }
+        incr port_gates
+        set enable [$instance find_pin ENA]
+        if {[catch {
+            set setup [number [get_property $enable slack_max] "setup slack of [get_full_name $enable]"]
+            set hold [number [get_property $enable slack_min] "hold slack of [get_full_name $enable]"]
+        } message]} {
+            row gates [format "%-11s %-36s %9s %9s  FAIL  %s" $region [get_full_name $instance] - - $message]
+            incr failures
+            continue
+        }
+        set result [expr {[judge [expr {-$setup}] 0.0] eq "pass" && [judge [expr {-$hold}] 0.0] eq "pass" ? "pass" : "FAIL"}]
+        row gates [format "%-11s %-36s %9.1f %9.1f  %s" $region [get_full_name $instance] $setup $hold $result]
+    }
+    if {$port_gates != 16} {
+        row gates [format "%-11s %-36s %9s %9s  FAIL  %d SRAM port gates found, not 16" - - - - $port_gates]
+        incr failures
     }
 }
 

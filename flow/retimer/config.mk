@@ -116,8 +116,11 @@ export HOLD_SLACK_MARGIN      = 8
 # The SRAMs need 50 ps of hold on every input at every corner, and the
 # partition outputs into them leave about 135 ps after the partition's clock
 # pin at FF. Each SRAM's clock gates are hung where the SRAM is clocked this
-# far ahead of the latest partition register at SS, about 35 ps at FF.
+# far ahead of the latest partition register at SS, about 35 ps at FF, but
+# never earlier than SRAM_CLOCK_SKEW_ROOM ahead of it, which keeps the regions
+# within their 80 ps of skew.
 export SRAM_CLOCK_LEAD        = 60
+export SRAM_CLOCK_SKEW_ROOM   = 45
 export SETUP_SLACK_MARGIN     = 0
 
 # ----------------------------------------------------------------------------

@@ -79,14 +79,15 @@ proc partition_latest { } {
   return $last
 }
 
-# A buffer between the root driver and every load of its net
+# A buffer between the root driver and every load of its net but the SRAM
+# clock buffers, which keep the arrival chosen for them
 proc delay_stage { root_net name } {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $::stage_master ${name}_buffer]
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
   foreach iterm [$root_net getITerms] {
-    if { [$iterm isInputSignal] } {
+    if { [$iterm isInputSignal] && ![string match *_u_macro_clock [[$iterm getInst] getName]] } {
       $iterm disconnect
       $iterm connect $output
     }
@@ -124,8 +125,21 @@ dict for {region net} $branches {
 }
 set target [partition_latest]
 
-# SRAM clocks lead the latest partition register by SRAM_CLOCK_LEAD at SS
+# SRAM clocks
+# The SRAMs are hung on the tree before the branches are balanced, because
+# their buffers load the upper nets of the region trees. Hung after the
+# balance, they left the up region's registers 50 ps later than the balance
+# had aimed, once the wires were extracted. Each SRAM aims SRAM_CLOCK_LEAD
+# ahead of the latest partition register at SS, and none is clocked more than
+# SRAM_CLOCK_SKEW_ROOM ahead of it, which keeps each region within its skew
+# limit.
 set ::sram_clock_target [expr { $target - $::env(SRAM_CLOCK_LEAD) }]
+set ::sram_clock_floor [expr { $target - $::env(SRAM_CLOCK_SKEW_ROOM) }]
+source [file join [file dirname [info script]] sram_clocks.tcl]
+estimate_parasitics -placement
+dict for {region net} $branches {
+  dict set arrivals $region [branch_arrival $net]
+}
 
 dict for {region root} $branches {
   set tail $root
@@ -147,6 +161,7 @@ dict for {region root} $branches {
   puts [format "branch %-5s %d delay stages, latest register %.1f ps against %.1f ps" \
     $region $stages $arrival $target]
 }
+
 
 # Repair mends the hold ends that miss and pads no other
 if { [info exists ::env(HOLD_REPAIR_SETTINGS)] } {
