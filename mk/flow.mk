@@ -114,7 +114,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_NETLIST) $(TOP_SDC) flow/retimer/config.mk \
 	flow/scripts/scan_swap.tcl flow/scripts/floorplan_done.tcl
 TOP_PLACE_INPUTS = $(FLOW_BUILD)/retimer/floorplan.hash flow/scripts/pins.tcl \
 	flow/scripts/scan_stitch.tcl flow/scripts/place_done.tcl flow/scripts/report_place.tcl \
-	flow/scripts/strips.tcl
+	flow/scripts/strips.tcl flow/scripts/spares.tcl
 
 .PHONY: floorplan-retimer place-retimer picture-retimer
 floorplan-retimer: views-lane synth-retimer

@@ -86,6 +86,18 @@ export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/pins.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_done.tcl
 export SKIP_REPORT_METRICS           = 1
 
+# Spare cells for a metal-only change, one group at each grid point: rows in
+# the bands south of, between and north of the partitions, columns at these
+# offsets from the spine centre (um). The kit has no two-input multiplexer,
+# so AO22x1 with the group's inverter on the select stands in for one.
+export PRE_RESIZE_TCL                = $(FLOW_SCRIPTS)/spares.tcl
+export SPARE_ROWS                    = 5
+export SPARE_COLUMNS                 = -30 -10 10 30
+export SPARE_TIE                     = TIELOx1_ASAP7_75t_L
+export SPARE_CELLS                   = inv:INVx2_ASAP7_75t_L nand:NAND2x1_ASAP7_75t_L \
+                                       nor:NOR2x1_ASAP7_75t_L mux:AO22x1_ASAP7_75t_L \
+                                       buf:BUFx2_ASAP7_75t_L flop:DFFHQNx1_ASAP7_75t_L
+
 # Scan plan for the top's own chains (ports 64 to 79), which the
 # constraints repeat so that each scan pin is timed against its own clock
 export SCAN_CHAIN_CLOCKS = core_clk core_clk core_clk core_clk core_clk core_clk core_clk \
