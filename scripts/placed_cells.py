@@ -22,6 +22,7 @@ KINDS = [
     ("hold_buffers", "buffers added by hold repair"),
     ("repair_buffers", "buffers and logic added by design and setup repair"),
     ("ties", "tie cells"),
+    ("spares", "spare cells and their ties, for metal-only changes"),
     ("taps", "well taps"),
     ("macros", "partitions and SRAMs"),
 ]
@@ -33,6 +34,7 @@ CLOCK_NAMES = re.compile(
 HOLD_NAMES = re.compile(r"^hold\d+$")
 REPAIR_NAMES = re.compile(r"^(rebuffer|split|max_length|load_slew|wire|remap|clone|gate_clone)\d+$")
 PORT_NAMES = re.compile(r"^((input|output)\d+|\w+_port_buffer)$")
+SPARE_NAMES = re.compile(r"^spare_(\d+)_(\d+)_(\w+)$")
 
 
 class ReadError(Exception):
@@ -75,6 +77,8 @@ def kind(name, master):
         return "macros"
     if master.startswith("TAPCELL"):
         return "taps"
+    if SPARE_NAMES.match(name):
+        return "spares"
     if master.startswith("TIE"):
         return "ties"
     if HOLD_NAMES.match(name):
