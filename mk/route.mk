@@ -112,3 +112,23 @@ placed-cells-retimer:
 # A component without a placement status must stop the count
 selftest-placed-cells:
 	$(call checks_must_fail,placed_cells,$(PYTHON) scripts/placed_cells.py tests/cases/placed_cells/unplaced.def,has no placement status)
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+SPARES_DEF   ?= $(FLOW_BUILD)/retimer/final.def
+SPARES_LEFS  := $(addprefix --lef ,$(wildcard $(KIT_LEF)/asap7sc7p5t_28_*_1x_220121a.lef))
+SPARES_CASES := tests/cases/spare_cells
+spare_check   = $(PYTHON) scripts/spare_cells.py $(1) --config $(2) $(SPARES_LEFS)
+
+.PHONY: check-spares-retimer selftest-spare-cells
+check-spares-retimer:
+	$(call spare_check,$(SPARES_DEF),flow/retimer/config.mk)
+
+# The good case must pass and each damaged copy must fail on its fault
+selftest-spare-cells:
+	$(call spare_check,$(SPARES_CASES)/good.def,$(SPARES_CASES)/plan.mk)
+	$(call checks_must_fail,spare_missing,$(call spare_check,$(SPARES_CASES)/missing.def,$(SPARES_CASES)/plan.mk),spare_0_1_nor is missing)
+	$(call checks_must_fail,spare_unplaced,$(call spare_check,$(SPARES_CASES)/unplaced.def,$(SPARES_CASES)/plan.mk),spare_0_0_buf is not placed)
+	$(call checks_must_fail,spare_output,$(call spare_check,$(SPARES_CASES)/output_connected.def,$(SPARES_CASES)/plan.mk),spare_0_0_nand/Y output connected)
+	$(call checks_must_fail,spare_floating,$(call spare_check,$(SPARES_CASES)/floating_input.def,$(SPARES_CASES)/plan.mk),spare_0_1_flop/CLK input left floating)
