@@ -125,10 +125,12 @@ spare_check   = $(PYTHON) scripts/spare_cells.py $(1) --config $(2) $(SPARES_LEF
 check-spares-retimer:
 	$(call spare_check,$(SPARES_DEF),flow/retimer/config.mk)
 
-# The good case must pass and each damaged copy must fail on its fault
+# The good case, with one flop in another flavour, must pass, and each
+# damaged copy must fail on its fault
 selftest-spare-cells:
 	$(call spare_check,$(SPARES_CASES)/good.def,$(SPARES_CASES)/plan.mk)
 	$(call checks_must_fail,spare_missing,$(call spare_check,$(SPARES_CASES)/missing.def,$(SPARES_CASES)/plan.mk),spare_0_1_nor is missing)
 	$(call checks_must_fail,spare_unplaced,$(call spare_check,$(SPARES_CASES)/unplaced.def,$(SPARES_CASES)/plan.mk),spare_0_0_buf is not placed)
 	$(call checks_must_fail,spare_output,$(call spare_check,$(SPARES_CASES)/output_connected.def,$(SPARES_CASES)/plan.mk),spare_0_0_nand/Y output connected)
 	$(call checks_must_fail,spare_floating,$(call spare_check,$(SPARES_CASES)/floating_input.def,$(SPARES_CASES)/plan.mk),spare_0_1_flop/CLK input left floating)
+	$(call checks_must_fail,spare_cell,$(call spare_check,$(SPARES_CASES)/wrong_cell.def,$(SPARES_CASES)/plan.mk),spare_0_1_nand is NAND2xp5)

@@ -10,6 +10,7 @@ from pathlib import Path
 from placed_cells import SPARE_NAMES, ReadError, read_components
 
 NET = re.compile(r"^-\s+(\S+)(.*)$", re.S)
+FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 
@@ -42,8 +43,14 @@ def read_plan(path):
             "tie": settings["SPARE_TIE"][0], "cells": cells}
 
 
+def cell_type(master):
+    """Master without its threshold flavour."""
+    return FLAVOUR.sub("", master)
+
+
 def read_pins(paths, masters):
-    """Signal pin directions of the given masters from LEF files."""
+    """Signal pin directions of every flavour of the given masters from LEF files."""
+    types = {cell_type(master) for master in masters}
     pins = {}
     macro = pin = None
     for path in paths:
@@ -56,7 +63,7 @@ def read_pins(paths, masters):
             if not words:
                 continue
             if words[0] == "MACRO":
-                macro = words[1] if words[1] in masters else None
+                macro = words[1] if cell_type(words[1]) in types else None
                 if macro:
                     pins[macro] = {}
             elif macro and words[0] == "PIN":
@@ -109,7 +116,8 @@ def check(plan, components, nets, pins):
     def tie_driven(net):
         drivers = [(owner, pin) for owner, pin in nets[net]
                    if owner == "PIN" or pins.get(masters.get(owner), {}).get(pin) != "INPUT"]
-        return len(drivers) == 1 and drivers[0][0] != "PIN" and masters[drivers[0][0]] == plan["tie"]
+        return (len(drivers) == 1 and drivers[0][0] != "PIN"
+                and cell_type(masters[drivers[0][0]]) == cell_type(plan["tie"]))
 
     problems = []
     groups = {}
@@ -125,10 +133,12 @@ def check(plan, components, nets, pins):
                 if name not in masters:
                     problems.append(f"{name} is missing")
                     continue
-                if masters[name] != master:
+                # Power recovery may move a spare flop, which has no dont_touch,
+                # to another flavour of the same footprint
+                if cell_type(masters[name]) != cell_type(master) or masters[name] not in pins:
                     problems.append(f"{name} is {masters[name]}, the plan has {master}")
                     continue
-                for pin, direction in sorted(pins[master].items()):
+                for pin, direction in sorted(pins[masters[name]].items()):
                     net = net_of.get((name, pin))
                     if direction == "INPUT":
                         if net is None:

@@ -18,7 +18,7 @@ COMPONENTS 16 ;
     - spare_0_1_nor NOR2x1_ASAP7_75t_L + PLACED ( 25702 2430 ) S ;
     - spare_0_1_mux AO22x1_ASAP7_75t_L + PLACED ( 26026 2430 ) S ;
     - spare_0_1_buf BUFx2_ASAP7_75t_L + PLACED ( 26512 2430 ) S ;
-    - spare_0_1_flop DFFHQNx1_ASAP7_75t_L + PLACED ( 26782 2430 ) S ;
+    - spare_0_1_flop DFFHQNx1_ASAP7_75t_R + PLACED ( 26782 2430 ) S ;
     - u_logic INVx1_ASAP7_75t_L + PLACED ( 15000 2430 ) S ;
     - u_load INVx1_ASAP7_75t_L + PLACED ( 16000 2430 ) S ;
 END COMPONENTS
