@@ -46,7 +46,7 @@ define checks_need_simulator
 endef
 
 .PHONY: checks clock-report clock-report-cts slvt-share flat-timing ir-split ir-sources scan-shift reset-x selftest-checks
-checks: clock-report slvt-share flat-timing ir-split scan-shift reset-x checks-retimer_eco1
+checks: clock-report slvt-share flat-timing ir-split scan-shift reset-x check-spares-retimer checks-retimer_eco1
 
 # ============================================================================
 # Clock report
