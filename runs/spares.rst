@@ -51,8 +51,10 @@ built on the same nets as before:
 ==========
 
 The table below compares the two runs. Cell counts come from
-``scripts/placed_cells.py``, and the timing figures from sign-off. The
-spare flops add no timed endpoint, because every input is constant.
+``scripts/placed_cells.py``, the timing figures from sign-off and the
+clock figures from ``make clock-report-retimer``, which passes on both at
+SS and FF. The spare flops add no timed endpoint and no clock sink,
+because every input is constant.
 
 ======================================== ==================== ====================
 Figure                                   Run 28, no spares    Run 29, spares
@@ -69,6 +71,8 @@ Cell area (sign-off)                     2,133.2 um2          2,153.0 um2
 Setup WNS, func SS                       +78.5 ps             +66.2 ps
 Hold WNS, FF                             +7.2 ps              +4.3 ps
 core_clk port skew, func SS              17.3 ps              18.9 ps
+core_clk sinks, clock report at SS       16,773               16,773
+core_clk block skew, clock report at SS  42.6 ps              43.1 ps
 Timed endpoints                          13,668               13,668
 Sign-off checks run                      8 passed             10 passed, antenna N/A
 ======================================== ==================== ====================
