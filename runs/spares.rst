@@ -54,7 +54,8 @@ The table below compares the two runs. Cell counts come from
 ``scripts/placed_cells.py``, the timing figures from sign-off and the
 clock figures from ``make clock-report-retimer``, which passes on both at
 SS and FF. The spare flops add no timed endpoint and no clock sink,
-because every input is constant.
+because every input is constant. ``make scan-shift-retimer`` also passed
+on run 29 (80 chains, the longest of 599 flops).
 
 ======================================== ==================== ====================
 Figure                                   Run 28, no spares    Run 29, spares
