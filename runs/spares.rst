@@ -36,8 +36,8 @@ RVT flavour of the same footprint, since they have no timed path. The
 check now takes any flavour of the planned cell, and still fails on
 another cell (``NAND2xp5`` for ``NAND2x1`` in its self-test).
 
-Every repair step warns that the 20 spare ties hold too many pins
-(RSZ-9918) and leaves them shared, as intended. The scan stitch, the tree
+Every repair step warns that the 20 spare ties hold too many pins, and
+leaves them shared, as intended. The scan stitch, the tree
 builder and every repair left the spares alone. The spare check passes on
 the placed top, after the tree and on the final layout, and the tree was
 built on the same nets as before:
