@@ -1,10 +1,9 @@
 # ----------------------------------------------------------------------------
 # spares.tcl  Spare cell grid for metal-only changes
 # ----------------------------------------------------------------------------
-# Runs on the globally placed top, after the scan stitch and before repair
-# and legalisation, so the spares join no chain and the legaliser spreads
-# them among the logic. The clock tree builder only builds the nets that its
-# pre-tree script lists, and a spare flop's clock pin is on its tie net.
+# Runs on the globally placed top, before repair. A spare flop made before
+# the scan swap and stitch would join a chain, and a group placed after
+# legalisation would overlap the logic instead of being spread among it.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
