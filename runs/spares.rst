@@ -83,4 +83,6 @@ alignment error flop of ``u_ebuf_write6``, and no spare lies on any timed
 path, so the 12 ps is the spread of a new placement rather than a cost of
 the spares. Run 29 took 19 s from the floorplan to the placed top, 88 s
 for the tree and routing and 59 s for the routed repair and the final
-views. Each sign-off subset took under 6 minutes at four jobs.
+views. It was built again from placement after a change to a comment of
+the spare script, in 2 min 51 s, with the same spare locations and cell
+counts. Each sign-off subset took under 6 minutes at four jobs.
