@@ -40,7 +40,7 @@ No  Level and netlist      Stage       Setup WNS     Setup TNS  Hold WNS   Overf
 26  top, 6f18f5a           sign-off    +0.109 ns     0          +0.007 ns  0          0        10,982  204.8 x 246.2       ``eco1.rst``
 27  ECO, 6f18f5a           sign-off    +0.038 ns     0          +0.006 ns  0          0        10,967  204.8 x 246.2       ``eco1.rst``
 28  top, no spares         timing      +0.078 ns     0          +0.007 ns  0          \-       10,967  204.8 x 246.2       ``spares.rst``
-29  top, spare grid        timing      +0.066 ns     0          +0.004 ns  0          \-       10,967  204.8 x 246.2       ``spares.rst``
+29  top, spare grid        timing      +0.066 ns     0          +0.004 ns  0          0        10,967  204.8 x 246.2       ``spares.rst``
 === ====================== =========== ============= ========== ========== ========== ======== ======= =================== ===========================
 
 The DRC column counts markers of the rules that the kit's deck judges at
@@ -92,4 +92,4 @@ of the top and of the ECO open.
 Runs 28 and 29 rebuilt the top from the sources with functional ECO 1
 folded in, without and with the spare cell grid, and only parts of
 sign-off ran on them (placement, structure, equivalence, timing and, on
-run 29, routing and crossings). All of those checks passed on both.
+run 29, routing, crossings, DRC and LVS). All of those checks passed.

@@ -12,9 +12,10 @@ adds the spare cell grid of the Laramie-RTM floorplan, section 3.6, and
 run 28 is the same build from the same floorplan with ``PRE_RESIZE_TCL``
 left empty, so it has no spares. Only parts of sign-off ran on each:
 placement, structure, equivalence, parasitics, electrical, slack, clocks
-and constrained on both, and routing, antenna and crossings on run 29 as
-well. DRC, LVS,
-power, IR drop and the benches were not run.
+and constrained on both, and routing, antenna, crossings, DRC and LVS on
+run 29 as well. The DRC deck ran on 105 of the die's 525 windows, as
+sign-off draws them. Power, IR drop, the benches and the ECO level were not
+run.
 
 2. Findings
 ===========
@@ -75,7 +76,7 @@ core_clk port skew, func SS              17.3 ps              18.9 ps
 core_clk sinks, clock report at SS       16,773               16,773
 core_clk block skew, clock report at SS  42.6 ps              43.1 ps
 Timed endpoints                          13,668               13,668
-Sign-off checks run                      8 passed             10 passed, antenna N/A
+Sign-off checks run                      8 passed             12 passed, antenna N/A
 ======================================== ==================== ====================
 
 The worst setup path moved from the sequencer (``u_seq.state[0]``) to the
@@ -85,4 +86,5 @@ the spares. Run 29 took 19 s from the floorplan to the placed top, 88 s
 for the tree and routing and 59 s for the routed repair and the final
 views. It was built again from placement after a change to a comment of
 the spare script, in 2 min 51 s, with the same spare locations and cell
-counts. Each sign-off subset took under 6 minutes at four jobs.
+counts. Each timing subset of sign-off took under 6 minutes at four jobs,
+and DRC with LVS took 17 minutes.
