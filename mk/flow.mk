@@ -63,7 +63,17 @@ LANE_FLOORPLAN_INPUTS = $(LANE_NETLIST) $(LANE_SDC) flow/lane/config.mk \
 	flow/scripts/floorplan_done.tcl
 LANE_PLACE_INPUTS = $(FLOW_BUILD)/lane/floorplan.hash flow/scripts/pins.tcl \
 	flow/scripts/scan_stitch.tcl flow/scripts/place_done.tcl flow/scripts/report_place.tcl
-LANE_VIEW_INPUTS = $(FLOW_BUILD)/lane/final.hash flow/scripts/abstract.tcl flow/lane/config.mk
+LANE_VIEW_INPUTS = $(FLOW_BUILD)/lane/final.hash flow/scripts/abstract.tcl flow/lane/config.mk \
+	scripts/mode_arcs.py scripts/mode_views.py
+
+# Case analysis of each mode in constraints/lane.sdc, and the arcs that the
+# design is known to give one mode only. A change that breaks either belief
+# stops the views.
+LANE_MODES   := --mode func:scan_en=0,test_mode=0 --mode shift:scan_en=1,test_mode=1,rx_rst_n=1
+LANE_EXPECT  := --expect 'phy_rx_*=func' --expect 'scan_in*=shift'
+LANE_MODE_LIBS = $(foreach group,AO_%_TT_nldm_211120 INVBUF_%_TT_nldm_220122 OA_%_TT_nldm_211120 SIMPLE_%_TT_nldm_211120, \
+	$(foreach vt,RVT LVT SLVT,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(subst %,$(vt),$(group)).lib.gz))
+LANE_CORNERS := slow fast typical
 
 .PHONY: floorplan-lane place-lane views-lane picture-lane
 floorplan-lane: synth-lane
@@ -95,8 +105,13 @@ views-lane: final-lane
 	  $(call flow_make,lane,$(LANE_NETLIST),$(LANE_SDC)) run CORNERS=typical RUN_SCRIPT=$(CURDIR)/flow/scripts/abstract.tcl \
 	    RUN_LOG_NAME_STEM=3_abstract_typical && \
 	  mkdir -p $(LANE_VIEWS) && \
-	  cp $(LANE_RESULTS)/lane.lef $(LANE_RESULTS)/lane_slow.lib $(LANE_RESULTS)/lane_fast.lib \
-	    $(LANE_RESULTS)/lane_typical.lib $(LANE_RESULTS)/lane_slow_insertion.txt $(LANE_VIEWS)/, \
+	  $(PYTHON) scripts/mode_arcs.py --netlist $(FLOW_BUILD)/lane/final.v --top lane \
+	    --view $(LANE_RESULTS)/lane_slow.lib --liberty $(LANE_MODE_LIBS) $(LANE_MODES) $(LANE_EXPECT) \
+	    --work $(FLOW_BUILD)/lane/modes --out $(LANE_VIEWS)/lane_modes.json > $(LANE_VIEWS)/lane_modes.txt; \
+	  status=$$?; cat $(LANE_VIEWS)/lane_modes.txt; test $$status = 0 && \
+	  $(PYTHON) scripts/mode_views.py --proof $(LANE_VIEWS)/lane_modes.json \
+	    $(foreach corner,$(LANE_CORNERS),$(LANE_RESULTS)/lane_$(corner).lib=$(LANE_VIEWS)/lane_$(corner).lib) && \
+	  cp $(LANE_RESULTS)/lane.lef $(LANE_RESULTS)/lane_slow_insertion.txt $(LANE_VIEWS)/, \
 	  $(LANE_VIEWS)/lane.lef)
 
 picture-lane: place-lane
