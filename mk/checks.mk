@@ -144,6 +144,48 @@ slvt-share:
 	$(PYTHON) scripts/slvt_share.py $(CHECKS_SLVT_FILES)
 
 # ============================================================================
+# Mode conditions of the lane views at the top
+# ============================================================================
+# The lane's PHY receive arcs exist in func mode only and its scan inputs in
+# shift mode only, so the top must time each group in its own mode alone.
+MODE_HOLDS_TOP    ?= $(BUILD)/eco1
+MODE_HOLDS_SPEF   ?= $(BUILD)/signoff/retimer_eco1/parasitics
+MODE_HOLDS_VIEWS  ?= $(CHECKS_LANE)/views
+MODE_HOLDS_TAG    ?= timer
+MODE_HOLDS_COND_DEFAULTS ?= 1
+MODE_HOLDS_GROUPS := phy_rx u_lane*/phy_rx_* scan_in u_lane*/scan_in* tx_data u_lane*/tx_data*
+MODE_HOLDS_EXPECT_func  := phy_rx hold + phy_rx setup + scan_in hold 0 scan_in setup 0
+MODE_HOLDS_EXPECT_shift := phy_rx hold 0 phy_rx setup 0 scan_in hold + scan_in setup +
+
+# One session a mode and corner: $(1) log folder, $(2) views folder
+define mode_holds_run
+	@mkdir -p $(1)
+	@status=0; \
+	for mode in func shift; do \
+	for corner in $(CHECKS_CORNERS); do \
+	  libs="$(call checks_libs,SS)"; view=$(2)/lane_slow.lib; \
+	  [ $$corner = FF ] && libs="$(call checks_libs,FF)" && view=$(2)/lane_fast.lib; \
+	  expect="$(MODE_HOLDS_EXPECT_func)"; [ $$mode = shift ] && expect="$(MODE_HOLDS_EXPECT_shift)"; \
+	  ( $(call checks_time,scripts/mode_holds.tcl,$(1)/$${mode}_$$corner.log, \
+	    CHECK_LEVEL=retimer CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBS="$$libs $$view" \
+	    CHECK_SDC=constraints/retimer.sdc CHECK_NETLISTS=$(MODE_HOLDS_TOP)/final.v \
+	    CHECK_SPEF=$(MODE_HOLDS_SPEF)/$$corner.spef CHECK_PIN_GROUPS="$(MODE_HOLDS_GROUPS)" \
+	    CHECK_BLOCK=lane CHECK_COND_DEFAULTS=$(MODE_HOLDS_COND_DEFAULTS) CHECK_EXPECT="$$expect") ) || status=1; \
+	done; \
+	done; \
+	exit $$status
+endef
+
+.PHONY: mode-holds mode-holds-router
+mode-holds:
+	$(call mode_holds_run,$(CHECKS_DIR)/mode_holds/$(MODE_HOLDS_TAG),$(MODE_HOLDS_VIEWS))
+
+# The same sessions in the router's own timer
+mode-holds-router: CHECKS_TIMER = $(CHECKS_FLAT_TIMER)
+mode-holds-router: MODE_HOLDS_TAG = router
+mode-holds-router: mode-holds
+
+# ============================================================================
 # Flat timing
 # ============================================================================
 CHECKS_FLAT_MODES ?= func shift
@@ -294,10 +336,14 @@ selftest-checks: $(CHECKS_VT_MODELS)
 	$(call checks_must_fail,scan_shift,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift-case,SCAN SHIFT FAIL)
 	$(call checks_must_fail,reset_x,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-x-case,RESET X FAIL)
 	$(call checks_must_fail,reset_x_netlist,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-x-netlist-case,RESET X FAIL)
+	$(call checks_must_fail,mode_arcs_plain_flop,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mode-arcs-case,^FAIL phy_rx_data\[0\] .*both, expected func)
+	$(call checks_must_fail,mode_arcs_free_enable,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mode-arcs-free-case,^FAIL phy_rx_data\[[0-9]+\] .*both, expected func)
+	$(call checks_must_fail,mode_holds,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mode-holds \
+	  MODE_HOLDS_VIEWS=$(CHECKS_LANE)/results/asap7/lane/base MODE_HOLDS_TAG=unconditioned,^FAIL shift hold phy_rx: [1-9])
 	$(call checks_must_fail,ir_split_ideal,$(PYTHON) scripts/ir_split.py --report lane=$(CHECKS_CASES)/ir_split/retimer.json \
 	  --report retimer=$(CHECKS_CASES)/ir_split/retimer_ideal.json,^retimer .* FAIL  cannot read: .*ideal supplies)
 
-.PHONY: scan-shift-case reset-x-case reset-x-netlist-case
+.PHONY: scan-shift-case reset-x-case reset-x-netlist-case mode-arcs-case mode-arcs-free-case
 scan-shift-case: $(CHECKS_VT_MODELS)
 	$(call checks_scan_run,$(CHECKS_SELF)/scan_shift,lane,$(CHECKS_CASES)/scan_shift/stuck_enable.v,)
 
@@ -311,3 +357,24 @@ reset-x-netlist-case: $(CHECKS_VT_MODELS)
 	@sed -e 's/\.Y(lane_dir\[0\]));/.Y(lane_dir_cut));/' $(CHECKS_TOP)/final.v > $(CHECKS_CUT)
 	@grep -q 'lane_dir_cut' $(CHECKS_CUT) || { echo "reset-x: no driver of lane_dir[0] to cut in $(CHECKS_TOP)/final.v"; exit 1; }
 	$(call checks_reset_run,$(CHECKS_SELF)/reset_x_netlist,$(CHECKS_CELL_MODELS) $(CHECKS_VT_MODELS) tb/models/fakeregfile_128x64.sv $(CHECKS_LANE)/final.v $(CHECKS_CUT),$(call checks_simulate_netlist,$(CHECKS_SELF)/reset_x_netlist/files.f,reset_x_tb,1))
+
+# The lane with the first PHY receive capture flop a plain flop, which then
+# samples phy_rx_data[0] in shift mode too
+CHECKS_MODE_CUT = $(CHECKS_SELF)/mode_arcs_plain/lane.v
+CHECKS_MODE_ARCS = $(PYTHON) scripts/mode_arcs.py --top lane --view $(CHECKS_LANE)/results/asap7/lane/base/lane_slow.lib \
+	--liberty $(LANE_MODE_LIBS) $(LANE_EXPECT)
+mode-arcs-case:
+	@mkdir -p $(dir $(CHECKS_MODE_CUT))
+	@sed -e '/u_rx_capture.word\[0\]\$$_DFF_P_ /,/\.SI(/{s/SDFHx1_/DFFHQNx1_/;/\.SE(/d;/\.SI(/d;s/\(\.D([^)]*)\),$$/\1);/}' \
+	  $(CHECKS_LANE)/final.v > $(CHECKS_MODE_CUT)
+	@grep -q 'DFFHQNx1_ASAP7_75t_L \\u_rx_capture.word\[0\]' $(CHECKS_MODE_CUT) || \
+	  { echo "mode-arcs: no capture flop of phy_rx_data[0] to change in $(CHECKS_LANE)/final.v"; exit 1; }
+	$(CHECKS_MODE_ARCS) --netlist $(CHECKS_MODE_CUT) $(LANE_MODES) \
+	  --work $(dir $(CHECKS_MODE_CUT))work --out $(dir $(CHECKS_MODE_CUT))arcs.json
+
+# The routed lane with scan_en left free in shift mode
+mode-arcs-free-case:
+	@mkdir -p $(CHECKS_SELF)/mode_arcs_free
+	$(CHECKS_MODE_ARCS) --netlist $(CHECKS_LANE)/final.v \
+	  --mode func:scan_en=0,test_mode=0 --mode shift:test_mode=1,rx_rst_n=1 \
+	  --work $(CHECKS_SELF)/mode_arcs_free/work --out $(CHECKS_SELF)/mode_arcs_free/arcs.json
