@@ -17,7 +17,8 @@ views_session = $(1) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(3).tcl RUN_LOG_NAME
 
 # Every view of one level, each timing view and each mode in a session of
 # its own: $(1) level, $(2) flow call, $(3) typical libraries, $(4) folder
-# of the final products, $(5) views folder, $(6) the final stage's stamp
+# of the final products, $(5) views folder, $(6) the final stage's stamp,
+# $(7) a command on the written views, or true
 define views_write
 	rm -rf $(5) && mkdir -p $(5) && \
 	$(call views_session,$(2),$(1),view_layout,view_layout,CORNERS=slow,$(5)) && \
@@ -28,10 +29,15 @@ define views_write
 	$(call views_session,$(2),$(1),view_sdc,view_shift,CORNERS=slow VIEW_CORNER=SS VIEW_MODE=shift,$(5)) && \
 	cp $(4)/final.gds $(5)/$(1).gds && \
 	cp $(4)/final.spef $(5)/$(1).spef && \
+	$(7) && \
 	$(PYTHON) scripts/view_manifest.py $(1) $(5) --stamp $(6)
 endef
 
-VIEWS_LANE_INPUTS = $(FLOW_BUILD)/lane/final.hash constraints/lane.sdc $(VIEWS_SCRIPTS)
+VIEWS_LANE_INPUTS = $(FLOW_BUILD)/lane/final.hash $(FLOW_BUILD)/lane/views.hash constraints/lane.sdc $(VIEWS_SCRIPTS)
+
+# The lane's hand-off timing views take the mode conditions of its own views
+VIEWS_LANE_MODES = $(PYTHON) scripts/mode_views.py --proof $(LANE_VIEWS)/lane_modes.json \
+	$(foreach corner,ss tt ff,$(VIEWS_DIR)/lane/lane_$(corner).lib=$(VIEWS_DIR)/lane/lane_$(corner).lib)
 VIEWS_TOP_INPUTS  = $(FLOW_BUILD)/retimer/final.hash $(FLOW_BUILD)/lane/views.hash constraints/retimer.sdc \
 	$(VIEWS_SCRIPTS)
 
@@ -43,21 +49,22 @@ VIEWS_ECO1_INPUTS = $(ECO1_FLOW_BUILD)/final.hash $(FLOW_BUILD)/lane/views.hash 
 .PHONY: views handoff-lane handoff-retimer handoff-eco1
 views: handoff-lane handoff-retimer handoff-eco1
 
-handoff-lane: final-lane
+handoff-lane: final-lane views-lane
 	$(call flow_stage,$(VIEWS_DIR)/lane.hash,$(VIEWS_LANE_INPUTS), \
-	  $(call views_write,lane,$(LANE_FLOW),,$(FLOW_BUILD)/lane,$(VIEWS_DIR)/lane,$(FLOW_BUILD)/lane/final.hash), \
+	  $(call views_write,lane,$(LANE_FLOW),,$(FLOW_BUILD)/lane,$(VIEWS_DIR)/lane,$(FLOW_BUILD)/lane/final.hash, \
+	    $(VIEWS_LANE_MODES)), \
 	  $(VIEWS_DIR)/lane/README.txt)
 
 handoff-retimer: final-retimer
 	$(call flow_stage,$(VIEWS_DIR)/retimer.hash,$(VIEWS_TOP_INPUTS), \
 	  $(call views_write,retimer,$(TOP_FLOW),$(VIEWS_TOP_TYPICAL),$(FLOW_BUILD)/retimer,$(VIEWS_DIR)/retimer, \
-	    $(FLOW_BUILD)/retimer/final.hash), \
+	    $(FLOW_BUILD)/retimer/final.hash,true), \
 	  $(VIEWS_DIR)/retimer/README.txt)
 
 handoff-eco1: final-eco1
 	$(call flow_stage,$(VIEWS_DIR)/retimer_eco1.hash,$(VIEWS_ECO1_INPUTS), \
 	  $(call views_write,retimer,$(ECO1_FLOW),$(VIEWS_TOP_TYPICAL),$(ECO1_DIR),$(VIEWS_DIR)/retimer_eco1, \
-	    $(ECO1_FLOW_BUILD)/final.hash), \
+	    $(ECO1_FLOW_BUILD)/final.hash,true), \
 	  $(VIEWS_DIR)/retimer_eco1/README.txt)
 
 # ============================================================================
