@@ -185,6 +185,26 @@ mode-holds-router: CHECKS_TIMER = $(CHECKS_FLAT_TIMER)
 mode-holds-router: MODE_HOLDS_TAG = router
 mode-holds-router: mode-holds
 
+# Both modes in one session of the router's timer, as the layout flow loads
+# them. OpenSTA's two-mode session found no shift-mode check at the PHY
+# receive pins even with the unconditioned views, so it is not used here.
+MODE_SCENES_EXPECT := phy_rx func + phy_rx shift 0 scan_in func 0 scan_in shift +
+.PHONY: mode-scenes-router
+mode-scenes-router: CHECKS_TIMER = $(CHECKS_FLAT_TIMER)
+mode-scenes-router:
+	@mkdir -p $(CHECKS_DIR)/mode_holds
+	@status=0; \
+	for corner in $(CHECKS_CORNERS); do \
+	  libs="$(call checks_libs,SS)"; view=$(MODE_HOLDS_VIEWS)/lane_slow.lib; \
+	  [ $$corner = FF ] && libs="$(call checks_libs,FF)" && view=$(MODE_HOLDS_VIEWS)/lane_fast.lib; \
+	  ( $(call checks_time,scripts/mode_scenes.tcl,$(CHECKS_DIR)/mode_holds/scenes_$$corner.log, \
+	    CHECK_LEVEL=retimer CHECK_CORNER=$$corner CHECK_LIBS="$$libs $$view" \
+	    CHECK_SDC=constraints/retimer.sdc CHECK_NETLISTS=$(MODE_HOLDS_TOP)/final.v \
+	    CHECK_SPEF=$(MODE_HOLDS_SPEF)/$$corner.spef CHECK_PIN_GROUPS="phy_rx u_lane*/phy_rx_* scan_in u_lane*/scan_in*" \
+	    CHECK_EXPECT="$(MODE_SCENES_EXPECT)") ) || status=1; \
+	done; \
+	exit $$status
+
 # ============================================================================
 # Flat timing
 # ============================================================================
@@ -340,6 +360,8 @@ selftest-checks: $(CHECKS_VT_MODELS)
 	$(call checks_must_fail,mode_arcs_free_enable,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mode-arcs-free-case,^FAIL phy_rx_data\[[0-9]+\] .*both, expected func)
 	$(call checks_must_fail,mode_holds,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mode-holds \
 	  MODE_HOLDS_VIEWS=$(CHECKS_LANE)/results/asap7/lane/base MODE_HOLDS_TAG=unconditioned,^FAIL shift hold phy_rx: [1-9])
+	$(call checks_must_fail,mode_scenes,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mode-scenes-router \
+	  MODE_HOLDS_VIEWS=$(CHECKS_LANE)/results/asap7/lane/base,^FAIL shift hold phy_rx: [1-9])
 	$(call checks_must_fail,ir_split_ideal,$(PYTHON) scripts/ir_split.py --report lane=$(CHECKS_CASES)/ir_split/retimer.json \
 	  --report retimer=$(CHECKS_CASES)/ir_split/retimer_ideal.json,^retimer .* FAIL  cannot read: .*ideal supplies)
 
