@@ -39,6 +39,7 @@ No  Level and netlist      Stage       Setup WNS     Setup TNS  Hold WNS   Overf
 25  lane, 6f18f5a          sign-off    +0.218 ns     0          +0.008 ns  0          0        12,365  80.0 x 53.2         ``eco1.rst``
 26  top, 6f18f5a           sign-off    +0.109 ns     0          +0.007 ns  0          0        10,982  204.8 x 246.2       ``eco1.rst``
 27  ECO, 6f18f5a           sign-off    +0.038 ns     0          +0.006 ns  0          0        10,967  204.8 x 246.2       ``eco1.rst``
+28  ECO, lane mode views   timing      +0.038 ns     0          +0.006 ns  0          \-       10,967  204.8 x 246.2       ``lane_mode_views.rst``
 === ====================== =========== ============= ========== ========== ========== ======== ======= =================== ===========================
 
 The DRC column counts markers of the rules that the kit's deck judges at
@@ -46,7 +47,8 @@ sign-off. Cells are synthesized cells. Run 6 is a synthesis run of the top
 alone and has no layout. Runs 7 and 9 are the lane and top built from the
 frozen RTL (commit d5aebd8): the lane's whole run failed only on mutants and
 the missing record, and the top's setup and hold misses are all on the
-partition scan pins (``signoff/pending``).
+partition scan pins (``signoff/pending``). Run 28 is the sign-off timing of
+the released ECO layout with the lane views' mode conditions.
 
 Runs 10 and 11 are the whole sign-off runs of commit 4ff44b0, made with
 ``--record``, and their figures stand in ``signoff.csv``. Run 10 is SIGNOFF
