@@ -205,6 +205,32 @@ mode-scenes-router:
 	done; \
 	exit $$status
 
+# The lane's own timer against the mode proof, with default arcs off so that
+# the scan flops' conditions on SE decide their D checks: $(1) log folder,
+# $(2) netlist, $(3) modes
+define mode_graph_run
+	@mkdir -p $(1)
+	@status=0; \
+	for mode in $(3); do \
+	for corner in $(CHECKS_CORNERS); do \
+	  libs="$(call checks_libs,SS)"; [ $$corner = FF ] && libs="$(call checks_libs,FF)"; \
+	  ( $(call checks_time,scripts/mode_graph.tcl,$(1)/$${mode}_$$corner.log, \
+	    CHECK_LEVEL=lane CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBS="$$libs" \
+	    CHECK_SDC=constraints/lane.sdc CHECK_NETLISTS=$(2) CHECK_SPEF=$(CHECKS_LANE)/final.spef \
+	    CHECK_HOLDS=$(LANE_VIEWS)/lane_holds.tsv) ) || status=1; \
+	done; \
+	done; \
+	exit $$status
+endef
+
+.PHONY: mode-graph mode-graph-case
+mode-graph:
+	$(call mode_graph_run,$(CHECKS_DIR)/mode_graph,$(CHECKS_LANE)/final.v,func shift)
+
+# The lane with a plain PHY capture flop, from mode-arcs-case
+mode-graph-case: mode-arcs-case-netlist
+	$(call mode_graph_run,$(CHECKS_SELF)/mode_graph,$(CHECKS_MODE_CUT),shift)
+
 # ============================================================================
 # Flat timing
 # ============================================================================
@@ -360,12 +386,14 @@ selftest-checks: $(CHECKS_VT_MODELS)
 	$(call checks_must_fail,mode_arcs_free_enable,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mode-arcs-free-case,^FAIL phy_rx_data\[[0-9]+\] .*both, expected func)
 	$(call checks_must_fail,mode_holds,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mode-holds \
 	  MODE_HOLDS_VIEWS=$(CHECKS_LANE)/results/asap7/lane/base MODE_HOLDS_TAG=unconditioned,^FAIL shift hold phy_rx: [1-9])
+	$(call checks_must_fail,mode_graph,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	  mode-graph-case,^FAIL shift phy_rx_data\[0\]: reaches only checks that default arcs hide)
 	$(call checks_must_fail,mode_scenes,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mode-scenes-router \
 	  MODE_HOLDS_VIEWS=$(CHECKS_LANE)/results/asap7/lane/base,^FAIL shift hold phy_rx: [1-9])
 	$(call checks_must_fail,ir_split_ideal,$(PYTHON) scripts/ir_split.py --report lane=$(CHECKS_CASES)/ir_split/retimer.json \
 	  --report retimer=$(CHECKS_CASES)/ir_split/retimer_ideal.json,^retimer .* FAIL  cannot read: .*ideal supplies)
 
-.PHONY: scan-shift-case reset-x-case reset-x-netlist-case mode-arcs-case mode-arcs-free-case
+.PHONY: scan-shift-case reset-x-case reset-x-netlist-case mode-arcs-case mode-arcs-case-netlist mode-arcs-free-case
 scan-shift-case: $(CHECKS_VT_MODELS)
 	$(call checks_scan_run,$(CHECKS_SELF)/scan_shift,lane,$(CHECKS_CASES)/scan_shift/stuck_enable.v,)
 
@@ -385,14 +413,16 @@ reset-x-netlist-case: $(CHECKS_VT_MODELS)
 CHECKS_MODE_CUT = $(CHECKS_SELF)/mode_arcs_plain/lane.v
 CHECKS_MODE_ARCS = $(PYTHON) scripts/mode_arcs.py --top lane --view $(CHECKS_LANE)/results/asap7/lane/base/lane_slow.lib \
 	--liberty $(LANE_MODE_LIBS) $(LANE_EXPECT)
-mode-arcs-case:
+mode-arcs-case: mode-arcs-case-netlist
+	$(CHECKS_MODE_ARCS) --netlist $(CHECKS_MODE_CUT) $(LANE_MODES) \
+	  --work $(dir $(CHECKS_MODE_CUT))work --out $(dir $(CHECKS_MODE_CUT))arcs.json
+
+mode-arcs-case-netlist:
 	@mkdir -p $(dir $(CHECKS_MODE_CUT))
 	@sed -e '/u_rx_capture.word\[0\]\$$_DFF_P_ /,/\.SI(/{s/SDFHx1_/DFFHQNx1_/;/\.SE(/d;/\.SI(/d;s/\(\.D([^)]*)\),$$/\1);/}' \
 	  $(CHECKS_LANE)/final.v > $(CHECKS_MODE_CUT)
 	@grep -q 'DFFHQNx1_ASAP7_75t_L \\u_rx_capture.word\[0\]' $(CHECKS_MODE_CUT) || \
 	  { echo "mode-arcs: no capture flop of phy_rx_data[0] to change in $(CHECKS_LANE)/final.v"; exit 1; }
-	$(CHECKS_MODE_ARCS) --netlist $(CHECKS_MODE_CUT) $(LANE_MODES) \
-	  --work $(dir $(CHECKS_MODE_CUT))work --out $(dir $(CHECKS_MODE_CUT))arcs.json
 
 # The routed lane with scan_en left free in shift mode
 mode-arcs-free-case:

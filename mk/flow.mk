@@ -107,7 +107,8 @@ views-lane: final-lane
 	  mkdir -p $(LANE_VIEWS) && \
 	  $(PYTHON) scripts/mode_arcs.py --netlist $(FLOW_BUILD)/lane/final.v --top lane \
 	    --view $(LANE_RESULTS)/lane_slow.lib --liberty $(LANE_MODE_LIBS) $(LANE_MODES) $(LANE_EXPECT) \
-	    --work $(FLOW_BUILD)/lane/modes --out $(LANE_VIEWS)/lane_modes.json > $(LANE_VIEWS)/lane_modes.txt; \
+	    --work $(FLOW_BUILD)/lane/modes --out $(LANE_VIEWS)/lane_modes.json --holds $(LANE_VIEWS)/lane_holds.tsv \
+	    > $(LANE_VIEWS)/lane_modes.txt; \
 	  status=$$?; cat $(LANE_VIEWS)/lane_modes.txt; test $$status = 0 && \
 	  $(PYTHON) scripts/mode_views.py --proof $(LANE_VIEWS)/lane_modes.json \
 	    $(foreach corner,$(LANE_CORNERS),$(LANE_RESULTS)/lane_$(corner).lib=$(LANE_VIEWS)/lane_$(corner).lib) && \

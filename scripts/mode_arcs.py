@@ -349,6 +349,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--yosys", default="yosys")
+    parser.add_argument("--holds", help="TSV of each input's hold arcs by mode, for the timer's cross-check")
     args = parser.parse_args()
 
     modes = dict(parse_mode(text) for text in args.mode)
@@ -399,6 +400,14 @@ def main():
               "modes": modes, "registers": registers, "counts": dict(counts), "arcs": results, "inputs": reach}
     with open(args.out, "w") as out:
         json.dump(report, out, indent=1, sort_keys=True)
+
+    if args.holds:
+        with open(args.holds, "w") as out:
+            for result in results:
+                if result["timing_type"] != "hold_rising" or result["class"] == "held":
+                    continue
+                out.write("\t".join([result["pin"], result["related_pin"]] +
+                                     [str(int(bool(result["exists"][mode]))) for mode in ("func", "shift")]) + "\n")
 
     pins = defaultdict(lambda: defaultdict(int))
     for result in results:
