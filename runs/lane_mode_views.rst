@@ -73,6 +73,26 @@ The step fails on its bad inputs (``make selftest-checks``). With the
 With ``scan_en`` left free in ``shift`` mode all 270 ``func`` arcs came
 out as both, and the step failed on every ``phy_rx`` arc.
 
+``make mode-graph`` checks the proof in the timer. It times the routed lane
+alone in each mode at SS and FF with ``constraints/lane.sdc``, with
+``sta_cond_default_arcs_enabled`` off so that the scan flops' conditions on
+SE decide their D checks, and compares the hold checks that start at each
+input with the proof (``lane_holds.tsv``). All 144 inputs agree in ``func``
+mode. In ``shift`` mode 143 agree, and ``core_rst_n`` is left undecided::
+
+    shift: 143 of 144 inputs agree with the proof, 1 reach only dropped checks (core_rst_n)
+
+Its ``shift``-mode ends are the eight plain flops of the status
+synchronizer, whose hold arcs the timer treats as defaults and drops with
+the variable off. The proof keeps that arc in both modes, so no condition
+rests on the undecided input. An input that the proof gives no check but
+that reaches only such dropped checks fails the comparison, and
+``make mode-graph-case`` shows it on the lane with the plain capture flop::
+
+    FAIL shift phy_rx_data[0]: reaches only checks that default arcs hide, the proof gives none
+
+The four sessions took 75 s.
+
 3. Consumers
 ============
 
@@ -149,6 +169,7 @@ Step                                                       Time
 Proof alone                                                25 s
 ``make handoff-lane`` at two threads                       33 s
 Proof on each bad input                                    30 s, 35 s
+``make mode-graph``, four sessions at two threads          75 s
 ``make mode-holds``, four sessions                         3 min 6 s
 ``make mode-holds-router``, four sessions                  50 s
 ``make mode-scenes-router``, two sessions at four threads  34 s
@@ -161,9 +182,8 @@ Sign-off ``--only timing`` at ``-j 2``, after and before   9 min 38 s, 10 min 32
 * The top was not laid out again with the new views, so the hold buffers
   that the router will no longer place on the PHY receive bits in
   ``shift`` mode are not counted. The released top has 1,046 of them.
-* A timing-graph check of the lane alone was not run. The classification
-  rests on the constant-propagation proof and on the three consumers at
-  the top.
+* The timer's check of the lane covers hold checks from inputs only. The
+  clock-to-output arcs rest on the constant-propagation proof alone.
 * OpenSTA and the router timed SS and FF only. The typical views were
   read only by sign-off.
 * The whole ``make selftest-checks`` was not run. Its new cases were run one
