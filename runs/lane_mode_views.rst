@@ -33,8 +33,8 @@ The classes of the 446 distinct arcs of the view are given below.
 Pins                                               Clock      Arcs    Class
 ================================================== ========== ======= =========
 ``phy_rx_data[63:0]``, ``phy_rx_valid``            rx_clk     130     func
-``tx_data[63:0]``, ``tx_hdr``, ``tx_valid``,       core_clk   136     func
-``ctl_enable``, ``ctl_dir_tx``
+``tx_data[63:0]``, ``tx_hdr``, ``tx_valid``        core_clk   132     func
+``ctl_enable``, ``ctl_dir_tx``                     core_clk   4       func
 ``tx_cw_start``, ``tx_rst_n``                      tx_clk     4       func
 ``scan_in[7:0]``                                   chains     16      shift
 ``core_rst_n`` (setup, hold)                       core_clk   2       both
