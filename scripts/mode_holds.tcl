@@ -86,8 +86,9 @@ foreach edge [sta::disabled_edges_sorted] {
             lappend reason $flag
         }
     }
-    if {[$edge is_disabled_constant]} {
-        set by [lmap pin [$edge disabled_constant_pins] {string map [list $instance/ {}] [sta::get_full_name $pin]}]
+    # Not every timer names the constant pins behind a disabled edge
+    if {[$edge is_disabled_constant] && ![catch {$edge disabled_constant_pins} constants]} {
+        set by [lmap pin $constants {string map [list $instance/ {}] [sta::get_full_name $pin]}]
         lappend reason "by [join [lsort -unique $by] ,]"
     }
     dict incr disabled "[$edge role] [join $reason { }]"
