@@ -382,8 +382,8 @@ selftest-checks: $(CHECKS_VT_MODELS)
 	$(call checks_must_fail,scan_shift,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift-case,SCAN SHIFT FAIL)
 	$(call checks_must_fail,reset_x,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-x-case,RESET X FAIL)
 	$(call checks_must_fail,reset_x_netlist,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) reset-x-netlist-case,RESET X FAIL)
-	$(call checks_must_fail,mode_arcs_plain_flop,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mode-arcs-case,^FAIL phy_rx_data\[0\] .*both, expected func)
-	$(call checks_must_fail,mode_arcs_free_enable,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mode-arcs-free-case,^FAIL phy_rx_data\[[0-9]+\] .*both, expected func)
+	$(call checks_must_fail,mode_arcs_plain_flop,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mode-arcs-case,^FAIL phy_rx_data\[0\] hold_rising rx_clk: both)
+	$(call checks_must_fail,mode_arcs_free_enable,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mode-arcs-free-case,^FAIL phy_rx_data\[[0-9]+\] hold_rising rx_clk: both)
 	$(call checks_must_fail,mode_holds,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) mode-holds \
 	  MODE_HOLDS_VIEWS=$(CHECKS_LANE)/results/asap7/lane/base MODE_HOLDS_TAG=unconditioned,^FAIL shift hold phy_rx: [1-9])
 	$(call checks_must_fail,mode_graph,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \

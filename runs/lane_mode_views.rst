@@ -186,5 +186,6 @@ Sign-off ``--only timing`` at ``-j 2``, after and before   9 min 38 s, 10 min 32
   clock-to-output arcs rest on the constant-propagation proof alone.
 * OpenSTA and the router timed SS and FF only. The typical views were
   read only by sign-off.
-* The whole ``make selftest-checks`` was not run. Its new cases were run one
-  by one and each failed as intended.
+* The whole ``make selftest-checks`` was not run. Its five new cases were
+  run through the same rule, on the release copies, and each failed with
+  its expected line.

@@ -74,6 +74,9 @@ proc dropped_check {pin} {
     expr {$defaults > 0 && $decided == 0}
 }
 
+# Results start after a blank line, where the make recipes print from
+puts ""
+
 # Hold checks from each input bit of the proof. An input that reaches only
 # dropped checks cannot show that a check is absent, and keeps its arc
 # where the proof gives one.

@@ -40,6 +40,8 @@ read_check_sdc $sdc $mode $corner
 foreach clock [all_clocks] {
     set_propagated_clock $clock
 }
+# Results start after a blank line, where the make recipes print from
+puts ""
 puts "mode $mode corner $corner cond_default_arcs [expr {$sta_cond_default_arcs_enabled ? "on" : "off"}]"
 
 # Checks and worst slack per pin group

@@ -50,6 +50,9 @@ unset ::SIGNOFF_MODE
 set_mode func
 read_spef $spef
 
+# Results start after a blank line, where the make recipes print from
+puts ""
+
 # Checks per scene and pin group
 set status 0
 foreach {name pattern} $groups {
