@@ -41,6 +41,7 @@ No  Level and netlist      Stage       Setup WNS     Setup TNS  Hold WNS   Overf
 27  ECO, 6f18f5a           sign-off    +0.038 ns     0          +0.006 ns  0          0        10,967  204.8 x 246.2       ``eco1.rst``
 28  top, no spares         timing      +0.078 ns     0          +0.007 ns  0          \-       10,967  204.8 x 246.2       ``spares.rst``
 29  top, spare grid        timing      +0.066 ns     0          +0.004 ns  0          0        10,967  204.8 x 246.2       ``spares.rst``
+30  ECO, lane mode views   timing      +0.038 ns     0          +0.006 ns  0          \-       10,967  204.8 x 246.2       ``lane_mode_views.rst``
 === ====================== =========== ============= ========== ========== ========== ======== ======= =================== ===========================
 
 The DRC column counts markers of the rules that the kit's deck judges at
@@ -48,7 +49,8 @@ sign-off. Cells are synthesized cells. Run 6 is a synthesis run of the top
 alone and has no layout. Runs 7 and 9 are the lane and top built from the
 frozen RTL (commit d5aebd8): the lane's whole run failed only on mutants and
 the missing record, and the top's setup and hold misses are all on the
-partition scan pins (``signoff/pending``).
+partition scan pins (``signoff/pending``). Run 28 is the sign-off timing of
+the released ECO layout with the lane views' mode conditions.
 
 Runs 10 and 11 are the whole sign-off runs of commit 4ff44b0, made with
 ``--record``, and their figures stand in ``signoff.csv``. Run 10 is SIGNOFF
