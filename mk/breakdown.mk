@@ -1,0 +1,144 @@
+# ----------------------------------------------------------------------------
+# breakdown.mk  Cells, area, power and hold chains of a layout
+# ----------------------------------------------------------------------------
+# Layout and sign-off runs to read; the defaults are this build's own
+BREAKDOWN_TOP          ?= $(BUILD)/flow/retimer/final
+BREAKDOWN_LANE         ?= $(BUILD)/flow/lane/final
+BREAKDOWN_LANE_VIEWS   ?= $(dir $(BREAKDOWN_LANE))views
+BREAKDOWN_TOP_SIGNOFF  ?= $(BUILD)/signoff/retimer
+BREAKDOWN_LANE_SIGNOFF ?= $(BUILD)/signoff/lane
+BREAKDOWN_LIMITS       ?= signoff/retimer.limits.toml
+BREAKDOWN_DIR          ?= $(BUILD)/breakdown
+BREAKDOWN_THREADS      ?= 4
+BREAKDOWN_TIMER        ?= sta
+BREAKDOWN_MODES        := func shift
+BREAKDOWN_CORNERS      := SS TT FF
+
+BREAKDOWN_KIT   = $(FLOW_HOME)/platforms/asap7
+BREAKDOWN_NLDM  = $(BREAKDOWN_KIT)/lib/NLDM
+BREAKDOWN_LEFS  = $(wildcard $(BREAKDOWN_KIT)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+	$(BREAKDOWN_KIT)/lef/fakeregfile_128x64.lef $(BREAKDOWN_LANE_VIEWS)/lane.lef
+
+# Sign-off times with its own copy of the sequential libraries, in which the
+# clock arc of the ICG cells has no when condition. With the kit's copy the
+# timer passes no clock through a regional gate in shift mode, and every
+# register behind one has no hold check there. The copy is read from the
+# sign-off run, so that the sessions time what sign-off timed.
+BREAKDOWN_SEQ = $(BREAKDOWN_TOP_SIGNOFF)/liberty$(abspath $(BREAKDOWN_NLDM))
+
+# Liberty of one corner: $(1) corner
+breakdown_libs = $(foreach vt,RVT LVT SLVT, \
+	$(BREAKDOWN_NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(BREAKDOWN_NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(BREAKDOWN_NLDM)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(BREAKDOWN_SEQ)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(BREAKDOWN_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+	$(BREAKDOWN_NLDM)/fakeregfile_128x64.lib
+
+breakdown_view = $(BREAKDOWN_LANE_VIEWS)/lane_$(if $(filter SS,$(1)),slow,$(if $(filter TT,$(1)),typical,fast)).lib
+
+# Inputs must exist before a session starts, since a timer only warns
+define breakdown_need
+	@for file in $(1); do \
+	  if [ ! -f $$file ]; then echo "breakdown: $$file is missing"; exit 1; fi; \
+	done
+endef
+
+.PHONY: breakdown breakdown-cells breakdown-power breakdown-hold breakdown-hold-sessions breakdown-hold-classes \
+	breakdown-lane-inputs selftest-breakdown
+breakdown: breakdown-cells breakdown-power breakdown-hold
+
+# ============================================================================
+# Cells and area by kind
+# ============================================================================
+breakdown-cells:
+	@mkdir -p $(BREAKDOWN_DIR)
+	$(PYTHON) scripts/cell_area.py $(BREAKDOWN_TOP).def $(addprefix --lef ,$(BREAKDOWN_LEFS)) \
+	  --report $(BREAKDOWN_TOP_SIGNOFF)/report.json | tee $(BREAKDOWN_DIR)/cells_top.rpt
+	$(PYTHON) scripts/cell_area.py $(BREAKDOWN_LANE).def $(addprefix --lef ,$(BREAKDOWN_LEFS)) \
+	  --report $(BREAKDOWN_LANE_SIGNOFF)/report.json | tee $(BREAKDOWN_DIR)/cells_lane.rpt
+
+# ============================================================================
+# Power by group
+# ============================================================================
+breakdown-power:
+	@mkdir -p $(BREAKDOWN_DIR)
+	$(PYTHON) scripts/power_groups.py $(BREAKDOWN_TOP_SIGNOFF) --partition lane=$(BREAKDOWN_LANE_SIGNOFF) \
+	  --limits $(BREAKDOWN_LIMITS) | tee $(BREAKDOWN_DIR)/power_top.rpt
+	$(PYTHON) scripts/power_groups.py $(BREAKDOWN_LANE_SIGNOFF) | tee $(BREAKDOWN_DIR)/power_lane.rpt
+
+# ============================================================================
+# Hold buffer chains
+# ============================================================================
+# One timer session per mode and corner, each on the sign-off run's
+# parasitics of that corner
+BREAKDOWN_HOLD = $(BREAKDOWN_DIR)/hold
+BREAKDOWN_SESSIONS = $(foreach mode,$(BREAKDOWN_MODES),$(foreach corner,$(BREAKDOWN_CORNERS),$(mode)_$(corner)))
+
+# Margin of the layout flow's hold repair, in ps
+BREAKDOWN_HOLD_MARGIN ?= $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/retimer/config.mk)
+
+breakdown-hold: breakdown-hold-sessions
+	$(MAKE) --no-print-directory breakdown-hold-classes
+
+breakdown-hold-sessions: breakdown-lane-inputs
+	@mkdir -p $(BREAKDOWN_HOLD)
+	$(call breakdown_need,$(BREAKDOWN_TOP).v $(BREAKDOWN_TOP).def \
+	  $(foreach corner,$(BREAKDOWN_CORNERS),$(call breakdown_libs,$(corner)) $(call breakdown_view,$(corner)) \
+	  $(BREAKDOWN_TOP_SIGNOFF)/parasitics/$(corner).spef))
+	@status=0; \
+	$(foreach session,$(BREAKDOWN_SESSIONS),$(call breakdown_session,$(firstword $(subst _, ,$(session))),$(lastword $(subst _, ,$(session))));) \
+	exit $$status
+
+# Classes from the session tables already written
+breakdown-hold-classes:
+	$(PYTHON) scripts/hold_classes.py $(addprefix $(BREAKDOWN_HOLD)/,$(addsuffix .tsv,$(BREAKDOWN_SESSIONS))) \
+	  --def $(BREAKDOWN_TOP).def --lane-inputs $(BREAKDOWN_HOLD)/lane_shift.tsv \
+	  --margin $(BREAKDOWN_HOLD_MARGIN) --ends $(BREAKDOWN_HOLD)/ends.tsv > $(BREAKDOWN_DIR)/hold_top.rpt \
+	  || { cat $(BREAKDOWN_DIR)/hold_top.rpt; exit 1; }
+	@cat $(BREAKDOWN_DIR)/hold_top.rpt
+
+# One session: $(1) mode, $(2) corner
+breakdown_session = start=$$(date +%s); \
+	env CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=constraints/retimer.sdc \
+	  CHECK_LIBS="$(call breakdown_libs,$(2))" CHECK_LANE_VIEW=$(call breakdown_view,$(2)) \
+	  CHECK_TOP_NETLIST=$(BREAKDOWN_TOP).v CHECK_SPEF=$(BREAKDOWN_TOP_SIGNOFF)/parasitics/$(2).spef \
+	  CHECK_OUT=$(BREAKDOWN_HOLD)/$(1)_$(2).tsv \
+	  $(BREAKDOWN_TIMER) -threads $(BREAKDOWN_THREADS) -no_splash -exit scripts/hold_chains.tcl > $(BREAKDOWN_HOLD)/$(1)_$(2).log 2>&1 \
+	  || { status=1; grep -h "ERROR" $(BREAKDOWN_HOLD)/$(1)_$(2).log; }; \
+	grep -h "hold buffers in" $(BREAKDOWN_HOLD)/$(1)_$(2).log | sed "s/$$/ ($$(( $$(date +%s) - start )) s)/"
+
+# The lane's inputs in shift mode, to tell which checks there guard a path
+breakdown-lane-inputs:
+	@mkdir -p $(BREAKDOWN_HOLD)
+	$(call breakdown_need,$(BREAKDOWN_LANE).v)
+	env CHECK_MODE=shift CHECK_SDC=constraints/lane.sdc CHECK_LIBS="$(call breakdown_libs,SS)" \
+	  CHECK_NETLISTS=$(BREAKDOWN_LANE).v CHECK_OUT=$(BREAKDOWN_HOLD)/lane_shift.tsv \
+	  $(BREAKDOWN_TIMER) -threads 1 -no_splash -exit scripts/lane_inputs.tcl > $(BREAKDOWN_HOLD)/lane_shift.log 2>&1 \
+	  || { grep -h "ERROR" $(BREAKDOWN_HOLD)/lane_shift.log; exit 1; }
+	@grep -h "^LANE INPUTS" $(BREAKDOWN_HOLD)/lane_shift.log
+
+# ============================================================================
+# Each script on a bad input
+# ============================================================================
+BREAKDOWN_CASES := tests/cases/breakdown
+BREAKDOWN_CASE_LIBS = $(BREAKDOWN_NLDM)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz \
+	$(BREAKDOWN_NLDM)/asap7sc7p5t_SEQ_RVT_FF_nldm_220123.lib
+
+selftest-breakdown:
+	$(call checks_must_fail,cell_area,$(PYTHON) scripts/cell_area.py $(BREAKDOWN_CASES)/unknown_master.def \
+	  --lef $(BREAKDOWN_CASES)/cells.lef,master BUFx99_ASAP7_75t_R is in no LEF)
+	$(call checks_must_fail,power_groups,$(PYTHON) scripts/power_groups.py $(BREAKDOWN_CASES)/power_short \
+	  --limits $(BREAKDOWN_LIMITS),line 4: 4 fields)
+	$(call checks_must_fail,power_groups_sum,$(PYTHON) scripts/power_groups.py $(BREAKDOWN_CASES)/power_sum \
+	  --limits $(BREAKDOWN_LIMITS),power_mw .* FAIL)
+	$(call checks_must_fail,hold_classes,$(PYTHON) scripts/hold_classes.py \
+	  $(foreach session,$(filter-out shift_FF,$(BREAKDOWN_SESSIONS)),$(BREAKDOWN_CASES)/hold/$(session).tsv) \
+	  --def $(BREAKDOWN_CASES)/hold/top.def --ends $(CHECKS_SELF)/hold_ends.tsv,no session for shift FF)
+	$(call checks_must_fail,hold_chains,env CHECK_MODE=func CHECK_CORNER=FF CHECK_SDC=$(BREAKDOWN_CASES)/hold/no_hold.sdc \
+	  CHECK_LIBS="$(BREAKDOWN_CASE_LIBS)" CHECK_LANE_VIEW=$(BREAKDOWN_NLDM)/fakeregfile_128x64.lib \
+	  CHECK_TOP_NETLIST=$(BREAKDOWN_CASES)/hold/no_hold.v CHECK_SPEF=$(BREAKDOWN_CASES)/hold/no_hold.spef \
+	  CHECK_OUT=$(CHECKS_SELF)/hold_chains.tsv $(BREAKDOWN_TIMER) -threads 1 -no_splash -exit scripts/hold_chains.tcl,holds no hold buffer)
+	$(call checks_must_fail,lane_inputs,env CHECK_MODE=shift CHECK_SDC=constraints/lane.sdc \
+	  CHECK_LIBS="$(BREAKDOWN_CASE_LIBS)" CHECK_NETLISTS=$(BREAKDOWN_CASES)/unknown_cell_lane.v \
+	  CHECK_OUT=$(CHECKS_SELF)/lane_inputs.tsv $(BREAKDOWN_TIMER) -threads 1 -no_splash -exit scripts/lane_inputs.tcl,cannot read the lane)
