@@ -194,7 +194,7 @@ def main():
     class_buffers = Counter()
     for name, summary in classes.items():
         class_buffers[name] = sum(chains[root] for root in summary["chains"])
-    shared = sum(class_buffers.values()) - buffers
+    counted_twice = sum(class_buffers.values()) - buffers
 
     print("Chains by end class. Each scene column counts the ends whose hold slack")
     print("would be negative without their chain's delay.")
@@ -211,7 +211,7 @@ def main():
         print(f"{name:<28} {len(summary['chains']):>6} {class_buffers[name]:>7} {max(depths):>5} " +
               " ".join(f"{count:>5}" for count in needs) + f" {summary['none']:>5}  {' and '.join(asked) or 'none'}")
     print(f"{'all':<28} {len(chains):>6} {buffers:>7}")
-    print(f"chains with ends of two classes add {shared} buffers to the class counts")
+    print(f"chains with ends of two classes add {counted_twice} buffers to the class counts")
 
     # The repair pads up to its margin, so it asks for more than a negative slack
     print()
