@@ -86,3 +86,7 @@ Runs 25 to 27 are the whole sign-off runs of the closing build of release
 1.2, made with ``--record`` from a clean checkout of commit 6f18f5a. Run 25
 is SIGNOFF PASS, and runs 26 and 27 are SIGNOFF OPEN with only the mutants
 of the top and of the ECO open.
+
+``top_breakdown.rst`` splits the released layouts of runs 25 and 27 into
+placed cells, cell area, workload power and hold buffer chains, from those
+runs' own sign-off folders. It made no new run.
