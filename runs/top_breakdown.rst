@@ -6,9 +6,9 @@ Release 1.2 of Laramie-RTM consists of the routed lane partition of run 25
 and the routed top of functional ECO 1 (run 27), both built from commit
 6f18f5a. This record splits those two layouts into placed cells, cell area,
 workload power and hold buffer chains, before any change is made to them.
-Every figure below comes from the sign-off runs of runs 25 and 27 and from
-the layouts that they judged, read by the scripts of ``make breakdown`` at
-commit f91be5d. No layout was rebuilt.
+Every figure below comes from the sign-off folders of runs 25 and 27 and
+from the layouts that they judged, read by the scripts of ``make breakdown``
+as committed in f91be5d. No layout was rebuilt.
 
 1. Runs
 =======
@@ -177,6 +177,22 @@ left out).
    SRAM waddr_in              129.3/73.9     41.5/9.6     129.3/73.9     41.5/9.6
    top plain flop RESETN       40.8/-7.5     9.0/-13.3             -             -
 
+The estimate was tried once by hand at FF, in one timer session per mode
+on the same inputs: four chains were deleted and each end was joined to its
+root net, whose parasitics then lack the new pin. The table below compares
+the slack so timed with the estimate of the sessions, in ps. The two differ
+by at most 5.6 ps, and no end changes sign.
+
+==============================================  =====  ========  ========
+End (chain length)                              Mode   Estimate  Removed
+==============================================  =====  ========  ========
+``u_sram3.u_macro/wdata_in[54]`` (4)            func   -43.4     -38.9
+``u_lane0/scan_in[4]`` (8)                      func   -57.6     -58.5
+``u_ebuf_read_down.target[6]`` ``SI`` (2)       func   -12.7     -12.4
+``phy_rx_data[1]`` into ``u_lane0`` (2)         func   95.0      97.6
+``phy_rx_data[1]`` into ``u_lane0`` (2)         shift  7.9       13.5
+==============================================  =====  ========  ========
+
 The worst end of the sessions, ``scan_in[66]`` into the ``SI`` of
 ``lane_rst_n[0]`` at func FF (5.9 ps), is also sign-off's worst hold end of
 run 27 (6.1 ps), and the two figures are within 0.3 ps.
@@ -309,14 +325,16 @@ showed 122 scan flop ``SI`` ends and all 507 write data ends without a
 check. Sign-off times with its own copy of these libraries, in which that
 condition is removed, and the sessions now read that copy from the sign-off
 run folder. The project's own flat timing check reads the kit's copy, so its
-shift-mode figures may leave out the regions behind the gates. That was not
-checked here.
+shift-mode figures may leave out the regions behind the gates. Its core_clk
+hold slack at shift FF on the release 1.2 top is 8.2 ps, against 7.4 ps in
+sign-off, but the cause of that difference was not checked here.
 
 7. Not run or not checked
 =========================
 
 The slack without a chain is the slack less the chain's delay on the worst
-path, and no layout was timed with any chain removed. Nothing was changed or
+path. Only the four chains of section 4 were timed removed, by hand and at
+FF alone. Nothing was changed or
 rebuilt, and the cause of the over-long SRAM data chains and of the
 clock-tree-stage repair of the receive bits was not traced into the
 repair's scenes. The lane's own 593 hold buffers were counted but not
