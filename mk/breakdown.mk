@@ -44,7 +44,7 @@ define breakdown_need
 	done
 endef
 
-.PHONY: breakdown breakdown-cells breakdown-power breakdown-hold breakdown-hold-sessions breakdown-hold-classes \
+.PHONY: breakdown breakdown-cells breakdown-power breakdown-hold breakdown-hold-sessions breakdown-hold-lane-sessions breakdown-hold-classes \
 	breakdown-lane-inputs selftest-breakdown
 breakdown: breakdown-cells breakdown-power breakdown-hold
 
@@ -70,43 +70,65 @@ breakdown-power:
 # ============================================================================
 # Hold buffer chains
 # ============================================================================
-# One timer session per mode and corner, each on the sign-off run's
-# parasitics of that corner
+# One timer session per level, mode and corner, each on the sign-off run's
+# parasitics of that corner. The top is timed with the lane views.
 BREAKDOWN_HOLD = $(BREAKDOWN_DIR)/hold
 BREAKDOWN_SESSIONS = $(foreach mode,$(BREAKDOWN_MODES),$(foreach corner,$(BREAKDOWN_CORNERS),$(mode)_$(corner)))
 
 # Margin of the layout flow's hold repair, in ps
 BREAKDOWN_HOLD_MARGIN ?= $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/retimer/config.mk)
+BREAKDOWN_LANE_MARGIN ?= $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/lane/config.mk)
 
-breakdown-hold: breakdown-hold-sessions
+# Inputs of each level: netlist and DEF stem, constraints, sign-off run
+BREAKDOWN_STEM_retimer    = $(BREAKDOWN_TOP)
+BREAKDOWN_STEM_lane       = $(BREAKDOWN_LANE)
+BREAKDOWN_SDC_retimer     = constraints/retimer.sdc
+BREAKDOWN_SDC_lane        = constraints/lane.sdc
+BREAKDOWN_SIGNOFF_retimer = $(BREAKDOWN_TOP_SIGNOFF)
+BREAKDOWN_SIGNOFF_lane    = $(BREAKDOWN_LANE_SIGNOFF)
+
+breakdown-hold: breakdown-hold-sessions breakdown-hold-lane-sessions
 	$(MAKE) --no-print-directory breakdown-hold-classes
 
 breakdown-hold-sessions: breakdown-lane-inputs
-	@mkdir -p $(BREAKDOWN_HOLD)
-	$(call breakdown_need,$(BREAKDOWN_TOP).v $(BREAKDOWN_TOP).def \
+	$(call breakdown_sessions,retimer)
+
+breakdown-hold-lane-sessions:
+	$(call breakdown_sessions,lane)
+
+# Every session of one level: $(1) level
+define breakdown_sessions
+	@mkdir -p $(BREAKDOWN_HOLD)/$(1)
+	$(call breakdown_need,$(BREAKDOWN_STEM_$(1)).v $(BREAKDOWN_STEM_$(1)).def \
 	  $(foreach corner,$(BREAKDOWN_CORNERS),$(call breakdown_libs,$(corner)) $(call breakdown_view,$(corner)) \
-	  $(BREAKDOWN_TOP_SIGNOFF)/parasitics/$(corner).spef))
+	  $(BREAKDOWN_SIGNOFF_$(1))/parasitics/$(corner).spef))
 	@status=0; \
-	$(foreach session,$(BREAKDOWN_SESSIONS),$(call breakdown_session,$(firstword $(subst _, ,$(session))),$(lastword $(subst _, ,$(session))));) \
+	$(foreach session,$(BREAKDOWN_SESSIONS),$(call breakdown_session,$(1),$(firstword $(subst _, ,$(session))),$(lastword $(subst _, ,$(session))));) \
 	exit $$status
+endef
+
+# One session: $(1) level, $(2) mode, $(3) corner
+breakdown_session = start=$$(date +%s); \
+	env CHECK_LEVEL=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_SDC=$(BREAKDOWN_SDC_$(1)) \
+	  CHECK_LIBS="$(call breakdown_libs,$(3))" CHECK_LANE_VIEW=$(call breakdown_view,$(3)) \
+	  CHECK_NETLIST=$(BREAKDOWN_STEM_$(1)).v CHECK_SPEF=$(BREAKDOWN_SIGNOFF_$(1))/parasitics/$(3).spef \
+	  CHECK_OUT=$(BREAKDOWN_HOLD)/$(1)/$(2)_$(3).tsv \
+	  $(BREAKDOWN_TIMER) -threads $(BREAKDOWN_THREADS) -no_splash -exit scripts/hold_chains.tcl \
+	  > $(BREAKDOWN_HOLD)/$(1)/$(2)_$(3).log 2>&1 \
+	  || { status=1; grep -h "ERROR" $(BREAKDOWN_HOLD)/$(1)/$(2)_$(3).log; }; \
+	grep -h "hold buffers in" $(BREAKDOWN_HOLD)/$(1)/$(2)_$(3).log | sed "s/^/$(1) /; s/$$/ ($$(( $$(date +%s) - start )) s)/"
 
 # Classes from the session tables already written
 breakdown-hold-classes:
-	$(PYTHON) scripts/hold_classes.py $(addprefix $(BREAKDOWN_HOLD)/,$(addsuffix .tsv,$(BREAKDOWN_SESSIONS))) \
+	$(PYTHON) scripts/hold_classes.py $(addprefix $(BREAKDOWN_HOLD)/retimer/,$(addsuffix .tsv,$(BREAKDOWN_SESSIONS))) \
 	  --def $(BREAKDOWN_TOP).def --lane-inputs $(BREAKDOWN_HOLD)/lane_shift.tsv \
-	  --margin $(BREAKDOWN_HOLD_MARGIN) --ends $(BREAKDOWN_HOLD)/ends.tsv > $(BREAKDOWN_DIR)/hold_top.rpt \
+	  --margin $(BREAKDOWN_HOLD_MARGIN) --ends $(BREAKDOWN_HOLD)/retimer/ends.tsv > $(BREAKDOWN_DIR)/hold_top.rpt \
 	  || { cat $(BREAKDOWN_DIR)/hold_top.rpt; exit 1; }
 	@cat $(BREAKDOWN_DIR)/hold_top.rpt
-
-# One session: $(1) mode, $(2) corner
-breakdown_session = start=$$(date +%s); \
-	env CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=constraints/retimer.sdc \
-	  CHECK_LIBS="$(call breakdown_libs,$(2))" CHECK_LANE_VIEW=$(call breakdown_view,$(2)) \
-	  CHECK_TOP_NETLIST=$(BREAKDOWN_TOP).v CHECK_SPEF=$(BREAKDOWN_TOP_SIGNOFF)/parasitics/$(2).spef \
-	  CHECK_OUT=$(BREAKDOWN_HOLD)/$(1)_$(2).tsv \
-	  $(BREAKDOWN_TIMER) -threads $(BREAKDOWN_THREADS) -no_splash -exit scripts/hold_chains.tcl > $(BREAKDOWN_HOLD)/$(1)_$(2).log 2>&1 \
-	  || { status=1; grep -h "ERROR" $(BREAKDOWN_HOLD)/$(1)_$(2).log; }; \
-	grep -h "hold buffers in" $(BREAKDOWN_HOLD)/$(1)_$(2).log | sed "s/$$/ ($$(( $$(date +%s) - start )) s)/"
+	$(PYTHON) scripts/hold_classes.py $(addprefix $(BREAKDOWN_HOLD)/lane/,$(addsuffix .tsv,$(BREAKDOWN_SESSIONS))) \
+	  --def $(BREAKDOWN_LANE).def --margin $(BREAKDOWN_LANE_MARGIN) --ends $(BREAKDOWN_HOLD)/lane/ends.tsv \
+	  > $(BREAKDOWN_DIR)/hold_lane.rpt || { cat $(BREAKDOWN_DIR)/hold_lane.rpt; exit 1; }
+	@cat $(BREAKDOWN_DIR)/hold_lane.rpt
 
 # The lane's inputs in shift mode, to tell which checks there guard a path
 breakdown-lane-inputs:
@@ -137,7 +159,7 @@ selftest-breakdown:
 	  --def $(BREAKDOWN_CASES)/hold/top.def --ends $(CHECKS_SELF)/hold_ends.tsv,no session for shift FF)
 	$(call checks_must_fail,hold_chains,env CHECK_MODE=func CHECK_CORNER=FF CHECK_SDC=$(BREAKDOWN_CASES)/hold/no_hold.sdc \
 	  CHECK_LIBS="$(BREAKDOWN_CASE_LIBS)" CHECK_LANE_VIEW=$(BREAKDOWN_NLDM)/fakeregfile_128x64.lib \
-	  CHECK_TOP_NETLIST=$(BREAKDOWN_CASES)/hold/no_hold.v CHECK_SPEF=$(BREAKDOWN_CASES)/hold/no_hold.spef \
+	  CHECK_NETLIST=$(BREAKDOWN_CASES)/hold/no_hold.v CHECK_SPEF=$(BREAKDOWN_CASES)/hold/no_hold.spef \
 	  CHECK_OUT=$(CHECKS_SELF)/hold_chains.tsv $(BREAKDOWN_TIMER) -threads 1 -no_splash -exit scripts/hold_chains.tcl,holds no hold buffer)
 	$(call checks_must_fail,lane_inputs,env CHECK_MODE=shift CHECK_SDC=constraints/lane.sdc \
 	  CHECK_LIBS="$(BREAKDOWN_CASE_LIBS)" CHECK_NETLISTS=$(BREAKDOWN_CASES)/unknown_cell_lane.v \

@@ -5,12 +5,12 @@ set check_name "HOLD CHAINS"
 source [file join [file dirname [info script]] check_session.tcl]
 
 if {[catch {
+    set level   [setting CHECK_LEVEL retimer]
     set corner  [setting CHECK_CORNER]
     set mode    [setting CHECK_MODE]
     set sdc     [setting CHECK_SDC]
     set libs    [setting CHECK_LIBS]
-    set view    [setting CHECK_LANE_VIEW]
-    set netlist [setting CHECK_TOP_NETLIST]
+    set netlist [setting CHECK_NETLIST]
     set spef    [setting CHECK_SPEF]
     set output  [setting CHECK_OUT]
 } message]} {
@@ -18,7 +18,7 @@ if {[catch {
 }
 
 # ----------------------------------------------------------------------------
-# Top with lane views
+# Netlist, with the lanes as views at the top
 # ----------------------------------------------------------------------------
 # A SPEF net that the netlist lacks is only warned about, so the messages are
 # caught and any name left out fails the run.
@@ -26,9 +26,11 @@ if {[catch {
     foreach lib $libs {
         read_liberty $lib
     }
-    read_liberty $view
+    if {$level eq "retimer"} {
+        read_liberty [setting CHECK_LANE_VIEW]
+    }
     read_verilog $netlist
-    link_design retimer
+    link_design $level
     sta::redirect_string_begin
     set failed [catch {read_spef $spef} spef_message]
     set spef_text [sta::redirect_string_end]
@@ -40,7 +42,7 @@ if {[catch {
         error "$spef: $misses names not found in the netlist"
     }
 } message]} {
-    fail_run "cannot read the top: $message"
+    fail_run "cannot read $level: $message"
 }
 
 read_check_sdc $sdc $mode $corner

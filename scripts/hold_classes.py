@@ -32,9 +32,9 @@ def end_class(cell, pin):
     if cell == "port":
         return f"port {group(pin)}"
     if master.startswith("SDF"):
-        return f"top scan flop {pin}"
+        return f"scan flop {pin}"
     if re.match(r"(DFF|ASYNC_DFF)", master):
-        return f"top plain flop {pin}"
+        return f"plain flop {pin}"
     if master.startswith("ICG"):
         return f"regional gate {pin}"
     return f"other {master} {pin}"
