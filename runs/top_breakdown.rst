@@ -8,7 +8,7 @@ and the routed top of functional ECO 1 (run 27), both built from commit
 workload power and hold buffer chains, before any change is made to them.
 Every figure below comes from the sign-off folders of runs 25 and 27 and
 from the layouts that they judged, read by the scripts of ``make breakdown``
-as committed in f91be5d. No layout was rebuilt.
+as committed in 0d3d9ff. No layout was rebuilt.
 
 1. Runs
 =======
@@ -29,18 +29,19 @@ Without them the targets read this build's own top and lane
 (``build/flow/retimer/final.*``, ``build/flow/lane/final.*``) and sign-off
 runs (``build/signoff/retimer``, ``build/signoff/lane``). The targets and
 their wall times are listed in the table below. Each timer session holds
-four threads and took 57 to 66 s, and the hold target's time is that of
-``make breakdown`` less the other two targets.
+four threads. The top's sessions took 52 to 63 s and the lane's 21 to
+26 s, and the hold target's time is that of ``make breakdown`` less the
+other two targets.
 
 ==============================  ==========================================  ==========
 Target                          Work                                        Time
 ==============================  ==========================================  ==========
 ``make breakdown-cells``        cells and area by kind, top and lane        3 s
 ``make breakdown-power``        power by group, top and lane                2 s
-``make breakdown-hold``         lane inputs in shift mode, six top          6 min 32 s
-                                sessions (func and shift at SS, TT, FF),
-                                chains by end class
-``make breakdown``              all of the above                            6 min 37 s
+``make breakdown-hold``         lane inputs in shift mode, six sessions     8 min 27 s
+                                of each level (func and shift at SS, TT,
+                                FF), chains by end class
+``make breakdown``              all of the above                            8 min 32 s
 ``make selftest-breakdown``     each script on its bad input                2 s
 ==============================  ==========================================  ==========
 
@@ -172,10 +173,10 @@ left out).
    class                            fuSS          fuFF          shSS          shFF
    SRAM wdata_in              97.6/-13.1    16.1/-43.4    97.6/-13.1    16.1/-43.4
    lane phy_rx_data          171.2/115.2    123.3/95.0    128.1/63.6      39.2/7.9
-   top scan flop SI           32.5/-25.5     5.9/-23.6    32.5/-25.5     7.7/-23.6
+   scan flop SI               32.5/-25.5     5.9/-23.6    32.5/-25.5     7.7/-23.6
    lane scan_in               75.6/-65.6    33.3/-57.6    75.6/-65.6    33.3/-57.6
    SRAM waddr_in              129.3/73.9     41.5/9.6     129.3/73.9     41.5/9.6
-   top plain flop RESETN       40.8/-7.5     9.0/-13.3             -             -
+   plain flop RESETN           40.8/-7.5     9.0/-13.3             -             -
 
 The estimate was tried once by hand at FF, in one timer session per mode
 on the same inputs: four chains were deleted and each end was joined to its
@@ -314,7 +315,35 @@ SRAM address and enable     28       no scene                     \-
 Top flop ``RESETN``         1        func                         real as constrained
 ==========================  =======  ===========================  =================================
 
-6. Timing libraries in shift mode
+6. Hold chains of the lane
+==========================
+
+The lane's 593 hold buffers were split in the same way, on the lane's
+netlist, ``constraints/lane.sdc`` and the SPEF of its sign-off run. They
+form 254 chains with one end each, given in the table below (counts of
+chains whose slack would be negative without the chain).
+
+=========================  ======  =======  =====  ====  ====  ====  ====  ====  ====  ====
+Class of end               Chains  Buffers  Depth  func              shift             None
+-------------------------  ------  -------  -----  ----------------  ----------------  ----
+\                                                  SS    TT    FF    SS    TT    FF
+=========================  ======  =======  =====  ====  ====  ====  ====  ====  ====  ====
+Scan flop ``D``            73      409      8      65    65    6     0     0     6     2
+Scan flop ``SI``           170     173      2      0     0     4     0     0     4     166
+Port ``phy_tx_data``       11      11       1      0     0     0     0     0     0     11
+=========================  ======  =======  =====  ====  ====  ====  ====  ====  ====  ====
+
+65 of the ``D`` chains feed the receive capture register
+(``u_rx_capture.word``) from the PHY pins and are asked for at SS and TT in
+functional mode (-71.6 ps without the chain at SS), where ``SE`` is 0 and
+the ``D`` path is real. The other 8 feed the direction control, and 6 of them
+are asked for at FF in both modes, which is real in functional mode only,
+since ``SE`` is 1 at those flops in shift mode. The ``SI`` chains are real in
+shift mode alone. At zero margin only 4 of them are asked for (at FF), and
+against the lane flow's 8 ps margin 75 are. No scene asks for the 11
+``phy_tx_data`` chains, and against the margin 5 are asked for at func FF.
+
+7. Timing libraries in shift mode
 =================================
 
 The kit's sequential libraries give the clock arc of the ICG cells a when
@@ -329,7 +358,7 @@ shift-mode figures may leave out the regions behind the gates. Its core_clk
 hold slack at shift FF on the release 1.2 top is 8.2 ps, against 7.4 ps in
 sign-off, but the cause of that difference was not checked here.
 
-7. Not run or not checked
+8. Not run or not checked
 =========================
 
 The slack without a chain is the slack less the chain's delay on the worst
