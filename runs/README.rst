@@ -95,3 +95,7 @@ Runs 28 and 29 rebuilt the top from the sources with functional ECO 1
 folded in, without and with the spare cell grid, and only parts of
 sign-off ran on them (placement, structure, equivalence, timing and, on
 run 29, routing, crossings, DRC and LVS). All of those checks passed.
+
+``top_breakdown.rst`` splits the released layouts of runs 25 and 27 into
+placed cells, cell area, workload power and hold buffer chains, from those
+runs' own sign-off folders. It made no new run.
