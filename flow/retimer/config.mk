@@ -125,13 +125,14 @@ export LAYOUT_SDC             = $(SDC_FILE)
 export LANE_INSERTION         = $(LANE_VIEWS)/lane_slow_insertion.txt
 export HOLD_SLACK_MARGIN      = 8
 
-# The SRAMs need 50 ps of hold on every input at every corner, and the
-# partition outputs into them leave about 135 ps after the partition's clock
-# pin at FF. Each SRAM's clock gates are hung where the SRAM is clocked this
-# far ahead of the latest partition register at SS, about 35 ps at FF, but
-# never earlier than SRAM_CLOCK_SKEW_ROOM ahead of it, which keeps the regions
-# within their 80 ps of skew.
-export SRAM_CLOCK_LEAD        = 60
+# The SRAMs need 50 ps of hold on every input at every corner. A partition
+# output into its SRAM leaves about 135 ps after the partition's clock pin at
+# FF, so the SRAM must be clocked about 20 ps (FF) ahead of its partition's
+# earliest register, which is about 35 ps at SS. Each SRAM's port gates are
+# hung to clock it SRAM_CLOCK_LEAD ahead of that register at SS, but never
+# more than SRAM_CLOCK_SKEW_ROOM ahead of the latest partition register,
+# which keeps the regions within their 80 ps of skew.
+export SRAM_CLOCK_LEAD        = 45
 export SRAM_CLOCK_SKEW_ROOM   = 45
 export SETUP_SLACK_MARGIN     = 0
 

@@ -73,6 +73,7 @@ proc partition_latest { } {
   if { [llength $pins] != 8 } {
     utl::error FLW 967 "[llength $pins] partitions found, not 8"
   }
+  set ::lane_earliest_insertion $earliest
   set first [expr { [tcl::mathfunc::min {*}$pins] + $earliest }]
   set last [expr { [tcl::mathfunc::max {*}$pins] + $latest }]
   puts [format "partitions' core_clk registers %.1f to %.1f ps" $first $last]
@@ -130,11 +131,11 @@ set target [partition_latest]
 # their buffers load the upper nets of the region trees. Hung after the
 # balance, they left the up region's registers 50 ps later than the balance
 # had aimed, once the wires were extracted. Each SRAM aims SRAM_CLOCK_LEAD
-# ahead of the latest partition register at SS, and none is clocked more than
-# SRAM_CLOCK_SKEW_ROOM ahead of it, which keeps each region within its skew
-# limit.
-set ::sram_clock_target [expr { $target - $::env(SRAM_CLOCK_LEAD) }]
+# ahead of its own partition's earliest register at SS, and none is clocked
+# more than SRAM_CLOCK_SKEW_ROOM ahead of the latest partition register,
+# which keeps each region within its skew limit.
 set ::sram_clock_floor [expr { $target - $::env(SRAM_CLOCK_SKEW_ROOM) }]
+set ::sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 source [file join [file dirname [info script]] sram_clocks.tcl]
 estimate_parasitics -placement
 dict for {region net} $branches {

@@ -28,7 +28,7 @@ foreach inst $srams {
     }
   }
   if { [llength $pins] != 64 } {
-    utl::error FLW 970 "[$inst getName] has [llength $pins] write mask pins, not 64"
+    utl::error FLW 975 "[$inst getName] has [llength $pins] write mask pins, not 64"
   }
   set pins [lsort -integer -index 0 $pins]
   for { set first 0 } { $first < 64 } { incr first $group_size } {
@@ -38,7 +38,7 @@ foreach inst $srams {
       set net [$iterm getNet]
       set driver [[$net getFirstOutput] getInst]
       if { ![string match TIEHI* [[$driver getMaster] getName]] } {
-        utl::error FLW 971 "[$inst getName]/[[$iterm getMTerm] getName] is not held by a tie cell"
+        utl::error FLW 976 "[$inst getName]/[[$iterm getMTerm] getName] is not held by a tie cell"
       }
       if { $shared eq "" } {
         set shared $net

@@ -4,8 +4,9 @@
 # Each SRAM's two port clock gates, set aside before the tree, get a clock
 # buffer of their own beside the SRAM, a copy of the nearest leaf buffer of
 # its region. The buffer hangs on the net above that leaf, or higher, at the
-# level whose SRAM clock arrival at SS lies nearest sram_clock_target, and not
-# before sram_clock_floor.
+# level whose SRAM clock arrival at SS lies nearest its target, and not
+# before sram_clock_floor. The target leads the earliest register of the
+# SRAM's own partition, which launches its write data, by SRAM_CLOCK_LEAD.
 proc leaf_buffers { net } {
   set leaves {}
   set queue [list $net]
@@ -100,6 +101,16 @@ if { [info exists ::sram_clock_pins] } {
     set first_gate [$block findInst $gate_name]
     set near_sram [list [[$first_gate getBBox] xMin] \
       [expr { [[$first_gate getBBox] yMin] + [[$first_gate getMaster] getHeight] }]]
+    regexp {^u_sram([0-7])\.} $macro_name -> lane
+    set target [expr { [get_property [get_pins u_lane$lane/core_clk] arrival_max_rise] \
+      + $::lane_earliest_insertion - $::env(SRAM_CLOCK_LEAD) }]
+
+    # The port gates drive the SRAM's clock pins straight, so they take the
+    # strength of a leaf buffer
+    foreach gate $gates {
+      [$block findInst [lindex $gate 0]] swapMaster $::sram_gate_master
+    }
+
     set chosen ""
     foreach feed $feeds {
       set driver [[$feed getFirstOutput] getInst]
@@ -114,7 +125,7 @@ if { [info exists ::sram_clock_pins] } {
         puts [format "%s on %s at (%d %d): %.1f ps" $macro_name [$feed getName] {*}$location $arrival]
         set floor $::sram_clock_floor
         if { $chosen eq "" || ($arrival >= $floor && ($chosen_arrival < $floor ||
-             abs($arrival - $::sram_clock_target) < abs($chosen_arrival - $::sram_clock_target))) ||
+             abs($arrival - $target) < abs($chosen_arrival - $target))) ||
              ($arrival < $floor && $chosen_arrival < $floor && $arrival > $chosen_arrival) } {
           set chosen $feed
           set chosen_location $location
@@ -126,7 +137,7 @@ if { [info exists ::sram_clock_pins] } {
     $buffer setLocation {*}$chosen_location
     [$buffer findITerm A] connect $chosen
     puts [format "%s clocked by %s on %s at %.1f ps, target %.1f ps, floor %.1f ps" $macro_name $name \
-      [$chosen getName] $chosen_arrival $::sram_clock_target $::sram_clock_floor]
+      [$chosen getName] $chosen_arrival $target $::sram_clock_floor]
   }
 }
 
