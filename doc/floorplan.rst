@@ -187,6 +187,63 @@ under the 45 nm spacing of the kit's rules. The top routes to M7, and crosses
 the partitions on M6 and M7 only, since a partition's abstract blocks M1 to
 M5 over its whole area.
 
+3.6 Spare cells
+---------------
+
+The top holds 140 spare cells for a later metal-only change, about 1% of
+its placed cells. They stand in 20 groups on a grid of five rows and four
+columns. The rows lie at the middle of the five bands that the partitions
+leave free across the die: the south strip, the three channels between the
+port A partitions and the north strip. No SRAM, SRAM pin room or PHY strip
+reaches these bands near the grid. The columns stand 10 and 30 um to each
+side of the spine centre, which the ``core_clk`` pin marks, so two columns
+fall in the spine between the SRAM columns and two in the channels beside
+it, where the top's logic also spreads. The 6 um trunk column at the centre
+stays free. The cells of both buffer halves (down and up) and of the
+ungated registers mix over the spine, so the grid serves them alike: in the
+spare cell run, half of the top's logic cells and flops lie within 7.3 um
+of a group and 99% within 13.7 um, and no cell of either buffer half lies
+more than 14.5 um from one.
+
+The spares are created on the globally placed top, after the scan stitch
+and before electrical repair and legalisation, by
+``flow/scripts/spares.tcl`` (``PRE_RESIZE_TCL``). The script finds the
+partitions, the bands and the spine centre by query, and puts each group in
+the free row nearest its grid point, clear of every placement blockage and
+macro. The rows inside the macros' halos were removed at the floorplan, so
+a group never lands in a halo. The script stops with an error when a grid
+point has no free row within 4 um, and when the bands are not as many as
+``SPARE_ROWS``. Legalisation then moves each cell to the nearest legal site
+among the logic. The grid settings are given below.
+
+=================== ================================ ==============================
+Setting             Value                            Meaning
+=================== ================================ ==============================
+``SPARE_ROWS``      5                                bands south of, between and
+                                                     north of the partitions
+``SPARE_COLUMNS``   -30 -10 10 30                    offsets from the spine
+                                                     centre (um)
+``SPARE_TIE``       ``TIELOx1``                      one shared tie a group
+``SPARE_CELLS``     see section 7 of the             one cell of each kind a group
+                    integration notes
+=================== ================================ ==============================
+
+The groups came out at the tie locations below (lower left corner, um)
+after the full flow of the spare cell run (``runs/spares.rst``).
+
+===== =============== =============== =============== ===============
+Row   Column 0        Column 1        Column 2        Column 3
+===== =============== =============== =============== ===============
+4     70.69, 243.54   91.69, 243.27   111.94, 243.00  131.81, 243.54
+3     71.17, 184.14   92.34, 183.87   110.92, 184.14  131.87, 183.87
+2     71.06, 122.85   91.58, 122.58   110.92, 123.12  131.00, 122.85
+1     71.44, 61.83    92.02, 61.29    111.13, 61.83   131.54, 61.83
+0     71.39, 2.43     91.42, 2.43     111.73, 2.70    131.81, 2.43
+===== =============== =============== =============== ===============
+
+The floorplan check (section 5) counts the spare flops apart from the scan
+rule, since they are plain flops on no chain.
+
 4. Scan
 =======
 

@@ -13,7 +13,7 @@ ports, registers and behaviour at the ports are given in the Laramie-RTM
 interface specification. The figures in these notes come from the closing
 build of release 1.2, runs 25 to 27 of ``runs/README.rst``
 (``runs/eco1.rst``), and the release database is the layout of functional
-ECO 1 (section 8).
+ECO 1 (section 9).
 
 2. Pins
 =======
@@ -172,9 +172,9 @@ File                   Content
                        routed lane
 ``<level>.lef``        abstract with pins, blockages and supply pins on M5
                        (lane) and M7 (top)
-``<level>_ss.lib``     timing model in ``func`` mode at SS
-``<level>_tt.lib``     timing model in ``func`` mode at TT
-``<level>_ff.lib``     timing model in ``func`` mode at FF
+``<level>_ss.lib``     timing model at SS, written in ``func`` mode
+``<level>_tt.lib``     timing model at TT, written in ``func`` mode
+``<level>_ff.lib``     timing model at FF, written in ``func`` mode
 ``<level>.v``          routed netlist with scan chains stitched, without fill
                        and tap cells
 ``<level>_supply.v``   the same netlist with ``VDD`` and ``VSS``
@@ -184,7 +184,9 @@ File                   Content
 ``README.txt``         list of the files with sizes and checksums
 ====================== =========================================================
 
-The timing models are written from the constraints without driving cells,
+The lane's models carry a mode condition on the arcs that exist in one mode
+only (section 5.1). The timing models are written from the constraints
+without driving cells,
 because a model would otherwise count the driving cell into every arc.
 ASAP7 has one extraction rule set, so the one SPEF serves all three corners.
 The SDC files are written from the committed constraints on the routed
@@ -211,6 +213,75 @@ and lane status outputs) are not routed and are only counted. The GDS must
 hold the level as its top cell, no smaller than the LEF outline. The check
 fails on a missing view, a parse error or an unannotated net, and
 ``make check-views-case`` shows it failing on a lane SPEF cut short.
+
+5.1 Mode conditions of the lane timing views
+--------------------------------------------
+
+The lane's timing views (``lane_slow.lib``, ``lane_typical.lib`` and
+``lane_fast.lib``) are written from the lane's constraints in ``func`` mode,
+one corner a session, and the top reads the same view in both modes. Some
+lane inputs reach only the D pins of scan flops, which sample SI while
+``scan_en`` is 1, and the scan inputs reach only SI pins. The setup and hold
+arcs of these inputs therefore exist in one mode only, and each carries a
+condition on the lane pin ``scan_en``, which is 0 in ``func`` and 1 in
+``shift`` mode (``test_mode`` always has the same value). The condition is
+written as ``when`` with a matching ``sdf_cond``. All other arcs are left as
+the timing model writes them.
+
+The arcs with a condition are listed below, with the count of setup and
+hold arcs in each view.
+
+==================================================== ========== ====== ============= ================================
+Lane pins                                            Clock      Arcs   Condition     Mode
+==================================================== ========== ====== ============= ================================
+``phy_rx_data[63:0]``, ``phy_rx_valid``              rx_clk     130    ``!scan_en``  ``func`` only
+``tx_data[63:0]``, ``tx_hdr``, ``tx_valid``          core_clk   132    ``!scan_en``  ``func`` only
+``ctl_enable``, ``ctl_dir_tx``                       core_clk   4      ``!scan_en``  ``func`` only
+``tx_cw_start``, ``tx_rst_n``                        tx_clk     4      ``!scan_en``  ``func`` only
+``scan_in[7:0]``                                     own chain  16     ``scan_en``   ``shift`` only
+==================================================== ========== ====== ============= ================================
+
+The remaining arcs keep no condition for the reasons below.
+
+* ``core_rst_n`` reaches the non-scan flops of the core reset synchronizer
+  in both modes (24 register inputs in ``func``, 8 in ``shift``).
+* ``rx_rst_n`` reaches the clear pins of the receive reset synchronizer in
+  ``func`` mode and is held at 1 by case analysis in ``shift`` mode, so its
+  arc needs no condition.
+* Every clock-to-output arc is launched by a register in both modes, and the
+  clock pins' own arcs (pulse width, period, tree path) serve both modes.
+
+The arcs are classified by ``make views-lane`` on the routed lane netlist.
+The kit's flops are modelled as a multiplexer in front of an opaque
+register, the mode's case analysis (``scan_en``, ``test_mode`` and, in
+``shift`` mode, ``rx_rst_n``) is applied as constants, and the constants are
+propagated. An arc exists in a mode when its pin still reaches a register
+input of the arc's clock (or, for a clock-to-output arc, the output is still
+driven by a register of that clock). The views are then rewritten with the
+conditions, and the step fails if ``phy_rx_*`` arcs are not ``func`` only or
+``scan_in`` arcs are not ``shift`` only, if an arc of a view is not
+classified, or if an arc exists in neither mode. ``make mode-graph``
+compares the hold checks that the timer finds from each lane input in each
+mode with the classification. ``make selftest-checks`` shows both failing on
+a lane whose first PHY capture flop is a plain flop, and the classification
+failing with ``scan_en`` left free.
+
+The timer must keep its default of ``sta_cond_default_arcs_enabled`` on. The
+view has no arc without a condition beside a conditional one, so the lane's
+conditions hold either way, but with the variable off the timer disabled
+2,320 clock-to-output edges of the eight lanes and removed the 512
+``func``-mode checks at the lanes' ``tx_data`` pins with the unconditioned
+views too.
+
+The lane's views in ``build/flow/lane/views`` and its hand-off views
+(``lane_ss.lib``, ``lane_tt.lib`` and ``lane_ff.lib``) carry the same
+conditions. They were seen to be honoured on the release 1.2 top by
+OpenSTA, by the router's timer (one mode a session, and both modes in one
+session as the layout flow loads them) and by the sign-off command (run
+record "Mode conditions of the lane views", section 3). In ``shift`` mode
+the 520 hold checks at the lanes' PHY receive pins vanish, and in ``func``
+mode the 64 checks at the lanes' ``scan_in`` pins vanish, while the worst
+setup and hold slacks stay as they were.
 
 6. Scan
 =======
@@ -249,7 +320,67 @@ test are not covered by the block's constraints. ``scan_in`` and
 ``scan_out`` have 4.0 ns of input and output delay against the 10.0 ns
 shift period, and the PHY pins take the same 40% of the shift period.
 
-7. Power
+7. Spare cells
+=============
+
+The top contains 20 groups of spare cells for a metal-only change, placed
+on the grid that the Laramie-RTM floorplan gives in section 3.6. Each group
+holds one cell of each kind below and one ``TIELOx1``, created in the LVT
+flavour, which is the flavour of the top's flops and clock buffers. Every
+input of a group is tied to the group's own tie cell, and every output is
+left open. The kit has no two-input multiplexer, so ``AO22x1`` stands in
+for one: with the group's inverter on the select, Y = A1 A2 + B1 B2 gives
+``D0`` on A1 with the inverted select on A2, and ``D1`` on B1 with the
+select on B2. Barred cells are not used: the flow's list of cells not to
+use excludes the ``xp`` and ``x1p`` sizes and every scan flop and clock
+gate.
+
+========= ============== ======================== ==========================================
+Kind      Cell           Instance                 Reason
+========= ============== ======================== ==========================================
+inv       ``INVx2``      ``spare_<r>_<c>_inv``    inversion, and the mux select
+nand      ``NAND2x1``    ``spare_<r>_<c>_nand``   two-input gate, the smallest usable size
+nor       ``NOR2x1``     ``spare_<r>_<c>_nor``    two-input gate, the smallest usable size
+mux       ``AO22x1``     ``spare_<r>_<c>_mux``    2:1 mux with the inverter
+buf       ``BUFx2``      ``spare_<r>_<c>_buf``    the port and repair buffer size, drives a
+                                                  new wire of some length
+flop      ``DFFHQNx1``   ``spare_<r>_<c>_flop``   the plain flop that the synchronizers use,
+                                                  output ``QN``
+tie       ``TIELOx1``    ``spare_<r>_<c>_tie``    holds the group's inputs low on the net
+                                                  ``spare_<r>_<c>_low``
+========= ============== ======================== ==========================================
+
+Here ``<r>`` is the grid row from 0 at the south to 4 at the north, and
+``<c>`` the column from 0 at the west to 3 at the east. The placed-cell
+count (``scripts/placed_cells.py``) reports these 140 cells as their own
+kind, ``spares``.
+
+Every spare but the flops has ``dont_touch``, so no repair resizes,
+buffers or removes it. The flops are left free, because the clock tree
+builder stops on a ``dont_touch`` flop. A spare flop's clock pin is tied
+low with its data pin, so it is on no clock net that the tree builder
+builds, and it is created after the scan stitch, so it is on no chain.
+Power recovery after the tree may move a spare flop to another threshold
+flavour of the same footprint, and in the spare cell run it moved all
+twenty to RVT. In that run the clock report counted the same 16,773
+``core_clk`` sinks as the same build without spares, sign-off timed the
+same 13,668 endpoints, and the scan shift check passed on all 80 chains.
+
+A change that uses a spare must clear its ``dont_touch`` first, take the
+inputs that it needs off the tie net and connect them, and, for a flop,
+connect ``CLK`` to a leaf of the register tree of its domain. Unused inputs
+stay on the tie. Each tie carries more loads than the resizer's tie
+repair would give one, and the resizer warns of the 20 spare ties at each
+repair and leaves them shared, as intended.
+
+``make check-spares-retimer`` checks the grid of the final top layout
+(``SPARES_DEF`` names another DEF). It fails when a planned spare is
+missing, unplaced or of another cell, when an input is on no net or on a
+net that its tie cell does not drive alone, or when an output reaches
+another pin. ``make selftest-spare-cells`` passes a one-row plan and fails
+each of five damaged copies of it.
+
+8. Power
 ========
 
 The block has one supply pair, ``VDD`` and ``VSS`` at 0.63 V, on the top's
@@ -272,7 +403,7 @@ Each of the eight SRAMs is counted at 3 mW, which rests on an abstract SRAM
 model and is an estimate. The block's power is measured with the activity
 of the testbench's sustained workload run: 6.1 mW for each lane and 126.5 mW for the whole block, the lanes and the SRAM estimate included (runs 19 and 20).
 
-8. Release 1.2
+9. Release 1.2
 ==============
 
 Release 1.2 is release 1.1 with functional ECO 1 on the routed top
@@ -303,8 +434,8 @@ Software that uses manual offsets must keep each lane's offset within -4 to
 of the four-bit offset in force (DR-51). ``CTRL.ENABLE`` must stay at 1
 while a set runs with a lane out of it, or no drop is made (DR-48).
 
-9. Known limits and open items
-==============================
+10. Known limits and open items
+===============================
 
 The lane is signed off. The whole runs of the top and of the ECO are
 SIGNOFF OPEN, and the block is not signed off. The open items are listed
