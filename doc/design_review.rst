@@ -11,7 +11,9 @@ simulation of the RTL. Rows from DR-24 on record the changes to the
 architecture made since, each worked through a concrete case in the same way.
 Rows DR-44 to DR-50 come from the review of functional ECO 1 against the
 specification, with the concrete cases named in each row, and DR-51 from the
-ECO's testbench.
+ECO's testbench. Rows DR-52 to DR-60 come from the review of the release
+1.3 area and power plan (the Laramie-RTM area and power document) and of its
+first layouts against both specifications.
 A fix column that starts with "Open" names a case that no change has closed
 yet. The covering run is named for each row, and whether it passes is shown
 only by the run itself. Section numbers refer to the Laramie-RTM
@@ -595,3 +597,87 @@ specification unless the interface specification is named.
        fourth bit.
      - tx_reset run of the ECO bench restarts the down set on manual offsets;
        none for the up set
+   * - DR-52
+     - The SRAM clock lead was aimed at the latest register of all eight
+       partitions and chosen on estimated wires. After extraction the SRAMs
+       were clocked 367 to 399 ps at SS, ``u_sram7`` 17.7 ps after its own
+       partition's latest register, and 398 of the 512 write data pins
+       still carried 444 hold cells. The ICGx2 port gate took about 93 ps
+       into the SRAM's clock pin.
+     - high
+     - Fixed. Each SRAM aims 45 ps ahead of the earliest register of its own
+       partition, which launches its write data, and its port gates are
+       ICGx4. The clock report gives each SRAM's lead over its partition at
+       SS and FF.
+     - clock report (SRAM lead rows), hold cell count of ``make
+       check-cells-retimer``, sign-off hold
+   * - DR-53
+     - With the lane views unchanged, the top held 1,285 hold cells against
+       the limit of 1,000 and 14,377 placed cells against 14,000, 520 of the
+       hold cells on the lanes' PHY receive pins. The plan named the cause
+       but listed no change for it.
+     - high
+     - Fixed. The lane views carry mode conditions (integration notes,
+       section 5.1), and the plan lists them (area and power document,
+       section 3).
+     - ``make check-cells-retimer``, sign-off goal ``placed_cells``
+   * - DR-54
+     - A 60 ps SRAM lead on top of a region's 40 ps of register spread
+       exceeds the 80 ps region skew limit. Seen: 89.9 ps in the up region
+       and 107.1 ps across the block at SS.
+     - medium
+     - Fixed. No SRAM is clocked more than 45 ps ahead of the latest
+       partition register, and section 9.1 of the specification gives the
+       lead and the port gate.
+     - clock report at SS and FF
+   * - DR-55
+     - The 16 SRAM port gate enables had no setup budget. The read enable is
+       the set reader's step logic, with +74.3 ps of slack at SS, which a
+       larger lead would take below the +38.4 ps setup goal.
+     - medium
+     - Fixed. The lead is bounded (DR-54), the clock report judges each
+       port gate enable at SS and FF, and sign-off's setup goal holds the
+       block's worst slack.
+     - clock report (SRAM port gate rows), sign-off goal
+       ``setup_slack_func_SS_ns``
+   * - DR-56
+     - The 120 mW target is met by the SRAM view's clock pin energy
+       (1.345 pJ an edge), a typical-only model that is also counted again
+       at the fixed 3 mW estimate. Gating the port clocks takes their 45.7
+       mW to about 13 mW on the workload, so the margin rests on that model.
+     - medium
+     - None in the design. The power figure and its SRAM part are marked as
+       estimates in the run record and the integration notes.
+     - power breakdown of the release 1.3 layout
+   * - DR-57
+     - The spare flop is a plain ``DFFHQNx1``. A metal-only change that uses
+       it adds a flop on no scan chain, against section 10 of the
+       specification.
+     - medium
+     - Open. A change that uses a spare flop must stitch it into a chain of
+       its domain or list it as a synchronizer stage (integration notes,
+       section 7). A scan flop spare would need its own chain port.
+     - none
+   * - DR-58
+     - The kit's clock gate view conditions its clock arc on the enables, so
+       in ``shift`` mode the project's own timing (flat timing, clock report
+       and the layout flow) passes no clock through any clock gate. Every
+       register behind a regional gate and every SRAM input goes untimed
+       there, while those checks still pass. Sign-off times them.
+     - medium
+     - Open. Sign-off's hold and setup in ``shift`` mode cover these paths;
+       the project's own checks do not.
+     - sign-off timing, ``shift`` mode
+   * - DR-59
+     - The flow now places HB delay cells for hold, which the platform bars
+       elsewhere; one adds 52.1 ps where 3.4 ps was needed, and no routed DRC
+       had run on them.
+     - low
+     - Covered by the whole sign-off run (DRC and LVS of the top).
+     - sign-off DRC and LVS
+   * - DR-60
+     - Two layout scripts used the same message numbers (FLW 970 and 971)
+       for different errors.
+     - low
+     - Fixed. The shared-tie script uses FLW 975 and 976.
+     - none

@@ -609,9 +609,15 @@ Below its region's gate, each SRAM port has a clock gate of its own in the
 SRAM wrapper, enabled by the port's read or write enable, because the SRAM
 view charges its clock pin energy on every edge. The SRAM ignores an edge
 whose enable is low, so the gate changes no function. The two gates of an
-SRAM sit beside its clock pins and hang on the region's tree at the level
-that clocks the SRAM about 60 ps (SS) ahead of the latest partition
-register, which covers the SRAM's 50 ps of input hold at FF.
+SRAM (ICGx4) sit beside its clock pins and hang through one clock buffer on
+the region's tree, at the level that clocks the SRAM nearest 45 ps (SS)
+ahead of the earliest register of its own partition, which launches its
+write data. That covers the SRAM's 50 ps of input hold at FF. No SRAM is
+clocked more than 45 ps ahead of the latest partition register, so each
+region stays within its 80 ps of skew with the SRAMs counted as sinks. The
+port gate enables are the SRAM enables of the set writer and reader, timed
+against the earlier SRAM clock, and the clock report judges each of them
+with the regional gates.
 
 The insertion delay and skew are budgeted below at SS. Insertion is counted
 from the ``core_clk`` pin to every flop and SRAM clock pin, the lanes'

@@ -314,6 +314,33 @@ if {$parasitics eq "extracted" && [llength $missing] > 0} {
     incr failures
 }
 
+# SRAM lead
+# Each SRAM against the earliest register of its own partition, which
+# launches its write data. A positive lead clocks the SRAM first. The hold
+# checks at the SRAM pins judge it, so the rows only report.
+if {$level eq "retimer"} {
+    say ""
+    say "SRAM clock lead over its partition's earliest register at $corner"
+    say [format "%-9s %-8s %9s %9s %9s" sram lane sram partition lead]
+    for {set lane 0} {$lane < 8} {incr lane} {
+        set sram_arrival {}
+        foreach entry [concat $named(down) $named(up)] {
+            if {[string match "u_sram$lane.u_macro/*" [lindex $entry 1]]} {
+                lappend sram_arrival [lindex $entry 0]
+            }
+        }
+        if {[llength $sram_arrival] != 2 || [llength $arrivals(lane$lane)] == 0} {
+            row sram_lead [format "%-9s %-8s  FAIL  SRAM clock pins or partition registers not found" u_sram$lane u_lane$lane]
+            incr failures
+            continue
+        }
+        set sram_latest [tcl::mathfunc::max {*}$sram_arrival]
+        set partition_earliest [tcl::mathfunc::min {*}$arrivals(lane$lane)]
+        row sram_lead [format "%-9s %-8s %9.1f %9.1f %9.1f" u_sram$lane u_lane$lane $sram_latest \
+            $partition_earliest [expr {$partition_earliest - $sram_latest}]]
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Regional gate enables
 # ----------------------------------------------------------------------------
@@ -452,7 +479,7 @@ foreach root $roots {
 # Verdict
 # ----------------------------------------------------------------------------
 # Every section must have rows, so a section that a fault skipped fails
-set sections [expr {$level eq "retimer" ? {core_clk gates ports} : {core_clk ports}}]
+set sections [expr {$level eq "retimer" ? {core_clk sram_lead gates ports} : {core_clk ports}}]
 foreach section $sections {
     if {![dict exists $section_rows $section]} {
         say "  FAIL  section $section has no rows"
