@@ -67,7 +67,7 @@ TOP_GRT_INPUTS = $(FLOW_BUILD)/retimer/cts.hash flow/scripts/route_wires.tcl \
 	flow/scripts/retimer_route_wires.tcl flow/scripts/global_route_done.tcl \
 	flow/scripts/retimer_global_route_done.tcl flow/scripts/strips.tcl $(HOLD_REPAIR_FILE)
 TOP_ROUTE_INPUTS = $(FLOW_BUILD)/retimer/grt.hash
-TOP_ECO_INPUTS = $(FLOW_BUILD)/retimer/route.hash flow/scripts/eco.tcl
+TOP_ECO_INPUTS = $(FLOW_BUILD)/retimer/route.hash flow/scripts/eco.tcl $(HOLD_REPAIR_FILE)
 TOP_FINAL_INPUTS = $(FLOW_BUILD)/retimer/eco.hash flow/scripts/final_wires.tcl \
 	$(FLOW_BUILD)/lane/final.hash
 TOP_FLOW = $(call flow_make,retimer,$(TOP_NETLIST),$(TOP_SDC))

@@ -28,9 +28,15 @@ remove_fillers
 
 # The platform's list is barred as in the stage scripts, but for the
 # HB*xp67 delay cells, which stand for a chain of buffers on a hold end.
+# The repair is the flow's own, with the tool settings of the other stages,
+# which mend only the ends that miss the margin. Without them it put 239
+# cells on 25 ends.
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+if { [info exists ::env(HOLD_REPAIR_SETTINGS)] } {
+  source $::env(HOLD_REPAIR_SETTINGS)
+}
+repair_timing_helper -hold
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design
 detailed_placement
