@@ -164,3 +164,29 @@ selftest-breakdown:
 	$(call checks_must_fail,lane_inputs,env CHECK_MODE=shift CHECK_SDC=constraints/lane.sdc \
 	  CHECK_LIBS="$(BREAKDOWN_CASE_LIBS)" CHECK_NETLISTS=$(BREAKDOWN_CASES)/unknown_cell_lane.v \
 	  CHECK_OUT=$(CHECKS_SELF)/lane_inputs.tsv $(BREAKDOWN_TIMER) -threads 1 -no_splash -exit scripts/lane_inputs.tcl,cannot read the lane)
+
+# ============================================================================
+# SRAM read and write paths
+# ============================================================================
+# Worst setup slack of each SRAM's read data and worst setup and hold slack
+# into its inputs, in func mode at SS and FF, against the SRAM clock lead
+BREAKDOWN_SRAM_CORNERS := SS FF
+
+.PHONY: sram-paths
+sram-paths:
+	@mkdir -p $(BREAKDOWN_DIR)
+	$(call breakdown_need,$(BREAKDOWN_TOP).v $(foreach corner,$(BREAKDOWN_SRAM_CORNERS),$(call breakdown_libs,$(corner)) \
+	  $(call breakdown_view,$(corner)) $(BREAKDOWN_TOP_SIGNOFF)/parasitics/$(corner).spef))
+	@status=0; \
+	for corner in $(BREAKDOWN_SRAM_CORNERS); do \
+	  case $$corner in SS) libs="$(call breakdown_libs,SS)"; view=$(call breakdown_view,SS);; \
+	    FF) libs="$(call breakdown_libs,FF)"; view=$(call breakdown_view,FF);; esac; \
+	  env CHECK_MODE=func CHECK_CORNER=$$corner CHECK_SDC=constraints/retimer.sdc CHECK_LIBS="$$libs" \
+	    CHECK_LANE_VIEW=$$view CHECK_NETLIST=$(BREAKDOWN_TOP).v \
+	    CHECK_SPEF=$(BREAKDOWN_TOP_SIGNOFF)/parasitics/$$corner.spef \
+	    $(BREAKDOWN_TIMER) -threads $(BREAKDOWN_THREADS) -no_splash -exit scripts/sram_paths.tcl \
+	    > $(BREAKDOWN_DIR)/sram_paths_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(sram|u_sram|SRAM PATHS)" $(BREAKDOWN_DIR)/sram_paths_$$corner.log; \
+	  grep -q "SRAM PATHS func $$corner: DONE" $(BREAKDOWN_DIR)/sram_paths_$$corner.log || status=1; \
+	done; \
+	exit $$status
