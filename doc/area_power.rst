@@ -20,20 +20,25 @@ breakdown itself, class by class, is the run record ``runs/top_breakdown.rst``.
 Sign-off measures power at TT on the testbench's sustained workload, with
 each SRAM counted at the 3 mW estimate of section 9.4 of the specification
 on top of its timing view's own power. The table below splits release 1.2's
-figure (run 27) by source, from the power report's instance table.
+figure (run 27) by group, as ``make breakdown-power`` gives it from the
+power report's instance table (``runs/top_breakdown.rst``). Every SRAM
+figure rests on the SRAM's typical-only view and is an estimate.
 
-=========================================== ============ ==========================================
-Source                                      Power (mW)   Cause
-=========================================== ============ ==========================================
-Eight lane partitions (lane run 25)         49.0         the lane's own sign-off figure, 6.12 each
-SRAM estimate                               24.0         3 mW for each SRAM, fixed
-SRAM timing views                           47.0         clock pin energy on every edge of ``rclk``
-                                                         and ``wclk``, 45.7 of it internal
-Top registers                               3.1          mostly clock pin energy
-Top clock tree and regional gates           1.4
-Top logic, hold, port and repair buffers    2.1
-Total                                       126.6
-=========================================== ============ ==========================================
+================================================ ============ =====================================
+Group                                            Power (mW)   Cause
+================================================ ============ =====================================
+Eight lane partitions (lane run 25)              48.97        the lane's own figure, 6.12 each
+SRAM estimate                                    24.00        3 mW for each SRAM, fixed
+SRAM pins                                        46.00        clock pin energy on every edge of
+                                                              ``rclk`` and ``wclk``
+SRAM leakage                                     1.03
+Top registers                                    3.10         mostly clock pin energy
+Top clock tree and regional gates                1.92
+Top combinational logic                          0.66
+Top hold, port and repair buffers                0.91
+Top leakage (LVT, RVT, SLVT)                     0.01
+Total                                            126.60
+================================================ ============ =====================================
 
 The top's own cells draw about 6.6 mW, so no change of cells alone can
 bring the block from 126.6 to 120 mW. The SRAM view charges 1.345 pJ on each
@@ -44,15 +49,18 @@ accessed in 58% of the cycles, yet all 16 port clocks run every cycle.
 2.2 Cells
 ---------
 
-Of the 17,518 placed cells of release 1.2, 3,325 are hold buffers, 1,302
-port buffers, 549 ties and 1,231 repair buffers. The hold buffers have two
-main causes. The SRAM view asks for 50 ps of hold on every input at every
-corner, while the SRAMs were clocked at about the time of the partition
-registers that drive their write data. In shift mode the partitions' PHY
-receive inputs carry the hold check of their timing view, although those
-inputs reach only scan flops' D inputs inside the lane, which are not
-selected while ``scan_en`` is 1. Of the ties, 512 hold the SRAM write masks,
-one to a pin.
+Of the 17,518 placed cells of release 1.2, 3,327 are hold buffers, 1,302
+port buffers, 549 ties and 1,236 repair buffers (``runs/top_breakdown.rst``).
+The hold buffers have two main causes. The SRAM view asks for 50 ps of hold
+on every input at every corner, while the SRAMs were clocked at about the
+time of the partition registers that drive their write data: 1,968 buffers
+sit on write data, 420 of 507 chains asked for at FF. In shift mode the
+partitions' PHY receive inputs carried the hold check of their timing view,
+although those inputs reach only scan flops' D inputs inside the lane, which
+are not selected while ``scan_en`` is 1: 1,010 buffers on 514 chains that no
+scene asks for on the routed layout. Of the ties, 512 hold the SRAM write
+masks, one to a pin. Timed placement kept about 1,440 buffers and inverters
+of its own, most of the repair buffers.
 
 3. Changes
 ==========
@@ -72,18 +80,26 @@ flow.
 3.2 SRAM clock scheduling
 -------------------------
 
-Each SRAM's two port gates are set aside before the clock tree is built and
-hung on it afterwards through one clock buffer of their own. The flow tries
-every level of the SRAM's region tree, from the leaf's parent up to the
-regional gate, with the buffer beside the SRAM and beside the level's
-driver, and keeps the one whose SRAM clock arrival at SS lies nearest
-``SRAM_CLOCK_LEAD`` (60 ps) ahead of the latest partition register. The
-lead is set by hold at FF. A partition output into the SRAM leaves about
-135 ps after the partition's clock pin, and the SRAM needs 50 ps of hold and
-8 ps of uncertainty, so an SRAM clocked about 35 ps (FF) ahead of the
-partition registers needs no hold buffer. The write paths lose the same
-lead of setup, against more than 500 ps of slack. The SRAM read paths gain
-it.
+Each SRAM's two port gates are set aside before the clock tree is built,
+moved beside the SRAM's clock pins, sized to ICGx4 and hung on the tree
+through one clock buffer of their own. This is done before the branches are
+balanced, because the SRAM buffers load the upper nets of the region trees.
+The flow tries every level of the SRAM's region tree, from the leaf's parent
+up to the regional gate, with the buffer beside the SRAM and beside the
+level's driver. It keeps the level whose SRAM clock arrival at SS lies
+nearest ``SRAM_CLOCK_LEAD`` (45 ps) ahead of the earliest register of the
+SRAM's own partition, which launches its write data, and never more than
+``SRAM_CLOCK_SKEW_ROOM`` (45 ps) ahead of the latest partition register.
+
+The lead is set by hold at FF. A partition output into its SRAM leaves
+about 135 ps after the partition's clock pin, and the SRAM needs 50 ps of
+hold and 8 ps of uncertainty, so the SRAM must be clocked about 20 ps (FF)
+ahead of its partition's registers, about 35 ps at SS. The bound keeps each
+region within its 80 ps of skew, since the SRAM clock pins count as sinks.
+The levels are coarse, so the leads that result differ from SRAM to SRAM.
+The clock report gives each SRAM's lead, and ``make sram-paths`` gives the
+read path setup and the write path setup and hold of each SRAM, which the
+earlier clock moves in opposite directions.
 
 3.3 Hold cells
 --------------
@@ -91,9 +107,23 @@ it.
 Hold repair in the flow may use the kit's HB1xp67 to HB4xp67 delay cells,
 which the platform bars for every other step. One delay cell stands in for a
 chain of two to four buffers. Setup repair runs first, with the cells
-barred, and hold repair runs alone after it.
+barred, and hold repair runs alone after it. Every hold repair, on the
+routed top too, mends only the ends that miss its margin. The routed repair
+keeps 12 ps (``ROUTED_HOLD_SLACK_MARGIN``), because sign-off read the
+worst partition input about 4 ps below the flow's own timing.
 
-3.4 Ties
+3.4 Lane views by mode
+----------------------
+
+The lane's timing views carry a condition on ``scan_en`` for every arc that
+exists in one mode only (integration notes, section 5.1). The PHY receive
+inputs reach only scan flops' D inputs, which are not selected while
+``scan_en`` is 1, so their setup and hold arcs exist in ``func`` mode alone.
+The classification is proved by constant propagation on the routed lane
+netlist each time the views are written. No port budget, uncertainty,
+derate or check of the constraints was changed.
+
+3.5 Ties
 --------
 
 After tie repair, each run of 16 neighbouring write mask pins of an SRAM
@@ -101,24 +131,37 @@ shares one tie cell, 32 ties in place of 512. The pins are held at one value
 in every mode, and the tie output has no capacitance limit. The shared nets
 are kept whole through the later repairs.
 
-3.5 Timed placement
+3.6 Timed placement
 -------------------
 
 Timed placement weights the nets by slack but keeps none of its own
 buffering. In release 1.2 it kept about 1,440 buffers and inverters, which
 the repair after the clock tree, on real arrivals, did not need.
 
-3.6 Port buffers
+3.7 Port buffers
 ----------------
 
 Sign-off's electrical check wants a buffer or pad at each port that
 switches, so every switching port keeps its buffer.
 
-3.7 Spare cells
+3.8 Spare cells
 ---------------
 
-The top carries a grid of spare cells for a later metal-only change, given
-in ``doc/floorplan.rst`` and ``doc/integration.rst``.
+The top carries 140 spare cells for a later metal-only change, given in
+section 3.6 of the floorplan and section 7 of the integration notes.
+
+3.9 Not changed
+---------------
+
+Threshold flavours were not moved. Leakage of the top's standard cells is
+0.01 mW at TT on the workload (release 1.2), so moving non-critical cells to
+a higher threshold gains nothing that the power figure shows. Registers were
+not gated further. The top's registers draw 3.1 mW, almost all of it clock
+pin energy, and the ten regional gates already stop the partitions and
+buffer halves that a configuration leaves idle. The lane was not laid out
+again. Its breakdown shows 593 hold buffers, 409 of them on receive capture
+and direction flops that ``func`` mode needs, and no cause whose removal
+pays back a new lane layout.
 
 4. Targets
 ==========

@@ -125,6 +125,10 @@ export LAYOUT_SDC             = $(SDC_FILE)
 export LANE_INSERTION         = $(LANE_VIEWS)/lane_slow_insertion.txt
 export HOLD_SLACK_MARGIN      = 8
 
+# Hold margin of the repair on the routed top, where sign-off read the worst
+# partition input (a crossbar output into a lane) 4 ps below the flow
+export ROUTED_HOLD_SLACK_MARGIN = 12
+
 # The SRAMs need 50 ps of hold on every input at every corner. A partition
 # output into its SRAM leaves about 135 ps after the partition's clock pin at
 # FF, so the SRAM must be clocked about 20 ps (FF) ahead of its partition's

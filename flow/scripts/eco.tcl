@@ -30,7 +30,9 @@ remove_fillers
 # HB*xp67 delay cells, which stand for a chain of buffers on a hold end.
 # The repair is the flow's own, with the tool settings of the other stages,
 # which mend only the ends that miss the margin. Without them it put 239
-# cells on 25 ends.
+# cells on 25 ends. Sign-off read the partition inputs' hold 4 ps below this
+# session, so the routed repair keeps a margin of its own.
+set ::env(HOLD_SLACK_MARGIN) $::env(ROUTED_HOLD_SLACK_MARGIN)
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
 if { [info exists ::env(HOLD_REPAIR_SETTINGS)] } {
