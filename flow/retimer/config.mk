@@ -137,7 +137,7 @@ export ROUTED_HOLD_SLACK_MARGIN = 12
 # more than SRAM_CLOCK_SKEW_ROOM ahead of the latest partition register,
 # which keeps the regions within their 80 ps of skew.
 export SRAM_CLOCK_LEAD        = 45
-export SRAM_CLOCK_SKEW_ROOM   = 45
+export SRAM_CLOCK_SKEW_ROOM   = 55
 export SETUP_SLACK_MARGIN     = 0
 
 # ----------------------------------------------------------------------------
