@@ -42,6 +42,14 @@ No  Level and netlist      Stage       Setup WNS     Setup TNS  Hold WNS   Overf
 28  top, no spares         timing      +0.078 ns     0          +0.007 ns  0          \-       10,967  204.8 x 246.2       ``spares.rst``
 29  top, spare grid        timing      +0.066 ns     0          +0.004 ns  0          0        10,967  204.8 x 246.2       ``spares.rst``
 30  ECO, lane mode views   timing      +0.038 ns     0          +0.006 ns  0          \-       10,967  204.8 x 246.2       ``lane_mode_views.rst``
+31  top, SRAM port gates   timing      +0.064 ns     0          +0.007 ns  0          \-       11,016  204.8 x 246.2       ``top_area_power.rst``
+32  top, ties kept whole   timing      +0.078 ns     0          +0.008 ns  0          \-       11,016  204.8 x 246.2       ``top_area_power.rst``
+33  top, SRAM floor        timing      +0.067 ns     0          +0.007 ns  0          \-       11,016  204.8 x 246.2       ``top_area_power.rst``
+34  top, SRAMs first       timing      +0.058 ns     0          +0.008 ns  0          \-       11,016  204.8 x 246.2       ``top_area_power.rst``
+35  top, lane mode views   timing      +0.110 ns     0          +0.007 ns  0          \-       11,016  204.8 x 246.2       ``top_area_power.rst``
+36  top, routed misses     timing      +0.110 ns     0          +0.004 ns  0          \-       11,016  204.8 x 246.2       ``top_area_power.rst``
+37  top, routed 12 ps      timing      +0.109 ns     0          +0.006 ns  0          \-       11,016  204.8 x 246.2       ``top_area_power.rst``
+38  top, a830840           timing      +0.059 ns     0          +0.006 ns  0          \-       11,016  204.8 x 246.2       ``top_area_power.rst``
 === ====================== =========== ============= ========== ========== ========== ======== ======= =================== ===========================
 
 The DRC column counts markers of the rules that the kit's deck judges at
@@ -99,3 +107,8 @@ run 29, routing, crossings, DRC and LVS). All of those checks passed.
 ``top_breakdown.rst`` splits the released layouts of runs 25 and 27 into
 placed cells, cell area, workload power and hold buffer chains, from those
 runs' own sign-off folders. It made no new run.
+
+Runs 31 to 38 lay the top out again for area and power on the RTL of
+release 1.2 with the SRAM port clock gates, judged by the timing,
+electrical and placement checks of sign-off, the clock report and the
+placed-cell count (``top_area_power.rst``). No whole sign-off ran on them.
