@@ -8,18 +8,55 @@ holds one 128 x 64 elastic buffer SRAM per lane, lane-set deskew, the
 port-to-port crossbar, the transition sequencer that reverses lanes 2 and 6
 in traffic, and an AHB-Lite register slave.
 
-![Routed top level after functional ECO 1, run 27](runs/retimer_eco1_route.png)
+![Top level of run 38 at commit a830840, laid out again for area and power](runs/retimer13_route.png)
 
-Release 1.2 is release 1.1 with functional ECO 1 on the routed top, which
-fixes the set reader's late join, manual-offset rejoin and start, and the
-offset read-back (DR-41 to DR-45, DR-49). The lane is **signed off**
-(SIGNOFF PASS). The released top (`retimer`) and the ECO level
-(`retimer_eco1`) are **not signed off**: each whole run is SIGNOFF OPEN with
-only the mutants check open, 24 of 30 and 23 of 30 against 26. Every other
-check of the three levels and every project check passes. The sections
-below say what is closed and what is open.
+Release 1.2 (commit 6f18f5a) is the released design: release 1.1 with
+functional ECO 1 on the routed top. Its lane is **signed off** (SIGNOFF
+PASS); its top is **not signed off**, with only the mutants check open.
+`doc/release.rst` gives each release's commit and the command that rebuilds
+it. At HEAD, `rtl/` and `tb/` hold the release 1.2 function and bench, the
+ECO level is retired from the tree (its stages keep working at commit
+6f18f5a), and the top is being laid out again for area and power as release
+1.3. Release 1.3 is **not made**: no whole sign-off has run on it.
 
-## Targets and results
+## Release 1.3 work at HEAD
+
+The top gates each SRAM port clock with its enable, clocks the SRAMs ahead
+of the partitions that write them, uses the kit's delay cells for hold,
+shares the SRAM mask ties, reads lane timing views with mode conditions and
+carries 140 spare cells (`doc/area_power.rst`, design review rows DR-52 to
+DR-60). The figures below come from runs 37 and 38 (`runs/top_area_power.rst`),
+judged only by sign-off's timing, electrical and placement checks, the clock
+report and the placed-cell count. Run 38 is the layout of commit a830840.
+
+| Target | Release 1.2 | Run 37 | Run 38 | Limit |
+|---|---|---|---|---|
+| Top hold cells | 3,327 | 972 | 836 | at most 1,000 |
+| Top placed cells, spares included | 17,518 | 14,076 (miss) | 13,949 | at most 14,000 |
+| Top cell area | 2,177.2 um2 | not run | 1,945.8 um2 | at most 1,950 um2 |
+| Whole-block power at the workload | 126.6 mW | 93.8 mW on run 36 (estimate) | not run | at most 120 mW |
+| Setup, func, SS | +38.4 ps | +108.8 ps | +59.3 ps | at least +38.4 ps |
+| Hold, func, FF | +6.1 ps | +6.2 ps | +5.9 ps (miss) | at least +6.1 ps |
+| core_clk block skew, SS | 57.5 ps | not run | 83.9 ps | at most 100 ps |
+
+Closed at HEAD: the fold of ECO 1 into `rtl/` and `tb/` (the lock check
+passes); the breakdown of the release 1.2 layouts (`runs/top_breakdown.rst`,
+`make breakdown`); the targets written as sign-off goals and as the
+project's own count (`make check-cells-retimer`); the lane views with mode
+conditions, proved by constant propagation and seen honoured by sign-off
+(`runs/lane_mode_views.rst`); the spare cell grid and its check
+(`runs/spares.rst`, `make check-spares-retimer`); the SRAM port clock gates,
+which pass the locked bench with the release 1.2 figures.
+
+Open at HEAD: no layout meets every target at once (run 37 misses the cell
+count, run 38 the hold goal by 0.2 ps, at a lane input that the flow reads
+about 6 ps better than sign-off); the whole `make signoff` of release 1.3,
+its power figure, DRC, LVS, IR drop, mutants and the project's own checks
+other than the clock report; DR-57 (spare flops are on no scan chain) and
+DR-58 (the project's own shift-mode timing passes no clock through a clock
+gate). The release 1.2 items below stay open.
+
+## Release 1.2 targets and results
 
 The table gives each target of the specification against the figure of the
 closing build and the run that gave it. The build was made from a clean
@@ -82,7 +119,7 @@ Closed:
 * The testbench's twelve runs pass on the RTL of both releases, and on the
   synthesized and final netlists. The ppm run sends lone skip codewords and
   cuts skip groups by a lost header (specification, section 4.3).
-* Functional ECO 1 (`eco/eco1/`, `make final-eco1`): the patch on a copy of
+* Functional ECO 1 (at commit 6f18f5a: `eco/eco1/`, `make final-eco1`): the patch on a copy of
   the sources, synthesis, the changed registers' cones proved on the
   released and routed netlists, import into the routed database with dead
   gates swept, placement of new cells only, incremental routing, routed
@@ -124,8 +161,7 @@ The landing checks are the test command:
     bash .ci/run          # installs what it needs, then runs `make ci`
 
 `make ci` runs the sign-off command's lock, design, bench, coverage and
-mutants checks on both levels, the bench of functional ECO 1 on its patched
-copy, the reference model's tests, the FIFO unit test at depths 8, 12 and
+mutants checks on both levels, the reference model's tests, the FIFO unit test at depths 8, 12 and
 24, synthesis of both levels, the lane through placement, the equivalence
 proof of the placed lane against its RTL, the early sign-off of both levels,
 the floorplan check of the placed lane and the workload at FIFO depths 8,
@@ -145,15 +181,16 @@ landing checks passed in a clean clone with an empty HOME in 984 s. Other target
 | `make place-lane`, `make place-retimer` | placed levels under `build/flow/` |
 | `make final-lane`, `make final-retimer` | routed levels, GDS and SPEF |
 | `make views-lane` | the lane's LEF and one Liberty view a corner, for the top's flow |
-| `make views`, `make check-views` | hand-off views of the lane, the top and the ECO, and their read-back check |
+| `make views`, `make check-views` | hand-off views of the lane and the top, and their read-back check |
 | `make sim-depths` | the workload at FIFO depths 8, 16 and 24 |
 | `make placed-cells-retimer` | the top's placed cells by kind |
 | `make eq-mutants` | equivalence proofs of the top against its surviving mutants |
-| `make eco1-src`, `make synth-eco1`, `make cones-eco1` | the ECO's patched copy, its netlist and its cones |
-| `make final-eco1`, `make frozen-eco1`, `make handoff-eco1` | the ECO's layout stages, its frozen exceptions and its views |
-| `make signoff` | whole sign-off of the lane, the top and functional ECO 1, then `make checks` |
+| `make signoff` | whole sign-off of the lane and the top, then `make checks` |
+| `make check-cells-retimer`, `make check-spares-retimer` | the top's hold cell limit and its spare grid |
+| `make breakdown`, `make sram-paths` | cells, area, power and hold chains of a layout; each SRAM's read and write path slack |
+| `make mode-holds`, `make mode-graph` | the lane views' mode conditions checked in the timers |
 | `make clock-report`, `make flat-timing`, `make slvt-share`, `make ir-split`, `make scan-shift`, `make reset-x` | the project's own checks beyond sign-off |
-| `make checks`, `make checks-retimer_eco1` | every own check on the lane, the top and ECO 1, or on ECO 1 alone |
+| `make checks` | every own check on the lane and the top |
 
 `build/` is a link to a folder outside the checkout, made by hand. Every
 result is rebuilt from committed files, and a stage is redone when the
@@ -178,7 +215,6 @@ those four lives in `tools/`.
 | `flow/` | floorplan generator, layout configuration and scripts |
 | `scripts/` | the project's own checks and small programs of the flow |
 | `signoff/` | sign-off configuration, locked limits, pending list |
-| `eco/` | RTL and testbench patches of functional ECO 1 |
 | `doc/` | specification, interface, floorplan, integration notes, design review |
 | `runs/` | run table and run records |
 | `tools/` | tool bindings and their notes |
