@@ -434,6 +434,28 @@ Software that uses manual offsets must keep each lane's offset within -4 to
 of the four-bit offset in force (DR-51). ``CTRL.ENABLE`` must stay at 1
 while a set runs with a lane out of it, or no drop is made (DR-48).
 
+9.1 Changes under way for release 1.3
+-------------------------------------
+
+Release 1.3 is not made, and the release database is still release 1.2's.
+The top laid out again at HEAD (``runs/top_area_power.rst``, run 38) keeps
+the pins, pin order, outline and both levels' LEF. For the chip it changes
+the following.
+
+=========================== =========================================================
+Item                        Change from release 1.2
+=========================== =========================================================
+Lane timing views           arcs that exist in one mode carry a condition on
+                            ``scan_en`` (section 5.1)
+SRAM clocks                 each SRAM port has its own clock gate, enabled by the
+                            port's enable, and the SRAMs are clocked ahead of the
+                            partitions that write them
+Spare cells                 140 cells in 20 groups, named ``spare_<r>_<c>_<kind>``
+                            (section 7)
+Power at the workload       93.8 mW on run 36, an estimate that rests on the SRAM's
+                            typical-only view (126.6 mW in release 1.2)
+=========================== =========================================================
+
 10. Known limits and open items
 ===============================
 

@@ -125,3 +125,7 @@ Release  Commit    Command, in a clean clone
 At commit 6f18f5a, ``make signoff`` builds release 1.1's lane and top first
 and then the ECO on the top's routed database, so one run rebuilds both
 releases.
+
+Release 1.3, the top laid out again for area and power, is not made. Its
+work stands at HEAD (``runs/top_area_power.rst``), and no whole sign-off has
+run on it.
