@@ -321,7 +321,7 @@ test are not covered by the block's constraints. ``scan_in`` and
 shift period, and the PHY pins take the same 40% of the shift period.
 
 7. Spare cells
-=============
+==============
 
 The top contains 20 groups of spare cells for a metal-only change, placed
 on the grid that the Laramie-RTM floorplan gives in section 3.6. Each group
