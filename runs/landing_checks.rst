@@ -149,3 +149,20 @@ All queues                            979
 ====================
 
 The CI machine itself was not measured.
+
+Landing checks at commit fd86e43
+================================
+
+The landing checks ran at commit fd86e43 in a clean clone, with an empty
+HOME and a bare PATH, and passed 12 of 12 in 1,357 s, over the 20-minute
+aim. The bench of the folded ECO now runs inside the top's own sign-off
+steps, so the top's queue carries the longer bench (502 s) and its 30
+mutants (1,355 s), while the ECO's separate step is gone. The lane's queue
+took 1,108 s and the rest 391 s. Rebalancing the queues was not tried.
+
+.. code-block:: text
+
+   signoff-ci-lane          lane     1108    2243
+   signoff-ci-retimer       top      1357    4451
+   all queues 1357 s
+   12 passed, 0 failed
