@@ -156,9 +156,10 @@ Landing checks at commit fd86e43
 The landing checks ran at commit fd86e43 in a clean clone, with an empty
 HOME and a bare PATH, and passed 12 of 12 in 1,357 s, over the 20-minute
 aim. The bench of the folded ECO now runs inside the top's own sign-off
-steps, so the top's queue carries the longer bench (502 s) and its 30
-mutants (1,355 s), while the ECO's separate step is gone. The lane's queue
-took 1,108 s and the rest 391 s. Rebalancing the queues was not tried.
+step, which carries the longer bench and its 30 mutants: that step's bench
+ended 502 s and its mutants 1,355 s after it started, while the ECO's
+separate step is gone. The lane's queue took 1,108 s and the steps of the
+third queue 388 s together. Rebalancing the queues was not tried.
 
 .. code-block:: text
 
