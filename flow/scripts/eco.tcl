@@ -8,10 +8,17 @@ if { [info exists ::env(ROUTER_SETTINGS)] } {
   source $::env(ROUTER_SETTINGS)
 }
 
-# Extracted wires, as sign-off reads them
+# Extracted wires, as sign-off reads them. The extraction is written out and
+# read back, so that timing and the repair see the extracted wires and not
+# wires estimated from the placement: until run 38 the repair here worked on
+# estimates, which read every end at +12.0 ps or more where the extracted
+# wires gave a lane input +7.4 ps and sign-off +5.9 ps.
 proc extract_wires { } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef [file join $::env(RESULTS_DIR) 5_4_eco_extracted.spef]
+  write_spef $spef
+  read_spef $spef
 }
 extract_wires
 puts "before the repair"
@@ -30,8 +37,10 @@ remove_fillers
 # HB*xp67 delay cells, which stand for a chain of buffers on a hold end.
 # The repair is the flow's own, with the tool settings of the other stages,
 # which mend only the ends that miss the margin. Without them it put 239
-# cells on 25 ends. Sign-off read the partition inputs' hold 4 ps below this
-# session, so the routed repair keeps a margin of its own.
+# cells on 25 ends. Sign-off times one corner a session and read a lane
+# input's hold 1.5 ps below this two-corner session on the same extraction
+# (run 38), and flat timing reads hold inside a partition a few ps worse
+# than its view, so the routed repair keeps a margin of its own.
 set ::env(HOLD_SLACK_MARGIN) $::env(ROUTED_HOLD_SLACK_MARGIN)
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells {HB1xp67_* HB2xp67_* HB3xp67_* HB4xp67_*}]
