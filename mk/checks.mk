@@ -148,8 +148,8 @@ slvt-share:
 # ============================================================================
 # The lane's PHY receive arcs exist in func mode only and its scan inputs in
 # shift mode only, so the top must time each group in its own mode alone.
-MODE_HOLDS_TOP    ?= $(BUILD)/eco1
-MODE_HOLDS_SPEF   ?= $(BUILD)/signoff/retimer_eco1/parasitics
+MODE_HOLDS_TOP    ?= $(CHECKS_TOP)
+MODE_HOLDS_SPEF   ?= $(BUILD)/signoff/retimer/parasitics
 MODE_HOLDS_VIEWS  ?= $(CHECKS_LANE)/views
 MODE_HOLDS_TAG    ?= timer
 MODE_HOLDS_COND_DEFAULTS ?= 1
@@ -235,6 +235,8 @@ mode-graph-case: mode-arcs-case-netlist
 # Flat timing
 # ============================================================================
 CHECKS_FLAT_MODES ?= func shift
+# The lane's mode proof, written with its views
+CHECKS_LANE_PROOF ?= $(CHECKS_LANE)/views/lane_modes.json
 
 flat-timing:
 	@mkdir -p $(CHECKS_DIR)/flat_timing
@@ -243,9 +245,11 @@ flat-timing:
 	for corner in $(CHECKS_CORNERS); do \
 	  libs="$(call checks_libs,SS)"; [ $$corner = FF ] && libs="$(call checks_libs,FF)"; \
 	  $(checks_resolve) || { status=1; continue; }; \
+	  unused=$(CHECKS_DIR)/flat_timing/lane_unused_$$mode.txt; \
+	  $(PYTHON) scripts/mode_unused.py --proof $(CHECKS_LANE_PROOF) --mode $$mode --out $$unused || { status=1; continue; }; \
 	  ( $(call checks_time,scripts/flat_timing.tcl,$(CHECKS_DIR)/flat_timing/$(CHECKS_TOP_NAME)_$${mode}_$$corner.log, \
 	    $(CHECKS_CLOCK_TOP) CHECK_SDC=$(CHECKS_RESOLVED)/$(CHECKS_TOP_NAME)_$${mode}_$$corner.sdc \
-	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBS="$$libs") ) || status=1; \
+	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_MODE_UNUSED=$$unused) ) || status=1; \
 	done; \
 	done; \
 	exit $$status
@@ -349,7 +353,12 @@ selftest-checks: $(CHECKS_VT_MODELS)
 	$(call checks_must_fail,resolve_sdc,env $(CHECKS_CASE_CLOCK) CHECK_TOP_NETLIST=$(CHECKS_CASES)/clock_report/region_skew.v \
 	  CHECK_LANE_VIEW=$(CHECKS_LANE)/views/lane_slow.lib CHECK_RESOLVED=$(CHECKS_SELF)/resolved.sdc \
 	  $(CHECKS_TIMER) -no_splash -exit scripts/resolve_sdc.tcl,holds no reference pin)
-	$(call checks_must_fail,flat_timing,env $(CHECKS_CASE_CLOCK) $(CHECKS_TIMER) -no_splash -exit scripts/flat_timing.tcl,^core_clk .* FAIL$$)
+	$(call checks_must_fail,flat_timing,env $(CHECKS_CASE_CLOCK) CHECK_MODE_UNUSED=$(CHECKS_CASES)/flat_timing/none.txt \
+	  $(CHECKS_TIMER) -no_splash -exit scripts/flat_timing.tcl,^core_clk .* FAIL$$)
+	$(call checks_must_fail,flat_timing_unused,env $(CHECKS_CASE_CLOCK) CHECK_MODE_UNUSED=$(CHECKS_CASES)/flat_timing/unknown_pin.txt \
+	  $(CHECKS_TIMER) -no_splash -exit scripts/flat_timing.tcl,which u_lane0 does not have)
+	$(call checks_must_fail,mode_unused,$(PYTHON) scripts/mode_unused.py --proof $(CHECKS_CASES)/mode_unused/partial_record.json \
+	  --mode shift --out $(CHECKS_SELF)/mode_unused.txt,^MODE UNUSED: FAIL  input phy_rx_data.0. in mode .shift. lacks reset)
 	$(call checks_must_fail,slvt_share,$(PYTHON) scripts/slvt_share.py $(CHECKS_CASES)/slvt_share/slvt_heavy.v,slvt_heavy.v .* FAIL$$)
 	$(call checks_must_fail,ir_split,$(PYTHON) scripts/ir_split.py --report lane=$(CHECKS_CASES)/ir_split/lane_over.json \
 	  --report retimer=$(CHECKS_CASES)/ir_split/retimer.json,^lane .* FAIL$$)

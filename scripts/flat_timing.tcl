@@ -77,6 +77,45 @@ if {$level eq "retimer"} {
     set_false_path -hold -from $core -to $links
 }
 
+# A lane input that reaches no register pin and no output in this mode, by
+# the lane's mode proof (constant propagation of the mode's case analysis on
+# the routed lane, scripts/mode_arcs.py), carries arcs of the other mode only
+# in the lane's timing views. In shift mode the PHY receive and crossbar
+# inputs reach only scan flops' D pins, which do not sample while scan_en is
+# 1, and in func mode the scan inputs reach only SI pins, which do not sample
+# while it is 0. The kit's scan flop checks D and SI in both modes, so the
+# flat session leaves out the paths through those pins as the views do.
+if {$level eq "retimer"} {
+    if {[catch {
+        set unused_file [setting CHECK_MODE_UNUSED]
+        set handle [open $unused_file]
+        set lines [split [read $handle] "\n"]
+        close $handle
+    } message]} {
+        fail_run "cannot read the lane inputs unused in $mode mode: $message"
+    }
+    set unused_pins {}
+    set unused_count 0
+    foreach line $lines {
+        set pin [string trim $line]
+        if {$pin eq "" || [string index $pin 0] eq "#"} {
+            continue
+        }
+        incr unused_count
+        for {set i 0} {$i < 8} {incr i} {
+            set found [get_pins -quiet "u_lane$i/$pin"]
+            if {[llength $found] != 1} {
+                fail_run "$unused_file names $pin, which u_lane$i does not have"
+            }
+            lappend unused_pins $found
+        }
+    }
+    if {$unused_count > 0} {
+        set_false_path -through $unused_pins
+    }
+    puts "$unused_count lane inputs have no timing role in $mode mode by the lane's mode proof; paths through them are not timed"
+}
+
 # ----------------------------------------------------------------------------
 # Worst slack per clock
 # ----------------------------------------------------------------------------
