@@ -109,8 +109,13 @@ which the platform bars for every other step. One delay cell stands in for a
 chain of two to four buffers. Setup repair runs first, with the cells
 barred, and hold repair runs alone after it. Every hold repair, on the
 routed top too, mends only the ends that miss its margin. The routed repair
-keeps 12 ps (``ROUTED_HOLD_SLACK_MARGIN``), because sign-off read the
-worst partition input about 4 ps below the flow's own timing.
+times the extracted wires, written and read back as SPEF, since an
+extraction reaches the router's timer only that way; before, it repaired on
+wires estimated from the placement and read a partition input about 6 ps
+above sign-off. It keeps a margin of 12 ps (``ROUTED_HOLD_SLACK_MARGIN``),
+since the session times both corners at once and read that input 1.5 ps
+above sign-off, which times one, and flat timing reads hold inside a
+partition a few ps below its view.
 
 3.4 Lane views by mode
 ----------------------
@@ -121,7 +126,10 @@ inputs reach only scan flops' D inputs, which are not selected while
 ``scan_en`` is 1, so their setup and hold arcs exist in ``func`` mode alone.
 The classification is proved by constant propagation on the routed lane
 netlist each time the views are written. No port budget, uncertainty,
-derate or check of the constraints was changed.
+derate or check of the constraints was changed. The project's flat timing,
+which reads the lane's netlist in place of its view, leaves out in each mode
+the paths through the lane inputs that the same proof gives no timing role
+in that mode, so that it times what the views time.
 
 3.5 Ties
 --------

@@ -50,6 +50,7 @@ No  Level and netlist      Stage       Setup WNS     Setup TNS  Hold WNS   Overf
 36  top, routed misses     timing      +0.110 ns     0          +0.004 ns  0          \-       11,016  204.8 x 246.2       ``top_area_power.rst``
 37  top, routed 12 ps      timing      +0.109 ns     0          +0.006 ns  0          \-       11,016  204.8 x 246.2       ``top_area_power.rst``
 38  top, a830840           timing      +0.059 ns     0          +0.006 ns  0          \-       11,016  204.8 x 246.2       ``top_area_power.rst``
+39  top, extracted repair  timing      +0.059 ns     0          +0.009 ns  0          \-       11,016  204.8 x 246.2       ``top_area_power.rst``
 === ====================== =========== ============= ========== ========== ========== ======== ======= =================== ===========================
 
 The DRC column counts markers of the rules that the kit's deck judges at

@@ -31,7 +31,21 @@ Run Change                                Placed   Hold    Setup    Hold     Cel
 36  routed repair mends misses only       13,870   766     +109.9   +3.9     1,928.3    pass, block 84.8
 37  routed hold margin 12 ps              14,076   972     +108.8   +6.2     \-         not run
 38  SRAM lead bound 55 ps (a830840)       13,949   836     +59.3    +5.9     1,945.8    pass, block 83.9
+39  routed repair on extracted wires      13,898   786     +59.2    +9.1     1,942.9    pass, block 84.9
+    (4d2140e)
 === ===================================== ======== ======= ======== ======== ========== ==================
+
+Run 39 repeated only the routed repair and the final stage of run 38, on
+the same routed database. The routed repair's session extracted the wires
+but, in the router's timer, an extraction reaches timing only once it is
+written and read back as SPEF; until then the repair timed wires estimated
+from the placement. Its log said so, and its "after" figure (+12.0 ps at
+FF) was an estimate. With the extraction written and read back, the same
+session read the lane input ``u_lane5/tx_data[58]`` at +7.4 ps before any
+repair, where sign-off gave +5.9 ps on run 38, and the repair put 173 hold
+cells on 169 ends where it had put 223 on estimates. The 1.5 ps left
+between that session and sign-off comes from timing both corners in one
+session, where sign-off times one; the routed margin of 12 ps covers it.
 
 2. Causes and fixes
 ===================
