@@ -125,3 +125,41 @@ stalled cycle of a repeat instead of its step (93). Mutant 93 leaves the
 debt at one codeword or more either way, and the next drop brings the level
 back as before. ``signoff/pending`` carries the top's miss to the ECO level
 with its own figure.
+
+7. Release 1.3
+==============
+
+The SRAM port clock gates changed the RTL, so sign-off draws anew. A mutant
+run of the top alone (``--only mutants -j 8``, in a clean clone of commit
+41fe041, 830 s) caught 23 of 30 over all modules and 19 of 20 in control
+logic. The table gives each survivor from ``mutants.csv``, with what was
+read of it. The bench is locked in this release and was not changed.
+
+====== ============================================= ===============================================
+Mutant Change                                        Reading
+====== ============================================= ===============================================
+2      lane 7 receive FIFO: bit 0 of the next full   lane 7 receives in neither configuration
+       code inverted                                 (specification, section 2.3), so its receive
+                                                     FIFO is never written
+11     lane 6 receive reset synchronizer, first      releases lane 6's receive reset one edge early,
+       stage stuck at 1                              as read in release 1.2
+15     lane 7's SRAM write address bit 5 inverted    lane 7 receives in neither configuration, so
+                                                     its SRAM is never written
+16     lane 1's SRAM write clock gate enable         lane 1 receives in neither configuration, so
+       inverted                                      its SRAM is never written; the gate then clocks
+                                                     the SRAM only in idle cycles
+34     up reader: bit 2 of a lane's available count  in the choice of the set's lane that is used;
+       stuck at 1                                    not read further
+35     lane 4 receive FIFO: clear request term stuck leaves stale receive FIFO words on lane 4 after
+       at 0                                          a clear, as mutant 36 of release 1.2; not read
+                                                     further
+37     lane 3 direction control: header-error        lane 3's header-error status stays 0, as the
+       status held in reset                          ECO's mutant 37 of release 1.2
+93     up reader: the join debt counted on a stalled the ECO's control survivor of release 1.2, open
+       repeat cycle (control logic)                  while the bench is locked
+====== ============================================= ===============================================
+
+Three of the seven survivors over all modules sit in lanes that receive in
+neither configuration (1 and 7), whose receive FIFO and SRAM the design
+never writes, so no test can reach them; the bench is locked in this release,
+and ``signoff/pending`` keeps the top's miss with this figure.
