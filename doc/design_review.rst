@@ -665,9 +665,15 @@ specification unless the interface specification is named.
        register behind a regional gate and every SRAM input goes untimed
        there, while those checks still pass. Sign-off times them.
      - medium
-     - Open. Sign-off's hold and setup in ``shift`` mode cover these paths;
-       the project's own checks do not.
-     - sign-off timing, ``shift`` mode
+     - Closed for flat timing. It reads the sequential library from the top's
+       sign-off run, whose clock gate arcs carry no condition, and then
+       times 33,308 ``core_clk`` ends of the top in ``shift`` mode at FF in
+       OpenSTA, against 1,341 with the kit's copy (run 39); the router's
+       timer, which the tool bindings choose for it, timed 33,308 with
+       either copy. The clock report judges ``func`` mode only. The layout
+       flow's repair in ``shift`` mode still reads the kit's copy, and
+       sign-off's timing covers what it leaves.
+     - ``make flat-timing``; sign-off timing, ``shift`` mode
    * - DR-59
      - The flow now places HB delay cells for hold, which the platform bars
        elsewhere; one adds 52.1 ps where 3.4 ps was needed, and no routed DRC

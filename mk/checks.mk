@@ -18,11 +18,13 @@ CHECKS_MODELS    ?= tb/models
 
 # Liberty of every threshold flavour at one corner, the SRAM last: $(1) corner
 CHECKS_NLDM = $(CHECKS_KIT)/lib/NLDM
+# Sequential cells; the default is the kit's copy
+CHECKS_SEQ ?= $(CHECKS_NLDM)
 checks_libs = $(foreach vt,RVT LVT SLVT, \
 	$(CHECKS_NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
 	$(CHECKS_NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
 	$(CHECKS_NLDM)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
-	$(CHECKS_NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(CHECKS_SEQ)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
 	$(CHECKS_NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
 	$(CHECKS_NLDM)/fakeregfile_128x64.lib
 
@@ -235,10 +237,17 @@ mode-graph-case: mode-arcs-case-netlist
 # Flat timing
 # ============================================================================
 CHECKS_FLAT_MODES ?= func shift
+# The sequential library as the top's sign-off run reads it, whose clock gate
+# arcs carry no condition. With the kit's copy OpenSTA passes no clock through
+# a clock gate whose test enable is held at 1, so in shift mode it timed 1,341
+# core_clk ends of the top at FF where this copy gives 33,308 (run 39).
+CHECKS_SIGNOFF_SEQ ?= $(BUILD)/signoff/retimer/liberty$(abspath $(CHECKS_NLDM))
+flat-timing: CHECKS_SEQ = $(CHECKS_SIGNOFF_SEQ)
 # The lane's mode proof, written with its views
 CHECKS_LANE_PROOF ?= $(CHECKS_LANE)/views/lane_modes.json
 
 flat-timing:
+	@test -d $(CHECKS_SEQ) || { echo "flat-timing: no sequential library in $(CHECKS_SEQ); run the top's sign-off first"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)/flat_timing
 	@status=0; \
 	for mode in $(CHECKS_FLAT_MODES); do \
