@@ -4,7 +4,7 @@
 CI_DIR := $(BUILD)/ci
 
 # Steps, in the order of their logs
-CI_STEPS := signoff-ci-lane signoff-ci-retimer test-model test-fifo sim-depths \
+CI_STEPS := signoff-ci-lane signoff-ci-retimer signoff-ci-retimer-mutants test-model test-fifo sim-depths \
 	synth-lane synth-retimer place-lane eq-lane-placed early-lane early-retimer check-floorplan-lane
 
 # ============================================================================
@@ -13,15 +13,16 @@ CI_STEPS := signoff-ci-lane signoff-ci-retimer test-model test-fifo sim-depths \
 # The steps run in three queues side by side, one step at a time in each. A
 # step that reads what another step builds stands after it in the same queue.
 # Every tool in a queue is pinned to the queue's width, and the widths add up
-# to the 15 cores of the CI machine. The top's mutants take longest, so the
-# top has the widest queue. The lane's sign-off builds the whole bench three
-# times, and at three cores it built them one after another, so it has five.
-# Synthesis keeps its own four threads for its few seconds.
+# to the 15 cores of the CI machine. The top's mutants take longest, so they
+# run alone in the widest queue, and the top's other function checks lead the
+# third queue. The lane's sign-off builds the whole bench three times, and at
+# three cores it built them one after another, so it has five. Synthesis
+# keeps its own four threads for its few seconds.
 CI_QUEUES := top lane rest
 
-CI_QUEUE_top  := signoff-ci-retimer
+CI_QUEUE_top  := signoff-ci-retimer-mutants
 CI_QUEUE_lane := signoff-ci-lane
-CI_QUEUE_rest := synth-lane place-lane eq-lane-placed check-floorplan-lane early-lane \
+CI_QUEUE_rest := signoff-ci-retimer synth-lane place-lane eq-lane-placed check-floorplan-lane early-lane \
 	synth-retimer early-retimer test-model test-fifo sim-depths
 
 CI_WIDTH_top  ?= 8

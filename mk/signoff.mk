@@ -9,11 +9,18 @@ LEVELS        := lane retimer
 # bench passed on the frozen RTL
 SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: signoff-ci $(addprefix signoff-ci-,$(LEVELS))
-signoff-ci: $(addprefix signoff-ci-,$(LEVELS))
+.PHONY: signoff-ci $(addprefix signoff-ci-,$(LEVELS)) signoff-ci-retimer-mutants
+signoff-ci: $(addprefix signoff-ci-,$(LEVELS)) signoff-ci-retimer-mutants
 
 $(addprefix signoff-ci-,$(LEVELS)): signoff-ci-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*.ci
+
+# The top's mutants take longer than all its other function checks together,
+# so the landing checks run them as a step of their own, beside the rest
+signoff-ci-retimer: SIGNOFF_CI_CHECKS = lock,design,bench,coverage
+
+signoff-ci-retimer-mutants:
+	$(SIGNOFF) run signoff/retimer.toml --only mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/retimer.ci-mutants
 
 # Constraints and taps before routing
 .PHONY: early $(addprefix early-,$(LEVELS))
