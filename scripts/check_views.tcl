@@ -277,14 +277,17 @@ if {$status || [first_error $text] ne ""} {
                 set pin [[sta::top_instance] find_pin $name]
             }
             if {$pin eq "" || $pin eq "NULL"} {
-                set net ""
+                lappend loaded $name
+                continue
             } elseif {[$pin is_top_level_port]} {
                 set net [[$pin term] net]
             } else {
                 set net [$pin net]
             }
+            # An output left open, such as a spare cell's, has no net and
+            # drives nothing
             if {$net eq "" || $net eq "NULL"} {
-                lappend loaded $name
+                incr dangling
                 continue
             }
             set loads 0
