@@ -434,41 +434,51 @@ Software that uses manual offsets must keep each lane's offset within -4 to
 of the four-bit offset in force (DR-51). ``CTRL.ENABLE`` must stay at 1
 while a set runs with a lane out of it, or no drop is made (DR-48).
 
-9.1 Changes under way for release 1.3
--------------------------------------
+9.1 Release 1.3
+---------------
 
-Release 1.3 is not made, and the release database is still release 1.2's.
-The top laid out again at HEAD (``runs/top_area_power.rst``, run 38) keeps
-the pins, pin order, outline and both levels' LEF. For the chip it changes
-the following.
+Release 1.3 (commit 41fe041, ``doc/release.rst``, section 8) lays the top
+out again for area and power on the function of release 1.2. The pins, pin
+order, outline and the top's LEF pins are unchanged: the routed DEF of
+release 1.3 has the same 1,326 pins, at the same places and on the same
+layers, and the same die area as release 1.2's. For the chip it changes the
+following.
 
 =========================== =========================================================
 Item                        Change from release 1.2
 =========================== =========================================================
+GDS, netlist, SPEF          from the new layout, ``build/views/retimer/``
+Liberty (SS, TT, FF)        from the new layout; each view is written in a session of
+                            its own corner, from constraints without driving cells
 Lane timing views           arcs that exist in one mode carry a condition on
-                            ``scan_en`` (section 5.1)
+                            ``scan_en`` (section 5.1); a flat analysis of the chip
+                            leaves out the same paths in each mode
 SRAM clocks                 each SRAM port has its own clock gate, enabled by the
                             port's enable, and the SRAMs are clocked ahead of the
                             partitions that write them
 Spare cells                 140 cells in 20 groups, named ``spare_<r>_<c>_<kind>``
-                            (section 7)
-Power at the workload       93.8 mW on run 36, an estimate that rests on the SRAM's
-                            typical-only view (126.6 mW in release 1.2)
+                            (section 7); their inputs are tied and outputs open
+Power at the workload       93.7 mW for the whole block, an estimate that rests on
+                            the SRAM's typical-only view (126.6 mW in release 1.2)
+Static IR drop of the top   1.18% (VDD) and 0.97% (VSS) from the bump array
+                            (1.67% in release 1.2)
 =========================== =========================================================
 
 10. Known limits and open items
 ===============================
 
-The lane is signed off. The whole runs of the top and of the ECO are
-SIGNOFF OPEN, and the block is not signed off. The open items are listed
-below, and ``signoff/pending`` gives each with its figure.
+The lane is signed off. The whole run of the top of release 1.3 is SIGNOFF
+OPEN, and the block is not signed off. The open items are listed below, and
+``signoff/pending`` gives each with its figure.
 
 ======================== =============================================================
 Item                     State
 ======================== =============================================================
-Top and ECO mutants      24 and 23 of 30 caught against 26; two survivors sit in lane
-                         7, which never receives, and the others change nothing that
-                         the specification defines at the ports (``runs/mutants.rst``)
+Top mutants              23 of 30 caught against 26 in release 1.3; three survivors sit
+                         in lanes 1 and 7, which never receive (``runs/mutants.rst``,
+                         section 7)
+Spare flops              on no scan chain; a change that uses one must stitch it into
+                         a chain of its domain (DR-57, section 7)
 SRAM timing              typical-only model with a 10% derate, so SRAM paths and
                          power are estimates
 Manual offsets           offsets outside -4 to +3 codewords cannot be programmed or

@@ -1,6 +1,9 @@
-===============================
-Laramie-RTM release 1.2 note
-===============================
+===========================
+Laramie-RTM release notes
+===========================
+
+Sections 1 to 7 give release 1.2, and section 8 gives release 1.3, the
+current release.
 
 1. Release
 ==========
@@ -120,12 +123,108 @@ Release  Commit    Command, in a clean clone
 ======== ========= ==============================================================
 1.1      d18bbef   ``git checkout d18bbef && make signoff SIGNOFF_FLAGS=--record``
 1.2      6f18f5a   ``git checkout 6f18f5a && make signoff SIGNOFF_FLAGS=--record``
+1.3      41fe041   ``git checkout 41fe041 && make signoff SIGNOFF_FLAGS=--record``
 ======== ========= ==============================================================
 
 At commit 6f18f5a, ``make signoff`` builds release 1.1's lane and top first
 and then the ECO on the top's routed database, so one run rebuilds both
 releases.
 
-Release 1.3, the top laid out again for area and power, is not made. Its
-work stands at HEAD (``runs/top_area_power.rst``), and no whole sign-off has
-run on it.
+Release 1.3 is section 8.
+
+8. Release 1.3
+==============
+
+8.1 Release
+-----------
+
+Release 1.3 is the design of commit 41fe041: the function of release 1.2,
+folded into ``rtl/``, with a clock gate on each SRAM port, and the top laid
+out again from its floorplan for area and power with a spare cell grid. The
+lane's layout is release 1.2's, rebuilt unchanged. The figures come from one
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12`` in a clean clone
+of that commit (runs 40 and 41, ``runs/top_area_power.rst``, section 4).
+Later commits change the view read-back (5ff849c, for the spare cells' open
+outputs), the flat timing's library (4c90a30), the landing checks, documents
+and run records; ``make views check-views``, ``make breakdown`` and the
+layout picture ran on the same build with the read-back of 5ff849c.
+
+The changes against release 1.2, each with its cause in
+``doc/area_power.rst``:
+
+* Each SRAM port has a clock gate enabled by the port's enable (RTL), and
+  each SRAM is clocked ahead of the partition that writes it.
+* Hold repair uses the kit's delay cells, mends only the ends that miss its
+  margin, and times the extracted wires on the routed top.
+* The SRAM write mask ties are shared, 16 pins to a tie.
+* The lane's timing views carry mode conditions, proved by constant
+  propagation, so the top no longer buffers the PHY receive pins for shift
+  mode.
+* 140 spare cells stand in a 5 x 4 grid of groups (integration notes,
+  section 7).
+
+8.2 Verdicts
+------------
+
+================ =============== =====================================================
+Level            Verdict         Open
+================ =============== =====================================================
+``lane``         SIGNOFF PASS    nothing, 27 checks passed
+``retimer``      SIGNOFF OPEN    mutants, 23 of 30 against 26; 28 checks passed
+================ =============== =====================================================
+
+The block is therefore **not signed off**. The project's own checks all
+pass on both levels: the clock report at SS and FF, flat timing in both
+modes at SS and FF, scan shift of 80 chains, four-state reset on RTL and
+netlist, SLVT share, IR split, the hold cell count and the spare check.
+``signoff run --release`` was not run, because an item is open.
+
+8.3 Targets of the release
+--------------------------
+
+================================== ============ ============ ============
+Target                             Release 1.2  Release 1.3  Limit
+================================== ============ ============ ============
+Top hold buffers and delay cells   3,325        786          1,000
+Top placed cells, spares included  17,518       13,898       14,000
+Top cell area (um2)                2,177.2      1,942.9      1,950
+Whole-block power (mW)             126.6        93.7         120
+Top setup, func, SS (ps)           +38.4        +59.2        +38.4
+Top hold, func, FF (ps)            +6.1         +9.1         +6.1
+================================== ============ ============ ============
+
+The lane's placed cells, area and power equal release 1.2's (14,706,
+2,498.4 um2, 6.121 mW). Power rests on the SRAM's typical-only view and is
+an estimate.
+
+8.4 Timing
+----------
+
+Worst slack in ps, as sign-off reads it; TNS is 0 everywhere.
+
+========= ============= ============= ============= ============= ============= =============
+Level     func SS       func TT       func FF       shift SS      shift TT      shift FF
+========= ============= ============= ============= ============= ============= =============
+Setup 1.3 +59.2         +262.4        +344.5        +5517.1       +5627.2       +5681.9
+Hold 1.3  +18.8         +18.3         +9.1          +18.8         +18.3         +9.1
+========= ============= ============= ============= ============= ============= =============
+
+The clock report gives core_clk from 324.5 to 409.4 ps at SS (block skew
+84.9 ps, worst region 72.0 ps) and from 182.3 to 237.8 ps at FF (55.5 ps).
+
+8.5 Views built and checked
+---------------------------
+
+``make views`` wrote, for ``lane`` and ``retimer``, the GDS, the LEF, the
+Liberty views at SS, TT and FF, the netlist with and without supply pins,
+the SPEF and the SDC of ``func`` and ``shift`` mode, under
+``build/views/``. ``make check-views`` read every view back and passed. The
+top's pins, pin order, outline and LEF pins are those of release 1.2.
+
+8.6 Not run, and open
+---------------------
+
+The top's mutants miss their bar (``runs/mutants.rst``, section 7); three of
+the seven survivors sit in lanes that receive in neither configuration. The
+spare flops are on no scan chain (DR-57). DR-48, DR-50, DR-51 and the ECO's
+control survivor stay open, since the bench is locked in this release.

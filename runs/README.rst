@@ -51,6 +51,8 @@ No  Level and netlist      Stage       Setup WNS     Setup TNS  Hold WNS   Overf
 37  top, routed 12 ps      timing      +0.109 ns     0          +0.006 ns  0          \-       11,016  204.8 x 246.2       ``top_area_power.rst``
 38  top, a830840           timing      +0.059 ns     0          +0.006 ns  0          \-       11,016  204.8 x 246.2       ``top_area_power.rst``
 39  top, extracted repair  timing      +0.059 ns     0          +0.009 ns  0          \-       11,016  204.8 x 246.2       ``top_area_power.rst``
+40  lane, 41fe041          sign-off    +0.228 ns     0          +0.008 ns  0          0        12,365  80.0 x 53.2         ``top_area_power.rst``
+41  top, 41fe041           sign-off    +0.059 ns     0          +0.009 ns  0          0        11,016  204.8 x 246.2       ``top_area_power.rst``
 === ====================== =========== ============= ========== ========== ========== ======== ======= =================== ===========================
 
 The DRC column counts markers of the rules that the kit's deck judges at
@@ -109,7 +111,13 @@ run 29, routing, crossings, DRC and LVS). All of those checks passed.
 placed cells, cell area, workload power and hold buffer chains, from those
 runs' own sign-off folders. It made no new run.
 
-Runs 31 to 38 lay the top out again for area and power on the RTL of
+Runs 31 to 39 lay the top out again for area and power on the RTL of
 release 1.2 with the SRAM port clock gates, judged by the timing,
 electrical and placement checks of sign-off, the clock report and the
 placed-cell count (``top_area_power.rst``). No whole sign-off ran on them.
+
+Runs 40 and 41 are the whole sign-off runs of release 1.3, made with
+``--record`` from a clean checkout of commit 41fe041 in one
+``make signoff``. Run 40 (the lane) is SIGNOFF PASS, and run 41 (the top)
+is SIGNOFF OPEN with only its mutants open. Their figures stand in
+``signoff.csv``.

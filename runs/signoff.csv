@@ -1,5 +1,7 @@
 name,figure,value
 lane,bench_lane_gbps,40
+lane,bench_late_join_latency_ns,23.06
+lane,bench_late_join_settle_ns,3250
 lane,bench_latency_ns,22.58
 lane,bench_tx_a_first_header_cycles,19
 lane,bench_tx_a_lane_gbps,40
@@ -8,7 +10,7 @@ lane,bench_tx_a_refeed_ns,167.81
 lane,bench_tx_b_first_header_cycles,19
 lane,bench_tx_b_lane_gbps,40
 lane,bench_tx_b_latency_ns,23.04
-lane,bench_tx_b_refeed_ns,159.09
+lane,bench_tx_b_refeed_ns,168.53
 lane,bench_wide_gbps,120
 lane,cell_area_um2,2498.4
 lane,core_area_um2,3970.85
@@ -24,6 +26,8 @@ lane,synth_cells,12365
 lane,timed_endpoints,15463
 lane,wire_length_um,81726.8
 retimer,bench_lane_gbps,40
+retimer,bench_late_join_latency_ns,23.06
+retimer,bench_late_join_settle_ns,3250
 retimer,bench_latency_ns,22.58
 retimer,bench_tx_a_first_header_cycles,19
 retimer,bench_tx_a_lane_gbps,40
@@ -32,21 +36,21 @@ retimer,bench_tx_a_refeed_ns,167.81
 retimer,bench_tx_b_first_header_cycles,19
 retimer,bench_tx_b_lane_gbps,40
 retimer,bench_tx_b_latency_ns,23.04
-retimer,bench_tx_b_refeed_ns,159.09
+retimer,bench_tx_b_refeed_ns,168.53
 retimer,bench_wide_gbps,120
-retimer,cell_area_um2,2170.04
+retimer,cell_area_um2,1942.86
 retimer,core_area_um2,49452.6
 retimer,die_area_um2,50422.1
 retimer,excepted_endpoints,294
 retimer,exceptions,14
-retimer,hold_slack_ns,0.007016
+retimer,hold_slack_ns,0.009119
 retimer,max_delays_ns,18.3412
 retimer,period_ns,0.9412
-retimer,power_mw,126.513
-retimer,setup_slack_ns,0.109373
-retimer,synth_cells,10982
-retimer,timed_endpoints,13636
-retimer,wire_length_um,258181
+retimer,power_mw,93.7323
+retimer,setup_slack_ns,0.059224
+retimer,synth_cells,11016
+retimer,timed_endpoints,12565
+retimer,wire_length_um,228397
 retimer_eco1,bench_lane_gbps,40
 retimer_eco1,bench_late_join_latency_ns,23.06
 retimer_eco1,bench_late_join_settle_ns,3250

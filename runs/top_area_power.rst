@@ -142,22 +142,211 @@ Hold, func, FF (ps)                  +6.1         +6.2         +5.9         +6.1
 core_clk block skew, SS (ps)         57.5         \-           83.9         100
 ==================================== ============ ============ ============ ============
 
-No single run meets every target: run 37 is 76 cells over, and run 38 is
+Neither run meets every target: run 37 is 76 cells over, and run 38 is
 0.2 ps short of the hold goal. In both the worst hold end is a crossbar
-output into a lane's ``tx_data``, which the flow's routed session reads
-about 6 ps better than sign-off.
+output into a lane's ``tx_data``, which the flow's routed session read
+about 6 ps better than sign-off. Run 39 found the cause (section 1): the
+routed repair had timed placement estimates, not the extracted wires. With
+the extraction read into its timer, run 39 meets every target that these
+checks judge, and the whole run of section 4 confirms it.
 
-4. Not run, and next
-====================
+4. Whole sign-off of release 1.3 (runs 40 and 41)
+==================================================
 
-The whole sign-off (``make signoff SIGNOFF_FLAGS=--record``) was not run on
-release 1.3, so the bench on the netlists, equivalence, crossings, DRC, LVS,
-antennas, IR drop, mutants and the goals were not judged on these layouts,
-and neither were the project's scan shift, reset-x, flat timing, SLVT and
-IR split checks. The clock report and the spare check ran on run 38 and the
-clock report passed. Release 1.3 is therefore not made.
+One run of ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12`` in a
+clean clone of commit 41fe041, with ``build/`` empty and 4 layout threads,
+built the lane and the top from the RTL, judged both levels whole and ran
+every project check. It ended with exit 0 after 3,647 s. The top's routed
+DEF came out byte-identical to run 39's. Run 40 is the lane and run 41 the
+top. ``make views check-views``, ``make breakdown`` and the layout picture
+ran on the same build afterwards; the view read-back at first failed on the
+spare cells' open outputs and passed after the fix of commit 5ff849c, which
+changes only that check.
 
-The next run hangs every SRAM on its region root beside the regional gate,
-since the lower levels were estimated up to 55 ps early, and closes the
-hold gap at the lanes' inputs at its cause, the difference between the
-routed session's and sign-off's reading of the lane input hold.
+4.1 Verdicts
+------------
+
+================ =============== ===================================================
+Level            Verdict         Open
+================ =============== ===================================================
+``lane``         SIGNOFF PASS    nothing; 27 checks passed, 7 not applicable
+``retimer``      SIGNOFF OPEN    mutants, 23 of 30 against 26 (19 of 20 in control);
+                                 28 checks passed, the goals among them
+================ =============== ===================================================
+
+4.2 Targets
+-----------
+
+================================== ============ ============ ============ ==========================
+Target                             Release 1.2  Release 1.3  Limit        Judged by
+================================== ============ ============ ============ ==========================
+Top hold buffers and delay cells   3,325        786          1,000        ``make check-cells-retimer``
+Top placed cells, spares included  17,518       13,898       14,000       goal ``placed_cells``
+Top cell area (um2)                2,177.2      1,942.9      1,950        goal ``cell_area_um2``
+Whole-block power (mW)             126.6        93.7         120          goal ``power_mw``
+Top setup, func, SS (ps)           +38.4        +59.2        +38.4        goal
+Top hold, func, FF (ps)            +6.1         +9.1         +6.1         goal
+Lane placed cells                  14,706       14,706       14,706       goal
+Lane cell area (um2)               2,498.4      2,498.4      2,498.4      goal
+Lane power (mW)                    6.121        6.121        6.121        goal
+================================== ============ ============ ============ ==========================
+
+Every goal passes. Setup at SS stays short of release 1.1's +109.4 ps, which
+was an aim and not a limit. The worst path runs from a start-fill register
+of the register slave to the up reader's return lane register.
+
+4.3 Worst slack by mode and corner
+----------------------------------
+
+Worst slack in ps, as sign-off reads it. No end has negative slack, so TNS
+is 0 in every mode and corner.
+
+========= ============= ============= ============= ============= ============= =============
+Level     func SS       func TT       func FF       shift SS      shift TT      shift FF
+========= ============= ============= ============= ============= ============= =============
+Top setup +59.2         +262.4        +344.5        +5517.1       +5627.2       +5681.9
+Top hold  +18.8         +18.3         +9.1          +18.8         +18.3         +9.1
+Lane      +228.2        +295.5        +327.6        +5564.1       +5698.2       +5771.6
+setup
+Lane hold +26.9         +16.1         +8.0          +26.9         +16.1         +8.0
+========= ============= ============= ============= ============= ============= =============
+
+The top's worst hold at FF is a scan flop's SI in lane 7's buffer writer.
+The crossbar outputs into the lanes' ``tx_data``, where run 38 missed the
+goal, have at least +11.1 ps at FF.
+
+4.4 Breakdown before and after
+------------------------------
+
+Placed cells and area of the top by kind, from ``make breakdown`` on the
+release 1.2 layout (``runs/top_breakdown.rst``) and on run 41:
+
+================ ======= ========== ======= ==========
+Kind             Release 1.2        Release 1.3
+---------------- ------------------ ------------------
+\                Cells   Area (um2) Cells   Area (um2)
+================ ======= ========== ======= ==========
+Logic            8,700   871.5      8,745   876.5
+Scan flops       2,178   793.9      2,192   799.0
+Plain flops      42      13.0       28      8.9
+Port buffers     1,302   98.0       1,303   115.2
+Clock tree       184     32.3       152     29.5
+Hold buffers     3,327   263.0      786     53.1
+Repair buffers   1,236   81.6       483     42.2
+Ties             549     24.0       69      3.0
+Spare cells      0       0.0        140     15.5
+Taps             4,493   131.0      4,493   131.0
+Placed cells     17,518  2,177.2    13,898  1,942.9
+================ ======= ========== ======= ==========
+
+The logic includes the 26 clock gates (10 regional, 16 SRAM port gates). Of
+the placed cells 26.2% are LVT, 64.3% RVT and 9.6% SLVT (21.3%, 77.2% and
+1.5% in release 1.2): the port buffering now inserts BUFx3 in SLVT, 1,279
+of them, where repair had left most port buffers as RVT BUFx2 in release
+1.2. Their leakage is 0.021 mW at TT.
+
+Power at the workload by group (TT, mode func):
+
+====================================== ======== ========
+Group                                  1.2 (mW) 1.3 (mW)
+====================================== ======== ========
+Clock tree and regional gates          1.923    1.775
+Registers                              3.097    3.086
+Combinational logic                    0.660    0.606
+Hold buffers                           0.523    0.113
+Port buffers                           0.240    0.281
+Repair buffers                         0.148    0.120
+Leakage, LVT, RVT and SLVT cells       0.010    0.028
+SRAM pins, internal and switching      46.002   13.722
+SRAM leakage (Liberty view)            1.031    1.031
+Lanes, 6.121 mW each                   48.968   48.968
+SRAM estimate, 3.0 mW each             24.000   24.000
+Sum, equal to ``power_mw``             126.603  93.732
+====================================== ======== ========
+
+The SRAM port gates take 32.3 mW off the SRAM views' clock pin energy. The
+SRAM rows and the 24 mW rest on the SRAM's typical-only view and are
+estimates.
+
+Hold buffer chains of the top by the class of their end, with the scenes
+that ask for each (a chain is asked for where its end's hold slack would be
+negative without it; "none" counts chains that no scene asks for, which the
+repair margins of 8 and 12 ps placed):
+
+=========================  =============== =============== ==========================
+Class of end               1.2 chains /    1.3 chains /    1.3: asked for by
+                           buffers         buffers
+=========================  =============== =============== ==========================
+SRAM ``wdata_in``          507 / 1,968     312 / 334       func and shift, 226 at FF
+Lane ``phy_rx_data``       506 / 994       0 / 0           \-
+Lane ``phy_rx_valid``      8 / 16          0 / 0           \-
+Top scan flop ``SI``       145 / 199       301 / 319       both modes, 77 at FF
+Lane ``scan_in``           34 / 121        34 / 65         shift, 29 at FF
+Lane ``tx_data``           0 / 0           41 / 41         func, 3 at FF
+SRAM address and enable    17 / 28         6 / 7           func and shift, 3 at FF
+Other ends                 1 / 1           20 / 21         func, 2 at each corner
+All                        1,218 / 3,327   713 / 786
+=========================  =============== =============== ==========================
+
+One chain of release 1.3 has ends of two classes and counts in both rows.
+
+The SRAM write data chains fell from 1,968 to 334 buffers: the SRAMs are
+clocked ahead of their partitions, and one delay cell stands where a chain
+of buffers stood. The PHY receive chains are gone, since the lane views say
+that those pins have no timing role in shift mode. The top's SI chains rose
+from 145 to 301; their cause was not read.
+
+4.5 Clock report
+----------------
+
+``make clock-report`` on run 41, core_clk from the block pin in ps:
+
+======== ================ =========== =================== ==================================
+Corner   Insertion        Block skew  Worst region        Least enable slack, setup / hold
+======== ================ =========== =================== ==================================
+SS       324.5 to 409.4   84.9        72.0 (down)         regional 439.5 / 215.0,
+                                                          SRAM port 80.1 / 201.3
+FF       182.3 to 237.8   55.5        42.8 (down)         regional 664.3 / 112.8,
+                                                          SRAM port 482.1 / 107.2
+======== ================ =========== =================== ==================================
+
+The limits are 595 ps of insertion, 100 ps of block skew and 80 ps a region;
+every row passes at both corners. The SRAM clock leads over each SRAM's own
+partition at SS are +60.5 and +59.1 ps for SRAMs 0 and 4, +13.9 and
++12.7 ps for SRAMs 1 and 5, and -12.1 to -22.9 ps for SRAMs 2, 3, 6 and 7,
+below the planned 45 ps; on run 38 the tree stage's estimate of those SRAMs'
+clock was early by up to 55 ps. The write data hold of every SRAM is met
+with its chains (least +15.8 ps at FF).
+
+4.6 Other checks
+----------------
+
+* DRC 0 violations and LVS pass at both levels; routing 0 violations.
+* Static IR drop of the top 1.18% (VDD) and 0.97% (VSS) against 2%, from
+  the bump array; with the lane's 0.23% and 0.24%, ``make ir-split`` sums
+  1.41% and 1.21% against 3% and passes.
+* Flat timing passes in both modes at SS and FF: core_clk +55.3 ps setup at
+  SS and +8.7 ps hold at FF in func mode, in the router's timer with the
+  kit's library (commit 41fe041). The same layout passed again in OpenSTA
+  with sign-off's library (commit 4c90a30, run 39 database).
+* Scan shift of 80 chains (longest 599 flops) and of the lane's 8, reset-x
+  on RTL and netlist, SLVT share (lane 0.01%, top 9.55% against 25%), the
+  hold cell count (786 of 1,000) and the spare check (140 placed, inputs
+  tied, outputs open) pass.
+* ``make views check-views`` built and read back every hand-off view of both
+  levels (after commit 5ff849c's fix of the read-back).
+* Latency at the workload 22.58 ns, 25.08 / 23.04 ns after a transmit reset,
+  23.06 ns after a late join; 120 Gb/s wide and 40 Gb/s a lane.
+
+4.7 Not run, failed, and open
+-----------------------------
+
+* The top's mutants, 23 of 30 against 26 (``runs/mutants.rst``, section 7).
+  The top is therefore SIGNOFF OPEN, and the block is not signed off.
+  ``signoff run --release`` was not run.
+* The spare flops are on no scan chain (DR-57).
+* The SRAM clock leads of four SRAMs are below zero (section 4.5).
+* The SLVT share of the top rose from 1.5% to 9.6% through the port
+  buffers' cell choice; it is within its limit and was not changed.
+* ``make model``, ``make mode-holds`` and ``make mode-graph`` were not run
+  on this build.

@@ -8,151 +8,110 @@ holds one 128 x 64 elastic buffer SRAM per lane, lane-set deskew, the
 port-to-port crossbar, the transition sequencer that reverses lanes 2 and 6
 in traffic, and an AHB-Lite register slave.
 
-![Top level of run 38 at commit a830840, laid out again for area and power](runs/retimer13_route.png)
+![Top level of release 1.3 (run 41, commit 41fe041)](runs/retimer13_route.png)
 
-Release 1.2 (commit 6f18f5a) is the released design: release 1.1 with
-functional ECO 1 on the routed top. Its lane is **signed off** (SIGNOFF
-PASS); its top is **not signed off**, with only the mutants check open.
-`doc/release.rst` gives each release's commit and the command that rebuilds
-it. At HEAD, `rtl/` and `tb/` hold the release 1.2 function and bench, the
-ECO level is retired from the tree (its stages keep working at commit
-6f18f5a), and the top is being laid out again for area and power as release
-1.3. Release 1.3 is **not made**: no whole sign-off has run on it.
+Release 1.3 (commit 41fe041) is the released design: the function of
+release 1.2 with a clock gate on each SRAM port, and the top laid out again
+from its floorplan for area and power, with 140 spare cells. Its lane is
+**signed off** (SIGNOFF PASS); its top is **not signed off**, with only the
+mutants check open. `doc/release.rst` gives each release's commit and the
+command that rebuilds it; the ECO level of release 1.2 is retired from the
+tree and keeps working at commit 6f18f5a.
 
-## Release 1.3 work at HEAD
+## Release 1.3 targets and results
 
-The top gates each SRAM port clock with its enable, clocks the SRAMs ahead
-of the partitions that write them, uses the kit's delay cells for hold,
-shares the SRAM mask ties, reads lane timing views with mode conditions and
-carries 140 spare cells (`doc/area_power.rst`, design review rows DR-52 to
-DR-60). The figures below come from runs 37 and 38 (`runs/top_area_power.rst`),
-judged only by sign-off's timing, electrical and placement checks, the clock
-report and the placed-cell count. Run 38 is the layout of commit a830840.
-
-| Target | Release 1.2 | Run 37 | Run 38 | Limit |
-|---|---|---|---|---|
-| Top hold cells | 3,327 | 972 | 836 | at most 1,000 |
-| Top placed cells, spares included | 17,518 | 14,076 (miss) | 13,949 | at most 14,000 |
-| Top cell area | 2,177.2 um2 | not run | 1,945.8 um2 | at most 1,950 um2 |
-| Whole-block power at the workload | 126.6 mW | 93.8 mW on run 36 (estimate) | not run | at most 120 mW |
-| Setup, func, SS | +38.4 ps | +108.8 ps | +59.3 ps | at least +38.4 ps |
-| Hold, func, FF | +6.1 ps | +6.2 ps | +5.9 ps (miss) | at least +6.1 ps |
-| core_clk block skew, SS | 57.5 ps | not run | 83.9 ps | at most 100 ps |
-
-Closed at HEAD: the fold of ECO 1 into `rtl/` and `tb/` (the lock check
-passes); the breakdown of the release 1.2 layouts (`runs/top_breakdown.rst`,
-`make breakdown`); the targets written as sign-off goals and as the
-project's own count (`make check-cells-retimer`); the lane views with mode
-conditions, proved by constant propagation and seen honoured by sign-off
-(`runs/lane_mode_views.rst`); the spare cell grid and its check
-(`runs/spares.rst`, `make check-spares-retimer`); the SRAM port clock gates,
-which pass the locked bench with the release 1.2 figures.
-
-Open at HEAD: no layout meets every target at once (run 37 misses the cell
-count, run 38 the hold goal by 0.2 ps, at a lane input that the flow reads
-about 6 ps better than sign-off); the whole `make signoff` of release 1.3,
-its power figure, DRC, LVS, IR drop, mutants and the project's own checks
-other than the clock report; DR-57 (spare flops are on no scan chain) and
-DR-58 (the project's own shift-mode timing passes no clock through a clock
-gate). The release 1.2 items below stay open.
-
-## Release 1.2 targets and results
-
-The table gives each target of the specification against the figure of the
-closing build and the run that gave it. The build was made from a clean
-checkout of commit 6f18f5a with `make signoff SIGNOFF_FLAGS=--record`, which
-builds and judges the lane, the top and the ECO, then runs every project
-check (runs 25 to 27 in `runs/README.rst`, the ECO's record in
-`runs/eco1.rst`, figures in `runs/signoff.csv`). Later commits change the
-landing script and documents only. Figures through the SRAM rest on its
-typical-only timing model and are estimates.
+The table gives each target against the figure of the closing build and the
+run that gave it. The build was made from a clean checkout of commit
+41fe041 with `make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12`, which
+builds and judges the lane and the top, then runs every project check (runs
+40 and 41 in `runs/README.rst`, the record in `runs/top_area_power.rst`,
+section 4, figures in `runs/signoff.csv`). Later commits change the view
+read-back, the flat timing's library, the landing checks, documents and
+records; `make views check-views`, `make breakdown` and the picture ran on
+the same build. Figures through the SRAM rest on its typical-only timing
+model and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, wide direction | at least 120 Gb/s | 120.00 Gb/s | bench workload, runs 26 and 27 |
-| Throughput, one lane | at least 40 Gb/s | 40.00 Gb/s | bench workload, runs 26 and 27 |
-| Latency, PHY receive to PHY transmit | at most 30 ns | 22.58 ns (workload), 25.08 ns after a transmit reset | bench workload and tx_reset, runs 26 and 27 |
+| Throughput, wide direction | at least 120 Gb/s | 120.00 Gb/s | bench workload, run 41 |
+| Throughput, one lane | at least 40 Gb/s | 40.00 Gb/s | bench workload, run 41 |
+| Latency, PHY receive to PHY transmit | at most 30 ns | 22.58 ns (workload), 25.08 ns after a transmit reset | bench workload and tx_reset, run 41 |
+| Latency after a late join | at most 30 ns | 23.06 ns, settled 3,250 ns after the join repeat | bench join_late, run 41 |
 | Throughput at FIFO depths 8, 16 and 24 | unchanged | 40.00 / 120.00 Gb/s at each, latency at most 22.58 ns | `make sim-depths` in the landing checks |
-| Latency after a late join, release 1.2 | at most 30 ns | 23.06 ns, settled 3,250 ns after the join repeat (48.7 ns in release 1.1) | bench join_late of the ECO, run 27 |
-| Lane cells (estimate 24,000) | 48,000 planned, 72,000 at most | 12,365 synthesized, 14,706 placed | run 25 |
-| Top cells (estimate 16,000) | 32,000 planned | 10,982 synthesized, 17,423 placed; ECO 10,967 and 17,518 | runs 26 and 27 |
-| Whole block, placed | none | 135,071 (8 lanes and the top), 135,166 with the ECO | runs 25 to 27 |
-| Partition shape and start utilization | 1:1.5, 58% | 53.2 x 80.0 um, 58% start | run 25 |
-| Die | at most 50,423 um2 | 204.768 x 246.240 um, 50,422 um2 | runs 26 and 27 |
-| Lane setup / hold, every mode and corner | at least 0 | +218.3 ps (func, SS) / +8.0 ps (FF) | run 25 |
-| Top setup / hold, every mode and corner | at least 0 | +109.4 ps (func, SS) / +7.0 ps (FF) | run 26 |
-| ECO setup / hold, every mode and corner | at least 0 | +38.4 ps (func, SS) / +6.1 ps (FF) | run 27 |
-| ECO change (goals written before the layout) | 913 / 787 / 152 / 2,887 at most | 627 cells added, 532 removed, 3 moved, 2,452 nets rerouted | run 27 |
-| ECO frozen ports, pins, pin order, outline, placement, clock tree | unchanged but the listed exceptions | passes | run 27 |
-| Lane mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | run 25 |
-| Top mutants | 26 of 30, 14 of 20 in control | 24 of 30 (miss), 20 of 20 | run 26 |
-| ECO mutants | 26 of 30, 14 of 20 in control | 23 of 30 (miss), 19 of 20 | run 27 |
-| Flat timing across the hierarchy | at least 0 | passes for top and ECO, both modes, SS and FF (core_clk +100.5 and +26.2 ps setup at SS) | `make flat-timing`, run 26 and 27 layouts |
-| core_clk insertion and skew, top (SS / FF) | 595 ps, 100 ps block, 80 ps a region | 409 ps, 49.2 ps / 238 ps, 31.2 ps | `make clock-report`, run 26 |
-| core_clk insertion and skew, ECO (SS / FF) | same | 424 ps, 57.5 ps / 248 ps, 36.9 ps | `make clock-report`, run 27 |
-| Regional gate enable slack, ECO | at least 0 | least setup 450.6 ps, hold 261.2 ps (SS); 665.7 and 143.1 ps (FF) | `make clock-report`, run 27 |
-| Lane core_clk, rx_clk, tx_clk (SS) | 595 / 350 / 350 ps, 80 ps skew | 230 / 178 / 122 ps, 9.8 / 4.6 / 1.4 ps | `make clock-report` |
-| SLVT share | at most 25% | lane 0.01%, top 1.41%, ECO 1.48% | `make slvt-share` |
-| Static IR drop, from the bump array | 1.0% lane, 2.0% top, 3% in all | lane 0.25%, top and ECO 1.67%, sum 1.91% (VSS) | `make ir-split` |
-| DRC | no class beyond a stock block's | 0 violations at the three levels | runs 25 to 27 |
-| Power | none | lane 6.1 mW; whole block 126.5 mW, ECO 126.6 mW (lanes and SRAM estimate included) | runs 25 to 27 |
-
-The specification's cell estimates (24,000 a lane, 16,000 for the top)
-assumed wider buffering than the design needs at a FIFO depth of 24. The
-planned size is therefore corrected to the measured counts at depth 24:
-12,365 synthesized cells a lane and 10,982 for the top, and 135,071 placed
-cells for the whole block. Of the top's placed cells, 3,325 are hold
-buffers, 1,983 of them on SRAM pins (the SRAM model asks 50 ps of hold) and
-most of the rest on the PHY receive bits in shift mode.
+| Top hold buffers and delay cells | at most 1,000 (3,325 in 1.2) | 786 | `make check-cells-retimer`, run 41 |
+| Top placed cells, spares included | at most 14,000 (17,518) | 13,898 | goal, run 41 |
+| Top cell area | at most 1,950 um2 (2,177.2) | 1,942.9 um2 | goal, run 41 |
+| Whole-block power at the workload | at most 120 mW (126.6) | 93.7 mW (lanes and SRAM estimate included) | goal, run 41 |
+| Lane placed cells, area, power | no higher than 1.2 | 14,706, 2,498.4 um2, 6.121 mW | goals, run 40 |
+| Top setup / hold, every mode and corner | at least 0; goals +38.4 ps setup at SS, +6.1 ps hold at FF | +59.2 ps (func, SS) / +9.1 ps (FF) | run 41 |
+| Lane setup / hold, every mode and corner | at least 0 | +228.2 ps (func, SS) / +8.0 ps (FF) | run 40 |
+| Lane cells (estimate 24,000) | 48,000 planned, 72,000 at most | 12,365 synthesized, 14,706 placed | run 40 |
+| Top cells (estimate 16,000) | 32,000 planned | 11,016 synthesized, 13,898 placed | run 41 |
+| Whole block, placed | none | 131,546 (8 lanes and the top) | runs 40 and 41 |
+| Partition shape and start utilization | 1:1.5, 58% | 53.2 x 80.0 um, 58% start | run 40 |
+| Die | at most 50,423 um2 | 204.768 x 246.240 um, 50,422 um2 | run 41 |
+| Spare cells | about 1% of the top's cells, every kind placed | 140 in a 5 x 4 grid of groups, inputs tied, outputs open | `make check-spares-retimer`, run 41 |
+| Lane mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | run 40 |
+| Top mutants | 26 of 30, 14 of 20 in control | 23 of 30 (miss), 19 of 20 | run 41 |
+| Flat timing across the hierarchy | at least 0 | passes, both modes, SS and FF (core_clk +55.3 ps setup at SS, +8.7 ps hold at FF) | `make flat-timing`, run 41 layout |
+| core_clk insertion and skew, top (SS / FF) | 595 ps, 100 ps block, 80 ps a region | 409.4 ps, 84.9 ps, 72.0 ps / 237.8 ps, 55.5 ps, 42.8 ps | `make clock-report`, run 41 |
+| Regional and SRAM port gate enable slack | at least 0 | least setup 80.1 ps, hold 201.3 ps (SS); 482.1 and 107.2 ps (FF) | `make clock-report`, run 41 |
+| Lane core_clk, rx_clk, tx_clk (SS) | 595 / 350 / 350 ps, 80 ps skew | 230 / 178 / 122 ps, 9.8 / 4.6 / 1.4 ps | `make clock-report`, run 40 |
+| SLVT share | at most 25% | lane 0.01%, top 9.55% (port buffers, `runs/top_area_power.rst` 4.4) | `make slvt-share`, runs 40 and 41 |
+| Static IR drop, from the bump array | 1.0% lane, 2.0% top, 3% in all | lane 0.23%, top 1.18%, sum 1.41% (VDD) | `make ir-split`, runs 40 and 41 |
+| DRC | no class beyond a stock block's | 0 violations at both levels | runs 40 and 41 |
+| LVS | passes | passes at both levels | runs 40 and 41 |
+| Scan shift, reset-x | pass | 80 chains, longest 599 flops; no unknown control output on RTL or netlist | `make scan-shift reset-x`, run 41 build |
+| Hand-off views | read back | every view of both levels | `make views check-views`, run 41 build |
 
 ## Status
 
 Closed:
 
 * Specification, interface, floorplan, integration notes and design review
-  (`doc/`, rows DR-1 to DR-51), the plan of functional ECO 1
-  (`doc/eco1.rst`) and the release note (`doc/release.rst`).
-* Python reference model with 51 tests, each new one shown failing on the
-  rules of release 1.1 (`make test-model-release11`), and two Murphi models
-  (`make model`, about 7.5 minutes, not in CI), each with planted faults that
-  are caught, the ECO's manual rejoin and debt drop among them.
-* The testbench's twelve runs pass on the RTL of both releases, and on the
-  synthesized and final netlists. The ppm run sends lone skip codewords and
-  cuts skip groups by a lost header (specification, section 4.3).
-* Functional ECO 1 (at commit 6f18f5a: `eco/eco1/`, `make final-eco1`): the patch on a copy of
-  the sources, synthesis, the changed registers' cones proved on the
-  released and routed netlists, import into the routed database with dead
-  gates swept, placement of new cells only, incremental routing, routed
-  repair and fill. Each fix has a check that fails on release 1.1
-  (`runs/eco1.rst`).
-* The lane: **SIGNOFF PASS** in run 25.
-* The top and the ECO: every check of runs 26 and 27 but mutants passes,
-  the ECO's frozen layout, goals, equivalence with the patched RTL, timing,
-  DRC and LVS included.
-* The project's own checks on the three levels: clock report at SS and FF,
-  flat timing, scan shift (80 chains, longest 599 flops), reset-x on RTL and
-  netlist, SLVT share and IR split all pass.
-* Hand-off views of the three levels (`make views`, read back by
+  (`doc/`, rows DR-1 to DR-60), the area and power plan
+  (`doc/area_power.rst`) and the release notes (`doc/release.rst`).
+* Python reference model with 51 tests and two Murphi models (`make model`,
+  about 7.5 minutes, not in the landing checks), each with planted faults
+  that are caught.
+* The testbench's twelve runs pass on the RTL and on the synthesized and
+  final netlists.
+* The breakdown of the release 1.2 and release 1.3 layouts by cells, area,
+  power and hold chains (`make breakdown`, `runs/top_breakdown.rst`,
+  `runs/top_area_power.rst`).
+* The area and power targets of release 1.3, written as sign-off goals and
+  as the project's own count, all met in run 41.
+* The lane views with mode conditions, proved by constant propagation
+  (`runs/lane_mode_views.rst`); the flat timing leaves out the same paths.
+* The lane: **SIGNOFF PASS** in run 40.
+* The top: every check of run 41 but mutants passes, the goals, equivalence,
+  timing, DRC and LVS included.
+* The project's own checks on both levels: clock report at SS and FF, flat
+  timing, scan shift, reset-x on RTL and netlist, SLVT share, IR split, the
+  hold cell count and the spare grid all pass.
+* Hand-off views of both levels (`make views`, read back by
   `make check-views`).
 
 Open (`signoff/pending` gives the figure and cause):
 
-* Top mutants, 24 of 30 against 26, and ECO mutants, 23 of 30. Two
-  survivors sit in lane 7, which receives in neither configuration; the
-  others change nothing that the specification defines at the ports, or only
-  power (`runs/mutants.rst`). The miss stands after three attempts.
-* Weaknesses found and not fixed: with `CTRL.ENABLE` at 0 and a lane out of
-  its set, no drop is made (DR-48); the offset read-back holds three of the
-  offset's four bits, so a set cannot always be restarted on the offsets read
-  back (DR-51); a lane held out of its set for eight codewords past its
-  matched slot joins late (DR-50). Release 1.1 keeps DR-41 to DR-45.
-* No level but the lane is signed off, since their whole runs are not PASS.
+* Top mutants, 23 of 30 against 26 (19 of 20 in control logic). Three
+  survivors sit in lanes 1 and 7, which receive in neither configuration;
+  `runs/mutants.rst`, section 7, reads each. The bench is locked in this
+  release.
+* Weaknesses found and not fixed: the spare flops are on no scan chain
+  (DR-57); with `CTRL.ENABLE` at 0 and a lane out of its set, no drop is
+  made (DR-48); the offset read-back holds three of the offset's four bits
+  (DR-51); a lane held out of its set for eight codewords past its matched
+  slot joins late (DR-50); the join debt counted on a stalled repeat cycle
+  survives as a control mutant. Release 1.1 keeps DR-41 to DR-45.
+* The SRAM clock leads of four SRAMs fall short of the planned 45 ps
+  (`runs/top_area_power.rst`, section 4.5); hold is met with chains.
+* No level but the lane is signed off, since the top's whole run is not
+  PASS.
 
-From the RTL freeze (d5aebd8) on, each RTL change has its reason in a
-report or the design review: the reset bypass (crossings report), the
-transmit reset alone (DR-35), the repeated slips (DR-33), the credit reset
-value (DR-25) and the transmit phase at a transmit reset (DR-40). Release
-1.2 changes the RTL only through `eco/eco1/rtl.patch`.
+Each RTL change since the freeze (d5aebd8) has its reason in a report or
+the design review; release 1.3 adds the SRAM port clock gates, whose reason
+is the power breakdown (`doc/area_power.rst`, section 3.1).
 
 ## Use
 
