@@ -13,7 +13,8 @@ Rows DR-44 to DR-50 come from the review of functional ECO 1 against the
 specification, with the concrete cases named in each row, and DR-51 from the
 ECO's testbench. Rows DR-52 to DR-60 come from the review of the release
 1.3 area and power plan (the Laramie-RTM area and power document) and of its
-first layouts against both specifications.
+first layouts against both specifications. Rows DR-61 to DR-63 are faults
+of the flow and of the project's checks found while closing release 1.3.
 A fix column that starts with "Open" names a case that no change has closed
 yet. The covering run is named for each row, and whether it passes is shown
 only by the run itself. Section numbers refer to the Laramie-RTM
@@ -687,3 +688,31 @@ specification unless the interface specification is named.
      - low
      - Fixed. The shared-tie script uses FLW 975 and 976.
      - none
+   * - DR-61
+     - The top's routed hold repair extracted the wires but timed wires
+       estimated from the placement, since the router's timer takes an
+       extraction only through a written and read SPEF. It read every end
+       at +12.0 ps or more where sign-off read a lane input at +5.9 ps
+       (run 38).
+     - medium
+     - Fixed. The repair writes and reads back the extraction, and read
+       that input at +7.4 ps before repair (run 39).
+     - sign-off slack, runs 39 and 41
+   * - DR-62
+     - The project's flat timing read the lane netlist without the lane
+       views' mode conditions, so in ``shift`` mode it timed the PHY
+       receive and crossbar inputs into scan flops' D pins, which do not
+       sample while ``scan_en`` is 1, and failed at -24.7 ps at FF.
+     - medium
+     - Fixed. The flat session leaves out, in each mode, the paths through
+       the lane inputs that the lane's mode proof gives no timing role in
+       that mode.
+     - ``make flat-timing``; ``make selftest-checks`` (flat_timing_unused,
+       mode_unused)
+   * - DR-63
+     - The view read-back counted a spare cell's open output, which has no
+       net, as a loaded net without parasitics, and failed on the release
+       1.3 top.
+     - low
+     - Fixed. An output with no net counts as a driver without a load.
+     - ``make check-views``, ``make check-views-case``

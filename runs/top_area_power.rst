@@ -174,6 +174,23 @@ Level            Verdict         Open
                                  28 checks passed, the goals among them
 ================ =============== ===================================================
 
+Excerpt of the run's output:
+
+.. code-block:: text
+
+   SIGNOFF PASS lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   PASS  goals        9 of 9 items passed, 0 s
+   OPEN  mutants      1 of 2 items passed, 1792 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (8 others proved equivalent)
+   SIGNOFF OPEN retimer (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+   CLOCK REPORT retimer SS: PASS
+   CLOCK REPORT retimer FF: PASS
+   FLAT TIMING FF shift: PASS
+   IR SPLIT: PASS
+   SCAN SHIFT PASS: 80 chains, longest 599 flops, 64 bits each
+   PLACED CELLS: PASS
+   SPARE CELLS PASS  140 cells placed, every input tied, every output open
+
 4.2 Targets
 -----------
 

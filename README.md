@@ -69,7 +69,7 @@ model and are estimates.
 Closed:
 
 * Specification, interface, floorplan, integration notes and design review
-  (`doc/`, rows DR-1 to DR-60), the area and power plan
+  (`doc/`, rows DR-1 to DR-63), the area and power plan
   (`doc/area_power.rst`) and the release notes (`doc/release.rst`).
 * Python reference model with 51 tests and two Murphi models (`make model`,
   about 7.5 minutes, not in the landing checks), each with planted faults
