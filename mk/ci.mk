@@ -4,30 +4,34 @@
 CI_DIR := $(BUILD)/ci
 
 # Steps, in the order of their logs
-CI_STEPS := signoff-ci-lane signoff-ci-retimer signoff-ci-retimer-mutants test-model test-fifo sim-depths \
+CI_STEPS := signoff-ci-lane signoff-ci-lane-mutants signoff-ci-retimer signoff-ci-retimer-mutants \
+	test-model test-fifo sim-depths \
 	synth-lane synth-retimer place-lane eq-lane-placed early-lane early-retimer check-floorplan-lane
 
 # ============================================================================
 # Queues
 # ============================================================================
-# The steps run in three queues side by side, one step at a time in each. A
+# The steps run in four queues side by side, one step at a time in each. A
 # step that reads what another step builds stands after it in the same queue.
 # Every tool in a queue is pinned to the queue's width, and the widths add up
-# to the 15 cores of the CI machine. The top's mutants take longest, so they
-# run alone in the widest queue, and the top's other function checks lead the
-# third queue. The lane's sign-off builds the whole bench three times, and at
-# three cores it built them one after another, so it has five. Synthesis
-# keeps its own four threads for its few seconds.
-CI_QUEUES := top lane rest
+# to the 15 cores of the CI machine. Each level's mutants build one mutated
+# bench and run it once for each mutant, and the top's take longest, so they
+# have the widest queue and the lane's the next. Each level's other function
+# checks build the plain bench and the coverage bench at once, and the
+# short steps follow them in the two narrow queues. Synthesis keeps its own
+# four threads for its few seconds.
+CI_QUEUES := top lane bench rest
 
-CI_QUEUE_top  := signoff-ci-retimer-mutants
-CI_QUEUE_lane := signoff-ci-lane
-CI_QUEUE_rest := signoff-ci-retimer synth-lane place-lane eq-lane-placed check-floorplan-lane early-lane \
-	synth-retimer early-retimer test-model test-fifo sim-depths
+CI_QUEUE_top   := signoff-ci-retimer-mutants
+CI_QUEUE_lane  := signoff-ci-lane-mutants
+CI_QUEUE_bench := signoff-ci-retimer synth-retimer early-retimer sim-depths
+CI_QUEUE_rest  := signoff-ci-lane synth-lane place-lane eq-lane-placed check-floorplan-lane early-lane \
+	test-model test-fifo
 
-CI_WIDTH_top  ?= 8
-CI_WIDTH_lane ?= 5
-CI_WIDTH_rest ?= 2
+CI_WIDTH_top   ?= 6
+CI_WIDTH_lane  ?= 4
+CI_WIDTH_bench ?= 3
+CI_WIDTH_rest  ?= 2
 
 # Thread settings of a queue: $(1) width
 ci_threads = SIGNOFF_CORES=$(1) FLOW_THREADS=$(1) EQ_LANE_THREADS=$(1) \

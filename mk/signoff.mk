@@ -7,20 +7,19 @@ LEVELS        := lane retimer
 
 # Function groups on every landing; coverage and mutants joined once the
 # bench passed on the frozen RTL
-SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage,mutants
+SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage
 
-.PHONY: signoff-ci $(addprefix signoff-ci-,$(LEVELS)) signoff-ci-retimer-mutants
-signoff-ci: $(addprefix signoff-ci-,$(LEVELS)) signoff-ci-retimer-mutants
+.PHONY: signoff-ci $(addprefix signoff-ci-,$(LEVELS)) $(addsuffix -mutants,$(addprefix signoff-ci-,$(LEVELS)))
+signoff-ci: $(addprefix signoff-ci-,$(LEVELS)) $(addsuffix -mutants,$(addprefix signoff-ci-,$(LEVELS)))
 
+# Each level's mutants take about as long as its other function checks
+# together, so the landing checks run them as a step of their own, beside
+# the rest
 $(addprefix signoff-ci-,$(LEVELS)): signoff-ci-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*.ci
 
-# The top's mutants take longer than all its other function checks together,
-# so the landing checks run them as a step of their own, beside the rest
-signoff-ci-retimer: SIGNOFF_CI_CHECKS = lock,design,bench,coverage
-
-signoff-ci-retimer-mutants:
-	$(SIGNOFF) run signoff/retimer.toml --only mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/retimer.ci-mutants
+$(addsuffix -mutants,$(addprefix signoff-ci-,$(LEVELS))): signoff-ci-%-mutants:
+	$(SIGNOFF) run signoff/$*.toml --only mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*.ci-mutants
 
 # Constraints and taps before routing
 .PHONY: early $(addprefix early-,$(LEVELS))
