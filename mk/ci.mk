@@ -16,21 +16,20 @@ CI_STEPS := signoff-ci-lane signoff-ci-lane-mutants signoff-ci-retimer signoff-c
 # Every tool in a queue is pinned to the queue's width, and the widths add up
 # to the 15 cores of the CI machine. Each level's mutants build one mutated
 # bench and run it once for each mutant, and the top's take longest, so they
-# have the widest queue and the lane's the next. Each level's other function
-# checks build the plain bench and the coverage bench at once, and the
-# short steps follow them in the two narrow queues. Synthesis keeps its own
-# four threads for its few seconds.
+# have the widest queue. The top's other function checks build the plain
+# bench and the coverage bench at once, and the lane's only the coverage
+# bench; the short steps follow them. Synthesis keeps its own four threads
+# for its few seconds.
 CI_QUEUES := top lane bench rest
 
 CI_QUEUE_top   := signoff-ci-retimer-mutants
-CI_QUEUE_lane  := signoff-ci-lane-mutants
+CI_QUEUE_lane  := signoff-ci-lane-mutants test-model test-fifo
 CI_QUEUE_bench := signoff-ci-retimer synth-retimer early-retimer sim-depths
-CI_QUEUE_rest  := signoff-ci-lane synth-lane place-lane eq-lane-placed check-floorplan-lane early-lane \
-	test-model test-fifo
+CI_QUEUE_rest  := signoff-ci-lane synth-lane place-lane eq-lane-placed check-floorplan-lane early-lane
 
 CI_WIDTH_top   ?= 6
-CI_WIDTH_lane  ?= 4
-CI_WIDTH_bench ?= 3
+CI_WIDTH_lane  ?= 3
+CI_WIDTH_bench ?= 4
 CI_WIDTH_rest  ?= 2
 
 # Thread settings of a queue: $(1) width

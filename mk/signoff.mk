@@ -18,6 +18,12 @@ signoff-ci: $(addprefix signoff-ci-,$(LEVELS)) $(addsuffix -mutants,$(addprefix 
 $(addprefix signoff-ci-,$(LEVELS)): signoff-ci-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*.ci
 
+# The lane's bench check builds and runs the same bench on the same sources
+# as the top's (the lane is tested through the top), so the landing checks
+# run it once, in the top's step; its coverage stays, since it counts the
+# lane's own modules. The whole sign-off runs both bench checks.
+signoff-ci-lane: SIGNOFF_CI_CHECKS = lock,design,coverage
+
 $(addsuffix -mutants,$(addprefix signoff-ci-,$(LEVELS))): signoff-ci-%-mutants:
 	$(SIGNOFF) run signoff/$*.toml --only mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*.ci-mutants
 
