@@ -17,15 +17,17 @@ CI_STEPS := signoff-ci-lane signoff-ci-lane-mutants signoff-ci-retimer signoff-c
 # to the 15 cores of the CI machine. Each level's mutants build one mutated
 # bench and run it once for each mutant, and the top's take longest, so they
 # have the widest queue. The top's other function checks build the plain
-# bench and the coverage bench at once, and the lane's only the coverage
-# bench; the short steps follow them. Synthesis keeps its own four threads
-# for its few seconds.
+# bench and the coverage bench, one after the other at four cores, and take
+# a queue alone; the lane's build only the coverage bench, and the short
+# steps follow them. Synthesis keeps its own four threads for its few
+# seconds.
 CI_QUEUES := top lane bench rest
 
 CI_QUEUE_top   := signoff-ci-retimer-mutants
 CI_QUEUE_lane  := signoff-ci-lane-mutants test-model test-fifo
-CI_QUEUE_bench := signoff-ci-retimer synth-retimer early-retimer sim-depths
-CI_QUEUE_rest  := signoff-ci-lane synth-lane place-lane eq-lane-placed check-floorplan-lane early-lane
+CI_QUEUE_bench := signoff-ci-retimer
+CI_QUEUE_rest  := signoff-ci-lane synth-lane place-lane eq-lane-placed check-floorplan-lane early-lane \
+	synth-retimer early-retimer sim-depths
 
 CI_WIDTH_top   ?= 6
 CI_WIDTH_lane  ?= 3
