@@ -191,3 +191,6 @@ Lane placed cells, area, power           14,706,      no higher            goals
                                          2,498 um2,
                                          6.12 mW
 ======================================== ============ ==================== ==========================
+
+Release 1.3 meets every target above in the whole sign-off of commit
+41fe041 (runs 40 and 41, ``runs/top_area_power.rst``, section 4).

@@ -167,3 +167,79 @@ third queue 388 s together. Rebalancing the queues was not tried.
    signoff-ci-retimer       top      1357    4451
    all queues 1357 s
    12 passed, 0 failed
+
+Landing checks of release 1.3
+=============================
+
+The top's single function step (1,357 s at commit fd86e43) set the length
+of the landing checks. A mutant run of the top alone (``--only mutants
+-j 8``) took 830 s, so the mutants became steps of their own. Each run below
+is ``bash .ci/run`` in a clean clone with an empty HOME and a bare PATH, on a
+machine with nothing else running.
+
+========== ========================================== ========== ======================
+Commit     Queues (cores)                             Wall (s)   Longest step (s)
+========== ========================================== ========== ======================
+5ff849c    top mutants (8); lane function checks (5);   1,476      top bench and coverage,
+           top bench and coverage, rest (2)                        1,039 at 2 cores
+0d16074    top mutants (6); lane mutants (4); top       1,237      lane bench and coverage,
+           bench and coverage, rest (3); lane bench                1,059 at 2 cores
+           and coverage, rest (2)
+35afded    top mutants (6); lane mutants, tests (3);    1,218      top bench and coverage,
+           top bench and coverage, rest (4); lane                  1,082 at 4 cores
+           coverage, rest (2)
+a953f49    top mutants (6); lane mutants, tests (3);    1,069      top bench and coverage,
+           top bench and coverage (4); lane coverage,              1,068 at 4 cores
+           rest (2)
+========== ========================================== ========== ======================
+
+The step times at 0d16074 show where the time goes:
+
+.. code-block:: text
+
+   signoff-ci-lane          rest     1059    1185
+   signoff-ci-lane-mutants  lane      659    1109
+   signoff-ci-retimer       bench    1029    1156
+   signoff-ci-retimer-mutants top       955    3100
+   all queues 1237 s
+   14 passed, 0 failed
+
+In the lane's function step the plain bench built in 8 minutes and the
+coverage bench, started at the same time, in 17; the processor seconds
+barely exceed the wall time, so two cores leave one build waiting for the
+other. The top's mutants built their mutated bench in 8.3 minutes and ran
+the mutants in 6.7 at six cores.
+
+The lane's bench check builds and runs the same bench on the same sources
+as the top's, since the lane is tested through the top. From commit 35afded
+the landing checks run the bench check once, in the top's step, and keep the
+lane's coverage, which counts the lane's own modules; the whole sign-off
+runs both bench checks. In that run the lane's coverage step took 566 s,
+but at four cores sign-off built the top's coverage bench and then its plain
+bench, one after the other (9 and 9 minutes), so the top's function step
+took 1,082 s and, with the top's synthesis, early run and depth runs behind
+it, 1,218 s.
+
+The queues are now 6, 3, 4 and 2 cores: the top's mutants; the lane's
+mutants with the model and FIFO tests; the top's lock, design, bench and
+coverage alone; the lane's lock, design and coverage, then the lane's
+synthesis, placement, equivalence, floorplan check and early run, and the
+top's synthesis, early run and depth runs.
+
+At commit a953f49 ``bash .ci/run`` passed 14 of 14 steps in 1,069 s, within
+the 20-minute aim. The top's function step is the longest queue; the others
+end 119 to 366 s before it.
+
+.. code-block:: text
+
+   signoff-ci-lane          rest      547     600
+   signoff-ci-lane-mutants  lane      677    1055
+   signoff-ci-retimer       bench    1068    1211
+   signoff-ci-retimer-mutants top       950    3163
+   sim-depths               rest      156     285
+   early-lane               rest      134     197
+   early-retimer            rest       66      88
+   all queues 1069 s
+   14 passed, 0 failed
+
+The CI machine itself was not measured.

@@ -120,16 +120,18 @@ The landing checks are the test command:
     bash .ci/run          # installs what it needs, then runs `make ci`
 
 `make ci` runs the sign-off command's lock, design, bench, coverage and
-mutants checks on both levels, the reference model's tests, the FIFO unit test at depths 8, 12 and
+mutants checks (the bench check once, on the top, whose bench also tests the
+lane), the reference model's tests, the FIFO unit test at depths 8, 12 and
 24, synthesis of both levels, the lane through placement, the equivalence
 proof of the placed lane against its RTL, the early sign-off of both levels,
 the floorplan check of the placed lane and the workload at FIFO depths 8,
-16 and 24. The steps run in three queues side by side, pinned to 8, 5 and
-2 of the CI machine's 15 cores, with the top's sign-off run in the widest.
-Each step leaves its log, status and times in `build/ci/`, and the logs are
-printed in order at the end with the count of passed and failed steps. The
-queues and their times are in `runs/landing_checks.rst`; at commit 7aa0aaa the
-landing checks passed in a clean clone with an empty HOME in 984 s. Other targets:
+16 and 24. The steps run in four queues side by side, pinned to 6, 3, 4 and
+2 of the CI machine's 15 cores, with each level's mutants as a step of
+their own. Each step leaves its log, status and times in `build/ci/`, and
+the logs are printed in order at the end with the count of passed and
+failed steps. The queues and their times are in `runs/landing_checks.rst`;
+at commit a953f49 the landing checks passed 14 of 14 in a clean clone with an
+empty HOME in 1,069 s. Other targets:
 
 | Target | Result |
 |---|---|
