@@ -344,8 +344,13 @@ with its chains (least +15.8 ps at FF).
   1.41% and 1.21% against 3% and passes.
 * Flat timing passes in both modes at SS and FF: core_clk +55.3 ps setup at
   SS and +8.7 ps hold at FF in func mode, in the router's timer with the
-  kit's library (commit 41fe041). The same layout passed again in OpenSTA
-  with sign-off's library (commit 4c90a30, run 39 database).
+  kit's library (commit 41fe041). It passed again with the same figures at
+  commit d7eacdf on this build, with sign-off's sequential library, and in
+  OpenSTA at commit 4c90a30 on run 39's identical layout.
+* ``make mode-holds`` and ``make mode-graph`` ran at commit d7eacdf on this
+  build and pass: the top's timers find no shift-mode check at the PHY
+  receive and ``tx_data`` pins of the lane views, and every lane input's
+  reach agrees with the mode proof.
 * Scan shift of 80 chains (longest 599 flops) and of the lane's 8, reset-x
   on RTL and netlist, SLVT share (lane 0.01%, top 9.55% against 25%), the
   hold cell count (786 of 1,000) and the spare check (140 placed, inputs
@@ -365,5 +370,4 @@ with its chains (least +15.8 ps at FF).
 * The SRAM clock leads of four SRAMs are below zero (section 4.5).
 * The SLVT share of the top rose from 1.5% to 9.6% through the port
   buffers' cell choice; it is within its limit and was not changed.
-* ``make model``, ``make mode-holds`` and ``make mode-graph`` were not run
-  on this build.
+* ``make model`` (the Murphi models) was not run in this release.
