@@ -251,11 +251,11 @@ flat-timing:
 	@mkdir -p $(CHECKS_DIR)/flat_timing
 	@status=0; \
 	for mode in $(CHECKS_FLAT_MODES); do \
+	unused=$(CHECKS_DIR)/flat_timing/lane_unused_$$mode.txt; \
+	$(PYTHON) scripts/mode_unused.py --proof $(CHECKS_LANE_PROOF) --mode $$mode --out $$unused || { status=1; continue; }; \
 	for corner in $(CHECKS_CORNERS); do \
 	  libs="$(call checks_libs,SS)"; [ $$corner = FF ] && libs="$(call checks_libs,FF)"; \
 	  $(checks_resolve) || { status=1; continue; }; \
-	  unused=$(CHECKS_DIR)/flat_timing/lane_unused_$$mode.txt; \
-	  $(PYTHON) scripts/mode_unused.py --proof $(CHECKS_LANE_PROOF) --mode $$mode --out $$unused || { status=1; continue; }; \
 	  ( $(call checks_time,scripts/flat_timing.tcl,$(CHECKS_DIR)/flat_timing/$(CHECKS_TOP_NAME)_$${mode}_$$corner.log, \
 	    $(CHECKS_CLOCK_TOP) CHECK_SDC=$(CHECKS_RESOLVED)/$(CHECKS_TOP_NAME)_$${mode}_$$corner.sdc \
 	    CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_LIBS="$$libs" CHECK_MODE_UNUSED=$$unused) ) || status=1; \

@@ -12,9 +12,6 @@ SIGNOFF_CI_CHECKS ?= lock,design,bench,coverage
 .PHONY: signoff-ci $(addprefix signoff-ci-,$(LEVELS)) $(addsuffix -mutants,$(addprefix signoff-ci-,$(LEVELS)))
 signoff-ci: $(addprefix signoff-ci-,$(LEVELS)) $(addsuffix -mutants,$(addprefix signoff-ci-,$(LEVELS)))
 
-# Each level's mutants take about as long as its other function checks
-# together, so the landing checks run them as a step of their own, beside
-# the rest
 $(addprefix signoff-ci-,$(LEVELS)): signoff-ci-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(SIGNOFF_CI_CHECKS) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*.ci
 
@@ -24,6 +21,9 @@ $(addprefix signoff-ci-,$(LEVELS)): signoff-ci-%:
 # lane's own modules. The whole sign-off runs both bench checks.
 signoff-ci-lane: SIGNOFF_CI_CHECKS = lock,design,coverage
 
+# Each level's mutants take about as long as its other function checks
+# together, so the landing checks run them as a step of their own, beside
+# the rest
 $(addsuffix -mutants,$(addprefix signoff-ci-,$(LEVELS))): signoff-ci-%-mutants:
 	$(SIGNOFF) run signoff/$*.toml --only mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*.ci-mutants
 

@@ -45,7 +45,7 @@ def unused_pins(proof, mode):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Lane inputs with no timing role in one mode, from the mode proof")
     parser.add_argument("--proof", required=True, help="lane_modes.json from mode_arcs.py")
     parser.add_argument("--mode", required=True)
     parser.add_argument("--out", required=True, help="one pin a line")
