@@ -6,7 +6,8 @@ CI_DIR := $(BUILD)/ci
 # Steps, in the order of their logs
 CI_STEPS := signoff-ci-lane signoff-ci-lane-mutants signoff-ci-retimer signoff-ci-retimer-mutants \
 	test-model test-fifo sim-depths \
-	synth-lane synth-retimer place-lane eq-lane-placed early-lane early-retimer check-floorplan-lane
+	synth-lane synth-retimer place-lane eq-lane-placed early-lane early-retimer check-floorplan-lane \
+	prove-idle-lanes selftest-prove
 
 # ============================================================================
 # Queues
@@ -27,7 +28,7 @@ CI_QUEUE_top   := signoff-ci-retimer-mutants
 CI_QUEUE_lane  := signoff-ci-lane-mutants test-model test-fifo
 CI_QUEUE_bench := signoff-ci-retimer
 CI_QUEUE_rest  := signoff-ci-lane synth-lane place-lane eq-lane-placed check-floorplan-lane early-lane \
-	synth-retimer early-retimer sim-depths
+	synth-retimer early-retimer sim-depths prove-idle-lanes selftest-prove
 
 CI_WIDTH_top   ?= 6
 CI_WIDTH_lane  ?= 3
