@@ -102,6 +102,23 @@ final-retimer: eco-retimer final-lane
 picture-route-retimer: final-retimer
 	$(call route_picture,retimer,$(TOP_RESULTS),$(LANE_VIEWS)/lane.lef)
 
+# Large picture of the routed top with its SRAMs, clock gates and spare
+# groups marked. The layout and lane view can be another build's.
+PICTURE_LARGE_DEF  ?= $(FLOW_BUILD)/retimer/final.def
+PICTURE_LARGE_LANE ?= $(LANE_VIEWS)/lane.lef
+PICTURE_LARGE      := $(FLOW_BUILD)/retimer/retimer_route_large
+PICTURE_LEGEND     := 290
+
+.PHONY: picture-large-retimer
+picture-large-retimer:
+	@mkdir -p $(dir $(PICTURE_LARGE))
+	PICTURE_DEF=$(PICTURE_LARGE_DEF) PICTURE_LEFS="$(PICTURE_LEFS) $(PICTURE_LARGE_LANE)" \
+	PICTURE_PNG=$(PICTURE_LARGE)_layout.png PICTURE_MARKS=$(PICTURE_LARGE).mvg \
+	PICTURE_RESOLUTION=0.1 PICTURE_LEGEND=$(PICTURE_LEGEND) QT_QPA_PLATFORM=offscreen \
+	  $(FLOW_PICTURE) -exit -no_splash -threads $(FLOW_THREADS) scripts/layout_marks.tcl
+	$(PALETTE) $(PICTURE_LARGE)_layout.png -background black -gravity south -splice 0x$(PICTURE_LEGEND) +gravity \
+	  -draw "$$(cat $(PICTURE_LARGE).mvg)" +dither -colors 128 -strip PNG8:$(PICTURE_LARGE).png
+
 # ----------------------------------------------------------------------------
 # Placed cells by kind
 # ----------------------------------------------------------------------------
