@@ -311,7 +311,7 @@ The SRAM write data chains fell from 1,968 to 334 buffers: the SRAMs are
 clocked ahead of their partitions, and one delay cell stands where a chain
 of buffers stood. The PHY receive chains are gone, since the lane views say
 that those pins have no timing role in shift mode. The top's SI chains rose
-from 145 to 301; their cause was not read.
+from 145 to 301; section 5 reads their cause.
 
 4.5 Clock report
 ----------------
@@ -370,4 +370,166 @@ with its chains (least +15.8 ps at FF).
 * The SRAM clock leads of four SRAMs are below zero (section 4.5).
 * The SLVT share of the top rose from 1.5% to 9.6% through the port
   buffers' cell choice; it is within its limit and was not changed.
-* ``make model`` (the Murphi models) was not run in this release.
+* ``make model`` (the Murphi models) was not run in this release. It ran
+  after the release on the same model files (doc/release.rst, section 9).
+
+5. Hold chains at the top's scan inputs
+=======================================
+
+The chains that end at the ``SI`` pins of the top's scan flops rose from 145
+(199 buffers) in release 1.2 to 301 (319 buffers) in release 1.3. Both
+released layouts (runs 27 and 41) were timed in OpenSTA in shift mode at
+FF, with the sign-off run's SPEF and sequential library copy of each
+release and ``constraints/retimer.sdc``, which did not change between the
+releases. For
+every top scan flop the worst hold path into ``SI`` was reported with its
+clock paths, pessimism removal and hold cells. 299 of the 1.3 ends and all
+145 of the 1.2 ends carry hold cells on that path. The slack without a chain
+is the slack less the chain's delay, as in ``make breakdown``.
+
+5.1 Cause
+---------
+
+Most of the rise is margin. The routed repair now keeps 12 ps of hold
+margin where release 1.2 kept 8 ps, and it chained 124 ``SI`` ends (22 in
+release 1.2). Every one of them meets hold at FF without its chain (least
++1.1 ps), 81 of them join two flops of one core_clk branch and 32 are on the
+hclk chain. These short ``QN`` to ``SI`` hops also lost most of the other buffers
+(rebuffers of timed placement among them) that lengthened 184 flop to flop
+``SI`` paths in release 1.2 and lengthen 29 now.
+
+The ends that fail hold without a chain rose from 54 to 76, because the free
+branch of core_clk, which clocks the top's 715 ungated scan flops, is
+clocked ahead of the two buffer halves (``u_cg_down``, ``u_cg_up``). Since
+commit a2f46c9 (run 35), ``flow/scripts/sram_clocks.tcl`` keeps each SRAM's
+aim in the global variable ``target``, which the branch balance of
+``flow/scripts/retimer_cts_done.tcl`` reads after it. The balance therefore
+aimed the three branches at SRAM 0's aim of 323.1 ps at SS instead of the
+latest partition register at 378.1 ps. The clock tree stage logs show it:
+
+.. code-block:: text
+
+   release 1.2
+   partitions' core_clk registers 360.1 to 378.8 ps
+   branch free  4 delay stages, latest register 371.5 ps against 378.8 ps
+   branch down  3 delay stages, latest register 380.9 ps against 378.8 ps
+   branch up    3 delay stages, latest register 377.0 ps against 378.8 ps
+
+   release 1.3
+   partitions' core_clk registers 360.0 to 378.1 ps
+   u_sram0.u_macro clocked by u_sram0_u_macro_clock on _03317_ at 327.2 ps, target 323.1 ps, floor 323.1 ps
+   branch free  2 delay stages, latest register 323.5 ps against 323.1 ps
+   branch down  0 delay stages, latest register 388.2 ps against 323.1 ps
+   branch up    0 delay stages, latest register 390.2 ps against 323.1 ps
+
+The halves would have taken no stage with the intended target either, since
+with the SRAM clock buffers hung on their upper nets their latest registers
+were already at 388.2 and 390.2 ps. The SRAM port gates clock no flop
+themselves. The median clock
+arrival of the free flops at FF is now 15.4 ps before the down half's and
+14.4 ps before the up half's, where in release 1.2 it was 8.7 ps before the
+down half's and level with the up half's. At SS the clock report puts the
+free branch at 330.5 ps on average against about 385 ps for the halves, and
+the free branch's earliest register sets the block skew of 84.9 ps. The
+block skew had risen from 44.6 to 85.8 ps between runs 34 and 35
+(section 1). A free flop that feeds an ``SI`` in a half now needs hold delay
+(55 such ends fail without their chain, 26 in release 1.2), while the hops
+from a half into the free branch need none.
+
+5.2 Before and after
+--------------------
+
+The table below gives the chains and their causes in both layouts, at FF in
+shift mode. Stages are read from the hold cell names, which the repairs
+number in order. A cell absent from the clock tree stage's DEF is counted
+to the routed repair when it is among the last cells that the routed repair
+reports inserting (103 in 1.2, 173 in 1.3), so the split between the global
+route and routed repairs is an estimate.
+
+========================================== ============== ==============
+Figure                                     Release 1.2    Release 1.3
+========================================== ============== ==============
+Top scan flops (``SI`` ends)               2,178          2,192
+Chains ending at ``SI`` (buffers)          145 (199)      301 (319)
+Chains asked for by no scene               85             219
+Ends chained by the clock tree stage       114            153
+Ends chained by the global route stage     9              22
+Ends chained by the routed repair          22             124
+Routed repair margin                       8 ps           12 ps
+Ends under 0 / 8 / 12 ps without a chain   54 / 118 / 246 76 / 172 / 307
+Flop to flop paths with another buffer     184            29
+Median data delay, flop to flop, no chain  35.9 ps        33.9 ps
+Delay stages, free / down / up branch      4 / 3 / 3      2 / 0 / 0
+Median clock at FF, free / down / up       225.4 / 234.1  189.4 / 204.8
+                                           / 225.1 ps     / 203.8 ps
+========================================== ============== ==============
+
+Each ``SI`` path is sorted below by the branches of its launching and
+capturing flops. Each cell gives the paths, the chained ends and the ends
+that fail hold at FF without their chain.
+
+================================= ================= =================
+Launch to capture                 Release 1.2       Release 1.3
+================================= ================= =================
+Same core_clk branch              1,857 / 35 / 1    1,810 / 136 / 5
+Free branch into a half           61 / 43 / 26      89 / 76 / 55
+Half into the free branch         62 / 28 / 8       90 / 0 / 0
+One half into the other           54 / 29 / 9       59 / 41 / 9
+hclk chain                        116 / 0 / 0       116 / 32 / 0
+tx_clk chains                     12 / 0 / 0        12 / 0 / 0
+``scan_in`` port into first flop  16 / 10 / 10      16 / 14 / 7
+================================= ================= =================
+
+The histogram below counts the flop to flop ``SI`` paths by the capture
+flop's clock arrival at FF less the launch flop's, both late arrivals. The
+hold check itself takes the launch clock early and the capture clock late,
+5% each way, and removes 12 ps of pessimism on the common trunk.
+
+============== ============ ============ ============ ============
+Skew (ps)      1.2 paths    1.2 chained  1.3 paths    1.3 chained
+============== ============ ============ ============ ============
+below -10      24           1            97           0
+-10 to -5      39           11           39           0
+-5 to 0        853          31           795          77
+0 to 5         1,173        44           1,109        113
+5 to 10        44           30           38           15
+10 to 15       25           15           49           36
+15 to 20       4            3            25           23
+20 and above   0            0            24           21
+============== ============ ============ ============ ============
+
+A path from the free branch into the down half with a chain of two cells,
+at FF in release 1.3 (ps):
+
+.. code-block:: text
+
+   u_core_regs.offset_prog[18] (free) to u_xbar.g_slice[7].out_data[56] SI (down)
+   launch clock 170.3 (early), capture clock 226.2 (late), pessimism -12.0
+   library hold 6.8, slack +29.6, chain 56.3, slack without the chain -26.7
+
+The scan stitch and its plan are unchanged (16 chains, 155 to 159 flops on
+each core_clk chain, 117 on hclk, 7 on each tx_clk). The stitch orders the
+flops by their positions after the first global placement, and the top was
+placed again, so only 113 launch and capture pairs are common to both
+releases. The median hop is 1.6 um in both. Hops over 20 um rose from 119
+to 165, and hops from the free branch into a half from 61 to 89. The
+chained hops from the free branch are short (median 2.6 um), where free and
+gated flops sit side by side in the spine bands. The chained ends are spread
+over all 13 core_clk chains (15 to 32 each) and the hclk chain (32).
+
+5.3 Not run or not checked
+--------------------------
+
+* The OpenSTA sessions and the scripts that sorted their reports ran
+  outside the repository and are not committed, so ``make`` does not
+  rebuild the figures of this section.
+* Nothing was changed or rebuilt. The balance with the intended target was
+  not tried, so the number of chains that it would save is not known.
+* Only shift mode at FF was timed here. The breakdown counts the same
+  chains in functional mode.
+* The stage of each chain rests on hold cell numbering, and the slack
+  without a chain is an estimate that keeps the root net's load.
+* The effect of the early free branch on functional hold and on setup paths
+  between the free branch and the halves was not read.
+* That the lost rebuffers add same-branch and hclk chains is read from the
+  counts above and was not tested.
