@@ -716,3 +716,18 @@ specification unless the interface specification is named.
      - low
      - Fixed. An output with no net counts as a driver without a load.
      - ``make check-views``, ``make check-views-case``
+   * - DR-64
+     - The SRAM clock script, sourced by the top's clock tree hook, sets
+       ``target`` for each SRAM and so overwrites the hook's own ``target``
+       (the latest partition register, 378.1 ps at SS), which the branch
+       balance reads after it. The balance aimed the three core_clk
+       branches at SRAM 0's aim of 323.1 ps, and the free branch took 2
+       delay stages instead of 4. It is clocked about 15 ps ahead of the
+       two halves at FF, sets the top's block skew of 84.9 ps at SS, and
+       adds hold chains at scan inputs (runs/top_area_power.rst,
+       section 5).
+     - medium
+     - Open. The release 1.4 layout is that of release 1.3, so the flow is
+       not changed in this release. The fix is a variable of the SRAM
+       clock script's own, followed by a new layout.
+     - sign-off clocks and timing; ``make clock-report``
