@@ -1582,6 +1582,8 @@ endtask
 task automatic run_join_late();
   logic [31:0] value;
   realtime     deadline;
+  int          repeats_before;
+  int          drops_before;
 
   // Lane 3 runs 8 words behind lane 2, so the down set waits for it and
   // starts with both, and no skip is repeated for a joining lane
@@ -1599,8 +1601,12 @@ task automatic run_join_late();
   late_join(2, 3);
   wait_ns(200.0);
 
-  // Lane 4 leaves the up set and rejoins it with CTRL.OFFSET_MANUAL set
+  // Lane 4 leaves the up set and rejoins it with CTRL.OFFSET_MANUAL set, at
+  // its own skew, so the repeats made while it waits are paid back at once
+  repeats_before = port_repeats[0];
+  drops_before   = port_drops[0];
   manual_rejoin(4);
+  check_payback(0, 4, repeats_before, drops_before, "rejoining at its own skew");
   wait_ns(200.0);
 
   // Lane 6 never locks: the time-out sets FAIL with the asymmetric

@@ -1,0 +1,117 @@
+// ----------------------------------------------------------------------------
+// retimer_tb_upset.svh  Join repeat payback and settings written in traffic
+// ----------------------------------------------------------------------------
+
+// ============================================================================
+// Skip decisions of each port
+// ============================================================================
+// The group and time of each port's latest repeat, taken on the rising edge
+// after the checker has counted it
+int      decision_repeats [2] = '{0, 0};
+int      last_repeat_k    [2] = '{-1, -1};
+realtime last_repeat_time [2] = '{-1.0, -1.0};
+
+task automatic note_decisions(input int port);
+  if (port_repeats[port] != decision_repeats[port]) begin
+    decision_repeats[port] = port_repeats[port];
+    last_repeat_k[port]    = port_group_k[port];
+    last_repeat_time[port] = $realtime;
+  end
+endtask
+
+always @(posedge tx_clk_a)
+  note_decisions(0);
+
+always @(posedge tx_clk_b)
+  note_decisions(1);
+
+// First codeword of the next skip group after the group at codeword k
+function automatic int next_group(input int direction, input int k);
+  int next;
+
+  next = k + group_size(direction, k);
+  while (next < CODEWORDS && schedule_type[direction][next] != TYPE_SKIP)
+    next++;
+  return next;
+endfunction
+
+// ============================================================================
+// Join repeat paid back
+// ============================================================================
+// A lane that rejoins at the skew it had while it ran sits at the level of
+// the set, so each repeat made while it waited leaves every level a codeword
+// above that. The levels are then at or above the return mark, and the
+// skip groups that follow the join must be dropped, one for each repeat,
+// from the first group on. The set is then back at minimum fill, and a lane
+// set without skew must forward within the latency bound again.
+localparam int PAYBACK_WINDOW_WORDS = 100 * CW_WORDS;
+
+task automatic check_payback(input int port, input int lane, input int repeats_before, input int drops_before,
+                             input string what);
+  string   name;
+  int      direction;
+  int      repeats;
+  int      first_drop_k;
+  int      expected_k;
+  int      drops_after;
+  int      repeats_after;
+  realtime deadline;
+
+  name      = (port == 0) ? "A" : "B";
+  direction = (port == 0) ? UP : DOWN;
+  repeats   = port_repeats[port] - repeats_before;
+  if (port_drops[port] != drops_before)
+    fail_step($sformatf("port %s: %0d skips dropped while lane %0d waited to join, %s",
+                       name, port_drops[port] - drops_before, lane, what));
+  if (repeats > JOIN_DEBT_MAX) begin
+    fail_step($sformatf("port %s: %0d repeats for lane %0d, %s, at most %0d expected",
+                       name, repeats, lane, what, JOIN_DEBT_MAX));
+    return;
+  end
+
+  // One drop for each repeat, from the first group after the last repeat
+  first_drop_k = -1;
+  deadline     = $realtime + (repeats + 1) * JOIN_RETURN_WORDS * 1.6;
+  while (port_drops[port] - drops_before < repeats && $realtime < deadline) begin
+    port_edge(port);
+    if (first_drop_k < 0 && port_drops[port] != drops_before)
+      first_drop_k = port_group_k[port];
+  end
+  if (repeats > 0) begin
+    expected_k = next_group(direction, last_repeat_k[port]);
+    if (corrupt_now("payback", lane))
+      first_drop_k++;
+    $display("port %s: %0d repeats for lane %0d %s, the last at skip group %0d, first drop at group %0d",
+             name, repeats, lane, what, last_repeat_k[port], first_drop_k);
+    if (port_drops[port] - drops_before != repeats)
+      fail_step($sformatf("port %s: %0d skips dropped after %0d repeats for lane %0d %s, so the set stays %0d words above minimum fill",
+                         name, port_drops[port] - drops_before, repeats, lane, what,
+                         CW_WORDS * (repeats - (port_drops[port] - drops_before))));
+    else if (first_drop_k != expected_k)
+      fail_step($sformatf("port %s: first drop after the repeat for lane %0d %s at skip group %0d, expected at the next group, %0d",
+                         name, lane, what, first_drop_k, expected_k));
+  end
+
+  // Minimum fill again, with no further decision
+  drops_after   = port_drops[port];
+  repeats_after = port_repeats[port];
+  clear_latency(port);
+  watch_latency[port] = 1'b1;
+  repeat (PAYBACK_WINDOW_WORDS)
+    port_edge(port);
+  watch_latency[port] = 1'b0;
+  if (corrupt_now("paybacklatency", lane))
+    watch_latency_max[port] += 10.0;
+  $display("port %s after lane %0d %s: latency mean %0.2f ns, max %0.2f ns over %0d codewords",
+           name, lane, what, watch_latency_count[port] == 0 ? 0.0 : watch_latency_sum[port] / watch_latency_count[port],
+           watch_latency_max[port], watch_latency_count[port]);
+  if (watch_latency_count[port] == 0)
+    fail_step($sformatf("port %s: no codeword forwarded after lane %0d %s", name, lane, what));
+  if (watch_latency_max[port] > LATENCY_LIMIT)
+    fail_step($sformatf("port %s: latency %0.2f ns after lane %0d %s and its payback, over the %0.1f ns limit",
+                       name, watch_latency_max[port], lane, what, LATENCY_LIMIT));
+  if (port_drops[port] != drops_after || port_repeats[port] != repeats_after)
+    fail_step($sformatf("port %s: %0d drops and %0d repeats at minimum fill after lane %0d %s, none expected",
+                       name, port_drops[port] - drops_after, port_repeats[port] - repeats_after, lane, what));
+  check_drop_repeat();
+endtask
