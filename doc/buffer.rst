@@ -173,10 +173,12 @@ conditions of a drop, and each drop pays one codeword. A repeat for the low
 mark clears the debt, because a clock offset has then used the codeword, and
 a set start clears it too. The return mark lies a codeword above the low
 mark, so a debt drop leaves no level below the low mark as it was read at
-the decision. A lane that joins one word behind the set sits 16 to 18 words
-above the low mark after its join repeat, and the first group after the join
-brings the levels back to the low mark or up to three words above it. A lane
-two words behind sits 15 to 17 words above it, and keeps the codeword at the
+the decision. A lane that rejoins at the skew it had while it ran sits 17 to
+19 words above the low mark after its join repeat, and a lane that joins one
+word behind the set sits 16 to 18 words above it. In both cases the first
+group after the join brings the levels back to the low mark or up to three
+words above it, and the latency bound of section 7 holds again. A lane two
+words behind sits 15 to 17 words above it, and keeps the codeword at the
 start phases that leave it below the return mark.
 Because the level moves by up to two words, a lane that sits at the low mark
 after a debt drop can later read below it. That group is then repeated and
