@@ -756,6 +756,9 @@ task automatic run_skew();
   reg_read(ADDR_STATUS, value);
   if ((value[15:8] & TRANSMIT_ASYM) != 8'd0)
     fail_step($sformatf("STATUS %h: a transmitting lane locked on a stream sent to it", value));
+
+  // Settings written in traffic wait for the next set start or join
+  settings_in_traffic();
 endtask
 
 // A fast receive clock gives drops only and a fast transmit clock repeats

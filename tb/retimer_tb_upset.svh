@@ -115,3 +115,55 @@ task automatic check_payback(input int port, input int lane, input int repeats_b
                        name, port_drops[port] - drops_after, port_repeats[port] - repeats_after, lane, what));
   check_drop_repeat();
 endtask
+
+// ============================================================================
+// Buffer settings written while the sets run
+// ============================================================================
+// START_FILL and CREDITS take effect at the next set start or join, so a
+// running set keeps its marks and credits. Neither write may bring a skip
+// decision while no clock is offset and no lane joins. Each value is held
+// for a number of skip groups and written back, and both sets are then
+// started again by a transmit reset of each port, so each write meets sets
+// at the level of a set start.
+localparam int SETTINGS_HOLD_WORDS = 60 * CW_WORDS;
+
+task automatic restart_sets(input string what);
+  disturb(TRANSMIT_ASYM);
+  pulse_reset("tx_a", tx_reset_ns);
+  pulse_reset("tx_b", tx_reset_ns);
+  settle(TRANSMIT_ASYM, 4000.0, what);
+endtask
+
+task automatic settings_in_traffic();
+  logic [31:0] credits_before;
+  int          drops_before [2];
+  int          repeats_before [2];
+
+  reg_read(ADDR_CREDITS, credits_before);
+  for (int turn = 0; turn < 2; turn++) begin
+    string what;
+
+    what           = (turn == 0) ? "CREDITS written to 7" : "START_FILL written to 11";
+    drops_before   = port_drops;
+    repeats_before = port_repeats;
+    if (turn == 0)
+      reg_write(ADDR_CREDITS, 32'd7);
+    else
+      reg_write(ADDR_START_FILL, START_FILL_MIN + 8);
+    repeat (SETTINGS_HOLD_WORDS)
+      port_edge(0);
+    if (corrupt_now("settings", turn))
+      port_repeats[0]++;
+    for (int port = 0; port < 2; port++)
+      if (port_drops[port] != drops_before[port] || port_repeats[port] != repeats_before[port])
+        fail_step($sformatf("port %s: %0d drops and %0d repeats in %0d codewords after %s while its set ran, none expected",
+                           port == 0 ? "A" : "B", port_drops[port] - drops_before[port],
+                           port_repeats[port] - repeats_before[port], SETTINGS_HOLD_WORDS / CW_WORDS, what));
+    if (turn == 0)
+      reg_write(ADDR_CREDITS, credits_before);
+    else
+      reg_write(ADDR_START_FILL, START_FILL_MIN);
+    restart_sets($sformatf("sets started again after %s", what));
+  end
+  check_drop_repeat();
+endtask
