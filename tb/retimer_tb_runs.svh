@@ -927,6 +927,9 @@ task automatic run_lockloss();
   wait_dropped(8'b0000_0010);
   settle(8'b0000_0010, 4000.0, "lane 5 after its receive reset");
   reg_expect(ADDR_LANE_STAT + 8'(4 * 5), 32'h0000_00FF, 32'h0, "LANE_STAT_5 bad codewords after a receive reset");
+
+  // Bad codewords on every receiving lane while the sets run
+  count_bad_codewords(~TRANSMIT_ASYM, "asymmetric sets running");
 endtask
 
 // Four words lost on lane 5 exactly three codewords apart, with no wait for
@@ -1158,6 +1161,9 @@ task automatic run_ahb();
     end
   join
   reg_read(ADDR_LANE_STAT + 8'd12, value);
+
+  // Bad codewords on every receiving lane, with no set running
+  count_bad_codewords(~TRANSMIT_SYM, "symmetric lanes, no set running");
 endtask
 
 // Each reset alone in mid-traffic, with a transfer in its first cycle after
