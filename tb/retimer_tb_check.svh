@@ -39,6 +39,7 @@ int         tx_restarted     [LANES];
 longint     tx_forwarded     [LANES];
 longint     tx_window_cycles [LANES];
 bit         tx_header_now    [LANES];
+int         tx_stale_k       [LANES] = '{default: -1};
 logic [1:0] tx_header_type   [LANES];
 logic [7:0] tx_header_seq    [LANES];
 logic [63:0] tx_delayed      [LANES];
@@ -292,6 +293,11 @@ task automatic take_header(input int j, input logic [63:0] word, input realtime 
     end
     if (k <= tx_last_k[j])
       fail_now($sformatf("lane %0d: codeword %0d sent again after codeword %0d", j, k, tx_last_k[j]));
+    if (tx_stale_k[j] >= 0 && corrupt_now("stale", j))
+      k = tx_stale_k[j];
+    if (k <= tx_stale_k[j])
+      fail_now($sformatf("lane %0d: codeword %0d of lane %0d forwarded after the lane's receive reset, which ended after codeword %0d arrived",
+                         j, k, tx_source[j], tx_stale_k[j]));
     if (tx_no_forward[j])
       fail_now($sformatf("lane %0d: forwards codeword %0d of lane %0d, which must not join", j, k, tx_source[j]));
     tx_state[j]        = TX_SYNCED;

@@ -1193,7 +1193,7 @@ task automatic run_reset_alone();
       if (TRANSMIT_ASYM[j] && tx_source[j] == i)
         affected[j] = 1'b1;
     disturb_receiver(affected);
-    pulse_reset($sformatf("%0d", i), rx_reset_ns + $urandom_range(10));
+    rx_reset_at_word(i, 2, rx_reset_ns + $urandom_range(10), affected);
 
     // Four headers are needed after the release, so the first access still
     // sees the lane without lock
@@ -1202,6 +1202,7 @@ task automatic run_reset_alone();
       fail_step($sformatf("LANE_STAT_%0d %h: locked in the first access after its receive reset", i, value));
     wait_dropped(affected);
     settle(affected, 4000.0, $sformatf("rejoin after rx_rst_n[%0d]", i));
+    clear_stale(affected);
     wait_ns(150.0 + $urandom_range(100));
   end
 
@@ -1306,9 +1307,10 @@ task automatic run_reset_min();
   wait_synced(TRANSMIT_ASYM, 4000.0, "set start");
   for (int step = 0; step < 3; step++) begin
     disturb_receiver(8'b0000_0001);
-    pulse_reset("4", rx_reset_ns);
+    rx_reset_at_word(4, 1 + step, rx_reset_ns, 8'b0000_0001);
     wait_dropped(8'b0000_0001);
     settle(8'b0000_0001, 4000.0, $sformatf("rejoin after a minimum rx_rst_n[4], step %0d", step));
+    clear_stale(8'b0000_0001);
     wait_ns(50.0 + $urandom_range(30));
     disturb(8'b0000_0111);
     pulse_reset("tx_a", tx_reset_ns);

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// retimer_tb_status.svh  Lane counter checks of the testbench
+// retimer_tb_status.svh  Lane counters and stale receive words
 // ----------------------------------------------------------------------------
 
 // ============================================================================
@@ -118,4 +118,41 @@ task automatic count_bad_codewords(input logic [7:0] lanes, input string what);
       fail_step($sformatf("%s: LANE_STAT_%0d %h after a write, counters and flags cleared and lock expected",
                          what, i, value));
   end
+endtask
+
+// ============================================================================
+// Stale receive words
+// ============================================================================
+// Once a receive reset has ended, every codeword whose header reached the
+// lane's pins before is stale for the transmitters that it feeds. They sync
+// again after the rejoin on a later codeword, so the checker fails any data
+// codeword numbered at or below the mark.
+task automatic mark_stale(input int lane, input logic [7:0] partners);
+  for (int j = 0; j < LANES; j++)
+    if (partners[j])
+      tx_stale_k[j] = rx_last_k[lane];
+endtask
+
+task automatic clear_stale(input logic [7:0] partners);
+  for (int j = 0; j < LANES; j++)
+    if (partners[j])
+      tx_stale_k[j] = -1;
+endtask
+
+// Receive reset that starts at a given word of a codeword, so that the
+// crossing holds the header and the first words of a codeword that the
+// rejoin must never forward
+task automatic rx_reset_at_word(input int lane, input int word, input realtime length,
+                                input logic [7:0] partners);
+  realtime deadline;
+
+  deadline = $realtime + 4 * CW_WORDS * 1.6;
+  while (rx_mode[lane] == RX_STREAM && $realtime < deadline) begin
+    @(negedge rx_clk[lane]);
+    #0.1;
+    if (rx_word[lane] % CW_WORDS == word)
+      break;
+  end
+  pulse_reset($sformatf("%0d", lane), length);
+  mark_stale(lane, partners);
 endtask
