@@ -294,6 +294,11 @@ pressure. Words that arrive while the lane has no lock, is disabled or is in
 receive reset are discarded. A receiving lane's stream must follow the
 codeword rules of the Laramie-RTM specification, section 4.
 
+After a lock loss or a receive reset, a lane rejoins its set on codewords
+that arrive once it has regained lock. No word that arrived earlier is
+forwarded after its transmitting partner has started to send filler, whatever
+the receive FIFO held when the reset came.
+
 A transmitting lane presents one word on every ``tx_clk`` cycle. Every
 transmitter of a port starts its codewords on the same ``tx_clk`` cycle, and
 every transmitter fed by one lane set sends the headers of one codeword of
