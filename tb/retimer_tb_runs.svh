@@ -930,6 +930,9 @@ task automatic run_lockloss();
   wait_dropped(8'b0000_0010);
   settle(8'b0000_0010, 4000.0, "lane 5 after its receive reset");
   reg_expect(ADDR_LANE_STAT + 8'(4 * 5), 32'h0000_00FF, 32'h0, "LANE_STAT_5 bad codewords after a receive reset");
+
+  // Bad codewords on every receiving lane while the sets run
+  count_bad_codewords(~TRANSMIT_ASYM, "asymmetric sets running");
 endtask
 
 // Four words lost on lane 5 exactly three codewords apart, with no wait for
@@ -1161,6 +1164,9 @@ task automatic run_ahb();
     end
   join
   reg_read(ADDR_LANE_STAT + 8'd12, value);
+
+  // Bad codewords on every receiving lane, with no set running
+  count_bad_codewords(~TRANSMIT_SYM, "symmetric lanes, no set running");
 endtask
 
 // Each reset alone in mid-traffic, with a transfer in its first cycle after
@@ -1190,7 +1196,7 @@ task automatic run_reset_alone();
       if (TRANSMIT_ASYM[j] && tx_source[j] == i)
         affected[j] = 1'b1;
     disturb_receiver(affected);
-    pulse_reset($sformatf("%0d", i), rx_reset_ns + $urandom_range(10));
+    rx_reset_at_word(i, 2, rx_reset_ns + $urandom_range(10), affected);
 
     // Four headers are needed after the release, so the first access still
     // sees the lane without lock
@@ -1199,6 +1205,7 @@ task automatic run_reset_alone();
       fail_step($sformatf("LANE_STAT_%0d %h: locked in the first access after its receive reset", i, value));
     wait_dropped(affected);
     settle(affected, 4000.0, $sformatf("rejoin after rx_rst_n[%0d]", i));
+    clear_stale(affected);
     wait_ns(150.0 + $urandom_range(100));
   end
 
@@ -1303,9 +1310,10 @@ task automatic run_reset_min();
   wait_synced(TRANSMIT_ASYM, 4000.0, "set start");
   for (int step = 0; step < 3; step++) begin
     disturb_receiver(8'b0000_0001);
-    pulse_reset("4", rx_reset_ns);
+    rx_reset_at_word(4, 1 + step, rx_reset_ns, 8'b0000_0001);
     wait_dropped(8'b0000_0001);
     settle(8'b0000_0001, 4000.0, $sformatf("rejoin after a minimum rx_rst_n[4], step %0d", step));
+    clear_stale(8'b0000_0001);
     wait_ns(50.0 + $urandom_range(30));
     disturb(8'b0000_0111);
     pulse_reset("tx_a", tx_reset_ns);
