@@ -136,7 +136,10 @@ against the data lanes.
 Words that have left the SRAM but whose transmit FIFO read has not yet been
 seen in core still count toward the latency, so the marks are tested on the
 level of each running lane, its fill plus the credits in use. The marks are
-given below.
+given below. ``START_FILL`` and ``CREDITS`` here are the values in force at
+the set's start, and a join takes the same values as its set (interface
+specification, section 5.3). The design of this release takes them from the
+registers as they are written (DR-65).
 
 =========== ================================== =====================================
 Mark        Value (words of level)             Action at the first skip of a group
@@ -177,7 +180,8 @@ the decision. A lane that rejoins at the skew it had while it ran sits 17 to
 19 words above the low mark after its join repeat, and a lane that joins one
 word behind the set sits 16 to 18 words above it. In both cases the first
 group after the join brings the levels back to the low mark or up to three
-words above it, and the latency bound of section 7 holds again. A lane two
+words above it. For the lane that rejoins at its own skew, the latency bound
+of section 7 then holds again. A lane two
 words behind sits 15 to 17 words above it, and keeps the codeword at the
 start phases that leave it below the return mark.
 Because the level moves by up to two words, a lane that sits at the low mark

@@ -724,10 +724,28 @@ specification unless the interface specification is named.
        branches at SRAM 0's aim of 323.1 ps, and the free branch took 2
        delay stages instead of 4. It is clocked about 15 ps ahead of the
        two halves at FF, sets the top's block skew of 84.9 ps at SS, and
-       adds hold chains at scan inputs (runs/top_area_power.rst,
-       section 5).
+       adds hold chains at scan inputs (the top's area and power run
+       record, section 5).
      - medium
      - Open. The release 1.4 layout is that of release 1.3, so the flow is
        not changed in this release. The fix is a variable of the SRAM
        clock script's own, followed by a new layout.
      - sign-off clocks and timing; ``make clock-report``
+   * - DR-65
+     - START_FILL and CREDITS written while a set runs take effect at once,
+       where the interface specification, section 5.3, says that they take
+       effect at the next set start or join and that a running set keeps
+       the values it started with. The set reader computes its marks and
+       the credits in use from the live registers. In the skew run,
+       CREDITS written from 10 to 7, or START_FILL from 3 to 11, brings a
+       skip repeat on both ports with no clock offset; in a trial of the
+       workload run the latency then stayed at 48.18 ns against the 30 ns
+       bound. The reset_alone run had written CREDITS to 2 into a running
+       set without a check.
+     - medium
+     - Open. The RTL is locked in this release, so the check stays in the
+       skew run as a listed miss and the bench fails there. The reader must
+       hold the values in force at its set start or join. Until that ECO,
+       software writes START_FILL and CREDITS only while the sets are
+       stopped (integration notes).
+     - skew run (settings written in traffic)

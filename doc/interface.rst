@@ -296,8 +296,10 @@ codeword rules of the Laramie-RTM specification, section 4.
 
 After a lock loss or a receive reset, a lane rejoins its set on codewords
 that arrive once it has regained lock. No word that arrived earlier is
-forwarded after its transmitting partner has started to send filler, whatever
-the receive FIFO held when the reset came.
+forwarded after its transmitting partner has started to send filler, or
+after its set has started again, whatever the receive FIFO held when the
+reset came. A stale word would reach the next receiver out of order, behind
+the filler that stood in for it, so the link partner depends on this.
 
 A transmitting lane presents one word on every ``tx_clk`` cycle. Every
 transmitter of a port starts its codewords on the same ``tx_clk`` cycle, and

@@ -740,22 +740,32 @@ symmetric       traffic in the symmetric configuration, a lane that joins
                 its running set late, and a crossbar map applied in traffic
 reversal        reversal in both directions in traffic, zero output skew in a
                 set and no gap on the lanes that keep their direction
-skew            lanes locking on different codewords of an idle start
+skew            lanes locking on different codewords of an idle start, then
+                ``CREDITS`` and ``START_FILL`` written while both sets run,
+                with no skip drop or repeat allowed (fails in this release,
+                DR-65)
 ppm             receive clocks +300 ppm in the down direction and -300 ppm
                 in the up direction, each against the opposite offset at its
                 transmit port, skip spacing at the outputs
 lockloss        lock loss on words without headers and rejoin, a slipped
-                word, counters cleared by a write
+                word, counters cleared by a write, and bad codewords counted
+                on every receiving lane of the asymmetric configuration
+                while the sets run
 slip_repeat     four slipped words on lane 5 three codewords apart with no
                 rejoin between them, from each word of the codeword in turn,
                 then every codeword of the set compared across its lanes
-ahb             every register, ERROR cases, accesses during each reset, and
+ahb             every register, ERROR cases, accesses during each reset,
                 each kind of access in the first and in the second ``hclk``
-                cycle after a bus reset
-reset_alone     each reset alone in mid-traffic
+                cycle after a bus reset, and bad codewords counted on every
+                receiving lane of the symmetric configuration, each lane's
+                count cleared alone by a write
+reset_alone     each reset alone in mid-traffic, each receive reset starting
+                inside a codeword, and no word that reached a lane before its
+                receive reset ended forwarded afterwards
 reset_min       each reset at its minimum length in traffic, all resets
                 together from a random point of traffic, and the core and bus
-                resets in each cycle of a register transfer
+                resets in each cycle of a register transfer; lane 4's
+                receive reset starting at words 1 to 3 of a codeword
 tx_reset        each port's transmit reset alone at its minimum length in
                 traffic at random phases and at every word of the codeword
                 phase, the set stopped and started again within its time,
@@ -763,6 +773,8 @@ tx_reset        each port's transmit reset alone at its minimum length in
                 afterwards, prints ``FIGURE tx_a_latency_ns`` and the like
 join_late       a lane that joins after the running lanes, a lane that
                 rejoins at a programmed offset after lock loss on words
-                without headers, and a reversal whose new receiver gets no
-                lock
+                without headers, a reversal whose new receiver gets no
+                lock, and lane 4 rejoining the up set at its own skew, whose
+                join repeat the next skip group pays back, with the latency
+                bound after it
 =============== ================================================================
