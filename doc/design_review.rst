@@ -749,3 +749,34 @@ specification unless the interface specification is named.
        software writes START_FILL and CREDITS only while the sets are
        stopped (integration notes).
      - skew run (settings written in traffic)
+   * - DR-66
+     - Two of the new bench checks could fail a design that meets the
+       specification. The settings check of the skew run compared the
+       whole run's drops and repeats with ``DROP_REPEAT``, although the
+       checker does not see the decisions of the idle start before it
+       synchronizes (seeds 7, 11 and 13 failed so), and its first window
+       followed the run's own start, where the late lanes' join repeats
+       allow a debt drop. The payback check of the join_late run would
+       count a payback drop that came before it looks, after the rejoin's
+       settling time and four register accesses, as a drop made while the
+       lane waited; with the bench's seed the drop comes 67 codewords after
+       it looks.
+     - medium
+     - The settings check is fixed. It starts both sets again before each
+       write and judges each window alone, at the transmitters and in
+       ``DROP_REPEAT``. The payback check is open: it should take the drops
+       from the latest join repeat on. A first change that did so lost the
+       group of the first drop and failed on the design, and it was taken
+       back.
+     - skew and join_late runs
+   * - DR-67
+     - The buffer rules named ``START_FILL`` and ``CREDITS`` in the marks
+       and the credit count without saying which values apply to a running
+       set, the latency sentence of the join rules also covered a lane that
+       joins one word behind, for which a later repeat can keep a
+       codeword, and the new stale-word rule of the interface gave no
+       reason and did not cover a set that starts again.
+     - low
+     - Fixed in the buffer rules (section 6.3 and 6.4) and the interface
+       specification (section 4.1).
+     - none

@@ -122,9 +122,10 @@ endtask
 // START_FILL and CREDITS take effect at the next set start or join, so a
 // running set keeps its marks and credits. Neither write may bring a skip
 // decision while no clock is offset and no lane joins. Each value is held
-// for a number of skip groups and written back, and both sets are then
-// started again by a transmit reset of each port, so each write meets sets
-// at the level of a set start.
+// for a number of skip groups and written back, and both sets are started
+// again by a transmit reset of each port before each write, so each write
+// meets sets at the level of a set start. The drops and repeats are judged
+// over each window alone, at the transmitters and in DROP_REPEAT.
 localparam int SETTINGS_HOLD_WORDS = 60 * CW_WORDS;
 
 task automatic restart_sets(input string what);
@@ -136,9 +137,12 @@ endtask
 
 task automatic settings_in_traffic();
   logic [31:0] credits_before;
+  logic [31:0] counted_before;
+  logic [31:0] counted_after;
   int          drops_before [2];
   int          repeats_before [2];
 
+  restart_sets("sets started again before the settings writes");
   reg_read(ADDR_CREDITS, credits_before);
   for (int turn = 0; turn < 2; turn++) begin
     string what;
@@ -146,6 +150,7 @@ task automatic settings_in_traffic();
     what           = (turn == 0) ? "CREDITS written to 7" : "START_FILL written to 11";
     drops_before   = port_drops;
     repeats_before = port_repeats;
+    reg_read(ADDR_DROP_REPEAT, counted_before);
     if (turn == 0)
       reg_write(ADDR_CREDITS, 32'd7);
     else
@@ -154,6 +159,10 @@ task automatic settings_in_traffic();
       port_edge(0);
     if (corrupt_now("settings", turn))
       port_repeats[0]++;
+    reg_read(ADDR_DROP_REPEAT, counted_after);
+    if (counted_after != counted_before)
+      fail_step($sformatf("DROP_REPEAT %h after %s while the sets ran, %h before, no change expected",
+                         counted_after, what, counted_before));
     for (int port = 0; port < 2; port++)
       if (port_drops[port] != drops_before[port] || port_repeats[port] != repeats_before[port])
         fail_step($sformatf("port %s: %0d drops and %0d repeats in %0d codewords after %s while its set ran, none expected",
@@ -165,5 +174,4 @@ task automatic settings_in_traffic();
       reg_write(ADDR_START_FILL, START_FILL_MIN);
     restart_sets($sformatf("sets started again after %s", what));
   end
-  check_drop_repeat();
 endtask
