@@ -464,19 +464,41 @@ Static IR drop of the top   1.18% (VDD) and 0.97% (VSS) from the bump array
                             (1.67% in release 1.2)
 =========================== =========================================================
 
+9.2 Release 1.4
+---------------
+
+Release 1.4 is the layout of release 1.3, rebuilt from the same files, with
+a testbench that checks more of the specification (``doc/release.rst``,
+section 9). The views, pins and figures of section 9.1 stand. The new checks
+found one fault of the set reader (DR-65): ``START_FILL`` and ``CREDITS``
+take effect at once when written while a set runs, where the interface
+specification, section 5.3, holds them until the next set start or join. A
+write then brings a skip repeat with no clock offset, and the latency can
+stay above its bound. Until an ECO makes the reader hold them, software
+must write both registers only while no set runs: after the core reset and
+before ``CTRL.ENABLE`` is set, or with ``CTRL.ENABLE`` at 0 after a
+transmit reset of the port that each set feeds has stopped it.
+
 10. Known limits and open items
 ===============================
 
-The lane is signed off. The whole run of the top of release 1.3 is SIGNOFF
-OPEN, and the block is not signed off. The open items are listed below, and
-``signoff/pending`` gives each with its figure.
+Neither level is signed off in release 1.4. Both whole runs are SIGNOFF
+OPEN on the skew run's check of the buffer settings (DR-65), which the
+lane's bench shares with the top's, and sign-off counts no mutant while that
+run fails. The open items are listed below, and ``signoff/pending`` gives
+each with its figure.
 
 ======================== =============================================================
 Item                     State
 ======================== =============================================================
-Top mutants              23 of 30 caught against 26 in release 1.3; three survivors sit
-                         in lanes 1 and 7, which never receive (``runs/mutants.rst``,
-                         section 7)
+Buffer settings          ``START_FILL`` and ``CREDITS`` take effect at once while a set
+                         runs (DR-65); write them only while no set runs (section 9.2)
+Top mutants              not counted while the skew run fails; 24 of 30 against 26 on
+                         the bench without that check, three of the survivors
+                         equivalent by an own proof (``runs/mutants.rst``, section 8)
+Top clock branches       the free core_clk branch is clocked about 15 ps ahead of the
+                         halves at FF, since the branch balance aims at an overwritten
+                         target (DR-64)
 Spare flops              on no scan chain; a change that uses one must stitch it into
                          a chain of its domain (DR-57, section 7)
 SRAM timing              typical-only model with a 10% derate, so SRAM paths and

@@ -163,3 +163,155 @@ Three of the seven survivors over all modules sit in lanes that receive in
 neither configuration (1 and 7), whose receive FIFO and SRAM the design
 never writes, so no test can reach them; the bench is locked in this release,
 and ``signoff/pending`` keeps the top's miss with this figure.
+
+8. Release 1.4
+==============
+
+The RTL of release 1.3 is unchanged, so the draw of section 7 stands. The
+bench gained checks for the survivors, written from the specification and
+read against it before the mutant run (design review, DR-65 to DR-67). The
+table gives each survivor of section 7 and its answer.
+
+====== ============================================= ===============================================
+Mutant Change                                        Answer
+====== ============================================= ===============================================
+37     lane 3 header-error status held in reset      caught by ahb and lockloss: every receiving
+                                                     lane loses 1 + i mod 4 payload words, and
+                                                     ``LANE_STAT_i[7:0]`` must count exactly that
+                                                     with lock, then clear alone on a write
+93     up reader: join debt counted on a stalled     caught by join_late: lane 4 rejoins the up set
+       repeat cycle (control logic)                  at its own skew, and the first skip group after
+                                                     its join repeat must be dropped, with the
+                                                     latency bound after it
+2      lane 7 receive FIFO full code                 equivalent, decided by ``make
+                                                     prove-idle-lanes``; sign-off's own proof leaves
+                                                     it undecided
+15     lane 7's SRAM write address bit 5             equivalent, decided by ``make
+                                                     prove-idle-lanes``; sign-off's own proof leaves
+                                                     it undecided
+16     lane 1's SRAM write clock gate enable         equivalent, decided by ``make
+                                                     prove-idle-lanes``; sign-off's own proof leaves
+                                                     it undecided
+11     lane 6 receive reset synchronizer, first      survives; the count of rx_clk edges from the
+       stage stuck at 1                              release to the first word taken is not part of
+                                                     the interface
+34     up reader: bit 2 of a lane's available count  survives; reaches the ports only with three or
+       stuck at 1                                    fewer of lane 2's credits in use at a decision
+35     lane 4 receive FIFO: clear request term stuck survives; the stale words reach the core before
+       at 0                                          the lane can lock and are dropped
+====== ============================================= ===============================================
+
+8.1 Caught
+----------
+
+Mutant 37 had no check on lane 3. The ahb run (symmetric lanes 2 to 5, no
+set running) and the lockloss run (asymmetric lanes 3 to 6, sets running)
+now drop 1 + i mod 4 payload words at once on every receiving lane, each a
+bad codeword between good ones (specification, section 4.2), and require
+exactly that count with lock in ``LANE_STAT_i``, then clear each lane alone
+by a write of any data (interface specification, section 5.6):
+
+.. code-block:: text
+
+   BENCH FAIL  t=5073.000 ns  run=ahb  symmetric lanes, no set running: LANE_STAT_3 00110000, 4 bad codewords and lock expected after 4 lost words
+   BENCH FAIL  t=12392.460 ns  run=lockloss  asymmetric sets running: LANE_STAT_3 00210400, 4 bad codewords and lock expected after 4 lost words
+
+Mutant 93 was read in section 7 as a debt counted on a stalled repeat
+cycle. The reader never stalls at a decision, so the mutant counts no join
+debt at all. In the down set's late join the high mark brings the drop
+anyway. When lane 4 rejoins the up set at its own skew, the levels land
+between the return and high marks, and only the debt brings the drop. The
+join_late run now requires that drop at the first skip group after the join
+repeat, and the latency bound after it (buffer rules, section 6.4):
+
+.. code-block:: text
+
+   port A: 0 skips dropped after 1 repeats for lane 4 rejoining at its own skew, so the set stays 16 words above minimum fill
+   port A: latency 48.10 ns after lane 4 rejoining at its own skew and its payback, over the 30.0 ns limit
+
+8.2 Equivalent, decided by an own proof
+---------------------------------------
+
+Mutants 2, 15 and 16 sit in lanes 1 and 7, which transmit in both
+configurations. No input reaches them: PHY data and valid on those lanes,
+every reset in any order, any ``CTRL`` and ``XBAR_MAP`` value, and
+``scan_en`` or ``test_mode`` at 1 were each read against the RTL. ``make
+prove-idle-lanes`` proves by k-induction, from a start of zeros as
+sign-off's proof starts, that the write side of the receive FIFOs of lanes 1
+and 7 never accepts a word while ``scan_en`` and ``test_mode`` are 0, that
+their read side stays held under any input, and that the write enables of
+SRAMs 1 and 7 and of their write clock gates are 0 in every reachable state
+under any input. The logic that the properties do not read is cut to free
+inputs, which only adds behaviour. The proof ends in 5 s:
+
+.. code-block:: text
+
+   PROVE IDLE LANES: held PASS free PASS in 6 s: PASS
+
+With those invariants, mutant 2 changes a full code that only an accepted
+word updates, mutant 15 an address that only a write uses, and mutant 16
+only lets SRAM 1's write clock run while its write enable is 0. That last
+step is read from the RTL and the SRAM model, and was not proved by a tool.
+``make selftest-prove`` runs the proof on two copies of the RTL in which lane
+7 can receive, and requires a counterexample in both tasks of each:
+
+.. code-block:: text
+
+   selftest prove_lane7_receives: fails on its bad input: PROVE IDLE LANES: held FAIL free FAIL in 4 s: FAIL
+   selftest prove_rx_any_direction: fails on its bad input: PROVE IDLE LANES: held FAIL free FAIL in 5 s: FAIL
+
+Sign-off replaces a mutant that its own proof shows to be equivalent, but
+gives up on these after about a minute on a design of this size, so they
+count as survivors. ``signoff/pending`` says so with a reason that starts
+with ``tool:`` once the mutants are counted again.
+
+8.3 Survivors read as unobservable
+----------------------------------
+
+Mutant 11 lets lane 6's receive side leave reset one rx_clk edge early. The
+framer starts only once the receive crossing leaves its hold, which takes a
+handshake through core_clk synchronizers of up to two extra cycles each
+(specification, sections 2.2 and 5.1). A trial build saw the framer start at
+edge 7 after a minimum receive reset and at edges 9 to 10 after the power-on
+resets. Nothing is forwarded before four headers give lock, and the lock
+limits are upper bounds, so an integrator cannot depend on the count, and
+the specification does not state it.
+
+Mutant 34 changes lane 2's credits in use in the up reader only when its
+count wraps, with three or fewer credits in use at a decision. Lanes 0 and
+1 are fed in step with lane 2, and every run had at least 8 of lane 2's
+credits in use at every decision. A smaller ``CREDITS`` at a set start would
+reach it, but below 7 credits the transmitters underflow (specification,
+section 5.1), and the bench has no model of the codewords that an underflow
+leaves.
+
+Mutant 35 leaves lane 4's receive FIFO write pointer standing after a
+receive reset of lane 4 alone, the one clear in which the write side's own
+request ends the exchange. Up to 47 stale words then reach the core as soon
+as the read side leaves its hold, before the write side does and before the
+framer runs. Lock needs four headers, at least 48 words or 77 ns, and the
+buffer writer takes words only from a locked lane, so the stale words are
+always dropped. The reset_alone and reset_min runs now start each receive
+reset just after a header and fail any codeword forwarded afterwards that
+reached the lane before the reset ended (interface specification, section
+4.1); the mutant passes them, as the design does.
+
+8.4 Count
+---------
+
+A mutant run of the top (``--only mutants -j 8``, its own folder) on the
+bench without the skew run's settings check (commit 00f54bd with commit
+75b606e taken back; the later bench changes lie inside that check) caught
+24 of 30 over all modules and 20 of 20 in control logic, in 881 s. Every
+mutant that the release 1.3 bench caught is caught again, and 37 and 93 are
+new. The survivors are 2, 11, 15, 16, 34 and 35. The
+bar of 26 is missed by two. Three of the six survivors are equivalent by the
+proof of section 8.2; sign-off would draw others in their place.
+
+On the committed bench the skew run fails without a mutant (DR-65), so
+sign-off counts no mutant at either level: its baseline requires every run
+to pass. A mutant run on the bench with the settings check ended so:
+
+.. code-block:: text
+
+   error run: with no mutant on, run test=skew of retimer_tb does not pass on the RTL as Yosys reads it
