@@ -780,3 +780,16 @@ specification unless the interface specification is named.
      - Fixed in the buffer rules (section 6.3 and 6.4) and the interface
        specification (section 4.1).
      - none
+   * - DR-68
+     - The lockloss run fails when the bench's own seed is 5
+       (``Vretimer_tb +test=lockloss +seed=5``): ``lane 0 (from lane 4):
+       expected data seq 99 (codeword 195), seen idle seq 99``. It fails so
+       on the release 1.3 bench too. Seeds 2 to 4 and 6 pass on this
+       release's bench, and seeds 7 to 9 on release 1.3's; the other runs
+       pass at seeds 2 to 6, and every run passes from random initial
+       values at three simulator seeds. A filler codeword stands where the checker expects data,
+       so either the checker or the set's join is wrong there.
+     - medium
+     - Open; the cause was not read. Sign-off runs the bench with its
+       default seed, which passes.
+     - lockloss run at seed 5

@@ -124,13 +124,14 @@ Release  Commit    Command, in a clean clone
 1.1      d18bbef   ``git checkout d18bbef && make signoff SIGNOFF_FLAGS=--record``
 1.2      6f18f5a   ``git checkout 6f18f5a && make signoff SIGNOFF_FLAGS=--record``
 1.3      41fe041   ``git checkout 41fe041 && make signoff SIGNOFF_FLAGS=--record``
+1.4      3cb3caa   ``git checkout 3cb3caa && make signoff SIGNOFF_FLAGS=--record``
 ======== ========= ==============================================================
 
 At commit 6f18f5a, ``make signoff`` builds release 1.1's lane and top first
 and then the ECO on the top's routed database, so one run rebuilds both
 releases.
 
-Release 1.3 is section 8.
+Release 1.3 is section 8, and release 1.4 section 9.
 
 8. Release 1.3
 ==============
@@ -228,3 +229,96 @@ The top's mutants miss their bar (``runs/mutants.rst``, section 7); three of
 the seven survivors sit in lanes that receive in neither configuration. The
 spare flops are on no scan chain (DR-57). DR-48, DR-50, DR-51 and the ECO's
 control survivor stay open, since the bench is locked in this release.
+
+9. Release 1.4
+==============
+
+9.1 Release
+-----------
+
+Release 1.4 is the design of commit 3cb3caa: the RTL, constraints, flow and
+floorplan of release 1.3, unchanged, with a testbench that checks more of
+the specification. The figures come from one ``make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_CORES=12`` on that commit (runs 42 and 43).
+Its layout was built from a clean clone of commit e591b14, whose layout
+inputs are those of 3cb3caa; the routed DEFs of the lane and the top are
+byte for byte those of release 1.3's build (run 41). A first sign-off of
+e591b14 on the same build ended SIGNOFF FAIL at the lane, because coverage
+also needs every run to pass and the pending list did not name it; commit
+3cb3caa names it, and the run was made again.
+
+The changes against release 1.3:
+
+* The bench counts bad codewords on every receiving lane, refuses a
+  codeword forwarded after a receive reset that reached the lane before the
+  reset ended, requires the join repeat of a lane that rejoins at its own
+  skew to be paid back by the next skip group, and writes ``CREDITS`` and
+  ``START_FILL`` while the sets run (specification, section 11).
+* ``make prove-idle-lanes`` proves that the receive paths of lanes 1 and 7
+  never write, which decides three surviving mutants (``runs/mutants.rst``,
+  section 8).
+* ``make picture-large-retimer`` draws the routed top with the SRAMs, the
+  regional gates, the SRAM port gates and the spare groups marked.
+* The interface specification states that no word that reached a lane before
+  its receive reset ended is forwarded afterwards (section 4.1), and the
+  buffer rules that the marks and credits use the values in force at the
+  set's start.
+
+9.2 Verdicts
+------------
+
+================ =============== =====================================================
+Level            Verdict         Open
+================ =============== =====================================================
+``lane``         SIGNOFF_LANE
+``retimer``      SIGNOFF_TOP
+================ =============== =====================================================
+
+The block is **not signed off**. The skew run's check of the buffer
+settings fails on the design (DR-65), and the lane's bench shares that run.
+While a run fails, sign-off measures no coverage and counts no mutant, and
+the gate-level runs of the skew run fail as the RTL's does. Each item is in
+``signoff/pending``. ``signoff run --release`` was not run on the release
+commit, because items are open. On the release 1.3 bench (commit 2b784c9)
+the lane passed ``signoff run signoff/lane.toml --release``, 28 checks.
+
+On the bench without the settings check (commit 00f54bd with commit
+75b606e taken back), sign-off's mutant runs caught 24 of 30 and 20 of 20 at
+the top, against a bar of 26, and 27 of 30 and 18 of 20 at the lane.
+Sign-off's coverage check on the same bench reached 99.81% of lines and
+98.77% of branches at the top and 100% and 98.89% at the lane, as in
+release 1.3.
+
+9.3 Layout unchanged
+--------------------
+
+The table compares the top's figures of the whole run with run 41.
+
+LAYOUT_TABLE
+
+9.4 Not run, and open
+---------------------
+
+* DR-65, the buffer settings written while a set runs, waits for an ECO;
+  software writes them only while no set runs (integration notes, section
+  9.2).
+* The top's mutants miss their bar on the bench without the settings
+  check, 24 of 30 against 26. Three survivors are equivalent by the
+  project's own proof, and three are read as unobservable
+  (``runs/mutants.rst``, section 8).
+* DR-64: the top's core_clk branch balance aims at an overwritten target,
+  so the free branch is clocked about 15 ps ahead of the halves; the layout
+  is release 1.3's and was not changed (the top's area and power run
+  record, section 5).
+* DR-66: the payback check of the join_late run can count an early payback
+  drop as a drop made while the lane waited.
+* DR-68: the lockloss run fails with ``+seed=5`` on this bench and on release 1.3's
+  (``lane 0 (from lane 4): expected data seq 99 (codeword 195), seen idle
+  seq 99``); the cause was not read. Sign-off runs the bench with its own
+  seed and passes it.
+* DR-48, DR-50, DR-51 and DR-57 stay open.
+* ``make model`` passed on the model files of this release (reversal
+  57,576 states, pointers 17,770,134 states in 164 s, eight planted faults
+  caught; 437 s at four threads). At two threads the pointer model runs
+  past its 300 s limit.
+

@@ -53,6 +53,8 @@ No  Level and netlist      Stage       Setup WNS     Setup TNS  Hold WNS   Overf
 39  top, extracted repair  timing      +0.059 ns     0          +0.009 ns  0          \-       11,016  204.8 x 246.2       ``top_area_power.rst``
 40  lane, 41fe041          sign-off    +0.228 ns     0          +0.008 ns  0          0        12,365  80.0 x 53.2         ``top_area_power.rst``
 41  top, 41fe041           sign-off    +0.059 ns     0          +0.009 ns  0          0        11,016  204.8 x 246.2       ``top_area_power.rst``
+42  lane, 3cb3caa          sign-off    +0.228 ns     0          +0.008 ns  0          0        12,365  80.0 x 53.2         ``mutants.rst``
+43  top, 3cb3caa           sign-off    +0.059 ns     0          +0.009 ns  0          0        11,016  204.8 x 246.2       ``mutants.rst``
 === ====================== =========== ============= ========== ========== ========== ======== ======= =================== ===========================
 
 The DRC column counts markers of the rules that the kit's deck judges at
@@ -121,3 +123,17 @@ Runs 40 and 41 are the whole sign-off runs of release 1.3, made with
 ``make signoff``. Run 40 (the lane) is SIGNOFF PASS, and run 41 (the top)
 is SIGNOFF OPEN with only its mutants open. Their figures stand in
 ``signoff.csv``.
+
+Runs 42 and 43 are the whole sign-off runs of release 1.4, made with
+``--record`` on commit 3cb3caa in one ``make signoff``, on a layout built
+from a clean clone of commit e591b14 with the same layout inputs. The routed
+DEFs of both levels equal those of runs 40 and 41 byte for byte, and every
+layout figure of sign-off is the same. Both runs are SIGNOFF OPEN: the
+skew run's check of the buffer settings fails on the design (DR-65), and
+with it the gate-level skew runs, coverage and mutants, which need every
+run to pass. The record of the bench changes and the mutant counts is
+``mutants.rst``, section 8, and the release notes are in
+``doc/release.rst``, section 9. A first sign-off of commit e591b14 on the
+same build stopped at SIGNOFF FAIL in the lane, because the pending list
+did not name coverage; it is not a row of the table.
+

@@ -305,7 +305,10 @@ bench without the skew run's settings check (commit 00f54bd with commit
 24 of 30 over all modules and 20 of 20 in control logic, in 881 s. Every
 mutant that the release 1.3 bench caught is caught again, and 37 and 93 are
 new. The survivors are 2, 11, 15, 16, 34 and 35. The
-bar of 26 is missed by two. Three of the six survivors are equivalent by the
+bar of 26 is missed by two. The lane's mutant run on the same bench caught
+27 of 30 and 18 of 20, as in release 1.3 (run 40), and sign-off's coverage
+check reached 99.81% of lines and 98.77% of branches at the top and 100%
+and 98.89% at the lane. Three of the six survivors are equivalent by the
 proof of section 8.2; sign-off would draw others in their place.
 
 On the committed bench the skew run fails without a mutant (DR-65), so
