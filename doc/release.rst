@@ -270,8 +270,10 @@ The changes against release 1.3:
 ================ =============== =====================================================
 Level            Verdict         Open
 ================ =============== =====================================================
-``lane``         SIGNOFF_LANE
-``retimer``      SIGNOFF_TOP
+``lane``         SIGNOFF OPEN    bench, gatesim, coverage and mutants, on the skew
+                                 run; 23 checks passed
+``retimer``      SIGNOFF OPEN    bench, gatesim, coverage and mutants, on the skew
+                                 run, and levels, on the lane; 24 checks passed
 ================ =============== =====================================================
 
 The block is **not signed off**. The skew run's check of the buffer
@@ -294,7 +296,29 @@ release 1.3.
 
 The table compares the top's figures of the whole run with run 41.
 
-LAYOUT_TABLE
+========================== ============== ============== ==========
+Figure                     Run 41         Run 43         Same
+========================== ============== ============== ==========
+Placed cells               13,898         13,898         yes
+Cell area (um2)            1,942.9        1,942.9        yes
+Power (mW)                 93.73          93.73          yes
+Setup, func SS / TT / FF   +59.2 / +255.0 +59.2 / +255.0 yes
+(ps)                       / +317.9       / +317.9
+Setup, shift SS / TT / FF  +5160.5 /      +5160.5 /      yes
+(ps)                       +5418.7 /      +5418.7 /
+                           +5555.5        +5555.5
+Hold, SS / TT / FF, both   +18.8 / +18.3  +18.8 / +18.3  yes
+modes (ps)                 / +9.1         / +9.1
+========================== ============== ============== ==========
+
+Sign-off reports no negative slack, so TNS is 0 in every mode and corner of
+both runs. Of the 149 figures of the top's run, 144 are equal to run 41's;
+the other five are the coverage and mutant percentages, which this run does
+not measure, and the bench's simulation time, which the new cases raised
+from 16.7 s in run 41 to 23.8 s (the limit is 40 s for all runs). Every item of the slack,
+electrical, placement, corners, power, goals, DRC, LVS, IR, clocks, routing
+and size checks reads the same in both runs at both levels, apart from the
+folder names in the DRC deck's item.
 
 9.4 Not run, and open
 ---------------------
