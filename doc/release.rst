@@ -276,6 +276,19 @@ Level            Verdict         Open
                                  run, and levels, on the lane; 24 checks passed
 ================ =============== =====================================================
 
+The last lines of the two runs, and the skew run's miss:
+
+.. code-block:: text
+
+   SIGNOFF OPEN lane (not signed off): 23 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN retimer (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, levels; not applicable: frozen, antenna, rebuilt, faults, record
+   fail run/test=skew: BENCH FAIL  t=5946.915 ns  run=skew  DROP_REPEAT 01000100 after CREDITS written to 7 while the sets ran, 00000000 before, no change expected
+   error run: with no mutant on, run test=skew of retimer_tb does not pass on the RTL as Yosys reads it
+
+``make signoff`` then ran every project check, and all passed (clock
+report, flat timing in both modes at SS and FF, SLVT share, IR split, scan
+shift, reset-x, placed cells and spare cells); it exited 0 after 3,351 s.
+
 The block is **not signed off**. The skew run's check of the buffer
 settings fails on the design (DR-65), and the lane's bench shares that run.
 While a run fails, sign-off measures no coverage and counts no mutant, and
