@@ -16,11 +16,10 @@ CI_STEPS := signoff-ci-lane signoff-ci-lane-mutants signoff-ci-retimer signoff-c
 # step that reads what another step builds stands after it in the same queue.
 # Every tool in a queue is pinned to the queue's width, and the widths add up
 # to the 15 cores of the CI machine. Each level's mutants build one mutated
-# bench and run it once for each mutant, and the top's take longest, so they
-# have the widest queue. The top's other function checks build the plain
-# bench and the coverage bench, one after the other at four cores, and take
-# a queue alone; the lane's build only the coverage bench, and the short
-# steps follow them. Synthesis keeps its own four threads for its few
+# bench and run it once for each mutant. The top's other function checks
+# build the plain bench and the coverage bench, one after the other, and
+# take a queue alone; the lane's build only the coverage bench, and the
+# short steps follow them. Synthesis keeps its own four threads for its few
 # seconds.
 CI_QUEUES := top lane bench rest
 
