@@ -243,3 +243,32 @@ end 119 to 366 s before it.
    14 passed, 0 failed
 
 The CI machine itself was not measured.
+
+Release 1.4
+===========
+
+The idle lane proof and its self-test joined the two-core queue (about
+20 s together). While the skew run fails (DR-65), each level's mutant step
+stops once its mutated bench is built, and the top's bench and coverage
+builds became the long pole. At commit aa6f777, ``bash .ci/run`` in a clean
+clone with an empty HOME and a bare PATH passed 16 of 16 steps in 1,271 s,
+with the top's bench step at 1,271 s on four cores, while another job still
+used four cores for its first five minutes. The top's mutant queue then took
+four cores and the bench queue six. At commit d30dc9c, on a quiet machine,
+the landing checks passed 16 of 16 in 1,018 s:
+
+.. code-block:: text
+
+   signoff-ci-lane          rest      628     695
+   signoff-ci-lane-mutants  lane      592     681
+   signoff-ci-retimer       bench     623    1348
+   signoff-ci-retimer-mutants top       616     839
+   sim-depths               rest      178     324
+   early-lane               rest      102     148
+   prove-idle-lanes         rest        6      14
+   selftest-prove           rest       11      23
+   all queues 1018 s
+   16 passed, 0 failed
+
+The two-core queue is now the longest. Once the skew run passes, the
+mutants run in full again and the widths must be set back.

@@ -148,13 +148,15 @@ lane), the reference model's tests, the FIFO unit test at depths 8, 12 and
 24, synthesis of both levels, the lane through placement, the equivalence
 proof of the placed lane against its RTL, the early sign-off of both levels,
 the floorplan check of the placed lane and the workload at FIFO depths 8,
-16 and 24. The steps run in four queues side by side, pinned to 6, 3, 4 and
+16 and 24, and the proof that lanes 1 and 7 never receive with its
+self-test. The steps run in four queues side by side, pinned to 4, 3, 6 and
 2 of the CI machine's 15 cores, with each level's mutants as a step of
-their own. Each step leaves its log, status and times in `build/ci/`, and
+their own. While the skew run fails (DR-65), the sign-off steps end SIGNOFF
+PARTIAL with every failure on the pending list. Each step leaves its log, status and times in `build/ci/`, and
 the logs are printed in order at the end with the count of passed and
 failed steps. The queues and their times are in `runs/landing_checks.rst`;
-at commit a953f49 the landing checks passed 14 of 14 in a clean clone with an
-empty HOME in 1,069 s. Other targets:
+at commit d30dc9c the landing checks passed 16 of 16 in a clean clone with
+an empty HOME in 1,018 s. Other targets:
 
 | Target | Result |
 |---|---|
