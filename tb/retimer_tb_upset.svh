@@ -5,17 +5,15 @@
 // ============================================================================
 // Skip decisions of each port
 // ============================================================================
-// The group and time of each port's latest repeat, taken on the rising edge
-// after the checker has counted it
-int      decision_repeats [2] = '{0, 0};
-int      last_repeat_k    [2] = '{-1, -1};
-realtime last_repeat_time [2] = '{-1.0, -1.0};
+// The group of each port's latest repeat, taken on the rising edge after
+// the checker has counted it
+int decision_repeats [2] = '{0, 0};
+int last_repeat_k    [2] = '{-1, -1};
 
 task automatic note_decisions(input int port);
   if (port_repeats[port] != decision_repeats[port]) begin
     decision_repeats[port] = port_repeats[port];
     last_repeat_k[port]    = port_group_k[port];
-    last_repeat_time[port] = $realtime;
   end
 endtask
 
