@@ -194,3 +194,44 @@ Lane placed cells, area, power           14,706,      no higher            goals
 
 Release 1.3 meets every target above in the whole sign-off of commit
 41fe041 (runs 40 and 41, ``runs/top_area_power.rst``, section 4).
+
+5. Release 1.5 targets
+======================
+
+Release 1.5 changes the top's set readers, register block and layout
+flow. The targets of the top are the release 1.3 figures (run 41) plus the
+cells that each change is expected to add, with a margin for the repairs.
+The estimate below counts a scan flop at 0.38 um2 and a logic gate at
+0.09 um2.
+
+====================================================== ====== ========
+Change                                                 Cells  um2
+====================================================== ====== ========
+Settings held by each set reader, two readers          60     11.2
+Credit count clamped to the credit loop                10     0.9
+Fourth bit of each lane's offset, register and reader  46     8.8
+Matched slot kept by a waiting lane, two readers       24     4.4
+Drops while a lane is held out                         10     0.9
+Spare flops as scan flops on a chain                   0      1.8
+Clock branches rebalanced and SRAM lead                10     1.5
+Hold cells of the new registers                        30     3.0
+Sum                                                    190    32.5
+====================================================== ====== ========
+
+The goals of the top were written into ``signoff/retimer.toml`` before
+its first layout of this release, and are not raised afterwards.
+
+======================================== ============ ==================== ==========================
+Target                                   Release 1.3  Limit                Checked by
+======================================== ============ ==================== ==========================
+Top hold buffers and delay cells         786          at most 1,000        ``make check-cells-retimer``
+Top placed cells, spares included        13,898       at most 14,200       goal ``placed_cells``
+Top cell area                            1,942.9 um2  at most 1,990 um2    goal ``cell_area_um2``
+Whole-block power at the workload        93.7 mW      at most 105 mW       goal ``power_mw``
+Top setup slack, func, SS                +59.2 ps     at least +38.4 ps    goal
+Top hold slack, func, FF                 +9.1 ps      at least +6.1 ps     goal
+======================================== ============ ==================== ==========================
+
+The power goal allows 11 mW over release 1.3, about ten times what the new
+registers and clock buffers draw, because the figure rests on the SRAM
+view's typical-only clock pin energy (DR-56).

@@ -166,23 +166,23 @@ from   = ["down_rst_n", "up_rst_n"]
 reason = "the core reset of the buffer half that feeds a port, registered in core_clk and crossed as a level into the port's two-flop synchronizer, so a core reset is never taken for a phase restart"
 
 # ----------------------------------------------------------------------------
-# Area and power targets of release 1.3
+# Area and power targets of release 1.5
 # ----------------------------------------------------------------------------
-# Release 1.2 figures (runs 25 to 27): 17,518 placed cells, 2,177 um2 of
-# cells, 126.6 mW at the workload with the same SRAM estimate, setup +38.4 ps
-# at SS and hold +6.1 ps at FF. The hold buffer and delay cell count of at
-# most 1,000 and the spare cells are checked by make check-cells-retimer.
+# Release 1.3 figures (run 41) plus the cells of the release 1.5 changes, as
+# derived in the area and power plan, section 5. The hold buffer and delay
+# cell count of at most 1,000 and the spare cells are checked by
+# make check-cells-retimer.
 [[goal]]
 figure = "placed_cells"
-max    = 14000
+max    = 14200
 
 [[goal]]
 figure = "cell_area_um2"
-max    = 1950.0
+max    = 1990.0
 
 [[goal]]
 figure = "power_mw"
-max    = 120.0
+max    = 105.0
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"
