@@ -93,7 +93,9 @@ only if it comes within the limit.
 -----------------------
 
 Each transmitting lane of the destination port has its own credit counter,
-loaded with ``CREDITS`` while the lane is not fed. A credit stands for one
+loaded with ``CREDITS`` at the set start and while the lane is not fed. A
+transmitter stays fed while its set is stopped, so the load at the start
+brings in a value written meanwhile. A credit stands for one
 word from its read out of the SRAM until core sees the transmit FIFO read
 it. A read step takes one credit from every fed lane, and each
 ``tx_credit`` pulse returns one. The counter never exceeds ``CREDITS``, so a
@@ -136,10 +138,13 @@ against the data lanes.
 Words that have left the SRAM but whose transmit FIFO read has not yet been
 seen in core still count toward the latency, so the marks are tested on the
 level of each running lane, its fill plus the credits in use. The marks are
-given below. ``START_FILL`` and ``CREDITS`` here are the values in force at
-the set's start, and a join takes the same values as its set (interface
-specification, section 5.3). The design of this release takes them from the
-registers as they are written (DR-65).
+given below. ``START_FILL`` and ``CREDITS`` in these rules are the values
+that the set started with. The reader keeps a copy of both from its start,
+and a lane that joins takes the same values, so a write while the set runs
+takes effect at the next set start (interface specification, section 5.3).
+While the set is stopped the copies follow the registers, and a start waits
+one core cycle after a copy changes, so that the start fill test and the
+marks use the same value.
 
 =========== ================================== =====================================
 Mark        Value (words of level)             Action at the first skip of a group

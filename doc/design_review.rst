@@ -743,11 +743,14 @@ specification unless the interface specification is named.
        bound. The reset_alone run had written CREDITS to 2 into a running
        set without a check.
      - medium
-     - Open. The RTL is locked in this release, so the check stays in the
-       skew run as a listed miss and the bench fails there. The reader must
-       hold the values in force at its set start or join. Until that ECO,
-       software writes START_FILL and CREDITS only while the sets are
-       stopped (integration notes).
+     - Fixed in release 1.5. Each set reader keeps a copy of both values
+       from its start, for its marks, its fill tests and its credit
+       counters, and a lane that joins takes the set's values. A first
+       draft also loaded the copies at every join, which moved the marks
+       under a level built on the old ones and kept up to 25.6 ns of extra
+       latency until a restart (section 6.4). While the set is stopped the
+       copies follow the registers, and a start waits one cycle after they
+       change. Release 1.4 keeps the fault.
      - skew run (settings written in traffic)
    * - DR-66
      - Two of the new bench checks could fail a design that meets the

@@ -474,10 +474,22 @@ found one fault of the set reader (DR-65): ``START_FILL`` and ``CREDITS``
 take effect at once when written while a set runs, where the interface
 specification, section 5.3, holds them until the next set start or join. A
 write then brings a skip repeat with no clock offset, and the latency can
-stay above its bound. Until an ECO makes the reader hold them, software
-must write both registers only while no set runs: after the core reset and
-before ``CTRL.ENABLE`` is set, or with ``CTRL.ENABLE`` at 0 after a
-transmit reset of the port that each set feeds has stopped it.
+stay above its bound. Release 1.5 holds both in the set readers (section
+9.3).
+
+9.3 Release 1.5
+---------------
+
+Release 1.5 changes the set readers and the register block. For software
+the changes are the ones below.
+
+=========================== =========================================================
+Item                        Change from release 1.4
+=========================== =========================================================
+``START_FILL``, ``CREDITS`` taken at the set start and kept by the running set and
+                            every lane that joins it, so they may be written at any
+                            time (interface specification, section 5.3, DR-65)
+=========================== =========================================================
 
 10. Known limits and open items
 ===============================
@@ -491,8 +503,6 @@ each with its figure.
 ======================== =============================================================
 Item                     State
 ======================== =============================================================
-Buffer settings          ``START_FILL`` and ``CREDITS`` take effect at once while a set
-                         runs (DR-65); write them only while no set runs (section 9.2)
 Top mutants              not counted while the skew run fails; 24 of 30 against 26 on
                          the bench without that check, three of the survivors
                          equivalent by an own proof (``runs/mutants.rst``, section 8)

@@ -424,8 +424,8 @@ Bits    Field                Function
 5.3 Buffer settings
 -------------------
 
-These settings take effect at the next set start or join, and a running set
-keeps the values it started with.
+These settings take effect at the next set start. A running set, and every
+lane that joins it, keep the values that the set started with.
 
 =============== ======= ========================================================
 Register        Bits    Function
@@ -550,7 +550,8 @@ given below. Where the order is free, the testbench accepts either outcome.
        ``ENABLE`` is 1 again.
    * - ``CTRL.OFFSET_MANUAL``, ``START_FILL``, ``CREDITS`` or ``OFFSET_i``
        written during a transition or while a set runs
-     - Used from the next set start or join.
+     - Used from the next set start. A lane that joins the running set
+       takes the set's ``START_FILL`` and ``CREDITS`` and is measured.
    * - ``XBAR_APPLY`` written during a transition
      - Held until ``STATUS.BUSY`` falls, then applied as in section 5.4. The
        transition itself applies ``XBAR_MAP`` as it stands at its switch

@@ -102,6 +102,11 @@ module ebuf_read
   logic       restart_q;
   logic [1:0] join_debt;
 
+  // buffer settings of the running set
+  logic [4:0] start_fill_held;
+  logic [4:0] credits_held;
+  logic       held_moved_q;
+
   // offset measure
   logic       armed;
   logic [7:0] target;
@@ -283,7 +288,33 @@ module ebuf_read
   // with a port to restart and runs only while it feeds one.
   assign start_go    = !set_run && enable && armed && match_ready[ref_member] && member_q[ref_member]
                        && start_ok_q[ref_member] && ((start_lanes == member_q) || give_up_q)
-                       && (fed != 4'd0);
+                       && (fed != 4'd0) && !held_moved_q;
+
+  // ===========================================================================
+  // Buffer settings
+  // ===========================================================================
+  // The set keeps the START_FILL and CREDITS it started with, and a lane that
+  // joins takes them too, because marks moved under a running set meet a
+  // level built on the old ones. While stopped the copies follow the
+  // registers, except on the start edge, and a start waits one cycle after
+  // they change, so that its fill test and its marks use the same value.
+  logic settings_load;
+
+  assign settings_load = !set_run && !start_go;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_fill_held <= 5'(START_FILL_MIN);
+      credits_held    <= 5'(CREDITS_RESET);
+      held_moved_q    <= 1'b0;
+    end else begin
+      held_moved_q <= settings_load && ((start_fill != start_fill_held) || (credits != credits_held));
+      if (settings_load) begin
+        start_fill_held <= start_fill;
+        credits_held    <= credits;
+      end
+    end
+  end
 
   // ===========================================================================
   // Main state
@@ -432,6 +463,8 @@ module ebuf_read
   // ===========================================================================
   // A step's credit leaves the count one cycle later, from feed_q, and the
   // credit test allows for it, so the step is not on the counter's path.
+  // A transmitter stays fed while its set is stopped, so the count is loaded
+  // again at the start, or a CREDITS write before it would be missed.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
@@ -439,11 +472,11 @@ module ebuf_read
       end
     end else begin
       for (int k = 0; k < 4; k++) begin
-        if (!fed_next[k] && !fed[k]) begin
-          avail[k] <= credits;
+        if ((!fed_next[k] && !fed[k]) || start_go) begin
+          avail[k] <= credits_held;
         end else if (feed_q[k] && !tx_credit[k]) begin
           avail[k] <= avail[k] - 5'd1;
-        end else if (!feed_q[k] && tx_credit[k] && (avail[k] != credits)) begin
+        end else if (!feed_q[k] && tx_credit[k] && (avail[k] != credits_held)) begin
           avail[k] <= avail[k] + 5'd1;
         end
       end
@@ -515,7 +548,7 @@ module ebuf_read
       end
     end else begin
       for (int k = 0; k < 4; k++) begin
-        used_lane[k] <= fed[k] ? credits - avail[k] + {4'd0, feed_q[k]} : 5'd0;
+        used_lane[k] <= fed[k] ? credits_held - avail[k] + {4'd0, feed_q[k]} : 5'd0;
       end
     end
   end
@@ -531,7 +564,7 @@ module ebuf_read
 
   // The marks are a codeword plus twice the level's jitter apart, so a repeat
   // never leaves the level above the high mark and a drop never below the low.
-  assign low_mark    = {3'd0, start_fill} + PATH_WORDS;
+  assign low_mark    = {3'd0, start_fill_held} + PATH_WORDS;
   assign high_mark   = low_mark + 8'd20;
   assign return_mark = low_mark + 8'd16;
 
@@ -606,9 +639,9 @@ module ebuf_read
         fill_level_q[k] <= fill_q[k];
         readable_q[k]   <= ((fill[k] >= 8'd2) || ((fill[k] == 8'd1) && !step)) && (fill[k] <= FILL_LIMIT);
         empty_q[k]      <= fill[k] == 8'd0;
-        join_ok_q[k]    <= (fill[k] > {3'd0, start_fill}) && (fill[k] <= FILL_LIMIT);
+        join_ok_q[k]    <= (fill[k] > {3'd0, start_fill_held}) && (fill[k] <= FILL_LIMIT);
         past_match_q[k] <= !slot_from_match[k][3];
-        start_ok_q[k]   <= (start_fill_of[k] > {3'd0, start_fill}) && (start_fill_of[k] <= FILL_LIMIT);
+        start_ok_q[k]   <= (start_fill_of[k] > {3'd0, start_fill_held}) && (start_fill_of[k] <= FILL_LIMIT);
         below_lane_q[k] <= running[k] && (level[k] < low_mark);
         above_lane_q[k] <= !running[k] || (level[k] > high_mark);
         return_lane_q[k] <= !running[k] || (level[k] >= return_mark);
