@@ -108,13 +108,19 @@ cycles of the read pipeline. ``CREDITS`` is therefore clamped to ``DEPTH``,
 and so is its reset value of 10. At other times the read pipeline and the
 two cycles of the credit return hold some of the words in use.
 
-With an empty FIFO, the loop of a credit takes 7 words at the nominal
-synchronizer delays. In the workload run with ``CREDITS`` written before the
-start, 7 credits hold the full word rate and 6 do not. Each of the loop's
-two crossings may take up to two more cycles of its capturing clock
-(section 5.1), 3.2 words for both, and the reset value leaves 3 words for
-them from a depth of 10 on. At depths of 8 and 9 the credits are one and two
-words above the nominal loop.
+With an empty FIFO, the loop of a credit takes more than 6 and at most 7
+words at the nominal synchronizer delays. In the workload run with
+``CREDITS`` written before the start, 7 credits held the full word rate and
+6 did not. Each of the loop's two crossings may take up to two more cycles
+of its capturing clock (section 5.1). The write pointer's crossing into
+``tx_clk`` then adds 2 words, and the read pointer's crossing into
+``core_clk`` adds 1.88 ns, which is 1.18 words, so the worst loop is 9.2 to
+10.2 words. A write of ``CREDITS`` is clamped to the reset value at least,
+because fewer credits let the transmitters underflow with no fault at the
+ports. The reset value of 10 covers the nominal loop and 3 of the 3.18
+words of the slow crossings. At depths below 10 the reset value and the
+least value are both ``DEPTH``, and at depths of 8 and 9 the credits are
+one and two words above the nominal loop only.
 
 A transmitting lane is fed from the first codeword boundary of the set after
 the sequencer marks it active (``tx_active``), and it stops being fed at the

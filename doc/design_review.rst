@@ -796,3 +796,18 @@ specification unless the interface specification is named.
      - Open; the cause was not read. Sign-off runs the bench with its
        default seed, which passes.
      - lockloss run at seed 5
+   * - DR-69
+     - ``CREDITS`` accepted any write from 1 up, below the credit loop,
+       which takes more than 6 and at most 7 words at nominal synchronizer
+       delays and 9.2 to 10.2 words with both crossings two cycles slow
+       (section 6.3). With fewer credits the transmitters underflow on a
+       legal write. The reset_alone run wrote 2 and saw the underflow flag
+       of lane 7.
+     - medium
+     - Fixed in release 1.5. A write is clamped to the reset value at least
+       (10, or ``DEPTH`` where that is smaller), which covers the nominal
+       loop and 3 of the 3.18 words of slow crossings. At depths 8 and 9 the
+       shortfall of section 5.1 stays. Release 1.4 accepts 1 and up.
+     - ahb run (``CREDITS`` read-back of the clamp), reset_alone run (no
+       underflow after a write of 2). The workload with slow synchronizers
+       at 10 credits is not yet run.

@@ -489,6 +489,9 @@ Item                        Change from release 1.4
 ``START_FILL``, ``CREDITS`` taken at the set start and kept by the running set and
                             every lane that joins it, so they may be written at any
                             time (interface specification, section 5.3, DR-65)
+``CREDITS`` write           clamped to the reset value (10, or ``DEPTH`` where that
+                            is smaller) at least, where release 1.4 accepted 1 and
+                            up (DR-69)
 =========================== =========================================================
 
 10. Known limits and open items

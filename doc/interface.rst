@@ -437,7 +437,9 @@ START_FILL      4:0     words that every lane of a set must hold past the
 CREDITS         4:0     transmit credits of each lane. The reset value is 10,
                         or ``DEPTH`` where that is smaller, and covers the
                         credit loop (specification, section 6.3). A write is
-                        clamped to 1 to ``DEPTH`` (specification, section 5.1)
+                        clamped to the reset value at least and to ``DEPTH``
+                        at most (specification, section 5.1), and the
+                        register reads back the clamped value
 LOCK_TIMEOUT    15:0    wait for lock in a reversal, in units of 64 ``core_clk``
                         cycles. The reset value 1,024 gives about 61.7 us, and
                         0 waits for ever

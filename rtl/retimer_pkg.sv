@@ -26,6 +26,8 @@ package retimer_pkg;
 
   // A credit count above the FIFO depth could overfill a FIFO whose
   // transmitter waits for its boundary, so the reset value is clamped too.
+  // The reset value is also the least that CREDITS takes, as it covers the
+  // nominal credit loop of 7 words and 3 words of slow synchronizers.
   localparam int CREDITS_RESET   = (CREDITS_DEFAULT < FIFO_DEPTH) ? CREDITS_DEFAULT : FIFO_DEPTH;
 
   // Lane states on lane_state

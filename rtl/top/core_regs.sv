@@ -59,6 +59,7 @@ module core_regs
   localparam logic [2:0] LANE_STAT_BLOCK   = ADDR_LANE_STAT[7:5];
 
   localparam logic [4:0] CREDITS_MAX       = 5'(FIFO_DEPTH);
+  localparam logic [4:0] CREDITS_LOW       = 5'(CREDITS_RESET);
   localparam logic [4:0] START_FILL_LOW    = 5'(START_FILL_MIN);
 
   // --------------------------------------------------------------------------
@@ -140,13 +141,14 @@ module core_regs
     end
   end
 
-  // Credits are clamped to 1 .. FIFO_DEPTH
+  // Credits are clamped to the reset value .. FIFO_DEPTH, because fewer than
+  // the credit loop with slow crossings would let the transmitters underflow.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= 5'(CREDITS_RESET);
     end else if (write_credits) begin
-      if (write_data[4:0] == 5'd0) begin
-        credits <= 5'd1;
+      if (write_data[4:0] < CREDITS_LOW) begin
+        credits <= CREDITS_LOW;
       end else if (write_data[4:0] > CREDITS_MAX) begin
         credits <= CREDITS_MAX;
       end else begin
