@@ -73,11 +73,12 @@ header with the target number. The offset of lane k is the difference between
 its slot and the reference lane's slot, plus the reference lane's offset. The
 measure gives up when the reference lane reaches the target plus four, and
 starts again. With ``CTRL.OFFSET_MANUAL`` set, each lane that starts the set
-takes ``OFFSET_k - OFFSET_r``, where r is the set's first lane. The target
+takes ``OFFSET_k - OFFSET_r`` modulo 16, where r is the set's first lane, so
+lane r reads at offset 0. The target
 header of lane r is still measured, because it places the read pointer at
 the start, and a lane that joins a running set is measured in both modes,
 because a lost header or lock moves the lane's later slots away from the
-programmed offset. ``OFFSET_i[10:8]`` reads back the offset in force. In
+programmed offset. ``OFFSET_i[11:8]`` reads back the offset in force. In
 release 1.1 no measure is made with ``CTRL.OFFSET_MANUAL`` set, so no set
 starts in that mode and a lane rejoins at its programmed offset (design
 review, DR-42 and DR-44).

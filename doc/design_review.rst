@@ -592,12 +592,16 @@ specification unless the interface specification is named.
        it started only when lane 4 alone held 80 words, with 143 to 145 ns of
        latency until the next restart.
      - medium
-     - Open, in release 1.1 and 1.2: the register map is unchanged by the
-       ECO. Manual offsets serve sets whose lanes' measured offsets lie within
-       -4 to +3 codewords (integration notes). The read-back field needs a
-       fourth bit.
-     - tx_reset run of the ECO bench restarts the down set on manual offsets;
-       none for the up set
+     - Fixed in release 1.5. ``OFFSET_i[3:0]`` and ``OFFSET_i[11:8]`` hold
+       the four-bit offset, and a manual start takes ``OFFSET_k -
+       OFFSET_r`` modulo 16 (interface specification, section 5.5). The
+       offset in force is counted from the set's read pointer, so it can
+       differ from the programmed one, and offsets read back and written
+       again restart the set with the same alignment. Releases 1.1 to 1.4
+       keep the fault.
+     - tx_reset run (the down set restarted on manual offsets read back),
+       ahb run (``OFFSET_i`` read-back). The up set restarted on
+       offsets outside -4 to +3 after a reversal needs a test of its own.
    * - DR-52
      - The SRAM clock lead was aimed at the latest register of all eight
        partitions and chosen on estimated wires. After extraction the SRAMs

@@ -429,10 +429,8 @@ Scan                     the six ``base_prog`` flops are gone from their chains,
                          14 new flops are not on a chain
 ======================== =============================================================
 
-Software that uses manual offsets must keep each lane's offset within -4 to
-+3 codewords of the set's first lane, because ``OFFSET_i`` holds three bits
-of the four-bit offset in force (DR-51). ``CTRL.ENABLE`` must stay at 1
-while a set runs with a lane out of it, or no drop is made (DR-48).
+``CTRL.ENABLE`` must stay at 1 while a set runs with a lane out of it, or no
+drop is made (DR-48).
 
 9.1 Release 1.3
 ---------------
@@ -492,6 +490,11 @@ Item                        Change from release 1.4
 ``CREDITS`` write           clamped to the reset value (10, or ``DEPTH`` where that
                             is smaller) at least, where release 1.4 accepted 1 and
                             up (DR-69)
+``OFFSET_i``                programmed offset in bits 3:0 and offset in force in bits
+                            11:8, both 4-bit two's complement from -8 to +7 (interface
+                            specification, section 5.5, DR-51). Bit 3 is now
+                            significant, so software that wrote -1 as 0x7 must write
+                            0xF
 =========================== =========================================================
 
 10. Known limits and open items
@@ -516,8 +519,6 @@ Spare flops              on no scan chain; a change that uses one must stitch it
                          a chain of its domain (DR-57, section 7)
 SRAM timing              typical-only model with a 10% derate, so SRAM paths and
                          power are estimates
-Manual offsets           offsets outside -4 to +3 codewords cannot be programmed or
-                         read back in full (DR-51)
 ``CTRL.ENABLE`` at 0     no drop is made while a lane is out of its set (DR-48)
 Capture and at-speed     not constrained or checked
 ======================== =============================================================

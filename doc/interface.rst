@@ -458,21 +458,32 @@ split. A write of 0 to ``XBAR_APPLY`` does nothing.
 5.5 Lane offsets
 ----------------
 
-``OFFSET_i[2:0]`` is the programmed read offset of lane ``i`` in codewords,
-used when ``CTRL.OFFSET_MANUAL`` is 1. ``OFFSET_i[10:8]`` (read-only) is the
+``OFFSET_i[3:0]`` is the programmed read offset of lane ``i`` in codewords,
+used when ``CTRL.OFFSET_MANUAL`` is 1. ``OFFSET_i[11:8]`` (read-only) is the
 offset in force, programmed or measured, while lane ``i`` is read by its
 running set, and zero otherwise: before its set starts, while it waits to
-join, and from the core cycle after it leaves or its set stops. The register
-bridge samples the field in one core cycle some cycles after the AHB
-transfer, so a read that starts within 20 core cycles of a leave or a join
-may return either value, and a read that starts later while ``LANE_STAT_i``
-shows the lane out of RUN returns zero. Release 1.1 returns the last offset
-instead of zero once the lane has left (design review, DR-43). A measure matches lanes within the skew given in the
+join, and from the core cycle after it leaves or its set stops. Both fields
+are 4-bit two's complement counts from -8 to +7, and the programmed field
+reads back as written. The register bridge samples the field in one core
+cycle some cycles after the AHB transfer, so a read that starts within 20
+core cycles of a leave or a join may return either value, and a read that
+starts later while ``LANE_STAT_i`` shows the lane out of RUN returns zero.
+Release 1.1 returns the last offset instead of zero once the lane has left
+(design review, DR-43). A measure matches lanes within the skew given in the
 specification, section 6.2, and a lane starts or joins only while its fill
 at its offset lies in the range of section 6.5 and 6.6 of that document, so
 that the codeword being written and the one being read stay inside the
 128-word buffer. A lane whose measured or programmed offset puts it outside
 that range is not joined and stays in TRAIN.
+
+The offset in force is counted from the set's read pointer, which a start
+places at the set's first lane r. At a start with ``CTRL.OFFSET_MANUAL``
+set, lane r therefore reads 0 and lane k reads ``OFFSET_k - OFFSET_r``
+modulo 16, which differs from ``OFFSET_k[3:0]`` whenever ``OFFSET_r`` is
+not zero. A lane that joins later is measured against the same pointer, so
+once lane r has left or rejoined, no lane need read 0. Only the differences
+between lanes count, and offsets read from ``OFFSET_i[11:8]`` and written
+back into ``OFFSET_i[3:0]`` start the set again with the same alignment.
 
 5.6 Counters
 ------------

@@ -23,7 +23,7 @@ module core_regs
   output logic [15:0] lock_timeout,
   output logic [15:0] xbar_map,
   output logic        xbar_apply,
-  output logic [23:0] offset_prog,
+  output logic [31:0] offset_prog,
 
   // Sequencer and buffer status
   input  logic        status_config,
@@ -33,7 +33,7 @@ module core_regs
   input  logic        status_up_run,
   input  logic [7:0]  lane_dir,
   input  logic [15:0] lane_state,
-  input  logic [23:0] offset_force,
+  input  logic [31:0] offset_force,
 
   // Lane status and events
   input  logic [7:0]  lane_locked,
@@ -179,9 +179,9 @@ module core_regs
   for (genvar i = 0; i < 8; i++) begin : g_offset
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        offset_prog[3*i +: 3] <= 3'd0;
+        offset_prog[4*i +: 4] <= 4'd0;
       end else if (write_offset[i]) begin
-        offset_prog[3*i +: 3] <= write_data[2:0];
+        offset_prog[4*i +: 4] <= write_data[3:0];
       end
     end
   end
@@ -269,7 +269,7 @@ module core_regs
   // bridge holds the address and takes the data on a fixed cycle.
   logic [31:0] fixed_value;
   logic [31:0] fixed_read;
-  logic [5:0]  offset_read;
+  logic [7:0]  offset_read;
   logic [20:0] lane_stat_read;
   logic [2:0]  block_read;
 
@@ -308,8 +308,8 @@ module core_regs
   always_ff @(posedge clk) begin
     fixed_read            <= fixed_value;
     block_read            <= reg_addr[5:3];
-    offset_read[2:0]      <= offset_prog[3*reg_addr[2:0] +: 3];
-    offset_read[5:3]      <= offset_force[3*reg_addr[2:0] +: 3];
+    offset_read[3:0]      <= offset_prog[4*reg_addr[2:0] +: 4];
+    offset_read[7:4]      <= offset_force[4*reg_addr[2:0] +: 4];
     lane_stat_read[7:0]   <= hdr_err_count[reg_addr[2:0]];
     lane_stat_read[15:8]  <= align_err_count[reg_addr[2:0]];
     lane_stat_read[16]    <= lane_locked[reg_addr[2:0]];
@@ -320,7 +320,7 @@ module core_regs
 
   always_ff @(posedge clk) begin
     if (block_read == OFFSET_BLOCK) begin
-      reg_rdata <= {21'd0, offset_read[5:3], 5'd0, offset_read[2:0]};
+      reg_rdata <= {20'd0, offset_read[7:4], 4'd0, offset_read[3:0]};
     end else if (block_read == LANE_STAT_BLOCK) begin
       reg_rdata <= {10'd0, lane_stat_read[20:19], 1'b0, lane_stat_read[18:0]};
     end else begin

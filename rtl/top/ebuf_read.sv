@@ -12,7 +12,7 @@ module ebuf_read
   input  logic [4:0]                  start_fill,
   input  logic [4:0]                  credits,
   input  logic                        offset_manual,
-  input  logic [11:0]                 offset_prog,
+  input  logic [15:0]                 offset_prog,
 
   // sequencer
   input  logic [3:0]                  member,
@@ -53,7 +53,7 @@ module ebuf_read
 
   // status
   output logic                        set_running,
-  output logic [11:0]                 offset_used,
+  output logic [15:0]                 offset_used,
   output logic                        drop,
   output logic                        repeat_skip
 );
@@ -73,7 +73,7 @@ module ebuf_read
   logic [1:0] write_type [4];
   logic [3:0] write_slot [4];
   logic [7:0] skip_table [4];
-  logic [2:0] prog [4];
+  logic [3:0] prog [4];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -82,7 +82,7 @@ module ebuf_read
       write_type[k] = hdr_type[2*k +: 2];
       write_slot[k] = hdr_slot[4*k +: 4];
       skip_table[k] = slot_skip[8*k +: 8];
-      prog[k]       = offset_prog[3*k +: 3];
+      prog[k]       = offset_prog[4*k +: 4];
     end
   end
 
@@ -255,7 +255,7 @@ module ebuf_read
   // ===========================================================================
   logic [3:0] start_offset [4];
   logic [7:0] start_fill_of [4];
-  logic [2:0] prog_step [4];
+  logic [3:0] prog_step [4];
   logic [3:0] start_lanes;
   logic       start_go;
 
@@ -263,7 +263,7 @@ module ebuf_read
     for (int k = 0; k < 4; k++) begin
       prog_step[k] = prog[k] - prog[ref_member];
       if (offset_manual) begin
-        start_offset[k]  = {prog_step[k][2], prog_step[k]};
+        start_offset[k]  = prog_step[k];
         start_fill_of[k] = write_ptr[k] - {match_slot[ref_member] + start_offset[k], 4'd0};
       end else begin
         start_offset[k]  = match_slot[k] - match_slot[ref_member];
@@ -454,7 +454,7 @@ module ebuf_read
   // the offset in force reads zero while the lane is out of a running set
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      offset_used[3*k +: 3] = (set_run && running[k]) ? offset[k][2:0] : 3'd0;
+      offset_used[4*k +: 4] = (set_run && running[k]) ? offset[k] : 4'd0;
     end
   end
 

@@ -117,7 +117,7 @@ module retimer
   logic [3:0]             down_feed;
   logic                   down_held;
   logic                   down_set_running;
-  logic [11:0]            down_offset_used;
+  logic [15:0]            down_offset_used;
   logic                   down_drop;
   logic                   down_repeat;
   logic [31:0]            up_wr_ptr;
@@ -140,7 +140,7 @@ module retimer
   logic [3:0]             up_feed;
   logic                   up_held;
   logic                   up_set_running;
-  logic [11:0]            up_offset_used;
+  logic [15:0]            up_offset_used;
   logic                   up_drop;
   logic                   up_repeat;
 
@@ -171,7 +171,7 @@ module retimer
   logic [15:0]            lock_timeout;
   logic [15:0]            xbar_map;
   logic                   apply_request;
-  logic [23:0]            offset_prog;
+  logic [31:0]            offset_prog;
   logic                   bridge_ready;
   logic                   bridge_start;
   logic                   bridge_write;
@@ -890,7 +890,7 @@ module retimer
     .start_fill    (start_fill),
     .credits       (credits),
     .offset_manual (ctrl_offset_manual),
-    .offset_prog   (offset_prog[11:0]),
+    .offset_prog   (offset_prog[15:0]),
     .member        (member_down),
     .drain         (drain_down),
     .tx_active     (tx_active_down),
@@ -931,7 +931,7 @@ module retimer
     .start_fill    (start_fill),
     .credits       (credits),
     .offset_manual (ctrl_offset_manual),
-    .offset_prog   (offset_prog[23:12]),
+    .offset_prog   (offset_prog[31:16]),
     .member        (member_up),
     .drain         (drain_up),
     .tx_active     (tx_active_up),
