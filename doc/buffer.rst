@@ -317,7 +317,17 @@ not running and its receivers are in TRAIN.
 A member that is not running is measured as in section 6.2, and then waits.
 It joins at the first codeword boundary at which its fill lies between
 ``START_FILL`` + 1 and 111 words and its read address has reached the slot
-of its matched header, with ``CTRL.OFFSET_MANUAL`` set or not. While it
+of its matched header, however long it waits, with ``CTRL.OFFSET_MANUAL``
+set or not. The reader keeps a flag for the second condition. When the
+wait begins, the flag is set if the lane's read slot lies at its matched
+slot or up to seven slots past it, and later it is set when the read slot
+equals the matched slot. A lane whose read lies far before its match has a
+fill above 111 and is not joined. A lane held out by ``CTRL.ENABLE`` at 0
+therefore joins at the first boundary after ``ENABLE`` returns to 1 at
+which its fill lies in range. Release 1.4 and earlier compare the slots
+over four bits at each boundary, so a lane eight or more slots past its
+match reads as before it and joins up to eight codewords late (design
+review, DR-50). While it
 waits, every skip group that reaches the read pointer with the lane's fill
 out of that range is repeated, which adds 16 words to the waiting lane's
 fill, until the lane holds enough. A lane that holds enough but reads before

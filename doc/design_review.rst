@@ -579,10 +579,20 @@ specification unless the interface specification is named.
        matched slot joins up to eight codewords late.
      - low
      - The interface specification (section 5.5) now gives the window in
-       which a read may return either value. The slot compare is open, in
-       release 1.1 and 1.2.
-     - join_late run of the ECO bench (reads outside the window); none for
-       the slot compare
+       which a read may return either value. The slot compare is fixed in
+       release 1.5. A waiting lane keeps a flag, taken from the four-bit
+       test once when its wait begins and then set when its read slot
+       equals its matched slot, so it joins at the first boundary with its
+       fill in range (section 6.6). A flag set on equality alone missed a
+       lane already past its match when its wait began, such as a lane two
+       codewords behind with a skip group every four. The four-bit test
+       also delayed joins with ``CTRL.ENABLE`` at 1, for a lane six words
+       late with a group every 16 codewords. Releases 1.1 to 1.4 keep the
+       fault.
+     - join_late run of the ECO bench (reads outside the window). The slot
+       compare needs tests of a late join with a group every four
+       codewords and of a lane held out by ``CTRL.ENABLE`` at 0 for ten
+       codewords.
    * - DR-51
      - The offset in force is a four-bit slot count, while ``OFFSET_i``
        holds three bits and reads back three. After a reversal lane 6 starts

@@ -120,7 +120,8 @@ module ebuf_read
   logic [3:0] readable_q;
   logic [3:0] empty_q;
   logic [3:0] join_ok_q;
-  logic [3:0] past_match_q;
+  logic [3:0] match_reached;
+  logic [3:0] measured_q;
   logic [3:0] start_ok_q;
   logic [3:0] below_lane_q;
   logic [3:0] above_lane_q;
@@ -217,7 +218,7 @@ module ebuf_read
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       leave_now[k] = running[k] && (!member_q[k] || (decide && (drain[k] || header_lost[k]) && empty_q[k]));
-      join_now[k]  = decide && waiting[k] && member_q[k] && !drain[k] && join_ok_q[k] && past_match_q[k] && enable_q;
+      join_now[k]  = decide && waiting[k] && member_q[k] && !drain[k] && join_ok_q[k] && match_reached[k] && enable_q;
       fed_next[k]  = decide ? tx_active[k] && !tx_release[k] : fed[k] && tx_active[k];
       credit_ok[k] = !fed_next[k] || (feed_q[k] ? (avail[k] > 5'd1) : (avail[k] != 5'd0));
     end
@@ -425,8 +426,7 @@ module ebuf_read
         // lost header or lock moves a lane's later slots away from the
         // programmed offset.
         for (int k = 0; k < 4; k++) begin
-          if (member_q[k] && !running[k] && !waiting[k] && !header_lost[k]
-              && armed && match_valid[k] && ref_matched_q) begin
+          if (measure_now[k]) begin
             offset[k]  <= match_slot[k] + ref_base_q;
             waiting[k] <= 1'b1;
           end
@@ -597,10 +597,37 @@ module ebuf_read
   // held writer's gap, so a lane joins only once it reads at or past the
   // match. Lanes that wait at a good fill are not behind and cause no repeat.
   logic [3:0] slot_from_match [4];
+  logic [3:0] measure_now;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       slot_from_match[k] = lane_ptr[k][7:4] - match_slot[k];
+      measure_now[k]     = set_run && member_q[k] && !running[k] && !waiting[k] && !header_lost[k]
+                           && armed && match_valid[k] && ref_matched_q;
+    end
+  end
+
+  // The slot distance wraps after 16 slots, so a lane held out long enough
+  // would read as before its match again. The flag is therefore taken from
+  // the distance only once, in the cycle after the offset loads, and later
+  // set when the read slot meets the match, which it passes at every
+  // boundary. It is current at a decision, since the pointer rests for a
+  // cycle at each boundary.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      match_reached <= '0;
+      measured_q    <= '0;
+    end else begin
+      measured_q <= measure_now;
+      for (int k = 0; k < 4; k++) begin
+        if (!set_run || !waiting[k]) begin
+          match_reached[k] <= 1'b0;
+        end else if (measured_q[k]) begin
+          match_reached[k] <= !slot_from_match[k][3];
+        end else if (slot_from_match[k] == 4'd0) begin
+          match_reached[k] <= 1'b1;
+        end
+      end
     end
   end
 
@@ -609,7 +636,6 @@ module ebuf_read
       readable_q    <= '0;
       empty_q       <= '0;
       join_ok_q     <= '0;
-      past_match_q  <= '0;
       start_ok_q    <= '0;
       below_lane_q  <= '0;
       above_lane_q  <= '0;
@@ -640,7 +666,6 @@ module ebuf_read
         readable_q[k]   <= ((fill[k] >= 8'd2) || ((fill[k] == 8'd1) && !step)) && (fill[k] <= FILL_LIMIT);
         empty_q[k]      <= fill[k] == 8'd0;
         join_ok_q[k]    <= (fill[k] > {3'd0, start_fill_held}) && (fill[k] <= FILL_LIMIT);
-        past_match_q[k] <= !slot_from_match[k][3];
         start_ok_q[k]   <= (start_fill_of[k] > {3'd0, start_fill_held}) && (start_fill_of[k] <= FILL_LIMIT);
         below_lane_q[k] <= running[k] && (level[k] < low_mark);
         above_lane_q[k] <= !running[k] || (level[k] > high_mark);
