@@ -174,10 +174,19 @@ codeword that was not a skip, and only once the set's transmitters have
 returned their first credit. A repeat reads the skip codeword twice. A drop
 steps the pointer over the first skip codeword and needs the second one
 already written, so a skip codeword that arrives alone is never dropped,
-though it can be repeated. No drop is made while a lane is joining. At most one
-codeword of a group is dropped or repeated, so a group of two leaves the
-retimer with one to three skip codewords. Each drop and repeat is counted in
-``DROP_REPEAT``.
+though it can be repeated. No drop is made while a lane waits to join and
+``CTRL.ENABLE`` is 1. At most one codeword of a group is dropped or
+repeated, so a group of two leaves the retimer with one to three skip
+codewords. Each drop and repeat is counted in ``DROP_REPEAT``.
+
+With ``CTRL.ENABLE`` at 0 a waiting lane cannot join, and it holds back no
+drop, so the set keeps its levels between the low and high marks as a set
+without a waiting lane does. Each drop also takes a codeword from the
+waiting lane's fill. When ``ENABLE`` returns to 1, a waiting lane that is
+then behind gets join repeats as below, and a lane whose fill has left the
+range joins only once it is back in range. Release 1.4 and earlier make no
+drop while any lane waits, so with ``ENABLE`` at 0 and a fast receive clock
+the running lanes overflow (design review, DR-48).
 
 A repeat made for a waiting lane that is behind (section 6.6) adds a
 codeword to the level of every running lane, and no clock offset takes it

@@ -560,9 +560,17 @@ specification unless the interface specification is named.
        receive clock 600 ppm fast the level would reach the writer's limit
        in about 240 us and the lane would overflow. Found by reading.
      - low
-     - Open, in release 1.1 and 1.2. Software keeps ``CTRL.ENABLE`` at 1
-       while sets run (integration notes).
-     - none
+     - Fixed in release 1.5. A waiting lane holds back drops only while
+       ``CTRL.ENABLE`` is 1, through one flag registered from the next
+       waiting state and the enable that the join uses, so a join and a
+       drop still never meet at one boundary (section 6.4). A first draft
+       gated the drop with the live enable, and in the cycle after
+       ``ENABLE`` fell a lane could join while the pointer stepped over the
+       skip slot, leaving its fill at zero or below. Releases 1.1 to 1.4
+       keep the fault.
+     - needs a test of ``ENABLE`` at 0 with a lane out after a header loss
+       and the receive clock 600 ppm fast for 300 us, and the pointer
+       model with an enable that may fall and rise in any cycle
    * - DR-49
      - The ECO's first draft showed the offset for one core cycle after a
        transmit reset stopped the set, because the lane's running flag

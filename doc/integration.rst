@@ -429,9 +429,6 @@ Scan                     the six ``base_prog`` flops are gone from their chains,
                          14 new flops are not on a chain
 ======================== =============================================================
 
-``CTRL.ENABLE`` must stay at 1 while a set runs with a lane out of it, or no
-drop is made (DR-48).
-
 9.1 Release 1.3
 ---------------
 
@@ -495,6 +492,9 @@ Item                        Change from release 1.4
                             specification, section 5.5, DR-51). Bit 3 is now
                             significant, so software that wrote -1 as 0x7 must write
                             0xF
+``CTRL.ENABLE`` at 0        a lane out of its set no longer holds back skip drops, so
+                            the running lanes keep their level with the enable low
+                            (interface specification, section 5.2, DR-48)
 =========================== =========================================================
 
 10. Known limits and open items
@@ -519,6 +519,5 @@ Spare flops              on no scan chain; a change that uses one must stitch it
                          a chain of its domain (DR-57, section 7)
 SRAM timing              typical-only model with a 10% derate, so SRAM paths and
                          power are estimates
-``CTRL.ENABLE`` at 0     no drop is made while a lane is out of its set (DR-48)
 Capture and at-speed     not constrained or checked
 ======================== =============================================================

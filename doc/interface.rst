@@ -395,7 +395,9 @@ Bit    Field           Function
 0      ENABLE          1 lets sets start, lanes join and reversals start. 0
                        holds back set starts, joins and rejoins, the skip
                        repeats made for a waiting lane and new reversals.
-                       Running sets run on, and their lanes keep writing
+                       Running sets run on, and their lanes keep writing. A
+                       waiting lane then holds back no skip drop, so each
+                       set keeps its level between its marks
 1      ASYM            requested configuration, 0 symmetric, 1 asymmetric.
                        When it differs from the configuration in force while
                        ``ENABLE`` is 1, the sequencer reverses lanes 2 and 6
@@ -560,7 +562,8 @@ given below. Where the order is free, the testbench accepts either outcome.
    * - ``CTRL.ENABLE`` written to 0 while a set runs
      - The set runs on with its running lanes. A lane that leaves does not
        rejoin, and a change of ``CTRL.ASYM`` starts no reversal, until
-       ``ENABLE`` is 1 again.
+       ``ENABLE`` is 1 again. Skip drops and repeats go on as in a set with
+       no waiting lane.
    * - ``CTRL.OFFSET_MANUAL``, ``START_FILL``, ``CREDITS`` or ``OFFSET_i``
        written during a transition or while a set runs
      - Used from the next set start. A lane that joins the running set

@@ -93,6 +93,7 @@ module ebuf_read
   logic [7:0] rptr;
   logic [3:0] offset [4];
   logic [3:0] waiting;
+  logic       drops_held_q;
   logic [3:0] drained_q;
   logic [4:0] avail [4];
   logic       marks_on;
@@ -203,6 +204,8 @@ module ebuf_read
   // ===========================================================================
   logic [3:0] leave_now;
   logic [3:0] join_now;
+  logic [3:0] measure_now;
+  logic [3:0] waiting_next;
   logic [3:0] run_next;
   logic [3:0] fed_next;
   logic [3:0] credit_ok;
@@ -227,13 +230,28 @@ module ebuf_read
   assign run_next     = (running & ~leave_now) | join_now;
   assign lanes_behind = waiting & member_q & ~join_ok_q & {4{enable_q}};
 
+  // a lost header moves the lane's later slots, so its offset is void
+  assign waiting_next = set_run ? ((waiting & member_q & ~join_now & ~header_lost) | measure_now) : 4'd0;
+
+  // A waiting lane holds back drops only while ENABLE lets it join, so a set
+  // with a lane held out keeps its level between the marks. The flag is
+  // registered from the next state with the same enable as the join, so a
+  // join and a drop never meet at one boundary.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      drops_held_q <= 1'b0;
+    end else begin
+      drops_held_q <= (waiting_next != 4'd0) && enable;
+    end
+  end
+
   // A repeat made for a lane behind leaves a codeword of debt, paid back by
   // a drop once every running lane is at the return mark, so a late join
   // does not keep the extra latency.
   assign first_of_group = skip_q && !last_skip;
   assign repeat_now     = decide && first_of_group && ((marks_on && below_q) || (lanes_behind != 4'd0));
   assign drop_now       = decide && first_of_group && marks_on && (above_q || ((join_debt != 2'd0) && return_q))
-                          && skip_next_q && !repeat_now && (waiting == 4'd0) && (run_next != 4'd0);
+                          && skip_next_q && !repeat_now && !drops_held_q && (run_next != 4'd0);
 
   assign step = set_run && !drop_now && (run_next != 4'd0)
                 && (!at_boundary || decide)
@@ -342,6 +360,7 @@ module ebuf_read
       end
     end else begin
       settled <= !(step || drop_now || start_go);
+      waiting <= waiting_next;
 
       // Word place flags of the next pointer, kept as flops because every
       // read decision starts from them. The slot still being read is the
@@ -366,7 +385,6 @@ module ebuf_read
         set_run   <= 1'b1;
         rptr      <= {match_slot[ref_member], 4'd0};
         running   <= start_lanes;
-        waiting   <= '0;
         fed       <= tx_active & ~tx_release;
         marks_on  <= 1'b0;
         last_skip <= 1'b0;
@@ -379,8 +397,6 @@ module ebuf_read
       end else if (set_run) begin
         running <= run_next;
         fed     <= fed_next;
-        // a lost header moves the lane's later slots, so its offset is void
-        waiting <= waiting & member_q & ~join_now & ~header_lost;
 
         // A transmit reset leaves no lane fed, and the port phase that
         // follows its release is unrelated to the set, so the set stops and
@@ -427,14 +443,12 @@ module ebuf_read
         // programmed offset.
         for (int k = 0; k < 4; k++) begin
           if (measure_now[k]) begin
-            offset[k]  <= match_slot[k] + ref_base_q;
-            waiting[k] <= 1'b1;
+            offset[k] <= match_slot[k] + ref_base_q;
           end
         end
       end else begin
         fed     <= tx_active & ~tx_release;
         running <= '0;
-        waiting <= '0;
       end
 
       for (int k = 0; k < 4; k++) begin
@@ -597,7 +611,6 @@ module ebuf_read
   // held writer's gap, so a lane joins only once it reads at or past the
   // match. Lanes that wait at a good fill are not behind and cause no repeat.
   logic [3:0] slot_from_match [4];
-  logic [3:0] measure_now;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
