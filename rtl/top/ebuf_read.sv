@@ -477,8 +477,11 @@ module ebuf_read
   // ===========================================================================
   // A step's credit leaves the count one cycle later, from feed_q, and the
   // credit test allows for it, so the step is not on the counter's path.
-  // A transmitter stays fed while its set is stopped, so the count is loaded
-  // again at the start, or a CREDITS write before it would be missed.
+  // A transmitter stays fed while its set is stopped, so the count is also
+  // loaded while the set is stopped, or a CREDITS write before the next start
+  // would be missed. Credits still on their way back when the set stops are
+  // dropped, which is safe because a start needs a new measure of at least
+  // four codewords.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
@@ -486,7 +489,7 @@ module ebuf_read
       end
     end else begin
       for (int k = 0; k < 4; k++) begin
-        if ((!fed_next[k] && !fed[k]) || start_go) begin
+        if ((!fed_next[k] && !fed[k]) || !set_run) begin
           avail[k] <= credits_held;
         end else if (feed_q[k] && !tx_credit[k]) begin
           avail[k] <= avail[k] - 5'd1;
@@ -615,7 +618,7 @@ module ebuf_read
   always_comb begin
     for (int k = 0; k < 4; k++) begin
       slot_from_match[k] = lane_ptr[k][7:4] - match_slot[k];
-      measure_now[k]     = set_run && member_q[k] && !running[k] && !waiting[k] && !header_lost[k]
+      measure_now[k]     = member_q[k] && !running[k] && !waiting[k] && !header_lost[k]
                            && armed && match_valid[k] && ref_matched_q;
     end
   end
@@ -633,7 +636,7 @@ module ebuf_read
     end else begin
       measured_q <= measure_now;
       for (int k = 0; k < 4; k++) begin
-        if (!set_run || !waiting[k]) begin
+        if (!waiting[k]) begin
           match_reached[k] <= 1'b0;
         end else if (measured_q[k]) begin
           match_reached[k] <= !slot_from_match[k][3];
