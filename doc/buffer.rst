@@ -94,13 +94,15 @@ only if it comes within the limit.
 -----------------------
 
 Each transmitting lane of the destination port has its own credit counter,
-loaded with ``CREDITS`` at the set start and while the lane is not fed. A
-transmitter stays fed while its set is stopped, so the load at the start
-brings in a value written meanwhile. A credit stands for one
+loaded with ``CREDITS`` while the lane is not fed and while the set is
+stopped, because a transmitter stays fed while its set is stopped and a
+value written then must count from the next start. A credit stands for one
 word from its read out of the SRAM until core sees the transmit FIFO read
 it. A read step takes one credit from every fed lane, and each
 ``tx_credit`` pulse returns one. The counter never exceeds ``CREDITS``, so a
-credit that returns after the lane was released is dropped.
+credit that returns after the lane was released, or after its set stopped,
+is dropped. A set starts only after a new measure of four codewords or
+more, by which time every such credit has returned.
 
 The credits bound the words in the transmit FIFO. While a transmitter waits
 for its codeword boundary, after a set start or after an underflow, it
