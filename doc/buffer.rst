@@ -94,15 +94,14 @@ only if it comes within the limit.
 -----------------------
 
 Each transmitting lane of the destination port has its own credit counter,
-loaded with ``CREDITS`` while the lane is not fed and while the set is
-stopped, because a transmitter stays fed while its set is stopped and a
-value written then must count from the next start. A credit stands for one
+loaded with ``CREDITS`` while the lane is not fed. A transmitter stays fed
+while its set is stopped, so a new value is loaded into the counters of the
+fed lanes once the set is stopped and every credit of those lanes has come
+back, which takes at most a codeword after the stop. A credit stands for one
 word from its read out of the SRAM until core sees the transmit FIFO read
 it. A read step takes one credit from every fed lane, and each
 ``tx_credit`` pulse returns one. The counter never exceeds ``CREDITS``, so a
-credit that returns after the lane was released, or after its set stopped,
-is dropped. A set starts only after a new measure of four codewords or
-more, by which time every such credit has returned.
+credit that returns after the lane was released is dropped.
 
 The credits bound the words in the transmit FIFO. While a transmitter waits
 for its codeword boundary, after a set start or after an underflow, it
@@ -151,9 +150,10 @@ given below. ``START_FILL`` and ``CREDITS`` in these rules are the values
 that the set started with. The reader keeps a copy of both from its start,
 and a lane that joins takes the same values, so a write while the set runs
 takes effect at the next set start (interface specification, section 5.3).
-While the set is stopped the copies follow the registers, and a start waits
-one core cycle after a copy changes, so that the start fill test and the
-marks use the same value.
+While the set is stopped the copies follow the registers, once every credit
+of the fed lanes has come back (section 6.3). A start waits while a new
+value is pending and for one core cycle after it is taken, so that the
+start fill test, the marks and the credit counters use the same values.
 
 =========== ================================== =====================================
 Mark        Value (words of level)             Action at the first skip of a group

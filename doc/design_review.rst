@@ -561,9 +561,11 @@ specification unless the interface specification is named.
        in about 240 us and the lane would overflow. Found by reading.
      - low
      - Fixed in release 1.5. A waiting lane holds back drops only while
-       ``CTRL.ENABLE`` is 1, through one flag registered from the next
-       waiting state and the enable that the join uses, so a join and a
-       drop still never meet at one boundary (section 6.4). A first draft
+       ``CTRL.ENABLE`` is 1, by the registered enable that the join uses,
+       so a join and a drop still never meet at one boundary (section 6.4).
+       A flag registered from the next waiting state synthesized with 30 to
+       50 ps less slack on the read step at three seeds, so the drop keeps
+       its own test of the waiting lanes. A first draft
        gated the drop with the live enable, and in the cycle after
        ``ENABLE`` fell a lane could join while the pointer stepped over the
        skip slot, leaving its fill at zero or below. Releases 1.1 to 1.4
@@ -771,8 +773,10 @@ specification unless the interface specification is named.
        draft also loaded the copies at every join, which moved the marks
        under a level built on the old ones and kept up to 25.6 ns of extra
        latency until a restart (section 6.4). While the set is stopped the
-       copies follow the registers, and a start waits one cycle after they
-       change. Release 1.4 keeps the fault.
+       copies follow the registers once every credit of the fed lanes has
+       come back, the credit counters then load the new value, and a start
+       waits while a value is pending and for one cycle after it is taken.
+       Release 1.4 keeps the fault.
      - skew run (settings written in traffic)
    * - DR-66
      - Two of the new bench checks could fail a design that meets the

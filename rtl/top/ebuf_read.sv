@@ -93,7 +93,6 @@ module ebuf_read
   logic [7:0] rptr;
   logic [3:0] offset [4];
   logic [3:0] waiting;
-  logic       drops_held_q;
   logic [3:0] drained_q;
   logic [4:0] avail [4];
   logic       marks_on;
@@ -106,7 +105,8 @@ module ebuf_read
   // buffer settings of the running set
   logic [4:0] start_fill_held;
   logic [4:0] credits_held;
-  logic       held_moved_q;
+  logic       settings_wait_q;
+  logic       credits_loaded_q;
 
   // offset measure
   logic       armed;
@@ -205,7 +205,6 @@ module ebuf_read
   logic [3:0] leave_now;
   logic [3:0] join_now;
   logic [3:0] measure_now;
-  logic [3:0] waiting_next;
   logic [3:0] run_next;
   logic [3:0] fed_next;
   logic [3:0] credit_ok;
@@ -230,28 +229,16 @@ module ebuf_read
   assign run_next     = (running & ~leave_now) | join_now;
   assign lanes_behind = waiting & member_q & ~join_ok_q & {4{enable_q}};
 
-  // a lost header moves the lane's later slots, so its offset is void
-  assign waiting_next = set_run ? ((waiting & member_q & ~join_now & ~header_lost) | measure_now) : 4'd0;
-
-  // A waiting lane holds back drops only while ENABLE lets it join, so a set
-  // with a lane held out keeps its level between the marks. The flag is
-  // registered from the next state with the same enable as the join, so a
-  // join and a drop never meet at one boundary.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      drops_held_q <= 1'b0;
-    end else begin
-      drops_held_q <= (waiting_next != 4'd0) && enable;
-    end
-  end
-
   // A repeat made for a lane behind leaves a codeword of debt, paid back by
   // a drop once every running lane is at the return mark, so a late join
-  // does not keep the extra latency.
+  // does not keep the extra latency. A waiting lane holds back drops only
+  // while the enable that its join uses is set, so a set with a lane held
+  // out by ENABLE keeps its level between the marks, and a join and a drop
+  // never meet at one boundary.
   assign first_of_group = skip_q && !last_skip;
   assign repeat_now     = decide && first_of_group && ((marks_on && below_q) || (lanes_behind != 4'd0));
   assign drop_now       = decide && first_of_group && marks_on && (above_q || ((join_debt != 2'd0) && return_q))
-                          && skip_next_q && !repeat_now && !drops_held_q && (run_next != 4'd0);
+                          && skip_next_q && !repeat_now && ((waiting & {4{enable_q}}) == 4'd0) && (run_next != 4'd0);
 
   assign step = set_run && !drop_now && (run_next != 4'd0)
                 && (!at_boundary || decide)
@@ -307,7 +294,7 @@ module ebuf_read
   // with a port to restart and runs only while it feeds one.
   assign start_go    = !set_run && enable && armed && match_ready[ref_member] && member_q[ref_member]
                        && start_ok_q[ref_member] && ((start_lanes == member_q) || give_up_q)
-                       && (fed != 4'd0) && !held_moved_q;
+                       && (fed != 4'd0) && !settings_wait_q;
 
   // ===========================================================================
   // Buffer settings
@@ -315,19 +302,39 @@ module ebuf_read
   // The set keeps the START_FILL and CREDITS it started with, and a lane that
   // joins takes them too, because marks moved under a running set meet a
   // level built on the old ones. While stopped the copies follow the
-  // registers, except on the start edge, and a start waits one cycle after
-  // they change, so that its fill test and its marks use the same value.
+  // registers, except on the start edge.
+  //
+  // A transmitter stays fed while its set is stopped, and the credits of the
+  // last reads come back after the stop. The copies therefore load only once
+  // every fed lane holds all its credits, and the counters then load the new
+  // value. A start waits while a new value is pending and for one cycle after
+  // it loads, so that the start fill test, the marks and the counters all use
+  // the same values.
   logic settings_load;
+  logic settings_differ;
+  logic credits_home;
 
-  assign settings_load = !set_run && !start_go;
+  always_comb begin
+    credits_home = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      if (fed[k] && (feed_q[k] || (avail[k] != credits_held))) begin
+        credits_home = 1'b0;
+      end
+    end
+  end
+
+  assign settings_differ = (start_fill != start_fill_held) || (credits != credits_held);
+  assign settings_load   = !set_run && !start_go && credits_home;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      start_fill_held <= 5'(START_FILL_MIN);
-      credits_held    <= 5'(CREDITS_RESET);
-      held_moved_q    <= 1'b0;
+      start_fill_held  <= 5'(START_FILL_MIN);
+      credits_held     <= 5'(CREDITS_RESET);
+      settings_wait_q  <= 1'b0;
+      credits_loaded_q <= 1'b0;
     end else begin
-      held_moved_q <= settings_load && ((start_fill != start_fill_held) || (credits != credits_held));
+      settings_wait_q  <= settings_differ;
+      credits_loaded_q <= settings_load && (credits != credits_held);
       if (settings_load) begin
         start_fill_held <= start_fill;
         credits_held    <= credits;
@@ -360,7 +367,6 @@ module ebuf_read
       end
     end else begin
       settled <= !(step || drop_now || start_go);
-      waiting <= waiting_next;
 
       // Word place flags of the next pointer, kept as flops because every
       // read decision starts from them. The slot still being read is the
@@ -385,6 +391,7 @@ module ebuf_read
         set_run   <= 1'b1;
         rptr      <= {match_slot[ref_member], 4'd0};
         running   <= start_lanes;
+        waiting   <= '0;
         fed       <= tx_active & ~tx_release;
         marks_on  <= 1'b0;
         last_skip <= 1'b0;
@@ -397,6 +404,8 @@ module ebuf_read
       end else if (set_run) begin
         running <= run_next;
         fed     <= fed_next;
+        // a lost header moves the lane's later slots, so its offset is void
+        waiting <= waiting & member_q & ~join_now & ~header_lost;
 
         // A transmit reset leaves no lane fed, and the port phase that
         // follows its release is unrelated to the set, so the set stops and
@@ -443,12 +452,14 @@ module ebuf_read
         // programmed offset.
         for (int k = 0; k < 4; k++) begin
           if (measure_now[k]) begin
-            offset[k] <= match_slot[k] + ref_base_q;
+            offset[k]  <= match_slot[k] + ref_base_q;
+            waiting[k] <= 1'b1;
           end
         end
       end else begin
         fed     <= tx_active & ~tx_release;
         running <= '0;
+        waiting <= '0;
       end
 
       for (int k = 0; k < 4; k++) begin
@@ -477,11 +488,6 @@ module ebuf_read
   // ===========================================================================
   // A step's credit leaves the count one cycle later, from feed_q, and the
   // credit test allows for it, so the step is not on the counter's path.
-  // A transmitter stays fed while its set is stopped, so the count is also
-  // loaded while the set is stopped, or a CREDITS write before the next start
-  // would be missed. Credits still on their way back when the set stops are
-  // dropped, which is safe because a start needs a new measure of at least
-  // four codewords.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int k = 0; k < 4; k++) begin
@@ -489,7 +495,7 @@ module ebuf_read
       end
     end else begin
       for (int k = 0; k < 4; k++) begin
-        if ((!fed_next[k] && !fed[k]) || !set_run) begin
+        if ((!fed_next[k] && !fed[k]) || credits_loaded_q) begin
           avail[k] <= credits_held;
         end else if (feed_q[k] && !tx_credit[k]) begin
           avail[k] <= avail[k] - 5'd1;
