@@ -97,7 +97,9 @@ Each transmitting lane of the destination port has its own credit counter,
 loaded with ``CREDITS`` while the lane is not fed. A transmitter stays fed
 while its set is stopped, so a new value is loaded into the counters of the
 fed lanes once the set is stopped and every credit of those lanes has come
-back, which takes at most a codeword after the stop. A credit stands for one
+back. A transmitter reads out its last words within three codewords after
+the stop, and the set starts no earlier than that with a new value. A
+credit stands for one
 word from its read out of the SRAM until core sees the transmit FIFO read
 it. A read step takes one credit from every fed lane, and each
 ``tx_credit`` pulse returns one. The counter never exceeds ``CREDITS``, so a

@@ -427,7 +427,9 @@ Bits    Field                Function
 -------------------
 
 These settings take effect at the next set start. A running set, and every
-lane that joins it, keep the values that the set started with.
+lane that joins it, keep the values that the set started with. A stopped
+set takes a new value once the credits of its last reads have come back,
+and it does not start before then.
 
 =============== ======= ========================================================
 Register        Bits    Function
