@@ -122,9 +122,16 @@ clock-report-retimer:
 	$(call checks_clock_join,$(CHECKS_TOP_NAME)); \
 	exit $$status
 
-# Before routing, from the lane's clock tree database with estimated wires
-CHECKS_CTS_DEF ?= $(CHECKS_LANE)/cts.def
-clock-report-cts:
+# Before routing, from each level's clock tree database with estimated wires
+CHECKS_LANE_RESULTS ?= $(CHECKS_LANE)/results/asap7/lane/base
+CHECKS_CTS_DEF      ?= $(CHECKS_LANE_RESULTS)/4_cts.def
+CHECKS_TOP_CTS_DB   ?= $(CHECKS_TOP)/results/asap7/retimer/base/4_cts.odb
+CHECKS_CTS_TIMER    ?= $(CHECKS_ROUTER)
+
+.PHONY: clock-report-cts-lane clock-report-cts-retimer
+clock-report-cts: clock-report-cts-lane clock-report-cts-retimer
+
+clock-report-cts-lane:
 	@mkdir -p $(CHECKS_DIR)/clock_report
 	@status=0; \
 	for corner in $(CHECKS_CORNERS); do \
@@ -135,7 +142,29 @@ clock-report-cts:
 	    CHECK_CORNER=$$corner CHECK_LIBS="$$libs") ) || status=1; \
 	done; \
 	exit $$status
-clock-report-cts: CHECKS_TIMER = $(CHECKS_ROUTER)
+
+# The top is read from the flow's own database, since its DEF estimated the
+# trunk and the SRAM clock wires up to 90 ps later at SS than the flow and
+# its extraction. The partitions are views, each standing for its registers
+# by the view's insertion record, and clock wires are estimated on M5 as the
+# flow does at the tree.
+clock-report-cts-retimer:
+	@mkdir -p $(CHECKS_DIR)/clock_report
+	@status=0; \
+	for corner in $(CHECKS_CORNERS); do \
+	  libs="$(call checks_libs,SS)"; role=slow; \
+	  [ $$corner = FF ] && libs="$(call checks_libs,FF)" && role=fast; \
+	  ( $(call checks_clock_session,$(CHECKS_DIR)/clock_report/$(CHECKS_TOP_NAME)_cts_$$corner, \
+	    CHECK_LEVEL=retimer CHECK_SDC=constraints/retimer.sdc CHECK_DB=$(CHECKS_TOP_CTS_DB) \
+	    CHECK_RC_SETUP=$(CHECKS_KIT)/setRC.tcl \
+	    CHECK_CLOCK_LAYER=M5 CHECK_LANE_INSERTION=$(CHECKS_LANE_RESULTS)/lane_$${role}_insertion.txt \
+	    CHECK_CORNER=$$corner CHECK_LIBS="$$libs $(CHECKS_LANE)/views/lane_$$role.lib") ) || status=1; \
+	done; \
+	cat $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_DIR)/clock_report/$(CHECKS_TOP_NAME)_cts_$(corner).rpt) \
+	  > $(CHECKS_DIR)/clock_report/$(CHECKS_TOP_NAME)_cts.rpt 2>/dev/null || status=1; \
+	exit $$status
+clock-report-cts-lane: CHECKS_TIMER = $(CHECKS_ROUTER)
+clock-report-cts-retimer: CHECKS_TIMER = $(CHECKS_CTS_TIMER)
 
 # ============================================================================
 # SLVT share
@@ -359,6 +388,7 @@ CHECKS_CASE_CLOCK = CHECK_LEVEL=retimer CHECK_CORNER=SS CHECK_LIBS="$(call check
 selftest-checks: $(CHECKS_VT_MODELS)
 	$(checks_need_simulator)
 	$(call checks_must_fail,clock_report,env $(CHECKS_CASE_CLOCK) $(CHECKS_TIMER) -no_splash -exit scripts/clock_report.tcl,^down .* FAIL$$)
+	$(call checks_must_fail,clock_report_free,env $(CHECKS_CASE_CLOCK) $(CHECKS_TIMER) -no_splash -exit scripts/clock_report.tcl,^free within halves: .* FAIL$$)
 	$(call checks_must_fail,resolve_sdc,env $(CHECKS_CASE_CLOCK) CHECK_TOP_NETLIST=$(CHECKS_CASES)/clock_report/region_skew.v \
 	  CHECK_LANE_VIEW=$(CHECKS_LANE)/views/lane_slow.lib CHECK_RESOLVED=$(CHECKS_SELF)/resolved.sdc \
 	  $(CHECKS_TIMER) -no_splash -exit scripts/resolve_sdc.tcl,holds no reference pin)

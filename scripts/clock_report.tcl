@@ -42,16 +42,24 @@ if {[catch {
         read_liberty $lib
     }
 
-    if {[info exists ::env(CHECK_DEF)] && $::env(CHECK_DEF) ne ""} {
+    if {([info exists ::env(CHECK_DEF)] && $::env(CHECK_DEF) ne "") ||
+        ([info exists ::env(CHECK_DB)] && $::env(CHECK_DB) ne "")} {
         # Before routing: the clock tree database, with wires estimated from placement
         if {[info commands read_def] eq ""} {
-            error "a DEF needs the OpenROAD shell, and this is plain OpenSTA"
+            error "a layout needs the OpenROAD shell, and this is plain OpenSTA"
         }
-        foreach lef [setting CHECK_LEFS] {
-            read_lef $lef
+        if {[info exists ::env(CHECK_DB)] && $::env(CHECK_DB) ne ""} {
+            read_db $::env(CHECK_DB)
+        } else {
+            foreach lef [setting CHECK_LEFS] {
+                read_lef $lef
+            }
+            read_def $::env(CHECK_DEF)
         }
-        read_def $::env(CHECK_DEF)
         source [setting CHECK_RC_SETUP]
+        if {[info exists ::env(CHECK_CLOCK_LAYER)] && $::env(CHECK_CLOCK_LAYER) ne ""} {
+            set_wire_rc -clock -layer $::env(CHECK_CLOCK_LAYER)
+        }
         set parasitics estimated
     } else {
         foreach netlist [setting CHECK_NETLISTS] {
@@ -66,6 +74,33 @@ if {[catch {
     }
 } message]} {
     fail_run "cannot read the design: $message"
+}
+
+# Partitions read as views
+# A partition's core_clk pin then stands for its registers, which lie the
+# view's register insertion (sinks, earliest, mean, latest) behind it.
+set partition_views 0
+if {[info exists ::env(CHECK_LANE_INSERTION)] && $::env(CHECK_LANE_INSERTION) ne ""} {
+    if {[catch {
+        set handle [open $::env(CHECK_LANE_INSERTION)]
+        set lane_insertion {}
+        while {[gets $handle line] >= 0} {
+            if {![string match "#*" $line] && [llength $line] == 4} {
+                set lane_insertion $line
+            }
+        }
+        close $handle
+        if {[llength $lane_insertion] != 4} {
+            error "no line of sinks, earliest, mean and latest"
+        }
+        lassign $lane_insertion lane_sinks lane_earliest lane_mean lane_latest
+        if {$lane_sinks < 3} {
+            error "$lane_sinks registers"
+        }
+    } message]} {
+        fail_run "cannot read $::env(CHECK_LANE_INSERTION): $message"
+    }
+    set partition_views 1
 }
 
 # ----------------------------------------------------------------------------
@@ -234,6 +269,7 @@ proc memory_sink {pin} {
 }
 
 set core_format "%-8s %7s %6s %9s %9s %9s %8s %8s %8s  %s"
+set branch_format "%-8s %7s %9s %9s %9s"
 set port_format "%-8s %-10s %7s %9s %9s %8s %8s %8s  %s"
 
 # One core_clk row: insertion and skew of a set of sinks against its limits,
@@ -257,7 +293,8 @@ proc arrival_row {name values macros named skew_limit} {
 }
 
 
-say "CLOCK REPORT $level $corner, $mode mode, $parasitics parasitics, propagated clocks, times in ps"
+set views_note [expr {$partition_views ? ", partitions as views" : ""}]
+say "CLOCK REPORT $level $corner, $mode mode, $parasitics parasitics$views_note, propagated clocks, times in ps"
 
 # ----------------------------------------------------------------------------
 # core_clk by region
@@ -270,14 +307,34 @@ if {[catch {
 
     foreach region $regions {
         set arrivals($region) {}
+        set registers($region) {}
+        set named($region) {}
         set macros($region) 0
     }
     foreach sink $sinks {
         lassign $sink pin region parity
         set arrival [expr {[edge_arrival $pin 0 0] - $core_ref}]
+        set name [get_full_name $pin]
+        if {[regexp {^u_lane[0-7]/core_clk$} $name]} {
+            if {!$partition_views} {
+                error "$name is a partition pin, and no view insertion was given (CHECK_LANE_INSERTION)"
+            }
+            # The view's registers: the earliest, the latest, and the rest at
+            # the value that keeps the view's mean
+            set rest [expr {($lane_sinks * $lane_mean - $lane_earliest - $lane_latest) / ($lane_sinks - 2)}]
+            set earliest [expr {$arrival + $lane_earliest}]
+            set latest [expr {$arrival + $lane_latest}]
+            lappend arrivals($region) $earliest $latest {*}[lrepeat [expr {$lane_sinks - 2}] [expr {$arrival + $rest}]]
+            lappend named($region) [list $earliest "$name (view, earliest)"] [list $latest "$name (view, latest)"]
+            continue
+        }
         lappend arrivals($region) $arrival
-        lappend named($region) [list $arrival [get_full_name $pin]]
-        incr macros($region) [memory_sink $pin]
+        lappend named($region) [list $arrival $name]
+        if {[memory_sink $pin]} {
+            incr macros($region)
+        } else {
+            lappend registers($region) $arrival
+        }
     }
     set missing [unannotated $nets]
 } message]} {
@@ -312,6 +369,47 @@ if {[llength $others] > 0} {
 if {$parasitics eq "extracted" && [llength $missing] > 0} {
     say "  FAIL  [llength $missing] clock nets carry no parasitics, first: [lrange $missing 0 2]"
     incr failures
+}
+
+# Free branch against the halves
+# The ungated registers must lie within the span of the two halves'
+# registers. A free branch clocked ahead of the halves needs hold delay on
+# every scan hop from it into a half.
+if {$level eq "retimer"} {
+    say ""
+    say "Free branch against the buffer halves' registers at $corner, SRAM pins apart"
+    say [format $branch_format branch registers earliest latest mean]
+    set spread {}
+    foreach region {free down up} {
+        set values $registers($region)
+        if {[llength $values] == 0} {
+            row free [format "%-8s  FAIL  no registers found" $region]
+            incr failures
+            continue
+        }
+        set low [tcl::mathfunc::min {*}$values]
+        set high [tcl::mathfunc::max {*}$values]
+        set mean($region) [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        row free [format $branch_format $region [llength $values] [format %.1f $low] [format %.1f $high] \
+            [format %.1f $mean($region)]]
+        if {$region eq "free"} {
+            set free_low $low
+            set free_high $high
+        } else {
+            lappend spread $low $high
+        }
+    }
+    if {[info exists free_low] && [llength $spread] == 4} {
+        set halves_low [tcl::mathfunc::min {*}$spread]
+        set halves_high [tcl::mathfunc::max {*}$spread]
+        set result [expr {$free_low >= $halves_low && $free_high <= $halves_high ? "pass" : "FAIL"}]
+        if {$result ne "pass"} {
+            incr failures
+        }
+        row free [format "free within halves: earliest %+.1f over theirs, latest %+.1f over theirs, mean %+.1f and %+.1f over down and up  %s" \
+            [expr {$free_low - $halves_low}] [expr {$free_high - $halves_high}] \
+            [expr {$mean(free) - $mean(down)}] [expr {$mean(free) - $mean(up)}] $result]
+    }
 }
 
 # SRAM lead
@@ -414,7 +512,8 @@ if {$level eq "retimer"} {
 # ----------------------------------------------------------------------------
 # Inside a lane each root counts from the partition pin, taken at the output
 # that drives it, so the top's wire to the pin is included. The top's own
-# transmit registers count from the block pin.
+# transmit registers count from the block pin. With the partitions as views
+# only the top's part is seen, from the block pin to each partition pin.
 if {$level eq "retimer"} {
     set roots {}
     for {set i 0} {$i < 8} {incr i} {
@@ -426,7 +525,11 @@ if {$level eq "retimer"} {
 }
 
 say ""
-say "rx_clk and tx_clk at $corner from the partition pin: insertion and skew"
+if {$partition_views} {
+    say "rx_clk and tx_clk at $corner from the block pin to the partition pins: insertion and skew"
+} else {
+    say "rx_clk and tx_clk at $corner from the partition pin: insertion and skew"
+}
 say [format $port_format lane root sinks earliest latest skew "skew lim" "ins lim" result]
 foreach root $roots {
     if {[catch {
@@ -442,6 +545,9 @@ foreach root $roots {
             } elseif {$lane eq ""} {
                 set lane top
                 set reference [edge_arrival $root_pin 0 $parity]
+            } elseif {$partition_views} {
+                set reference [edge_arrival $root_pin 0 $parity]
+                set lane u_lane$lane
             } else {
                 lassign [dict get $entries $lane] driver driver_parity
                 set reference [edge_arrival $driver $driver_parity $parity]
@@ -479,7 +585,7 @@ foreach root $roots {
 # Verdict
 # ----------------------------------------------------------------------------
 # Every section must have rows, so a section that a fault skipped fails
-set sections [expr {$level eq "retimer" ? {core_clk sram_lead gates ports} : {core_clk ports}}]
+set sections [expr {$level eq "retimer" ? {core_clk free sram_lead gates ports} : {core_clk ports}}]
 foreach section $sections {
     if {![dict exists $section_rows $section]} {
         say "  FAIL  section $section has no rows"
