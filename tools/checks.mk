@@ -13,3 +13,6 @@ checks_simulate_netlist = $(call checks_simulate,$(1),$(2),$(3)) -nospecify
 
 # The router's timer takes the flat top, lanes and all, in seconds
 CHECKS_FLAT_TIMER ?= laypnr
+
+# The top's clock tree database is read back by laypnr alone
+CHECKS_CTS_TIMER ?= laypnr
