@@ -102,7 +102,7 @@ if { [info exists ::sram_clock_pins] } {
     set near_sram [list [[$first_gate getBBox] xMin] \
       [expr { [[$first_gate getBBox] yMin] + [[$first_gate getMaster] getHeight] }]]
     regexp {^u_sram([0-7])\.} $macro_name -> lane
-    set target [expr { [get_property [get_pins u_lane$lane/core_clk] arrival_max_rise] \
+    set sram_target [expr { [get_property [get_pins u_lane$lane/core_clk] arrival_max_rise] \
       + $::lane_earliest_insertion - $::env(SRAM_CLOCK_LEAD) }]
 
     # The port gates drive the SRAM's clock pins straight, so they take the
@@ -125,7 +125,7 @@ if { [info exists ::sram_clock_pins] } {
         puts [format "%s on %s at (%d %d): %.1f ps" $macro_name [$feed getName] {*}$location $arrival]
         set floor $::sram_clock_floor
         if { $chosen eq "" || ($arrival >= $floor && ($chosen_arrival < $floor ||
-             abs($arrival - $target) < abs($chosen_arrival - $target))) ||
+             abs($arrival - $sram_target) < abs($chosen_arrival - $sram_target))) ||
              ($arrival < $floor && $chosen_arrival < $floor && $arrival > $chosen_arrival) } {
           set chosen $feed
           set chosen_location $location
@@ -137,7 +137,7 @@ if { [info exists ::sram_clock_pins] } {
     $buffer setLocation {*}$chosen_location
     [$buffer findITerm A] connect $chosen
     puts [format "%s clocked by %s on %s at %.1f ps, target %.1f ps, floor %.1f ps" $macro_name $name \
-      [$chosen getName] $chosen_arrival $target $::sram_clock_floor]
+      [$chosen getName] $chosen_arrival $sram_target $::sram_clock_floor]
   }
 }
 
