@@ -3,6 +3,33 @@
 // ----------------------------------------------------------------------------
 
 // ============================================================================
+// Partners of a disturbed lane
+// ============================================================================
+function automatic int next_codeword(input int j);
+  if (tx_group[j])
+    return tx_group_k[j] + group_size(direction_of(tx_source[j]), tx_group_k[j]);
+  return tx_k[j] + 1;
+endfunction
+
+// Waits until every lane of the mask has dropped out of step or expects the
+// given codeword or a later one at its next header
+task automatic wait_partners(input logic [7:0] mask, input int codeword, input string what);
+  logic [7:0] waiting;
+  realtime    deadline;
+
+  deadline = $realtime + 4000.0;
+  do begin
+    @(posedge hclk);
+    waiting = '0;
+    for (int j = 0; j < LANES; j++)
+      if (mask[j] && tx_state[j] == TX_SYNCED && next_codeword(j) < codeword)
+        waiting[j] = 1'b1;
+  end while (waiting != '0 && $realtime < deadline);
+  if (waiting != '0)
+    fail_step($sformatf("%s: lanes %b still before codeword %0d after 4000 ns", what, waiting, codeword));
+endtask
+
+// ============================================================================
 // Lost header on a running lane
 // ============================================================================
 // The word that starts a header is skipped, so the next two payload words
@@ -11,17 +38,32 @@
 task automatic lose_header(input int lane);
   logic [7:0]  partners;
   logic [31:0] value;
+  int          lost;
+  int          shown;
 
   partners = partners_of(lane);
   reg_write(ADDR_LANE_STAT + 8'(4 * lane), 32'h0);
-  disturb_receiver(partners);
 
   do begin
     @(negedge rx_clk[lane]);
     #0.1;
   end while (rx_word[lane] % CW_WORDS != 0);
+  lost = rx_word[lane] / CW_WORDS;
   rx_slip[lane] = 1'b1;
-  wait_dropped(partners);
+
+  // The partners forward every codeword before the lost one whole. Filler
+  // for an idle or skip codeword equals that codeword, so the leave shows
+  // only at the first data codeword from the lost one on, which can reach
+  // the partners several codewords after the loss when the reader trails
+  // the lane.
+  shown = lost;
+  while (shown + 1 < CODEWORDS && schedule_type[direction_of(lane)][shown] != TYPE_DATA)
+    shown++;
+  $display("lane %0d: header of codeword %0d lost, its partners %b show filler by codeword %0d",
+           lane, lost, partners, shown);
+  wait_partners(partners, lost, $sformatf("codeword %0d of lane %0d before its lost header", lost - 1, lane));
+  disturb_receiver(partners);
+  wait_partners(partners, shown + 1, $sformatf("filler for lane %0d after its lost header", lane));
   settle(partners, 4000.0, $sformatf("lane %0d rejoins after a lost header", lane));
 
   reg_read(ADDR_LANE_STAT + 8'(4 * lane), value);
