@@ -5,15 +5,26 @@
 // ============================================================================
 // Skip decisions of each port
 // ============================================================================
-// The group of each port's latest repeat, taken on the rising edge after
-// the checker has counted it
+// The group of each port's latest repeat, the drops counted before it and
+// the group of the first drop after it, taken on the rising edge after the
+// checker has counted each decision
 int decision_repeats [2] = '{0, 0};
+int decision_drops   [2] = '{0, 0};
 int last_repeat_k    [2] = '{-1, -1};
+int drops_at_repeat  [2] = '{0, 0};
+int first_payback_k  [2] = '{-1, -1};
 
 task automatic note_decisions(input int port);
   if (port_repeats[port] != decision_repeats[port]) begin
     decision_repeats[port] = port_repeats[port];
     last_repeat_k[port]    = port_group_k[port];
+    drops_at_repeat[port]  = port_drops[port];
+    first_payback_k[port]  = -1;
+  end
+  if (port_drops[port] != decision_drops[port]) begin
+    decision_drops[port] = port_drops[port];
+    if (first_payback_k[port] < 0)
+      first_payback_k[port] = port_group_k[port];
   end
 endtask
 
@@ -49,6 +60,9 @@ task automatic check_payback(input int port, input int lane, input int repeats_b
   string   name;
   int      direction;
   int      repeats;
+  int      repeat_k;
+  int      paid_from;
+  int      paid_before;
   int      first_drop_k;
   int      expected_k;
   int      drops_after;
@@ -58,9 +72,17 @@ task automatic check_payback(input int port, input int lane, input int repeats_b
   name      = (port == 0) ? "A" : "B";
   direction = (port == 0) ? UP : DOWN;
   repeats   = port_repeats[port] - repeats_before;
-  if (port_drops[port] != drops_before)
+
+  // The payback can start before this check looks, so the drops are split
+  // at the latest join repeat, and the first drop's group is the one noted
+  // when it was counted
+  note_decisions(port);
+  repeat_k    = last_repeat_k[port];
+  paid_from   = (repeats > 0) ? drops_at_repeat[port] : port_drops[port];
+  paid_before = port_drops[port] - paid_from;
+  if (paid_from != drops_before)
     fail_step($sformatf("port %s: %0d skips dropped while lane %0d waited to join, %s",
-                       name, port_drops[port] - drops_before, lane, what));
+                       name, paid_from - drops_before, lane, what));
   if (repeats > JOIN_DEBT_MAX) begin
     fail_step($sformatf("port %s: %0d repeats for lane %0d, %s, at most %0d expected",
                        name, repeats, lane, what, JOIN_DEBT_MAX));
@@ -68,23 +90,23 @@ task automatic check_payback(input int port, input int lane, input int repeats_b
   end
 
   // One drop for each repeat, from the first group after the last repeat
-  first_drop_k = -1;
+  first_drop_k = (port_drops[port] != paid_from) ? first_payback_k[port] : -1;
   deadline     = $realtime + (repeats + 1) * JOIN_RETURN_WORDS * 1.6;
-  while (port_drops[port] - drops_before < repeats && $realtime < deadline) begin
+  while (port_drops[port] - paid_from < repeats && $realtime < deadline) begin
     port_edge(port);
-    if (first_drop_k < 0 && port_drops[port] != drops_before)
+    if (first_drop_k < 0 && port_drops[port] != paid_from)
       first_drop_k = port_group_k[port];
   end
   if (repeats > 0) begin
-    expected_k = next_group(direction, last_repeat_k[port]);
+    expected_k = next_group(direction, repeat_k);
     if (corrupt_now("payback", lane))
       first_drop_k++;
-    $display("port %s: %0d repeats for lane %0d %s, the last at skip group %0d, first drop at group %0d",
-             name, repeats, lane, what, last_repeat_k[port], first_drop_k);
-    if (port_drops[port] - drops_before != repeats)
+    $display("port %s: %0d repeats for lane %0d %s, the last at skip group %0d, first drop at group %0d, %0d drops before the check looked",
+             name, repeats, lane, what, repeat_k, first_drop_k, paid_before);
+    if (port_drops[port] - paid_from != repeats)
       fail_step($sformatf("port %s: %0d skips dropped after %0d repeats for lane %0d %s, so the set stays %0d words above minimum fill",
-                         name, port_drops[port] - drops_before, repeats, lane, what,
-                         CW_WORDS * (repeats - (port_drops[port] - drops_before))));
+                         name, port_drops[port] - paid_from, repeats, lane, what,
+                         CW_WORDS * (repeats - (port_drops[port] - paid_from))));
     else if (first_drop_k != expected_k)
       fail_step($sformatf("port %s: first drop after the repeat for lane %0d %s at skip group %0d, expected at the next group, %0d",
                          name, lane, what, first_drop_k, expected_k));
