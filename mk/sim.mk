@@ -151,3 +151,47 @@ sim-depths:
 	  [ $$verdict = PASS ] || grep -m1 -e 'BENCH FAIL' -e '%Error' $$log | sed 's/^/          /'; \
 	done; \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Every run at more seeds
+# ----------------------------------------------------------------------------
+# Without +seed the bench seeds itself from the run's name, so "default" is
+# the sign-off run and the numbered seeds come on top. All runs share the one
+# bench binary and go SEED_JOBS at a time, one thread each.
+SIM_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12
+SEED_JOBS ?= 4
+SEED_LOGS := $(foreach run,$(SIM_RUNS),$(foreach seed,default $(SIM_SEEDS),$(SIM_DIR)/seeds/$(run)/$(seed).log))
+
+$(SIM_DIR)/seeds/%.log: $(SIM_DIR)/verilator/V$(SIM_TOP) FORCE
+	@mkdir -p $(@D)
+	@seed=$(notdir $*); \
+	start=$$(date +%s.%N); \
+	$< +test=$(notdir $(*D)) $$([ $$seed = default ] || echo +seed=$$seed) +period_ns=$(SIM_PERIOD) > $@ 2>&1; \
+	echo "RUN SECONDS $$(echo "$$(date +%s.%N) - $$start" | bc)" >> $@
+
+.PHONY: seed-logs
+seed-logs: $(SEED_LOGS)
+
+# The verdict of each run follows the rule of make sim
+.PHONY: sim-seeds
+sim-seeds: $(SIM_DIR)/verilator/V$(SIM_TOP)
+	@total_start=$$(date +%s.%N); \
+	$(MAKE) --no-print-directory -j $(SEED_JOBS) seed-logs; \
+	failed=0; \
+	printf '%-12s %-8s %-7s %8s  %s\n' run seed result seconds "first failure"; \
+	for run in $(SIM_RUNS); do \
+	  for seed in default $(SIM_SEEDS); do \
+	    log=$(SIM_DIR)/seeds/$$run/$$seed.log; \
+	    seconds=$$(awk '$$1 == "RUN" && $$2 == "SECONDS" {print $$3}' $$log); \
+	    last=$$(grep -v -e '^- ' -e '^RUN SECONDS' $$log | tail -1); \
+	    if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; then \
+	      printf '%-12s %-8s %-7s %8.2f\n' $$run $$seed PASS "$${seconds:-0}"; \
+	    else \
+	      printf '%-12s %-8s %-7s %8.2f  %s\n' $$run $$seed FAIL "$${seconds:-0}" \
+	        "$$(grep -m1 -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log | cut -c1-160)"; \
+	      failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	printf 'all runs and seeds  %6.2f s\n' $$(echo "$$(date +%s.%N) - $$total_start" | bc); \
+	exit $$failed
