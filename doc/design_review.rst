@@ -762,13 +762,15 @@ specification unless the interface specification is named.
        lane waited; with the bench's seed the drop comes 67 codewords after
        it looks.
      - medium
-     - The settings check is fixed. It starts both sets again before each
-       write and judges each window alone, at the transmitters and in
-       ``DROP_REPEAT``. The payback check is open: it should take the drops
-       from the latest join repeat on. A first change that did so lost the
-       group of the first drop and failed on the design, and it was taken
-       back.
-     - skew and join_late runs
+     - Fixed. The settings check starts both sets again before each write
+       and judges each window alone, at the transmitters and in
+       ``DROP_REPEAT``. The payback check splits the drops at the latest
+       join repeat and takes the first drop's group as it was noted when
+       the drop was counted, so a drop made before the check looks pays the
+       repeat back. It passes at every seed of ``make sim-seeds`` and still
+       fails when the reader counts no join debt (run record of the
+       testbench runs at twelve seeds).
+     - skew and join_late runs, ``make sim-seeds``
    * - DR-67
      - The buffer rules named ``START_FILL`` and ``CREDITS`` in the marks
        and the credit count without saying which values apply to a running
@@ -788,8 +790,17 @@ specification unless the interface specification is named.
        release's bench, and seeds 7 to 9 on release 1.3's; the other runs
        pass at seeds 2 to 6, and every run passes from random initial
        values at three simulator seeds. A filler codeword stands where the checker expects data,
-       so either the checker or the set's join is wrong there.
+       so either the checker or the set's join is wrong there. Seed 12 of
+       the lockloss run and seed 9 of the symmetric run fail in the same way.
      - medium
-     - Open; the cause was not read. Sign-off runs the bench with its
-       default seed, which passes.
-     - lockloss run at seed 5
+     - Fixed in the testbench, because the design meets the interface
+       specification, section 6. The lost header is that of a skip or idle
+       codeword (194 at seed 5), and the lane leaves at its boundary. Its
+       filler equals that codeword (section 6.3), so the leave shows only
+       at the next data codeword, which reaches the transmitter after the
+       checker's wait of three codewords behind a reader that trails the
+       lane by 27 words. The lost-header step now holds the partners to
+       every codeword before the lost one and waits for that data codeword.
+       A leave one codeword early now fails (run record of the testbench
+       runs at twelve seeds).
+     - lockloss and symmetric runs, ``make sim-seeds``
