@@ -144,13 +144,15 @@ endtask
 // A receiver that leaves its set shows at its partner only at the next
 // boundary, so settling straight after a short receive reset would clear the
 // partner's mark before the filler comes. Waits until each lane of the mask
-// has dropped out of step once, or three codewords.
+// has dropped out of step once, or nine codewords. A lane that loses a header
+// leaves where the lost codeword began, and its partner sends that place only
+// after the lane's fill and the transmit path, up to eight codewords later.
 task automatic wait_dropped(input logic [7:0] mask);
   logic [7:0] dropped;
   realtime    deadline;
 
   dropped  = ~mask;
-  deadline = $realtime + 3 * CW_WORDS * 1.6;
+  deadline = $realtime + 9 * CW_WORDS * 1.6;
   while (dropped != 8'hFF && $realtime < deadline) begin
     @(posedge hclk);
     for (int j = 0; j < LANES; j++)
