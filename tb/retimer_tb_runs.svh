@@ -1690,13 +1690,14 @@ task automatic run_join_late();
                        value, lane_dir));
   wait_ns(300.0);
 
-  // The reversal back works and clears FAIL
+  // The reversal back works and clears FAIL. Lane 6 is still 40 words
+  // behind the up set, so it joins after three repeats again.
   rx_garbage[2] = 1'b0;
   rx_late_ns[6] = 20;
   reg_write(ADDR_LOCK_TIMEOUT, 32'd1024);
   disturb(8'b0100_0000);
   reg_write(ADDR_CTRL, 32'h3);
-  wait_config(1'b1, 8000.0, "reversal back after the time-out");
+  wait_config(1'b1, 2000.0 + rx_late_ns[6] + 3 * 128 * CW_WORDS * 1.6, "reversal back after the time-out");
   reg_read(ADDR_STATUS, value);
   if (value[2] !== 1'b0)
     fail_step($sformatf("STATUS %h: FAIL not cleared by the next reversal", value));
