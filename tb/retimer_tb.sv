@@ -145,6 +145,7 @@ module retimer_tb;
   `include "retimer_tb_runs.svh"
   `include "retimer_tb_steps.svh"
   `include "retimer_tb_upset.svh"
+  `include "retimer_tb_settings.svh"
   `include "retimer_tb_status.svh"
   `include "retimer_tb_assert.svh"
 

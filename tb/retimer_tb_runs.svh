@@ -1611,7 +1611,7 @@ task automatic run_join_late();
 
   // Lane 2 comes back one word behind lane 3, with skip groups 128
   // codewords apart
-  late_join(2, 3);
+  late_join_new_settings(2, 3);
   wait_ns(200.0);
 
   // Lane 4 leaves the up set and rejoins it with CTRL.OFFSET_MANUAL set, at
