@@ -21,6 +21,9 @@ localparam logic [7:0] TRANSMIT_ASYM = 8'b1000_0111;
 localparam logic [7:0] WIDE_LANES    = 8'b0000_0111;
 localparam real        LATENCY_LIMIT = 30.0;
 
+// Reset value of CREDITS and the least value that a write leaves
+localparam int         CREDITS_LOWEST = (FIFO_DEPTH < 10) ? FIFO_DEPTH : 10;
+
 // Traffic lengths
 realtime workload_ns = 2000 * 16 * 1.6;
 realtime ppm_ns      = 8000.0;
@@ -1039,7 +1042,7 @@ task automatic run_ahb();
   reg_expect(ADDR_BRIDGE, 32'hFFFF_FFFF, 32'h1, "BRIDGE after reset");
   reg_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL reset");
   reg_expect(ADDR_START_FILL, 32'hFFFF_FFFF, 32'd3, "START_FILL reset");
-  reg_expect(ADDR_CREDITS, 32'hFFFF_FFFF, (FIFO_DEPTH < 10) ? FIFO_DEPTH : 10, "CREDITS reset, 10 or the depth if smaller");
+  reg_expect(ADDR_CREDITS, 32'hFFFF_FFFF, CREDITS_LOWEST, "CREDITS reset, 10 or the depth if smaller");
   reg_expect(ADDR_LOCK_TIMEOUT, 32'hFFFF_FFFF, 32'd1024, "LOCK_TIMEOUT reset");
   reg_expect(ADDR_XBAR_MAP, 32'hFFFF_FFFF, 32'hE4E4, "XBAR_MAP reset");
   reg_expect(ADDR_XBAR_APPLY, 32'hFFFF_FFFF, 32'h0, "XBAR_APPLY reads zero");
@@ -1069,12 +1072,7 @@ task automatic run_ahb();
   reg_expect(ADDR_START_FILL, 32'hFFFF_FFFF, 32'd3, "START_FILL below 3");
   reg_write(ADDR_START_FILL, 32'd31);
   reg_expect(ADDR_START_FILL, 32'hFFFF_FFFF, 32'd31, "START_FILL 31");
-  reg_write(ADDR_CREDITS, 32'd5);
-  reg_expect(ADDR_CREDITS, 32'hFFFF_FFFF, 32'd5, "CREDITS 5");
-  reg_write(ADDR_CREDITS, 32'd0);
-  reg_expect(ADDR_CREDITS, 32'hFFFF_FFFF, 32'd1, "CREDITS 0 clamps to 1");
-  reg_write(ADDR_CREDITS, 32'd31);
-  reg_expect(ADDR_CREDITS, 32'hFFFF_FFFF, FIFO_DEPTH, "CREDITS 31 clamps to the depth");
+  check_credit_clamp();
   reg_write(ADDR_LOCK_TIMEOUT, 32'hFFFF_ABCD);
   reg_expect(ADDR_LOCK_TIMEOUT, 32'hFFFF_FFFF, 32'hABCD, "LOCK_TIMEOUT");
   reg_write(ADDR_XBAR_MAP, 32'hFFFF_1B4E);
@@ -1234,14 +1232,9 @@ task automatic run_reset_alone();
   wait_ns(300.0);
   check_states(TRANSMIT_ASYM, "sets after core reset");
 
-  // Lane 7 is fed again after its port's reset with two credits, too few for
-  // the credit round trip, so it runs out of words inside its codewords
-  disturb(8'b1000_0000);
-  reg_write(ADDR_LANE_STAT + 8'(4 * 7), 32'h0);
-  reg_write(ADDR_CREDITS, 32'd2);
-  pulse_reset("tx_b", tx_reset_ns);
-  wait_ns(600.0);
-  reg_expect(ADDR_LANE_STAT + 8'(4 * 7), 32'h0004_0000, 32'h0004_0000, "LANE_STAT_7 underflow with two credits");
+  // Credits at their floor after a port reset, and an underflow
+  credits_floor_restart();
+  underflow_on_pause();
 endtask
 
 // Minimum lengths, alone and together, and resets in each cycle of a

@@ -113,3 +113,74 @@ task automatic late_join_new_settings(input int lane, input int latest);
   reg_write(ADDR_START_FILL, START_FILL_MIN);
   restart_port(port, "set restarted at the start fill again");
 endtask
+
+// ============================================================================
+// Credit floor and transmit underflow
+// ============================================================================
+task automatic check_credit_clamp();
+  reg_write(ADDR_CREDITS, 32'd5);
+  reg_expect(ADDR_CREDITS, 32'hFFFF_FFFF, CREDITS_LOWEST, "CREDITS 5 clamps to the floor");
+  reg_write(ADDR_CREDITS, 32'd2);
+  reg_expect(ADDR_CREDITS, 32'hFFFF_FFFF, CREDITS_LOWEST, "CREDITS 2 clamps to the floor");
+  reg_write(ADDR_CREDITS, 32'd0);
+  reg_expect(ADDR_CREDITS, 32'hFFFF_FFFF, CREDITS_LOWEST, "CREDITS 0 clamps to the floor");
+  reg_write(ADDR_CREDITS, 32'd12);
+  reg_expect(ADDR_CREDITS, 32'hFFFF_FFFF, (FIFO_DEPTH < 12) ? FIFO_DEPTH : 12, "CREDITS 12");
+  reg_write(ADDR_CREDITS, 32'd31);
+  reg_expect(ADDR_CREDITS, 32'hFFFF_FFFF, FIFO_DEPTH, "CREDITS 31 clamps to the depth");
+endtask
+
+// A write of 2 reads back the floor, and lane 7 runs on after its port's
+// reset with no underflow
+localparam int FLOOR_WINDOW = 100;
+
+task automatic credits_floor_restart();
+  logic [31:0] value;
+
+  disturb(8'b1000_0000);
+  reg_write(ADDR_LANE_STAT + 8'(4 * 7), 32'h0);
+  reg_write(ADDR_CREDITS, 32'd2);
+  reg_expect(ADDR_CREDITS, 32'hFFFF_FFFF, CREDITS_LOWEST, "CREDITS 2 clamps to the floor");
+  pulse_reset("tx_b", tx_reset_ns);
+  settle(8'b1000_0000, 4000.0, "lane 7 after its port's reset with CREDITS written to 2");
+  repeat (FLOOR_WINDOW * CW_WORDS)
+    port_edge(1);
+  reg_read(ADDR_LANE_STAT + 8'(4 * 7), value);
+  if (value[18] !== 1'b0)
+    fail_step($sformatf("LANE_STAT_7 %h: underflow in %0d codewords after a transmit reset with CREDITS written to 2",
+                       value, FLOOR_WINDOW));
+  check_states(TRANSMIT_ASYM, "after CREDITS written to 2");
+  reg_write(ADDR_CREDITS, CREDITS_LOWEST);
+endtask
+
+// Lane 3 sends words with valid low for longer than its set holds, so the
+// set stops reading and lane 7 runs out of words inside a codeword. This
+// is the one stimulus within the interface rules that still reaches the
+// underflow flag once CREDITS cannot go below the credit loop.
+localparam int PAUSE_WORDS = 24;
+
+task automatic underflow_on_pause();
+  logic [31:0] value;
+
+  restart_port(1, "down set restarted before lane 3 pauses");
+  reg_write(ADDR_LANE_STAT + 8'(4 * 7), 32'h0);
+  disturb(8'b1000_0000);
+  do begin
+    @(negedge rx_clk[3]);
+    #0.1;
+  end while (rx_word[3] % CW_WORDS != 6);
+  rx_pause[3] = PAUSE_WORDS;
+  wait (rx_pause[3] == 0);
+  repeat (2 * CW_WORDS)
+    port_edge(1);
+  reg_read(ADDR_LANE_STAT + 8'(4 * 7), value);
+  if (corrupt_now("underflow", 7))
+    value[18] = 1'b0;
+  if (value[18] !== 1'b1)
+    fail_step($sformatf("LANE_STAT_7 %h: no underflow after lane 3 sent no valid word for %0d cycles", value, PAUSE_WORDS));
+  settle(8'b1000_0000, 4000.0, "lane 7 after lane 3 paused");
+  reg_write(ADDR_LANE_STAT + 8'(4 * 7), 32'h0);
+  reg_read(ADDR_LANE_STAT + 8'(4 * 7), value);
+  if (value[18] !== 1'b0)
+    fail_step($sformatf("LANE_STAT_7 %h: underflow still set after a write", value));
+endtask

@@ -126,6 +126,7 @@ realtime rx_start_ns   [LANES];
 bit      rx_garbage    [LANES];
 int      rx_gaps       [LANES];
 bit      rx_gap_taken  [LANES];
+int      rx_pause      [LANES];
 logic [63:0] rx_previous [LANES];
 realtime rx_arrival    [LANES][CODEWORDS];
 int      rx_last_k     [LANES];
@@ -145,6 +146,7 @@ for (genvar i = 0; i < LANES; i++) begin : g_rx_lane
     rx_last_k[i]     = -1;
     rx_gaps[i]       = 0;
     rx_gap_taken[i]  = 1'b0;
+    rx_pause[i]      = 0;
     blank_first[i]   = 0;
     blank_count[i]   = 0;
     rx_start_word[i] = -1;
@@ -179,8 +181,13 @@ for (genvar i = 0; i < LANES; i++) begin : g_rx_lane
 
       // A word with valid low is not part of the stream. It is placed just
       // after the word that starts a header, where a framer that counted it
-      // would judge the codeword one word early.
-      if (rx_gaps[i] > 0 && !rx_gap_taken[i] && rx_word[i] > 0 && rx_word[i] % CW_WORDS == 1) begin
+      // would judge the codeword one word early. A pause sends a run of them
+      // wherever it falls.
+      if (rx_pause[i] > 0) begin
+        rx_pause[i]--;
+        rx_data_lane[i]  = {$urandom(), $urandom()};
+        rx_valid_lane[i] = 1'b0;
+      end else if (rx_gaps[i] > 0 && !rx_gap_taken[i] && rx_word[i] > 0 && rx_word[i] % CW_WORDS == 1) begin
         rx_gaps[i]--;
         rx_gap_taken[i]  = 1'b1;
         rx_data_lane[i]  = {$urandom(), $urandom()};
