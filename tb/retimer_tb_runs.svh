@@ -1079,8 +1079,7 @@ task automatic run_ahb();
   reg_expect(ADDR_XBAR_MAP, 32'hFFFF_FFFF, 32'h1B4E, "XBAR_MAP");
   reg_write(ADDR_CTRL, 32'hFFFF_FFF8);
   reg_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL unused bits");
-  reg_write(ADDR_OFFSET + 8'd8, 32'hFFFF_FFFD);
-  reg_expect(ADDR_OFFSET + 8'd8, 32'hFFFF_FFFF, 32'h5, "OFFSET_2 programmed, none in force");
+  check_offset_fields();
 
   // Writes to read-only registers are ignored with OKAY
   reg_write(ADDR_ID, 32'h0);
@@ -1406,8 +1405,8 @@ task automatic run_tx_reset();
       int          first_cycles;
       int          first_lane;
       bit          manual;
-      logic [2:0]  programmed [LANES];
-      logic [2:0]  offset;
+      logic [3:0]  programmed [LANES];
+      logic [3:0]  offset;
       logic [31:0] control;
       logic [31:0] value;
 
@@ -1418,14 +1417,13 @@ task automatic run_tx_reset();
       period    = clock_period[9 + port];
 
       // The last round restarts the down set with CTRL.OFFSET_MANUAL set, on
-      // the offset in force while it runs. The up set is left out, because
-      // lane 6 starts writing after the reversal at an arbitrary slot, and
-      // its four-bit offset can lie outside what three bits of OFFSET_i hold.
+      // the offset in force while it runs. The up set is restarted in the
+      // same way after reversals at the end of the run.
       manual = (round == TX_RESET_ROUNDS - 1) && (port == 1);
       if (manual) begin
         for (int i = 0; i < LANES; i++)
           if (receivers[i]) begin
-            read_offset_in_force(i, $sformatf("before the transmit reset of %s", name), programmed[i]);
+            read_offset_running(i, $sformatf("before the transmit reset of %s", name), programmed[i]);
             reg_write(ADDR_OFFSET + 8'(4 * i), 32'(programmed[i]));
           end
         reg_read(ADDR_CTRL, control);
@@ -1539,13 +1537,13 @@ task automatic run_tx_reset();
         for (int i = 0; i < LANES; i++) begin
           if (!receivers[i])
             continue;
-          read_offset_in_force(i, $sformatf("after the restart of %s with OFFSET_MANUAL", name), offset);
+          read_offset_running(i, $sformatf("after the restart of %s with OFFSET_MANUAL", name), offset);
           if (corrupt_now("manualstart", i))
             offset = ~offset;
-          if (offset != 3'(programmed[i] - programmed[first_lane]))
+          if (offset != 4'(programmed[i] - programmed[first_lane]))
             fail_step($sformatf("OFFSET_%0d: offset %0d in force after the restart of %s with OFFSET_MANUAL, %0d programmed and %0d for lane %0d, so %0d expected",
                                i, offset, name, programmed[i], programmed[first_lane], first_lane,
-                               3'(programmed[i] - programmed[first_lane])));
+                               4'(programmed[i] - programmed[first_lane])));
         end
         reg_write(ADDR_CTRL, control);
       end
@@ -1582,6 +1580,7 @@ task automatic run_tx_reset();
                          port_repeats[port] - repeats_before[port]));
   check_lane_stats(~TRANSMIT_ASYM, 8'h00);
   check_states(TRANSMIT_ASYM, "after the transmit resets");
+  offsets_after_reversals();
 endtask
 
 // A joining lane that arrives late, then a reversal that never locks

@@ -184,3 +184,192 @@ task automatic underflow_on_pause();
   if (value[18] !== 1'b0)
     fail_step($sformatf("LANE_STAT_7 %h: underflow still set after a write", value));
 endtask
+
+// ============================================================================
+// Up set restarted on offsets read back
+// ============================================================================
+// After each reversal to the asymmetric configuration lane 6 writes from
+// an arbitrary slot, so its offset can take any of the 16 values. The
+// offsets in force are read back, written as the programmed ones with
+// CTRL.OFFSET_MANUAL set, and port A is reset. The set must start again
+// with all three lanes, within the time of a set start and at its latency.
+// Rounds go on past five until one has an offset outside -4 to +3.
+localparam int OFFSET_ROUNDS     = 5;
+localparam int OFFSET_ROUNDS_MAX = 10;
+localparam int OFFSET_WINDOW     = 30;
+
+// OFFSET_i[11:8] of a lane that LANE_STAT_i shows in RUN, read at least 20
+// core cycles after its join
+task automatic read_offset_running(input int lane, input string what, output logic [3:0] offset);
+  logic [31:0] value;
+
+  offset = 4'd0;
+  reg_read(ADDR_LANE_STAT + 8'(4 * lane), value);
+  if (value[21:20] !== STATE_RUN) begin
+    fail_step($sformatf("LANE_STAT_%0d %h %s: lane not in RUN, so no offset in force", lane, value, what));
+    return;
+  end
+  reg_read(ADDR_OFFSET + 8'(4 * lane), value);
+  offset = value[11:8];
+  $display("OFFSET_%0d %h %s", lane, value, what);
+endtask
+
+task automatic check_offset_fields();
+  logic [31:0] value;
+
+  reg_write(ADDR_OFFSET + 8'd8, 32'hFFFF_FFFD);
+  reg_expect(ADDR_OFFSET + 8'd8, 32'hFFFF_FFFF, 32'hD, "OFFSET_2 programmed, none in force");
+  for (int i = 0; i < LANES; i++) begin
+    reg_write(ADDR_OFFSET + 8'(4 * i), 32'h8);
+    reg_read(ADDR_OFFSET + 8'(4 * i), value);
+    if (value !== 32'h8)
+      fail_step($sformatf("OFFSET_%0d reads %h after a write of 0x8, expected 0x8", i, value));
+    reg_write(ADDR_OFFSET + 8'(4 * i), 32'h0);
+  end
+endtask
+
+task automatic reverse_twice(input int round);
+  disturb(8'b0000_0100);
+  reg_write(ADDR_CTRL, 32'h1);
+  wait_config(1'b0, 6000.0, $sformatf("reversal to symmetric before offset round %0d", round));
+  set_sources(1'b0);
+  wait_synced(TRANSMIT_SYM, 4000.0, $sformatf("symmetric before offset round %0d", round));
+  tx_disturbed[2] = 1'b0;
+  wait_ns($urandom_range(200));
+  disturb(8'b0100_0000);
+  reg_write(ADDR_CTRL, 32'h3);
+  wait_config(1'b1, 6000.0, $sformatf("reversal to asymmetric before offset round %0d", round));
+  set_sources(1'b1);
+  wait_synced(TRANSMIT_ASYM, 4000.0, $sformatf("asymmetric before offset round %0d", round));
+  tx_disturbed[6] = 1'b0;
+endtask
+
+task automatic restart_on_read_offsets(input int round, output bit outside);
+  logic [7:0]  lanes;
+  logic [7:0]  receivers;
+  logic [7:0]  pending;
+  logic [3:0]  programmed [LANES];
+  logic [3:0]  relative;
+  logic [3:0]  offset;
+  logic [31:0] control;
+  logic [31:0] value;
+  int          last_k [LANES];
+  int          first_k [LANES];
+  realtime     first_at [LANES];
+  realtime     release_time;
+  realtime     deadline;
+  int          drops_before;
+  int          repeats_before;
+  real         mean;
+  real         worst;
+  string       what;
+
+  lanes     = TRANSMIT_ASYM & 8'h0F;
+  receivers = ~TRANSMIT_ASYM & 8'hF0;
+  what      = $sformatf("up set restart on read-back offsets, round %0d", round);
+
+  // Offsets in force, written back as programmed
+  outside = 1'b0;
+  for (int i = 0; i < LANES; i++)
+    if (receivers[i])
+      read_offset_running(i, $sformatf("before %s", what), programmed[i]);
+  for (int i = 0; i < LANES; i++)
+    if (receivers[i]) begin
+      relative = programmed[i] - programmed[4];
+      if (relative >= 4'd4 && relative <= 4'd11)
+        outside = 1'b1;
+      reg_write(ADDR_OFFSET + 8'(4 * i), 32'(programmed[i]));
+    end
+  reg_read(ADDR_CTRL, control);
+  reg_write(ADDR_CTRL, control | 32'h4);
+  for (int j = 0; j < LANES; j++)
+    if (lanes[j])
+      reg_write(ADDR_LANE_STAT + 8'(4 * j), 32'h0);
+  drops_before   = port_unpaid_drops[0];
+  repeats_before = port_repeats[0];
+
+  // Minimum transmit reset of port A
+  disturb(lanes);
+  for (int j = 0; j < LANES; j++)
+    last_k[j] = (tx_state[j] == TX_SYNCED) ? tx_k[j] : tx_last_k[j];
+  drive_reset("tx_a", 1'b0);
+  for (int j = 0; j < LANES; j++)
+    if (lanes[j])
+      tx_last_k[j] = last_k[j];
+  wait_ns(tx_reset_ns);
+  drive_reset("tx_a", 1'b1);
+  release_time = $realtime;
+
+  // Every lane fed again on one codeword within the time of a set start
+  pending  = lanes;
+  deadline = release_time + TX_REFEED_LIMIT + 400.0;
+  while (pending != 8'h00 && $realtime < deadline) begin
+    port_edge(0);
+    for (int j = 0; j < LANES; j++)
+      if (pending[j] && tx_state[j] == TX_SYNCED) begin
+        first_k[j]  = tx_k[j];
+        first_at[j] = $realtime - clock_period[9];
+        pending[j]  = 1'b0;
+      end
+  end
+  for (int j = 0; j < LANES; j++) begin
+    if (!lanes[j])
+      continue;
+    if (pending[j])
+      fail_step($sformatf("%s: lane %0d forwards nothing %0.1f ns after the release", what, j, TX_REFEED_LIMIT + 400.0));
+    else if (first_at[j] - release_time > TX_REFEED_LIMIT)
+      fail_step($sformatf("%s: lane %0d fed again %0.1f ns after the release, %0.1f ns allowed",
+                         what, j, first_at[j] - release_time, TX_REFEED_LIMIT));
+    else if (first_k[j] != first_k[0])
+      fail_step($sformatf("%s: lane %0d starts on codeword %0d and lane 0 on codeword %0d, so the set did not start with every lane",
+                         what, j, first_k[j], first_k[0]));
+  end
+  settle(lanes, 4000.0, what);
+  port_latency(0, OFFSET_WINDOW, what, mean, worst);
+  if (worst > LATENCY_LIMIT)
+    fail_step($sformatf("%s: latency %0.2f ns, over the %0.1f ns limit", what, worst, LATENCY_LIMIT));
+
+  // In force from the set's pointer, which the start placed at lane 4
+  for (int i = 0; i < LANES; i++)
+    if (receivers[i]) begin
+      read_offset_running(i, $sformatf("after %s", what), offset);
+      if (corrupt_now("offsetback", i))
+        offset = ~offset;
+      if (offset != 4'(programmed[i] - programmed[4]))
+        fail_step($sformatf("%s: OFFSET_%0d offset %0d in force, %0d programmed and %0d for lane 4, so %0d expected",
+                           what, i, offset, programmed[i], programmed[4], 4'(programmed[i] - programmed[4])));
+    end
+  for (int j = 0; j < LANES; j++)
+    if (lanes[j]) begin
+      reg_read(ADDR_LANE_STAT + 8'(4 * j), value);
+      if (value[18] !== 1'b0)
+        fail_step($sformatf("%s: LANE_STAT_%0d %h, underflow", what, j, value));
+    end
+  if (port_unpaid_drops[0] != drops_before || port_repeats[0] != repeats_before)
+    fail_step($sformatf("%s: %0d drops beyond the join repeats and %0d repeats with no clock offset", what,
+                       port_unpaid_drops[0] - drops_before, port_repeats[0] - repeats_before));
+  reg_write(ADDR_CTRL, control);
+endtask
+
+task automatic offsets_after_reversals();
+  int outside_rounds;
+  bit outside;
+  int round;
+
+  outside_rounds = 0;
+  round          = 0;
+  while (round < OFFSET_ROUNDS || (outside_rounds == 0 && round < OFFSET_ROUNDS_MAX)) begin
+    if (round > 0)
+      reverse_twice(round);
+    wait_ns(200.0);
+    restart_on_read_offsets(round, outside);
+    if (outside)
+      outside_rounds++;
+    round++;
+  end
+  $display("up set restarted on read-back offsets in %0d rounds, %0d with an offset outside -4 to +3",
+           round, outside_rounds);
+  if (outside_rounds == 0)
+    fail_step($sformatf("no round of %0d gave an up set offset outside -4 to +3 codewords, so the fourth bit was not tried",
+                       round));
+endtask
