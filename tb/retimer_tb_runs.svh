@@ -604,12 +604,14 @@ task automatic run_symmetric();
   configure(1'b0);
   wait_synced(8'b0100_0011, 4000.0, "set start without lane 3");
   disturb_receiver(8'b1000_0000);
+  start_before_group(3, 2, 7);
   rx_skew[3]      = rx_skew[2] + 6;
   rx_force_off[3] = 1'b0;
   settle(8'b1000_0000, 4000.0, "late lane 3 joined");
   if (port_repeats[1] < 1 || port_repeats[1] > 2 || port_drops[1] != 0)
     fail_step($sformatf("down set: %0d repeats and %0d drops for lane 3 joining 6 words behind, expected 1 or 2 repeats",
                        port_repeats[1], port_drops[1]));
+  check_join_at_repeat(3, 7);
   wait_ns(600.0);
 
   // Only XBAR_APPLY puts a staged map in force, so writes of unchanged
@@ -645,6 +647,9 @@ task automatic run_symmetric();
   lose_header(2);
   wait_ns(300.0);
   check_drop_repeat();
+
+  // Rejoins held back by CTRL.ENABLE
+  join_after_enable(2);
 endtask
 
 // Lane 3 runs a codeword ahead of lane 2, with skip groups every few
@@ -1752,7 +1757,9 @@ initial begin
       skip_spacing_hi = '{14, 14};
     end
     "symmetric": begin
-      idle_percent = 20;
+      idle_percent    = 20;
+      skip_spacing_lo = '{14, 20};
+      skip_spacing_hi = '{14, 126};
       for (int i = 0; i < LANES; i++)
         rx_skew[i] = $urandom_range(8);
     end

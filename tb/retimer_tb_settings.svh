@@ -373,3 +373,156 @@ task automatic offsets_after_reversals();
     fail_step($sformatf("no round of %0d gave an up set offset outside -4 to +3 codewords, so the fourth bit was not tried",
                        round));
 endtask
+
+// ============================================================================
+// Joins after a wait past the matched slot
+// ============================================================================
+int first_forward_k [LANES];
+
+function automatic int next_data(input int direction, input int k);
+  while (k < CODEWORDS && schedule_type[direction][k] != TYPE_DATA)
+    k++;
+  return k;
+endfunction
+
+function automatic int next_numbered(input int direction, input int k);
+  while (k < CODEWORDS && schedule_type[direction][k] == TYPE_SKIP)
+    k++;
+  return k;
+endfunction
+
+// Codeword k advanced by a number of codewords that carry a sequence number
+function automatic int numbers_after(input int direction, input int k, input int count);
+  while (k < CODEWORDS && count > 0) begin
+    k++;
+    if (schedule_type[direction][k] != TYPE_SKIP)
+      count--;
+  end
+  return k;
+endfunction
+
+// The first data codeword that lane j forwards from now on
+task automatic note_first_forward(input int j, input realtime limit);
+  realtime deadline;
+
+  first_forward_k[j] = -1;
+  deadline = $realtime + limit;
+  while ($realtime < deadline) begin
+    port_edge(j / 4);
+    if (tx_state[j] == TX_SYNCED && tx_synced_count[j] == 1) begin
+      first_forward_k[j] = tx_k[j];
+      return;
+    end
+  end
+endtask
+
+// Lane 3 starts six words behind lane 2 with a skip group every 16
+// codewords, and its stream starts so that its match comes about ten
+// codewords before the next group. The first skip of that group is
+// repeated for it, and it must join there, so the first data codeword
+// that its partner forwards is the first after the group.
+localparam int LATE_LEAD_CODEWORDS = 17;
+
+task automatic start_before_group(input int lane, input int reference, input int partner);
+  int direction;
+  int group;
+
+  direction = direction_of(reference);
+  group     = rx_word[reference] / CW_WORDS + LATE_LEAD_CODEWORDS + 1;
+  while (group + 4 < CODEWORDS
+         && !(schedule_type[direction][group] == TYPE_SKIP && schedule_type[direction][group - 1] != TYPE_SKIP))
+    group++;
+  while (rx_word[reference] < (group - LATE_LEAD_CODEWORDS) * CW_WORDS)
+    @(negedge rx_clk[reference]);
+  $display("lane %0d starts at codeword %0d of lane %0d, %0d codewords before the skip group at %0d",
+           lane, rx_word[reference] / CW_WORDS, reference, LATE_LEAD_CODEWORDS, group);
+  fork
+    note_first_forward(partner, 60 * CW_WORDS * 1.6);
+  join_none
+endtask
+
+task automatic check_join_at_repeat(input int lane, input int partner);
+  int direction;
+  int group;
+  int expected;
+
+  direction = direction_of(lane);
+  group     = port_first_repeat_k[partner / 4];
+  if (group < 0) begin
+    fail_step($sformatf("lane %0d joined with no repeat", lane));
+    return;
+  end
+  expected = next_data(direction, group + group_size(direction, group));
+  $display("lane %0d: repeat at the skip group at codeword %0d, first data codeword forwarded %0d, %0d expected",
+           lane, group, first_forward_k[partner], expected);
+  if (first_forward_k[partner] != expected)
+    fail_step($sformatf("lane %0d six words late: its partner lane %0d first forwards codeword %0d, expected %0d, the first data codeword after the skip group at %0d repeated for it",
+                       lane, partner, first_forward_k[partner], expected, group));
+endtask
+
+// The lane loses a header while CTRL.ENABLE is 0, is measured again and
+// waits with its fill in range. ENABLE stays at 0 until the set reads
+// about ten codewords past the lane's matched codeword, which the measure
+// takes four numbers past the first data or idle header that the reference
+// lane writes after the leave. Once ENABLE is 1 the lane must join at the
+// next boundary, no later than two codewords past the set's codeword at
+// the pins.
+localparam int HELD_PAST_CODEWORDS = 8;
+
+task automatic join_after_enable(input int lane);
+  logic [7:0]  partners;
+  logic [31:0] control;
+  int          partner;
+  int          port;
+  int          direction;
+  int          lost;
+  int          target;
+  int          now;
+  int          latest;
+  realtime     deadline;
+
+  partners  = partners_of(lane);
+  partner   = -1;
+  for (int j = LANES - 1; j >= 0; j--)
+    if (partners[j])
+      partner = j;
+  port      = partner / 4;
+  direction = direction_of(lane);
+  reg_write(ADDR_LANE_STAT + 8'(4 * lane), 32'h0);
+  reg_read(ADDR_CTRL, control);
+  reg_write(ADDR_CTRL, control & ~32'h1);
+  disturb_receiver(partners);
+
+  // Header word skipped
+  do begin
+    @(negedge rx_clk[lane]);
+    #0.1;
+  end while (rx_word[lane] % CW_WORDS != 0);
+  lost = rx_word[lane] / CW_WORDS;
+  rx_slip[lane] = 1'b1;
+  target = numbers_after(direction, next_numbered(direction, lost + 2), 4);
+  wait_dropped(partners);
+
+  // No join while ENABLE is 0
+  deadline = $realtime + (target + HELD_PAST_CODEWORDS - lost + 8) * CW_WORDS * 1.6;
+  while (port_codeword(port, partners) < target + HELD_PAST_CODEWORDS && $realtime < deadline)
+    port_edge(port);
+  for (int j = 0; j < LANES; j++)
+    if (partners[j] && tx_state[j] == TX_SYNCED)
+      fail_step($sformatf("lane %0d: partner lane %0d forwards again while CTRL.ENABLE is 0", lane, j));
+
+  // Join at the next boundary once ENABLE is 1
+  fork
+    note_first_forward(partner, 20 * CW_WORDS * 1.6);
+  join_none
+  reg_write(ADDR_CTRL, control);
+  now    = port_codeword(port, partners);
+  latest = next_data(direction, now + 2);
+  settle(partners, 4000.0, $sformatf("lane %0d rejoin once CTRL.ENABLE is 1", lane));
+  $display("lane %0d: header lost at codeword %0d, target about %0d, ENABLE set at set codeword %0d, first codeword forwarded %0d, %0d at the latest",
+           lane, lost, target, now, first_forward_k[partner], latest);
+  if (first_forward_k[partner] < 0 || first_forward_k[partner] > latest)
+    fail_step($sformatf("lane %0d: joined on codeword %0d after CTRL.ENABLE rose at set codeword %0d, expected at the next boundary (data codeword %0d at the latest)",
+                       lane, first_forward_k[partner], now, latest));
+  check_drop_repeat();
+endtask
