@@ -650,6 +650,7 @@ task automatic run_symmetric();
 
   // Rejoins held back by CTRL.ENABLE
   join_after_enable(2);
+  drops_while_held(3, 2);
 endtask
 
 // Lane 3 runs a codeword ahead of lane 2, with skip groups every few

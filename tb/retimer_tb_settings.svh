@@ -526,3 +526,133 @@ task automatic join_after_enable(input int lane);
                        lane, first_forward_k[partner], now, latest));
   check_drop_repeat();
 endtask
+
+// ============================================================================
+// Drops while a lane is held out
+// ============================================================================
+// The early lane relocks 15 words ahead of the held lane and the set
+// starts again, which leaves the early lane 16 to 18 words above the low
+// mark with no join debt. Its receive clock then runs 600 ppm fast against
+// the port, the held lane loses a header and CTRL.ENABLE stays at 0. From
+// a plain start the level would take about 240 us to reach the writer's
+// limit, so the case starts this near the high mark instead. Once the
+// early lane's level passes the high mark a skip must be dropped, with no
+// overflow, and the held lane must rejoin aligned once ENABLE is 1.
+localparam int  EARLY_WORDS      = 15;
+localparam real HELD_PPM         = 300.0;
+localparam real HELD_DRIFT_WORDS = 5.5;
+
+task automatic set_enable(input bit level);
+  logic [31:0] control;
+
+  reg_read(ADDR_CTRL, control);
+  control[0] = level;
+  reg_write(ADDR_CTRL, control);
+endtask
+
+// Receive clocks of one direction fast and its transmit port slow by the
+// same offset, or both nominal again. A stream that starts while they are
+// offset counts its words from a shifted time line, so no lane of the
+// direction may lose lock or be reset until they are nominal.
+task automatic set_drift(input int direction, input real ppm);
+  int port;
+
+  port = (direction == DOWN) ? 1 : 0;
+  for (int i = 0; i < LANES; i++)
+    if (direction_of(i) == direction)
+      clock_period[1 + i] = offset_period(1.6, ppm);
+  clock_period[9 + port] = offset_period(1.6, -ppm);
+endtask
+
+// Every codeword of a set compared across its transmitters, with no skip
+// repeated and no drop beyond the join repeats before it
+task automatic compare_set(input int port, input logic [7:0] lanes, input int codewords, input string what);
+  int      drops_before;
+  int      repeats_before;
+  realtime deadline;
+
+  drops_before          = port_unpaid_drops[port];
+  repeats_before        = port_repeats[port];
+  watch_set_mask[port]  = lanes;
+  watch_set_count[port] = 0;
+  watch_set[port]       = 1'b1;
+  deadline = $realtime + (codewords + 20) * CW_WORDS * 1.6;
+  while (watch_set_count[port] < codewords && $realtime < deadline)
+    @(posedge hclk);
+  watch_set[port] = 1'b0;
+  if (watch_set_count[port] < codewords)
+    fail_step($sformatf("%s: %0d codewords of the set compared, %0d expected", what, watch_set_count[port], codewords));
+  if (port_unpaid_drops[port] != drops_before || port_repeats[port] != repeats_before)
+    fail_step($sformatf("%s: %0d drops beyond the join repeats before them and %0d repeats with no clock offset",
+                       what, port_unpaid_drops[port] - drops_before, port_repeats[port] - repeats_before));
+endtask
+
+task automatic drops_while_held(input int held, input int early);
+  logic [7:0]  partners;
+  logic [7:0]  lanes;
+  logic [31:0] value;
+  int          port;
+  int          direction;
+  int          drops_before;
+  int          repeats_before;
+  realtime     start;
+  realtime     deadline;
+
+  direction = direction_of(held);
+  port      = (direction == DOWN) ? 1 : 0;
+
+  // Early lane ahead, and a set start with no debt
+  partners = partners_of(early);
+  disturb_receiver(partners);
+  relock(early, rx_skew[held] - EARLY_WORDS);
+  settle(partners, 4000.0, $sformatf("lane %0d %0d words ahead of lane %0d", early, EARLY_WORDS, held));
+  restart_port(port, $sformatf("set restarted with lane %0d ahead", early));
+  lanes    = transmitters_of(port);
+  partners = partners_of(held);
+  wait_ns(200.0);
+
+  // Drift with the lane held out
+  reg_write(ADDR_LANE_STAT + 8'(4 * held), 32'h0);
+  reg_write(ADDR_LANE_STAT + 8'(4 * early), 32'h0);
+  set_enable(1'b0);
+  drops_before   = port_drops[port];
+  repeats_before = port_repeats[port];
+  set_drift(direction, HELD_PPM);
+  start = $realtime;
+  disturb_receiver(partners);
+  do begin
+    @(negedge rx_clk[held]);
+    #0.1;
+  end while (rx_word[held] % CW_WORDS != 0);
+  rx_slip[held] = 1'b1;
+  deadline = start + HELD_DRIFT_WORDS / (2.0 * HELD_PPM * 1.0e-6) * 1.6 + 16 * CW_WORDS * 1.6;
+  while (port_drops[port] == drops_before && $realtime < deadline)
+    port_edge(port);
+  repeat (2 * CW_WORDS)
+    port_edge(port);
+  $display("port %s: %0d drops in %0.0f ns with lane %0d held out and %0.2f words of drift",
+           port == 0 ? "A" : "B", port_drops[port] - drops_before, $realtime - start, held,
+           drift_words(port, start));
+  if (port_drops[port] == drops_before)
+    fail_step($sformatf("port %s: no skip dropped in %0.0f ns with lane %0d held out by CTRL.ENABLE at 0, lane %0d %0d words ahead and %0.2f words of drift",
+                       port == 0 ? "A" : "B", $realtime - start, held, early, EARLY_WORDS, drift_words(port, start)));
+  if (port_repeats[port] != repeats_before)
+    fail_step($sformatf("port %s: %0d repeats with lane %0d held out and the receive clock fast",
+                       port == 0 ? "A" : "B", port_repeats[port] - repeats_before, held));
+  for (int i = 0; i < LANES; i++)
+    if (i == held || i == early) begin
+      reg_read(ADDR_LANE_STAT + 8'(4 * i), value);
+      if (corrupt_now("heldoverflow", i))
+        value[17] = 1'b1;
+      if (value[17] !== 1'b0)
+        fail_step($sformatf("LANE_STAT_%0d %h: buffer overflow with lane %0d held out", i, value, held));
+    end
+  check_drop_repeat();
+
+  // Rejoin once ENABLE is 1
+  set_drift(direction, 0.0);
+  set_enable(1'b1);
+  settle(partners, 4000.0, $sformatf("lane %0d rejoin once CTRL.ENABLE is 1 after the drops", held));
+  compare_set(port, lanes, 50, $sformatf("set after lane %0d rejoined", held));
+  check_drop_repeat();
+endtask
