@@ -417,11 +417,11 @@ task automatic note_first_forward(input int j, input realtime limit);
 endtask
 
 // Lane 3 starts six words behind lane 2 with a skip group every 16
-// codewords, and its stream starts so that its match comes about ten
+// codewords, and its stream starts so that its match comes 8 to 15
 // codewords before the next group. The first skip of that group is
 // repeated for it, and it must join there, so the first data codeword
 // that its partner forwards is the first after the group.
-localparam int LATE_LEAD_CODEWORDS = 17;
+localparam int LATE_LEAD_CODEWORDS = 19;
 
 task automatic start_before_group(input int lane, input int reference, input int partner);
   int direction;
@@ -465,8 +465,10 @@ endtask
 // about ten codewords past the lane's matched codeword, which the measure
 // takes four numbers past the first data or idle header that the reference
 // lane writes after the leave. Once ENABLE is 1 the lane must join at the
-// next boundary, no later than two codewords past the set's codeword at
-// the pins.
+// next boundary. The set reads up to a codeword ahead of its pins, and the
+// write reaches the reader a few core cycles after the bus transfer ends,
+// so the join comes no later than three codewords past the set's codeword
+// at the pins when the transfer ends.
 localparam int HELD_PAST_CODEWORDS = 8;
 
 task automatic join_after_enable(input int lane);
@@ -517,7 +519,7 @@ task automatic join_after_enable(input int lane);
   join_none
   reg_write(ADDR_CTRL, control);
   now    = port_codeword(port, partners);
-  latest = next_data(direction, now + 2);
+  latest = next_data(direction, now + 3);
   settle(partners, 4000.0, $sformatf("lane %0d rejoin once CTRL.ENABLE is 1", lane));
   $display("lane %0d: header lost at codeword %0d, target about %0d, ENABLE set at set codeword %0d, first codeword forwarded %0d, %0d at the latest",
            lane, lost, target, now, first_forward_k[partner], latest);
@@ -540,7 +542,7 @@ endtask
 // overflow, and the held lane must rejoin aligned once ENABLE is 1.
 localparam int  EARLY_WORDS      = 15;
 localparam real HELD_PPM         = 300.0;
-localparam real HELD_DRIFT_WORDS = 5.5;
+localparam real HELD_DRIFT_WORDS = 7.0;
 
 task automatic set_enable(input bit level);
   logic [31:0] control;
