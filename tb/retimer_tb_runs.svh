@@ -21,6 +21,9 @@ localparam logic [7:0] TRANSMIT_ASYM = 8'b1000_0111;
 localparam logic [7:0] WIDE_LANES    = 8'b0000_0111;
 localparam real        LATENCY_LIMIT = 30.0;
 
+// Reset value of CREDITS and the least value that a write leaves
+localparam int         CREDITS_LOWEST = (FIFO_DEPTH < 10) ? FIFO_DEPTH : 10;
+
 // Traffic lengths
 realtime workload_ns = 2000 * 16 * 1.6;
 realtime ppm_ns      = 8000.0;
@@ -144,13 +147,15 @@ endtask
 // A receiver that leaves its set shows at its partner only at the next
 // boundary, so settling straight after a short receive reset would clear the
 // partner's mark before the filler comes. Waits until each lane of the mask
-// has dropped out of step once, or three codewords.
+// has dropped out of step once, or nine codewords. A lane that loses a header
+// leaves where the lost codeword began, and its partner sends that place only
+// after the lane's fill and the transmit path, up to eight codewords later.
 task automatic wait_dropped(input logic [7:0] mask);
   logic [7:0] dropped;
   realtime    deadline;
 
   dropped  = ~mask;
-  deadline = $realtime + 3 * CW_WORDS * 1.6;
+  deadline = $realtime + 9 * CW_WORDS * 1.6;
   while (dropped != 8'hFF && $realtime < deadline) begin
     @(posedge hclk);
     for (int j = 0; j < LANES; j++)
@@ -599,12 +604,14 @@ task automatic run_symmetric();
   configure(1'b0);
   wait_synced(8'b0100_0011, 4000.0, "set start without lane 3");
   disturb_receiver(8'b1000_0000);
+  start_before_group(3, 2, 7);
   rx_skew[3]      = rx_skew[2] + 6;
   rx_force_off[3] = 1'b0;
   settle(8'b1000_0000, 4000.0, "late lane 3 joined");
   if (port_repeats[1] < 1 || port_repeats[1] > 2 || port_drops[1] != 0)
     fail_step($sformatf("down set: %0d repeats and %0d drops for lane 3 joining 6 words behind, expected 1 or 2 repeats",
                        port_repeats[1], port_drops[1]));
+  check_join_at_repeat(3, 7);
   wait_ns(600.0);
 
   // Only XBAR_APPLY puts a staged map in force, so writes of unchanged
@@ -640,6 +647,10 @@ task automatic run_symmetric();
   lose_header(2);
   wait_ns(300.0);
   check_drop_repeat();
+
+  // Rejoins held back by CTRL.ENABLE
+  join_after_enable(2);
+  drops_while_held(3, 2);
 endtask
 
 // Lane 3 runs a codeword ahead of lane 2, with skip groups every few
@@ -1037,7 +1048,7 @@ task automatic run_ahb();
   reg_expect(ADDR_BRIDGE, 32'hFFFF_FFFF, 32'h1, "BRIDGE after reset");
   reg_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL reset");
   reg_expect(ADDR_START_FILL, 32'hFFFF_FFFF, 32'd3, "START_FILL reset");
-  reg_expect(ADDR_CREDITS, 32'hFFFF_FFFF, (FIFO_DEPTH < 10) ? FIFO_DEPTH : 10, "CREDITS reset, 10 or the depth if smaller");
+  reg_expect(ADDR_CREDITS, 32'hFFFF_FFFF, CREDITS_LOWEST, "CREDITS reset, 10 or the depth if smaller");
   reg_expect(ADDR_LOCK_TIMEOUT, 32'hFFFF_FFFF, 32'd1024, "LOCK_TIMEOUT reset");
   reg_expect(ADDR_XBAR_MAP, 32'hFFFF_FFFF, 32'hE4E4, "XBAR_MAP reset");
   reg_expect(ADDR_XBAR_APPLY, 32'hFFFF_FFFF, 32'h0, "XBAR_APPLY reads zero");
@@ -1067,20 +1078,14 @@ task automatic run_ahb();
   reg_expect(ADDR_START_FILL, 32'hFFFF_FFFF, 32'd3, "START_FILL below 3");
   reg_write(ADDR_START_FILL, 32'd31);
   reg_expect(ADDR_START_FILL, 32'hFFFF_FFFF, 32'd31, "START_FILL 31");
-  reg_write(ADDR_CREDITS, 32'd5);
-  reg_expect(ADDR_CREDITS, 32'hFFFF_FFFF, 32'd5, "CREDITS 5");
-  reg_write(ADDR_CREDITS, 32'd0);
-  reg_expect(ADDR_CREDITS, 32'hFFFF_FFFF, 32'd1, "CREDITS 0 clamps to 1");
-  reg_write(ADDR_CREDITS, 32'd31);
-  reg_expect(ADDR_CREDITS, 32'hFFFF_FFFF, FIFO_DEPTH, "CREDITS 31 clamps to the depth");
+  check_credit_clamp();
   reg_write(ADDR_LOCK_TIMEOUT, 32'hFFFF_ABCD);
   reg_expect(ADDR_LOCK_TIMEOUT, 32'hFFFF_FFFF, 32'hABCD, "LOCK_TIMEOUT");
   reg_write(ADDR_XBAR_MAP, 32'hFFFF_1B4E);
   reg_expect(ADDR_XBAR_MAP, 32'hFFFF_FFFF, 32'h1B4E, "XBAR_MAP");
   reg_write(ADDR_CTRL, 32'hFFFF_FFF8);
   reg_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL unused bits");
-  reg_write(ADDR_OFFSET + 8'd8, 32'hFFFF_FFFD);
-  reg_expect(ADDR_OFFSET + 8'd8, 32'hFFFF_FFFF, 32'h5, "OFFSET_2 programmed, none in force");
+  check_offset_fields();
 
   // Writes to read-only registers are ignored with OKAY
   reg_write(ADDR_ID, 32'h0);
@@ -1232,14 +1237,9 @@ task automatic run_reset_alone();
   wait_ns(300.0);
   check_states(TRANSMIT_ASYM, "sets after core reset");
 
-  // Lane 7 is fed again after its port's reset with two credits, too few for
-  // the credit round trip, so it runs out of words inside its codewords
-  disturb(8'b1000_0000);
-  reg_write(ADDR_LANE_STAT + 8'(4 * 7), 32'h0);
-  reg_write(ADDR_CREDITS, 32'd2);
-  pulse_reset("tx_b", tx_reset_ns);
-  wait_ns(600.0);
-  reg_expect(ADDR_LANE_STAT + 8'(4 * 7), 32'h0004_0000, 32'h0004_0000, "LANE_STAT_7 underflow with two credits");
+  // Credits at their floor after a port reset, and an underflow
+  credits_floor_restart();
+  underflow_on_pause();
 endtask
 
 // Minimum lengths, alone and together, and resets in each cycle of a
@@ -1411,8 +1411,8 @@ task automatic run_tx_reset();
       int          first_cycles;
       int          first_lane;
       bit          manual;
-      logic [2:0]  programmed [LANES];
-      logic [2:0]  offset;
+      logic [3:0]  programmed [LANES];
+      logic [3:0]  offset;
       logic [31:0] control;
       logic [31:0] value;
 
@@ -1423,14 +1423,13 @@ task automatic run_tx_reset();
       period    = clock_period[9 + port];
 
       // The last round restarts the down set with CTRL.OFFSET_MANUAL set, on
-      // the offset in force while it runs. The up set is left out, because
-      // lane 6 starts writing after the reversal at an arbitrary slot, and
-      // its four-bit offset can lie outside what three bits of OFFSET_i hold.
+      // the offset in force while it runs. The up set is restarted in the
+      // same way after reversals at the end of the run.
       manual = (round == TX_RESET_ROUNDS - 1) && (port == 1);
       if (manual) begin
         for (int i = 0; i < LANES; i++)
           if (receivers[i]) begin
-            read_offset_in_force(i, $sformatf("before the transmit reset of %s", name), programmed[i]);
+            read_offset_running(i, $sformatf("before the transmit reset of %s", name), programmed[i]);
             reg_write(ADDR_OFFSET + 8'(4 * i), 32'(programmed[i]));
           end
         reg_read(ADDR_CTRL, control);
@@ -1544,13 +1543,13 @@ task automatic run_tx_reset();
         for (int i = 0; i < LANES; i++) begin
           if (!receivers[i])
             continue;
-          read_offset_in_force(i, $sformatf("after the restart of %s with OFFSET_MANUAL", name), offset);
+          read_offset_running(i, $sformatf("after the restart of %s with OFFSET_MANUAL", name), offset);
           if (corrupt_now("manualstart", i))
             offset = ~offset;
-          if (offset != 3'(programmed[i] - programmed[first_lane]))
+          if (offset != 4'(programmed[i] - programmed[first_lane]))
             fail_step($sformatf("OFFSET_%0d: offset %0d in force after the restart of %s with OFFSET_MANUAL, %0d programmed and %0d for lane %0d, so %0d expected",
                                i, offset, name, programmed[i], programmed[first_lane], first_lane,
-                               3'(programmed[i] - programmed[first_lane])));
+                               4'(programmed[i] - programmed[first_lane])));
         end
         reg_write(ADDR_CTRL, control);
       end
@@ -1587,6 +1586,7 @@ task automatic run_tx_reset();
                          port_repeats[port] - repeats_before[port]));
   check_lane_stats(~TRANSMIT_ASYM, 8'h00);
   check_states(TRANSMIT_ASYM, "after the transmit resets");
+  offsets_after_reversals();
 endtask
 
 // A joining lane that arrives late, then a reversal that never locks
@@ -1609,7 +1609,7 @@ task automatic run_join_late();
 
   // Lane 2 comes back one word behind lane 3, with skip groups 128
   // codewords apart
-  late_join(2, 3);
+  late_join_new_settings(2, 3);
   wait_ns(200.0);
 
   // Lane 4 leaves the up set and rejoins it with CTRL.OFFSET_MANUAL set, at
@@ -1688,13 +1688,14 @@ task automatic run_join_late();
                        value, lane_dir));
   wait_ns(300.0);
 
-  // The reversal back works and clears FAIL
+  // The reversal back works and clears FAIL. Lane 6 is still 40 words
+  // behind the up set, so it joins after three repeats again.
   rx_garbage[2] = 1'b0;
   rx_late_ns[6] = 20;
   reg_write(ADDR_LOCK_TIMEOUT, 32'd1024);
   disturb(8'b0100_0000);
   reg_write(ADDR_CTRL, 32'h3);
-  wait_config(1'b1, 8000.0, "reversal back after the time-out");
+  wait_config(1'b1, 2000.0 + rx_late_ns[6] + 3 * 128 * CW_WORDS * 1.6, "reversal back after the time-out");
   reg_read(ADDR_STATUS, value);
   if (value[2] !== 1'b0)
     fail_step($sformatf("STATUS %h: FAIL not cleared by the next reversal", value));
@@ -1757,7 +1758,9 @@ initial begin
       skip_spacing_hi = '{14, 14};
     end
     "symmetric": begin
-      idle_percent = 20;
+      idle_percent    = 20;
+      skip_spacing_lo = '{14, 20};
+      skip_spacing_hi = '{14, 126};
       for (int i = 0; i < LANES; i++)
         rx_skew[i] = $urandom_range(8);
     end
