@@ -173,6 +173,12 @@ the credit return and the receive jitter, so the marks are a codeword plus
 four words apart. A repeat therefore never leaves the level above the high
 mark, and a drop never leaves it below the low mark.
 
+A running lane whose writer has stopped, because the sequencer drains it or
+its header was lost, reads down to its leave at a fill of zero. Its level
+is therefore left out of the low mark's test, and it causes no repeat.
+Release 1.4 counted it, so a lost header whose codeword began a skip group
+brought a repeat with no clock offset (design review, DR-70).
+
 A decision is taken only at the first skip codeword of a group, read after a
 codeword that was not a skip, and only once the set's transmitters have
 returned their first credit. A repeat reads the skip codeword twice. A drop

@@ -837,3 +837,17 @@ specification unless the interface specification is named.
      - ahb run (``CREDITS`` read-back of the clamp), reset_alone run (no
        underflow after a write of 2). The workload with slow synchronizers
        at 10 credits is not yet run.
+   * - DR-70
+     - A running lane whose writer had stopped, after a lost header or
+       while the sequencer drained it, still counted in the low mark's
+       test as it read down to its leave at a fill of zero. When its last
+       boundary began a skip group, the group was repeated with no clock
+       offset, and the set kept a codeword of extra latency. Found in the
+       reference model (lane 5 losing the header of skip codeword 30:
+       repeat at codeword 31 with levels of 25 and 9 words against a low
+       mark of 11) and read in the set reader.
+     - medium
+     - Fixed in release 1.5. The low mark's test leaves out a lane that is
+       drained or whose header was lost (buffer rules, section 6.4).
+       Releases 1.1 to 1.4 keep the fault.
+     - lockloss run (a header lost on the first skip codeword of a group)

@@ -653,6 +653,8 @@ module ebuf_read
     end
   end
 
+  // A lane whose writer has stopped (drained, or held after a lost header)
+  // reads down to its leave, so its level is no reason for a repeat.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       readable_q    <= '0;
@@ -689,7 +691,7 @@ module ebuf_read
         empty_q[k]      <= fill[k] == 8'd0;
         join_ok_q[k]    <= (fill[k] > {3'd0, start_fill_held}) && (fill[k] <= FILL_LIMIT);
         start_ok_q[k]   <= (start_fill_of[k] > {3'd0, start_fill_held}) && (start_fill_of[k] <= FILL_LIMIT);
-        below_lane_q[k] <= running[k] && (level[k] < low_mark);
+        below_lane_q[k] <= running[k] && !drain[k] && !header_lost[k] && (level[k] < low_mark);
         above_lane_q[k] <= !running[k] || (level[k] > high_mark);
         return_lane_q[k] <= !running[k] || (level[k] >= return_mark);
       end
