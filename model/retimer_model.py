@@ -625,11 +625,11 @@ def forward(prediction, tx_lane, drops=(), repeats=(), leading=None):
 # ----------------------------------------------------------------------------
 # Set reader in time
 # ----------------------------------------------------------------------------
-# One tick is one word time, with the receive and transmit clocks equal and
-# the credits never short, so the level of a running lane is its fill plus
-# a fixed count of words in the transmit path. The read pointer does not
-# pause at a boundary, and the flags that the reader registers are taken in
-# the tick in which they are used.
+# One tick is one word time, with the credits never short, so the level of
+# a running lane is its fill plus a fixed count of words in the transmit
+# path. The receive and transmit clocks are equal unless the reader is given
+# read gaps. The read pointer does not pause at a boundary, and the flags
+# that the reader registers are taken in the tick in which they are used.
 PATH_WORDS = 8
 RETURN_WORDS = 16
 HIGH_WORDS = 20
@@ -638,7 +638,7 @@ FILL_LIMIT = 111
 GIVE_UP_FILL = 80
 TARGET_AHEAD = 4
 POINTER_WORDS = 2 * SRAM_WORDS
-RULES = ("1.1", "1.2")
+RULES = ("1.1", "1.2", "1.5")
 
 
 @dataclass
@@ -667,6 +667,7 @@ class LaneState:
     offset: int = 0
     running: bool = False
     waiting: bool = False
+    reached: bool = False
 
     def __post_init__(self):
         self.memory = [None] * SRAM_WORDS
@@ -677,6 +678,14 @@ def _fill(lane, address):
     return (lane.pointer - address) % POINTER_WORDS
 
 
+def signed_offset(offset):
+    return (offset + 8) % 16 - 8
+
+
+def _in_spans(tick, spans):
+    return any(first <= tick < end for first, end in spans)
+
+
 class SetReader:
     """Cycle model of one lane set's writers and reader at word rate.
 
@@ -685,20 +694,25 @@ class SetReader:
     path above its earliest start, so a set starts 1 + start_phase words
     above the low mark. manual gives the programmed OFFSET_i of each lane,
     and CTRL.OFFSET_MANUAL is set from tick manual_from on. stops lists
-    the (first, end) ticks of transmit resets, which stop the set. rules
-    selects release 1.1 or the rules of functional ECO 1 (1.2).
+    the (first, end) ticks of transmit resets, which stop the set, and
+    enable_off those in which CTRL.ENABLE is 0. fill_writes lists the
+    (tick, value) writes of START_FILL. With read_gap_every set, the reader
+    skips one read in that many ticks, as with a receive clock that is fast
+    against the transmit clock. rules selects release 1.1, the rules of
+    functional ECO 1 (1.2, kept to release 1.4) or those of release 1.5.
     """
 
     def __init__(self, framers, start_fill=START_FILL_MIN, start_phase=1,
-                 manual=None, manual_from=0, stops=(), rules="1.2"):
+                 manual=None, manual_from=0, stops=(), rules="1.5",
+                 enable_off=(), fill_writes=(), read_gap_every=None):
         assert rules in RULES
         self.rules = rules
-        self.start_fill = max(start_fill, START_FILL_MIN)
+        self.fill_writes = sorted([(-1, start_fill)] + list(fill_writes))
+        self.start_fill = self.fill_register(0)
         self.used = PATH_WORDS + start_phase
-        self.low = self.start_fill + PATH_WORDS
-        self.high = self.low + HIGH_WORDS
-        self.return_mark = self.low + RETURN_WORDS
         self.debt = 0
+        self.enable_off = list(enable_off)
+        self.read_gap_every = read_gap_every
         self.manual = manual
         self.manual_from = manual_from
         self.base_program = 0
@@ -731,6 +745,25 @@ class SetReader:
     # ------------------------------------------------------------------------
     # Helpers
     # ------------------------------------------------------------------------
+    @property
+    def low(self):
+        return self.start_fill + PATH_WORDS
+
+    @property
+    def high(self):
+        return self.low + HIGH_WORDS
+
+    @property
+    def return_mark(self):
+        return self.low + RETURN_WORDS
+
+    def fill_register(self, tick):
+        value = [value for when, value in self.fill_writes if when <= tick][-1]
+        return max(value, START_FILL_MIN)
+
+    def enabled(self):
+        return not _in_spans(self.tick, self.enable_off)
+
     def running(self):
         return [lane for lane in self.lanes.values() if lane.running]
 
@@ -760,11 +793,15 @@ class SetReader:
         """Release 1.1 makes no measure with CTRL.OFFSET_MANUAL set."""
         return self.rules == "1.1" and self.manual_on()
 
+    def slot_from_match(self, lane):
+        return (self.address(lane) // CW_WORDS - lane.match // CW_WORDS) % 16
+
     def past_match(self, lane):
         if self.programmed_only():
             return True
-        slot = self.address(lane) // CW_WORDS
-        return (slot - lane.match // CW_WORDS) % 16 < 8
+        if self.rules == "1.5":
+            return lane.reached
+        return self.slot_from_match(lane) < 8
 
     def join_ok(self, lane):
         fill = _fill(lane, self.address(lane))
@@ -855,7 +892,7 @@ class SetReader:
                     other.match = None
 
     def needs_measure(self):
-        if self.programmed_only():
+        if self.programmed_only() or not (self.set_run or self.enabled()):
             return False
         return any(lane.member and not lane.running and not lane.waiting
                    and lane.match is None for lane in self.lanes.values())
@@ -873,13 +910,14 @@ class SetReader:
             else:
                 continue
             lane.waiting = True
+            lane.reached = self.slot_from_match(lane) < 8
 
     # ------------------------------------------------------------------------
     # Set start
     # ------------------------------------------------------------------------
     def try_start(self):
         members = [lane for lane in self.lanes.values() if lane.member]
-        if not members:
+        if not members or not self.enabled():
             return
         reference = members[0]
         if reference.match is None:
@@ -927,10 +965,16 @@ class SetReader:
         running = self.running()
         leave = [lane for lane in running
                  if lane.header_lost and _fill(lane, self.address(lane)) == 0]
+        enabled = self.enabled()
         waiting = [lane for lane in self.lanes.values() if lane.waiting]
-        joining = [lane for lane in waiting if lane.member
+        joining = [lane for lane in waiting if lane.member and enabled
                    and self.join_ok(lane) and self.past_match(lane)]
-        behind = [lane for lane in waiting if lane.member and not self.join_ok(lane)]
+        behind = [lane for lane in waiting if lane.member and enabled
+                  and not self.join_ok(lane)]
+
+        # release 1.5 lets a waiting lane hold back a drop only while
+        # ENABLE is 1, because it cannot join before then
+        holding = waiting if enabled or self.rules != "1.5" else []
         staying = [lane for lane in running if lane not in leave]
 
         reference = running[0] if running else None
@@ -951,7 +995,7 @@ class SetReader:
         if first_of_group and ((self.marks_on and below) or behind):
             action = "repeat"
         elif first_of_group and self.marks_on and (above or (self.debt and returned)) \
-                and skip_next and not waiting and (staying or joining):
+                and skip_next and not holding and (staying or joining):
             action = "drop"
 
         # join debt, which release 1.1 does not keep
@@ -968,8 +1012,11 @@ class SetReader:
                 self.tick, self.pointer // CW_WORDS, action, levels,
                 tuple(lane.lane for lane in running)))
 
+        # A lane that leaves keeps no match from the set start, because the
+        # design holds a match only while a measure is armed
         for lane in leave:
             lane.running = False
+            lane.match = None
             self.leaves[lane.lane].append(self.tick)
         for lane in joining:
             lane.running = True
@@ -981,9 +1028,17 @@ class SetReader:
         for lane in self.running():
             if not lane.member:
                 lane.running = False
+                lane.match = None
                 self.leaves[lane.lane].append(self.tick)
         if not self.running():
             self.set_run = False
+            return
+        # matched slot reached
+        for lane in self.lanes.values():
+            if lane.waiting and lane.match is not None and self.slot_from_match(lane) == 0:
+                lane.reached = True
+
+        if self.read_gap_every and self.tick % self.read_gap_every == 0:
             return
         at_boundary = self.pointer % CW_WORDS == 0
         action = None
@@ -1025,7 +1080,7 @@ class SetReader:
     # Transmit reset
     # ------------------------------------------------------------------------
     def held(self):
-        return any(first <= self.tick < end for first, end in self.stops)
+        return _in_spans(self.tick, self.stops)
 
     def stop(self):
         # Lanes stay members and their writers run on. The running flags
@@ -1037,15 +1092,23 @@ class SetReader:
             lane.waiting = False
 
     def offset_read(self, lane):
+        """OFFSET_i in force, as software reads it."""
         if self.rules == "1.1":
             return lane.offset & 7
-        return lane.offset & 7 if self.set_run and lane.running else 0
+        if not (self.set_run and lane.running):
+            return 0
+        if self.rules == "1.5":
+            return signed_offset(lane.offset)
+        return lane.offset & 7
 
     # ------------------------------------------------------------------------
     # Run
     # ------------------------------------------------------------------------
     def run(self, ticks):
         for self.tick in range(ticks):
+            # START_FILL is held from the set start under release 1.5
+            if not self.set_run or self.rules != "1.5":
+                self.start_fill = self.fill_register(self.tick)
             if self.set_run and self.held():
                 self.stop()
             elif self.set_run:

@@ -409,9 +409,10 @@ def test_case_files(path):
 # ----------------------------------------------------------------------------
 # Set reader in time
 # ----------------------------------------------------------------------------
-# SET_READER_RULES=1.1 runs these tests on the rules of release 1.1, on
-# which every test of functional ECO 1 must fail (make test-model-release11)
-RULES = os.environ.get("SET_READER_RULES", "1.2")
+# SET_READER_RULES selects older rules, on which the tests written for a
+# later release must fail: 1.1 for functional ECO 1 (make
+# test-model-release11) and 1.2 for release 1.5 (make test-model-release14)
+RULES = os.environ.get("SET_READER_RULES", "1.5")
 WIDEST_GROUPS = [D] * 126 + [S, S]
 WORD_NS = 1.6
 LATENCY_AT_START_NS = 22.58    # workload run, specification section 6.5
@@ -456,20 +457,20 @@ def learned_offsets(framers, ticks):
     """Offsets in force after a measured start, as software reads them."""
     reader = rm.SetReader(framers).run(ticks)
     assert reader.set_run
-    return {lane: (state.offset + 8) % 16 - 8 for lane, state in reader.lanes.items()}
+    return {lane: rm.signed_offset(state.offset) for lane, state in reader.lanes.items()}
 
 
 # ----------------------------------------------------------------------------
 # Late join and its debt
 # ----------------------------------------------------------------------------
-def late_join(behind, start_phase, groups=3, late_codewords=10):
-    kinds = WIDEST_GROUPS * groups
+def late_join(behind, start_phase, groups=3, late_codewords=10, kinds=None, **options):
+    kinds = kinds or WIDEST_GROUPS * groups
     early = lane_stream(4, kinds)
     late = lane_stream(5, kinds)
     inputs = {4: phy_input(early, 0, 0),
               5: phy_input(late[late_codewords:], 0, late_codewords * rm.CW_WORDS + behind)}
     framers = {lane: rm.frame(words) for lane, words in inputs.items()}
-    reader = set_reader(framers, len(kinds) * rm.CW_WORDS, start_phase=start_phase)
+    reader = set_reader(framers, len(kinds) * rm.CW_WORDS, start_phase=start_phase, **options)
     return reader, {4: early, 5: late}
 
 
@@ -625,7 +626,7 @@ def test_offset_reads_zero_from_the_cycle_after_a_leave():
     assert set(reads[joins[0] + 1:leaves[0]]) == {in_force}
     assert reads[leaves[0] + 1] == 0
     assert set(reads[leaves[0] + 1:joins[1]]) == {0}
-    assert reads[joins[1] + 1] == reader.lanes[5].offset & 7 != 0
+    assert reads[joins[1] + 1] == rm.signed_offset(reader.lanes[5].offset) != 0
     assert reader.offset_reads[4][joins[0] + 1] == 0
 
     # the offset measured again at the rejoin keeps the lanes aligned
@@ -644,8 +645,131 @@ def test_offset_reads_zero_while_the_set_is_stopped():
     # in force to the stop, zero from its first cycle to the restart
     in_force = reads[STOP[0] - 1]
     assert in_force != 0
-    assert reader.lanes[5].offset & 7 == in_force
+    assert rm.signed_offset(reader.lanes[5].offset) == in_force
     assert set(reads[STOP[0]:restart]) == {0}
     assert set(reader.offset_reads[4][STOP[0]:restart]) == {0}
     assert set(reads[restart:]) == {in_force}
     assert set_errors(reader, sources, start=1) == []
+
+
+# ----------------------------------------------------------------------------
+# Settings held from the set start
+# ----------------------------------------------------------------------------
+RESTART = (400 * rm.CW_WORDS + 5, 403 * rm.CW_WORDS)
+
+
+def test_start_fill_written_while_running_waits_for_the_next_start():
+    plain, sources = late_join(behind=1, start_phase=1, groups=5, stops=[RESTART])
+    written, _ = late_join(behind=1, start_phase=1, groups=5, stops=[RESTART],
+                           fill_writes=[(20 * rm.CW_WORDS, 11)])
+    assert written.read_ticks[0] < 20 * rm.CW_WORDS < RESTART[0] < written.start_tick
+
+    # the late join and its debt drop as without the write
+    before = [item for item in plain.decisions if item.tick < RESTART[0]]
+    assert [item.action for item in before] == ["repeat", "drop", None]
+    assert [(item.action, item.levels) for item in written.decisions[:len(before)]] == \
+        [(item.action, item.levels) for item in before]
+
+    # the restart takes the new value and sits 8 words deeper
+    after = [(plain_item, item) for plain_item, item in
+             zip(plain.decisions[len(before):], written.decisions[len(before):])]
+    assert len(after) == 2 and len(written.starts) == 2
+    for plain_item, item in after:
+        assert plain_item.action is None and item.action is None
+        assert item.levels == {lane: level + 8 for lane, level in plain_item.levels.items()}
+    assert written.low == 11 + rm.PATH_WORDS
+    assert written.waits(4)[-1] == plain.waits(4)[-1] + 8
+    assert set_errors(written, sources) == []
+    assert set_errors(written, sources, start=1) == []
+
+
+# ----------------------------------------------------------------------------
+# Four-bit offsets
+# ----------------------------------------------------------------------------
+def test_offset_outside_three_bits_restarts_the_set():
+    sources, framers, ticks = skewed_streams(None, count=200, lead=5)
+    read_at = 100 * rm.CW_WORDS
+    first = set_reader(framers, read_at)
+    reads = {lane: first.offset_reads[lane][-1] for lane in first.lanes}
+    assert reads == {4: 0, 5: -5}
+
+    # written back with OFFSET_MANUAL, then a transmit reset
+    stop = (110 * rm.CW_WORDS + 5, 113 * rm.CW_WORDS)
+    reader = set_reader(framers, ticks, manual=reads, manual_from=read_at, stops=[stop])
+    assert len(reader.starts) == 2 and reader.start_tick > stop[1]
+    assert reader.lanes[5].running and rm.signed_offset(reader.lanes[5].offset) == -5
+    assert all(tick < stop[0] for tick in reader.joins[5])
+
+    # the lane that arrives last sits as at any set start
+    restarted = [item for item in reader.decisions if item.tick > reader.start_tick]
+    assert restarted and all(item.action is None for item in restarted)
+    assert all(reader.low < min(item.levels.values()) <= reader.low + 3 for item in restarted)
+    assert set_errors(reader, sources, start=1) == []
+
+
+# ----------------------------------------------------------------------------
+# Matched slot kept while a lane waits
+# ----------------------------------------------------------------------------
+@pytest.mark.parametrize("skip_every, behind", [(8, 24), (16, 6), (16, 32), (32, 40)])
+def test_late_lane_joins_at_the_boundary_after_its_last_repeat(skip_every, behind):
+    kinds = traffic_kinds(300, skip_every)
+    reader, sources = late_join(behind, start_phase=1, kinds=kinds)
+    repeats = [item.tick for item in reader.decisions if item.action == "repeat"]
+    assert repeats and len(reader.joins[5]) == 1
+    assert reader.joins[5][0] == repeats[-1] + rm.CW_WORDS
+    assert set_errors(reader, sources) == []
+
+
+# A lane read past its match when its wait begins is not made to wait for
+# the slot to come round again
+def test_two_codewords_late_with_dense_groups_joins_after_two_repeats():
+    kinds = traffic_kinds(300, skip_every=4)
+    reader, sources = late_join(32, start_phase=1, kinds=kinds)
+    repeats = [item.tick for item in reader.decisions if item.action == "repeat"]
+    assert len(repeats) == 2 and len(reader.joins[5]) == 1
+    assert reader.joins[5][0] == repeats[-1] + rm.CW_WORDS
+    assert set_errors(reader, sources) == []
+
+
+def held_out_streams(count, skip_every, lost_at=36):
+    """Lanes 4 and 5 without skew, lane 5 losing the header of a data codeword."""
+    kinds = traffic_kinds(count, skip_every)
+    assert kinds[lost_at] == D
+    sources = {4: lane_stream(4, kinds), 5: lane_stream(5, kinds)}
+    words = {lane: rm.flatten(stream) for lane, stream in sources.items()}
+    words[5][lost_at * rm.CW_WORDS] = 0x0123_4567_89AB_CDEF
+    framers = {lane: rm.frame(rm.to_phy(stream, 0)) for lane, stream in words.items()}
+    return sources, framers, len(kinds) * rm.CW_WORDS
+
+
+def test_held_out_lane_joins_once_enable_rises():
+    sources, framers, ticks = held_out_streams(160, skip_every=16)
+    rise = 50 * rm.CW_WORDS
+    reader = set_reader(framers, ticks, enable_off=[(34 * rm.CW_WORDS, rise)])
+    assert len(reader.leaves[5]) == 1 and len(reader.joins[5]) == 1
+    assert reader.leaves[5][0] < rise <= reader.joins[5][0] < rise + rm.CW_WORDS
+    assert set_errors(reader, sources) == []
+
+
+# ----------------------------------------------------------------------------
+# Drops while ENABLE holds a lane out
+# ----------------------------------------------------------------------------
+# A read lost in every 32 ticks stands for a fast receive clock, compressed
+# so that the buffer would overflow within the run
+def test_drops_go_on_while_enable_holds_a_lane_out():
+    sources, framers, ticks = held_out_streams(320, skip_every=16)
+    held = (28 * rm.CW_WORDS, 240 * rm.CW_WORDS)
+    reader = set_reader(framers, ticks, enable_off=[held], read_gap_every=32)
+    leave, = reader.leaves[5]
+    join, = reader.joins[5]
+    assert leave < held[1] <= join < held[1] + rm.CW_WORDS
+
+    # the running lane keeps its level between the marks by drops
+    out = [item for item in reader.decisions if leave < item.tick < held[1]]
+    assert out and all(item.running == (4,) for item in out)
+    assert sum(item.action == "drop" for item in out) >= 5
+    assert all(item.action != "repeat" for item in out)
+    for item in reader.decisions[1:]:
+        assert all(reader.low <= level <= reader.high + rm.CW_WORDS // 2
+                   for level in item.levels.values())
+    assert set_errors(reader, sources) == []
