@@ -73,3 +73,19 @@ test-model-release11:
 	   echo "test-model-release11: a test passes on release 1.1"; exit 1; fi; \
 	 grep -q "^FAILED " $(MODEL_DIR)/release11.log || { echo "test-model-release11: no test ran"; exit 1; }
 	@echo "test-model-release11: every ECO test fails on release 1.1"
+
+# Tests of the set reader's rules of release 1.5, each of which must fail
+# on the rules kept from functional ECO 1 to release 1.4
+MODEL_R15_TESTS := start_fill_written or outside_three_bits or after_its_last_repeat \
+                   or once_enable_rises or while_enable_holds
+
+.PHONY: test-model-release14
+test-model-release14:
+	@mkdir -p $(MODEL_DIR)
+	@SET_READER_RULES=1.2 $(PYTHON) -m pytest -q -rA -p no:cacheprovider -k "$(MODEL_R15_TESTS)" \
+	   tests/test_model.py > $(MODEL_DIR)/release14.log 2>&1; \
+	 grep -E "^(PASSED|FAILED|ERROR) " $(MODEL_DIR)/release14.log | cut -d' ' -f1-2; \
+	 if grep -q "^PASSED " $(MODEL_DIR)/release14.log; then \
+	   echo "test-model-release14: a test passes on release 1.4"; exit 1; fi; \
+	 grep -q "^FAILED " $(MODEL_DIR)/release14.log || { echo "test-model-release14: no test ran"; exit 1; }
+	@echo "test-model-release14: every release 1.5 test fails on release 1.4"
