@@ -4,7 +4,9 @@
 -- One rule is one core cycle. The set has two lanes: lane 0 starts the set
 -- and lane 1 locks later and joins it. In one start state the offsets are
 -- made manual once lane 1 runs, and lane 1 then loses a header and rejoins
--- on a measured offset. The far end sends both lanes from one
+-- on a measured offset once its read reaches the matched slot. In that
+-- start state and one other, CTRL.ENABLE may fall while lane 1 waits and
+-- rise again. The far end sends both lanes from one
 -- clock, so they carry the same codewords, one of them late by a fixed skew.
 -- A receive word reaches the core every other cycle, and so does a transmit
 -- read, with one extra word on one side after a skip group (clock offset).
@@ -25,6 +27,7 @@ const
   GAP:       1;    -- most data codewords between skip groups
   SKEW_MAX:  3;    -- words
   RESTART_READS: 5; -- transmit reads from restart to the first boundary
+  ENABLE_CHANGES: 2; -- one fall and one rise of CTRL.ENABLE for each wait
 
   -- planted faults, each must be found
   JOIN_ANY_FILL:   false;
@@ -32,7 +35,7 @@ const
   FILL_ONLY_MARKS: false;
   WRITE_ON_LOSS:   false;  -- writer goes on at the next header after a loss
   MANUAL_PROGRAMMED: false; -- manual rejoin at the offset in force, on the fill alone
-  DEBT_WHILE_WAITING: false; -- debt drop ahead of the repeat for a waiting lane
+  DEBT_WHILE_WAITING: false; -- debt drop ahead of the repeat for a waiting lane, ENABLE at 1
   RETURN_OFF_BY_ONE: false;  -- return mark compared one word low
 
 type
@@ -121,6 +124,12 @@ var
   manual_run:  boolean;
   manual:      boolean;
   old_slot:    array [Slot] of boolean;  -- lane 1 slot written before it left
+  match_slot1: Slot;                     -- lane 1's matched slot while it waits
+  reached:     boolean;                  -- lane 1 read at or past that slot
+
+  -- CTRL.ENABLE
+  enable:      boolean;
+  enable_left: 0..ENABLE_CHANGES;
 
   -- read pipeline
   sram_out: array [LaneId] of Stage;
@@ -172,6 +181,12 @@ begin
   return fill(1) >= START_FILL + 1 & fill(1) <= WORDS - CW;
 end;
 
+-- slots that lane 1's read lies past its matched slot
+function past_match(): Slot;
+begin
+  return (slot_of(read_addr(1)) + SLOTS - match_slot1) % SLOTS;
+end;
+
 -- ============================================================================
 -- Start state
 -- ============================================================================
@@ -193,8 +208,14 @@ startstate "lanes skewed, clocks offset"
   slips_left := 2;
   lose_left := 1;
   lost1 := false;
-  late_lane := late;
-  if wide then skew := SKEW_MAX; else skew := 0; endif;
+  -- without skew neither lane is late, and only lane 1 may lose a header
+  if wide then
+    late_lane := late;
+    skew := SKEW_MAX;
+  else
+    late_lane := 0;
+    skew := 0;
+  endif;
   for i: 0..SKEW_MAX-1 do
     history[i].valid := false;
     undefine history[i].word;
@@ -246,6 +267,10 @@ startstate "lanes skewed, clocks offset"
   for s: Slot do
     old_slot[s] := false;
   endfor;
+  undefine match_slot1;
+  reached := false;
+  enable := true;
+  enable_left := ENABLE_CHANGES;
   tx_run := false;
   tx_wait := 0;
   tx_pos := 0;
@@ -262,6 +287,28 @@ rule "lane 1 locks"
 ==>
 begin
   locked[1] := true;
+end;
+
+-- ============================================================================
+-- CTRL.ENABLE
+-- ============================================================================
+
+-- ENABLE is read only where the pointer decides at a boundary, so it
+-- changes only there. A fall while lane 1 runs or is measured is left out,
+-- because it acts only once the lane waits. Only the manual run and the run
+-- with lane 1 late by the full skew against a fast receive clock change it,
+-- to keep the model under five minutes. The join repeat bound counts from
+-- the latest rise.
+rule "ENABLE changes"
+  set_run & enable_left > 0 & rd % CW = 0 & !repeating & (!enable | join1 = J_WAIT)
+  & (manual_run | (late_lane = 1 & skew = SKEW_MAX & drift = RX_FAST))
+==>
+begin
+  enable := !enable;
+  enable_left := enable_left - 1;
+  if enable then
+    join_repeats := 0;
+  endif;
 end;
 
 -- ============================================================================
@@ -416,6 +463,10 @@ begin
   if set_run & join1 = J_MEASURE & match[0].valid & match[1].valid then
     offset1 := slot_of((match_addr[1] + WORDS - match_addr[0]) % WORDS);
     join1 := J_WAIT;
+    if manual_run then
+      match_slot1 := slot_of(match_addr[1]);
+      reached := past_match() < SLOTS / 2;
+    endif;
     for l: LaneId do
       match[l].valid := false;
       undefine match_addr[l];
@@ -433,6 +484,8 @@ begin
     if lost1 & (join1 = J_MEASURE | join1 = J_WAIT) then
       join1 := J_OFF;
       join_repeats := 0;
+      reached := false;
+      undefine match_slot1;
       for l: LaneId do
         match[l].valid := false;
         undefine match_addr[l];
@@ -447,10 +500,20 @@ begin
         endfor;
       endif;
     endif;
+    if manual_run & join1 = J_WAIT & !reached then
+      if past_match() = 0 then
+        cover "matched slot reached while waiting" manual;
+        reached := true;
+      endif;
+    endif;
     if boundary & !repeating then
-      if join1 = J_WAIT & (join_fill_ok() | JOIN_ANY_FILL) then
+      if join1 = J_WAIT & enable & (join_fill_ok() | JOIN_ANY_FILL)
+         & (!manual_run | reached) then
         cover "manual rejoin" manual;
         join1 := J_IN;
+        reached := false;
+        undefine match_slot1;
+        enable_left := ENABLE_CHANGES;
         if manual_run then manual := true; endif;
       endif;
       if fill(0) >= 1 & slot_hdr[0][slot_of(rd)].skip & !last_skip then
@@ -470,14 +533,15 @@ begin
         if marks_on & level_min < LOW then
           do_repeat := true;
           repeat_cause_offset := true;
-        elsif DEBT_WHILE_WAITING & join1 = J_WAIT & debt_drop then
+        elsif DEBT_WHILE_WAITING & join1 = J_WAIT & enable & debt_drop then
           do_drop := true;
-        elsif join1 = J_WAIT & !join_fill_ok() then
+        elsif join1 = J_WAIT & enable & !join_fill_ok() then
           do_repeat := true;
           repeat_cause_offset := false;
-        elsif join1 != J_WAIT
+        elsif (join1 != J_WAIT | !enable)
               & (debt_drop | (marks_on & level_min > HIGH & fill(0) >= CW + 1
                               & slot_hdr[0][(slot_of(rd) + 1) % SLOTS].skip)) then
+          cover "drop while lane 1 waits with ENABLE at 0" join1 = J_WAIT;
           do_drop := true;
         endif;
 
@@ -669,6 +733,7 @@ begin
   -- manual offsets too
   if MANUAL_PROGRAMMED & set_run & manual & join1 = J_OFF & !lost1 then
     join1 := J_WAIT;
+    reached := true;   -- release 1.1 has no matched slot test
   elsif set_run & locked[1] & join1 = J_OFF & arrive[0].valid & arrive[0].word.pos = 0
      & !arrive[0].word.skip then
     join1 := J_MEASURE;
