@@ -435,26 +435,44 @@ debt is paid and that such a repeat occurs, both with no clock offset
 outstanding, so a lane left at the low mark by a debt drop does read below
 it later, as section 6.4 gives.
 
+In two of the start states, ``CTRL.ENABLE`` may fall while lane 1 waits and
+rise again, once each in a wait. It changes only at a codeword boundary at
+which the pointer decides, because a running reader uses the bit nowhere
+else. While it is 0, lane 1 neither joins nor has a skip repeated for it,
+and a drop is made under the other conditions of section 6.4, so each drop
+takes a codeword from the waiting lane's fill as well. A lane whose fill has
+left the range in this way is repeated back once the bit rises. The bound of
+two join repeats counts from the latest rise. At the model's size the count
+over a whole wait also stays within two, as a run without the reset at the
+rise showed (20,740,914 states, no error). A cover point requires a drop
+while lane 1 waits with ``CTRL.ENABLE`` at 0.
+
 In one start state the offsets become manual once lane 1 runs, and lane 1
 then loses a header while the reader trails its writer by more than a
 codeword. The lane leaves, is measured again as without manual offsets, and
-rejoins once its fill lies in range. The model checks that no slot written
-before the leave is read after the rejoin and that lane 1 reads the same
-sequence number and type as lane 0, as after every join. A third cover
-point requires that the rejoin occurs.
+rejoins once its fill lies in range and its read has reached the slot of its
+matched header. The flag for the second condition is loaded when the wait
+begins, set if the read lies at or up to one slot past the match (half of
+the model's four slots, as the full design tests half of its sixteen), and
+is then set when the read slot equals the matched slot. The model checks
+that no slot written before the leave is read after the rejoin and that
+lane 1 reads the same sequence number and type as lane 0, as after every
+join. Two more cover points require that the rejoin occurs and that the
+flag is set by the equality.
 
 Three planted faults cover the rules of functional ECO 1. With the rejoin
 of release 1.1 (``MANUAL_PROGRAMMED``), lane 1 waits at the offset in force
 and the fill alone decides, so it reads a slot written before it left. With
-a debt drop taken ahead of the repeat for a waiting lane
-(``DEBT_WHILE_WAITING``), the lane is left behind and needs a third join
-repeat. With the return mark compared one word low
+a debt drop taken ahead of the repeat for a waiting lane while
+``CTRL.ENABLE`` is 1 (``DEBT_WHILE_WAITING``), the lane is left behind and
+needs a third join repeat. With the return mark compared one word low
 (``RETURN_OFF_BY_ONE``), a debt drop leaves a level below the low mark.
 
 The pointer model was cut down to run within five minutes. It leaves out the
 following.
 
-* Lane skews other than none and 3 words (both lanes may be the late one).
+* Lane skews other than none and 3 words. With 3 words either lane may be
+  the late one.
 * A lost header together with lane skew or a clock offset word. A run with
   a loss has neither, and the writer reports the loss at the lost header
   rather than at the second dropped word.
@@ -464,7 +482,15 @@ following.
   States of the manual run in which lane 0's fill passes 12 words are
   discarded, because at 4 slots two join repeats already fill the buffer,
   and the writer's overflow is not modelled.
-* The matched slot of a waiting lane. Lane 1 joins on its fill alone.
+* The matched slot outside the manual run. Lane 1 joins there on its fill
+  alone.
+* ``CTRL.ENABLE`` changes outside the manual run and the run with lane 1
+  three words late against a fast receive clock, a fall while lane 1 is
+  measured or runs, more than one fall and rise in a wait, a set start held
+  by the bit, and the cycle by which the reader's registered copy lags the
+  register.
+* Writes of ``START_FILL`` and ``CREDITS``. Their constants stand for the
+  values held from the set start.
 * A low-mark repeat that fails to clear the debt. No property compares the
   debt with the join repeats that made it.
 * Receive jitter on lane 0. Lane 1's receive FIFO may add a cycle.
@@ -486,15 +512,15 @@ The results of ``make model`` with four verifier threads are given below.
 Run                      States        Time      Result
 ======================== ============= ========= =============================================
 reversal                 57,576        1 s       no error
-pointers                 17,770,134    169 s     no error, all three cover points reached
+pointers                 21,214,898    178 s     no error, all five cover points reached
 fault PLANTED            57,576        1 s       "transition ends" violated
-fault JOIN_ANY_FILL      1,547,980     13 s      write over an unread word
-fault MATCH_ON_SKIP      58,507        0 s       lanes misaligned in the buffer
-fault FILL_ONLY_MARKS    1,835         0 s       repeat without a clock offset
-fault WRITE_ON_LOSS      3,584,646     31 s      lanes misaligned in the buffer
-fault MANUAL_PROGRAMMED  5,397,908     47 s      slot written before the lane left is read
-fault DEBT_WHILE_WAITING 9,452,158     88 s      joining lane never joins
-fault RETURN_OFF_BY_ONE  3,641,122     33 s      drop below the low mark
+fault JOIN_ANY_FILL      1,636,460     13 s      write over an unread word
+fault MATCH_ON_SKIP      69,724        1 s       lanes misaligned in the buffer
+fault FILL_ONLY_MARKS    2,057         0 s       repeat without a clock offset
+fault WRITE_ON_LOSS      4,337,677     35 s      lanes misaligned in the buffer
+fault MANUAL_PROGRAMMED  6,131,489     50 s      slot written before the lane left is read
+fault DEBT_WHILE_WAITING 12,301,897    101 s     joining lane never joins
+fault RETURN_OFF_BY_ONE  4,432,113     34 s      drop below the low mark
 ======================== ============= ========= =============================================
 
 A faulted run stops at the first error that a thread finds, so its state
@@ -546,7 +572,13 @@ The models led to the decisions below, each now part of sections 6.1 to 6.8.
 --------------------------
 
 Each counterexample that the models found is a test case for the
-testbench, listed below.
+testbench, listed below. Cases M12 to M17 come from the tests of the Python
+set reader model (``tests/test_model.py``) for the rules of release 1.5.
+``make test-model-release14`` runs the tests of M12, M13, M14, M16 and M17
+on the rules of release 1.4, and each must fail there. The test of M15
+passes on those rules and fails when the matched-slot flag is set on
+equality alone. M18 follows the pointer model's cover point for a drop
+while a lane waits with ``CTRL.ENABLE`` at 0.
 
 ==== =============================================================== ==========================================
 Case Stimulus                                                        Expected
@@ -573,4 +605,23 @@ M10  Receive clock 300 ppm fast, skip group at the first codeword    One drop, n
      after the level exceeds the high mark                           transmitters keep the port boundary
 M11  Lane 3 joins after repeats, then loses one header while its     Lane 3 leaves at the lost codeword and
      fill is above one codeword                                      rejoins aligned with lane 2
+M12  Down set at ``START_FILL`` 3: write ``START_FILL`` 11 while it  No repeat or drop at the write, one join
+     runs, let lane 3 lock one word behind and join, then apply a    repeat and one drop at the next group,
+     transmit reset to port B                                        and the restarted set 8 words (12.8 ns)
+                                                                     deeper with no repeat
+M13  Lane 3 running at an offset of -5, outside -4 to +3: read       Every lane in the restarted set at its
+     every ``OFFSET_i[11:8]``, write the values back with            start, with the latency of a set start
+     ``CTRL.OFFSET_MANUAL`` set, then apply a transmit reset
+M14  Lane 3 six words late, skip group every 16 codewords, and 24    Lane 3 joins at the boundary after its
+     to 40 words late with groups every 8 to 32 codewords            last repeat
+M15  Lane 3 two codewords late, skip group every 4 codewords         Lane 3 joins at the boundary after its
+                                                                     second repeat
+M16  Lane 3 loses a header, ``CTRL.ENABLE`` is 0 for 16 codewords    Lane 3 joins within one codeword after
+     and then 1                                                      ``CTRL.ENABLE`` rises, aligned
+M17  ``CTRL.ENABLE`` 0 with lane 3 out after a header loss, receive  Drops in ``DROP_REPEAT``, no overflow bit
+     clock 600 ppm fast for 300 us, then ``CTRL.ENABLE`` 1           in any ``LANE_STAT_i``, no repeat while
+                                                                     lane 3 is out, and lane 3 rejoins aligned
+M18  Lane 3 late by the widest skew joins after a repeat,            At most two repeats after the rise, then
+     ``CTRL.ENABLE`` falls before its join, the set drops a skip for lane 3 joins aligned with no transmit
+     the debt or a fast receive clock, and ``CTRL.ENABLE`` rises     underflow
 ==== =============================================================== ==========================================
