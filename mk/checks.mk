@@ -146,8 +146,8 @@ clock-report-cts-lane:
 # The top is read from the flow's own database, since its DEF estimated the
 # trunk and the SRAM clock wires up to 90 ps later at SS than the flow and
 # its extraction. The partitions are views, each standing for its registers
-# by the view's insertion record, and clock wires are estimated on M5 as the
-# flow does at the tree.
+# by the view's insertion record grown by its pin's slew, and clock wires are
+# estimated on M5 as the flow does at the tree.
 clock-report-cts-retimer:
 	@mkdir -p $(CHECKS_DIR)/clock_report
 	@status=0; \
@@ -158,6 +158,7 @@ clock-report-cts-retimer:
 	    CHECK_LEVEL=retimer CHECK_SDC=constraints/retimer.sdc CHECK_DB=$(CHECKS_TOP_CTS_DB) \
 	    CHECK_RC_SETUP=$(CHECKS_KIT)/setRC.tcl \
 	    CHECK_CLOCK_LAYER=M5 CHECK_LANE_INSERTION=$(CHECKS_LANE_RESULTS)/lane_$${role}_insertion.txt \
+	    CHECK_LANE_VIEW=$(CHECKS_LANE)/views/lane_$$role.lib \
 	    CHECK_CORNER=$$corner CHECK_LIBS="$$libs $(CHECKS_LANE)/views/lane_$$role.lib") ) || status=1; \
 	done; \
 	cat $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_DIR)/clock_report/$(CHECKS_TOP_NAME)_cts_$(corner).rpt) \

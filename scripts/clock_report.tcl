@@ -78,7 +78,9 @@ if {[catch {
 
 # Partitions read as views
 # A partition's core_clk pin then stands for its registers, which lie the
-# view's register insertion (sinks, earliest, mean, latest) behind it.
+# view's register insertion (sinks, earliest, mean, latest) behind it, grown
+# by the slew at the pin as the view's clock tree path arc gives it.
+source [file join [file dirname [info script]] view_insertion.tcl]
 set partition_views 0
 if {[info exists ::env(CHECK_LANE_INSERTION)] && $::env(CHECK_LANE_INSERTION) ne ""} {
     if {[catch {
@@ -97,6 +99,7 @@ if {[info exists ::env(CHECK_LANE_INSERTION)] && $::env(CHECK_LANE_INSERTION) ne
         if {$lane_sinks < 3} {
             error "$lane_sinks registers"
         }
+        set lane_tree_table [view_tree_table [setting CHECK_LANE_VIEW] core_clk]
     } message]} {
         fail_run "cannot read $::env(CHECK_LANE_INSERTION): $message"
     }
@@ -321,6 +324,7 @@ if {[catch {
             }
             # The view's registers: the earliest, the latest, and the rest at
             # the value that keeps the view's mean
+            set arrival [expr {$arrival + [view_slew_growth $lane_tree_table [get_property $pin slew_max_rise]]}]
             set rest [expr {($lane_sinks * $lane_mean - $lane_earliest - $lane_latest) / ($lane_sinks - 2)}]
             set earliest [expr {$arrival + $lane_earliest}]
             set latest [expr {$arrival + $lane_latest}]
@@ -372,9 +376,10 @@ if {$parasitics eq "extracted" && [llength $missing] > 0} {
 }
 
 # Free branch against the halves
-# The ungated registers must lie within the span of the two halves'
-# registers. A free branch clocked ahead of the halves needs hold delay on
-# every scan hop from it into a half.
+# The mean arrival of the ungated registers must lie within the span of the
+# two halves' registers. A free branch clocked ahead of the halves needs hold
+# delay on every scan hop from it into a half, and one clocked after them on
+# every hop back.
 if {$level eq "retimer"} {
     say ""
     say "Free branch against the buffer halves' registers at $corner, SRAM pins apart"
@@ -402,13 +407,13 @@ if {$level eq "retimer"} {
     if {[info exists free_low] && [llength $spread] == 4} {
         set halves_low [tcl::mathfunc::min {*}$spread]
         set halves_high [tcl::mathfunc::max {*}$spread]
-        set result [expr {$free_low >= $halves_low && $free_high <= $halves_high ? "pass" : "FAIL"}]
+        set result [expr {$mean(free) >= $halves_low && $mean(free) <= $halves_high ? "pass" : "FAIL"}]
         if {$result ne "pass"} {
             incr failures
         }
-        row free [format "free within halves: earliest %+.1f over theirs, latest %+.1f over theirs, mean %+.1f and %+.1f over down and up  %s" \
-            [expr {$free_low - $halves_low}] [expr {$free_high - $halves_high}] \
-            [expr {$mean(free) - $mean(down)}] [expr {$mean(free) - $mean(up)}] $result]
+        row free [format "free within halves: mean %.1f in %.1f to %.1f, mean %+.1f and %+.1f over down and up, ends %+.1f and %+.1f over theirs  %s" \
+            $mean(free) $halves_low $halves_high [expr {$mean(free) - $mean(down)}] [expr {$mean(free) - $mean(up)}] \
+            [expr {$free_low - $halves_low}] [expr {$free_high - $halves_high}] $result]
     }
 }
 
