@@ -62,7 +62,7 @@ picture-route-lane: final-lane
 # ----------------------------------------------------------------------------
 TOP_CTS_INPUTS = $(FLOW_BUILD)/retimer/place.hash flow/scripts/retimer_cts.tcl flow/scripts/shift_scenes.tcl \
 	flow/scripts/retimer_cts_done.tcl flow/scripts/sram_clocks.tcl \
-	flow/scripts/cts_done.tcl flow/scripts/strips.tcl $(HOLD_REPAIR_FILE)
+	flow/scripts/cts_done.tcl flow/scripts/strips.tcl scripts/view_insertion.tcl $(HOLD_REPAIR_FILE)
 TOP_GRT_INPUTS = $(FLOW_BUILD)/retimer/cts.hash flow/scripts/route_wires.tcl \
 	flow/scripts/retimer_route_wires.tcl flow/scripts/global_route_done.tcl \
 	flow/scripts/retimer_global_route_done.tcl flow/scripts/strips.tcl $(HOLD_REPAIR_FILE)

@@ -29,7 +29,7 @@ KINDS = [
 
 # Instance names that the flow and its repairs give
 CLOCK_NAMES = re.compile(
-    r"^(clkbuf_|clkload|core_clk_|rx_clk_\d+_root$|tx_clk_[ab]_(root|local_buffer)$|u_sram\d+_u_macro_clock_buffer$)"
+    r"^(clkbuf_|clkload|core_clk_|rx_clk_\d+_root$|tx_clk_[ab]_(root|local_buffer)$|u_sram\d+_u_macro_clock(_delay)?_buffer$)"
 )
 HOLD_NAMES = re.compile(r"^hold\d+$")
 REPAIR_NAMES = re.compile(r"^(rebuffer|split|max_length|load_slew|wire|remap|clone|gate_clone)\d+$")

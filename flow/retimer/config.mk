@@ -133,12 +133,17 @@ export ROUTED_HOLD_SLACK_MARGIN = 12
 # output into its SRAM leaves about 135 ps after the partition's clock pin at
 # FF, so the SRAM must be clocked about 20 ps (FF) ahead of its partition's
 # earliest register, which is about 35 ps at SS. Each SRAM's port gates are
-# hung to clock it SRAM_CLOCK_LEAD ahead of that register at SS, but never
-# more than SRAM_CLOCK_SKEW_ROOM ahead of the latest partition register,
+# hung to clock it at least SRAM_CLOCK_LEAD ahead of that register at SS, but
+# never more than SRAM_CLOCK_SKEW_ROOM ahead of its region's latest register,
 # which keeps the regions within their 80 ps of skew.
 export SRAM_CLOCK_LEAD        = 45
-export SRAM_CLOCK_SKEW_ROOM   = 55
-export SETUP_SLACK_MARGIN     = 0
+export SRAM_CLOCK_SKEW_ROOM   = 65
+
+# Setup is repaired to the top's sign-off goal of +38.4 ps with some room.
+# With no margin the repair after the tree found no failing end and left the
+# reader's used count at +25 ps, where it had been sized to +128 ps while an
+# early free branch made some ends fail.
+export SETUP_SLACK_MARGIN     = 45
 
 # ----------------------------------------------------------------------------
 # Routing

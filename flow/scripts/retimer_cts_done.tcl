@@ -11,11 +11,12 @@
 # while the partitions' registers sit about 165 ps behind their core_clk pins.
 # Each of these three trees therefore gets buffers in series at its root, as
 # long as a stage brings the latest register of the tree at SS nearer the
-# latest of the partitions' registers. Those are the partition pins'
+# earliest of the partitions' registers. Those are the partition pins'
 # arrivals plus the register insertion that the lane's slow view reports
-# beside it (LANE_INSERTION). The block's skew is then about the widest
-# tree's own spread, and no top register is clocked after the partitions',
-# which keeps hold buffers off the partition outputs.
+# beside it (LANE_INSERTION), grown by the slew at each pin. No top register
+# is then clocked after the partitions', which keeps hold buffers off the
+# partition outputs, and each half leaves its SRAMs room for their lead within
+# the region's skew limit.
 set block [ord::get_db_block]
 set ::stage_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
 set_wire_rc -clock -layer M5
@@ -50,8 +51,19 @@ proc branch_arrival { net } {
   return [tcl::mathfunc::max {*}$arrivals]
 }
 
-# Latest core_clk register of the partitions
-proc partition_latest { } {
+# Growth of a partition's register insertion with the slew at its core_clk
+# pin, since the record beside the view was taken with an ideal driver
+source [file join $::env(PROJECT_ROOT) scripts view_insertion.tcl]
+set ::lane_tree_table [view_tree_table [file join [file dirname $::env(LANE_INSERTION)] lane_slow.lib] core_clk]
+
+proc partition_pin { lane } {
+  set pin [get_pins u_lane$lane/core_clk]
+  return [expr { [get_property $pin arrival_max_rise] \
+    + [view_slew_growth $::lane_tree_table [get_property $pin slew_max_rise]] }]
+}
+
+# Earliest core_clk register of the partitions
+proc partition_earliest { } {
   set source [open $::env(LANE_INSERTION)]
   set insertion {}
   while { [gets $source line] >= 0 } {
@@ -66,8 +78,8 @@ proc partition_latest { } {
   lassign $insertion sinks earliest mean latest
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if { [[$inst getMaster] getName] eq "lane" } {
-      lappend pins [get_property [get_pins [$inst getName]/core_clk] arrival_max_rise]
+    if { [[$inst getMaster] getName] eq "lane" && [regexp {^u_lane([0-7])$} [$inst getName] -> lane] } {
+      lappend pins [partition_pin $lane]
     }
   }
   if { [llength $pins] != 8 } {
@@ -77,18 +89,17 @@ proc partition_latest { } {
   set first [expr { [tcl::mathfunc::min {*}$pins] + $earliest }]
   set last [expr { [tcl::mathfunc::max {*}$pins] + $latest }]
   puts [format "partitions' core_clk registers %.1f to %.1f ps" $first $last]
-  return $last
+  return $first
 }
 
-# A buffer between the root driver and every load of its net but the SRAM
-# clock buffers, which keep the arrival chosen for them
+# A buffer between the root driver and every load of its net
 proc delay_stage { root_net name } {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $::stage_master ${name}_buffer]
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
   foreach iterm [$root_net getITerms] {
-    if { [$iterm isInputSignal] && ![string match *_u_macro_clock [[$iterm getInst] getName]] } {
+    if { [$iterm isInputSignal] } {
       $iterm disconnect
       $iterm connect $output
     }
@@ -124,23 +135,7 @@ set arrivals [dict create]
 dict for {region net} $branches {
   dict set arrivals $region [branch_arrival $net]
 }
-set target [partition_latest]
-
-# SRAM clocks
-# The SRAMs are hung on the tree before the branches are balanced, because
-# their buffers load the upper nets of the region trees. Hung after the
-# balance, they left the up region's registers 50 ps later than the balance
-# had aimed, once the wires were extracted. Each SRAM aims SRAM_CLOCK_LEAD
-# ahead of its own partition's earliest register at SS, and none is clocked
-# more than SRAM_CLOCK_SKEW_ROOM ahead of the latest partition register,
-# which keeps each region within its skew limit.
-set ::sram_clock_floor [expr { $target - $::env(SRAM_CLOCK_SKEW_ROOM) }]
-set ::sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
-source [file join [file dirname [info script]] sram_clocks.tcl]
-estimate_parasitics -placement
-dict for {region net} $branches {
-  dict set arrivals $region [branch_arrival $net]
-}
+set target [partition_earliest]
 
 dict for {region root} $branches {
   set tail $root
@@ -161,6 +156,22 @@ dict for {region root} $branches {
   }
   puts [format "branch %-5s %d delay stages, latest register %.1f ps against %.1f ps" \
     $region $stages $arrival $target]
+}
+
+# SRAM clocks
+# The SRAMs are hung on the balanced tree, each through a buffer beside the
+# driver of the net it hangs on, so that no tree net carries the long wire to
+# an SRAM. A buffer hung beside its SRAM on a half's root loaded the ICGx2
+# there with that wire and took every register of the half and every SRAM
+# hung lower about 55 ps later than the choice had read. Each SRAM aims
+# SRAM_CLOCK_LEAD ahead of its own partition's earliest register at SS, and
+# none is clocked more than SRAM_CLOCK_SKEW_ROOM ahead of its region's
+# latest register, which keeps each region within its skew limit.
+set ::sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+source [file join [file dirname [info script]] sram_clocks.tcl]
+estimate_parasitics -placement
+dict for {region root} $branches {
+  puts [format "branch %-5s latest register %.1f ps with the SRAMs hung" $region [branch_arrival $root]]
 }
 
 

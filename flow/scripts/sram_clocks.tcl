@@ -2,11 +2,14 @@
 # sram_clocks.tcl  SRAM port clock gates hung on the register tree
 # ----------------------------------------------------------------------------
 # Each SRAM's two port clock gates, set aside before the tree, get a clock
-# buffer of their own beside the SRAM, a copy of the nearest leaf buffer of
-# its region. The buffer hangs on the net above that leaf, or higher, at the
-# level whose SRAM clock arrival at SS lies nearest its target, and not
-# before sram_clock_floor. The target leads the earliest register of the
-# SRAM's own partition, which launches its write data, by SRAM_CLOCK_LEAD.
+# buffer of their own, a copy of the nearest leaf buffer of its region. The
+# buffer stands beside the driver of the net it hangs on, which is the net
+# above that leaf or one higher, up to the region's gate, alone or behind a
+# second buffer. The level chosen is the latest whose SRAM clock arrival at
+# SS lies at or before the SRAM's target and not before its floor. The
+# target leads the earliest register of the SRAM's own partition, which
+# launches its write data, by SRAM_CLOCK_LEAD. The floor lies
+# SRAM_CLOCK_SKEW_ROOM before the region's latest register.
 proc leaf_buffers { net } {
   set leaves {}
   set queue [list $net]
@@ -46,98 +49,167 @@ proc sram_arrival { macro } {
   return [tcl::mathfunc::max {*}$arrivals]
 }
 
-if { [info exists ::sram_clock_pins] } {
-  set block [ord::get_db_block]
-  set macros [dict create]
-  foreach entry $::sram_clock_pins {
-    lassign $entry macro_name gate_name region_net
-    dict lappend macros $macro_name [list $gate_name $region_net]
-  }
-  dict for {macro_name gates} $macros {
-    set macro [$block findInst $macro_name]
-    lassign [lindex $gates 0] gate_name region_net
-    set pin_box [[$macro findITerm rclk] getBBox]
-    set best ""
-    foreach leaf [leaf_buffers [$block findNet $region_net]] {
-      set box [$leaf getBBox]
-      set distance [expr { abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin]) }]
-      if { $best eq "" || $distance < $best_distance } {
-        set best $leaf
-        set best_distance $distance
-      }
-    }
-    if { $best eq "" } {
-      utl::error FLW 951 "no register tree below $region_net for $macro_name"
-    }
-
-    # Feed nets from the leaf's parent up to the region's root
-    set feeds {}
-    set feed [[$best findITerm A] getNet]
-    while { 1 } {
-      lappend feeds $feed
-      set driver [[$feed getFirstOutput] getInst]
-      if { [$feed getName] eq $region_net || ![regexp {^BUF} [[$driver getMaster] getName]] } {
-        break
-      }
-      set feed [[$driver findITerm A] getNet]
-    }
-
-    set name [string map {. _ / _} $macro_name]_clock
-    set master [$best getMaster]
-    set floor [[ord::get_db] findMaster BUFx10_ASAP7_75t_R]
-    if { [$master getWidth] < [$floor getWidth] } {
-      set master $floor
-    }
-    set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block $name]
-    $output setSigType CLOCK
-    [$buffer findITerm Y] connect $output
-    foreach gate $gates {
-      [[$block findInst [lindex $gate 0]] findITerm CLK] connect $output
-    }
-
-    # Each level is tried with the buffer beside the SRAM's gates and beside
-    # the level's driver, which then drives the long wire to the gates.
-    set first_gate [$block findInst $gate_name]
-    set near_sram [list [[$first_gate getBBox] xMin] \
-      [expr { [[$first_gate getBBox] yMin] + [[$first_gate getMaster] getHeight] }]]
-    regexp {^u_sram([0-7])\.} $macro_name -> lane
-    set sram_target [expr { [get_property [get_pins u_lane$lane/core_clk] arrival_max_rise] \
-      + $::lane_earliest_insertion - $::env(SRAM_CLOCK_LEAD) }]
-
-    # The port gates drive the SRAM's clock pins straight, so they take the
-    # strength of a leaf buffer
-    foreach gate $gates {
-      [$block findInst [lindex $gate 0]] swapMaster $::sram_gate_master
-    }
-
-    set chosen ""
-    foreach feed $feeds {
-      set driver [[$feed getFirstOutput] getInst]
-      set near_driver [list [[$driver getBBox] xMin] \
-        [expr { [[$driver getBBox] yMin] + [[$driver getMaster] getHeight] }]]
-      foreach location [list $near_sram $near_driver] {
-        $buffer setLocation {*}$location
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $feed
-        estimate_parasitics -placement
-        set arrival [sram_arrival $macro]
-        puts [format "%s on %s at (%d %d): %.1f ps" $macro_name [$feed getName] {*}$location $arrival]
-        set floor $::sram_clock_floor
-        if { $chosen eq "" || ($arrival >= $floor && ($chosen_arrival < $floor ||
-             abs($arrival - $sram_target) < abs($chosen_arrival - $sram_target))) ||
-             ($arrival < $floor && $chosen_arrival < $floor && $arrival > $chosen_arrival) } {
-          set chosen $feed
-          set chosen_location $location
-          set chosen_arrival $arrival
-        }
-        [$buffer findITerm A] disconnect
-      }
-    }
-    $buffer setLocation {*}$chosen_location
-    [$buffer findITerm A] connect $chosen
-    puts [format "%s clocked by %s on %s at %.1f ps, target %.1f ps, floor %.1f ps" $macro_name $name \
-      [$chosen getName] $chosen_arrival $sram_target $::sram_clock_floor]
+# The buffer on one feed net, beside that net's driver, alone or behind a
+# second buffer in series
+proc hang_on { buffer series feed through } {
+  set driver [[$feed getFirstOutput] getInst]
+  set x [[$driver getBBox] xMin]
+  set y [expr { [[$driver getBBox] yMin] + [[$driver getMaster] getHeight] }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  if { $through } {
+    $series setLocation [expr { $x + [[$buffer getMaster] getWidth] }] $y
+    $series setPlacementStatus PLACED
+    [$series findITerm A] connect $feed
+    [$buffer findITerm A] connect [[$series findITerm Y] getNet]
+  } else {
+    [$buffer findITerm A] connect $feed
   }
 }
 
+proc unhang { buffer series } {
+  foreach inst [list $buffer $series] {
+    if { [[$inst findITerm A] getNet] ne "NULL" } {
+      [$inst findITerm A] disconnect
+    }
+  }
+}
+
+# Rank of an arrival, lower is better: at or before the target and not
+# before the floor, the latest first; then after the target, the earliest
+# first; then before the floor, the latest first
+proc sram_rank { arrival target floor } {
+  if { $arrival >= $floor && $arrival <= $target } {
+    return [expr { $target - $arrival }]
+  }
+  if { $arrival > $target } {
+    return [expr { 1e4 + $arrival - $target }]
+  }
+  return [expr { 2e4 + $floor - $arrival }]
+}
+
+set block [ord::get_db_block]
+set buffer_floor [[ord::get_db] findMaster BUFx10_ASAP7_75t_R]
+
+# Buffer, feeds, target and floor of each SRAM
+set hangs [dict create]
+set region_latest [dict create]
+foreach entry $::sram_clock_pins {
+  lassign $entry macro_name gate_name region_net
+  if { [dict exists $hangs $macro_name] } {
+    continue
+  }
+  set macro [$block findInst $macro_name]
+  set gate_names {}
+  foreach other $::sram_clock_pins {
+    if { [lindex $other 0] eq $macro_name } {
+      lappend gate_names [lindex $other 1]
+    }
+  }
+
+  set pin_box [[$macro findITerm rclk] getBBox]
+  set best ""
+  foreach leaf [leaf_buffers [$block findNet $region_net]] {
+    set box [$leaf getBBox]
+    set distance [expr { abs([$box xMin] - [$pin_box xMin]) + abs([$box yMin] - [$pin_box yMin]) }]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if { $best eq "" } {
+    utl::error FLW 951 "no register tree below $region_net for $macro_name"
+  }
+
+  # Feed nets from the leaf's parent up to the region's gate
+  set feeds {}
+  set feed [[$best findITerm A] getNet]
+  while { 1 } {
+    lappend feeds $feed
+    set driver [[$feed getFirstOutput] getInst]
+    if { [$feed getName] eq $region_net || ![regexp {^BUF} [[$driver getMaster] getName]] } {
+      break
+    }
+    set feed [[$driver findITerm A] getNet]
+  }
+
+  set name [string map {. _ / _} $macro_name]_clock
+  set master [$best getMaster]
+  if { [$master getWidth] < [$buffer_floor getWidth] } {
+    set master $buffer_floor
+  }
+  set buffer [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  set series [odb::dbInst_create $block $master ${name}_delay_buffer]
+  set series_output [odb::dbNet_create $block ${name}_delay]
+  $series_output setSigType CLOCK
+  [$series findITerm Y] connect $series_output
+  foreach gate_name $gate_names {
+    set gate [$block findInst $gate_name]
+    [$gate findITerm CLK] connect $output
+    # The port gates drive the SRAM's clock pins straight, so they take the
+    # strength of a leaf buffer
+    $gate swapMaster $::sram_gate_master
+  }
+
+  regexp {^u_sram([0-7])\.} $macro_name -> lane
+  set sram_target [expr { [partition_pin $lane] + $::lane_earliest_insertion - $::env(SRAM_CLOCK_LEAD) }]
+  if { ![dict exists $region_latest $region_net] } {
+    dict set region_latest $region_net [branch_arrival [$block findNet $region_net]]
+  }
+  set sram_floor [expr { [dict get $region_latest $region_net] - $::env(SRAM_CLOCK_SKEW_ROOM) }]
+  dict set hangs $macro_name [list $buffer $series $feeds $sram_target $sram_floor]
+}
+
+# Levels
+# The levels of a tree lie up to 50 ps apart at SS, so each level is tried
+# with the SRAM's buffer alone and behind a second buffer, which adds about
+# 20 ps. Each SRAM is judged with the others hung where the last pass left
+# them, until a pass changes no choice.
+set chosen [dict create]
+for { set pass 1 } { $pass <= 4 } { incr pass } {
+  set changed 0
+  dict for {macro_name hang} $hangs {
+    lassign $hang buffer series feeds sram_target sram_floor
+    set macro [$block findInst $macro_name]
+    unhang $buffer $series
+    set choice ""
+    foreach feed $feeds {
+      foreach through {0 1} {
+        hang_on $buffer $series $feed $through
+        estimate_parasitics -placement
+        set arrival [sram_arrival $macro]
+        unhang $buffer $series
+        if { $choice eq "" || [sram_rank $arrival $sram_target $sram_floor] < \
+             [sram_rank $choice_arrival $sram_target $sram_floor] } {
+          set choice [list $feed $through]
+          set choice_arrival $arrival
+        }
+      }
+    }
+    lassign $choice feed through
+    hang_on $buffer $series $feed $through
+    set label [expr { $through ? "[$feed getName] through a second buffer" : [$feed getName] }]
+    if { ![dict exists $chosen $macro_name] || [dict get $chosen $macro_name] ne $label } {
+      set changed 1
+    }
+    dict set chosen $macro_name $label
+    puts [format "pass %d: %s on %s at %.1f ps, target %.1f ps, floor %.1f ps" $pass $macro_name \
+      $label $choice_arrival $sram_target $sram_floor]
+  }
+  if { !$changed } {
+    break
+  }
+}
+
+# A second buffer that no SRAM uses goes again
+dict for {macro_name hang} $hangs {
+  set series [lindex $hang 1]
+  if { [[$series findITerm A] getNet] eq "NULL" } {
+    set series_output [[$series findITerm Y] getNet]
+    odb::dbInst_destroy $series
+    odb::dbNet_destroy $series_output
+  }
+}
