@@ -151,8 +151,8 @@ spare_check   = $(PYTHON) scripts/spare_cells.py $(1) --config $(2) $(SPARES_LEF
 check-spares-retimer:
 	$(call spare_check,$(SPARES_DEF),flow/retimer/config.mk)
 
-# The good case, with one flop in another flavour, must pass, and each
-# damaged copy must fail on its fault
+# The good case, with one flop in another flavour and a hold buffer in its
+# chain, must pass, and each damaged copy must fail on its fault
 selftest-spare-cells:
 	$(call spare_check,$(SPARES_CASES)/good.def,$(SPARES_CASES)/plan.mk)
 	$(call checks_must_fail,spare_missing,$(call spare_check,$(SPARES_CASES)/missing.def,$(SPARES_CASES)/plan.mk),spare_0_1_nor is missing)
@@ -160,3 +160,5 @@ selftest-spare-cells:
 	$(call checks_must_fail,spare_output,$(call spare_check,$(SPARES_CASES)/output_connected.def,$(SPARES_CASES)/plan.mk),spare_0_0_nand/Y output connected)
 	$(call checks_must_fail,spare_floating,$(call spare_check,$(SPARES_CASES)/floating_input.def,$(SPARES_CASES)/plan.mk),spare_0_1_flop/CLK input left floating)
 	$(call checks_must_fail,spare_cell,$(call spare_check,$(SPARES_CASES)/wrong_cell.def,$(SPARES_CASES)/plan.mk),spare_0_1_nand is NAND2xp5)
+	$(call checks_must_fail,spare_off_chain,$(call spare_check,$(SPARES_CASES)/off_chain.def,$(SPARES_CASES)/plan.mk),spare_0_0_flop/SI is on no scan chain)
+	$(call checks_must_fail,spare_gated_clock,$(call spare_check,$(SPARES_CASES)/gated_clock.def,$(SPARES_CASES)/plan.mk),spare_0_1_flop/CLK on gated_clock)

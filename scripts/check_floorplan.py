@@ -11,7 +11,6 @@ import re
 import sys
 import tomllib
 
-from placed_cells import SPARE_NAMES
 
 UTILIZATION_BAND  = (56.5, 59.5)
 LANE_ASPECT       = 1.5
@@ -451,9 +450,8 @@ def check_scan(level, design, cells, data):
                 or re.match(r"stage[12]\b", parts[-1]) is not None)
 
     flops = {name: part for name, part in design["components"].items() if re.match(r"(DFF|SDF)", part["cell"])}
-    plain = [name for name, part in flops.items() if part["cell"].startswith("DFF") and not synchronizer(name)
-             and not SPARE_NAMES.match(clean(name))]
-    item("scan: every flop but the synchronizers' and spares is a scan flop", not plain,
+    plain = [name for name, part in flops.items() if part["cell"].startswith("DFF") and not synchronizer(name)]
+    item("scan: every flop but the synchronizers' is a scan flop", not plain,
          f"{len(plain)} plain: " + " ".join(clean(name) for name in plain[:3]))
     synchronizers = [name for name, part in flops.items() if part["cell"].startswith("SDF") and synchronizer(name)]
     item("scan: synchronizer flops keep their own cells", not synchronizers,

@@ -80,6 +80,18 @@ def read_pins(paths, masters):
     return pins
 
 
+def read_port_directions(text):
+    """Direction of every port of the DEF, by name."""
+    section = re.search(r"^\s*PINS\s+\d+\s*;(.*?)^\s*END\s+PINS\b", text, re.S | re.M)
+    directions = {}
+    if section:
+        for statement in section.group(1).split(";"):
+            match = re.match(r"\s*-\s+(\S+).*?\+\s+DIRECTION\s+(\w+)", statement, re.S)
+            if match:
+                directions[match.group(1).replace("\\", "")] = match.group(2)
+    return directions
+
+
 def read_nets(text):
     """Connections of every net as (component, pin), ports as ('PIN', name)."""
     section = re.search(r"^\s*NETS\s+(\d+)\s*;(.*?)^\s*END\s+NETS\b", text, re.S | re.M)
@@ -104,14 +116,81 @@ def read_nets(text):
 # ----------------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------------
-def check(plan, components, nets, pins):
+PASS_CELL = re.compile(r"^(BUF|HB)")
+
+
+def scan_flop(master):
+    return master.startswith("SDF")
+
+
+def check(plan, components, nets, pins, ports=None):
     """Problems of the spare grid and the tie location of each group."""
+    ports = ports or {}
+
+    def drives(owner, pin):
+        if owner == "PIN":
+            return ports.get(pin) == "INPUT"
+        return pin in ("Y", "QN")
+
     masters = {name: master for name, master, _ in components}
     location = {name: place for name, _, place in components}
     net_of = {}
     for net, connections in nets.items():
         for connection in connections:
             net_of[connection] = net
+
+    def source(net):
+        """The driver of a net back through buffers: a port or (component, pin)."""
+        for _ in range(64):
+            drivers = [(owner, pin) for owner, pin in nets.get(net, []) if drives(owner, pin)]
+            if len(drivers) != 1:
+                return None
+            owner, pin = drivers[0]
+            if owner != "PIN" and PASS_CELL.match(masters.get(owner, "")) and (owner, "A") in net_of:
+                net = net_of[(owner, "A")]
+                continue
+            return drivers[0]
+        return None
+
+    def sinks(net):
+        """The loads of a net on through buffers."""
+        found = []
+        queue = [net]
+        for _ in range(256):
+            if not queue:
+                break
+            current = queue.pop()
+            for owner, pin in nets.get(current, []):
+                if owner != "PIN" and PASS_CELL.match(masters.get(owner, "")) and pin == "A":
+                    if (owner, "Y") in net_of:
+                        queue.append(net_of[(owner, "Y")])
+                elif not drives(owner, pin):
+                    found.append((owner, pin))
+        return found
+
+    def chain_problems(name):
+        """A spare scan flop must be clocked by the core_clk pin through buffers
+        alone, shift on scan_en and sit on a chain between scan flops or ports."""
+        found = []
+        clock = net_of.get((name, "CLK"))
+        if clock is not None and source(clock) != ("PIN", "core_clk"):
+            found.append(f"{name}/CLK on {clock}, which no core_clk pin drives through buffers alone")
+        enable = net_of.get((name, "SE"))
+        if enable is not None and source(enable) != ("PIN", "scan_en"):
+            found.append(f"{name}/SE on {enable}, which the scan_en pin does not drive")
+        chain_in = net_of.get((name, "SI"))
+        driver = source(chain_in) if chain_in is not None else None
+        if chain_in is not None and not (
+                driver is not None and ((driver[0] == "PIN" and driver[1].startswith("scan_in"))
+                                        or (driver[1] == "QN" and scan_flop(masters.get(driver[0], ""))))):
+            found.append(f"{name}/SI is on no scan chain")
+        chain_out = net_of.get((name, "QN"))
+        loads = sinks(chain_out) if chain_out is not None else []
+        if not loads or any(not ((owner == "PIN" and pin.startswith("scan_out"))
+                                 or (pin == "SI" and scan_flop(masters.get(owner, ""))))
+                            for owner, pin in loads):
+            found.append(f"{name}/QN leads to no scan flop's SI or scan_out alone")
+        return found
 
     def tie_driven(net):
         drivers = [(owner, pin) for owner, pin in nets[net]
@@ -138,16 +217,23 @@ def check(plan, components, nets, pins):
                 if cell_type(masters[name]) != cell_type(master) or masters[name] not in pins:
                     problems.append(f"{name} is {masters[name]}, the plan has {master}")
                     continue
+                chained = scan_flop(masters[name])
                 for pin, direction in sorted(pins[masters[name]].items()):
                     net = net_of.get((name, pin))
                     if direction == "INPUT":
                         if net is None:
                             problems.append(f"{name}/{pin} input left floating")
+                        elif chained and pin != "D":
+                            continue
                         elif not tie_driven(net):
                             problems.append(f"{name}/{pin} input on {net}, which no {plan['tie']} alone drives")
+                    elif chained:
+                        continue
                     elif net is not None and len(nets[net]) > 1 and name != f"{prefix}_tie":
                         others = [f"{owner}/{other}" for owner, other in nets[net] if owner != name]
                         problems.append(f"{name}/{pin} output connected to {others[0]}")
+                if chained:
+                    problems.extend(chain_problems(name))
     for name in masters:
         if SPARE_NAMES.match(name) and name not in planned:
             problems.append(f"{name} is not in the plan")
@@ -169,11 +255,12 @@ def main():
             raise ReadError("no UNITS DISTANCE MICRONS")
         components = read_components(text)
         nets = read_nets(text)
+        ports = read_port_directions(text)
     except (OSError, ReadError) as error:
         print(f"SPARE CELLS FAIL  cannot read: {error}")
         sys.exit(1)
 
-    problems, groups = check(plan, components, nets, pins)
+    problems, groups = check(plan, components, nets, pins, ports)
     scale = int(units.group(1))
     per_group = len(plan["cells"]) + 1
     print(f"plan: {plan['rows']} x {plan['columns']} groups of {per_group} "
@@ -191,7 +278,9 @@ def main():
     if problems:
         print(f"SPARE CELLS FAIL  {len(problems)} problems in {total} planned cells")
         sys.exit(1)
-    print(f"SPARE CELLS PASS  {total} cells placed, every input tied, every output open")
+    flops = sum(1 for master in plan["cells"].values() if scan_flop(master)) * plan["rows"] * plan["columns"]
+    print(f"SPARE CELLS PASS  {total} cells placed, {flops} spare scan flops on core_clk chains with D tied, "
+          f"every other input tied and output open")
 
 
 if __name__ == "__main__":

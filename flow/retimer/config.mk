@@ -95,14 +95,15 @@ export SKIP_REPORT_METRICS           = 1
 # Spare cells for a metal-only change, one group at each grid point: rows in
 # the bands south of, between and north of the partitions, columns at these
 # offsets from the spine centre (um). The kit has no two-input multiplexer,
-# so AO22x1 with the group's inverter on the select stands in for one.
+# so AO22x1 with the group's inverter on the select stands in for one. The
+# spare flop is the scan flop of the swap, stitched into a core_clk chain.
 export PRE_RESIZE_TCL                = $(FLOW_SCRIPTS)/spares.tcl
 export SPARE_ROWS                    = 5
 export SPARE_COLUMNS                 = -30 -10 10 30
 export SPARE_TIE                     = TIELOx1_ASAP7_75t_L
 export SPARE_CELLS                   = inv:INVx2_ASAP7_75t_L nand:NAND2x1_ASAP7_75t_L \
                                        nor:NOR2x1_ASAP7_75t_L mux:AO22x1_ASAP7_75t_L \
-                                       buf:BUFx2_ASAP7_75t_L flop:DFFHQNx1_ASAP7_75t_L
+                                       buf:BUFx2_ASAP7_75t_L flop:SDFHx1_ASAP7_75t_L
 
 # Scan plan for the top's own chains (ports 64 to 79), which the
 # constraints repeat so that each scan pin is timed against its own clock

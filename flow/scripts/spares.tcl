@@ -1,9 +1,11 @@
 # ----------------------------------------------------------------------------
 # spares.tcl  Spare cell grid for metal-only changes
 # ----------------------------------------------------------------------------
-# Runs on the globally placed top, before repair. A spare flop made before
-# the scan swap and stitch would join a chain, and a group placed after
-# legalisation would overlap the logic instead of being spread among it.
+# Runs on the globally placed top, before repair, since a group placed after
+# legalisation would overlap the logic instead of being spread among it. The
+# spare flop is a scan flop on the ungated core_clk net and on the chain of
+# its nearest ungated scan flop, with D tied low, so that a metal-only change
+# that uses it keeps every flop on a chain.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set core [$block getCoreArea]
@@ -105,8 +107,48 @@ proc slot_near { block keep_out x y width } {
   return ""
 }
 
+# Ungated core_clk scan flops already on a chain, where spare flops join
+set core_net [[$block findBTerm core_clk] getNet]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set chained {}
+foreach iterm [$core_net getITerms] {
+  set inst [$iterm getInst]
+  if { [string match SDF* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL" } {
+    lappend chained $inst
+  }
+}
+if { [llength $chained] == 0 } {
+  utl::error FLW 977 "no ungated core_clk scan flop on a chain for the spare flops"
+}
+
+# Scan chain port bit of a chained flop, found back along SI and through
+# the port buffer
+proc chain_bit { inst } {
+  set net [[$inst findITerm SI] getNet]
+  for { set step 0 } { $step < 1000 } { incr step } {
+    foreach bterm [$net getBTerms] {
+      if { [regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> bit] } {
+        return $bit
+      }
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      break
+    }
+    if { [regexp {^BUF} [[[$driver getInst] getMaster] getName]] } {
+      set net [[[$driver getInst] findITerm A] getNet]
+    } elseif { [[$driver getMTerm] getName] eq "QN" } {
+      set net [[[$driver getInst] findITerm SI] getNet]
+    } else {
+      break
+    }
+  }
+  utl::error FLW 978 "[$inst getName] reaches no scan_in port along its chain"
+}
+
 # Groups: a shared tie low, then one cell of each kind in a row
 set count 0
+set stitched {}
 for { set row_index 0 } { $row_index < [llength $grid_y] } { incr row_index } {
   for { set column 0 } { $column < [llength $grid_x] } { incr column } {
     set x [lindex $grid_x $column]
@@ -127,11 +169,19 @@ for { set row_index 0 } { $row_index < [llength $grid_y] } { incr row_index } {
       }
     }
     set placed [list $tie]
+    set scan_spares {}
     foreach {kind master} $cells {
       set inst [odb::dbInst_create $block $master ${prefix}_$kind]
-      foreach iterm [$inst getITerms] {
-        if { [$iterm isInputSignal] } {
-          $iterm connect $low
+      if { [string match SDF* [$master getName]] } {
+        [$inst findITerm D] connect $low
+        [$inst findITerm CLK] connect $core_net
+        [$inst findITerm SE] connect $scan_enable
+        lappend scan_spares $inst
+      } else {
+        foreach iterm [$inst getITerms] {
+          if { [$iterm isInputSignal] } {
+            $iterm connect $low
+          }
         }
       }
       lappend placed $inst
@@ -145,6 +195,27 @@ for { set row_index 0 } { $row_index < [llength $grid_y] } { incr row_index } {
       incr count
     }
 
+    # Into the chain just ahead of the nearest ungated scan flop
+    foreach spare $scan_spares {
+      lassign [$spare getLocation] spare_x spare_y
+      set nearest ""
+      foreach inst $chained {
+        lassign [$inst getLocation] inst_x inst_y
+        set distance [expr { abs($inst_x - $spare_x) + abs($inst_y - $spare_y) }]
+        if { $nearest eq "" || $distance < $nearest_distance } {
+          set nearest $inst
+          set nearest_distance $distance
+        }
+      }
+      set scan_net [odb::dbNet_create $block [$spare getName]_scan]
+      set chain_net [[$nearest findITerm SI] getNet]
+      [$nearest findITerm SI] disconnect
+      [$spare findITerm SI] connect $chain_net
+      [$spare findITerm QN] connect $scan_net
+      [$nearest findITerm SI] connect $scan_net
+      lappend stitched [list $spare $nearest [ord::dbu_to_microns $nearest_distance]]
+    }
+
     # A dont_touch flop stops the tree builder, so the flops stay free
     foreach inst $placed {
       if { ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] } {
@@ -154,4 +225,15 @@ for { set row_index 0 } { $row_index < [llength $grid_y] } { incr row_index } {
   }
 }
 global_connect
-utl::info FLW 974 "Spare cells: $count in [llength $grid_y] x [llength $grid_x] groups."
+
+# Each spare flop's chain, beside the stitch report
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt a]
+foreach entry $stitched {
+  lassign $entry spare nearest distance
+  set bit [chain_bit $spare]
+  puts $report [format "spare  %-5d %-14s %6s  %s ahead of %s, %.1f um" $bit core_clk - \
+    [$spare getName] [$nearest getName] $distance]
+}
+close $report
+utl::info FLW 974 "Spare cells: $count in [llength $grid_y] x [llength $grid_x] groups,\
+ [llength $stitched] spare flops on the core_clk chains."
