@@ -376,10 +376,12 @@ if {$parasitics eq "extracted" && [llength $missing] > 0} {
 }
 
 # Free branch against the halves
-# The mean arrival of the ungated registers must lie within the span of the
-# two halves' registers. A free branch clocked ahead of the halves needs hold
-# delay on every scan hop from it into a half, and one clocked after them on
-# every hop back.
+# At FF, where hold binds, the mean arrival of the ungated registers must lie
+# within the span of the two halves' registers. A free branch clocked ahead
+# of the halves needs hold delay on every scan hop from it into a half, and
+# one clocked after them on every hop back. Other corners only report it,
+# since the branch's wires scale apart from the halves' gates between the
+# corners, and the block skew limit holds it there.
 if {$level eq "retimer"} {
     say ""
     say "Free branch against the buffer halves' registers at $corner, SRAM pins apart"
@@ -407,8 +409,13 @@ if {$level eq "retimer"} {
     if {[info exists free_low] && [llength $spread] == 4} {
         set halves_low [tcl::mathfunc::min {*}$spread]
         set halves_high [tcl::mathfunc::max {*}$spread]
-        set result [expr {$mean(free) >= $halves_low && $mean(free) <= $halves_high ? "pass" : "FAIL"}]
-        if {$result ne "pass"} {
+        set within [expr {$mean(free) >= $halves_low && $mean(free) <= $halves_high}]
+        if {$corner ne "FF"} {
+            set result [expr {$within ? "within" : "outside"}]
+        } elseif {$within} {
+            set result pass
+        } else {
+            set result FAIL
             incr failures
         }
         row free [format "free within halves: mean %.1f in %.1f to %.1f, mean %+.1f and %+.1f over down and up, ends %+.1f and %+.1f over theirs  %s" \

@@ -136,9 +136,11 @@ export ROUTED_HOLD_SLACK_MARGIN = 12
 # earliest register, which is about 35 ps at SS. Each SRAM's port gates are
 # hung to clock it at least SRAM_CLOCK_LEAD ahead of that register at SS, but
 # never more than SRAM_CLOCK_SKEW_ROOM ahead of its region's latest register,
-# which keeps the regions within their 80 ps of skew.
+# which keeps the regions within their 80 ps of skew. The levels on offer lie
+# 10 to 20 ps apart and extraction moves each SRAM up to 12 ps against the
+# tree's estimate, so the leads land between about 30 and 60 ps at SS.
 export SRAM_CLOCK_LEAD        = 45
-export SRAM_CLOCK_SKEW_ROOM   = 65
+export SRAM_CLOCK_SKEW_ROOM   = 60
 
 # Setup is repaired to the top's sign-off goal of +38.4 ps with some room.
 # With no margin the repair after the tree found no failing end and left the

@@ -114,14 +114,18 @@ puts "[llength $::sram_clock_pins] SRAM port clock gates set aside"
 # ----------------------------------------------------------------------------
 # Port A's gates sit just west of the spine centre and port B's just east,
 # each at its partition's height. The two buffer halves sit at mid-height.
-# Each partition gate drives the wire to its partition pin straight, and the
-# partition's own tree is up to 19 ps later at SS behind the 44 to 60 ps
-# slew that an ICGx2 left there, so those gates are ICGx4.
+# Every regional gate is an ICGx4. A partition gate drives the wire to its
+# partition pin straight, and the partition's own tree was up to 19 ps later
+# at SS behind the 44 to 60 ps slew that an ICGx2 left there. A half's gate
+# also drives the SRAMs' clock buffers, whose load took an ICGx2 half 12 to
+# 17 ps later than its balance had aimed.
 set middle [expr { ([$core yMin] + [$core yMax]) / 2 }]
-set partition_gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+set regional_gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+foreach region [dict keys $gates] {
+  [dict get $gates $region] swapMaster $regional_gate_master
+}
 foreach lane [dict keys $lane_height] {
   set side [expr { $lane < 4 ? -1 : 1 }]
-  [dict get $gates lane$lane] swapMaster $partition_gate_master
   place_at [dict get $gates lane$lane] [expr { $spine_x + $side * $gate_width }] \
     [dict get $lane_height $lane]
 }

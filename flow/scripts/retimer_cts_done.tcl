@@ -9,16 +9,19 @@
 # gate, and the trees are built one at a time. The ungated registers came out
 # about 70 ps (SS) ahead of the halves, and the two halves up to 45 ps apart,
 # while the partitions' registers sit about 165 ps behind their core_clk pins.
-# Each of these three trees therefore gets buffers in series at its root, as
-# long as a stage brings the latest register of the tree at SS nearer the
-# earliest of the partitions' registers. Those are the partition pins'
-# arrivals plus the register insertion that the lane's slow view reports
-# beside it (LANE_INSERTION), grown by the slew at each pin. No top register
-# is then clocked after the partitions', which keeps hold buffers off the
-# partition outputs, and each half leaves its SRAMs room for their lead within
-# the region's skew limit.
+# Each half therefore gets buffers in series at its root, as long as a stage
+# brings the latest register of the half at SS nearer the earliest of the
+# partitions' registers. Those are the partition pins' arrivals plus the
+# register insertion that the lane's slow view reports beside it
+# (LANE_INSERTION), grown by the slew at each pin. No top register is then
+# clocked after the partitions', which keeps hold buffers off the partition
+# outputs, and each half leaves its SRAMs room for their lead within the
+# region's skew limit. The SRAMs are hung next, and the free branch then gets
+# its stages against the two halves.
 set block [ord::get_db_block]
 set ::stage_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set ::stage_masters {BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+  BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
@@ -131,31 +134,61 @@ set branches [dict create free [$block findNet core_clk_free]]
 foreach region {down up} {
   dict set branches $region [[[$block findInst u_cg_$region.u_icg] findITerm GCLK] getNet]
 }
-set arrivals [dict create]
-dict for {region net} $branches {
-  dict set arrivals $region [branch_arrival $net]
-}
-set target [partition_earliest]
 
-dict for {region root} $branches {
+# Mean register arrival of a branch, latest at SS (max) or earliest at FF (min)
+proc branch_mean { net side } {
+  set total 0.0
+  set pins [branch_registers $net]
+  foreach pin $pins {
+    set total [expr { $total + [get_property $pin arrival_${side}_rise] }]
+  }
+  return [expr { $total / [llength $pins] }]
+}
+
+# Stages at a branch root, added one at a time as long as one lowers the
+# cost, each of the buffer that lowers it most. A BUFx16f stage moves a
+# branch by about 20 ps at SS and a weaker one by more, and the weaker ones
+# slow down more from FF to SS, which lets a branch follow another across
+# the corners.
+proc balance { region root cost } {
   set tail $root
-  set arrival [dict get $arrivals $region]
-  set stages 0
-  while { $stages < 10 } {
-    set stage [delay_stage $tail core_clk_${region}_delay_[expr { $stages + 1 }]]
-    estimate_parasitics -placement
-    set next [branch_arrival $root]
-    if { abs($target - $next) >= abs($target - $arrival) } {
-      remove_stage $stage
+  set best [{*}$cost]
+  set used {}
+  while { [llength $used] < 10 } {
+    set name core_clk_${region}_delay_[expr { [llength $used] + 1 }]
+    set pick ""
+    foreach master_name $::stage_masters {
+      set stage [delay_stage $tail $name]
+      [[$stage getFirstOutput] getInst] swapMaster [[ord::get_db] findMaster $master_name]
       estimate_parasitics -placement
+      set next [{*}$cost]
+      remove_stage $stage
+      if { $next < $best } {
+        set pick $master_name
+        set best $next
+      }
+    }
+    if { $pick eq "" } {
       break
     }
-    set tail $stage
-    set arrival $next
-    incr stages
+    set tail [delay_stage $tail $name]
+    [[$tail getFirstOutput] getInst] swapMaster [[ord::get_db] findMaster $pick]
+    lappend used [regsub {_ASAP7_75t_\w+$} $pick {}]
   }
-  puts [format "branch %-5s %d delay stages, latest register %.1f ps against %.1f ps" \
-    $region $stages $arrival $target]
+  estimate_parasitics -placement
+  return "[llength $used] delay stages ([join $used {, }])"
+}
+
+# Each half aims its latest register at the partitions' earliest
+set target [partition_earliest]
+proc half_cost { root target } {
+  return [expr { abs($target - [branch_arrival $root]) }]
+}
+foreach region {down up} {
+  set root [dict get $branches $region]
+  set stages [balance $region $root [list half_cost $root $target]]
+  puts [format "branch %-5s %s, latest register %.1f ps against %.1f ps" $region $stages \
+    [branch_arrival $root] $target]
 }
 
 # SRAM clocks
@@ -170,9 +203,25 @@ dict for {region root} $branches {
 set ::sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 source [file join [file dirname [info script]] sram_clocks.tcl]
 estimate_parasitics -placement
-dict for {region root} $branches {
-  puts [format "branch %-5s latest register %.1f ps with the SRAMs hung" $region [branch_arrival $root]]
+foreach region {down up} {
+  puts [format "branch %-5s latest register %.1f ps with the SRAMs hung" $region \
+    [branch_arrival [dict get $branches $region]]]
 }
+
+# The free branch aims its mean register at the mean of the two halves' at
+# FF, where the scan hops between them need hold. Its tree has more wire and
+# fewer cells than the halves', so it scales apart from them between the
+# corners, and a branch balanced at SS came out 13 ps after the halves at FF.
+# The session's earliest arrivals are those of FF.
+proc free_cost { free down up } {
+  set halves [expr { ([branch_mean $down min] + [branch_mean $up min]) / 2 }]
+  return [expr { abs([branch_mean $free min] - $halves) }]
+}
+set free [dict get $branches free]
+set cost [list free_cost $free [dict get $branches down] [dict get $branches up]]
+set stages [balance free $free $cost]
+puts [format "branch free  %s, mean register %.1f ps at SS and %.1f at FF early, %.1f ps off the halves at FF" \
+  $stages [branch_mean $free max] [branch_mean $free min] [{*}$cost]]
 
 
 # Repair mends the hold ends that miss and pads no other

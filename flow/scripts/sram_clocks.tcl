@@ -50,14 +50,15 @@ proc sram_arrival { macro } {
 }
 
 # The buffer on one feed net, beside that net's driver, alone or behind a
-# second buffer in series
+# second buffer of the given master
 proc hang_on { buffer series feed through } {
   set driver [[$feed getFirstOutput] getInst]
   set x [[$driver getBBox] xMin]
   set y [expr { [[$driver getBBox] yMin] + [[$driver getMaster] getHeight] }]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  if { $through } {
+  if { $through ne "" } {
+    $series swapMaster $through
     $series setLocation [expr { $x + [[$buffer getMaster] getWidth] }] $y
     $series setPlacementStatus PLACED
     [$series findITerm A] connect $feed
@@ -93,7 +94,6 @@ set buffer_floor [[ord::get_db] findMaster BUFx10_ASAP7_75t_R]
 
 # Buffer, feeds, target and floor of each SRAM
 set hangs [dict create]
-set region_latest [dict create]
 foreach entry $::sram_clock_pins {
   lassign $entry macro_name gate_name region_net
   if { [dict exists $hangs $macro_name] } {
@@ -156,28 +156,28 @@ foreach entry $::sram_clock_pins {
 
   regexp {^u_sram([0-7])\.} $macro_name -> lane
   set sram_target [expr { [partition_pin $lane] + $::lane_earliest_insertion - $::env(SRAM_CLOCK_LEAD) }]
-  if { ![dict exists $region_latest $region_net] } {
-    dict set region_latest $region_net [branch_arrival [$block findNet $region_net]]
-  }
-  set sram_floor [expr { [dict get $region_latest $region_net] - $::env(SRAM_CLOCK_SKEW_ROOM) }]
-  dict set hangs $macro_name [list $buffer $series $feeds $sram_target $sram_floor]
+  dict set hangs $macro_name [list $buffer $series $feeds $sram_target $region_net $master]
 }
 
 # Levels
 # The levels of a tree lie up to 50 ps apart at SS, so each level is tried
-# with the SRAM's buffer alone and behind a second buffer, which adds about
+# with the SRAM's buffer alone and behind a copy of it, which adds about
 # 20 ps. Each SRAM is judged with the others hung where the last pass left
 # them, until a pass changes no choice.
 set chosen [dict create]
 for { set pass 1 } { $pass <= 4 } { incr pass } {
   set changed 0
   dict for {macro_name hang} $hangs {
-    lassign $hang buffer series feeds sram_target sram_floor
+    lassign $hang buffer series feeds sram_target region_net master
     set macro [$block findInst $macro_name]
     unhang $buffer $series
+    # The SRAM buffers load the region's tree, so its latest register is
+    # read again with the others hung
+    estimate_parasitics -placement
+    set sram_floor [expr { [branch_arrival [$block findNet $region_net]] - $::env(SRAM_CLOCK_SKEW_ROOM) }]
     set choice ""
     foreach feed $feeds {
-      foreach through {0 1} {
+      foreach through [list "" $master] {
         hang_on $buffer $series $feed $through
         estimate_parasitics -placement
         set arrival [sram_arrival $macro]
@@ -191,7 +191,7 @@ for { set pass 1 } { $pass <= 4 } { incr pass } {
     }
     lassign $choice feed through
     hang_on $buffer $series $feed $through
-    set label [expr { $through ? "[$feed getName] through a second buffer" : [$feed getName] }]
+    set label [expr { $through ne "" ? "[$feed getName] through a second buffer" : [$feed getName] }]
     if { ![dict exists $chosen $macro_name] || [dict get $chosen $macro_name] ne $label } {
       set changed 1
     }
