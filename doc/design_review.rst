@@ -655,10 +655,14 @@ specification unless the interface specification is named.
        it adds a flop on no scan chain, against section 10 of the
        specification.
      - medium
-     - Open. A change that uses a spare flop must stitch it into a chain of
-       its domain or list it as a synchronizer stage (integration notes,
-       section 7). A scan flop spare would need its own chain port.
-     - none
+     - Fixed in release 1.5. Each spare flop is an ``SDFHx1`` on the ungated
+       core_clk branch with D tied low, stitched into the core_clk chain of
+       its nearest ungated scan flop just ahead of it, so a change that uses
+       it keeps D and QN for the logic and the chain as it is (integration
+       notes, section 7.1). It needs no chain port of its own.
+     - ``make check-spares-retimer`` and ``make selftest-spare-cells``
+       (spare flop off its chain, spare flop behind a clock gate), ``make
+       scan-shift-retimer``
    * - DR-58
      - The kit's clock gate view conditions its clock arc on the enables, so
        in ``shift`` mode the project's own timing (flat timing, clock report
@@ -727,10 +731,15 @@ specification unless the interface specification is named.
        adds hold chains at scan inputs (the top's area and power run
        record, section 5).
      - medium
-     - Open. The release 1.4 layout is that of release 1.3, so the flow is
-       not changed in this release. The fix is a variable of the SRAM
-       clock script's own, followed by a new layout.
-     - sign-off clocks and timing; ``make clock-report``
+     - Fixed in release 1.5. The SRAM clock script keeps its aim in a
+       variable of its own. The balance now aims each half's latest register
+       at the partitions' earliest, hangs the SRAMs after it, and aims the
+       free branch's mean register at the halves' at FF. After extraction
+       the free branch's mean lies within the halves' registers at SS and
+       FF, and the block skew at SS is 69.7 ps (the top's area and power run
+       record, section 6).
+     - ``make clock-report-cts`` and ``make clock-report`` (free branch row,
+       judged at FF), sign-off clocks and timing
    * - DR-65
      - START_FILL and CREDITS written while a set runs take effect at once,
        where the interface specification, section 5.3, says that they take

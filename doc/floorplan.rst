@@ -210,7 +210,9 @@ and before electrical repair and legalisation, by
 ``flow/scripts/spares.tcl`` (``PRE_RESIZE_TCL``). The script finds the
 partitions, the bands and the spine centre by query, and puts each group in
 the free row nearest its grid point, clear of every placement blockage and
-macro. The rows inside the macros' halos were removed at the floorplan, so
+macro. Each spare flop is a scan flop on the ungated ``core_clk`` branch and
+joins the chain of the nearest ungated ``core_clk`` scan flop, just ahead of
+it (integration notes, section 7.1). The rows inside the macros' halos were removed at the floorplan, so
 a group never lands in a halo. The script stops with an error when a grid
 point has no free row within 4 um, and when the bands are not as many as
 ``SPARE_ROWS``. Legalisation then moves each cell to the nearest legal site
@@ -241,8 +243,8 @@ Row   Column 0        Column 1        Column 2        Column 3
 0     71.39, 2.43     91.42, 2.43     111.73, 2.70    131.81, 2.43
 ===== =============== =============== =============== ===============
 
-The floorplan check (section 5) counts the spare flops apart from the scan
-rule, since they are plain flops on no chain.
+The floorplan check (section 5) holds the spare flops to the scan rule
+like every other flop.
 
 4. Scan
 =======
@@ -254,7 +256,8 @@ its ``SE`` pin is tied to ``scan_en``. A synchronizer stage is a flop inside a
 ``stage2``). These keep their own cells, so no chain passes through them or
 ends on one.
 
-After the first global placement the scan flops are stitched by location.
+After the first global placement the scan flops are stitched by location,
+and the spare flops join those chains when they are created (section 3.6).
 Each chain holds flops of one clock domain only, at most 600 of them, so no
 lockup latch is needed. Every domain gets enough chains for that length, and
 the remaining chains go one at a time to the domain with the longest chains.

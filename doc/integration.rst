@@ -327,13 +327,13 @@ The top contains 20 groups of spare cells for a metal-only change, placed
 on the grid that the Laramie-RTM floorplan gives in section 3.6. Each group
 holds one cell of each kind below and one ``TIELOx1``, created in the LVT
 flavour, which is the flavour of the top's flops and clock buffers. Every
-input of a group is tied to the group's own tie cell, and every output is
-left open. The kit has no two-input multiplexer, so ``AO22x1`` stands in
-for one: with the group's inverter on the select, Y = A1 A2 + B1 B2 gives
-``D0`` on A1 with the inverted select on A2, and ``D1`` on B1 with the
-select on B2. Barred cells are not used: the flow's list of cells not to
-use excludes the ``xp`` and ``x1p`` sizes and every scan flop and clock
-gate.
+logic input of a group is tied to the group's own tie cell, and every logic
+output is left open. The kit has no two-input multiplexer, so ``AO22x1``
+stands in for one: with the group's inverter on the select, Y = A1 A2 +
+B1 B2 gives ``D0`` on A1 with the inverted select on A2, and ``D1`` on B1
+with the select on B2. Barred cells are not used: the flow's list of cells
+not to use excludes the ``xp`` and ``x1p`` sizes and every clock gate, and
+the spare flop is the scan flop that the scan swap places.
 
 ========= ============== ======================== ==========================================
 Kind      Cell           Instance                 Reason
@@ -344,8 +344,8 @@ nor       ``NOR2x1``     ``spare_<r>_<c>_nor``    two-input gate, the smallest u
 mux       ``AO22x1``     ``spare_<r>_<c>_mux``    2:1 mux with the inverter
 buf       ``BUFx2``      ``spare_<r>_<c>_buf``    the port and repair buffer size, drives a
                                                   new wire of some length
-flop      ``DFFHQNx1``   ``spare_<r>_<c>_flop``   the plain flop that the synchronizers use,
-                                                  output ``QN``
+flop      ``SDFHx1``     ``spare_<r>_<c>_flop``   the scan flop of the scan swap, output
+                                                  ``QN``, already on a scan chain
 tie       ``TIELOx1``    ``spare_<r>_<c>_tie``    holds the group's inputs low on the net
                                                   ``spare_<r>_<c>_low``
 ========= ============== ======================== ==========================================
@@ -355,30 +355,67 @@ Here ``<r>`` is the grid row from 0 at the south to 4 at the north, and
 count (``scripts/placed_cells.py``) reports these 140 cells as their own
 kind, ``spares``.
 
-Every spare but the flops has ``dont_touch``, so no repair resizes,
-buffers or removes it. The flops are left free, because the clock tree
-builder stops on a ``dont_touch`` flop. A spare flop's clock pin is tied
-low with its data pin, so it is on no clock net that the tree builder
-builds, and it is created after the scan stitch, so it is on no chain.
-Power recovery after the tree may move a spare flop to another threshold
-flavour of the same footprint, and in the spare cell run it moved all
-twenty to RVT. In that run the clock report counted the same 16,773
-``core_clk`` sinks as the same build without spares, sign-off timed the
-same 13,668 endpoints, and the scan shift check passed on all 80 chains.
+7.1 Spare flops
+---------------
 
-A change that uses a spare must clear its ``dont_touch`` first, take the
-inputs that it needs off the tie net and connect them, and, for a flop,
-connect ``CLK`` to a leaf of the register tree of its domain. Unused inputs
-stay on the tie. Each tie carries more loads than the resizer's tie
-repair would give one, and the resizer warns of the 20 spare ties at each
-repair and leaves them shared, as intended.
+Every flop of the block must be on a scan chain of its domain
+(Laramie-RTM specification, section 10), including a spare flop that a
+metal-only change puts to use. Each spare flop is therefore built in place
+as a ``core_clk`` scan flop, connected as below.
+
+========= ==================================================================
+Pin       Connection
+========= ==================================================================
+``CLK``   the ungated ``core_clk`` branch, whose tree the flow builds with it
+``D``     the group's tie, so in operation the flop captures 0
+``SE``    ``scan_en``
+``SI``    the chain net just ahead of the nearest ungated ``core_clk`` scan
+          flop, from that flop's previous stage or ``scan_in``
+``QN``    that flop's ``SI``
+========= ==================================================================
+
+The spare is thus one more stage of that chain, and the chain keeps its
+clock and its shift. The layout flow stitches each spare flop when it
+creates the group (``flow/scripts/spares.tcl``), after the first placement
+and the scan stitch, and adds its chain to the stitch report. In the release
+1.5 layout the spares sit on chains 64, 65, 66, 68, 70, 71, 73 and 76, at
+most four on one chain, and each joins its chain 0.4 to 66.0 um from the
+flop that it precedes.
+
+A change that uses a spare flop keeps ``CLK``, ``SE``, ``SI`` and ``QN`` as
+they are. It takes ``D`` off the tie and connects it to the new logic, and
+connects the new loads to ``QN``, which also goes on feeding the next stage
+of the chain. The chain then needs no new stitch, its length and inversion
+do not change, and the scan patterns stay valid. A function that needs a
+gated clock moves ``CLK`` to a leaf of that region's ``core_clk`` tree,
+which keeps the flop in the chain's domain. The spare flops carry no
+``dont_touch``, because the clock tree builder stops on a ``dont_touch``
+flop. Power recovery after the tree may move a spare flop to another
+threshold flavour of the same footprint.
+
+7.2 Other spares and the checks
+-------------------------------
+
+Every spare but the flops has ``dont_touch``, so no repair resizes,
+buffers or removes it. A change that uses one must clear its
+``dont_touch`` first, take the inputs that it needs off the tie net and
+connect them. Unused inputs stay on the tie. Each tie carries more loads
+than the resizer's tie repair would give one, and the resizer warns of the
+20 spare ties at each repair and leaves them shared, as intended.
 
 ``make check-spares-retimer`` checks the grid of the final top layout
 (``SPARES_DEF`` names another DEF). It fails when a planned spare is
-missing, unplaced or of another cell, when an input is on no net or on a
-net that its tie cell does not drive alone, or when an output reaches
-another pin. ``make selftest-spare-cells`` passes a one-row plan and fails
-each of five damaged copies of it.
+missing, unplaced or of another cell, when a logic input is on no net or on
+a net that its tie cell does not drive alone, or when a logic output
+reaches another pin. For a spare flop it fails when ``D`` is not on the
+tie, when ``CLK`` is not driven from the ``core_clk`` pin through buffers
+alone, when ``SE`` is not on ``scan_en``, when ``SI`` comes from neither a
+scan flop's ``QN`` nor ``scan_in``, or when ``QN`` reaches anything but a
+scan flop's ``SI`` or ``scan_out``, hold buffers on the way allowed. ``make
+selftest-spare-cells`` passes a one-row plan and fails each of seven damaged
+copies of it, among them a spare flop off its chain and one behind a clock
+gate. ``make scan-shift-retimer`` shifts every chain with the spares in it.
+Both pass on the release 1.5 layout, which closes DR-57.
 
 8. Power
 ========

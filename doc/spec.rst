@@ -597,27 +597,32 @@ estimate.
 
 ``core_clk`` enters at the south centre and runs north along the spine centre
 as a buffered trunk, routed with a double-width, double-spacing rule. Ten
-regional gates (``clk_gate``) sit at the trunk's taps. ``u_cg_lane0`` to
-``u_cg_lane7`` feed the lanes' ``core_clk`` pins and sit at the height of
-their lanes, and ``u_cg_down`` and ``u_cg_up`` feed the two halves of the
-buffers and crossbar and sit at mid-height. The sequencer, the bridge, the
-select distribution and the ``lane_dir`` and ``lane_state`` registers are on
-the ungated trunk. A lane's gate is closed only while the lane is disabled
+regional gates (``clk_gate``, ICGx4 in the layout) sit at the trunk's taps.
+``u_cg_lane0`` to ``u_cg_lane7`` feed the lanes' ``core_clk`` pins and sit
+at the height of their lanes, and ``u_cg_down`` and ``u_cg_up`` feed the
+two halves of the buffers and crossbar and sit at mid-height. The
+sequencer, the bridge, the select distribution and the ``lane_dir`` and
+``lane_state`` registers are on the ungated trunk. A lane's gate is closed only while the lane is disabled
 with both FIFOs held in reset, and is opened before they are released.
 
 Below its region's gate, each SRAM port has a clock gate of its own in the
 SRAM wrapper, enabled by the port's read or write enable, because the SRAM
 view charges its clock pin energy on every edge. The SRAM ignores an edge
 whose enable is low, so the gate changes no function. The two gates of an
-SRAM (ICGx4) sit beside its clock pins and hang through one clock buffer on
-the region's tree, at the level that clocks the SRAM nearest 45 ps (SS)
-ahead of the earliest register of its own partition, which launches its
-write data. That covers the SRAM's 50 ps of input hold at FF. No SRAM is
-clocked more than 45 ps ahead of the latest partition register, so each
-region stays within its 80 ps of skew with the SRAMs counted as sinks. The
-port gate enables are the SRAM enables of the set writer and reader, timed
-against the earlier SRAM clock, and the clock report judges each of them
-with the regional gates.
+SRAM (ICGx4) sit beside its clock pins and hang through a clock buffer of
+their own, or two in series, placed beside the driver of a net of the
+region's tree, so that no tree net carries the wire to an SRAM. At the tree
+the level is the latest that clocks the SRAM at least 45 ps (SS) ahead of
+the earliest register of its own partition, which launches its write data,
+and no SRAM is clocked more than 60 ps ahead of its region's latest register,
+so each region stays within its 80 ps of skew with the SRAMs counted as
+sinks. The levels on offer lie 10 to 20 ps apart, and extraction moves each
+SRAM's clock by up to 12 ps against the tree's estimate, so an exact 45 ps
+cannot be held: after extraction the leads lie between 30 and 60 ps at SS
+and between 22 and 40 ps at FF. At least 20 ps at FF covers the SRAM's 50 ps
+of input hold. The port gate enables are the SRAM enables of the set writer
+and reader, timed against the earlier SRAM clock, and the clock report
+judges each of them with the regional gates.
 
 The insertion delay and skew are budgeted below at SS. Insertion is counted
 from the ``core_clk`` pin to every flop and SRAM clock pin, the lanes'
@@ -706,7 +711,11 @@ is computed with the activity of the testbench's workload run.
 ========
 
 Every flop except those of ``cdc_sync`` and ``rst_sync`` becomes a scan flop
-after the floorplan, and the chains are stitched by placement. A chain stays
+after the floorplan, and the chains are stitched by placement. The top's 20
+spare flops are scan flops too. Each is clocked by the ungated ``core_clk``
+branch, holds its data input low and sits on the ``core_clk`` chain of its
+nearest ungated scan flop, so that a metal-only change that uses one keeps
+every flop on a chain. A chain stays
 within one clock domain and holds at most 600 flops, so no lockup latch is
 needed, and no chain ends on a synchronizer's first stage. Each lane has 8
 chains with their ports on its inner edge, and the top has 16. Chains are
