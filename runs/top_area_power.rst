@@ -533,3 +533,178 @@ over all 13 core_clk chains (15 to 32 each) and the hclk chain (32).
   between the free branch and the halves was not read.
 * That the lost rebuffers add same-branch and hclk chains is read from the
   counts above and was not tested.
+
+6. Release 1.5 layout flow
+==========================
+
+The top was laid out again on the release 1.4 netlist with the flow
+changes below. Its floorplan DEF came out byte-identical to release 1.4's,
+and before the spare flops were changed so did its placed DEF. The lane is
+that of release 1.4, and its routed DEF is unchanged. Each idea was judged
+first by ``make clock-report-cts-retimer`` on the tree stage's database and
+then routed. The final layout was judged by ``make clock-report-retimer``,
+``make check-cells-retimer``, ``make check-spares-retimer``, ``make
+check-floorplan-retimer``, ``make scan-shift-retimer`` and ``signoff run
+signoff/retimer.toml --only slack,clocks,electrical,placement,power,goals``
+(its own ``--out``), at 4 layout threads and 4 sign-off threads.
+
+6.1 Causes and fixes
+--------------------
+
+The branch balance aimed at the last SRAM's target (DR-64), and the SRAM
+clock script now keeps its aim in a variable of its own. The free branch
+then took 5 delay stages at the tree and sat within the halves at SS, but
+13.7 to 17.2 ps after them at FF, and the SRAMs of lanes 2, 3, 6 and 7
+still came out behind their partitions.
+
+Those SRAMs were late because of the order in which the SRAMs were hung.
+Each SRAM's level was read with only the SRAMs before it in place, and
+SRAMs 0 and 4, hung last, sat on their half's root beside the SRAM, so the
+ICGx2 gate drove a 72 um wire to them. On the release 1.4 tree, taking
+SRAM 0's buffer off that root alone gave:
+
+.. code-block:: text
+
+   with u_sram0's buffer   u_cg_down GCLK 210.4 ps (slew 92.2)  u_sram1 rclk 390.4 ps
+   without it              u_cg_down GCLK 182.1 ps (slew 21.2)  u_sram1 rclk 338.4 ps
+
+Every register of the half and every SRAM hung below its root thus came
+out about 52 ps later than its choice had read. The SRAMs are now hung
+after the balance, each through a buffer beside the driver of the net it
+hangs on, alone or behind a copy of it, and every SRAM is judged again with
+the others in place until a pass changes nothing. The level is the latest
+that clocks the SRAM at least 45 ps ahead of its partition's earliest
+register, and not more than 60 ps before its region's latest register, read
+with the other SRAMs hung.
+
+Three more causes showed on the way. The lane's insertion record is taken
+with an ideal driver, while the 44 to 60 ps slew at a partition pin made
+the partition's registers up to 19 ps later; the flow and the clock report
+before routing now grow the record by the view's clock tree path arc at the
+pin's slew, and the ten regional gates are ICGx4. The repair after the tree
+found no failing end once the free branch was late enough, and so left the
+up reader's used count at +25 ps, where release 1.4 had been sized to
++128 ps; the flow now repairs setup to a 45 ps margin. The free branch's
+tree has more wire and fewer cells than the halves', so it scales apart
+from them between the corners by about 10 ps. The halves therefore aim
+their latest register at the partitions' earliest, and the free branch,
+balanced after the SRAMs are hung, aims its mean register at the halves' at
+FF, where its scan hops into them need hold. Stages are chosen among six
+buffer sizes, since a BUFx16f stage moves a branch by about 20 ps at SS.
+
+6.2 Spare flops
+---------------
+
+The 20 spare flops are now ``SDFHx1`` on the ungated ``core_clk`` branch,
+with D tied low, each stitched ahead of its nearest ungated ``core_clk``
+scan flop (DR-57). The stitch report lists them:
+
+.. code-block:: text
+
+   spare  68    core_clk            -  spare_0_1_flop ahead of lane_state\[4\]$_DFF_P_, 1.1 um
+   spare  64    core_clk            -  spare_4_0_flop ahead of u_reg_cdc.core_hold$_SDFF_PP1_, 66.0 um
+
+Chains 64 to 76 hold their release 1.4 lengths plus their spares (20 in
+all, 158 to 162 flops), and the scan shift passes on all 80 chains:
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: 80 chains, longest 599 flops, 64 bits each
+   SPARE CELLS PASS  140 cells placed, 20 spare scan flops on core_clk chains with D tied, every other input tied and output open
+
+6.3 Before and after
+--------------------
+
+The table compares the release 1.4 layout (run 43, its clock report run
+again with this release's script) with the release 1.5 layout. Slack and
+power come from sign-off, the slack of the flow from its routed repair.
+
+=========================================== ===================== =====================
+Figure                                      Release 1.4           Release 1.5
+=========================================== ===================== =====================
+core_clk insertion, SS / FF (ps)            324.5 to 409.4 /      326.8 to 396.5 /
+                                            182.3 to 237.8        186.4 to 233.3
+Block skew, SS / FF (ps)                    84.9 / 55.5           69.7 / 46.9
+Region skew down, up, SS (ps)               72.0, 69.3            63.9, 56.1
+Region skew down, up, FF (ps)               42.8, 41.2            39.9, 37.5
+Free branch mean, SS (ps)                   330.5, halves'        379.4, halves'
+                                            registers 375.6 to    registers 375.8 to
+                                            395.6                 390.7
+Free branch mean, FF (ps)                   192.9, halves'        222.6, halves'
+                                            registers 204.3 to    registers 212.4 to
+                                            221.0 (FAIL)          226.3 (pass)
+Free mean against down and up, FF (ps)      -18.6, -16.9          +2.1, +4.8
+SRAM 0 to 7 lead, SS (ps)                   60.5, 13.9, -13.4,    41.4, 59.0, 31.7,
+                                            -20.8, 59.1, 12.7,    40.2, 52.5, 49.7,
+                                            -12.1, -22.9          35.7, 39.3
+SRAM 0 to 7 lead, FF (ps)                   44.2, 25.0, 7.4,      26.6, 38.1, 22.7,
+                                            -4.3, 43.5, 23.0,     24.8, 34.8, 34.8,
+                                            8.0, -4.4             23.7, 25.1
+Least regional gate enable slack, setup /   439.5 / 215.0         403.2 / 257.8
+hold, SS (ps)
+Least SRAM port gate enable slack, setup /  80.1 / 201.3          126.4 / 255.9
+hold, SS (ps)
+Hold buffers and delay cells                786                   540
+Placed cells, spares included               13,898                13,657
+Cell area (um2)                             1,942.9               1,927.5
+Power at the workload (mW)                  93.7                  93.9
+SLVT share                                  9.55%                 12.04%
+Setup, func, SS: sign-off / flow (ps)       +59.2 / +55.3         +115.4 / +97.0
+Hold, func, FF: sign-off / flow (ps)        +9.1 / +12.1          +7.6 / +11.5
+SI hold chains (buffers)                    301 (319)             332 (355)
+=========================================== ===================== =====================
+
+Every row of both clock reports passes but release 1.4's free branch at
+FF. The goals of ``signoff/retimer.toml`` that the partial run measures
+pass: 13,657 placed cells against 14,200, 1,927.5 um2 against 1,990,
+93.9 mW against 105, +115.4 ps setup against +38.4 and +7.6 ps hold
+against +6.1. The worst hold end is a lane 3 output into ``u_sram3``'s
+write data, whose SRAM leads by 24.8 ps at FF.
+
+6.4 SI hold chains
+------------------
+
+The chains were counted as in section 5, in shift mode at FF in OpenSTA
+with ``scripts/hold_chains.tcl``, on release 1.4's sign-off SPEF (301
+chains, 77 ends under 0 ps without their chain) and on the flow's SPEF of
+each layout. The counts of chains are the netlist's, and the table below
+sorts each ``SI`` end by the branches of its launching and capturing flops
+(chained ends / ends under 0 ps without the chain, flow SPEF).
+
+================================= ================= =================
+Launch to capture                 Release 1.4       Release 1.5
+================================= ================= =================
+Same core_clk branch              136 / 2           156 / 0
+Free branch into a half           76 / 53           40 / 8
+A half into the free branch       0 / 0             56 / 35
+One half into the other           41 / 8            34 / 19
+hclk chain                        32 / 0            33 / 0
+Ports into the first flop         16 / 7            13 / 11
+================================= ================= =================
+
+The SI chains rose from 301 to 332. The free branch now sits between the
+halves at FF, so hops from it into a half need far fewer chains, but the
+hops from a half into the free branch, which it now trails by 2 to 5 ps,
+need them instead, and the ends that fail without a chain stay at about
+70. The rest are the routed repair's 12 ps margin on short hops within one
+branch, which no branch balance removes.
+
+6.5 Not run, failed, and open
+-----------------------------
+
+* No whole sign-off ran. The partial run's goals check fails only for
+  want of the bench figures (throughput and latency), which it did not
+  measure. DRC, LVS, IR drop, flat timing, the hand-off views and
+  equivalence did not run on this layout.
+* SRAM leads range from 31.7 to 59.0 ps at SS, around the 45 ps aim,
+  because the levels on offer lie 10 to 20 ps apart and extraction moves
+  each SRAM up to 12 ps against the tree's estimate (specification,
+  section 9.1). Every lead is at least 22.7 ps at FF.
+* At SS the free branch's mean lies 6.7 ps before the down half's and
+  1.6 ps before the up half's, within their registers. The clock report
+  judges it at FF alone.
+* Hold at FF fell from +9.1 to +7.6 ps, on SRAM 3's write data.
+* The SLVT share rose from 9.55% to 12.04% through the setup repair's
+  threshold swaps; its limit is 25%.
+* The figures through the SRAMs rest on their typical-only model and are
+  estimates.
