@@ -694,8 +694,12 @@ branch, which no branch balance removes.
 
 * No whole sign-off ran. The partial run's goals check fails only for
   want of the bench figures (throughput and latency), which it did not
-  measure. DRC, LVS, IR drop, flat timing, the hand-off views and
-  equivalence did not run on this layout.
+  measure. DRC, LVS, IR drop, the hand-off views and equivalence did not
+  run on this layout.
+* ``make flat-timing`` passes in both modes at SS and FF (core_clk +97.0
+  ps setup at SS and +8.7 ps hold at FF in func mode), and so do ``make
+  reset-x``, ``make clock-report-cts`` at both levels and ``make
+  selftest-checks``, whose bad inputs all fail.
 * SRAM leads range from 31.7 to 59.0 ps at SS, around the 45 ps aim,
   because the levels on offer lie 10 to 20 ps apart and extraction moves
   each SRAM up to 12 ps against the tree's estimate (specification,
