@@ -294,6 +294,25 @@ flat-timing:
 	exit $$status
 
 # ============================================================================
+# Hold chains at the top's scan inputs
+# ============================================================================
+# Shift mode at FF on the layout's own extraction, with sign-off's copy of
+# the sequential library as in the flat timing, so that every register
+# behind a clock gate has its hold check
+.PHONY: hold-chains-retimer
+hold-chains-retimer: CHECKS_SEQ = $(CHECKS_SIGNOFF_SEQ)
+hold-chains-retimer:
+	@test -d $(CHECKS_SEQ) || { echo "hold-chains: no sequential library in $(CHECKS_SEQ); run the top's sign-off first"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/hold_chains
+	@env CHECK_LEVEL=retimer CHECK_MODE=shift CHECK_CORNER=FF CHECK_SDC=constraints/retimer.sdc \
+	  CHECK_LIBS="$(call checks_libs,FF)" CHECK_LANE_VIEW=$(CHECKS_LANE)/views/lane_fast.lib \
+	  CHECK_NETLIST=$(CHECKS_TOP)/final.v CHECK_SPEF=$(CHECKS_TOP)/final.spef \
+	  CHECK_OUT=$(CHECKS_DIR)/hold_chains/$(CHECKS_TOP_NAME)_shift_FF.tsv \
+	  $(CHECKS_TIMER) -threads $(CHECKS_TIMER_THREADS) -no_splash -exit scripts/hold_chains.tcl \
+	  > $(CHECKS_DIR)/hold_chains/$(CHECKS_TOP_NAME)_shift_FF.log 2>&1; \
+	status=$$?; grep -h "ERROR\|chains" $(CHECKS_DIR)/hold_chains/$(CHECKS_TOP_NAME)_shift_FF.log; exit $$status
+
+# ============================================================================
 # IR drop shares
 # ============================================================================
 # Sign-off reports of each level; the top's must come from a run with power.sources

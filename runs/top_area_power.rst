@@ -664,12 +664,19 @@ write data, whose SRAM leads by 24.8 ps at FF.
 6.4 SI hold chains
 ------------------
 
-The chains were counted as in section 5, in shift mode at FF in OpenSTA
-with ``scripts/hold_chains.tcl``, on release 1.4's sign-off SPEF (301
-chains, 77 ends under 0 ps without their chain) and on the flow's SPEF of
-each layout. The counts of chains are the netlist's, and the table below
-sorts each ``SI`` end by the branches of its launching and capturing flops
-(chained ends / ends under 0 ps without the chain, flow SPEF).
+The chains were counted as in section 5, in shift mode at FF in OpenSTA,
+now by ``make hold-chains-retimer`` on the layout's own extraction, which
+gives for each layout:
+
+.. code-block:: text
+
+   release 1.4  shift FF: 301 chains end at scan flops' SI (319 buffers), 70 of those ends under 0 ps without their chain
+   release 1.5  shift FF: 332 chains end at scan flops' SI (355 buffers), 73 of those ends under 0 ps without their chain
+
+On release 1.4's sign-off SPEF the same script gives 301 chains and 77 such
+ends. The table below sorts each ``SI`` end by the branches of its
+launching and capturing flops (chained ends / ends under 0 ps without the
+chain); that sort ran outside the repository.
 
 ================================= ================= =================
 Launch to capture                 Release 1.4       Release 1.5

@@ -177,8 +177,12 @@ proc gate_pin {instance end_name} {
 set table [open $output w]
 puts $table [join {mode corner root buffers end depth endpoint cell pin delay_ps slack_ps without_ps end_value gate_pin gate_value} \t]
 set ends_written 0
+set scan_chains 0
+set scan_buffers 0
+set scan_needed 0
 foreach chain $chains {
     lassign $chain root buffers ends
+    set at_scan_input 0
     foreach end $ends {
         lassign $end kind pin first depth
         if {$kind eq "port"} {
@@ -231,8 +235,20 @@ foreach chain $chains {
             [format %.2f $delay] [format %.2f $slack] [format %.2f [expr {$slack - $delay}]] \
             [logic_value $endpoint] $gate_name $gate_value] \t]
         incr ends_written
+        if {[string match SDF* $cell] && $pin_name eq "SI"} {
+            set at_scan_input 1
+            if {$slack - $delay < 0} {
+                incr scan_needed
+            }
+        }
+    }
+    if {$at_scan_input} {
+        incr scan_chains
+        incr scan_buffers $buffers
     }
 }
 close $table
 puts [format "%s %s: %d hold buffers in %d chains, %d ends" $mode $corner [llength $holds] [llength $chains] $ends_written]
+puts [format "%s %s: %d chains end at scan flops' SI (%d buffers), %d of those ends under 0 ps without their chain" \
+    $mode $corner $scan_chains $scan_buffers $scan_needed]
 puts "HOLD CHAINS $mode $corner: DONE"
