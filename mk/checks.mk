@@ -146,8 +146,8 @@ clock-report-cts-lane:
 # The top is read from the flow's own database, since its DEF estimated the
 # trunk and the SRAM clock wires up to 90 ps later at SS than the flow and
 # its extraction. The partitions are views, each standing for its registers
-# by the view's insertion record, and clock wires are estimated on M5 as the
-# flow does at the tree.
+# by the view's insertion record grown by its pin's slew, and clock wires are
+# estimated on M5 as the flow does at the tree.
 clock-report-cts-retimer:
 	@mkdir -p $(CHECKS_DIR)/clock_report
 	@status=0; \
@@ -158,6 +158,7 @@ clock-report-cts-retimer:
 	    CHECK_LEVEL=retimer CHECK_SDC=constraints/retimer.sdc CHECK_DB=$(CHECKS_TOP_CTS_DB) \
 	    CHECK_RC_SETUP=$(CHECKS_KIT)/setRC.tcl \
 	    CHECK_CLOCK_LAYER=M5 CHECK_LANE_INSERTION=$(CHECKS_LANE_RESULTS)/lane_$${role}_insertion.txt \
+	    CHECK_LANE_VIEW=$(CHECKS_LANE)/views/lane_$$role.lib \
 	    CHECK_CORNER=$$corner CHECK_LIBS="$$libs $(CHECKS_LANE)/views/lane_$$role.lib") ) || status=1; \
 	done; \
 	cat $(foreach corner,$(CHECKS_CORNERS),$(CHECKS_DIR)/clock_report/$(CHECKS_TOP_NAME)_cts_$(corner).rpt) \
@@ -293,6 +294,25 @@ flat-timing:
 	exit $$status
 
 # ============================================================================
+# Hold chains at the top's scan inputs
+# ============================================================================
+# Shift mode at FF on the layout's own extraction, with sign-off's copy of
+# the sequential library as in the flat timing, so that every register
+# behind a clock gate has its hold check
+.PHONY: hold-chains-retimer
+hold-chains-retimer: CHECKS_SEQ = $(CHECKS_SIGNOFF_SEQ)
+hold-chains-retimer:
+	@test -d $(CHECKS_SEQ) || { echo "hold-chains: no sequential library in $(CHECKS_SEQ); run the top's sign-off first"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/hold_chains
+	@env CHECK_LEVEL=retimer CHECK_MODE=shift CHECK_CORNER=FF CHECK_SDC=constraints/retimer.sdc \
+	  CHECK_LIBS="$(call checks_libs,FF)" CHECK_LANE_VIEW=$(CHECKS_LANE)/views/lane_fast.lib \
+	  CHECK_NETLIST=$(CHECKS_TOP)/final.v CHECK_SPEF=$(CHECKS_TOP)/final.spef \
+	  CHECK_OUT=$(CHECKS_DIR)/hold_chains/$(CHECKS_TOP_NAME)_shift_FF.tsv \
+	  $(CHECKS_TIMER) -threads $(CHECKS_TIMER_THREADS) -no_splash -exit scripts/hold_chains.tcl \
+	  > $(CHECKS_DIR)/hold_chains/$(CHECKS_TOP_NAME)_shift_FF.log 2>&1; \
+	status=$$?; grep -h "ERROR\|chains" $(CHECKS_DIR)/hold_chains/$(CHECKS_TOP_NAME)_shift_FF.log; exit $$status
+
+# ============================================================================
 # IR drop shares
 # ============================================================================
 # Sign-off reports of each level; the top's must come from a run with power.sources
@@ -388,7 +408,8 @@ CHECKS_CASE_CLOCK = CHECK_LEVEL=retimer CHECK_CORNER=SS CHECK_LIBS="$(call check
 selftest-checks: $(CHECKS_VT_MODELS)
 	$(checks_need_simulator)
 	$(call checks_must_fail,clock_report,env $(CHECKS_CASE_CLOCK) $(CHECKS_TIMER) -no_splash -exit scripts/clock_report.tcl,^down .* FAIL$$)
-	$(call checks_must_fail,clock_report_free,env $(CHECKS_CASE_CLOCK) $(CHECKS_TIMER) -no_splash -exit scripts/clock_report.tcl,^free within halves: .* FAIL$$)
+	$(call checks_must_fail,clock_report_free,env $(CHECKS_CASE_CLOCK) CHECK_CORNER=FF CHECK_LIBS="$(call checks_libs,FF)" \
+	  $(CHECKS_TIMER) -no_splash -exit scripts/clock_report.tcl,^free within halves: .* FAIL$$)
 	$(call checks_must_fail,resolve_sdc,env $(CHECKS_CASE_CLOCK) CHECK_TOP_NETLIST=$(CHECKS_CASES)/clock_report/region_skew.v \
 	  CHECK_LANE_VIEW=$(CHECKS_LANE)/views/lane_slow.lib CHECK_RESOLVED=$(CHECKS_SELF)/resolved.sdc \
 	  $(CHECKS_TIMER) -no_splash -exit scripts/resolve_sdc.tcl,holds no reference pin)

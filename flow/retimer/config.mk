@@ -95,14 +95,15 @@ export SKIP_REPORT_METRICS           = 1
 # Spare cells for a metal-only change, one group at each grid point: rows in
 # the bands south of, between and north of the partitions, columns at these
 # offsets from the spine centre (um). The kit has no two-input multiplexer,
-# so AO22x1 with the group's inverter on the select stands in for one.
+# so AO22x1 with the group's inverter on the select stands in for one. The
+# spare flop is the scan flop of the swap, stitched into a core_clk chain.
 export PRE_RESIZE_TCL                = $(FLOW_SCRIPTS)/spares.tcl
 export SPARE_ROWS                    = 5
 export SPARE_COLUMNS                 = -30 -10 10 30
 export SPARE_TIE                     = TIELOx1_ASAP7_75t_L
 export SPARE_CELLS                   = inv:INVx2_ASAP7_75t_L nand:NAND2x1_ASAP7_75t_L \
                                        nor:NOR2x1_ASAP7_75t_L mux:AO22x1_ASAP7_75t_L \
-                                       buf:BUFx2_ASAP7_75t_L flop:DFFHQNx1_ASAP7_75t_L
+                                       buf:BUFx2_ASAP7_75t_L flop:SDFHx1_ASAP7_75t_L
 
 # Scan plan for the top's own chains (ports 64 to 79), which the
 # constraints repeat so that each scan pin is timed against its own clock
@@ -133,12 +134,19 @@ export ROUTED_HOLD_SLACK_MARGIN = 12
 # output into its SRAM leaves about 135 ps after the partition's clock pin at
 # FF, so the SRAM must be clocked about 20 ps (FF) ahead of its partition's
 # earliest register, which is about 35 ps at SS. Each SRAM's port gates are
-# hung to clock it SRAM_CLOCK_LEAD ahead of that register at SS, but never
-# more than SRAM_CLOCK_SKEW_ROOM ahead of the latest partition register,
-# which keeps the regions within their 80 ps of skew.
+# hung to clock it at least SRAM_CLOCK_LEAD ahead of that register at SS, but
+# never more than SRAM_CLOCK_SKEW_ROOM ahead of its region's latest register,
+# which keeps the regions within their 80 ps of skew. The levels on offer lie
+# 10 to 20 ps apart and extraction moves each SRAM up to 12 ps against the
+# tree's estimate, so the leads land between about 30 and 60 ps at SS.
 export SRAM_CLOCK_LEAD        = 45
-export SRAM_CLOCK_SKEW_ROOM   = 55
-export SETUP_SLACK_MARGIN     = 0
+export SRAM_CLOCK_SKEW_ROOM   = 60
+
+# Setup is repaired to the top's sign-off goal of +38.4 ps with some room.
+# With no margin the repair after the tree found no failing end and left the
+# reader's used count at +25 ps, where it had been sized to +128 ps while an
+# early free branch made some ends fail.
+export SETUP_SLACK_MARGIN     = 45
 
 # ----------------------------------------------------------------------------
 # Routing
