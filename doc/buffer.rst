@@ -109,7 +109,7 @@ The credits bound the words in the transmit FIFO. While a transmitter waits
 for its codeword boundary, after a set start or after an underflow, it
 reads nothing, and every word in use reaches its FIFO within the three
 cycles of the read pipeline. ``CREDITS`` is therefore clamped to ``DEPTH``,
-and so is its reset value of 10. At other times the read pipeline and the
+and so is its reset value of 11. At other times the read pipeline and the
 two cycles of the credit return hold some of the words in use.
 
 With an empty FIFO, the loop of a credit takes more than 6 and at most 7
@@ -121,10 +121,12 @@ of its capturing clock (section 5.1). The write pointer's crossing into
 ``core_clk`` adds 1.88 ns, which is 1.18 words, so the worst loop is 9.2 to
 10.2 words. A write of ``CREDITS`` is clamped to the reset value at least,
 because fewer credits let the transmitters underflow with no fault at the
-ports. The reset value of 10 covers the nominal loop and 3 of the 3.18
-words of the slow crossings. At depths below 10 the reset value and the
-least value are both ``DEPTH``, and at depths of 8 and 9 the credits are
-one and two words above the nominal loop only.
+ports. The reset value of 11 covers the worst loop. A testbench variant
+whose transmit FIFO pointer synchronizers take two more cycles each held
+120 Gb/s in the workload run with 11 credits, while 10 credits fell to
+6.58 Gb/s with underflows (design review, DR-69). At depths below 11 the
+reset value and the least value are both ``DEPTH``, and at depths of 8 to
+10 the credits are one to three words above the nominal loop only.
 
 A transmitting lane is fed from the first codeword boundary of the set after
 the sequencer marks it active (``tx_active``), and it stops being fed at the

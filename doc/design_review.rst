@@ -850,13 +850,15 @@ specification unless the interface specification is named.
        legal write. The reset_alone run wrote 2 and saw the underflow flag
        of lane 7.
      - medium
-     - Fixed in release 1.5. A write is clamped to the reset value at least
-       (10, or ``DEPTH`` where that is smaller), which covers the nominal
-       loop and 3 of the 3.18 words of slow crossings. At depths 8 and 9 the
-       shortfall of section 5.1 stays. Release 1.4 accepts 1 and up.
-     - ahb run (``CREDITS`` read-back of the clamp), reset_alone run (no
-       underflow after a write of 2). The workload with slow synchronizers
-       at 10 credits is not yet run.
+     - Fixed in release 1.5. A write is clamped to the reset value at least,
+       and the reset value is 11 (or ``DEPTH`` where that is smaller). In a
+       testbench variant whose transmit FIFO pointer synchronizers take two
+       more cycles each, the workload held 120 Gb/s with 11 credits and fell
+       to 6.58 Gb/s with underflows on four lanes with 10. At depths 8 to 10
+       the shortfall of section 5.1 stays. Release 1.4 accepts 1 and up.
+     - ahb run (``CREDITS`` read-back of the clamp and the reset value),
+       reset_alone run (no underflow after a write of 2); the slow
+       synchronizer variant is a trial build, not a committed run
    * - DR-70
      - A running lane whose writer had stopped, after a lost header or
        while the sequencer drained it, still counted in the low mark's
@@ -871,3 +873,17 @@ specification unless the interface specification is named.
        drained or whose header was lost (buffer rules, section 6.4).
        Releases 1.1 to 1.4 keep the fault.
      - lockloss run (a header lost on the first skip codeword of a group)
+   * - DR-71
+     - With the write pointer's crossing into ``tx_clk`` two cycles slow,
+       which section 5.1 allows, the first header after a set start reaches
+       the transmit FIFO's head one ``tx_clk`` cycle after the restarted
+       codeword boundary, so it waits a whole codeword there. The set then
+       keeps a codeword of extra latency (48.18 ns in the workload run of a
+       testbench variant, against 30 ns) at any credit count. The restart
+       wait of section 6.5 allows for the nominal crossing only.
+     - medium
+     - Open. The start must place the restarted boundary late enough for
+       the slowest crossing, or the transmitter must take a header that
+       arrives within the crossing's extra cycles. The bench and sign-off
+       run the synchronizers at their nominal delay.
+     - none (trial build of a slow synchronizer variant)

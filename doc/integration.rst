@@ -521,9 +521,9 @@ Item                        Change from release 1.4
 ``START_FILL``, ``CREDITS`` taken at the set start and kept by the running set and
                             every lane that joins it, so they may be written at any
                             time (interface specification, section 5.3, DR-65)
-``CREDITS`` write           clamped to the reset value (10, or ``DEPTH`` where that
+``CREDITS`` write           clamped to the reset value (11, or ``DEPTH`` where that
                             is smaller) at least, where release 1.4 accepted 1 and
-                            up (DR-69)
+                            up, and the reset value is 11 where it was 10 (DR-69)
 ``OFFSET_i``                programmed offset in bits 3:0 and offset in force in bits
                             11:8, both 4-bit two's complement from -8 to +7 (interface
                             specification, section 5.5, DR-51). Bit 3 is now

@@ -366,7 +366,7 @@ Address     Register        Side  Access       Reset           Section
 0x10        CTRL            core  RW           0x0000_0000     5.2
 0x14        STATUS          core  RO           see 5.2         5.2
 0x18        START_FILL      core  RW           0x0000_0003     5.3
-0x1C        CREDITS         core  RW           0x0000_000A     5.3
+0x1C        CREDITS         core  RW           0x0000_000B     5.3
 0x20        LOCK_TIMEOUT    core  RW           0x0000_0400     5.3
 0x24        XBAR_MAP        core  RW           0x0000_E4E4     5.4
 0x28        XBAR_APPLY      core  WO           0x0000_0000     5.4
@@ -438,7 +438,7 @@ START_FILL      4:0     words that every lane of a set must hold past the
                         start codeword's header before reads start. The low
                         and high marks are set from it as the specification,
                         section 6.4, gives. A write below 3 sets 3
-CREDITS         4:0     transmit credits of each lane. The reset value is 10,
+CREDITS         4:0     transmit credits of each lane. The reset value is 11,
                         or ``DEPTH`` where that is smaller, and covers the
                         credit loop (specification, section 6.3). A write is
                         clamped to the reset value at least and to ``DEPTH``

@@ -389,8 +389,8 @@ nearest the requirement's lane cell count. ``CREDITS`` is clamped to
 ``DEPTH`` (section 6.3). The transmit word rate needs 7 credits at the
 nominal synchronizer delays, so it holds at every accepted depth, and the
 workload run gives the same figures at depths 8, 16 and 24 (section 6.5).
-Below a depth of 10 fewer than the 3 words that extra synchronizer cycles
-can take are left in the credit loop.
+Below a depth of 11 the credits do not cover the words that extra
+synchronizer cycles can add to the credit loop.
 
 While ``ctl_enable`` is 0 the lane is disabled, both FIFOs are held in reset
 and the framer is idle. ``ctl_dir_tx`` changes only while the lane is

@@ -22,7 +22,7 @@ package retimer_pkg;
 
   // Buffer defaults
   localparam int START_FILL_MIN  = 3;
-  localparam int CREDITS_DEFAULT = 10;
+  localparam int CREDITS_DEFAULT = 11;
 
   // A credit count above the FIFO depth could overfill a FIFO whose
   // transmitter waits for its boundary, so the reset value is clamped too.

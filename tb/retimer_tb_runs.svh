@@ -22,7 +22,7 @@ localparam logic [7:0] WIDE_LANES    = 8'b0000_0111;
 localparam real        LATENCY_LIMIT = 30.0;
 
 // Reset value of CREDITS and the least value that a write leaves
-localparam int         CREDITS_LOWEST = (FIFO_DEPTH < 10) ? FIFO_DEPTH : 10;
+localparam int         CREDITS_LOWEST = (FIFO_DEPTH < 11) ? FIFO_DEPTH : 11;
 
 // Traffic lengths
 realtime workload_ns = 2000 * 16 * 1.6;
@@ -1048,7 +1048,7 @@ task automatic run_ahb();
   reg_expect(ADDR_BRIDGE, 32'hFFFF_FFFF, 32'h1, "BRIDGE after reset");
   reg_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL reset");
   reg_expect(ADDR_START_FILL, 32'hFFFF_FFFF, 32'd3, "START_FILL reset");
-  reg_expect(ADDR_CREDITS, 32'hFFFF_FFFF, CREDITS_LOWEST, "CREDITS reset, 10 or the depth if smaller");
+  reg_expect(ADDR_CREDITS, 32'hFFFF_FFFF, CREDITS_LOWEST, "CREDITS reset, 11 or the depth if smaller");
   reg_expect(ADDR_LOCK_TIMEOUT, 32'hFFFF_FFFF, 32'd1024, "LOCK_TIMEOUT reset");
   reg_expect(ADDR_XBAR_MAP, 32'hFFFF_FFFF, 32'hE4E4, "XBAR_MAP reset");
   reg_expect(ADDR_XBAR_APPLY, 32'hFFFF_FFFF, 32'h0, "XBAR_APPLY reads zero");
