@@ -288,6 +288,7 @@ realtime    watch_latency_max  [2] = '{0.0, 0.0};
 realtime    watch_latency_sum  [2] = '{0.0, 0.0};
 longint     watch_latency_count[2] = '{0, 0};
 realtime    watch_first_fed    [2] = '{-1.0, -1.0};
+logic [7:0] watch_latency_lanes    = 8'hFF;
 bit         watch_set          [2] = '{1'b0, 1'b0};
 logic [7:0] watch_set_mask     [2] = '{8'h00, 8'h00};
 int         watch_set_count    [2] = '{0, 0};
@@ -310,7 +311,7 @@ task automatic take_latency(input int port);
     realtime latency;
 
     j = 4 * port + q;
-    if (lane_dir[j] !== 1'b1 || !tx_header_now[j] || tx_state[j] != TX_SYNCED)
+    if (!watch_latency_lanes[j] || lane_dir[j] !== 1'b1 || !tx_header_now[j] || tx_state[j] != TX_SYNCED)
       continue;
     if (watch_first_fed[port] < 0.0)
       watch_first_fed[port] = launch;
@@ -944,6 +945,14 @@ task automatic run_lockloss();
 
   // Bad codewords on every receiving lane while the sets run
   count_bad_codewords(~TRANSMIT_ASYM, "asymmetric sets running");
+
+  // Lane 4 loses the header of the first skip codeword of a group. At the
+  // least START_FILL a lane's last two words still count in the level tested
+  // at the boundary where it leaves, which keeps it at the low mark, so the
+  // up set first restarts two words deeper.
+  reg_write(ADDR_START_FILL, 32'd5);
+  tx_reset_at_word(0, 3, -1);
+  leave_at_skip(4, 5);
 endtask
 
 // Four words lost on lane 5 exactly three codewords apart, with no wait for

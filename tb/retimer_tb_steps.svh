@@ -360,6 +360,76 @@ task automatic cut_skip_group(input int lane, input int place);
 endtask
 
 // ============================================================================
+// Lost header at the first skip of a group
+// ============================================================================
+// The header of the first skip codeword of the next group of two is sent as
+// zero on a lane of the up set that runs ahead of the set's latest lane. Its
+// writer holds, so the lane reads down to its leave at that group with a
+// fill of zero. The clocks have no offset, so the set must not repeat the
+// group. The partner of the latest lane, the only one at zero deskew offset,
+// must keep the latency bound from the leave until well after the rejoin.
+localparam int LEAVE_COMPARE_CODEWORDS = 32;
+
+task automatic leave_at_skip(input int lane, input int latest);
+  logic [7:0]  partners;
+  logic [31:0] counts_before;
+  logic [31:0] counts_after;
+  logic [31:0] value;
+  int          k;
+  int          shown;
+
+  partners = partners_of(lane);
+  reg_write(ADDR_LANE_STAT + 8'(4 * lane), 32'h0);
+  reg_read(ADDR_DROP_REPEAT, counts_before);
+
+  // Next group of two, with its first header blanked
+  k = rx_word[lane] / CW_WORDS + 2;
+  while (k + 4 < CODEWORDS && !(schedule_type[UP][k] == TYPE_SKIP
+                                && schedule_type[UP][k - 1] != TYPE_SKIP
+                                && group_size(UP, k) == 2))
+    k++;
+  blank_first[lane] = k;
+  blank_count[lane] = 1;
+  shown = k;
+  while (shown + 1 < CODEWORDS && schedule_type[UP][shown] != TYPE_DATA)
+    shown++;
+  $display("lane %0d: header of skip codeword %0d lost, first of its group; DROP_REPEAT %h", lane, k, counts_before);
+
+  // Whole codewords up to the group, then filler from it
+  wait_partners(partners, k, $sformatf("codeword %0d of lane %0d before its lost skip header", k - 1, lane));
+  disturb_receiver(partners);
+  clear_latency(0);
+  watch_latency_lanes = partners_of(latest);
+  watch_latency[0]    = 1'b1;
+  wait_partners(partners, shown + 1, $sformatf("filler for lane %0d after its lost skip header", lane));
+  blank_count[lane] = 0;
+
+  reg_read(ADDR_DROP_REPEAT, counts_after);
+  if (counts_after[31:24] != counts_before[31:24])
+    fail_step($sformatf("port A: DROP_REPEAT %h after %h, %0d repeats for the group at codeword %0d that lane %0d left at with a fill of zero",
+                       counts_after, counts_before, counts_after[31:24] - counts_before[31:24], k, lane));
+
+  // Rejoin, then the set compared whole
+  settle(partners, 4000.0, $sformatf("lane %0d rejoins after its lost skip header", lane));
+  reg_read(ADDR_LANE_STAT + 8'(4 * lane), value);
+  if (value[16] !== 1'b1 || value[7:0] != 1 || value[15:8] == 0)
+    fail_step($sformatf("LANE_STAT_%0d %h after a lost skip header: lock, one bad codeword and alignment errors expected",
+                       lane, value));
+  compare_up_set(partners, LEAVE_COMPARE_CODEWORDS, $sformatf("up set after lane %0d left at skip codeword %0d", lane, k));
+
+  watch_latency[0]    = 1'b0;
+  watch_latency_lanes = 8'hFF;
+  $display("port A from the leave of lane %0d: latency from lane %0d mean %0.2f ns, max %0.2f ns over %0d codewords",
+           lane, latest, watch_latency_count[0] == 0 ? 0.0 : watch_latency_sum[0] / watch_latency_count[0],
+           watch_latency_max[0], watch_latency_count[0]);
+  if (watch_latency_count[0] == 0)
+    fail_step($sformatf("port A: nothing forwarded from lane %0d after lane %0d left", latest, lane));
+  if (watch_latency_max[0] > LATENCY_LIMIT)
+    fail_step($sformatf("port A: latency %0.2f ns from lane %0d after lane %0d left at skip codeword %0d, over the %0.1f ns limit",
+                       watch_latency_max[0], latest, lane, k, LATENCY_LIMIT));
+endtask
+
+// ============================================================================
 // Offset read-back outside a running set
 // ============================================================================
 // A read that starts within 20 core cycles of a leave may still return the
