@@ -861,4 +861,11 @@ specification unless the interface specification is named.
      - Fixed in release 1.5. The low mark's test leaves out a lane that is
        drained or whose header was lost (buffer rules, section 6.4).
        Releases 1.1 to 1.4 keep the fault.
-     - lockloss run (a header lost on the first skip codeword of a group)
+     - lockloss run. The up set restarts at ``START_FILL`` 5, lane 4 loses
+       the header of the first skip codeword of a group, and ``DROP_REPEAT``
+       must count no repeat for it. The transmitter fed by lane 5 must stay
+       within 30 ns of latency from the leave to 32 codewords after the
+       rejoin. Release 1.4's reader repeats the group and reaches 51.5 ns.
+       At ``START_FILL`` 3 it made no repeat when lane 5 lost such a
+       header (default seed and seeds 1 to 12), because the level tested
+       at the leave still counts the lane's last two words.
