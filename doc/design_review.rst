@@ -14,7 +14,16 @@ specification, with the concrete cases named in each row, and DR-51 from the
 ECO's testbench. Rows DR-52 to DR-60 come from the review of the release
 1.3 area and power plan (the Laramie-RTM area and power document) and of its
 first layouts against both specifications. Rows DR-61 to DR-63 are faults
-of the flow and of the project's checks found while closing release 1.3.
+of the flow and of the project's checks found while closing release 1.3,
+and DR-64 to DR-68 were found in release 1.4. The fixes of release 1.5 to
+DR-48, DR-50, DR-51 and DR-65 were reviewed against the specification and
+the reversal protocol before their RTL was written, with a set start, a
+join, a reversal, a lock loss, a receive reset and a transmit reset worked
+through each, and the review's findings stand in those rows: a reload of the
+buffer settings at a join (DR-65), a matched-slot flag set on equality alone
+(DR-50) and a drop gated by the unregistered enable (DR-48) each failed a
+case. DR-69 comes from the same review, DR-70 from the reference model and
+DR-71 from a testbench variant with slow synchronizers.
 A fix column that starts with "Open" names a case that no change has closed
 yet. The covering run is named for each row, and whether it passes is shown
 only by the run itself. Section numbers refer to the Laramie-RTM
