@@ -770,6 +770,9 @@ task automatic run_skew();
 
   // Settings written in traffic wait for the next set start or join
   settings_in_traffic();
+
+  // Largest start fill with the down set skewed
+  skewed_start_fill_max();
 endtask
 
 // A fast receive clock gives drops only and a fast transmit clock repeats

@@ -114,6 +114,64 @@ task automatic late_join_new_settings(input int lane, input int latest);
   restart_port(port, "set restarted at the start fill again");
 endtask
 
+// Lane 2 comes back as a receiver 40 words behind lane 3. The down set is
+// restarted at the start fill, which also clears the debt of lane 2's join
+// repeats, and then on START_FILL 31. That start comes when lane 2 holds 31
+// words past its target header and lane 3 holds 71, so every word leaves 28
+// words later than after the restart on 3, and the next skip group brings
+// no decision.
+localparam int  WIDE_SKEW_WORDS = 40;
+localparam int  START_FILL_MAX  = 31;
+localparam real DEEPEST_NS      = (START_FILL_MAX - START_FILL_MIN) * 1.6;
+
+task automatic skewed_start_fill_max();
+  logic [31:0] counted_before;
+  logic [31:0] counted_after;
+  int  drops_before;
+  int  repeats_before;
+  real base_mean;
+  real base_max;
+  real deep_mean;
+  real deep_max;
+
+  // Symmetric, with lane 2 behind
+  rx_follow[2] = 1'b1;
+  rx_skew[2]   = rx_skew[3] + WIDE_SKEW_WORDS;
+  disturb(8'b0000_0100);
+  reg_write(ADDR_CTRL, 32'h1);
+  wait_config(1'b0, 6000.0, "reversal to symmetric with lane 2 40 words behind lane 3");
+  set_sources(1'b0);
+  wait_synced(TRANSMIT_SYM, 4000.0, "down set with lane 2 40 words behind lane 3");
+  tx_disturbed[2] = 1'b0;
+
+  // Restart at the start fill, then at its largest value
+  restart_port(1, "down set restarted with lane 2 40 words behind lane 3");
+  port_latency(1, SETTINGS_WINDOW, "at the start fill, lane 2 40 words behind lane 3", base_mean, base_max);
+  reg_write(ADDR_START_FILL, START_FILL_MAX);
+  drops_before   = port_drops[1];
+  repeats_before = port_repeats[1];
+  reg_read(ADDR_DROP_REPEAT, counted_before);
+  restart_port(1, "down set restarted on START_FILL 31");
+  port_latency(1, SETTINGS_WINDOW, "after the restart on START_FILL 31", deep_mean, deep_max);
+  wait_past_group(1, "restart on START_FILL 31");
+  reg_read(ADDR_DROP_REPEAT, counted_after);
+  if (corrupt_now("deepest", 3))
+    deep_mean += 4.0;
+  $display("FIGURE start_fill_max_deeper_ns %0.2f", deep_mean - base_mean);
+  if (deep_mean - base_mean < DEEPEST_NS - DEEPER_SLACK || deep_mean - base_mean > DEEPEST_NS + DEEPER_SLACK)
+    fail_step($sformatf("port B: mean latency %0.2f ns after a restart on START_FILL 31 with lane 2 40 words behind lane 3, %0.2f ns at 3, expected %0.1f ns deeper",
+                       deep_mean, base_mean, DEEPEST_NS));
+  if (port_drops[1] != drops_before || port_repeats[1] != repeats_before)
+    fail_step($sformatf("port B: %0d drops and %0d repeats after the restart on START_FILL 31, none expected",
+                       port_drops[1] - drops_before, port_repeats[1] - repeats_before));
+  if (counted_after[15:0] != counted_before[15:0])
+    fail_step($sformatf("DROP_REPEAT %h after the restart on START_FILL 31, %h before, no change of the down set's counts expected",
+                       counted_after, counted_before));
+
+  reg_write(ADDR_START_FILL, START_FILL_MIN);
+  restart_port(1, "down set restarted at the start fill again");
+endtask
+
 // ============================================================================
 // Credit floor and transmit underflow
 // ============================================================================
