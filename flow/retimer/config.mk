@@ -145,8 +145,10 @@ export SRAM_CLOCK_SKEW_ROOM   = 60
 # Setup is repaired to the top's sign-off goal of +38.4 ps with some room.
 # With no margin the repair after the tree found no failing end and left the
 # reader's used count at +25 ps, where it had been sized to +128 ps while an
-# early free branch made some ends fail.
-export SETUP_SLACK_MARGIN     = 45
+# early free branch made some ends fail. At 45 ps the repair of the release
+# 1.5 netlist buffered one SRAM gate enable with 540 cells, past the placed
+# cell goal, while at 35 ps its resize alone served and sign-off read +77 ps.
+export SETUP_SLACK_MARGIN     = 35
 
 # ----------------------------------------------------------------------------
 # Routing
