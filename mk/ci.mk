@@ -29,13 +29,9 @@ CI_QUEUE_bench := signoff-ci-retimer
 CI_QUEUE_rest  := signoff-ci-lane synth-lane place-lane eq-lane-placed check-floorplan-lane early-lane \
 	synth-retimer early-retimer sim-depths prove-idle-lanes selftest-prove
 
-# While the skew run fails (DR-65), each level's mutants stop once the
-# mutated bench is built, and the top's bench and coverage builds are the
-# long pole: 1,271 s at four cores against 648 s for the top's mutants at
-# six. The two queues therefore trade widths until the mutants run in full.
-CI_WIDTH_top   ?= 4
+CI_WIDTH_top   ?= 6
 CI_WIDTH_lane  ?= 3
-CI_WIDTH_bench ?= 6
+CI_WIDTH_bench ?= 4
 CI_WIDTH_rest  ?= 2
 
 # Thread settings of a queue: $(1) width
