@@ -200,3 +200,32 @@ the causes above rest on probes. A rejoin that skips the wait for its
 matched slot (a further scratch mutant) changed no line of the lockloss run
 at any of the thirteen seeds, so that run does not reach the wait it
 describes.
+
+6. Release 1.5
+==============
+
+The regression was run again with ``make sim-seeds SIM_THREADS=3
+SEED_JOBS=3`` at commit 483a76c, whose RTL and bench are those of release
+1.5 (commit b8cdc43). Every run passed at the default seed and at seeds 1 to
+12, 156 runs in 140.9 s after the bench build. The skew run now passes, as
+the set readers hold the buffer settings from the set start (DR-65).
+
+============= ======= === === === === === === === === === === === ===
+Run           default 1   2   3   4   5   6   7   8   9   10  11  12
+============= ======= === === === === === === === === === === === ===
+workload      P       P   P   P   P   P   P   P   P   P   P   P   P
+symmetric     P       P   P   P   P   P   P   P   P   P   P   P   P
+reversal      P       P   P   P   P   P   P   P   P   P   P   P   P
+skew          P       P   P   P   P   P   P   P   P   P   P   P   P
+ppm           P       P   P   P   P   P   P   P   P   P   P   P   P
+lockloss      P       P   P   P   P   P   P   P   P   P   P   P   P
+slip_repeat   P       P   P   P   P   P   P   P   P   P   P   P   P
+ahb           P       P   P   P   P   P   P   P   P   P   P   P   P
+reset_alone   P       P   P   P   P   P   P   P   P   P   P   P   P
+reset_min     P       P   P   P   P   P   P   P   P   P   P   P   P
+tx_reset      P       P   P   P   P   P   P   P   P   P   P   P   P
+join_late     P       P   P   P   P   P   P   P   P   P   P   P   P
+============= ======= === === === === === === === === === === === ===
+
+The partners' wait after a lost or reset receiver, which section 5 gives as
+three codewords, is nine codewords in this bench.
