@@ -746,31 +746,40 @@ workload        sustained asymmetric traffic, prints ``FIGURE wide_gbps``,
                 ``FIGURE lane_gbps`` and ``FIGURE latency_ns`` and fails below
                 40 Gb/s a lane or 120 Gb/s wide
 symmetric       traffic in the symmetric configuration, a lane that joins
-                its running set late, and a crossbar map applied in traffic
+                its running set late, and a crossbar map applied in traffic;
+                a lane six words late that joins at its first repeat, a lane
+                held out by ``CTRL.ENABLE`` at 0 past its matched slot that
+                joins at the next boundary once the enable rises, and skips
+                dropped at 600 ppm while a lane is held out
 reversal        reversal in both directions in traffic, zero output skew in a
                 set and no gap on the lanes that keep their direction
 skew            lanes locking on different codewords of an idle start, then
                 ``CREDITS`` and ``START_FILL`` written while both sets run,
-                with no skip drop or repeat allowed (fails in this release,
-                DR-65)
+                with no skip drop or repeat allowed, and the down set
+                restarted at ``START_FILL`` 31 with lane 2 40 words behind
+                lane 3, which must start 28 words deeper than at 3
 ppm             receive clocks +300 ppm in the down direction and -300 ppm
                 in the up direction, each against the opposite offset at its
                 transmit port, skip spacing at the outputs
 lockloss        lock loss on words without headers and rejoin, a slipped
-                word, counters cleared by a write, and bad codewords counted
+                word, counters cleared by a write, bad codewords counted
                 on every receiving lane of the asymmetric configuration
-                while the sets run
+                while the sets run, and a header lost on the first skip
+                codeword of a group, for which no repeat is allowed
 slip_repeat     four slipped words on lane 5 three codewords apart with no
                 rejoin between them, from each word of the codeword in turn,
                 then every codeword of the set compared across its lanes
 ahb             every register, ERROR cases, accesses during each reset,
                 each kind of access in the first and in the second ``hclk``
-                cycle after a bus reset, and bad codewords counted on every
+                cycle after a bus reset, bad codewords counted on every
                 receiving lane of the symmetric configuration, each lane's
-                count cleared alone by a write
+                count cleared alone by a write, the ``CREDITS`` clamp and
+                the four-bit ``OFFSET_i`` fields
 reset_alone     each reset alone in mid-traffic, each receive reset starting
-                inside a codeword, and no word that reached a lane before its
-                receive reset ended forwarded afterwards
+                inside a codeword, no word that reached a lane before its
+                receive reset ended forwarded afterwards, a ``CREDITS`` write
+                of 2 with no underflow after it, and an underflow flagged and
+                cleared after a pause in a lane's valid words
 reset_min       each reset at its minimum length in traffic, all resets
                 together from a random point of traffic, and the core and bus
                 resets in each cycle of a register transfer; lane 4's
@@ -779,11 +788,14 @@ tx_reset        each port's transmit reset alone at its minimum length in
                 traffic at random phases and at every word of the codeword
                 phase, the set stopped and started again within its time,
                 no underflow counted, latency and rate of the words forwarded
-                afterwards, prints ``FIGURE tx_a_latency_ns`` and the like
+                afterwards, prints ``FIGURE tx_a_latency_ns`` and the like;
+                the up set restarted on offsets read back after reversals,
+                in five rounds or more
 join_late       a lane that joins after the running lanes, a lane that
                 rejoins at a programmed offset after lock loss on words
                 without headers, a reversal whose new receiver gets no
                 lock, and lane 4 rejoining the up set at its own skew, whose
                 join repeat the next skip group pays back, with the latency
-                bound after it
+                bound after it; a join after ``START_FILL`` is written keeps
+                the set's value, and the next start takes the new one
 =============== ================================================================
