@@ -299,7 +299,7 @@ Chains                   Clock              Per lane     Flops a chain
 ``8i``                   ``tx_clk``         1            119
 ``8i+1`` to ``8i+3``     ``core_clk``       3            598 to 599
 ``8i+4`` to ``8i+7``     ``rx_clk[i]``      4            460
-64 to 76                 ``core_clk``       top          156 to 157
+64 to 76                 ``core_clk``       top          161 to 162
 77                       ``hclk``           top          117
 78, 79                   ``tx_clk_a``,      top          7
                          ``tx_clk_b``
@@ -378,8 +378,8 @@ The spare is thus one more stage of that chain, and the chain keeps its
 clock and its shift. The layout flow stitches each spare flop when it
 creates the group (``flow/scripts/spares.tcl``), after the first placement
 and the scan stitch, and adds its chain to the stitch report. In the release
-1.5 layout the spares sit on chains 64, 65, 66, 68, 70, 71, 73 and 76, at
-most four on one chain, and each joins its chain 0.4 to 66.0 um from the
+1.5 layout the spares sit on chains 64, 65, 66, 67, 71, 72, 74 and 75, at
+most five on one chain, and each joins its chain 0.3 to 43.3 um from the
 flop that it precedes.
 
 A change that uses a spare flop keeps ``CLK``, ``SE``, ``SI`` and ``QN`` as
@@ -537,23 +537,25 @@ Item                        Change from release 1.4
 10. Known limits and open items
 ===============================
 
-Neither level is signed off in release 1.4. Both whole runs are SIGNOFF
-OPEN on the skew run's check of the buffer settings (DR-65), which the
-lane's bench shares with the top's, and sign-off counts no mutant while that
-run fails. The open items are listed below, and ``signoff/pending`` gives
-each with its figure.
+Neither level is signed off in release 1.5. The lane is SIGNOFF OPEN on its
+power goal alone (6.1221 mW against 6.121 mW, with its layout that of
+release 1.4), and the top on its mutants and on the lane. The open items
+are listed below, and ``signoff/pending`` gives each with its figure.
 
 ======================== =============================================================
 Item                     State
 ======================== =============================================================
-Top mutants              not counted while the skew run fails; 24 of 30 against 26 on
-                         the bench without that check, three of the survivors
-                         equivalent by an own proof (``runs/mutants.rst``, section 8)
-Top clock branches       the free core_clk branch is clocked about 15 ps ahead of the
-                         halves at FF, since the branch balance aims at an overwritten
-                         target (DR-64)
-Spare flops              on no scan chain; a change that uses one must stitch it into
-                         a chain of its domain (DR-57, section 7)
+Top mutants              25 of 30 against 26; two survivors equivalent by an own
+                         proof, three read as unobservable (``runs/mutants.rst``,
+                         section 9)
+Slow synchronizers       with the write pointer's crossing into ``tx_clk`` two cycles
+                         slow, the first header after a set start misses the
+                         restarted boundary, and the set keeps a codeword of extra
+                         latency (DR-71)
+Lane power               6.1221 mW at the workload against the goal of 6.121 mW
+SRAM clock lead          25.2 to 60.1 ps at SS against the planned 45 ps, since the
+                         levels on offer lie 10 to 20 ps apart (specification,
+                         section 9.1)
 SRAM timing              typical-only model with a 10% derate, so SRAM paths and
                          power are estimates
 Capture and at-speed     not constrained or checked

@@ -359,3 +359,103 @@ folder names in the DRC deck's item.
   caught; 437 s at four threads). At two threads the pointer model runs
   past its 300 s limit.
 
+
+10. Release 1.5
+===============
+
+10.1 Release
+------------
+
+Release 1.5 is the design of commit 124b904. Its figures come from one
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12`` in a clean clone of
+that commit, with ``build/`` empty (runs 44 and 45). It took 4,980 s and
+exited 0. A first whole run of commit b8cdc43, whose design and layout
+inputs are the same, ended SIGNOFF FAIL at the lane on its power goal,
+6.1221 mW against 6.121 mW, and was stopped during the top's run; commit
+124b904 lists that goal and the top's levels check as pending.
+
+The changes against release 1.4:
+
+* Each set reader keeps ``START_FILL`` and ``CREDITS`` from its set start,
+  and a joining lane takes the set's values (DR-65).
+* A ``CREDITS`` write is clamped to the reset value at least, and the reset
+  value is 11 (DR-69).
+* ``OFFSET_i`` holds four bits in both fields (DR-51).
+* A waiting lane keeps a flag for its matched slot and joins at the first
+  boundary with its fill in range (DR-50).
+* A waiting lane holds back drops only while ``CTRL.ENABLE`` is 1 (DR-48).
+* A lane whose writer has stopped is left out of the low mark's test
+  (DR-70).
+* The top's flow gives the SRAM clock script its own target (DR-64), hangs
+  the SRAMs after the branch balance, makes the spare flops scan flops on
+  the core_clk chains (DR-57), and repairs setup to a 35 ps margin.
+* The bench checks each fix, fixes two faults of its own checks (DR-66,
+  DR-68), and ``make sim-seeds`` runs every run at 13 seeds.
+
+Each fix, its cause and the line that its check fails with on the RTL of
+release 1.4 are in the run record of the respin (``runs/release15.rst``).
+
+10.2 Verdicts
+-------------
+
+================ =============== =====================================================
+Level            Verdict         Open
+================ =============== =====================================================
+``lane``         SIGNOFF OPEN    goals: power 6.1221 mW against 6.121 mW
+``retimer``      SIGNOFF OPEN    mutants: 25 of 30 against 26; levels, on the lane
+================ =============== =====================================================
+
+The last lines of the two runs, and the items that are open:
+
+.. code-block:: text
+
+   SIGNOFF OPEN lane (not signed off): 26 passed; open: goals; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN retimer (not signed off): 27 passed; open: mutants, levels; not applicable: frozen, antenna, rebuilt, faults, record
+   fail power_mw: 6.1221 (at most 6.121)
+   fail all: 83.333 % (at least 85), 25 of 30 caught (8 others proved equivalent, 1 set aside)
+
+``make signoff`` then ran every project check, and all passed (clock
+report, flat timing in both modes at SS and FF, SLVT share, IR split, scan
+shift, reset-x, placed cells and spare cells).
+
+``signoff run --release`` was not run, because items are open at both
+levels. ``make views check-views`` passed on the build of the release
+commit.
+
+10.3 Figures
+------------
+
+The table compares the top's figures with run 43 and the goals of the
+release (the area and power plan, section 5).
+
+========================== ============== ============== ==============
+Figure                     Run 43         Run 45         Goal
+========================== ============== ============== ==============
+Placed cells               13,898         13,783         at most 14,200
+Hold cells                 786            485            at most 1,000
+Cell area (um2)            1,942.9        1,953.6        at most 1,990
+Power (mW)                 93.73          93.73          at most 105
+Setup, func SS / TT / FF   +59.2 / +255.0 +77.1 / +238.2 at least +38.4
+(ps)                       / +317.9       / +295.4       at SS
+Hold, func SS / TT / FF    +18.8 / +18.3  +27.3 / +16.9  at least +6.1
+(ps)                       / +9.1         / +7.3         at FF
+Block skew, SS / FF (ps)   84.9 / 55.5    77.2 / 52.9    below 84.9 at SS
+SI hold chains             301            291
+Line / branch coverage     not measured   99.64% /
+                                          98.56%
+========================== ============== ============== ==============
+
+Sign-off reports no negative slack in any mode or corner of either run.
+The lane's figures equal run 42's but for its power at the workload
+(6.1221 mW against 6.121 mW) and its coverage, which run 42 did not measure
+(99.22% of lines and 97.78% of branches now).
+
+10.4 Not run, and open
+----------------------
+
+* The top's mutants miss their bar by one. Mutants 15 and 16 are equivalent
+  by ``make prove-idle-lanes`` and undecided by sign-off, and 11, 35 and 36
+  are read as unobservable (``runs/mutants.rst``, section 9).
+* The lane's power goal, above; its cause within the workload was not read.
+* DR-71 is open.
+* ``signoff run --release`` was not run.

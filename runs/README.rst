@@ -55,6 +55,8 @@ No  Level and netlist      Stage       Setup WNS     Setup TNS  Hold WNS   Overf
 41  top, 41fe041           sign-off    +0.059 ns     0          +0.009 ns  0          0        11,016  204.8 x 246.2       ``top_area_power.rst``
 42  lane, 3cb3caa          sign-off    +0.228 ns     0          +0.008 ns  0          0        12,365  80.0 x 53.2         ``mutants.rst``
 43  top, 3cb3caa           sign-off    +0.059 ns     0          +0.009 ns  0          0        11,016  204.8 x 246.2       ``mutants.rst``
+44  lane, 124b904          sign-off    +0.218 ns     0          +0.008 ns  0          0        12,365  80.0 x 53.2         ``release15.rst``
+45  top, 124b904           sign-off    +0.077 ns     0          +0.007 ns  0          0        11,276  204.8 x 246.2       ``release15.rst``
 === ====================== =========== ============= ========== ========== ========== ======== ======= =================== ===========================
 
 The DRC column counts markers of the rules that the kit's deck judges at
@@ -137,3 +139,11 @@ run to pass. The record of the bench changes and the mutant counts is
 same build stopped at SIGNOFF FAIL in the lane, because the pending list
 did not name coverage; it is not a row of the table.
 
+Runs 44 and 45 are the whole sign-off runs of release 1.5, made with
+``--record`` in a clean clone of commit 124b904 in one ``make signoff``.
+The lane's routed DEF equals that of run 42 byte for byte. Run 44 (the
+lane) is SIGNOFF OPEN on its power goal alone, and run 45 (the top) on its
+mutants and on the lane. The record is ``release15.rst``. A first whole run
+of commit b8cdc43 ended SIGNOFF FAIL at the lane on the same goal, which
+its pending list did not name, and was stopped; it is not a row of the
+table.

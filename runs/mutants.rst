@@ -318,3 +318,89 @@ to pass. A mutant run on the bench with the settings check ended so:
 .. code-block:: text
 
    error run: with no mutant on, run test=skew of retimer_tb does not pass on the RTL as Yosys reads it
+
+9. Release 1.5
+==============
+
+The set readers and the register block changed in release 1.5, so sign-off
+drew again. A mutant run of the top (``--only mutants -j 6``, its own
+folder) on the RTL of the fixes and the bench with their checks caught 23
+of 30 over all modules and 20 of 20 in control logic, in 1,330 s, with 7
+mutants proved equivalent and redrawn by sign-off. The draw keeps the
+survivors of section 8 under new numbers, and adds one in the down reader's
+start test. The table gives each survivor and its answer.
+
+====== ============================================= ===============================================
+Mutant Change                                        Answer
+====== ============================================= ===============================================
+29     down reader: bit 6 of lane 3's start fill     caught by skew: with lane 2 40 words behind
+       stuck at 0 in the start test                  lane 3 and ``START_FILL`` 31, the restarted
+                                                     down set must sit 28 words deeper than at 3
+2      lane 7 receive FIFO full code                 equivalent, decided by ``make
+                                                     prove-idle-lanes`` (section 8.2);
+                                                     in the whole run 45 sign-off's own
+                                                     proof decided it too
+15     lane 7's SRAM write address bit 5             equivalent, decided by ``make
+                                                     prove-idle-lanes``
+16     lane 1's SRAM write clock gate enable         equivalent, as 15
+11     lane 6 receive reset synchronizer, first      survives; read as in section 8.3
+       stage stuck at 1
+35     up reader: bit 2 of a lane's available count  survives; the ``CREDITS`` floor now keeps it
+       stuck at 1                                    from the ports (below)
+36     lane 4 receive FIFO: clear request term stuck survives; read as mutant 35 of section 8.3
+       at 0
+====== ============================================= ===============================================
+
+9.1 Caught
+----------
+
+Mutant 29 reads a lane's start fill of 64 to 111 words as 64 less, and only
+for lane 3 of the down reader. In the asymmetric configuration lane 3 is the
+down set's only lane and holds ``START_FILL`` + 1 words at the start, so no
+earlier run reached it. The skew run now reverses to the symmetric
+configuration with lane 2 coming back 40 words behind lane 3, restarts the
+down set at ``START_FILL`` 3 and at 31, and requires the second start to sit
+(31 - 3) x 1.6 = 44.8 ns deeper, within 2.4 ns, with no drop or repeat up to
+the next skip group (buffer rules, section 6.5). On a scratch copy of the RTL
+with the mutant the set starts 24 words late and then drops a skip:
+
+.. code-block:: text
+
+   BENCH FAIL  t=11971.915 ns  run=skew  port B: mean latency 114.03 ns after a restart on START_FILL 31 with lane 2 40 words behind lane 3, 55.27 ns at 3, expected 44.8 ns deeper
+   BENCH FAIL  t=11971.915 ns  run=skew  port B: 1 drops and 0 repeats after the restart on START_FILL 31, none expected
+
+9.2 Survivors
+-------------
+
+Mutants 2, 15 and 16 are the mutants of section 8.2 under the same numbers.
+``make prove-idle-lanes`` and ``make selftest-prove`` pass on the release 1.5
+RTL, so they stay equivalent. In the mutant run above sign-off's own proof
+left all three undecided; in the whole run 45 it proved mutant 2 equivalent
+and drew another in its place, which the bench caught, and left 15 and 16
+undecided. Mutant 11 is the mutant of section 8.3, and mutant 36 is its
+mutant 35.
+
+Mutant 35 is mutant 34 of section 8.3. It changes lane 2's credits in use in
+the up reader only with three or fewer credits in use at a decision, which a
+smaller ``CREDITS`` at a set start would reach. A write of ``CREDITS`` is now
+clamped to the reset value of 11 at least (DR-69), and lanes 0 and 1 are fed
+in step with lane 2, so every decision sees at least 8 of lane 2's credits in
+use, and the mutant changes no level that a decision reads.
+
+9.3 Count
+---------
+
+The whole sign-off of the release commit (run 45, commit 124b904) caught
+25 of 30 over all modules, against the bar of 26, and 20 of 20 in control
+logic, with 8 mutants proved equivalent by sign-off and one set aside. Its
+survivors are 11, 15, 16, 35 and 36:
+
+.. code-block:: text
+
+   fail all: 83.333 % (at least 85), 25 of 30 caught (8 others proved equivalent, 1 set aside)
+
+Sign-off's proof leaves mutants 15 and 16 undecided and counts them, so the
+row of ``signoff/pending`` starts with ``tool:``. Without them the bench
+catches 25 of 28. The lane's draw is unchanged, and run 44 caught 27 of 30
+and 18 of 20. Coverage reached 99.64% of lines and 98.56% of branches at
+the top and 99.22% and 97.78% at the lane.

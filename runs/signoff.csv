@@ -3,14 +3,16 @@ lane,bench_lane_gbps,40
 lane,bench_late_join_latency_ns,23.06
 lane,bench_late_join_settle_ns,3250
 lane,bench_latency_ns,22.58
+lane,bench_restart_deeper_ns,12.8
+lane,bench_start_fill_max_deeper_ns,44.8
 lane,bench_tx_a_first_header_cycles,19
 lane,bench_tx_a_lane_gbps,40
-lane,bench_tx_a_latency_ns,25.08
-lane,bench_tx_a_refeed_ns,167.81
+lane,bench_tx_a_latency_ns,23.48
+lane,bench_tx_a_refeed_ns,169.41
 lane,bench_tx_b_first_header_cycles,19
 lane,bench_tx_b_lane_gbps,40
 lane,bench_tx_b_latency_ns,23.04
-lane,bench_tx_b_refeed_ns,168.53
+lane,bench_tx_b_refeed_ns,153.92
 lane,bench_wide_gbps,120
 lane,cell_area_um2,2498.4
 lane,core_area_um2,3970.85
@@ -20,7 +22,7 @@ lane,exceptions,13
 lane,hold_slack_ns,0.008031
 lane,max_delays_ns,16.7412
 lane,period_ns,0.9412
-lane,power_mw,6.12099
+lane,power_mw,6.12209
 lane,setup_slack_ns,0.218255
 lane,synth_cells,12365
 lane,timed_endpoints,15463
@@ -29,28 +31,30 @@ retimer,bench_lane_gbps,40
 retimer,bench_late_join_latency_ns,23.06
 retimer,bench_late_join_settle_ns,3250
 retimer,bench_latency_ns,22.58
+retimer,bench_restart_deeper_ns,12.8
+retimer,bench_start_fill_max_deeper_ns,44.8
 retimer,bench_tx_a_first_header_cycles,19
 retimer,bench_tx_a_lane_gbps,40
-retimer,bench_tx_a_latency_ns,25.08
-retimer,bench_tx_a_refeed_ns,167.81
+retimer,bench_tx_a_latency_ns,23.48
+retimer,bench_tx_a_refeed_ns,169.41
 retimer,bench_tx_b_first_header_cycles,19
 retimer,bench_tx_b_lane_gbps,40
 retimer,bench_tx_b_latency_ns,23.04
-retimer,bench_tx_b_refeed_ns,168.53
+retimer,bench_tx_b_refeed_ns,153.92
 retimer,bench_wide_gbps,120
-retimer,cell_area_um2,1942.86
+retimer,cell_area_um2,1953.59
 retimer,core_area_um2,49452.6
 retimer,die_area_um2,50422.1
 retimer,excepted_endpoints,294
 retimer,exceptions,14
-retimer,hold_slack_ns,0.009119
+retimer,hold_slack_ns,0.007297
 retimer,max_delays_ns,18.3412
 retimer,period_ns,0.9412
-retimer,power_mw,93.7323
-retimer,setup_slack_ns,0.059224
-retimer,synth_cells,11016
-retimer,timed_endpoints,12565
-retimer,wire_length_um,228397
+retimer,power_mw,93.726
+retimer,setup_slack_ns,0.07711
+retimer,synth_cells,11276
+retimer,timed_endpoints,12773
+retimer,wire_length_um,222616
 retimer_eco1,bench_lane_gbps,40
 retimer_eco1,bench_late_join_latency_ns,23.06
 retimer_eco1,bench_late_join_settle_ns,3250

@@ -8,96 +8,84 @@ holds one 128 x 64 elastic buffer SRAM per lane, lane-set deskew, the
 port-to-port crossbar, the transition sequencer that reverses lanes 2 and 6
 in traffic, and an AHB-Lite register slave.
 
-![Top level of releases 1.3 and 1.4 (run 43, commit 3cb3caa)](runs/retimer13_route.png)
+![Top level of release 1.5 (run 45, commit 124b904)](runs/retimer15_route.png)
 
-Release 1.4 (commit 3cb3caa) is the released design: release 1.3's RTL and
-layout, rebuilt from the same files into byte-identical routed DEFs, with a
-testbench that checks more of the specification. The new checks found one
-fault of the set reader: `START_FILL` and `CREDITS` written while a set
-runs take effect at once (DR-65). The RTL is locked, so the check stays in
-the skew run as a listed miss, and both levels are **not signed off**
-(SIGNOFF OPEN on that run, and on the mutants, which sign-off does not count
-while a run fails). Release 1.3 (commit 41fe041) had the lane signed off.
+Release 1.5 (commit 124b904) is the released design. It fixes the set
+readers and register block (DR-48, DR-50, DR-51, DR-65, DR-69, DR-70), and
+lays the top out again with a rebalanced clock tree (DR-64) and spare flops
+on the scan chains (DR-57). The lane keeps its RTL, and its routed DEF is
+byte for byte that of release 1.4. The lane is **SIGNOFF OPEN** on its power
+goal alone, by 0.0011 mW, and the top is **SIGNOFF OPEN** on its mutant bar
+and on the lane (`signoff/pending`). So neither level is signed off.
 `doc/release.rst` gives each release's commit and the command that rebuilds
 it. A larger picture with the SRAMs, regional gates and spare groups marked
-is `runs/retimer13_route_large.png` (`make picture-large-retimer`).
+is `runs/retimer15_route_large.png` (`make picture-large-retimer`).
 
-## Release 1.4 targets and results
+## Release 1.5 targets and results
 
 The table gives each target against the figure of the closing build and the
 run that gave it. The figures come from `make signoff
-SIGNOFF_FLAGS=--record SIGNOFF_CORES=12` on commit 3cb3caa, which builds and
-judges the lane and the top, then runs every project check (runs 42 and 43
-in `runs/README.rst`, release notes in `doc/release.rst`, section 9,
-figures in `runs/signoff.csv`). The layout was built from a clean clone, and
-its routed DEFs are byte for byte those of release 1.3 (run 41). Where a
-check cannot measure while the skew run fails, the figure comes from a
-sign-off run of that check on the bench without the skew run's settings
-check, and says so. Figures through the SRAM rest on its typical-only timing
-model and are estimates.
+SIGNOFF_FLAGS=--record SIGNOFF_CORES=12` in a clean clone of commit
+124b904, which builds and judges the lane and the top, then runs every
+project check (runs 44 and 45 in `runs/README.rst`, release notes in
+`doc/release.rst`, section 10, figures in `runs/signoff.csv`). Figures
+through the SRAM rest on its typical-only timing model and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, wide direction | at least 120 Gb/s | 120.00 Gb/s | bench workload, run 43 |
-| Throughput, one lane | at least 40 Gb/s | 40.00 Gb/s | bench workload, run 43 |
-| Latency, PHY receive to PHY transmit | at most 30 ns | 22.58 ns (workload), 25.08 ns after a transmit reset | bench workload and tx_reset, run 43 |
-| Latency after a late join | at most 30 ns | 23.06 ns, settled 3,250 ns after the join repeat | bench join_late, run 43 |
+| Throughput, wide direction | at least 120 Gb/s | 120.00 Gb/s | bench workload, run 45 |
+| Throughput, one lane | at least 40 Gb/s | 40.00 Gb/s | bench workload, run 45 |
+| Latency, PHY receive to PHY transmit | at most 30 ns | 22.58 ns (workload), 23.48 ns after a transmit reset | bench workload and tx_reset, run 45 |
+| Latency after a late join | at most 30 ns | 23.06 ns, settled 3,250 ns after the join repeat | bench join_late, run 45 |
 | Throughput at FIFO depths 8, 16 and 24 | unchanged | 40.00 / 120.00 Gb/s at each, latency at most 22.58 ns | `make sim-depths` in the landing checks |
-| Top hold buffers and delay cells | at most 1,000 (3,325 in 1.2) | 786 | `make check-cells-retimer`, run 43 |
-| Top placed cells, spares included | at most 14,000 (17,518) | 13,898 | goal, run 43 |
-| Top cell area | at most 1,950 um2 (2,177.2) | 1,942.9 um2 | goal, run 43 |
-| Whole-block power at the workload | at most 120 mW (126.6) | 93.7 mW (lanes and SRAM estimate included) | goal, run 43 |
-| Lane placed cells, area, power | no higher than 1.2 | 14,706, 2,498.4 um2, 6.121 mW | goals, run 42 |
-| Top setup / hold, every mode and corner | at least 0; goals +38.4 ps setup at SS, +6.1 ps hold at FF | +59.2 ps (func, SS) / +9.1 ps (FF) | run 43 |
-| Lane setup / hold, every mode and corner | at least 0 | +228.2 ps (func, SS) / +8.0 ps (FF) | run 42 |
-| Lane cells (estimate 24,000) | 48,000 planned, 72,000 at most | 12,365 synthesized, 14,706 placed | run 42 |
-| Top cells (estimate 16,000) | 32,000 planned | 11,016 synthesized, 13,898 placed | run 43 |
-| Whole block, placed | none | 131,546 (8 lanes and the top) | runs 42 and 43 |
-| Partition shape and start utilization | 1:1.5, 58% | 53.2 x 80.0 um, 58% start | run 42 |
-| Die | at most 50,423 um2 | 204.768 x 246.240 um, 50,422 um2 | run 43 |
-| Spare cells | about 1% of the top's cells, every kind placed | 140 in a 5 x 4 grid of groups, inputs tied, outputs open | `make check-spares-retimer`, run 43 |
-| Lane mutants | 26 of 30, 14 of 20 in control | not counted while the skew run fails; 27 of 30, 18 of 20 without its settings check | mutant run on that bench; run 42 open |
-| Top mutants | 26 of 30, 14 of 20 in control | not counted while the skew run fails; 24 of 30 (miss), 20 of 20 without its settings check | mutant run on that bench; run 43 open |
-| Flat timing across the hierarchy | at least 0 | passes, both modes, SS and FF (core_clk +55.3 ps setup at SS, +8.7 ps hold at FF) | `make flat-timing`, run 43 layout |
-| core_clk insertion and skew, top (SS / FF) | 595 ps, 100 ps block, 80 ps a region | 409.4 ps, 84.9 ps, 72.0 ps / 237.8 ps, 55.5 ps, 42.8 ps | `make clock-report`, run 43 |
-| Regional and SRAM port gate enable slack | at least 0 | least setup 80.1 ps, hold 201.3 ps (SS); 482.1 and 107.2 ps (FF) | `make clock-report`, run 43 |
-| Lane core_clk, rx_clk, tx_clk (SS) | 595 / 350 / 350 ps, 80 ps skew | 230 / 178 / 122 ps, 9.8 / 4.6 / 1.4 ps | `make clock-report`, run 42 |
-| SLVT share | at most 25% | lane 0.01%, top 9.55% (port buffers, top area and power record, 4.4) | `make slvt-share`, runs 42 and 43 |
-| Static IR drop, from the bump array | 1.0% lane, 2.0% top, 3% in all | lane 0.23%, top 1.18%, sum 1.41% (VDD) | `make ir-split`, runs 42 and 43 |
-| DRC | no class beyond a stock block's | 0 violations at both levels | runs 42 and 43 |
-| LVS | passes | passes at both levels | runs 42 and 43 |
-| Scan shift, reset-x | pass | 80 chains, longest 599 flops; no unknown control output on RTL or netlist | `make scan-shift reset-x`, run 43 build |
-| Hand-off views | read back | every view of both levels | `make views check-views`, run 41 build (same routed DEFs) |
-| Bench, every run passes | pass | skew run fails on DR-65 (buffer settings written in traffic); eleven runs pass | runs 42 and 43 |
-| Line and branch coverage | at least 90% | top 99.81% / 98.77%, lane 100% / 98.89%, without the settings check | coverage runs on that bench |
+| Every bench run at 13 seeds | pass | 156 of 156 | `make sim-seeds`, `runs/seeds.rst` |
+| Top hold buffers and delay cells | at most 1,000 (786 in 1.3) | 485 | `make check-cells-retimer`, run 45 build |
+| Top placed cells, spares included | goal at most 14,200 (13,898) | 13,783 | goal, run 45 |
+| Top cell area | goal at most 1,990 um2 (1,942.9) | 1,953.6 um2 | goal, run 45 |
+| Whole-block power at the workload | goal at most 105 mW (93.7) | 93.7 mW (lanes and SRAM estimate included) | goal, run 45 |
+| Lane placed cells, area, power | no higher than 1.2 | 14,706, 2,498.4 um2, 6.1221 mW (goal 6.121, open) | goals, run 44 |
+| Top setup / hold, every mode and corner | at least 0; goals +38.4 ps setup at SS, +6.1 ps hold at FF | +77.1 ps (func, SS) / +7.3 ps (FF) | run 45 |
+| Lane setup / hold, every mode and corner | at least 0 | +218.3 ps (func, SS) / +8.0 ps (FF) | run 44 |
+| Lane cells (estimate 24,000) | 48,000 planned, 72,000 at most | 12,365 synthesized, 14,706 placed | run 44 |
+| Top cells (estimate 16,000) | 32,000 planned | 11,276 synthesized, 13,783 placed | run 45 |
+| Partition shape and start utilization | 1:1.5, 58% | 53.2 x 80.0 um, 58% start | run 44 |
+| Die | at most 50,423 um2 | 204.768 x 246.240 um, 50,422 um2 | run 45 |
+| Spare cells | about 1% of the top's cells, every kind placed | 140 in a 5 x 4 grid of groups; the 20 spare flops are scan flops on core_clk chains | `make check-spares-retimer`, run 45 build |
+| Lane mutants | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | run 44 |
+| Top mutants | 26 of 30, 14 of 20 in control | 25 of 30 (miss by one), 20 of 20; two survivors equivalent by `make prove-idle-lanes` | run 45 (open) |
+| Flat timing across the hierarchy | at least 0 | passes, both modes, SS and FF (core_clk +62.1 ps setup at SS, +8.7 ps hold at FF) | `make flat-timing`, run 45 build |
+| core_clk insertion and skew, top (SS / FF) | 595 ps, 100 ps block, 80 ps a region | 391.6 ps, 77.2 ps, 65.3 ps / 229.7 ps, 52.9 ps (84.9 and 55.5 ps in 1.4); free branch within the halves at both corners | `make clock-report`, run 45 build |
+| Regional and SRAM port gate enable slack | at least 0 | regional gates at least 493.9 ps setup, 143.4 ps hold; SRAM port gates 123.4 and 133.7 ps (SS and FF) | `make clock-report`, run 45 build |
+| SRAM clock lead over its partition (SS / FF) | 45 ps planned | 25.2 to 60.1 ps / 16.9 to 39.4 ps (planned 45 ps at SS; specification, section 9.1) | `make clock-report`, run 45 build |
+| SLVT share | at most 25% | lane 0.01%, top 10.43% | `make slvt-share`, run 45 build |
+| Static IR drop, from the bump array | 1.0% lane, 2.0% top, 3% in all | lane 0.23%, top 1.18%, sum 1.40% (VDD) | `make ir-split`, run 45 build |
+| DRC | no class beyond a stock block's | 0 violations at both levels | runs 44 and 45 |
+| LVS | passes | passes at both levels | runs 44 and 45 |
+| Scan shift, reset-x | pass | 80 chains, longest 599 flops, 20 spare flops on chains; no unknown control output on RTL or netlist | `make scan-shift reset-x`, run 45 build |
+| Hand-off views | read back | every view of both levels | `make views check-views` on the build of commit b8cdc43, whose routed DEFs equal run 45's byte for byte |
+| Bench, every run passes | pass | all twelve runs, RTL and both netlists at both levels | runs 44 and 45 |
+| Line and branch coverage | at least 90% | lane 99.22% / 97.78%, top 99.64% / 98.56% | runs 44 and 45 |
 
 ## Status
+
+The figures of this README come from commit 124b904 (runs 44 and 45).
 
 Closed:
 
 * Specification, interface, floorplan, integration notes and design review
-  (`doc/`, rows DR-1 to DR-68), the area and power plan
+  (`doc/`, rows DR-1 to DR-71), the area and power plan
   (`doc/area_power.rst`) and the release notes (`doc/release.rst`).
-* Python reference model with 51 tests and two Murphi models (`make model`,
-  437 s at four threads, not in the landing checks), each with planted
-  faults that are caught; run on the model files of release 1.4.
-* Eleven of the testbench's twelve runs pass on the RTL and on the
-  synthesized and final netlists (runs 42 and 43).
-* The top's surviving mutants answered (`runs/mutants.rst`, section 8):
-  lane 3's header-error count and the join debt are caught; the three
-  mutants in lanes 1 and 7 are equivalent by `make prove-idle-lanes`, a
-  k-induction proof that runs in the landing checks with its self-test.
-* The breakdown of the release 1.2 and release 1.3 layouts by cells, area,
-  power and hold chains (`make breakdown`, `runs/top_breakdown.rst`,
-  `runs/top_area_power.rst`), and the cause of the top's SI hold chains
-  (section 5 there).
-* The area and power targets of release 1.3, written as sign-off goals and
-  as the project's own count, all met again in run 43.
-* The lane views with mode conditions, proved by constant propagation
-  (`runs/lane_mode_views.rst`); the flat timing leaves out the same paths.
-* Every check of runs 42 and 43 but bench, gatesim, coverage and mutants
-  passes (and, at the top, levels), the goals, equivalence, timing, DRC and
-  LVS included.
+* The faults DR-48, DR-50, DR-51, DR-57, DR-64, DR-65, DR-66, DR-68, DR-69
+  and DR-70, each with a check that fails on release 1.4
+  (`runs/release15.rst`).
+* Python reference model with 60 tests and two Murphi models (`make model`,
+  7 min 51 s at four threads, not in the landing checks), each with planted
+  faults that are caught, run on the model files of release 1.5.
+* Every bench run passes on the RTL at 13 seeds (`make sim-seeds`), and on
+  the synthesized and final netlists at both levels (runs 44 and 45).
+* Every check of runs 44 and 45 but the lane's power goal and the top's
+  mutants (and levels, on the lane) passes, the top's goals, equivalence,
+  timing, coverage, DRC and LVS included.
 * The project's own checks on both levels: clock report at SS and FF, flat
   timing, scan shift, reset-x on RTL and netlist, SLVT share, IR split, the
   hold cell count and the spare grid all pass.
@@ -106,35 +94,22 @@ Closed:
 
 Open (`signoff/pending` gives the figure and cause):
 
-* DR-65: `START_FILL` and `CREDITS` written while a set runs take effect at
-  once, against the interface specification, section 5.3. The skew run
-  checks it and fails, at both levels, since the lane's bench shares it.
-  While it fails, sign-off measures no coverage and counts no mutant, the
-  gate-level skew runs fail too, and the top's levels check is open. The
-  RTL is locked; software writes both registers only while no set runs
-  (`doc/integration.rst`, section 9.2).
-* Top mutants, 24 of 30 against 26 (20 of 20 in control logic) on the bench
-  without the settings check. Three survivors are equivalent by the
-  project's own proof, which sign-off's proof leaves undecided, and three
-  are read as unobservable under legal input.
-* Weaknesses found and not fixed: the top's core_clk branch balance aims at
-  an overwritten target, so the free branch is clocked about 15 ps ahead of
-  the halves (DR-64); the join_late payback check can count an early
-  payback drop as one made while the lane waited (DR-66); the lockloss run
-  fails at the bench's own seed 5, on release 1.3's bench too (DR-68); the
-  spare flops are on no scan chain (DR-57); with `CTRL.ENABLE` at 0 and a
-  lane out of its set, no drop is made (DR-48); the offset read-back holds
-  three of the offset's four bits (DR-51); a lane held out of its set for
-  eight codewords past its matched slot joins late (DR-50). Release 1.1
-  keeps DR-41 to DR-45.
-* The SRAM clock leads of four SRAMs fall short of the planned 45 ps
-  (`runs/top_area_power.rst`, section 4.5); hold is met with chains.
-* No level is signed off in release 1.4. `signoff run --release` was not
-  run on the release commit, because items are open.
+* Top mutants, 25 of 30 against 26 (20 of 20 in control logic). Two
+  survivors are equivalent by `make prove-idle-lanes`, which sign-off's
+  proof leaves undecided, and three are read as unobservable under legal
+  input (`runs/mutants.rst`, section 9).
+* The lane's power at the workload, 6.1221 mW against its goal of 6.121 mW,
+  with its layout byte for byte that of release 1.4; the cause within the
+  workload was not read. The top's levels check follows the lane.
+* DR-71: with the write pointer's transmit crossing two cycles slow, the set
+  keeps a codeword of extra latency after a start.
+* The SRAM clock leads lie from 25.2 to 60.1 ps at SS around the planned
+  45 ps, since the levels on offer lie 10 to 20 ps apart.
+* No level is signed off in release 1.5, so `signoff run --release` was not
+  run.
 
 Each RTL change since the freeze (d5aebd8) has its reason in a report or
-the design review; release 1.3 adds the SRAM port clock gates, whose reason
-is the power breakdown (`doc/area_power.rst`, section 3.1).
+the design review.
 
 ## Use
 
@@ -149,10 +124,9 @@ lane), the reference model's tests, the FIFO unit test at depths 8, 12 and
 proof of the placed lane against its RTL, the early sign-off of both levels,
 the floorplan check of the placed lane and the workload at FIFO depths 8,
 16 and 24, and the proof that lanes 1 and 7 never receive with its
-self-test. The steps run in four queues side by side, pinned to 4, 3, 6 and
+self-test. The steps run in four queues side by side, pinned to 6, 3, 4 and
 2 of the CI machine's 15 cores, with each level's mutants as a step of
-their own. While the skew run fails (DR-65), the sign-off steps end SIGNOFF
-PARTIAL with every failure on the pending list. Each step leaves its log, status and times in `build/ci/`, and
+their own. Each step leaves its log, status and times in `build/ci/`, and
 the logs are printed in order at the end with the count of passed and
 failed steps. The queues and their times are in `runs/landing_checks.rst`;
 at commit d30dc9c the landing checks passed 16 of 16 in a clean clone with
@@ -160,7 +134,8 @@ an empty HOME in 1,018 s. Other targets:
 
 | Target | Result |
 |---|---|
-| `make sim` | the testbench's twelve runs on the RTL (the skew run fails on DR-65) |
+| `make sim` | the testbench's twelve runs on the RTL |
+| `make sim-seeds` | every run at the bench's own seed and at seeds 1 to 12 |
 | `make test-fifo` | the FIFO unit test at depths 8, 12 and 24 |
 | `make model` | both Murphi models (outside the landing checks) |
 | `make synth-lane`, `make synth-retimer` | netlists under `build/synth/` |
