@@ -272,3 +272,26 @@ the landing checks passed 16 of 16 in 1,018 s:
 
 The two-core queue is now the longest. Once the skew run passes, the
 mutants run in full again and the widths must be set back.
+
+Release 1.5
+===========
+
+With the skew run passing, the queues are back at 6, 3, 4 and 2 cores.
+``.ci/run`` in a clean clone of commit 124b904, with an empty HOME and a
+bare PATH, passed 16 of 16 steps, but the queues took 1,782 s, over the aim
+of 20 minutes. The times of the long steps are below.
+
+============================ ====== ======== ========
+Step                         Queue  Wall (s) CPU (s)
+============================ ====== ======== ========
+signoff-ci-retimer           bench  1,782    1,913
+signoff-ci-retimer-mutants   top    1,240    3,226
+signoff-ci-lane-mutants      lane   1,035    1,496
+signoff-ci-lane              rest   913      968
+============================ ====== ======== ========
+
+The top's bench step builds the plain and the coverage benches one after
+the other at four cores, and is the long pole. The bench grew by about 30 us
+of simulated time and by the new checks, and each Verilator build of it
+took 12 to 20 minutes on this machine. The queues were not balanced again
+for this release.

@@ -129,8 +129,8 @@ self-test. The steps run in four queues side by side, pinned to 6, 3, 4 and
 their own. Each step leaves its log, status and times in `build/ci/`, and
 the logs are printed in order at the end with the count of passed and
 failed steps. The queues and their times are in `runs/landing_checks.rst`;
-at commit d30dc9c the landing checks passed 16 of 16 in a clean clone with
-an empty HOME in 1,018 s. Other targets:
+at commit 124b904 the landing checks passed 16 of 16 in a clean clone with
+an empty HOME, but in 1,782 s, over the aim of 20 minutes. Other targets:
 
 | Target | Result |
 |---|---|
