@@ -107,6 +107,8 @@ Open (`signoff/pending` gives the figure and cause):
   45 ps, since the levels on offer lie 10 to 20 ps apart.
 * No level is signed off in release 1.5, so `signoff run --release` was not
   run.
+* The landing checks take 1,782 s, over the 20-minute aim; the top's bench
+  and coverage builds are the long pole (`runs/landing_checks.rst`).
 
 Each RTL change since the freeze (d5aebd8) has its reason in a report or
 the design review.
