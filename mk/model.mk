@@ -59,33 +59,29 @@ $(eval $(call model_fault,pointers,MANUAL_PROGRAMMED,slot written before the lan
 $(eval $(call model_fault,pointers,DEBT_WHILE_WAITING,joining lane never joins))
 $(eval $(call model_fault,pointers,RETURN_OFF_BY_ONE,drop below the low mark))
 
-# Tests of functional ECO 1 on the set reader's rules of release 1.1: each
-# must fail there, or it does not show the fault that it covers
+# Tests that must fail on an older release's set reader rules, or they do
+# not show the fault that they cover: $(1) release tag, $(2) rules,
+# $(3) tests, $(4) release, $(5) what the tests are
+define model_old_rules
+.PHONY: test-model-release$(1)
+test-model-release$(1):
+	@mkdir -p $(MODEL_DIR)
+	@SET_READER_RULES=$(2) $(PYTHON) -m pytest -q -rA -p no:cacheprovider -k "$(3)" \
+	   tests/test_model.py > $(MODEL_DIR)/release$(1).log 2>&1; \
+	 grep -E "^(PASSED|FAILED|ERROR) " $(MODEL_DIR)/release$(1).log | cut -d' ' -f1-2; \
+	 if grep -q "^PASSED " $(MODEL_DIR)/release$(1).log; then \
+	   echo "test-model-release$(1): a test passes on release $(4)"; exit 1; fi; \
+	 grep -q "^FAILED " $(MODEL_DIR)/release$(1).log || { echo "test-model-release$(1): no test ran"; exit 1; }
+	@echo "test-model-release$(1): every $(5) fails on release $(4)"
+endef
+
+# Tests of functional ECO 1, on the rules of release 1.1
 MODEL_ECO_TESTS := late_join_debt or join_two_words or manual_rejoin or set_starts_with or offset_reads
 
-.PHONY: test-model-release11
-test-model-release11:
-	@mkdir -p $(MODEL_DIR)
-	@SET_READER_RULES=1.1 $(PYTHON) -m pytest -q -rA -p no:cacheprovider -k "$(MODEL_ECO_TESTS)" \
-	   tests/test_model.py > $(MODEL_DIR)/release11.log 2>&1; \
-	 grep -E "^(PASSED|FAILED|ERROR) " $(MODEL_DIR)/release11.log | cut -d' ' -f1-2; \
-	 if grep -q "^PASSED " $(MODEL_DIR)/release11.log; then \
-	   echo "test-model-release11: a test passes on release 1.1"; exit 1; fi; \
-	 grep -q "^FAILED " $(MODEL_DIR)/release11.log || { echo "test-model-release11: no test ran"; exit 1; }
-	@echo "test-model-release11: every ECO test fails on release 1.1"
-
-# Tests of the set reader's rules of release 1.5, each of which must fail
-# on the rules kept from functional ECO 1 to release 1.4
+# Tests of the rules of release 1.5, on the rules kept from functional ECO 1
+# to release 1.4
 MODEL_R15_TESTS := start_fill_written or outside_three_bits or after_its_last_repeat \
                    or once_enable_rises or while_enable_holds
 
-.PHONY: test-model-release14
-test-model-release14:
-	@mkdir -p $(MODEL_DIR)
-	@SET_READER_RULES=1.2 $(PYTHON) -m pytest -q -rA -p no:cacheprovider -k "$(MODEL_R15_TESTS)" \
-	   tests/test_model.py > $(MODEL_DIR)/release14.log 2>&1; \
-	 grep -E "^(PASSED|FAILED|ERROR) " $(MODEL_DIR)/release14.log | cut -d' ' -f1-2; \
-	 if grep -q "^PASSED " $(MODEL_DIR)/release14.log; then \
-	   echo "test-model-release14: a test passes on release 1.4"; exit 1; fi; \
-	 grep -q "^FAILED " $(MODEL_DIR)/release14.log || { echo "test-model-release14: no test ran"; exit 1; }
-	@echo "test-model-release14: every release 1.5 test fails on release 1.4"
+$(eval $(call model_old_rules,11,1.1,$(MODEL_ECO_TESTS),1.1,ECO test))
+$(eval $(call model_old_rules,14,1.2,$(MODEL_R15_TESTS),1.4,release 1.5 test))
