@@ -235,3 +235,30 @@ Top hold slack, func, FF                 +9.1 ps      at least +6.1 ps     goal
 The power goal allows 11 mW over release 1.3, about ten times what the new
 registers and clock buffers draw, because the figure rests on the SRAM
 view's typical-only clock pin energy (DR-56).
+
+6. Release 1.6 targets
+======================
+
+Release 1.6 changes the top's transmit restart for slow crossings (DR-71)
+and moves the SRAM clock leads into the range of the specification,
+section 9.1. The top keeps release 1.5's goals, which stand in
+``signoff/retimer.toml`` unchanged. They were written before the first
+layout of this release and are not raised afterwards.
+
+======================================== ============ ==================== ==========================
+Target                                   Release 1.5  Limit                Checked by
+======================================== ============ ==================== ==========================
+Top hold buffers and delay cells         485          at most 1,000        ``make check-cells-retimer``
+Top placed cells, spares included        13,783       at most 14,200       goal ``placed_cells``
+Top cell area                            1,953.6 um2  at most 1,990 um2    goal ``cell_area_um2``
+Whole-block power at the workload        93.73 mW     at most 105 mW       goal ``power_mw``
+Top setup slack, func, SS                +77.1 ps     at least +38.4 ps    goal
+Top hold slack, func, FF                 +7.3 ps      at least +6.1 ps     goal
+core_clk block skew, SS                  77.2 ps      at most 77.2 ps      ``make clock-report``
+SRAM clock lead, SS                      25.2-60.1 ps 30 to 60 ps          ``make clock-report``
+SRAM clock lead, FF                      16.9-39.4 ps 22 to 40 ps          ``make clock-report``
+======================================== ============ ==================== ==========================
+
+The lane is laid out again only if a fix lies in it. Its goals are then
+release 1.2's placed cells and area, and release 1.2's lane layout read
+at the new workload for power (architecture, section 1).
