@@ -15,6 +15,8 @@ module lane
   input  logic                        phy_rx_valid,
   output logic [63:0]                 phy_tx_data,
   input  logic                        tx_cw_start,
+  input  logic                        tx_cw_idle,
+  output logic                        tx_start_ready,
 
   input  logic                        ctl_enable,
   input  logic                        ctl_dir_tx,
@@ -218,6 +220,7 @@ module lane
     .clk              (tx_clk),
     .rst_n            (tx_reset_n),
     .cw_start         (tx_cw_start),
+    .cw_idle          (tx_cw_idle),
     .transmit         (transmit),
     .head_data        (tx_fifo_head[63:0]),
     .head_hdr         (tx_fifo_head[64]),
@@ -225,6 +228,7 @@ module lane
     .head_read        (tx_fifo_read),
     .phy_tx_data      (phy_tx_data),
     .forwarding       (tx_forwarding),
+    .start_ready      (tx_start_ready),
     .underflow_toggle (tx_underflow_toggle)
   );
 

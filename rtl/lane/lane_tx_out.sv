@@ -7,6 +7,7 @@ module lane_tx_out
   input  logic        clk,
   input  logic        rst_n,
   input  logic        cw_start,
+  input  logic        cw_idle,
   input  logic        transmit,
   input  logic [63:0] head_data,
   input  logic        head_hdr,
@@ -14,6 +15,7 @@ module lane_tx_out
   output logic        head_read,
   output logic [63:0] phy_tx_data,
   output logic        forwarding,
+  output logic        start_ready,
   output logic        underflow_toggle
 );
 
@@ -26,6 +28,7 @@ module lane_tx_out
   logic [63:0] own_header;
   logic        head_is_header;
   logic        head_is_payload;
+  logic        take_header;
   logic [63:0] boundary_word;
   logic [63:0] inside_word;
   logic [63:0] word_next;
@@ -71,6 +74,16 @@ module lane_tx_out
   assign head_is_header  = !head_empty & head_hdr;
   assign head_is_payload = !head_empty & !head_hdr;
 
+  // A boundary that tx_port pulls in at a restart ends the old codeword and
+  // starts an own one, even with a header already at the head, because the
+  // restarted boundary follows within a few cycles and must take that header.
+  assign take_header = head_is_header & !cw_idle;
+
+  // The restarted boundary waits for every transmitting lane of the port to
+  // hold its first header, since each write pointer crossing may be slow on
+  // its own. A receiving lane never holds it.
+  assign start_ready = !transmit_sync | head_is_header;
+
   always_comb begin
     head_read       = 1'b0;
     forwarding_next = forwarding;
@@ -78,8 +91,8 @@ module lane_tx_out
 
     // Codeword boundary
     if (cw_start) begin
-      head_read       = !head_empty;
-      forwarding_next = head_is_header;
+      head_read       = take_header | head_is_payload;
+      forwarding_next = take_header;
 
     // Inside a forwarded codeword
     end else if (forwarding) begin
@@ -98,7 +111,7 @@ module lane_tx_out
 
   // The boundary strobe comes late from tx_port, so it is kept as the last
   // select in front of the output register.
-  assign boundary_word = head_is_header ? head_data : own_header;
+  assign boundary_word = take_header ? head_data : own_header;
   assign inside_word   = (forwarding && head_is_payload) ? head_data : '0;
   assign word_next     = cw_start ? boundary_word : inside_word;
 

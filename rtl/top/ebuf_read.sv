@@ -291,10 +291,12 @@ module ebuf_read
   // start flags lag the match by one cycle, so only settled matches count
   assign start_lanes = member_q & (match_ready | {4{offset_manual}}) & start_ok_q;
   // While stopped, fed follows the active transmitters, so a set starts only
-  // with a port to restart and runs only while it feeds one.
+  // with a port to restart and runs only while it feeds one. A start waits
+  // out a hold, since its first read would come late to the restarted
+  // boundary.
   assign start_go    = !set_run && enable && armed && match_ready[ref_member] && member_q[ref_member]
                        && start_ok_q[ref_member] && ((start_lanes == member_q) || give_up_q)
-                       && (fed != 4'd0) && !settings_wait_q;
+                       && (fed != 4'd0) && !settings_wait_q && !hold;
 
   // ===========================================================================
   // Buffer settings

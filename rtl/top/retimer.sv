@@ -74,15 +74,18 @@ module retimer
   logic [7:0]             lane_hdr_err;
   logic [7:0]             lane_underflow;
   logic [7:0]             lane_tx_empty;
+  logic [7:0]             lane_start_ready;
   logic [7:0]             lane_enable;
   logic [7:0]             lane_dir_tx;
 
   // Transmit ports
   logic                   port_a_tx_rst_n;
   logic                   port_a_cw_start;
+  logic                   port_a_cw_idle;
   logic                   port_a_restart;
   logic                   port_b_tx_rst_n;
   logic                   port_b_cw_start;
+  logic                   port_b_cw_idle;
   logic                   port_b_restart;
 
   // Buffer writers and SRAMs
@@ -299,6 +302,8 @@ module retimer
     .phy_rx_valid   (phy_rx_valid[0]),
     .phy_tx_data    (phy_tx_data[64*0 +: 64]),
     .tx_cw_start    (port_a_cw_start),
+    .tx_cw_idle     (port_a_cw_idle),
+    .tx_start_ready (lane_start_ready[0]),
     .ctl_enable     (lane_enable[0]),
     .ctl_dir_tx     (lane_dir_tx[0]),
     .rx_data        (lane_rx_data[0]),
@@ -331,6 +336,8 @@ module retimer
     .phy_rx_valid   (phy_rx_valid[1]),
     .phy_tx_data    (phy_tx_data[64*1 +: 64]),
     .tx_cw_start    (port_a_cw_start),
+    .tx_cw_idle     (port_a_cw_idle),
+    .tx_start_ready (lane_start_ready[1]),
     .ctl_enable     (lane_enable[1]),
     .ctl_dir_tx     (lane_dir_tx[1]),
     .rx_data        (lane_rx_data[1]),
@@ -363,6 +370,8 @@ module retimer
     .phy_rx_valid   (phy_rx_valid[2]),
     .phy_tx_data    (phy_tx_data[64*2 +: 64]),
     .tx_cw_start    (port_a_cw_start),
+    .tx_cw_idle     (port_a_cw_idle),
+    .tx_start_ready (lane_start_ready[2]),
     .ctl_enable     (lane_enable[2]),
     .ctl_dir_tx     (lane_dir_tx[2]),
     .rx_data        (lane_rx_data[2]),
@@ -395,6 +404,8 @@ module retimer
     .phy_rx_valid   (phy_rx_valid[3]),
     .phy_tx_data    (phy_tx_data[64*3 +: 64]),
     .tx_cw_start    (port_a_cw_start),
+    .tx_cw_idle     (port_a_cw_idle),
+    .tx_start_ready (lane_start_ready[3]),
     .ctl_enable     (lane_enable[3]),
     .ctl_dir_tx     (lane_dir_tx[3]),
     .rx_data        (lane_rx_data[3]),
@@ -427,6 +438,8 @@ module retimer
     .phy_rx_valid   (phy_rx_valid[4]),
     .phy_tx_data    (phy_tx_data[64*4 +: 64]),
     .tx_cw_start    (port_b_cw_start),
+    .tx_cw_idle     (port_b_cw_idle),
+    .tx_start_ready (lane_start_ready[4]),
     .ctl_enable     (lane_enable[4]),
     .ctl_dir_tx     (lane_dir_tx[4]),
     .rx_data        (lane_rx_data[4]),
@@ -459,6 +472,8 @@ module retimer
     .phy_rx_valid   (phy_rx_valid[5]),
     .phy_tx_data    (phy_tx_data[64*5 +: 64]),
     .tx_cw_start    (port_b_cw_start),
+    .tx_cw_idle     (port_b_cw_idle),
+    .tx_start_ready (lane_start_ready[5]),
     .ctl_enable     (lane_enable[5]),
     .ctl_dir_tx     (lane_dir_tx[5]),
     .rx_data        (lane_rx_data[5]),
@@ -491,6 +506,8 @@ module retimer
     .phy_rx_valid   (phy_rx_valid[6]),
     .phy_tx_data    (phy_tx_data[64*6 +: 64]),
     .tx_cw_start    (port_b_cw_start),
+    .tx_cw_idle     (port_b_cw_idle),
+    .tx_start_ready (lane_start_ready[6]),
     .ctl_enable     (lane_enable[6]),
     .ctl_dir_tx     (lane_dir_tx[6]),
     .rx_data        (lane_rx_data[6]),
@@ -523,6 +540,8 @@ module retimer
     .phy_rx_valid   (phy_rx_valid[7]),
     .phy_tx_data    (phy_tx_data[64*7 +: 64]),
     .tx_cw_start    (port_b_cw_start),
+    .tx_cw_idle     (port_b_cw_idle),
+    .tx_start_ready (lane_start_ready[7]),
     .ctl_enable     (lane_enable[7]),
     .ctl_dir_tx     (lane_dir_tx[7]),
     .rx_data        (lane_rx_data[7]),
@@ -555,8 +574,10 @@ module retimer
     .test_mode     (test_mode),
     .core_rst_n    (up_rst_n),
     .restart       (port_a_restart),
+    .start_ready   (lane_start_ready[3:0]),
     .lane_tx_rst_n (port_a_tx_rst_n),
-    .cw_start      (port_a_cw_start)
+    .cw_start      (port_a_cw_start),
+    .cw_idle       (port_a_cw_idle)
   );
 
   tx_port u_tx_port_b (
@@ -565,8 +586,10 @@ module retimer
     .test_mode     (test_mode),
     .core_rst_n    (down_rst_n),
     .restart       (port_b_restart),
+    .start_ready   (lane_start_ready[7:4]),
     .lane_tx_rst_n (port_b_tx_rst_n),
-    .cw_start      (port_b_cw_start)
+    .cw_start      (port_b_cw_start),
+    .cw_idle       (port_b_cw_idle)
   );
 
   // --------------------------------------------------------------------------

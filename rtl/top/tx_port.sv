@@ -10,9 +10,11 @@ module tx_port (
   input  logic core_rst_n,
   input  logic restart,
 
-  // to the four lanes
-  output logic lane_tx_rst_n,
-  output logic cw_start
+  // four lanes
+  input  logic [3:0] start_ready,
+  output logic       lane_tx_rst_n,
+  output logic       cw_start,
+  output logic       cw_idle
 );
 
   // A restart places the next boundary this many cycles after the synchronized
@@ -20,12 +22,20 @@ module tx_port (
   // the transmit FIFO (read, crossbar, FIFO write and its synchronizer first).
   localparam logic [3:0] RESTART_PHASE = 4'd13;
 
+  // The restarted boundary waits at most this many cycles for the lanes,
+  // the largest extra delay of the write pointer's crossing
+  localparam logic [1:0] START_WAIT = 2'd2;
+
   logic       rst_n;
   logic       core_ready;
   logic       restart_sync;
   logic       restart_seen;
   logic       restart_edge;
   logic [3:0] phase;
+  logic       boundary_due;
+  logic       first_due;
+  logic [1:0] waited;
+  logic       wait_lanes;
 
   // ---------------------------------------------------------------------------
   // Reset and restart synchronizers
@@ -63,6 +73,12 @@ module tx_port (
   // ---------------------------------------------------------------------------
   // Codeword phase
   // ---------------------------------------------------------------------------
+  // The first boundary after a restart is held, with the phase, until every
+  // lane shows its header at the head or START_WAIT cycles have passed. A
+  // lane that transmits but is not fed holds it for the whole wait.
+  assign boundary_due = (phase == 4'd15);
+  assign wait_lanes   = first_due && boundary_due && !(&start_ready) && (waited != START_WAIT);
+
   // The lanes take the reset one edge after lane_tx_rst_n falls, so the phase
   // runs on until then and no lane still out of reset misses a boundary. The
   // release is not delayed.
@@ -70,22 +86,34 @@ module tx_port (
     if (!rst_n && !lane_tx_rst_n) begin
       restart_seen <= 1'b0;
       phase        <= '0;
+      first_due    <= 1'b0;
+      waited       <= '0;
       cw_start     <= 1'b0;
+      cw_idle      <= 1'b0;
     end else begin
       restart_seen <= restart_sync;
-      if (restart_edge) begin
-        phase <= RESTART_PHASE;
-      end else begin
-        phase <= phase + 4'd1;
-      end
 
       // A boundary due before the restarted one is pulled in to the next
-      // cycle, while the transmit FIFOs are still empty, so the codeword in
-      // progress is cut short and never runs past 16 words.
+      // cycle, so the codeword in progress is cut short and never runs past
+      // 16 words. The lanes start an own codeword there, because a fast
+      // write pointer crossing can already show the set's first header.
       if (restart_edge) begin
-        cw_start <= (phase >= RESTART_PHASE);
+        phase     <= RESTART_PHASE;
+        first_due <= 1'b1;
+        waited    <= '0;
+        cw_start  <= (phase >= RESTART_PHASE);
+        cw_idle   <= (phase >= RESTART_PHASE);
+      end else if (wait_lanes) begin
+        waited    <= waited + 2'd1;
+        cw_start  <= 1'b0;
+        cw_idle   <= 1'b0;
       end else begin
-        cw_start <= (phase == 4'd15);
+        phase     <= phase + 4'd1;
+        cw_start  <= boundary_due;
+        cw_idle   <= 1'b0;
+        if (boundary_due) begin
+          first_due <= 1'b0;
+        end
       end
     end
   end
