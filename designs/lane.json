@@ -1,6 +1,7 @@
 {
   "top": "lane",
   "files": [
+    "rtl/common/crossing_delay_pkg.sv",
     "rtl/retimer_pkg.sv",
     "rtl/common/cdc_sync.sv",
     "rtl/common/rst_sync.sv",
@@ -65,6 +66,9 @@
     ],
     "inc": [
       "tb"
+    ],
+    "defines": [
+      "CROSSING_DELAY"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

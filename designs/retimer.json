@@ -1,6 +1,7 @@
 {
   "top": "retimer",
   "files": [
+    "rtl/common/crossing_delay_pkg.sv",
     "rtl/retimer_pkg.sv",
     "rtl/common/cdc_sync.sv",
     "rtl/common/rst_sync.sv",
@@ -155,6 +156,9 @@
     ],
     "inc": [
       "tb"
+    ],
+    "defines": [
+      "CROSSING_DELAY"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

@@ -18,9 +18,37 @@ module rst_sync (
       stage2 <= 1'b0;
     end else begin
       stage1 <= 1'b1;
+`ifdef CROSSING_DELAY
+      stage2 <= release_next();
+`else
       stage2 <= stage1;
+`endif
     end
   end
+
+`ifdef CROSSING_DELAY
+  // Release 0, 1 or 2 cycles late, as drawn by crossing_delay_pkg
+  int unsigned instance_number;
+  int unsigned releases     = 0;
+  int          release_wait = -1;
+
+  initial instance_number = crossing_delay_pkg::next_instance();
+
+  function automatic logic release_next();
+    if (crossing_delay_pkg::mode == crossing_delay_pkg::NOMINAL || !stage1 || stage2) begin
+      release_wait = -1;
+      return stage1;
+    end
+    if (release_wait < 0) begin
+      release_wait = crossing_delay_pkg::extra_cycles(instance_number, releases);
+      releases++;
+    end
+    if (release_wait == 0)
+      return 1'b1;
+    release_wait--;
+    return 1'b0;
+  endfunction
+`endif
 
   // Scan shift drives the raw reset so that the flops behind it stay
   // controllable. The bypass is built from kit cells, because synthesis
