@@ -72,7 +72,7 @@ module cdc_sync #(
     // A new value waits at least as long as the one queued before it
     if (stage1 != arrived) begin
       arrived = stage1;
-      extra   = crossing_delay_pkg::extra_cycles(instance_number, transitions);
+      extra   = crossing_delay_pkg::extra_cycles(instance_number, transitions, WIDTH);
       transitions++;
       if (late_valid[0] && extra == 0)
         extra = 1;

@@ -40,7 +40,7 @@ module rst_sync (
       return stage1;
     end
     if (release_wait < 0) begin
-      release_wait = crossing_delay_pkg::extra_cycles(instance_number, releases);
+      release_wait = crossing_delay_pkg::extra_cycles(instance_number, releases, 1);
       releases++;
     end
     if (release_wait == 0)
