@@ -14,6 +14,7 @@ SIM_BENCH   := $(call design_field,' '.join(d['bench']['files']))
 SIM_TOP     := $(call design_field,d['bench']['top'])
 SIM_RUNS    := $(call design_field,' '.join(p.partition('=')[2] for p in d['bench']['plusargs']))
 SIM_PERIOD  := $(call design_field,d['clocks'][0]['period_ns'])
+SIM_DEFINES := $(call design_field,' '.join('-D' + name for name in d['bench'].get('defines', [])))
 SIM_SOURCES := $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 SIM_INCLUDES := $(wildcard tb/*.svh)
 
@@ -25,10 +26,11 @@ FIFO_SEED    ?= 1
 VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
                    -j $(SIM_THREADS) --threads 1
 
-# Content stamps, so that a build is redone only when a source changes
+# Content stamps, so that a build is redone only when a source or a define
+# changes
 define stamp
 	@mkdir -p $(dir $(1))
-	@cat $(2) | sha256sum > $(1).new
+	@{ echo '$(3)'; cat $(2); } | sha256sum > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
@@ -36,10 +38,10 @@ endef
 FORCE:
 
 $(SIM_DIR)/verilator/sources.sha: FORCE
-	$(call stamp,$@,$(SIM_SOURCES) $(SIM_INCLUDES))
+	$(call stamp,$@,$(SIM_SOURCES) $(SIM_INCLUDES),$(SIM_DEFINES))
 
 $(SIM_DIR)/verilator/V$(SIM_TOP): $(SIM_DIR)/verilator/sources.sha
-	$(VERILATOR) $(VERILATOR_FLAGS) --top-module $(SIM_TOP) -Itb \
+	$(VERILATOR) $(VERILATOR_FLAGS) $(SIM_DEFINES) --top-module $(SIM_TOP) -Itb \
 	  --Mdir $(SIM_DIR)/verilator/obj -o $(abspath $@) $(SIM_SOURCES) \
 	  > $(SIM_DIR)/verilator/build.log 2>&1 || { tail -40 $(SIM_DIR)/verilator/build.log; exit 1; }
 
@@ -104,6 +106,8 @@ DEPTH_PACKAGE := rtl/retimer_pkg.sv
 DEPTH_FLAGS   := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 1 --threads 1 \
                  -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"
 DEPTH_LOGS    := $(foreach depth,$(SIM_DEPTHS),$(SIM_DIR)/depth$(depth)/workload.log)
+CROSSINGS     ?= slow
+DEPTH_SLOW_LOGS := $(foreach depth,$(SIM_DEPTHS),$(SIM_DIR)/depth$(depth)/workload_$(CROSSINGS).log)
 
 .PRECIOUS: $(SIM_DIR)/depth%/retimer_pkg.sv $(SIM_DIR)/depth%/V$(SIM_TOP)
 
@@ -113,27 +117,35 @@ $(SIM_DIR)/depth%/retimer_pkg.sv: $(SIM_DIR)/verilator/sources.sha
 	@grep -Eq 'localparam int FIFO_DEPTH += $*;' $@ || { echo "no FIFO_DEPTH constant in $(DEPTH_PACKAGE)"; exit 1; }
 
 $(SIM_DIR)/depth%/V$(SIM_TOP): $(SIM_DIR)/depth%/retimer_pkg.sv
-	$(VERILATOR) $(DEPTH_FLAGS) --top-module $(SIM_TOP) -Itb \
+	$(VERILATOR) $(DEPTH_FLAGS) $(SIM_DEFINES) --top-module $(SIM_TOP) -Itb \
 	  --Mdir $(@D)/obj -o $(abspath $@) $< $(filter-out $(DEPTH_PACKAGE),$(SIM_SOURCES)) \
 	  > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
 
-# A run's verdict is read from its log, so a failing run still gives one
-$(SIM_DIR)/depth%/workload.log: $(SIM_DIR)/depth%/V$(SIM_TOP) FORCE
+# A run's verdict is read from its log, so a failing run still gives one.
+# $(1) holds the run's own plusargs.
+define depth_run
 	@start=$$(date +%s.%N); \
-	$< +test=workload +period_ns=$(SIM_PERIOD) > $@ 2>&1; \
+	$< +test=workload $(1) +period_ns=$(SIM_PERIOD) > $@ 2>&1; \
 	echo "RUN SECONDS $$(echo "$$(date +%s.%N) - $$start" | bc)" >> $@
+endef
 
-.PHONY: depth-logs
+$(SIM_DIR)/depth%/workload.log: $(SIM_DIR)/depth%/V$(SIM_TOP) FORCE
+	$(call depth_run,)
+
+$(SIM_DIR)/depth%/workload_$(CROSSINGS).log: $(SIM_DIR)/depth%/V$(SIM_TOP) FORCE
+	$(call depth_run,+crossings=$(CROSSINGS))
+
+.PHONY: depth-logs depth-logs-slow
 depth-logs: $(DEPTH_LOGS)
+depth-logs-slow: $(DEPTH_SLOW_LOGS)
 
 # Each depth must pass the run and carry 40 Gb/s a lane, 120 Gb/s wide and at
-# most 30 ns of latency, as printed. A missing figure fails.
-.PHONY: sim-depths
-sim-depths:
-	@$(MAKE) --no-print-directory -j $(DEPTH_JOBS) depth-logs
+# most 30 ns of latency, as printed. A missing figure fails. $(1) names the
+# log.
+define depth_verdict
 	@failed=0; \
 	for depth in $(SIM_DEPTHS); do \
-	  log=$(SIM_DIR)/depth$$depth/workload.log; \
+	  log=$(SIM_DIR)/depth$$depth/$(1).log; \
 	  lane=$$(awk '$$1 == "FIGURE" && $$2 == "lane_gbps" {print $$3}' $$log); \
 	  wide=$$(awk '$$1 == "FIGURE" && $$2 == "wide_gbps" {print $$3}' $$log); \
 	  latency=$$(awk '$$1 == "FIGURE" && $$2 == "latency_ns" {print $$3}' $$log); \
@@ -151,6 +163,19 @@ sim-depths:
 	  [ $$verdict = PASS ] || grep -m1 -e 'BENCH FAIL' -e '%Error' $$log | sed 's/^/          /'; \
 	done; \
 	exit $$failed
+endef
+
+.PHONY: sim-depths sim-depths-slow
+sim-depths:
+	@$(MAKE) --no-print-directory -j $(DEPTH_JOBS) depth-logs
+	$(call depth_verdict,workload)
+
+# The same with the synchronizers slowed: every one two cycles slow by
+# default, or CROSSINGS=buses for the FIFO pointers and lane status alone,
+# the case of DR-71 in the design review record
+sim-depths-slow:
+	@$(MAKE) --no-print-directory -j $(DEPTH_JOBS) depth-logs-slow
+	$(call depth_verdict,workload_$(CROSSINGS))
 
 # ----------------------------------------------------------------------------
 # Every run at more seeds
