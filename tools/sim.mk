@@ -5,7 +5,7 @@ POPPY ?= poppy
 
 $(SIM_DIR)/poppy/files.f: $(SIM_DIR)/verilator/sources.sha
 	@mkdir -p $(@D)
-	@printf '%s\n' +incdir+tb --timescale 1ns/1ps $(abspath $(SIM_SOURCES)) > $@
+	@printf '%s\n' +incdir+tb --timescale 1ns/1ps $(SIM_DEFINES) $(abspath $(SIM_SOURCES)) > $@
 
 .PHONY: sim-poppy
 sim-poppy: $(SIM_DIR)/poppy/files.f
