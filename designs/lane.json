@@ -82,8 +82,7 @@
       "+test=lockloss",
       "+test=slip_repeat",
       "+test=ahb",
-      "+test=reset_alone",
-      "+test=reset_min",
+      "+test=resets",
       "+test=tx_reset",
       "+test=join_late"
     ]

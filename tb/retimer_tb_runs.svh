@@ -1834,7 +1834,7 @@ initial begin
       skip_spacing_lo  = '{SKIP_SPACING, 20};
       skip_spacing_hi  = '{SKIP_SPACING, 126};
     end
-    "reset_alone", "reset_min": begin
+    "resets": begin
       idle_percent = 10;
     end
     default: ;
@@ -1871,8 +1871,12 @@ initial begin
     "lockloss":    run_lockloss();
     "slip_repeat": run_slip_repeat();
     "ahb":         run_ahb();
-    "reset_alone": run_reset_alone();
-    "reset_min":   run_reset_min();
+    // Each reset alone in traffic, then each at its minimum length from a
+    // new power-on reset
+    "resets": begin
+      run_reset_alone();
+      run_reset_min();
+    end
     "tx_reset":    run_tx_reset();
     "join_late":   run_join_late();
     default:       fail_step($sformatf("unknown run %s", test_name));
