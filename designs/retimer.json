@@ -173,7 +173,8 @@
       "+test=ahb",
       "+test=resets",
       "+test=tx_reset",
-      "+test=join_late"
+      "+test=join_late",
+      "+test=slow_crossings"
     ]
   },
   "spec": "doc/spec.rst",

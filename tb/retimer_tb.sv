@@ -147,6 +147,7 @@ module retimer_tb;
   `include "retimer_tb_upset.svh"
   `include "retimer_tb_settings.svh"
   `include "retimer_tb_status.svh"
+  `include "retimer_tb_crossings.svh"
   `include "retimer_tb_assert.svh"
 
   // ==========================================================================

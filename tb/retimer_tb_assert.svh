@@ -12,7 +12,7 @@
 // every lane in TRAIN from the fourth edge after its release, not before.
 // The first reset is not judged while it is held, because a netlist started
 // from random values clears its pipeline only within the reset's minimum
-// length.
+// length. With slow crossings TRAIN may come up to two edges later.
 localparam logic [7:0] FIXED_LANES     = 8'b1011_1011;
 localparam int         CORE_PIN_EDGES  = 2;
 localparam int         CORE_LEAVE_EDGE = 4;
@@ -42,9 +42,11 @@ end
 always @(negedge core_clk) begin
   logic [15:0] state;
   logic [7:0]  direction;
+  int          leave_last;
 
-  state     = lane_state;
-  direction = lane_dir;
+  state      = lane_state;
+  direction  = lane_dir;
+  leave_last = CORE_LEAVE_EDGE + release_slack();
 
   // Reset held
   if (core_rst_n === 1'b0 && core_reset_seen && core_reset_edges >= CORE_PIN_EDGES) begin
@@ -56,19 +58,22 @@ always @(negedge core_clk) begin
   end
 
   // Release through the synchronizer
-  if (core_rst_n === 1'b1 && core_reset_long && core_release_edges > 0 && core_release_edges <= CORE_LEAVE_EDGE) begin
+  if (core_rst_n === 1'b1 && core_reset_long && core_release_edges > 0 && core_release_edges <= leave_last) begin
     if (core_release_edges == CORE_LEAVE_EDGE - 1 && corrupt_now("coreleave", 0))
       state = 16'h5555;
     if (core_release_edges < CORE_LEAVE_EDGE && state !== '0)
       fail_now($sformatf("lane_state %h at core_clk edge %0d after the core reset release, expected every lane OFF until edge %0d",
                          state, core_release_edges, CORE_LEAVE_EDGE));
-    if (core_release_edges == CORE_LEAVE_EDGE && state !== 16'h5555)
+    if (core_release_edges >= CORE_LEAVE_EDGE && core_release_edges < leave_last && state !== '0 && state !== 16'h5555)
+      fail_now($sformatf("lane_state %h at core_clk edge %0d after the core reset release, expected every lane OFF or in TRAIN",
+                         state, core_release_edges));
+    if (core_release_edges == leave_last && state !== 16'h5555)
       fail_now($sformatf("lane_state %h at core_clk edge %0d after the core reset release, expected every lane in TRAIN",
                          state, core_release_edges));
   end
 
   // Running: only lanes 2 and 6 leave their direction or go OFF or DRAIN
-  if (core_rst_n === 1'b1 && core_release_edges > CORE_LEAVE_EDGE && !$isunknown({state, direction})) begin
+  if (core_rst_n === 1'b1 && core_release_edges > leave_last && !$isunknown({state, direction})) begin
     if (corrupt_now("lanedir", 0))
       direction[3] = ~direction[3];
     if ((direction & FIXED_LANES) !== (TRANSMIT_SYM & FIXED_LANES))
@@ -94,7 +99,8 @@ end
 // one edge after that. Until then every lane of the port sends zero.
 // A restart toggle left high by a set start is taken again as the restart
 // synchronizer leaves reset, which loads the phase 10 edges sooner, so the
-// first header then comes on edge 9.
+// first header then comes on edge 9. With slow crossings the reset may leave
+// its synchronizer two edges later, and the restart two more.
 localparam int TX_HEADER_EDGE  = 19;
 localparam int TX_RESTART_EDGE = 9;
 
@@ -123,14 +129,24 @@ task automatic tx_edge(input int port, input logic reset_n);
 endtask
 
 task automatic tx_sample(input int port);
-  int edge_count;
-  bit boundary;
+  int    edge_count;
+  int    slack;
+  bit    boundary;
+  bit    restart_window;
+  bit    header_window;
+  string due_edges;
 
   if (!tx_follow[port])
     return;
   if (tx_header_due[port] != '0 && corrupt_now("txrelease", 4 * port))
     tx_shift[port] = 1'b1;
   edge_count = tx_release_edges[port] + tx_shift[port];
+  slack      = release_slack();
+  due_edges  = (slack == 0) ? $sformatf("edge %0d or %0d", TX_RESTART_EDGE, TX_HEADER_EDGE)
+               : $sformatf("edges %0d to %0d or %0d to %0d", TX_RESTART_EDGE, TX_RESTART_EDGE + 2 * slack,
+                           TX_HEADER_EDGE, TX_HEADER_EDGE + slack);
+  restart_window = edge_count >= TX_RESTART_EDGE && edge_count <= TX_RESTART_EDGE + 2 * slack;
+  header_window  = edge_count >= TX_HEADER_EDGE && edge_count < TX_HEADER_EDGE + slack;
 
   // The restarted phase shows on every lane due at once
   boundary = 1'b0;
@@ -140,10 +156,12 @@ task automatic tx_sample(input int port);
     j = 4 * port + q;
     if (core_rst_n !== 1'b1 || lane_dir[j] !== 1'b1 || lane_state[2 * j +: 2] === STATE_OFF)
       tx_header_due[port][q] = 1'b0;
-    if (edge_count == TX_RESTART_EDGE && tx_header_due[port][q] && is_header(phy_tx_data[64 * j +: 64]))
+    if (restart_window && tx_header_due[port][q] && is_header(phy_tx_data[64 * j +: 64]))
+      boundary = 1'b1;
+    if (header_window && is_header(phy_tx_data[64 * j +: 64]))
       boundary = 1'b1;
   end
-  if (edge_count == TX_HEADER_EDGE)
+  if (edge_count == TX_HEADER_EDGE + slack)
     boundary = 1'b1;
 
   for (int q = 0; q < 4; q++) begin
@@ -153,8 +171,8 @@ task automatic tx_sample(input int port);
     j    = 4 * port + q;
     word = phy_tx_data[64 * j +: 64];
     if (!boundary && word !== '0)
-      fail_now($sformatf("lane %0d: phy_tx_data %h at tx_clk edge %0d after the transmit reset, expected zero before the first boundary (edge %0d or %0d)",
-                         j, word, edge_count, TX_RESTART_EDGE, TX_HEADER_EDGE));
+      fail_now($sformatf("lane %0d: phy_tx_data %h at tx_clk edge %0d after the transmit reset, expected zero before the first boundary (%s)",
+                         j, word, edge_count, due_edges));
     if (boundary && tx_header_due[port][q] && !is_header(word))
       fail_now($sformatf("lane %0d: phy_tx_data %h at tx_clk edge %0d after the transmit reset, expected the port's first header",
                          j, word, edge_count));
@@ -188,7 +206,7 @@ always @(negedge tx_clk_b)
 // BRIDGE whose address phase is taken on the first hclk edge after hresetn
 // rises is held for exactly 2 wait states, and on the second edge for 1,
 // because the synchronizer releases the slave on the second edge. Any later
-// one has none.
+// one has none. With slow crossings the release may come two edges later.
 int         bus_reset_edges   = 0;
 int         bus_release_edges = 0;
 bit         bus_data          = 1'b0;
@@ -212,15 +230,18 @@ always @(posedge hclk) begin
 
     // Data phase of the access in flight
     if (bus_data && ahb_hreadyout === 1'b1) begin
-      int expected;
+      int fewest;
+      int most;
 
       bus_data = 1'b0;
-      expected = (bus_edge <= 2) ? 3 - bus_edge : 0;
+      fewest   = (bus_edge <= 2) ? 3 - bus_edge : 0;
+      most     = (bus_edge <= 2 + release_slack()) ? 3 + release_slack() - bus_edge : 0;
       if (corrupt_now("heldwait", 0))
         bus_waits++;
-      if (bus_fixed && (bus_waits != expected || ahb_hresp !== 1'b0))
-        fail_now($sformatf("AHB: access to %h taken %0d hclk edges after hresetn rose ended after %0d wait states with HRESP %b, expected OKAY after %0d",
-                           bus_addr, bus_edge, bus_waits, ahb_hresp, expected));
+      if (bus_fixed && (bus_waits < fewest || bus_waits > most || ahb_hresp !== 1'b0))
+        fail_now($sformatf("AHB: access to %h taken %0d hclk edges after hresetn rose ended after %0d wait states with HRESP %b, expected OKAY after %s",
+                           bus_addr, bus_edge, bus_waits, ahb_hresp,
+                           (fewest == most) ? $sformatf("%0d", fewest) : $sformatf("%0d to %0d", fewest, most)));
     end else if (bus_data) begin
       bus_waits++;
     end

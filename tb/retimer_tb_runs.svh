@@ -1728,10 +1728,10 @@ initial begin
   real period;
 
   void'($value$plusargs("test=%s", test_name));
-  if ($value$plusargs("seed=%d", seed))
-    void'($urandom(seed));
-  else
-    void'($urandom(test_name.len() * 7919 + test_name[0]));
+  if (!$value$plusargs("seed=%d", seed))
+    seed = test_name.len() * 7919 + test_name[0];
+  void'($urandom(seed));
+  crossings_setup();
   period = 0.9412;
   if (!$value$plusargs("period_ns=%f", period))
     $display("no +period_ns given, core_clk at %0.4f ns", period);
@@ -1837,6 +1837,11 @@ initial begin
     "resets": begin
       idle_percent = 10;
     end
+    "slow_crossings": begin
+      idle_percent    = 10;
+      skip_spacing_lo = '{14, 14};
+      skip_spacing_hi = '{14, 14};
+    end
     default: ;
   endcase
   build_schedule(DOWN);
@@ -1879,9 +1884,12 @@ initial begin
     end
     "tx_reset":    run_tx_reset();
     "join_late":   run_join_late();
+    "slow_crossings": run_slow_crossings();
     default:       fail_step($sformatf("unknown run %s", test_name));
   endcase
 
+  if (crossings_mode != CROSSINGS_NOMINAL)
+    check_crossings("at the end of the run");
   if (corrupt_kind != "" && !corrupt_done)
     fail_step($sformatf("self-test: corruption %s never applied", corrupt_kind));
   $display("run %s ended at %0.1f ns with %0d errors", test_name, $realtime, error_count);
