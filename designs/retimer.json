@@ -1,6 +1,7 @@
 {
   "top": "retimer",
   "files": [
+    "rtl/common/crossing_delay_pkg.sv",
     "rtl/retimer_pkg.sv",
     "rtl/common/cdc_sync.sv",
     "rtl/common/rst_sync.sv",
@@ -156,6 +157,9 @@
     "inc": [
       "tb"
     ],
+    "defines": [
+      "CROSSING_DELAY"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -167,10 +171,10 @@
       "+test=lockloss",
       "+test=slip_repeat",
       "+test=ahb",
-      "+test=reset_alone",
-      "+test=reset_min",
+      "+test=resets",
       "+test=tx_reset",
-      "+test=join_late"
+      "+test=join_late",
+      "+test=slow_crossings"
     ]
   },
   "spec": "doc/spec.rst",
