@@ -47,11 +47,14 @@ module tx_port (
     .rst_n_sync (rst_n)
   );
 
+  // The toggle's synchronizer runs through a transmit reset, and the
+  // reference follows it there, so a toggle left at 1 by the last start is
+  // not taken for a restart after the release.
   cdc_sync #(
     .WIDTH (1)
   ) u_restart_sync (
     .clk   (tx_clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (restart),
     .q     (restart_sync)
   );
@@ -84,7 +87,7 @@ module tx_port (
   // release is not delayed.
   always_ff @(posedge tx_clk) begin
     if (!rst_n && !lane_tx_rst_n) begin
-      restart_seen <= 1'b0;
+      restart_seen <= restart_sync;
       phase        <= '0;
       first_due    <= 1'b0;
       waited       <= '0;
