@@ -203,6 +203,8 @@ module ebuf_read
   // Read step
   // ===========================================================================
   logic [3:0] leave_now;
+  logic [3:0] stop_q;
+  logic [3:0] stop_seen_q;
   logic [3:0] join_now;
   logic [3:0] measure_now;
   logic [3:0] run_next;
@@ -219,7 +221,7 @@ module ebuf_read
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      leave_now[k] = running[k] && (!member_q[k] || (decide && (drain[k] || header_lost[k]) && empty_q[k]));
+      leave_now[k] = running[k] && (!member_q[k] || (decide && stop_seen_q[k] && empty_q[k]));
       join_now[k]  = decide && waiting[k] && member_q[k] && !drain[k] && join_ok_q[k] && match_reached[k] && enable_q;
       fed_next[k]  = decide ? tx_active[k] && !tx_release[k] : fed[k] && tx_active[k];
       credit_ok[k] = !fed_next[k] || (feed_q[k] ? (avail[k] > 5'd1) : (avail[k] != 5'd0));
@@ -656,7 +658,10 @@ module ebuf_read
   end
 
   // A lane whose writer has stopped (drained, or held after a lost header)
-  // reads down to its leave, so its level is no reason for a repeat.
+  // reads down to its leave, so its level is no reason for a repeat. It
+  // leaves only once its stop has reached the low mark's test, which takes
+  // two cycles, or a stop flagged at a boundary would meet a test that
+  // still counts the lane.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       readable_q    <= '0;
@@ -666,6 +671,8 @@ module ebuf_read
       below_lane_q  <= '0;
       above_lane_q  <= '0;
       return_lane_q <= '0;
+      stop_q        <= '0;
+      stop_seen_q   <= '0;
       below_q       <= 1'b0;
       above_q       <= 1'b0;
       return_q      <= 1'b0;
@@ -697,6 +704,8 @@ module ebuf_read
         above_lane_q[k] <= !running[k] || (level[k] > high_mark);
         return_lane_q[k] <= !running[k] || (level[k] >= return_mark);
       end
+      stop_q      <= drain | header_lost;
+      stop_seen_q <= stop_q & (drain | header_lost);
       below_q     <= below_lane_q != 4'd0;
       above_q     <= above_lane_q == 4'hF;
       return_q    <= return_lane_q == 4'hF;
