@@ -529,6 +529,163 @@ task automatic check_own(input int port, input int restarts_before);
 endtask
 
 // ============================================================================
+// Skip decisions seen at a port while no lane of it forwards data
+// ============================================================================
+// A lane checker synchronizes on the first data codeword, so a set that starts
+// while its lanes receive idle codewords can drop and repeat skips that no
+// lane checker counts, as the join repeats of a late lane do. Each port
+// therefore follows the headers of its set from an idle or data header sent
+// while a receiver of the set is in RUN, and counts the decisions that it sees
+// while no lane of the port forwards. A header that the schedule does not
+// explain ends the follow without an error, because the port then sends its
+// own idle codewords. A start is taken only when the next header comes a
+// whole codeword later, since the restarted port phase cuts the own codewords
+// short just before the set's first header.
+localparam int FOLLOW_OFF       = 0;
+localparam int FOLLOW_CANDIDATE = 1;
+localparam int FOLLOW_ON        = 2;
+localparam int FOLLOW_SEARCH    = 64;
+
+int follow_state       [2] = '{FOLLOW_OFF, FOLLOW_OFF};
+int follow_k           [2] = '{0, 0};
+bit follow_group       [2] = '{1'b0, 1'b0};
+int follow_group_k     [2] = '{0, 0};
+int follow_group_count [2] = '{0, 0};
+int follow_words       [2] = '{0, 0};
+
+// The set that feeds a port runs while one of its receivers is in RUN
+function automatic bit set_runs(input int port);
+  for (int i = 0; i < LANES; i++)
+    if (direction_of(i) == ((port == 0) ? UP : DOWN) && lane_dir[i] === 1'b0
+        && lane_state[2 * i +: 2] === STATE_RUN)
+      return 1'b1;
+  return 1'b0;
+endfunction
+
+// Latest idle or data codeword of the direction with this sequence number
+function automatic int follow_find(input int direction, input logic [7:0] sequence_number);
+  int latest;
+
+  latest = -1;
+  for (int i = 0; i < LANES; i++)
+    if (direction_of(i) == direction && rx_last_k[i] > latest)
+      latest = rx_last_k[i];
+  for (int k = latest; k >= 0 && k > latest - FOLLOW_SEARCH; k--)
+    if (schedule_type[direction][k] != TYPE_SKIP && schedule_seq[direction][k] == sequence_number)
+      return k;
+  return -1;
+endfunction
+
+// One header of the set, with the skip rules of the lane checker. Filler
+// turns data into idle, so idle also stands for data.
+function automatic bit follow_step(input int port, input logic [1:0] kind, input logic [7:0] sequence_number,
+                                   output bit dropped, output bit repeated);
+  int direction;
+  int expect_k;
+  int size;
+  int count;
+
+  direction = (port == 0) ? UP : DOWN;
+  dropped   = 1'b0;
+  repeated  = 1'b0;
+  size      = 0;
+  count     = 0;
+  expect_k  = follow_k[port] + 1;
+  if (follow_group[port]) begin
+    size = group_size(direction, follow_group_k[port]);
+    if (kind == TYPE_SKIP && sequence_number == schedule_seq[direction][follow_group_k[port]]) begin
+      follow_group_count[port]++;
+      return follow_group_count[port] <= size + 1;
+    end
+    follow_group[port] = 1'b0;
+    expect_k = follow_group_k[port] + size;
+    count    = follow_group_count[port];
+  end
+  if (expect_k >= CODEWORDS)
+    return 1'b0;
+
+  if (schedule_type[direction][expect_k] == TYPE_SKIP) begin
+    if (kind != TYPE_SKIP || sequence_number != schedule_seq[direction][expect_k])
+      return 1'b0;
+    follow_group[port]       = 1'b1;
+    follow_group_k[port]     = expect_k;
+    follow_group_count[port] = 1;
+  end else if (sequence_number != schedule_seq[direction][expect_k]
+               || !(kind == schedule_type[direction][expect_k] || kind == TYPE_IDLE)) begin
+    return 1'b0;
+  end
+  if (size > 0) begin
+    dropped  = (count == size - 1);
+    repeated = (count == size + 1);
+  end
+  follow_k[port] = expect_k;
+  return 1'b1;
+endfunction
+
+task automatic follow_port(input int port);
+  logic [1:0] kind;
+  logic [7:0] sequence_number;
+  bit         boundary;
+  bit         whole;
+  bit         dropped;
+  bit         repeated;
+  int         group_k;
+  int         k;
+
+  if (in_reset || port_quiet[port]) begin
+    follow_state[port] = FOLLOW_OFF;
+    follow_words[port] = 0;
+    return;
+  end
+
+  // The port's header: data before a fed lane's header before any other,
+  // since filler hides data and a released lane sends its own codewords
+  boundary = 1'b0;
+  for (int q = 0; q < 4; q++) begin
+    int j;
+
+    j = 4 * port + q;
+    if (lane_dir[j] !== 1'b1 || !tx_header_now[j])
+      continue;
+    if (!boundary || tx_header_type[j] == TYPE_DATA
+        || (kind != TYPE_DATA && lane_state[2 * j +: 2] === STATE_RUN)) begin
+      kind            = tx_header_type[j];
+      sequence_number = tx_header_seq[j];
+    end
+    boundary = 1'b1;
+  end
+  follow_words[port]++;
+  if (!boundary)
+    return;
+  whole              = follow_words[port] == CW_WORDS;
+  follow_words[port] = 0;
+
+  group_k = follow_group_k[port];
+  if (follow_state[port] != FOLLOW_OFF && whole
+      && follow_step(port, kind, sequence_number, dropped, repeated)) begin
+    follow_state[port] = FOLLOW_ON;
+    if (!port_forwarding[port] && (dropped || repeated)) begin
+      port_group_size[port] = group_size((port == 0) ? UP : DOWN, group_k);
+      port_group_k[port]    = group_k;
+      port_drop_now[port]   = port_drop_now[port] || dropped;
+      port_repeat_now[port] = port_repeat_now[port] || repeated;
+    end
+    return;
+  end
+
+  // Start again from this header
+  follow_state[port] = FOLLOW_OFF;
+  if (kind == TYPE_SKIP || !set_runs(port))
+    return;
+  k = follow_find((port == 0) ? UP : DOWN, sequence_number);
+  if (k < 0)
+    return;
+  follow_state[port] = FOLLOW_CANDIDATE;
+  follow_k[port]     = k;
+  follow_group[port] = 1'b0;
+endtask
+
+// ============================================================================
 // One port: every lane, then the lanes against each other
 // ============================================================================
 task automatic take_port(input int port, input realtime launch);
@@ -552,6 +709,7 @@ task automatic take_port(input int port, input realtime launch);
   for (int q = 0; q < 4; q++)
     take_word(4 * port + q, phy_tx_data[64 * (4 * port + q) +: 64], launch);
   check_own(port, restarts_before);
+  follow_port(port);
   if (port_restarts[port] != restarts_before)
     port_join_debt[port] = 0;
   if (port_repeat_now[port] && corrupt_now("repeatmiss", 4 * port))

@@ -233,8 +233,9 @@ task automatic check_lane_stats(input logic [7:0] clean, input logic [7:0] no_un
   end
 endtask
 
-// Counts of the register against what the transmit ports carried. Filler
-// carries the skips of its set, so every lane of a port counts.
+// Counts of the register against what the transmit ports carried since
+// reset, idle starts included. Filler carries the skips of its set, so every
+// lane of a port counts.
 task automatic check_drop_repeat();
   logic [31:0] value;
 
@@ -756,6 +757,7 @@ task automatic run_skew();
   end
   wait_ns(600.0);
   check_lane_stats(8'hFF, TRANSMIT_ASYM);
+  check_drop_repeat();
 
   // A transmitting lane holds its receive crossing, so a stream sent to it
   // is discarded and gives no lock
@@ -774,6 +776,7 @@ task automatic run_skew();
 
   // Largest start fill with the down set skewed
   skewed_start_fill_max();
+  check_drop_repeat();
 endtask
 
 // A fast receive clock gives drops only and a fast transmit clock repeats
