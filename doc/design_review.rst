@@ -816,7 +816,15 @@ specification unless the interface specification is named.
        the drop was counted, so a drop made before the check looks pays the
        repeat back. It passes at every seed of ``make sim-seeds`` and still
        fails when the reader counts no join debt (run record of the
-       testbench runs at twelve seeds).
+       testbench runs at twelve seeds). The skew run's trace at seeds 2, 7
+       and 11 of release 1.5 later showed the idle start's decisions: join
+       repeats for a late lane (lane 6 at seeds 2 and 11, lane 5 at seed 7)
+       and, at seeds 2 and 11, a drop that paid one back. Each was a skip
+       group sent three times or once at port A while only idle codewords
+       flowed, and each was counted in ``DROP_REPEAT``. The checker now follows
+       each port's idle and skip headers from its set's start and counts
+       them, and the skew run compares the whole run with ``DROP_REPEAT``
+       again (interface specification, section 5.6).
      - skew and join_late runs, ``make sim-seeds``
    * - DR-67
      - The buffer rules named ``START_FILL`` and ``CREDITS`` in the marks

@@ -511,6 +511,17 @@ DROP_REPEAT     23:16   skip codewords dropped in the up set
 DROP_REPEAT     31:24   skip codewords repeated in the up set
 =============== ======= ========================================================
 
+Each ``DROP_REPEAT`` count is raised once for every skip codeword that its
+set drops or repeats (specification, section 6.4). The decision shows at
+every transmitter fed by the set as a skip group sent with one skip codeword
+fewer or one more than it was received with. Decisions are counted whatever
+codewords the set carries. A set that starts while its lanes receive only
+idle and skip codewords can drop and repeat before its first data codeword
+leaves the port, for example the join repeats of a lane that arrives late
+and the drops that pay them back, and these are counted too. The counts of
+a set therefore equal the skip groups sent short or long at its port since
+the last reset or write of ``DROP_REPEAT``.
+
 6. Requests that meet
 =====================
 
