@@ -22,8 +22,9 @@ join, a reversal, a lock loss, a receive reset and a transmit reset worked
 through each, and the review's findings stand in those rows: a reload of the
 buffer settings at a join (DR-65), a matched-slot flag set on equality alone
 (DR-50) and a drop gated by the unregistered enable (DR-48) each failed a
-case. DR-69 comes from the same review, DR-70 from the reference model and
-DR-71 from a testbench variant with slow synchronizers.
+case. DR-69 comes from the same review, DR-70 from the reference model,
+DR-71 from a testbench variant with slow synchronizers and DR-72 from a
+directed testbench case.
 A fix column that starts with "Open" names a case that no change has closed
 yet. The covering run is named for each row, and whether it passes is shown
 only by the run itself. Section numbers refer to the Laramie-RTM
@@ -911,3 +912,26 @@ specification unless the interface specification is named.
        arrives within the crossing's extra cycles. The bench and sign-off
        run the synchronizers at their nominal delay.
      - none (trial build of a slow synchronizer variant)
+   * - DR-72
+     - A running lane whose header is lost while its set waits for it at a
+       codeword boundary with a fill of zero leaves in the core cycle in
+       which the writer flags the loss, but the low mark's test takes the
+       flag two cycles later. The lane's last level, below the low mark,
+       therefore still counts at that boundary, and when the boundary
+       begins a skip group the group is repeated with no clock offset
+       (section 6.4). A lane reaches a fill of zero at a boundary only after
+       a pause of its receive words, since the reader otherwise trails the
+       writer by at least ``START_FILL`` words, so no run reached it before.
+       The drain flag takes the same path, so a drain that begins at such a
+       boundary would repeat in the same way, which no run covers.
+     - medium
+     - Open. The set reader should let a lane leave on a stopped writer only
+       once the flag has passed the same two registers as the low mark's
+       test. A trial copy of the set reader that takes the leave from the
+       drain and lost-header flags registered twice passes the lockloss run
+       at the bench's seed and seeds 1 to 12.
+     - lockloss run. Lane 5, the latest lane of the up set, sends no valid
+       word for 32 words from the header of the first skip codeword of a
+       group, and that header is then lost. ``DROP_REPEAT``'s up repeat count
+       must not rise over the group while ``CTRL.ENABLE`` is 0. Release 1.5
+       repeats the group at the bench's seed and seeds 1 to 12.

@@ -959,6 +959,10 @@ task automatic run_lockloss();
   reg_write(ADDR_START_FILL, 32'd5);
   tx_reset_at_word(0, 3, -1);
   leave_at_skip(4, 5);
+
+  // Lane 5, the latest lane, leaves in the cycle in which its lost header is
+  // flagged, with the set waiting for it at a fill of zero
+  lost_at_empty_boundary(5);
 endtask
 
 // Four words lost on lane 5 exactly three codewords apart, with no wait for

@@ -430,6 +430,85 @@ task automatic leave_at_skip(input int lane, input int latest);
 endtask
 
 // ============================================================================
+// Lost header at a boundary read down to a fill of zero
+// ============================================================================
+// The latest lane of the up set sends no valid word from the header of the
+// first skip codeword of a group on, for longer than the set holds of it, so
+// the set reads the lane down to a fill of zero at that boundary and waits
+// there. The header then comes as zero, so the lane's writer flags the lost
+// header while the set waits at the boundary, and the lane leaves in the
+// cycle in which the loss is flagged. Its level is left out of the low mark's
+// test, and the other lanes fill while the set waits, so the group must not
+// be repeated. CTRL.ENABLE is 0 throughout, so that no join repeat of the
+// lane can enter the count. Every transmitter of port A runs dry in the wait.
+localparam int EMPTY_PAUSE_WORDS     = 2 * CW_WORDS;
+localparam int EMPTY_AFTER_CODEWORDS = 8;
+
+task automatic lost_at_empty_boundary(input int lane);
+  logic [7:0]  transmitters;
+  logic [31:0] counts_before;
+  logic [31:0] counts_after;
+  logic [31:0] value;
+  int          k;
+
+  transmitters = TRANSMIT_ASYM & 8'h0F;
+  set_enable(1'b0);
+  disturb_receiver(partners_of(lane));
+  disturb(transmitters);
+  for (int j = 0; j < LANES; j++)
+    if (transmitters[j] || j == lane)
+      reg_write(ADDR_LANE_STAT + 8'(4 * j), 32'h0);
+  reg_read(ADDR_DROP_REPEAT, counts_before);
+
+  // Pause from the next group's first header, which then comes as zero
+  k = rx_word[lane] / CW_WORDS + 2;
+  while (k + 4 < CODEWORDS && !(schedule_type[UP][k] == TYPE_SKIP
+                                && schedule_type[UP][k - 1] != TYPE_SKIP
+                                && group_size(UP, k) == 2))
+    k++;
+  do begin
+    @(negedge rx_clk[lane]);
+    #0.1;
+  end while (rx_word[lane] < k * CW_WORDS);
+  if (rx_word[lane] != k * CW_WORDS) begin
+    fail_step($sformatf("lane %0d: word %0d reached before the pause at the header of skip codeword %0d",
+                       lane, rx_word[lane], k));
+    return;
+  end
+  blank_first[lane] = k;
+  blank_count[lane] = 1;
+  rx_pause[lane]    = EMPTY_PAUSE_WORDS;
+  $display("lane %0d: no valid word for %0d words from the header of skip codeword %0d, first of its group, then that header lost; DROP_REPEAT %h",
+           lane, EMPTY_PAUSE_WORDS, k, counts_before);
+  wait (rx_pause[lane] == 0);
+  repeat (EMPTY_AFTER_CODEWORDS * CW_WORDS)
+    @(negedge rx_clk[lane]);
+  blank_count[lane] = 0;
+
+  reg_read(ADDR_DROP_REPEAT, counts_after);
+  if (counts_after[31:24] != counts_before[31:24])
+    fail_step($sformatf("port A: DROP_REPEAT %h after %h, %0d repeats for the group at codeword %0d that lane %0d left at with a fill of zero in the cycle its lost header was flagged",
+                       counts_after, counts_before, counts_after[31:24] - counts_before[31:24], k, lane));
+
+  // The case took place: one lost header with lock kept, and a set that ran
+  // dry while it waited
+  reg_read(ADDR_LANE_STAT + 8'(4 * lane), value);
+  if (value[16] !== 1'b1 || value[7:0] != 1)
+    fail_step($sformatf("LANE_STAT_%0d %h after its pause and lost header: lock and one bad codeword expected",
+                       lane, value));
+  for (int j = 0; j < LANES; j++)
+    if (transmitters[j]) begin
+      reg_read(ADDR_LANE_STAT + 8'(4 * j), value);
+      if (value[18] !== 1'b1)
+        fail_step($sformatf("LANE_STAT_%0d %h: no underflow while the set waited for lane %0d at a fill of zero",
+                           j, value, lane));
+    end
+
+  set_enable(1'b1);
+  settle(transmitters, 4000.0, $sformatf("lane %0d rejoins after its lost header at a fill of zero", lane));
+endtask
+
+// ============================================================================
 // Offset read-back outside a running set
 // ============================================================================
 // A read that starts within 20 core cycles of a leave may still return the
