@@ -56,14 +56,14 @@ sim: $(SIM_DIR)/verilator/V$(SIM_TOP)
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$(grep -v '^- ' $$log | tail -1); \
 	  if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; then \
-	    printf '%-12s PASS  %6.2f s\n' $$run $$seconds; \
+	    printf '%-15s PASS  %6.2f s\n' $$run $$seconds; \
 	  else \
-	    printf '%-12s FAIL  %6.2f s  %s\n' $$run $$seconds "$$(grep -m1 -e 'BENCH FAIL' -e '%Error' $$log)"; \
+	    printf '%-15s FAIL  %6.2f s  %s\n' $$run $$seconds "$$(grep -m1 -e 'BENCH FAIL' -e '%Error' $$log)"; \
 	    failed=1; \
 	  fi; \
-	  grep '^FIGURE' $$log | sed 's/^/             /'; \
+	  grep '^FIGURE' $$log | sed 's/^/                /'; \
 	done; \
-	printf 'all runs      %6.2f s\n' $$(echo "$$(date +%s.%N) - $$total_start" | bc); \
+	printf 'all runs         %6.2f s\n' $$(echo "$$(date +%s.%N) - $$total_start" | bc); \
 	exit $$failed
 
 # FIFO unit test, one top per depth
@@ -203,16 +203,16 @@ sim-seeds: $(SIM_DIR)/verilator/V$(SIM_TOP)
 	@total_start=$$(date +%s.%N); \
 	$(MAKE) --no-print-directory -j $(SEED_JOBS) seed-logs; \
 	failed=0; \
-	printf '%-12s %-8s %-7s %8s  %s\n' run seed result seconds "first failure"; \
+	printf '%-15s %-8s %-7s %8s  %s\n' run seed result seconds "first failure"; \
 	for run in $(SIM_RUNS); do \
 	  for seed in default $(SIM_SEEDS); do \
 	    log=$(SIM_DIR)/seeds/$$run/$$seed.log; \
 	    seconds=$$(awk '$$1 == "RUN" && $$2 == "SECONDS" {print $$3}' $$log); \
 	    last=$$(grep -v -e '^- ' -e '^RUN SECONDS' $$log | tail -1); \
 	    if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; then \
-	      printf '%-12s %-8s %-7s %8.2f\n' $$run $$seed PASS "$${seconds:-0}"; \
+	      printf '%-15s %-8s %-7s %8.2f\n' $$run $$seed PASS "$${seconds:-0}"; \
 	    else \
-	      printf '%-12s %-8s %-7s %8.2f  %s\n' $$run $$seed FAIL "$${seconds:-0}" \
+	      printf '%-15s %-8s %-7s %8.2f  %s\n' $$run $$seed FAIL "$${seconds:-0}" \
 	        "$$(grep -m1 -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log | cut -c1-160)"; \
 	      failed=1; \
 	    fi; \
