@@ -22,8 +22,9 @@ join, a reversal, a lock loss, a receive reset and a transmit reset worked
 through each, and the review's findings stand in those rows: a reload of the
 buffer settings at a join (DR-65), a matched-slot flag set on equality alone
 (DR-50) and a drop gated by the unregistered enable (DR-48) each failed a
-case. DR-69 comes from the same review, DR-70 from the reference model and
-DR-71 from a testbench variant with slow synchronizers.
+case. DR-69 comes from the same review, DR-70 from the reference model,
+DR-71 from a testbench variant with slow synchronizers and DR-72 from the
+slow_crossings run.
 A fix column that starts with "Open" names a case that no change has closed
 yet. The covering run is named for each row, and whether it passes is shown
 only by the run itself. Section numbers refer to the Laramie-RTM
@@ -74,7 +75,7 @@ specification unless the interface specification is named.
      - Fixed. Every crossing takes both resets and clears both ends
        together through a request and acknowledge. Minimum lengths in cycles
        of the slowest clock (section 2.2).
-     - reset_alone, reset_min (with the all-resets case)
+     - resets (each reset alone, each at its minimum length, all together)
    * - DR-5
      - With core in reset and hclk running, a core register access waited
        for ever or completed falsely, and a stale acknowledge completed the
@@ -83,8 +84,8 @@ specification unless the interface specification is named.
      - Fixed. Core reset state is crossed into hclk, accesses get ERROR
        until the bridge recovers, and both ends of the handshake reset
        together. An access in flight at a core reset is covered by DR-32.
-     - ahb, reset_min (core and bus reset in each cycle of a register
-       transfer), reset_alone (access in the first cycle after each reset)
+     - ahb, resets (core and bus reset in each cycle of a register
+       transfer, access in the first cycle after each reset)
    * - DR-6
      - At ``DEPTH`` 24 a binary-reflected Gray count modulo 48 changes three
        bits at the wrap, so a capture could decode far from the truth.
@@ -157,7 +158,7 @@ specification unless the interface specification is named.
        it joins only with its fill in range at a codeword boundary. The same
        applies to a rejoin after lock loss or receive reset (section 6.6),
        and pointers carry a wrap bit (DR-28).
-     - symmetric (lane 3 joins late), join_late, lockloss, reset_alone
+     - symmetric (lane 3 joins late), join_late, lockloss, resets
    * - DR-15
      - Idle codewords of a joining lane carried sequence numbers unrelated
        to the running lanes, so the next receiver deskewed it wrongly.
@@ -189,8 +190,7 @@ specification unless the interface specification is named.
      - Fixed in ``tx_port``. The core reset of the region that feeds the
        port is synchronized beside the toggle, and the toggle is ignored
        while that reset is seen (section 5.2).
-     - reset_alone and reset_min (core reset, framing check at the transmit
-       ports)
+     - resets (core reset, framing check at the transmit ports)
    * - DR-19
      - ``hresetn`` is released through a two-flop synchronizer, so a
        transfer in the first two ``hclk`` cycles after release would be
@@ -198,7 +198,7 @@ specification unless the interface specification is named.
      - medium
      - Fixed in ``ahb_regs``. Such a transfer is held with wait states until
        the slave leaves reset and is then performed (section 2.2).
-     - ahb, reset_alone (access in the first cycle after ``hresetn``)
+     - ahb, resets (access in the first cycle after ``hresetn``)
    * - DR-20
      - A port that sends only its own idle codewords sent no skip codewords,
        so after 128 idle codewords the next receiver had no skip to drift on.
@@ -281,8 +281,8 @@ specification unless the interface specification is named.
        on each lane before the set's first data, and none is longer than 16
        words (section 6.5).
      - every set start in workload, symmetric, reversal, lockloss,
-       join_late, reset_alone and reset_min (framing check, at most two
-       short codewords a lane)
+       join_late and resets (framing check, at most two short codewords a
+       lane)
    * - DR-27
      - With the flags computed after a decode register, each side added a
        cycle to the round trip of a pointer. At a depth of 8 and the lane's
@@ -344,7 +344,7 @@ specification unless the interface specification is named.
        straight from the synchronized core state. OKAY is allowed only for
        a response that ends within 4 ``hclk`` cycles of the reset
        (interface specification, section 6).
-     - reset_min (core reset in each core cycle of a write crossing into
+     - resets (core reset in each core cycle of a write crossing into
        core)
    * - DR-33
      - Four slipped words on lane 5, three codewords apart with no rejoin
@@ -866,8 +866,8 @@ specification unless the interface specification is named.
        to 6.58 Gb/s with underflows on four lanes with 10. At depths 8 to 10
        the shortfall of section 5.1 stays. Release 1.4 accepts 1 and up.
      - ahb run (``CREDITS`` read-back of the clamp and the reset value),
-       reset_alone run (no underflow after a write of 2); the slow
-       synchronizer variant is a trial build, not a committed run
+       resets run (no underflow after a write of 2); ``make
+       sim-depths-slow`` (workload with every crossing slow)
    * - DR-70
      - A running lane whose writer had stopped, after a lost header or
        while the sequencer drained it, still counted in the low mark's
@@ -900,6 +900,28 @@ specification unless the interface specification is named.
      - medium
      - Open. The start must place the restarted boundary late enough for
        the slowest crossing, or the transmitter must take a header that
-       arrives within the crossing's extra cycles. The bench and sign-off
-       run the synchronizers at their nominal delay.
-     - none (trial build of a slow synchronizer variant)
+       arrives within the crossing's extra cycles. With every crossing two
+       cycles slow the restart toggle is late too, and the header meets its
+       boundary: the workload run gives 28.98 ns so at depths 16 and 24,
+       and 51.38 ns with the buses alone slow (``make sim-depths-slow``).
+     - slow_crossings run (both sets restarted with the buses slow, and
+       every start with random crossings), ``make sim-depths-slow
+       CROSSINGS=buses``
+   * - DR-72
+     - With the restart toggle's crossing later than the first header's
+       write pointer crossing, which section 5.1 allows, the header is
+       already at the transmit FIFO's head when the old boundary is pulled
+       in to the first cycle after the toggle is seen (DR-26). The lanes
+       send it there, and the restarted boundary three cycles later cuts the
+       codeword after two data words. In the slow_crossings run at its own
+       seed, port B saw the down set's first toggle two cycles late (430.2
+       ns) and lane 6's first write pointer step with no extra cycle (431.8
+       ns), the cycle of the pulled-in boundary. Lane 6 forwarded the
+       header of codeword 16 and two words, then an idle header, and lane 7
+       counted an underflow.
+     - high
+     - Open. The pulled-in boundary must not take a header, or the start
+       must hold the set's first read until the restarted boundary is
+       placed.
+     - slow_crossings run (every start with random crossings, both sets
+       restarted with the controls slow)

@@ -375,7 +375,8 @@ late (the RAG-SVA case study of an asynchronous FIFO black-box specification,
 section 2.2.1, REQ-2 and REQ-7). A crossing may take 0, 1 or 2 extra cycles
 of the capturing clock because of metastability, which the unit test draws
 at random (Coverage of Meta-Stability Using Formal Verification in
-Asynchronous Gray Code FIFO, abstract).
+Asynchronous Gray Code FIFO, abstract). The testbench draws them for every
+synchronizer of the design (section 11).
 
 An entry that the slower side writes or reads is returned to its flag at most
 3 + e cycles of the faster clock and 1 + e cycles of the slower clock later,
@@ -775,15 +776,16 @@ ahb             every register, ERROR cases, accesses during each reset,
                 receiving lane of the symmetric configuration, each lane's
                 count cleared alone by a write, the ``CREDITS`` clamp and
                 the four-bit ``OFFSET_i`` fields
-reset_alone     each reset alone in mid-traffic, each receive reset starting
+resets          each reset alone in mid-traffic, each receive reset starting
                 inside a codeword, no word that reached a lane before its
                 receive reset ended forwarded afterwards, a ``CREDITS`` write
                 of 2 with no underflow after it, and an underflow flagged and
-                cleared after a pause in a lane's valid words
-reset_min       each reset at its minimum length in traffic, all resets
-                together from a random point of traffic, and the core and bus
-                resets in each cycle of a register transfer; lane 4's
-                receive reset starting at words 1 to 3 of a codeword
+                cleared after a pause in a lane's valid words; then, from a
+                new power-on reset, each reset at its minimum length in
+                traffic, all resets together from a random point of traffic,
+                and the core and bus resets in each cycle of a register
+                transfer; lane 4's receive reset starting at words 1 to 3 of
+                a codeword
 tx_reset        each port's transmit reset alone at its minimum length in
                 traffic at random phases and at every word of the codeword
                 phase, the set stopped and started again within its time,
@@ -798,4 +800,31 @@ join_late       a lane that joins after the running lanes, a lane that
                 join repeat the next skip group pays back, with the latency
                 bound after it; a join after ``START_FILL`` is written keeps
                 the set's value, and the next start takes the new one
+slow_crossings  the crossings random from power-on through a set start on
+                both ports, a late join, a lock loss, a reversal and a
+                transmit reset, then slow through a restart of both sets and
+                a rejoin, then both sets restarted with the buses slow and
+                with the controls slow; after each step 30 codewords of both
+                ports within the latency bound and compared across each set,
+                each join repeat paid back and no other skip decision
 =============== ================================================================
+
+The synchronizer wrappers contain a model of their resolution time, which
+only a build with ``CROSSING_DELAY`` defined compiles, so no netlist holds
+it. The testbench build defines it. Each new value of a synchronizer, and
+each reset release, reaches the output as many extra capturing cycles late
+as the mode below gives. A later value never passes an earlier one, so a
+Gray pointer moves as one bus. Every run keeps the nominal mode except
+slow_crossings, and ``+crossings=MODE`` holds a run at one mode from
+power-on. The reset release monitors of the testbench accept two extra
+edges for each synchronizer in the path whenever the mode is not nominal.
+
+=========== ===================================================================
+Mode        Extra capturing cycles of each transition
+=========== ===================================================================
+nominal     none
+random      0, 1 or 2, drawn from the run's seed for each transition
+slow        2 on every crossing and reset release
+buses       2 on crossings of three bits or more (FIFO pointers, lane status)
+controls    2 on crossings of one or two bits and on reset releases
+=========== ===================================================================
