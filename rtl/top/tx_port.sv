@@ -36,6 +36,7 @@ module tx_port (
   logic       first_due;
   logic [1:0] waited;
   logic       wait_lanes;
+  logic       pulled_in;
 
   // ---------------------------------------------------------------------------
   // Reset and restart synchronizers
@@ -92,7 +93,7 @@ module tx_port (
       first_due    <= 1'b0;
       waited       <= '0;
       cw_start     <= 1'b0;
-      cw_idle      <= 1'b0;
+      pulled_in    <= 1'b0;
     end else begin
       restart_seen <= restart_sync;
 
@@ -105,21 +106,26 @@ module tx_port (
         first_due <= 1'b1;
         waited    <= '0;
         cw_start  <= (phase >= RESTART_PHASE);
-        cw_idle   <= (phase >= RESTART_PHASE);
+        pulled_in <= (phase >= RESTART_PHASE);
       end else if (wait_lanes) begin
         waited    <= waited + 2'd1;
         cw_start  <= 1'b0;
-        cw_idle   <= 1'b0;
+        pulled_in <= 1'b0;
       end else begin
         phase     <= phase + 4'd1;
         cw_start  <= boundary_due;
-        cw_idle   <= 1'b0;
+        pulled_in <= 1'b0;
         if (boundary_due) begin
           first_due <= 1'b0;
         end
       end
     end
   end
+
+  // An old boundary in the cycle in which the toggle is seen starts an own
+  // codeword too. A slow toggle can come after a fast write pointer, so the
+  // header may already stand at the head there.
+  assign cw_idle = pulled_in | (cw_start & restart_edge);
 
   // lane reset, registered so all four lanes leave reset on one edge
   always_ff @(posedge tx_clk) begin
