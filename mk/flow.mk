@@ -112,8 +112,9 @@ views-lane: final-lane
 	  status=$$?; cat $(LANE_VIEWS)/lane_modes.txt; test $$status = 0 && \
 	  $(PYTHON) scripts/mode_views.py --proof $(LANE_VIEWS)/lane_modes.json \
 	    $(foreach corner,$(LANE_CORNERS),$(LANE_RESULTS)/lane_$(corner).lib=$(LANE_VIEWS)/lane_$(corner).lib) && \
-	  cp $(LANE_RESULTS)/lane.lef $(LANE_RESULTS)/lane_slow_insertion.txt $(LANE_VIEWS)/, \
+	  cp $(LANE_RESULTS)/lane.lef $(LANE_VIEWS)/, \
 	  $(LANE_VIEWS)/lane.lef)
+	cp $(LANE_RESULTS)/lane_slow_insertion.txt $(LANE_RESULTS)/lane_fast_insertion.txt $(LANE_VIEWS)/
 
 picture-lane: place-lane
 	PICTURE_DEF=$(LANE_RESULTS)/3_place.def PICTURE_PNG=$(FLOW_BUILD)/lane/lane_place.png \

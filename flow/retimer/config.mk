@@ -124,6 +124,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/retimer_cts_done.tcl
 export LAYOUT_SDC             = $(SDC_FILE)
 export LANE_INSERTION         = $(LANE_VIEWS)/lane_slow_insertion.txt
+export LANE_FAST_INSERTION    = $(LANE_VIEWS)/lane_fast_insertion.txt
 export HOLD_SLACK_MARGIN      = 8
 
 # Hold margin of the repair on the routed top, where sign-off read the worst
@@ -133,13 +134,17 @@ export ROUTED_HOLD_SLACK_MARGIN = 12
 # The SRAMs need 50 ps of hold on every input at every corner. A partition
 # output into its SRAM leaves about 135 ps after the partition's clock pin at
 # FF, so the SRAM must be clocked about 20 ps (FF) ahead of its partition's
-# earliest register, which is about 35 ps at SS. Each SRAM's port gates are
-# hung to clock it at least SRAM_CLOCK_LEAD ahead of that register at SS, but
-# never more than SRAM_CLOCK_SKEW_ROOM ahead of its region's latest register,
-# which keeps the regions within their 80 ps of skew. The levels on offer lie
-# 10 to 20 ps apart and extraction moves each SRAM up to 12 ps against the
-# tree's estimate, so the leads land between about 30 and 60 ps at SS.
-export SRAM_CLOCK_LEAD        = 45
+# earliest register. The specification holds each SRAM's lead over that
+# register within 30 to 60 ps at SS and 22 to 40 ps at FF after extraction.
+# On the layout of release 1.5 the tree's estimate read up to 7.9 ps more
+# lead at SS and 4.5 ps at FF than the extraction, so each SRAM is hung where
+# its leads lie deepest inside those ranges, counted in these allowances (SS,
+# then FF).
+# No SRAM is clocked more than SRAM_CLOCK_SKEW_ROOM ahead of its region's
+# latest register, which keeps the regions within their 80 ps of skew.
+export SRAM_CLOCK_LEAD_SLOW   = 30 60
+export SRAM_CLOCK_LEAD_FAST   = 22 40
+export SRAM_CLOCK_ALLOWANCE   = 8 5
 export SRAM_CLOCK_SKEW_ROOM   = 60
 
 # Setup is repaired to the top's sign-off goal of +38.4 ps with some room.

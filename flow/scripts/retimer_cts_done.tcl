@@ -196,9 +196,10 @@ foreach region {down up} {
 # driver of the net it hangs on, so that no tree net carries the long wire to
 # an SRAM. A buffer hung beside its SRAM on a half's root loaded the ICGx2
 # there with that wire and took every register of the half and every SRAM
-# hung lower about 55 ps later than the choice had read. Each SRAM aims
-# SRAM_CLOCK_LEAD ahead of its own partition's earliest register at SS, and
-# none is clocked more than SRAM_CLOCK_SKEW_ROOM ahead of its region's
+# hung lower about 55 ps later than the choice had read. Each SRAM's lead
+# over its own partition's earliest register is judged at SS and FF against
+# the specification's ranges (SRAM_CLOCK_LEAD_SLOW, SRAM_CLOCK_LEAD_FAST),
+# and none is clocked more than SRAM_CLOCK_SKEW_ROOM ahead of its region's
 # latest register, which keeps each region within its skew limit.
 set ::sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 source [file join [file dirname [info script]] sram_clocks.tcl]
@@ -242,21 +243,8 @@ foreach entry $::sram_clock_pins {
 }
 
 # ----------------------------------------------------------------------------
-# SRAM clock buffers and test control slew
+# Test control slew
 # ----------------------------------------------------------------------------
-# Each SRAM's clock buffer copies the size of the nearest leaf buffer, which
-# suits that leaf's registers. A BUFx4 copy left one SRAM 24 ps behind the
-# latest partition register at SS, so every SRAM clock buffer is at least a
-# BUFx10.
-set sram_floor [[ord::get_db] findMaster BUFx10_ASAP7_75t_R]
-foreach entry $::sram_clock_pins {
-  set buffer [$block findInst [string map {. _ / _} [lindex $entry 0]]_clock_buffer]
-  if { $buffer ne "NULL" && [[$buffer getMaster] getWidth] < [$sram_floor getWidth] } {
-    puts "[$buffer getName] from [[$buffer getMaster] getName] to BUFx10_ASAP7_75t_R"
-    $buffer swapMaster $sram_floor
-  }
-}
-
 # Timing repair resized cells on the scan enable tree after its one repair
 # with the test controls free, and signoff then read 11 scan enable pins
 # over the slew limit, so the tree is repaired again once timing is done.

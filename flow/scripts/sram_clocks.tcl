@@ -2,14 +2,15 @@
 # sram_clocks.tcl  SRAM port clock gates hung on the register tree
 # ----------------------------------------------------------------------------
 # Each SRAM's two port clock gates, set aside before the tree, get a clock
-# buffer of their own, a copy of the nearest leaf buffer of its region. The
-# buffer stands beside the driver of the net it hangs on, which is the net
-# above that leaf or one higher, up to the region's gate, alone or behind a
-# second buffer. The level chosen is the latest whose SRAM clock arrival at
-# SS lies at or before the SRAM's target and not before its floor. The
-# target leads the earliest register of the SRAM's own partition, which
-# launches its write data, by SRAM_CLOCK_LEAD. The floor lies
-# SRAM_CLOCK_SKEW_ROOM before the region's latest register.
+# buffer of their own beside the driver of the net it hangs on, which is the
+# net above the nearest leaf buffer of its region or one higher, up to the
+# region's gate, alone or behind a second buffer. Each level is tried with
+# several sizes of both buffers. The SRAM's lead over the earliest register
+# of its own partition, which launches its write data, is read at SS and at
+# FF for every try, and the try kept is the one that lies deepest inside
+# the specification's lead ranges narrowed by SRAM_CLOCK_ALLOWANCE at each
+# corner. No SRAM is clocked more than SRAM_CLOCK_SKEW_ROOM ahead of its
+# region's latest register.
 proc leaf_buffers { net } {
   set leaves {}
   set queue [list $net]
@@ -40,13 +41,59 @@ proc leaf_buffers { net } {
   return $leaves
 }
 
+# Late arrival of the rising core_clk edge at a pin, and its late slew, in
+# one corner. The pin properties give the worst over both corners only.
+proc corner_arrival { pin corner } {
+  sta::redirect_string_begin
+  report_arrival -scene $corner $pin
+  set text [sta::redirect_string_end]
+  if { ![regexp {\(core_clk \^\) r [^:\s]+:([-0-9.e]+)} $text -> late] } {
+    utl::error FLW 954 "no rising core_clk arrival at [get_full_name $pin] in corner $corner: $text"
+  }
+  return $late
+}
+
+proc corner_slew { pin corner } {
+  sta::redirect_string_begin
+  report_slews -scenes $corner $pin
+  set text [sta::redirect_string_end]
+  if { ![regexp {\^ [^:\s]+:([-0-9.e]+)} $text -> late] } {
+    utl::error FLW 955 "no rising slew at [get_full_name $pin] in corner $corner: $text"
+  }
+  return $late
+}
+
 # Latest clock arrival at an SRAM's two clock pins
-proc sram_arrival { macro } {
+proc sram_arrival { macro corner } {
   set arrivals {}
   foreach pin {rclk wclk} {
-    lappend arrivals [get_property [get_pins [$macro getName]/$pin] arrival_max_rise]
+    lappend arrivals [corner_arrival [get_pins [$macro getName]/$pin] $corner]
   }
   return [tcl::mathfunc::max {*}$arrivals]
+}
+
+# Earliest register insertion of a partition insertion record
+proc record_earliest { file } {
+  set source [open $file]
+  set insertion {}
+  while { [gets $source line] >= 0 } {
+    if { ![string match "#*" $line] } {
+      set insertion $line
+    }
+  }
+  close $source
+  if { [llength $insertion] != 4 } {
+    utl::error FLW 956 "no insertion line in $file"
+  }
+  return [lindex $insertion 1]
+}
+
+# Earliest core_clk register of one partition in one corner: its pin's
+# arrival, grown by the pin's slew as the corner's view gives it
+proc partition_first { lane corner } {
+  set pin [get_pins u_lane$lane/core_clk]
+  set growth [view_slew_growth [dict get $::sram_view_tables $corner] [corner_slew $pin $corner]]
+  return [expr { [corner_arrival $pin $corner] + $growth + [dict get $::sram_view_earliest $corner] }]
 }
 
 # The buffer on one feed net, beside that net's driver, alone or behind a
@@ -76,23 +123,50 @@ proc unhang { buffer series } {
   }
 }
 
-# Rank of an arrival, lower is better: at or before the target and not
-# before the floor, the latest first; then after the target, the earliest
-# first; then before the floor, the latest first
-proc sram_rank { arrival target floor } {
-  if { $arrival >= $floor && $arrival <= $target } {
-    return [expr { $target - $arrival }]
+# Score of a lead pair: the smaller of its two margins inside the lead
+# ranges, each in units of its corner's allowance, so that 1 or more lies
+# inside the narrowed ranges. A try that clocks the SRAM before its floor
+# scores below every other.
+proc sram_score { leads arrival floor } {
+  set score 1e9
+  foreach corner {slow fast} lead $leads {
+    lassign [dict get $::sram_lead_ranges $corner] low high
+    set margin [expr { min($lead - $low, $high - $lead) / [dict get $::sram_allowance $corner] }]
+    set score [expr { min($score, $margin) }]
   }
-  if { $arrival > $target } {
-    return [expr { 1e4 + $arrival - $target }]
+  if { $arrival < $floor } {
+    set score [expr { $score - 1e3 - ($floor - $arrival) }]
   }
-  return [expr { 2e4 + $floor - $arrival }]
+  return $score
 }
 
 set block [ord::get_db_block]
-set buffer_floor [[ord::get_db] findMaster BUFx10_ASAP7_75t_R]
+set db [ord::get_db]
 
-# Buffer, feeds, target and floor of each SRAM
+# Lead ranges and allowances, slow corner first
+foreach corner {slow fast} range [list $::env(SRAM_CLOCK_LEAD_SLOW) $::env(SRAM_CLOCK_LEAD_FAST)] \
+    allowance $::env(SRAM_CLOCK_ALLOWANCE) {
+  dict set ::sram_lead_ranges $corner $range
+  dict set ::sram_allowance $corner $allowance
+}
+set views [file dirname $::env(LANE_INSERTION)]
+set ::sram_view_tables [dict create \
+  slow [view_tree_table [file join $views lane_slow.lib] core_clk] \
+  fast [view_tree_table [file join $views lane_fast.lib] core_clk]]
+set ::sram_view_earliest [dict create \
+  slow [record_earliest $::env(LANE_INSERTION)] \
+  fast [record_earliest $::env(LANE_FAST_INSERTION)]]
+
+# Sizes tried for the SRAM's own buffer, which drives the wire to its port
+# gates, and for the second buffer. A BUFx4f on that wire left the gates
+# 55 ps of clock slew at SS, so the SRAM buffer is a BUFx6f at least.
+set buffer_masters {}
+foreach name {BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f} {
+  lappend buffer_masters [$db findMaster ${name}_ASAP7_75t_R]
+}
+set series_masters [list "" [$db findMaster BUFx4f_ASAP7_75t_R] [$db findMaster BUFx10_ASAP7_75t_R]]
+
+# Buffer, feeds and partition of each SRAM
 set hangs [dict create]
 foreach entry $::sram_clock_pins {
   lassign $entry macro_name gate_name region_net
@@ -134,15 +208,11 @@ foreach entry $::sram_clock_pins {
   }
 
   set name [string map {. _ / _} $macro_name]_clock
-  set master [$best getMaster]
-  if { [$master getWidth] < [$buffer_floor getWidth] } {
-    set master $buffer_floor
-  }
-  set buffer [odb::dbInst_create $block $master $name]
+  set buffer [odb::dbInst_create $block [lindex $buffer_masters 0] $name]
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
   [$buffer findITerm Y] connect $output
-  set series [odb::dbInst_create $block $master ${name}_delay_buffer]
+  set series [odb::dbInst_create $block [lindex $series_masters 1] ${name}_delay_buffer]
   set series_output [odb::dbNet_create $block ${name}_delay]
   $series_output setSigType CLOCK
   [$series findITerm Y] connect $series_output
@@ -155,49 +225,84 @@ foreach entry $::sram_clock_pins {
   }
 
   regexp {^u_sram([0-7])\.} $macro_name -> lane
-  set sram_target [expr { [partition_pin $lane] + $::lane_earliest_insertion - $::env(SRAM_CLOCK_LEAD) }]
-  dict set hangs $macro_name [list $buffer $series $feeds $sram_target $region_net $master]
+  dict set hangs $macro_name [list $buffer $series $feeds $lane $region_net]
 }
 
 # Levels
-# The levels of a tree lie up to 50 ps apart at SS, so each level is tried
-# with the SRAM's buffer alone and behind a copy of it, which adds about
-# 20 ps. Each SRAM is judged with the others hung where the last pass left
-# them, until a pass changes no choice.
+# The levels of a tree lie 10 to 25 ps apart at SS, and the sizes of the two
+# buffers fill the steps between them. The fastest try of each feed comes
+# first, and a feed where even that leaves the lead below its SS range is
+# passed over. Each SRAM is judged with the others hung where the last pass
+# left them, until a pass changes no choice. The others move it by a few ps
+# only, so a later pass tries the chosen feed and the feeds beside it.
+proc try_hang { buffer series feed master through macro } {
+  $buffer swapMaster $master
+  hang_on $buffer $series $feed $through
+  estimate_parasitics -placement
+  set arrivals [list [sram_arrival $macro slow] [sram_arrival $macro fast]]
+  unhang $buffer $series
+  return $arrivals
+}
+
 set chosen [dict create]
-for { set pass 1 } { $pass <= 4 } { incr pass } {
+set slow_low [lindex [dict get $::sram_lead_ranges slow] 0]
+for { set pass 1 } { $pass <= 3 } { incr pass } {
   set changed 0
   dict for {macro_name hang} $hangs {
-    lassign $hang buffer series feeds sram_target region_net master
+    lassign $hang buffer series feeds lane region_net
     set macro [$block findInst $macro_name]
     unhang $buffer $series
     # The SRAM buffers load the region's tree, so its latest register is
     # read again with the others hung
     estimate_parasitics -placement
     set sram_floor [expr { [branch_arrival [$block findNet $region_net]] - $::env(SRAM_CLOCK_SKEW_ROOM) }]
+    set partition [list [partition_first $lane slow] [partition_first $lane fast]]
     set choice ""
-    foreach feed $feeds {
-      foreach through [list "" $master] {
-        hang_on $buffer $series $feed $through
-        estimate_parasitics -placement
-        set arrival [sram_arrival $macro]
-        unhang $buffer $series
-        if { $choice eq "" || [sram_rank $arrival $sram_target $sram_floor] < \
-             [sram_rank $choice_arrival $sram_target $sram_floor] } {
-          set choice [list $feed $through]
-          set choice_arrival $arrival
+    set tried $feeds
+    if { [dict exists $chosen $macro_name] } {
+      set index [lsearch -exact $feeds [lindex [dict get $chosen $macro_name] 0]]
+      set tried [lrange $feeds [expr { max(0, $index - 1) }] [expr { $index + 1 }]]
+    }
+    foreach feed $tried {
+      foreach master $buffer_masters {
+        foreach through $series_masters {
+          set arrivals [try_hang $buffer $series $feed $master $through $macro]
+          set leads [lmap first $partition arrival $arrivals { expr { $first - $arrival } }]
+          if { $master eq [lindex $buffer_masters 0] && $through eq "" && [lindex $leads 0] < $slow_low } {
+            break
+          }
+          set score [sram_score $leads [lindex $arrivals 0] $sram_floor]
+          if { $choice eq "" || $score > $choice_score } {
+            set choice [list $feed $master $through]
+            set choice_score $score
+            set choice_leads $leads
+            set choice_arrival [lindex $arrivals 0]
+          }
+        }
+        if { $master eq [lindex $buffer_masters 0] && $through eq "" } {
+          break
         }
       }
     }
-    lassign $choice feed through
+    if { $choice eq "" } {
+      utl::error FLW 957 "no level of $region_net clocks $macro_name within its lead range at SS"
+    }
+    lassign $choice feed master through
+    $buffer swapMaster $master
     hang_on $buffer $series $feed $through
-    set label [expr { $through ne "" ? "[$feed getName] through a second buffer" : [$feed getName] }]
-    if { ![dict exists $chosen $macro_name] || [dict get $chosen $macro_name] ne $label } {
+    if { ![dict exists $chosen $macro_name] || [dict get $chosen $macro_name] ne $choice } {
       set changed 1
     }
-    dict set chosen $macro_name $label
-    puts [format "pass %d: %s on %s at %.1f ps, target %.1f ps, floor %.1f ps" $pass $macro_name \
-      $label $choice_arrival $sram_target $sram_floor]
+    dict set chosen $macro_name $choice
+    set label "[$feed getName] by [$master getName]"
+    if { $through ne "" } {
+      append label " behind [$through getName]"
+    }
+    puts [format "pass %d: %s on %s, lead %.1f ps at SS and %.1f ps at FF, score %.2f, SRAM %.1f ps, floor %.1f ps" \
+      $pass $macro_name $label {*}$choice_leads $choice_score $choice_arrival $sram_floor]
+    if { $choice_score < 1.0 } {
+      utl::warn FLW 958 "$macro_name: no try lies inside the lead ranges narrowed by the allowance"
+    }
   }
   if { !$changed } {
     break
