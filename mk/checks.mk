@@ -410,6 +410,8 @@ selftest-checks: $(CHECKS_VT_MODELS)
 	$(call checks_must_fail,clock_report,env $(CHECKS_CASE_CLOCK) $(CHECKS_TIMER) -no_splash -exit scripts/clock_report.tcl,^down .* FAIL$$)
 	$(call checks_must_fail,clock_report_free,env $(CHECKS_CASE_CLOCK) CHECK_CORNER=FF CHECK_LIBS="$(call checks_libs,FF)" \
 	  $(CHECKS_TIMER) -no_splash -exit scripts/clock_report.tcl,^free within halves: .* FAIL$$)
+	$(call checks_must_fail,clock_report_sram_lead,env $(CHECKS_CASE_CLOCK) CHECK_NETLISTS=$(CHECKS_CASES)/clock_report/sram_lead.v \
+	  $(CHECKS_TIMER) -no_splash -exit scripts/clock_report.tcl,^u_sram2 .* FAIL$$)
 	$(call checks_must_fail,resolve_sdc,env $(CHECKS_CASE_CLOCK) CHECK_TOP_NETLIST=$(CHECKS_CASES)/clock_report/region_skew.v \
 	  CHECK_LANE_VIEW=$(CHECKS_LANE)/views/lane_slow.lib CHECK_RESOLVED=$(CHECKS_SELF)/resolved.sdc \
 	  $(CHECKS_TIMER) -no_splash -exit scripts/resolve_sdc.tcl,holds no reference pin)

@@ -21,6 +21,9 @@ set limit_region_skew  80.0
 set limit_port_insertion 350.0
 set limit_port_skew    80.0
 
+# SRAM clock lead over its partition's earliest register, by corner
+set limit_sram_lead [dict create SS {30.0 60.0} FF {22.0 40.0}]
+
 set lane_count [expr {$level eq "retimer" ? 8 : 0}]
 set regions [list free]
 for {set i 0} {$i < $lane_count} {incr i} {
@@ -426,12 +429,19 @@ if {$level eq "retimer"} {
 
 # SRAM lead
 # Each SRAM against the earliest register of its own partition, which
-# launches its write data. A positive lead clocks the SRAM first. The hold
-# checks at the SRAM pins judge it, so the rows only report.
+# launches its write data. A positive lead clocks the SRAM first. The lead
+# must lie within the specification's range at SS and FF, and other corners
+# only report it.
 if {$level eq "retimer"} {
+    if {[dict exists $limit_sram_lead $corner]} {
+        lassign [dict get $limit_sram_lead $corner] lead_low lead_high
+        set lead_range [format "%.0f to %.0f" $lead_low $lead_high]
+    } else {
+        set lead_range -
+    }
     say ""
     say "SRAM clock lead over its partition's earliest register at $corner"
-    say [format "%-9s %-8s %9s %9s %9s" sram lane sram partition lead]
+    say [format "%-9s %-8s %9s %9s %9s %10s  %s" sram lane sram partition lead range result]
     for {set lane 0} {$lane < 8} {incr lane} {
         set sram_arrival {}
         foreach entry [concat $named(down) $named(up)] {
@@ -446,8 +456,17 @@ if {$level eq "retimer"} {
         }
         set sram_latest [tcl::mathfunc::max {*}$sram_arrival]
         set partition_earliest [tcl::mathfunc::min {*}$arrivals(lane$lane)]
-        row sram_lead [format "%-9s %-8s %9.1f %9.1f %9.1f" u_sram$lane u_lane$lane $sram_latest \
-            $partition_earliest [expr {$partition_earliest - $sram_latest}]]
+        set lead [expr {$partition_earliest - $sram_latest}]
+        if {$lead_range eq "-"} {
+            set result report
+        } elseif {$lead >= $lead_low && $lead <= $lead_high} {
+            set result pass
+        } else {
+            set result FAIL
+            incr failures
+        }
+        row sram_lead [format "%-9s %-8s %9.1f %9.1f %9.1f %10s  %s" u_sram$lane u_lane$lane $sram_latest \
+            $partition_earliest $lead $lead_range $result]
     }
 }
 
