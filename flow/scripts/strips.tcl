@@ -134,13 +134,17 @@ foreach inst [$block getInsts] {
 }
 set buffers [lsort -integer -index 1 $buffers]
 
-# Buffers that already stand alone in a strip row
+# Buffers that already stand alone in a strip row, on its sites. Global
+# placement can leave a buffer there off the site grid, and once FIRM the
+# detailed placer cannot mend it (DPL-0033), so such a buffer is moved.
 set moving {}
 foreach entry $buffers {
   set inst [lindex $entry 0]
   set box [$inst getBBox]
   set name [row_at [$box xMin] [$box yMin]]
   if { $name ne "" && [$box xMax] <= [dict get $strip_rows $name x2] &&
+       ([$box xMin] - [dict get $strip_rows $name x1]) % [[[dict get $strip_rows $name row] getSite] getWidth] == 0 &&
+       [$inst getOrient] eq [[dict get $strip_rows $name row] getOrient] &&
        ![overlaps [dict get $strip_rows $name used] [$box xMin] [$box xMax]] } {
     occupy $name [$box xMin] [$box xMax]
     $inst setPlacementStatus FIRM
