@@ -246,7 +246,7 @@ proc try_hang { buffer series feed master through macro } {
 
 set chosen [dict create]
 set slow_low [lindex [dict get $::sram_lead_ranges slow] 0]
-for { set pass 1 } { $pass <= 3 } { incr pass } {
+for { set pass 1 } { $pass <= 4 } { incr pass } {
   set changed 0
   dict for {macro_name hang} $hangs {
     lassign $hang buffer series feeds lane region_net
