@@ -82,22 +82,27 @@ flow.
 
 Each SRAM's two port gates are set aside before the clock tree is built,
 moved beside the SRAM's clock pins, sized to ICGx4 and hung on the tree
-through one clock buffer of their own. This is done before the branches are
-balanced, because the SRAM buffers load the upper nets of the region trees.
-The flow tries every level of the SRAM's region tree, from the leaf's parent
-up to the regional gate, with the buffer beside the SRAM and beside the
-level's driver. It keeps the level whose SRAM clock arrival at SS lies
-nearest ``SRAM_CLOCK_LEAD`` (45 ps) ahead of the earliest register of the
-SRAM's own partition, which launches its write data, and never more than
-``SRAM_CLOCK_SKEW_ROOM`` (45 ps) ahead of the latest partition register.
+through one clock buffer of their own, or two in series. This is done after
+the buffer halves are balanced and before the free branch is, because the
+SRAM buffers load the upper nets of the region trees. The flow tries every
+level of the SRAM's region tree, from the leaf's parent up to the regional
+gate, with the buffer beside the level's driver, five sizes of that buffer
+(BUFx6f to BUFx16f) and no second buffer or a BUFx4f or BUFx10 ahead of it.
+For each try it reads the SRAM's lead over the earliest register of its own
+partition at SS and at FF, and it keeps the try whose leads lie deepest
+inside the specification's ranges (``SRAM_CLOCK_LEAD_SLOW``,
+``SRAM_CLOCK_LEAD_FAST``), each margin counted in units of
+``SRAM_CLOCK_ALLOWANCE`` (8 ps at SS, 5 ps at FF). No SRAM is clocked more
+than ``SRAM_CLOCK_SKEW_ROOM`` (60 ps) ahead of its region's latest register.
 
 The lead is set by hold at FF. A partition output into its SRAM leaves
 about 135 ps after the partition's clock pin, and the SRAM needs 50 ps of
 hold and 8 ps of uncertainty, so the SRAM must be clocked about 20 ps (FF)
 ahead of its partition's registers, about 35 ps at SS. The bound keeps each
 region within its 80 ps of skew, since the SRAM clock pins count as sinks.
-The levels are coarse, so the leads that result differ from SRAM to SRAM.
-The clock report gives each SRAM's lead, and ``make sram-paths`` gives the
+The allowances are the largest differences between the tree's estimate and
+the extraction that the layout of release 1.5 showed. The clock report
+judges each SRAM's lead, and ``make sram-paths`` gives the
 read path setup and the write path setup and hold of each SRAM, which the
 earlier clock moves in opposite directions.
 

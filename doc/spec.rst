@@ -611,18 +611,22 @@ view charges its clock pin energy on every edge. The SRAM ignores an edge
 whose enable is low, so the gate changes no function. The two gates of an
 SRAM (ICGx4) sit beside its clock pins and hang through a clock buffer of
 their own, or two in series, placed beside the driver of a net of the
-region's tree, so that no tree net carries the wire to an SRAM. At the tree
-the level is the latest that clocks the SRAM at least 45 ps (SS) ahead of
-the earliest register of its own partition, which launches its write data,
-and no SRAM is clocked more than 60 ps ahead of its region's latest register,
-so each region stays within its 80 ps of skew with the SRAMs counted as
-sinks. The levels on offer lie 10 to 20 ps apart, and extraction moves each
-SRAM's clock by up to 12 ps against the tree's estimate, so an exact 45 ps
-cannot be held: after extraction the leads lie between 30 and 60 ps at SS
-and between 22 and 40 ps at FF. At least 20 ps at FF covers the SRAM's 50 ps
-of input hold. The port gate enables are the SRAM enables of the set writer
-and reader, timed against the earlier SRAM clock, and the clock report
-judges each of them with the regional gates.
+region's tree, so that no tree net carries the wire to an SRAM. The SRAM's
+lead is its clock's advance on the earliest register of its own partition,
+which launches its write data. After extraction every lead must lie between
+30 and 60 ps at SS and between 22 and 40 ps at FF, and at least 20 ps at FF
+covers the SRAM's 50 ps of input hold. The levels of a region's tree lie 10
+to 25 ps apart, so at the tree each level is tried with several sizes of
+the SRAM's own buffer and of the second buffer, and the leads of each try
+are read at both corners. Extraction moved the leads by up to 8 ps at SS
+and 5 ps at FF against the tree's estimate, so the try kept is the one
+whose leads lie deepest inside the two ranges, each narrowed by that
+amount. No SRAM is clocked more than 60 ps ahead of its region's latest
+register, so each region stays within its 80 ps of skew with the SRAMs
+counted as sinks. The clock report judges every lead at SS and FF. The port
+gate enables are the SRAM enables of the set writer and reader, timed
+against the earlier SRAM clock, and the clock report judges each of them
+with the regional gates.
 
 The insertion delay and skew are budgeted below at SS. Insertion is counted
 from the ``core_clk`` pin to every flop and SRAM clock pin, the lanes'

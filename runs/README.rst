@@ -57,6 +57,8 @@ No  Level and netlist      Stage       Setup WNS     Setup TNS  Hold WNS   Overf
 43  top, 3cb3caa           sign-off    +0.059 ns     0          +0.009 ns  0          0        11,016  204.8 x 246.2       ``mutants.rst``
 44  lane, 124b904          sign-off    +0.218 ns     0          +0.008 ns  0          0        12,365  80.0 x 53.2         ``release15.rst``
 45  top, 124b904           sign-off    +0.077 ns     0          +0.007 ns  0          0        11,276  204.8 x 246.2       ``release15.rst``
+46  top, SRAM lead range   timing      +0.100 ns     0          +0.009 ns  0          \-       11,276  204.8 x 246.2       ``sram_lead.rst``
+47  top, trial tx_port     route       \-            \-         \-         1          \-       11,252  204.8 x 246.2       ``sram_lead.rst``
 === ====================== =========== ============= ========== ========== ========== ======== ======= =================== ===========================
 
 The DRC column counts markers of the rules that the kit's deck judges at
@@ -147,3 +149,10 @@ mutants and on the lane. The record is ``release15.rst``. A first whole run
 of commit b8cdc43 ended SIGNOFF FAIL at the lane on the same goal, which
 its pending list did not name, and was stopped; it is not a row of the
 table.
+
+Run 46 laid the top out again from its floorplan on the RTL of release 1.5
+with the SRAM clock choice judged at SS and FF, and only the timing,
+placement, power and goals checks of sign-off ran on it. Run 47 is the same
+flow on a trial netlist with tx_port's ``RESTART_PHASE`` at 12, which was
+not committed; only the clock report ran on it. The record is
+``sram_lead.rst``.
