@@ -113,9 +113,18 @@ set_output_delay {*}$core_edge -min   0 $core_outputs
 # Transmit port interface, tx_clk
 # ----------------------------------------------------------------------------
 set tx_edge   [at_mean_arrival tx_clk]
-set tx_inputs [get_ports {tx_rst_n tx_cw_start}]
+set tx_inputs [get_ports {tx_rst_n tx_cw_start tx_cw_idle}]
 set_input_delay {*}$tx_edge -max 800 $tx_inputs
 set_input_delay {*}$tx_edge -min   0 $tx_inputs
+
+# tx_start_ready is combinational from the transmit FIFO head and is ANDed
+# over the port's lanes into tx_port's registers in the same cycle. The
+# head's header bit is a FIFO word from core_clk, so the crossing bound
+# below holds the lane and the top together, and the top keeps 550 ps of it
+# for the wire, the AND and the capture flop.
+set tx_ready [get_ports tx_start_ready]
+set_output_delay {*}$tx_edge -max 550 $tx_ready
+set_output_delay {*}$tx_edge -min   0 $tx_ready
 
 # ----------------------------------------------------------------------------
 # Receive reset

@@ -23,6 +23,7 @@ LANES             = 8
 CLOCK_CENTRE_BAND = 1.0
 PORT_BUFFER       = re.compile(r"^(input|output)\d+$|_port_buffer$")
 PIN_TOLERANCE     = 0.05
+TX_PORT_PINS      = ("tx_rst_n", "tx_cw_start", "tx_cw_idle", "tx_start_ready")
 THROUGH_CELLS     = re.compile(r"^(BUF|INV|HB|CKINV|CKBUF)")
 CLOCK_THROUGH     = re.compile(r"^(BUF|INV|HB|ICG|CKINV|CKBUF)")
 
@@ -301,9 +302,23 @@ def check_lane_pins(design, data):
         bits = sorted((pin_index(name), design["pins"][name]["y"]) for name in outer if clean(name).startswith(base))
         ordered = all(bits[index][1] < bits[index + 1][1] for index in range(len(bits) - 1))
         item(f"pins: {base} in bit order", ordered and len(bits) == 64, f"{len(bits)} bits")
+
+    # Transmit port pins from tx_port, between the two halves of phy_tx_data
+    low = design["pins"].get("phy_tx_data\\[31\\]") or design["pins"].get("phy_tx_data[31]")
+    high = design["pins"].get("phy_tx_data\\[32\\]") or design["pins"].get("phy_tx_data[32]")
+    beside = []
+    for name in TX_PORT_PINS:
+        pin = design["pins"].get(name)
+        if pin is None or pin["x"] is None or low is None or high is None:
+            beside.append(f"{name} missing")
+        elif abs(pin["x"] - die[0]) > PIN_TOLERANCE or not low["y"] < pin["y"] < high["y"]:
+            beside.append(f"{name} at {pin['x']:.3f},{pin['y']:.3f}")
+    item("pins: " + ", ".join(TX_PORT_PINS) + " beside tx_clk on the outer edge", not beside,
+         "; ".join(beside[:4]))
+
     inner = [name for name, pin in design["pins"].items()
              if pin["use"] == "SIGNAL" and name not in outer
-             and not re.match(r"(rx_rst_n|tx_rst_n|tx_cw_start)$", clean(name))]
+             and clean(name) != "rx_rst_n" and clean(name) not in TX_PORT_PINS]
     east = [name for name in inner if abs(design["pins"][name]["x"] - die[2]) <= PIN_TOLERANCE]
     item("pins: core side, control and scan on the inner (east) edge", len(east) == len(inner),
          f"{len(east)} of {len(inner)}: " + " ".join(clean(name) for name in inner if name not in east)[:80])

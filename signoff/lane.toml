@@ -77,6 +77,20 @@ driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 10.0
 
 [[timing.port]]
+name      = "tx_cw_idle"
+input_ns  = [0.0, 0.800]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10.0
+
+# The top's share of the crossing bound for tx_start_ready, which tx_port
+# takes in the same cycle
+[[timing.port]]
+name      = "tx_start_ready"
+output_ns = [0.0, 0.550]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10.0
+
+[[timing.port]]
 name      = "*"
 input_ns  = [0.0, 0.470]
 output_ns = [0.0, 0.470]
