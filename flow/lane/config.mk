@@ -61,6 +61,12 @@ export PRE_IO_PLACEMENT_TCL          = $(FLOW_SCRIPTS)/pins.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_SCRIPTS)/place_done.tcl
 export SKIP_REPORT_METRICS           = 1
 
+# Timing-driven placement weights nets by slack but keeps none of its own
+# repairs. Its first repair ran at an overflow of 0.35, before the cells
+# had spread, and left some 1,400 buffers that the placed design does not
+# need. The repair after placement buffers the nets that are still long.
+export GPL_KEEP_OVERFLOW             = 0
+
 # Scan plan: the clock of each chain in port order, which the constraints
 # repeat so that each scan pin is timed against its own chain's clock
 export SCAN_CHAIN_CLOCKS = tx_clk core_clk core_clk core_clk rx_clk rx_clk rx_clk rx_clk
