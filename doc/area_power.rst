@@ -259,6 +259,24 @@ SRAM clock lead, SS                      25.2-60.1 ps 30 to 60 ps          ``mak
 SRAM clock lead, FF                      16.9-39.4 ps 22 to 40 ps          ``make clock-report``
 ======================================== ============ ==================== ==========================
 
-The lane is laid out again only if a fix lies in it. Its goals are then
-release 1.2's placed cells and area, and release 1.2's lane layout read
-at the new workload for power (architecture, section 1).
+The fix of DR-71 lies partly in the lane, which gains a transmit start
+flag for ``tx_port`` and an own-codeword strobe from it, so the lane is laid
+out again. Its goals were written here before its first layout of this
+release and are not raised afterwards. Placed cells and area keep release
+1.2's figures. The power goal is release 1.2's lane layout read at the
+release 1.6 workload, because the workload that drives the lane moves with
+the top's function.
+
+======================================== ============ ==================== ==========================
+Target                                   Release 1.2  Limit                Checked by
+======================================== ============ ==================== ==========================
+Lane placed cells                        14,706       at most 14,706       goal ``placed_cells``
+Lane cell area                           2,498.4 um2  at most 2,498.4 um2  goal ``cell_area_um2``
+Lane power at the workload               6.121 mW     release 1.2's layout goal ``power_mw``
+                                                      at the 1.6 workload
+Lane setup and hold, every mode, SS, FF  +218.3 ps /  at least 0           ``signoff`` timing
+                                         +8.0 ps
+======================================== ============ ==================== ==========================
+
+The new logic is a few gates on the transmit side, about 10 cells with the
+port buffers, so the lane must find them within its repair and hold cells.
