@@ -71,16 +71,19 @@ Pins, south to north                 Domain
 ``phy_rx_valid``                     rx_clk
 ``phy_tx_data[0]`` to ``[31]``       tx_clk
 ``tx_clk``, ``tx_rst_n``,            tx_clk
-``tx_cw_start``
+``tx_cw_start``, ``tx_cw_idle``,
+``tx_start_ready``
 ``phy_tx_data[32]`` to ``[63]``      tx_clk
 ==================================== ================================
 
-``rx_rst_n``, ``tx_rst_n`` and ``tx_cw_start`` come from the PHY side of the
-top (the ``rx_rst_n`` ports and the ``tx_port`` units at the west and east
-edges), so they stay beside their clocks. ``core_clk`` is fixed at the middle
-of the east (inner) edge. All other pins (the core side words, control,
-status, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``) are placed on
-the east edge by the pin placer for the shortest wires.
+``rx_rst_n``, ``tx_rst_n``, ``tx_cw_start`` and ``tx_cw_idle`` come from the
+PHY side of the top (the ``rx_rst_n`` ports and the ``tx_port`` units), and
+``tx_start_ready`` goes back to ``tx_port``, so they stay beside their clocks.
+The order holds in the mirrored port B partitions too, because mirroring
+about the vertical axis keeps every pin's height. ``core_clk`` is fixed at
+the middle of the east (inner) edge. All other pins (the core side words,
+control, status, ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out``)
+are placed on the east edge by the pin placer for the shortest wires.
 
 2.3 Power and routing layers
 ----------------------------
@@ -296,7 +299,8 @@ Utilization         lane cells after the scan swap, taps excluded, 56.5% to 59.5
 Routing             ``MAX_ROUTING_LAYER`` equals the limits' top layer, no signal pin above it,
                     lane supply pins on the limits' supply layer and no strap above it
 Pins                fixed pins where the generator put them, sides and bit order as in 2.2
-                    and 3.4, ``core_clk`` within 1 um of the south centre
+                    and 3.4, the lane's ``tx_port`` pins between the two halves of
+                    ``phy_tx_data``, ``core_clk`` within 1 um of the south centre
 Macros              partitions and SRAMs fixed in the orientations of 3.3, SRAMs at their
                     partition's height between it and the spine centre
 Keep-outs           only taps, port buffers and fill in a PHY strip, a 50% blockage at every SRAM pin edge, channels

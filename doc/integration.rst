@@ -237,7 +237,7 @@ Lane pins                                            Clock      Arcs   Condition
 ``phy_rx_data[63:0]``, ``phy_rx_valid``              rx_clk     130    ``!scan_en``  ``func`` only
 ``tx_data[63:0]``, ``tx_hdr``, ``tx_valid``          core_clk   132    ``!scan_en``  ``func`` only
 ``ctl_enable``, ``ctl_dir_tx``                       core_clk   4      ``!scan_en``  ``func`` only
-``tx_cw_start``, ``tx_rst_n``                        tx_clk     4      ``!scan_en``  ``func`` only
+``tx_cw_start``, ``tx_cw_idle``, ``tx_rst_n``        tx_clk     6      ``!scan_en``  ``func`` only
 ``scan_in[7:0]``                                     own chain  16     ``scan_en``   ``shift`` only
 ==================================================== ========== ====== ============= ================================
 

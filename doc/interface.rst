@@ -158,8 +158,9 @@ leave 0.491 ns for about 0.450 ns of insertion plus clock to output and wire.
 The partition module ``lane`` has the ports below. Core-side inputs and
 outputs are registered beside their pins inside the lane, and each has a
 budget of 0.50 ns outside the lane (input or output delay, counted from the
-``core_clk`` arrival at the lane's registers). ``tx_rst_n`` and
-``tx_cw_start`` have an input delay of 0.80 ns in the ``tx_clk`` domain. The
+``core_clk`` arrival at the lane's registers). ``tx_rst_n``, ``tx_cw_start``
+and ``tx_cw_idle`` have an input delay of 0.80 ns in the ``tx_clk`` domain,
+and ``tx_start_ready`` has an output delay of 0.55 ns, derived below. The
 PHY ports have the budgets of section 2, counted from the lane's own clock
 pins.
 
@@ -205,6 +206,22 @@ pins.
      - high in the cycle in which a codeword's first word must be presented
        to the output register. The word appears on ``phy_tx_data`` one cycle
        later
+   * - ``tx_cw_idle``
+     - in
+     - 1
+     - tx
+     - high with ``tx_cw_start`` at a boundary that a restart pulls in. The
+       lane sends its own codeword from there and leaves a header at the head
+       of its transmit FIFO for the restarted boundary
+   * - ``tx_start_ready``
+     - out
+     - 1
+     - tx
+     - combinational, high while the lane does not transmit (receiving or
+       disabled, as seen in ``tx_clk``) or while a header stands at the head
+       of its transmit FIFO. ``tx_port`` ANDs it over its four
+       lanes and holds the first boundary after a restart until it is high,
+       for two cycles at most
    * - ``phy_rx_data``, ``phy_rx_valid``
      - in
      - 64, 1
@@ -281,6 +298,33 @@ pins.
      - 8
      - chain's clock
      - scan chains, tied low and not read in RTL
+
+``tx_start_ready`` is combinational in the lane and is taken by ``tx_port``
+in the same ``tx_clk`` cycle, so both levels share that cycle. The header bit
+in it comes from a transmit FIFO entry written on ``core_clk``. Like every
+FIFO word, that path is bounded at one ``core_clk`` period (0.941 ns) without
+clock latency, and here the bound covers the lane and the top together, so
+it binds before the 1.6 ns period does. The output delay is the top's part of
+that bound, derived at SS in the table below.
+
+====================== ============================================================== ==========
+Part                   Basis                                                          ns
+====================== ============================================================== ==========
+Top, wire              lane pin to ``tx_port``, up to 0.23 mm. ``tx_cw_start`` took   0.21
+                       0.21 ns over the same route the other way (run 45)
+Top, logic and setup   four-lane AND, first-boundary wait, select into nine           0.18
+                       registers and their setup, estimated from ``tx_port``
+Lane                   header bit of the head entry through the one-hot select,       0.26
+                       empty flag and port buffer, by the synthesis estimate
+Spare                  0.941 - 0.21 - 0.18 - 0.26, split evenly                       2 x 0.15
+Output delay           the top's part, 0.21 + 0.18 + 0.15, rounded up                 0.55
+====================== ============================================================== ==========
+
+The lane keeps 0.391 ns of the bound and 1.010 ns (1.600 - 0.550 - 0.040) for
+the same output's paths from its ``tx_clk`` registers. In the layouts of
+release 1.6 (runs 47 and 48) the lane's part was 0.264 ns and the top's
+0.216 ns, wire and setup included, and the path met the bound with 0.46 ns
+to spare in flat timing.
 
 4. Port behaviour
 =================

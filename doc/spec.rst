@@ -518,10 +518,11 @@ Port A lanes use the partition as drawn and port B lanes use it mirrored
 about the vertical axis, so the outer edge is west for port A and east for
 port B. The outer edge holds the PHY pins of both directions in bit order,
 with ``rx_clk`` and ``rx_rst_n`` at the middle of the receive bits and
-``tx_clk``, ``tx_rst_n`` and ``tx_cw_start`` at the middle of the transmit
-bits, so that the port registers need no long clock branch. The inner edge
-holds ``core_clk`` at its middle and every other pin (core-side words,
-control, status and scan). The north and south edges have no pins. The
+``tx_clk``, ``tx_rst_n``, ``tx_cw_start``, ``tx_cw_idle`` and
+``tx_start_ready`` at the middle of the transmit bits, so that the port
+registers need no long clock branch. The inner edge holds ``core_clk`` at
+its middle and every other pin (core-side words, control, status and
+scan). The north and south edges have no pins. The
 partition routes on M1 to M5, and its supply pins are its M5 straps.
 
 8.2 Die and spine
