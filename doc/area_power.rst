@@ -280,3 +280,6 @@ Lane setup and hold, every mode, SS, FF  +218.3 ps /  at least 0           ``sig
 
 The new logic is a few gates on the transmit side, about 10 cells with the
 port buffers, so the lane must find them within its repair and hold cells.
+The lane takes the timed placement setting of section 3.6 from this release.
+Its routed layout has 13,917 placed cells and 2,454.6 um2, and with release
+1.5's settings it had 14,709 and 2,491.4 um2 (runs 47 and 46).

@@ -57,6 +57,9 @@ No  Level and netlist      Stage       Setup WNS     Setup TNS  Hold WNS   Overf
 43  top, 3cb3caa           sign-off    +0.059 ns     0          +0.009 ns  0          0        11,016  204.8 x 246.2       ``mutants.rst``
 44  lane, 124b904          sign-off    +0.218 ns     0          +0.008 ns  0          0        12,365  80.0 x 53.2         ``release15.rst``
 45  top, 124b904           sign-off    +0.077 ns     0          +0.007 ns  0          0        11,276  204.8 x 246.2       ``release15.rst``
+46  lane, 5f77cf5          global      +0.107 ns     0          +0.008 ns  0          \-       12,324  80.0 x 53.2         ``lane_release16.rst``
+47  lane, 3e38849          timing      +0.127 ns     0          +0.007 ns  0          \-       12,324  80.0 x 53.2         ``lane_release16.rst``
+48  top, d17a3a7           flat        +0.051 ns     0          +0.007 ns  0          \-       11,293  204.8 x 246.2       ``lane_release16.rst``
 === ====================== =========== ============= ========== ========== ========== ======== ======= =================== ===========================
 
 The DRC column counts markers of the rules that the kit's deck judges at
@@ -147,3 +150,11 @@ mutants and on the lane. The record is ``release15.rst``. A first whole run
 of commit b8cdc43 ended SIGNOFF FAIL at the lane on the same goal, which
 its pending list did not name, and was stopped; it is not a row of the
 table.
+
+Runs 46 to 48 lay the lane out again with the two transmit ports of the
+DR-71 fix. Run 46 keeps release 1.5's layout settings and is routed, and its
+figures are the flow's own at global route. Run 47 keeps none of timed
+placement's buffering and passed the design, timing, placement, routing and
+electrical checks of sign-off. Run 48 is the top laid out on the lane of
+run 47, judged by the project's flat timing alone. The record is
+``lane_release16.rst``.
