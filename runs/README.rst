@@ -59,6 +59,9 @@ No  Level and netlist      Stage       Setup WNS     Setup TNS  Hold WNS   Overf
 45  top, 124b904           sign-off    +0.077 ns     0          +0.007 ns  0          0        11,276  204.8 x 246.2       ``release15.rst``
 46  top, SRAM lead range   timing      +0.100 ns     0          +0.009 ns  0          \-       11,276  204.8 x 246.2       ``sram_lead.rst``
 47  top, trial tx_port     route       \-            \-         \-         1          \-       11,252  204.8 x 246.2       ``sram_lead.rst``
+48  lane, 5f77cf5          global      +0.107 ns     0          +0.008 ns  0          \-       12,324  80.0 x 53.2         ``lane_release16.rst``
+49  lane, 3e38849          timing      +0.127 ns     0          +0.007 ns  0          \-       12,324  80.0 x 53.2         ``lane_release16.rst``
+50  top, d17a3a7           flat        +0.051 ns     0          +0.007 ns  0          \-       11,293  204.8 x 246.2       ``lane_release16.rst``
 === ====================== =========== ============= ========== ========== ========== ======== ======= =================== ===========================
 
 The DRC column counts markers of the rules that the kit's deck judges at
@@ -156,3 +159,11 @@ placement, power and goals checks of sign-off ran on it. Run 47 is the same
 flow on a trial netlist with tx_port's ``RESTART_PHASE`` at 12, which was
 not committed; only the clock report ran on it. The record is
 ``sram_lead.rst``.
+
+Runs 48 to 50 lay the lane out again with the two transmit ports of the
+DR-71 fix. Run 48 keeps release 1.5's layout settings and is routed, and its
+figures are the flow's own at global route. Run 49 keeps none of timed
+placement's buffering and passed the design, timing, placement, routing and
+electrical checks of sign-off. Run 50 is the top laid out on the lane of
+run 49, judged by the project's flat timing alone. The record is
+``lane_release16.rst``.
