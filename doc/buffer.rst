@@ -241,30 +241,55 @@ transmit port.
 
 All transmitting lanes of the destination port send their own idle codewords
 while the set is stopped, so the port phase is free. ``tx_port`` restarts
-its phase on the synchronized toggle, and ``cw_start`` rises four ``tx_clk``
+its phase on the synchronized toggle, and ``cw_start`` rises three ``tx_clk``
 cycles after the phase is loaded. The idle codeword in progress is cut short
 on every lane of the port. A boundary of the old phase that falls in the
 three cycles before the restarted one is moved to the first cycle after the
-toggle is seen, when no transmit FIFO of the set can yet hold its header,
-so no codeword is ever longer than 16 words. The next receiver therefore
-sees one or two short idle codewords on each lane before the set's first
-data. The first header reaches the
-transmit FIFO about five core cycles after the start and waits there for the
-restarted boundary. Every later header of the set follows at the word rate
-and meets a boundary of the same phase, and a lane that joins later keeps
-that phase.
+toggle is seen, so no codeword is ever longer than 16 words. The next
+receiver therefore sees one or two short idle codewords on each lane before
+the set's first data. The first header reaches the transmit FIFO five core
+cycles after the start and waits there for the restarted boundary. Every
+later header of the set follows at the word rate and meets a boundary of the
+same phase, and a lane that joins later keeps that phase. After a transmit
+reset the phase runs from the release, and only a later toggle restarts it.
+
+Each crossing may take up to two more cycles of its capturing clock
+(section 5.1), and the toggle and each lane's write pointer cross on their
+own. Two rules keep the first header on the restarted boundary.
+
+* Each lane drives ``tx_start_ready`` while a header stands at the head of
+  its transmit FIFO, or while it receives. ``tx_port`` holds the first
+  boundary after a restart, and its phase, until all four lanes of the port
+  are ready, for two cycles at most. At nominal delays the header stands at
+  the head a cycle before the boundary, so the hold adds no latency. With
+  the write pointer two cycles slow it comes at most two cycles late, and the
+  boundary waits for it. A transmitting lane that the set does not feed
+  holds the boundary for the whole two cycles.
+* A boundary pulled in at the restart, and an old boundary in the cycle in
+  which the toggle is seen, are marked by ``tx_cw_idle``. A lane starts an
+  own idle codeword there and leaves a header at its head for the restarted
+  boundary, since a toggle two cycles slow can follow a write pointer with
+  no extra cycle.
+
+A start also waits while the reader is held by the sequencer (a crossbar
+apply or a reversal step), since the first header would otherwise be
+written up to two core cycles late. Release 1.5 has neither rule and no wait
+for the hold. With the write pointer slow its first header missed the
+restarted boundary and the set kept a codeword of extra latency, and with
+the toggle slow a pulled-in boundary took the header and cut the set's first
+codeword short (design review, DR-71 and DR-73).
 
 The latency of the first header, and of every word after it, follows from
 this start. The header is written to the SRAM 6.9 ns after it leaves
 ``phy_rx_data`` (the first three rows of the budget in section 7), and the
-set starts one or two core cycles after the third word behind it is
-written. From the start to ``phy_tx_data`` the toggle crosses two ``tx_clk``
-flops, the phase is loaded one cycle later, ``cw_start`` follows four cycles
-after that, and the output register adds one cycle, about 12 ns in all with
-up to one ``tx_clk`` cycle of phase. The header is written into the transmit FIFO
-about five core cycles after the start (SRAM read, crossbar, the lane's input
-register and the FIFO write, as the workload run's trace shows), so it waits
-about four words there. The results of the
+set starts two core cycles after the third word behind it is written. From
+the start to ``phy_tx_data`` the toggle crosses two ``tx_clk`` flops, the
+phase is loaded one cycle later, ``cw_start`` follows three cycles after
+that, and the output register adds one cycle, 9.6 to 11.2 ns in all with the
+phase of ``tx_clk``. The header is written into the transmit FIFO five core
+cycles after the start (SRAM read, crossbar, the lane's input register and
+the FIFO write), and it stands at the head one or two cycles before the
+restarted boundary. The results of the
 workload run are given below, with ``CREDITS`` at 10.
 
 =========================== ============ =========== =============
