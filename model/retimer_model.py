@@ -1,6 +1,8 @@
 # ----------------------------------------------------------------------------
 # retimer_model.py  Word-level reference model of the retimer
 # ----------------------------------------------------------------------------
+import bisect
+import math
 from dataclasses import dataclass, field
 
 WORD_MASK = (1 << 64) - 1
@@ -638,7 +640,7 @@ FILL_LIMIT = 111
 GIVE_UP_FILL = 80
 TARGET_AHEAD = 4
 POINTER_WORDS = 2 * SRAM_WORDS
-RULES = ("1.1", "1.2", "1.5")
+RULES = ("1.1", "1.2", "1.5", "1.6")
 
 
 @dataclass
@@ -699,11 +701,13 @@ class SetReader:
     (tick, value) writes of START_FILL. With read_gap_every set, the reader
     skips one read in that many ticks, as with a receive clock that is fast
     against the transmit clock. rules selects release 1.1, the rules of
-    functional ECO 1 (1.2, kept to release 1.4) or those of release 1.5.
+    functional ECO 1 (1.2, kept to release 1.4), or those of release 1.5.
+    Release 1.6 keeps the set reader of release 1.5 and changes only the
+    start, which PortRestart models.
     """
 
     def __init__(self, framers, start_fill=START_FILL_MIN, start_phase=1,
-                 manual=None, manual_from=0, stops=(), rules="1.5",
+                 manual=None, manual_from=0, stops=(), rules="1.6",
                  enable_off=(), fill_writes=(), read_gap_every=None):
         assert rules in RULES
         self.rules = rules
@@ -761,6 +765,9 @@ class SetReader:
         value = [value for when, value in self.fill_writes if when <= tick][-1]
         return max(value, START_FILL_MIN)
 
+    def since(self, release):
+        return RULES.index(self.rules) >= RULES.index(release)
+
     def enabled(self):
         return not _in_spans(self.tick, self.enable_off)
 
@@ -799,7 +806,7 @@ class SetReader:
     def past_match(self, lane):
         if self.programmed_only():
             return True
-        if self.rules == "1.5":
+        if self.since("1.5"):
             return lane.reached
         return self.slot_from_match(lane) < 8
 
@@ -974,7 +981,7 @@ class SetReader:
 
         # release 1.5 lets a waiting lane hold back a drop only while
         # ENABLE is 1, because it cannot join before then
-        holding = waiting if enabled or self.rules != "1.5" else []
+        holding = waiting if enabled or not self.since("1.5") else []
         staying = [lane for lane in running if lane not in leave]
 
         reference = running[0] if running else None
@@ -1097,7 +1104,7 @@ class SetReader:
             return lane.offset & 7
         if not (self.set_run and lane.running):
             return 0
-        if self.rules == "1.5":
+        if self.since("1.5"):
             return signed_offset(lane.offset)
         return lane.offset & 7
 
@@ -1107,7 +1114,7 @@ class SetReader:
     def run(self, ticks):
         for self.tick in range(ticks):
             # START_FILL is held from the set start under release 1.5
-            if not self.set_run or self.rules != "1.5":
+            if not self.set_run or not self.since("1.5"):
                 self.start_fill = self.fill_register(self.tick)
             if self.set_run and self.held():
                 self.stop()
@@ -1142,3 +1149,234 @@ class SetReader:
         words = self.output[lane][bounds[0]:bounds[1]]
         return [Codeword(*parse_header(words[base]), tuple(words[base + 1:base + CW_WORDS]))
                 for base in range(0, len(words) - CW_WORDS + 1, CW_WORDS)]
+
+
+# ----------------------------------------------------------------------------
+# Port restart in time
+# ----------------------------------------------------------------------------
+# Times are in ns from the core edge that takes the set start (E0). Edge n
+# of tx_clk lies at phase_ns + (n - 1) * TX_NS, and cycle n runs from edge n
+# to edge n + 1. Both clocks are at their nominal periods.
+CORE_NS = 0.9412
+TX_NS = 1.6
+WORD_NS = 1.6
+RESTART_PHASE = 13
+START_WAIT = 2
+CREDITS_RESET = 11
+EXTRA_MAX = 2
+DECIDE_CYCLES = 2      # third word written to the start
+STEP_TO_FIFO = 4       # SRAM read, crossbar, lane input register, FIFO write
+CREDIT_CYCLES = 4      # transmit read to the credit in the reader
+TOGGLE_CYCLES = 2
+STAGES_TO_FILL_NS = 3.2 + 2.8 + 0.9 + 4.8   # latency budget to the start fill
+OWN = "own"
+
+
+def tx_edge(phase_ns, index):
+    return phase_ns + (index - 1) * TX_NS
+
+
+@dataclass
+class LaneStart:
+    lane: int
+    write_delay: int
+    entries: list = field(default_factory=list)
+    visible_from: list = field(default_factory=list)
+    popped: int = 0
+    credits: int = CREDITS_RESET
+    forwarding: bool = False
+    first: int = None
+    first_word: int = None
+    underflows: int = 0
+    sent: dict = field(default_factory=dict)
+
+    def visible(self, cycle):
+        return bisect.bisect_right(self.visible_from, cycle)
+
+    def whole(self):
+        """The lane's first forwarded codeword is the set's first, whole."""
+        if self.first is None or self.first_word != 0:
+            return False
+        return all(self.sent.get(self.first + 1 + k) == k for k in range(CW_WORDS))
+
+
+class PortRestart:
+    """Restart of one port's codeword phase at a set start, cycle by cycle.
+
+    write_delays gives each transmitting lane's extra cycles of its write
+    pointer crossing into tx_clk, toggle_delay those of the restart toggle,
+    and receive_delay those of the receive crossing into core, which move
+    the start against the words' arrival. old_phase is the port phase in the
+    cycle in which the toggle is seen, so 13 to 15 pull a boundary in. hold
+    gives the core cycles for which a crossbar hold still holds the reader
+    when the set would start. Every lane of the port is fed by the set, and
+    the receive words arrive without skew at the word rate. rules selects
+    the start of release 1.5 and earlier or that of release 1.6.
+    """
+
+    def __init__(self, phase_ns, write_delays=(0,), toggle_delay=0, receive_delay=0,
+                 old_phase=0, hold=0, credits=CREDITS_RESET, read_delay=0,
+                 rules="1.6", cycles=7 * CW_WORDS):
+        assert rules in RULES and 0 < phase_ns <= TX_NS
+        delays = list(write_delays) + [toggle_delay, receive_delay, read_delay]
+        assert all(0 <= delay <= EXTRA_MAX for delay in delays)
+        self.rules = rules
+        self.phase_ns = phase_ns
+        self.toggle_delay = toggle_delay
+        self.receive_delay = receive_delay
+        self.read_delay = read_delay
+        self.old_phase = old_phase
+        self.hold = hold
+        self.cycles = cycles
+        self.lanes = [LaneStart(lane, delay, credits=credits)
+                      for lane, delay in enumerate(write_delays)]
+
+        # Release 1.6 takes the start only once the hold ends. Earlier
+        # releases start at once and read first when the hold ends.
+        self.start_delay = hold if self.since("1.6") else 0
+        self.first_step = 1 + (0 if self.since("1.6") else hold)
+        self.third_ns = -(DECIDE_CYCLES + self.start_delay) * CORE_NS
+        self.header_rx_ns = self.third_ns - STAGES_TO_FILL_NS - receive_delay * CORE_NS
+
+        self.restart_edge = TOGGLE_CYCLES + toggle_delay
+        self.pulled_in = None
+        self.boundary = None
+        self.boundaries = []
+        self.waited = 0
+
+    def since(self, release):
+        return RULES.index(self.rules) >= RULES.index(release)
+
+    # ------------------------------------------------------------------------
+    # Core side
+    # ------------------------------------------------------------------------
+    def written(self, edge):
+        """Words of the set in the SRAM at a core edge."""
+        count = math.floor((edge * CORE_NS - self.third_ns) / WORD_NS + 1e-9) + 4
+        return max(count, 0)
+
+    def core_cycle(self, cycle, state):
+        for lane in self.lanes:
+            lane.credits += state["returns"].pop((lane.lane, cycle), 0)
+        pointer = state["pointer"]
+        at_boundary = pointer % CW_WORDS == 0
+        step = (cycle >= self.first_step
+                and state["readable"]
+                and not (at_boundary and state["stepped"])
+                and all(lane.credits > 0 for lane in self.lanes))
+        if step:
+            written_ns = (cycle + STEP_TO_FIFO) * CORE_NS
+            for lane in self.lanes:
+                lane.credits -= 1
+                lane.entries.append(pointer)
+                first_edge = math.floor((written_ns - self.phase_ns) / TX_NS + 1e-9) + 2
+                lane.visible_from.append(first_edge + 1 + lane.write_delay)
+            state["pointer"] = pointer + 1
+
+        # fill flag registered for the next cycle
+        state["readable"] = self.written(cycle) - pointer >= 2
+        state["stepped"] = step
+
+    # ------------------------------------------------------------------------
+    # Transmit side
+    # ------------------------------------------------------------------------
+    def tx_cycle(self, cycle, port, state):
+        new_rules = self.since("1.6")
+
+        # lanes
+        words = {}
+        reads = {}
+        ready = True
+        for lane in self.lanes:
+            head = None
+            if lane.popped < lane.visible(cycle):
+                head = lane.entries[lane.popped]
+            is_header = head is not None and head % CW_WORDS == 0
+            is_payload = head is not None and not is_header
+            take = is_header and not (new_rules and port["cw_idle"])
+            ready = ready and is_header
+            forwarding = lane.forwarding
+            if port["cw_start"]:
+                reads[lane.lane] = take or is_payload
+                forwarding = take
+                words[lane.lane] = head if take else OWN
+                if take and lane.first is None:
+                    lane.first = cycle
+                    lane.first_word = head
+            elif lane.forwarding:
+                reads[lane.lane] = is_payload
+                words[lane.lane] = head if is_payload else None
+                if not is_payload:
+                    forwarding = False
+                    lane.underflows += 1
+            else:
+                reads[lane.lane] = is_payload
+                words[lane.lane] = None
+            lane.forwarding = forwarding
+        if port["cw_start"]:
+            self.boundaries.append(cycle)
+            if cycle > self.restart_edge + 1 and self.boundary is None:
+                self.boundary = cycle
+
+        # port phase
+        restart = cycle == self.restart_edge
+        due = port["phase"] == 15
+        wait = (new_rules and port["first_due"] and due and not ready
+                and port["waited"] != START_WAIT)
+        if restart:
+            pull = port["phase"] >= RESTART_PHASE
+            self.pulled_in = cycle + 1 if pull else None
+            port.update(phase=RESTART_PHASE, first_due=True, waited=0,
+                        cw_start=pull, cw_idle=pull and new_rules)
+        elif wait:
+            self.waited += 1
+            port.update(waited=port["waited"] + 1, cw_start=False, cw_idle=False)
+        else:
+            port.update(phase=(port["phase"] + 1) % 16, cw_start=due, cw_idle=False,
+                        first_due=port["first_due"] and not due)
+
+        # output registers and reads, at the end of the cycle
+        end = tx_edge(self.phase_ns, cycle + 1)
+        for lane in self.lanes:
+            word = words[lane.lane]
+            if word not in (OWN, None):
+                lane.sent[cycle + 1] = word
+            if reads[lane.lane]:
+                lane.popped += 1
+                back = math.floor(end / CORE_NS) + CREDIT_CYCLES + self.read_delay
+                key = (lane.lane, back)
+                state["returns"][key] = state["returns"].get(key, 0) + 1
+
+    # ------------------------------------------------------------------------
+    # Run
+    # ------------------------------------------------------------------------
+    def run(self):
+        first_phase = (self.old_phase - (self.restart_edge - 1)) % 16
+        port = {"phase": first_phase, "first_due": False, "waited": 0,
+                "cw_start": (first_phase - 1) % 16 == 15, "cw_idle": False}
+        state = {"pointer": 0, "readable": False, "stepped": False, "returns": {}}
+        core = 0
+        for cycle in range(1, self.cycles + 1):
+            while core * CORE_NS < tx_edge(self.phase_ns, cycle):
+                self.core_cycle(core, state)
+                core += 1
+            self.tx_cycle(cycle, port, state)
+        return self
+
+    # ------------------------------------------------------------------------
+    # Results
+    # ------------------------------------------------------------------------
+    def launch_ns(self, edge):
+        return tx_edge(self.phase_ns, edge)
+
+    def latencies(self, lane):
+        """Latency of every set word that a lane sent, from phy_rx_data."""
+        return {word: self.launch_ns(edge) - (self.header_rx_ns + word * WORD_NS)
+                for edge, word in self.lanes[lane].sent.items()}
+
+    def latency(self):
+        return max(value for lane in self.lanes for value in self.latencies(lane.lane).values())
+
+    def aligned(self):
+        """Every lane takes the set's first header on the restarted boundary."""
+        return all(lane.first == self.boundary and lane.whole() for lane in self.lanes)

@@ -411,8 +411,9 @@ def test_case_files(path):
 # ----------------------------------------------------------------------------
 # SET_READER_RULES selects older rules, on which the tests written for a
 # later release must fail: 1.1 for functional ECO 1 (make
-# test-model-release11) and 1.2 for release 1.5 (make test-model-release14)
-RULES = os.environ.get("SET_READER_RULES", "1.5")
+# test-model-release11), 1.2 for release 1.5 (make test-model-release14)
+# and 1.5 for release 1.6 (make test-model-release15)
+RULES = os.environ.get("SET_READER_RULES", "1.6")
 WIDEST_GROUPS = [D] * 126 + [S, S]
 WORD_NS = 1.6
 LATENCY_AT_START_NS = 22.58    # workload run, specification section 6.5
@@ -773,3 +774,141 @@ def test_drops_go_on_while_enable_holds_a_lane_out():
         assert all(reader.low <= level <= reader.high + rm.CW_WORDS // 2
                    for level in item.levels.values())
     assert set_errors(reader, sources) == []
+
+
+# ----------------------------------------------------------------------------
+# Port restart
+# ----------------------------------------------------------------------------
+PHASES = [rm.TX_NS * (index + 1) / 16 for index in range(16)]
+FINE_PHASES = [rm.TX_NS * (index + 1) / 64 for index in range(64)]
+EXTRA = range(rm.EXTRA_MAX + 1)
+PAIRS = [(first, second) for first in EXTRA for second in EXTRA]
+FOUR_LANES = [(0, 1, 2, 2), (2, 2, 1, 0), (0, 2, 0, 2), (1, 1, 1, 2), (2, 2, 2, 2)]
+PULLED_IN = range(rm.RESTART_PHASE, 16)
+WORKLOAD_CREDITS = 7
+
+
+def restart(phase_ns, write_delays, **options):
+    options.setdefault("cycles", 3 * rm.CW_WORDS)
+    return rm.PortRestart(phase_ns, write_delays, rules=RULES, **options).run()
+
+
+def toggle_cycle_boundary(toggle_delay, old_phase):
+    """An old boundary in the cycle in which a toggle two cycles late is seen.
+
+    A header can already stand at the head there, and release 1.6 neither
+    marks that boundary nor waits for it. The sweeps leave the case to
+    test_boundary_in_the_toggle_cycle_keeps_the_first_codeword_whole.
+    """
+    return toggle_delay == rm.EXTRA_MAX and old_phase == 0
+
+
+def misses(runs):
+    return [(options, port.boundary, [(lane.first, lane.whole(), lane.underflows)
+                                      for lane in port.lanes])
+            for options, port in runs
+            if not port.aligned() or any(lane.underflows for lane in port.lanes)]
+
+
+def test_nominal_start_is_that_of_release_1_5():
+    for phase_ns in FINE_PHASES:
+        for old_phase in range(16):
+            ports = [rm.PortRestart(phase_ns, (0, 0), old_phase=old_phase, rules=rules).run()
+                     for rules in ("1.5", "1.6")]
+            assert [lane.sent for lane in ports[0].lanes] == [lane.sent for lane in ports[1].lanes]
+            new = ports[1]
+            assert new.aligned() and new.waited == 0
+
+            # header one cycle ahead of the boundary, two at the latest phases
+            ahead = new.boundary - new.lanes[0].visible_from[0]
+            assert ahead == (2 if phase_ns > 5 * rm.CORE_NS - 2 * rm.TX_NS else 1)
+            assert 9.6 <= round(new.launch_ns(new.boundary + 1), 6) <= 11.2
+            assert new.latency() <= 25.0
+
+
+def test_workload_credits_hold_the_word_rate():
+    for credits, underflow in ((WORKLOAD_CREDITS, False), (WORKLOAD_CREDITS - 1, True)):
+        for phase_ns in PHASES:
+            port = restart(phase_ns, (0, 0), credits=credits, cycles=20 * rm.CW_WORDS)
+            assert any(lane.underflows for lane in port.lanes) == underflow, (credits, phase_ns)
+
+
+def test_header_meets_the_restarted_boundary_with_the_write_pointer_slow():
+    runs = [((delay, phase_ns, old_phase),
+             restart(phase_ns, (delay,), old_phase=old_phase))
+            for delay in (1, 2) for phase_ns in PHASES for old_phase in range(16)]
+    assert misses(runs) == []
+    assert max(port.waited for _, port in runs) == 2
+
+
+def test_lanes_of_a_set_start_codeword_zero_on_one_boundary():
+    runs = []
+    for delays in PAIRS + FOUR_LANES:
+        for toggle_delay in EXTRA:
+            for old_phase in range(16):
+                if toggle_cycle_boundary(toggle_delay, old_phase):
+                    continue
+                for phase_ns in PHASES:
+                    options = dict(toggle_delay=toggle_delay, old_phase=old_phase)
+                    runs.append(((delays, phase_ns, options),
+                                 restart(phase_ns, delays, **options)))
+    assert misses(runs) == []
+
+
+def test_pulled_in_boundary_never_takes_a_header():
+    runs = []
+    for delays in PAIRS:
+        for toggle_delay in EXTRA:
+            for old_phase in PULLED_IN:
+                for phase_ns in PHASES:
+                    options = dict(toggle_delay=toggle_delay, old_phase=old_phase)
+                    port = restart(phase_ns, delays, **options)
+                    assert port.pulled_in == port.restart_edge + 1
+                    assert all(lane.first != port.pulled_in for lane in port.lanes)
+                    runs.append(((delays, phase_ns, options), port))
+    assert misses(runs) == []
+
+
+def test_start_during_a_hold_waits_for_its_end():
+    runs = []
+    for hold in (1, 2):
+        for delays in PAIRS:
+            for toggle_delay in EXTRA:
+                for phase_ns in PHASES:
+                    options = dict(toggle_delay=toggle_delay, old_phase=5)
+                    held = restart(phase_ns, delays, hold=hold, **options)
+                    free = restart(phase_ns, delays, **options)
+                    assert held.start_delay == hold and held.first_step == 1
+                    assert held.latency() == pytest.approx(free.latency() + hold * rm.CORE_NS)
+                    runs.append(((hold, delays, phase_ns, options), held))
+    assert misses(runs) == []
+
+
+def test_latency_with_every_crossing_slow_is_within_the_bound():
+    worst = 0.0
+    for delays in PAIRS:
+        for toggle_delay in EXTRA:
+            for old_phase in range(16):
+                if toggle_cycle_boundary(toggle_delay, old_phase):
+                    continue
+                for phase_ns in PHASES:
+                    port = restart(phase_ns, delays, toggle_delay=toggle_delay,
+                                   receive_delay=rm.EXTRA_MAX, old_phase=old_phase)
+                    worst = max(worst, port.latency())
+    assert worst <= LATENCY_LIMIT_NS
+
+
+# Listed miss of release 1.6. The boundary of the old phase that falls in the
+# toggle's own cycle is neither pulled in nor marked, so a header that is
+# already at the head goes out there and the restarted boundary cuts it
+@pytest.mark.xfail(RULES == "1.6", strict=True,
+                   reason="release 1.6: old boundary in the toggle's cycle takes the header")
+def test_boundary_in_the_toggle_cycle_keeps_the_first_codeword_whole():
+    runs = []
+    for delays in [(0,), (0, 2)]:
+        for phase_ns in FINE_PHASES:
+            port = restart(phase_ns, delays, toggle_delay=rm.EXTRA_MAX,
+                           receive_delay=rm.EXTRA_MAX, old_phase=0)
+            runs.append(((delays, phase_ns), port))
+    assert misses(runs) == []
+    assert max(port.latency() for _, port in runs) <= LATENCY_LIMIT_NS
