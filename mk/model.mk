@@ -83,5 +83,10 @@ MODEL_ECO_TESTS := late_join_debt or join_two_words or manual_rejoin or set_star
 MODEL_R15_TESTS := start_fill_written or outside_three_bits or after_its_last_repeat \
                    or once_enable_rises or while_enable_holds
 
+# Tests of the start of release 1.6, on the rules of release 1.5
+MODEL_R16_TESTS := restarted_boundary_with or codeword_zero_on or pulled_in_boundary \
+                   or during_a_hold or every_crossing_slow or toggle_cycle
+
 $(eval $(call model_old_rules,11,1.1,$(MODEL_ECO_TESTS),1.1,ECO test))
 $(eval $(call model_old_rules,14,1.2,$(MODEL_R15_TESTS),1.4,release 1.5 test))
+$(eval $(call model_old_rules,15,1.5,$(MODEL_R16_TESTS),1.5,release 1.6 test))
