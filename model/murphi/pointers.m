@@ -8,6 +8,9 @@
 -- start state and one other, CTRL.ENABLE may fall while lane 1 waits and
 -- rise again. The far end sends both lanes from one
 -- clock, so they carry the same codewords, one of them late by a fixed skew.
+-- The port has two transmitting lanes, whose FIFOs hold the same words. The
+-- second one is kept only as its flag for the set's first header, which
+-- each lane's write pointer crossing may show late on its own.
 -- A receive word reaches the core every other cycle, and so does a transmit
 -- read, with one extra word on one side after a skip group (clock offset).
 
@@ -27,6 +30,9 @@ const
   GAP:       1;    -- most data codewords between skip groups
   SKEW_MAX:  3;    -- words
   RESTART_READS: 5; -- transmit reads from restart to the first boundary
+  START_WAIT: 2;    -- reads the first boundary waits for the lanes' headers
+  FLAG_LAG:   2;    -- reads a write pointer crossing may show a word late
+  FIRST_FLAG: 1;    -- reads added to the first header's flag, see below
   ENABLE_CHANGES: 2; -- one fall and one rise of CTRL.ENABLE for each wait
 
   -- planted faults, each must be found
@@ -37,6 +43,7 @@ const
   MANUAL_PROGRAMMED: false; -- manual rejoin at the offset in force, on the fill alone
   DEBT_WHILE_WAITING: false; -- debt drop ahead of the repeat for a waiting lane, ENABLE at 1
   RETURN_OFF_BY_ONE: false;  -- return mark compared one word low
+  FIXED_BOUNDARY: false;     -- first boundary never waits, as in release 1.5
 
 type
   Addr: 0..WORDS-1;
@@ -45,6 +52,7 @@ type
   Seq: 0..SEQS-1;
   LaneId: 0..1;
   TxLane: 0..0;   -- lane 1 leaves in step with lane 0, checked at the read
+  PortLane: 0..1; -- transmitting lanes of the port, for the first header
   Count: 0..WORDS;
 
   Word: record
@@ -142,6 +150,9 @@ var
   tx_wait:  0..RESTART_READS;
   tx_pos:   Pos;
   sending:  array [LaneId] of boolean;
+  draw_lags: boolean;
+  head_lag: array [PortLane] of 0..FIRST_FLAG + FLAG_LAG;
+  waited:   0..START_WAIT;
   last_out: array [LaneId] of Stage;
   skip_run: array [LaneId] of 0..3;
 
@@ -274,6 +285,11 @@ startstate "lanes skewed, clocks offset"
   tx_run := false;
   tx_wait := 0;
   tx_pos := 0;
+  draw_lags := false;
+  for p: PortLane do
+    head_lag[p] := 0;
+  endfor;
+  waited := 0;
 end;
 endruleset;
 
@@ -312,6 +328,28 @@ begin
 end;
 
 -- ============================================================================
+-- First header lags
+-- ============================================================================
+
+-- The pipeline shows the set's first header two to two and a half reads
+-- before the first boundary, one read more than the design, so its flag is
+-- shown FIRST_FLAG reads later on every lane. Each lane's write pointer
+-- crossing then adds up to FLAG_LAG reads on its own. Only the run without
+-- skew against a fast transmit clock draws them, to keep the model under
+-- five minutes, and it has no lost header or ENABLE change.
+ruleset lag0: 0..FLAG_LAG; lag1: 0..FLAG_LAG do
+rule "first header lags drawn"
+  draw_lags
+  & ((skew = 0 & drift = TX_FAST) | (lag0 = 0 & lag1 = 0))
+==>
+begin
+  head_lag[0] := FIRST_FLAG + lag0;
+  head_lag[1] := FIRST_FLAG + lag1;
+  draw_lags := false;
+end;
+endruleset;
+
+-- ============================================================================
 -- One core cycle
 -- ============================================================================
 
@@ -323,7 +361,8 @@ ruleset
   start_skip: boolean              -- far end starts a skip group
 do
 rule "core cycle"
-  (!slip | (slip_token & tx_wait = 0 & slips_left > 0))
+  !draw_lags
+  & (!slip | (slip_token & tx_wait = 0 & slips_left > 0))
   & (!lose | (lose_left > 0 & slips_left = 2 & skew = 0 & late_lane = 0 & drift = RX_FAST
               & locked[1] & started[1] & (!manual_run | (manual & join1 = J_IN & fill(1) > CW))))
   & (!start_skip | (!src_group & !src.skip & src.pos = CW - 1))
@@ -346,6 +385,7 @@ var
   push_now:  array [LaneId] of boolean;
   return_mark: Count;
   debt_drop: boolean;
+  shows:     array [PortLane] of boolean;
 begin
   rx_strobe := even | (slip & drift = RX_FAST);
   tx_strobe := (even = tx_even) | (slip & drift = TX_FAST);
@@ -374,15 +414,33 @@ begin
     undefine popped[l].word;
   endfor;
   if tx_strobe then
+    for p: PortLane do
+      shows[p] := fifo[0].visible > 0 & head_lag[p] = 0;
+    endfor;
     if tx_run then
       tx_pos := (tx_pos + 1) % CW;
+    elsif tx_wait = 2 & !(shows[0] & shows[1]) & waited < START_WAIT & !FIXED_BOUNDARY then
+      -- The first boundary is held, with its phase, while a lane's flag
+      -- does not show the header one read before it, as tx_port decides
+      -- a cycle ahead of its registered strobe.
+      waited := waited + 1;
+      cover "first boundary held for the longest wait" waited = START_WAIT;
     elsif tx_wait > 0 then
       tx_wait := tx_wait - 1;
       if tx_wait = 0 then
+        assert shows[0] & shows[1] "first header misses the restarted boundary";
         tx_run := true;
         tx_pos := 0;
+        waited := 0;
       endif;
     endif;
+
+    -- a late flag catches up one read at a time
+    for p: PortLane do
+      if fifo[0].visible > 0 & head_lag[p] > 0 then
+        head_lag[p] := head_lag[p] - 1;
+      endif;
+    endfor;
     if tx_run then
       for l: TxLane do
         if tx_pos = 0 then
@@ -454,6 +512,7 @@ begin
     set_run := true;
     rd := start_addr;
     tx_wait := RESTART_READS;
+    draw_lags := true;
     last_skip := false;
     join_debt := 0;
     debt_dropped := false;
@@ -604,7 +663,9 @@ begin
           assert fill(1) >= 1 & fill(1) <= WORDS - CW "joining lane read before it is written";
           if boundary then
             assert !old_slot[slot_of(a)] "slot written before the lane left is read";
-            assert slot_hdr[1][slot_of(a)].seq = ref.seq
+            -- a slot left dead by the reader is misaligned too
+            assert !isundefined(slot_hdr[1][slot_of(a)].seq)
+                 & slot_hdr[1][slot_of(a)].seq = ref.seq
                  & slot_hdr[1][slot_of(a)].skip = ref.skip "lanes misaligned in the buffer";
           endif;
           assert a % CW = ref.pos "lanes misaligned in the buffer";
