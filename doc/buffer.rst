@@ -503,6 +503,21 @@ lane 1 reads the same sequence number and type as lane 0, as after every
 join. Two more cover points require that the rejoin occurs and that the
 flag is set by the equality.
 
+The port has two transmitting lanes, whose transmit FIFOs hold the same
+words, and the second lane is kept only as its flag for the set's first
+header. The model's pipeline shows that header two to two and a half reads
+before the first boundary, one read earlier than the design (section 6.5),
+so each lane's flag shows it one read later than the pipeline. In the start
+state without skew against a fast transmit clock, each lane's write pointer
+crossing then adds 0, 1 or 2 reads on its own, drawn at the set start. As
+in release 1.6, the first boundary is held, with its phase, while a lane's
+flag does not show the header one read before the boundary, for at most
+two reads. The model checks that both lanes forward the set's
+first header on that boundary, and a cover point requires a wait of two
+reads. The check that lane 1 reads the same header as lane 0 also fails on
+a slot whose header is undefined (a slot that the reader has left), because
+a faulted run can reach such a slot before any other error.
+
 Three planted faults cover the rules of functional ECO 1. With the rejoin
 of release 1.1 (``MANUAL_PROGRAMMED``), lane 1 waits at the offset in force
 and the fill alone decides, so it reads a slot written before it left. With
@@ -510,6 +525,9 @@ a debt drop taken ahead of the repeat for a waiting lane while
 ``CTRL.ENABLE`` is 1 (``DEBT_WHILE_WAITING``), the lane is left behind and
 needs a third join repeat. With the return mark compared one word low
 (``RETURN_OFF_BY_ONE``), a debt drop leaves a level below the low mark.
+One planted fault covers release 1.6. With the first boundary of release
+1.5, which never waits (``FIXED_BOUNDARY``), a lane whose crossing adds two
+reads misses the boundary.
 
 The pointer model was cut down to run within five minutes. It leaves out the
 following.
@@ -544,26 +562,37 @@ following.
 * A set that starts with two lanes. Lane 1 locks only once the transmitters
   run, so every start in the model is a start of one lane and every second
   lane joins.
+* Extra reads of the first header's flag outside the start state without
+  skew against a fast transmit clock, so never with a lost header, manual
+  offsets or an ``ENABLE`` change, and extra reads of the flag and the
+  credit return beyond one cycle on later words (section 5.1 allows two
+  ``tx_clk`` cycles). The restart toggle's crossing, a boundary pulled in
+  at a restart and a boundary of the port's earlier phase are not modelled
+  either, because the port is idle before the set's only start. The port
+  restart model of section 6.10 covers them.
 * The core to word rate of 17 to 10, modelled as 2 to 1, misplaced headers,
   overflow, a lane that leaves other than on a lost header, a transmit
   reset that stops the set, the ``OFFSET_i`` read-back, and the crossbar
   hold.
 
-The results of ``make model`` with four verifier threads are given below.
+The results of ``make model`` with four verifier threads on the models of
+release 1.6 are given below. Other jobs shared the machine, so the times
+are longer than on an idle one.
 
 ======================== ============= ========= =============================================
 Run                      States        Time      Result
 ======================== ============= ========= =============================================
 reversal                 57,576        1 s       no error
-pointers                 21,214,898    178 s     no error, all five cover points reached
+pointers                 22,566,649    218 s     no error, all six cover points reached
 fault PLANTED            57,576        1 s       "transition ends" violated
-fault JOIN_ANY_FILL      1,636,460     13 s      write over an unread word
-fault MATCH_ON_SKIP      69,724        1 s       lanes misaligned in the buffer
-fault FILL_ONLY_MARKS    2,057         0 s       repeat without a clock offset
-fault WRITE_ON_LOSS      4,337,677     35 s      lanes misaligned in the buffer
-fault MANUAL_PROGRAMMED  6,131,489     50 s      slot written before the lane left is read
-fault DEBT_WHILE_WAITING 12,301,897    101 s     joining lane never joins
-fault RETURN_OFF_BY_ONE  4,432,113     34 s      drop below the low mark
+fault JOIN_ANY_FILL      1,656,592     14 s      write over an unread word
+fault MATCH_ON_SKIP      73,430        1 s       lanes misaligned in the buffer
+fault FILL_ONLY_MARKS    2,174         0 s       repeat without a clock offset
+fault WRITE_ON_LOSS      3,839,525     36 s      lanes misaligned in the buffer
+fault MANUAL_PROGRAMMED  6,150,095     59 s      slot written before the lane left is read
+fault DEBT_WHILE_WAITING 16,634,762    161 s     joining lane never joins
+fault RETURN_OFF_BY_ONE  5,130,059     48 s      drop below the low mark
+fault FIXED_BOUNDARY     1,477         0 s       first header misses the restarted boundary
 ======================== ============= ========= =============================================
 
 A faulted run stops at the first error that a thread finds, so its state
@@ -621,7 +650,11 @@ set reader model (``tests/test_model.py``) for the rules of release 1.5.
 on the rules of release 1.4, and each must fail there. The test of M15
 passes on those rules and fails when the matched-slot flag is set on
 equality alone. M18 follows the pointer model's cover point for a drop
-while a lane waits with ``CTRL.ENABLE`` at 0.
+while a lane waits with ``CTRL.ENABLE`` at 0. Cases M19 to M23 come from
+the tests of the port restart model below for the rules of release 1.6,
+and ``make test-model-release15`` runs them on the rules of release 1.5,
+where each must fail. M23 is a counterexample that release 1.6 does not
+meet.
 
 ==== =============================================================== ==========================================
 Case Stimulus                                                        Expected
@@ -667,4 +700,66 @@ M17  ``CTRL.ENABLE`` 0 with lane 3 out after a header loss, receive  Drops in ``
 M18  Lane 3 late by the widest skew joins after a repeat,            At most two repeats after the rise, then
      ``CTRL.ENABLE`` falls before its join, the set drops a skip for lane 3 joins aligned with no transmit
      the debt or a fast receive clock, and ``CTRL.ENABLE`` rises     underflow
+M19  Transmit reset of port B with every transmit FIFO write pointer The set's first header on the restarted
+     crossing two cycles slow                                        boundary on every lane, within 30 ns
+M20  As M19 with lane 6's write pointer crossing slow and lane 7's   Codeword 0 on one boundary on both lanes,
+     nominal                                                         no underflow
+M21  Transmit reset of port B with the restart toggle's crossing two An own idle codeword at the pulled-in
+     cycles slow, the write pointers nominal, and the port phase at  boundary, the first data codeword whole
+     13 to 15 when the toggle is seen
+M22  ``XBAR_APPLY`` written in each core cycle from three before to  The start follows the hold, and the first
+     three after a set start                                         header meets the restarted boundary
+M23  As M21 with the port phase at 0 when the toggle is seen and the The first data codeword whole on every
+     first ``tx_clk`` edge more than 1.506 ns after the start        lane, within 30 ns
 ==== =============================================================== ==========================================
+
+The port restart model (``PortRestart`` in ``model/retimer_model.py``)
+follows one port from a set start cycle by cycle, at the nominal clock
+periods. It contains the start decision, the read pipeline into each
+transmit FIFO, the restart toggle and each lane's write pointer crossing
+into ``tx_clk``, the phase of ``tx_port`` with its pulled-in and held
+boundaries, the transmit output of every lane, and the credits. Each
+crossing may take 0, 1 or 2 extra cycles on its own, and the receive
+crossing moves the start against the words. Latency is counted from the
+first four rows of the budget in section 7, two core cycles to the start,
+and the model's cycles from the start to ``phy_tx_data``. At nominal
+crossings the rules of releases 1.5 and 1.6 give the same words. The first
+header then stands at the FIFO head one ``tx_clk`` cycle before the
+restarted boundary (two when the first ``tx_clk`` edge falls more than
+1.506 ns after the start), the start is 9.6 to 11.2 ns ahead of
+``phy_tx_data``, the latency is 23.21 to 24.78 ns, and 7 credits hold the
+word rate while 6 do not, as in the workload run (section 6.3).
+
+The tests sweep the first ``tx_clk`` edge over 16 or 64 places in its
+cycle, the port phase at the toggle and the extra cycles of each crossing.
+Their results on both rule sets are given below, for the first edge over
+64 places and the receive crossing nominal unless a case says otherwise.
+
+==== ======================================== ======================================== ========================================
+Case Crossings                                Release 1.5                              Release 1.6
+==== ======================================== ======================================== ========================================
+M19  write pointers 2 cycles slow             header misses the boundary at 60 of 64   header on the boundary after up to two
+                                              places, 50.28 ns                         cycles of wait, 27.88 ns
+M20  write pointers 0 and 2 cycles slow       codeword 0 a codeword apart at 60 of 64  codeword 0 on one boundary, no
+                                              places, the early lane underflows after  underflow, 27.88 ns
+                                              11 words
+M21  toggle 2 cycles slow, phase 13 to 15     first data codeword cut to 3 words at    own idle codeword at the pulled-in
+                                              every place                              boundary, 27.98 ns
+M22  hold of 2 core cycles at the start       header misses the boundary at 7 of 64    start 2 core cycles later, 1.88 ns
+                                              places, 48.96 ns                         more latency, 26.66 ns
+All  receive crossing 2 cycles slow, every    52.16 ns                                 29.86 ns
+     other crossing 0 to 2, every phase but
+     M23's
+M23  toggle 2 and receive 2 cycles slow,      first data codeword cut to 4 words at 4  first data codeword cut to 6 words at 4
+     write pointer nominal, phase 0           of 64 places                             of 64 places, 33.06 ns
+==== ======================================== ======================================== ========================================
+
+In M23 the boundary of the old phase falls in the cycle in which the toggle
+is seen. It is neither pulled in nor marked by ``tx_cw_idle``, so a lane
+whose header already stands at the head sends it there. ``tx_port`` then
+waits its two cycles for that lane, because its head holds a payload word,
+and the restarted boundary ends codeword 0 after six words. The test of
+M23 is kept as a listed miss, an expected failure on the rules of release
+1.6, and the sweeps of the other tests leave out exactly its case. A hold
+at the start costs 1.88 ns, so a start held for two core cycles with the
+receive and toggle crossings two cycles slow reaches 31.75 ns.

@@ -735,9 +735,11 @@ through, and each reset input must be held high while shifting.
 The Python reference model (``model/retimer_model.py``) predicts each
 transmitting lane's codeword stream from the receive streams and the
 configuration, keeping order and alignment and allowing the skip drops and
-repeats of section 4.3. The self-checking testbench compares the design with
-the model's rules and runs the cases below. A unit test of ``cdc_fifo`` runs
-at depths 8, 12 and 24 with random clock ratios.
+repeats of section 4.3. It also follows one port's restart cycle by cycle
+with the extra cycles of each crossing (section 6.10). The self-checking
+testbench compares the design with the model's rules and runs the cases
+below. A unit test of ``cdc_fifo`` runs at depths 8, 12 and 24 with random
+clock ratios.
 
 =============== ================================================================
 Run             Case
