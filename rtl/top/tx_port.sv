@@ -36,6 +36,7 @@ module tx_port (
   logic       first_due;
   logic [1:0] waited;
   logic       wait_lanes;
+  logic       pulled_in;
 
   // ---------------------------------------------------------------------------
   // Reset and restart synchronizers
@@ -47,11 +48,14 @@ module tx_port (
     .rst_n_sync (rst_n)
   );
 
+  // The toggle's synchronizer runs through a transmit reset, and the
+  // reference follows it there, so a toggle left at 1 by the last start is
+  // not taken for a restart after the release.
   cdc_sync #(
     .WIDTH (1)
   ) u_restart_sync (
     .clk   (tx_clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (restart),
     .q     (restart_sync)
   );
@@ -84,12 +88,12 @@ module tx_port (
   // release is not delayed.
   always_ff @(posedge tx_clk) begin
     if (!rst_n && !lane_tx_rst_n) begin
-      restart_seen <= 1'b0;
+      restart_seen <= restart_sync;
       phase        <= '0;
       first_due    <= 1'b0;
       waited       <= '0;
       cw_start     <= 1'b0;
-      cw_idle      <= 1'b0;
+      pulled_in    <= 1'b0;
     end else begin
       restart_seen <= restart_sync;
 
@@ -102,21 +106,26 @@ module tx_port (
         first_due <= 1'b1;
         waited    <= '0;
         cw_start  <= (phase >= RESTART_PHASE);
-        cw_idle   <= (phase >= RESTART_PHASE);
+        pulled_in <= (phase >= RESTART_PHASE);
       end else if (wait_lanes) begin
         waited    <= waited + 2'd1;
         cw_start  <= 1'b0;
-        cw_idle   <= 1'b0;
+        pulled_in <= 1'b0;
       end else begin
         phase     <= phase + 4'd1;
         cw_start  <= boundary_due;
-        cw_idle   <= 1'b0;
+        pulled_in <= 1'b0;
         if (boundary_due) begin
           first_due <= 1'b0;
         end
       end
     end
   end
+
+  // An old boundary in the cycle in which the toggle is seen starts an own
+  // codeword too. A slow toggle can come after a fast write pointer, so the
+  // header may already stand at the head there.
+  assign cw_idle = pulled_in | (cw_start & restart_edge);
 
   // lane reset, registered so all four lanes leave reset on one edge
   always_ff @(posedge tx_clk) begin
