@@ -1282,6 +1282,11 @@ class PortRestart:
     # ------------------------------------------------------------------------
     def tx_cycle(self, cycle, port, state):
         new_rules = self.since("1.6")
+        restart = cycle == self.restart_edge
+
+        # An old boundary in the toggle's own cycle is an own codeword too,
+        # because a slow toggle can follow a fast write pointer's header
+        cw_idle = new_rules and (port["cw_idle"] or (port["cw_start"] and restart))
 
         # lanes
         words = {}
@@ -1293,7 +1298,7 @@ class PortRestart:
                 head = lane.entries[lane.popped]
             is_header = head is not None and head % CW_WORDS == 0
             is_payload = head is not None and not is_header
-            take = is_header and not (new_rules and port["cw_idle"])
+            take = is_header and not cw_idle
             ready = ready and is_header
             forwarding = lane.forwarding
             if port["cw_start"]:
@@ -1319,7 +1324,6 @@ class PortRestart:
                 self.boundary = cycle
 
         # port phase
-        restart = cycle == self.restart_edge
         due = port["phase"] == 15
         wait = (new_rules and port["first_due"] and due and not ready
                 and port["waited"] != START_WAIT)

@@ -793,16 +793,6 @@ def restart(phase_ns, write_delays, **options):
     return rm.PortRestart(phase_ns, write_delays, rules=RULES, **options).run()
 
 
-def toggle_cycle_boundary(toggle_delay, old_phase):
-    """An old boundary in the cycle in which a toggle two cycles late is seen.
-
-    A header can already stand at the head there, and release 1.6 neither
-    marks that boundary nor waits for it. The sweeps leave the case to
-    test_boundary_in_the_toggle_cycle_keeps_the_first_codeword_whole.
-    """
-    return toggle_delay == rm.EXTRA_MAX and old_phase == 0
-
-
 def misses(runs):
     return [(options, port.boundary, [(lane.first, lane.whole(), lane.underflows)
                                       for lane in port.lanes])
@@ -846,8 +836,6 @@ def test_lanes_of_a_set_start_codeword_zero_on_one_boundary():
     for delays in PAIRS + FOUR_LANES:
         for toggle_delay in EXTRA:
             for old_phase in range(16):
-                if toggle_cycle_boundary(toggle_delay, old_phase):
-                    continue
                 for phase_ns in PHASES:
                     options = dict(toggle_delay=toggle_delay, old_phase=old_phase)
                     runs.append(((delays, phase_ns, options),
@@ -889,8 +877,6 @@ def test_latency_with_every_crossing_slow_is_within_the_bound():
     for delays in PAIRS:
         for toggle_delay in EXTRA:
             for old_phase in range(16):
-                if toggle_cycle_boundary(toggle_delay, old_phase):
-                    continue
                 for phase_ns in PHASES:
                     port = restart(phase_ns, delays, toggle_delay=toggle_delay,
                                    receive_delay=rm.EXTRA_MAX, old_phase=old_phase)
@@ -898,17 +884,36 @@ def test_latency_with_every_crossing_slow_is_within_the_bound():
     assert worst <= LATENCY_LIMIT_NS
 
 
-# Listed miss of release 1.6. The boundary of the old phase that falls in the
-# toggle's own cycle is neither pulled in nor marked, so a header that is
-# already at the head goes out there and the restarted boundary cuts it
-@pytest.mark.xfail(RULES == "1.6", strict=True,
-                   reason="release 1.6: old boundary in the toggle's cycle takes the header")
+# A toggle two cycles late can follow a header that is already at the head,
+# so the old boundary in the toggle's own cycle must not take it
 def test_boundary_in_the_toggle_cycle_keeps_the_first_codeword_whole():
     runs = []
     for delays in [(0,), (0, 2)]:
         for phase_ns in FINE_PHASES:
             port = restart(phase_ns, delays, toggle_delay=rm.EXTRA_MAX,
                            receive_delay=rm.EXTRA_MAX, old_phase=0)
+            assert port.restart_edge in port.boundaries
+            assert all(lane.first != port.restart_edge for lane in port.lanes)
             runs.append(((delays, phase_ns), port))
     assert misses(runs) == []
     assert max(port.latency() for _, port in runs) <= LATENCY_LIMIT_NS
+
+
+# Listed miss of release 1.6. A start held by the reader hold waits it out
+# whole, so the hold adds to the slow receive and toggle crossings
+@pytest.mark.xfail(strict=True, raises=AssertionError,
+                   reason="release 1.6: a held start with slow crossings passes 30 ns")
+def test_latency_of_a_start_held_two_core_cycles_is_within_the_bound():
+    runs = []
+    for delays in PAIRS:
+        for toggle_delay in EXTRA:
+            for old_phase in range(16):
+                for phase_ns in PHASES:
+                    options = dict(toggle_delay=toggle_delay, receive_delay=rm.EXTRA_MAX,
+                                   old_phase=old_phase, hold=2)
+                    runs.append(((delays, phase_ns, options),
+                                 restart(phase_ns, delays, **options)))
+    if misses(runs):
+        pytest.fail(f"held start misaligned: {misses(runs)[:3]}")
+    worst = max(port.latency() for _, port in runs)
+    assert worst <= LATENCY_LIMIT_NS, f"{worst:.2f} ns"
