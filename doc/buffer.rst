@@ -569,7 +569,8 @@ following.
   ``tx_clk`` cycles). The restart toggle's crossing, a boundary pulled in
   at a restart and a boundary of the port's earlier phase are not modelled
   either, because the port is idle before the set's only start. The port
-  restart model of section 6.10 covers them.
+  restart model of section 6.10 covers them, so the model is unchanged by
+  the own idle codeword on an old boundary in the toggle's own cycle.
 * The core to word rate of 17 to 10, modelled as 2 to 1, misplaced headers,
   overflow, a lane that leaves other than on a lost header, a transmit
   reset that stops the set, the ``OFFSET_i`` read-back, and the crossbar
@@ -653,8 +654,7 @@ equality alone. M18 follows the pointer model's cover point for a drop
 while a lane waits with ``CTRL.ENABLE`` at 0. Cases M19 to M23 come from
 the tests of the port restart model below for the rules of release 1.6,
 and ``make test-model-release15`` runs them on the rules of release 1.5,
-where each must fail. M23 is a counterexample that release 1.6 does not
-meet.
+where each must fail.
 
 ==== =============================================================== ==========================================
 Case Stimulus                                                        Expected
@@ -748,18 +748,33 @@ M21  toggle 2 cycles slow, phase 13 to 15     first data codeword cut to 3 words
 M22  hold of 2 core cycles at the start       header misses the boundary at 7 of 64    start 2 core cycles later, 1.88 ns
                                               places, 48.96 ns                         more latency, 26.66 ns
 All  receive crossing 2 cycles slow, every    52.16 ns                                 29.86 ns
-     other crossing 0 to 2, every phase but
-     M23's
-M23  toggle 2 and receive 2 cycles slow,      first data codeword cut to 4 words at 4  first data codeword cut to 6 words at 4
-     write pointer nominal, phase 0           of 64 places                             of 64 places, 33.06 ns
+     other crossing 0 to 2, every phase
+M23  toggle 2 and receive 2 cycles slow,      first data codeword cut to 4 words at 4  own idle codeword at the old boundary,
+     write pointer nominal, phase 0           of 64 places                             first data codeword whole, 29.86 ns
+M22  hold of 2 core cycles, receive and       misaligned at 7 of 64 places, 54.04 ns   start 2 core cycles later, 31.75 ns,
+     toggle 2 cycles slow, write pointers                                              over the bound
+     0 to 2
 ==== ======================================== ======================================== ========================================
 
 In M23 the boundary of the old phase falls in the cycle in which the toggle
-is seen. It is neither pulled in nor marked by ``tx_cw_idle``, so a lane
-whose header already stands at the head sends it there. ``tx_port`` then
-waits its two cycles for that lane, because its head holds a payload word,
-and the restarted boundary ends codeword 0 after six words. The test of
-M23 is kept as a listed miss, an expected failure on the rules of release
-1.6, and the sweeps of the other tests leave out exactly its case. A hold
-at the start costs 1.88 ns, so a start held for two core cycles with the
-receive and toggle crossings two cycles slow reaches 31.75 ns.
+is seen, and a lane whose write pointer crossing is nominal already shows
+the set's first header there. Release 1.6 marks that boundary with
+``tx_cw_idle`` as it marks a pulled-in one, so every lane starts an own idle
+codeword and the header waits for the restarted boundary.
+
+The worst latency of the sweeps without a hold (``make test-model``) is
+29.86 ns, with the receive and toggle crossings two cycles slow and the
+first ``tx_clk`` edge 1.6 ns after the start. It is the nominal 24.78 ns
+plus 1.88 ns for the receive crossing and 3.20 ns for the toggle. It does
+not depend on the write pointer crossings, which the later toggle hides,
+or on the port phase at the toggle, M23's included.
+
+A start held by the crossbar hold is not within the bound. Release 1.6
+takes the start only once the hold ends, so each core cycle of hold adds
+0.94 ns to a start whose crossings are slow. A hold of one core cycle with
+the receive and toggle crossings two cycles slow reaches 30.81 ns, and a
+hold of two reaches 31.75 ns. A hold of two with the receive crossing alone
+slow reaches 31.65 ns. Release 1.5 keeps 29.86 ns there with nominal write
+pointers, because its start does not wait, but then misses the boundary
+when a write pointer is slow. This is kept as a listed miss, a test that
+is expected to fail against the 30 ns bound on the rules of release 1.6.
