@@ -58,6 +58,7 @@ $(eval $(call model_fault,pointers,WRITE_ON_LOSS,misaligned))
 $(eval $(call model_fault,pointers,MANUAL_PROGRAMMED,slot written before the lane left))
 $(eval $(call model_fault,pointers,DEBT_WHILE_WAITING,joining lane never joins))
 $(eval $(call model_fault,pointers,RETURN_OFF_BY_ONE,drop below the low mark))
+$(eval $(call model_fault,pointers,FIXED_BOUNDARY,first header misses the restarted boundary))
 
 # Tests that must fail on an older release's set reader rules, or they do
 # not show the fault that they cover: $(1) release tag, $(2) rules,
@@ -83,5 +84,10 @@ MODEL_ECO_TESTS := late_join_debt or join_two_words or manual_rejoin or set_star
 MODEL_R15_TESTS := start_fill_written or outside_three_bits or after_its_last_repeat \
                    or once_enable_rises or while_enable_holds
 
+# Tests of the start of release 1.6, on the rules of release 1.5
+MODEL_R16_TESTS := restarted_boundary_with or codeword_zero_on or pulled_in_boundary \
+                   or during_a_hold or every_crossing_slow or toggle_cycle
+
 $(eval $(call model_old_rules,11,1.1,$(MODEL_ECO_TESTS),1.1,ECO test))
 $(eval $(call model_old_rules,14,1.2,$(MODEL_R15_TESTS),1.4,release 1.5 test))
+$(eval $(call model_old_rules,15,1.5,$(MODEL_R16_TESTS),1.5,release 1.6 test))
