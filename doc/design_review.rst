@@ -24,7 +24,11 @@ buffer settings at a join (DR-65), a matched-slot flag set on equality alone
 (DR-50) and a drop gated by the unregistered enable (DR-48) each failed a
 case. DR-69 comes from the same review, DR-70 from the reference model,
 DR-71 from a testbench variant with slow synchronizers, DR-72 from a
-directed testbench case and DR-73 from the slow_crossings run.
+directed testbench case and DR-73 from the slow_crossings run. The fix of
+DR-71 was reviewed before its RTL with a set start, a join, a reversal, a
+lock loss, a receive reset and a transmit reset worked through it at
+nominal crossings and at two extra cycles, and DR-74 to DR-77 come from
+that review.
 A fix column that starts with "Open" names a case that no change has closed
 yet. The covering run is named for each row, and whether it passes is shown
 only by the run itself. Section numbers refer to the Laramie-RTM
@@ -903,18 +907,29 @@ specification unless the interface specification is named.
        the transmit FIFO's head one ``tx_clk`` cycle after the restarted
        codeword boundary, so it waits a whole codeword there. The set then
        keeps a codeword of extra latency (48.18 ns in the workload run of a
-       testbench variant, against 30 ns) at any credit count. The restart
-       wait of section 6.5 allows for the nominal crossing only.
-     - medium
-     - Open. The start must place the restarted boundary late enough for
-       the slowest crossing, or the transmitter must take a header that
-       arrives within the crossing's extra cycles. With every crossing two
-       cycles slow the restart toggle is late too, and the header meets its
-       boundary: the workload run gives 28.98 ns so at depths 16 and 24,
-       and 51.38 ns with the buses alone slow (``make sim-depths-slow``).
+       testbench variant, against 30 ns) at any credit count. Each lane's
+       crossing is slow on its own, so in a set of several lanes one lane
+       can start a codeword after another, run out of credits and stall the
+       reader, and the early lane underflows inside the set's first data
+       codeword. The restart wait of section 6.5 allows for the nominal
+       crossing only.
+     - high
+     - Fixed in release 1.6. Each lane drives ``tx_start_ready`` while a
+       header stands at its transmit FIFO's head or while it receives, and
+       ``tx_port`` holds the first boundary after a restart until every lane
+       of the port is ready, for two cycles at most (buffer rules, section
+       6.5). At nominal delays the header is at the head a cycle early, so
+       the workload's latency is unchanged. A later restart boundary for
+       every start (one cycle, review proposal P1) was rejected, because
+       with the receive and toggle crossings slow it gives 30.73 ns. A
+       transmitter that takes a late header on its own (P2) would skew the
+       lanes of a port by up to two words. The lane is laid out again for
+       the two new ports.
      - slow_crossings run (both sets restarted with the buses slow, and
-       every start with random crossings), ``make sim-depths-slow
-       CROSSINGS=buses``
+       every start with random crossings); release 1.5 fails it with
+       ``port A: latency 51.20 ns after both sets restarted with the buses
+       two cycles slow, over the 30.0 ns limit``. ``make sim-depths-slow
+       CROSSINGS=buses``. Reference model cases M19 and M20
    * - DR-72
      - A running lane whose header is lost while its set waits for it at a
        codeword boundary with a fill of zero leaves in the core cycle in
@@ -928,16 +943,18 @@ specification unless the interface specification is named.
        The drain flag takes the same path, so a drain that begins at such a
        boundary would repeat in the same way, which no run covers.
      - medium
-     - Open. The set reader should let a lane leave on a stopped writer only
-       once the flag has passed the same two registers as the low mark's
-       test. A trial copy of the set reader that takes the leave from the
-       drain and lost-header flags registered twice passes the lockloss run
-       at the bench's seed and seeds 1 to 12.
+     - Fixed in release 1.6. A lane whose writer has stopped leaves only
+       once the flag has passed two registers, as the low mark's test takes
+       it, so the stop and the test meet at the same boundary. The set waits
+       at that boundary for the two cycles.
      - lockloss run. Lane 5, the latest lane of the up set, sends no valid
        word for 32 words from the header of the first skip codeword of a
        group, and that header is then lost. ``DROP_REPEAT``'s up repeat count
        must not rise over the group while ``CTRL.ENABLE`` is 0. Release 1.5
-       repeats the group at the bench's seed and seeds 1 to 12.
+       repeats the group at the bench's seed and seeds 1 to 12 and fails
+       with ``port A: DROP_REPEAT 01000000 after 00000000, 1 repeats for
+       the group at codeword 706 that lane 5 left at with a fill of zero in
+       the cycle its lost header was flagged``.
    * - DR-73
      - With the restart toggle's crossing later than the first header's
        write pointer crossing, which section 5.1 allows, the header is
@@ -951,8 +968,73 @@ specification unless the interface specification is named.
        header of codeword 16 and two words, then an idle header, and lane 7
        counted an underflow.
      - high
-     - Open. The pulled-in boundary must not take a header, or the start
-       must hold the set's first read until the restarted boundary is
-       placed.
+     - Fixed in release 1.6. A boundary pulled in at a restart, and an old
+       boundary in the cycle in which ``tx_port`` sees the toggle, are
+       marked by ``tx_cw_idle``. A lane starts an own codeword there and
+       leaves a header at its head for the restarted boundary. The second
+       case was found by the reference model (M23): with the toggle two
+       cycles slow and the write pointer nominal, release 1.6's first RTL
+       sent the header on that old boundary and cut codeword 0 to six
+       words.
      - slow_crossings run (every start with random crossings, both sets
-       restarted with the controls slow)
+       restarted with the controls slow); release 1.5 fails it with
+       ``lane 6 (from lane 2): codeword 16 word 3: expected
+       a65c975bf3a2eace, seen 0000010de54b1f0d``. Reference model cases
+       M21 and M23
+   * - DR-74
+     - A set could start while its reader was held for two core cycles by
+       a crossbar apply or a reversal step. The toggle went at once, but the
+       first header was written up to two core cycles late and missed the
+       restarted boundary at some phases, or with the write pointer slow at
+       every phase (release 1.5, 7 of 64 places in the reference model).
+     - medium
+     - Fixed in release 1.6: a start waits while the reader is held. Open:
+       the wait delays the start, so a start held one or two core cycles
+       with the receive and toggle crossings two cycles slow reaches 30.81
+       or 31.75 ns against 30 ns in the reference model. Release 1.5 keeps
+       29.86 ns there only with the write pointers nominal.
+     - Reference model case M22, and the listed expected failure
+       ``test_latency_of_a_start_held_two_core_cycles_is_within_the_bound``.
+       No testbench run writes ``XBAR_APPLY`` within a few cycles of a
+       start
+   * - DR-75
+     - After a transmit reset, ``tx_port`` cleared its reference of the
+       restart toggle while the toggle could stand at 1 from the last set
+       start, so it restarted the phase two cycles after the release. This
+       was harmless while the set was stopped, but with the held restarted
+       boundary of DR-71 the first boundary after a transmit reset came two
+       cycles late.
+     - low
+     - Fixed in release 1.6. The toggle's synchronizer runs through a
+       transmit reset, and the reference follows it there, so only a later
+       toggle restarts the phase.
+     - Every run with a transmit reset checks the first boundary after the
+       release (edge 9 or 19). Release 1.6's RTL without this fix fails
+       with ``phy_tx_data 00000100e54b1f0d at tx_clk edge 11 after the
+       transmit reset, expected zero before the first boundary (edge 9 or
+       19)``
+   * - DR-76
+     - The low mark (section 6.4) was derived with the write pointer's
+       crossing at its nominal delay. With that crossing two cycles slow
+       and a transmit clock 300 ppm fast, the transmit FIFO of a lane at the
+       low mark may hold no word to spare before the next skip group's
+       repeat, so a transmitter could underflow. This is an estimate from
+       the cycle counts.
+     - medium
+     - Open. The ppm run was not run with slow crossings.
+     - none
+   * - DR-77
+     - The region reset of a port leads the clear of its restart toggle by
+       one core cycle, less than a ``tx_clk`` cycle. With the core reset's
+       crossing one cycle slow and the toggle's nominal, ``tx_port`` can see
+       the toggle fall before the reset and restart the phase during a core
+       reset, cutting an idle codeword short (section 2.2). With every
+       crossing two cycles slow the core reset chain of section 2.2 also
+       takes 38.5 ns against its 40 ns minimum pulse, and the bus reset
+       chain 40.6 ns.
+     - low
+     - Open. Clearing the toggle some core cycles after the region reset
+       would close the first case. The reset chains were worked from the
+       specification's figures only, and ``reg_cdc`` was not worked through.
+     - none (the resets run with random crossings failed in a trial with
+       ``header expected 16 words after the last``, cause not read)
