@@ -484,6 +484,17 @@ the PHY word that holds the aligned word's last bit. The codeword phase wait
 and the first read's timing that keep the last two rows are set in
 section 6.5.
 
+The budget holds every crossing at its nominal delay. Each may take up to
+two more cycles of its capturing clock (section 5.1). On the path that sets
+the latency, the receive FIFO's write pointer adds up to two core cycles
+(1.9 ns) and the restart toggle up to two ``tx_clk`` cycles (3.2 ns). The
+transmit FIFO's write pointer adds none, because the restarted boundary
+waits for it (section 6.5). The reference model's worst case over every
+crossing delay and clock phase is 29.86 ns, with the receive and toggle
+crossings both slow. A start that the sequencer holds for one or two core
+cycles adds that time, and with both crossings slow it reaches 30.81 or
+31.75 ns in the model (design review, DR-74).
+
 8. Floorplan
 ============
 
