@@ -122,6 +122,12 @@ to     = ["u_lane*.rx_rst_n"]
 reason = "each receive reset goes straight to its partition pin; the partition releases it through its own two-flop synchronizer, which the partition's own sign-off run holds to the reset scheme"
 
 [[crossing]]
+scheme = "other"
+from   = ["u_lane*.tx_start_ready"]
+to     = ["u_tx_port_a.*", "u_tx_port_b.*"]
+reason = "each lane's transmit start flag is formed in tx_clk from its transmit FIFO's read-side empty flag and the header bit of the entry at the head; that entry was written in core_clk and is read only from a slot that the synchronized Gray write pointer shows written, which the partition's own sign-off run holds to the qualified scheme, and tx_port takes the flag in the same tx_clk"
+
+[[crossing]]
 scheme = "reset"
 from   = ["u_reg_cdc.core_active", "u_reg_cdc.core_hold", "u_reg_cdc.hclk_active", "u_reg_cdc.hclk_hold"]
 reason = "reset and hold states of the register bridge, each crossed as a level into a two-flop synchronizer so both ends clear together"
