@@ -4,7 +4,8 @@
 CI_DIR := $(BUILD)/ci
 
 # Steps, in the order of their logs
-CI_STEPS := signoff-ci-lane signoff-ci-lane-mutants signoff-ci-retimer signoff-ci-retimer-mutants \
+CI_STEPS := signoff-ci-lane signoff-ci-lane-mutants signoff-ci-retimer signoff-ci-retimer-coverage \
+	signoff-ci-retimer-mutants \
 	test-model test-fifo sim-depths \
 	synth-lane synth-retimer place-lane eq-lane-placed early-lane early-retimer check-floorplan-lane \
 	prove-idle-lanes selftest-prove
@@ -12,26 +13,28 @@ CI_STEPS := signoff-ci-lane signoff-ci-lane-mutants signoff-ci-retimer signoff-c
 # ============================================================================
 # Queues
 # ============================================================================
-# The steps run in four queues side by side, one step at a time in each. A
+# The steps run in five queues side by side, one step at a time in each. A
 # step that reads what another step builds stands after it in the same queue.
 # Every tool in a queue is pinned to the queue's width, and the widths add up
-# to the 15 cores of the CI machine. Each level's mutants build one mutated
-# bench and run it once for each mutant. The top's other function checks
-# build the plain bench and the coverage bench, one after the other, and
-# take a queue alone; the lane's build only the coverage bench, and the
-# short steps follow them. Synthesis keeps its own four threads for its few
-# seconds.
-CI_QUEUES := top lane bench rest
+# to the 15 cores of the CI machine. Each check that simulates builds a bench
+# of its own, and most of a build is one long compiler job, so the top's
+# plain bench, its coverage bench and each level's mutated bench build side
+# by side in queues of their own. The lane builds only its coverage bench,
+# and the short steps follow it. Synthesis keeps its own four threads for its
+# few seconds.
+CI_QUEUES := top lane bench cover rest
 
 CI_QUEUE_top   := signoff-ci-retimer-mutants
 CI_QUEUE_lane  := signoff-ci-lane-mutants test-model test-fifo
 CI_QUEUE_bench := signoff-ci-retimer
+CI_QUEUE_cover := signoff-ci-retimer-coverage
 CI_QUEUE_rest  := signoff-ci-lane synth-lane place-lane eq-lane-placed check-floorplan-lane early-lane \
 	synth-retimer early-retimer sim-depths prove-idle-lanes selftest-prove
 
-CI_WIDTH_top   ?= 6
+CI_WIDTH_top   ?= 5
 CI_WIDTH_lane  ?= 3
-CI_WIDTH_bench ?= 4
+CI_WIDTH_bench ?= 3
+CI_WIDTH_cover ?= 2
 CI_WIDTH_rest  ?= 2
 
 # Thread settings of a queue: $(1) width

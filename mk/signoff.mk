@@ -21,6 +21,15 @@ $(addprefix signoff-ci-,$(LEVELS)): signoff-ci-%:
 # lane's own modules. The whole sign-off runs both bench checks.
 signoff-ci-lane: SIGNOFF_CI_CHECKS = lock,design,coverage
 
+# The top's coverage builds a bench of its own, so it runs as a step of its
+# own beside the plain bench instead of after it
+signoff-ci-retimer: SIGNOFF_CI_CHECKS = lock,design,bench
+
+.PHONY: signoff-ci-retimer-coverage
+signoff-ci: signoff-ci-retimer-coverage
+signoff-ci-retimer-coverage:
+	$(SIGNOFF) run signoff/retimer.toml --only coverage -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/retimer.ci-coverage
+
 # Each level's mutants take about as long as its other function checks
 # together, so the landing checks run them as a step of their own, beside
 # the rest
