@@ -97,16 +97,16 @@ module tx_port (
     end else begin
       restart_seen <= restart_sync;
 
-      // A boundary due before the restarted one is pulled in to the next
-      // cycle, so the codeword in progress is cut short and never runs past
-      // 16 words. The lanes start an own codeword there, because a fast
-      // write pointer crossing can already show the set's first header.
+      // A boundary due before the restarted one, held or not, is pulled in
+      // to the next cycle, so the codeword in progress is cut short and never
+      // runs past 16 words. The lanes start an own codeword there, because a
+      // fast write pointer crossing can already show the set's first header.
       if (restart_edge) begin
         phase     <= RESTART_PHASE;
         first_due <= 1'b1;
         waited    <= '0;
-        cw_start  <= (phase >= RESTART_PHASE);
-        pulled_in <= (phase >= RESTART_PHASE);
+        cw_start  <= (phase >= RESTART_PHASE - 4'(START_WAIT));
+        pulled_in <= (phase >= RESTART_PHASE - 4'(START_WAIT));
       end else if (wait_lanes) begin
         waited    <= waited + 2'd1;
         cw_start  <= 1'b0;
