@@ -147,3 +147,8 @@ mutants and on the lane. The record is ``release15.rst``. A first whole run
 of commit b8cdc43 ended SIGNOFF FAIL at the lane on the same goal, which
 its pending list did not name, and was stopped; it is not a row of the
 table.
+
+The lane's power readings of ``lane_power_workload.rst`` ran only the
+power check of sign-off on the unchanged lane layout at the workloads of
+releases 1.2, 1.4 and 1.5 and of commit 25bb787. They made no layout and
+are not rows of the table.
