@@ -77,15 +77,93 @@ Release 1.2's lane layout read at the workload of commit 25bb787 gives
 6.122095 mW (reading E), so the lane's goal at that workload is
 ``power_mw`` at most 6.1221 mW. The goal was not changed here.
 
-4. Not run, and open
+4. Release 1.6 reading
+======================
+
+The release 1.6 top gives each lane two ports for the start after a restart
+(DR-71): ``tx_cw_idle`` in and ``tx_start_ready`` out. Release 1.2's lane
+has neither. Sign-off's activity run puts the one final netlist in all
+eight lane instances, so the reading ties both ports off in a scratch clone
+of the commit. No lane instance connects them, ``lane_start_ready`` is tied
+high in the top, and the lane's RTL files are those of release 1.2, because
+sign-off requires the netlist to carry every port of the lane's RTL. The
+repository itself is not changed.
+
+The tie keeps the workload only if neither port changes a word there.
+``tx_port`` holds the restarted boundary only while a transmitting lane has
+no header at its transmit FIFO's head, and ``tx_cw_idle`` changes a word
+only where a boundary that it marks finds a header at the head. To check both,
+the testbench's workload run was built twice from commit 649ada0 with the
+release 1.6 lane RTL, once as it is and once with the same tie, each with a
+monitor bound into the testbench for these runs only. The monitor hashes
+``phy_tx_data`` on every tx_clk edge of each port. It is not part of the
+repository. The RTL, testbench and lane configuration of commits 649ada0,
+6010451 and 6262c17 are the same.
+
+The table compares the two runs at nominal crossing delays.
+
+============================================== ==================== ====================
+Figure                                         Untied               Tied
+============================================== ==================== ====================
+Verdict                                        BENCH PASS           BENCH PASS
+Wide direction (Gb/s)                          120.00               120.00
+Latency (ns)                                   22.58                22.58
+``phy_tx_data`` hash, port A                   ``1ed217adf5e55fe6`` ``1ed217adf5e55fe6``
+``phy_tx_data`` hash, port B                   ``ae9fffa8cfc32ff9`` ``ae9fffa8cfc32ff9``
+Cycles with the restarted boundary held        0                    0
+Marked boundaries with a header at a head      0 of 2               0 of 2
+============================================== ==================== ====================
+
+Both runs print the same lines apart from the monitor's. Each port restarts
+once in the run. At each restarted boundary every transmitting lane (0, 1
+and 2 on port A, 7 on port B) holds its first header, which reached the
+head one tx_clk cycle before the boundary, in the cycle in which
+``tx_port`` decides. The margin is exactly that one cycle. The one
+boundary of each port that ``tx_cw_idle`` marks finds no header at any
+head.
+
+The comparison was also run with slow crossings, where the tie does not
+hold. With the buses two cycles slow (``+crossings=buses``) the untied run
+holds each restarted boundary for two cycles and passes at 28.98 ns, while
+the tied run fails with ``latency 51.38 ns, over the 30.0 ns limit``. With
+the controls two cycles slow (``+crossings=controls``) the pulled-in
+boundary finds the first header at the head of lanes 0, 1, 2 and 7, and the
+tied run fails with eight word errors, the first being ``lane 7 (from lane
+3): codeword 16 word 3``. In both cases the hashes differ. Sign-off's
+workload runs at nominal crossing delays.
+
+Reading F is ``signoff run signoff/lane.toml --only power -j 3`` in the
+tied clone of commit 6010451, with release 1.2's lane netlist, DEF
+(``3c3df707...``) and GDS. The table gives the figures in mW, with reading
+E for comparison.
+
+======= ============================== ========= ========= ========= ========= ========= ========= =========
+Reading Commit (workload)              Power     Internal  Switching Leakage   Clock     Time (ns) Energy
+                                                                                                   (nJ)
+======= ============================== ========= ========= ========= ========= ========= ========= =========
+E       25bb787                        6.122095  4.587187  1.523883  0.011025  1.619249  52,468    321.214
+F       6010451, ports tied            6.122095  4.587187  1.523883  0.011025  1.619249  52,468    321.214
+======= ============================== ========= ========= ========= ========= ========= ========= =========
+
+The workload of reading F passed with 120.00 Gb/s and a latency of
+22.58 ns, and its activity file equals reading E's byte for byte. Release
+1.2's lane layout read at the release 1.6 workload therefore gives
+6.122095 mW, and the lane's goal at that workload is ``power_mw`` at most
+6.1221 mW. The goal was not changed here.
+
+5. Not run, and open
 ====================
 
-* The reading cannot yet run on the release 1.6 RTL. At commit 44f8569,
-  which adds the DR-71 ports to the lane, the same command stopped with
-  ``ERROR power 0 of 1 items passed`` and ``the final netlist lacks the
-  RTL's ports tx_cw_idle, tx_start_ready``. Release 1.2's lane has neither
-  port, and the release 1.6 top waits on ``tx_start_ready``, so no
-  release 1.2 layout runs the release 1.6 workload unchanged.
+* Without the tie the reading cannot run on the release 1.6 RTL. At commit
+  44f8569 the command stopped with ``ERROR power 0 of 1 items passed`` and
+  ``the final netlist lacks the RTL's ports tx_cw_idle, tx_start_ready``.
+* The tie was shown to keep the workload only at the RTL of commits 649ada0
+  to 6262c17, for one restart on each port, with a margin of one tx_clk
+  cycle. A later change of the top or the testbench needs the comparison
+  again before a tied reading is taken as the goal.
+* Sign-off's port budgets for ``tx_cw_idle`` and ``tx_start_ready`` match
+  no port of release 1.2's netlist and were left out without a message.
+  Reading F's port constraints equal reading E's.
 * The activity comes from a simulation without cell delays, so glitch
   power is left out of every reading.
 * The figure covers the whole run, power-on reset and set start included,
