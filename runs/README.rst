@@ -167,3 +167,9 @@ placement's buffering and passed the design, timing, placement, routing and
 electrical checks of sign-off. Run 50 is the top laid out on the lane of
 run 49, judged by the project's flat timing alone. The record is
 ``lane_release16.rst``.
+
+The lane's power readings of ``lane_power_workload.rst`` ran only the
+power check of sign-off on the unchanged lane layout at the workloads of
+releases 1.2, 1.4 and 1.5 and of commit 25bb787, and release 1.2's
+layout at the release 1.6 workload with the new ports left out. They made no layout and
+are not rows of the table.
