@@ -244,8 +244,9 @@ while the set is stopped, so the port phase is free. ``tx_port`` restarts
 its phase on the synchronized toggle, and ``cw_start`` rises three ``tx_clk``
 cycles after the phase is loaded. The idle codeword in progress is cut short
 on every lane of the port. A boundary of the old phase that falls in the
-three cycles before the restarted one is moved to the first cycle after the
-toggle is seen, so no codeword is ever longer than 16 words. The next
+five cycles before the restarted one is moved to the first cycle after the
+toggle is seen, so no codeword is ever longer than 16 words, even when the
+restarted boundary is held for two cycles as below. The next
 receiver therefore sees one or two short idle codewords on each lane before
 the set's first data. The first header reaches the transmit FIFO five core
 cycles after the start and waits there for the restarted boundary. Every

@@ -768,6 +768,13 @@ class SetReader:
     def since(self, release):
         return RULES.index(self.rules) >= RULES.index(release)
 
+    def longest_codeword(self):
+        """Most words between two boundaries of the port, the last boundary
+        of the old phase included, which may lie before the first cycle."""
+        boundaries = sorted(set([self.restart_edge - self.old_phase] + self.boundaries))
+        gaps = [later - earlier for earlier, later in zip(boundaries, boundaries[1:])]
+        return max(gaps, default=0)
+
     def enabled(self):
         return not _in_spans(self.tick, self.enable_off)
 
@@ -1247,6 +1254,13 @@ class PortRestart:
     def since(self, release):
         return RULES.index(self.rules) >= RULES.index(release)
 
+    def longest_codeword(self):
+        """Most words between two boundaries of the port, the last boundary
+        of the old phase included, which may lie before the first cycle."""
+        boundaries = sorted(set([self.restart_edge - self.old_phase] + self.boundaries))
+        gaps = [later - earlier for earlier, later in zip(boundaries, boundaries[1:])]
+        return max(gaps, default=0)
+
     # ------------------------------------------------------------------------
     # Core side
     # ------------------------------------------------------------------------
@@ -1328,7 +1342,9 @@ class PortRestart:
         wait = (new_rules and port["first_due"] and due and not ready
                 and port["waited"] != START_WAIT)
         if restart:
-            pull = port["phase"] >= RESTART_PHASE
+            # Release 1.6 also pulls in a boundary that a held restarted
+            # boundary would push past 16 words
+            pull = port["phase"] >= RESTART_PHASE - (START_WAIT if new_rules else 0)
             self.pulled_in = cycle + 1 if pull else None
             port.update(phase=RESTART_PHASE, first_due=True, waited=0,
                         cw_start=pull, cw_idle=pull and new_rules)

@@ -857,6 +857,19 @@ def test_pulled_in_boundary_never_takes_a_header():
     assert misses(runs) == []
 
 
+def test_no_codeword_runs_past_sixteen_words_at_a_restart():
+    longest = []
+    for delays in PAIRS:
+        for toggle_delay in EXTRA:
+            for old_phase in range(16):
+                for phase_ns in PHASES:
+                    options = dict(toggle_delay=toggle_delay, old_phase=old_phase)
+                    port = restart(phase_ns, delays, **options)
+                    if port.longest_codeword() > rm.CW_WORDS:
+                        longest.append((delays, phase_ns, options, port.longest_codeword()))
+    assert longest == []
+
+
 def test_start_during_a_hold_waits_for_its_end():
     runs = []
     for hold in (1, 2):
