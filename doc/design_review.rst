@@ -28,7 +28,7 @@ directed testbench case and DR-73 from the slow_crossings run. The fix of
 DR-71 was reviewed before its RTL with a set start, a join, a reversal, a
 lock loss, a receive reset and a transmit reset worked through it at
 nominal crossings and at two extra cycles, and DR-74 to DR-77 come from
-that review.
+that review. DR-78 comes from the slow_crossings run at more seeds.
 A fix column that starts with "Open" names a case that no change has closed
 yet. The covering run is named for each row, and whether it passes is shown
 only by the run itself. Section numbers refer to the Laramie-RTM
@@ -1038,3 +1038,19 @@ specification unless the interface specification is named.
        specification's figures only, and ``reg_cdc`` was not worked through.
      - none (the resets run with random crossings failed in a trial with
        ``header expected 16 words after the last``, cause not read)
+   * - DR-78
+     - With every crossing two cycles slow, the earliest lane of the up set
+       reads 30.25 ns after both sets restart, against the 30 ns bound
+       (slow_crossings run, seed 1). The latency then follows from the
+       start decision, two core cycles after the third word is written,
+       the toggle's crossing and the phase load, and the first header's
+       write pointer crossing, with the two crossings both two cycles slow.
+       The reference model gives 29.86 ns at worst, but it has no receive
+       skew between the lanes of a set.
+     - medium
+     - Open. Starting the set one core cycle sooner, with the start test
+       taken on the write pointer's next value, would take 0.94 ns off
+       every latency; it was not tried, and its timing at the lane
+       boundary is unchecked.
+     - slow_crossings run at seed 1 (``make sim-seeds``); sign-off runs the
+       bench's own seed, which passes

@@ -229,3 +229,36 @@ join_late     P       P   P   P   P   P   P   P   P   P   P   P   P
 
 The partners' wait after a lost or reset receiver, which section 5 gives as
 three codewords, is nine codewords in this bench.
+
+7. Release 1.6
+==============
+
+The regression was run with ``make sim-seeds SEED_JOBS=4 SIM_THREADS=4`` at
+commit 0252d10, whose RTL and bench are those of release 1.6. The resets
+run takes the steps of reset_alone and reset_min, and slow_crossings is
+new, so the bench keeps twelve runs. Of 156 runs, 155 passed, in 107.1 s
+after the bench build. The slow_crossings run fails at seed 1, where with
+every crossing two cycles slow the earliest lane of the up set reads
+30.25 ns against the 30 ns bound (design review, DR-78). It stays in as a
+listed miss.
+
+============== ======= === === === === === === === === === === === ===
+Run            default 1   2   3   4   5   6   7   8   9   10  11  12
+============== ======= === === === === === === === === === === === ===
+workload       P       P   P   P   P   P   P   P   P   P   P   P   P
+symmetric      P       P   P   P   P   P   P   P   P   P   P   P   P
+reversal       P       P   P   P   P   P   P   P   P   P   P   P   P
+skew           P       P   P   P   P   P   P   P   P   P   P   P   P
+ppm            P       P   P   P   P   P   P   P   P   P   P   P   P
+lockloss       P       P   P   P   P   P   P   P   P   P   P   P   P
+slip_repeat    P       P   P   P   P   P   P   P   P   P   P   P   P
+ahb            P       P   P   P   P   P   P   P   P   P   P   P   P
+resets         P       P   P   P   P   P   P   P   P   P   P   P   P
+tx_reset       P       P   P   P   P   P   P   P   P   P   P   P   P
+join_late      P       P   P   P   P   P   P   P   P   P   P   P   P
+slow_crossings P       F   P   P   P   P   P   P   P   P   P   P   P
+============== ======= === === === === === === === === === === === ===
+
+At commit 0a1ba51, which pulled in only three boundaries before a held
+restarted boundary, slow_crossings also failed at seeds 4, 6, 8 and 11 with
+a codeword of 17 or 18 words (``runs/release16.rst``, section 1).
