@@ -259,6 +259,6 @@ join_late      P       P   P   P   P   P   P   P   P   P   P   P   P
 slow_crossings P       F   P   P   P   P   P   P   P   P   P   P   P
 ============== ======= === === === === === === === === === === === ===
 
-At commit 0a1ba51, which pulled in only three boundaries before a held
+At commit 6262c17, which pulled in only three boundaries before a held
 restarted boundary, slow_crossings also failed at seeds 4, 6, 8 and 11 with
 a codeword of 17 or 18 words (``runs/release16.rst``, section 1).
