@@ -534,6 +534,37 @@ Item                        Change from release 1.4
                             (interface specification, section 5.2, DR-48)
 =========================== =========================================================
 
+9.4 Release 1.6
+---------------
+
+The lane gains two pins in the ``tx_clk`` domain beside ``tx_cw_start``, so
+the lane's views and its placement in the top change (section 2).
+
+=========================== =========================================================
+Pin                         Change
+=========================== =========================================================
+``tx_cw_idle``              input from ``tx_port``, timed as ``tx_cw_start``; high on
+                            a boundary at which the lane starts an own codeword
+``tx_start_ready``          output to ``tx_port``, combinational from the transmit
+                            FIFO's head; the lane keeps 0.39 ns of it against the
+                            crossing bound, and the top has 0.55 ns to ``tx_port``
+=========================== =========================================================
+
+The latency bound of 30 ns holds with every synchronizer at its nominal
+delay, and the workload's latency is that of release 1.5 (22.58 ns at most).
+Each synchronizer may take up to two more cycles of its capturing clock.
+The receive pointer's crossing then adds up to 1.9 ns and the restart
+toggle's up to 3.2 ns, while the transmit pointer's adds nothing, since the
+restarted boundary waits for the set's first header. The slow_crossings run
+stays within 30 ns at the bench's own seed and eleven of twelve others, and
+reads 30.25 ns at seed 1 with every crossing slow (DR-78). A set start held
+by a crossbar apply or a reversal step adds one or two core cycles, which
+with both crossings slow reaches 30.81 to 31.75 ns in the reference model
+(DR-74). It happens only when an apply or a reversal step falls on the
+cycles of a start. At FIFO depth 8
+the credits do not cover the slow credit loop, and the transmitters
+underflow with every crossing slow (specification, section 5.1).
+
 10. Known limits and open items
 ===============================
 

@@ -391,7 +391,23 @@ nearest the requirement's lane cell count. ``CREDITS`` is clamped to
 nominal synchronizer delays, so it holds at every accepted depth, and the
 workload run gives the same figures at depths 8, 16 and 24 (section 6.5).
 Below a depth of 11 the credits do not cover the words that extra
-synchronizer cycles can add to the credit loop.
+synchronizer cycles can add to the credit loop. With the transmit pointer
+crossings slow the rate therefore holds at depths 16 and 24 and not at 8,
+where the transmitters underflow (``make sim-depths-slow``, table below).
+
+========================= ============== ============== ==============
+Crossings in the workload Depth 8        Depth 16       Depth 24
+========================= ============== ============== ==============
+Nominal                   40 / 120 Gb/s  40 / 120 Gb/s  40 / 120 Gb/s
+Every one two cycles slow underflow      40 / 120 Gb/s  40 / 120 Gb/s
+Buses two cycles slow     underflow      40 / 120 Gb/s  40 / 120 Gb/s
+Controls two cycles slow  40 / 120 Gb/s  40 / 120 Gb/s  40 / 120 Gb/s
+========================= ============== ============== ==============
+
+The figures are one lane and the wide direction, from the workload run at
+commit 0252d10. The latency was at most 22.58 ns at nominal delays, 28.98
+ns with every crossing or the buses slow and 26.64 ns with the controls
+slow.
 
 While ``ctl_enable`` is 0 the lane is disabled, both FIFOs are held in reset
 and the framer is idle. ``ctl_dir_tx`` changes only while the lane is
