@@ -20,6 +20,7 @@ localparam int CROSSINGS_MODES    = 5;
 int     crossings_forced      = -1;
 int     crossings_mode        = CROSSINGS_NOMINAL;
 longint crossings_counted [3] = '{0, 0, 0};
+longint crossings_bus_counted  = 0;
 
 function automatic string crossings_name(input int mode);
   case (mode)
@@ -86,11 +87,14 @@ endtask
 task automatic check_crossings(input string what);
 `ifdef CROSSING_DELAY
   longint drawn [3];
+  longint bus_drawn;
 
   for (int extra = 0; extra < 3; extra++) begin
     drawn[extra]             = crossing_delay_pkg::draws[extra] - crossings_counted[extra];
     crossings_counted[extra] = crossing_delay_pkg::draws[extra];
   end
+  bus_drawn             = crossing_delay_pkg::bus_draws - crossings_bus_counted;
+  crossings_bus_counted = crossing_delay_pkg::bus_draws;
   if (crossings_mode == CROSSINGS_NOMINAL && drawn[0] + drawn[1] + drawn[2] == 0)
     return;
   $display("crossings %s %s: %0d synchronizers, %0d transitions drawn with 0, 1 and 2 extra cycles: %0d, %0d, %0d",
@@ -100,8 +104,10 @@ task automatic check_crossings(input string what);
     $display("note: no synchronizer of this build reads the delay mode, so every crossing kept its nominal delay");
     return;
   end
-  if (corrupt_now("crossings", crossings_mode))
-    drawn[2] = 0;
+  if (corrupt_now("crossings", crossings_mode)) begin
+    drawn[0] += drawn[2];
+    drawn[2]  = 0;
+  end
   case (crossings_mode)
     CROSSINGS_RANDOM:
       if (drawn[0] == 0 || drawn[1] == 0 || drawn[2] == 0)
@@ -111,10 +117,16 @@ task automatic check_crossings(input string what);
       if (drawn[2] == 0 || drawn[0] != 0 || drawn[1] != 0)
         fail_step($sformatf("crossings slow %s: only draws of 2 extra cycles expected, seen %0d, %0d, %0d",
                            what, drawn[0], drawn[1], drawn[2]));
-    CROSSINGS_BUSES, CROSSINGS_CONTROLS:
-      if (drawn[0] == 0 || drawn[1] != 0 || drawn[2] == 0)
-        fail_step($sformatf("crossings %s %s: draws of 0 and 2 extra cycles expected, seen %0d, %0d, %0d",
-                           crossings_name(crossings_mode), what, drawn[0], drawn[1], drawn[2]));
+    // A build whose lanes are netlists has only the top's narrow crossings,
+    // so each kind is judged on its own draws
+    CROSSINGS_BUSES:
+      if (drawn[0] + drawn[2] == 0 || drawn[1] != 0 || drawn[2] != bus_drawn)
+        fail_step($sformatf("crossings buses %s: 2 extra cycles on each of %0d bus draws and 0 on the others expected, seen %0d, %0d, %0d",
+                           what, bus_drawn, drawn[0], drawn[1], drawn[2]));
+    CROSSINGS_CONTROLS:
+      if (drawn[0] + drawn[2] == 0 || drawn[1] != 0 || drawn[0] != bus_drawn)
+        fail_step($sformatf("crossings controls %s: 0 extra cycles on each of %0d bus draws and 2 on the others expected, seen %0d, %0d, %0d",
+                           what, bus_drawn, drawn[0], drawn[1], drawn[2]));
     default:
       fail_step($sformatf("crossings nominal %s: %0d transitions drawn", what, drawn[0] + drawn[1] + drawn[2]));
   endcase

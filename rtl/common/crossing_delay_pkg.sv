@@ -20,6 +20,7 @@ package crossing_delay_pkg;
   int unsigned seed      = 1;
   int unsigned instances = 0;
   longint      draws [3] = '{0, 0, 0};
+  longint      bus_draws = 0;
 
   function automatic int unsigned next_instance();
     instances++;
@@ -56,6 +57,8 @@ package crossing_delay_pkg;
       end
     endcase
     draws[extra]++;
+    if (width >= 3)
+      bus_draws++;
     return extra;
   endfunction
 `endif
