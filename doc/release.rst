@@ -459,3 +459,42 @@ The lane's figures equal run 42's but for its power at the workload
 * The lane's power goal, above; its cause within the workload was not read.
 * DR-71 is open.
 * ``signoff run --release`` was not run.
+
+11. Release 1.6
+===============
+
+11.1 Release
+------------
+
+Release 1.6 is the design of commit 96b4d69. Its figures come from one
+``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12`` in a clean clone of
+that commit, with ``build/`` empty (runs 53 and 54). Later commits change
+records, documents and the reference model only, and no input of synthesis,
+layout or sign-off. A first whole run of commit 0a1ba51, with the same RTL
+and layout, ended SIGNOFF FAIL at the lane, because the slow_crossings run's
+own check of the crossing model expected bus synchronizers in a build whose
+lane is a netlist. It was stopped in the top's run, and commit 96b4d69 judges
+each kind of crossing on its own draws.
+
+The changes against release 1.5:
+
+* Each lane flags a header at its transmit FIFO's head (``tx_start_ready``),
+  and ``tx_port`` holds the first boundary after a restart until every lane
+  of the port is ready, for two cycles at most (DR-71).
+* A boundary pulled in at a restart, now over five cycles, and an old
+  boundary in the cycle in which the toggle is seen start an own codeword
+  on every lane (``tx_cw_idle``, DR-73).
+* A set start waits out a reader hold (DR-74), and the restart toggle's
+  synchronizer runs through a transmit reset (DR-75).
+* A lane whose writer has stopped leaves only once the stop has reached the
+  low mark's test (DR-72).
+* The synchronizer wrappers carry a model of their resolution time that only
+  the testbench build compiles, and the slow_crossings run uses it. The
+  resets run takes the steps of reset_alone and reset_min, so the bench
+  keeps twelve runs.
+* The lane is laid out again with the two new pins and without timed
+  placement's buffering, and the top's SRAM clock levels are chosen with the
+  leads judged at SS and FF.
+
+Each fix, its cause and the line that its check fails with on the RTL of
+release 1.5 are in the run record of the respin (``runs/release16.rst``).
