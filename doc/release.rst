@@ -468,10 +468,10 @@ The lane's figures equal run 42's but for its power at the workload
 
 Release 1.6 is the design of commit 96b4d69. Its figures come from one
 ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12`` in a clean clone of
-that commit, with ``build/`` empty (runs 53 and 54). Later commits change
+that commit, with ``build/`` empty (runs 52 and 53). Later commits change
 records, documents and the reference model only, and no input of synthesis,
 layout or sign-off. A first whole run of commit 0a1ba51, with the same RTL
-and layout, ended SIGNOFF FAIL at the lane, because the slow_crossings run's
+and layout (run 51), ended SIGNOFF FAIL at the lane, because the slow_crossings run's
 own check of the crossing model expected bus synchronizers in a build whose
 lane is a netlist. It was stopped in the top's run, and commit 96b4d69 judges
 each kind of crossing on its own draws.
