@@ -94,3 +94,32 @@ transmitters``), and the old check passed it at all 13 seeds.
 
 The lane that leaves in the cycle its loss is flagged was a fault (DR-72),
 reached by a directed case in the lockloss run.
+
+4. Slow-crossing run
+====================
+
+The synchronizer wrappers (``cdc_sync``, ``rst_sync``) hold a model of
+their resolution time behind ``CROSSING_DELAY``, which only the testbench
+build defines. Sign-off's design check fails a switch on a tool's define
+and any system task in the RTL, so the draws are a hash of the seed, the
+instance and its transition count. With the switch in place, release 1.5's
+lane netlist and routed DEF stayed byte for byte those of run 44 (sha256
+``4c432af38dff…`` and ``3c3df707bac8…``), and the top's netlist that of
+run 45 (``runs/slow_crossings.rst``). The slow_crossings run takes random
+crossings through set starts, a late join, a lock loss, a reversal and a
+transmit reset, then every crossing two cycles slow, then the buses alone
+and the controls alone slow, with the bench's latency and set comparison
+checks after each step. In the netlists of both levels the model is absent
+or partial: at the top every crossing keeps its nominal delay, and at the
+lane only the top's twelve narrow synchronizers are modelled. The run's
+own check of the model now judges each kind of crossing on its own draws,
+and fails when the slow draws are moved to none in any mode, for example:
+
+.. code-block:: text
+
+   crossings buses before the change to controls: 2 extra cycles on each of 9502 bus draws and 0 on the others expected, seen 9536, 0, 0
+   crossings controls at the end of the run: 0 extra cycles on each of 18048 bus draws and 2 on the others expected, seen 18116, 0, 0
+
+``make sim`` runs the twelve runs in 27.4 to 36.1 s, against 40 s. The run
+reads at most 28.80 ns at the bench's own seed. At seed 1, with every
+crossing slow, the earliest lane of the up set reads 30.25 ns (DR-78).
