@@ -295,3 +295,31 @@ the other at four cores, and is the long pole. The bench grew by about 30 us
 of simulated time and by the new checks, and each Verilator build of it
 took 12 to 20 minutes on this machine. The queues were not balanced again
 for this release.
+
+Landing checks of release 1.6
+=============================
+
+The top's plain bench and its coverage bench now build in queues of their
+own, since each build is mostly one long compiler job. The five queues
+hold the top's mutants (5 cores), the lane's mutants and the model and FIFO
+tests (3), the top's bench (3), the top's coverage (2) and the rest (2).
+``.ci/run`` in a clean clone of commit 7ab9662, with an empty HOME and a
+bare PATH, passed 17 of 17 steps, but the queues took 1,814 s, over the aim
+of 20 minutes. The run shared the machine with the whole sign-off of
+release 1.6, whose load stood at 8 to 14 of the 15 cores, so every step ran
+slower than it would alone. The machine was not measured quiet.
+
+============================ ====== ======== ========
+Step                         Queue  Wall (s) CPU (s)
+============================ ====== ======== ========
+signoff-ci-retimer-mutants   top    1,814    3,760
+signoff-ci-lane-mutants      lane   1,474    1,934
+signoff-ci-lane              rest   1,358    1,420
+signoff-ci-retimer-coverage  cover  1,358    1,418
+signoff-ci-retimer           bench  1,276    1,328
+sim-depths                   rest   230      379
+============================ ====== ======== ========
+
+The top's bench step fell from 1,782 s (bench and coverage one after the
+other, release 1.5) to 1,276 s, and the top's mutants are now the long
+pole.
