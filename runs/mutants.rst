@@ -450,3 +450,124 @@ Mutant Change                                        Answer
 gave counterexamples. The slow crossings do not reach mutant 36. The credit
 loop is longer with slow crossings, so more of lane 2's credits are in use
 at each decision, not fewer.
+
+10.2 Lane survivors
+-------------------
+
+The lane's draw is unchanged in release 1.6. The whole sign-off of the
+release commit 96b4d69 caught 27 of 30 at the lane over all modules and 18
+of 20 in control logic, against bars of 26 and 14, and proved mutants 94, 95
+and 100 equivalent. The lane's mutants run in the top's testbench with the
+mutated ``lane`` module in all eight lane instances, so the bench sees a
+lane's ports only through the top. Sign-off's proof, which compares the
+lane's own ports, ended undecided on mutants 2, 14 and 24 and found a
+difference on mutants 93 (frame 33) and 96 (frame 27). The table gives each
+survivor and its answer. Every answer was read from the RTL as Yosys reads
+it and from the specification, and none was proved or simulated.
+
+====== ============================================= ===============================================
+Mutant Change                                        Answer
+====== ============================================= ===============================================
+2      framer: ``judged`` set in every cycle of a    weakness of the bench: a word lost in the first
+       candidate, the lock step included             codeword after lock is no bad codeword, and the
+       (``lane_framer.sv:139``)                      bench slips words only long after lock
+14     receive FIFO: bit 3 of the read code in       no legal input shows it at a depth of 24: full
+       rx_clk stuck at 1 (``cdc_sync.sv:16``)        changes only with 9 or more entries in use as
+                                                     the write side sees them, and it sees at most 7
+24     framer: a new candidate keeps the old header  weakness of the bench: after a lock loss on an
+       count instead of one (``lane_framer.sv:156``) early header the lane locks on its second
+                                                     header; the bench loses lock only on garbage
+                                                     and blank headers
+93     framer: every valid word written to the       weakness of the check: the lane forwards words
+       receive FIFO, with lock or not                while unlocked, which the top's buffer writer
+       (``lane_framer.sv:197``, control logic)       drops, and no check reads the lane's ports
+96     transmit FIFO: freed count cleared to 12      weakness of the check: 44 credits too many
+       instead of 8 (``cdc_fifo.sv:198``, control    after every clear, which the set reader caps
+       logic)                                        while the lane is not fed
+====== ============================================= ===============================================
+
+Mutant 2 sets ``judged`` in every cycle in which the framer follows a
+candidate, so also in the cycle that declares lock, where the design clears
+it. ``judged`` is read only while locked, so the two differ only in the first
+codeword after lock. A header at the locked offset that arrives before the
+sixteenth word of that codeword is a bad codeword in the design and is not
+judged in the mutant. A header on time is good in the design and not judged
+in the mutant, which changes nothing, because the count of bad codewords in
+a row is already zero at lock. A word lost by the PHY in the first 15 words
+after the header that completed the lock is legal input (specification,
+section 4.2). The mutant then counts one bad codeword fewer in
+``LANE_STAT_i[7:0]`` and needs one more to lose lock. An added word or a
+word with valid low gives the same result in both. The bench slips words on
+lane 5 only long after lock, so this is a weakness of the bench.
+
+Mutant 14 sits in the receive FIFO, whose pointers at a depth of 24 count
+from 8 to 55 in a 6-bit code. The write side compares the synchronized read
+code with the code 24 steps ahead of its own pointer for its full flag, and
+this compare is the only use of the bit that the mutant keeps (``wr_empty``
+and ``wr_freed`` of the receive FIFO drive nothing). With bit 3 held at 1
+the flag is never raised where that full code has bit 3 low, and is also
+raised where the read code differs from it in bit 3 alone. Over every pair
+of pointer counts, the first case needs 24 entries in use as the write side
+sees them, and the second 9, 11 and so on up to 23. The core side reads the
+receive FIFO in every cycle in which it is not empty, and section 5.1 returns
+an entry to the write side's flag within 3 + e core cycles and 1 + e rx_clk
+cycles, which at the lane's clocks keeps at most 7 entries in use. The
+write side runs ahead of a held read side in two cases only. After a reset
+exchange it may leave its hold first, but the framer restarts with its
+enable and writes nothing before four headers (at least 48 words), by which
+time the read side has left its hold. When the read side holds first (a
+core reset or ``ctl_enable`` at 0), the words written before the write side
+holds are cleared with both pointers and never read. The mutant therefore
+changes no output under legal input at the built depth. At other depths
+bit 3 has another place in the code, and they were not read.
+
+Mutant 24 loads the header count with one in every hunting cycle without a
+seed, and keeps the count when a seed is found, where the design loads one
+at the seed. After a reset the first hunting cycle has no seed, so the
+count is one as in the design. After a lock loss the count is three, left
+from the lock, and after a dropped candidate it is what that candidate had
+seen. The next cycle tests the window of the codeword that ended the lock or
+the candidate for a seed, so the count carries over whenever that window
+holds a marker at any offset. Four codewords in a row with a word lost each
+lose lock on a header that arrives early at the locked offset. The mutant
+then starts the new candidate at three and locks on its second header
+instead of its fourth, so the lane forwards from 32 words (51.2 ns) earlier
+than section 4.2 allows. Headers that move to another bit offset in the same
+words do the same, but section 4.2 does not say whether the PHY may move its
+offset inside a stream. The bench loses lock only on garbage and on blank
+headers, whose last window holds no marker, and bounds the relock time from
+above only, so this is a weakness of the bench.
+
+Mutant 93 writes every valid word into the receive FIFO while the framer
+hunts or follows a candidate, so the lane's ``rx_valid``, ``rx_hdr`` and
+``rx_data`` carry words without lock, against section 4.2. ``rx_first`` is
+unchanged. This shows at the lane's ports under any input, as sign-off's
+proof found. In the top, the buffer writer starts only at a header with its
+write enable, which the sequencer gives only to a locked lane, and stops
+while ``lane_locked`` is low, so the extra words are dropped there. Two
+paths were seen and not followed: the writer raises its ``overflow`` event
+for a header that meets a held reader slot without testing lock, and after
+a lock loss the words that follow can reach the writer before the
+synchronized lock falls, as strays. The bench checks neither.
+
+Mutant 96 clears the transmit FIFO's freed count to 12 instead of 8. After
+every clear of the write side (power-on, ``ctl_enable``, a core reset and a
+transmit reset) the count stands four steps ahead of the synchronized read
+code and steps once a core cycle until it meets it, so ``tx_credit`` pulses
+in the first 44 cycles after the write side leaves its hold with no entry
+read. The interface specification (section 3) gives one pulse for each entry
+read, so this shows at the lane's ports under legal input, as sign-off's
+proof found. The set reader reloads a lane's credits to ``CREDITS`` in every
+cycle in which the lane is not fed and never counts above that, so the
+pulses change nothing in the top unless the set feeds the lane within 44
+core cycles (41.4 ns) of its write side leaving hold. Each pulse that then
+meets a fed word cancels that word's credit, and the transmit FIFO may hold
+more than ``CREDITS`` words. Whether a restart after a transmit reset can
+feed that early was not worked out.
+
+Mutants 93 and 96 show that the lane's mutants are judged only through the
+top, which masks faults at the lane's own ports. A check of those ports
+against the interface specification (section 3) would catch both, and a
+word slip in the first codeword after lock and a lock loss on four slipped
+words would catch mutants 2 and 24. The bench is unchanged in this release,
+and no run was made for these readings.
