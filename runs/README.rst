@@ -62,6 +62,9 @@ No  Level and netlist      Stage       Setup WNS     Setup TNS  Hold WNS   Overf
 48  lane, 5f77cf5          global      +0.107 ns     0          +0.008 ns  0          \-       12,324  80.0 x 53.2         ``lane_release16.rst``
 49  lane, 3e38849          timing      +0.127 ns     0          +0.007 ns  0          \-       12,324  80.0 x 53.2         ``lane_release16.rst``
 50  top, d17a3a7           flat        +0.051 ns     0          +0.007 ns  0          \-       11,293  204.8 x 246.2       ``lane_release16.rst``
+51  lane, 0a1ba51          sign-off    +0.127 ns     0          +0.007 ns  0          0        12,324  80.0 x 53.2         ``release16.rst``
+52  lane, 96b4d69          sign-off    +0.127 ns     0          +0.007 ns  0          0        12,324  80.0 x 53.2         ``release16.rst``
+53  top, 96b4d69           sign-off    @TSETUP@     0          @THOLD@  0          0        @TSYN@  204.8 x 246.2       ``release16.rst``
 === ====================== =========== ============= ========== ========== ========== ======== ======= =================== ===========================
 
 The DRC column counts markers of the rules that the kit's deck judges at

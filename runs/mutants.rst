@@ -451,7 +451,7 @@ gave counterexamples. The slow crossings do not reach mutant 36. The credit
 loop is longer with slow crossings, so more of lane 2's credits are in use
 at each decision, not fewer.
 
-10.2 Lane survivors
+10.1 Lane survivors
 -------------------
 
 The lane's draw is unchanged in release 1.6. The whole sign-off of the
