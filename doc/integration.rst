@@ -568,25 +568,23 @@ underflow with every crossing slow (specification, section 5.1).
 10. Known limits and open items
 ===============================
 
-Neither level is signed off in release 1.5. The lane is SIGNOFF OPEN on its
-power goal alone (6.1221 mW against 6.121 mW, with its layout that of
-release 1.4), and the top on its mutants and on the lane. The open items
-are listed below, and ``signoff/pending`` gives each with its figure.
+In release 1.6 the lane is signed off (SIGNOFF PASS, run 52). The top is
+SIGNOFF OPEN on its mutants alone (run 53), so it is not signed off. The
+open items are listed below, and ``signoff/pending`` gives the top's with
+its figure.
 
 ======================== =============================================================
 Item                     State
 ======================== =============================================================
-Top mutants              25 of 30 against 26; two survivors equivalent by an own
-                         proof, three read as unobservable (``runs/mutants.rst``,
-                         section 9)
-Slow synchronizers       with the write pointer's crossing into ``tx_clk`` two cycles
-                         slow, the first header after a set start misses the
-                         restarted boundary, and the set keeps a codeword of extra
-                         latency (DR-71)
-Lane power               6.1221 mW at the workload against the goal of 6.121 mW
-SRAM clock lead          25.2 to 60.1 ps at SS against the planned 45 ps, since the
-                         levels on offer lie 10 to 20 ps apart (specification,
-                         section 9.1)
+Top mutants              24 of 30 against 26; three survivors equivalent by an own
+                         proof that sign-off leaves undecided, three read as
+                         unobservable (``runs/mutants.rst``, section 10)
+Slow crossings           the earliest lane of a set reads 30.25 ns with every
+                         crossing two cycles slow at one seed (DR-78), and a start
+                         held by the sequencer adds up to two core cycles (DR-74)
+Slow crossings, depth 8  the transmitters underflow, since 8 credits do not cover
+                         the slow credit loop (specification, section 5.1)
+Low mark, reset race     estimates only (DR-76, DR-77)
 SRAM timing              typical-only model with a 10% derate, so SRAM paths and
                          power are estimates
 Capture and at-speed     not constrained or checked
