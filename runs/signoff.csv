@@ -1,4 +1,12 @@
 name,figure,value
+lane,bench_crossings_buses_a_latency_ns,28.8
+lane,bench_crossings_buses_b_latency_ns,27.01
+lane,bench_crossings_controls_a_latency_ns,27.2
+lane,bench_crossings_controls_b_latency_ns,25.41
+lane,bench_crossings_random_a_latency_ns,28.8
+lane,bench_crossings_random_b_latency_ns,27.01
+lane,bench_crossings_slow_a_latency_ns,28.8
+lane,bench_crossings_slow_b_latency_ns,28.61
 lane,bench_lane_gbps,40
 lane,bench_late_join_latency_ns,23.06
 lane,bench_late_join_settle_ns,3250
@@ -14,19 +22,27 @@ lane,bench_tx_b_lane_gbps,40
 lane,bench_tx_b_latency_ns,23.04
 lane,bench_tx_b_refeed_ns,153.92
 lane,bench_wide_gbps,120
-lane,cell_area_um2,2498.4
+lane,cell_area_um2,2454.6
 lane,core_area_um2,3970.85
 lane,die_area_um2,4253.82
-lane,excepted_endpoints,826
+lane,excepted_endpoints,830
 lane,exceptions,13
-lane,hold_slack_ns,0.008031
+lane,hold_slack_ns,0.006652
 lane,max_delays_ns,16.7412
 lane,period_ns,0.9412
-lane,power_mw,6.12209
-lane,setup_slack_ns,0.218255
-lane,synth_cells,12365
-lane,timed_endpoints,15463
-lane,wire_length_um,81726.8
+lane,power_mw,6.10013
+lane,setup_slack_ns,0.126777
+lane,synth_cells,12324
+lane,timed_endpoints,15465
+lane,wire_length_um,75559.6
+retimer,bench_crossings_buses_a_latency_ns,28.8
+retimer,bench_crossings_buses_b_latency_ns,27.01
+retimer,bench_crossings_controls_a_latency_ns,27.2
+retimer,bench_crossings_controls_b_latency_ns,25.41
+retimer,bench_crossings_random_a_latency_ns,28.8
+retimer,bench_crossings_random_b_latency_ns,27.01
+retimer,bench_crossings_slow_a_latency_ns,28.8
+retimer,bench_crossings_slow_b_latency_ns,28.61
 retimer,bench_lane_gbps,40
 retimer,bench_late_join_latency_ns,23.06
 retimer,bench_late_join_settle_ns,3250
@@ -42,19 +58,19 @@ retimer,bench_tx_b_lane_gbps,40
 retimer,bench_tx_b_latency_ns,23.04
 retimer,bench_tx_b_refeed_ns,153.92
 retimer,bench_wide_gbps,120
-retimer,cell_area_um2,1953.59
+retimer,cell_area_um2,1994.12
 retimer,core_area_um2,49452.6
 retimer,die_area_um2,50422.1
-retimer,excepted_endpoints,294
+retimer,excepted_endpoints,358
 retimer,exceptions,14
-retimer,hold_slack_ns,0.007297
+retimer,hold_slack_ns,0.007535
 retimer,max_delays_ns,18.3412
 retimer,period_ns,0.9412
-retimer,power_mw,93.726
-retimer,setup_slack_ns,0.07711
-retimer,synth_cells,11276
-retimer,timed_endpoints,12773
-retimer,wire_length_um,222616
+retimer,power_mw,93.7524
+retimer,setup_slack_ns,0.053127
+retimer,synth_cells,11306
+retimer,timed_endpoints,12877
+retimer,wire_length_um,227253
 retimer_eco1,bench_lane_gbps,40
 retimer_eco1,bench_late_join_latency_ns,23.06
 retimer_eco1,bench_late_join_settle_ns,3250
