@@ -466,7 +466,9 @@ The lane's figures equal run 42's but for its power at the workload
 11.1 Release
 ------------
 
-Release 1.6 is the design of commit 96b4d69. Its figures come from one
+The release 1.6 candidate is the design of commit 96b4d69. It is not
+released, because the top fails sign-off (section 11.2), and release 1.5
+stays the released design. Its figures come from one
 ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12`` in a clean clone of
 that commit, with ``build/`` empty (runs 52 and 53). Later commits change
 records, documents and the reference model only, and no input of synthesis,
@@ -498,3 +500,81 @@ The changes against release 1.5:
 
 Each fix, its cause and the line that its check fails with on the RTL of
 release 1.5 are in the run record of the respin (``runs/release16.rst``).
+
+11.2 Verdicts
+-------------
+
+================ =============== =====================================================
+Level            Verdict         Open
+================ =============== =====================================================
+``lane``         SIGNOFF PASS    none
+``retimer``      SIGNOFF FAIL    goals: placed cells and area; gatesim: slow_crossings
+                                 on both netlists; mutants (pending): 24 of 30
+================ =============== =====================================================
+
+The last lines of the two runs, and the items that failed:
+
+.. code-block:: text
+
+   SIGNOFF PASS lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL retimer (not signed off): 26 passed; failed: gatesim, goals; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+   fail placed_cells: 14330 (at most 14200)
+   fail cell_area_um2: 1994.1 (at most 1990)
+   fail final/test=slow_crossings: fails from seed1, seed2, seed3, ones: BENCH FAIL  t=359.041 ns  run=slow_crossings  lane 6 (from lane 2): codeword 13 word 1: expected 108515ee80fc60c6, seen 0000000000000000
+   fail all: 80 % (at least 85), 24 of 30 caught (9 others proved equivalent)
+
+``make signoff`` then ran the project checks. Flat timing in both modes at
+SS and FF, the SLVT share, the IR split, scan shift, reset-x and the placed
+cells passed. The clock report failed at FF (SRAMs 3 and 7 lead by 20.9 and
+20.8 ps against at least 22 ps), and the spare check failed
+(``spare_0_0_flop/SI is on no scan chain``). ``make views check-views``
+passed on the build of commit 0a1ba51, whose routed DEFs equal those of runs
+52 and 53 byte for byte. ``signoff run --release`` was not run.
+
+11.3 Figures
+------------
+
+The table compares the top's figures with run 45 and the goals of the
+release (the area and power plan, section 6).
+
+========================== ============== ============== ==============
+Figure                     Run 45         Run 53         Goal
+========================== ============== ============== ==============
+Placed cells               13,783         14,330         at most 14,200
+Hold cells                 485            451            at most 1,000
+Cell area (um2)            1,953.6        1,994.1        at most 1,990
+Power (mW)                 93.73          93.75          at most 105
+Setup, func SS / TT / FF   +77.1 / +238.2 +53.1 / +192.7 at least +38.4
+(ps)                       / +295.4       / +272.4       at SS
+Hold, func SS / TT / FF    +27.3 / +16.9  +23.6 / +18.2  at least +6.1
+(ps)                       / +7.3         / +7.5         at FF
+Block skew, SS / FF (ps)   77.2 / 52.9    70.6 / 43.5    at most 77.2
+                                                         at SS
+SRAM lead, SS (ps)         25.2 to 60.1   38.5 to 50.2   30 to 60
+SRAM lead, FF (ps)         16.9 to 39.4   20.8 to 31.4   22 to 40
+SI hold chains             291            271
+Line / branch coverage     99.64% /       99.49% /
+                           98.56%         98.40%
+========================== ============== ============== ==============
+
+The lane (run 52) has 13,917 placed cells, 2,454.6 um2 and 6.1001 mW
+against its goals of 14,706, 2,498.4 um2 and 6.1221 mW, +126.8 ps of setup
+at SS and +6.7 ps of hold at FF, and 98.75% of lines and 97.27% of branches
+covered. Its mutants caught 27 of 30 and 18 of 20.
+
+11.4 Not run, and open
+----------------------
+
+* The top's placed cells and area miss their goals, by 130 cells and
+  4.1 um2. On the release 1.5 lane the same flow gave 13,756 cells
+  (run 46). The cause was not read.
+* The slow_crossings run fails on both of the top's netlists, which keep
+  every synchronizer at its nominal delay, while the RTL passes at nominal
+  delays from the same start. The cause was not read.
+* The clock report's FF leads of SRAMs 3 and 7, and the spare flop off its
+  chain.
+* The top's mutants miss their bar by two; three survivors are equivalent
+  by ``make prove-idle-lanes`` (``runs/mutants.rst``, section 10).
+* DR-74, DR-76, DR-77 and DR-78 are open.
+* The landing checks take 1,814 s, over the 20-minute aim.
+* ``signoff run --release`` was not run.

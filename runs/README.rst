@@ -64,7 +64,7 @@ No  Level and netlist      Stage       Setup WNS     Setup TNS  Hold WNS   Overf
 50  top, d17a3a7           flat        +0.051 ns     0          +0.007 ns  0          \-       11,293  204.8 x 246.2       ``lane_release16.rst``
 51  lane, 0a1ba51          sign-off    +0.127 ns     0          +0.007 ns  0          0        12,324  80.0 x 53.2         ``release16.rst``
 52  lane, 96b4d69          sign-off    +0.127 ns     0          +0.007 ns  0          0        12,324  80.0 x 53.2         ``release16.rst``
-53  top, 96b4d69           sign-off    @TSETUP@     0          @THOLD@  0          0        @TSYN@  204.8 x 246.2       ``release16.rst``
+53  top, 96b4d69           sign-off    +0.053 ns     0          +0.008 ns  0          0        11,306  204.8 x 246.2       ``release16.rst``
 === ====================== =========== ============= ========== ========== ========== ======== ======= =================== ===========================
 
 The DRC column counts markers of the rules that the kit's deck judges at
@@ -174,5 +174,14 @@ run 49, judged by the project's flat timing alone. The record is
 The lane's power readings of ``lane_power_workload.rst`` ran only the
 power check of sign-off on the unchanged lane layout at the workloads of
 releases 1.2, 1.4 and 1.5 and of commit 25bb787, and release 1.2's
-layout at the release 1.6 workload with the new ports left out. They made no layout and
+layout at the release 1.6 workload with the new ports left out.
+
+Run 51 is the first whole sign-off of the release 1.6 candidate (commit
+0a1ba51). The lane ended SIGNOFF FAIL in gatesim and mutants, because the
+slow_crossings run's check of the crossing model expected bus
+synchronizers in benches whose lane is a netlist, and the run was stopped
+in the top's part. Runs 52 and 53 are the whole sign-off of commit 96b4d69
+with that check mended: the lane is SIGNOFF PASS and the top SIGNOFF FAIL
+on its goals and on gatesim, with its mutants open. The record is
+``release16.rst``. They made no layout and
 are not rows of the table.
