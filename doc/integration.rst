@@ -568,14 +568,20 @@ underflow with every crossing slow (specification, section 5.1).
 10. Known limits and open items
 ===============================
 
-In release 1.6 the lane is signed off (SIGNOFF PASS, run 52). The top is
-SIGNOFF OPEN on its mutants alone (run 53), so it is not signed off. The
-open items are listed below, and ``signoff/pending`` gives the top's with
-its figure.
+In the release 1.6 candidate the lane is signed off (SIGNOFF PASS, run
+52). The top is SIGNOFF FAIL (run 53), so the candidate is not released and
+release 1.5 stays the released design. The open items are listed below,
+and ``signoff/pending`` gives each with its figure.
 
 ======================== =============================================================
 Item                     State
 ======================== =============================================================
+Top cells and area       14,330 placed cells and 1,994.1 um2 against goals of 14,200
+                         and 1,990 um2; cause not read
+Top gate-level run       slow_crossings fails on both netlists at nominal delays;
+                         cause not read
+Top SRAM leads at FF     SRAMs 3 and 7 at 20.9 and 20.8 ps against 22 ps
+Spare flop               spare_0_0_flop is on no scan chain
 Top mutants              24 of 30 against 26; three survivors equivalent by an own
                          proof that sign-off leaves undecided, three read as
                          unobservable (``runs/mutants.rst``, section 10)

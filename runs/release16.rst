@@ -123,3 +123,36 @@ and fails when the slow draws are moved to none in any mode, for example:
 ``make sim`` runs the twelve runs in 27.4 to 36.1 s, against 40 s. The run
 reads at most 28.80 ns at the bench's own seed. At seed 1, with every
 crossing slow, the earliest lane of the up set reads 30.25 ns (DR-78).
+
+5. Layout and sign-off
+======================
+
+The lane was laid out again with the two new pins and without timed
+placement's buffering (``lane_release16.rst``), and the top with the SRAM
+clock levels judged at SS and FF (``sram_lead.rst``). The whole sign-off of
+commit 96b4d69 gave the lane SIGNOFF PASS (run 52) and the top SIGNOFF FAIL
+(run 53). The release notes, section 11, give both runs' lines and figures.
+
+======================== ============== ============== ==============
+Figure                   Run 45 (1.5)   Run 53 (1.6)   Goal
+======================== ============== ============== ==============
+Top placed cells         13,783         14,330         at most 14,200
+Top cell area (um2)      1,953.6        1,994.1        at most 1,990
+Top power (mW)           93.73          93.75          at most 105
+Top setup, SS (ps)       +77.1          +53.1          at least +38.4
+Top hold, FF (ps)        +7.3           +7.5           at least +6.1
+Block skew, SS (ps)      77.2           70.6           at most 77.2
+SRAM lead, SS (ps)       25.2 to 60.1   38.5 to 50.2   30 to 60
+SRAM lead, FF (ps)       16.9 to 39.4   20.8 to 31.4   22 to 40
+SI hold chains           291            271
+Lane placed cells        14,706         13,917         at most 14,706
+Lane power (mW)          6.1221         6.1001         at most 6.1221
+Workload latency (ns)    22.58          22.58          at most 30
+======================== ============== ============== ==============
+
+Not read, and open: the cause of the top's 574 cells over run 46, which
+laid the same flow out on the release 1.5 lane; the slow_crossings run on
+both of the top's netlists, which fails at nominal delays where the RTL
+passes from the same start; SRAMs 3 and 7 at FF; and spare_0_0_flop off its
+scan chain. The first whole run (run 51, commit 0a1ba51) failed at the lane
+on the run's own model check, which was mended before runs 52 and 53.
