@@ -148,7 +148,7 @@ below for the two mutants.
 
 The early leave passes where the codeword before the lost one is a skip or
 idle codeword, whose filler equals it (lockloss seed 5, symmetric default
-and seed 5). The previous bench passes the early leave: in Poppy, with the
+and seed 5). The previous bench passes the early leave: in the four-state simulator, with the
 same scratch RTL, the lockloss run passed at the default seed and seeds 1 to
 4 on the bench of commit bac83ca and failed at each of them on the fixed
 bench.
@@ -167,7 +167,7 @@ repeat on, with the noted group.
 
 No seed shows the case in Verilator. At seeds default, 1 to 12 and 13 to 100
 the payback drop came after the check started to look, and both benches
-passed every join_late run. The case was made in Poppy by a scratch wait of
+passed every join_late run. The case was made in the four-state simulator by a scratch wait of
 3,000 ns before the check. At the default seed and seeds 1 to 5, lane 4's
 rejoin caused a repeat only at seed 4. There the bench of commit bac83ca
 failed with the two lines below, and the fixed bench passed with ``port A:

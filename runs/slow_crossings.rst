@@ -92,8 +92,8 @@ Each cell gives wide Gb/s, lane Gb/s and the latency maximum.
 * Sign-off's gate-level runs were not repeated. There the top is a netlist
   with no wrapper, so the run keeps nominal delays and prints a note, and in
   the lane's gate-level run only the top's crossings are delayed.
-* The four-state simulator was not run, because ``make sim-poppy`` expands
-  its build folder before ``mk/sim.mk`` sets it.
+* The four-state simulator was not run, because its make target in
+  ``tools/sim.mk`` expands its build folder before ``mk/sim.mk`` sets it.
 * No run takes a core reset with random crossings, so DR-18's reliance on
   two separate synchronizers seeing the reset before the toggle is not
   exercised.
