@@ -768,13 +768,6 @@ class SetReader:
     def since(self, release):
         return RULES.index(self.rules) >= RULES.index(release)
 
-    def longest_codeword(self):
-        """Most words between two boundaries of the port, the last boundary
-        of the old phase included, which may lie before the first cycle."""
-        boundaries = sorted(set([self.restart_edge - self.old_phase] + self.boundaries))
-        gaps = [later - earlier for earlier, later in zip(boundaries, boundaries[1:])]
-        return max(gaps, default=0)
-
     def enabled(self):
         return not _in_spans(self.tick, self.enable_off)
 
