@@ -65,9 +65,10 @@ proc partition_pin { lane } {
     + [view_slew_growth $::lane_tree_table [get_property $pin slew_max_rise]] }]
 }
 
-# Earliest core_clk register of the partitions
-proc partition_earliest { } {
-  set source [open $::env(LANE_INSERTION)]
+# Last insertion line of a partition insertion record: sinks, earliest, mean
+# and latest register insertion
+proc insertion_record { file } {
+  set source [open $file]
   set insertion {}
   while { [gets $source line] >= 0 } {
     if { ![string match "#*" $line] } {
@@ -76,9 +77,14 @@ proc partition_earliest { } {
   }
   close $source
   if { [llength $insertion] != 4 } {
-    utl::error FLW 966 "no insertion line in $::env(LANE_INSERTION)"
+    utl::error FLW 966 "no insertion line in $file"
   }
-  lassign $insertion sinks earliest mean latest
+  return $insertion
+}
+
+# Earliest core_clk register of the partitions
+proc partition_earliest { } {
+  lassign [insertion_record $::env(LANE_INSERTION)] sinks earliest mean latest
   set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
     if { [[$inst getMaster] getName] eq "lane" && [regexp {^u_lane([0-7])$} [$inst getName] -> lane] } {
@@ -88,7 +94,6 @@ proc partition_earliest { } {
   if { [llength $pins] != 8 } {
     utl::error FLW 967 "[llength $pins] partitions found, not 8"
   }
-  set ::lane_earliest_insertion $earliest
   set first [expr { [tcl::mathfunc::min {*}$pins] + $earliest }]
   set last [expr { [tcl::mathfunc::max {*}$pins] + $latest }]
   puts [format "partitions' core_clk registers %.1f to %.1f ps" $first $last]

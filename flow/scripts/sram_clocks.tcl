@@ -72,22 +72,6 @@ proc sram_arrival { macro corner } {
   return [tcl::mathfunc::max {*}$arrivals]
 }
 
-# Earliest register insertion of a partition insertion record
-proc record_earliest { file } {
-  set source [open $file]
-  set insertion {}
-  while { [gets $source line] >= 0 } {
-    if { ![string match "#*" $line] } {
-      set insertion $line
-    }
-  }
-  close $source
-  if { [llength $insertion] != 4 } {
-    utl::error FLW 956 "no insertion line in $file"
-  }
-  return [lindex $insertion 1]
-}
-
 # Earliest core_clk register of one partition in one corner: its pin's
 # arrival, grown by the pin's slew as the corner's view gives it
 proc partition_first { lane corner } {
@@ -154,8 +138,8 @@ set ::sram_view_tables [dict create \
   slow [view_tree_table [file join $views lane_slow.lib] core_clk] \
   fast [view_tree_table [file join $views lane_fast.lib] core_clk]]
 set ::sram_view_earliest [dict create \
-  slow [record_earliest $::env(LANE_INSERTION)] \
-  fast [record_earliest $::env(LANE_FAST_INSERTION)]]
+  slow [lindex [insertion_record $::env(LANE_INSERTION)] 1] \
+  fast [lindex [insertion_record $::env(LANE_FAST_INSERTION)] 1]]
 
 # Sizes tried for the SRAM's own buffer, which drives the wire to its port
 # gates, and for the second buffer. A BUFx4f on that wire left the gates
@@ -264,11 +248,13 @@ for { set pass 1 } { $pass <= 4 } { incr pass } {
       set tried [lrange $feeds [expr { max(0, $index - 1) }] [expr { $index + 1 }]]
     }
     foreach feed $tried {
+      set passed_over 0
       foreach master $buffer_masters {
         foreach through $series_masters {
           set arrivals [try_hang $buffer $series $feed $master $through $macro]
           set leads [lmap first $partition arrival $arrivals { expr { $first - $arrival } }]
           if { $master eq [lindex $buffer_masters 0] && $through eq "" && [lindex $leads 0] < $slow_low } {
+            set passed_over 1
             break
           }
           set score [sram_score $leads [lindex $arrivals 0] $sram_floor]
@@ -279,7 +265,7 @@ for { set pass 1 } { $pass <= 4 } { incr pass } {
             set choice_arrival [lindex $arrivals 0]
           }
         }
-        if { $master eq [lindex $buffer_masters 0] && $through eq "" } {
+        if { $passed_over } {
           break
         }
       }
