@@ -22,19 +22,20 @@ a slot boundary belongs to a codeword that lost its header, so it is dropped
 and counted as an alignment error too. The pointer never moves back.
 
 The writer starts at the first header after ``enable`` rises and after a
-discontinuity (``rx_first`` on a payload word). When ``enable`` falls it
-completes the codeword in progress and stops before the next header. It
-stops at once when the lane loses lock, because no further header will come.
-``stopped`` is high when ``enable`` is low and no codeword is being written.
-One payload word dropped at a slot boundary is a word added by the PHY, and
-the next header still belongs at that boundary. A second one in a row means
-that the codeword's header was lost, and the next header would be written
-one slot early, so every later codeword of the lane would sit one slot away
-from the other lanes' copies. ``header_lost`` is set on that second word or
-when ``rx_first`` comes on a payload word, and it is cleared by the next
-header written or by the loss of lock. While ``header_lost`` is set and the
-lane's set reads the lane (``read_hold``), the writer writes no word, so the
-lane's fill falls to zero at the boundary where the lost codeword began.
+discontinuity (``rx_first`` on a payload word). The header that starts the
+writer after a lock gain is placed and counted as an early header. When
+``enable`` falls it completes the codeword in progress and stops before the
+next header. It stops at once when the lane loses lock, because no further
+header will come. ``stopped`` is high when ``enable`` is low and no codeword
+is being written. One payload word dropped at a slot boundary is a word added
+by the PHY, and the next header still belongs at that boundary. A second one
+in a row means that the codeword's header was lost, and the next header would
+be written one slot early, so every later codeword of the lane would sit one
+slot away from the other lanes' copies. ``header_lost`` is set on that second
+word or when ``rx_first`` comes on a payload word, and it is cleared by the
+next header written or by the loss of lock. While ``header_lost`` is set and
+the lane's set reads the lane (``read_hold``), the writer writes no word, so
+the lane's fill falls to zero at the boundary where the lost codeword began.
 Each word dropped this way counts as an alignment error.
 
 For every header written, the writer reports its sequence number, type and
@@ -308,7 +309,8 @@ FIFO, so it grows with the credits. It was first measured while each FIFO
 flag still came from a decode register, and 8 credits then fell short of
 the word rate. With the flags taken from the synchronizer output, 7 credits
 hold the rate (section 6.3). The workload run gives the figures below at
-each accepted depth, with ``CREDITS`` at its reset value.
+each accepted depth, with ``CREDITS`` at 10, or at ``DEPTH`` where that is
+smaller.
 
 =========== ========= ============ ============ ============ ===============
 Depth       Credits   Wide         Lane         Latency max  FIFO overflows
@@ -335,13 +337,14 @@ The set starts again as above once a transmitter of the port is active and
 held, and the restart toggle places the port phase for the first header.
 The port therefore sends one or two short idle codewords a lane, as at any
 start, and the latency and level afterwards are those of a set start. The
-bound of section 7 holds for every word forwarded after the reset. The
-times after the release of a transmit reset are given below for lanes
+bound of section 7 holds for every word forwarded after the reset. A
+stopped set waits for ``CTRL.ENABLE``, so the times below count from the
+later of the release and the write of ``ENABLE`` to 1. They hold for lanes
 within one codeword of each other and at most one skip group in the
 measure.
 
 =================================================== =============================
-Step                                                Time after the release
+Step                                                Time
 =================================================== =============================
 Transmit crossings leave their hold                 at most 20 ns
 Next data or idle header of the reference lane      1 codeword, 3 with skips
@@ -389,23 +392,25 @@ could rejoin one slot early and forward a codeword received before its loss
 
 A running lane leaves at once when it stops being a member (lock lost, a
 receive reset seen as lock loss, or the lane disabled). The rest of its
-codeword is filler, so its partner keeps its phase. A lane that the
+codeword is filler, so its partner keeps its phase. When it is the set's last
+running lane the set stops instead and has no filler, so its partner sends
+zero to the boundary and counts an underflow (section 4.4). A lane that the
 sequencer drains leaves at the first codeword boundary at which its fill is
 zero after its writer has stopped, so its last codeword is sent whole. A lane
 whose writer reports ``header_lost`` leaves in the same way, at the first
-codeword boundary at which its fill is zero, and then rejoins as a member
-that is not running. Because the writer holds while the lane runs, that
-boundary is the one where the lost codeword began, however far the read
-address lags the write pointer, and no slot written after the loss is read
-at the old offset. Every codeword that arrives while the writer holds is
-dropped, so the first header written after the release lands in that same
-slot with a later sequence number, and the slots before it hold the words
-from before the loss. The rejoin therefore waits for the matched slot,
-because at its new offset the lane would read those older words one or more
-codewords early while its fill still lay in range. A lane that receives
-words without headers while its framer still holds lock (up to four
-codewords) therefore does not stall the set. A lane that regains lock
-rejoins as a new member. The set stops when no lane runs.
+codeword boundary at which its fill is zero, and then rejoins as a member that
+is not running. Because the writer holds while the lane runs, that boundary is
+the one where the lost codeword began, however far the read address lags the
+write pointer, and no slot written after the loss is read at the old offset.
+Every codeword that arrives while the writer holds is dropped, so the first
+header written after the release lands in that same slot with a later sequence
+number, and the slots before it hold the words from before the loss. The
+rejoin therefore waits for the matched slot, because at its new offset the
+lane would read those older words one or more codewords early while its fill
+still lay in range. A lane that receives words without headers while its
+framer still holds lock (up to four codewords) therefore does not stall the
+set. A lane that regains lock rejoins as a new member. The set stops when no
+lane runs.
 
 A lane that is not running when its header is lost has its measure voided:
 a match already taken is dropped, and a lane that waits to join is measured

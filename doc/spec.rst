@@ -150,15 +150,17 @@ on, and no port accepts a transfer while the logic behind it is in reset.
 
 ``tx_rst_n_a``, ``tx_rst_n_b``
    Clears ``tx_port`` and the transmit side of the port's four lanes, and
-   holds their transmit crossings. The port's ``phy_tx_data`` is zero during
-   the reset. The core sees the crossings holding and stops feeding the
-   port's transmitting lanes at once, and their credit counters are loaded
-   again. The set that feeds the port is then left with no fed lane, so it
-   stops. Its lanes stay members and their writers run on, and the other set
-   runs on untouched. After release the port's codeword phase starts at the
-   first ``tx_clk`` edge after the release, and the transmitters send their
-   own idle codewords until the set starts again. The set starts as at any
-   set start, with new offsets, its start fill and a restart of the port
+   holds their transmit crossings. The reset reaches the output registers
+   through ``rst_sync``, the register in ``tx_port`` and the lane's input
+   register, so the port's ``phy_tx_data`` is zero from the third ``tx_clk``
+   edge after the assertion. The core sees the crossings holding and stops
+   feeding the port's transmitting lanes at once, and their credit counters
+   are loaded again. The set that feeds the port is then left with no fed
+   lane, so it stops. Its lanes stay members and their writers run on, and the
+   other set runs on untouched. After release the port's codeword phase starts
+   at the first ``tx_clk`` edge after the release, and the transmitters send
+   their own idle codewords until the set starts again. The set starts as at
+   any set start, with new offsets, its start fill and a restart of the port
    phase, so the latency and fill afterwards are those of a set start. The
    times are given in section 6.5.
 
@@ -167,26 +169,27 @@ on, and no port accepts a transfer while the logic behind it is in reset.
    registers keep their values, and a core access that was in flight is
    abandoned on both sides. While ``hresetn`` is low the slave drives
    ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY, as the AHB-Lite protocol
-   requires. A transfer that starts before the slave has left reset, in the
-   two ``hclk`` cycles after ``hresetn`` rises, is held with wait states
-   until the slave is out of reset and is then performed. It is captured in
-   flops that ``hresetn`` clears at the ``hclk`` edge without the
-   synchronizer, the only flops other than a synchronizer's that a raw reset
-   reaches. This is safe because the AHB protocol releases ``hresetn``
-   synchronously to ``hclk`` (AMBA AHB Protocol Specification, section
-   7.1.2), so these flops sample it as a timed input.
+   requires. Its output flops are reset synchronously, so this holds from the
+   first ``hclk`` edge at which ``hresetn`` is low. A transfer that starts
+   before the slave has left reset, in the two ``hclk`` cycles after
+   ``hresetn`` rises, is held with wait states until the slave is out of reset
+   and is then performed. It is captured in flops that ``hresetn`` clears at
+   the ``hclk`` edge without the synchronizer, the only flops other than a
+   synchronizer's that a raw reset reaches. This is safe because the AHB
+   protocol releases ``hresetn`` synchronously to ``hclk`` (AMBA AHB Protocol
+   Specification, section 7.1.2), so these flops sample it as a timed input.
 
 Each reset's minimum length is given below in cycles of the slowest clock that
 it reaches. It covers the longest chain of clocks, pipeline stages and
 handshakes that the reset must clear: the synchronized reset reaching every
-flop of its own domain (including the regional gates opening), the reset
-state crossing into each partner domain (three cycles of the partner clock,
-one for phase and two for the synchronizer), the partner's hold state being
-registered and crossing back, and the pointers clearing. The minimum is at
-least one and a half times that chain, rounded up to one codeword (16 cycles)
-for the PHY clocks and to 8 cycles for ``hclk``. Every clock of the domains that a reset
-reaches must run during the reset. A crossing whose far clock is stopped (the
-unused receive crossing of a transmitting lane whose PHY gives no
+flop of its own domain (including the regional gates opening), the reset state
+crossing into each partner domain (three cycles of the partner clock, one for
+phase and two for the synchronizer), the partner's hold state being registered
+and crossing back, and the pointers clearing. The minimum is at least one and
+a half times that chain, rounded up to one codeword (16 cycles) for the PHY
+clocks and to whole cycles of ``hclk``. Every clock of the domains that a
+reset reaches must run during the reset. A crossing whose far clock is stopped
+(the unused receive crossing of a transmitting lane whose PHY gives no
 ``rx_clk``) stays held until that clock runs.
 
 =============== =================== ============================================= ================= ===================
@@ -195,7 +198,7 @@ Reset           Slowest clock       Longest chain                               
 ``core_rst_n``  ``hclk``            3 core + 4 hclk (bridge) + 4 core             26.6              8 hclk (40 ns)
 ``rx_rst_n[i]`` ``rx_clk[i]``       1 rx + 4 core + 4 rx                          11.8              16 rx (25.6 ns)
 ``tx_rst_n_*``  ``tx_clk_*``        3 tx + 4 core + 4 tx                          15.0              16 tx (25.6 ns)
-``hresetn``     ``hclk``            1 hclk + 4 core + 4 hclk                      28.8              8 hclk (40 ns)
+``hresetn``     ``hclk``            1 hclk + 4 core + 4 hclk                      28.8              9 hclk (45 ns)
 =============== =================== ============================================= ================= ===================
 
 After the later release a ``cdc_fifo`` side leaves its hold once its request
@@ -268,7 +271,9 @@ fields are checked where they are used.
 ----------------------
 
 The PHY places the codeword boundary at any bit offset, and a word with
-``phy_rx_valid`` low is not part of the stream. The framer holds the last two
+``phy_rx_valid`` low is not part of the stream. ``phy_rx_valid`` is low for
+one cycle at a time, and each such cycle counts against the receive clock's
+300 ppm (section 4.3). The framer holds the last two
 words as a 128-bit window (the newer word in the upper half) and compares
 bits ``o+31:o`` with the marker for every offset ``o`` from 0 to 63 on every
 ``rx_clk`` cycle. A match at offset ``o`` means that a header starts at bit
@@ -304,9 +309,9 @@ lock. No word is written while the lane has no lock.
 --------------------------------------
 
 Skip codewords come in groups of two, on every lane of a set in the same
-place, and at least one group arrives in every 128 codewords. The elastic
-buffer may drop one codeword of a group or repeat one, and never drops both,
-so the retimer's own output keeps the same rule. At 300 ppm on each side
+place, and at most 126 other codewords lie between two groups, at the inputs
+and at the outputs. The elastic buffer may drop one codeword of a group or
+repeat one, and never drops both. At 300 ppm on each side
 (600 ppm in all) the fill drifts by 1.2 words in 128 codewords (2,048 words),
 which one dropped or repeated skip codeword corrects many times over.
 
@@ -470,9 +475,10 @@ input, so the four lanes leave reset on one edge.
 7. Latency
 ==========
 
-Latency is measured by the testbench from a word at ``phy_rx_data`` to the
-same word at ``phy_tx_data``, with ``START_FILL`` at its minimum and every
-lane offset zero. The budget is given below with the asynchronous phases at
+Latency is counted from the ``rx_clk`` edge that captures the PHY word
+holding the word's last bit to the ``tx_clk`` edge that launches the word on
+``phy_tx_data``, with ``START_FILL`` at its minimum and every lane offset
+zero. The budget is given below with the asynchronous phases at
 their worst.
 
 =================================================== ============ ========
@@ -494,9 +500,10 @@ The requirement's bound is 30 ns, so 5.0 ns is kept in hand. The lane's
 transmit input register was added for timing at the lane boundary and is
 counted here. The testbench fails any forwarded word whose latency exceeds
 30 ns under these conditions, and the workload run's measured mean and
-maximum are given in section 6.5. No stage may be added on this path without
-a new budget. For a lane with a non-zero bit offset the time is counted from
-the PHY word that holds the aligned word's last bit. The codeword phase wait
+maximum are given in section 6.5. The testbench counts from the time at
+which it drives the PHY word, half an ``rx_clk`` cycle (0.8 ns) before the
+capturing edge, so its figures lie 0.8 ns above the count defined here. No
+stage may be added on this path without a new budget. The codeword phase wait
 and the first read's timing that keep the last two rows are set in
 section 6.5.
 

@@ -212,9 +212,9 @@ task automatic credits_floor_restart();
 endtask
 
 // Lane 3 sends words with valid low for longer than its set holds, so the
-// set stops reading and lane 7 runs out of words inside a codeword. The
-// interface rules allow such a pause, and it still reaches the underflow
-// flag now that CREDITS cannot go below the credit loop.
+// set stops reading and lane 7 runs out of words inside a codeword. Such a
+// pause breaks the receive rule of one invalid word at a time, and it still
+// reaches the underflow flag now that CREDITS cannot go below the credit loop.
 localparam int PAUSE_WORDS = 24;
 
 task automatic underflow_on_pause();
