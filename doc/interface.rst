@@ -121,7 +121,7 @@ rising edge of ``hclk``, as the AMBA AHB Protocol Specification requires of
 HRESETn (section 7.1.2, Reset). Its release is therefore timed as an
 ordinary AHB input, with the budget of the other AHB inputs. Besides its
 synchronizer, it clears the register slave's capture of an early transfer
-at the ``hclk`` edge (section 4.2). Its minimum length is 8 ``hclk``
+at the ``hclk`` edge (section 4.2). Its minimum length is 9 ``hclk``
 cycles (Laramie-RTM specification, section 2.2).
 
 2. Timing budgets
@@ -353,9 +353,11 @@ output keeps the skip rule of the specification, section 4.3. The words of a
 forwarded codeword are exactly those received, apart from skip codewords
 dropped or repeated, codewords damaged by a slipped word at the receiver,
 and the rest of a codeword in which its source leaves the set, which is
-filler (specification, section 6.6).
-``phy_tx_data`` is zero during transmit reset and while the lane receives or
-is disabled.
+filler, or zero when the source was the set's last running lane
+(specification, section 6.6).
+``phy_tx_data`` is zero while the lane receives or is disabled, and during a
+transmit reset from the third ``tx_clk`` edge after the assertion. The words
+launched on the first two edges can be non-zero.
 
 4.2 AHB-Lite
 ------------
@@ -385,13 +387,20 @@ from registers beside the pins.
 ====== ========= =============================================================
 Code   State     Meaning
 ====== ========= =============================================================
-0      OFF       disabled, both FIFOs held in reset, direction may change
+0      OFF       disabled, both FIFOs held in reset, direction may change.
+                 Every lane also reads OFF during a core reset, while the
+                 transmitting lanes send their own idle codewords
+                 (specification, section 2.2)
 1      TRAIN     receiver hunting for lock or waiting to join its set, or
                  transmitter sending its own idle or filler codewords
 2      RUN       receiver joined to its running set, or transmitter
                  forwarding its partner's codewords
-3      DRAIN     receiver stopped and its buffer being read out, or
-                 transmitter finishing its codeword before going idle
+3      DRAIN     lane 2 or 6 in the sequencer's drain of a reversal
+                 (specification, section 6.7): the receiver that stops while
+                 its buffer is read out, or the transmitter that stops while
+                 it finishes its codeword. A receiver that lost a header
+                 reads RUN until it leaves its set (specification, section
+                 6.6)
 ====== ========= =============================================================
 
 5. Register map
@@ -532,6 +541,9 @@ not zero. A lane that joins later is measured against the same pointer, so
 once lane r has left or rejoined, no lane need read 0. Only the differences
 between lanes count, and offsets read from ``OFFSET_i[11:8]`` and written
 back into ``OFFSET_i[3:0]`` start the set again with the same alignment.
+This holds only until a lane of the set loses lock, is reset or loses a
+header, because that moves the lane's slots (specification, section 6.2).
+Writing offsets read before such an event is not allowed.
 
 5.6 Counters
 ------------
@@ -564,7 +576,9 @@ idle and skip codewords can drop and repeat before its first data codeword
 leaves the port, for example the join repeats of a lane that arrives late
 and the drops that pay them back, and these are counted too. The counts of
 a set therefore equal the skip groups sent short or long at its port since
-the last reset or write of ``DROP_REPEAT``.
+the last reset or write of ``DROP_REPEAT``, except for a decision whose skip
+group a transmit reset of the port cuts off, which is counted and never
+sent.
 
 6. Requests that meet
 =====================
@@ -626,9 +640,11 @@ given below. Where the order is free, the testbench accepts either outcome.
      - Used from the next set start. A lane that joins the running set
        takes the set's ``START_FILL`` and ``CREDITS`` and is measured.
    * - ``XBAR_APPLY`` written during a transition
-     - Held until ``STATUS.BUSY`` falls, then applied as in section 5.4. The
-       transition itself applies ``XBAR_MAP`` as it stands at its switch
-       step.
+     - Held until ``STATUS.BUSY`` falls, then applied as in section 5.4 with
+       ``XBAR_MAP`` as it stands when it is applied. A map written after the
+       ``XBAR_APPLY`` write, even after ``BUSY`` has fallen, is therefore the
+       one taken. The transition itself applies ``XBAR_MAP`` as it stands at
+       its switch step.
    * - ``XBAR_MAP`` written during a transition
      - The transition uses the value written before its switch step.
    * - Credit returned in the cycle in which one is taken
@@ -638,7 +654,9 @@ given below. Where the order is free, the testbench accepts either outcome.
        and cleared in one cycle stays set.
    * - Lock lost or receive reset on a lane of a running set
      - The lane stops writing at once. The set runs on without it, and its
-       transmit partner sends filler codewords until the lane rejoins.
+       transmit partner sends filler codewords until the lane rejoins. If it
+       was the set's last running lane, the set stops instead
+       (specification, section 6.6).
    * - Transmit reset of the port that a running set feeds
      - The set stops, and its lanes stay members and keep writing. After
        the release the port sends its own idle codewords until the set
