@@ -147,12 +147,12 @@ Reset               Minimum length       Clears
 ``tx_rst_n_a``,     25.6 ns (16 tx)      ``tx_port`` and the transmit side of the port's
 ``tx_rst_n_b``                           four lanes; the set that feeds the port stops and
                                          starts again as at any set start
-``hresetn``         40 ns (8 ``hclk``)   the ``hclk`` side of the register slave and of the
+``hresetn``         45 ns (9 ``hclk``)   the ``hclk`` side of the register slave and of the
                                          bridge; the core registers keep their values
 =================== ==================== ==================================================
 
 At power-up all of them are asserted together, with every clock running,
-for at least 40 ns. Registers are then written through AHB-Lite, starting
+for at least 45 ns. Registers are then written through AHB-Lite, starting
 when ``BRIDGE[0]`` reads 1. A transfer that starts in the first two ``hclk``
 cycles after ``hresetn`` rises is held with wait states and then performed.
 
