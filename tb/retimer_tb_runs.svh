@@ -9,12 +9,12 @@ real         rx_ppm [DIRECTIONS] = '{0.0, 0.0};
 real         tx_ppm [2]          = '{0.0, 0.0};
 logic [15:0] xbar_map            = 16'hE4E4;
 
-// Minimum reset lengths: 8 hclk for core_rst_n and hresetn, 16 cycles of
-// the PHY clock for rx_rst_n and tx_rst_n
+// Minimum reset lengths: 8 hclk for core_rst_n, 9 hclk for hresetn, 16
+// cycles of the PHY clock for rx_rst_n and tx_rst_n
 realtime core_reset_ns = 8 * 5.0;
 realtime rx_reset_ns   = 16 * 1.6;
 realtime tx_reset_ns   = 16 * 1.6;
-realtime h_reset_ns    = 8 * 5.0;
+realtime h_reset_ns    = 9 * 5.0;
 
 localparam logic [7:0] TRANSMIT_SYM  = 8'b1100_0011;
 localparam logic [7:0] TRANSMIT_ASYM = 8'b1000_0111;
