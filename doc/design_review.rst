@@ -1054,3 +1054,15 @@ specification unless the interface specification is named.
        boundary is unchecked.
      - slow_crossings run at seed 1 (``make sim-seeds``); sign-off runs the
        bench's own seed, which passes
+   * - DR-89
+     - A header three words early counted one alignment error instead of
+       three (section 4.2), because the count of skipped words that the
+       buffer writer formed was left unused and the counter added one for
+       each event. A header dropped while its lane was held after a lost
+       header carried a count of zero.
+     - low
+     - Fixed in release 1.6. The counter adds the writer's count of
+       words skipped or dropped, 1 to 15 an event, and saturates at 255.
+     - bench run lockloss or slip_repeat: one word lost at words 4, 8 and
+       12 of a data codeword, counting one bad codeword and three
+       alignment errors

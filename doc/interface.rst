@@ -544,7 +544,8 @@ its counters and sticky flags whatever the data, and any write to
 Register        Bits    Function
 =============== ======= ========================================================
 LANE_STAT_i     7:0     bad codewords while locked
-LANE_STAT_i     15:8    alignment errors, words skipped by the buffer writer
+LANE_STAT_i     15:8    alignment errors, words skipped or dropped by the
+                        buffer writer (a header n words early adds n)
 LANE_STAT_i     16      locked
 LANE_STAT_i     17      buffer overflow, sticky
 LANE_STAT_i     18      transmit underflow, sticky

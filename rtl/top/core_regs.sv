@@ -39,6 +39,7 @@ module core_regs
   input  logic [7:0]  lane_locked,
   input  logic [7:0]  hdr_err,
   input  logic [7:0]  align_err,
+  input  logic [31:0] align_words,
   input  logic [7:0]  overflow,
   input  logic [7:0]  underflow,
   input  logic        drop_down,
@@ -199,10 +200,12 @@ module core_regs
   for (genvar i = 0; i < 8; i++) begin : g_lane_stat
     logic [7:0] hdr_err_base;
     logic [7:0] align_err_base;
+    logic [8:0] align_err_sum;
 
     always_comb begin
       hdr_err_base   = write_lane_stat[i] ? 8'd0 : hdr_err_count[i];
       align_err_base = write_lane_stat[i] ? 8'd0 : align_err_count[i];
+      align_err_sum  = {1'b0, align_err_base} + {5'd0, align_words[4*i +: 4]};
     end
 
     always_ff @(posedge clk) begin
@@ -218,8 +221,8 @@ module core_regs
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         align_err_count[i] <= 8'd0;
-      end else if (align_err[i] && align_err_base != 8'hFF) begin
-        align_err_count[i] <= align_err_base + 8'd1;
+      end else if (align_err[i]) begin
+        align_err_count[i] <= align_err_sum[8] ? 8'hFF : align_err_sum[7:0];
       end else begin
         align_err_count[i] <= align_err_base;
       end

@@ -141,7 +141,7 @@ module ebuf_write
     end else begin
       hdr_write   <= accept && rx_hdr;
       align_err   <= (accept && misaligned) || stray || (rx_valid && rx_hdr && held_back);
-      align_words <= stray ? 4'd1 : 4'd0 - pointer[3:0];
+      align_words <= (accept && misaligned) ? 4'd0 - pointer[3:0] : 4'd1;
       overflow    <= rx_valid && collide;
       if (accept && rx_hdr) begin
         hdr_seq              <= rx_data[39:32];

@@ -188,7 +188,7 @@ module retimer
   logic [15:0]            reg_wdata;
   logic [31:0]            reg_rdata;
 
-  logic [8*4+TOP_SCAN_CHAINS-1:0] unused_bits;
+  logic [TOP_SCAN_CHAINS-1:0] unused_bits;
 
   // --------------------------------------------------------------------------
   // Resets
@@ -1157,6 +1157,7 @@ module retimer
     .lane_locked        (lane_locked),
     .hdr_err            (lane_hdr_err),
     .align_err          (align_err),
+    .align_words        (align_words),
     .overflow           (overflow),
     .underflow          (lane_underflow),
     .drop_down          (down_drop),
@@ -1165,8 +1166,7 @@ module retimer
     .repeat_up          (up_repeat)
   );
 
-  // The skipped word counts are informative and the top chains are
-  // stitched after placement.
-  assign unused_bits = {align_words, scan_in[SCAN_CHAINS-1:LANES*LANE_SCAN_CHAINS]};
+  // The top chains are stitched after placement
+  assign unused_bits = scan_in[SCAN_CHAINS-1:LANES*LANE_SCAN_CHAINS];
 
 endmodule
