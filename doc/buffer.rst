@@ -445,7 +445,10 @@ the next reversal.
 A lane's regional gate is closed only while the lane is disabled with both
 FIFOs held in reset, and it is opened one cycle before ``ctl_enable`` rises.
 A half gate (``u_cg_down``, ``u_cg_up``) is open while ``CTRL.ENABLE`` is set,
-while its set runs or feeds a lane, and while it holds.
+while its set runs or feeds a lane, while it holds, and while a buffer
+writer of its half is enabled or still writing a codeword. The writers of a
+stopped set therefore run on whatever ``ENABLE`` is, and the gate closes
+only once no lane of the half receives with lock.
 
 6.8 Crossbar apply
 ------------------

@@ -1054,6 +1054,24 @@ specification unless the interface specification is named.
        boundary is unchecked.
      - slow_crossings run at seed 1 (``make sim-seeds``); sign-off runs the
        bench's own seed, which passes
+   * - DR-86
+     - A set stopped by a transmit reset while ``CTRL.ENABLE`` was 0 had its
+       half gate closed, because the gate rule of section 6.7 held a half
+       open only while ``ENABLE`` was set or its set ran, fed or held.
+       Buffer writers 0 to 3 (4 to 7) sit behind that gate, so they stopped
+       inside a slot with their last header report frozen. Clean lanes then
+       counted 1 to 12 alignment errors, and the frozen report could arm
+       the next measure with a stale target, so a start came up to 6.6 us
+       after ``ENABLE``.
+     - high
+     - Fixed in release 1.6. A half gate is also open while one of its
+       writers is enabled or still writing a codeword, so the writers of a
+       stopped set run on whatever ``ENABLE`` is. The term is one more
+       input of the registered enable, so the enable path of section 9.2
+       is unchanged.
+     - bench run tx_reset or symmetric: ``CTRL`` written 0, a short
+       transmit reset, ``CTRL`` written 1 microseconds later, with no
+       alignment error and a start within the time table
    * - DR-89
      - A header three words early counted one alignment error instead of
        three (section 4.2), because the count of skipped words that the

@@ -312,14 +312,18 @@ module seq
   // ===========================================================================
   // Half gates
   // ===========================================================================
-  // A half stays clocked while its set runs or feeds, or sets may start.
+  // A half stays clocked while its set runs or feeds, while sets may start,
+  // and while one of its writers is enabled or ends a codeword, because a
+  // stopped set's writers run on.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gate_down_q <= 1'b1;
       gate_up_q   <= 1'b1;
     end else begin
-      gate_down_q <= ctrl_enable || enable_q || (running_down != 4'd0) || (fed_down != 4'd0) || hold_down;
-      gate_up_q   <= ctrl_enable || enable_q || (running_up != 4'd0) || (fed_up != 4'd0) || hold_up;
+      gate_down_q <= ctrl_enable || enable_q || (running_down != 4'd0) || (fed_down != 4'd0) || hold_down
+                     || (write_stopped[3:0] != 4'hF);
+      gate_up_q   <= ctrl_enable || enable_q || (running_up != 4'd0) || (fed_up != 4'd0) || hold_up
+                     || (write_stopped[7:4] != 4'hF);
     end
   end
 
