@@ -428,14 +428,20 @@ Step Action                                                      Ends when
 1    Writer of x disabled, x drained, y released                  x drained, y not fed, y FIFO empty
 2    ``ctl_enable`` of x and y cleared                            both lanes report not ready
 3    Gates of x and y closed, both readers hold                   both readers hold
-4    Directions switched, crossbar map applied                    four cycles
+4    Crossbar map applied, configuration changed                  four cycles
 5    Gates opened, holds released                                 next cycle
-6    ``ctl_enable`` of x and y set                                both lanes ready
+6    Directions of x and y switched, then their ``ctl_enable``    both lanes ready
+     set
 7    Wait for lock on y, then y joins its set                     y runs, or the wait ends
 ==== =========================================================== ======================================
 
 A released transmitter is fed to the end of its codeword, so its last
 codeword leaves whole. Lanes that keep their direction run on throughout.
+``lane_dir`` and ``ctl_dir_tx`` of x and y change together, 16 ``core_clk``
+edges or more after both lanes were disabled in step 2, so the old
+transmitter's output is zero by then (its transmit control, synchronizer
+and output register take at most 12.4 ns). ``ctl_enable`` rises one edge
+after the change.
 Step 7 ends without the join when ``LOCK_TIMEOUT`` units of 64 core cycles
 pass or when ``CTRL.ASYM`` changes again. ``STATUS.FAIL`` is then set, the
 configuration stays in force, and the reversal back may start at once. Lane
@@ -443,7 +449,8 @@ y still joins whenever it gains lock. ``STATUS.FAIL`` clears at the start of
 the next reversal.
 
 A lane's regional gate is closed only while the lane is disabled with both
-FIFOs held in reset, and it is opened one cycle before ``ctl_enable`` rises.
+FIFOs held in reset, and it is opened at least one cycle before
+``ctl_enable`` rises.
 A half gate (``u_cg_down``, ``u_cg_up``) is open while ``CTRL.ENABLE`` is set,
 while its set runs or feeds a lane, while it holds, and while a buffer
 writer of its half is enabled or still writing a codeword. The writers of a

@@ -1072,6 +1072,24 @@ specification unless the interface specification is named.
      - bench run tx_reset or symmetric: ``CTRL`` written 0, a short
        transmit reset, ``CTRL`` written 1 microseconds later, with no
        alignment error and a start within the time table
+   * - DR-88
+     - In the asymmetric configuration a core reset changed ``lane_dir``
+       from 0x87 to 0xC3 on the same ``core_clk`` edge on which every lane
+       went OFF, and lane 2 kept a non-zero ``phy_tx_data`` for two
+       ``tx_clk`` cycles after it, against the promise of the integration
+       notes, section 2. A reversal had the same order with a margin of a
+       few cycles only.
+     - medium
+     - Fixed in release 1.6. A lane whose direction is to change is
+       disabled first, and ``lane_dir`` and ``ctl_dir_tx`` change only once
+       lanes 2 and 6 have both been off for 14 cycles (16 edges at the
+       pins, 15.1 ns), against 12.4 ns for the output to reach zero. The
+       count is fed by the core reset too, so the reset turns the pair in
+       the same way within its minimum length. The lane is enabled one
+       edge after the change.
+     - bench run resets: asymmetric configuration with both sets running
+       and ``core_rst_n`` low for 60 ns, ``lane_dir[i]`` changing only
+       while lane i is OFF with its output zero
    * - DR-89
      - A header three words early counted one alignment error instead of
        three (section 4.2), because the count of skipped words that the

@@ -380,7 +380,10 @@ synchronizer takes an extra cycle to resolve.
 
 ``lane_dir[i]`` is 1 while lane ``i`` transmits. ``lane_state`` gives each
 lane's state with the codes below. Both change only on ``core_clk`` edges
-from registers beside the pins.
+from registers beside the pins. ``lane_dir[i]`` changes only while lane
+``i`` is OFF, 16 ``core_clk`` edges or more after ``lane_state[i]`` has
+become OFF, by which time the lane's ``phy_tx_data`` is zero, and the lane
+leaves OFF one edge after the change at the earliest.
 
 ====== ========= =============================================================
 Code   State     Meaning

@@ -130,7 +130,12 @@ on, and no port accepts a transfer while the logic behind it is in reset.
    Every lane crossing holds, so the receive side of each lane drops its
    words and every transmitter sends its own idle codewords (section 4.4).
    Each ``tx_port`` ignores the restart toggle while it sees the core reset,
-   so the port phase runs on and no codeword is cut short.
+   so the port phase runs on and no codeword is cut short. In the
+   asymmetric configuration lanes 2 and 6 are turned as in a reversal
+   (section 6.7). Both are disabled at the reset, ``lane_dir`` shows the
+   symmetric directions from the reset's 16th ``core_clk`` edge, once lane
+   2's output is zero, and both lanes are then enabled in their new
+   direction, all within the reset's minimum length.
    The register slave answers every core register access with ERROR, and
    ``BRIDGE`` reads 0, until the bridge has recovered. The core side of the
    bridge gives no acknowledge while it is in reset, and the hclk side

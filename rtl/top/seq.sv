@@ -67,6 +67,12 @@ module seq
   localparam logic [7:0] RX_ASYMMETRIC = 8'b0111_1000;
   localparam logic [7:0] PAIR          = 8'b0100_0100;
 
+  // Core cycles that a turning lane stays off before lane_dir changes. The
+  // lane's output is zero 3 core cycles and 6 tx_clk cycles (synchronizer
+  // with two extra cycles, phase and output register) after lane_on falls,
+  // 12.4 ns in all, and lane_dir changes 16 cycles (15.1 ns) after it.
+  localparam int TURN_CYCLES = 14;
+
   typedef enum logic [3:0] {
     IDLE,
     STOP,
@@ -94,6 +100,7 @@ module seq
   logic [5:0]  prescale;
   logic [15:0] lock_count;
   logic [7:0]  dir_q;
+  logic [7:0]  lane_on;
   logic [15:0] state_q;
 
   // ===========================================================================
@@ -120,7 +127,7 @@ module seq
 
   // CTRL.ENABLE only holds back starts and joins, which the readers gate, so
   // a running set runs on while it is 0.
-  assign active_rx = receivers & enabled & lane_ready & lane_locked;
+  assign active_rx = receivers & lane_on & lane_ready & lane_locked;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -132,7 +139,7 @@ module seq
   logic [7:0] tx_active;
 
   assign member    = active_rx & ~(stopping & drained);
-  assign tx_active = transmitters & enabled & lane_ready;
+  assign tx_active = transmitters & lane_on & lane_ready;
 
   assign member_down    = member[3:0];
   assign member_up      = member[7:4];
@@ -302,8 +309,6 @@ module seq
     end
   end
 
-  assign lane_enable   = enabled;
-  assign lane_dir_tx   = transmitters;
   assign gate_lane     = gates;
   assign status_config = asym;
   assign status_busy   = (state != IDLE);
@@ -331,16 +336,46 @@ module seq
   assign gate_up   = gate_up_q;
 
   // ===========================================================================
+  // Direction turnaround
+  // ===========================================================================
+  // A lane whose direction is to change is kept off, and lane_dir changes
+  // only once it has been off for TURN_CYCLES, so its output is zero by then.
+  // The lane is enabled again one cycle after its control takes the new
+  // direction. A core reset turns the pair in the same way. The count is a
+  // shift of ones that the reset also feeds, so it needs no reset of its own
+  // and leaves no unknown direction after power-up.
+  logic [TURN_CYCLES-1:0] pair_off_time;
+  logic                   pair_off;
+
+  assign lane_on  = enabled & ~(lane_dir_tx ^ transmitters);
+  assign pair_off = !rst_n || ((lane_on & PAIR) == 8'd0);
+
+  always_ff @(posedge clk) begin
+    if (pair_off) begin
+      pair_off_time <= {pair_off_time[TURN_CYCLES-2:0], 1'b1};
+    end else begin
+      pair_off_time <= '0;
+    end
+    if (pair_off_time[TURN_CYCLES-1]) begin
+      dir_q <= transmitters;
+    end
+  end
+
+  // lane controls, registered for the spine
+  always_ff @(posedge clk) begin
+    lane_enable <= lane_on;
+    lane_dir_tx <= dir_q;
+  end
+
+  // ===========================================================================
   // Pin registers
   // ===========================================================================
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dir_q   <= RX_SYMMETRIC ^ 8'hFF;
       state_q <= '0;
     end else begin
-      dir_q <= transmitters;
       for (int i = 0; i < 8; i++) begin
-        if (!enabled[i]) begin
+        if (!lane_on[i]) begin
           state_q[2*i +: 2] <= STATE_OFF;
         end else if (stopping[i] || releasing[i]) begin
           state_q[2*i +: 2] <= STATE_DRAIN;
