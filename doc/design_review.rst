@@ -1072,6 +1072,19 @@ specification unless the interface specification is named.
      - bench run tx_reset or symmetric: ``CTRL`` written 0, a short
        transmit reset, ``CTRL`` written 1 microseconds later, with no
        alignment error and a start within the time table
+   * - DR-87
+     - A transmitter read RUN in ``lane_state`` and ``LANE_STAT_i[21:20]``
+       whenever its set fed it, also while the set was stopped and the
+       lane sent its own idle codewords, and while it sent filler for a
+       source that did not run or did not receive (interface
+       specification, section 4.3).
+     - low
+     - Fixed in release 1.6. A transmitter is in RUN only while it is fed
+       and the source that the crossbar map in force selects for it runs
+       in its set. The crossbar gives the sequencer each slice's source.
+     - bench run symmetric or ahb: silent partners, a new receiver
+       without lock and a map that selects a transmitting lane, each
+       reading TRAIN
    * - DR-88
      - In the asymmetric configuration a core reset changed ``lane_dir``
        from 0x87 to 0xC3 on the same ``core_clk`` edge on which every lane

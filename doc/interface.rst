@@ -383,7 +383,11 @@ lane's state with the codes below. Both change only on ``core_clk`` edges
 from registers beside the pins. ``lane_dir[i]`` changes only while lane
 ``i`` is OFF, 16 ``core_clk`` edges or more after ``lane_state[i]`` has
 become OFF, by which time the lane's ``phy_tx_data`` is zero, and the lane
-leaves OFF one edge after the change at the earliest.
+leaves OFF one edge after the change at the earliest. A transmitter is in
+RUN only while its set feeds it and the receiving lane that the crossbar map
+in force selects for it runs in that set. A transmitter that its set feeds
+with filler, or that sends its own codewords while its set is stopped, is in
+TRAIN.
 
 ====== ========= =============================================================
 Code   State     Meaning

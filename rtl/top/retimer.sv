@@ -96,6 +96,7 @@ module retimer
   logic [7:0][6:0]        sram_wr_addr;
   logic [7:0][63:0]       sram_wr_data;
   logic [7:0]             align_err;
+  logic [15:0]            xbar_source;
   logic [7:0][3:0]        align_words;
   logic [7:0]             overflow;
 
@@ -1006,7 +1007,8 @@ module retimer
     .up_data    (up_out_data),
     .tx_valid   (xbar_tx_valid),
     .tx_hdr     (lane_tx_hdr),
-    .tx_data    (lane_tx_data)
+    .tx_data    (lane_tx_data),
+    .tx_source  (xbar_source)
   );
 
   // The readers emit a word for every source index on each step, so a lane
@@ -1069,6 +1071,7 @@ module retimer
     .drained_up     (up_drained),
     .fed_down       (down_fed),
     .fed_up         (up_fed),
+    .tx_source      (xbar_source),
     .held_down      (down_held),
     .held_up        (up_held),
     .xbar_apply     (xbar_apply),

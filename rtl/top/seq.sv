@@ -50,6 +50,7 @@ module seq
   input  logic [3:0]  drained_up,
   input  logic [3:0]  fed_down,
   input  logic [3:0]  fed_up,
+  input  logic [15:0] tx_source,
   input  logic        held_down,
   input  logic        held_up,
 
@@ -124,6 +125,20 @@ module seq
   assign running = {running_up, running_down};
   assign drained = {drained_up, drained_down};
   assign fed     = {fed_down, fed_up};
+
+  // A fed transmitter forwards only while its crossbar source runs, and
+  // sends filler otherwise
+  logic [7:0] forwarding;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      if (i < 4) begin
+        forwarding[i] = fed[i] && running_up[tx_source[2*i +: 2]];
+      end else begin
+        forwarding[i] = fed[i] && running_down[tx_source[2*i +: 2]];
+      end
+    end
+  end
 
   // CTRL.ENABLE only holds back starts and joins, which the readers gate, so
   // a running set runs on while it is 0.
@@ -379,7 +394,7 @@ module seq
           state_q[2*i +: 2] <= STATE_OFF;
         end else if (stopping[i] || releasing[i]) begin
           state_q[2*i +: 2] <= STATE_DRAIN;
-        end else if ((receivers[i] && running[i]) || (transmitters[i] && fed[i])) begin
+        end else if ((receivers[i] && running[i]) || (transmitters[i] && forwarding[i])) begin
           state_q[2*i +: 2] <= STATE_RUN;
         end else begin
           state_q[2*i +: 2] <= STATE_TRAIN;

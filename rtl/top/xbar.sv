@@ -24,7 +24,10 @@ module xbar
   // Words to the transmitting lanes
   output logic [7:0]             tx_valid,
   output logic [7:0]             tx_hdr,
-  output logic [8*WORD_BITS-1:0] tx_data
+  output logic [8*WORD_BITS-1:0] tx_data,
+
+  // Source of each transmitting lane in the map in force
+  output logic [15:0]            tx_source
 );
 
   // Each slice drives 66 select loads per source, so its one-hot select is
@@ -118,6 +121,7 @@ module xbar
       out_data <= slice_word[WORD_BITS-1:0];
     end
 
+    assign tx_source[2*j +: 2]               = source_next;
     assign tx_valid[j]                       = out_valid;
     assign tx_hdr[j]                         = out_hdr;
     assign tx_data[WORD_BITS*j +: WORD_BITS] = out_data;
