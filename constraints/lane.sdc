@@ -113,7 +113,7 @@ set_output_delay {*}$core_edge -min   0 $core_outputs
 # Transmit port interface, tx_clk
 # ----------------------------------------------------------------------------
 set tx_edge   [at_mean_arrival tx_clk]
-set tx_inputs [get_ports {tx_rst_n tx_cw_start tx_cw_idle}]
+set tx_inputs [get_ports {tx_rst_n tx_cw_start tx_cw_idle tx_cw_skip}]
 set_input_delay {*}$tx_edge -max 800 $tx_inputs
 set_input_delay {*}$tx_edge -min   0 $tx_inputs
 
@@ -125,6 +125,12 @@ set_input_delay {*}$tx_edge -min   0 $tx_inputs
 set tx_ready [get_ports tx_start_ready]
 set_output_delay {*}$tx_edge -max 550 $tx_ready
 set_output_delay {*}$tx_edge -min   0 $tx_ready
+
+# tx_forwarding leaves a register and is ORed over the port's lanes into a
+# tx_port register, so the top keeps the same share as for tx_start_ready
+set tx_forward [get_ports tx_forwarding]
+set_output_delay {*}$tx_edge -max 550 $tx_forward
+set_output_delay {*}$tx_edge -min   0 $tx_forward
 
 # ----------------------------------------------------------------------------
 # Receive reset

@@ -242,13 +242,16 @@ transmit port.
 All transmitting lanes of the destination port send their own idle codewords
 while the set is stopped, so the port phase is free. ``tx_port`` restarts
 its phase on the synchronized toggle, and ``cw_start`` rises three ``tx_clk``
-cycles after the phase is loaded. The idle codeword in progress is cut short
-on every lane of the port. A boundary of the old phase that falls in the
-five cycles before the restarted one is moved to the first cycle after the
-toggle is seen, so no codeword is ever longer than 16 words, even when the
-restarted boundary is held for two cycles as below. The next
-receiver therefore sees one or two short idle codewords on each lane before
-the set's first data. The first header reaches the transmit FIFO five core
+cycles after the phase is loaded. At every restart a boundary is pulled in
+to the first cycle after the toggle is seen, so the idle codeword in
+progress is cut short on every lane of the port and no codeword is ever
+longer than 16 words, even when the restarted boundary is held for two
+cycles as below. From the pulled-in boundary to the restarted one each lane
+sends an own skip codeword, so the set's first header follows a skip at
+every phase and the run between skip groups across the start is that of the
+set's input (section 4.4). The next receiver therefore sees a short idle
+codeword and a short skip codeword on each lane before the set's first
+data. The first header reaches the transmit FIFO five core
 cycles after the start and waits there for the restarted boundary. Every
 later header of the set follows at the word rate and meets a boundary of the
 same phase, and a lane that joins later keeps that phase. After a transmit
@@ -268,7 +271,7 @@ own. Two rules keep the first header on the restarted boundary.
   holds the boundary for the whole two cycles.
 * A boundary pulled in at the restart, and an old boundary in the cycle in
   which the toggle is seen, are marked by ``tx_cw_idle``. A lane starts an
-  own idle codeword there and leaves a header at its head for the restarted
+  own codeword there and leaves a header at its head for the restarted
   boundary, since a toggle two cycles slow can follow a write pointer with
   no extra cycle.
 
@@ -333,8 +336,8 @@ section 7.
 The set starts again as above once a transmitter of the port is active and
 ``CTRL.ENABLE`` is set. The offsets are measured again, the start fill is
 held, and the restart toggle places the port phase for the first header.
-The port therefore sends one or two short idle codewords a lane, as at any
-start, and the latency and level afterwards are those of a set start. The
+The port therefore sends a short idle and a short skip codeword a lane, as
+at any start, and the latency and level afterwards are those of a set start. The
 bound of section 7 holds for every word forwarded after the reset. The
 times after the release of a transmit reset are given below for lanes
 within one codeword of each other and at most one skip group in the

@@ -28,7 +28,9 @@ directed testbench case and DR-73 from the slow_crossings run. The fix of
 DR-71 was reviewed before its RTL with a set start, a join, a reversal, a
 lock loss, a receive reset and a transmit reset worked through it at
 nominal crossings and at two extra cycles, and DR-74 to DR-77 come from
-that review. DR-78 comes from the slow_crossings run at more seeds.
+that review. DR-78 comes from the slow_crossings run at more seeds. DR-86
+to DR-90 come from testbench runs of the release 1.6 candidate with inputs
+that the documents allow.
 A fix column that starts with "Open" names a case that no change has closed
 yet. The covering run is named for each row, and whether it passes is shown
 only by the run itself. Section numbers refer to the Laramie-RTM
@@ -1115,3 +1117,22 @@ specification unless the interface specification is named.
      - bench run lockloss or slip_repeat: one word lost at words 4, 8 and
        12 of a data codeword, counting one bad codeword and three
        alignment errors
+   * - DR-90
+     - Around a set's stop and start the output ran up to 589 codewords
+       without a skip codeword (section 4.3). The own skips came at counts
+       62 and 63 of the port counter whatever the lane had sent, so a stop
+       added up to 62 own codewords to the run since the set's last group,
+       and a start added the own codewords since the last own group to the
+       set's run up to its first group.
+     - medium
+     - Fixed in release 1.6. ``tx_port`` marks the own skip places for its
+       four lanes. The own codeword after a codeword that any lane of the
+       port forwarded is a skip, and at every restart a boundary is pulled
+       in and its own codeword is a skip, so the set's first header follows
+       a skip. The run across a change is then at most that of the set's
+       input. The restarted boundary does not move, so the latency is
+       unchanged. A transmit reset clears the count and stays the one
+       exception.
+     - bench run resets: skip groups every 100 to 126 codewords, repeated
+       core resets and starts, and the skip spacing check at every
+       transmitter

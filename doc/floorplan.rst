@@ -72,13 +72,15 @@ Pins, south to north                 Domain
 ``phy_tx_data[0]`` to ``[31]``       tx_clk
 ``tx_clk``, ``tx_rst_n``,            tx_clk
 ``tx_cw_start``, ``tx_cw_idle``,
-``tx_start_ready``
+``tx_cw_skip``, ``tx_start_ready``,
+``tx_forwarding``
 ``phy_tx_data[32]`` to ``[63]``      tx_clk
 ==================================== ================================
 
-``rx_rst_n``, ``tx_rst_n``, ``tx_cw_start`` and ``tx_cw_idle`` come from the
-PHY side of the top (the ``rx_rst_n`` ports and the ``tx_port`` units), and
-``tx_start_ready`` goes back to ``tx_port``, so they stay beside their clocks.
+``rx_rst_n``, ``tx_rst_n``, ``tx_cw_start``, ``tx_cw_idle`` and
+``tx_cw_skip`` come from the PHY side of the top (the ``rx_rst_n`` ports and
+the ``tx_port`` units), and ``tx_start_ready`` and ``tx_forwarding`` go back
+to ``tx_port``, so they stay beside their clocks.
 The order holds in the mirrored port B partitions too, because mirroring
 about the vertical axis keeps every pin's height. ``core_clk`` is fixed at
 the middle of the east (inner) edge. All other pins (the core side words,

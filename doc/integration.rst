@@ -537,7 +537,7 @@ Item                        Change from release 1.4
 9.4 Release 1.6
 ---------------
 
-The lane gains two pins in the ``tx_clk`` domain beside ``tx_cw_start``, so
+The lane gains four pins in the ``tx_clk`` domain beside ``tx_cw_start``, so
 the lane's views and its placement in the top change (section 2).
 
 =========================== =========================================================
@@ -548,6 +548,9 @@ Pin                         Change
 ``tx_start_ready``          output to ``tx_port``, combinational from the transmit
                             FIFO's head; the lane keeps 0.39 ns of it against the
                             crossing bound, and the top has 0.55 ns to ``tx_port``
+``tx_cw_skip``              input from ``tx_port``, timed as ``tx_cw_start``; high on
+                            a boundary whose own codeword is a skip
+``tx_forwarding``           registered output to ``tx_port``, 0.55 ns for the top
 =========================== =========================================================
 
 The latency bound of 30 ns holds with every synchronizer at its nominal

@@ -158,9 +158,10 @@ leave 0.491 ns for about 0.450 ns of insertion plus clock to output and wire.
 The partition module ``lane`` has the ports below. Core-side inputs and
 outputs are registered beside their pins inside the lane, and each has a
 budget of 0.50 ns outside the lane (input or output delay, counted from the
-``core_clk`` arrival at the lane's registers). ``tx_rst_n``, ``tx_cw_start``
-and ``tx_cw_idle`` have an input delay of 0.80 ns in the ``tx_clk`` domain,
-and ``tx_start_ready`` has an output delay of 0.55 ns, derived below. The
+``core_clk`` arrival at the lane's registers). ``tx_rst_n``, ``tx_cw_start``,
+``tx_cw_idle`` and ``tx_cw_skip`` have an input delay of 0.80 ns in the
+``tx_clk`` domain, and ``tx_start_ready`` and ``tx_forwarding`` have an
+output delay of 0.55 ns, derived below. The
 PHY ports have the budgets of section 2, counted from the lane's own clock
 pins.
 
@@ -213,6 +214,12 @@ pins.
      - high with ``tx_cw_start`` at a boundary that a restart pulls in. The
        lane sends its own codeword from there and leaves a header at the head
        of its transmit FIFO for the restarted boundary
+   * - ``tx_cw_skip``
+     - in
+     - 1
+     - tx
+     - high with ``tx_cw_start`` at a boundary whose own codeword is a skip
+       (specification, section 4.4)
    * - ``tx_start_ready``
      - out
      - 1
@@ -222,6 +229,12 @@ pins.
        of its transmit FIFO. ``tx_port`` ANDs it over its four
        lanes and holds the first boundary after a restart until it is high,
        for two cycles at most
+   * - ``tx_forwarding``
+     - out
+     - 1
+     - tx
+     - registered, high while the lane sends a codeword from its transmit
+       FIFO. ``tx_port`` ORs it over its four lanes
    * - ``phy_rx_data``, ``phy_rx_valid``
      - in
      - 64, 1
@@ -326,6 +339,11 @@ release 1.6 (runs 47 and 48) the lane's part was 0.264 ns and the top's
 0.216 ns, wire and setup included, and the path met the bound with 0.46 ns
 to spare in flat timing.
 
+``tx_forwarding`` leaves a lane register in ``tx_clk`` and crosses no clock.
+It takes the same output delay of 0.55 ns, since ``tx_port`` ORs it over
+four lanes into a register as it ANDs ``tx_start_ready``, so the lane keeps
+1.010 ns for it.
+
 4. Port behaviour
 =================
 
@@ -349,7 +367,10 @@ A transmitting lane presents one word on every ``tx_clk`` cycle. Every
 transmitter of a port starts its codewords on the same ``tx_clk`` cycle, and
 every transmitter fed by one lane set sends the headers of one codeword of
 the set on the same cycle, so the output skew within a set is zero. The
-output keeps the skip rule of the specification, section 4.3. The words of a
+output keeps the skip rule of the specification, section 4.3, also across a
+set's stop and start, because a transmitter's own codeword after a forwarded
+one and before a set's first header is a skip (specification, section 4.4).
+The words of a
 forwarded codeword are exactly those received, apart from skip codewords
 dropped or repeated, codewords damaged by a slipped word at the receiver,
 and the rest of a codeword in which its source leaves the set, which is

@@ -311,7 +311,11 @@ lock. No word is written while the lane has no lock.
 Skip codewords come in groups of two, on every lane of a set in the same
 place, and at least one group arrives in every 128 codewords. The elastic
 buffer may drop one codeword of a group or repeat one, and never drops both,
-so the retimer's own output keeps the same rule. At 300 ppm on each side
+so the retimer's own output keeps the same rule, also across a change
+between a set's stream and a transmitter's own codewords (section 4.4). A
+transmit reset of a port is the one exception. Its output is zero during the
+reset, and the run after the release is counted from the release, with the
+first own group at boundary 62. At 300 ppm on each side
 (600 ppm in all) the fill drifts by 1.2 words in 128 codewords (2,048 words),
 which one dropped or repeated skip codeword corrects many times over.
 
@@ -330,13 +334,22 @@ testbench sends lone skip codewords and cuts two groups by a lost header.
 ------------------
 
 A transmitter that has no codeword from the core sends its own idle
-codewords on its port's codeword phase. Each transmitter keeps an 8-bit
-sequence counter and a 6-bit codeword counter, both cleared by the port's
-transmit reset and advanced at every codeword boundary of the port, whatever
-the lane sends. Its own codeword at count 62 and 63 is a skip, repeating the
-sequence number, and every other is an idle with the counter's sequence
-number, which advances after each idle. All transmitters of a port therefore
-send the same sequence numbers and skip places on their own idle codewords.
+codewords on its port's codeword phase. ``tx_port`` keeps a 6-bit codeword
+counter and marks the own skip places with ``tx_cw_skip``, and each
+transmitter keeps an 8-bit sequence counter. Both counters are cleared by
+the port's transmit reset and run at every codeword boundary of the port,
+whatever the lanes send. An own codeword is a skip, repeating the sequence
+number, at counts 62 and 63, at the first boundary after a codeword that
+any transmitter of the port forwarded, and at the boundary that a set start
+pulls in ahead of the set's first header (section 6.5). Every other own
+codeword is an idle with the counter's sequence number, which advances
+after each idle. All transmitters of a port therefore send the same
+sequence numbers and skip places on their own codewords.
+
+A lane that leaves the set's stream sends a skip first, and the set's first
+header follows a skip, so a change between the set's stream and the own one
+never lengthens the run between two skip groups beyond that of the set's
+input (section 4.3).
 
 While another lane of the same set carries data, a transmitter that is
 joining sends filler codewords instead, which the core writes into its
@@ -551,8 +564,8 @@ Port A lanes use the partition as drawn and port B lanes use it mirrored
 about the vertical axis, so the outer edge is west for port A and east for
 port B. The outer edge holds the PHY pins of both directions in bit order,
 with ``rx_clk`` and ``rx_rst_n`` at the middle of the receive bits and
-``tx_clk``, ``tx_rst_n``, ``tx_cw_start``, ``tx_cw_idle`` and
-``tx_start_ready`` at the middle of the transmit bits, so that the port
+``tx_clk``, ``tx_rst_n``, ``tx_cw_start``, ``tx_cw_idle``, ``tx_cw_skip``,
+``tx_start_ready`` and ``tx_forwarding`` at the middle of the transmit bits, so that the port
 registers need no long clock branch. The inner edge holds ``core_clk`` at
 its middle and every other pin (core-side words, control, status and
 scan). The north and south edges have no pins. The

@@ -252,7 +252,8 @@ def lane_outer_order(ports):
              + rx_data[half_rx:] + port_bits(ports, "phy_rx_valid")
              + tx_data[:half_tx] + port_bits(ports, "tx_clk") + port_bits(ports, "tx_rst_n")
              + port_bits(ports, "tx_cw_start") + port_bits(ports, "tx_cw_idle")
-             + port_bits(ports, "tx_start_ready") + tx_data[half_tx:])
+             + port_bits(ports, "tx_cw_skip") + port_bits(ports, "tx_start_ready")
+             + port_bits(ports, "tx_forwarding") + tx_data[half_tx:])
     return order
 
 

@@ -1335,9 +1335,9 @@ class PortRestart:
         wait = (new_rules and port["first_due"] and due and not ready
                 and port["waited"] != START_WAIT)
         if restart:
-            # Release 1.6 also pulls in a boundary that a held restarted
-            # boundary would push past 16 words
-            pull = port["phase"] >= RESTART_PHASE - (START_WAIT if new_rules else 0)
+            # Release 1.6 pulls in a boundary at every phase, for the own
+            # skip codeword ahead of the set's first header
+            pull = new_rules or port["phase"] >= RESTART_PHASE
             self.pulled_in = cycle + 1 if pull else None
             port.update(phase=RESTART_PHASE, first_due=True, waited=0,
                         cw_start=pull, cw_idle=pull and new_rules)

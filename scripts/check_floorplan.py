@@ -23,7 +23,8 @@ LANES             = 8
 CLOCK_CENTRE_BAND = 1.0
 PORT_BUFFER       = re.compile(r"^(input|output)\d+$|_port_buffer$")
 PIN_TOLERANCE     = 0.05
-TX_PORT_PINS      = ("tx_rst_n", "tx_cw_start", "tx_cw_idle", "tx_start_ready")
+TX_PORT_PINS      = ("tx_rst_n", "tx_cw_start", "tx_cw_idle", "tx_cw_skip", "tx_start_ready",
+                     "tx_forwarding")
 THROUGH_CELLS     = re.compile(r"^(BUF|INV|HB|CKINV|CKBUF)")
 CLOCK_THROUGH     = re.compile(r"^(BUF|INV|HB|ICG|CKINV|CKBUF)")
 

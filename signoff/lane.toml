@@ -82,10 +82,23 @@ input_ns  = [0.0, 0.800]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 10.0
 
+[[timing.port]]
+name      = "tx_cw_skip"
+input_ns  = [0.0, 0.800]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10.0
+
 # The top's share of the crossing bound for tx_start_ready, which tx_port
 # takes in the same cycle
 [[timing.port]]
 name      = "tx_start_ready"
+output_ns = [0.0, 0.550]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 10.0
+
+# tx_port takes it into a register with an OR over the port's lanes
+[[timing.port]]
+name      = "tx_forwarding"
 output_ns = [0.0, 0.550]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 10.0

@@ -16,7 +16,9 @@ module lane
   output logic [63:0]                 phy_tx_data,
   input  logic                        tx_cw_start,
   input  logic                        tx_cw_idle,
+  input  logic                        tx_cw_skip,
   output logic                        tx_start_ready,
+  output logic                        tx_forwarding,
 
   input  logic                        ctl_enable,
   input  logic                        ctl_dir_tx,
@@ -71,7 +73,6 @@ module lane
   logic [64:0]  tx_fifo_head;
   logic         tx_fifo_head_empty;
   logic         tx_fifo_read;
-  logic         tx_forwarding;
   logic         tx_underflow_toggle;
 
   // Scan chains are stitched after placement
@@ -221,6 +222,7 @@ module lane
     .rst_n            (tx_reset_n),
     .cw_start         (tx_cw_start),
     .cw_idle          (tx_cw_idle),
+    .cw_skip          (tx_cw_skip),
     .transmit         (transmit),
     .head_data        (tx_fifo_head[63:0]),
     .head_hdr         (tx_fifo_head[64]),

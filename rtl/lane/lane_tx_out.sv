@@ -8,6 +8,7 @@ module lane_tx_out
   input  logic        rst_n,
   input  logic        cw_start,
   input  logic        cw_idle,
+  input  logic        cw_skip,
   input  logic        transmit,
   input  logic [63:0] head_data,
   input  logic        head_hdr,
@@ -20,9 +21,7 @@ module lane_tx_out
 );
 
   logic        transmit_sync;
-  logic [5:0]  cw_count;
   logic [7:0]  seq;
-  logic        own_skip;
   logic [7:0]  own_seq;
   logic [1:0]  own_type;
   logic [63:0] own_header;
@@ -46,24 +45,20 @@ module lane_tx_out
   // --------------------------------------------------------------------------
   // Own idle and skip codewords
   // --------------------------------------------------------------------------
-  // Both counters run on every port boundary whatever the lane sends, so all
-  // transmitters of a port agree on sequence numbers and skip places.
+  // The counter runs on every port boundary whatever the lane sends, and
+  // tx_port gives the skip places, so all transmitters of a port agree on
+  // sequence numbers and skip places.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      cw_count <= '0;
-      seq      <= '0;
-    end else if (cw_start) begin
-      cw_count <= cw_count + 1'b1;
-      if (!own_skip) begin
-        seq <= seq + 1'b1;
-      end
+      seq <= '0;
+    end else if (cw_start && !cw_skip) begin
+      seq <= seq + 1'b1;
     end
   end
 
-  // Skips at boundaries 62 and 63 repeat the last number
-  assign own_skip   = &cw_count[5:1];
-  assign own_seq    = own_skip ? seq - 1'b1 : seq;
-  assign own_type   = own_skip ? TYPE_SKIP : TYPE_IDLE;
+  // A skip repeats the last number
+  assign own_seq    = cw_skip ? seq - 1'b1 : seq;
+  assign own_type   = cw_skip ? TYPE_SKIP : TYPE_IDLE;
   assign own_header = {22'd0, own_type, own_seq, HDR_MARKER};
 
   // --------------------------------------------------------------------------

@@ -75,6 +75,7 @@ module retimer
   logic [7:0]             lane_underflow;
   logic [7:0]             lane_tx_empty;
   logic [7:0]             lane_start_ready;
+  logic [7:0]             lane_forwarding;
   logic [7:0]             lane_enable;
   logic [7:0]             lane_dir_tx;
 
@@ -82,10 +83,12 @@ module retimer
   logic                   port_a_tx_rst_n;
   logic                   port_a_cw_start;
   logic                   port_a_cw_idle;
+  logic                   port_a_cw_skip;
   logic                   port_a_restart;
   logic                   port_b_tx_rst_n;
   logic                   port_b_cw_start;
   logic                   port_b_cw_idle;
+  logic                   port_b_cw_skip;
   logic                   port_b_restart;
 
   // Buffer writers and SRAMs
@@ -304,7 +307,9 @@ module retimer
     .phy_tx_data    (phy_tx_data[64*0 +: 64]),
     .tx_cw_start    (port_a_cw_start),
     .tx_cw_idle     (port_a_cw_idle),
+    .tx_cw_skip     (port_a_cw_skip),
     .tx_start_ready (lane_start_ready[0]),
+    .tx_forwarding  (lane_forwarding[0]),
     .ctl_enable     (lane_enable[0]),
     .ctl_dir_tx     (lane_dir_tx[0]),
     .rx_data        (lane_rx_data[0]),
@@ -338,7 +343,9 @@ module retimer
     .phy_tx_data    (phy_tx_data[64*1 +: 64]),
     .tx_cw_start    (port_a_cw_start),
     .tx_cw_idle     (port_a_cw_idle),
+    .tx_cw_skip     (port_a_cw_skip),
     .tx_start_ready (lane_start_ready[1]),
+    .tx_forwarding  (lane_forwarding[1]),
     .ctl_enable     (lane_enable[1]),
     .ctl_dir_tx     (lane_dir_tx[1]),
     .rx_data        (lane_rx_data[1]),
@@ -372,7 +379,9 @@ module retimer
     .phy_tx_data    (phy_tx_data[64*2 +: 64]),
     .tx_cw_start    (port_a_cw_start),
     .tx_cw_idle     (port_a_cw_idle),
+    .tx_cw_skip     (port_a_cw_skip),
     .tx_start_ready (lane_start_ready[2]),
+    .tx_forwarding  (lane_forwarding[2]),
     .ctl_enable     (lane_enable[2]),
     .ctl_dir_tx     (lane_dir_tx[2]),
     .rx_data        (lane_rx_data[2]),
@@ -406,7 +415,9 @@ module retimer
     .phy_tx_data    (phy_tx_data[64*3 +: 64]),
     .tx_cw_start    (port_a_cw_start),
     .tx_cw_idle     (port_a_cw_idle),
+    .tx_cw_skip     (port_a_cw_skip),
     .tx_start_ready (lane_start_ready[3]),
+    .tx_forwarding  (lane_forwarding[3]),
     .ctl_enable     (lane_enable[3]),
     .ctl_dir_tx     (lane_dir_tx[3]),
     .rx_data        (lane_rx_data[3]),
@@ -440,7 +451,9 @@ module retimer
     .phy_tx_data    (phy_tx_data[64*4 +: 64]),
     .tx_cw_start    (port_b_cw_start),
     .tx_cw_idle     (port_b_cw_idle),
+    .tx_cw_skip     (port_b_cw_skip),
     .tx_start_ready (lane_start_ready[4]),
+    .tx_forwarding  (lane_forwarding[4]),
     .ctl_enable     (lane_enable[4]),
     .ctl_dir_tx     (lane_dir_tx[4]),
     .rx_data        (lane_rx_data[4]),
@@ -474,7 +487,9 @@ module retimer
     .phy_tx_data    (phy_tx_data[64*5 +: 64]),
     .tx_cw_start    (port_b_cw_start),
     .tx_cw_idle     (port_b_cw_idle),
+    .tx_cw_skip     (port_b_cw_skip),
     .tx_start_ready (lane_start_ready[5]),
+    .tx_forwarding  (lane_forwarding[5]),
     .ctl_enable     (lane_enable[5]),
     .ctl_dir_tx     (lane_dir_tx[5]),
     .rx_data        (lane_rx_data[5]),
@@ -508,7 +523,9 @@ module retimer
     .phy_tx_data    (phy_tx_data[64*6 +: 64]),
     .tx_cw_start    (port_b_cw_start),
     .tx_cw_idle     (port_b_cw_idle),
+    .tx_cw_skip     (port_b_cw_skip),
     .tx_start_ready (lane_start_ready[6]),
+    .tx_forwarding  (lane_forwarding[6]),
     .ctl_enable     (lane_enable[6]),
     .ctl_dir_tx     (lane_dir_tx[6]),
     .rx_data        (lane_rx_data[6]),
@@ -542,7 +559,9 @@ module retimer
     .phy_tx_data    (phy_tx_data[64*7 +: 64]),
     .tx_cw_start    (port_b_cw_start),
     .tx_cw_idle     (port_b_cw_idle),
+    .tx_cw_skip     (port_b_cw_skip),
     .tx_start_ready (lane_start_ready[7]),
+    .tx_forwarding  (lane_forwarding[7]),
     .ctl_enable     (lane_enable[7]),
     .ctl_dir_tx     (lane_dir_tx[7]),
     .rx_data        (lane_rx_data[7]),
@@ -576,9 +595,11 @@ module retimer
     .core_rst_n    (up_rst_n),
     .restart       (port_a_restart),
     .start_ready   (lane_start_ready[3:0]),
+    .forwarding    (lane_forwarding[3:0]),
     .lane_tx_rst_n (port_a_tx_rst_n),
     .cw_start      (port_a_cw_start),
-    .cw_idle       (port_a_cw_idle)
+    .cw_idle       (port_a_cw_idle),
+    .cw_skip       (port_a_cw_skip)
   );
 
   tx_port u_tx_port_b (
@@ -588,9 +609,11 @@ module retimer
     .core_rst_n    (down_rst_n),
     .restart       (port_b_restart),
     .start_ready   (lane_start_ready[7:4]),
+    .forwarding    (lane_forwarding[7:4]),
     .lane_tx_rst_n (port_b_tx_rst_n),
     .cw_start      (port_b_cw_start),
-    .cw_idle       (port_b_cw_idle)
+    .cw_idle       (port_b_cw_idle),
+    .cw_skip       (port_b_cw_skip)
   );
 
   // --------------------------------------------------------------------------

@@ -12,9 +12,11 @@ module tx_port (
 
   // four lanes
   input  logic [3:0] start_ready,
+  input  logic [3:0] forwarding,
   output logic       lane_tx_rst_n,
   output logic       cw_start,
-  output logic       cw_idle
+  output logic       cw_idle,
+  output logic       cw_skip
 );
 
   // A restart places the next boundary this many cycles after the synchronized
@@ -37,6 +39,11 @@ module tx_port (
   logic [1:0] waited;
   logic       wait_lanes;
   logic       pulled_in;
+  logic       lanes_rst_n;
+  logic       boundary_q;
+  logic [5:0] cw_count;
+  logic       forwarded;
+  logic       skip_due;
 
   // ---------------------------------------------------------------------------
   // Reset and restart synchronizers
@@ -94,33 +101,70 @@ module tx_port (
       waited       <= '0;
       cw_start     <= 1'b0;
       pulled_in    <= 1'b0;
+      cw_skip      <= 1'b0;
     end else begin
       restart_seen <= restart_sync;
 
-      // A boundary due before the restarted one, held or not, is pulled in
-      // to the next cycle, so the codeword in progress is cut short and never
-      // runs past 16 words. The lanes start an own codeword there, because a
-      // fast write pointer crossing can already show the set's first header.
+      // A boundary is pulled in to the cycle after the toggle is seen, so the
+      // codeword in progress is cut short and never runs past 16 words, and
+      // the lanes send an own skip codeword up to the restarted boundary. The
+      // set's first header therefore follows a skip at every phase, and the
+      // run between skip groups is that of the set's input. The lanes start
+      // an own codeword there even with a header at the head, because a fast
+      // write pointer crossing can already show the set's first header.
       if (restart_edge) begin
         phase     <= RESTART_PHASE;
         first_due <= 1'b1;
         waited    <= '0;
-        cw_start  <= (phase >= RESTART_PHASE - 4'(START_WAIT));
-        pulled_in <= (phase >= RESTART_PHASE - 4'(START_WAIT));
+        cw_start  <= 1'b1;
+        pulled_in <= 1'b1;
+        cw_skip   <= 1'b1;
       end else if (wait_lanes) begin
         waited    <= waited + 2'd1;
         cw_start  <= 1'b0;
         pulled_in <= 1'b0;
+        cw_skip   <= 1'b0;
       end else begin
         phase     <= phase + 4'd1;
         cw_start  <= boundary_due;
         pulled_in <= 1'b0;
+        cw_skip   <= boundary_due && skip_due;
         if (boundary_due) begin
           first_due <= 1'b0;
         end
       end
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Own skip places
+  // ---------------------------------------------------------------------------
+  // The lanes take their own skip codewords from cw_skip, so every lane of
+  // the port sends the same skip places and sequence numbers. Boundaries 62
+  // and 63 of the counter are skips, and so is the boundary after a codeword
+  // that any lane of the port forwarded, so a lane that leaves the set's
+  // stream sends a skip first. The counter and the flag follow the lanes'
+  // own reset, one register after lane_tx_rst_n.
+  always_ff @(posedge tx_clk) begin
+    lanes_rst_n <= lane_tx_rst_n;
+    boundary_q  <= cw_start;
+  end
+
+  always_ff @(posedge tx_clk) begin
+    if (!lanes_rst_n) begin
+      cw_count  <= '0;
+      forwarded <= 1'b0;
+    end else begin
+      if (cw_start) begin
+        cw_count <= cw_count + 6'd1;
+      end
+      if (boundary_q) begin
+        forwarded <= (forwarding != 4'd0);
+      end
+    end
+  end
+
+  assign skip_due = (&cw_count[5:1]) || forwarded;
 
   // An old boundary in the cycle in which the toggle is seen starts an own
   // codeword too. A slow toggle can come after a fast write pointer, so the
