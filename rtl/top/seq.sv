@@ -101,6 +101,7 @@ module seq
   logic [5:0]  prescale;
   logic [15:0] lock_count;
   logic [7:0]  dir_q;
+  logic [7:0]  dir_tx_q;
   logic [7:0]  lane_on;
   logic [15:0] state_q;
 
@@ -358,7 +359,8 @@ module seq
   // The lane is enabled again one cycle after its control takes the new
   // direction. A core reset turns the pair in the same way. The count is a
   // shift of ones that the reset also feeds, so it needs no reset of its own
-  // and leaves no unknown direction after power-up.
+  // and leaves no unknown direction after power-up. Only lanes 2 and 6 turn,
+  // so the other lanes' directions are constants.
   logic [TURN_CYCLES-1:0] pair_off_time;
   logic                   pair_off;
 
@@ -379,8 +381,10 @@ module seq
   // lane controls, registered for the spine
   always_ff @(posedge clk) begin
     lane_enable <= lane_on;
-    lane_dir_tx <= dir_q;
+    dir_tx_q    <= dir_q;
   end
+
+  assign lane_dir_tx = (dir_tx_q & PAIR) | (transmitters & ~PAIR);
 
   // ===========================================================================
   // Pin registers
@@ -403,7 +407,7 @@ module seq
     end
   end
 
-  assign lane_dir   = dir_q;
+  assign lane_dir   = (dir_q & PAIR) | (transmitters & ~PAIR);
   assign lane_state = state_q;
 
 endmodule
