@@ -609,7 +609,8 @@ following.
   at a restart and a boundary of the port's earlier phase are not modelled
   either, because the port is idle before the set's only start. The port
   restart model of section 6.10 covers them, so the model is unchanged by
-  the own idle codeword on an old boundary in the toggle's own cycle.
+  the own codewords on an old boundary in the toggle's own cycle and on the
+  boundary pulled in at every restart.
 * The core to word rate of 17 to 10, modelled as 2 to 1, misplaced headers,
   overflow, a lane that leaves other than on a lost header, a transmit
   reset that stops the set, the ``OFFSET_i`` read-back, and the crossbar
@@ -743,7 +744,7 @@ M19  Transmit reset of port B with every transmit FIFO write pointer The set's f
      crossing two cycles slow                                        boundary on every lane, within 30 ns
 M20  As M19 with lane 6's write pointer crossing slow and lane 7's   Codeword 0 on one boundary on both lanes,
      nominal                                                         no underflow
-M21  Transmit reset of port B with the restart toggle's crossing two An own idle codeword at the pulled-in
+M21  Transmit reset of port B with the restart toggle's crossing two An own skip codeword at the pulled-in
      cycles slow, the write pointers nominal, and the port phase at  boundary, the first data codeword whole
      13 to 15 when the toggle is seen
 M22  ``XBAR_APPLY`` written in each core cycle from three before to  The start follows the hold, and the first
@@ -782,14 +783,15 @@ M19  write pointers 2 cycles slow             header misses the boundary at 60 o
 M20  write pointers 0 and 2 cycles slow       codeword 0 a codeword apart at 60 of 64  codeword 0 on one boundary, no
                                               places, the early lane underflows after  underflow, 27.88 ns
                                               11 words
-M21  toggle 2 cycles slow, phase 13 to 15     first data codeword cut to 3 words at    own idle codeword at the pulled-in
+M21  toggle 2 cycles slow, phase 13 to 15     first data codeword cut to 3 words at    own skip codeword at the pulled-in
                                               every place                              boundary, 27.98 ns
 M22  hold of 2 core cycles at the start       header misses the boundary at 7 of 64    start 2 core cycles later, 1.88 ns
                                               places, 48.96 ns                         more latency, 26.66 ns
 All  receive crossing 2 cycles slow, every    52.16 ns                                 29.86 ns
      other crossing 0 to 2, every phase
-M23  toggle 2 and receive 2 cycles slow,      first data codeword cut to 4 words at 4  own idle codeword at the old boundary,
-     write pointer nominal, phase 0           of 64 places                             first data codeword whole, 29.86 ns
+M23  toggle 2 and receive 2 cycles slow,      first data codeword cut to 4 words at 4  own codewords at the old and pulled-in
+     write pointer nominal, phase 0           of 64 places                             boundaries, first data codeword whole,
+                                                                                       29.86 ns
 M22  hold of 2 core cycles, receive and       misaligned at 7 of 64 places, 54.04 ns   start 2 core cycles later, 31.75 ns,
      toggle 2 cycles slow, write pointers                                              over the bound
      0 to 2
@@ -798,8 +800,9 @@ M22  hold of 2 core cycles, receive and       misaligned at 7 of 64 places, 54.0
 In M23 the boundary of the old phase falls in the cycle in which the toggle
 is seen, and a lane whose write pointer crossing is nominal already shows
 the set's first header there. Release 1.6 marks that boundary with
-``tx_cw_idle`` as it marks a pulled-in one, so every lane starts an own idle
-codeword and the header waits for the restarted boundary.
+``tx_cw_idle`` as it marks a pulled-in one, so every lane starts an own
+codeword there and another at the pulled-in boundary in the next cycle, and
+the header waits for the restarted boundary.
 
 The worst latency of the sweeps without a hold (``make test-model``) is
 29.86 ns, with the receive and toggle crossings two cycles slow and the
