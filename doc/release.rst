@@ -483,9 +483,12 @@ The changes against release 1.5:
 * Each lane flags a header at its transmit FIFO's head (``tx_start_ready``),
   and ``tx_port`` holds the first boundary after a restart until every lane
   of the port is ready, for two cycles at most (DR-71).
-* A boundary pulled in at a restart, now over five cycles, and an old
+* A boundary pulled in at a restart, now at every phase, and an old
   boundary in the cycle in which the toggle is seen start an own codeword
-  on every lane (``tx_cw_idle``, DR-73).
+  on every lane (``tx_cw_idle``, DR-73). The pulled-in one is a skip.
+* ``tx_port`` gives the own skip places (``tx_cw_skip``), with a skip also
+  after a codeword that a lane of the port forwarded, so the skip spacing
+  holds across set stops and starts (DR-90).
 * A set start waits out a reader hold (DR-74), and the restart toggle's
   synchronizer runs through a transmit reset (DR-75).
 * A lane whose writer has stopped leaves only once the stop has reached the
