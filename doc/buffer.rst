@@ -243,13 +243,16 @@ transmit port.
 All transmitting lanes of the destination port send their own idle codewords
 while the set is stopped, so the port phase is free. ``tx_port`` restarts
 its phase on the synchronized toggle, and ``cw_start`` rises three ``tx_clk``
-cycles after the phase is loaded. The idle codeword in progress is cut short
-on every lane of the port. A boundary of the old phase that falls in the
-five cycles before the restarted one is moved to the first cycle after the
-toggle is seen, so no codeword is ever longer than 16 words, even when the
-restarted boundary is held for two cycles as below. The next
-receiver therefore sees one or two short idle codewords on each lane before
-the set's first data. The first header reaches the transmit FIFO five core
+cycles after the phase is loaded. At every restart a boundary is pulled in
+to the first cycle after the toggle is seen, so the idle codeword in
+progress is cut short on every lane of the port and no codeword is ever
+longer than 16 words, even when the restarted boundary is held for two
+cycles as below. From the pulled-in boundary to the restarted one each lane
+sends an own skip codeword, so the set's first header follows a skip at
+every phase and the run between skip groups across the start is that of the
+set's input (section 4.4). The next receiver therefore sees a short idle
+codeword and a short skip codeword on each lane before the set's first
+data. The first header reaches the transmit FIFO five core
 cycles after the start and waits there for the restarted boundary. Every
 later header of the set follows at the word rate and meets a boundary of the
 same phase, and a lane that joins later keeps that phase. After a transmit
@@ -269,7 +272,7 @@ own. Two rules keep the first header on the restarted boundary.
   holds the boundary for the whole two cycles.
 * A boundary pulled in at the restart, and an old boundary in the cycle in
   which the toggle is seen, are marked by ``tx_cw_idle``. A lane starts an
-  own idle codeword there and leaves a header at its head for the restarted
+  own codeword there and leaves a header at its head for the restarted
   boundary, since a toggle two cycles slow can follow a write pointer with
   no extra cycle.
 
@@ -335,9 +338,9 @@ section 7.
 The set starts again as above once a transmitter of the port is active and
 ``CTRL.ENABLE`` is set. The offsets are measured again, the start fill is
 held, and the restart toggle places the port phase for the first header.
-The port therefore sends one or two short idle codewords a lane, as at any
-start, and the latency and level afterwards are those of a set start. The
-bound of section 7 holds for every word forwarded after the reset. A
+The port therefore sends a short idle and a short skip codeword a lane, as
+at any start, and the latency and level afterwards are those of a set start.
+The bound of section 7 holds for every word forwarded after the reset. A
 stopped set waits for ``CTRL.ENABLE``, so the times below count from the
 later of the release and the write of ``ENABLE`` to 1. They hold for lanes
 within one codeword of each other and at most one skip group in the
@@ -433,14 +436,20 @@ Step Action                                                      Ends when
 1    Writer of x disabled, x drained, y released                  x drained, y not fed, y FIFO empty
 2    ``ctl_enable`` of x and y cleared                            both lanes report not ready
 3    Gates of x and y closed, both readers hold                   both readers hold
-4    Directions switched, crossbar map applied                    four cycles
+4    Crossbar map applied, configuration changed                  four cycles
 5    Gates opened, holds released                                 next cycle
-6    ``ctl_enable`` of x and y set                                both lanes ready
+6    Directions of x and y switched, then their ``ctl_enable``    both lanes ready
+     set
 7    Wait for lock on y, then y joins its set                     y runs, or the wait ends
 ==== =========================================================== ======================================
 
 A released transmitter is fed to the end of its codeword, so its last
 codeword leaves whole. Lanes that keep their direction run on throughout.
+``lane_dir`` and ``ctl_dir_tx`` of x and y change together, 16 ``core_clk``
+edges or more after both lanes were disabled in step 2, so the old
+transmitter's output is zero by then (its transmit control, synchronizer
+and output register take at most 12.4 ns). ``ctl_enable`` rises one edge
+after the change.
 Step 7 ends without the join when ``LOCK_TIMEOUT`` units of 64 core cycles
 pass or when ``CTRL.ASYM`` changes again. ``STATUS.FAIL`` is then set, the
 configuration stays in force, and the reversal back may start at once. Lane
@@ -448,9 +457,13 @@ y still joins whenever it gains lock. ``STATUS.FAIL`` clears at the start of
 the next reversal.
 
 A lane's regional gate is closed only while the lane is disabled with both
-FIFOs held in reset, and it is opened one cycle before ``ctl_enable`` rises.
+FIFOs held in reset, and it is opened at least one cycle before
+``ctl_enable`` rises.
 A half gate (``u_cg_down``, ``u_cg_up``) is open while ``CTRL.ENABLE`` is set,
-while its set runs or feeds a lane, and while it holds.
+while its set runs or feeds a lane, while it holds, and while a buffer
+writer of its half is enabled or still writing a codeword. The writers of a
+stopped set therefore run on whatever ``ENABLE`` is, and the gate closes
+only once no lane of the half receives with lock.
 
 6.8 Crossbar apply
 ------------------
@@ -601,7 +614,8 @@ following.
   at a restart and a boundary of the port's earlier phase are not modelled
   either, because the port is idle before the set's only start. The port
   restart model of section 6.10 covers them, so the model is unchanged by
-  the own idle codeword on an old boundary in the toggle's own cycle.
+  the own codewords on an old boundary in the toggle's own cycle and on the
+  boundary pulled in at every restart.
 * The core to word rate of 17 to 10, modelled as 2 to 1, misplaced headers,
   overflow, a lane that leaves other than on a lost header, a transmit
   reset that stops the set, the ``OFFSET_i`` read-back, and the crossbar
@@ -735,7 +749,7 @@ M19  Transmit reset of port B with every transmit FIFO write pointer The set's f
      crossing two cycles slow                                        boundary on every lane, within 30 ns
 M20  As M19 with lane 6's write pointer crossing slow and lane 7's   Codeword 0 on one boundary on both lanes,
      nominal                                                         no underflow
-M21  Transmit reset of port B with the restart toggle's crossing two An own idle codeword at the pulled-in
+M21  Transmit reset of port B with the restart toggle's crossing two An own skip codeword at the pulled-in
      cycles slow, the write pointers nominal, and the port phase at  boundary, the first data codeword whole
      13 to 15 when the toggle is seen
 M22  ``XBAR_APPLY`` written in each core cycle from three before to  The start follows the hold, and the first
@@ -774,14 +788,15 @@ M19  write pointers 2 cycles slow             header misses the boundary at 60 o
 M20  write pointers 0 and 2 cycles slow       codeword 0 a codeword apart at 60 of 64  codeword 0 on one boundary, no
                                               places, the early lane underflows after  underflow, 27.88 ns
                                               11 words
-M21  toggle 2 cycles slow, phase 13 to 15     first data codeword cut to 3 words at    own idle codeword at the pulled-in
+M21  toggle 2 cycles slow, phase 13 to 15     first data codeword cut to 3 words at    own skip codeword at the pulled-in
                                               every place                              boundary, 27.98 ns
 M22  hold of 2 core cycles at the start       header misses the boundary at 7 of 64    start 2 core cycles later, 1.88 ns
                                               places, 48.96 ns                         more latency, 26.66 ns
 All  receive crossing 2 cycles slow, every    52.16 ns                                 29.86 ns
      other crossing 0 to 2, every phase
-M23  toggle 2 and receive 2 cycles slow,      first data codeword cut to 4 words at 4  own idle codeword at the old boundary,
-     write pointer nominal, phase 0           of 64 places                             first data codeword whole, 29.86 ns
+M23  toggle 2 and receive 2 cycles slow,      first data codeword cut to 4 words at 4  own codewords at the old and pulled-in
+     write pointer nominal, phase 0           of 64 places                             boundaries, first data codeword whole,
+                                                                                       29.86 ns
 M22  hold of 2 core cycles, receive and       misaligned at 7 of 64 places, 54.04 ns   start 2 core cycles later, 31.75 ns,
      toggle 2 cycles slow, write pointers                                              over the bound
      0 to 2
@@ -790,8 +805,9 @@ M22  hold of 2 core cycles, receive and       misaligned at 7 of 64 places, 54.0
 In M23 the boundary of the old phase falls in the cycle in which the toggle
 is seen, and a lane whose write pointer crossing is nominal already shows
 the set's first header there. Release 1.6 marks that boundary with
-``tx_cw_idle`` as it marks a pulled-in one, so every lane starts an own idle
-codeword and the header waits for the restarted boundary.
+``tx_cw_idle`` as it marks a pulled-in one, so every lane starts an own
+codeword there and another at the pulled-in boundary in the next cycle, and
+the header waits for the restarted boundary.
 
 The worst latency of the sweeps without a hold (``make test-model``) is
 29.86 ns, with the receive and toggle crossings two cycles slow and the

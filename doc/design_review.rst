@@ -28,7 +28,9 @@ directed testbench case and DR-73 from the slow_crossings run. The fix of
 DR-71 was reviewed before its RTL with a set start, a join, a reversal, a
 lock loss, a receive reset and a transmit reset worked through it at
 nominal crossings and at two extra cycles, and DR-74 to DR-77 come from
-that review. DR-78 comes from the slow_crossings run at more seeds.
+that review. DR-78 comes from the slow_crossings run at more seeds. DR-86
+to DR-90 come from testbench runs of the release 1.6 candidate with inputs
+that the documents allow.
 A fix column that starts with "Open" names a case that no change has closed
 yet. The covering run is named for each row, and whether it passes is shown
 only by the run itself. Section numbers refer to the Laramie-RTM
@@ -1054,3 +1056,83 @@ specification unless the interface specification is named.
        boundary is unchecked.
      - slow_crossings run at seed 1 (``make sim-seeds``); sign-off runs the
        bench's own seed, which passes
+   * - DR-86
+     - A set stopped by a transmit reset while ``CTRL.ENABLE`` was 0 had its
+       half gate closed, because the gate rule of section 6.7 held a half
+       open only while ``ENABLE`` was set or its set ran, fed or held.
+       Buffer writers 0 to 3 (4 to 7) sit behind that gate, so they stopped
+       inside a slot with their last header report frozen. Clean lanes then
+       counted 1 to 12 alignment errors, and the frozen report could arm
+       the next measure with a stale target, so a start came up to 6.6 us
+       after ``ENABLE``.
+     - high
+     - Fixed in release 1.6. A half gate is also open while one of its
+       writers is enabled or still writing a codeword, so the writers of a
+       stopped set run on whatever ``ENABLE`` is. The term is one more
+       input of the registered enable, so the enable path of section 9.2
+       is unchanged.
+     - bench run tx_reset or symmetric: ``CTRL`` written 0, a short
+       transmit reset, ``CTRL`` written 1 microseconds later, with no
+       alignment error and a start within the time table
+   * - DR-87
+     - A transmitter read RUN in ``lane_state`` and ``LANE_STAT_i[21:20]``
+       whenever its set fed it, also while the set was stopped and the
+       lane sent its own idle codewords, and while it sent filler for a
+       source that did not run or did not receive (interface
+       specification, section 4.3).
+     - low
+     - Fixed in release 1.6. A transmitter is in RUN only while it is fed
+       and the source that the crossbar map in force selects for it runs
+       in its set. The crossbar gives the sequencer each slice's source.
+     - bench run symmetric or ahb: silent partners, a new receiver
+       without lock and a map that selects a transmitting lane, each
+       reading TRAIN
+   * - DR-88
+     - In the asymmetric configuration a core reset changed ``lane_dir``
+       from 0x87 to 0xC3 on the same ``core_clk`` edge on which every lane
+       went OFF, and lane 2 kept a non-zero ``phy_tx_data`` for two
+       ``tx_clk`` cycles after it, against the promise of the integration
+       notes, section 2. A reversal had the same order with a margin of a
+       few cycles only.
+     - medium
+     - Fixed in release 1.6. A lane whose direction is to change is
+       disabled first, and ``lane_dir`` and ``ctl_dir_tx`` change only once
+       lanes 2 and 6 have both been off for 14 cycles (16 edges at the
+       pins, 15.1 ns), against 12.4 ns for the output to reach zero. The
+       count is fed by the core reset too, so the reset turns the pair in
+       the same way within its minimum length. The lane is enabled one
+       edge after the change.
+     - bench run resets: asymmetric configuration with both sets running
+       and ``core_rst_n`` low for 60 ns, ``lane_dir[i]`` changing only
+       while lane i is OFF with its output zero
+   * - DR-89
+     - A header three words early counted one alignment error instead of
+       three (section 4.2), because the count of skipped words that the
+       buffer writer formed was left unused and the counter added one for
+       each event. A header dropped while its lane was held after a lost
+       header carried a count of zero.
+     - low
+     - Fixed in release 1.6. The counter adds the writer's count of
+       words skipped or dropped, 1 to 15 an event, and saturates at 255.
+     - bench run lockloss or slip_repeat: one word lost at words 4, 8 and
+       12 of a data codeword, counting one bad codeword and three
+       alignment errors
+   * - DR-90
+     - Around a set's stop and start the output ran up to 589 codewords
+       without a skip codeword (section 4.3). The own skips came at counts
+       62 and 63 of the port counter whatever the lane had sent, so a stop
+       added up to 62 own codewords to the run since the set's last group,
+       and a start added the own codewords since the last own group to the
+       set's run up to its first group.
+     - medium
+     - Fixed in release 1.6. ``tx_port`` marks the own skip places for its
+       four lanes. The own codeword after a codeword that any lane of the
+       port forwarded is a skip, and at every restart a boundary is pulled
+       in and its own codeword is a skip, so the set's first header follows
+       a skip. The run across a change is then at most that of the set's
+       input. The restarted boundary does not move, so the latency is
+       unchanged. A transmit reset clears the count and stays the one
+       exception.
+     - bench run resets: skip groups every 100 to 126 codewords, repeated
+       core resets and starts, and the skip spacing check at every
+       transmitter

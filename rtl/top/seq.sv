@@ -50,6 +50,7 @@ module seq
   input  logic [3:0]  drained_up,
   input  logic [3:0]  fed_down,
   input  logic [3:0]  fed_up,
+  input  logic [15:0] tx_source,
   input  logic        held_down,
   input  logic        held_up,
 
@@ -66,6 +67,12 @@ module seq
   localparam logic [7:0] RX_SYMMETRIC  = 8'b0011_1100;
   localparam logic [7:0] RX_ASYMMETRIC = 8'b0111_1000;
   localparam logic [7:0] PAIR          = 8'b0100_0100;
+
+  // Core cycles that a turning lane stays off before lane_dir changes. The
+  // lane's output is zero 3 core cycles and 6 tx_clk cycles (synchronizer
+  // with two extra cycles, phase and output register) after lane_on falls,
+  // 12.4 ns in all, and lane_dir changes 16 cycles (15.1 ns) after it.
+  localparam int TURN_CYCLES = 14;
 
   typedef enum logic [3:0] {
     IDLE,
@@ -94,6 +101,8 @@ module seq
   logic [5:0]  prescale;
   logic [15:0] lock_count;
   logic [7:0]  dir_q;
+  logic [7:0]  dir_tx_q;
+  logic [7:0]  lane_on;
   logic [15:0] state_q;
 
   // ===========================================================================
@@ -118,9 +127,23 @@ module seq
   assign drained = {drained_up, drained_down};
   assign fed     = {fed_down, fed_up};
 
+  // A fed transmitter forwards only while its crossbar source runs, and
+  // sends filler otherwise
+  logic [7:0] forwarding;
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      if (i < 4) begin
+        forwarding[i] = fed[i] && running_up[tx_source[2*i +: 2]];
+      end else begin
+        forwarding[i] = fed[i] && running_down[tx_source[2*i +: 2]];
+      end
+    end
+  end
+
   // CTRL.ENABLE only holds back starts and joins, which the readers gate, so
   // a running set runs on while it is 0.
-  assign active_rx = receivers & enabled & lane_ready & lane_locked;
+  assign active_rx = receivers & lane_on & lane_ready & lane_locked;
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
@@ -132,7 +155,7 @@ module seq
   logic [7:0] tx_active;
 
   assign member    = active_rx & ~(stopping & drained);
-  assign tx_active = transmitters & enabled & lane_ready;
+  assign tx_active = transmitters & lane_on & lane_ready;
 
   assign member_down    = member[3:0];
   assign member_up      = member[7:4];
@@ -302,8 +325,6 @@ module seq
     end
   end
 
-  assign lane_enable   = enabled;
-  assign lane_dir_tx   = transmitters;
   assign gate_lane     = gates;
   assign status_config = asym;
   assign status_busy   = (state != IDLE);
@@ -312,14 +333,18 @@ module seq
   // ===========================================================================
   // Half gates
   // ===========================================================================
-  // A half stays clocked while its set runs or feeds, or sets may start.
+  // A half stays clocked while its set runs or feeds, while sets may start,
+  // and while one of its writers is enabled or ends a codeword, because a
+  // stopped set's writers run on.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gate_down_q <= 1'b1;
       gate_up_q   <= 1'b1;
     end else begin
-      gate_down_q <= ctrl_enable || enable_q || (running_down != 4'd0) || (fed_down != 4'd0) || hold_down;
-      gate_up_q   <= ctrl_enable || enable_q || (running_up != 4'd0) || (fed_up != 4'd0) || hold_up;
+      gate_down_q <= ctrl_enable || enable_q || (running_down != 4'd0) || (fed_down != 4'd0) || hold_down
+                     || (write_stopped[3:0] != 4'hF);
+      gate_up_q   <= ctrl_enable || enable_q || (running_up != 4'd0) || (fed_up != 4'd0) || hold_up
+                     || (write_stopped[7:4] != 4'hF);
     end
   end
 
@@ -327,20 +352,53 @@ module seq
   assign gate_up   = gate_up_q;
 
   // ===========================================================================
+  // Direction turnaround
+  // ===========================================================================
+  // A lane whose direction is to change is kept off, and lane_dir changes
+  // only once it has been off for TURN_CYCLES, so its output is zero by then.
+  // The lane is enabled again one cycle after its control takes the new
+  // direction. A core reset turns the pair in the same way. The count is a
+  // shift of ones that the reset also feeds, so it needs no reset of its own
+  // and leaves no unknown direction after power-up. Only lanes 2 and 6 turn,
+  // so the other lanes' directions are constants.
+  logic [TURN_CYCLES-1:0] pair_off_time;
+  logic                   pair_off;
+
+  assign lane_on  = enabled & ~(lane_dir_tx ^ transmitters);
+  assign pair_off = !rst_n || ((lane_on & PAIR) == 8'd0);
+
+  always_ff @(posedge clk) begin
+    if (pair_off) begin
+      pair_off_time <= {pair_off_time[TURN_CYCLES-2:0], 1'b1};
+    end else begin
+      pair_off_time <= '0;
+    end
+    if (pair_off_time[TURN_CYCLES-1]) begin
+      dir_q <= transmitters;
+    end
+  end
+
+  // lane controls, registered for the spine
+  always_ff @(posedge clk) begin
+    lane_enable <= lane_on;
+    dir_tx_q    <= dir_q;
+  end
+
+  assign lane_dir_tx = (dir_tx_q & PAIR) | (transmitters & ~PAIR);
+
+  // ===========================================================================
   // Pin registers
   // ===========================================================================
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      dir_q   <= RX_SYMMETRIC ^ 8'hFF;
       state_q <= '0;
     end else begin
-      dir_q <= transmitters;
       for (int i = 0; i < 8; i++) begin
-        if (!enabled[i]) begin
+        if (!lane_on[i]) begin
           state_q[2*i +: 2] <= STATE_OFF;
         end else if (stopping[i] || releasing[i]) begin
           state_q[2*i +: 2] <= STATE_DRAIN;
-        end else if ((receivers[i] && running[i]) || (transmitters[i] && fed[i])) begin
+        end else if ((receivers[i] && running[i]) || (transmitters[i] && forwarding[i])) begin
           state_q[2*i +: 2] <= STATE_RUN;
         end else begin
           state_q[2*i +: 2] <= STATE_TRAIN;
@@ -349,7 +407,7 @@ module seq
     end
   end
 
-  assign lane_dir   = dir_q;
+  assign lane_dir   = (dir_q & PAIR) | (transmitters & ~PAIR);
   assign lane_state = state_q;
 
 endmodule
