@@ -75,12 +75,14 @@ if {$mode eq "func"} {
   set rx_phy_edge [list -clock rx_clk]
   set tx_phy_edge [list -clock tx_clk]
   set phy_max     1040
+  set tx_phy_max  1240
   set rx_phy_min   120
   set tx_phy_min  -100
 } else {
   set rx_phy_edge [at_mean_arrival rx_clk]
   set tx_phy_edge [at_mean_arrival tx_clk]
   set phy_max     4000
+  set tx_phy_max  4000
   set rx_phy_min     0
   set tx_phy_min     0
 }
@@ -92,8 +94,11 @@ set_input_delay {*}$rx_phy_edge -min $rx_phy_min $phy_inputs
 # ----------------------------------------------------------------------------
 # PHY transmit, tx_clk
 # ----------------------------------------------------------------------------
+# The top adds its tx_clk tree up to the lane's pin and a port buffer to the
+# lane's clock-to-output, about 145 ps at SS, and keeps a 35 ps repair
+# margin, so in operation the lane leaves 200 ps of the PHY budget to it.
 set phy_outputs [get_ports phy_tx_data*]
-set_output_delay {*}$tx_phy_edge -max $phy_max    $phy_outputs
+set_output_delay {*}$tx_phy_edge -max $tx_phy_max $phy_outputs
 set_output_delay {*}$tx_phy_edge -min $tx_phy_min $phy_outputs
 
 # ----------------------------------------------------------------------------
