@@ -1033,11 +1033,14 @@ specification unless the interface specification is named.
        takes 38.5 ns against its 40 ns minimum pulse, and the bus reset
        chain 40.6 ns.
      - low
-     - Open. Clearing the toggle some core cycles after the region reset
-       would close the first case. The reset chains were worked from the
-       specification's figures only, and ``reg_cdc`` was not worked through.
-     - none (the resets run with random crossings failed in a trial with
-       ``header expected 16 words after the last``, cause not read)
+     - Fixed in release 1.6 for the first case. The reader clears the
+       toggle nine core cycles (8.5 ns) after the region reset falls, and
+       the reset's crossing takes at most 4.8 ns longer than the toggle's
+       (section 5.2). Open: the reset chains were worked from the
+       specification's figures only, and ``reg_cdc`` was not worked
+       through.
+     - bench run slow_crossings or resets (a core reset alone after a set
+       start, with the core reset's crossing slow and the others nominal)
    * - DR-78
      - With every crossing two cycles slow, the earliest lane of the up set
        reads 30.25 ns after both sets restart, against the 30 ns bound

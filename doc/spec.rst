@@ -457,8 +457,12 @@ cycle later. No phase count is sent into core. Instead the set reader toggles
 ``restart`` at a set start, and ``tx_port`` synchronizes the toggle and
 restarts its phase as section 6.5 gives. The core reset of the region that
 feeds the port is synchronized beside the toggle, and the toggle is ignored
-while that reset is seen. Core reset clears the toggle, which would otherwise
-look like a restart and cut the codeword in progress short. The lane reset
+while that reset is seen. The reader clears the toggle only once it has seen
+the reset for eight cycles, nine core cycles (8.5 ns) after the region reset
+falls. The reset's crossing can take up to three ``tx_clk`` cycles (4.8 ns)
+longer than the toggle's, one for the phase and two extra capturing cycles,
+so ``tx_port`` always sees the reset before the cleared toggle and never
+takes a core reset for a restart. The lane reset
 ``lane_tx_rst_n`` is registered in ``tx_port`` and again at each lane's
 input, so the four lanes leave reset on one edge.
 

@@ -169,7 +169,7 @@ reason = "an AHB-Lite slave tells a transfer from IDLE and BUSY by HTRANS[1] alo
 [[crossing]]
 scheme = "synchroniser"
 from   = ["down_rst_n", "up_rst_n"]
-reason = "the core reset of the buffer half that feeds a port, registered in core_clk and crossed as a level into the port's two-flop synchronizer, so a core reset is never taken for a phase restart"
+reason = "the core reset of the buffer half that feeds a port, registered in core_clk and crossed as a level into the port's two-flop synchronizer; the reader clears the restart toggle nine core cycles (8.5 ns) after this reset falls, later than the reset can arrive with a phase cycle and two extra capturing cycles (4.8 ns more than the toggle), so tx_port always sees the reset first and a core reset is never taken for a phase restart"
 
 # ----------------------------------------------------------------------------
 # Area and power targets of release 1.5

@@ -364,7 +364,6 @@ module ebuf_read
       last_skip   <= 1'b0;
       repeating   <= 1'b0;
       settled     <= 1'b0;
-      restart_q   <= 1'b0;
       join_debt   <= '0;
       for (int k = 0; k < 4; k++) begin
         offset[k] <= '0;
@@ -400,7 +399,6 @@ module ebuf_read
         marks_on  <= 1'b0;
         last_skip <= 1'b0;
         repeating <= 1'b0;
-        restart_q <= !restart_q;
         join_debt <= '0;
         for (int k = 0; k < 4; k++) begin
           offset[k] <= start_offset[k];
@@ -478,7 +476,40 @@ module ebuf_read
 
   assign drained     = drained_q;
   assign set_running = set_run;
-  assign restart     = restart_q;
+
+  // ===========================================================================
+  // Restart toggle
+  // ===========================================================================
+  // A core reset clears the toggle only once the reset has been seen here
+  // for RESET_SEEN cycles, because tx_port takes the reset and the toggle
+  // through separate synchronizers and must see the reset first. The reset
+  // can take three tx_clk cycles (4.8 ns) longer than the toggle to cross,
+  // a phase cycle and two extra capturing cycles, and the toggle falls nine
+  // core cycles (8.5 ns) after the reset. The delay line fills from the
+  // reset itself, so it needs no reset value.
+  localparam int RESET_SEEN = 8;
+
+  logic [RESET_SEEN-1:0] reset_age;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_age <= {reset_age[RESET_SEEN-2:0], 1'b1};
+    end else begin
+      reset_age <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      if (reset_age[RESET_SEEN-1]) begin
+        restart_q <= 1'b0;
+      end
+    end else if (start_go) begin
+      restart_q <= !restart_q;
+    end
+  end
+
+  assign restart = restart_q;
 
   // the offset in force reads zero while the lane is out of a running set
   always_comb begin
