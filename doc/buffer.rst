@@ -98,7 +98,7 @@ loaded with ``CREDITS`` while the lane is not fed. A transmitter stays fed
 while its set is stopped, so a new value is loaded into the counters of the
 fed lanes once the set is stopped and every credit of those lanes has come
 back. A transmitter reads out its last words within three codewords after
-the stop, and the set starts no earlier than that with a new value. A
+the stop, and the set starts no earlier than that (section 6.5). A
 credit stands for one
 word from its read out of the SRAM until core sees the transmit FIFO read
 it. A read step takes one credit from every fed lane, and each
@@ -238,6 +238,15 @@ its target, the set starts with the lanes that are ready, and the others
 join. At the start the read pointer is set to the reference lane's target
 header, the offsets are loaded, and the reader toggles ``restart`` to the
 transmit port.
+
+The restart cuts the codeword in progress on every lane of the port. A set
+that stops while its transmitters still hold words, because its last
+running lane has left, therefore starts only once every lane that it feeds
+has all its credits back, so that the set's last codeword has left whole.
+Its measure also begins only then, so the wait does not add to the fill at
+the start. The release 1.6 candidate started at once, and a lane that had
+matched while the last running lane drained restarted the port under the
+set's last codeword (design review, DR-83).
 
 All transmitting lanes of the destination port send their own idle codewords
 while the set is stopped, so the port phase is free. ``tx_port`` restarts

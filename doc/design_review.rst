@@ -1057,3 +1057,17 @@ specification unless the interface specification is named.
        boundary is unchecked.
      - slow_crossings run at seed 1 (``make sim-seeds``); sign-off runs the
        bench's own seed, which passes
+   * - DR-83
+     - A reversal that drains the last running lane of a set stopped the
+       set while the port's transmitters still held its last codeword. A
+       lane that had matched while waiting to join then started the set at
+       once, and the restart cut that codeword on every lane of the port
+       (lane 3 relocking, ``CTRL.ASYM`` written 60 to 250 ns after its
+       receive reset; lane 6's data codeword cut to 12 words). The up set
+       showed the same with lanes 4 and 5 relocking.
+     - high
+     - Fixed in release 1.6. A stopped set starts, and begins its measure,
+       only once every lane that it feeds has all its credits back
+       (section 6.5).
+     - bench run reversal (every codeword of the set whole across a restart
+       after a drain, both sets)

@@ -266,6 +266,7 @@ module ebuf_read
   logic [3:0] prog_step [4];
   logic [3:0] start_lanes;
   logic       start_go;
+  logic       credits_home;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -295,10 +296,12 @@ module ebuf_read
   // While stopped, fed follows the active transmitters, so a set starts only
   // with a port to restart and runs only while it feeds one. A start waits
   // out a hold, since its first read would come late to the restarted
-  // boundary.
+  // boundary. It also waits until every fed lane has all its credits back,
+  // because the restart cuts the port's codeword in progress, which would
+  // otherwise be the set's last one.
   assign start_go    = !set_run && enable && armed && match_ready[ref_member] && member_q[ref_member]
                        && start_ok_q[ref_member] && ((start_lanes == member_q) || give_up_q)
-                       && (fed != 4'd0) && !settings_wait_q && !hold;
+                       && (fed != 4'd0) && credits_home && !settings_wait_q && !hold;
 
   // ===========================================================================
   // Buffer settings
@@ -316,7 +319,6 @@ module ebuf_read
   // the same values.
   logic settings_load;
   logic settings_differ;
-  logic credits_home;
 
   always_comb begin
     credits_home = 1'b1;
@@ -548,8 +550,10 @@ module ebuf_read
   logic       arm_wanted;
   logic       ref_data_hdr;
 
+  // A stopped set measures only once its fed lanes have all their credits
+  // back, so a start that waits for them is not taken past its target.
   assign candidates   = set_run ? (member_q & ~running & ~waiting) : member_q;
-  assign arm_wanted   = set_run ? (candidates != 4'd0) : (enable && (member_q != 4'd0));
+  assign arm_wanted   = set_run ? (candidates != 4'd0) : (enable && (member_q != 4'd0) && credits_home);
   assign ref_data_hdr = hdr_write[ref_lane] && (write_type[ref_lane] != TYPE_SKIP);
 
   always_ff @(posedge clk) begin
