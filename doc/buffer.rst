@@ -133,6 +133,19 @@ the sequencer marks it active (``tx_active``), and it stops being fed at the
 first boundary after the mark is removed. ``fed`` reports the state. While
 the set is stopped, ``fed`` follows ``tx_active`` at once.
 
+The first word of a lane that a running set starts to feed is the header at
+that boundary. The transmitters already fed send that header at the first
+port boundary after the words ahead of it, and the new lane sends it at the
+first port boundary after it reaches the head of its FIFO, within a few
+cycles. The two boundaries are the same only while the words ahead number
+fewer than 16. The header is therefore read only while no fed lane has more
+than 16 words in use, and otherwise the read waits at the boundary until
+enough credits have come back. The wait can occur only with ``CREDITS``
+above 16, and the transmitters already fed cover it from their FIFOs. The
+release 1.6 candidate fed the new lane at once, so with ``CREDITS`` at 23 or
+24 it sent every codeword one boundary ahead of the other lanes of its set
+(design review, DR-84).
+
 The reader emits a word for every source lane of the set on every step, and
 the crossbar passes each transmitting lane the word of its source.
 ``feed`` marks, in step with the words, the transmitting lanes that take

@@ -1071,3 +1071,17 @@ specification unless the interface specification is named.
        (section 6.5).
      - bench run reversal (every codeword of the set whole across a restart
        after a drain, both sets)
+   * - DR-84
+     - With ``CREDITS`` at 23 or 24 (depth 24), the transmitters of a
+       running set hold more than a codeword at each boundary. A lane that a
+       reversal adds gets the next codeword's header at its head in time for
+       the boundary of the codeword before it, and it runs one codeword
+       ahead of the other lanes of its set from then on (interface
+       specification, section 4.1).
+     - medium
+     - Fixed in release 1.6. A newly fed lane's first header is read only
+       while no fed lane has more than 16 words in use, and the read waits
+       at the boundary until then (section 6.3). ``CREDITS`` keeps its range
+       up to ``DEPTH``.
+     - depth-24 run of ``make sim-depths`` with ``CREDITS`` 23 and 24 and
+       four reversals (zero output skew within a set)

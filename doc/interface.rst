@@ -487,7 +487,12 @@ CREDITS         4:0     transmit credits of each lane. The reset value is 11,
                         credit loop (specification, section 6.3). A write is
                         clamped to the reset value at least and to ``DEPTH``
                         at most (specification, section 5.1), and the
-                        register reads back the clamped value
+                        register reads back the clamped value. Above 16, a
+                        transmitter that a reversal adds to a running set
+                        makes the set's reads wait at that boundary until
+                        no lane has more than 16 words in use, so the
+                        output skew within the set stays zero
+                        (specification, section 6.3)
 LOCK_TIMEOUT    15:0    wait for lock in a reversal, in units of 64 ``core_clk``
                         cycles. The reset value 1,024 gives about 61.7 us, and
                         0 waits for ever

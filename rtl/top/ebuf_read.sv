@@ -219,12 +219,39 @@ module ebuf_read
 
   assign decide = set_run && at_boundary && settled && !hold;
 
+  // A lane that the set starts to feed takes its first word, a header, only
+  // while no fed lane has more than a codeword of words in use. With more,
+  // the other transmitters still hold the codeword before it, and the new
+  // lane would send the header at that codeword's boundary. The read waits
+  // at the boundary for the credits to come back, which happens only with
+  // CREDITS above 16. The flag is a cycle old, but no step comes between it
+  // and a boundary's first read.
+  localparam logic [4:0] FEED_ROOM = 5'd16;
+
+  logic [3:0] feed_fresh;
+  logic       feed_room_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      feed_room_q <= 1'b1;
+    end else begin
+      feed_room_q <= 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        if (fed[k] && ((credits_held - avail[k] + {4'd0, feed_q[k]}) > FEED_ROOM)) begin
+          feed_room_q <= 1'b0;
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      leave_now[k] = running[k] && (!member_q[k] || (decide && stop_seen_q[k] && empty_q[k]));
-      join_now[k]  = decide && waiting[k] && member_q[k] && !drain[k] && join_ok_q[k] && match_reached[k] && enable_q;
-      fed_next[k]  = decide ? tx_active[k] && !tx_release[k] : fed[k] && tx_active[k];
-      credit_ok[k] = !fed_next[k] || (feed_q[k] ? (avail[k] > 5'd1) : (avail[k] != 5'd0));
+      leave_now[k]  = running[k] && (!member_q[k] || (decide && stop_seen_q[k] && empty_q[k]));
+      join_now[k]   = decide && waiting[k] && member_q[k] && !drain[k] && join_ok_q[k] && match_reached[k] && enable_q;
+      fed_next[k]   = decide ? tx_active[k] && !tx_release[k] : fed[k] && tx_active[k];
+      feed_fresh[k] = (avail[k] == credits_held) && !feed_q[k];
+      credit_ok[k]  = !fed_next[k] || ((feed_q[k] ? (avail[k] > 5'd1) : (avail[k] != 5'd0))
+                                       && (feed_room_q || !feed_fresh[k]));
     end
   end
 
