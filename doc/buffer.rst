@@ -112,21 +112,27 @@ cycles of the read pipeline. ``CREDITS`` is therefore clamped to ``DEPTH``,
 and so is its reset value of 11. At other times the read pipeline and the
 two cycles of the credit return hold some of the words in use.
 
-With an empty FIFO, the loop of a credit takes more than 6 and at most 7
-words at the nominal synchronizer delays. In the workload run with
-``CREDITS`` written before the start, 7 credits held the full word rate and
-6 did not. Each of the loop's two crossings may take up to two more cycles
-of its capturing clock (section 5.1). The write pointer's crossing into
-``tx_clk`` then adds 2 words, and the read pointer's crossing into
-``core_clk`` adds 1.88 ns, which is 1.18 words, so the worst loop is 9.2 to
-10.2 words. A write of ``CREDITS`` is clamped to the reset value at least,
-because fewer credits let the transmitters underflow with no fault at the
-ports. The reset value of 11 covers the worst loop. A testbench variant
-whose transmit FIFO pointer synchronizers take two more cycles each held
-120 Gb/s in the workload run with 11 credits, while 10 credits fell to
-6.58 Gb/s with underflows (design review, DR-69). At depths below 11 the
+With an empty FIFO, the loop of a credit takes about 6 words at the nominal
+synchronizer delays: four core cycles from the read to the FIFO write, the
+write pointer's crossing into ``tx_clk``, the transmitter's read, and three
+core cycles from the read pointer's crossing to the counter. The lane gives
+the credit straight from the read pointer's synchronizer and its compare,
+with no output register, because a register there adds a core cycle to the
+loop. With it, the transmit FIFO at a depth of 8 held about one word to
+spare at a boundary, and a read pause of two core cycles beyond the
+boundary's own (a crossbar hold of section 6.8, or a drop of section 6.4)
+left the next header short of the head, so the lane sent its own idle
+codeword inside the set's stream (design review, DR-85). In the port restart model
+(``make test-model``) 7 credits hold the full word rate and 6 do not. Each
+of the loop's two crossings may take up to two more cycles of its capturing
+clock (section 5.1). The write pointer's crossing into ``tx_clk`` then adds
+2 words, and the read pointer's crossing into ``core_clk`` adds 1.88 ns,
+which is 1.18 words, so the worst loop is 8.6 to 9.6 words. A write of
+``CREDITS`` is clamped to the reset value at least, because fewer credits
+let the transmitters underflow with no fault at the ports. The reset value
+of 11 covers the worst loop (design review, DR-69). At depths below 11 the
 reset value and the least value are both ``DEPTH``, and at depths of 8 to
-10 the credits are one to three words above the nominal loop only.
+10 the credits are about two to four words above the nominal loop only.
 
 A transmitting lane is fed from the first codeword boundary of the set after
 the sequencer marks it active (``tx_active``), and it stops being fed at the
@@ -324,9 +330,11 @@ Credit round trip           13 to 15 ns  18 ns
 =========================== ============ =========== =============
 
 The credit round trip is longer than the 10.4 ns of the plan, because the
-lane registers the transmit word once more before its FIFO and the credit
-once more after the pointer crossing. It includes the wait in the transmit
-FIFO, so it grows with the credits. It was first measured while each FIFO
+lane registers the transmit word once more before its FIFO. The figure in
+the table was measured while the lane also registered the credit once more
+after the pointer crossing, which added a core cycle (0.94 ns) that the
+lane no longer has (section 6.3). The round trip includes the wait in the
+transmit FIFO, so it grows with the credits. It was first measured while each FIFO
 flag still came from a decode register, and 8 credits then fell short of
 the word rate. With the flags taken from the synchronizer output, 7 credits
 hold the rate (section 6.3). The workload run gives the figures below at

@@ -1085,3 +1085,21 @@ specification unless the interface specification is named.
        up to ``DEPTH``.
      - depth-24 run of ``make sim-depths`` with ``CREDITS`` 23 and 24 and
        four reversals (zero output skew within a set)
+   * - DR-85
+     - At a FIFO depth of 8, the 8 credits stood against a credit loop of 7
+       words, so the transmit FIFO held about one word to spare at a
+       boundary. A read pause of two core cycles beyond the boundary's own
+       (a crossbar hold written in traffic, a drop, or a lane's fill at its
+       floor after a ``phy_rx_valid`` gap) left the set's header short of
+       the head, and the lane sent its own idle codeword inside the set's
+       stream and counted an underflow. Depth 24 never showed it.
+     - high
+     - Fixed in release 1.6. The lane gives ``tx_credit`` from its read
+       pointer synchronizer without the output register, so the loop is a
+       core cycle shorter and the FIFO holds about two words to spare at
+       depth 8 (section 6.3). The lane partition changes. Open: a crossbar
+       hold and a drop at the same boundary pause the reads for four cycles,
+       which this margin does not cover. No run has combined them.
+     - depth-8 run of ``make sim-depths`` (crossbar applies in traffic, a
+       skip group with a lane waiting, a ``phy_rx_valid`` gap at low
+       level: no own idle codeword inside the set's stream, no underflow)

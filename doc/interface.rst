@@ -156,9 +156,12 @@ leave 0.491 ns for about 0.450 ns of insertion plus clock to output and wire.
 ==============================
 
 The partition module ``lane`` has the ports below. Core-side inputs and
-outputs are registered beside their pins inside the lane, and each has a
-budget of 0.50 ns outside the lane (input or output delay, counted from the
-``core_clk`` arrival at the lane's registers). ``tx_rst_n``, ``tx_cw_start``
+outputs are registered beside their pins inside the lane, except
+``tx_credit``, which comes from the transmit FIFO's read pointer
+synchronizer through one compare so that the credit loop is a core cycle
+shorter (specification, section 6.3). Each has a budget of 0.50 ns outside
+the lane (input or output delay, counted from the ``core_clk`` arrival at
+the lane's registers). ``tx_rst_n``, ``tx_cw_start``
 and ``tx_cw_idle`` have an input delay of 0.80 ns in the ``tx_clk`` domain,
 and ``tx_start_ready`` has an output delay of 0.55 ns, derived below. The
 PHY ports have the budgets of section 2, counted from the lane's own clock

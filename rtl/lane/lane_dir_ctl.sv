@@ -108,12 +108,16 @@ module lane_dir_ctl (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tx_valid_q <= 1'b0;
-      tx_credit  <= 1'b0;
     end else begin
       tx_valid_q <= tx_valid;
-      tx_credit  <= tx_fifo_freed;
     end
   end
+
+  // The credit leaves without an output register, straight from the read
+  // pointer's synchronizer and its compare. A register here adds a core
+  // cycle to the credit loop, and at a depth of 8 the transmit FIFO then
+  // holds too few words to cover a pause of the set's reads.
+  assign tx_credit = tx_fifo_freed;
 
   assign tx_fifo_write = tx_valid_q;
   assign tx_fifo_data  = {tx_hdr_q, tx_data_q};
