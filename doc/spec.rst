@@ -390,7 +390,7 @@ nearest the requirement's lane cell count. ``CREDITS`` is clamped to
 ``DEPTH`` (section 6.3). The transmit word rate needs 7 credits at the
 nominal synchronizer delays, so it holds at every accepted depth, and the
 workload run gives the same figures at depths 8, 16 and 24 (section 6.5).
-Below a depth of 11 the credits do not cover the words that extra
+Below a depth of 10 the credits do not cover the words that extra
 synchronizer cycles can add to the credit loop. With the transmit pointer
 crossings slow the rate therefore holds at depths 16 and 24 and not at 8,
 where the transmitters underflow (``make sim-depths-slow``, table below).
