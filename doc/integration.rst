@@ -590,7 +590,7 @@ Slow crossings           the earliest lane of a set reads 30.25 ns with every
                          held by the sequencer adds up to two core cycles (DR-74)
 Slow crossings, depth 8  the transmitters underflow, since 8 credits do not cover
                          the slow credit loop (specification, section 5.1)
-Low mark, reset race     estimates only (DR-76, DR-77)
+Low mark, reset chains   estimates only (DR-76, DR-77)
 SRAM timing              typical-only model with a 10% derate, so SRAM paths and
                          power are estimates
 Capture and at-speed     not constrained or checked
