@@ -1035,11 +1035,14 @@ specification unless the interface specification is named.
        takes 38.5 ns against its 40 ns minimum pulse, and the bus reset
        chain 40.6 ns.
      - low
-     - Open. Clearing the toggle some core cycles after the region reset
-       would close the first case. The reset chains were worked from the
-       specification's figures only, and ``reg_cdc`` was not worked through.
-     - none (the resets run with random crossings failed in a trial with
-       ``header expected 16 words after the last``, cause not read)
+     - Fixed in release 1.6 for the first case. The reader clears the
+       toggle nine core cycles (8.5 ns) after the region reset falls, and
+       the reset's crossing takes at most 4.8 ns longer than the toggle's
+       (section 5.2). Open: the reset chains were worked from the
+       specification's figures only, and ``reg_cdc`` was not worked
+       through.
+     - bench run slow_crossings or resets (a core reset alone after a set
+       start, with the core reset's crossing slow and the others nominal)
    * - DR-78
      - With every crossing two cycles slow, the earliest lane of the up set
        reads 30.25 ns after both sets restart, against the 30 ns bound
@@ -1056,6 +1059,52 @@ specification unless the interface specification is named.
        boundary is unchecked.
      - slow_crossings run at seed 1 (``make sim-seeds``); sign-off runs the
        bench's own seed, which passes
+   * - DR-83
+     - A reversal that drains the last running lane of a set stopped the
+       set while the port's transmitters still held its last codeword. A
+       lane that had matched while waiting to join then started the set at
+       once, and the restart cut that codeword on every lane of the port
+       (lane 3 relocking, ``CTRL.ASYM`` written 60 to 250 ns after its
+       receive reset; lane 6's data codeword cut to 12 words). The up set
+       showed the same with lanes 4 and 5 relocking.
+     - high
+     - Fixed in release 1.6. A stopped set starts, and begins its measure,
+       only once every lane that it feeds has all its credits back
+       (section 6.5).
+     - bench run reversal (every codeword of the set whole across a restart
+       after a drain, both sets)
+   * - DR-84
+     - With ``CREDITS`` at 23 or 24 (depth 24), the transmitters of a
+       running set hold more than a codeword at each boundary. A lane that a
+       reversal adds gets the next codeword's header at its head in time for
+       the boundary of the codeword before it, and it runs one codeword
+       ahead of the other lanes of its set from then on (interface
+       specification, section 4.1).
+     - medium
+     - Fixed in release 1.6. A newly fed lane's first header is read only
+       while no fed lane has more than 16 words in use, and the read waits
+       at the boundary until then (section 6.3). ``CREDITS`` keeps its range
+       up to ``DEPTH``.
+     - depth-24 run of ``make sim-depths`` with ``CREDITS`` 23 and 24 and
+       four reversals (zero output skew within a set)
+   * - DR-85
+     - At a FIFO depth of 8, the 8 credits stood against a credit loop of 7
+       words, so the transmit FIFO held about one word to spare at a
+       boundary. A read pause of two core cycles beyond the boundary's own
+       (a crossbar hold written in traffic, a drop, or a lane's fill at its
+       floor after a ``phy_rx_valid`` gap) left the set's header short of
+       the head, and the lane sent its own idle codeword inside the set's
+       stream and counted an underflow. Depth 24 never showed it.
+     - high
+     - Fixed in release 1.6. The lane gives ``tx_credit`` from its read
+       pointer synchronizer without the output register, so the loop is a
+       core cycle shorter and the FIFO holds about two words to spare at
+       depth 8 (section 6.3). The lane partition changes. Open: a crossbar
+       hold and a drop at the same boundary pause the reads for four cycles,
+       which this margin does not cover. No run has combined them.
+     - depth-8 run of ``make sim-depths`` (crossbar applies in traffic, a
+       skip group with a lane waiting, a ``phy_rx_valid`` gap at low
+       level: no own idle codeword inside the set's stream, no underflow)
    * - DR-86
      - A set stopped by a transmit reset while ``CTRL.ENABLE`` was 0 had its
        half gate closed, because the gate rule of section 6.7 held a half

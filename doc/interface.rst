@@ -156,12 +156,15 @@ leave 0.491 ns for about 0.450 ns of insertion plus clock to output and wire.
 ==============================
 
 The partition module ``lane`` has the ports below. Core-side inputs and
-outputs are registered beside their pins inside the lane, and each has a
-budget of 0.50 ns outside the lane (input or output delay, counted from the
-``core_clk`` arrival at the lane's registers). ``tx_rst_n``, ``tx_cw_start``,
-``tx_cw_idle`` and ``tx_cw_skip`` have an input delay of 0.80 ns in the
-``tx_clk`` domain, and ``tx_start_ready`` and ``tx_forwarding`` have an
-output delay of 0.55 ns, derived below. The
+outputs are registered beside their pins inside the lane, except
+``tx_credit``, which comes from the transmit FIFO's read pointer
+synchronizer through one compare so that the credit loop is a core cycle
+shorter (specification, section 6.3). Each has a budget of 0.50 ns outside
+the lane (input or output delay, counted from the ``core_clk`` arrival at
+the lane's registers). ``tx_rst_n``, ``tx_cw_start``, ``tx_cw_idle`` and
+``tx_cw_skip`` have an input delay of 0.80 ns in the ``tx_clk`` domain, and
+``tx_start_ready`` and ``tx_forwarding`` have an output delay of 0.55 ns,
+derived below. The
 PHY ports have the budgets of section 2, counted from the lane's own clock
 pins.
 
@@ -524,7 +527,12 @@ CREDITS         4:0     transmit credits of each lane. The reset value is 11,
                         credit loop (specification, section 6.3). A write is
                         clamped to the reset value at least and to ``DEPTH``
                         at most (specification, section 5.1), and the
-                        register reads back the clamped value
+                        register reads back the clamped value. Above 16, a
+                        transmitter that a reversal adds to a running set
+                        makes the set's reads wait at that boundary until
+                        no lane has more than 16 words in use, so the
+                        output skew within the set stays zero
+                        (specification, section 6.3)
 LOCK_TIMEOUT    15:0    wait for lock in a reversal, in units of 64 ``core_clk``
                         cycles. The reset value 1,024 gives about 61.7 us, and
                         0 waits for ever

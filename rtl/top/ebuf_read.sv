@@ -219,12 +219,39 @@ module ebuf_read
 
   assign decide = set_run && at_boundary && settled && !hold;
 
+  // A lane that the set starts to feed takes its first word, a header, only
+  // while no fed lane has more than a codeword of words in use. With more,
+  // the other transmitters still hold the codeword before it, and the new
+  // lane would send the header at that codeword's boundary. The read waits
+  // at the boundary for the credits to come back, which happens only with
+  // CREDITS above 16. The flag is a cycle old, but no step comes between it
+  // and a boundary's first read.
+  localparam logic [4:0] FEED_ROOM = 5'd16;
+
+  logic [3:0] feed_fresh;
+  logic       feed_room_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      feed_room_q <= 1'b1;
+    end else begin
+      feed_room_q <= 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        if (fed[k] && ((credits_held - avail[k] + {4'd0, feed_q[k]}) > FEED_ROOM)) begin
+          feed_room_q <= 1'b0;
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      leave_now[k] = running[k] && (!member_q[k] || (decide && stop_seen_q[k] && empty_q[k]));
-      join_now[k]  = decide && waiting[k] && member_q[k] && !drain[k] && join_ok_q[k] && match_reached[k] && enable_q;
-      fed_next[k]  = decide ? tx_active[k] && !tx_release[k] : fed[k] && tx_active[k];
-      credit_ok[k] = !fed_next[k] || (feed_q[k] ? (avail[k] > 5'd1) : (avail[k] != 5'd0));
+      leave_now[k]  = running[k] && (!member_q[k] || (decide && stop_seen_q[k] && empty_q[k]));
+      join_now[k]   = decide && waiting[k] && member_q[k] && !drain[k] && join_ok_q[k] && match_reached[k] && enable_q;
+      fed_next[k]   = decide ? tx_active[k] && !tx_release[k] : fed[k] && tx_active[k];
+      feed_fresh[k] = (avail[k] == credits_held) && !feed_q[k];
+      credit_ok[k]  = !fed_next[k] || ((feed_q[k] ? (avail[k] > 5'd1) : (avail[k] != 5'd0))
+                                       && (feed_room_q || !feed_fresh[k]));
     end
   end
 
@@ -266,6 +293,7 @@ module ebuf_read
   logic [3:0] prog_step [4];
   logic [3:0] start_lanes;
   logic       start_go;
+  logic       credits_home;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
@@ -295,10 +323,12 @@ module ebuf_read
   // While stopped, fed follows the active transmitters, so a set starts only
   // with a port to restart and runs only while it feeds one. A start waits
   // out a hold, since its first read would come late to the restarted
-  // boundary.
+  // boundary. It also waits until every fed lane has all its credits back,
+  // because the restart cuts the port's codeword in progress, which would
+  // otherwise be the set's last one.
   assign start_go    = !set_run && enable && armed && match_ready[ref_member] && member_q[ref_member]
                        && start_ok_q[ref_member] && ((start_lanes == member_q) || give_up_q)
-                       && (fed != 4'd0) && !settings_wait_q && !hold;
+                       && (fed != 4'd0) && credits_home && !settings_wait_q && !hold;
 
   // ===========================================================================
   // Buffer settings
@@ -316,7 +346,6 @@ module ebuf_read
   // the same values.
   logic settings_load;
   logic settings_differ;
-  logic credits_home;
 
   always_comb begin
     credits_home = 1'b1;
@@ -364,7 +393,6 @@ module ebuf_read
       last_skip   <= 1'b0;
       repeating   <= 1'b0;
       settled     <= 1'b0;
-      restart_q   <= 1'b0;
       join_debt   <= '0;
       for (int k = 0; k < 4; k++) begin
         offset[k] <= '0;
@@ -400,7 +428,6 @@ module ebuf_read
         marks_on  <= 1'b0;
         last_skip <= 1'b0;
         repeating <= 1'b0;
-        restart_q <= !restart_q;
         join_debt <= '0;
         for (int k = 0; k < 4; k++) begin
           offset[k] <= start_offset[k];
@@ -478,7 +505,40 @@ module ebuf_read
 
   assign drained     = drained_q;
   assign set_running = set_run;
-  assign restart     = restart_q;
+
+  // ===========================================================================
+  // Restart toggle
+  // ===========================================================================
+  // A core reset clears the toggle only once the reset has been seen here
+  // for RESET_SEEN cycles, because tx_port takes the reset and the toggle
+  // through separate synchronizers and must see the reset first. The reset
+  // can take three tx_clk cycles (4.8 ns) longer than the toggle to cross,
+  // a phase cycle and two extra capturing cycles, and the toggle falls nine
+  // core cycles (8.5 ns) after the reset. The delay line fills from the
+  // reset itself, so it needs no reset value.
+  localparam int RESET_SEEN = 8;
+
+  logic [RESET_SEEN-1:0] reset_age;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_age <= {reset_age[RESET_SEEN-2:0], 1'b1};
+    end else begin
+      reset_age <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      if (reset_age[RESET_SEEN-1]) begin
+        restart_q <= 1'b0;
+      end
+    end else if (start_go) begin
+      restart_q <= !restart_q;
+    end
+  end
+
+  assign restart = restart_q;
 
   // the offset in force reads zero while the lane is out of a running set
   always_comb begin
@@ -517,8 +577,10 @@ module ebuf_read
   logic       arm_wanted;
   logic       ref_data_hdr;
 
+  // A stopped set measures only once its fed lanes have all their credits
+  // back, so a start that waits for them is not taken past its target.
   assign candidates   = set_run ? (member_q & ~running & ~waiting) : member_q;
-  assign arm_wanted   = set_run ? (candidates != 4'd0) : (enable && (member_q != 4'd0));
+  assign arm_wanted   = set_run ? (candidates != 4'd0) : (enable && (member_q != 4'd0) && credits_home);
   assign ref_data_hdr = hdr_write[ref_lane] && (write_type[ref_lane] != TYPE_SKIP);
 
   always_ff @(posedge clk) begin
