@@ -46,7 +46,7 @@ module cdc_sync #(
   logic [WIDTH-1:0] late_value [2];
   logic             late_valid [2] = '{1'b0, 1'b0};
 
-  initial instance_number = crossing_delay_pkg::next_instance();
+  initial instance_number = crossing_delay_pkg::next_instance($sformatf("%m"));
 
   function automatic void resolve_clear();
     arrived    = '0;

@@ -9,22 +9,54 @@ package crossing_delay_pkg;
 
   // Modes. A bus is a crossing of three bits or more (the FIFO pointers and
   // the lane status), and a control crossing is narrower (toggles,
-  // handshakes) or a reset release.
+  // handshakes) or a reset release. SLOW_CHOSEN delays only the instances
+  // chosen by name, each by chosen_extra cycles.
   localparam int NOMINAL       = 0;
   localparam int RANDOM        = 1;
   localparam int SLOW          = 2;
   localparam int SLOW_BUSES    = 3;
   localparam int SLOW_CONTROLS = 4;
+  localparam int SLOW_CHOSEN   = 5;
 
-  int          mode      = NOMINAL;
-  int unsigned seed      = 1;
-  int unsigned instances = 0;
-  longint      draws [3] = '{0, 0, 0};
-  longint      bus_draws = 0;
+  int          mode          = NOMINAL;
+  int unsigned seed          = 1;
+  int unsigned instances     = 0;
+  longint      draws [3]     = '{0, 0, 0};
+  longint      bus_draws     = 0;
+  string       paths [int unsigned];
+  bit          chosen [int unsigned];
+  int          chosen_extra  = 0;
+  longint      chosen_draws  = 0;
 
-  function automatic int unsigned next_instance();
+  function automatic int unsigned next_instance(input string path);
     instances++;
+    paths[instances] = path;
     return instances;
+  endfunction
+
+  function automatic bit path_has(input string path, input string part);
+    for (int i = 0; i + part.len() <= path.len(); i++)
+      if (path.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Every instance whose path contains the given part, added to the chosen
+  // ones; returns how many were added
+  function automatic int choose(input string part);
+    int count;
+
+    count = 0;
+    foreach (paths[i])
+      if (path_has(paths[i], part) && !chosen.exists(i)) begin
+        chosen[i] = 1'b1;
+        count++;
+      end
+    return count;
+  endfunction
+
+  function automatic void choose_none();
+    chosen.delete();
   endfunction
 
   // Extra capturing cycles of one transition. A random draw is a hash of the
@@ -44,6 +76,11 @@ package crossing_delay_pkg;
       end
       SLOW_CONTROLS: begin
         extra = (width >= 3) ? 0 : 2;
+      end
+      SLOW_CHOSEN: begin
+        extra = chosen.exists(instance_number) ? chosen_extra : 0;
+        if (chosen.exists(instance_number))
+          chosen_draws++;
       end
       RANDOM: begin
         mixed = seed ^ (instance_number * 32'h9E37_79B9) ^ (transition * 32'h85EB_CA6B);

@@ -32,7 +32,7 @@ module rst_sync (
   int unsigned releases     = 0;
   int          release_wait = -1;
 
-  initial instance_number = crossing_delay_pkg::next_instance();
+  initial instance_number = crossing_delay_pkg::next_instance($sformatf("%m"));
 
   function automatic logic release_next();
     if (crossing_delay_pkg::mode == crossing_delay_pkg::NOMINAL || !stage1 || stage2) begin
