@@ -129,8 +129,13 @@ define depth_run
 	echo "RUN SECONDS $$(echo "$$(date +%s.%N) - $$start" | bc)" >> $@
 endef
 
+# Steps added after the workload at one depth: deep credits with reversals
+# at depth 24, and read pauses at depth 8
+DEPTH_STEPS_8  := pauses
+DEPTH_STEPS_24 := credits
+
 $(SIM_DIR)/depth%/workload.log: $(SIM_DIR)/depth%/V$(SIM_TOP) FORCE
-	$(call depth_run,)
+	$(call depth_run,$(if $(DEPTH_STEPS_$*),+steps=$(DEPTH_STEPS_$*)))
 
 $(SIM_DIR)/depth%/workload_$(CROSSINGS).log: $(SIM_DIR)/depth%/V$(SIM_TOP) FORCE
 	$(call depth_run,+crossings=$(CROSSINGS))

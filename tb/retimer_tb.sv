@@ -148,6 +148,7 @@ module retimer_tb;
   `include "retimer_tb_settings.svh"
   `include "retimer_tb_status.svh"
   `include "retimer_tb_crossings.svh"
+  `include "retimer_tb_port.svh"
   `include "retimer_tb_assert.svh"
 
   // ==========================================================================

@@ -17,10 +17,15 @@ localparam int CROSSINGS_BUSES    = 3;
 localparam int CROSSINGS_CONTROLS = 4;
 localparam int CROSSINGS_MODES    = 5;
 
-int     crossings_forced      = -1;
-int     crossings_mode        = CROSSINGS_NOMINAL;
-longint crossings_counted [3] = '{0, 0, 0};
-longint crossings_bus_counted  = 0;
+// Synchronizers chosen by instance path, each slowed alone; a run step sets
+// it, never +crossings
+localparam int CROSSINGS_CHOSEN   = 5;
+
+int     crossings_forced         = -1;
+int     crossings_mode           = CROSSINGS_NOMINAL;
+longint crossings_counted [3]    = '{0, 0, 0};
+longint crossings_bus_counted    = 0;
+longint crossings_chosen_counted = 0;
 
 function automatic string crossings_name(input int mode);
   case (mode)
@@ -28,6 +33,7 @@ function automatic string crossings_name(input int mode);
     CROSSINGS_SLOW:     return "slow";
     CROSSINGS_BUSES:    return "buses";
     CROSSINGS_CONTROLS: return "controls";
+    CROSSINGS_CHOSEN:   return "chosen";
     default:            return "nominal";
   endcase
 endfunction
@@ -71,6 +77,7 @@ task automatic set_crossings(input int mode, input string what);
     CROSSINGS_SLOW:     crossing_delay_pkg::mode = crossing_delay_pkg::SLOW;
     CROSSINGS_BUSES:    crossing_delay_pkg::mode = crossing_delay_pkg::SLOW_BUSES;
     CROSSINGS_CONTROLS: crossing_delay_pkg::mode = crossing_delay_pkg::SLOW_CONTROLS;
+    CROSSINGS_CHOSEN:   crossing_delay_pkg::mode = crossing_delay_pkg::SLOW_CHOSEN;
     default:            crossing_delay_pkg::mode = crossing_delay_pkg::NOMINAL;
   endcase
   $display("crossings %s %s at %0.1f ns", crossings_name(mode), what, $realtime);
@@ -88,13 +95,16 @@ task automatic check_crossings(input string what);
 `ifdef CROSSING_DELAY
   longint drawn [3];
   longint bus_drawn;
+  longint chosen_drawn;
 
   for (int extra = 0; extra < 3; extra++) begin
     drawn[extra]             = crossing_delay_pkg::draws[extra] - crossings_counted[extra];
     crossings_counted[extra] = crossing_delay_pkg::draws[extra];
   end
-  bus_drawn             = crossing_delay_pkg::bus_draws - crossings_bus_counted;
-  crossings_bus_counted = crossing_delay_pkg::bus_draws;
+  bus_drawn                = crossing_delay_pkg::bus_draws - crossings_bus_counted;
+  crossings_bus_counted    = crossing_delay_pkg::bus_draws;
+  chosen_drawn             = crossing_delay_pkg::chosen_draws - crossings_chosen_counted;
+  crossings_chosen_counted = crossing_delay_pkg::chosen_draws;
   if (crossings_mode == CROSSINGS_NOMINAL && drawn[0] + drawn[1] + drawn[2] == 0)
     return;
   $display("crossings %s %s: %0d synchronizers, %0d transitions drawn with 0, 1 and 2 extra cycles: %0d, %0d, %0d",
@@ -127,6 +137,10 @@ task automatic check_crossings(input string what);
       if (drawn[0] + drawn[2] == 0 || drawn[1] != 0 || drawn[0] != bus_drawn)
         fail_step($sformatf("crossings controls %s: 0 extra cycles on each of %0d bus draws and 2 on the others expected, seen %0d, %0d, %0d",
                            what, bus_drawn, drawn[0], drawn[1], drawn[2]));
+    CROSSINGS_CHOSEN:
+      if (chosen_drawn == 0 || drawn[1] + drawn[2] != chosen_drawn)
+        fail_step($sformatf("crossings chosen %s: extra cycles on each of %0d draws of the chosen synchronizers and on no other expected, seen %0d, %0d, %0d",
+                           what, chosen_drawn, drawn[0], drawn[1], drawn[2]));
     default:
       fail_step($sformatf("crossings nominal %s: %0d transitions drawn", what, drawn[0] + drawn[1] + drawn[2]));
   endcase
@@ -318,4 +332,7 @@ task automatic run_slow_crossings();
   check_drop_repeat();
   check_lane_stats(8'b1011_1011, 8'b1000_0011);
   check_states(TRANSMIT_ASYM, "after the slow crossings");
+
+  // Core resets with the restart toggle set, one synchronizer slow
+  core_reset_toggle();
 endtask

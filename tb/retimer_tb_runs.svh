@@ -594,6 +594,7 @@ task automatic run_workload();
                          port == 0 ? "A" : "B", port_drops[port], port_repeats[port]));
   check_lane_stats(8'hFF, TRANSMIT_ASYM);
   check_states(TRANSMIT_ASYM, "workload");
+  depth_steps();
 endtask
 
 task automatic run_symmetric();
@@ -742,6 +743,9 @@ task automatic run_reversal();
   tx_disturbed[6] = 1'b0;
   wait_ns(300.0);
   check_drop_repeat();
+
+  // Reversals that drain a set's last running lane
+  drain_sweep();
 endtask
 
 task automatic run_skew();
