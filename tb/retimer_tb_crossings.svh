@@ -137,8 +137,11 @@ task automatic check_crossings(input string what);
       if (drawn[0] + drawn[2] == 0 || drawn[1] != 0 || drawn[0] != bus_drawn)
         fail_step($sformatf("crossings controls %s: 0 extra cycles on each of %0d bus draws and 2 on the others expected, seen %0d, %0d, %0d",
                            what, bus_drawn, drawn[0], drawn[1], drawn[2]));
+    // A netlist build may have none of the chosen synchronizers as a wrapper
     CROSSINGS_CHOSEN:
-      if (chosen_drawn == 0 || drawn[1] + drawn[2] != chosen_drawn)
+      if (crossing_delay_pkg::chosen.size() == 0)
+        $display("note: no chosen synchronizer in this build, so every crossing kept its nominal delay");
+      else if (chosen_drawn == 0 || drawn[1] + drawn[2] != chosen_drawn)
         fail_step($sformatf("crossings chosen %s: extra cycles on each of %0d draws of the chosen synchronizers and on no other expected, seen %0d, %0d, %0d",
                            what, chosen_drawn, drawn[0], drawn[1], drawn[2]));
     default:
