@@ -140,8 +140,17 @@ $(SIM_DIR)/depth%/workload.log: $(SIM_DIR)/depth%/V$(SIM_TOP) FORCE
 $(SIM_DIR)/depth%/workload_$(CROSSINGS).log: $(SIM_DIR)/depth%/V$(SIM_TOP) FORCE
 	$(call depth_run,+crossings=$(CROSSINGS))
 
+# The read pauses at depth 8 once more at seed 6, whose stream phases put a
+# steady crossbar hold where a transmit FIFO ran dry with a credit loop one
+# core cycle longer (DR-85). The run must pass, and its figures are not the
+# depth table's.
+DEPTH_PAUSE_LOG := $(SIM_DIR)/depth8/pauses_seed6.log
+
+$(DEPTH_PAUSE_LOG): $(SIM_DIR)/depth8/V$(SIM_TOP) FORCE
+	$(call depth_run,+steps=pauses +seed=6)
+
 .PHONY: depth-logs depth-logs-slow
-depth-logs: $(DEPTH_LOGS)
+depth-logs: $(DEPTH_LOGS) $(DEPTH_PAUSE_LOG)
 depth-logs-slow: $(DEPTH_SLOW_LOGS)
 
 # Each depth must pass the run and carry 40 Gb/s a lane, 120 Gb/s wide and at
@@ -173,7 +182,16 @@ endef
 .PHONY: sim-depths sim-depths-slow
 sim-depths:
 	@$(MAKE) --no-print-directory -j $(DEPTH_JOBS) depth-logs
+	@last=$$(grep -v -e '^- ' -e '^RUN SECONDS' $(DEPTH_PAUSE_LOG) | tail -1); \
+	if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $(DEPTH_PAUSE_LOG); then \
+	  echo PASS > $(DEPTH_PAUSE_LOG).verdict; \
+	else \
+	  echo FAIL > $(DEPTH_PAUSE_LOG).verdict; \
+	fi; \
+	printf 'depth 8   %s  read pauses at seed 6\n' $$(cat $(DEPTH_PAUSE_LOG).verdict); \
+	grep -m1 -e 'BENCH FAIL' -e '%Error' $(DEPTH_PAUSE_LOG) | sed 's/^/          /' || true
 	$(call depth_verdict,workload)
+	@test "$$(cat $(DEPTH_PAUSE_LOG).verdict)" = PASS
 
 # The same with the synchronizers slowed: every one two cycles slow by
 # default, or CROSSINGS=buses for the FIFO pointers and lane status alone,

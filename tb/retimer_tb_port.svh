@@ -388,6 +388,7 @@ endtask
 // then send its own idle codeword in the set's stream or count an
 // underflow. The steps run in the symmetric configuration.
 localparam int  PAUSE_APPLIES  = 8;
+localparam int  PAUSE_STEADY   = 40;
 localparam int  PAUSE_WINDOW   = 12;
 localparam real PAUSE_PPM      = 300.0;
 
@@ -436,6 +437,19 @@ task automatic read_pauses();
   apply_map(swapped, "after XBAR_APPLY with each set's lanes swapped");
   apply_map(16'hE4E4, "after XBAR_APPLY back to the identity");
   check_underflow(TRANSMIT_SYM, "after the crossbar holds");
+
+  // Holds in steady traffic from a start after power-on, without restarts,
+  // at spacings that meet the two sets at every phase. The stream checker
+  // flags an own codeword inside a set's stream.
+  power_on_reset();
+  configure(1'b0);
+  wait_synced(TRANSMIT_SYM, 4000.0, "sets started for the steady crossbar holds");
+  wait_ns(1000.0);
+  for (int turn = 0; turn < PAUSE_STEADY; turn++) begin
+    reg_write(ADDR_XBAR_APPLY, 32'd1);
+    wait_ns(200.0 + $urandom_range(100));
+  end
+  check_underflow(TRANSMIT_SYM, "after the steady crossbar holds");
 
   // Skip groups while lane 5 waits to join, receivers 600 ppm above port A
   // and core_clk 300 ppm slow
