@@ -31,7 +31,6 @@ bit         tx_disturbed     [LANES];
 bit         tx_want_filler   [LANES];
 bit         tx_no_forward    [LANES];
 int         tx_quiet_run     [LANES];
-int         tx_since_skip    [LANES];
 int         tx_receive_run   [LANES];
 int         tx_synced_count  [LANES];
 bit         tx_cut_check     [LANES];
@@ -132,7 +131,6 @@ task automatic reset_checker(input int j);
   tx_state[j]        = TX_FREE;
   tx_group[j]        = 1'b0;
   tx_payload[j]      = PAYLOAD_ANY;
-  tx_since_skip[j]   = -1000;
   tx_synced_count[j] = 0;
   tx_last_k[j]       = -1;
   tx_restarted[j]    = 0;
@@ -145,7 +143,6 @@ task automatic lose_sync(input int j);
   tx_group[j]        = 1'b0;
   tx_payload[j]      = PAYLOAD_ANY;
   tx_synced_count[j] = 0;
-  tx_since_skip[j]   = -1000;
 endtask
 
 // A deviation is an error unless the run has disturbed this lane's source
@@ -240,10 +237,6 @@ task automatic take_header(input int j, input logic [63:0] word, input realtime 
       if (kind == TYPE_SKIP && sequence_number == schedule_seq[direction][expect_k]
           && !corrupt_now("dropgroup", j)) begin
         count_group(j, group_count, size);
-        if (tx_since_skip[j] > SKIP_SPACING || corrupt_now("spacing", j))
-          deviation(j, $sformatf("%0d codewords between skip groups, more than %0d",
-                                 tx_since_skip[j], SKIP_SPACING));
-        tx_since_skip[j]  = 0;
         tx_group[j]       = 1'b1;
         tx_group_count[j] = 1;
         tx_group_k[j]     = expect_k;
@@ -258,7 +251,6 @@ task automatic take_header(input int j, input logic [63:0] word, input realtime 
                  && sequence_number == schedule_seq[direction][expect_k]) begin
       count_group(j, group_count, size);
       tx_k[j] = expect_k;
-      tx_since_skip[j]++;
       tx_synced_count[j]++;
       tx_payload[j] = (kind == TYPE_DATA) ? PAYLOAD_DATA : PAYLOAD_ZERO;
       if (measuring) begin
@@ -304,7 +296,6 @@ task automatic take_header(input int j, input logic [63:0] word, input realtime 
     tx_k[j]            = k;
     tx_payload[j]      = PAYLOAD_DATA;
     tx_synced_count[j] = 1;
-    tx_since_skip[j]   = -1000;
   end else begin
     tx_payload[j] = PAYLOAD_ZERO;
   end

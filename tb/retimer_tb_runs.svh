@@ -653,6 +653,11 @@ task automatic run_symmetric();
   // Rejoins held back by CTRL.ENABLE
   join_after_enable(2);
   drops_while_held(3, 2);
+
+  // Lane states and writers of a stopped set
+  stop_while_disabled(1);
+  map_to_transmitter();
+  reversal_without_lock();
 endtask
 
 // Lane 3 runs a codeword ahead of lane 2, with skip groups every few
@@ -951,6 +956,7 @@ task automatic run_lockloss();
 
   // Bad codewords on every receiving lane while the sets run
   count_bad_codewords(~TRANSMIT_ASYM, "asymmetric sets running");
+  lose_three_words(3);
 
   // Lane 4 loses the header of the first skip codeword of a group. At the
   // least START_FILL a lane's last two words still count in the level tested
@@ -1191,6 +1197,9 @@ task automatic run_ahb();
 
   // Bad codewords on every receiving lane, with no set running
   count_bad_codewords(~TRANSMIT_SYM, "symmetric lanes, no set running");
+
+  // Sets enabled with no partner sending
+  enable_with_silent_partners();
 endtask
 
 // Each reset alone in mid-traffic, with a transfer in its first cycle after
@@ -1255,6 +1264,7 @@ task automatic run_reset_alone();
   settle(TRANSMIT_ASYM, 4000.0, "sets after core reset");
   wait_ns(300.0);
   check_states(TRANSMIT_ASYM, "sets after core reset");
+  core_reset_directions();
 
   // Credits at their floor after a port reset, and an underflow
   credits_floor_restart();
@@ -1385,6 +1395,9 @@ task automatic run_reset_min();
   configure(1'b1);
   settle(TRANSMIT_ASYM, 4000.0, "sets after all resets");
   wait_ns(400.0);
+
+  // Repeated core restarts against the skip spacing
+  core_restarts_spacing();
 endtask
 
 // Each port's transmit reset alone in traffic, held for exactly its minimum
