@@ -100,35 +100,84 @@ task automatic respace_schedule(input int direction, input int low, input int hi
 endtask
 
 // Core resets with the sets running, each followed by CTRL.ENABLE written
-// 0 to 600 ns after its release, repeated at 1.5 to 3 us. Each restart
-// changes the transmitters from the set's stream to their own codewords
-// and back, and neither may stretch the skip spacing at the pins.
-localparam int      RESTART_ROUNDS  = 5;
-localparam realtime RESTART_RESET   = 50.0;
+// 0 to 600 ns after its release, repeated at 1.5 to 3 us. Each reset is
+// placed just before a skip group of the up set reaches the receivers, and
+// ENABLE is written once the group has arrived, so the set restarts past
+// it and port A sends its own codewords while the group goes by. The
+// transmitters change from the set's stream to their own codewords and
+// back, and neither change may stretch the skip spacing at the pins.
+localparam int      RESTART_ROUNDS = 4;
+localparam realtime RESTART_RESET  = 50.0;
+localparam realtime RESTART_LEAD   = 2 * CW_WORDS * 1.6;
+
+// Earliest time at which codeword k reaches a receiver of the direction,
+// counted on from the last header that arrived
+function automatic realtime predicted_arrival(input int direction, input int k);
+  realtime earliest;
+  realtime arrival;
+
+  earliest = 1.0e12;
+  for (int i = 0; i < LANES; i++)
+    if (direction_of(i) == direction && lane_dir[i] === 1'b0 && rx_mode[i] == RX_STREAM && rx_last_k[i] >= 0) begin
+      arrival = rx_arrival[i][rx_last_k[i]] + (k - rx_last_k[i]) * CW_WORDS * clock_period[1 + i];
+      if (arrival < earliest)
+        earliest = arrival;
+    end
+  return earliest;
+endfunction
 
 task automatic core_restarts_spacing();
-  realtime round_start;
+  realtime earliest;
+  realtime latest;
+  realtime reset_at;
   realtime release_time;
   realtime write_at;
+  realtime group_at;
+  int      group;
 
   respace_schedule(DOWN, 100, 126);
   respace_schedule(UP, 100, 126);
+  earliest = $realtime;
+  latest   = $realtime + 3000.0;
   for (int round = 0; round < RESTART_ROUNDS; round++) begin
-    round_start = $realtime;
+
+    // Next group of the up set that can be covered
+    group = 0;
+    for (int i = 0; i < LANES; i++)
+      if (direction_of(i) == UP && rx_last_k[i] >= group)
+        group = rx_last_k[i] + 1;
+    do begin
+      while (group + 1 < CODEWORDS
+             && !(schedule_type[UP][group] == TYPE_SKIP && schedule_type[UP][group - 1] != TYPE_SKIP))
+        group++;
+      group_at = predicted_arrival(UP, group);
+      if (group_at - RESTART_LEAD < earliest)
+        group++;
+    end while (group_at - RESTART_LEAD < earliest && group + 1 < CODEWORDS);
+    reset_at = group_at - RESTART_LEAD;
+    if (reset_at > latest)
+      reset_at = latest;
+    if (reset_at > $realtime)
+      wait_ns(reset_at - $realtime);
+
     disturb(8'hFF);
     pulse_reset("core", RESTART_RESET);
     release_time = $realtime;
-    write_at     = release_time + $urandom_range(600);
+    write_at     = group_at + CW_WORDS * 1.6;
+    if (write_at > release_time + 600.0)
+      write_at = release_time + 600.0;
     wait_bridge(2000.0);
     if ($realtime < write_at)
       wait_ns(write_at - $realtime);
-    $display("core restart %0d: reset of %0.0f ns released at %0.1f ns, CTRL.ENABLE written %0.1f ns later",
-             round, RESTART_RESET, release_time, $realtime - release_time);
+    $display("core restart %0d: reset of %0.0f ns released at %0.1f ns, CTRL.ENABLE written %0.1f ns later, up set skip group at codeword %0d due at %0.1f ns",
+             round, RESTART_RESET, release_time, $realtime - release_time, group, group_at);
     sets_enabled = 1'b1;
     reg_write(ADDR_CTRL, 32'h1);
     set_sources(1'b0);
-    wait_ns(1500.0 + $urandom_range(1500) - ($realtime - round_start));
+    earliest = reset_at + 1500.0;
+    latest   = reset_at + 3000.0;
   end
+  wait_ns(earliest - $realtime);
   settle(TRANSMIT_SYM, 4000.0, "sets after the core restarts");
   wait_ns(200.0);
 endtask
