@@ -7,9 +7,12 @@
 // ============================================================================
 // lane_state and lane_dir come from sequencer registers through one pin
 // register. The core reset reaches the sequencer at once and leaves it
-// through the two-flop synchronizer, so the pins show every lane OFF and the
-// symmetric directions from the second core_clk edge of a reset, and show
-// every lane in TRAIN from the fourth edge after its release, not before.
+// through the two-flop synchronizer, so the pins show every lane OFF from
+// the second core_clk edge of a reset, and show every lane in TRAIN from the
+// fourth edge after its release, not before. Lanes 2 and 6 turn to the
+// symmetric directions only once they are off and lane 2's output is zero,
+// so lane_dir may keep its value from before the reset until the reset has
+// lasted its minimum length, and must be symmetric from then on.
 // The first reset is not judged while it is held, because a netlist started
 // from random values clears its pipeline only within the reset's minimum
 // length. With slow crossings TRAIN may come up to two edges later.
@@ -22,9 +25,12 @@ int          core_release_edges = 0;
 bit          core_reset_long    = 1'b0;
 bit          core_reset_seen    = 1'b0;
 logic [7:0]  pin_dir_last       = 'x;
+logic [7:0]  core_reset_dir;
 
-always @(negedge core_rst_n)
+always @(negedge core_rst_n) begin
   core_reset_edges = 0;
+  core_reset_dir   = lane_dir;
+end
 
 always @(posedge core_rst_n) begin
   core_reset_long    = core_reset_edges > CORE_PIN_EDGES;
@@ -43,18 +49,20 @@ always @(negedge core_clk) begin
   logic [15:0] state;
   logic [7:0]  direction;
   int          leave_last;
+  int          turn_last;
 
   state      = lane_state;
   direction  = lane_dir;
   leave_last = CORE_LEAVE_EDGE + release_slack();
+  turn_last  = int'($floor(core_reset_ns / clock_period[0]));
 
   // Reset held
   if (core_rst_n === 1'b0 && core_reset_seen && core_reset_edges >= CORE_PIN_EDGES) begin
     if (corrupt_now("coreoff", 0))
       state[1] = 1'b1;
-    if (state !== '0 || direction !== TRANSMIT_SYM)
-      fail_now($sformatf("core reset %0d edges in: lane_state %h, lane_dir %b, expected every lane OFF and %b",
-                         core_reset_edges, state, direction, TRANSMIT_SYM));
+    if (state !== '0 || (direction !== TRANSMIT_SYM && (direction !== core_reset_dir || core_reset_edges >= turn_last)))
+      fail_now($sformatf("core reset %0d edges in: lane_state %h, lane_dir %b, expected every lane OFF and %b (%b allowed before edge %0d)",
+                         core_reset_edges, state, direction, TRANSMIT_SYM, core_reset_dir, turn_last));
   end
 
   // Release through the synchronizer
