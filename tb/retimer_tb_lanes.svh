@@ -7,19 +7,19 @@
 // ============================================================================
 // Every header at a transmitting lane's pins counts, whether the lane sends
 // its own codewords, filler or the set's stream, so a change between them
-// is counted across. The count starts at the first skip codeword of an
-// output stream. A stream ends with the port's transmit reset, which clears
-// the own codeword counters, while the lane receives, when it is disabled
-// (two codewords without a header) and during a power-on reset. A core
-// reset ends no stream, because the transmitters send on through it.
+// is counted across. The count starts with the first header of an output
+// stream. A stream ends with the port's transmit reset, which clears the
+// own codeword counters, while the lane receives, when it is disabled (two
+// codewords without a header) and during a power-on reset. A core reset
+// ends no stream, because the transmitters send on through it.
 localparam int OUT_SILENT_WORDS = 2 * CW_WORDS;
 
-int out_since_skip [LANES] = '{default: -1};
+int out_since_skip [LANES] = '{default: 0};
 int out_silent     [LANES] = '{default: 0};
 
 task automatic take_output_header(input int j, input logic [63:0] word);
   if (in_reset || port_quiet[j / 4] || lane_dir[j] !== 1'b1 || out_silent[j] > OUT_SILENT_WORDS) begin
-    out_since_skip[j] = -1;
+    out_since_skip[j] = 0;
     out_silent[j]     = 0;
     return;
   end
@@ -34,8 +34,6 @@ task automatic take_output_header(input int j, input logic [63:0] word);
     out_since_skip[j] = 0;
     return;
   end
-  if (out_since_skip[j] < 0)
-    return;
   out_since_skip[j] += corrupt_now("spacing", j) ? SKIP_SPACING : 1;
   if (out_since_skip[j] == SKIP_SPACING + 1)
     fail_now($sformatf("lane %0d: %0d codewords without a skip codeword at phy_tx_data, more than %0d (own, filler and forwarded codewords counted alike, %s seq %0d last)",
