@@ -187,7 +187,8 @@ endtask
 // zero. The state is judged on the core_clk samples on both sides of the
 // change, and the data on the last port sample before it and the first
 // after it, because the transmit side learns a new direction some tx_clk
-// cycles later. Nothing is judged during a power-on reset.
+// cycles later. The step below arms the check, and nothing is judged
+// during a power-on reset.
 bit          dir_watch       = 1'b0;
 bit          dir_known       = 1'b0;
 logic [7:0]  dir_last;
