@@ -11,14 +11,15 @@
 // the second core_clk edge of a reset, and show every lane in TRAIN from the
 // fourth edge after its release, not before. Lanes 2 and 6 turn to the
 // symmetric directions only once they are off and lane 2's output is zero,
-// so lane_dir may keep its value from before the reset until the reset has
-// lasted its minimum length, and must be symmetric from then on.
+// so lane_dir may keep its value from before the reset up to the reset's
+// 16th edge, and must be symmetric from then on.
 // The first reset is not judged while it is held, because a netlist started
 // from random values clears its pipeline only within the reset's minimum
 // length. With slow crossings TRAIN may come up to two edges later.
 localparam logic [7:0] FIXED_LANES     = 8'b1011_1011;
 localparam int         CORE_PIN_EDGES  = 2;
 localparam int         CORE_LEAVE_EDGE = 4;
+localparam int         CORE_TURN_EDGES = 16;
 
 int          core_reset_edges   = 0;
 int          core_release_edges = 0;
@@ -54,7 +55,7 @@ always @(negedge core_clk) begin
   state      = lane_state;
   direction  = lane_dir;
   leave_last = CORE_LEAVE_EDGE + release_slack();
-  turn_last  = int'($floor(core_reset_ns / clock_period[0]));
+  turn_last  = CORE_TURN_EDGES;
 
   // Reset held
   if (core_rst_n === 1'b0 && core_reset_seen && core_reset_edges >= CORE_PIN_EDGES) begin
