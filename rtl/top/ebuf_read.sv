@@ -61,9 +61,14 @@ module ebuf_read
   // Transmit path words counted in the fill level at the earliest start phase,
   // less one word, so a steady set sits one to three words above start_fill.
   localparam logic [7:0] PATH_WORDS   = 8'd8;
-  localparam logic [7:0] TARGET_AHEAD = 8'd4;
-  localparam logic [7:0] GIVE_UP_FILL = 8'd80;
-  localparam logic [7:0] FILL_LIMIT   = 8'd111;
+  localparam logic [7:0] TARGET_AHEAD  = 8'd4;
+  localparam logic [7:0] GIVE_UP_AHEAD = 8'd6;
+  localparam logic [7:0] GIVE_UP_FILL  = 8'd80;
+  localparam logic [7:0] FILL_LIMIT    = 8'd111;
+
+  // A join or start leaves a word for the flag's age and two for the level's
+  // movement below the fill limit.
+  localparam logic [7:0] JOIN_LIMIT    = 8'd108;
 
   // ===========================================================================
   // Unpacked views
@@ -111,6 +116,7 @@ module ebuf_read
   // offset measure
   logic       armed;
   logic [7:0] target;
+  logic [1:0] target_lane;
   logic [3:0] match_valid;
   logic [3:0] match_ready;
   logic [3:0] match_slot [4];
@@ -121,6 +127,11 @@ module ebuf_read
   logic [3:0] readable_q;
   logic [3:0] empty_q;
   logic [3:0] join_ok_q;
+  logic [3:0] short_q;
+  logic [3:0] ahead_q;
+  logic [3:0] overfull_q;
+  logic [3:0] room_lane_q;
+  logic       room_q;
   logic [3:0] match_reached;
   logic [3:0] measured_q;
   logic [3:0] start_ok_q;
@@ -211,6 +222,7 @@ module ebuf_read
   logic [3:0] fed_next;
   logic [3:0] credit_ok;
   logic [3:0] lanes_behind;
+  logic [3:0] lanes_stuck;
   logic       decide;
   logic       first_of_group;
   logic       repeat_now;
@@ -219,9 +231,11 @@ module ebuf_read
 
   assign decide = set_run && at_boundary && settled && !hold;
 
+  // A running lane past the fill limit would stall every read, so it leaves
+  // at once and is measured again.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      leave_now[k] = running[k] && (!member_q[k] || (decide && stop_seen_q[k] && empty_q[k]));
+      leave_now[k] = running[k] && (!member_q[k] || overfull_q[k] || (decide && stop_seen_q[k] && empty_q[k]));
       join_now[k]  = decide && waiting[k] && member_q[k] && !drain[k] && join_ok_q[k] && match_reached[k] && enable_q;
       fed_next[k]  = decide ? tx_active[k] && !tx_release[k] : fed[k] && tx_active[k];
       credit_ok[k] = !fed_next[k] || (feed_q[k] ? (avail[k] > 5'd1) : (avail[k] != 5'd0));
@@ -229,18 +243,22 @@ module ebuf_read
   end
 
   assign run_next     = (running & ~leave_now) | join_now;
-  assign lanes_behind = waiting & member_q & ~join_ok_q & {4{enable_q}};
+  assign lanes_behind = waiting & member_q & short_q & {4{enable_q}};
+  assign lanes_stuck  = ahead_q | (short_q & {4{!room_q}});
 
   // A repeat made for a lane behind leaves a codeword of debt, paid back by
   // a drop once every running lane is at the return mark, so a late join
-  // does not keep the extra latency. A waiting lane holds back drops only
-  // while the enable that its join uses is set, so a set with a lane held
-  // out by ENABLE keeps its level between the marks, and a join and a drop
-  // never meet at one boundary.
+  // does not keep the extra latency. A lane behind gets no repeat that would
+  // take a running lane past the join limit. A waiting lane holds back drops
+  // only while the enable that its join uses is set, so a set with a lane
+  // held out by ENABLE keeps its level between the marks, and a join and a
+  // drop never meet at one boundary. A lane above the join limit, or behind
+  // with no room for a repeat, cannot join at the boundary and holds back no
+  // drop.
   assign first_of_group = skip_q && !last_skip;
-  assign repeat_now     = decide && first_of_group && ((marks_on && below_q) || (lanes_behind != 4'd0));
+  assign repeat_now     = decide && first_of_group && ((marks_on && below_q) || ((lanes_behind != 4'd0) && room_q));
   assign drop_now       = decide && first_of_group && marks_on && (above_q || ((join_debt != 2'd0) && return_q))
-                          && skip_next_q && !repeat_now && ((waiting & {4{enable_q}}) == 4'd0) && (run_next != 4'd0);
+                          && skip_next_q && !repeat_now && ((waiting & ~lanes_stuck & {4{enable_q}}) == 4'd0) && (run_next != 4'd0);
 
   assign step = set_run && !drop_now && (run_next != 4'd0)
                 && (!at_boundary || decide)
@@ -515,16 +533,39 @@ module ebuf_read
   // ===========================================================================
   logic [3:0] candidates;
   logic       arm_wanted;
+  logic       ref_hdr;
   logic       ref_data_hdr;
+  logic       ref_moved;
+  logic [7:0] seq_from_target;
+  logic [3:0] slot_from_target;
+  logic       give_up_now;
 
+  // A stopped set measures only while it feeds a transmitter, so a measure
+  // made during a transmit reset never starts the set late past its target.
   assign candidates   = set_run ? (member_q & ~running & ~waiting) : member_q;
-  assign arm_wanted   = set_run ? (candidates != 4'd0) : (enable && (member_q != 4'd0));
-  assign ref_data_hdr = hdr_write[ref_lane] && (write_type[ref_lane] != TYPE_SKIP);
+  assign arm_wanted   = set_run ? (candidates != 4'd0) : (enable && (member_q != 4'd0) && (fed != 4'd0));
+  assign ref_hdr      = hdr_write[ref_lane];
+  assign ref_data_hdr = ref_hdr && (write_type[ref_lane] != TYPE_SKIP);
+
+  // The target belongs to the lane that gave it, so a new reference lane
+  // starts a new measure, and no match of the old one is kept.
+  assign ref_moved = (ref_lane != target_lane) || (!set_run && (ref_member != target_lane));
+
+  // The measure gives up when the reference lane writes its sixth header
+  // past its target, skips included, or a data or idle header outside the
+  // numbers that lead there. The window is then fixed in time whatever the
+  // skip groups, and a stale target or a reference already past it gives
+  // up at its next header instead of a sequence wrap later.
+  assign seq_from_target  = write_seq[ref_lane] - target + TARGET_AHEAD;
+  assign slot_from_target = write_slot[ref_lane] - match_slot[ref_lane];
+  assign give_up_now      = (ref_data_hdr && (seq_from_target >= GIVE_UP_AHEAD + TARGET_AHEAD))
+                            || (ref_hdr && match_valid[ref_lane] && (slot_from_target >= GIVE_UP_AHEAD[3:0]));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       armed       <= 1'b0;
       target      <= '0;
+      target_lane <= '0;
       match_valid <= '0;
       match_ready <= '0;
       for (int k = 0; k < 4; k++) begin
@@ -535,16 +576,16 @@ module ebuf_read
       if (!armed) begin
         match_valid <= '0;
         if (arm_wanted && ref_data_hdr) begin
-          armed  <= 1'b1;
-          target <= write_seq[ref_lane] + TARGET_AHEAD;
+          armed       <= 1'b1;
+          target      <= write_seq[ref_lane] + TARGET_AHEAD;
+          target_lane <= ref_lane;
         end
-      end else if (start_go || !arm_wanted || !member_q[ref_lane]
-                   || (ref_data_hdr && (write_seq[ref_lane] == target + TARGET_AHEAD))
+      end else if (start_go || !arm_wanted || !member_q[ref_lane] || ref_moved || give_up_now
                    || (set_run && ((candidates & ~match_valid) == 4'd0) && ref_matched_q)) begin
         armed <= 1'b0;
       end else begin
         for (int k = 0; k < 4; k++) begin
-          if (header_lost[k]) begin
+          if (header_lost[k] || !member_q[k]) begin
             match_valid[k] <= 1'b0;
           end else if (hdr_write[k] && (write_type[k] != TYPE_SKIP) && (write_seq[k] == target) && !match_valid[k]) begin
             match_valid[k] <= 1'b1;
@@ -667,6 +708,11 @@ module ebuf_read
       readable_q    <= '0;
       empty_q       <= '0;
       join_ok_q     <= '0;
+      short_q       <= '0;
+      ahead_q       <= '0;
+      overfull_q     <= '0;
+      room_lane_q   <= '0;
+      room_q        <= 1'b0;
       start_ok_q    <= '0;
       below_lane_q  <= '0;
       above_lane_q  <= '0;
@@ -698,8 +744,12 @@ module ebuf_read
         fill_level_q[k] <= fill_q[k];
         readable_q[k]   <= ((fill[k] >= 8'd2) || ((fill[k] == 8'd1) && !step)) && (fill[k] <= FILL_LIMIT);
         empty_q[k]      <= fill[k] == 8'd0;
-        join_ok_q[k]    <= (fill[k] > {3'd0, start_fill_held}) && (fill[k] <= FILL_LIMIT);
-        start_ok_q[k]   <= (start_fill_of[k] > {3'd0, start_fill_held}) && (start_fill_of[k] <= FILL_LIMIT);
+        join_ok_q[k]    <= (fill[k] > {3'd0, start_fill_held}) && (fill[k] <= JOIN_LIMIT);
+        short_q[k]      <= (fill[k] <= {3'd0, start_fill_held}) || fill[k][7];
+        ahead_q[k]      <= (fill[k] > JOIN_LIMIT) && !fill[k][7];
+        overfull_q[k]    <= (fill[k] > FILL_LIMIT) && !start_go;
+        room_lane_q[k]  <= !running[k] || (fill[k] <= JOIN_LIMIT - 8'd16);
+        start_ok_q[k]   <= (start_fill_of[k] > {3'd0, start_fill_held}) && (start_fill_of[k] <= JOIN_LIMIT);
         below_lane_q[k] <= running[k] && !drain[k] && !header_lost[k] && (level[k] < low_mark);
         above_lane_q[k] <= !running[k] || (level[k] > high_mark);
         return_lane_q[k] <= !running[k] || (level[k] >= return_mark);
@@ -709,6 +759,7 @@ module ebuf_read
       below_q     <= below_lane_q != 4'd0;
       above_q     <= above_lane_q == 4'hF;
       return_q    <= return_lane_q == 4'hF;
+      room_q      <= room_lane_q == 4'hF;
       skip_q      <= skip_here;
       skip_next_q <= skip_after;
     end
