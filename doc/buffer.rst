@@ -53,8 +53,11 @@ The write pointers and the set read pointer ``R`` have 8 bits, the SRAM
 address and a wrap bit. Lane k reads at ``R + 16 * offset_k``, with
 ``offset_k`` a 4-bit slot count. The fill of lane k is its write pointer
 minus its read address, modulo 256. A fill of 128 or more means that the
-lane is behind the read address. A fill from 112 to 127 is never reached,
-because the writer cannot enter a slot being read.
+lane is behind the read address. A lane starts or joins at a fill of 108 at
+most, which leaves one word for the age of the flag and two for the level's
+movement (section 6.4) below 111. A running lane whose fill passes 111
+leaves the set at once (section 6.6), so no lane is read at a fill from 112
+to 127, and the writer never meets the slot being read.
 
 A read step reads one word of every running lane at the same address
 offset. A step is allowed when every running lane has a fill of at least one
@@ -71,9 +74,18 @@ reference lane (the lowest member before the start, the lowest running lane
 after it), and every lane records the slot in which it writes a data or idle
 header with the target number. The offset of lane k is the difference between
 its slot and the reference lane's slot, plus the reference lane's offset. The
-measure gives up when the reference lane reaches the target plus four, and
-starts again. With ``CTRL.OFFSET_MANUAL`` set, each lane that starts the set
-takes ``OFFSET_k - OFFSET_r`` modulo 16, where r is the set's first lane, so
+measure gives up, and starts again, when the reference lane writes its sixth
+header after the target header, skip headers included, or a data or idle
+header numbered outside the target minus three to the target plus five. A
+stale target, or a reference lane already past it, therefore ends the
+measure at the reference lane's next header. The measure also starts again
+when the reference lane changes, and a lane loses its match when it stops
+being a member, so no match taken for another reference lane, or a
+sequence wrap earlier, is used. A stopped set measures only while it feeds
+a transmitting lane (section 6.3), so a measure taken during a transmit
+reset never starts the set late past its target. With
+``CTRL.OFFSET_MANUAL`` set, each lane that starts the set takes
+``OFFSET_k - OFFSET_r`` modulo 16, where r is the set's first lane, so
 lane r reads at offset 0. The target
 header of lane r is still measured, because it places the read pointer at
 the start, and a lane that joins a running set is measured in both modes,
@@ -86,9 +98,13 @@ review, DR-42 and DR-44).
 Lanes of one set may be skewed by up to three codewords (76.8 ns). The
 target is four numbers ahead, so within that skew every lane writes the
 target header after the measure has begun, and the first header with the
-target number that a lane writes is its data or idle header. A lane with a
-larger skew is not matched before the measure gives up, and it joins later
-only if it comes within the limit.
+target number that a lane writes is its data or idle header. The measure
+ends six codewords after the reference lane's target header, whatever the
+skip groups, so a lane that writes its target header six or more codewords
+after the reference lane is never matched and stays in TRAIN. A lane from
+three to six codewords behind can be matched. It starts or joins only while
+its fill and every running lane's fill allow it (sections 6.5 and 6.6), and
+the latency bound of section 7 does not hold for its set.
 
 6.3 Credits and feeding
 -----------------------
@@ -187,7 +203,8 @@ returned their first credit. A repeat reads the skip codeword twice. A drop
 steps the pointer over the first skip codeword and needs the second one
 already written, so a skip codeword that arrives alone is never dropped,
 though it can be repeated. No drop is made while a lane waits to join and
-``CTRL.ENABLE`` is 1. At most one codeword of a group is dropped or
+``CTRL.ENABLE`` is 1, unless the lane cannot join at that boundary or by a
+repeat (section 6.6). At most one codeword of a group is dropped or
 repeated, so a group of two leaves the retimer with one to three skip
 codewords. Each drop and repeat is counted in ``DROP_REPEAT``.
 
@@ -233,7 +250,7 @@ core has about 40% spare read cycles, so the pause costs no throughput.
 A set starts when ``CTRL.ENABLE`` is set, it has members, a transmitting
 lane of its destination port is active (``tx_active``), and every member
 holds ``START_FILL`` words past its target header (a fill of
-``START_FILL`` + 1 to 111). When the reference lane alone holds 80 words past
+``START_FILL`` + 1 to 108). When the reference lane alone holds 80 words past
 its target, the set starts with the lanes that are ready, and the others
 join. At the start the read pointer is set to the reference lane's target
 header, the offsets are loaded, and the reader toggles ``restart`` to the
@@ -363,24 +380,29 @@ not running and its receivers are in TRAIN.
 
 A member that is not running is measured as in section 6.2, and then waits.
 It joins at the first codeword boundary at which its fill lies between
-``START_FILL`` + 1 and 111 words and its read address has reached the slot
+``START_FILL`` + 1 and 108 words and its read address has reached the slot
 of its matched header, however long it waits, with ``CTRL.OFFSET_MANUAL``
 set or not. The reader keeps a flag for the second condition. When the
 wait begins, the flag is set if the lane's read slot lies at its matched
 slot or up to seven slots past it, and later it is set when the read slot
 equals the matched slot. A lane whose read lies far before its match has a
-fill above 111 and is not joined. A lane held out by ``CTRL.ENABLE`` at 0
+fill above 108 and is not joined. A lane held out by ``CTRL.ENABLE`` at 0
 therefore joins at the first boundary after ``ENABLE`` returns to 1 at
 which its fill lies in range. Release 1.4 and earlier compare the slots
 over four bits at each boundary, so a lane eight or more slots past its
 match reads as before it and joins up to eight codewords late (design
 review, DR-50). While it
 waits, every skip group that reaches the read pointer with the lane's fill
-out of that range is repeated, which adds 16 words to the waiting lane's
-fill, until the lane holds enough. A lane that holds enough but reads before
-its matched slot causes no repeat. A lane that arrives later than the running
-lanes is therefore never read before it is written, and a rejoining lane
-never reads a slot written before it left, whatever the reader's lag. Its
+below that range (``START_FILL`` or less, or behind its read address) is
+repeated, which adds 16 words to the waiting lane's fill, until the lane
+holds enough. No such repeat is made while a running lane's fill is above
+92, so that no running lane passes 108. A lane above the range waits for the
+drops of section 6.4 to bring it down, and it holds back no drop, nor does a
+lane below the range while no repeat can be made for it. A lane that holds
+enough but reads before its matched slot causes no repeat. A lane that
+arrives later than the running lanes is therefore never read before it is
+written, and a rejoining lane never reads a slot written before it left,
+whatever the reader's lag. Its
 transmitting partner sends filler codewords until the join. In release 1.1 a
 lane joins at its programmed offset with ``CTRL.OFFSET_MANUAL`` set, and the
 fill alone decides, so a lane that the reader trails by more than a codeword
@@ -388,8 +410,10 @@ could rejoin one slot early and forward a codeword received before its loss
 (design review, DR-42).
 
 A running lane leaves at once when it stops being a member (lock lost, a
-receive reset seen as lock loss, or the lane disabled). The rest of its
-codeword is filler, so its partner keeps its phase. A lane that the
+receive reset seen as lock loss, or the lane disabled), or when its fill
+passes 111, because its reads would otherwise stall every lane of the set.
+The rest of its codeword is filler, so its partner keeps its phase. A lane
+that leaves on its fill stays a member and is measured again. A lane that the
 sequencer drains leaves at the first codeword boundary at which its fill is
 zero after its writer has stopped, so its last codeword is sent whole. A lane
 whose writer reports ``header_lost`` leaves in the same way, at the first
@@ -571,6 +595,13 @@ following.
   and the writer's overflow is not modelled.
 * The matched slot outside the manual run. Lane 1 joins there on its fill
   alone.
+* The end of the offset measure. Lane 0 is the reference lane throughout,
+  and the measure waits for lane 1's target header however long it takes.
+* The margin of the join limit, the leave of a running lane past the fill
+  limit, and the split of a waiting lane's fill into below and above the
+  range. The model's fill has no wrap bit, so at 4 slots a lane above the
+  range reads as one behind, and lane 1 is repeated while its fill lies
+  outside the range on either side.
 * ``CTRL.ENABLE`` changes outside the manual run and the run with lane 1
   three words late against a fast receive clock, a fall while lane 1 is
   measured or runs, more than one fall and rise in a wait, a set start held

@@ -1054,3 +1054,57 @@ specification unless the interface specification is named.
        boundary is unchecked.
      - slow_crossings run at seed 1 (``make sim-seeds``); sign-off runs the
        bench's own seed, which passes
+   * - DR-79
+     - A stopped set armed its offset measure whenever ``CTRL.ENABLE`` was
+       set and it had members, also while a transmit reset left no lane
+       fed. With ``START_FILL`` at 3 and no skew, a ``tx_rst_n_b`` pulse of
+       130 to 600 ns left the measure re-armed up to 64 words past its
+       target at the release, so the set started at once and kept the
+       extra words as latency, beyond the 30 ns bound (section 6.5).
+     - high
+     - A stopped set arms and keeps its measure only while it feeds a
+       transmitting lane (section 6.2).
+     - bench run tx_reset
+   * - DR-80
+     - The reference lane moved to a new lowest member while the measure
+       stayed armed with the old lane's target, and the measure gave up only
+       on the reference lane's header numbered exactly the target plus
+       four. A reference lane already past that number, or a target taken
+       from a stale header report, waited a whole sequence wrap, and the
+       set then started on matches of the previous lap, so lanes of one set
+       sent different codewords (receive reset of lane 2 during a transmit
+       reset of port B, or lane 5 120 words behind a late lane 4).
+     - high
+     - The measure starts again when the reference lane changes, a lane
+       loses its match when it stops being a member, and the give-up
+       takes any data or idle header of the reference lane numbered outside
+       the measure (section 6.2).
+     - bench run lockloss or tx_reset
+   * - DR-81
+     - The measure gave up at the reference lane's target plus four, 64
+       words past its target, before a lane 48 words behind could hold a
+       ``START_FILL`` of 31 (79 words) and before the 80-word fallback. With
+       lane 3 40 to 47 words behind lane 2 the set started microseconds
+       after a transmit reset, only when a skip group fell inside the
+       measure, and such a group also let a lane about six codewords behind
+       be matched (section 6.5).
+     - high
+     - The measure gives up at the reference lane's sixth header past its
+       target, skips included, so the window is 96 words whatever the skip
+       groups, and a lane six or more codewords behind is never matched
+       (section 6.2).
+     - bench run skew
+   * - DR-82
+     - A waiting lane joined at a fill of 112, because the join flag is a
+       cycle old and the limit of 111 left no room for the level's movement,
+       and a running lane out of range stopped every read for good. With
+       lane 2 46 to 48 words behind lane 3, ``START_FILL`` 31 and ``ENABLE``
+       written at power-up, the set started on lane 2 alone at the 80-word
+       fallback, lane 3 joined at 112, both writers overflowed and the set
+       fed nothing from then on (sections 6.1 and 6.6).
+     - high
+     - A lane starts or joins at a fill of 108 at most, a running lane whose
+       fill passes 111 leaves and is measured again, a lane above the range
+       holds back no drop, and a lane behind gets no repeat that would take
+       a running lane past 108 (sections 6.2, 6.4 and 6.6).
+     - bench run skew or join_late
