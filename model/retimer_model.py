@@ -637,8 +637,10 @@ RETURN_WORDS = 16
 HIGH_WORDS = 20
 DEBT_MAX = 3
 FILL_LIMIT = 111
+JOIN_LIMIT = 108
 GIVE_UP_FILL = 80
 TARGET_AHEAD = 4
+GIVE_UP_AHEAD = 6
 POINTER_WORDS = 2 * SRAM_WORDS
 RULES = ("1.1", "1.2", "1.5", "1.6")
 
@@ -702,8 +704,13 @@ class SetReader:
     skips one read in that many ticks, as with a receive clock that is fast
     against the transmit clock. rules selects release 1.1, the rules of
     functional ECO 1 (1.2, kept to release 1.4), or those of release 1.5.
-    Release 1.6 keeps the set reader of release 1.5 and changes only the
-    start, which PortRestart models.
+    Release 1.6 also changes the start, which PortRestart models. Its set
+    reader ends the offset measure six headers past the reference lane's
+    target, or at a header numbered outside the measure, and starts it again
+    when the reference lane changes. A stopped set measures only outside a
+    transmit reset. A lane starts or joins at a fill of JOIN_LIMIT at most,
+    a running lane whose fill passes FILL_LIMIT leaves, and a lane behind
+    gets no repeat that would take a running lane past JOIN_LIMIT.
     """
 
     def __init__(self, framers, start_fill=START_FILL_MIN, start_phase=1,
@@ -737,6 +744,7 @@ class SetReader:
         self.start_tick = None
         self.starts = []
         self.target = None
+        self.target_lane = None
         self.decisions = []
         self.output = {lane: [] for lane in self.lanes}
         self.written = {lane: [] for lane in self.lanes}
@@ -810,9 +818,16 @@ class SetReader:
             return lane.reached
         return self.slot_from_match(lane) < 8
 
+    def fill_ceiling(self):
+        return JOIN_LIMIT if self.since("1.6") else FILL_LIMIT
+
     def join_ok(self, lane):
         fill = _fill(lane, self.address(lane))
-        return self.start_fill < fill <= FILL_LIMIT
+        return self.start_fill < fill <= self.fill_ceiling()
+
+    def short(self, lane):
+        fill = _fill(lane, self.address(lane))
+        return fill <= self.start_fill or fill >= SRAM_WORDS
 
     # ------------------------------------------------------------------------
     # Writer
@@ -826,6 +841,9 @@ class SetReader:
             lane.stray_seen = False
             lane.header_lost = False
             lane.member = False
+            if self.since("1.6") and not lane.running:
+                lane.match = None
+                lane.waiting = False
             return
         lane.locked = True
         item = lane.arrivals.get(self.tick)
@@ -879,27 +897,47 @@ class SetReader:
     # ------------------------------------------------------------------------
     def header_written(self, lane, word):
         seq, kind = parse_header(word)
-        if kind not in (TYPE_DATA, TYPE_IDLE):
-            return
         address = (lane.pointer - 1) % POINTER_WORDS
         reference = self.reference()
+        if self.since("1.6") and self.target is not None:
+            if reference is not self.target_lane or \
+                    (lane is reference and self.past_give_up(seq, kind, address)):
+                self.give_up()
+        if kind not in (TYPE_DATA, TYPE_IDLE):
+            return
         if self.target is None:
             if lane is reference and self.needs_measure():
                 self.target = (seq + TARGET_AHEAD) & 0xFF
+                self.target_lane = reference
                 for other in self.lanes.values():
                     if other.running or not other.waiting:
                         other.match = None
             return
         if seq == self.target and lane.match is None:
             lane.match = address
-        if lane is reference and seq == (self.target + TARGET_AHEAD) & 0xFF:
-            self.target = None
-            for other in self.lanes.values():
-                if not other.running and not other.waiting:
-                    other.match = None
+        if not self.since("1.6") and lane is reference and \
+                seq == (self.target + TARGET_AHEAD) & 0xFF:
+            self.give_up()
+
+    def past_give_up(self, seq, kind, address):
+        """The reference lane's header ends the measure of release 1.6."""
+        if kind in (TYPE_DATA, TYPE_IDLE) and \
+                (seq - self.target + TARGET_AHEAD) & 0xFF >= GIVE_UP_AHEAD + TARGET_AHEAD:
+            return True
+        match = self.target_lane.match
+        return match is not None and \
+            ((address - match) // CW_WORDS) % 16 >= GIVE_UP_AHEAD
+
+    def give_up(self):
+        self.target = None
+        for other in self.lanes.values():
+            if not other.running and not other.waiting:
+                other.match = None
 
     def needs_measure(self):
         if self.programmed_only() or not (self.set_run or self.enabled()):
+            return False
+        if self.since("1.6") and not self.set_run and self.held():
             return False
         return any(lane.member and not lane.running and not lane.waiting
                    and lane.match is None for lane in self.lanes.values())
@@ -942,7 +980,7 @@ class SetReader:
                               (reference.match + CW_WORDS * offset) % POINTER_WORDS)
                 for number, offset in offsets.items()}
         ready = [lane for lane in members if lane.lane in past
-                 and self.start_fill < past[lane.lane] <= FILL_LIMIT]
+                 and self.start_fill < past[lane.lane] <= self.fill_ceiling()]
         everyone = len(ready) == len(members)
         if not everyone and past[reference.lane] < GIVE_UP_FILL:
             return
@@ -982,6 +1020,16 @@ class SetReader:
         # release 1.5 lets a waiting lane hold back a drop only while
         # ENABLE is 1, because it cannot join before then
         holding = waiting if enabled or not self.since("1.5") else []
+
+        # Release 1.6 repeats only for a lane below the range, while every
+        # running lane has room for the codeword, and a lane that can join
+        # neither here nor by a repeat holds back no drop
+        if self.since("1.6"):
+            room = all(_fill(lane, self.address(lane)) <= JOIN_LIMIT - CW_WORDS
+                       for lane in running)
+            behind = [lane for lane in behind if self.short(lane)] if room else []
+            holding = [lane for lane in holding if self.join_ok(lane)
+                       or (room and self.short(lane))]
         staying = [lane for lane in running if lane not in leave]
 
         reference = running[0] if running else None
@@ -1033,7 +1081,9 @@ class SetReader:
 
     def read(self):
         for lane in self.running():
-            if not lane.member:
+            overfull = self.since("1.6") and \
+                _fill(lane, self.address(lane)) > FILL_LIMIT
+            if not lane.member or overfull:
                 lane.running = False
                 lane.match = None
                 self.leaves[lane.lane].append(self.tick)
@@ -1118,6 +1168,8 @@ class SetReader:
                 self.start_fill = self.fill_register(self.tick)
             if self.set_run and self.held():
                 self.stop()
+            elif self.held() and self.since("1.6") and self.target is not None:
+                self.give_up()
             elif self.set_run:
                 self.read()
             else:
