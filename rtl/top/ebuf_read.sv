@@ -70,6 +70,12 @@ module ebuf_read
   // movement below the fill limit.
   localparam logic [7:0] JOIN_LIMIT    = 8'd108;
 
+  // A matched lane lies at most six codewords behind its read address. A
+  // waiting lane's fill from 128 to 159 therefore means a lane ahead by more
+  // than the SRAM holds, which the drops bring into range, and not one
+  // behind.
+  localparam logic [7:0] BEHIND_FILL   = 8'd160;
+
   // ===========================================================================
   // Unpacked views
   // ===========================================================================
@@ -710,7 +716,7 @@ module ebuf_read
       join_ok_q     <= '0;
       short_q       <= '0;
       ahead_q       <= '0;
-      overfull_q     <= '0;
+      overfull_q    <= '0;
       room_lane_q   <= '0;
       room_q        <= 1'b0;
       start_ok_q    <= '0;
@@ -735,7 +741,7 @@ module ebuf_read
       end
     end else begin
       used_q        <= used_max;
-      ref_run_q     <= lowest(run_next);
+      ref_run_q     <= lowest(start_go ? start_lanes : run_next);
       ref_base_q    <= offset[ref_lane] - match_slot[ref_lane];
       ref_matched_q <= armed && match_valid[ref_lane];
       give_up_q     <= give_up_lane[ref_member];
@@ -745,9 +751,9 @@ module ebuf_read
         readable_q[k]   <= ((fill[k] >= 8'd2) || ((fill[k] == 8'd1) && !step)) && (fill[k] <= FILL_LIMIT);
         empty_q[k]      <= fill[k] == 8'd0;
         join_ok_q[k]    <= (fill[k] > {3'd0, start_fill_held}) && (fill[k] <= JOIN_LIMIT);
-        short_q[k]      <= (fill[k] <= {3'd0, start_fill_held}) || fill[k][7];
-        ahead_q[k]      <= (fill[k] > JOIN_LIMIT) && !fill[k][7];
-        overfull_q[k]    <= (fill[k] > FILL_LIMIT) && !start_go;
+        short_q[k]      <= (fill[k] <= {3'd0, start_fill_held}) || (fill[k] >= BEHIND_FILL);
+        ahead_q[k]      <= (fill[k] > JOIN_LIMIT) && (fill[k] < BEHIND_FILL);
+        overfull_q[k]   <= (fill[k] > FILL_LIMIT) && !start_go;
         room_lane_q[k]  <= !running[k] || (fill[k] <= JOIN_LIMIT - 8'd16);
         start_ok_q[k]   <= (start_fill_of[k] > {3'd0, start_fill_held}) && (start_fill_of[k] <= JOIN_LIMIT);
         below_lane_q[k] <= running[k] && !drain[k] && !header_lost[k] && (level[k] < low_mark);
