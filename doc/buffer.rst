@@ -393,9 +393,12 @@ over four bits at each boundary, so a lane eight or more slots past its
 match reads as before it and joins up to eight codewords late (design
 review, DR-50). While it
 waits, every skip group that reaches the read pointer with the lane's fill
-below that range (``START_FILL`` or less, or behind its read address) is
-repeated, which adds 16 words to the waiting lane's fill, until the lane
-holds enough. No such repeat is made while a running lane's fill is above
+below that range is repeated, which adds 16 words to the waiting lane's
+fill, until the lane holds enough. A fill of ``START_FILL`` or less is below
+the range, and so is a fill of 160 or more, which is a lane behind its read
+address. A matched lane lies at most six codewords behind (section 6.2), so
+a fill from 128 to 159 is a lane ahead by more than the SRAM holds, and it
+counts as above the range. No such repeat is made while a running lane's fill is above
 92, so that no running lane passes 108. A lane above the range waits for the
 drops of section 6.4 to bring it down, and it holds back no drop, nor does a
 lane below the range while no repeat can be made for it. A lane that holds

@@ -638,6 +638,7 @@ HIGH_WORDS = 20
 DEBT_MAX = 3
 FILL_LIMIT = 111
 JOIN_LIMIT = 108
+BEHIND_FILL = 160
 GIVE_UP_FILL = 80
 TARGET_AHEAD = 4
 GIVE_UP_AHEAD = 6
@@ -827,7 +828,7 @@ class SetReader:
 
     def short(self, lane):
         fill = _fill(lane, self.address(lane))
-        return fill <= self.start_fill or fill >= SRAM_WORDS
+        return fill <= self.start_fill or fill >= BEHIND_FILL
 
     # ------------------------------------------------------------------------
     # Writer
