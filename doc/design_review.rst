@@ -1105,6 +1105,7 @@ specification unless the interface specification is named.
      - high
      - A lane starts or joins at a fill of 108 at most, a running lane whose
        fill passes 111 leaves and is measured again, a lane above the range
-       holds back no drop, and a lane behind gets no repeat that would take
-       a running lane past 108 (sections 6.2, 6.4 and 6.6).
+       (a fill from 109 to 159) holds back no drop, so the drops bring it
+       into range, and a lane behind gets no repeat that would take a
+       running lane past 108 (sections 6.2, 6.4 and 6.6).
      - bench run skew or join_late
