@@ -81,7 +81,10 @@ stale target, or a reference lane already past it, therefore ends the
 measure at the reference lane's next header. The measure also starts again
 when the reference lane changes, and a lane loses its match when it stops
 being a member, so no match taken for another reference lane, or a
-sequence wrap earlier, is used. A stopped set measures only while it feeds
+sequence wrap earlier, is used. A stopped set also measures again when a
+lane becomes a member, because that lane may already have passed its
+target header and would otherwise be left to join after a start at the
+80-word fallback of section 6.5. A stopped set measures only while it feeds
 a transmitting lane (section 6.3), so a measure taken during a transmit
 reset never starts the set late past its target. With
 ``CTRL.OFFSET_MANUAL`` set, each lane that starts the set takes

@@ -1075,10 +1075,10 @@ specification unless the interface specification is named.
        sent different codewords (receive reset of lane 2 during a transmit
        reset of port B, or lane 5 120 words behind a late lane 4).
      - high
-     - The measure starts again when the reference lane changes, a lane
-       loses its match when it stops being a member, and the give-up
-       takes any data or idle header of the reference lane numbered outside
-       the measure (section 6.2).
+     - The measure starts again when the reference lane changes or a
+       stopped set gains a member, a lane loses its match when it stops
+       being a member, and the give-up takes any data or idle header of the
+       reference lane numbered outside the measure (section 6.2).
      - bench run lockloss or tx_reset
    * - DR-81
      - The measure gave up at the reference lane's target plus four, 64

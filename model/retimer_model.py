@@ -708,8 +708,8 @@ class SetReader:
     Release 1.6 also changes the start, which PortRestart models. Its set
     reader ends the offset measure six headers past the reference lane's
     target, or at a header numbered outside the measure, and starts it again
-    when the reference lane changes. A stopped set measures only outside a
-    transmit reset. A lane starts or joins at a fill of JOIN_LIMIT at most,
+    when the reference lane changes or a stopped set gains a member. A
+    stopped set measures only outside a transmit reset. A lane starts or joins at a fill of JOIN_LIMIT at most,
     a running lane whose fill passes FILL_LIMIT leaves, and a lane behind
     gets no repeat that would take a running lane past JOIN_LIMIT.
     """
@@ -746,6 +746,7 @@ class SetReader:
         self.starts = []
         self.target = None
         self.target_lane = None
+        self.target_members = set()
         self.decisions = []
         self.output = {lane: [] for lane in self.lanes}
         self.written = {lane: [] for lane in self.lanes}
@@ -901,7 +902,9 @@ class SetReader:
         address = (lane.pointer - 1) % POINTER_WORDS
         reference = self.reference()
         if self.since("1.6") and self.target is not None:
-            if reference is not self.target_lane or \
+            members = {other.lane for other in self.lanes.values() if other.member}
+            grew = not self.set_run and not members <= self.target_members
+            if reference is not self.target_lane or grew or \
                     (lane is reference and self.past_give_up(seq, kind, address)):
                 self.give_up()
         if kind not in (TYPE_DATA, TYPE_IDLE):
@@ -910,6 +913,8 @@ class SetReader:
             if lane is reference and self.needs_measure():
                 self.target = (seq + TARGET_AHEAD) & 0xFF
                 self.target_lane = reference
+                self.target_members = {other.lane for other in self.lanes.values()
+                                       if other.member}
                 for other in self.lanes.values():
                     if other.running or not other.waiting:
                         other.match = None

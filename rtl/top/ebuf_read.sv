@@ -123,6 +123,7 @@ module ebuf_read
   logic       armed;
   logic [7:0] target;
   logic [1:0] target_lane;
+  logic [3:0] target_members;
   logic [3:0] match_valid;
   logic [3:0] match_ready;
   logic [3:0] match_slot [4];
@@ -542,6 +543,7 @@ module ebuf_read
   logic       ref_hdr;
   logic       ref_data_hdr;
   logic       ref_moved;
+  logic       members_grew;
   logic [7:0] seq_from_target;
   logic [3:0] slot_from_target;
   logic       give_up_now;
@@ -557,6 +559,11 @@ module ebuf_read
   // starts a new measure, and no match of the old one is kept.
   assign ref_moved = (ref_lane != target_lane) || (!set_run && (ref_member != target_lane));
 
+  // A lane that becomes a member after the arm may already have passed its
+  // target header, so a stopped set measures again rather than start without
+  // it at the fallback.
+  assign members_grew = !set_run && ((member_q & ~target_members) != 4'd0);
+
   // The measure gives up when the reference lane writes its sixth header
   // past its target, skips included, or a data or idle header outside the
   // numbers that lead there. The window is then fixed in time whatever the
@@ -569,11 +576,12 @@ module ebuf_read
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      armed       <= 1'b0;
-      target      <= '0;
-      target_lane <= '0;
-      match_valid <= '0;
-      match_ready <= '0;
+      armed          <= 1'b0;
+      target         <= '0;
+      target_lane    <= '0;
+      target_members <= '0;
+      match_valid    <= '0;
+      match_ready    <= '0;
       for (int k = 0; k < 4; k++) begin
         match_slot[k] <= '0;
       end
@@ -582,11 +590,12 @@ module ebuf_read
       if (!armed) begin
         match_valid <= '0;
         if (arm_wanted && ref_data_hdr) begin
-          armed       <= 1'b1;
-          target      <= write_seq[ref_lane] + TARGET_AHEAD;
-          target_lane <= ref_lane;
+          armed          <= 1'b1;
+          target         <= write_seq[ref_lane] + TARGET_AHEAD;
+          target_lane    <= ref_lane;
+          target_members <= member_q;
         end
-      end else if (start_go || !arm_wanted || !member_q[ref_lane] || ref_moved || give_up_now
+      end else if (start_go || !arm_wanted || !member_q[ref_lane] || ref_moved || members_grew || give_up_now
                    || (set_run && ((candidates & ~match_valid) == 4'd0) && ref_matched_q)) begin
         armed <= 1'b0;
       end else begin
