@@ -1240,3 +1240,19 @@ specification unless the interface specification is named.
      - bench run resets: skip groups every 100 to 126 codewords, repeated
        core resets and starts, and the skip spacing check at every
        transmitter
+   * - DR-91
+     - With the lanes' synchronizers at random extra cycles and the top's at
+       their nominal delay, as in the top's gate-level runs, where only the
+       lane is RTL, port B's first set codeword after the start leaves lane 6
+       with its header and then zero words, and the set keeps 49.2 ns of
+       latency (slow_crossings run from power-on). The lane's header reaches
+       the FIFO head on a fast write pointer crossing while the next word's
+       crossing is two cycles slow, so the restarted boundary, which waits
+       only for a header at the head, starts the codeword a word too early
+       and the transmitter underflows at word 1.
+     - high
+     - Open. A start that waits for the header and two more words at the
+       head would cover two extra cycles on each crossing, at up to two
+       ``tx_clk`` cycles of latency for every set start.
+     - slow_crossings run on the top's netlists (sign-off gatesim). No RTL
+       run of the testbench draws delays for the lanes' synchronizers alone
