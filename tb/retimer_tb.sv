@@ -149,6 +149,7 @@ module retimer_tb;
   `include "retimer_tb_status.svh"
   `include "retimer_tb_crossings.svh"
   `include "retimer_tb_assert.svh"
+  `include "retimer_tb_start.svh"
 
   // ==========================================================================
   // Watchdog

@@ -777,6 +777,11 @@ task automatic run_skew();
   // Largest start fill with the down set skewed
   skewed_start_fill_max();
   check_drop_repeat();
+
+  // Start fill and skew above the measure's reach, then a lane beyond the
+  // limit from power-up
+  skewed_fill_starts();
+  far_lane_start();
 endtask
 
 // A fast receive clock gives drops only and a fast transmit clock repeats
@@ -963,6 +968,9 @@ task automatic run_lockloss();
   // Lane 5, the latest lane, leaves in the cycle in which its lost header is
   // flagged, with the set waiting for it at a fill of zero
   lost_at_empty_boundary(5);
+
+  // Lane 4 reset inside a transmit reset of port A
+  rx_reset_in_tx_reset(4);
 endtask
 
 // Four words lost on lane 5 exactly three codewords apart, with no wait for
@@ -1606,6 +1614,9 @@ task automatic run_tx_reset();
   check_lane_stats(~TRANSMIT_ASYM, 8'h00);
   check_states(TRANSMIT_ASYM, "after the transmit resets");
   offsets_after_reversals();
+
+  // Resets far above the minimum length
+  long_tx_resets();
 endtask
 
 // A joining lane that arrives late, then a reversal that never locks
@@ -1724,6 +1735,9 @@ task automatic run_join_late();
   wait_ns(300.0);
   check_drop_repeat();
   check_lane_stats(8'b1011_1011, 8'b1000_0011);
+
+  // Lane at the skew limit from power-up
+  near_limit_power_up();
 endtask
 
 // ============================================================================
