@@ -428,16 +428,19 @@ endtask
 // target. A skip group falls in that measure, so lane 2 reaches the
 // fallback's 80 words before the measure gives up, and the set starts with
 // lane 2 alone. START_FILL 31 and CTRL are written right after a power-on
-// reset. Both lanes must then forward aligned for good, with no buffer
-// overflow.
+// reset. Both lanes must then forward aligned, with no buffer overflow.
 //
-// Lane 3 must then join with its fill at the top of the range. Where that
-// falls depends on the phases of rx_clk[2] and tx_clk_b, so rx_clk[2] is
-// moved 0.4 ns and tx_clk_b 1.2 ns later, which puts lane 2's headers
-// 77.2 ns after lane 3's.
+// Lane 3 then joins with its fill at the top of the range, and whether the
+// join meets a word written in the cycle before depends on the phases of
+// the clocks. rx_clk[2] is moved 0.4 ns and tx_clk_b 1.2 ns later, which
+// puts lane 2's headers 77.2 ns after lane 3's, and each further power-up
+// moves rx_clk[2], rx_clk[3] and tx_clk_b another fifth of a core_clk
+// period against core_clk.
 localparam int      NEAR_WORDS       = 48;
+localparam int      NEAR_CASES       = 5;
 localparam realtime NEAR_LEAD_NS     = 80.0;
-localparam int      NEAR_WINDOW      = 60;
+localparam realtime NEAR_SETTLE_NS   = 4000.0;
+localparam int      NEAR_WINDOW      = 30;
 localparam realtime NEAR_RX_SHIFT_NS = 0.4;
 localparam realtime NEAR_TX_SHIFT_NS = 1.2;
 
@@ -460,43 +463,51 @@ task automatic near_limit_power_up();
   int          k;
   bit          forwarding;
 
-  what = $sformatf("down set with lane 2 %0d words behind lane 3 from power-up on START_FILL %0d",
-                   NEAR_WORDS, START_FILL_TOP);
-  for (int i = 2; i <= 3; i++)
-    rx_force_off[i] = 1'b1;
-  power_on_reset();
-  sets_enabled = 1'b1;
-  reg_write(ADDR_START_FILL, START_FILL_TOP);
-  reg_write(ADDR_CTRL, 32'h1);
-  wait_config(1'b0, 4000.0, what);
-  set_sources(1'b0);
-  lanes = transmitters_of(1);
+  for (int step = 0; step < NEAR_CASES; step++) begin
+    what = $sformatf("down set with lane 2 %0d words behind lane 3 from power-up on START_FILL %0d, case %0d",
+                     NEAR_WORDS, START_FILL_TOP, step);
+    for (int i = 2; i <= 3; i++)
+      rx_force_off[i] = 1'b1;
+    power_on_reset();
+    sets_enabled = 1'b1;
+    reg_write(ADDR_START_FILL, START_FILL_TOP);
+    reg_write(ADDR_CTRL, 32'h1);
+    wait_config(1'b0, 4000.0, what);
+    set_sources(1'b0);
+    lanes = transmitters_of(1);
 
-  // Streams, phases and the skip group in lane 2's measure
-  delay_clock(1 + 2, NEAR_RX_SHIFT_NS);
-  delay_clock(10, NEAR_TX_SHIFT_NS);
-  respace_schedule(DOWN, 0, 100, 120, group);
-  rx_skew[2]    = rx_skew[3] + NEAR_WORDS;
-  rx_late_ns[2] = 20;
-  rx_late_ns[3] = 20 + int'(NEAR_LEAD_NS);
-  for (int i = 2; i <= 3; i++)
-    rx_force_off[i] = 1'b0;
+    // Phases, streams and the skip group in lane 2's measure
+    if (step == 0) begin
+      delay_clock(1 + 2, NEAR_RX_SHIFT_NS);
+      delay_clock(10, NEAR_TX_SHIFT_NS);
+    end else begin
+      delay_clock(1 + 2, clock_period[0] / NEAR_CASES);
+      delay_clock(1 + 3, clock_period[0] / NEAR_CASES);
+      delay_clock(10, clock_period[0] / NEAR_CASES);
+    end
+    respace_schedule(DOWN, 0, 20, 30, group);
+    rx_skew[2]    = rx_skew[3] + NEAR_WORDS;
+    rx_late_ns[2] = 20;
+    rx_late_ns[3] = 20 + int'(NEAR_LEAD_NS);
+    for (int i = 2; i <= 3; i++)
+      rx_force_off[i] = 1'b0;
 
-  settle(lanes, 8000.0, what);
-  k = rx_last_k[2] - 1;
-  $display("%s: lane 2 header of codeword %0d %0.1f ns after lane 3's", what, k, rx_arrival[2][k] - rx_arrival[3][k]);
-  forwarding = 1'b1;
-  for (int j = 0; j < LANES; j++)
-    if (lanes[j] && tx_state[j] != TX_SYNCED)
-      forwarding = 1'b0;
-  if (forwarding)
-    compare_set(1, lanes, NEAR_WINDOW, what);
-  for (int i = 2; i <= 3; i++) begin
-    reg_read(ADDR_LANE_STAT + 8'(4 * i), value);
-    if (corrupt_now("nearoverflow", i))
-      value[17] = 1'b1;
-    if (value[17] !== 1'b0 || value[21:20] !== STATE_RUN)
-      fail_step($sformatf("%s: LANE_STAT_%0d %h, RUN without overflow expected", what, i, value));
+    settle(lanes, NEAR_SETTLE_NS, what);
+    k = rx_last_k[2] - 1;
+    $display("%s: lane 2 header of codeword %0d %0.1f ns after lane 3's", what, k, rx_arrival[2][k] - rx_arrival[3][k]);
+    forwarding = 1'b1;
+    for (int j = 0; j < LANES; j++)
+      if (lanes[j] && tx_state[j] != TX_SYNCED)
+        forwarding = 1'b0;
+    if (forwarding)
+      compare_set(1, lanes, NEAR_WINDOW, what);
+    for (int i = 2; i <= 3; i++) begin
+      reg_read(ADDR_LANE_STAT + 8'(4 * i), value);
+      if (corrupt_now("nearoverflow", i))
+        value[17] = 1'b1;
+      if (value[17] !== 1'b0 || value[21:20] !== STATE_RUN)
+        fail_step($sformatf("%s: LANE_STAT_%0d %h, RUN without overflow expected", what, i, value));
+    end
   end
   reg_write(ADDR_START_FILL, START_FILL_MIN);
 endtask
