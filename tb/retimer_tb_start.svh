@@ -430,7 +430,7 @@ endtask
 // lane 2 alone. START_FILL 31 and CTRL are written right after a power-on
 // reset. Both lanes must then forward aligned, with no buffer overflow.
 //
-// Lane 3 then joins with its fill at the top of the range, and whether the
+// Lane 3 joins with its fill at the top of the range, and whether the
 // join meets a word written in the cycle before depends on the phases of
 // the clocks. rx_clk[2] is moved 0.4 ns and tx_clk_b 1.2 ns later, which
 // puts lane 2's headers 77.2 ns after lane 3's, and each further power-up
@@ -453,6 +453,22 @@ task automatic delay_clock(input int c, input realtime shift);
   clock_period[c] = period + 2.0 * shift;
   @(posedge clock_line[c]);
   clock_period[c] = period;
+endtask
+
+// Every codeword of a set compared across its transmitters. A start through
+// the fallback leaves the level above the high mark, so drops are allowed.
+task automatic compare_aligned(input int port, input logic [7:0] lanes, input int codewords, input string what);
+  realtime deadline;
+
+  watch_set_mask[port]  = lanes;
+  watch_set_count[port] = 0;
+  watch_set[port]       = 1'b1;
+  deadline = $realtime + (codewords + 20) * CODEWORD_NS;
+  while (watch_set_count[port] < codewords && $realtime < deadline)
+    @(posedge hclk);
+  watch_set[port] = 1'b0;
+  if (watch_set_count[port] < codewords)
+    fail_step($sformatf("%s: %0d codewords of the set compared, %0d expected", what, watch_set_count[port], codewords));
 endtask
 
 task automatic near_limit_power_up();
@@ -500,7 +516,7 @@ task automatic near_limit_power_up();
       if (lanes[j] && tx_state[j] != TX_SYNCED)
         forwarding = 1'b0;
     if (forwarding)
-      compare_set(1, lanes, NEAR_WINDOW, what);
+      compare_aligned(1, lanes, NEAR_WINDOW, what);
     for (int i = 2; i <= 3; i++) begin
       reg_read(ADDR_LANE_STAT + 8'(4 * i), value);
       if (corrupt_now("nearoverflow", i))
