@@ -151,6 +151,7 @@ module retimer_tb;
   `include "retimer_tb_port.svh"
   `include "retimer_tb_assert.svh"
   `include "retimer_tb_lanes.svh"
+  `include "retimer_tb_start.svh"
 
   // ==========================================================================
   // Watchdog
