@@ -327,6 +327,15 @@ task automatic take_word(input int j, input logic [63:0] sampled, input realtime
     return;
   end
   tx_receive_run[j] = 0;
+
+  // A core reset in the asymmetric configuration disables lanes 2 and 6
+  // before they turn, so the transmitting one sends zero until lane_dir
+  // changes (specification, section 2.2)
+  if (core_rst_n === 1'b0 && retimer_tb.core_reset_dir[j] !== TRANSMIT_SYM[j] && word === '0) begin
+    if (tx_framed[j])
+      reset_checker(j);
+    return;
+  end
   if (port_quiet[j / 4]) begin
     tx_quiet_run[j]++;
     if (tx_quiet_run[j] > 4 && word !== '0)

@@ -133,7 +133,7 @@ endtask
 // furthest lane on, with the first group after "gap" numbered codewords
 // and later groups from "low" to "high" apart. No lane has sent any of the
 // rewritten codewords.
-task automatic respace_schedule(input int direction, input int gap, input int low, input int high,
+task automatic respace_from_gap(input int direction, input int gap, input int low, input int high,
                                 output int first_group);
   logic [7:0] sequence_number;
   int         until_skip;
@@ -320,7 +320,7 @@ task automatic skewed_fill_starts();
   partners = partners_of(3);
   disturb_receiver(partners);
   relock(3, rx_skew[2] + FILL_SKEW_WORDS);
-  respace_schedule(DOWN, 4, 100, 120, group);
+  respace_from_gap(DOWN, 4, 100, 120, group);
   reg_write(ADDR_START_FILL, START_FILL_TOP);
 
   // Transmit reset released after a skip group of lane 2
@@ -386,7 +386,7 @@ task automatic far_lane_start();
   disturb(TRANSMIT_SYM & 8'hF0);
 
   // Down set lanes level, up set lane 5 far behind and first
-  respace_schedule(UP, 30, 100, 120, group);
+  respace_from_gap(UP, 30, 100, 120, group);
   rx_skew[2]    = rx_skew[3];
   rx_skew[5]    = rx_skew[4] + FAR_WORDS;
   rx_late_ns[5] = 20;
@@ -501,7 +501,7 @@ task automatic near_limit_power_up();
       delay_clock(1 + 3, clock_period[0] / NEAR_CASES);
       delay_clock(10, clock_period[0] / NEAR_CASES);
     end
-    respace_schedule(DOWN, 0, 20, 30, group);
+    respace_from_gap(DOWN, 0, 20, 30, group);
     rx_skew[2]    = rx_skew[3] + NEAR_WORDS;
     rx_late_ns[2] = 20;
     rx_late_ns[3] = 20 + int'(NEAR_LEAD_NS);
