@@ -247,27 +247,35 @@ for { set pass 1 } { $pass <= 4 } { incr pass } {
       set index [lsearch -exact $feeds [lindex [dict get $chosen $macro_name] 0]]
       set tried [lrange $feeds [expr { max(0, $index - 1) }] [expr { $index + 1 }]]
     }
-    foreach feed $tried {
-      set passed_over 0
-      foreach master $buffer_masters {
-        foreach through $series_masters {
-          set arrivals [try_hang $buffer $series $feed $master $through $macro]
-          set leads [lmap first $partition arrival $arrivals { expr { $first - $arrival } }]
-          if { $master eq [lindex $buffer_masters 0] && $through eq "" && [lindex $leads 0] < $slow_low } {
-            set passed_over 1
+    # A later pass tries the feeds beside the chosen one first, then all of
+    # them, and when the others' trees have moved every feed below the SS
+    # range, every try, so that the SRAM takes the nearest level
+    foreach {feeds_tried pass_over} [list $tried 1 $feeds 1 $feeds 0] {
+      foreach feed $feeds_tried {
+        set passed_over 0
+        foreach master $buffer_masters {
+          foreach through $series_masters {
+            set arrivals [try_hang $buffer $series $feed $master $through $macro]
+            set leads [lmap first $partition arrival $arrivals { expr { $first - $arrival } }]
+            if { $pass_over && $master eq [lindex $buffer_masters 0] && $through eq "" && [lindex $leads 0] < $slow_low } {
+              set passed_over 1
+              break
+            }
+            set score [sram_score $leads [lindex $arrivals 0] $sram_floor]
+            if { $choice eq "" || $score > $choice_score } {
+              set choice [list $feed $master $through]
+              set choice_score $score
+              set choice_leads $leads
+              set choice_arrival [lindex $arrivals 0]
+            }
+          }
+          if { $passed_over } {
             break
           }
-          set score [sram_score $leads [lindex $arrivals 0] $sram_floor]
-          if { $choice eq "" || $score > $choice_score } {
-            set choice [list $feed $master $through]
-            set choice_score $score
-            set choice_leads $leads
-            set choice_arrival [lindex $arrivals 0]
-          }
         }
-        if { $passed_over } {
-          break
-        }
+      }
+      if { $choice ne "" } {
+        break
       }
     }
     if { $choice eq "" } {
