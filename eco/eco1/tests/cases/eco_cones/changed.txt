@@ -1,0 +1,1 @@
+r_q                                                          changed  D by proof
