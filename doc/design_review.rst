@@ -28,9 +28,10 @@ directed testbench case and DR-73 from the slow_crossings run. The fix of
 DR-71 was reviewed before its RTL with a set start, a join, a reversal, a
 lock loss, a receive reset and a transmit reset worked through it at
 nominal crossings and at two extra cycles, and DR-74 to DR-77 come from
-that review. DR-78 comes from the slow_crossings run at more seeds. DR-86
-to DR-90 come from testbench runs of the release 1.6 candidate with inputs
-that the documents allow.
+that review. DR-78 comes from the slow_crossings run at more seeds. DR-79
+to DR-90, and the second case of DR-77, come from testbench runs of the
+first release 1.6 candidate with inputs that the documents allow, and DR-91
+from its gate-level runs.
 A fix column that starts with "Open" names a case that no change has closed
 yet. The covering run is named for each row, and whether it passes is shown
 only by the run itself. Section numbers refer to the Laramie-RTM

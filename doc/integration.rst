@@ -99,19 +99,51 @@ The chip provides the clocks below. Each is within 300 ppm of nominal and
 every pair is asynchronous. The uncertainty is the specification's, for
 hold and setup. Insertion is from the block's pin to the registers, with
 the lane's own tree included for core_clk, and from the partition pin for
-the PHY clocks, as ``make clock-report`` gives it on the closing build
-(commit c0d01c1, ``runs/closure_second.rst``).
+the PHY clocks, as ``make clock-report`` gives it on the layout of the
+release 1.6 candidate (runs 54 and 55, ``runs/release16_mends.rst``).
 
 =============== ======== =========== ============== =============================== ===============================
 Clock           Period   Source      Uncertainty    Insertion at SS                 Insertion at FF
 =============== ======== =========== ============== =============================== ===============================
-``core_clk``    0.941 ns core PLL    8 / 30 ps      360 to 409 ps, mean 391 ps                     207 to 238 ps, mean 225 ps
-``rx_clk[i]``   1.600 ns PHY of      8 / 40 ps      174 to 178 ps                       96 to 101 ps
+``core_clk``    0.941 ns core PLL    8 / 30 ps      296 to 365 ps, mean 343 ps      166 to 207 ps, mean 198 ps
+``rx_clk[i]``   1.600 ns PHY of      8 / 40 ps      171 to 177 ps, skew 5.5 ps      93 to 99 ps, skew 6.1 ps
                          lane ``i``
-``tx_clk_a``,   1.600 ns transmit    8 / 40 ps      106 to 157 ps                       61 to 82 ps
-``tx_clk_b``             PLL
+``tx_clk_a``,   1.600 ns transmit    8 / 40 ps      106 to 155 ps, skew 3.6 ps      59 to 80 ps, skew 3.7 ps
+``tx_clk_b``             PLL                        in a lane, 2.2 ps in the top    in a lane, 1.7 ps in the top
 ``hclk``        5.000 ns fabric      10 / 150 ps    not balanced                    not balanced
 =============== ======== =========== ============== =============================== ===============================
+
+The ``core_clk`` skew of the same layout is given below by region. A lane
+region holds the lane's registers, each half holds its buffer registers
+and its four SRAMs, and the free branch holds the rest of the top.
+
+=============== =============== ===============
+Region          Skew at SS      Skew at FF
+=============== =============== ===============
+Block           68.4 ps         40.3 ps
+Free branch     13.4 ps         11.8 ps
+Each lane       4.5 ps          5.4 ps
+Down half       56.7 ps         34.2 ps
+Up half         68.4 ps         40.3 ps
+=============== =============== ===============
+
+Each regional gate's enable has the setup and hold slack below with
+propagated clocks.
+
+=============== =============== =============== =============== ===============
+Gate            Setup at SS     Hold at SS      Setup at FF     Hold at FF
+=============== =============== =============== =============== ===============
+``u_cg_lane0``  525.1 ps        291.7 ps        713.0 ps        147.2 ps
+``u_cg_lane1``  524.6 ps        293.3 ps        713.5 ps        146.9 ps
+``u_cg_lane2``  554.4 ps        263.0 ps        731.0 ps        129.0 ps
+``u_cg_lane3``  527.6 ps        289.0 ps        710.8 ps        147.6 ps
+``u_cg_lane4``  533.9 ps        283.4 ps        718.8 ps        141.2 ps
+``u_cg_lane5``  519.7 ps        296.4 ps        708.7 ps        150.3 ps
+``u_cg_lane6``  519.5 ps        292.5 ps        717.9 ps        141.1 ps
+``u_cg_lane7``  565.8 ps        251.8 ps        729.6 ps        129.1 ps
+``u_cg_down``   520.7 ps        303.8 ps        705.4 ps        159.6 ps
+``u_cg_up``     515.5 ps        309.8 ps        706.7 ps        158.6 ps
+=============== =============== =============== =============== ===============
 
 Every clock must run while any reset that reaches its domain is asserted.
 A PHY that has no recovered clock on a lane (a lane that transmits, or one
@@ -121,7 +153,7 @@ which is safe but delays the lane's rejoin. In ``shift`` mode every clock
 root runs at 100 MHz.
 
 The chip balances its ``core_clk`` tree to the mean arrival at the block's
-registers, 391 ps at SS and 225 ps at FF, which the
+registers, 343 ps at SS and 198 ps at FF, which the
 ``lane_dir`` and ``lane_state`` budget assumes. ``make clock-report`` gives
 these figures with the skew of each of the ten gated regions, the ungated
 branch and each regional gate's enable slack.
