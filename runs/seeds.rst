@@ -262,3 +262,44 @@ slow_crossings P       F   P   P   P   P   P   P   P   P   P   P   P
 At commit 6262c17, which pulled in only three boundaries before a held
 restarted boundary, slow_crossings also failed at seeds 4, 6, 8 and 11 with
 a codeword of 17 or 18 words (``runs/release16.rst``, section 1).
+
+
+8. Release 1.6, second candidate
+================================
+
+The regression was run with ``make sim-seeds SIM_THREADS=2 SEED_JOBS=2`` at
+commit 34f1845, whose RTL and bench are those of the second release 1.6
+candidate (commit 686eb74). Of 156 runs, 152 passed, in 312.77 s after the
+bench build, beside the whole sign-off. Four fail, and they stay in as
+listed misses, with causes not read:
+
+.. code-block:: text
+
+   ppm seed 1: t=72304.525 ns run=ppm port A: 3 repeats for 26.08 words of drift, expected 2 to 2
+   join_late seed 4: t=6719.005 ns run=join_late port B: no skip dropped at the first skip group after the join repeat for lane 2 (3380 ns), so the level stays a codeword above minimum fill
+   join_late seed 12: t=6721.770 ns run=join_late port B: no skip dropped at the first skip group after the join repeat for lane 2 (3380 ns), so the level stays a codeword above minimum fill
+   slow_crossings seed 9: t=26691.399 ns run=slow_crossings lane_state 5555 at core_clk edge 3 after the core reset release, expected every lane OFF until edge 4
+
+The ppm failure counts one skip repeat more than the drift needs, the
+join_late failures find no drop at the first skip group after a join
+repeat, and the slow_crossings failure reads the lanes in TRAIN one
+``core_clk`` edge before the bench allows after a core reset with slow
+crossings. slow_crossings now passes at seed 1, where the first candidate
+read 30.25 ns (DR-78).
+
+============== ======= === === === === === === === === === === === ===
+Run            default 1   2   3   4   5   6   7   8   9   10  11  12
+============== ======= === === === === === === === === === === === ===
+workload       P       P   P   P   P   P   P   P   P   P   P   P   P
+symmetric      P       P   P   P   P   P   P   P   P   P   P   P   P
+reversal       P       P   P   P   P   P   P   P   P   P   P   P   P
+skew           P       P   P   P   P   P   P   P   P   P   P   P   P
+ppm            P       F   P   P   P   P   P   P   P   P   P   P   P
+lockloss       P       P   P   P   P   P   P   P   P   P   P   P   P
+slip_repeat    P       P   P   P   P   P   P   P   P   P   P   P   P
+ahb            P       P   P   P   P   P   P   P   P   P   P   P   P
+resets         P       P   P   P   P   P   P   P   P   P   P   P   P
+tx_reset       P       P   P   P   P   P   P   P   P   P   P   P   P
+join_late      P       P   P   P   F   P   P   P   P   P   P   P   F
+slow_crossings P       P   P   P   P   P   P   P   P   F   P   P   P
+============== ======= === === === === === === === === === === === ===
