@@ -1762,6 +1762,18 @@ endtask
 // ============================================================================
 int unsigned seed = 1;
 
+// Run dispatch, one process a run
+bit run_go   = 1'b0;
+bit run_done = 1'b0;
+
+function automatic bit run_known(input string name);
+  case (name)
+    "workload", "symmetric", "reversal", "skew", "ppm", "lockloss", "slip_repeat", "ahb", "resets",
+    "tx_reset", "join_late", "slow_crossings": return 1'b1;
+    default: return 1'b0;
+  endcase
+endfunction
+
 initial begin
   real period;
 
@@ -1905,26 +1917,14 @@ initial begin
   clocks_go  = 1'b1;
   streams_on = 1'b1;
 
-  case (test_name)
-    "workload":    run_workload();
-    "symmetric":   run_symmetric();
-    "reversal":    run_reversal();
-    "skew":        run_skew();
-    "ppm":         run_ppm();
-    "lockloss":    run_lockloss();
-    "slip_repeat": run_slip_repeat();
-    "ahb":         run_ahb();
-    // Each reset alone in traffic, then each at its minimum length from a
-    // new power-on reset
-    "resets": begin
-      run_reset_alone();
-      run_reset_min();
-    end
-    "tx_reset":    run_tx_reset();
-    "join_late":   run_join_late();
-    "slow_crossings": run_slow_crossings();
-    default:       fail_step($sformatf("unknown run %s", test_name));
-  endcase
+  // Each run is a process of its own below, which keeps each process's
+  // code small enough for the C++ compiler
+  if (run_known(test_name)) begin
+    run_go = 1'b1;
+    wait (run_done);
+  end else begin
+    fail_step($sformatf("unknown run %s", test_name));
+  end
 
   if (crossings_mode != CROSSINGS_NOMINAL)
     check_crossings("at the end of the run");
@@ -1936,6 +1936,108 @@ initial begin
   else
     $display("BENCH FAIL  %0d errors", error_count);
   $finish;
+end
+
+// ============================================================================
+// Run processes
+// ============================================================================
+initial begin
+  wait (run_go);
+  if (test_name == "workload") begin
+    run_workload();
+    run_done = 1'b1;
+  end
+end
+
+initial begin
+  wait (run_go);
+  if (test_name == "symmetric") begin
+    run_symmetric();
+    run_done = 1'b1;
+  end
+end
+
+initial begin
+  wait (run_go);
+  if (test_name == "reversal") begin
+    run_reversal();
+    run_done = 1'b1;
+  end
+end
+
+initial begin
+  wait (run_go);
+  if (test_name == "skew") begin
+    run_skew();
+    run_done = 1'b1;
+  end
+end
+
+initial begin
+  wait (run_go);
+  if (test_name == "ppm") begin
+    run_ppm();
+    run_done = 1'b1;
+  end
+end
+
+initial begin
+  wait (run_go);
+  if (test_name == "lockloss") begin
+    run_lockloss();
+    run_done = 1'b1;
+  end
+end
+
+initial begin
+  wait (run_go);
+  if (test_name == "slip_repeat") begin
+    run_slip_repeat();
+    run_done = 1'b1;
+  end
+end
+
+initial begin
+  wait (run_go);
+  if (test_name == "ahb") begin
+    run_ahb();
+    run_done = 1'b1;
+  end
+end
+
+// Each reset alone in traffic, then each at its minimum length from a new
+// power-on reset
+initial begin
+  wait (run_go);
+  if (test_name == "resets") begin
+    run_reset_alone();
+    run_reset_min();
+    run_done = 1'b1;
+  end
+end
+
+initial begin
+  wait (run_go);
+  if (test_name == "tx_reset") begin
+    run_tx_reset();
+    run_done = 1'b1;
+  end
+end
+
+initial begin
+  wait (run_go);
+  if (test_name == "join_late") begin
+    run_join_late();
+    run_done = 1'b1;
+  end
+end
+
+initial begin
+  wait (run_go);
+  if (test_name == "slow_crossings") begin
+    run_slow_crossings();
+    run_done = 1'b1;
+  end
 end
 
 task automatic power_on_state();
