@@ -323,3 +323,30 @@ sim-depths                   rest   230      379
 The top's bench step fell from 1,782 s (bench and coverage one after the
 other, release 1.5) to 1,276 s, and the top's mutants are now the long
 pole.
+
+Landing checks of the second release 1.6 candidate
+==================================================
+
+The testbench grew by the checks of the second candidate, and its single
+run process then produced one generated C++ file of 21.6 MB. Sign-off's
+coverage build of the lane had not compiled it after 60 minutes, and the
+lane's coverage check and the ``signoff-ci-lane`` step failed on that
+time-out (commit 34f1845, 16 of 17 steps, 4,437 s). Each run now has a
+process of its own, the largest generated file is 2.9 MB, and a coverage
+build takes about three minutes at four jobs. ``.ci/run`` in a clean clone
+of commit fdab05a, with an empty HOME and a bare PATH, then passed 17 of 17
+steps in 1,452 s, beside the whole sign-off of both levels (load 18 to 21
+on 15 cores).
+
+============================ ======== ========
+Step                         Wall (s) CPU (s)
+============================ ======== ========
+signoff-ci-retimer-mutants   1,452    4,756
+signoff-ci-lane-mutants      791      1,667
+sim-depths                   482      637
+signoff-ci-retimer-coverage  334      589
+signoff-ci-lane              332      590
+signoff-ci-retimer           255      508
+============================ ======== ========
+
+The top's mutants are the long pole, over the 20-minute aim.
