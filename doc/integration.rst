@@ -100,7 +100,7 @@ every pair is asynchronous. The uncertainty is the specification's, for
 hold and setup. Insertion is from the block's pin to the registers, with
 the lane's own tree included for core_clk, and from the partition pin for
 the PHY clocks, as ``make clock-report`` gives it on the layout of the
-release 1.6 candidate (runs 54 and 55, ``runs/release16_mends.rst``).
+release 1.6 candidate (runs 55 and 56, ``runs/release16_mends.rst``).
 
 =============== ======== =========== ============== =============================== ===============================
 Clock           Period   Source      Uncertainty    Insertion at SS                 Insertion at FF

@@ -466,17 +466,18 @@ The lane's figures equal run 42's but for its power at the workload
 11.1 Release
 ------------
 
-The release 1.6 candidate is the design of commit 96b4d69. It is not
+The release 1.6 candidate is the design of commit fdab05a. It is not
 released, because the top fails sign-off (section 11.2), and release 1.5
-stays the released design. Its figures come from one
-``make signoff SIGNOFF_FLAGS=--record SIGNOFF_CORES=12`` in a clean clone of
-that commit, with ``build/`` empty (runs 52 and 53). Later commits change
-records, documents and the reference model only, and no input of synthesis,
-layout or sign-off. A first whole run of commit 0a1ba51, with the same RTL
-and layout (run 51), ended SIGNOFF FAIL at the lane, because the slow_crossings run's
-own check of the crossing model expected bus synchronizers in a build whose
-lane is a netlist. It was stopped in the top's run, and commit 96b4d69 judges
-each kind of crossing on its own draws.
+stays the released design. Its figures come from a clean clone of that
+commit, with ``build/`` empty: ``make final-lane views-lane final-retimer
+FLOW_THREADS=8`` built both levels, ``signoff run signoff/lane.toml -j 7
+--record`` (run 55) and ``signoff run signoff/retimer.toml -j 7 --record``
+(run 56) judged them side by side, and ``make -k checks`` followed. Later
+commits change records and documents only. A first whole run of commit
+686eb74, with the same RTL and layout, failed at the lane on its coverage
+build's time-out (run 54), and commit fdab05a gives each testbench run a
+process of its own. The first candidate, commit 96b4d69 (runs 51 to 53),
+had thirteen functional faults that this one mends (section 11.5).
 
 The changes against release 1.5:
 
@@ -490,22 +491,115 @@ The changes against release 1.5:
   after a codeword that a lane of the port forwarded, so the skip spacing
   holds across set stops and starts (DR-90).
 * A set start waits out a reader hold (DR-74), and the restart toggle's
-  synchronizer runs through a transmit reset (DR-75).
+  synchronizer runs through a transmit reset (DR-75). The toggle clears nine
+  core cycles after a core reset, so a core reset is never taken for a
+  restart (DR-77).
 * A lane whose writer has stopped leaves only once the stop has reached the
   low mark's test (DR-72).
+* A stopped set measures only while it feeds a transmitter and every fed
+  lane holds all its credits, and it starts only then (DR-79, DR-83). A new
+  reference lane starts a new measure, and the measure gives up at six
+  headers past its target or at a header past its range (DR-80, DR-81).
+* A lane starts or joins at a fill of 108 at most, and a running lane past
+  111 leaves and is measured again (DR-82).
+* A transmitter that a reversal adds takes its first word only while no fed
+  lane holds more than a codeword (DR-84), and the lane's ``tx_credit``
+  comes from the read pointer's synchronizer, a core cycle sooner (DR-85).
+* A half's clock gate stays open while one of its writers runs (DR-86), a
+  transmitter reads RUN only while its set feeds it from a running source
+  (DR-87), lanes 2 and 6 turn only after both have been off for 14 core
+  cycles (DR-88), and every word that the buffer writer skips counts as an
+  alignment error (DR-89).
 * The synchronizer wrappers carry a model of their resolution time that only
   the testbench build compiles, and the slow_crossings run uses it. The
   resets run takes the steps of reset_alone and reset_min, so the bench
   keeps twelve runs.
-* The lane is laid out again with the two new pins and without timed
-  placement's buffering, and the top's SRAM clock levels are chosen with the
-  leads judged at SS and FF.
+* The lane is laid out again with the new pins, without timed placement's
+  buffering and with 200 ps of the PHY transmit budget left to the top. The
+  top's SRAM clock levels are chosen with the leads judged at SS and FF.
 
-Each fix, its cause and the line that its check fails with on the RTL of
-release 1.5 are in the run record of the respin (``runs/release16.rst``).
+Each fix of the first candidate is in ``runs/release16.rst``, and each mend
+of the second, with the line that its check fails with on the first
+candidate's RTL, in ``runs/release16_mends.rst``.
 
 11.2 Verdicts
 -------------
+
+================ =============== =====================================================
+Level            Verdict         Open
+================ =============== =====================================================
+``lane``         SIGNOFF PASS    none (run 55)
+``retimer``      SIGNOFF FAIL    levels (run beside the lane's, section 11.1); goals:
+                                 placed cells and area; gatesim: slow_crossings on
+                                 both netlists (DR-91); mutants: 23 of 30 (run 56)
+================ =============== =====================================================
+
+The levels check passed when run alone after the lane's run
+(``signoff run signoff/retimer.toml --only levels``). Run 56's power,
+45.19 mW, counted the lanes by their Liberty views alone for the same
+reason, and ``--only power`` after the lane's run gave 94.06 mW. Every other miss of
+run 56 is on the pending list (``signoff/pending``), with its figure and
+cause. ``make -k checks`` passed flat timing, the SLVT share, the IR split,
+scan shift, reset-x, the placed cell count and the spare check, and failed
+the clock report on the leads of SRAMs 3 and 7 and on the free branch at
+FF. ``signoff run --release`` was not run.
+
+11.3 Figures
+------------
+
+The table compares both levels' figures with the first candidate and with
+the goals of the release (the area and power plan, section 6).
+``runs/release16_mends.rst``, section 4, gives the runs' lines.
+
+=========================== ============== ============== ==============
+Figure                      Runs 52, 53    Runs 55, 56    Goal
+=========================== ============== ============== ==============
+Top synthesized cells       11,306         12,075
+Top placed cells            14,330         14,762         at most 14,200
+Top hold buffers            451            577            at most 1,000
+Top cell area (um2)         1,994.1        2,086.4        at most 1,990
+Top setup, func SS (ps)     +53.1          +138.2         at least +38.4
+Top hold, func FF (ps)      +7.5           +9.4           at least +6.1
+Block skew, SS / FF (ps)    70.6 / 43.5    68.4 / 40.3    at most 77.2
+                                                          at SS
+SRAM lead, SS (ps)          38.5 to 50.2   23.3 to 41.5   30 to 60
+SRAM lead, FF (ps)          20.8 to 31.4   14.0 to 30.8   22 to 40
+Top power (mW)              93.75          94.06          at most 105
+Lane placed cells           13,917         13,926         at most 14,706
+Lane cell area (um2)        2,454.6        2,456.6        at most 2,498.4
+Lane power (mW)             6.1001         6.1086         at most 6.1221
+Lane setup, func SS (ps)    +126.8         +31.0          at least 0
+Workload latency (ns)       22.58          22.58          at most 30
+=========================== ============== ============== ==============
+
+11.4 Not run, and open
+----------------------
+
+* The top's placed cells and area miss their goals. The mends add 769 cells
+  to the top's netlist and 126 hold buffers.
+* The top's gate-level slow_crossings run fails (DR-91, open): the
+  restarted boundary waits for a header at the FIFO head and not for the
+  words behind it.
+* The top's mutants catch 23 of 30 against 26. Survivors 2, 16 and 17 are
+  equivalent by ``make prove-idle-lanes``, which sign-off's proof leaves
+  undecided; 9 and 12, and the control survivors 91 and 95, were not read.
+* SRAMs 3 and 7 lead their partitions by less than the specification's
+  ranges at both corners, and the free branch lies before the halves at FF.
+* Four runs of the seed regression fail (``runs/seeds.rst``, section 8).
+* DR-74 and DR-76 stay open, and DR-77 for its reset chains. The
+  slow_crossings run now passes at seed 1, the case of DR-78, whose row was
+  not worked again.
+* The top's levels check and power were not judged in one run after the
+  lane's.
+* ``signoff run --release`` was not run.
+
+11.5 First candidate
+--------------------
+
+The first candidate, commit 96b4d69, was judged by one ``make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_CORES=12`` in a clean clone (runs 52 and
+53), after a first whole run of commit 0a1ba51 (run 51) had failed at the
+lane on the slow_crossings run's own check of the crossing model.
 
 ================ =============== =====================================================
 Level            Verdict         Open
@@ -534,8 +628,6 @@ cells passed. The clock report failed at FF (SRAMs 3 and 7 lead by 20.9 and
 passed on the build of commit 0a1ba51, whose routed DEFs equal those of runs
 52 and 53 byte for byte. ``signoff run --release`` was not run.
 
-11.3 Figures
-------------
 
 The table compares the top's figures with run 45 and the goals of the
 release (the area and power plan, section 6).
@@ -565,19 +657,3 @@ against its goals of 14,706, 2,498.4 um2 and 6.1221 mW, +126.8 ps of setup
 at SS and +6.7 ps of hold at FF, and 98.75% of lines and 97.27% of branches
 covered. Its mutants caught 27 of 30 and 18 of 20.
 
-11.4 Not run, and open
-----------------------
-
-* The top's placed cells and area miss their goals, by 130 cells and
-  4.1 um2. On the release 1.5 lane the same flow gave 13,756 cells
-  (run 46). The cause was not read.
-* The slow_crossings run fails on both of the top's netlists, which keep
-  every synchronizer at its nominal delay, while the RTL passes at nominal
-  delays from the same start. The cause was not read.
-* The clock report's FF leads of SRAMs 3 and 7, and the spare flop off its
-  chain.
-* The top's mutants miss their bar by two; three survivors are equivalent
-  by ``make prove-idle-lanes`` (``runs/mutants.rst``, section 10).
-* DR-74, DR-76, DR-77 and DR-78 are open.
-* The landing checks take 1,814 s, over the 20-minute aim.
-* ``signoff run --release`` was not run.

@@ -65,6 +65,9 @@ No  Level and netlist      Stage       Setup WNS     Setup TNS  Hold WNS   Overf
 51  lane, 0a1ba51          sign-off    +0.127 ns     0          +0.007 ns  0          0        12,324  80.0 x 53.2         ``release16.rst``
 52  lane, 96b4d69          sign-off    +0.127 ns     0          +0.007 ns  0          0        12,324  80.0 x 53.2         ``release16.rst``
 53  top, 96b4d69           sign-off    +0.053 ns     0          +0.008 ns  0          0        11,306  204.8 x 246.2       ``release16.rst``
+54  lane, 686eb74          sign-off    +0.031 ns     0          +0.007 ns  0          0        12,297  80.0 x 53.2         ``release16_mends.rst``
+55  lane, fdab05a          sign-off    +0.031 ns     0          +0.007 ns  0          0        12,297  80.0 x 53.2         ``release16_mends.rst``
+56  top, fdab05a           sign-off    +0.138 ns     0          +0.009 ns  0          0        12,075  204.8 x 246.2       ``release16_mends.rst``
 === ====================== =========== ============= ========== ========== ========== ======== ======= =================== ===========================
 
 The DRC column counts markers of the rules that the kit's deck judges at
@@ -185,3 +188,14 @@ with that check mended: the lane is SIGNOFF PASS and the top SIGNOFF FAIL
 on its goals and on gatesim, with its mutants open. The record is
 ``release16.rst``. They made no layout and
 are not rows of the table.
+
+Run 54 is the lane of the first whole run of the second release 1.6
+candidate (commit 686eb74). It failed only on coverage, whose build had not
+compiled the testbench after sign-off's 60 minutes, and the top's run was
+stopped. The commits up to fdab05a add records, documents and the kept
+files of functional ECO 1, and fdab05a gives each run of the testbench a
+process of its own. Runs 55 and 56 are its lane and top, from a
+clean clone, with the same routed DEFs as run 54 byte for byte: the lane is
+SIGNOFF PASS, and the top SIGNOFF FAIL on the levels check, which found no
+lane run because the top was started beside the lane's run, and open on
+its goals, its gate-level slow_crossings run and its mutants.

@@ -1,12 +1,12 @@
 name,figure,value
 lane,bench_crossings_buses_a_latency_ns,28.8
-lane,bench_crossings_buses_b_latency_ns,27.01
+lane,bench_crossings_buses_b_latency_ns,28.61
 lane,bench_crossings_controls_a_latency_ns,27.2
 lane,bench_crossings_controls_b_latency_ns,25.41
 lane,bench_crossings_random_a_latency_ns,28.8
 lane,bench_crossings_random_b_latency_ns,27.01
 lane,bench_crossings_slow_a_latency_ns,28.8
-lane,bench_crossings_slow_b_latency_ns,28.61
+lane,bench_crossings_slow_b_latency_ns,27.01
 lane,bench_lane_gbps,40
 lane,bench_late_join_latency_ns,23.06
 lane,bench_late_join_settle_ns,3250
@@ -16,33 +16,33 @@ lane,bench_start_fill_max_deeper_ns,44.8
 lane,bench_tx_a_first_header_cycles,19
 lane,bench_tx_a_lane_gbps,40
 lane,bench_tx_a_latency_ns,23.48
-lane,bench_tx_a_refeed_ns,169.41
+lane,bench_tx_a_refeed_ns,190.61
 lane,bench_tx_b_first_header_cycles,19
 lane,bench_tx_b_lane_gbps,40
 lane,bench_tx_b_latency_ns,23.04
-lane,bench_tx_b_refeed_ns,153.92
+lane,bench_tx_b_refeed_ns,205.33
 lane,bench_wide_gbps,120
-lane,cell_area_um2,2454.6
-lane,core_area_um2,3970.85
-lane,die_area_um2,4253.82
+lane,cell_area_um2,2456.58
+lane,core_area_um2,3962.58
+lane,die_area_um2,4245.2
 lane,excepted_endpoints,830
 lane,exceptions,13
-lane,hold_slack_ns,0.006652
+lane,hold_slack_ns,0.006952
 lane,max_delays_ns,16.7412
 lane,period_ns,0.9412
-lane,power_mw,6.10013
-lane,setup_slack_ns,0.126777
-lane,synth_cells,12324
-lane,timed_endpoints,15465
-lane,wire_length_um,75559.6
+lane,power_mw,6.10864
+lane,setup_slack_ns,0.030981
+lane,synth_cells,12297
+lane,timed_endpoints,15439
+lane,wire_length_um,75098.9
 retimer,bench_crossings_buses_a_latency_ns,28.8
-retimer,bench_crossings_buses_b_latency_ns,27.01
+retimer,bench_crossings_buses_b_latency_ns,28.61
 retimer,bench_crossings_controls_a_latency_ns,27.2
 retimer,bench_crossings_controls_b_latency_ns,25.41
 retimer,bench_crossings_random_a_latency_ns,28.8
 retimer,bench_crossings_random_b_latency_ns,27.01
 retimer,bench_crossings_slow_a_latency_ns,28.8
-retimer,bench_crossings_slow_b_latency_ns,28.61
+retimer,bench_crossings_slow_b_latency_ns,27.01
 retimer,bench_lane_gbps,40
 retimer,bench_late_join_latency_ns,23.06
 retimer,bench_late_join_settle_ns,3250
@@ -52,25 +52,25 @@ retimer,bench_start_fill_max_deeper_ns,44.8
 retimer,bench_tx_a_first_header_cycles,19
 retimer,bench_tx_a_lane_gbps,40
 retimer,bench_tx_a_latency_ns,23.48
-retimer,bench_tx_a_refeed_ns,169.41
+retimer,bench_tx_a_refeed_ns,190.61
 retimer,bench_tx_b_first_header_cycles,19
 retimer,bench_tx_b_lane_gbps,40
 retimer,bench_tx_b_latency_ns,23.04
-retimer,bench_tx_b_refeed_ns,153.92
+retimer,bench_tx_b_refeed_ns,205.33
 retimer,bench_wide_gbps,120
-retimer,cell_area_um2,1994.12
+retimer,cell_area_um2,2086.41
 retimer,core_area_um2,49452.6
 retimer,die_area_um2,50422.1
-retimer,excepted_endpoints,358
+retimer,excepted_endpoints,366
 retimer,exceptions,14
-retimer,hold_slack_ns,0.007535
+retimer,hold_slack_ns,0.009385
 retimer,max_delays_ns,18.3412
 retimer,period_ns,0.9412
-retimer,power_mw,93.7524
-retimer,setup_slack_ns,0.053127
-retimer,synth_cells,11306
-retimer,timed_endpoints,12877
-retimer,wire_length_um,227253
+retimer,power_mw,45.1875
+retimer,setup_slack_ns,0.138173
+retimer,synth_cells,12075
+retimer,timed_endpoints,13403
+retimer,wire_length_um,233225
 retimer_eco1,bench_lane_gbps,40
 retimer_eco1,bench_late_join_latency_ns,23.06
 retimer_eco1,bench_late_join_settle_ns,3250
