@@ -153,6 +153,11 @@ $(DEPTH_PAUSE_LOG): $(SIM_DIR)/depth8/V$(SIM_TOP) FORCE
 depth-logs: $(DEPTH_LOGS) $(DEPTH_PAUSE_LOG)
 depth-logs-slow: $(DEPTH_SLOW_LOGS)
 
+# A depth run's log passes on a last line of BENCH PASS with no failure
+# line. $(1) names the log.
+depth_log_passed = { last=$$(grep -v -e '^- ' -e '^RUN SECONDS' $(1) | tail -1); \
+	[ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $(1); }
+
 # Each depth must pass the run and carry 40 Gb/s a lane, 120 Gb/s wide and at
 # most 30 ns of latency, as printed. A missing figure fails. $(1) names the
 # log.
@@ -164,8 +169,7 @@ define depth_verdict
 	  wide=$$(awk '$$1 == "FIGURE" && $$2 == "wide_gbps" {print $$3}' $$log); \
 	  latency=$$(awk '$$1 == "FIGURE" && $$2 == "latency_ns" {print $$3}' $$log); \
 	  seconds=$$(awk '$$1 == "RUN" && $$2 == "SECONDS" {print $$3}' $$log); \
-	  last=$$(grep -v -e '^- ' -e '^RUN SECONDS' $$log | tail -1); \
-	  if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $$log \
+	  if $(call depth_log_passed,$$log) \
 	     && awk -v l="$$lane" -v w="$$wide" -v t="$$latency" \
 	          'BEGIN { exit !(l != "" && w != "" && t != "" && l + 0 >= 40.00 && w + 0 >= 120.00 && t + 0 <= 30.00) }'; then \
 	    verdict=PASS; \
@@ -182,16 +186,14 @@ endef
 .PHONY: sim-depths sim-depths-slow
 sim-depths:
 	@$(MAKE) --no-print-directory -j $(DEPTH_JOBS) depth-logs
-	@last=$$(grep -v -e '^- ' -e '^RUN SECONDS' $(DEPTH_PAUSE_LOG) | tail -1); \
-	if [ "$$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' $(DEPTH_PAUSE_LOG); then \
-	  echo PASS > $(DEPTH_PAUSE_LOG).verdict; \
+	@if $(call depth_log_passed,$(DEPTH_PAUSE_LOG)); then \
+	  echo 'depth 8   PASS  read pauses at seed 6'; \
 	else \
-	  echo FAIL > $(DEPTH_PAUSE_LOG).verdict; \
-	fi; \
-	printf 'depth 8   %s  read pauses at seed 6\n' $$(cat $(DEPTH_PAUSE_LOG).verdict); \
-	grep -m1 -e 'BENCH FAIL' -e '%Error' $(DEPTH_PAUSE_LOG) | sed 's/^/          /' || true
+	  echo 'depth 8   FAIL  read pauses at seed 6'; \
+	  grep -m1 -e 'BENCH FAIL' -e '%Error' $(DEPTH_PAUSE_LOG) | sed 's/^/          /' || true; \
+	fi
 	$(call depth_verdict,workload)
-	@test "$$(cat $(DEPTH_PAUSE_LOG).verdict)" = PASS
+	@$(call depth_log_passed,$(DEPTH_PAUSE_LOG))
 
 # The same with the synchronizers slowed: every one two cycles slow by
 # default, or CROSSINGS=buses for the FIFO pointers and lane status alone,
