@@ -3,7 +3,8 @@
 // ----------------------------------------------------------------------------
 module cdc_fifo #(
   parameter int WIDTH = 66,
-  parameter int DEPTH = 16
+  parameter int DEPTH = 16,
+  parameter int AHEAD = 2
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
@@ -19,6 +20,7 @@ module cdc_fifo #(
   input  logic             rd_en,
   output logic [WIDTH-1:0] rd_data,
   output logic             rd_empty,
+  output logic             rd_ahead,
   output logic             rd_ready
 );
 
@@ -205,6 +207,7 @@ module cdc_fifo #(
   // Read side
   // --------------------------------------------------------------------------
   logic [PTR_BITS-1:0]  rd_count;
+  logic [PTR_BITS-1:0]  ahead_count;
   logic [PTR_BITS-1:0]  rd_count_next;
   logic [DEPTH-1:0]     rd_slot;
   logic [PTR_BITS-1:0]  rd_peer_code;
@@ -222,6 +225,18 @@ module cdc_fifo #(
   assign rd_empty  = rd_hold | (rd_peer_code == rd_code);
   assign rd_ready  = rd_run;
   assign rd_accept = rd_en & !rd_empty;
+
+  // At least AHEAD entries shown
+  always_comb begin
+    rd_ahead    = rd_run;
+    ahead_count = rd_count;
+    for (int i = 0; i < AHEAD; i++) begin
+      if (rd_peer_code == to_code(ahead_count)) begin
+        rd_ahead = 1'b0;
+      end
+      ahead_count = step(ahead_count);
+    end
+  end
 
   // Read pointer
   assign rd_count_next = step(rd_count);

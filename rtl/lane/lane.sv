@@ -72,6 +72,7 @@ module lane
   logic         tx_fifo_ready;
   logic [64:0]  tx_fifo_head;
   logic         tx_fifo_head_empty;
+  logic         tx_fifo_head_ahead;
   logic         tx_fifo_read;
   logic         tx_underflow_toggle;
 
@@ -142,6 +143,7 @@ module lane
     .rd_en    (rx_fifo_read),
     .rd_data  (rx_fifo_head),
     .rd_empty (rx_fifo_empty),
+    .rd_ahead (),
     .rd_ready (rx_fifo_ready)
   );
 
@@ -211,6 +213,7 @@ module lane
     .rd_en    (tx_fifo_read),
     .rd_data  (tx_fifo_head),
     .rd_empty (tx_fifo_head_empty),
+    .rd_ahead (tx_fifo_head_ahead),
     .rd_ready ()
   );
 
@@ -227,6 +230,7 @@ module lane
     .head_data        (tx_fifo_head[63:0]),
     .head_hdr         (tx_fifo_head[64]),
     .head_empty       (tx_fifo_head_empty),
+    .head_ahead       (tx_fifo_head_ahead),
     .head_read        (tx_fifo_read),
     .phy_tx_data      (phy_tx_data),
     .forwarding       (tx_forwarding),

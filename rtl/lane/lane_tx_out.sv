@@ -13,6 +13,7 @@ module lane_tx_out
   input  logic [63:0] head_data,
   input  logic        head_hdr,
   input  logic        head_empty,
+  input  logic        head_ahead,
   output logic        head_read,
   output logic [63:0] phy_tx_data,
   output logic        forwarding,
@@ -75,9 +76,11 @@ module lane_tx_out
   assign take_header = head_is_header & !cw_idle;
 
   // The restarted boundary waits for every transmitting lane of the port to
-  // hold its first header, since each write pointer crossing may be slow on
-  // its own. A receiving lane never holds it.
-  assign start_ready = !transmit_sync | head_is_header;
+  // show its first header and the word behind it. The boundary follows a
+  // cycle after the test, and each later word's write pointer step, however
+  // slow, then shows by the cycle of its read. A receiving lane never holds
+  // the boundary.
+  assign start_ready = !transmit_sync | (head_is_header & head_ahead);
 
   always_comb begin
     head_read       = 1'b0;

@@ -112,6 +112,7 @@ module ebuf_read
   logic       settled;
   logic       restart_q;
   logic [1:0] join_debt;
+  logic [3:0] credit_q;
 
   // buffer settings of the running set
   logic [4:0] start_fill_held;
@@ -230,13 +231,19 @@ module ebuf_read
   logic [3:0] credit_ok;
   logic [3:0] lanes_behind;
   logic [3:0] lanes_stuck;
+  logic       at_decision;
   logic       decide;
   logic       first_of_group;
+  logic       repeat_due;
   logic       repeat_now;
   logic       drop_now;
   logic       step;
 
-  assign decide = set_run && at_boundary && settled && !hold;
+  // A drop reads no word, so it is taken while the crossbar holds the
+  // reader too. A hold and a drop at one boundary then pause the reads no
+  // longer than a drop alone, which the transmit FIFO covers at a depth of 8.
+  assign at_decision = set_run && at_boundary && settled;
+  assign decide      = at_decision && !hold;
 
   // A lane that the set starts to feed takes its first word, a header, only
   // while no fed lane has more than a codeword of words in use. With more,
@@ -290,9 +297,10 @@ module ebuf_read
   // with no room for a repeat, cannot join at the boundary and holds back no
   // drop.
   assign first_of_group = skip_q && !last_skip;
-  assign repeat_now     = decide && first_of_group && ((marks_on && below_q) || ((lanes_behind != 4'd0) && room_q));
-  assign drop_now       = decide && first_of_group && marks_on && (above_q || ((join_debt != 2'd0) && return_q))
-                          && skip_next_q && !repeat_now && ((waiting & ~lanes_stuck & {4{enable_q}}) == 4'd0) && (run_next != 4'd0);
+  assign repeat_due     = at_decision && first_of_group && ((marks_on && below_q) || ((lanes_behind != 4'd0) && room_q));
+  assign repeat_now     = repeat_due && !hold;
+  assign drop_now       = at_decision && first_of_group && marks_on && (above_q || ((join_debt != 2'd0) && return_q))
+                          && skip_next_q && !repeat_due && ((waiting & ~lanes_stuck & {4{enable_q}}) == 4'd0) && (run_next != 4'd0);
 
   assign step = set_run && !drop_now && (run_next != 4'd0)
                 && (!at_boundary || decide)
@@ -470,7 +478,7 @@ module ebuf_read
           set_run <= 1'b0;
         end
 
-        if ((tx_credit & fed) != 4'd0) begin
+        if ((credit_q & fed) != 4'd0) begin
           marks_on <= 1'b1;
         end
 
@@ -575,6 +583,21 @@ module ebuf_read
   // ===========================================================================
   // Credits
   // ===========================================================================
+  // The level counts a returned credit one core cycle after the counter does.
+  // The lane's credit comes straight from its pointer synchronizer, and the
+  // marks are placed in whole words for a loop one core cycle longer, so the
+  // level keeps the phase against the marks that section 6.4 gives while the
+  // reads use the credit at once.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_q <= '0;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        credit_q[k] <= tx_credit[k] && (feed_q[k] || (avail[k] != credits_held));
+      end
+    end
+  end
+
   // A step's credit leaves the count one cycle later, from feed_q, and the
   // credit test allows for it, so the step is not on the counter's path.
   always_ff @(posedge clk) begin
@@ -693,7 +716,7 @@ module ebuf_read
       end
     end else begin
       for (int k = 0; k < 4; k++) begin
-        used_lane[k] <= fed[k] ? credits_held - avail[k] + {4'd0, feed_q[k]} : 5'd0;
+        used_lane[k] <= fed[k] ? credits_held - avail[k] + {4'd0, feed_q[k]} + {4'd0, credit_q[k]} : 5'd0;
       end
     end
   end

@@ -85,7 +85,7 @@ module tx_port (
   // Codeword phase
   // ---------------------------------------------------------------------------
   // The first boundary after a restart is held, with the phase, until every
-  // lane shows its header at the head or START_WAIT cycles have passed. A
+  // lane shows its header and the next word or START_WAIT cycles have passed. A
   // lane that transmits but is not fed holds it for the whole wait.
   assign boundary_due = (phase == 4'd15);
   assign wait_lanes   = first_due && boundary_due && !(&start_ready) && (waited != START_WAIT);
