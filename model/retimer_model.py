@@ -643,7 +643,7 @@ GIVE_UP_FILL = 80
 TARGET_AHEAD = 4
 GIVE_UP_AHEAD = 6
 POINTER_WORDS = 2 * SRAM_WORDS
-RULES = ("1.1", "1.2", "1.5", "1.6")
+RULES = ("1.1", "1.2", "1.5", "1.6", "1.7")
 
 
 @dataclass
@@ -704,9 +704,10 @@ class SetReader:
     (tick, value) writes of START_FILL. With read_gap_every set, the reader
     skips one read in that many ticks, as with a receive clock that is fast
     against the transmit clock. rules selects release 1.1, the rules of
-    functional ECO 1 (1.2, kept to release 1.4), or those of release 1.5.
-    Release 1.6 also changes the start, which PortRestart models. Its set
-    reader ends the offset measure six headers past the reference lane's
+    functional ECO 1 (1.2, kept to release 1.4), those of release 1.5, or
+    those of release 1.6, which 1.7 keeps. Releases 1.6 and 1.7 also change
+    the start, which PortRestart models. From release 1.6 the set reader
+    ends the offset measure six headers past the reference lane's
     target, or at a header numbered outside the measure, and starts it again
     when the reference lane changes or a stopped set gains a member. A
     stopped set measures only outside a transmit reset. A lane starts or joins at a fill of JOIN_LIMIT at most,
@@ -715,7 +716,7 @@ class SetReader:
     """
 
     def __init__(self, framers, start_fill=START_FILL_MIN, start_phase=1,
-                 manual=None, manual_from=0, stops=(), rules="1.6",
+                 manual=None, manual_from=0, stops=(), rules="1.7",
                  enable_off=(), fill_writes=(), read_gap_every=None):
         assert rules in RULES
         self.rules = rules
@@ -1237,7 +1238,7 @@ def tx_edge(phase_ns, index):
 @dataclass
 class LaneStart:
     lane: int
-    write_delay: int
+    write_delays: tuple
     entries: list = field(default_factory=list)
     visible_from: list = field(default_factory=list)
     popped: int = 0
@@ -1246,7 +1247,11 @@ class LaneStart:
     first: int = None
     first_word: int = None
     underflows: int = 0
+    underflow_words: list = field(default_factory=list)
     sent: dict = field(default_factory=dict)
+
+    def step_delay(self, step):
+        return self.write_delays[min(step, len(self.write_delays) - 1)]
 
     def visible(self, cycle):
         return bisect.bisect_right(self.visible_from, cycle)
@@ -1262,21 +1267,30 @@ class PortRestart:
     """Restart of one port's codeword phase at a set start, cycle by cycle.
 
     write_delays gives each transmitting lane's extra cycles of its write
-    pointer crossing into tx_clk, toggle_delay those of the restart toggle,
+    pointer crossing into tx_clk, either one count for every step or a
+    sequence with a count for each step in turn, whose last count holds for
+    the later steps. toggle_delay gives those of the restart toggle,
     and receive_delay those of the receive crossing into core, which move
     the start against the words' arrival. old_phase is the port phase in the
     cycle in which the toggle is seen, so 13 to 15 pull a boundary in. hold
     gives the core cycles for which a crossbar hold still holds the reader
     when the set would start. Every lane of the port is fed by the set, and
     the receive words arrive without skew at the word rate. rules selects
-    the start of release 1.5 and earlier or that of release 1.6.
+    the start of release 1.5 and earlier, that of release 1.6, whose
+    restarted boundary waits for a header at the head of every transmit
+    FIFO, or that of release 1.7, which waits for the header and the word
+    behind it.
     """
 
     def __init__(self, phase_ns, write_delays=(0,), toggle_delay=0, receive_delay=0,
                  old_phase=0, hold=0, credits=CREDITS_RESET, read_delay=0,
-                 rules="1.6", cycles=7 * CW_WORDS):
+                 rules="1.7", cycles=7 * CW_WORDS):
         assert rules in RULES and 0 < phase_ns <= TX_NS
-        delays = list(write_delays) + [toggle_delay, receive_delay, read_delay]
+        steps = [tuple(delay) if isinstance(delay, (tuple, list)) else (delay,)
+                 for delay in write_delays]
+        assert all(steps)
+        delays = [delay for lane in steps for delay in lane] + \
+            [toggle_delay, receive_delay, read_delay]
         assert all(0 <= delay <= EXTRA_MAX for delay in delays)
         self.rules = rules
         self.phase_ns = phase_ns
@@ -1287,7 +1301,7 @@ class PortRestart:
         self.hold = hold
         self.cycles = cycles
         self.lanes = [LaneStart(lane, delay, credits=credits)
-                      for lane, delay in enumerate(write_delays)]
+                      for lane, delay in enumerate(steps)]
 
         # Release 1.6 takes the start only once the hold ends. Earlier
         # releases start at once and read first when the hold ends.
@@ -1335,7 +1349,12 @@ class PortRestart:
                 lane.credits -= 1
                 lane.entries.append(pointer)
                 first_edge = math.floor((written_ns - self.phase_ns) / TX_NS + 1e-9) + 2
-                lane.visible_from.append(first_edge + 1 + lane.write_delay)
+                shown = first_edge + 1 + lane.step_delay(len(lane.entries) - 1)
+
+                # A step never shows ahead of the step before it
+                if lane.visible_from:
+                    shown = max(shown, lane.visible_from[-1])
+                lane.visible_from.append(shown)
             state["pointer"] = pointer + 1
 
         # fill flag registered for the next cycle
@@ -1364,7 +1383,10 @@ class PortRestart:
             is_header = head is not None and head % CW_WORDS == 0
             is_payload = head is not None and not is_header
             take = is_header and not cw_idle
-            ready = ready and is_header
+            if self.since("1.7"):
+                ready = ready and is_header and lane.popped + 1 < lane.visible(cycle)
+            else:
+                ready = ready and is_header
             forwarding = lane.forwarding
             if port["cw_start"]:
                 reads[lane.lane] = take or is_payload
@@ -1379,6 +1401,7 @@ class PortRestart:
                 if not is_payload:
                     forwarding = False
                     lane.underflows += 1
+                    lane.underflow_words.append(lane.popped)
             else:
                 reads[lane.lane] = is_payload
                 words[lane.lane] = None

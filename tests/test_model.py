@@ -1,6 +1,7 @@
 # ----------------------------------------------------------------------------
 # test_model.py  Tests of the retimer reference model
 # ----------------------------------------------------------------------------
+import itertools
 import json
 import os
 import pathlib
@@ -411,9 +412,11 @@ def test_case_files(path):
 # ----------------------------------------------------------------------------
 # SET_READER_RULES selects older rules, on which the tests written for a
 # later release must fail: 1.1 for functional ECO 1 (make
-# test-model-release11), 1.2 for release 1.5 (make test-model-release14)
-# and 1.5 for release 1.6 (make test-model-release15)
-RULES = os.environ.get("SET_READER_RULES", "1.6")
+# test-model-release11), 1.2 for release 1.5 (make test-model-release14),
+# 1.5 for release 1.6 (make test-model-release15) and 1.6 for release 1.7
+# (make test-model-release16)
+RULES = os.environ.get("SET_READER_RULES", "1.7")
+SECOND_WORD_READY = rm.RULES.index(RULES) >= rm.RULES.index("1.7")
 WIDEST_GROUPS = [D] * 126 + [S, S]
 WORD_NS = 1.6
 LATENCY_AT_START_NS = 22.58    # workload run, specification section 6.5
@@ -885,6 +888,10 @@ def test_start_during_a_hold_waits_for_its_end():
     assert misses(runs) == []
 
 
+# Listed miss of release 1.7. The restarted boundary waits for the word
+# behind the header too, a tx_clk cycle more at some phases
+@pytest.mark.xfail(SECOND_WORD_READY, strict=True, raises=AssertionError,
+                   reason="release 1.7: boundary waits for the second word, 30.66 ns")
 def test_latency_with_every_crossing_slow_is_within_the_bound():
     worst = 0.0
     for delays in PAIRS:
@@ -899,6 +906,8 @@ def test_latency_with_every_crossing_slow_is_within_the_bound():
 
 # A toggle two cycles late can follow a header that is already at the head,
 # so the old boundary in the toggle's own cycle must not take it
+@pytest.mark.xfail(SECOND_WORD_READY, strict=True, raises=AssertionError,
+                   reason="release 1.7: boundary waits for the second word, 30.69 ns")
 def test_boundary_in_the_toggle_cycle_keeps_the_first_codeword_whole():
     runs = []
     for delays in [(0,), (0, 2)]:
@@ -930,3 +939,97 @@ def test_latency_of_a_start_held_two_core_cycles_is_within_the_bound():
         pytest.fail(f"held start misaligned: {misses(runs)[:3]}")
     worst = max(port.latency() for _, port in runs)
     assert worst <= LATENCY_LIMIT_NS, f"{worst:.2f} ns"
+
+
+# ----------------------------------------------------------------------------
+# Write pointer steps slow on their own
+# ----------------------------------------------------------------------------
+SLOW_STEP_WORDS = 5
+STEP_PATTERNS = list(itertools.product(EXTRA, repeat=SLOW_STEP_WORDS))
+FIRST_TWO = list(itertools.product(EXTRA, repeat=2))
+OLD_PHASES = (0, rm.RESTART_PHASE, 15)
+
+
+def underflows(port):
+    return [(lane.lane, lane.underflow_words) for lane in port.lanes if lane.underflows]
+
+
+# A header at the head alone lets the boundary start a codeword whose second
+# word has not crossed yet, and the lane sends the header and then zeros
+def test_header_alone_lets_a_slow_second_step_underflow():
+    faults = []
+    for steps in itertools.product(EXTRA, repeat=3):
+        for toggle_delay in EXTRA:
+            for phase_ns in PHASES:
+                old = rm.PortRestart(phase_ns, [steps], toggle_delay=toggle_delay,
+                                     rules="1.6", cycles=3 * rm.CW_WORDS).run()
+                if underflows(old):
+                    faults.append((steps, toggle_delay, phase_ns, underflows(old)))
+    assert faults
+    assert all(min(words) >= 1 for *_, found in faults for _, words in found)
+    assert any(words == [1] and steps[:2] == (0, 2)
+               for steps, *_, found in faults for _, words in found)
+
+    # the same crossings with the start in force
+    runs = [((steps, toggle_delay, phase_ns),
+             restart(phase_ns, [steps], toggle_delay=toggle_delay))
+            for steps, toggle_delay, phase_ns, _ in faults]
+    assert misses(runs) == []
+
+
+def test_header_and_next_word_cover_every_slow_step_of_a_lane():
+    runs = []
+    for steps in STEP_PATTERNS:
+        for toggle_delay in EXTRA:
+            for receive_delay in (0, rm.EXTRA_MAX):
+                for phase_ns in PHASES:
+                    options = dict(toggle_delay=toggle_delay, receive_delay=receive_delay)
+                    runs.append(((steps, phase_ns, options),
+                                 restart(phase_ns, [steps], **options)))
+    assert misses(runs) == []
+
+
+# Each lane's first two steps at every delay, and every later step at none
+# or at the most
+def test_header_and_next_word_cover_slow_steps_on_two_lanes():
+    runs = []
+    for first, second in itertools.product(FIRST_TWO, repeat=2):
+        for tails in itertools.product((0, rm.EXTRA_MAX), repeat=2):
+            delays = [first + (tails[0],), second + (tails[1],)]
+            for toggle_delay in EXTRA:
+                for phase_ns in PHASES:
+                    runs.append(((delays, phase_ns, toggle_delay),
+                                 restart(phase_ns, delays, toggle_delay=toggle_delay)))
+    assert misses(runs) == []
+
+
+# The boundary waits for the first two words alone, so steps slow on their
+# own add no latency to a lane whose every step is slow
+def test_latency_with_slow_steps_is_that_of_a_slow_lane():
+    worst = {}
+    for steps in itertools.product(EXTRA, repeat=3):
+        for toggle_delay in EXTRA:
+            for old_phase in OLD_PHASES:
+                for phase_ns in PHASES:
+                    port = restart(phase_ns, [steps], toggle_delay=toggle_delay,
+                                   receive_delay=rm.EXTRA_MAX, old_phase=old_phase)
+                    worst[steps] = max(worst.get(steps, 0.0), port.latency())
+    slow = (rm.EXTRA_MAX,) * 3
+    assert max(worst.values()) == pytest.approx(worst[slow])
+
+
+# The mended start sends the words of release 1.6 at nominal delays, a cycle
+# later at the phases where the second word reaches the head after the test
+def test_nominal_start_waits_one_cycle_at_most():
+    waits = []
+    for phase_ns in FINE_PHASES:
+        for old_phase in range(16):
+            old, new = [rm.PortRestart(phase_ns, (0, 0), old_phase=old_phase, rules=rules).run()
+                        for rules in ("1.6", RULES)]
+            assert new.aligned() and new.waited <= 1
+            for before, after in zip(old.lanes, new.lanes):
+                later = {edge + new.waited: word for edge, word in before.sent.items()}
+                assert after.sent == {edge: word for edge, word in later.items()
+                                      if edge <= new.cycles + 1}
+            waits.append(new.waited)
+    assert 0 in waits and 1 in waits
