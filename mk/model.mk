@@ -59,6 +59,7 @@ $(eval $(call model_fault,pointers,MANUAL_PROGRAMMED,slot written before the lan
 $(eval $(call model_fault,pointers,DEBT_WHILE_WAITING,joining lane never joins))
 $(eval $(call model_fault,pointers,RETURN_OFF_BY_ONE,drop below the low mark))
 $(eval $(call model_fault,pointers,FIXED_BOUNDARY,first header misses the restarted boundary))
+$(eval $(call model_fault,pointers,HEADER_ONLY_READY,second word misses its read))
 
 # Tests that must fail on an older release's set reader rules, or they do
 # not show the fault that they cover: $(1) release tag, $(2) rules,

@@ -9,8 +9,9 @@
 -- rise again. The far end sends both lanes from one
 -- clock, so they carry the same codewords, one of them late by a fixed skew.
 -- The port has two transmitting lanes, whose FIFOs hold the same words. The
--- second one is kept only as its flag for the set's first header, which
--- each lane's write pointer crossing may show late on its own.
+-- second one is kept only as its flags for the set's first header and the
+-- word behind it, which each lane's write pointer crossing may show late on
+-- its own, step by step.
 -- A receive word reaches the core every other cycle, and so does a transmit
 -- read, with one extra word on one side after a skip group (clock offset).
 
@@ -32,7 +33,7 @@ const
   RESTART_READS: 5; -- transmit reads from restart to the first boundary
   START_WAIT: 2;    -- reads the first boundary waits for the lanes' headers
   FLAG_LAG:   2;    -- reads a write pointer crossing may show a word late
-  FIRST_FLAG: 1;    -- reads added to the first header's flag, see below
+  FIRST_FLAG: 1;    -- reads added to the first two words' flags, see below
   ENABLE_CHANGES: 2; -- one fall and one rise of CTRL.ENABLE for each wait
 
   -- planted faults, each must be found
@@ -44,6 +45,7 @@ const
   DEBT_WHILE_WAITING: false; -- debt drop ahead of the repeat for a waiting lane, ENABLE at 1
   RETURN_OFF_BY_ONE: false;  -- return mark compared one word low
   FIXED_BOUNDARY: false;     -- first boundary never waits, as in release 1.5
+  HEADER_ONLY_READY: false;  -- first boundary waits for the header alone, as in release 1.6
 
 type
   Addr: 0..WORDS-1;
@@ -152,6 +154,8 @@ var
   sending:  array [LaneId] of boolean;
   draw_lags: boolean;
   head_lag: array [PortLane] of 0..FIRST_FLAG + FLAG_LAG;
+  next_lag: array [PortLane] of 0..FIRST_FLAG + FLAG_LAG;
+  second_due: boolean;          -- the first codeword's second read comes next
   waited:   0..START_WAIT;
   last_out: array [LaneId] of Stage;
   skip_run: array [LaneId] of 0..3;
@@ -288,7 +292,9 @@ startstate "lanes skewed, clocks offset"
   draw_lags := false;
   for p: PortLane do
     head_lag[p] := 0;
+    next_lag[p] := 0;
   endfor;
+  second_due := false;
   waited := 0;
 end;
 endruleset;
@@ -332,19 +338,23 @@ end;
 -- ============================================================================
 
 -- The pipeline shows the set's first header two to two and a half reads
--- before the first boundary, one read more than the design, so its flag is
--- shown FIRST_FLAG reads later on every lane. Each lane's write pointer
--- crossing then adds up to FLAG_LAG reads on its own. Only the run without
--- skew against a fast transmit clock draws them, to keep the model under
--- five minutes, and it has no lost header or ENABLE change.
-ruleset lag0: 0..FLAG_LAG; lag1: 0..FLAG_LAG do
-rule "first header lags drawn"
+-- before the first boundary, one read more than the design, so the flags of
+-- the header and the word behind it are shown FIRST_FLAG reads later on
+-- every lane. Each step of a lane's write pointer crossing then adds up to
+-- FLAG_LAG reads on its own, and the second word never shows ahead of the
+-- header. Only the run without skew against a fast transmit clock draws
+-- them, to keep the model under five minutes, and it has no lost header or
+-- ENABLE change.
+ruleset lag0: 0..FLAG_LAG; lag1: 0..FLAG_LAG; next0: 0..FLAG_LAG; next1: 0..FLAG_LAG do
+rule "first two words' lags drawn"
   draw_lags
-  & ((skew = 0 & drift = TX_FAST) | (lag0 = 0 & lag1 = 0))
+  & ((skew = 0 & drift = TX_FAST) | (lag0 = 0 & lag1 = 0 & next0 = 0 & next1 = 0))
 ==>
 begin
   head_lag[0] := FIRST_FLAG + lag0;
   head_lag[1] := FIRST_FLAG + lag1;
+  next_lag[0] := FIRST_FLAG + next0;
+  next_lag[1] := FIRST_FLAG + next1;
   draw_lags := false;
 end;
 endruleset;
@@ -386,6 +396,8 @@ var
   return_mark: Count;
   debt_drop: boolean;
   shows:     array [PortLane] of boolean;
+  shows_next: array [PortLane] of boolean;
+  ready:     boolean;
 begin
   rx_strobe := even | (slip & drift = RX_FAST);
   tx_strobe := (even = tx_even) | (slip & drift = TX_FAST);
@@ -414,15 +426,27 @@ begin
     undefine popped[l].word;
   endfor;
   if tx_strobe then
+    ready := true;
     for p: PortLane do
       shows[p] := fifo[0].visible > 0 & head_lag[p] = 0;
+      shows_next[p] := shows[p] & fifo[0].visible > 1 & next_lag[p] = 0;
+      ready := ready & shows[p] & (shows_next[p] | HEADER_ONLY_READY);
     endfor;
+    -- the header has left, so the second word stands at the head
+    if second_due then
+      for p: PortLane do
+        assert fifo[0].visible > 0 & next_lag[p] = 0 "first codeword's second word misses its read";
+        head_lag[p] := 0;
+        next_lag[p] := 0;
+      endfor;
+      second_due := false;
+    endif;
     if tx_run then
       tx_pos := (tx_pos + 1) % CW;
-    elsif tx_wait = 2 & !(shows[0] & shows[1]) & waited < START_WAIT & !FIXED_BOUNDARY then
-      -- The first boundary is held, with its phase, while a lane's flag
-      -- does not show the header one read before it, as tx_port decides
-      -- a cycle ahead of its registered strobe.
+    elsif tx_wait = 2 & !ready & waited < START_WAIT & !FIXED_BOUNDARY then
+      -- The first boundary is held, with its phase, while a lane's flags
+      -- do not show the header and the word behind it one read before it,
+      -- as tx_port decides a cycle ahead of its registered strobe.
       waited := waited + 1;
       cover "first boundary held for the longest wait" waited = START_WAIT;
     elsif tx_wait > 0 then
@@ -432,6 +456,7 @@ begin
         tx_run := true;
         tx_pos := 0;
         waited := 0;
+        second_due := true;
       endif;
     endif;
 
@@ -439,6 +464,9 @@ begin
     for p: PortLane do
       if fifo[0].visible > 0 & head_lag[p] > 0 then
         head_lag[p] := head_lag[p] - 1;
+      endif;
+      if fifo[0].visible > 1 & next_lag[p] > 0 then
+        next_lag[p] := next_lag[p] - 1;
       endif;
     endfor;
     if tx_run then
