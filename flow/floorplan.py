@@ -42,6 +42,7 @@ M4_PITCH         = 0.048
 M4_OFFSET        = 0.012
 M5_PITCH         = 0.048
 M5_OFFSET        = 0.012
+SRAM_TRACK_X     = 0.108    # first place on both the site grid and an M5 track
 
 FLOP_RE = re.compile(r"^(DFF|SDF)")
 
@@ -400,7 +401,11 @@ def retimer_plan(summary, lane):
             orient = "MY"
             hold = [x + sram_w, y - SRAM_GAP, x + sram_w + HOLD_ROOM, y + sram_h + SRAM_GAP]
         else:
-            x = snap(part["x"] - SRAM_GAP - sram_w, SITE_WIDTH, "down")
+            # An unmirrored SRAM has its pins at its origin. Placed there
+            # between two M5 tracks, it left the router 1,216 spacing faults
+            # on the M4 pins that it could not clear, so its origin lies on
+            # both the site grid and an M5 track.
+            x = track(part["x"] - SRAM_GAP - sram_w, x_step, SRAM_TRACK_X, "down")
             orient = "R0"
             hold = [x - HOLD_ROOM, y - SRAM_GAP, x, y + sram_h + SRAM_GAP]
         srams.append({"index": part["index"], "x": round(x, 3), "y": round(y, 3),
