@@ -1659,6 +1659,10 @@ task automatic run_join_late();
   late_join_new_settings(2, 3);
   wait_ns(200.0);
 
+  // Lanes 3 and 2 rejoin one word behind each other, in turn
+  rejoins_behind(1, 2, 3);
+  wait_ns(200.0);
+
   // Lane 4 leaves the up set and rejoins it with CTRL.OFFSET_MANUAL set, at
   // its own skew, so the repeats made while it waits are paid back at once
   repeats_before = port_repeats[0];

@@ -137,6 +137,147 @@ task automatic check_payback(input int port, input int lane, input int repeats_b
 endtask
 
 // ============================================================================
+// Rejoins one word behind at minimum fill
+// ============================================================================
+// Both lanes of the set run at one skew, so every lane reads at offset zero,
+// and skip groups come every 18 to 25 codewords. A lane that comes back one
+// word behind the other sits 16 to 18 words above the low mark after its
+// join repeat, so the next group must be dropped, and the set must then stay
+// at minimum fill with no further decision and within the latency bound.
+// Where the level lies in that range depends on the phase of the port's
+// transmit clock, so the set is restarted before each rejoin with tx_clk
+// moved a sixth of its period later, and the lanes take turns. The six
+// restarts move it one whole period, back to the phase of the run.
+localparam int      BEHIND_ROUNDS     = 6;
+localparam int      BEHIND_SPACING_LO = 18;
+localparam int      BEHIND_SPACING_HI = 25;
+localparam int      BEHIND_WINDOW     = 60;
+localparam realtime BEHIND_WAIT_NS    = 2 * (BEHIND_SPACING_HI + 2) * CW_WORDS * 1.6;
+
+task automatic rejoin_behind(input int lane, input int latest);
+  logic [7:0] partners;
+  string      name;
+  string      what;
+  int         port;
+  int         direction;
+  int         own_skew;
+  int         repeats_before;
+  int         drops_before;
+  int         repeat_k;
+  int         expected_k;
+  realtime    deadline;
+
+  partners  = partners_of(lane);
+  port      = (lane < 4) ? 1 : 0;
+  direction = (port == 0) ? UP : DOWN;
+  name      = (port == 0) ? "A" : "B";
+  own_skew  = rx_skew[lane];
+  what      = $sformatf("lane %0d one word behind lane %0d", lane, latest);
+
+  // One repeat, then the join
+  disturb_receiver(partners);
+  repeats_before = port_repeats[port];
+  drops_before   = port_drops[port];
+  relock(lane, rx_skew[latest] + 1);
+  deadline = $realtime + BEHIND_WAIT_NS;
+  while (port_repeats[port] == repeats_before && $realtime < deadline)
+    @(posedge hclk);
+  settle(partners, 2000.0, $sformatf("join of %s", what));
+  note_decisions(port);
+  repeat_k = last_repeat_k[port];
+  if (port_repeats[port] - repeats_before != 1 || port_drops[port] != drops_before)
+    fail_step($sformatf("port %s: %0d repeats and %0d drops before the join of %s, one repeat expected",
+                       name, port_repeats[port] - repeats_before, port_drops[port] - drops_before, what));
+
+  // Drop at the first group after the join repeat
+  expected_k = next_group(direction, repeat_k);
+  deadline   = $realtime + BEHIND_WAIT_NS;
+  while (port_drops[port] == drops_before && $realtime < deadline)
+    port_edge(port);
+  note_decisions(port);
+  if (port_drops[port] == drops_before)
+    fail_step($sformatf("port %s: no skip dropped at group %0d, the first skip group after the join repeat at group %0d for %s, so the level stays a codeword above minimum fill",
+                       name, expected_k, repeat_k, what));
+  else if (first_payback_k[port] != expected_k)
+    fail_step($sformatf("port %s: first drop at group %0d, expected at group %0d, the first skip group after the join repeat at group %0d for %s",
+                       name, first_payback_k[port], expected_k, repeat_k, what));
+
+  // Minimum fill, with no decision while the clocks run at one rate
+  repeats_before = port_repeats[port];
+  drops_before   = port_drops[port];
+  clear_latency(port);
+  watch_latency[port] = 1'b1;
+  repeat (BEHIND_WINDOW * CW_WORDS)
+    port_edge(port);
+  watch_latency[port] = 1'b0;
+  note_decisions(port);
+  $display("port %s after the drop for %s: latency mean %0.2f ns, max %0.2f ns over %0d codewords",
+           name, what, watch_latency_count[port] == 0 ? 0.0 : watch_latency_sum[port] / watch_latency_count[port],
+           watch_latency_max[port], watch_latency_count[port]);
+  if (port_repeats[port] != repeats_before || port_drops[port] != drops_before)
+    fail_step($sformatf("port %s: %0d repeats and %0d drops in %0d codewords after the drop for %s, the last at group %0d, none expected with no clock offset",
+                       name, port_repeats[port] - repeats_before, port_drops[port] - drops_before, BEHIND_WINDOW,
+                       what, port_group_k[port]));
+  if (watch_latency_count[port] == 0)
+    fail_step($sformatf("port %s: no codeword forwarded after the drop for %s", name, what));
+  if (watch_latency_max[port] > LATENCY_LIMIT)
+    fail_step($sformatf("port %s: latency %0.2f ns after the drop for %s, over the %0.1f ns limit",
+                       name, watch_latency_max[port], what, LATENCY_LIMIT));
+
+  // Back at its own skew
+  disturb_receiver(partners);
+  relock(lane, own_skew);
+  settle(partners, 4000.0, $sformatf("lane %0d back at its own skew", lane));
+endtask
+
+task automatic rejoins_behind(input int port, input int first, input int second);
+  logic [7:0] lanes;
+  int         direction;
+  int         spacing_lo;
+  int         spacing_hi;
+  int         first_skew;
+
+  direction  = (port == 0) ? UP : DOWN;
+  spacing_lo = skip_spacing_lo[direction];
+  spacing_hi = skip_spacing_hi[direction];
+  first_skew = rx_skew[first];
+  respace_schedule(direction, BEHIND_SPACING_LO, BEHIND_SPACING_HI);
+  if (first_skew != rx_skew[second]) begin
+    disturb_receiver(partners_of(first));
+    relock(first, rx_skew[second]);
+    settle(partners_of(first), 4000.0, $sformatf("lane %0d at the skew of lane %0d", first, second));
+  end
+
+  // The transmit clock moves during each restart's reset
+  for (int round = 0; round < BEHIND_ROUNDS; round++) begin
+    lanes = transmitters_of(port);
+    disturb(lanes);
+    fork
+      pulse_reset((port == 0) ? "tx_a" : "tx_b", tx_reset_ns);
+      delay_clock(9 + port, clock_period[9 + port] / BEHIND_ROUNDS);
+    join
+    settle(lanes, 4000.0, $sformatf("set restarted with lanes %0d and %0d at one skew, round %0d", first, second, round));
+    if (round % 2 == 0)
+      rejoin_behind(second, first);
+    else
+      rejoin_behind(first, second);
+  end
+
+  // The run's own skews and spacing again
+  if (first_skew != rx_skew[first]) begin
+    disturb_receiver(partners_of(first));
+    relock(first, first_skew);
+    settle(partners_of(first), 4000.0, $sformatf("lane %0d back at its skew of the run", first));
+  end
+  respace_schedule(direction, spacing_lo, spacing_hi);
+  restart_port(port, $sformatf("set restarted after the rejoins of lanes %0d and %0d", first, second));
+
+  // The lock losses are counted, then cleared for the run's own checks
+  reg_write(ADDR_LANE_STAT + 8'(4 * first), 32'h0);
+  reg_write(ADDR_LANE_STAT + 8'(4 * second), 32'h0);
+endtask
+
+// ============================================================================
 // Buffer settings written while the sets run
 // ============================================================================
 // START_FILL and CREDITS take effect at the next set start or join, so a
