@@ -50,7 +50,8 @@ always @(negedge tx_clk_b)
 
 // Codewords from the next unsent one on get skip groups at a new spacing.
 // The sequence numbers run on, and the first group keeps the new spacing
-// from the last group already sent.
+// from the last group already sent. A group that starts before codeword
+// lone_until is one skip codeword, as in build_schedule.
 task automatic respace_schedule(input int direction, input int low, input int high);
   logic [7:0] sequence_number;
   int         first;
@@ -77,7 +78,12 @@ task automatic respace_schedule(input int direction, input int low, input int hi
     until_skip = 0;
   k = first;
   while (k < CODEWORDS) begin
-    if (until_skip == 0 && k + 1 < CODEWORDS) begin
+    if (until_skip == 0 && k < lone_until[direction]) begin
+      schedule_type[direction][k] = TYPE_SKIP;
+      schedule_seq[direction][k]  = sequence_number;
+      k++;
+      until_skip = $urandom_range(low, high);
+    end else if (until_skip == 0 && k + 1 < CODEWORDS) begin
       schedule_type[direction][k]     = TYPE_SKIP;
       schedule_seq[direction][k]      = sequence_number;
       schedule_type[direction][k + 1] = TYPE_SKIP;

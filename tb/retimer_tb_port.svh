@@ -386,7 +386,7 @@ endtask
 // The set's reads pause for a crossbar hold, for a skip decision with a lane
 // waiting to join, and for a receive word with valid low. No fed lane may
 // then send its own idle codeword in the set's stream or count an
-// underflow. The steps run in the symmetric configuration.
+// underflow. The steps start in the symmetric configuration.
 localparam int  PAUSE_APPLIES  = 8;
 localparam int  PAUSE_STEADY   = 40;
 localparam int  PAUSE_WINDOW   = 12;
@@ -479,6 +479,107 @@ task automatic read_pauses();
   pause_window();
   align_stop("after one-word valid gaps at the start fill");
   check_underflow(TRANSMIT_SYM, "after one-word valid gaps at the start fill");
+
+  // Holds and drops at one boundary
+  pauses_at_drops();
+endtask
+
+// ============================================================================
+// Read pauses that meet a skip drop
+// ============================================================================
+// Every receive clock runs 300 ppm fast and both transmit clocks 300 ppm
+// slow, with skip groups every 5 to 20 codewords, while XBAR_APPLY is
+// written back to back with the map in force. The readers then hold at
+// nearly every boundary, so each drop meets a hold. A reversal next places
+// its step-4 hold among dropped groups. No fed lane may send its own
+// codeword in the set's stream or count an underflow.
+//
+// At 300 ppm a level rises by a word in 2.7 us, so the levels are first
+// raised at 20,000 ppm while every skip group is a single codeword, which
+// is never dropped. From a restart a raise of 56 words leaves each set 36
+// to 40 words above its high mark, so three groups in a row are dropped.
+// Each reversal is given 36 words more, which is two or three drops.
+localparam real PAUSE_RAISE_PPM    = 20000.0;
+localparam real PAUSE_RAISE_WORDS  = 56.0;
+localparam real PAUSE_RAISE_AGAIN  = 36.0;
+localparam int  PAUSE_DROPS        = 3;
+localparam int  PAUSE_LONE_SPACING = 10;
+
+task automatic raise_levels(input real words);
+  lone_until = '{CODEWORDS, CODEWORDS};
+  respace_schedule(DOWN, PAUSE_LONE_SPACING, PAUSE_LONE_SPACING);
+  respace_schedule(UP, PAUSE_LONE_SPACING, PAUSE_LONE_SPACING);
+  lone_until = '{0, 0};
+  set_drift(DOWN, PAUSE_RAISE_PPM);
+  set_drift(UP, PAUSE_RAISE_PPM);
+  wait_ns(words / (2.0 * PAUSE_RAISE_PPM * 1.0e-6) * 1.6);
+  set_drift(DOWN, PAUSE_PPM);
+  set_drift(UP, PAUSE_PPM);
+endtask
+
+task automatic holds_at_drops();
+  int      drops_before [2];
+  int      seen [2];
+  realtime deadline;
+
+  restart_port(0, "up set restarted before the holds at drops");
+  restart_port(1, "down set restarted before the holds at drops");
+  clear_lane_stats(TRANSMIT_SYM);
+  raise_levels(PAUSE_RAISE_WORDS);
+
+  // Pairs again, with holds from before the first of them is read
+  drops_before = port_drops;
+  align_start();
+  respace_schedule(DOWN, 5, 20);
+  respace_schedule(UP, 5, 20);
+  deadline = $realtime + 2.0 * PAUSE_DROPS * 20 * CW_WORDS * 1.6;
+  while ((port_drops[0] - drops_before[0] < PAUSE_DROPS || port_drops[1] - drops_before[1] < PAUSE_DROPS)
+         && $realtime < deadline)
+    reg_write(ADDR_XBAR_APPLY, 32'd1);
+  wait_not_busy("after the holds at drops");
+  pause_window();
+  align_stop("after XBAR_APPLY back to back at 300 ppm with drops");
+  for (int port = 0; port < 2; port++) begin
+    seen[port] = port_drops[port] - drops_before[port];
+    $display("port %s: %0d drops met the back to back crossbar holds", port == 0 ? "A" : "B", seen[port]);
+    if (seen[port] < PAUSE_DROPS)
+      fail_step($sformatf("port %s: %0d drops during the back to back crossbar holds, %0d expected",
+                          port == 0 ? "A" : "B", seen[port], PAUSE_DROPS));
+  end
+  check_underflow(TRANSMIT_SYM, "after XBAR_APPLY back to back at 300 ppm with drops");
+endtask
+
+// Skip groups of two after every codeword reach the readers while the
+// reversal goes through its steps, so every third boundary is a dropped
+// group until the levels are below the high mark
+task automatic reversal_at_drops(input bit to_asym);
+  logic [7:0] released;
+  logic [7:0] fed;
+  string      what;
+
+  what     = $sformatf("in the reversal to %s with its hold among dropped groups", to_asym ? "asymmetric" : "symmetric");
+  released = to_asym ? 8'b0100_0000 : 8'b0000_0100;
+  fed      = transmit_mask(to_asym);
+  clear_lane_stats(transmit_mask(!to_asym));
+  raise_levels(PAUSE_RAISE_AGAIN);
+  disturb(released);
+  align_start();
+  respace_schedule(DOWN, 1, 1);
+  respace_schedule(UP, 1, 1);
+  reg_write(ADDR_CTRL, {30'd0, to_asym, 1'b1});
+  wait_config(to_asym, 6000.0, what);
+  align_stop(what);
+  set_sources(to_asym);
+  settle(fed, 4000.0, what);
+  check_underflow(fed & transmit_mask(!to_asym), what);
+endtask
+
+task automatic pauses_at_drops();
+  holds_at_drops();
+  reversal_at_drops(1'b1);
+  reversal_at_drops(1'b0);
+  set_drift(DOWN, 0.0);
+  set_drift(UP, 0.0);
 endtask
 
 // Steps that a depth run adds after the workload, by +steps=NAME
