@@ -17,15 +17,18 @@ localparam int CROSSINGS_BUSES    = 3;
 localparam int CROSSINGS_CONTROLS = 4;
 localparam int CROSSINGS_MODES    = 5;
 
-// Synchronizers chosen by instance path, each slowed alone; a run step sets
-// it, never +crossings
+// Synchronizers chosen by instance path, each slowed alone, and the lanes'
+// synchronizers alone at random draws; a run step sets these, never
+// +crossings
 localparam int CROSSINGS_CHOSEN   = 5;
+localparam int CROSSINGS_LANES    = 6;
+localparam int CROSSINGS_PHASES   = 7;
 
-int     crossings_forced         = -1;
-int     crossings_mode           = CROSSINGS_NOMINAL;
-longint crossings_counted [3]    = '{0, 0, 0};
-longint crossings_bus_counted    = 0;
-longint crossings_chosen_counted = 0;
+int     crossings_forced             = -1;
+int     crossings_mode               = CROSSINGS_NOMINAL;
+longint crossings_counted [3]        = '{0, 0, 0};
+longint crossings_bus_counted        = 0;
+longint crossings_chosen_counted [3] = '{0, 0, 0};
 
 function automatic string crossings_name(input int mode);
   case (mode)
@@ -34,6 +37,7 @@ function automatic string crossings_name(input int mode);
     CROSSINGS_BUSES:    return "buses";
     CROSSINGS_CONTROLS: return "controls";
     CROSSINGS_CHOSEN:   return "chosen";
+    CROSSINGS_LANES:    return "lanes";
     default:            return "nominal";
   endcase
 endfunction
@@ -78,6 +82,7 @@ task automatic set_crossings(input int mode, input string what);
     CROSSINGS_BUSES:    crossing_delay_pkg::mode = crossing_delay_pkg::SLOW_BUSES;
     CROSSINGS_CONTROLS: crossing_delay_pkg::mode = crossing_delay_pkg::SLOW_CONTROLS;
     CROSSINGS_CHOSEN:   crossing_delay_pkg::mode = crossing_delay_pkg::SLOW_CHOSEN;
+    CROSSINGS_LANES:    crossing_delay_pkg::mode = crossing_delay_pkg::RANDOM_CHOSEN;
     default:            crossing_delay_pkg::mode = crossing_delay_pkg::NOMINAL;
   endcase
   $display("crossings %s %s at %0.1f ns", crossings_name(mode), what, $realtime);
@@ -95,16 +100,16 @@ task automatic check_crossings(input string what);
 `ifdef CROSSING_DELAY
   longint drawn [3];
   longint bus_drawn;
-  longint chosen_drawn;
+  longint chosen_drawn [3];
 
   for (int extra = 0; extra < 3; extra++) begin
-    drawn[extra]             = crossing_delay_pkg::draws[extra] - crossings_counted[extra];
-    crossings_counted[extra] = crossing_delay_pkg::draws[extra];
+    drawn[extra]                    = crossing_delay_pkg::draws[extra] - crossings_counted[extra];
+    crossings_counted[extra]        = crossing_delay_pkg::draws[extra];
+    chosen_drawn[extra]             = crossing_delay_pkg::chosen_draws[extra] - crossings_chosen_counted[extra];
+    crossings_chosen_counted[extra] = crossing_delay_pkg::chosen_draws[extra];
   end
-  bus_drawn                = crossing_delay_pkg::bus_draws - crossings_bus_counted;
-  crossings_bus_counted    = crossing_delay_pkg::bus_draws;
-  chosen_drawn             = crossing_delay_pkg::chosen_draws - crossings_chosen_counted;
-  crossings_chosen_counted = crossing_delay_pkg::chosen_draws;
+  bus_drawn             = crossing_delay_pkg::bus_draws - crossings_bus_counted;
+  crossings_bus_counted = crossing_delay_pkg::bus_draws;
   if (crossings_mode == CROSSINGS_NOMINAL && drawn[0] + drawn[1] + drawn[2] == 0)
     return;
   $display("crossings %s %s: %0d synchronizers, %0d transitions drawn with 0, 1 and 2 extra cycles: %0d, %0d, %0d",
@@ -141,9 +146,23 @@ task automatic check_crossings(input string what);
     CROSSINGS_CHOSEN:
       if (crossing_delay_pkg::chosen.size() == 0)
         $display("note: no chosen synchronizer in this build, so every crossing kept its nominal delay");
-      else if (chosen_drawn == 0 || drawn[1] + drawn[2] != chosen_drawn)
+      else if (chosen_drawn[1] + chosen_drawn[2] == 0 || chosen_drawn[0] != 0
+               || drawn[1] + drawn[2] != chosen_drawn[1] + chosen_drawn[2])
         fail_step($sformatf("crossings chosen %s: extra cycles on each of %0d draws of the chosen synchronizers and on no other expected, seen %0d, %0d, %0d",
-                           what, chosen_drawn, drawn[0], drawn[1], drawn[2]));
+                           what, chosen_drawn[0] + chosen_drawn[1] + chosen_drawn[2], drawn[0], drawn[1], drawn[2]));
+    // In a build whose lanes are netlists none is chosen, and the phase runs
+    // at nominal delays
+    CROSSINGS_LANES:
+      if (crossing_delay_pkg::chosen.size() == 0)
+        $display("note: no synchronizer of a lane reads the delay mode, so every crossing kept its nominal delay");
+      else if (chosen_drawn[0] == 0 || chosen_drawn[1] == 0 || chosen_drawn[2] == 0
+               || drawn[1] != chosen_drawn[1] || drawn[2] != chosen_drawn[2])
+        fail_step($sformatf("crossings lanes %s: draws of 0, 1 and 2 extra cycles on the %0d synchronizers of the lanes (%0d, %0d, %0d) and of 0 on the others expected, seen %0d, %0d, %0d",
+                           what, crossing_delay_pkg::chosen.size(), chosen_drawn[0], chosen_drawn[1], chosen_drawn[2],
+                           drawn[0], drawn[1], drawn[2]));
+      else
+        $display("crossings lanes %s: %0d synchronizers of the lanes drew 0, 1 and 2 extra cycles %0d, %0d and %0d times",
+                 what, crossing_delay_pkg::chosen.size(), chosen_drawn[0], chosen_drawn[1], chosen_drawn[2]);
     default:
       fail_step($sformatf("crossings nominal %s: %0d transitions drawn", what, drawn[0] + drawn[1] + drawn[2]));
   endcase
@@ -153,13 +172,19 @@ endtask
 // ============================================================================
 // Slow crossings
 // ============================================================================
-// Every crossing first takes 0, 1 or 2 extra cycles, drawn for each
-// transition, through a set start on both ports, a late join, a lock loss,
-// a reversal and a transmit reset. Every crossing then takes 2 extra cycles
-// through a restart of both sets and a rejoin. Both sets are last restarted
-// with the buses alone 2 cycles slow, and then with the controls alone,
-// because a restart depends on the time between the restart toggle and the
-// first header's write pointer, which no uniform delay moves.
+// The lanes' synchronizers alone first take 0, 1 or 2 extra cycles through a
+// set start from power-on, while the top's keep their nominal delay, as in a
+// gate-level run of the top. A set's first header and the words behind it
+// then reach each transmit FIFO's head on write pointer steps that cross at
+// different delays.
+//
+// After a second power-on every crossing takes 0, 1 or 2 extra cycles,
+// drawn for each transition, through a set start on both ports, a late join,
+// a lock loss, a reversal and a transmit reset. Every crossing then takes 2
+// extra cycles through a restart of both sets and a rejoin. Both sets are
+// last restarted with the buses alone 2 cycles slow, and then with the
+// controls alone, because a restart depends on the time between the restart
+// toggle and the first header's write pointer, which no uniform delay moves.
 //
 // No clock is offset, so a skip is repeated only for a lane that waits to
 // join, at most three times, and each such repeat is paid back by a drop at
@@ -170,7 +195,7 @@ localparam int CROSSING_WINDOW = 30;
 
 int      crossing_phase            = CROSSINGS_NOMINAL;
 int      crossing_join_repeats [2] = '{0, 0};
-realtime crossing_worst        [CROSSINGS_MODES][2];
+realtime crossing_worst        [CROSSINGS_PHASES][2];
 
 task automatic crossing_phase_start(input int mode, input string what);
   crossing_phase = mode;
@@ -271,8 +296,28 @@ task automatic run_slow_crossings();
   int repeats_before [2];
   int drops_before   [2];
 
+  // Set start with the lanes' crossings alone random, lane 3 held back
+`ifdef CROSSING_DELAY
+  crossing_delay_pkg::choose_none();
+  void'(crossing_delay_pkg::choose("dut.u_lane"));
+`endif
+  crossing_phase_start(CROSSINGS_LANES, "from power-on");
+  rx_force_off[3] = 1'b1;
+  power_on_reset();
+  configure(1'b0);
+  wait_synced(8'b0100_0011, 4000.0, "set start without lane 3, lanes' crossings random");
+  disturb_receiver(8'b1000_0000);
+  crossing_window("after the set start, lanes' crossings random");
+
+  // The next power-on clears DROP_REPEAT, so the counts of the bench must be
+  // zero here to stay comparable
+  for (int port = 0; port < 2; port++)
+    if (port_drops[port] != 0 || port_repeats[port] != 0)
+      fail_step($sformatf("port %s: %0d drops and %0d repeats at a set start with no clock offset, lanes' crossings random",
+                         port == 0 ? "A" : "B", port_drops[port], port_repeats[port]));
+
   // Set start on both ports, lane 3 held back
-  crossing_phase_start(CROSSINGS_RANDOM, "from power-on");
+  crossing_phase_start(CROSSINGS_RANDOM, "from the second power-on");
   rx_force_off[3] = 1'b1;
   power_on_reset();
   configure(1'b0);
@@ -328,9 +373,10 @@ task automatic run_slow_crossings();
       fail_step($sformatf("port %s: %0d repeats, %0d of them for joining lanes, and %0d drops that pay no join repeat, with no clock offset",
                          port == 0 ? "A" : "B", port_repeats[port], crossing_join_repeats[port], port_unpaid_drops[port]));
   end
-  for (int mode = CROSSINGS_RANDOM; mode < CROSSINGS_MODES; mode++)
+  for (int mode = CROSSINGS_RANDOM; mode < CROSSINGS_PHASES; mode++)
     for (int port = 0; port < 2; port++)
-      $display("FIGURE crossings_%s_%s_latency_ns %0.2f", crossings_name(mode), port == 0 ? "a" : "b",
+      if (mode != CROSSINGS_CHOSEN)
+        $display("FIGURE crossings_%s_%s_latency_ns %0.2f", crossings_name(mode), port == 0 ? "a" : "b",
                crossing_worst[mode][port]);
   check_drop_repeat();
   check_lane_stats(8'b1011_1011, 8'b1000_0011);
