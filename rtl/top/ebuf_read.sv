@@ -142,7 +142,7 @@ module ebuf_read
   logic       room_q;
   logic [3:0] match_reached;
   logic [3:0] measured_q;
-  logic [3:0] start_ok_q;
+  logic [3:0] start_room_q;
   logic [3:0] below_lane_q;
   logic [3:0] above_lane_q;
   logic [3:0] return_lane_q;
@@ -351,8 +351,19 @@ module ebuf_read
     end
   end
 
-  // start flags lag the match by one cycle, so only settled matches count
-  assign start_lanes = member_q & (match_ready | {4{offset_manual}}) & start_ok_q;
+  // Start flags lag the match by one cycle, so only settled matches count.
+  // The start fill is tested on the write pointer as it stands, so that a
+  // set starts in the cycle after its third word is written, and the upper
+  // bound is a cycle old, which JOIN_LIMIT allows for.
+  logic [3:0] start_ok;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      start_ok[k] = (start_fill_of[k] > {3'd0, start_fill_held}) && start_room_q[k];
+    end
+  end
+
+  assign start_lanes = member_q & (match_ready | {4{offset_manual}}) & start_ok;
   // While stopped, fed follows the active transmitters, so a set starts only
   // with a port to restart and runs only while it feeds one. A start waits
   // out a hold, since its first read would come late to the restarted
@@ -360,7 +371,7 @@ module ebuf_read
   // because the restart cuts the port's codeword in progress, which would
   // otherwise be the set's last one.
   assign start_go    = !set_run && enable && armed && match_ready[ref_member] && member_q[ref_member]
-                       && start_ok_q[ref_member] && ((start_lanes == member_q) || give_up_q)
+                       && start_ok[ref_member] && ((start_lanes == member_q) || give_up_q)
                        && (fed != 4'd0) && credits_home && !settings_wait_q && !hold;
 
   // ===========================================================================
@@ -813,7 +824,7 @@ module ebuf_read
       overfull_q    <= '0;
       room_lane_q   <= '0;
       room_q        <= 1'b0;
-      start_ok_q    <= '0;
+      start_room_q  <= '0;
       below_lane_q  <= '0;
       above_lane_q  <= '0;
       return_lane_q <= '0;
@@ -849,7 +860,7 @@ module ebuf_read
         ahead_q[k]      <= (fill[k] > JOIN_LIMIT) && (fill[k] < BEHIND_FILL);
         overfull_q[k]   <= (fill[k] > FILL_LIMIT) && !start_go;
         room_lane_q[k]  <= !running[k] || (fill[k] <= JOIN_LIMIT - 8'd16);
-        start_ok_q[k]   <= (start_fill_of[k] > {3'd0, start_fill_held}) && (start_fill_of[k] <= JOIN_LIMIT);
+        start_room_q[k] <= start_fill_of[k] <= JOIN_LIMIT;
         below_lane_q[k] <= running[k] && !drain[k] && !header_lost[k] && (level[k] < low_mark);
         above_lane_q[k] <= !running[k] || (level[k] > high_mark);
         return_lane_q[k] <= !running[k] || (level[k] >= return_mark);
