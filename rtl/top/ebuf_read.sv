@@ -240,10 +240,14 @@ module ebuf_read
   logic       step;
 
   // A drop reads no word, so it is taken while the crossbar holds the
-  // reader too. A hold and a drop at one boundary then pause the reads no
-  // longer than a drop alone, which the transmit FIFO covers at a depth of 8.
+  // reader too. A hold that comes after a drop without one is kept for the
+  // next boundary, since the drop has already taken this one. Either way a
+  // boundary pauses the reads no longer than a drop alone, which the
+  // transmit FIFO covers at a depth of 8.
+  logic dropped_q;
+
   assign at_decision = set_run && at_boundary && settled;
-  assign decide      = at_decision && !hold;
+  assign decide      = at_decision && (!hold || dropped_q);
 
   // A lane that the set starts to feed takes its first word, a header, only
   // while no fed lane has more than a codeword of words in use. With more,
@@ -298,7 +302,7 @@ module ebuf_read
   // drop.
   assign first_of_group = skip_q && !last_skip;
   assign repeat_due     = at_decision && first_of_group && ((marks_on && below_q) || ((lanes_behind != 4'd0) && room_q));
-  assign repeat_now     = repeat_due && !hold;
+  assign repeat_now     = repeat_due && decide;
   assign drop_now       = at_decision && first_of_group && marks_on && (above_q || ((join_debt != 2'd0) && return_q))
                           && skip_next_q && !repeat_due && ((waiting & ~lanes_stuck & {4{enable_q}}) == 4'd0) && (run_next != 4'd0);
 
@@ -549,6 +553,16 @@ module ebuf_read
 
   assign drained     = drained_q;
   assign set_running = set_run;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropped_q <= 1'b0;
+    end else if (!set_run || step || start_go) begin
+      dropped_q <= 1'b0;
+    end else if (drop_now && !hold) begin
+      dropped_q <= 1'b1;
+    end
+  end
 
   // ===========================================================================
   // Restart toggle
@@ -932,6 +946,6 @@ module ebuf_read
   // The last word of the codeword left the SRAM in the cycle the pointer
   // reached the boundary, so selects that change two cycles after this flag
   // miss it.
-  assign held = hold && (!set_run || at_boundary);
+  assign held = hold && (!set_run || (at_boundary && !dropped_q));
 
 endmodule
