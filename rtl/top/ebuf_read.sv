@@ -608,15 +608,19 @@ module ebuf_read
   // ===========================================================================
   // Credits
   // ===========================================================================
-  // The level counts a returned credit one core cycle after the counter does.
-  // The lane's credit comes straight from its pointer synchronizer, and the
-  // marks are placed in whole words for a loop one core cycle longer, so the
-  // level keeps the phase against the marks that section 6.4 gives while the
-  // reads use the credit at once.
+  // The level counts a returned credit two core cycles after the counter
+  // does. The marks lie in whole words, placed for a credit loop one core
+  // cycle longer and a start one core cycle later, each of which lowers the
+  // level by 0.6 word against them. The delay keeps the phase that section
+  // 6.4 gives, while the reads use the credit at once.
+  logic [3:0] credit_q2;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_q <= '0;
+      credit_q  <= '0;
+      credit_q2 <= '0;
     end else begin
+      credit_q2 <= credit_q;
       for (int k = 0; k < 4; k++) begin
         credit_q[k] <= tx_credit[k] && (feed_q[k] || (avail[k] != credits_held));
       end
@@ -741,7 +745,8 @@ module ebuf_read
       end
     end else begin
       for (int k = 0; k < 4; k++) begin
-        used_lane[k] <= fed[k] ? credits_held - avail[k] + {4'd0, feed_q[k]} + {4'd0, credit_q[k]} : 5'd0;
+        used_lane[k] <= fed[k] ? credits_held - avail[k] + {4'd0, feed_q[k]} + {4'd0, credit_q[k]} + {4'd0, credit_q2[k]}
+                                : 5'd0;
       end
     end
   end
