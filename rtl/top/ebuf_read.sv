@@ -142,7 +142,7 @@ module ebuf_read
   logic       room_q;
   logic [3:0] match_reached;
   logic [3:0] measured_q;
-  logic [3:0] start_ok_q;
+  logic [3:0] start_room_q;
   logic [3:0] below_lane_q;
   logic [3:0] above_lane_q;
   logic [3:0] return_lane_q;
@@ -240,10 +240,14 @@ module ebuf_read
   logic       step;
 
   // A drop reads no word, so it is taken while the crossbar holds the
-  // reader too. A hold and a drop at one boundary then pause the reads no
-  // longer than a drop alone, which the transmit FIFO covers at a depth of 8.
+  // reader too. A hold that comes after a drop without one is kept for the
+  // next boundary, since the drop has already taken this one. Either way a
+  // boundary pauses the reads no longer than a drop alone, which the
+  // transmit FIFO covers at a depth of 8.
+  logic dropped_q;
+
   assign at_decision = set_run && at_boundary && settled;
-  assign decide      = at_decision && !hold;
+  assign decide      = at_decision && (!hold || dropped_q);
 
   // A lane that the set starts to feed takes its first word, a header, only
   // while no fed lane has more than a codeword of words in use. With more,
@@ -298,7 +302,7 @@ module ebuf_read
   // drop.
   assign first_of_group = skip_q && !last_skip;
   assign repeat_due     = at_decision && first_of_group && ((marks_on && below_q) || ((lanes_behind != 4'd0) && room_q));
-  assign repeat_now     = repeat_due && !hold;
+  assign repeat_now     = repeat_due && decide;
   assign drop_now       = at_decision && first_of_group && marks_on && (above_q || ((join_debt != 2'd0) && return_q))
                           && skip_next_q && !repeat_due && ((waiting & ~lanes_stuck & {4{enable_q}}) == 4'd0) && (run_next != 4'd0);
 
@@ -351,8 +355,19 @@ module ebuf_read
     end
   end
 
-  // start flags lag the match by one cycle, so only settled matches count
-  assign start_lanes = member_q & (match_ready | {4{offset_manual}}) & start_ok_q;
+  // Start flags lag the match by one cycle, so only settled matches count.
+  // The start fill is tested on the write pointer as it stands, so that a
+  // set starts in the cycle after its third word is written, and the upper
+  // bound is a cycle old, which JOIN_LIMIT allows for.
+  logic [3:0] start_ok;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      start_ok[k] = (start_fill_of[k] > {3'd0, start_fill_held}) && start_room_q[k];
+    end
+  end
+
+  assign start_lanes = member_q & (match_ready | {4{offset_manual}}) & start_ok;
   // While stopped, fed follows the active transmitters, so a set starts only
   // with a port to restart and runs only while it feeds one. A start waits
   // out a hold, since its first read would come late to the restarted
@@ -360,7 +375,7 @@ module ebuf_read
   // because the restart cuts the port's codeword in progress, which would
   // otherwise be the set's last one.
   assign start_go    = !set_run && enable && armed && match_ready[ref_member] && member_q[ref_member]
-                       && start_ok_q[ref_member] && ((start_lanes == member_q) || give_up_q)
+                       && start_ok[ref_member] && ((start_lanes == member_q) || give_up_q)
                        && (fed != 4'd0) && credits_home && !settings_wait_q && !hold;
 
   // ===========================================================================
@@ -539,6 +554,16 @@ module ebuf_read
   assign drained     = drained_q;
   assign set_running = set_run;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dropped_q <= 1'b0;
+    end else if (!set_run || step || start_go) begin
+      dropped_q <= 1'b0;
+    end else if (drop_now && !hold) begin
+      dropped_q <= 1'b1;
+    end
+  end
+
   // ===========================================================================
   // Restart toggle
   // ===========================================================================
@@ -583,15 +608,19 @@ module ebuf_read
   // ===========================================================================
   // Credits
   // ===========================================================================
-  // The level counts a returned credit one core cycle after the counter does.
-  // The lane's credit comes straight from its pointer synchronizer, and the
-  // marks are placed in whole words for a loop one core cycle longer, so the
-  // level keeps the phase against the marks that section 6.4 gives while the
-  // reads use the credit at once.
+  // The level counts a returned credit two core cycles after the counter
+  // does. The marks lie in whole words, placed for a credit loop one core
+  // cycle longer and a start one core cycle later, each of which lowers the
+  // level by 0.6 word against them. The delay keeps the phase that section
+  // 6.4 gives, while the reads use the credit at once.
+  logic [3:0] credit_q2;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_q <= '0;
+      credit_q  <= '0;
+      credit_q2 <= '0;
     end else begin
+      credit_q2 <= credit_q;
       for (int k = 0; k < 4; k++) begin
         credit_q[k] <= tx_credit[k] && (feed_q[k] || (avail[k] != credits_held));
       end
@@ -716,7 +745,8 @@ module ebuf_read
       end
     end else begin
       for (int k = 0; k < 4; k++) begin
-        used_lane[k] <= fed[k] ? credits_held - avail[k] + {4'd0, feed_q[k]} + {4'd0, credit_q[k]} : 5'd0;
+        used_lane[k] <= fed[k] ? credits_held - avail[k] + {4'd0, feed_q[k]} + {4'd0, credit_q[k]} + {4'd0, credit_q2[k]}
+                                : 5'd0;
       end
     end
   end
@@ -813,7 +843,7 @@ module ebuf_read
       overfull_q    <= '0;
       room_lane_q   <= '0;
       room_q        <= 1'b0;
-      start_ok_q    <= '0;
+      start_room_q  <= '0;
       below_lane_q  <= '0;
       above_lane_q  <= '0;
       return_lane_q <= '0;
@@ -849,7 +879,7 @@ module ebuf_read
         ahead_q[k]      <= (fill[k] > JOIN_LIMIT) && (fill[k] < BEHIND_FILL);
         overfull_q[k]   <= (fill[k] > FILL_LIMIT) && !start_go;
         room_lane_q[k]  <= !running[k] || (fill[k] <= JOIN_LIMIT - 8'd16);
-        start_ok_q[k]   <= (start_fill_of[k] > {3'd0, start_fill_held}) && (start_fill_of[k] <= JOIN_LIMIT);
+        start_room_q[k] <= start_fill_of[k] <= JOIN_LIMIT;
         below_lane_q[k] <= running[k] && !drain[k] && !header_lost[k] && (level[k] < low_mark);
         above_lane_q[k] <= !running[k] || (level[k] > high_mark);
         return_lane_q[k] <= !running[k] || (level[k] >= return_mark);
@@ -921,6 +951,6 @@ module ebuf_read
   // The last word of the codeword left the SRAM in the cycle the pointer
   // reached the boundary, so selects that change two cycles after this flag
   // miss it.
-  assign held = hold && (!set_run || at_boundary);
+  assign held = hold && (!set_run || (at_boundary && !dropped_q));
 
 endmodule
