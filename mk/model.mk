@@ -89,10 +89,11 @@ MODEL_R15_TESTS := start_fill_written or outside_three_bits or after_its_last_re
 MODEL_R16_TESTS := restarted_boundary_with or codeword_zero_on or pulled_in_boundary \
                    or during_a_hold or every_crossing_slow or toggle_cycle
 
-# Tests of the restarted boundary of release 1.7, on the rules of release 1.6
-MODEL_R17_TESTS := slow_second_step or cover_every_slow_step or slow_steps_on_two_lanes
+# Tests of the mended start of release 1.6, on the rules of the second
+# release 1.6 candidate (1.6b)
+MODEL_R16_MENDED_TESTS := slow_second_step or cover_every_slow_step or slow_steps_on_two_lanes
 
 $(eval $(call model_old_rules,11,1.1,$(MODEL_ECO_TESTS),1.1,ECO test))
 $(eval $(call model_old_rules,14,1.2,$(MODEL_R15_TESTS),1.4,release 1.5 test))
 $(eval $(call model_old_rules,15,1.5,$(MODEL_R16_TESTS),1.5,release 1.6 test))
-$(eval $(call model_old_rules,16,1.6,$(MODEL_R17_TESTS),1.6,release 1.7 test))
+$(eval $(call model_old_rules,16b,1.6b,$(MODEL_R16_MENDED_TESTS),1.6b,mended release 1.6 test))

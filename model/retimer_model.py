@@ -643,7 +643,7 @@ GIVE_UP_FILL = 80
 TARGET_AHEAD = 4
 GIVE_UP_AHEAD = 6
 POINTER_WORDS = 2 * SRAM_WORDS
-RULES = ("1.1", "1.2", "1.5", "1.6", "1.7")
+RULES = ("1.1", "1.2", "1.5", "1.6b", "1.6")
 
 
 @dataclass
@@ -705,8 +705,9 @@ class SetReader:
     skips one read in that many ticks, as with a receive clock that is fast
     against the transmit clock. rules selects release 1.1, the rules of
     functional ECO 1 (1.2, kept to release 1.4), those of release 1.5, or
-    those of release 1.6, which 1.7 keeps. Releases 1.6 and 1.7 also change
-    the start, which PortRestart models. From release 1.6 the set reader
+    those of release 1.6. Rules 1.6b, those of the second release 1.6
+    candidate, read as 1.6 does here and differ only at the start, which
+    PortRestart models. From release 1.6 the set reader
     ends the offset measure six headers past the reference lane's
     target, or at a header numbered outside the measure, and starts it again
     when the reference lane changes or a stopped set gains a member. A
@@ -716,7 +717,7 @@ class SetReader:
     """
 
     def __init__(self, framers, start_fill=START_FILL_MIN, start_phase=1,
-                 manual=None, manual_from=0, stops=(), rules="1.7",
+                 manual=None, manual_from=0, stops=(), rules="1.6",
                  enable_off=(), fill_writes=(), read_gap_every=None):
         assert rules in RULES
         self.rules = rules
@@ -822,7 +823,7 @@ class SetReader:
         return self.slot_from_match(lane) < 8
 
     def fill_ceiling(self):
-        return JOIN_LIMIT if self.since("1.6") else FILL_LIMIT
+        return JOIN_LIMIT if self.since("1.6b") else FILL_LIMIT
 
     def join_ok(self, lane):
         fill = _fill(lane, self.address(lane))
@@ -844,7 +845,7 @@ class SetReader:
             lane.stray_seen = False
             lane.header_lost = False
             lane.member = False
-            if self.since("1.6") and not lane.running:
+            if self.since("1.6b") and not lane.running:
                 lane.match = None
                 lane.waiting = False
             return
@@ -902,7 +903,7 @@ class SetReader:
         seq, kind = parse_header(word)
         address = (lane.pointer - 1) % POINTER_WORDS
         reference = self.reference()
-        if self.since("1.6") and self.target is not None:
+        if self.since("1.6b") and self.target is not None:
             members = {other.lane for other in self.lanes.values() if other.member}
             grew = not self.set_run and not members <= self.target_members
             if reference is not self.target_lane or grew or \
@@ -922,7 +923,7 @@ class SetReader:
             return
         if seq == self.target and lane.match is None:
             lane.match = address
-        if not self.since("1.6") and lane is reference and \
+        if not self.since("1.6b") and lane is reference and \
                 seq == (self.target + TARGET_AHEAD) & 0xFF:
             self.give_up()
 
@@ -944,7 +945,7 @@ class SetReader:
     def needs_measure(self):
         if self.programmed_only() or not (self.set_run or self.enabled()):
             return False
-        if self.since("1.6") and not self.set_run and self.held():
+        if self.since("1.6b") and not self.set_run and self.held():
             return False
         return any(lane.member and not lane.running and not lane.waiting
                    and lane.match is None for lane in self.lanes.values())
@@ -1031,7 +1032,7 @@ class SetReader:
         # Release 1.6 repeats only for a lane below the range, while every
         # running lane has room for the codeword, and a lane that can join
         # neither here nor by a repeat holds back no drop
-        if self.since("1.6"):
+        if self.since("1.6b"):
             room = all(_fill(lane, self.address(lane)) <= JOIN_LIMIT - CW_WORDS
                        for lane in running)
             behind = [lane for lane in behind if self.short(lane)] if room else []
@@ -1088,7 +1089,7 @@ class SetReader:
 
     def read(self):
         for lane in self.running():
-            overfull = self.since("1.6") and \
+            overfull = self.since("1.6b") and \
                 _fill(lane, self.address(lane)) > FILL_LIMIT
             if not lane.member or overfull:
                 lane.running = False
@@ -1175,7 +1176,7 @@ class SetReader:
                 self.start_fill = self.fill_register(self.tick)
             if self.set_run and self.held():
                 self.stop()
-            elif self.held() and self.since("1.6") and self.target is not None:
+            elif self.held() and self.since("1.6b") and self.target is not None:
                 self.give_up()
             elif self.set_run:
                 self.read()
@@ -1223,7 +1224,8 @@ RESTART_PHASE = 13
 START_WAIT = 2
 CREDITS_RESET = 11
 EXTRA_MAX = 2
-DECIDE_CYCLES = 2      # third word written to the start
+DECIDE_CYCLES = 1      # third word written to the start
+OLD_DECIDE_CYCLES = 2  # start fill tested a cycle old, to rules 1.6b
 STEP_TO_FIFO = 4       # SRAM read, crossbar, lane input register, FIFO write
 CREDIT_CYCLES = 3      # transmit read to the credit in the reader
 TOGGLE_CYCLES = 2
@@ -1276,15 +1278,15 @@ class PortRestart:
     gives the core cycles for which a crossbar hold still holds the reader
     when the set would start. Every lane of the port is fed by the set, and
     the receive words arrive without skew at the word rate. rules selects
-    the start of release 1.5 and earlier, that of release 1.6, whose
-    restarted boundary waits for a header at the head of every transmit
-    FIFO, or that of release 1.7, which waits for the header and the word
-    behind it.
+    the start of release 1.5 and earlier, that of the second release 1.6
+    candidate (1.6b), whose restarted boundary waits for a header at the
+    head of every transmit FIFO, or that of release 1.6, which waits for the
+    header and the word behind it and starts a set a core cycle sooner.
     """
 
     def __init__(self, phase_ns, write_delays=(0,), toggle_delay=0, receive_delay=0,
                  old_phase=0, hold=0, credits=CREDITS_RESET, read_delay=0,
-                 rules="1.7", cycles=7 * CW_WORDS):
+                 rules="1.6", cycles=7 * CW_WORDS):
         assert rules in RULES and 0 < phase_ns <= TX_NS
         steps = [tuple(delay) if isinstance(delay, (tuple, list)) else (delay,)
                  for delay in write_delays]
@@ -1305,9 +1307,10 @@ class PortRestart:
 
         # Release 1.6 takes the start only once the hold ends. Earlier
         # releases start at once and read first when the hold ends.
-        self.start_delay = hold if self.since("1.6") else 0
-        self.first_step = 1 + (0 if self.since("1.6") else hold)
-        self.third_ns = -(DECIDE_CYCLES + self.start_delay) * CORE_NS
+        self.start_delay = hold if self.since("1.6b") else 0
+        self.first_step = 1 + (0 if self.since("1.6b") else hold)
+        decide = DECIDE_CYCLES if self.since("1.6") else OLD_DECIDE_CYCLES
+        self.third_ns = -(decide + self.start_delay) * CORE_NS
         self.header_rx_ns = self.third_ns - STAGES_TO_FILL_NS - receive_delay * CORE_NS
 
         self.restart_edge = TOGGLE_CYCLES + toggle_delay
@@ -1365,7 +1368,7 @@ class PortRestart:
     # Transmit side
     # ------------------------------------------------------------------------
     def tx_cycle(self, cycle, port, state):
-        new_rules = self.since("1.6")
+        new_rules = self.since("1.6b")
         restart = cycle == self.restart_edge
 
         # An old boundary in the toggle's own cycle is an own codeword too,
@@ -1383,7 +1386,7 @@ class PortRestart:
             is_header = head is not None and head % CW_WORDS == 0
             is_payload = head is not None and not is_header
             take = is_header and not cw_idle
-            if self.since("1.7"):
+            if self.since("1.6"):
                 ready = ready and is_header and lane.popped + 1 < lane.visible(cycle)
             else:
                 ready = ready and is_header

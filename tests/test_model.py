@@ -413,10 +413,10 @@ def test_case_files(path):
 # SET_READER_RULES selects older rules, on which the tests written for a
 # later release must fail: 1.1 for functional ECO 1 (make
 # test-model-release11), 1.2 for release 1.5 (make test-model-release14),
-# 1.5 for release 1.6 (make test-model-release15) and 1.6 for release 1.7
-# (make test-model-release16)
-RULES = os.environ.get("SET_READER_RULES", "1.7")
-SECOND_WORD_READY = rm.RULES.index(RULES) >= rm.RULES.index("1.7")
+# 1.5 for release 1.6 (make test-model-release15) and 1.6b, those of the
+# second release 1.6 candidate, for the mended start of release 1.6 (make
+# test-model-release16b)
+RULES = os.environ.get("SET_READER_RULES", "1.6")
 WIDEST_GROUPS = [D] * 126 + [S, S]
 WORD_NS = 1.6
 LATENCY_AT_START_NS = 22.58    # workload run, specification section 6.5
@@ -807,7 +807,7 @@ def test_nominal_start_is_that_of_release_1_5():
     for phase_ns in FINE_PHASES:
         for old_phase in range(16):
             ports = [rm.PortRestart(phase_ns, (0, 0), old_phase=old_phase, rules=rules).run()
-                     for rules in ("1.5", "1.6")]
+                     for rules in ("1.5", "1.6b")]
             assert [lane.sent for lane in ports[0].lanes] == [lane.sent for lane in ports[1].lanes]
             new = ports[1]
             assert new.aligned() and new.waited == 0
@@ -888,10 +888,6 @@ def test_start_during_a_hold_waits_for_its_end():
     assert misses(runs) == []
 
 
-# Listed miss of release 1.7. The restarted boundary waits for the word
-# behind the header too, a tx_clk cycle more at some phases
-@pytest.mark.xfail(SECOND_WORD_READY, strict=True, raises=AssertionError,
-                   reason="release 1.7: boundary waits for the second word, 30.66 ns")
 def test_latency_with_every_crossing_slow_is_within_the_bound():
     worst = 0.0
     for delays in PAIRS:
@@ -906,8 +902,6 @@ def test_latency_with_every_crossing_slow_is_within_the_bound():
 
 # A toggle two cycles late can follow a header that is already at the head,
 # so the old boundary in the toggle's own cycle must not take it
-@pytest.mark.xfail(SECOND_WORD_READY, strict=True, raises=AssertionError,
-                   reason="release 1.7: boundary waits for the second word, 30.69 ns")
 def test_boundary_in_the_toggle_cycle_keeps_the_first_codeword_whole():
     runs = []
     for delays in [(0,), (0, 2)]:
@@ -924,7 +918,7 @@ def test_boundary_in_the_toggle_cycle_keeps_the_first_codeword_whole():
 # Listed miss of release 1.6. A start held by the reader hold waits it out
 # whole, so the hold adds to the slow receive and toggle crossings
 @pytest.mark.xfail(strict=True, raises=AssertionError,
-                   reason="release 1.6: a held start with slow crossings passes 30 ns")
+                   reason="release 1.6: a held start with slow crossings reaches 31.61 ns")
 def test_latency_of_a_start_held_two_core_cycles_is_within_the_bound():
     runs = []
     for delays in PAIRS:
@@ -962,7 +956,7 @@ def test_header_alone_lets_a_slow_second_step_underflow():
         for toggle_delay in EXTRA:
             for phase_ns in PHASES:
                 old = rm.PortRestart(phase_ns, [steps], toggle_delay=toggle_delay,
-                                     rules="1.6", cycles=3 * rm.CW_WORDS).run()
+                                     rules="1.6b", cycles=3 * rm.CW_WORDS).run()
                 if underflows(old):
                     faults.append((steps, toggle_delay, phase_ns, underflows(old)))
     assert faults
@@ -1018,14 +1012,14 @@ def test_latency_with_slow_steps_is_that_of_a_slow_lane():
     assert max(worst.values()) == pytest.approx(worst[slow])
 
 
-# The mended start sends the words of release 1.6 at nominal delays, a cycle
+# The mended start sends the words of rules 1.6b at nominal delays, a cycle
 # later at the phases where the second word reaches the head after the test
 def test_nominal_start_waits_one_cycle_at_most():
     waits = []
     for phase_ns in FINE_PHASES:
         for old_phase in range(16):
             old, new = [rm.PortRestart(phase_ns, (0, 0), old_phase=old_phase, rules=rules).run()
-                        for rules in ("1.6", RULES)]
+                        for rules in ("1.6b", RULES)]
             assert new.aligned() and new.waited <= 1
             for before, after in zip(old.lanes, new.lanes):
                 later = {edge + new.waited: word for edge, word in before.sent.items()}

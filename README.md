@@ -158,7 +158,7 @@ minutes. Other targets:
 | `make sim` | the testbench's twelve runs on the RTL |
 | `make sim-depths-slow` | the workload at FIFO depths 8, 16 and 24 with slow crossings (`CROSSINGS=buses` or `controls` for one kind) |
 | `make test-model-release15` | the reference model's release 1.6 start tests, each required to fail on release 1.5's rules |
-| `make test-model-release16` | the reference model's tests of the restarted boundary's second word, each required to fail on release 1.6's rules |
+| `make test-model-release16b` | the reference model's tests of the restarted boundary's second word, each required to fail on the rules of the second release 1.6 candidate (1.6b) |
 | `make sim-seeds` | every run at the bench's own seed and at seeds 1 to 12 |
 | `make test-fifo` | the FIFO unit test at depths 8, 12 and 24 |
 | `make model` | both Murphi models (outside the landing checks) |
