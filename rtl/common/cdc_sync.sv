@@ -63,8 +63,11 @@ module cdc_sync #(
       return stage1;
     end
 
-    // Value due now, and the queue one cycle on
-    next          = late_valid[0] ? late_value[0] : stage2;
+    // Value due now, and the queue one cycle on. With nothing queued the
+    // output is the last value taken, so a flop that powers up unlike its
+    // input resolves as the two flops would, also when the input never
+    // changes.
+    next          = late_valid[0] ? late_value[0] : (late_valid[1] ? stage2 : arrived);
     late_value[0] = late_value[1];
     late_valid[0] = late_valid[1];
     late_valid[1] = 1'b0;
