@@ -1,10 +1,12 @@
 name,figure,value
 lane,bench_crossings_buses_a_latency_ns,28.8
-lane,bench_crossings_buses_b_latency_ns,28.61
+lane,bench_crossings_buses_b_latency_ns,27.01
 lane,bench_crossings_controls_a_latency_ns,27.2
 lane,bench_crossings_controls_b_latency_ns,25.41
-lane,bench_crossings_random_a_latency_ns,28.8
-lane,bench_crossings_random_b_latency_ns,27.01
+lane,bench_crossings_lanes_a_latency_ns,26.32
+lane,bench_crossings_lanes_b_latency_ns,25.22
+lane,bench_crossings_random_a_latency_ns,27.19
+lane,bench_crossings_random_b_latency_ns,25.41
 lane,bench_crossings_slow_a_latency_ns,28.8
 lane,bench_crossings_slow_b_latency_ns,27.01
 lane,bench_lane_gbps,40
@@ -22,25 +24,27 @@ lane,bench_tx_b_lane_gbps,40
 lane,bench_tx_b_latency_ns,23.04
 lane,bench_tx_b_refeed_ns,205.33
 lane,bench_wide_gbps,120
-lane,cell_area_um2,2456.58
-lane,core_area_um2,3962.58
-lane,die_area_um2,4245.2
+lane,cell_area_um2,2453.78
+lane,core_area_um2,3968.09
+lane,die_area_um2,4250.94
 lane,excepted_endpoints,830
 lane,exceptions,13
-lane,hold_slack_ns,0.006952
+lane,hold_slack_ns,0.008167
 lane,max_delays_ns,16.7412
 lane,period_ns,0.9412
-lane,power_mw,6.10864
-lane,setup_slack_ns,0.030981
-lane,synth_cells,12297
+lane,power_mw,6.11769
+lane,setup_slack_ns,0.038427
+lane,synth_cells,12322
 lane,timed_endpoints,15439
-lane,wire_length_um,75098.9
+lane,wire_length_um,76118.6
 retimer,bench_crossings_buses_a_latency_ns,28.8
-retimer,bench_crossings_buses_b_latency_ns,28.61
+retimer,bench_crossings_buses_b_latency_ns,27.01
 retimer,bench_crossings_controls_a_latency_ns,27.2
 retimer,bench_crossings_controls_b_latency_ns,25.41
-retimer,bench_crossings_random_a_latency_ns,28.8
-retimer,bench_crossings_random_b_latency_ns,27.01
+retimer,bench_crossings_lanes_a_latency_ns,26.32
+retimer,bench_crossings_lanes_b_latency_ns,25.22
+retimer,bench_crossings_random_a_latency_ns,27.19
+retimer,bench_crossings_random_b_latency_ns,25.41
 retimer,bench_crossings_slow_a_latency_ns,28.8
 retimer,bench_crossings_slow_b_latency_ns,27.01
 retimer,bench_lane_gbps,40
@@ -58,19 +62,19 @@ retimer,bench_tx_b_lane_gbps,40
 retimer,bench_tx_b_latency_ns,23.04
 retimer,bench_tx_b_refeed_ns,205.33
 retimer,bench_wide_gbps,120
-retimer,cell_area_um2,2086.41
+retimer,cell_area_um2,2111.1
 retimer,core_area_um2,49452.6
 retimer,die_area_um2,50422.1
 retimer,excepted_endpoints,366
 retimer,exceptions,14
-retimer,hold_slack_ns,0.009385
+retimer,hold_slack_ns,0.008592
 retimer,max_delays_ns,18.3412
 retimer,period_ns,0.9412
-retimer,power_mw,45.1875
-retimer,setup_slack_ns,0.138173
-retimer,synth_cells,12075
-retimer,timed_endpoints,13403
-retimer,wire_length_um,233225
+retimer,power_mw,94.1992
+retimer,setup_slack_ns,0.154851
+retimer,synth_cells,12218
+retimer,timed_endpoints,13475
+retimer,wire_length_um,227314
 retimer_eco1,bench_lane_gbps,40
 retimer_eco1,bench_late_join_latency_ns,23.06
 retimer_eco1,bench_late_join_settle_ns,3250
