@@ -132,18 +132,15 @@ cycles of the read pipeline. ``CREDITS`` is therefore clamped to ``DEPTH``,
 and so is its reset value of 11. At other times the read pipeline and the
 two cycles of the credit return hold some of the words in use.
 
-With an empty FIFO, the loop of a credit takes about 6 words at the nominal
-synchronizer delays: four core cycles from the read to the FIFO write, the
-write pointer's crossing into ``tx_clk``, the transmitter's read, and three
-core cycles from the read pointer's crossing to the counter. The lane gives
-the credit straight from the read pointer's synchronizer and its compare,
-with no output register, because a register there adds a core cycle to the
-loop. With it, the transmit FIFO at a depth of 8 held about one word to
-spare at a boundary, and a read pause of two core cycles beyond the
-boundary's own (a crossbar hold of section 6.8, or a drop of section 6.4)
-left the next header short of the head, so the lane sent its own idle
-codeword inside the set's stream (design review, DR-85). In the port restart model
-(``make test-model``) 7 credits hold the full word rate and 6 do not. Each
+With an empty FIFO, the loop of a credit runs over four core cycles from
+the read to the FIFO write, the write pointer's crossing into ``tx_clk``,
+the transmitter's read, and two core cycles from the read pointer's
+crossing to the counter. The lane gives the credit straight from the read
+pointer's synchronizer and its compare, with no output register, so that
+the transmit FIFO at a depth of 8 covers a pause of the set's reads of three
+core cycles at a boundary, that of a drop (section 6.4). In the
+port restart model (``make test-model``) 7 credits hold the full word rate
+and 6 do not. Each
 of the loop's two crossings may take up to two more cycles of its capturing
 clock (section 5.1). The write pointer's crossing into ``tx_clk`` then adds
 2 words, and the read pointer's crossing into ``core_clk`` adds 1.88 ns,
@@ -167,10 +164,7 @@ cycles. The two boundaries are the same only while the words ahead number
 fewer than 16. The header is therefore read only while no fed lane has more
 than 16 words in use, and otherwise the read waits at the boundary until
 enough credits have come back. The wait can occur only with ``CREDITS``
-above 16, and the transmitters already fed cover it from their FIFOs. The
-release 1.6 candidate fed the new lane at once, so with ``CREDITS`` at 23 or
-24 it sent every codeword one boundary ahead of the other lanes of its set
-(design review, DR-84).
+above 16, and the transmitters already fed cover it from their FIFOs.
 
 The reader emits a word for every source lane of the set on every step, and
 the crossbar passes each transmitting lane the word of its source.
@@ -188,8 +182,10 @@ against the data lanes.
 
 Words that have left the SRAM but whose transmit FIFO read has not yet been
 seen in core still count toward the latency, so the marks are tested on the
-level of each running lane, its fill plus the credits in use. The marks are
-given below. ``START_FILL`` and ``CREDITS`` in these rules are the values
+level of each running lane, its fill plus the credits in use. The level
+takes a returned credit two core cycles after the credit counter does, so
+that it keeps the phase against the marks that the figures below give,
+while the reads use each credit at once. The marks are given below. ``START_FILL`` and ``CREDITS`` in these rules are the values
 that the set started with. The reader keeps a copy of both from its start,
 and a lane that joins takes the same values, so a write while the set runs
 takes effect at the next set start (interface specification, section 5.3).
@@ -264,8 +260,15 @@ dropped or repeated. Release 1.1 has no return mark and keeps a join
 repeat's codeword until the set restarts (design review, DR-41).
 
 The read pointer stops for one cycle at every codeword boundary, so the skip
-and fill flags that decide the boundary are taken from the new slot. The
-core has about 40% spare read cycles, so the pause costs no throughput.
+and fill flags that decide the boundary are taken from the new slot. A drop
+reads no word and is followed by one more such cycle, so a boundary with a
+drop pauses the reads for three core cycles. A drop is also taken while the
+crossbar holds the reader (section 6.8), so a hold that is in force when the
+reader reaches the boundary adds nothing to a drop's pause. A hold that
+rises in the cycle after a drop taken without one is kept for the next
+boundary, and the reader reads on. A boundary therefore pauses the reads for
+three core cycles at most. A repeat waits for the hold to end. The core has
+about 40% spare read cycles, so the pauses cost no throughput.
 
 6.5 Set start and port phase
 ----------------------------
@@ -284,9 +287,7 @@ that stops while its transmitters still hold words, because its last
 running lane has left, therefore starts only once every lane that it feeds
 has all its credits back, so that the set's last codeword has left whole.
 Its measure also begins only then, so the wait does not add to the fill at
-the start. The release 1.6 candidate started at once, and a lane that had
-matched while the last running lane drained restarted the port under the
-set's last codeword (design review, DR-83).
+the start.
 
 All transmitting lanes of the destination port send their own idle codewords
 while the set is stopped, so the port phase is free. ``tx_port`` restarts
@@ -310,14 +311,18 @@ Each crossing may take up to two more cycles of its capturing clock
 (section 5.1), and the toggle and each lane's write pointer cross on their
 own. Two rules keep the first header on the restarted boundary.
 
-* Each lane drives ``tx_start_ready`` while a header stands at the head of
-  its transmit FIFO, or while it receives. ``tx_port`` holds the first
-  boundary after a restart, and its phase, until all four lanes of the port
-  are ready, for two cycles at most. At nominal delays the header stands at
-  the head a cycle before the boundary, so the hold adds no latency. With
-  the write pointer two cycles slow it comes at most two cycles late, and the
-  boundary waits for it. A transmitting lane that the set does not feed
-  holds the boundary for the whole two cycles.
+* Each lane drives ``tx_start_ready`` while a header and the word behind it
+  stand in its transmit FIFO, the header at the head, or while it receives.
+  ``tx_port`` holds the first boundary after a restart, and its phase, until
+  all four lanes of the port are ready, for two cycles at most. The boundary
+  follows the cycle in which the lanes are ready, and the set's words are
+  written at most one ``tx_clk`` cycle apart, so every later word shows by
+  the cycle of its read, even when each step of the write pointer takes its
+  own extra cycles. At nominal delays the second word can reach the FIFO a
+  cycle after the boundary's phase, and the hold then adds one ``tx_clk``
+  cycle (1.6 ns). With the write pointer two cycles slow the boundary waits
+  up to two cycles. A transmitting lane that the set does not feed holds
+  the boundary for the whole two cycles.
 * A boundary pulled in at the restart, and an old boundary in the cycle in
   which the toggle is seen, are marked by ``tx_cw_idle``. A lane starts an
   own codeword there and leaves a header at its head for the restarted
@@ -327,50 +332,45 @@ own. Two rules keep the first header on the restarted boundary.
 A start also waits while the reader is held by the sequencer (a crossbar
 apply or a reversal step), since the first header would otherwise be
 written up to two core cycles late. Release 1.5 has neither rule and no wait
-for the hold. With the write pointer slow its first header missed the
-restarted boundary and the set kept a codeword of extra latency, and with
-the toggle slow a pulled-in boundary took the header and cut the set's first
-codeword short (design review, DR-71 and DR-73).
+for the hold (design review, DR-71 and DR-73), and the release 1.6
+candidates wait for the header alone (DR-91).
 
 The latency of the first header, and of every word after it, follows from
 this start. The header is written to the SRAM 6.9 ns after it leaves
 ``phy_rx_data`` (the first three rows of the budget in section 7), and the
-set starts two core cycles after the third word behind it is written. From
+set starts in the cycle after the third word behind it is written. From
 the start to ``phy_tx_data`` the toggle crosses two ``tx_clk`` flops, the
 phase is loaded one cycle later, ``cw_start`` follows three cycles after
 that, and the output register adds one cycle, 9.6 to 11.2 ns in all with the
 phase of ``tx_clk``. The header is written into the transmit FIFO five core
 cycles after the start (SRAM read, crossbar, the lane's input register and
-the FIFO write), and it stands at the head one or two cycles before the
-restarted boundary. The results of the
-workload run are given below, with ``CREDITS`` at 10.
+the FIFO write), and the restarted boundary follows the second word by at
+least a cycle. The results of the workload run are given below, with
+``CREDITS`` at its reset value of 11.
 
 =========================== ============ =========== =============
 Figure                      Mean         Maximum     Limit
 =========================== ============ =========== =============
-Latency, 340 codewords      22.33 ns     22.58 ns    30 ns
+Latency, 7,000 codewords    22.33 ns     22.58 ns    30 ns
 Throughput, wide direction  120.0 Gb/s               120 Gb/s
-Credit round trip           13 to 15 ns  18 ns
+Credit round trip           16.64 ns     16.94 ns
 =========================== ============ =========== =============
 
-The credit round trip is longer than the 10.4 ns of the plan, because the
-lane registers the transmit word once more before its FIFO. The figure in
-the table was measured while the lane also registered the credit once more
-after the pointer crossing, which added a core cycle (0.94 ns) that the
-lane no longer has (section 6.3). The round trip includes the wait in the
-transmit FIFO, so it grows with the credits. It was first measured while each FIFO
-flag still came from a decode register, and 8 credits then fell short of
-the word rate. With the flags taken from the synchronizer output, 7 credits
-hold the rate (section 6.3). The workload run gives the figures below at
-each accepted depth, with ``CREDITS`` at 10, or at ``DEPTH`` where that is
-smaller.
+The credit round trip runs from a word's read out of the SRAM to its credit
+in the reader, and it was at least 16.00 ns. It is longer than the 10.4 ns
+of the plan, because the lane registers the transmit word once more before
+its FIFO, and it includes the wait in the transmit FIFO, so it grows with
+the credits. With the FIFO flags taken from the synchronizer output, 7
+credits hold the rate (section 6.3). The workload run gives the figures
+below at each accepted depth, with ``CREDITS`` at 11, or at ``DEPTH`` where
+that is smaller.
 
 =========== ========= ============ ============ ============ ===============
 Depth       Credits   Wide         Lane         Latency max  FIFO overflows
 =========== ========= ============ ============ ============ ===============
 8           8         120.00 Gb/s  40.00 Gb/s   22.58 ns     none
-16          10        120.00 Gb/s  40.00 Gb/s   22.58 ns     none
-24          10        120.00 Gb/s  40.00 Gb/s   22.58 ns     none
+16          11        120.00 Gb/s  40.00 Gb/s   22.58 ns     none
+24          11        120.00 Gb/s  40.00 Gb/s   22.58 ns     none
 =========== ========= ============ ============ ============ ===============
 
 A set runs only while it feeds a transmitting lane. A transmit reset of the
@@ -609,17 +609,18 @@ join. Two more cover points require that the rejoin occurs and that the
 flag is set by the equality.
 
 The port has two transmitting lanes, whose transmit FIFOs hold the same
-words, and the second lane is kept only as its flag for the set's first
-header. The model's pipeline shows that header two to two and a half reads
-before the first boundary, one read earlier than the design (section 6.5),
-so each lane's flag shows it one read later than the pipeline. In the start
-state without skew against a fast transmit clock, each lane's write pointer
-crossing then adds 0, 1 or 2 reads on its own, drawn at the set start. As
-in release 1.6, the first boundary is held, with its phase, while a lane's
-flag does not show the header one read before the boundary, for at most
-two reads. The model checks that both lanes forward the set's
-first header on that boundary, and a cover point requires a wait of two
-reads. The check that lane 1 reads the same header as lane 0 also fails on
+words, and the second lane is kept only as its flags for the set's first
+header and the word behind it. The model's pipeline shows that header two
+to two and a half reads before the first boundary, one read earlier than
+the design (section 6.5), so each lane's flags show it one read later than
+the pipeline. In the start state without skew against a fast transmit
+clock, each flag then adds 0, 1 or 2 reads on its own, drawn at the set
+start, and the second never shows before the header. The first boundary is
+held, with its phase, while a lane's flags do not show both words one read
+before the boundary, for at most two reads. The model checks that both
+lanes forward the set's first header on that boundary and that every lane
+shows the second word by its read, and a cover point requires a wait of
+two reads. The check that lane 1 reads the same header as lane 0 also fails on
 a slot whose header is undefined (a slot that the reader has left), because
 a faulted run can reach such a slot before any other error.
 
@@ -630,9 +631,12 @@ a debt drop taken ahead of the repeat for a waiting lane while
 ``CTRL.ENABLE`` is 1 (``DEBT_WHILE_WAITING``), the lane is left behind and
 needs a third join repeat. With the return mark compared one word low
 (``RETURN_OFF_BY_ONE``), a debt drop leaves a level below the low mark.
-One planted fault covers release 1.6. With the first boundary of release
+Two planted faults cover release 1.6. With the first boundary of release
 1.5, which never waits (``FIXED_BOUNDARY``), a lane whose crossing adds two
-reads misses the boundary.
+reads misses the boundary. With a boundary that waits for the header alone
+(``HEADER_ONLY_READY``), the first codeword's second word misses its read.
+The model's level takes each credit as the counter does, not two core
+cycles later as the design's (section 6.4).
 
 The pointer model was cut down to run within five minutes. It leaves out the
 following.
@@ -689,24 +693,37 @@ following.
   reset that stops the set, the ``OFFSET_i`` read-back, and the crossbar
   hold.
 
-The results of ``make model`` with four verifier threads on the models of
-release 1.6 are given below. Other jobs shared the machine, so the times
-are longer than on an idle one.
+The results of ``make -k model MODEL_THREADS=4`` at commit 1e163af are
+given below. The reversal model and its fault are unchanged since the
+earlier run of release 1.6, whose figures they keep. Other jobs shared the
+machine, so the times are longer than on an idle one. The pointer model's
+clean run fails, and so ``make model`` fails. It stops on a transmit
+underflow in the start state with lane 1 three words late against a fast
+transmit clock, after lane 1's join repeat and debt drop, where two clock
+offset words and a late FIFO flag empty the FIFO with every credit in use.
+The model of the earlier first boundary reaches the same underflow once
+the header's lag is drawn in every start state with a fast transmit clock,
+so it does not come from the second word's wait. Whether it is an effect
+of the model's 2 to 1 clocks and offset words or a lack of credit margin in
+the design is open. Two faults are not caught, because the model stops
+first on another error.
 
 ======================== ============= ========= =============================================
 Run                      States        Time      Result
 ======================== ============= ========= =============================================
 reversal                 57,576        1 s       no error
-pointers                 22,566,649    218 s     no error, all six cover points reached
+pointers                 15,730,747    188 s     transmit underflow (fails)
 fault PLANTED            57,576        1 s       "transition ends" violated
-fault JOIN_ANY_FILL      1,656,592     14 s      write over an unread word
-fault MATCH_ON_SKIP      73,430        1 s       lanes misaligned in the buffer
-fault FILL_ONLY_MARKS    2,174         0 s       repeat without a clock offset
-fault WRITE_ON_LOSS      3,839,525     36 s      lanes misaligned in the buffer
-fault MANUAL_PROGRAMMED  6,150,095     59 s      slot written before the lane left is read
-fault DEBT_WHILE_WAITING 16,634,762    161 s     joining lane never joins
-fault RETURN_OFF_BY_ONE  5,130,059     48 s      drop below the low mark
-fault FIXED_BOUNDARY     1,477         0 s       first header misses the restarted boundary
+fault JOIN_ANY_FILL      2,428,551     28 s      caught
+fault MATCH_ON_SKIP      41,546        1 s       caught
+fault FILL_ONLY_MARKS    3,320         0 s       caught
+fault WRITE_ON_LOSS      3,414,514     39 s      not caught: stops on a repeat without a
+                                                 clock offset
+fault MANUAL_PROGRAMMED  8,670,082     100 s     caught
+fault DEBT_WHILE_WAITING 15,629,238    186 s     not caught: stops on the transmit underflow
+fault RETURN_OFF_BY_ONE  7,678,311     88 s      caught
+fault FIXED_BOUNDARY     13,219        0 s       caught
+fault HEADER_ONLY_READY  14,581        0 s       first codeword's second word misses its read
 ======================== ============= ========= =============================================
 
 A faulted run stops at the first error that a thread finds, so its state
@@ -824,6 +841,8 @@ M22  ``XBAR_APPLY`` written in each core cycle from three before to  The start f
      three after a set start                                         header meets the restarted boundary
 M23  As M21 with the port phase at 0 when the toggle is seen and the The first data codeword whole on every
      first ``tx_clk`` edge more than 1.506 ns after the start        lane, within 30 ns
+M24  A set start with each of the first four write pointer steps of  Codeword 0 whole on every lane, no
+     a lane 0, 1 or 2 cycles slow on its own                         underflow
 ==== =============================================================== ==========================================
 
 The port restart model (``PortRestart`` in ``model/retimer_model.py``)
@@ -832,16 +851,16 @@ periods. It contains the start decision, the read pipeline into each
 transmit FIFO, the restart toggle and each lane's write pointer crossing
 into ``tx_clk``, the phase of ``tx_port`` with its pulled-in and held
 boundaries, the transmit output of every lane, and the credits. Each
-crossing may take 0, 1 or 2 extra cycles on its own, and the receive
-crossing moves the start against the words. Latency is counted from the
-first four rows of the budget in section 7, two core cycles to the start,
-and the model's cycles from the start to ``phy_tx_data``. At nominal
-crossings the rules of releases 1.5 and 1.6 give the same words. The first
-header then stands at the FIFO head one ``tx_clk`` cycle before the
-restarted boundary (two when the first ``tx_clk`` edge falls more than
-1.506 ns after the start), the start is 9.6 to 11.2 ns ahead of
-``phy_tx_data``, the latency is 23.21 to 24.78 ns, and 7 credits hold the
-word rate while 6 do not, as in the workload run (section 6.3).
+crossing may take 0, 1 or 2 extra cycles on its own, each step of a write
+pointer too, and the receive crossing moves the start against the words.
+Latency is counted from the first four rows of the budget in section 7,
+one core cycle to the start (two in release 1.5), and the model's cycles
+from the start to ``phy_tx_data``. At nominal crossings release 1.6 sends
+the words of release 1.5, at some phases one ``tx_clk`` cycle later,
+because the restarted boundary waits for each lane's second word. The
+start is 9.6 to 11.2 ns ahead of ``phy_tx_data``, the latency is 23.09 to
+24.67 ns, and 7 credits hold the word rate while 6 do not, as in the
+workload run (section 6.3).
 
 The tests sweep the first ``tx_clk`` edge over 16 or 64 places in its
 cycle, the port phase at the toggle and the extra cycles of each crossing.
@@ -852,20 +871,20 @@ Their results on both rule sets are given below, for the first edge over
 Case Crossings                                Release 1.5                              Release 1.6
 ==== ======================================== ======================================== ========================================
 M19  write pointers 2 cycles slow             header misses the boundary at 60 of 64   header on the boundary after up to two
-                                              places, 50.28 ns                         cycles of wait, 27.88 ns
+                                              places, 50.28 ns                         cycles of wait, 27.04 ns
 M20  write pointers 0 and 2 cycles slow       codeword 0 a codeword apart at 60 of 64  codeword 0 on one boundary, no
-                                              places, the early lane underflows after  underflow, 27.88 ns
+                                              places, the early lane underflows after  underflow, 27.04 ns
                                               11 words
 M21  toggle 2 cycles slow, phase 13 to 15     first data codeword cut to 3 words at    own skip codeword at the pulled-in
-                                              every place                              boundary, 27.98 ns
+                                              every place                              boundary, 27.04 ns
 M22  hold of 2 core cycles at the start       header misses the boundary at 7 of 64    start 2 core cycles later, 1.88 ns
-                                              places, 48.96 ns                         more latency, 26.66 ns
-All  receive crossing 2 cycles slow, every    52.16 ns                                 29.86 ns
+                                              places, 48.96 ns                         more latency, 26.55 ns
+All  receive crossing 2 cycles slow, every    52.16 ns                                 29.75 ns
      other crossing 0 to 2, every phase
 M23  toggle 2 and receive 2 cycles slow,      first data codeword cut to 4 words at 4  own codewords at the old and pulled-in
      write pointer nominal, phase 0           of 64 places                             boundaries, first data codeword whole,
-                                                                                       29.86 ns
-M22  hold of 2 core cycles, receive and       misaligned at 7 of 64 places, 54.04 ns   start 2 core cycles later, 31.75 ns,
+                                                                                       28.92 ns
+M22  hold of 2 core cycles, receive and       misaligned at 7 of 64 places, 54.04 ns   start 2 core cycles later, 31.63 ns,
      toggle 2 cycles slow, write pointers                                              over the bound
      0 to 2
 ==== ======================================== ======================================== ========================================
@@ -878,18 +897,16 @@ codeword there and another at the pulled-in boundary in the next cycle, and
 the header waits for the restarted boundary.
 
 The worst latency of the sweeps without a hold (``make test-model``) is
-29.86 ns, with the receive and toggle crossings two cycles slow and the
-first ``tx_clk`` edge 1.6 ns after the start. It is the nominal 24.78 ns
-plus 1.88 ns for the receive crossing and 3.20 ns for the toggle. It does
-not depend on the write pointer crossings, which the later toggle hides,
-or on the port phase at the toggle, M23's included.
+29.75 ns, with the receive crossing two cycles slow, the toggle one, one
+lane's write pointer two and the first ``tx_clk`` edge 0.825 ns after the
+start. No port phase at the toggle, M23's included, gives more.
 
 A start held by the crossbar hold is not within the bound. Release 1.6
 takes the start only once the hold ends, so each core cycle of hold adds
 0.94 ns to a start whose crossings are slow. A hold of one core cycle with
-the receive and toggle crossings two cycles slow reaches 30.81 ns, and a
-hold of two reaches 31.75 ns. A hold of two with the receive crossing alone
-slow reaches 31.65 ns. Release 1.5 keeps 29.86 ns there with nominal write
-pointers, because its start does not wait, but then misses the boundary
-when a write pointer is slow. This is kept as a listed miss, a test that
-is expected to fail against the 30 ns bound on the rules of release 1.6.
+the receive and toggle crossings two cycles slow reaches 30.69 ns, and a
+hold of two reaches 31.63 ns. Release 1.5 keeps 29.86 ns there with nominal
+write pointers, because its start does not wait, but then misses the
+boundary when a write pointer is slow. This is kept as a listed miss, a
+test that is expected to fail against the 30 ns bound on the rules of
+release 1.6.

@@ -31,7 +31,8 @@ nominal crossings and at two extra cycles, and DR-74 to DR-77 come from
 that review. DR-78 comes from the slow_crossings run at more seeds. DR-79
 to DR-90, and the second case of DR-77, come from testbench runs of the
 first release 1.6 candidate with inputs that the documents allow, and DR-91
-from its gate-level runs.
+from its gate-level runs. DR-92 comes from testbench runs of the second
+candidate.
 A fix column that starts with "Open" names a case that no change has closed
 yet. The covering run is named for each row, and whether it passes is shown
 only by the run itself. Section numbers refer to the Laramie-RTM
@@ -993,8 +994,8 @@ specification unless the interface specification is named.
      - medium
      - Fixed in release 1.6: a start waits while the reader is held. Open:
        the wait delays the start, so a start held one or two core cycles
-       with the receive and toggle crossings two cycles slow reaches 30.81
-       or 31.75 ns against 30 ns in the reference model. Release 1.5 keeps
+       with the receive and toggle crossings two cycles slow reaches 30.69
+       or 31.63 ns against 30 ns in the reference model. Release 1.5 keeps
        29.86 ns there only with the write pointers nominal.
      - Reference model case M22, and the listed expected failure
        ``test_latency_of_a_start_held_two_core_cycles_is_within_the_bound``.
@@ -1054,12 +1055,12 @@ specification unless the interface specification is named.
        The reference model gives 29.86 ns at worst, but it has no receive
        skew between the lanes of a set.
      - medium
-     - Open. Starting the set one core cycle sooner, with the start test
-       taken on the write pointer's next value, would take 0.94 ns off
-       every latency; it was not tried, and its timing at the lane
-       boundary is unchecked.
-     - slow_crossings run at seed 1 (``make sim-seeds``); sign-off runs the
-       bench's own seed, which passes
+     - Fixed in release 1.6. A set starts in the cycle after its third
+       word is written, with the start fill tested on the write pointer as
+       it stands, one core cycle sooner (DR-91), which takes 0.94 ns off
+       every latency. The reference model's worst case is 29.75 ns.
+     - slow_crossings run at seeds 1 to 12 (``make sim-seeds``) and at the
+       bench's own seed
    * - DR-79
      - A stopped set armed its offset measure whenever ``CTRL.ENABLE`` was
        set and it had members, also while a transmit reset left no lane
@@ -1154,13 +1155,17 @@ specification unless the interface specification is named.
      - high
      - Fixed in release 1.6. The lane gives ``tx_credit`` from its read
        pointer synchronizer without the output register, so the loop is a
-       core cycle shorter and the FIFO holds about two words to spare at
-       depth 8 (section 6.3). The lane partition changes. Open: a crossbar
-       hold and a drop at the same boundary pause the reads for four cycles,
-       which this margin does not cover. No run has combined them.
+       core cycle shorter and the FIFO covers a pause of three core cycles
+       at a boundary at depth 8 (section 6.3). A drop is taken while the
+       crossbar holds the reader, so a hold in force at the boundary and a
+       drop there pause the reads for three cycles, not four, and a hold
+       that rises in the cycle after a drop taken without one is kept for
+       the next boundary (section 6.4).
      - depth-8 run of ``make sim-depths`` (crossbar applies in traffic, a
        skip group with a lane waiting, a ``phy_rx_valid`` gap at low
-       level: no own idle codeword inside the set's stream, no underflow)
+       level, ``XBAR_APPLY`` written back to back while skips are dropped
+       at 300 ppm, and reversals whose steps meet drops: no own idle
+       codeword inside the set's stream, no underflow)
    * - DR-86
      - A set stopped by a transmit reset while ``CTRL.ENABLE`` was 0 had its
        half gate closed, because the gate rule of section 6.7 held a half
@@ -1252,8 +1257,36 @@ specification unless the interface specification is named.
        only for a header at the head, starts the codeword a word too early
        and the transmitter underflows at word 1.
      - high
-     - Open. A start that waits for the header and two more words at the
-       head would cover two extra cycles on each crossing, at up to two
-       ``tx_clk`` cycles of latency for every set start.
-     - slow_crossings run on the top's netlists (sign-off gatesim). No RTL
-       run of the testbench draws delays for the lanes' synchronizers alone
+     - Fixed in release 1.6. Each lane is ready for the restarted boundary
+       once its header and the word behind it show in its transmit FIFO
+       (section 6.5). The boundary follows a cycle later and the set's words
+       are written at most one ``tx_clk`` cycle apart, so every later word
+       shows by its read whatever extra cycles each pointer step takes. The
+       lane partition changes. The wait adds one ``tx_clk`` cycle at the
+       phases where the second word reaches the FIFO after the boundary's
+       phase, so a set now starts in the cycle after its third word is
+       written, a core cycle sooner, and the level counts a returned credit
+       two core cycles late to keep its phase against the marks (DR-92).
+     - slow_crossings run, with a phase in which only the lanes'
+       synchronizers draw extra cycles, on the RTL and on the top's
+       netlists (sign-off gatesim)
+   * - DR-92
+     - With the lane's credit taken straight from its read pointer
+       synchronizer (DR-85), the level of section 6.4 read about 0.6 word
+       lower against marks still placed for the loop with the credit
+       register. A lane that rejoined one word behind then sat below the
+       return mark after its join repeat, so its debt was never dropped, or
+       at the low mark after the debt drop, where the level's movement of
+       two words read below it and brought a repeat with no clock offset.
+       The set then kept a codeword of extra latency (46.4 to 49.6 ns).
+     - high
+     - Fixed in release 1.6. The level takes each returned credit two core
+       cycles after the credit counter, one for the shorter loop and one
+       for the start a core cycle sooner (DR-91), so it keeps the phase
+       against the marks that section 6.4 gives, and the reads still use
+       the credit at once. A shift of the marks by one word does not
+       suffice, because the level moved by 0.6 word.
+     - join_late run: symmetric configuration, every lane in turn rejoining
+       one word behind its partner and at its own skew, each join repeat
+       paid back at the next group, no later repeat at one clock rate, and
+       the latency bound after each rejoin

@@ -100,16 +100,16 @@ every pair is asynchronous. The uncertainty is the specification's, for
 hold and setup. Insertion is from the block's pin to the registers, with
 the lane's own tree included for core_clk, and from the partition pin for
 the PHY clocks, as ``make clock-report`` gives it on the layout of the
-release 1.6 candidate (runs 55 and 56, ``runs/release16_mends.rst``).
+third release 1.6 candidate (runs 57 and 58, ``runs/release16_fixes.rst``).
 
 =============== ======== =========== ============== =============================== ===============================
 Clock           Period   Source      Uncertainty    Insertion at SS                 Insertion at FF
 =============== ======== =========== ============== =============================== ===============================
-``core_clk``    0.941 ns core PLL    8 / 30 ps      296 to 365 ps, mean 343 ps      166 to 207 ps, mean 198 ps
-``rx_clk[i]``   1.600 ns PHY of      8 / 40 ps      171 to 177 ps, skew 5.5 ps      93 to 99 ps, skew 6.1 ps
+``core_clk``    0.941 ns core PLL    8 / 30 ps      296 to 362 ps, mean 346 ps      166 to 208 ps, mean 200 ps
+``rx_clk[i]``   1.600 ns PHY of      8 / 40 ps      165 to 169 ps, skew 4.0 ps      88 to 94 ps, skew 5.7 ps
                          lane ``i``
-``tx_clk_a``,   1.600 ns transmit    8 / 40 ps      106 to 155 ps, skew 3.6 ps      59 to 80 ps, skew 3.7 ps
-``tx_clk_b``             PLL                        in a lane, 2.2 ps in the top    in a lane, 1.7 ps in the top
+``tx_clk_a``,   1.600 ns transmit    8 / 40 ps      123 to 151 ps, skew 2.9 ps      60 to 84 ps, skew 2.3 ps
+``tx_clk_b``             PLL                        in a lane, 1.6 ps in the top    in a lane, 1.7 ps in the top
 ``hclk``        5.000 ns fabric      10 / 150 ps    not balanced                    not balanced
 =============== ======== =========== ============== =============================== ===============================
 
@@ -120,11 +120,11 @@ and its four SRAMs, and the free branch holds the rest of the top.
 =============== =============== ===============
 Region          Skew at SS      Skew at FF
 =============== =============== ===============
-Block           68.4 ps         40.3 ps
-Free branch     13.4 ps         11.8 ps
-Each lane       4.5 ps          5.4 ps
-Down half       56.7 ps         34.2 ps
-Up half         68.4 ps         40.3 ps
+Block           66.1 ps         42.5 ps
+Free branch     14.4 ps         7.4 ps
+Each lane       3.7 ps          4.6 ps
+Down half       55.2 ps         30.5 ps
+Up half         66.1 ps         42.3 ps
 =============== =============== ===============
 
 Each regional gate's enable has the setup and hold slack below with
@@ -133,16 +133,16 @@ propagated clocks.
 =============== =============== =============== =============== ===============
 Gate            Setup at SS     Hold at SS      Setup at FF     Hold at FF
 =============== =============== =============== =============== ===============
-``u_cg_lane0``  525.1 ps        291.7 ps        713.0 ps        147.2 ps
-``u_cg_lane1``  524.6 ps        293.3 ps        713.5 ps        146.9 ps
-``u_cg_lane2``  554.4 ps        263.0 ps        731.0 ps        129.0 ps
-``u_cg_lane3``  527.6 ps        289.0 ps        710.8 ps        147.6 ps
-``u_cg_lane4``  533.9 ps        283.4 ps        718.8 ps        141.2 ps
-``u_cg_lane5``  519.7 ps        296.4 ps        708.7 ps        150.3 ps
-``u_cg_lane6``  519.5 ps        292.5 ps        717.9 ps        141.1 ps
-``u_cg_lane7``  565.8 ps        251.8 ps        729.6 ps        129.1 ps
-``u_cg_down``   520.7 ps        303.8 ps        705.4 ps        159.6 ps
-``u_cg_up``     515.5 ps        309.8 ps        706.7 ps        158.6 ps
+``u_cg_lane0``  589.0 ps        232.6 ps        739.2 ps        118.8 ps
+``u_cg_lane1``  530.2 ps        281.5 ps        714.6 ps        143.6 ps
+``u_cg_lane2``  493.1 ps        317.5 ps        702.2 ps        156.4 ps
+``u_cg_lane3``  551.1 ps        266.8 ps        729.1 ps        133.2 ps
+``u_cg_lane4``  531.0 ps        288.3 ps        713.3 ps        141.5 ps
+``u_cg_lane5``  525.6 ps        285.2 ps        714.0 ps        143.8 ps
+``u_cg_lane6``  518.2 ps        294.0 ps        715.2 ps        144.3 ps
+``u_cg_lane7``  565.2 ps        250.8 ps        728.9 ps        129.9 ps
+``u_cg_down``   517.9 ps        303.5 ps        709.2 ps        154.9 ps
+``u_cg_up``     443.2 ps        369.3 ps        674.4 ps        189.5 ps
 =============== =============== =============== =============== ===============
 
 Every clock must run while any reset that reaches its domain is asserted.
@@ -153,7 +153,7 @@ which is safe but delays the lane's rejoin. In ``shift`` mode every clock
 root runs at 100 MHz.
 
 The chip balances its ``core_clk`` tree to the mean arrival at the block's
-registers, 343 ps at SS and 198 ps at FF, which the
+registers, 346 ps at SS and 200 ps at FF, which the
 ``lane_dir`` and ``lane_state`` budget assumes. ``make clock-report`` gives
 these figures with the skew of each of the ten gated regions, the ungated
 branch and each regional gate's enable slack.
@@ -589,12 +589,13 @@ The latency bound of 30 ns holds with every synchronizer at its nominal
 delay, and the workload's latency is that of release 1.5 (22.58 ns at most).
 Each synchronizer may take up to two more cycles of its capturing clock.
 The receive pointer's crossing then adds up to 1.9 ns and the restart
-toggle's up to 3.2 ns, while the transmit pointer's adds nothing, since the
-restarted boundary waits for the set's first header. The slow_crossings run
-stays within 30 ns at the bench's own seed and eleven of twelve others, and
-reads 30.25 ns at seed 1 with every crossing slow (DR-78). A set start held
+toggle's up to 3.2 ns, while a slow transmit pointer moves the restarted
+boundary, which waits for each lane's first header and the word behind it.
+The reference model's worst case is 29.75 ns, and the slow_crossings run
+stays within 30 ns at the bench's own seed, at most 28.80 ns with every
+crossing slow, and at seeds 1 to 12. A set start held
 by a crossbar apply or a reversal step adds one or two core cycles, which
-with both crossings slow reaches 30.81 to 31.75 ns in the reference model
+with both crossings slow reaches 30.69 to 31.63 ns in the reference model
 (DR-74). It happens only when an apply or a reversal step falls on the
 cycles of a start. At FIFO depth 8
 the credits do not cover the slow credit loop, and the transmitters

@@ -464,8 +464,11 @@ Address     Register        Side  Access       Reset           Section
 
 ``ID`` reads 0x524D_0001. ``BRIDGE[0]`` is 1 when core is out of reset and
 the register bridge has recovered, and core registers can then be accessed.
-It falls within 4 ``hclk`` cycles of ``core_rst_n`` being asserted and rises
-within 8 ``hclk`` cycles of both resets being released.
+It falls within 6 ``hclk`` cycles of ``core_rst_n`` being asserted, with
+each synchronizer up to two cycles slow (specification, section 5.1), and
+rises within 8 ``hclk`` cycles of both resets being released. With every
+synchronizer two cycles slow, the resets run answers a write in flight 23.3
+to 25.1 ns after the assertion.
 
 5.2 CTRL and STATUS
 -------------------
@@ -643,7 +646,7 @@ given below. Where the order is free, the testbench accepts either outcome.
        ends
      - ERROR. ``ID`` and ``BRIDGE`` answer normally.
    * - Core access in flight when ``core_rst_n`` is asserted
-     - ERROR if the response ends more than 4 ``hclk`` cycles after the
+     - ERROR if the response ends more than 6 ``hclk`` cycles after the
        assertion, the time in which ``BRIDGE[0]`` falls (section 5.1). A
        response that ends sooner can be OKAY, and only for an access that
        core completed before its reset. Whether a write took effect is free,

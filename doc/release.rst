@@ -466,18 +466,18 @@ The lane's figures equal run 42's but for its power at the workload
 11.1 Release
 ------------
 
-The release 1.6 candidate is the design of commit fdab05a. It is not
-released, because the top fails sign-off (section 11.2), and release 1.5
-stays the released design. Its figures come from a clean clone of that
-commit, with ``build/`` empty: ``make final-lane views-lane final-retimer
-FLOW_THREADS=8`` built both levels, ``signoff run signoff/lane.toml -j 7
---record`` (run 55) and ``signoff run signoff/retimer.toml -j 7 --record``
-(run 56) judged them side by side, and ``make -k checks`` followed. Later
-commits change records and documents only. A first whole run of commit
-686eb74, with the same RTL and layout, failed at the lane on its coverage
-build's time-out (run 54), and commit fdab05a gives each testbench run a
-process of its own. The first candidate, commit 96b4d69 (runs 51 to 53),
-had thirteen functional faults that this one mends (section 11.5).
+The release 1.6 candidate is the design of commit 0c05bcc, the third
+candidate. It is not released, because the top is SIGNOFF OPEN on its
+goals and mutants (section 11.2), and release 1.5 stays the released
+design. Its figures come from a clone of that commit: ``make final-lane
+views-lane final-retimer FLOW_THREADS=8`` built both levels, ``signoff run
+signoff/lane.toml -j 14 --record`` (run 57) and then ``signoff run
+signoff/retimer.toml -j 14 --record`` (run 58) judged them, and the
+project checks followed. A clean clone of the same commit with ``build/``
+empty gave the same routed DEFs byte for byte. Later commits change
+records and documents only. The second candidate, commit fdab05a (runs 55
+and 56), had three faults that this one mends (section 11.5), and the
+first, commit 96b4d69 (runs 51 to 53), thirteen (section 11.6).
 
 The changes against release 1.5:
 
@@ -517,10 +517,25 @@ The changes against release 1.5:
 * The lane is laid out again with the new pins, without timed placement's
   buffering and with 200 ps of the PHY transmit budget left to the top. The
   top's SRAM clock levels are chosen with the leads judged at SS and FF.
+* The restarted boundary waits for each lane's first header and the word
+  behind it (``rd_ahead`` of the transmit FIFO), so every word of the
+  first codeword is shown by its read whatever extra cycles each pointer
+  step takes (DR-91).
+* A set starts in the cycle after its third word is written, a core cycle
+  sooner (DR-78, DR-91), and the fill level counts a returned credit two
+  core cycles after the credit counter, so it keeps its phase against the
+  marks (DR-92).
+* A skip drop is taken while the crossbar holds the reader, and a hold
+  that rises in the cycle after a drop waits for the next boundary, so a
+  boundary pauses the reads for three core cycles at most (DR-85).
+* The floorplan puts each unmirrored SRAM's origin on both the site grid
+  and an M5 track, where its pins route clean.
 
-Each fix of the first candidate is in ``runs/release16.rst``, and each mend
-of the second, with the line that its check fails with on the first
-candidate's RTL, in ``runs/release16_mends.rst``.
+Each fix of the first candidate is in ``runs/release16.rst``, each mend of
+the second, with the line that its check fails with on the first
+candidate's RTL, in ``runs/release16_mends.rst``, and each mend of the
+third, with the line on the second candidate's RTL, in
+``runs/release16_fixes.rst``.
 
 11.2 Verdicts
 -------------
@@ -528,72 +543,77 @@ candidate's RTL, in ``runs/release16_mends.rst``.
 ================ =============== =====================================================
 Level            Verdict         Open
 ================ =============== =====================================================
-``lane``         SIGNOFF PASS    none (run 55)
-``retimer``      SIGNOFF FAIL    levels (run beside the lane's, section 11.1); goals:
-                                 placed cells and area; gatesim: slow_crossings on
-                                 both netlists (DR-91); mutants: 23 of 30 (run 56)
+``lane``         SIGNOFF PASS    none (run 57)
+``retimer``      SIGNOFF OPEN    goals: placed cells and area; mutants: 24 of 30
+                                 (run 58)
 ================ =============== =====================================================
 
-The levels check passed when run alone after the lane's run
-(``signoff run signoff/retimer.toml --only levels``). Run 56's power,
-45.19 mW, counted the lanes by their Liberty views alone for the same
-reason, and ``--only power`` after the lane's run gave 94.06 mW. Every other miss of
-run 56 is on the pending list (``signoff/pending``), with its figure and
-cause. ``make -k checks`` passed flat timing, the SLVT share, the IR split,
-scan shift, reset-x, the placed cell count and the spare check, and failed
-the clock report on the leads of SRAMs 3 and 7 and on the free branch at
-FF. ``signoff run --release`` was not run.
+Both misses of run 58 are on the pending list (``signoff/pending``), with
+their figures and causes. The project checks passed flat timing, the SLVT
+share, the IR split, scan shift, reset-x, the hold cell count, the placed
+cell count and the spare check, and failed the clock report on the leads
+of SRAMs 4, 6 and 7 at SS and 3, 4, 6 and 7 at FF. ``make views
+check-views`` read every view back. ``signoff run --release`` was not run.
 
 11.3 Figures
 ------------
 
-The table compares both levels' figures with the first candidate and with
+The table compares both levels' figures with the second candidate and with
 the goals of the release (the area and power plan, section 6).
-``runs/release16_mends.rst``, section 4, gives the runs' lines.
+``runs/release16_fixes.rst``, section 3, gives the runs' lines.
 
 =========================== ============== ============== ==============
-Figure                      Runs 52, 53    Runs 55, 56    Goal
+Figure                      Runs 55, 56    Runs 57, 58    Goal
 =========================== ============== ============== ==============
-Top synthesized cells       11,306         12,075
-Top placed cells            14,330         14,762         at most 14,200
-Top hold buffers            451            577            at most 1,000
-Top cell area (um2)         1,994.1        2,086.4        at most 1,990
-Top setup, func SS (ps)     +53.1          +138.2         at least +38.4
-Top hold, func FF (ps)      +7.5           +9.4           at least +6.1
-Block skew, SS / FF (ps)    70.6 / 43.5    68.4 / 40.3    at most 77.2
+Top synthesized cells       12,075         12,218
+Top placed cells            14,762         14,980         at most 14,200
+Top hold buffers            577            694            at most 1,000
+Top cell area (um2)         2,086.4        2,111.1        at most 1,990
+Top setup, func SS (ps)     +138.2         +154.9         at least +38.4
+Top hold, func FF (ps)      +9.4           +8.6           at least +6.1
+Block skew, SS / FF (ps)    68.4 / 40.3    66.1 / 42.5    at most 77.2
                                                           at SS
-SRAM lead, SS (ps)          38.5 to 50.2   23.3 to 41.5   30 to 60
-SRAM lead, FF (ps)          20.8 to 31.4   14.0 to 30.8   22 to 40
-Top power (mW)              93.75          94.06          at most 105
-Lane placed cells           13,917         13,926         at most 14,706
-Lane cell area (um2)        2,454.6        2,456.6        at most 2,498.4
-Lane power (mW)             6.1001         6.1086         at most 6.1221
-Lane setup, func SS (ps)    +126.8         +31.0          at least 0
+SRAM lead, SS (ps)          23.3 to 41.5   6.7 to 46.4    30 to 60
+SRAM lead, FF (ps)          14.0 to 30.8   5.8 to 31.3    22 to 40
+Top power (mW)              94.06          94.20          at most 105
+Lane placed cells           13,926         13,921         at most 14,706
+Lane cell area (um2)        2,456.6        2,453.8        at most 2,498.4
+Lane power (mW)             6.1086         6.1177         at most 6.1221
+Lane setup, func SS (ps)    +31.0          +38.4          at least 0
 Workload latency (ns)       22.58          22.58          at most 30
 =========================== ============== ============== ==============
 
 11.4 Not run, and open
 ----------------------
 
-* The top's placed cells and area miss their goals. The mends add 769 cells
-  to the top's netlist and 126 hold buffers.
-* The top's gate-level slow_crossings run fails (DR-91, open): the
-  restarted boundary waits for a header at the FIFO head and not for the
-  words behind it.
-* The top's mutants catch 23 of 30 against 26. Survivors 2, 16 and 17 are
+* The top's placed cells and area miss their goals.
+* The top's mutants catch 24 of 30 against 26. Survivors 16 and 17 are
   equivalent by ``make prove-idle-lanes``, which sign-off's proof leaves
-  undecided; 9 and 12, and the control survivors 91 and 95, were not read.
-* SRAMs 3 and 7 lead their partitions by less than the specification's
-  ranges at both corners, and the free branch lies before the halves at FF.
-* Four runs of the seed regression fail (``runs/seeds.rst``, section 8).
-* DR-74 and DR-76 stay open, and DR-77 for its reset chains. The
-  slow_crossings run now passes at seed 1, the case of DR-78, whose row was
-  not worked again.
-* The top's levels check and power were not judged in one run after the
-  lane's.
+  undecided; 9, 12, 35 and 36, and the control survivors 91 and 95, were
+  not read.
+* SRAMs 4, 6 and 7 lead their partitions by less than the specification's
+  range at SS, and SRAMs 3, 4, 6 and 7 at FF.
+* Three runs of the seed regression fail on testbench expectations
+  (``runs/seeds.rst``, section 9).
+* ``make model`` fails on the Murphi pointer model's clean run
+  (``runs/release16_fixes.rst``, section 4).
+* DR-74 and DR-76 stay open, and DR-77 for its reset chains.
 * ``signoff run --release`` was not run.
 
-11.5 First candidate
+11.5 Second candidate
+---------------------
+
+The second candidate, commit fdab05a, was judged in a clean clone by
+``signoff run signoff/lane.toml -j 7 --record`` (run 55) and ``signoff run
+signoff/retimer.toml -j 7 --record`` (run 56) side by side. The lane was
+SIGNOFF PASS. The top was SIGNOFF FAIL on its levels check, which found no
+lane run because the top was started beside the lane's, and open on its
+placed cells (14,762) and area (2,086.4 um2), its gate-level slow_crossings
+run (DR-91) and its mutants (23 of 30). Its figures are in the table of
+section 11.3. Its testbench later showed two more faults, DR-85's hold and
+drop at one boundary and DR-92's level, which the third candidate mends.
+
+11.6 First candidate
 --------------------
 
 The first candidate, commit 96b4d69, was judged by one ``make signoff

@@ -533,12 +533,13 @@ The budget holds every crossing at its nominal delay. Each may take up to
 two more cycles of its capturing clock (section 5.1). On the path that sets
 the latency, the receive FIFO's write pointer adds up to two core cycles
 (1.9 ns) and the restart toggle up to two ``tx_clk`` cycles (3.2 ns). The
-transmit FIFO's write pointer adds none, because the restarted boundary
-waits for it (section 6.5). The reference model's worst case over every
-crossing delay and clock phase is 29.86 ns, with the receive and toggle
-crossings both slow. A start that the sequencer holds for one or two core
-cycles adds that time, and with both crossings slow it reaches 30.81 or
-31.75 ns in the model (design review, DR-74).
+restarted boundary waits for each lane's first header and the word behind
+it (section 6.5), so a slow transmit FIFO write pointer moves the boundary
+instead. The reference model's worst case over every crossing delay and
+clock phase is 29.75 ns, with the receive crossing two cycles slow. A start
+that the sequencer holds for one or two core cycles adds that time, and
+with the receive and toggle crossings slow it reaches 30.69 or 31.63 ns in
+the model (design review, DR-74).
 
 8. Floorplan
 ============
@@ -862,14 +863,20 @@ join_late       a lane that joins after the running lanes, a lane that
                 lock, and lane 4 rejoining the up set at its own skew, whose
                 join repeat the next skip group pays back, with the latency
                 bound after it; a join after ``START_FILL`` is written keeps
-                the set's value, and the next start takes the new one
-slow_crossings  the crossings random from power-on through a set start on
-                both ports, a late join, a lock loss, a reversal and a
-                transmit reset, then slow through a restart of both sets and
-                a rejoin, then both sets restarted with the buses slow and
-                with the controls slow; after each step 30 codewords of both
-                ports within the latency bound and compared across each set,
-                each join repeat paid back and no other skip decision
+                the set's value, and the next start takes the new one; lanes
+                3 and 2 in turn rejoining one word behind the other at six
+                phases of ``tx_clk_b``, each join repeat paid back at the
+                first skip group after it, then no drop or repeat and the
+                latency bound for 60 codewords
+slow_crossings  the lanes' crossings alone random from power-on through a
+                set start on both ports; then, from a second power-on, the
+                crossings random through a set start on both ports, a late
+                join, a lock loss, a reversal and a transmit reset, then
+                slow through a restart of both sets and a rejoin, then both
+                sets restarted with the buses slow and with the controls
+                slow; after each step 30 codewords of both ports within the
+                latency bound and compared across each set, each join repeat
+                paid back and no other skip decision
 =============== ================================================================
 
 The synchronizer wrappers contain a model of their resolution time, which
@@ -890,4 +897,7 @@ random      0, 1 or 2, drawn from the run's seed for each transition
 slow        2 on every crossing and reset release
 buses       2 on crossings of three bits or more (FIFO pointers, lane status)
 controls    2 on crossings of one or two bits and on reset releases
+lanes       0, 1 or 2 on the lanes' synchronizers as in random, none elsewhere,
+            as in a gate-level run of the top; set by the run, not by
+            ``+crossings``
 =========== ===================================================================

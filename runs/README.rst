@@ -68,6 +68,8 @@ No  Level and netlist      Stage       Setup WNS     Setup TNS  Hold WNS   Overf
 54  lane, 686eb74          sign-off    +0.031 ns     0          +0.007 ns  0          0        12,297  80.0 x 53.2         ``release16_mends.rst``
 55  lane, fdab05a          sign-off    +0.031 ns     0          +0.007 ns  0          0        12,297  80.0 x 53.2         ``release16_mends.rst``
 56  top, fdab05a           sign-off    +0.138 ns     0          +0.009 ns  0          0        12,075  204.8 x 246.2       ``release16_mends.rst``
+57  lane, 0c05bcc          sign-off    +0.038 ns     0          +0.008 ns  0          0        12,322  80.0 x 53.2         ``release16_fixes.rst``
+58  top, 0c05bcc           sign-off    +0.155 ns     0          +0.009 ns  0          0        12,218  204.8 x 246.2       ``release16_fixes.rst``
 === ====================== =========== ============= ========== ========== ========== ======== ======= =================== ===========================
 
 The DRC column counts markers of the rules that the kit's deck judges at
@@ -199,3 +201,11 @@ clean clone, with the same routed DEFs as run 54 byte for byte: the lane is
 SIGNOFF PASS, and the top SIGNOFF FAIL on the levels check, which found no
 lane run because the top was started beside the lane's run, and open on
 its goals, its gate-level slow_crossings run and its mutants.
+
+Runs 57 and 58 are the lane and top of the third release 1.6 candidate
+(commit 0c05bcc), the top judged after the lane's run. A clean clone of
+that commit gave the same routed DEFs byte for byte. The lane is SIGNOFF
+PASS, and the top SIGNOFF OPEN with only its goals (placed cells and area)
+and its mutants open. Earlier whole runs on the interim RTL of these
+mends judged designs that changed afterwards. One lane run ended SIGNOFF
+PASS, the others were stopped, and none is a row of the table.

@@ -303,3 +303,40 @@ tx_reset       P       P   P   P   P   P   P   P   P   P   P   P   P
 join_late      P       P   P   P   F   P   P   P   P   P   P   P   F
 slow_crossings P       P   P   P   P   P   P   P   P   F   P   P   P
 ============== ======= === === === === === === === === === === === ===
+
+9. Release 1.6, third candidate
+===============================
+
+The regression was run with ``make sim-seeds SEED_JOBS=8`` on the RTL and
+bench of commit b92778e, the third release 1.6 candidate. Of 156 runs, 153
+passed, in 86.93 s after the bench build. Three fail, and they stay in as listed misses. Their causes were
+read from the logs and the checker, and each is a testbench expectation
+that the candidate's phases reach (``runs/release16_fixes.rst``, section
+4). Reversal at seed 1 and ppm at seed 7 pass with the RTL of commits
+a173128 and d410faa.
+
+.. code-block:: text
+
+   reversal seed 1: t=14693.535 ns run=reversal port B: lanes that forward no data differ, lane 7 skip seq 166, lane 6 skip seq 34
+   ppm seed 1: t=72304.525 ns run=ppm port A: 3 repeats for 26.08 words of drift, expected 2 to 2
+   ppm seed 7: t=72299.850 ns run=ppm port A: 3 repeats for 26.08 words of drift, expected 2 to 2
+
+The join_late runs at seeds 4 and 12 now pass (DR-92), and so does
+slow_crossings at seed 9.
+
+============== ======= === === === === === === === === === === === ===
+Run            default 1   2   3   4   5   6   7   8   9   10  11  12
+============== ======= === === === === === === === === === === === ===
+workload       P       P   P   P   P   P   P   P   P   P   P   P   P
+symmetric      P       P   P   P   P   P   P   P   P   P   P   P   P
+reversal       P       F   P   P   P   P   P   P   P   P   P   P   P
+skew           P       P   P   P   P   P   P   P   P   P   P   P   P
+ppm            P       F   P   P   P   P   P   F   P   P   P   P   P
+lockloss       P       P   P   P   P   P   P   P   P   P   P   P   P
+slip_repeat    P       P   P   P   P   P   P   P   P   P   P   P   P
+ahb            P       P   P   P   P   P   P   P   P   P   P   P   P
+resets         P       P   P   P   P   P   P   P   P   P   P   P   P
+tx_reset       P       P   P   P   P   P   P   P   P   P   P   P   P
+join_late      P       P   P   P   P   P   P   P   P   P   P   P   P
+slow_crossings P       P   P   P   P   P   P   P   P   P   P   P   P
+============== ======= === === === === === === === === === === === ===

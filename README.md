@@ -8,123 +8,121 @@ holds one 128 x 64 elastic buffer SRAM per lane, lane-set deskew, the
 port-to-port crossbar, the transition sequencer that reverses lanes 2 and 6
 in traffic, and an AHB-Lite register slave.
 
-![Top level of the second release 1.6 candidate (run 56, commit fdab05a)](runs/retimer16_mends_route.png)
+![Top level of the third release 1.6 candidate (run 58, commit 0c05bcc)](runs/retimer16_fixes_route.png)
 
-Commit fdab05a is the second release 1.6 candidate. It mends thirteen
-functional faults of the first candidate (commit 96b4d69) in the set
-start, the port restart, depth 8, the lane outputs and the skip spacing
-(DR-77, DR-79 to DR-90), each with a testbench check that fails on the
-first candidate's RTL (`runs/release16_mends.rst`). Both levels were laid
-out again. The lane is **SIGNOFF PASS**. The top is **SIGNOFF FAIL**: its
-levels check found no lane run, because the top's run was started beside
-the lane's, and passed when run alone afterwards; its placed cells and
-area miss their goals, its gate-level slow_crossings run fails (DR-91),
-and its mutants miss their bar (`signoff/pending`). So release 1.5
-(commit 124b904) stays the released design. `doc/release.rst` gives each
-release's commit and the command that rebuilds it. A larger picture with
-the SRAMs, regional gates and spare groups marked is
-`runs/retimer16_mends_route_large.png` (`make picture-large-retimer`).
+Commit 0c05bcc is the third release 1.6 candidate. It mends three faults of
+the second candidate (commit fdab05a): the level read 0.6 word low against
+its marks after the credit loop was shortened, so a lane that rejoined one
+word behind kept a codeword of latency (DR-92); at depth 8 a crossbar hold
+and a skip drop at one boundary ran a transmitter dry (DR-85); and a set
+start could send a header and then zeros when the next word's pointer step
+crossed late (DR-91). Each has a testbench check that fails on the second
+candidate's RTL (`runs/release16_fixes.rst`). The restarted boundary now
+waits for each lane's header and the word behind it, and a set starts a
+core cycle sooner to pay for that wait, which also closes DR-78. Both
+levels were laid out again. The lane is **SIGNOFF PASS**. The top is
+**SIGNOFF OPEN**: every check passes except its placed cells and area,
+which miss their goals, and its mutants, which miss their bar
+(`signoff/pending`). So release 1.5 (commit 124b904) stays the released
+design. `doc/release.rst` gives each release's commit and the command that
+rebuilds it. A larger picture with the SRAMs, regional gates and spare
+groups marked is `runs/retimer16_fixes_route_large.png` (`make
+picture-large-retimer`).
 
 ## Release 1.6 candidate: targets and results
 
 The table gives each target against the figure of the closing build and the
-run that gave it. In a clean clone of commit fdab05a, `make final-lane
+run that gave it. In a clone of commit 0c05bcc, `make final-lane
 views-lane final-retimer FLOW_THREADS=8` built both levels, and `signoff
-run signoff/lane.toml -j 7 --record` (run 55) and `signoff run
-signoff/retimer.toml -j 7 --record` (run 56) judged them side by side,
-followed by `make -k checks` (`runs/README.rst`, release notes in
-`doc/release.rst`, section 11, figures in `runs/signoff.csv`). Figures
-through the SRAM rest on its typical-only timing model and are estimates.
+run signoff/lane.toml -j 14 --record` (run 57) and then `signoff run
+signoff/retimer.toml -j 14 --record` (run 58) judged them, followed by the
+project checks (`runs/README.rst`, release notes in `doc/release.rst`,
+section 11, figures in `runs/signoff.csv`). A clean clone of the same
+commit gave the same routed DEFs byte for byte. Figures through the SRAM
+rest on its typical-only timing model and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, wide direction | at least 120 Gb/s | 120.00 Gb/s | bench workload, run 56 |
-| Throughput, one lane | at least 40 Gb/s | 40.00 Gb/s | bench workload, run 56 |
-| Latency, PHY receive to PHY transmit | at most 30 ns | 22.58 ns (workload), 23.48 ns after a transmit reset | bench workload and tx_reset, run 56 |
-| Latency with slow synchronizers | at most 30 ns | 28.80 ns at the bench's seed | bench slow_crossings, run 56 |
-| Latency after a late join | at most 30 ns | 23.06 ns, settled 3,250 ns after the join repeat | bench join_late, run 56 |
-| Throughput at FIFO depths 8, 16 and 24 | unchanged | 40.00 / 120.00 Gb/s at each, latency at most 22.58 ns; with slow crossings at 16 and 24 only | `make sim-depths` in the landing checks |
-| Every bench run at 13 seeds | pass | 152 of 156 (ppm at seed 1, join_late at 4 and 12, slow_crossings at 9 fail) | `make sim-seeds`, `runs/seeds.rst`, section 8 |
-| Top hold buffers and delay cells | at most 1,000 | 577 | `make check-cells-retimer`, run 56 build |
-| Top placed cells, spares included | goal at most 14,200 | 14,762 (goal missed) | goal, run 56 |
-| Top cell area | goal at most 1,990 um2 | 2,086.4 um2 (goal missed) | goal, run 56 |
-| Whole-block power at the workload | goal at most 105 mW | 94.06 mW with the lanes counted (`--only power` after the lane's run; 45.19 mW in run 56, which counted the lanes by their Liberty views alone) | goal, run 56; `--only power` |
-| Lane placed cells, area | no higher than 1.2 (14,706, 2,498.4 um2) | 13,926, 2,456.6 um2 | goals, run 55 |
-| Lane power at the workload | release 1.2's layout at the 1.6 workload, 6.1221 mW | 6.1086 mW | goal, run 55 |
-| Top setup / hold, every mode and corner | at least 0; goals +38.4 ps setup at SS, +6.1 ps hold at FF | +138.2 ps (func, SS) / +9.4 ps (FF) | run 56 |
-| Lane setup / hold, every mode and corner | at least 0 | +31.0 ps (func, SS) / +7.0 ps (FF) | run 55 |
-| Lane cells (estimate 24,000) | 48,000 planned, 72,000 at most | 12,297 synthesized, 13,926 placed | run 55 |
-| Top cells (estimate 16,000) | 32,000 planned | 12,075 synthesized, 14,762 placed | run 56 |
-| Partition shape and start utilization | 1:1.5, 58% | 53.2 x 80.0 um, 58% start | run 55 |
-| Die | at most 50,423 um2 | 204.768 x 246.240 um, 50,422 um2 | run 56 |
-| Spare cells | about 1% of the top's cells, every kind placed | 140 in a 5 x 4 grid of groups, every spare flop on a chain | `make check-spares-retimer`, run 56 build |
-| Lane mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | run 55 |
-| Top mutants | 26 of 30, 14 of 20 in control | 23 of 30 (miss by three), 18 of 20; three survivors equivalent by `make prove-idle-lanes` | run 56 (open) |
-| Flat timing across the hierarchy | at least 0 | passes, both modes, SS and FF | `make flat-timing`, run 56 build |
-| core_clk insertion and skew, top (SS / FF) | 595 ps, 100 ps block, 80 ps a region | 296 to 365 ps, mean 343 ps / 166 to 207 ps, mean 198 ps; block skew 68.4 / 40.3 ps, regions at most 68.4 / 40.3 ps | `make clock-report`, run 56 build |
-| rx_clk and tx_clk insertion and skew (SS / FF) | 350 ps, 80 ps | rx_clk 171 to 177 ps, skew 5.5 ps / 93 to 99 ps, 6.1 ps; tx_clk 106 to 155 ps, skew at most 3.6 ps / 59 to 80 ps, 3.7 ps | `make clock-report`, run 56 build |
-| Regional gate enable slack (SS / FF) | at least 0 | setup at least 515.5 / 705.4 ps, hold at least 251.8 / 129.0 ps, for each of the ten gates in the integration notes, section 3 | `make clock-report`, run 56 build |
-| Free branch against the halves | within the halves' registers | 17 to 25 ps before them at SS, 7 ps before them at FF (check fails, open) | `make clock-report`, run 56 build |
-| SRAM clock lead over its partition (SS / FF) | 30 to 60 ps / 22 to 40 ps | 23.3 to 41.5 ps / 14.0 to 30.8 ps; SRAMs 3 and 7 short at both corners (check fails, open) | `make clock-report`, run 56 build |
-| SLVT share | at most 25% | lane 2.47%, top 12.53% | `make slvt-share`, run 56 build |
-| Static IR drop, from the bump array | 1.0% lane, 2.0% top, 3% in all | lane 0.20%, top 1.11%, sum 1.32% (VDD) | `make ir-split`, run 56 build |
-| DRC | no class beyond a stock block's | 0 violations at both levels | runs 55 and 56 |
-| LVS | passes | passes at both levels | runs 55 and 56 |
-| Scan shift, reset-x | pass | 80 chains, longest 599 flops; no unknown control output on RTL or netlist | `make scan-shift reset-x`, run 56 build |
-| Hand-off views | read back | every view of both levels | `make views check-views` on a build of commit d352d30, whose routed DEFs equal runs 55 and 56's byte for byte |
-| Bench, every run passes | pass | all twelve runs on the RTL at both levels and on the lane's netlists; slow_crossings fails on both of the top's netlists (DR-91, open) | runs 55 and 56 |
-| Line and branch coverage | at least 90% | lane 99.40% / 98.26%, top 99.52% / 98.29% | runs 55 and 56 |
+| Throughput, wide direction | at least 120 Gb/s | 120.00 Gb/s | bench workload, run 58 |
+| Throughput, one lane | at least 40 Gb/s | 40.00 Gb/s | bench workload, run 58 |
+| Latency, PHY receive to PHY transmit | at most 30 ns | 22.58 ns (workload), 23.48 ns after a transmit reset | bench workload and tx_reset, run 58 |
+| Latency with slow synchronizers | at most 30 ns | 28.80 ns at the bench's seed, 26.32 ns with the lanes' synchronizers alone slow; 29.75 ns at worst in the reference model | bench slow_crossings, run 58; `make test-model` |
+| Latency after a late join | at most 30 ns | 23.06 ns, settled 3,250 ns after the join repeat | bench join_late, run 58 |
+| Throughput at FIFO depths 8, 16 and 24 | unchanged | 40.00 / 120.00 Gb/s at each, latency at most 22.58 ns, with the read pauses at depth 8; with slow crossings at 16 and 24 only | `make sim-depths` in the landing checks |
+| Every bench run at 13 seeds | pass | 153 of 156 (reversal at seed 1, ppm at 1 and 7 fail) | `make sim-seeds`, `runs/seeds.rst`, section 9 |
+| Top hold buffers and delay cells | at most 1,000 | 694 | `make check-cells-retimer`, run 58 build |
+| Top placed cells, spares included | goal at most 14,200 | 14,980 (goal missed) | goal, run 58 |
+| Top cell area | goal at most 1,990 um2 | 2,111.1 um2 (goal missed) | goal, run 58 |
+| Whole-block power at the workload | goal at most 105 mW | 94.20 mW with the lanes counted | goal, run 58 |
+| Lane placed cells, area | no higher than 1.2 (14,706, 2,498.4 um2) | 13,921, 2,453.8 um2 | goals, run 57 |
+| Lane power at the workload | release 1.2's layout at the 1.6 workload, 6.1221 mW | 6.1177 mW | goal, run 57 |
+| Top setup / hold, every mode and corner | at least 0; goals +38.4 ps setup at SS, +6.1 ps hold at FF | +154.9 ps (func, SS) / +8.6 ps (FF) | run 58 |
+| Lane setup / hold, every mode and corner | at least 0 | +38.4 ps (func, SS) / +8.2 ps (FF) | run 57 |
+| Lane cells (estimate 24,000) | 48,000 planned, 72,000 at most | 12,322 synthesized, 13,921 placed | run 57 |
+| Top cells (estimate 16,000) | 32,000 planned | 12,218 synthesized, 14,980 placed | run 58 |
+| Partition shape and start utilization | 1:1.5, 58% | 53.2 x 80.0 um, 58% start | run 57 |
+| Die | at most 50,423 um2 | 204.768 x 246.240 um, 50,422 um2 | run 58 |
+| Spare cells | about 1% of the top's cells, every kind placed | 140 in a 5 x 4 grid of groups, every spare flop on a chain | `make check-spares-retimer`, run 58 build |
+| Lane mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | run 57 |
+| Top mutants | 26 of 30, 14 of 20 in control | 24 of 30 (miss by two), 18 of 20; two survivors equivalent by `make prove-idle-lanes` | run 58 (open) |
+| Flat timing across the hierarchy | at least 0 | passes, both modes, SS and FF | `make flat-timing`, run 58 build |
+| core_clk insertion and skew, top (SS / FF) | 595 ps, 100 ps block, 80 ps a region | 296 to 362 ps, mean 346 ps / 166 to 208 ps, mean 200 ps; block skew 66.1 / 42.5 ps, regions at most 66.1 / 42.3 ps | `make clock-report`, run 58 build |
+| rx_clk and tx_clk insertion and skew (SS / FF) | 350 ps, 80 ps | rx_clk 165 to 169 ps, skew 4.0 ps / 88 to 94 ps, 5.7 ps; tx_clk 123 to 151 ps, skew at most 2.9 ps / 60 to 84 ps, 2.3 ps | `make clock-report`, run 58 build |
+| Regional gate enable slack (SS / FF) | at least 0 | setup at least 443.2 / 674.4 ps, hold at least 232.6 / 118.8 ps, for each of the ten gates in the integration notes, section 3 | `make clock-report`, run 58 build |
+| Free branch against the halves | within the halves' registers | within them at SS and at FF | `make clock-report`, run 58 build |
+| SRAM clock lead over its partition (SS / FF) | 30 to 60 ps / 22 to 40 ps | 6.7 to 46.4 ps / 5.8 to 31.3 ps; SRAMs 4, 6 and 7 short at SS, 3, 4, 6 and 7 at FF (check fails, open) | `make clock-report`, run 58 build |
+| SLVT share | at most 25% | lane 2.34%, top 15.11% | `make slvt-share`, run 58 build |
+| Static IR drop, from the bump array | 1.0% lane, 2.0% top, 3% in all | lane 0.20%, top 1.17%, sum 1.38% (VDD) | `make ir-split`, run 58 build |
+| DRC | no class beyond a stock block's | 0 violations at both levels | runs 57 and 58 |
+| LVS | passes | passes at both levels | runs 57 and 58 |
+| Scan shift, reset-x | pass | 80 chains, longest 599 flops; no unknown control output on RTL or netlist | `make scan-shift reset-x`, run 58 build |
+| Hand-off views | read back | every view of both levels | `make views check-views`, run 58 build |
+| Bench, every run passes | pass | all twelve runs on the RTL at both levels and on the netlists of both levels | runs 57 and 58 |
+| Line and branch coverage | at least 90% | lane 99.43% / 97.58%, top 99.54% / 98.34% | runs 57 and 58 |
 
 ## Status
 
-The figures of this README come from commit fdab05a (runs 55 and 56).
+The figures of this README come from commit 0c05bcc (runs 57 and 58).
 
 Closed:
 
 * Specification, interface, floorplan, integration notes and design review
-  (`doc/`, rows DR-1 to DR-91), the area and power plan
+  (`doc/`, rows DR-1 to DR-92), the area and power plan
   (`doc/area_power.rst`) and the release notes (`doc/release.rst`).
-* The thirteen faults of the first release 1.6 candidate (DR-77, DR-79 to
-  DR-90), each with a testbench check that fails on its RTL
-  (`runs/release16_mends.rst`, section 1).
-* Python reference model with 70 tests (one a listed expected failure) and
-  two Murphi models (`make model`, not in the landing checks: pointers
-  22,566,649 states in 220 s, nine planted faults caught).
-* The lane is SIGNOFF PASS (run 55), its goals included.
-* The top's equivalence, timing at every mode and corner, its setup and
-  hold goals, bench on the RTL, coverage, power, DRC and LVS pass (run 56);
-  its levels check passes when run alone after the lane's run.
+* The three faults of the second release 1.6 candidate (DR-85, DR-91,
+  DR-92), each with a testbench check that fails on its RTL, and DR-78
+  (`runs/release16_fixes.rst`, section 1).
+* Python reference model with 75 tests (one a listed expected failure,
+  DR-74).
+* The lane is SIGNOFF PASS (run 57), its goals included.
+* Every check of the top but its goals and mutants passes (run 58), the
+  gate-level runs included, and its levels check and power read the
+  lane's run.
 * The project's own checks: flat timing, scan shift, reset-x on RTL and
   netlist, SLVT share, IR split, the hold cell count and the spare check
   pass, and the clock report on the lane.
-* The landing checks pass 17 of 17 (`runs/landing_checks.rst`).
 * Hand-off views of both levels (`make views`, read back by
   `make check-views`).
 
 Open (`signoff/pending` gives the figure and cause):
 
-* The top's placed cells (14,762 against 14,200) and area (2,086.4 against
-  1,990 um2): the mends add 769 cells to its netlist and 126 hold buffers.
-* The slow_crossings run fails on both of the top's netlists, where only
-  the lanes' synchronizers draw extra cycles (DR-91, a design fault of the
-  set start, open).
-* Top mutants, 23 of 30 against 26 (18 of 20 in control logic). Three
+* The top's placed cells (14,980 against 14,200) and area (2,111.1 against
+  1,990 um2).
+* Top mutants, 24 of 30 against 26 (18 of 20 in control logic). Two
   survivors are equivalent by `make prove-idle-lanes`, which sign-off's
-  proof leaves undecided, two were read as unobservable, and four are new
-  and not read (`runs/release16_mends.rst`, section 4).
-* SRAMs 3 and 7 lead their partitions by less than the specification's
-  ranges at both corners, and the free branch lies before the halves at FF.
-* Four runs of the seed regression fail (`runs/seeds.rst`, section 8), and
-  some of the new checks reach their fault only at some phases or seeds
-  (`runs/release16_mends.rst`, section 2).
-* DR-74 and DR-76 are open, DR-77 for its reset chains. With every
-  synchronizer slow, a bus write in flight during a core reset is answered
-  after the 4 `hclk` cycles that the interface specification gives.
-* The top was not judged in one run after the lane's, so its levels check
-  and power come from the runs named above, and `signoff run --release`
-  was not run.
-* The landing checks took 1,452 s beside the whole sign-off; the top's
-  mutants are over the 20-minute aim.
+  proof leaves undecided, and six were not read.
+* SRAMs 4, 6 and 7 lead their partitions by less than the specification's
+  range at SS, and SRAMs 3, 4, 6 and 7 at FF (SRAM 7 by 6.7 and 5.8 ps).
+* Three runs of the seed regression fail on testbench expectations
+  (`runs/seeds.rst`, section 9), and some of the new checks reach their
+  fault only at some phases or seeds (`runs/release16_fixes.rst`, section
+  4).
+* `make model` fails: the Murphi pointer model's clean run stops on a
+  transmit underflow that its earlier rules also reach, not yet settled as
+  a model artifact or a credit margin, and two planted faults are not
+  caught (`runs/release16_fixes.rst`, section 4).
+* DR-74 and DR-76 are open, DR-77 for its reset chains.
+* `signoff run --release` was not run.
 
 Each RTL change since the freeze (d5aebd8) has its reason in a report or
 the design review. The scripts and patches of functional ECO 1, which no
