@@ -332,8 +332,7 @@ own. Two rules keep the first header on the restarted boundary.
 A start also waits while the reader is held by the sequencer (a crossbar
 apply or a reversal step), since the first header would otherwise be
 written up to two core cycles late. Release 1.5 has neither rule and no wait
-for the hold (design review, DR-71 and DR-73), and the release 1.6
-candidates wait for the header alone (DR-91).
+for the hold (design review, DR-71 and DR-73).
 
 The latency of the first header, and of every word after it, follows from
 this start. The header is written to the SRAM 6.9 ns after it leaves
