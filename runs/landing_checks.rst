@@ -350,3 +350,24 @@ signoff-ci-retimer           255      508
 ============================ ======== ========
 
 The top's mutants are the long pole, over the 20-minute aim.
+
+Landing checks of the third release 1.6 candidate
+=================================================
+
+``.ci/run`` in a clean clone of commit 0c05bcc, with an empty HOME and a
+bare PATH, passed 17 of 17 steps in 1,166 s, with no other run on the
+machine. The bench gained the checks of the third candidate, and the
+depth-8 run its read pauses at drops.
+
+============================ ======== ========
+Step                         Wall (s) CPU (s)
+============================ ======== ========
+signoff-ci-retimer-mutants   1,165    4,321
+signoff-ci-lane-mutants      654      1,528
+signoff-ci-retimer-coverage  367      616
+signoff-ci-lane              351      599
+sim-depths                   282      550
+signoff-ci-retimer           225      539
+============================ ======== ========
+
+The top's mutants are the long pole, within the 20-minute aim.

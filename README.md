@@ -101,6 +101,7 @@ Closed:
 * The project's own checks: flat timing, scan shift, reset-x on RTL and
   netlist, SLVT share, IR split, the hold cell count and the spare check
   pass, and the clock report on the lane.
+* The landing checks pass 17 of 17 in 1,166 s (`runs/landing_checks.rst`).
 * Hand-off views of both levels (`make views`, read back by
   `make check-views`).
 
@@ -147,9 +148,8 @@ and 2 of the CI machine's 15 cores, with each level's mutants and the
 top's coverage as steps of their own. Each step leaves its log, status and times in `build/ci/`, and
 the logs are printed in order at the end with the count of passed and
 failed steps. The queues and their times are in `runs/landing_checks.rst`;
-at commit fdab05a the landing checks passed 17 of 17 in a clean clone with
-an empty HOME, in 1,452 s beside the whole sign-off, over the aim of 20
-minutes. Other targets:
+at commit 0c05bcc the landing checks passed 17 of 17 in a clean clone with
+an empty HOME, in 1,166 s, within the aim of 20 minutes. Other targets:
 
 | Target | Result |
 |---|---|
