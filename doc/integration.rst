@@ -604,28 +604,32 @@ underflow with every crossing slow (specification, section 5.1).
 10. Known limits and open items
 ===============================
 
-In the release 1.6 candidate the lane is signed off (SIGNOFF PASS, run
-52). The top is SIGNOFF FAIL (run 53), so the candidate is not released and
-release 1.5 stays the released design. The open items are listed below,
-and ``signoff/pending`` gives each with its figure.
+In the third release 1.6 candidate (commit 0c05bcc) the lane is signed off
+(SIGNOFF PASS, run 57). The top is SIGNOFF OPEN (run 58), because its goals
+and mutants are missed, so the candidate is not released and release 1.5
+stays the released design. Every bench run passes on the RTL and on the
+netlists of both levels. The open items are listed below, and
+``signoff/pending`` gives each with its figure.
 
 ======================== =============================================================
 Item                     State
 ======================== =============================================================
-Top cells and area       14,330 placed cells and 1,994.1 um2 against goals of 14,200
-                         and 1,990 um2; cause not read
-Top gate-level run       slow_crossings fails on both netlists at nominal delays;
-                         cause not read
-Top SRAM leads at FF     SRAMs 3 and 7 at 20.9 and 20.8 ps against 22 ps
-Spare flop               spare_0_0_flop is on no scan chain
-Top mutants              24 of 30 against 26; three survivors equivalent by an own
-                         proof that sign-off leaves undecided, three read as
-                         unobservable (``runs/mutants.rst``, section 10)
-Slow crossings           the earliest lane of a set reads 30.25 ns with every
-                         crossing two cycles slow at one seed (DR-78), and a start
-                         held by the sequencer adds up to two core cycles (DR-74)
+Top cells and area       14,980 placed cells and 2,111.1 um2 against goals of 14,200
+                         and 1,990 um2
+Top mutants              24 of 30 against 26, 18 of 20 in control logic; two survivors
+                         equivalent by ``make prove-idle-lanes``, which sign-off's
+                         proof leaves undecided, and six not read
+Top SRAM leads           SRAMs 4, 6 and 7 at 26.0, 26.0 and 6.7 ps at SS against
+                         30 ps, and SRAMs 3, 4, 6 and 7 at 19.8, 20.4, 20.4 and
+                         5.8 ps at FF against 22 ps
+Slow crossings           a start held by the sequencer adds up to two core cycles,
+                         31.63 ns in the reference model (DR-74)
 Slow crossings, depth 8  the transmitters underflow, since 8 credits do not cover
                          the slow credit loop (specification, section 5.1)
+Pointer model            ``make model`` fails: the Murphi pointer model's clean run
+                         stops on a transmit underflow, not settled as a model
+                         artifact or a credit margin
+Seed regression          3 of 156 runs fail on testbench expectations
 Low mark, reset chains   estimates only (DR-76, DR-77)
 SRAM timing              typical-only model with a 10% derate, so SRAM paths and
                          power are estimates

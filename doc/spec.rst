@@ -278,7 +278,7 @@ fields are checked where they are used.
 The PHY places the codeword boundary at any bit offset, and a word with
 ``phy_rx_valid`` low is not part of the stream. ``phy_rx_valid`` is low for
 one cycle at a time, and each such cycle counts against the receive clock's
-300 ppm (section 4.3). The framer holds the last two
+300 ppm (section 4.3) in every 2,048 words, as a clock offset would. The framer holds the last two
 words as a 128-bit window (the newer word in the upper half) and compares
 bits ``o+31:o`` with the marker for every offset ``o`` from 0 to 63 on every
 ``rx_clk`` cycle. A match at offset ``o`` means that a header starts at bit
