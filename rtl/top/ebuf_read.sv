@@ -152,6 +152,8 @@ module ebuf_read
   logic [4:0] used_q;
   logic       skip_q;
   logic       skip_next_q;
+  logic       next_seen_q;
+  logic       wait_room_q;
   logic [1:0] ref_run_q;
   logic [3:0] ref_base_q;
   logic       ref_matched_q;
@@ -236,6 +238,8 @@ module ebuf_read
   logic       first_of_group;
   logic       repeat_due;
   logic       repeat_now;
+  logic       drop_due;
+  logic       drop_wait;
   logic       drop_now;
   logic       step;
 
@@ -303,10 +307,38 @@ module ebuf_read
   assign first_of_group = skip_q && !last_skip;
   assign repeat_due     = at_decision && first_of_group && ((marks_on && below_q) || ((lanes_behind != 4'd0) && room_q));
   assign repeat_now     = repeat_due && decide;
-  assign drop_now       = at_decision && first_of_group && marks_on && (above_q || ((join_debt != 2'd0) && return_q))
-                          && skip_next_q && !repeat_due && ((waiting & ~lanes_stuck & {4{enable_q}}) == 4'd0) && (run_next != 4'd0);
 
-  assign step = set_run && !drop_now && (run_next != 4'd0)
+  // A drop is judged in the first decision cycle at a boundary only. The
+  // level moves while the reader waits there for a hold or a credit, and a
+  // drop taken after such a wait would add its pause to the wait's.
+  logic judged_q;
+
+  // The drop steps over the first skip codeword, so it needs the header of
+  // the second written. The marks are tested on the level, so at CREDITS
+  // above the reset value a due drop can find fewer than 17 words in the
+  // SRAM. The reader then waits at the boundary for that header, but only
+  // while every fed lane has more than 8 words in use. That is what covers
+  // a boundary's pause at a depth of 8, so the wait never runs a
+  // transmitter dry, and at a depth of 8 the reader never waits.
+  localparam logic [4:0] WAIT_ROOM = 5'd8;
+
+  assign drop_due  = at_decision && !judged_q && first_of_group && marks_on
+                     && (above_q || ((join_debt != 2'd0) && return_q))
+                     && !repeat_due && ((waiting & ~lanes_stuck & {4{enable_q}}) == 4'd0) && (run_next != 4'd0);
+  assign drop_now  = drop_due && next_seen_q && skip_next_q;
+  assign drop_wait = drop_due && !next_seen_q && wait_room_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      judged_q <= 1'b0;
+    end else if (!set_run || step || drop_now || start_go) begin
+      judged_q <= 1'b0;
+    end else if (at_decision && !drop_wait) begin
+      judged_q <= 1'b1;
+    end
+  end
+
+  assign step = set_run && !drop_now && !drop_wait && (run_next != 4'd0)
                 && (!at_boundary || decide)
                 && ((readable_q | ~run_next) == 4'hF)
                 && (credit_ok == 4'hF);
@@ -777,16 +809,29 @@ module ebuf_read
   // table still holds the codeword of the previous lap.
   logic skip_here;
   logic skip_after;
+  logic next_seen;
+  logic wait_room;
 
   always_comb begin
     skip_here  = 1'b0;
     skip_after = 1'b0;
+    next_seen  = 1'b0;
     for (int k = 0; k < 4; k++) begin
       if (running[k] && (fill[k] != 8'd0) && (fill[k] <= FILL_LIMIT)) begin
         skip_here = skip_here || skip_table[k][lane_ptr[k][6:4]];
       end
       if (running[k] && (fill[k] > 8'd16) && (fill[k] <= FILL_LIMIT)) begin
         skip_after = skip_after || skip_table[k][3'(lane_ptr[k][6:4] + 3'd1)];
+        next_seen  = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    wait_room = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      if (fed[k] && ((credits_held - avail[k]) <= WAIT_ROOM)) begin
+        wait_room = 1'b0;
       end
     end
   end
@@ -855,6 +900,8 @@ module ebuf_read
       used_q        <= '0;
       skip_q        <= 1'b0;
       skip_next_q   <= 1'b0;
+      next_seen_q   <= 1'b0;
+      wait_room_q   <= 1'b0;
       ref_run_q     <= '0;
       ref_base_q    <= '0;
       ref_matched_q <= 1'b0;
@@ -892,6 +939,8 @@ module ebuf_read
       room_q      <= room_lane_q == 4'hF;
       skip_q      <= skip_here;
       skip_next_q <= skip_after;
+      next_seen_q <= next_seen;
+      wait_room_q <= wait_room;
     end
   end
 
