@@ -221,7 +221,15 @@ codeword that was not a skip, and only once the set's transmitters have
 returned their first credit. A repeat reads the skip codeword twice. A drop
 steps the pointer over the first skip codeword and needs the second one
 already written, so a skip codeword that arrives alone is never dropped,
-though it can be repeated. No drop is made while a lane waits to join and
+though it can be repeated. Because the marks are tested on the level, a
+drop can fall due with most of the level in the transmit FIFOs and the
+second skip codeword's header not yet written, which happens with
+``CREDITS`` above the reset value. The reader then waits at the boundary
+for that header. It drops the first skip codeword once the header shows a
+skip, and reads on without a drop if it shows another type. It waits only
+while every fed lane has more than 8 words in use, the words that cover a
+boundary's pause at a depth of 8, and otherwise it reads on without the
+drop. No drop is made while a lane waits to join and
 ``CTRL.ENABLE`` is 1, unless the lane cannot join at that boundary or by a
 repeat (section 6.6). At most one codeword of a group is dropped or
 repeated, so a group of two leaves the retimer with one to three skip
@@ -266,8 +274,13 @@ drop pauses the reads for three core cycles. A drop is also taken while the
 crossbar holds the reader (section 6.8), so a hold that is in force when the
 reader reaches the boundary adds nothing to a drop's pause. A hold that
 rises in the cycle after a drop taken without one is kept for the next
-boundary, and the reader reads on. A boundary therefore pauses the reads for
-three core cycles at most. A repeat waits for the hold to end. The core has
+boundary, and the reader reads on. A drop is judged in the first decision
+cycle at a boundary only, so a drop whose condition comes true while the
+reader waits there for a hold, a credit or a word is left to the next
+group. A boundary therefore pauses the reads for three core cycles at most,
+except while a drop waits for the second skip codeword's header. That wait
+never occurs at a depth of 8, where ``CREDITS`` is at most 8, and at larger
+depths the words in use cover it. A repeat waits for the hold to end. The core has
 about 40% spare read cycles, so the pauses cost no throughput.
 
 6.5 Set start and port phase

@@ -32,7 +32,7 @@ that review. DR-78 comes from the slow_crossings run at more seeds. DR-79
 to DR-90, and the second case of DR-77, come from testbench runs of the
 first release 1.6 candidate with inputs that the documents allow, and DR-91
 from its gate-level runs. DR-92 comes from testbench runs of the second
-candidate.
+candidate, and DR-93 and DR-94 from testbench runs of the third.
 A fix column that starts with "Open" names a case that no change has closed
 yet. The covering run is named for each row, and whether it passes is shown
 only by the run itself. Section numbers refer to the Laramie-RTM
@@ -1290,3 +1290,40 @@ specification unless the interface specification is named.
        one word behind its partner and at its own skew, each join repeat
        paid back at the next group, no later repeat at one clock rate, and
        the latency bound after each rejoin
+   * - DR-93
+     - The marks of section 6.4 are tested on the level, but a drop needed
+       the second skip codeword's header written a cycle before the
+       decision, more than 16 words in the SRAM. At the return mark the
+       SRAM holds about ``START_FILL`` + 24 - ``CREDITS`` words, 16 at the
+       reset values and fewer above them. A lane that rejoined one word
+       behind then kept its join repeat's debt at some phases with
+       ``CREDITS`` 11, and at every value from 12 to 24, so the set kept
+       47.07 ns of latency. A drop due by the high mark at ``CREDITS``
+       above the reset value was held off in the same way.
+     - high
+     - Fixed in release 1.6. A drop that falls due before the second skip
+       codeword's header is written makes the reader wait at the boundary
+       for it, while every fed lane has more than 8 words in use, and the
+       drop is taken once the header shows a skip (section 6.4). At a
+       depth of 8 the wait never occurs.
+     - join_credits run: both sets started on each ``CREDITS`` value from
+       the reset value to ``DEPTH``, a lane of each set rejoining one word
+       behind and at its own skew, each join repeat dropped at the first
+       group after it and the latency bound after each rejoin; also at
+       depths 8 and 24 in ``make sim-depths``
+   * - DR-94
+     - The drop test ran in every cycle that the reader spent at a
+       boundary, from marks registered each cycle from the moving level.
+       At depth 8, a drop whose level crossed the high mark while the
+       reader waited out a crossbar hold came in the cycle after the hold,
+       so the boundary paused the reads for four core cycles, and lane 0
+       sent its own skip codeword inside the set's stream at 300 ppm. Depth
+       24 never showed it.
+     - high
+     - Fixed in release 1.6. A drop is judged in the first decision cycle
+       at a boundary only, and one whose condition comes true later while
+       the reader waits there is left to the next group (section 6.4).
+     - hold_drops run at depth 8 in ``make sim-depths``: ``XBAR_APPLY``
+       written back to back while skips are dropped, every receive clock
+       300 ppm fast and both transmit clocks 300 ppm slow, no own codeword
+       inside a set's stream and no underflow; also at depth 24
