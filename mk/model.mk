@@ -96,4 +96,9 @@ MODEL_R16_MENDED_TESTS := slow_second_step or cover_every_slow_step or slow_step
 $(eval $(call model_old_rules,11,1.1,$(MODEL_ECO_TESTS),1.1,ECO test))
 $(eval $(call model_old_rules,14,1.2,$(MODEL_R15_TESTS),1.4,release 1.5 test))
 $(eval $(call model_old_rules,15,1.5,$(MODEL_R16_TESTS),1.5,release 1.6 test))
+# Tests of the debt drop of release 1.6 with CREDITS above the reset value,
+# on the rules of the third release 1.6 candidate (1.6c)
+MODEL_R16_DROP_TESTS := pays_the_debt_at_credits
+
 $(eval $(call model_old_rules,16b,1.6b,$(MODEL_R16_MENDED_TESTS),1.6b,mended release 1.6 test))
+$(eval $(call model_old_rules,16c,1.6c,$(MODEL_R16_DROP_TESTS),1.6c,release 1.6 drop test))

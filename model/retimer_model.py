@@ -632,6 +632,9 @@ def forward(prediction, tx_lane, drops=(), repeats=(), leading=None):
 # path. The receive and transmit clocks are equal unless the reader is given
 # read gaps. The read pointer does not pause at a boundary, and the flags
 # that the reader registers are taken in the tick in which they are used.
+# The reader is held at a boundary only while a running lane has no word,
+# which puts that lane below the low mark, so no drop can become due during
+# a hold and the first decision at a boundary is its only one for a drop.
 PATH_WORDS = 8
 RETURN_WORDS = 16
 HIGH_WORDS = 20
@@ -643,7 +646,17 @@ GIVE_UP_FILL = 80
 TARGET_AHEAD = 4
 GIVE_UP_AHEAD = 6
 POINTER_WORDS = 2 * SRAM_WORDS
-RULES = ("1.1", "1.2", "1.5", "1.6b", "1.6")
+RULES = ("1.1", "1.2", "1.5", "1.6b", "1.6c", "1.6")
+
+# With CREDITS given, the reader reads ahead of the word rate while a credit
+# is free, so words move from the SRAM fill into the transmit path and the
+# level stays as it is. The level counts the credits in use plus about two
+# words whose credit is still on its way back, and the core reads up to 0.7
+# words a word time beyond the word rate.
+CREDIT_LAG = 2
+READ_FLOOR = 1
+SPARE_READS = 0.7
+WAIT_ROOM = 8
 
 
 @dataclass
@@ -653,6 +666,14 @@ class Decision:
     action: str
     levels: dict
     running: tuple
+    fills: dict = None
+    in_use: int = None
+    waited: int = 0
+
+    def pause(self):
+        """Core cycles in which the boundary reads no word."""
+        wait = math.ceil(self.waited * WORD_NS / CORE_NS - 1e-9)
+        return 1 + (2 if self.action == "drop" else 0) + wait
 
 
 @dataclass
@@ -706,8 +727,13 @@ class SetReader:
     against the transmit clock. rules selects release 1.1, the rules of
     functional ECO 1 (1.2, kept to release 1.4), those of release 1.5, or
     those of release 1.6. Rules 1.6b, those of the second release 1.6
-    candidate, read as 1.6 does here and differ only at the start, which
-    PortRestart models. From release 1.6 the set reader
+    candidate, read as 1.6c does here and differ only at the start, which
+    PortRestart models. Rules 1.6c are those of the third release 1.6
+    candidate, whose drop reads on when the second skip's header is not
+    yet written. Release 1.6 waits at the boundary for that header while
+    the words in use exceed WAIT_ROOM. credits gives CREDITS, and
+    without it the reader reads at the word rate, so the SRAM fill is the
+    level less the transmit path. From release 1.6 the set reader
     ends the offset measure six headers past the reference lane's
     target, or at a header numbered outside the measure, and starts it again
     when the reference lane changes or a stopped set gains a member. A
@@ -718,9 +744,11 @@ class SetReader:
 
     def __init__(self, framers, start_fill=START_FILL_MIN, start_phase=1,
                  manual=None, manual_from=0, stops=(), rules="1.6",
-                 enable_off=(), fill_writes=(), read_gap_every=None):
+                 enable_off=(), fill_writes=(), read_gap_every=None, credits=None):
         assert rules in RULES
         self.rules = rules
+        self.credits = credits
+        self.ahead = 0.0
         self.fill_writes = sorted([(-1, start_fill)] + list(fill_writes))
         self.start_fill = self.fill_register(0)
         self.used = PATH_WORDS + start_phase
@@ -826,12 +854,34 @@ class SetReader:
         return JOIN_LIMIT if self.since("1.6b") else FILL_LIMIT
 
     def join_ok(self, lane):
-        fill = _fill(lane, self.address(lane))
+        fill = self.sram_fill(lane)
         return self.start_fill < fill <= self.fill_ceiling()
 
     def short(self, lane):
-        fill = _fill(lane, self.address(lane))
+        fill = self.sram_fill(lane)
         return fill <= self.start_fill or fill >= BEHIND_FILL
+
+    # ------------------------------------------------------------------------
+    # Credits
+    # ------------------------------------------------------------------------
+    def sram_fill(self, lane):
+        """Fill of the SRAM, less the words that the reader has read ahead."""
+        fill = _fill(lane, self.address(lane))
+        return fill - int(self.ahead) if fill < BEHIND_FILL else fill
+
+    def in_use(self):
+        """Credits in use, the same for every fed lane."""
+        return self.used - CREDIT_LAG + int(self.ahead)
+
+    def read_ahead(self):
+        if self.credits is None:
+            self.ahead = 0.0
+            return
+        room = self.credits - (self.used - CREDIT_LAG)
+        floor = min((_fill(lane, self.address(lane)) - READ_FLOOR
+                     for lane in self.running()), default=0)
+        target = max(min(room, floor), 0)
+        self.ahead = min(self.ahead + SPARE_READS, target)
 
     # ------------------------------------------------------------------------
     # Writer
@@ -1049,16 +1099,35 @@ class SetReader:
         above = all(level > self.high for level in levels.values())
         returned = self.rules != "1.1" and \
             all(level >= self.return_mark for level in levels.values())
+        fills = {lane.lane: self.sram_fill(lane) for lane in running}
         next_address = (self.address(reference) + CW_WORDS) % POINTER_WORDS if reference else 0
+        next_fill = self.sram_fill(reference) - CW_WORDS if reference else 0
         skip_next = reference is not None and \
-            1 <= _fill(reference, next_address) <= FILL_LIMIT and \
+            1 <= next_fill <= FILL_LIMIT and \
             self.header_at(reference, next_address)[1] == TYPE_SKIP
 
+        # Release 1.6 waits for the second skip's header while the words in
+        # use exceed WAIT_ROOM, and each word of wait moves a word from the
+        # transmit path back into the fill. The model reads at the word rate,
+        # so a wait that ends on the header ends within the words read
+        # ahead, and the header is already in the lane's memory.
+        waited = 0
+        repeat = first_of_group and ((self.marks_on and below) or behind)
+        due = first_of_group and self.marks_on and (above or (self.debt and returned)) \
+            and not holding and (staying or joining) and not repeat
+        if due and next_fill < 1 and self.since("1.6") \
+                and self.in_use() > WAIT_ROOM:
+            need = 1 - next_fill
+            waited = min(need, self.in_use() - WAIT_ROOM)
+            assert waited <= int(self.ahead)
+            self.ahead -= waited
+            skip_next = waited == need and \
+                self.header_at(reference, next_address)[1] == TYPE_SKIP
+
         action = None
-        if first_of_group and ((self.marks_on and below) or behind):
+        if repeat:
             action = "repeat"
-        elif first_of_group and self.marks_on and (above or (self.debt and returned)) \
-                and skip_next and not holding and (staying or joining):
+        elif due and skip_next:
             action = "drop"
 
         # join debt, which release 1.1 does not keep
@@ -1073,7 +1142,9 @@ class SetReader:
         if first_of_group:
             self.decisions.append(Decision(
                 self.tick, self.pointer // CW_WORDS, action, levels,
-                tuple(lane.lane for lane in running)))
+                tuple(lane.lane for lane in running),
+                fills=fills,
+                in_use=self.in_use() + waited, waited=waited))
 
         # A lane that leaves keeps no match from the set start, because the
         # design holds a match only while a measure is armed
@@ -1103,6 +1174,7 @@ class SetReader:
             if lane.waiting and lane.match is not None and self.slot_from_match(lane) == 0:
                 lane.reached = True
 
+        self.read_ahead()
         if self.read_gap_every and self.tick % self.read_gap_every == 0:
             return
         at_boundary = self.pointer % CW_WORDS == 0
@@ -1309,7 +1381,7 @@ class PortRestart:
         # releases start at once and read first when the hold ends.
         self.start_delay = hold if self.since("1.6b") else 0
         self.first_step = 1 + (0 if self.since("1.6b") else hold)
-        decide = DECIDE_CYCLES if self.since("1.6") else OLD_DECIDE_CYCLES
+        decide = DECIDE_CYCLES if self.since("1.6c") else OLD_DECIDE_CYCLES
         self.third_ns = -(decide + self.start_delay) * CORE_NS
         self.header_rx_ns = self.third_ns - STAGES_TO_FILL_NS - receive_delay * CORE_NS
 
@@ -1386,7 +1458,7 @@ class PortRestart:
             is_header = head is not None and head % CW_WORDS == 0
             is_payload = head is not None and not is_header
             take = is_header and not cw_idle
-            if self.since("1.6"):
+            if self.since("1.6c"):
                 ready = ready and is_header and lane.popped + 1 < lane.visible(cycle)
             else:
                 ready = ready and is_header

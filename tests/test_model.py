@@ -413,9 +413,11 @@ def test_case_files(path):
 # SET_READER_RULES selects older rules, on which the tests written for a
 # later release must fail: 1.1 for functional ECO 1 (make
 # test-model-release11), 1.2 for release 1.5 (make test-model-release14),
-# 1.5 for release 1.6 (make test-model-release15) and 1.6b, those of the
+# 1.5 for release 1.6 (make test-model-release15), 1.6b, those of the
 # second release 1.6 candidate, for the mended start of release 1.6 (make
-# test-model-release16b)
+# test-model-release16b), and 1.6c, those of the third candidate, for the
+# debt drop with CREDITS above the reset value (make
+# test-model-release16c)
 RULES = os.environ.get("SET_READER_RULES", "1.6")
 WIDEST_GROUPS = [D] * 126 + [S, S]
 WORD_NS = 1.6
@@ -528,6 +530,101 @@ def test_join_two_words_late_at_the_earliest_phase_keeps_the_codeword():
     levels = reader.decisions[1].levels
     assert levels[5] == reader.return_mark - 1 and reader.debt == 1
     assert set_errors(reader, sources) == []
+
+
+# ----------------------------------------------------------------------------
+# Debt drop with CREDITS above the reset value
+# ----------------------------------------------------------------------------
+# Above the reset value the reader reads further ahead, so a level at the
+# return mark can hold fewer than 17 words in the SRAM and the second skip's
+# header is not yet written at the decision
+DROP_CREDITS = [11, 12, 16, 24]
+DEPTH = 24
+START_PHASES = range(3)
+
+
+def own_skew_rejoin(start_phase, credits, groups=4, lost_at=20):
+    """Lanes 4 and 5 without skew, lane 5 losing lock and rejoining."""
+    kinds = WIDEST_GROUPS * groups
+    sources = {4: lane_stream(4, kinds), 5: lane_stream(5, kinds)}
+    words = {lane: rm.flatten(stream) for lane, stream in sources.items()}
+    for index in range(lost_at, lost_at + 13):
+        words[5][index * rm.CW_WORDS] = 0x0123_4567_89AB_CDEF
+    framers = {lane: rm.frame(rm.to_phy(stream, 0)) for lane, stream in words.items()}
+    reader = set_reader(framers, len(kinds) * rm.CW_WORDS, start_phase=start_phase,
+                        credits=credits)
+    return reader, sources
+
+
+def assert_debt_paid_at_the_next_group(reader, sources, credits, start_phase):
+    case = (credits, start_phase)
+    actions = [item.action for item in reader.decisions]
+    assert actions[:3] == ["repeat", "drop", None], (case, actions)
+    dropped, settled = reader.decisions[1:3]
+    assert dropped.running == (4, 5) and reader.joins[5][-1] < dropped.tick
+    assert min(dropped.levels.values()) >= reader.return_mark
+    assert all(reader.low <= level <= reader.low + 3 for level in settled.levels.values())
+
+    # the wait for the second header leaves WAIT_ROOM words in use or more
+    assert dropped.in_use - dropped.waited >= rm.WAIT_ROOM, case
+
+    # latency over the bound from the join to the drop, within it after
+    waits = reader.waits(4)
+    start_wait = waits[0]
+    heads = reader.read_ticks[::rm.CW_WORDS]
+    dropped_at = next(index for index, tick in enumerate(heads) if tick >= dropped.tick)
+    joined_at = next(index for index, tick in enumerate(heads) if tick >= reader.joins[5][-1])
+    for index, wait in enumerate(waits):
+        latency = LATENCY_AT_START_NS + WORD_NS * (wait - start_wait)
+        if index >= dropped_at:
+            assert wait == start_wait and latency <= LATENCY_LIMIT_NS, case
+        elif index >= joined_at:
+            assert latency > LATENCY_LIMIT_NS, case
+    assert len(reader.starts) == 1 and reader.debt == 0
+    assert set_errors(reader, sources) == []
+
+
+@pytest.mark.parametrize("credits", DROP_CREDITS)
+def test_join_one_word_behind_pays_the_debt_at_credits(credits):
+    assert credits <= DEPTH
+    for start_phase in START_PHASES:
+        reader, sources = late_join(1, start_phase, credits=credits)
+        assert_debt_paid_at_the_next_group(reader, sources, credits, start_phase)
+
+
+@pytest.mark.parametrize("credits", DROP_CREDITS)
+def test_rejoin_at_own_skew_pays_the_debt_at_credits(credits):
+    assert credits <= DEPTH
+    for start_phase in START_PHASES:
+        reader, sources = own_skew_rejoin(start_phase, credits)
+        assert len(reader.leaves[5]) == 1 and len(reader.joins[5]) == 1
+        assert reader.decisions[0].running == (4,)
+
+        # 17 to 19 words above the low mark after the join repeat
+        levels = reader.decisions[1].levels
+        assert levels[4] == levels[5] == reader.low + 17 + start_phase
+        assert_debt_paid_at_the_next_group(reader, sources, credits, start_phase)
+
+
+# At a depth of 8 the words in use never exceed WAIT_ROOM, so a due drop
+# never waits, and every boundary pauses the reads for three core cycles at
+# most, a debt drop and drops for a fast receive clock included
+def test_depth_eight_boundary_pauses_three_cycles_at_most():
+    decisions = []
+    for start_phase in START_PHASES:
+        reader, sources = late_join(1, start_phase, credits=8)
+        assert [item.action for item in reader.decisions][:2] == ["repeat", "drop"]
+        assert set_errors(reader, sources) == []
+        decisions += reader.decisions
+
+        sources, framers, ticks = held_out_streams(320, skip_every=16)
+        reader = set_reader(framers, ticks, start_phase=start_phase, credits=8,
+                            read_gap_every=32)
+        assert sum(item.action == "drop" for item in reader.decisions) >= 5
+        assert set_errors(reader, sources) == []
+        decisions += reader.decisions
+    assert all(item.in_use <= 8 and item.waited == 0 for item in decisions)
+    assert max(item.pause() for item in decisions) == 3
 
 
 # ----------------------------------------------------------------------------
