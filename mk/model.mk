@@ -60,6 +60,8 @@ $(eval $(call model_fault,pointers,DEBT_WHILE_WAITING,joining lane never joins))
 $(eval $(call model_fault,pointers,RETURN_OFF_BY_ONE,drop below the low mark))
 $(eval $(call model_fault,pointers,FIXED_BOUNDARY,first header misses the restarted boundary))
 $(eval $(call model_fault,pointers,HEADER_ONLY_READY,second word misses its read))
+$(eval $(call model_fault,pointers,DROP_ANY_CYCLE,boundary pauses the reads beyond its hold))
+$(eval $(call model_fault,pointers,DROP_NO_WAIT,join debt kept at a group of two))
 
 # Tests that must fail on an older release's set reader rules, or they do
 # not show the fault that they cover: $(1) release tag, $(2) rules,

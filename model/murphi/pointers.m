@@ -14,6 +14,8 @@
 -- its own, step by step.
 -- A receive word reaches the core every other cycle, and so does a transmit
 -- read, with one extra word on one side after a skip group (clock offset).
+-- One start state has more credits than the transmit FIFO's smallest depth,
+-- so a due drop can find its second skip header not yet written.
 
 const
   CW:        4;    -- words per codeword
@@ -22,11 +24,21 @@ const
   SEQS:      4;
   START_FILL: 2;
   CREDITS:   5;
-  DEPTH:     5;    -- transmit FIFO
+  MORE_CREDITS: 7; -- CREDITS above the depth of 5, in one start state
+  DEPTH:     7;    -- transmit FIFO
   PATH:      4;    -- transmit path words at the lowest start phase, less one
   LOW:       START_FILL + PATH;
   HIGH:      LOW + CW + 2;
   RETURN_MARK: LOW + CW;  -- a join repeat is paid back from here on
+
+  -- A due drop whose second skip header is not yet written waits for it
+  -- while more than WAIT_ROOM words are in use. The design's 8 is its return
+  -- mark less the 17 words of fill that hold that header and the 2 words by
+  -- which its level lags the credit counter, so a wait that begins at the
+  -- return mark ends on the header. This level has no such lag, so the count
+  -- is 10 - 5 = 5, the model's CREDITS, and as at the design's depth of 8
+  -- the reader never waits with 5 credits.
+  WAIT_ROOM: RETURN_MARK - (CW + 1);
   DEBT_MAX:  3;
   GAP:       1;    -- most data codewords between skip groups
   SKEW_MAX:  3;    -- words
@@ -35,6 +47,7 @@ const
   FLAG_LAG:   2;    -- reads a write pointer crossing may show a word late
   FIRST_FLAG: 1;    -- reads added to the first two words' flags, see below
   ENABLE_CHANGES: 2; -- one fall and one rise of CTRL.ENABLE for each wait
+  HOLD_MAX:   2;    -- core cycles of a crossbar hold
 
   -- planted faults, each must be found
   JOIN_ANY_FILL:   false;
@@ -46,6 +59,8 @@ const
   RETURN_OFF_BY_ONE: false;  -- return mark compared one word low
   FIXED_BOUNDARY: false;     -- first boundary never waits, as in release 1.5
   HEADER_ONLY_READY: false;  -- first boundary waits for the header alone, as in release 1.6
+  DROP_ANY_CYCLE: false;     -- drop judged in every cycle at the boundary
+  DROP_NO_WAIT: false;       -- no wait for the second skip header, as in the third release 1.6 candidate
 
 type
   Addr: 0..WORDS-1;
@@ -121,14 +136,23 @@ var
   repeating:  boolean;
   last_skip:  boolean;
   marks_on:   boolean;
-  avail:      array [LaneId] of 0..CREDITS;
-  return_now: array [LaneId] of 0..CREDITS;
-  return_next: array [LaneId] of 0..CREDITS;
+  credits:    0..MORE_CREDITS;
+  avail:      array [LaneId] of 0..MORE_CREDITS;
+  return_now: array [LaneId] of 0..MORE_CREDITS;
+  return_next: array [LaneId] of 0..MORE_CREDITS;
   tx_slip:    0..2;
   rx_slip:    0..2;
   join_repeats: 0..2;
   join_debt:  0..DEBT_MAX;
   debt_dropped: boolean;        -- the next repeat may come without an offset
+  judged:     boolean;          -- a drop was judged at this boundary
+  debt_here:  boolean;          -- this boundary owes a debt drop
+  debt_owed:  boolean;          -- the reader left a group that owed a debt drop
+
+  -- crossbar hold
+  holds_left: 0..1;
+  held:       0..HOLD_MAX;      -- cycles of the hold in force
+  pause:      0..HOLD_MAX + 1;  -- cycles that the boundary has lost to a hold or drop
 
   -- manual offsets
   manual_run:  boolean;
@@ -181,9 +205,9 @@ begin
   if l = 0 then return rd; else return (rd + offset1 * CW) % WORDS; endif;
 end;
 
-function used(l: LaneId): 0..CREDITS;
+function used(l: LaneId): 0..MORE_CREDITS;
 begin
-  return CREDITS - avail[l];
+  return credits - avail[l];
 end;
 
 function slot_of(a: Addr): Slot;
@@ -208,7 +232,10 @@ end;
 
 -- skew of none or the largest only, to keep the run under five minutes
 -- manual offsets only without skew or a fast transmit clock
-ruleset late: LaneId; wide: boolean; tx_fast: boolean; manual_start: boolean do
+-- the larger CREDITS only without skew against a fast receive clock, with
+-- no lost header and with one crossbar hold of up to HOLD_MAX cycles
+ruleset late: LaneId; wide: boolean; tx_fast: boolean; manual_start: boolean;
+        more: boolean do
 startstate "lanes skewed, clocks offset"
   even := true;
   tx_even := true;
@@ -223,6 +250,11 @@ startstate "lanes skewed, clocks offset"
   slips_left := 2;
   lose_left := 1;
   lost1 := false;
+  if more & !wide & !tx_fast & !manual_start then
+    credits := MORE_CREDITS;
+  else
+    credits := CREDITS;
+  endif;
   -- without skew neither lane is late, and only lane 1 may lose a header
   if wide then
     late_lane := late;
@@ -245,7 +277,7 @@ startstate "lanes skewed, clocks offset"
     match[l].valid := false;
     undefine match[l].word;
     undefine match_addr[l];
-    avail[l] := CREDITS;
+    avail[l] := credits;
     return_now[l] := 0;
     return_next[l] := 0;
     sram_out[l].valid := false;
@@ -277,6 +309,12 @@ startstate "lanes skewed, clocks offset"
   join_repeats := 0;
   join_debt := 0;
   debt_dropped := false;
+  judged := false;
+  debt_here := false;
+  debt_owed := false;
+  if credits = MORE_CREDITS then holds_left := 1; else holds_left := 0; endif;
+  held := 0;
+  pause := 0;
   manual_run := manual_start & late = 0 & !wide & !tx_fast;
   manual := false;
   for s: Slot do
@@ -368,15 +406,19 @@ ruleset
   slow_sync: boolean;              -- FIFO flag and credit return take one more cycle
   slip: boolean;                   -- clock offset word
   lose: boolean;                   -- lane 1 loses the header that arrives
-  start_skip: boolean              -- far end starts a skip group
+  start_skip: boolean;             -- far end starts a skip group
+  xhold: boolean                   -- the crossbar holds the reader
 do
 rule "core cycle"
   !draw_lags
   & (!slip | (slip_token & tx_wait = 0 & slips_left > 0))
   & (!lose | (lose_left > 0 & slips_left = 2 & skew = 0 & late_lane = 0 & drift = RX_FAST
+              & credits = CREDITS
               & locked[1] & started[1] & (!manual_run | (manual & join1 = J_IN & fill(1) > CW))))
   & (!start_skip | (!src_group & !src.skip & src.pos = CW - 1))
   & (start_skip | src.pos != CW - 1 | src_group | src_since < GAP)
+  & (!xhold | (set_run & rd % CW = 0 & ((held > 0 & held < HOLD_MAX)
+                | (held = 0 & holds_left > 0 & fill(0) >= 1 & slot_hdr[0][slot_of(rd)].skip & !last_skip))))
 ==>
 var
   rx_strobe: boolean;
@@ -385,8 +427,13 @@ var
   w:         Word;
   boundary:  boolean;
   can_read:  boolean;
-  level_min: 0..WORDS + CREDITS;
+  level_min: 0..WORDS + MORE_CREDITS;
   do_drop:   boolean;
+  do_wait:   boolean;
+  drop_due:  boolean;
+  next_seen: boolean;
+  lost:      boolean;
+  did_read:  boolean;
   do_repeat: boolean;
   repeat_cause_offset: boolean;
   a:         Addr;
@@ -394,7 +441,7 @@ var
   popped:    array [LaneId] of Stage;
   push_now:  array [LaneId] of boolean;
   return_mark: Count;
-  debt_drop: boolean;
+  debt_due:  boolean;
   shows:     array [PortLane] of boolean;
   shows_next: array [PortLane] of boolean;
   ready:     boolean;
@@ -414,7 +461,7 @@ begin
 
   -- credits back from the transmitters
   for l: TxLane do
-    assert avail[l] + return_now[l] <= CREDITS "credit count overflow";
+    assert avail[l] + return_now[l] <= credits "credit count overflow";
     avail[l] := avail[l] + return_now[l];
     return_now[l] := return_next[l];
     return_next[l] := 0;
@@ -544,6 +591,10 @@ begin
     last_skip := false;
     join_debt := 0;
     debt_dropped := false;
+    judged := false;
+    debt_here := false;
+    debt_owed := false;
+    pause := 0;
   endif;
 
   -- joining lane: offset from the target header, then fill at a boundary
@@ -565,7 +616,9 @@ begin
   if set_run then
     boundary := rd % CW = 0;
     do_drop := false;
+    do_wait := false;
     do_repeat := false;
+    did_read := false;
     -- a lost header voids a measure or an offset, and a running lane
     -- leaves where its writer holds
     if lost1 & (join1 = J_MEASURE | join1 = J_WAIT) then
@@ -615,22 +668,39 @@ begin
         if RETURN_OFF_BY_ONE then
           return_mark := RETURN_MARK - 1;
         endif;
-        debt_drop := marks_on & join_debt > 0 & level_min >= return_mark
-                     & fill(0) >= CW + 1 & slot_hdr[0][(slot_of(rd) + 1) % SLOTS].skip;
+        debt_due := marks_on & join_debt > 0 & level_min >= return_mark;
+        drop_due := false;
         if marks_on & level_min < LOW then
           do_repeat := true;
           repeat_cause_offset := true;
-        elsif DEBT_WHILE_WAITING & join1 = J_WAIT & enable & debt_drop then
-          do_drop := true;
+        elsif DEBT_WHILE_WAITING & join1 = J_WAIT & enable & debt_due then
+          drop_due := true;
         elsif join1 = J_WAIT & enable & !join_fill_ok() then
           do_repeat := true;
           repeat_cause_offset := false;
-        elsif (join1 != J_WAIT | !enable)
-              & (debt_drop | (marks_on & level_min > HIGH & fill(0) >= CW + 1
-                              & slot_hdr[0][(slot_of(rd) + 1) % SLOTS].skip)) then
-          cover "drop while lane 1 waits with ENABLE at 0" join1 = J_WAIT;
-          do_drop := true;
+        elsif (join1 != J_WAIT | !enable) & (debt_due | (marks_on & level_min > HIGH)) then
+          drop_due := true;
         endif;
+
+        -- A drop is judged in the boundary's first decision only, but a due
+        -- drop whose second skip header is not yet written waits for it, and
+        -- each cycle of that wait judges it again
+        next_seen := fill(0) >= CW + 1;
+        if judged & !DROP_ANY_CYCLE then
+          cover "drop due after the boundary's first decision" drop_due;
+          drop_due := false;
+        else
+          debt_here := drop_due & join_debt > 0 & !next_seen & used(0) > WAIT_ROOM;
+        endif;
+        if drop_due & next_seen then
+          do_drop := slot_hdr[0][(slot_of(rd) + 1) % SLOTS].skip;
+        elsif drop_due & used(0) > WAIT_ROOM & !DROP_NO_WAIT then
+          cover "drop waits for the second skip header" join_debt > 0;
+          do_wait := true;
+        endif;
+        cover "drop while lane 1 waits with ENABLE at 0" do_drop & join1 = J_WAIT;
+
+        judged := !do_wait;
 
         -- a debt drop is paid from the join repeats, any other from a
         -- receive clock offset
@@ -646,7 +716,13 @@ begin
       endif;
     endif;
 
-    if do_drop then
+    -- a cycle with a word and a credit there, lost to a hold or a drop
+    lost := (xhold | do_drop) & !do_wait & fill(0) >= 1 & avail[0] > 0
+            & (join1 != J_IN | fill(1) >= 1);
+
+    if do_wait then
+      -- the reader holds at the boundary for the second skip header
+    elsif do_drop then
       -- the group's first skip codeword is not read
       undefine slot_hdr[0][slot_of(rd)];
       if join1 = J_IN then
@@ -654,13 +730,16 @@ begin
       endif;
       rd := (rd + CW) % WORDS;
       last_skip := true;
+      judged := false;
+      debt_here := false;
     else
       can_read := fill(0) >= 1;
       if join1 = J_IN then
         can_read := can_read & fill(1) >= 1;
       endif;
-      can_read := can_read & avail[0] > 0;
+      can_read := can_read & avail[0] > 0 & !xhold;
       if can_read then
+        did_read := true;
         if do_repeat then
           repeating := true;
           if repeat_cause_offset then
@@ -680,7 +759,16 @@ begin
             if join_debt < DEBT_MAX then join_debt := join_debt + 1; endif;
           endif;
         endif;
-        if boundary then last_skip := slot_hdr[0][slot_of(rd)].skip; endif;
+        -- A debt drop that was due in a decision at this boundary, with its
+        -- second header not yet written and more than WAIT_ROOM words in
+        -- use, is owed at this group. The next boundary's read checks that
+        -- the group had no second skip for the drop to take.
+        if boundary then
+          assert !debt_owed | !slot_hdr[0][slot_of(rd)].skip "join debt kept at a group of two";
+          debt_owed := debt_here;
+          debt_here := false;
+          last_skip := slot_hdr[0][slot_of(rd)].skip;
+        endif;
         ref.seq := slot_hdr[0][slot_of(rd)].seq;
         ref.skip := slot_hdr[0][slot_of(rd)].skip;
         ref.pos := rd % CW;
@@ -700,6 +788,7 @@ begin
         endif;
         avail[0] := avail[0] - 1;
         rd := (rd + 1) % WORDS;
+        judged := false;
         if rd % CW = 0 & repeating then
           rd := (rd + WORDS - CW) % WORDS;
           repeating := false;
@@ -711,6 +800,21 @@ begin
           endif;
         endif;
       endif;
+    endif;
+
+    -- A drop is taken while the crossbar holds the reader, so a boundary
+    -- loses no more reads than its hold, or one for a drop alone
+    if xhold then
+      held := held + 1;
+      holds_left := 0;
+    else
+      held := 0;
+    endif;
+    if did_read then
+      pause := 0;
+    elsif lost & credits = MORE_CREDITS then
+      assert pause < HOLD_MAX "boundary pauses the reads beyond its hold";
+      pause := pause + 1;
     endif;
   endif;
 
@@ -859,4 +963,4 @@ assume "manual run within the buffer"
   !manual | !set_run | fill(0) <= WORDS - CW;
 
 invariant "credits bound the transmit FIFO"
-  forall l: LaneId do fifo[l].count <= CREDITS endforall;
+  forall l: LaneId do fifo[l].count <= credits endforall;
