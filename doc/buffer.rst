@@ -558,8 +558,9 @@ pointers, offsets, credits, the read pipeline, the transmit FIFO and the
 transmit port cycle by cycle, for a set of two lanes with 4-word codewords,
 4 slots, a start fill of 2 words, 5 credits, a transmit FIFO of 5 entries,
 the low mark at the level of the start fill plus 4 and the high mark 6 words
-above it. Lane 0 starts the set, and lane 1 locks later and joins it. The
-model checks that no word is read before it is written or overwritten
+above it. One start state has 7 credits and 7 entries, which stand for
+``CREDITS`` above its reset value. Lane 0 starts the set, and lane 1 locks later and joins it.
+The model checks that no word is read before it is written or overwritten
 before it is read, that lane 1 reads the same sequence number, type and word
 place as lane 0, that no data codeword leaves lost or repeated, that the
 transmit FIFO never underflows or misses a boundary, that no skip is dropped
@@ -581,6 +582,34 @@ debt drop, and that repeat clears the debt. Two cover points require that a
 debt is paid and that such a repeat occurs, both with no clock offset
 outstanding, so a lane left at the low mark by a debt drop does read below
 it later, as section 6.4 gives.
+
+A drop needs the header of the group's second skip codeword written, a fill
+of 5 words in the model. It is judged in the first cycle in which the reader
+decides at the boundary, except that a due drop whose second header is not
+yet written waits there for it while more than 5 words are in use, and each
+cycle of the wait judges it again. The design waits while more than 8 words
+are in use, its return mark less the 17 words that hold the second header
+and the 2 words by which its level lags the credit counter, so a wait that
+begins at the return mark ends on the header. The model's level has no such
+lag, so its count is its return mark less 5 words, which is its 5 credits.
+As at the design's depth of 8, a reader with 5 credits never waits, since a
+level at the return mark always holds the header. The wait therefore occurs
+only in the start state with 7 credits, which has no skew, a fast receive
+clock and no lost header. In that start state the crossbar may also hold
+the reader once, for one or two cycles, from a decision at the first skip of
+a group, and a drop is taken during the hold. The model checks that a group
+of two skip codewords is not passed without the drop while a debt drop was
+due there with its second header not yet written and more than 5 words in
+use, and that no boundary loses more than two cycles with a word and a
+credit to the hold and a drop together, the length of the longest hold.
+Cover points require a wait
+for the second header and a drop that comes due after a boundary's first
+decision.
+
+The set reader model in Python (section 6.10) holds its reader at a boundary
+only while a running lane has no word, which puts that lane below the low
+mark, so no drop can come due during that hold. It models the wait for the
+second header and not the rule of the first decision.
 
 In two of the start states, ``CTRL.ENABLE`` may fall while lane 1 waits and
 rise again, once each in a wait. It changes only at a codeword boundary at
@@ -634,6 +663,13 @@ Two planted faults cover release 1.6. With the first boundary of release
 1.5, which never waits (``FIXED_BOUNDARY``), a lane whose crossing adds two
 reads misses the boundary. With a boundary that waits for the header alone
 (``HEADER_ONLY_READY``), the first codeword's second word misses its read.
+Two planted faults cover the drop of release 1.6. With no wait for the
+second header, as in the third release 1.6 candidate (``DROP_NO_WAIT``), a
+debt drop that is due at a group of two is passed and the debt kept. With
+the drop judged in every cycle at a boundary (``DROP_ANY_CYCLE``), a drop
+that comes due during a hold is taken after it and adds a cycle to the
+boundary's pause, but in the start state with the hold no drop comes due
+after a boundary's first decision.
 The model's level takes each credit as the counter does, not two core
 cycles later as the design's (section 6.4).
 
@@ -666,7 +702,8 @@ following.
   by the bit, and the cycle by which the reader's registered copy lags the
   register.
 * Writes of ``START_FILL`` and ``CREDITS``. Their constants stand for the
-  values held from the set start.
+  values held from the set start. Credits above 5 are modelled only in the
+  start state with 7 credits.
 * A low-mark repeat that fails to clear the debt. No property compares the
   debt with the join repeats that made it.
 * Receive jitter on lane 0. Lane 1's receive FIFO may add a cycle.
@@ -689,13 +726,16 @@ following.
   boundary pulled in at every restart.
 * The core to word rate of 17 to 10, modelled as 2 to 1, misplaced headers,
   overflow, a lane that leaves other than on a lost header, a transmit
-  reset that stops the set, the ``OFFSET_i`` read-back, and the crossbar
-  hold.
+  reset that stops the set, and the ``OFFSET_i`` read-back.
+* The crossbar hold outside the start state with 7 credits, more than one
+  hold in a run, and a hold that starts after a boundary's first decision.
+  In that start state no drop comes due after a boundary's first decision,
+  so ``make model`` does not check the rule of the first decision (see the
+  runs below).
 
-The results of ``make -k model MODEL_THREADS=4`` at commit 1e163af are
+The results of ``make -k model MODEL_THREADS=4`` at commit 81e125e are
 given below. The reversal model and its fault are unchanged since the
-earlier run of release 1.6, whose figures they keep. Other jobs shared the
-machine, so the times are longer than on an idle one. The pointer model's
+earlier run of release 1.6, whose figures they keep. The pointer model's
 clean run fails, and so ``make model`` fails. It stops on a transmit
 underflow in the start state with lane 1 three words late against a fast
 transmit clock, after lane 1's join repeat and debt drop, where two clock
@@ -704,26 +744,44 @@ The model of the earlier first boundary reaches the same underflow once
 the header's lag is drawn in every start state with a fast transmit clock,
 so it does not come from the second word's wait. Whether it is an effect
 of the model's 2 to 1 clocks and offset words or a lack of credit margin in
-the design is open. Two faults are not caught, because the model stops
-first on another error.
+the design is open. Three faults are not caught. Two stop first on another
+error, and ``DROP_ANY_CYCLE`` stops on the transmit underflow as well, but
+it would not be caught without it either, as given below.
 
 ======================== ============= ========= =============================================
 Run                      States        Time      Result
 ======================== ============= ========= =============================================
 reversal                 57,576        1 s       no error
-pointers                 15,730,747    188 s     transmit underflow (fails)
+pointers                 15,628,761    211 s     transmit underflow (fails)
 fault PLANTED            57,576        1 s       "transition ends" violated
-fault JOIN_ANY_FILL      2,428,551     28 s      caught
-fault MATCH_ON_SKIP      41,546        1 s       caught
-fault FILL_ONLY_MARKS    3,320         0 s       caught
-fault WRITE_ON_LOSS      3,414,514     39 s      not caught: stops on a repeat without a
+fault JOIN_ANY_FILL      2,376,201     33 s      caught
+fault MATCH_ON_SKIP      53,334        0 s       caught
+fault FILL_ONLY_MARKS    1,953         0 s       caught
+fault WRITE_ON_LOSS      3,078,330     40 s      not caught: stops on a repeat without a
                                                  clock offset
-fault MANUAL_PROGRAMMED  8,670,082     100 s     caught
-fault DEBT_WHILE_WAITING 15,629,238    186 s     not caught: stops on the transmit underflow
-fault RETURN_OFF_BY_ONE  7,678,311     88 s      caught
-fault FIXED_BOUNDARY     13,219        0 s       caught
-fault HEADER_ONLY_READY  14,581        0 s       first codeword's second word misses its read
+fault MANUAL_PROGRAMMED  8,527,253     110 s     caught
+fault DEBT_WHILE_WAITING 15,377,312    211 s     not caught: stops on the transmit underflow
+fault RETURN_OFF_BY_ONE  7,004,020     95 s      caught
+fault FIXED_BOUNDARY     13,071        0 s       caught
+fault HEADER_ONLY_READY  14,738        0 s       first codeword's second word misses its read
+fault DROP_ANY_CYCLE     15,541,415    221 s     not caught: stops on the transmit underflow
+fault DROP_NO_WAIT       11,275,003    163 s     caught in the start state with 7 credits
 ======================== ============= ========= =============================================
+
+The start state with 7 credits was also run alone, with the other start
+states cut from a copy of the model. It ends with no error after 4,776,129
+states in 79 s. The wait for the second header and the debt drop are
+covered there, and a drop that comes due after a boundary's first decision
+is not, so ``DROP_ANY_CYCLE`` gives the same states and no error.
+
+A second copy gives the same hold to the start states with 3 words of skew
+against a fast receive clock, and the verifier goes on past errors. There
+``DROP_ANY_CYCLE`` is caught as a boundary that pauses the reads beyond its
+hold (5,046,557 states in 76 s). The rules of release 1.6 stop there too,
+on a repeat without a clock offset many cycles after a hold (6,084,105
+states in 90 s). Whether that repeat comes from the model's 2 to 1 clocks
+or from the repeat rule, which judges a repeat in every cycle at a boundary,
+is open, and the hold is therefore kept to the start state with 7 credits.
 
 A faulted run stops at the first error that a thread finds, so its state
 count varies from run to run.
@@ -783,7 +841,11 @@ equality alone. M18 follows the pointer model's cover point for a drop
 while a lane waits with ``CTRL.ENABLE`` at 0. Cases M19 to M23 come from
 the tests of the port restart model below for the rules of release 1.6,
 and ``make test-model-release15`` runs them on the rules of release 1.5,
-where each must fail.
+where each must fail. Cases M25 and M26 come from the set reader model's
+tests of the drop with ``CREDITS`` above its reset value, and ``make
+test-model-release16c`` runs them on the rules of the third release 1.6
+candidate (1.6c), where each must fail. M27 passes on those rules too,
+because a reader that never waits pauses no boundary beyond a drop.
 
 ==== =============================================================== ==========================================
 Case Stimulus                                                        Expected
@@ -842,7 +904,27 @@ M23  As M21 with the port phase at 0 when the toggle is seen and the The first d
      first ``tx_clk`` edge more than 1.506 ns after the start        lane, within 30 ns
 M24  A set start with each of the first four write pointer steps of  Codeword 0 whole on every lane, no
      a lane 0, 1 or 2 cycles slow on its own                         underflow
+M25  Depth 24 with ``CREDITS`` 11, 12, 16 or 24: lane 3 rejoins one  One join repeat, the debt dropped at the
+     word behind lane 2                                              first group after it, and at most 30 ns
+                                                                     from that group on
+M26  As M25 with lane 3 rejoining at its own skew                    As M25
+M27  Depth 8 with ``CREDITS`` 8: M25, then a receive clock 600 ppm   No boundary pauses the reads for more
+     fast, so that drops are due at the high mark                    than three core cycles, no transmit
+                                                                     underflow
 ==== =============================================================== ==========================================
+
+The set reader model takes ``CREDITS`` as an option. With it the reader
+reads ahead of the word rate while a credit is free, by up to 0.7 words in
+a word time, and the level counts the credits in use and 2 words whose
+credits are still on their way back. Above the reset value a level at the
+return mark then holds fewer than 17 words in the SRAM, as in the design.
+At the first group after a join repeat the model's SRAM fill is 15 to 17
+words at ``CREDITS`` 11 and 2 to 4 words at 24, where the design showed 6
+and 5 at 24, so the model waits longer than the design. At 24 it waits 13 to 15
+words, and the boundary pauses the reads for up to 29 core cycles with the
+drop, against about 20 in the design. Without ``CREDITS`` the reader reads
+at the word rate as before, and a lane that rejoins at its own skew then
+joins without a repeat.
 
 The port restart model (``PortRestart`` in ``model/retimer_model.py``)
 follows one port from a set start cycle by cycle, at the nominal clock
