@@ -548,7 +548,7 @@ localparam int JOIN_RETURN_WORDS  = (SKIP_SPACING + 2 + 4) * CW_WORDS;
 localparam int GARBAGE_START_WORD = 4;
 
 // Lock lost on garbage, and regained with the stream at a new skew
-task automatic relock(input int lane, input int skew);
+task automatic regain_lock(input int lane, input int skew);
   logic [31:0] value;
 
   // Garbage that starts inside a header would leave the marker with random
@@ -568,6 +568,11 @@ task automatic relock(input int lane, input int skew);
   poll_lock(lane, 1'b1, $realtime + 1000.0, value);
   if (value[8 + lane] !== 1'b1)
     fail_step($sformatf("STATUS %h: lane %0d not locked again after the garbage", value, lane));
+endtask
+
+// As above, for a lane that waits to join
+task automatic relock(input int lane, input int skew);
+  regain_lock(lane, skew);
   check_offset_clear(lane, "while the lane waits to join");
 endtask
 

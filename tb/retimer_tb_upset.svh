@@ -154,15 +154,19 @@ localparam int      BEHIND_SPACING_HI = 25;
 localparam int      BEHIND_WINDOW     = 60;
 localparam realtime BEHIND_WAIT_NS    = 2 * (BEHIND_SPACING_HI + 2) * CW_WORDS * 1.6;
 
-task automatic rejoin_behind(input int lane, input int latest);
+// One rejoin at a skew: its join repeat, the drop at the first skip group
+// after it, then minimum fill with no decision and within the latency bound
+// for a window of codewords. Where the repeat is optional, a lane that joins
+// without one must bring no drop.
+task automatic rejoin_paid(input int lane, input int skew, input int window, input bit repeat_optional,
+                           input string what);
   logic [7:0] partners;
   string      name;
-  string      what;
   int         port;
   int         direction;
-  int         own_skew;
   int         repeats_before;
   int         drops_before;
+  int         repeats;
   int         repeat_k;
   int         expected_k;
   realtime    deadline;
@@ -171,58 +175,74 @@ task automatic rejoin_behind(input int lane, input int latest);
   port      = (lane < 4) ? 1 : 0;
   direction = (port == 0) ? UP : DOWN;
   name      = (port == 0) ? "A" : "B";
-  own_skew  = rx_skew[lane];
-  what      = $sformatf("lane %0d one word behind lane %0d", lane, latest);
 
   // One repeat, then the join
   disturb_receiver(partners);
   repeats_before = port_repeats[port];
   drops_before   = port_drops[port];
-  relock(lane, rx_skew[latest] + 1);
+  regain_lock(lane, skew);
+  if (!repeat_optional)
+    check_offset_clear(lane, "while the lane waits to join");
   deadline = $realtime + BEHIND_WAIT_NS;
-  while (port_repeats[port] == repeats_before && $realtime < deadline)
+  while (port_repeats[port] == repeats_before && $realtime < deadline
+         && (!repeat_optional || lane_state[2 * lane +: 2] !== STATE_RUN))
     @(posedge hclk);
   settle(partners, 2000.0, $sformatf("join of %s", what));
   note_decisions(port);
   repeat_k = last_repeat_k[port];
-  if (port_repeats[port] - repeats_before != 1 || port_drops[port] != drops_before)
-    fail_step($sformatf("port %s: %0d repeats and %0d drops before the join of %s, one repeat expected",
-                       name, port_repeats[port] - repeats_before, port_drops[port] - drops_before, what));
+  repeats  = port_repeats[port] - repeats_before;
+  if (repeats > 1 || (repeats == 0 && !repeat_optional) || port_drops[port] != drops_before)
+    fail_step($sformatf("port %s: %0d repeats and %0d drops before the join of %s, %s expected",
+                       name, repeats, port_drops[port] - drops_before, what,
+                       repeat_optional ? "at most one repeat" : "one repeat"));
 
   // Drop at the first group after the join repeat
-  expected_k = next_group(direction, repeat_k);
-  deadline   = $realtime + BEHIND_WAIT_NS;
-  while (port_drops[port] == drops_before && $realtime < deadline)
-    port_edge(port);
-  note_decisions(port);
-  if (port_drops[port] == drops_before)
-    fail_step($sformatf("port %s: no skip dropped at group %0d, the first skip group after the join repeat at group %0d for %s, so the level stays a codeword above minimum fill",
-                       name, expected_k, repeat_k, what));
-  else if (first_payback_k[port] != expected_k)
-    fail_step($sformatf("port %s: first drop at group %0d, expected at group %0d, the first skip group after the join repeat at group %0d for %s",
-                       name, first_payback_k[port], expected_k, repeat_k, what));
+  if (repeats == 1) begin
+    expected_k = next_group(direction, repeat_k);
+    deadline   = $realtime + BEHIND_WAIT_NS;
+    while (port_drops[port] == drops_before && $realtime < deadline)
+      port_edge(port);
+    note_decisions(port);
+    if (port_drops[port] == drops_before)
+      fail_step($sformatf("port %s: no skip dropped at group %0d, the first skip group after the join repeat at group %0d for %s, so a debt of %0d stays and the level a codeword above minimum fill",
+                         name, expected_k, repeat_k, what, port_join_debt[port]));
+    else if (first_payback_k[port] != expected_k)
+      fail_step($sformatf("port %s: first drop at group %0d, expected at group %0d, the first skip group after the join repeat at group %0d for %s",
+                         name, first_payback_k[port], expected_k, repeat_k, what));
+  end else begin
+    $display("port %s: %s joined without a repeat", name, what);
+  end
 
   // Minimum fill, with no decision while the clocks run at one rate
   repeats_before = port_repeats[port];
   drops_before   = port_drops[port];
   clear_latency(port);
   watch_latency[port] = 1'b1;
-  repeat (BEHIND_WINDOW * CW_WORDS)
+  repeat (window * CW_WORDS)
     port_edge(port);
   watch_latency[port] = 1'b0;
   note_decisions(port);
-  $display("port %s after the drop for %s: latency mean %0.2f ns, max %0.2f ns over %0d codewords",
+  $display("port %s after the join of %s: latency mean %0.2f ns, max %0.2f ns over %0d codewords",
            name, what, watch_latency_count[port] == 0 ? 0.0 : watch_latency_sum[port] / watch_latency_count[port],
            watch_latency_max[port], watch_latency_count[port]);
   if (port_repeats[port] != repeats_before || port_drops[port] != drops_before)
     fail_step($sformatf("port %s: %0d repeats and %0d drops in %0d codewords after the drop for %s, the last at group %0d, none expected with no clock offset",
-                       name, port_repeats[port] - repeats_before, port_drops[port] - drops_before, BEHIND_WINDOW,
+                       name, port_repeats[port] - repeats_before, port_drops[port] - drops_before, window,
                        what, port_group_k[port]));
   if (watch_latency_count[port] == 0)
     fail_step($sformatf("port %s: no codeword forwarded after the drop for %s", name, what));
   if (watch_latency_max[port] > LATENCY_LIMIT)
     fail_step($sformatf("port %s: latency %0.2f ns after the drop for %s, over the %0.1f ns limit",
                        name, watch_latency_max[port], what, LATENCY_LIMIT));
+endtask
+
+task automatic rejoin_behind(input int lane, input int latest);
+  logic [7:0] partners;
+  int         own_skew;
+
+  partners = partners_of(lane);
+  own_skew = rx_skew[lane];
+  rejoin_paid(lane, rx_skew[latest] + 1, BEHIND_WINDOW, 1'b0, $sformatf("lane %0d one word behind lane %0d", lane, latest));
 
   // Back at its own skew
   disturb_receiver(partners);
