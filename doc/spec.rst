@@ -877,6 +877,16 @@ slow_crossings  the lanes' crossings alone random from power-on through a
                 slow; after each step 30 codewords of both ports within the
                 latency bound and compared across each set, each join repeat
                 paid back and no other skip decision
+join_credits    both sets started after a core reset on each ``CREDITS`` value
+                written before ``ENABLE``, from the reset value to ``DEPTH``
+                (11, 13, 16 and 24 at depth 24, with both transmit clocks a
+                quarter period later at each value, and 8 four times at depth
+                8); on each set a lane rejoins one word behind the other and
+                then at its own skew, the lanes taking turns, and each join
+                repeat must be dropped at the first skip group after it, with
+                ``DROP_REPEAT`` counting what the port carried and no transmit
+                underflow, then no drop or repeat and the latency bound for 30
+                codewords
 =============== ================================================================
 
 The synchronizer wrappers contain a model of their resolution time, which

@@ -1773,7 +1773,7 @@ bit run_done = 1'b0;
 function automatic bit run_known(input string name);
   case (name)
     "workload", "symmetric", "reversal", "skew", "ppm", "lockloss", "slip_repeat", "ahb", "resets",
-    "tx_reset", "join_late", "slow_crossings": return 1'b1;
+    "tx_reset", "join_late", "slow_crossings", "join_credits": return 1'b1;
     default: return 1'b0;
   endcase
 endfunction
@@ -1888,6 +1888,12 @@ initial begin
       skip_spacing_lo  = '{SKIP_SPACING, 20};
       skip_spacing_hi  = '{SKIP_SPACING, 126};
     end
+    // Lanes 2 and 3 frame at one bit offset, as do lanes 4 and 5
+    "join_credits": begin
+      idle_percent     = 10;
+      rx_bit_offset[2] = rx_bit_offset[3];
+      rx_bit_offset[5] = rx_bit_offset[4];
+    end
     "resets": begin
       idle_percent = 10;
     end
@@ -1917,6 +1923,11 @@ initial begin
   // Lane 2 later comes back exactly one word behind lane 3
   if (test_name == "join_late")
     clock_phase[1 + 2] = clock_phase[1 + 3];
+  // Each lane of a set later comes back exactly one word behind the other
+  if (test_name == "join_credits") begin
+    clock_phase[1 + 2] = clock_phase[1 + 3];
+    clock_phase[1 + 5] = clock_phase[1 + 4];
+  end
   power_on_state();
   clocks_go  = 1'b1;
   streams_on = 1'b1;
@@ -2040,6 +2051,14 @@ initial begin
   wait (run_go);
   if (test_name == "slow_crossings") begin
     run_slow_crossings();
+    run_done = 1'b1;
+  end
+end
+
+initial begin
+  wait (run_go);
+  if (test_name == "join_credits") begin
+    run_join_credits();
     run_done = 1'b1;
   end
 end

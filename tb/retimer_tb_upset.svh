@@ -298,6 +298,109 @@ task automatic rejoins_behind(input int port, input int first, input int second)
 endtask
 
 // ============================================================================
+// Rejoins at each CREDITS value
+// ============================================================================
+// The marks are tested on the level, the fill plus the credits in use, so
+// at a higher CREDITS fewer of a set's words lie in its SRAMs at the return
+// mark, and a debt drop still needs the second skip codeword written. The
+// sets are started on each value from the reset value to DEPTH, written
+// before ENABLE after a core reset. On each set a lane then rejoins one word
+// behind the other and next at its own skew, and each join repeat must be
+// dropped at the first skip group after it, with DROP_REPEAT counting what
+// the port carried and no underflow at its transmitters. The lanes of a
+// set take turns, and both transmit clocks move a part of their period at
+// each value, so the levels meet the marks at new phases. A window of 30
+// codewords holds at least one skip group. Below 11 credits fewer words
+// are in use at minimum fill, so the lane may hold enough to join without a
+// repeat, and it then brings no drop.
+localparam int JOIN_CREDITS_TRIED  = 4;
+localparam int JOIN_CREDITS_WINDOW = 30;
+localparam int JOIN_REPEAT_CREDITS = 11;
+
+task automatic start_on_credits(input int credits, input realtime shift);
+  disturb(8'hFF);
+  pulse_reset("core", core_reset_ns);
+  fork
+    pulse_reset("tx_a", tx_reset_ns);
+    pulse_reset("tx_b", tx_reset_ns);
+    delay_clock(9, shift);
+    delay_clock(10, shift);
+  join
+  wait_bridge(2000.0);
+  reg_write(ADDR_CREDITS, credits);
+  reg_expect(ADDR_CREDITS, 32'hFFFF_FFFF, credits, $sformatf("CREDITS %0d before ENABLE", credits));
+  configure(1'b0);
+  settle(TRANSMIT_SYM, 4000.0, $sformatf("sets started on CREDITS %0d", credits));
+endtask
+
+// DROP_REPEAT holds the down set's drops and repeats in its low half and
+// the up set's in its high half
+task automatic rejoins_on_credits(input int credits, input int turn);
+  for (int port = 1; port >= 0; port--) begin
+    logic [31:0] counted_before;
+    logic [31:0] counted_after;
+    string       set_name;
+    string       what;
+    int          lane;
+    int          other;
+    int          own_skew;
+    int          drops_before;
+    int          repeats_before;
+    int          drops_counted;
+    int          repeats_counted;
+
+    set_name = (port == 0) ? "up" : "down";
+    lane     = (port == 0) ? 5 - turn % 2 : 3 - turn % 2;
+    other    = (port == 0) ? 4 + turn % 2 : 2 + turn % 2;
+    own_skew = rx_skew[lane];
+    what     = $sformatf("lane %0d of the %s set", lane, set_name);
+    clear_lane_stats(transmitters_of(port));
+    reg_read(ADDR_DROP_REPEAT, counted_before);
+    drops_before   = port_drops[port];
+    repeats_before = port_repeats[port];
+
+    rejoin_paid(lane, rx_skew[other] + 1, JOIN_CREDITS_WINDOW, credits < JOIN_REPEAT_CREDITS,
+                $sformatf("%s one word behind lane %0d at CREDITS %0d", what, other, credits));
+    rejoin_paid(lane, own_skew, JOIN_CREDITS_WINDOW, credits < JOIN_REPEAT_CREDITS,
+                $sformatf("%s at its own skew at CREDITS %0d", what, credits));
+
+    // The register counts what the port carried
+    reg_read(ADDR_DROP_REPEAT, counted_after);
+    drops_counted   = 8'(counted_after[16 * (1 - port) +: 8] - counted_before[16 * (1 - port) +: 8]);
+    repeats_counted = 8'(counted_after[16 * (1 - port) + 8 +: 8] - counted_before[16 * (1 - port) + 8 +: 8]);
+    $display("DROP_REPEAT %h after the rejoins of %s at CREDITS %0d: %0d drops and %0d repeats, %0d and %0d seen at port %s",
+             counted_after, what, credits, drops_counted, repeats_counted, port_drops[port] - drops_before,
+             port_repeats[port] - repeats_before, port == 0 ? "A" : "B");
+    if (drops_counted != port_drops[port] - drops_before || repeats_counted != port_repeats[port] - repeats_before)
+      fail_step($sformatf("DROP_REPEAT %h after the rejoins of %s at CREDITS %0d, %h before: %0d drops and %0d repeats counted, %0d and %0d seen at port %s",
+                         counted_after, what, credits, counted_before, drops_counted, repeats_counted,
+                         port_drops[port] - drops_before, port_repeats[port] - repeats_before, port == 0 ? "A" : "B"));
+    check_underflow(transmitters_of(port), $sformatf("during the rejoins of %s at CREDITS %0d", what, credits));
+  end
+endtask
+
+task automatic run_join_credits();
+  int wanted [JOIN_CREDITS_TRIED];
+
+  respace_schedule(DOWN, BEHIND_SPACING_LO, BEHIND_SPACING_HI);
+  respace_schedule(UP, BEHIND_SPACING_LO, BEHIND_SPACING_HI);
+  power_on_reset();
+
+  // Values above DEPTH are clamped as the register clamps them, so at a
+  // small depth a value is tried again at new phases
+  wanted = '{CREDITS_LOWEST, 13, 16, FIFO_DEPTH};
+  foreach (wanted[turn]) begin
+    int credits;
+
+    credits = (wanted[turn] > FIFO_DEPTH) ? FIFO_DEPTH : wanted[turn];
+    start_on_credits(credits, (turn == 0) ? 0.0 : clock_period[9] / JOIN_CREDITS_TRIED);
+    rejoins_on_credits(credits, turn);
+  end
+  check_states(TRANSMIT_SYM, "after the rejoins");
+  reg_write(ADDR_CREDITS, CREDITS_LOWEST);
+endtask
+
+// ============================================================================
 // Buffer settings written while the sets run
 // ============================================================================
 // START_FILL and CREDITS take effect at the next set start or join, so a
