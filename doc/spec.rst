@@ -886,7 +886,7 @@ join_credits    both sets started after a core reset on each ``CREDITS`` value
                 repeat must be dropped at the first skip group after it, with
                 ``DROP_REPEAT`` counting what the port carried and no transmit
                 underflow, then no drop or repeat and the latency bound for 30
-                codewords
+                codewords; ``make sim-depths`` also runs it at depths 8 and 24
 =============== ================================================================
 
 The synchronizer wrappers contain a model of their resolution time, which

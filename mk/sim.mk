@@ -122,10 +122,10 @@ $(SIM_DIR)/depth%/V$(SIM_TOP): $(SIM_DIR)/depth%/retimer_pkg.sv
 	  > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; exit 1; }
 
 # A run's verdict is read from its log, so a failing run still gives one.
-# $(1) holds the run's own plusargs.
+# $(1) names the run and $(2) holds its own plusargs.
 define depth_run
 	@start=$$(date +%s.%N); \
-	$< +test=workload $(1) +period_ns=$(SIM_PERIOD) > $@ 2>&1; \
+	$< +test=$(1) $(2) +period_ns=$(SIM_PERIOD) > $@ 2>&1; \
 	echo "RUN SECONDS $$(echo "$$(date +%s.%N) - $$start" | bc)" >> $@
 endef
 
@@ -135,10 +135,10 @@ DEPTH_STEPS_8  := pauses
 DEPTH_STEPS_24 := credits
 
 $(SIM_DIR)/depth%/workload.log: $(SIM_DIR)/depth%/V$(SIM_TOP) FORCE
-	$(call depth_run,$(if $(DEPTH_STEPS_$*),+steps=$(DEPTH_STEPS_$*)))
+	$(call depth_run,workload,$(if $(DEPTH_STEPS_$*),+steps=$(DEPTH_STEPS_$*)))
 
 $(SIM_DIR)/depth%/workload_$(CROSSINGS).log: $(SIM_DIR)/depth%/V$(SIM_TOP) FORCE
-	$(call depth_run,+crossings=$(CROSSINGS))
+	$(call depth_run,workload,+crossings=$(CROSSINGS))
 
 # The read pauses at depth 8 once more at seed 6, whose stream phases put a
 # steady crossbar hold where a transmit FIFO ran dry with a credit loop one
@@ -147,10 +147,18 @@ $(SIM_DIR)/depth%/workload_$(CROSSINGS).log: $(SIM_DIR)/depth%/V$(SIM_TOP) FORCE
 DEPTH_PAUSE_LOG := $(SIM_DIR)/depth8/pauses_seed6.log
 
 $(DEPTH_PAUSE_LOG): $(SIM_DIR)/depth8/V$(SIM_TOP) FORCE
-	$(call depth_run,+steps=pauses +seed=6)
+	$(call depth_run,workload,+steps=pauses +seed=6)
+
+# Rejoins at each CREDITS value at the smallest and the largest depth. At
+# depth 8 the reset value is DEPTH, so the sets start on 8 at four phases.
+DEPTH_JOIN_DEPTHS := 8 24
+DEPTH_JOIN_LOGS   := $(foreach depth,$(DEPTH_JOIN_DEPTHS),$(SIM_DIR)/depth$(depth)/join_credits.log)
+
+$(SIM_DIR)/depth%/join_credits.log: $(SIM_DIR)/depth%/V$(SIM_TOP) FORCE
+	$(call depth_run,join_credits,)
 
 .PHONY: depth-logs depth-logs-slow
-depth-logs: $(DEPTH_LOGS) $(DEPTH_PAUSE_LOG)
+depth-logs: $(DEPTH_LOGS) $(DEPTH_PAUSE_LOG) $(DEPTH_JOIN_LOGS)
 depth-logs-slow: $(DEPTH_SLOW_LOGS)
 
 # A depth run's log passes on a last line of BENCH PASS with no failure
@@ -192,8 +200,16 @@ sim-depths:
 	  echo 'depth 8   FAIL  read pauses at seed 6'; \
 	  grep -m1 -e 'BENCH FAIL' -e '%Error' $(DEPTH_PAUSE_LOG) | sed 's/^/          /' || true; \
 	fi
+	@for depth in $(DEPTH_JOIN_DEPTHS); do \
+	  log=$(SIM_DIR)/depth$$depth/join_credits.log; \
+	  seconds=$$(awk '$$1 == "RUN" && $$2 == "SECONDS" {print $$3}' $$log); \
+	  if $(call depth_log_passed,$$log); then verdict=PASS; else verdict=FAIL; fi; \
+	  printf 'depth %-3s %s  rejoins at each CREDITS value  %6.2f s\n' $$depth $$verdict "$${seconds:-0}"; \
+	  [ $$verdict = PASS ] || grep -m1 -e 'BENCH FAIL' -e '%Error' $$log | sed 's/^/          /'; \
+	done; true
 	$(call depth_verdict,workload)
 	@$(call depth_log_passed,$(DEPTH_PAUSE_LOG))
+	@for log in $(DEPTH_JOIN_LOGS); do $(call depth_log_passed,$$log) || exit 1; done
 
 # The same with the synchronizers slowed: every one two cycles slow by
 # default, or CROSSINGS=buses for the FIFO pointers and lane status alone,
