@@ -170,11 +170,11 @@
       "+test=ppm",
       "+test=lockloss",
       "+test=slip_repeat",
-      "+test=ahb",
       "+test=resets",
       "+test=tx_reset",
       "+test=join_late",
-      "+test=slow_crossings"
+      "+test=slow_crossings",
+      "+test=join_credits"
     ]
   },
   "spec": "doc/spec.rst",

@@ -839,8 +839,10 @@ ahb             every register, ERROR cases, accesses during each reset,
                 cycle after a bus reset, bad codewords counted on every
                 receiving lane of the symmetric configuration, each lane's
                 count cleared alone by a write, the ``CREDITS`` clamp and
-                the four-bit ``OFFSET_i`` fields
-resets          each reset alone in mid-traffic, each receive reset starting
+                the four-bit ``OFFSET_i`` fields; sign-off runs these steps
+                at the start of the resets run
+resets          the steps of ahb; then, from a new power-on reset, each reset
+                alone in mid-traffic, each receive reset starting
                 inside a codeword, no word that reached a lane before its
                 receive reset ended forwarded afterwards, a ``CREDITS`` write
                 of 2 with no underflow after it, and an underflow flagged and

@@ -2020,11 +2020,13 @@ initial begin
   end
 end
 
-// Each reset alone in traffic, then each at its minimum length from a new
-// power-on reset
+// The register steps, each reset alone in traffic, then each reset at its
+// minimum length, each part from a new power-on reset. The register steps
+// also run alone as ahb.
 initial begin
   wait (run_go);
   if (test_name == "resets") begin
+    run_ahb();
     run_reset_alone();
     run_reset_min();
     run_done = 1'b1;
