@@ -839,8 +839,10 @@ ahb             every register, ERROR cases, accesses during each reset,
                 cycle after a bus reset, bad codewords counted on every
                 receiving lane of the symmetric configuration, each lane's
                 count cleared alone by a write, the ``CREDITS`` clamp and
-                the four-bit ``OFFSET_i`` fields
-resets          each reset alone in mid-traffic, each receive reset starting
+                the four-bit ``OFFSET_i`` fields; sign-off runs these steps
+                at the start of the resets run
+resets          the steps of ahb; then, from a new power-on reset, each reset
+                alone in mid-traffic, each receive reset starting
                 inside a codeword, no word that reached a lane before its
                 receive reset ended forwarded afterwards, a ``CREDITS`` write
                 of 2 with no underflow after it, and an underflow flagged and
@@ -877,6 +879,16 @@ slow_crossings  the lanes' crossings alone random from power-on through a
                 slow; after each step 30 codewords of both ports within the
                 latency bound and compared across each set, each join repeat
                 paid back and no other skip decision
+join_credits    both sets started after a core reset on each ``CREDITS`` value
+                written before ``ENABLE``, from the reset value to ``DEPTH``
+                (11, 13, 16 and 24 at depth 24, with both transmit clocks a
+                quarter period later at each value, and 8 four times at depth
+                8); on each set a lane rejoins one word behind the other and
+                then at its own skew, the lanes taking turns, and each join
+                repeat must be dropped at the first skip group after it, with
+                ``DROP_REPEAT`` counting what the port carried and no transmit
+                underflow, then no drop or repeat and the latency bound for 30
+                codewords; ``make sim-depths`` also runs it at depths 8 and 24
 =============== ================================================================
 
 The synchronizer wrappers contain a model of their resolution time, which

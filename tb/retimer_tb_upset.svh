@@ -154,15 +154,19 @@ localparam int      BEHIND_SPACING_HI = 25;
 localparam int      BEHIND_WINDOW     = 60;
 localparam realtime BEHIND_WAIT_NS    = 2 * (BEHIND_SPACING_HI + 2) * CW_WORDS * 1.6;
 
-task automatic rejoin_behind(input int lane, input int latest);
+// One rejoin at a skew: its join repeat, the drop at the first skip group
+// after it, then minimum fill with no decision and within the latency bound
+// for a window of codewords. Where the repeat is optional, a lane that joins
+// without one must bring no drop.
+task automatic rejoin_paid(input int lane, input int skew, input int window, input bit repeat_optional,
+                           input string what);
   logic [7:0] partners;
   string      name;
-  string      what;
   int         port;
   int         direction;
-  int         own_skew;
   int         repeats_before;
   int         drops_before;
+  int         repeats;
   int         repeat_k;
   int         expected_k;
   realtime    deadline;
@@ -171,58 +175,74 @@ task automatic rejoin_behind(input int lane, input int latest);
   port      = (lane < 4) ? 1 : 0;
   direction = (port == 0) ? UP : DOWN;
   name      = (port == 0) ? "A" : "B";
-  own_skew  = rx_skew[lane];
-  what      = $sformatf("lane %0d one word behind lane %0d", lane, latest);
 
   // One repeat, then the join
   disturb_receiver(partners);
   repeats_before = port_repeats[port];
   drops_before   = port_drops[port];
-  relock(lane, rx_skew[latest] + 1);
+  regain_lock(lane, skew);
+  if (!repeat_optional)
+    check_offset_clear(lane, "while the lane waits to join");
   deadline = $realtime + BEHIND_WAIT_NS;
-  while (port_repeats[port] == repeats_before && $realtime < deadline)
+  while (port_repeats[port] == repeats_before && $realtime < deadline
+         && (!repeat_optional || lane_state[2 * lane +: 2] !== STATE_RUN))
     @(posedge hclk);
   settle(partners, 2000.0, $sformatf("join of %s", what));
   note_decisions(port);
   repeat_k = last_repeat_k[port];
-  if (port_repeats[port] - repeats_before != 1 || port_drops[port] != drops_before)
-    fail_step($sformatf("port %s: %0d repeats and %0d drops before the join of %s, one repeat expected",
-                       name, port_repeats[port] - repeats_before, port_drops[port] - drops_before, what));
+  repeats  = port_repeats[port] - repeats_before;
+  if (repeats > 1 || (repeats == 0 && !repeat_optional) || port_drops[port] != drops_before)
+    fail_step($sformatf("port %s: %0d repeats and %0d drops before the join of %s, %s expected",
+                       name, repeats, port_drops[port] - drops_before, what,
+                       repeat_optional ? "at most one repeat" : "one repeat"));
 
   // Drop at the first group after the join repeat
-  expected_k = next_group(direction, repeat_k);
-  deadline   = $realtime + BEHIND_WAIT_NS;
-  while (port_drops[port] == drops_before && $realtime < deadline)
-    port_edge(port);
-  note_decisions(port);
-  if (port_drops[port] == drops_before)
-    fail_step($sformatf("port %s: no skip dropped at group %0d, the first skip group after the join repeat at group %0d for %s, so the level stays a codeword above minimum fill",
-                       name, expected_k, repeat_k, what));
-  else if (first_payback_k[port] != expected_k)
-    fail_step($sformatf("port %s: first drop at group %0d, expected at group %0d, the first skip group after the join repeat at group %0d for %s",
-                       name, first_payback_k[port], expected_k, repeat_k, what));
+  if (repeats == 1) begin
+    expected_k = next_group(direction, repeat_k);
+    deadline   = $realtime + BEHIND_WAIT_NS;
+    while (port_drops[port] == drops_before && $realtime < deadline)
+      port_edge(port);
+    note_decisions(port);
+    if (port_drops[port] == drops_before)
+      fail_step($sformatf("port %s: no skip dropped at group %0d, the first skip group after the join repeat at group %0d for %s, so a debt of %0d stays and the level a codeword above minimum fill",
+                         name, expected_k, repeat_k, what, port_join_debt[port]));
+    else if (first_payback_k[port] != expected_k)
+      fail_step($sformatf("port %s: first drop at group %0d, expected at group %0d, the first skip group after the join repeat at group %0d for %s",
+                         name, first_payback_k[port], expected_k, repeat_k, what));
+  end else begin
+    $display("port %s: %s joined without a repeat", name, what);
+  end
 
   // Minimum fill, with no decision while the clocks run at one rate
   repeats_before = port_repeats[port];
   drops_before   = port_drops[port];
   clear_latency(port);
   watch_latency[port] = 1'b1;
-  repeat (BEHIND_WINDOW * CW_WORDS)
+  repeat (window * CW_WORDS)
     port_edge(port);
   watch_latency[port] = 1'b0;
   note_decisions(port);
-  $display("port %s after the drop for %s: latency mean %0.2f ns, max %0.2f ns over %0d codewords",
+  $display("port %s after the join of %s: latency mean %0.2f ns, max %0.2f ns over %0d codewords",
            name, what, watch_latency_count[port] == 0 ? 0.0 : watch_latency_sum[port] / watch_latency_count[port],
            watch_latency_max[port], watch_latency_count[port]);
   if (port_repeats[port] != repeats_before || port_drops[port] != drops_before)
     fail_step($sformatf("port %s: %0d repeats and %0d drops in %0d codewords after the drop for %s, the last at group %0d, none expected with no clock offset",
-                       name, port_repeats[port] - repeats_before, port_drops[port] - drops_before, BEHIND_WINDOW,
+                       name, port_repeats[port] - repeats_before, port_drops[port] - drops_before, window,
                        what, port_group_k[port]));
   if (watch_latency_count[port] == 0)
     fail_step($sformatf("port %s: no codeword forwarded after the drop for %s", name, what));
   if (watch_latency_max[port] > LATENCY_LIMIT)
     fail_step($sformatf("port %s: latency %0.2f ns after the drop for %s, over the %0.1f ns limit",
                        name, watch_latency_max[port], what, LATENCY_LIMIT));
+endtask
+
+task automatic rejoin_behind(input int lane, input int latest);
+  logic [7:0] partners;
+  int         own_skew;
+
+  partners = partners_of(lane);
+  own_skew = rx_skew[lane];
+  rejoin_paid(lane, rx_skew[latest] + 1, BEHIND_WINDOW, 1'b0, $sformatf("lane %0d one word behind lane %0d", lane, latest));
 
   // Back at its own skew
   disturb_receiver(partners);
@@ -275,6 +295,109 @@ task automatic rejoins_behind(input int port, input int first, input int second)
   // The lock losses are counted, then cleared for the run's own checks
   reg_write(ADDR_LANE_STAT + 8'(4 * first), 32'h0);
   reg_write(ADDR_LANE_STAT + 8'(4 * second), 32'h0);
+endtask
+
+// ============================================================================
+// Rejoins at each CREDITS value
+// ============================================================================
+// The marks are tested on the level, the fill plus the credits in use, so
+// at a higher CREDITS fewer of a set's words lie in its SRAMs at the return
+// mark, and a debt drop still needs the second skip codeword written. The
+// sets are started on each value from the reset value to DEPTH, written
+// before ENABLE after a core reset. On each set a lane then rejoins one word
+// behind the other and next at its own skew, and each join repeat must be
+// dropped at the first skip group after it, with DROP_REPEAT counting what
+// the port carried and no underflow at its transmitters. The lanes of a
+// set take turns, and both transmit clocks move a part of their period at
+// each value, so the levels meet the marks at new phases. A window of 30
+// codewords holds at least one skip group. Below 11 credits fewer words
+// are in use at minimum fill, so the lane may hold enough to join without a
+// repeat, and it then brings no drop.
+localparam int JOIN_CREDITS_TRIED  = 4;
+localparam int JOIN_CREDITS_WINDOW = 30;
+localparam int JOIN_REPEAT_CREDITS = 11;
+
+task automatic start_on_credits(input int credits, input realtime shift);
+  disturb(8'hFF);
+  pulse_reset("core", core_reset_ns);
+  fork
+    pulse_reset("tx_a", tx_reset_ns);
+    pulse_reset("tx_b", tx_reset_ns);
+    delay_clock(9, shift);
+    delay_clock(10, shift);
+  join
+  wait_bridge(2000.0);
+  reg_write(ADDR_CREDITS, credits);
+  reg_expect(ADDR_CREDITS, 32'hFFFF_FFFF, credits, $sformatf("CREDITS %0d before ENABLE", credits));
+  configure(1'b0);
+  settle(TRANSMIT_SYM, 4000.0, $sformatf("sets started on CREDITS %0d", credits));
+endtask
+
+// DROP_REPEAT holds the down set's drops and repeats in its low half and
+// the up set's in its high half
+task automatic rejoins_on_credits(input int credits, input int turn);
+  for (int port = 1; port >= 0; port--) begin
+    logic [31:0] counted_before;
+    logic [31:0] counted_after;
+    string       set_name;
+    string       what;
+    int          lane;
+    int          other;
+    int          own_skew;
+    int          drops_before;
+    int          repeats_before;
+    int          drops_counted;
+    int          repeats_counted;
+
+    set_name = (port == 0) ? "up" : "down";
+    lane     = (port == 0) ? 5 - turn % 2 : 3 - turn % 2;
+    other    = (port == 0) ? 4 + turn % 2 : 2 + turn % 2;
+    own_skew = rx_skew[lane];
+    what     = $sformatf("lane %0d of the %s set", lane, set_name);
+    clear_lane_stats(transmitters_of(port));
+    reg_read(ADDR_DROP_REPEAT, counted_before);
+    drops_before   = port_drops[port];
+    repeats_before = port_repeats[port];
+
+    rejoin_paid(lane, rx_skew[other] + 1, JOIN_CREDITS_WINDOW, credits < JOIN_REPEAT_CREDITS,
+                $sformatf("%s one word behind lane %0d at CREDITS %0d", what, other, credits));
+    rejoin_paid(lane, own_skew, JOIN_CREDITS_WINDOW, credits < JOIN_REPEAT_CREDITS,
+                $sformatf("%s at its own skew at CREDITS %0d", what, credits));
+
+    // The register counts what the port carried
+    reg_read(ADDR_DROP_REPEAT, counted_after);
+    drops_counted   = 8'(counted_after[16 * (1 - port) +: 8] - counted_before[16 * (1 - port) +: 8]);
+    repeats_counted = 8'(counted_after[16 * (1 - port) + 8 +: 8] - counted_before[16 * (1 - port) + 8 +: 8]);
+    $display("DROP_REPEAT %h after the rejoins of %s at CREDITS %0d: %0d drops and %0d repeats, %0d and %0d seen at port %s",
+             counted_after, what, credits, drops_counted, repeats_counted, port_drops[port] - drops_before,
+             port_repeats[port] - repeats_before, port == 0 ? "A" : "B");
+    if (drops_counted != port_drops[port] - drops_before || repeats_counted != port_repeats[port] - repeats_before)
+      fail_step($sformatf("DROP_REPEAT %h after the rejoins of %s at CREDITS %0d, %h before: %0d drops and %0d repeats counted, %0d and %0d seen at port %s",
+                         counted_after, what, credits, counted_before, drops_counted, repeats_counted,
+                         port_drops[port] - drops_before, port_repeats[port] - repeats_before, port == 0 ? "A" : "B"));
+    check_underflow(transmitters_of(port), $sformatf("during the rejoins of %s at CREDITS %0d", what, credits));
+  end
+endtask
+
+task automatic run_join_credits();
+  int wanted [JOIN_CREDITS_TRIED];
+
+  respace_schedule(DOWN, BEHIND_SPACING_LO, BEHIND_SPACING_HI);
+  respace_schedule(UP, BEHIND_SPACING_LO, BEHIND_SPACING_HI);
+  power_on_reset();
+
+  // Values above DEPTH are clamped as the register clamps them, so at a
+  // small depth a value is tried again at new phases
+  wanted = '{CREDITS_LOWEST, 13, 16, FIFO_DEPTH};
+  foreach (wanted[turn]) begin
+    int credits;
+
+    credits = (wanted[turn] > FIFO_DEPTH) ? FIFO_DEPTH : wanted[turn];
+    start_on_credits(credits, (turn == 0) ? 0.0 : clock_period[9] / JOIN_CREDITS_TRIED);
+    rejoins_on_credits(credits, turn);
+  end
+  check_states(TRANSMIT_SYM, "after the rejoins");
+  reg_write(ADDR_CREDITS, CREDITS_LOWEST);
 endtask
 
 // ============================================================================
