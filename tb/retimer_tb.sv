@@ -75,8 +75,9 @@ module retimer_tb;
   // ==========================================================================
   // Errors
   // ==========================================================================
-  string test_name   = "workload";
-  int    error_count = 0;
+  string   test_name   = "workload";
+  int      error_count = 0;
+  realtime watchdog_ns = 100000.0;
 
   task automatic fail_now(input string message);
     error_count++;
@@ -156,8 +157,6 @@ module retimer_tb;
   // ==========================================================================
   // Watchdog
   // ==========================================================================
-  realtime watchdog_ns = 100000.0;
-
   initial begin
     #1;
     #(watchdog_ns);

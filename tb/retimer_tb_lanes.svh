@@ -77,13 +77,13 @@ task automatic respace_schedule(input int direction, input int low, input int hi
   if (until_skip < 0)
     until_skip = 0;
   k = first;
-  while (k < CODEWORDS) begin
+  while (k < schedule_length) begin
     if (until_skip == 0 && k < lone_until[direction]) begin
       schedule_type[direction][k] = TYPE_SKIP;
       schedule_seq[direction][k]  = sequence_number;
       k++;
       until_skip = $urandom_range(low, high);
-    end else if (until_skip == 0 && k + 1 < CODEWORDS) begin
+    end else if (until_skip == 0 && k + 1 < schedule_length) begin
       schedule_type[direction][k]     = TYPE_SKIP;
       schedule_seq[direction][k]      = sequence_number;
       schedule_type[direction][k + 1] = TYPE_SKIP;

@@ -145,8 +145,8 @@ task automatic respace_from_gap(input int direction, input int gap, input int lo
   sequence_number = schedule_seq[direction][k - 1];
   until_skip      = gap;
   first_group     = -1;
-  while (k < CODEWORDS) begin
-    if (until_skip == 0 && k + 1 < CODEWORDS) begin
+  while (k < schedule_length) begin
+    if (until_skip == 0 && k + 1 < schedule_length) begin
       if (first_group < 0)
         first_group = k;
       schedule_type[direction][k]     = TYPE_SKIP;

@@ -6,11 +6,15 @@
 // Codeword schedules
 // ============================================================================
 // Every lane of one direction carries the same schedule of types and sequence
-// numbers, as a far-end transmitter sends it; only the payload differs.
-localparam int CODEWORDS  = 4096;
+// numbers, as a far-end transmitter sends it; only the payload differs. A
+// run fills schedule_length codewords of the arrays, so a longer run keeps
+// the random draws of the others.
+localparam int CODEWORDS  = 12288;
 localparam int DIRECTIONS = 2;
 localparam int DOWN       = 0;
 localparam int UP         = 1;
+
+int schedule_length = 4096;
 
 logic [1:0]  schedule_type [DIRECTIONS][CODEWORDS];
 logic [7:0]  schedule_seq  [DIRECTIONS][CODEWORDS];
@@ -40,13 +44,13 @@ task automatic build_schedule(input int direction);
   sequence_number = 8'($urandom());
   until_skip      = $urandom_range(skip_spacing_lo[direction], skip_spacing_hi[direction]);
   k               = 0;
-  while (k < CODEWORDS) begin
+  while (k < schedule_length) begin
     if (until_skip == 0 && k < lone_until[direction]) begin
       schedule_type[direction][k] = TYPE_SKIP;
       schedule_seq[direction][k]  = sequence_number;
       k++;
       until_skip = $urandom_range(skip_spacing_lo[direction], skip_spacing_hi[direction]);
-    end else if (until_skip == 0 && k + 1 < CODEWORDS) begin
+    end else if (until_skip == 0 && k + 1 < schedule_length) begin
       schedule_type[direction][k]     = TYPE_SKIP;
       schedule_seq[direction][k]      = sequence_number;
       schedule_type[direction][k + 1] = TYPE_SKIP;
@@ -94,7 +98,7 @@ function automatic logic [63:0] stream_word(input int lane, input int m);
   direction = direction_of(lane);
   k = m / CW_WORDS;
   w = m % CW_WORDS;
-  if (k >= CODEWORDS)
+  if (k >= schedule_length)
     return '0;
   if (w == 0 && k >= blank_first[lane] && k < blank_first[lane] + blank_count[lane])
     return '0;
@@ -213,7 +217,7 @@ for (genvar i = 0; i < LANES; i++) begin : g_rx_lane
             rx_last_k[i]     = k;
           end
         end
-        if (rx_word[i] / CW_WORDS >= CODEWORDS - 1)
+        if (rx_word[i] / CW_WORDS >= schedule_length - 1)
           fail_now($sformatf("lane %0d ran past the end of its codeword schedule", i));
         rx_word[i]++;
       end
