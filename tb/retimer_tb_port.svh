@@ -582,6 +582,144 @@ task automatic pauses_at_drops();
   set_drift(UP, 0.0);
 endtask
 
+// ============================================================================
+// Drops that meet crossbar holds in drift
+// ============================================================================
+// XBAR_APPLY is written back to back with the map in force, so both
+// readers of the symmetric configuration hold at most boundaries. Each set
+// runs in cycles of its own. It is restarted at its start fill, and its
+// receive clocks run 300 ppm slow and its transmit clock 300 ppm fast until
+// a repeat at the low mark adds a codeword. The offsets are then reversed
+// until the level passes the high mark and a group is dropped. At 600 ppm
+// the level moves a word in 2.7 us, so held boundaries meet it for many
+// skip groups while it first reads above the high mark in single cycles.
+// Groups a few codewords apart meet it there soonest, so the cycles take
+// turns at a spacing of 3, of 2 to 4 and of 5 to 20. No boundary may
+// pause the reads for more than the three core cycles that the transmit
+// FIFO covers at a depth of 8: no fed lane may send its own codeword in the
+// set's stream or count an underflow.
+localparam realtime HOLD_RUN_NS    = 200000.0;
+localparam realtime HOLD_FALL_NS   = 20000.0;
+localparam realtime HOLD_RISE_NS   = 30000.0;
+localparam realtime HOLD_END_NS    = HOLD_RUN_NS + HOLD_FALL_NS + HOLD_RISE_NS + 10000.0;
+localparam real     HOLD_PPM       = 300.0;
+localparam int      HOLD_DROPS_MIN = 5;
+
+int      hold_drops_seen [2] = '{0, 0};
+bit      hold_cleared    [2] = '{1'b1, 1'b1};
+bit      hold_check_due  [2] = '{1'b0, 1'b0};
+realtime hold_drop_ns    [2] = '{0.0, 0.0};
+bit      hold_port_done  [2] = '{1'b0, 1'b0};
+
+// The port's next repeat or drop, or a failure at the limit
+task automatic hold_wait_decision(input int port, input bit drop, input realtime limit, input string what,
+                                  output bit seen);
+  int      count;
+  realtime deadline;
+
+  count    = drop ? port_drops[port] : port_repeats[port];
+  deadline = $realtime + limit;
+  while ((drop ? port_drops[port] : port_repeats[port]) == count && $realtime < deadline)
+    port_edge(port);
+  seen = (drop ? port_drops[port] : port_repeats[port]) != count;
+  if (!seen)
+    fail_step($sformatf("port %s: no skip %s within %0.0f ns %s", port == 0 ? "A" : "B",
+                        drop ? "dropped" : "repeated", limit, what));
+endtask
+
+task automatic hold_cycles(input int port);
+  string set_name;
+  int    direction;
+  int    cycle;
+  bit    seen;
+
+  set_name  = (port == 0) ? "up" : "down";
+  direction = (port == 0) ? UP : DOWN;
+  cycle     = 0;
+  while ($realtime < HOLD_RUN_NS) begin
+    string what;
+
+    what = $sformatf("in cycle %0d of the %s set", cycle, set_name);
+    if (cycle > 0) begin
+      restart_port(port, $sformatf("%s set restarted for cycle %0d", set_name, cycle));
+      hold_cleared[port] = 1'b0;
+      wait (hold_cleared[port]);
+    end
+    case (cycle % 3)
+      0:       respace_schedule(direction, 3, 3);
+      1:       respace_schedule(direction, 2, 4);
+      default: respace_schedule(direction, 5, 20);
+    endcase
+
+    // Down to the low mark, where a repeat adds a codeword
+    set_drift(direction, -HOLD_PPM);
+    hold_wait_decision(port, 1'b0, HOLD_FALL_NS, $sformatf("with the receive clocks slow %s", what), seen);
+
+    // Up past the high mark
+    set_drift(direction, HOLD_PPM);
+    if (seen)
+      hold_wait_decision(port, 1'b1, HOLD_RISE_NS, $sformatf("with the receive clocks fast %s", what), seen);
+    if (seen) begin
+      hold_drops_seen[port]++;
+      hold_drop_ns[port]   = $realtime;
+      hold_check_due[port] = 1'b1;
+      wait (!hold_check_due[port]);
+    end
+    cycle++;
+  end
+  hold_port_done[port] = 1'b1;
+endtask
+
+// The bus has one master, so the loop that writes XBAR_APPLY also clears
+// each port's LANE_STAT after a restart and reads it after each drop
+task automatic hold_applies();
+  logic [31:0] value;
+
+  while (!hold_port_done[0] || !hold_port_done[1]) begin
+    reg_write(ADDR_XBAR_APPLY, 32'd1);
+    for (int port = 0; port < 2; port++) begin
+      if (!hold_cleared[port]) begin
+        clear_lane_stats(transmitters_of(port));
+        hold_cleared[port] = 1'b1;
+      end
+      if (!hold_check_due[port])
+        continue;
+      for (int j = 4 * port; j < 4 * port + 4; j++) begin
+        if (!TRANSMIT_SYM[j])
+          continue;
+        reg_read(ADDR_LANE_STAT + 8'(4 * j), value);
+        if (value[18] !== 1'b0)
+          fail_step($sformatf("LANE_STAT_%0d %h: transmit underflow on port %s (%s set) at the drop seen at %0.1f ns with XBAR_APPLY back to back",
+                              j, value, port == 0 ? "A" : "B", port == 0 ? "up" : "down", hold_drop_ns[port]));
+      end
+      hold_check_due[port] = 1'b0;
+    end
+  end
+endtask
+
+task automatic run_hold_drops();
+  power_on_reset();
+  configure(1'b0);
+  wait_synced(TRANSMIT_SYM, 4000.0, "set start");
+  clear_lane_stats(TRANSMIT_SYM);
+  fork
+    hold_cycles(0);
+    hold_cycles(1);
+    hold_applies();
+  join
+  wait_not_busy("after XBAR_APPLY back to back");
+  set_drift(DOWN, 0.0);
+  set_drift(UP, 0.0);
+  pause_window();
+  check_underflow(TRANSMIT_SYM, "after the drops with XBAR_APPLY back to back");
+  for (int port = 0; port < 2; port++) begin
+    $display("port %s: %0d drops with XBAR_APPLY back to back", port == 0 ? "A" : "B", hold_drops_seen[port]);
+    if (hold_drops_seen[port] < HOLD_DROPS_MIN)
+      fail_step($sformatf("port %s: %0d drops with XBAR_APPLY back to back, at least %0d expected",
+                          port == 0 ? "A" : "B", hold_drops_seen[port], HOLD_DROPS_MIN));
+  end
+endtask
+
 // Steps that a depth run adds after the workload, by +steps=NAME
 task automatic depth_steps();
   string steps;

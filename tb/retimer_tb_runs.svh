@@ -1773,7 +1773,7 @@ bit run_done = 1'b0;
 function automatic bit run_known(input string name);
   case (name)
     "workload", "symmetric", "reversal", "skew", "ppm", "lockloss", "slip_repeat", "ahb", "resets",
-    "tx_reset", "join_late", "slow_crossings": return 1'b1;
+    "tx_reset", "join_late", "slow_crossings", "hold_drops": return 1'b1;
     default: return 1'b0;
   endcase
 endfunction
@@ -1890,6 +1890,12 @@ initial begin
     end
     "resets": begin
       idle_percent = 10;
+    end
+    "hold_drops": begin
+      skip_spacing_lo = '{5, 5};
+      skip_spacing_hi = '{20, 20};
+      schedule_length = CODEWORDS;
+      watchdog_ns     = HOLD_END_NS;
     end
     "slow_crossings": begin
       idle_percent    = 10;
@@ -2040,6 +2046,14 @@ initial begin
   wait (run_go);
   if (test_name == "slow_crossings") begin
     run_slow_crossings();
+    run_done = 1'b1;
+  end
+end
+
+initial begin
+  wait (run_go);
+  if (test_name == "hold_drops") begin
+    run_hold_drops();
     run_done = 1'b1;
   end
 end
