@@ -877,7 +877,16 @@ slow_crossings  the lanes' crossings alone random from power-on through a
                 slow; after each step 30 codewords of both ports within the
                 latency bound and compared across each set, each join repeat
                 paid back and no other skip decision
+hold_drops      the symmetric configuration with ``XBAR_APPLY`` written back
+                to back, each set in cycles of a restart, its receive clocks
+                300 ppm slow and its transmit clock 300 ppm fast up to a
+                repeat, then the reverse up to a drop, at skip spacings of
+                3, 2 to 4 and 5 to 20; no own codeword in the set's stream
+                and no underflow, at least five drops on each port
 =============== ================================================================
+
+The hold_drops run takes about 200 us of traffic, so it runs in ``make
+sim-depths`` at depths 8 and 24 and not in the sign-off list.
 
 The synchronizer wrappers contain a model of their resolution time, which
 only a build with ``CROSSING_DELAY`` defined compiles, so no netlist holds

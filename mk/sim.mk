@@ -149,8 +149,18 @@ DEPTH_PAUSE_LOG := $(SIM_DIR)/depth8/pauses_seed6.log
 $(DEPTH_PAUSE_LOG): $(SIM_DIR)/depth8/V$(SIM_TOP) FORCE
 	$(call depth_run,+steps=pauses +seed=6)
 
+# Skip drops in drift while XBAR_APPLY is written back to back, at the
+# smallest and the largest depth. Each run takes about 200 us of traffic.
+HOLD_DEPTHS := 8 24
+HOLD_LOGS   := $(foreach depth,$(HOLD_DEPTHS),$(SIM_DIR)/depth$(depth)/hold_drops.log)
+
+$(SIM_DIR)/depth%/hold_drops.log: $(SIM_DIR)/depth%/V$(SIM_TOP) FORCE
+	@start=$$(date +%s.%N); \
+	$< +test=hold_drops +period_ns=$(SIM_PERIOD) > $@ 2>&1; \
+	echo "RUN SECONDS $$(echo "$$(date +%s.%N) - $$start" | bc)" >> $@
+
 .PHONY: depth-logs depth-logs-slow
-depth-logs: $(DEPTH_LOGS) $(DEPTH_PAUSE_LOG)
+depth-logs: $(DEPTH_LOGS) $(DEPTH_PAUSE_LOG) $(HOLD_LOGS)
 depth-logs-slow: $(DEPTH_SLOW_LOGS)
 
 # A depth run's log passes on a last line of BENCH PASS with no failure
@@ -192,8 +202,19 @@ sim-depths:
 	  echo 'depth 8   FAIL  read pauses at seed 6'; \
 	  grep -m1 -e 'BENCH FAIL' -e '%Error' $(DEPTH_PAUSE_LOG) | sed 's/^/          /' || true; \
 	fi
+	@for depth in $(HOLD_DEPTHS); do \
+	  log=$(SIM_DIR)/depth$$depth/hold_drops.log; \
+	  seconds=$$(awk '$$1 == "RUN" && $$2 == "SECONDS" {print $$3}' $$log); \
+	  if $(call depth_log_passed,$$log); then \
+	    printf 'depth %-3s PASS  drops with crossbar holds  %6.2f s\n' $$depth "$${seconds:-0}"; \
+	  else \
+	    printf 'depth %-3s FAIL  drops with crossbar holds  %6.2f s\n' $$depth "$${seconds:-0}"; \
+	    grep -m1 -e 'BENCH FAIL' -e '%Error' $$log | sed 's/^/          /' || true; \
+	  fi; \
+	done
 	$(call depth_verdict,workload)
 	@$(call depth_log_passed,$(DEPTH_PAUSE_LOG))
+	@for log in $(HOLD_LOGS); do $(call depth_log_passed,$$log) || exit 1; done
 
 # The same with the synchronizers slowed: every one two cycles slow by
 # default, or CROSSINGS=buses for the FIFO pointers and lane status alone,
