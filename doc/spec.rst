@@ -885,7 +885,7 @@ hold_drops      the symmetric configuration with ``XBAR_APPLY`` written back
                 and no underflow, at least five drops on each port
 =============== ================================================================
 
-The hold_drops run takes about 200 us of traffic, so it runs in ``make
+The hold_drops run takes about 220 us of traffic, so it runs in ``make
 sim-depths`` at depths 8 and 24 and not in the sign-off list.
 
 The synchronizer wrappers contain a model of their resolution time, which

@@ -150,7 +150,7 @@ $(DEPTH_PAUSE_LOG): $(SIM_DIR)/depth8/V$(SIM_TOP) FORCE
 	$(call depth_run,+steps=pauses +seed=6)
 
 # Skip drops in drift while XBAR_APPLY is written back to back, at the
-# smallest and the largest depth. Each run takes about 200 us of traffic.
+# smallest and the largest depth. Each run takes about 220 us of traffic.
 HOLD_DEPTHS := 8 24
 HOLD_LOGS   := $(foreach depth,$(HOLD_DEPTHS),$(SIM_DIR)/depth$(depth)/hold_drops.log)
 

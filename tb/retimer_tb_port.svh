@@ -593,12 +593,12 @@ endtask
 // until the level passes the high mark and a group is dropped. At 600 ppm
 // the level moves a word in 2.7 us, so held boundaries meet it for many
 // skip groups while it first reads above the high mark in single cycles.
-// Groups a few codewords apart meet it there soonest, so the cycles take
-// turns at a spacing of 3, of 2 to 4 and of 5 to 20. No boundary may
+// Groups a few codewords apart meet it there soonest, so every other cycle
+// spaces them by 3 and the rest by 2 to 4 or 5 to 20 in turn. No boundary may
 // pause the reads for more than the three core cycles that the transmit
 // FIFO covers at a depth of 8: no fed lane may send its own codeword in the
 // set's stream or count an underflow.
-localparam realtime HOLD_RUN_NS    = 200000.0;
+localparam realtime HOLD_RUN_NS    = 220000.0;
 localparam realtime HOLD_FALL_NS   = 20000.0;
 localparam realtime HOLD_RISE_NS   = 30000.0;
 localparam realtime HOLD_END_NS    = HOLD_RUN_NS + HOLD_FALL_NS + HOLD_RISE_NS + 10000.0;
@@ -645,10 +645,10 @@ task automatic hold_cycles(input int port);
       hold_cleared[port] = 1'b0;
       wait (hold_cleared[port]);
     end
-    case (cycle % 3)
-      0:       respace_schedule(direction, 3, 3);
+    case (cycle % 4)
       1:       respace_schedule(direction, 2, 4);
-      default: respace_schedule(direction, 5, 20);
+      3:       respace_schedule(direction, 5, 20);
+      default: respace_schedule(direction, 3, 3);
     endcase
 
     // Down to the low mark, where a repeat adds a codeword
