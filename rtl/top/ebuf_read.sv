@@ -328,16 +328,6 @@ module ebuf_read
   assign drop_now  = drop_due && next_seen_q && skip_next_q;
   assign drop_wait = drop_due && !next_seen_q && wait_room_q;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      judged_q <= 1'b0;
-    end else if (!set_run || step || drop_now || start_go) begin
-      judged_q <= 1'b0;
-    end else if (at_decision && !drop_wait) begin
-      judged_q <= 1'b1;
-    end
-  end
-
   assign step = set_run && !drop_now && !drop_wait && (run_next != 4'd0)
                 && (!at_boundary || decide)
                 && ((readable_q | ~run_next) == 4'hF)
@@ -585,6 +575,16 @@ module ebuf_read
 
   assign drained     = drained_q;
   assign set_running = set_run;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      judged_q <= 1'b0;
+    end else if (!set_run || step || drop_now || start_go) begin
+      judged_q <= 1'b0;
+    end else if (at_decision && !drop_wait) begin
+      judged_q <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
