@@ -843,7 +843,10 @@ ahb             every register, ERROR cases, accesses during each reset,
                 at the start of the resets run
 resets          the steps of ahb; then, from a new power-on reset, each reset
                 alone in mid-traffic, each receive reset starting
-                inside a codeword, no word that reached a lane before its
+                inside a codeword, a skip as the first own codeword of each
+                transmitter whose set stops inside a data codeword at lane
+                3's receive reset or at the core reset, no word that reached
+                a lane before its
                 receive reset ended forwarded afterwards, a ``CREDITS`` write
                 of 2 with no underflow after it, and an underflow flagged and
                 cleared after a pause in a lane's valid words; then, from a

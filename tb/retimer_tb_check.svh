@@ -43,6 +43,12 @@ logic [1:0] tx_header_type   [LANES];
 logic [7:0] tx_header_seq    [LANES];
 logic [63:0] tx_delayed      [LANES];
 
+// A lane whose set stops inside a data codeword sends zero to the boundary,
+// and its first own codeword must then be a skip. Filler ends a codeword
+// with zeros too, so the check is armed only where the set has none.
+bit         tx_leave_skip    [LANES];
+bit         tx_leave_due     [LANES];
+
 // Phase restarts seen on each port, and whether a lane of the port forwards
 int      port_restarts   [2] = '{0, 0};
 bit      port_forwarding [2] = '{1'b0, 1'b0};
@@ -205,6 +211,18 @@ task automatic take_header(input int j, input logic [63:0] word, input realtime 
   tx_header_now[j]  = 1'b1;
   tx_header_type[j] = kind;
   tx_header_seq[j]  = sequence_number;
+
+  // First own codeword after the set stopped
+  if (tx_leave_due[j]) begin
+    tx_leave_due[j] = 1'b0;
+    if (corrupt_now("leaveskip", j))
+      kind = TYPE_IDLE;
+    $display("lane %0d: %s seq %0d at the boundary after its set stopped inside codeword %0d",
+             j, kind_name(kind), sequence_number, tx_k[j]);
+    if (kind != TYPE_SKIP)
+      fail_now($sformatf("lane %0d: %s seq %0d at the boundary after its set stopped inside codeword %0d, a skip expected",
+                         j, kind_name(kind), sequence_number, tx_k[j]));
+  end
 
   // Synced: the next codeword of the source, with the skip rules
   if (tx_state[j] == TX_SYNCED) begin
@@ -425,6 +443,8 @@ task automatic take_word(input int j, input logic [63:0] sampled, input realtime
           tx_source_alt[j] = -1;
           expected         = word;
         end
+        if (word != expected && tx_leave_skip[j] && word == '0)
+          tx_leave_due[j] = 1'b1;
         // A lane that leaves in its codeword sends filler for the rest
         if (word != expected && tx_cut_check[j] && word == '0)
           tx_payload[j] = PAYLOAD_CUT;

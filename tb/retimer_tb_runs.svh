@@ -1214,6 +1214,11 @@ task automatic run_ahb();
   enable_with_silent_partners();
 endtask
 
+task automatic leave_skip_off();
+  tx_leave_skip = '{default: 1'b0};
+  tx_leave_due  = '{default: 1'b0};
+endtask
+
 // Each reset alone in mid-traffic, with a transfer in its first cycle after
 task automatic run_reset_alone();
   logic [31:0] value;
@@ -1241,6 +1246,9 @@ task automatic run_reset_alone();
       if (TRANSMIT_ASYM[j] && tx_source[j] == i)
         affected[j] = 1'b1;
     disturb_receiver(affected);
+    // Lane 3 is the down set's only lane, so the set stops with it
+    for (int j = 0; j < LANES; j++)
+      tx_leave_skip[j] = affected[j] && i == 3;
     rx_reset_at_word(i, 2, rx_reset_ns + $urandom_range(10), affected);
 
     // Four headers are needed after the release, so the first access still
@@ -1250,6 +1258,7 @@ task automatic run_reset_alone();
       fail_step($sformatf("LANE_STAT_%0d %h: locked in the first access after its receive reset", i, value));
     wait_dropped(affected);
     settle(affected, 4000.0, $sformatf("rejoin after rx_rst_n[%0d]", i));
+    leave_skip_off();
     clear_stale(affected);
     wait_ns(150.0 + $urandom_range(100));
   end
@@ -1266,13 +1275,16 @@ task automatic run_reset_alone();
   settle(8'b1000_0000, 4000.0, "port B after tx_rst_n_b");
   wait_ns(200.0);
 
-  // Core: everything restarts and is set up again
+  // Core: everything restarts and is set up again. Lanes 0, 1 and 7
+  // transmit in both configurations, and their sets stop with the reset.
   disturb(8'hFF);
+  tx_leave_skip = '{0: 1'b1, 1: 1'b1, 7: 1'b1, default: 1'b0};
   pulse_reset("core", core_reset_ns + $urandom_range(20));
   reg_expect_error(1'b0, ADDR_CTRL, HSIZE_WORD, "core read in the first cycle after core reset");
   wait_bridge(2000.0);
   reg_expect(ADDR_CTRL, 32'h7, 32'h0, "CTRL after core reset");
   configure(1'b1);
+  leave_skip_off();
   settle(TRANSMIT_ASYM, 4000.0, "sets after core reset");
   wait_ns(300.0);
   check_states(TRANSMIT_ASYM, "sets after core reset");
