@@ -814,8 +814,10 @@ symmetric       traffic in the symmetric configuration, a lane that joins
                 its running set late, and a crossbar map applied in traffic;
                 a lane six words late that joins at its first repeat, a lane
                 held out by ``CTRL.ENABLE`` at 0 past its matched slot that
-                joins at the next boundary once the enable rises, and skips
-                dropped at 600 ppm while a lane is held out
+                joins at the next boundary once the enable rises, skips
+                dropped at 600 ppm while a lane is held out, and each set
+                stopped by a reset of all its receivers while ``CTRL.ENABLE``
+                is 0, which must forward again once the enable rises
 reversal        reversal in both directions in traffic, zero output skew in a
                 set and no gap on the lanes that keep their direction
 skew            lanes locking on different codewords of an idle start, then

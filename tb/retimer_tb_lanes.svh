@@ -478,6 +478,46 @@ task automatic stop_while_disabled(input int port);
 endtask
 
 // ============================================================================
+// Set stopped by its receivers while ENABLE is 0
+// ============================================================================
+// Every receiver of the set is reset at once while CTRL.ENABLE is 0, so the
+// set stops with no lane running and no writer enabled, while its
+// transmitters still hold its last words and return their credits. Once the
+// receivers have relocked and ENABLE is written to 1, the set must start
+// again.
+localparam realtime RELOCK_WAIT_NS = 400.0;
+
+task automatic stop_by_receivers(input int port);
+  logic [7:0] lanes;
+  logic [7:0] receivers;
+  int         direction;
+
+  direction = (port == 0) ? UP : DOWN;
+  lanes     = transmitters_of(port);
+  receivers = '0;
+  for (int i = 0; i < LANES; i++)
+    if (direction_of(i) == direction && lane_dir[i] === 1'b0)
+      receivers[i] = 1'b1;
+
+  set_enable(1'b0);
+  disturb(lanes);
+  for (int i = 0; i < LANES; i++)
+    if (receivers[i])
+      drive_reset($sformatf("%0d", i), 1'b0);
+  wait_ns(rx_reset_ns);
+  @(posedge hclk);
+  #0.1;
+  for (int i = 0; i < LANES; i++)
+    if (receivers[i])
+      drive_reset($sformatf("%0d", i), 1'b1);
+  wait_ns(RELOCK_WAIT_NS);
+
+  set_enable(1'b1);
+  settle(lanes, 4000.0, $sformatf("port %s after every receiver of its set was reset with CTRL.ENABLE at 0",
+                                 port == 0 ? "A" : "B"));
+endtask
+
+// ============================================================================
 // Words lost inside one codeword
 // ============================================================================
 // A running lane loses words 4, 8 and 12 of one data codeword, so its next

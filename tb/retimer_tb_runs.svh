@@ -657,6 +657,8 @@ task automatic run_symmetric();
 
   // Lane states and writers of a stopped set
   stop_while_disabled(1);
+  stop_by_receivers(0);
+  stop_by_receivers(1);
   map_to_transmitter();
   reversal_without_lock();
 endtask
