@@ -571,3 +571,161 @@ against the interface specification (section 3) would catch both, and a
 word slip in the first codeword after lock and a lock loss on four slipped
 words would catch mutants 2 and 24. The bench is unchanged in this release,
 and no run was made for these readings.
+
+11. Drop wait
+=============
+
+The set reader now judges a skip drop in the first decision cycle at a
+boundary only, and waits there for the header of the group's second skip
+while every fed lane has more than 8 words in use. The change lies in
+``ebuf_read.sv`` alone, so sign-off drew again. A sign-off of that RTL on the
+bench before the join_credits run caught 22 of 30 over all modules and 18 of
+20 in control logic. Mutants 16 and 17 are the SRAM 7 write address and the
+SRAM 1 write clock gate of section 10, equivalent by ``make
+prove-idle-lanes``. The table gives each other survivor and its answer.
+
+====== ============================================= ===============================================
+Mutant Change                                        Answer
+====== ============================================= ===============================================
+26     up reader: the second skip's header taken as  caught by join_credits, already on the bench
+       written for every lane within the fill limit
+       (``ebuf_read.sv:823``)
+9      port B ``tx_port``: ``boundary_q`` inverted   caught by resets: the first own codeword after
+       (``tx_port.sv:148``)                          a set stops inside a data codeword is a skip
+95     sequencer: the up half's gate term            caught by symmetric: a set stopped by resets of
+       ``fed_up != 0`` inverted (``seq.sv:346``,     all its receivers while ``CTRL.ENABLE`` is 0
+       control logic)                                must forward again once the enable rises
+2      lane 7 receive FIFO: bit 0 of the next full   equivalent: both sides of lane 7's receive
+       code inverted (``cdc_fifo.sv:174``)           crossing hold in every reachable state
+91     port B ``tx_port``: ``cw_start`` set to 1 in  equivalent: it differs only while every lane of
+       reset (``tx_port.sv:97``, control logic)      the port is in transmit reset
+37     lane 4 receive FIFO: clear request term stuck stale words reach the buffer writer while the
+       at 0 (``cdc_fifo.sv:102``)                    lane's lock and write enable are low
+12     lane 6 receive reset synchronizer, first      releases the receive reset one ``rx_clk`` edge
+       stage stuck at 1 (``rst_sync.sv:15``)         early, which the interface leaves free
+36     up reader: bit 2 of a lane's available count  no level change while two lanes are fed in
+       stuck at 1 in its credits in use              step
+       (``ebuf_read.sv:780``)
+====== ============================================= ===============================================
+
+11.1 Caught
+-----------
+
+Mutant 26 makes the reader take the second skip's header as written while
+a lane's fill is 16 words or less, so a due drop that finds the header
+missing is judged and not made, and no wait is taken. At ``CREDITS`` 13 and
+16 the join repeats of the join_credits run are then never paid back:
+
+.. code-block:: text
+
+   BENCH FAIL  t=18513.646 ns  run=join_credits  port A: no skip dropped at group 683, the first skip group after the join repeat at group 662 for lane 4 of the up set one word behind lane 5 at CREDITS 13, so a debt of 1 stays and the level a codeword above minimum fill
+
+Mutant 9 makes ``forwarded`` follow ``tx_forwarding`` in every cycle but
+the one after a boundary, so the skip place of the next own codeword is
+taken from the cycle before the boundary instead of the codeword's first
+word. The two differ when the port's transmitters run dry before the last
+two words of a forwarded codeword, and the mutant then sends an idle where
+section 4.4 of the specification requires a skip. A core reset stops both
+sets at once, and so does a receive reset of lane 3, the down set's only
+lane in the asymmetric configuration. The resets run now arms a check on
+the transmitters that these stop (lanes 0, 1 and 7 at the core reset, lane 7
+at lane 3's reset): a data codeword that turns to zero must be followed by
+a skip header. Filler also ends a codeword with zeros, so the check is
+armed only where no lane of the set is left to send it. At lane 3's reset
+lane 7 runs dry at word 14, too late for the mutant, and at the core reset
+at word 3:
+
+.. code-block:: text
+
+   BENCH FAIL  t=16357.743 ns  run=resets  lane 7: idle seq 6 at the boundary after its set stopped inside codeword 637, a skip expected
+
+Mutant 95 closes the up half's clock while ``CTRL.ENABLE`` is 0, no lane
+runs, no writer is enabled and the transmitters are fed. A stopped set's
+transmitters stay fed, and the credits of its last words come back after
+the stop, so the closed half misses them. The reader's count then stays
+below ``CREDITS`` (2 of 11 in a trace of the run), and a stopped set arms
+only once every fed lane has its credits back, so it never starts again.
+The symmetric run now resets every receiver of each set at once with
+``CTRL.ENABLE`` at 0, writes the enable to 1 after 400 ns and requires the
+set to forward again:
+
+.. code-block:: text
+
+   BENCH FAIL  t=27043.380 ns  run=symmetric  port A after every receiver of its set was reset with CTRL.ENABLE at 0: lane 0 forwards nothing from lane 5 after 4000 ns (lane_dir 11000011, lane_state a5a5)
+
+Each new check passes on the unmutated RTL in ``make sim`` and at seeds 1 to
+12 of the resets and symmetric runs. ``+corrupt=leaveskip
++corrupt_lane=7`` turns the first header after lane 3's reset into an idle,
+and the resets run then fails.
+
+11.2 Read as unobservable
+-------------------------
+
+Mutant 2 inverts the full code of lane 7's receive FIFO on every cycle that
+does not clear it. ``wr_full`` is unconnected in the lane, and inside the
+FIFO it is forced while the write side holds, so the code reaches nothing
+while both sides hold. ``make prove-idle-lanes`` proves ``rd_hold`` and
+``wr_hold`` of that FIFO in every reachable state, with ``scan_en`` and
+``test_mode`` at 0. The proof reads only the handshake flops, which the
+mutant leaves alone, so it holds for the mutant too. On this RTL the
+proof's own read fails, because ``ebuf_read.sv`` uses ``start_go`` at line 334
+before its declaration at line 364. The same proof run with ``read_slang
+--compat vcs``, as sign-off reads the RTL, held both tasks in 6 s.
+
+Mutant 91 sets ``cw_start`` to 1 on an edge at which both ``rst_n`` and
+``lane_tx_rst_n`` were low. ``lane_tx_rst_n`` then falls to 0 and each
+lane's input register and ``lanes_rst_n`` hold 0 through the next cycle, so
+every lane meets the extra starts with its transmitter and its transmit
+FIFO's read side in reset, and the codeword counter is cleared. A k-induction
+proof on two copies of ``tx_port``, with and without the mutant, showed
+``lane_tx_rst_n``, ``cw_idle`` and ``cw_skip`` equal in every reachable
+state from a start of zeros, and ``cw_start`` equal whenever the lanes'
+input register is 1. It ended in under a second. The same proof without
+that condition fails at step 1. The harness lies outside the repository.
+
+Mutant 37 leaves lane 4's receive FIFO write pointer standing when the
+write side's own request ends a clear, as mutant 35 of section 8.3. The
+stale words reach the lane's core outputs once the read side leaves its
+hold. ``write_enable`` of a buffer writer needs the lane's lock, which
+``stat_locked`` reports only after the framer has locked again, and the
+framer needs four headers (at least 48 words) after the write side leaves
+its hold. The read side takes one word a core cycle, so the at most 47
+stale words are gone first. With the enable low and the lane not running,
+the writer accepts no word and raises no alignment error, overflow or
+header event.
+
+Mutant 12 releases lane 6's receive reset one ``rx_clk`` edge early, so it
+acts as the design under a receive reset one cycle shorter. The interface
+gives no count of edges from the release to the first word taken, and
+every reset longer than the minimum stays legal one cycle shorter.
+
+Mutant 36 reads one lane's credits in use 4 low whenever bit 2 of its
+available count is 0. The level takes the largest count over the fed
+lanes. A set feeds every active transmitter of its port, so lanes 0 and 1
+are always fed together and in step, and the count that the mutant lowers
+is covered by its partner's. The ``CREDITS`` floor keeps at least 8 credits
+in use at every decision, so the count cannot wrap there (section 9.2).
+With crossings that resolve a lane late, the level can fall by up to two
+words, as with a crossing that resolves that lane early.
+
+For each of mutants 2, 12, 36 (on each of lanes 0, 1 and 2), 37 and 91 a
+copy of the RTL with the mutant applied to its one instance ran all twelve
+runs with a hash of every output pin sampled on each clock. Every hash
+equalled the unmutated RTL's. Mutant 9 changed the hash of slow_crossings
+and join_credits too, with no check failing there.
+
+11.3 Count and time
+-------------------
+
+No sign-off mutant run was made on this bench. With mutants 26, 9 and 95
+caught, the draw above would give 24 of 30 over all modules, against the
+bar of 26, and 19 of 20 in control logic. Mutants 2, 16 and 17 are
+equivalent by the proof of section 8.2 and count as survivors in sign-off's
+draw. Without them the bench catches 24 of 27.
+
+The new steps add 2 us of simulated time to the symmetric run (25 to 27 us)
+and none to resets, against about 500 us over the twelve runs. ``make sim``
+passed every run, in 40.1 s before and 50.3 s after on a shared machine.
+The same binaries run one after the other took 55.2 s and 50.7 s of CPU
+time, so the change lies within the machine's noise, at about 0.2 s at the
+bench's speed.
