@@ -814,8 +814,10 @@ symmetric       traffic in the symmetric configuration, a lane that joins
                 its running set late, and a crossbar map applied in traffic;
                 a lane six words late that joins at its first repeat, a lane
                 held out by ``CTRL.ENABLE`` at 0 past its matched slot that
-                joins at the next boundary once the enable rises, and skips
-                dropped at 600 ppm while a lane is held out
+                joins at the next boundary once the enable rises, skips
+                dropped at 600 ppm while a lane is held out, and each set
+                stopped by a reset of all its receivers while ``CTRL.ENABLE``
+                is 0, which must forward again once the enable rises
 reversal        reversal in both directions in traffic, zero output skew in a
                 set and no gap on the lanes that keep their direction
 skew            lanes locking on different codewords of an idle start, then
@@ -843,7 +845,10 @@ ahb             every register, ERROR cases, accesses during each reset,
                 at the start of the resets run
 resets          the steps of ahb; then, from a new power-on reset, each reset
                 alone in mid-traffic, each receive reset starting
-                inside a codeword, no word that reached a lane before its
+                inside a codeword, a skip as the first own codeword of each
+                transmitter whose set stops inside a data codeword at lane
+                3's receive reset or at the core reset, no word that reached
+                a lane before its
                 receive reset ended forwarded afterwards, a ``CREDITS`` write
                 of 2 with no underflow after it, and an underflow flagged and
                 cleared after a pause in a lane's valid words; then, from a
