@@ -70,6 +70,8 @@ No  Level and netlist      Stage       Setup WNS     Setup TNS  Hold WNS   Overf
 56  top, fdab05a           sign-off    +0.138 ns     0          +0.009 ns  0          0        12,075  204.8 x 246.2       ``release16_mends.rst``
 57  lane, 0c05bcc          sign-off    +0.038 ns     0          +0.008 ns  0          0        12,322  80.0 x 53.2         ``release16_fixes.rst``
 58  top, 0c05bcc           sign-off    +0.155 ns     0          +0.009 ns  0          0        12,218  204.8 x 246.2       ``release16_fixes.rst``
+59  lane, 81254b0          sign-off    +0.038 ns     0          +0.008 ns  0          0        12,322  80.0 x 53.2         ``release16_drops.rst``
+60  top, 81254b0           sign-off    +0.081 ns     0          +0.009 ns  0          0        12,349  204.8 x 246.2       ``release16_drops.rst``
 === ====================== =========== ============= ========== ========== ========== ======== ======= =================== ===========================
 
 The DRC column counts markers of the rules that the kit's deck judges at
@@ -209,3 +211,13 @@ PASS, and the top SIGNOFF OPEN with only its goals (placed cells and area)
 and its mutants open. Earlier whole runs on the interim RTL of these
 mends judged designs that changed afterwards. One lane run ended SIGNOFF
 PASS, the others were stopped, and none is a row of the table.
+
+Runs 59 and 60 are the lane and top of the fourth release 1.6 candidate
+(commit 81254b0), the top judged after the lane's run. Only the top's
+netlist changed, and the lane's routed DEF is that of run 57 byte for
+byte. A clean clone of the commit gave the same routed DEFs of both levels
+byte for byte. The lane is SIGNOFF PASS, and the top SIGNOFF OPEN with only
+its goals (placed cells and area) and its mutants open. Earlier whole
+runs of both levels on the interim bench of this work judged the same
+layouts and are not rows of the table. The top's among them failed its
+levels check, because the lane's run was older than the RTL.

@@ -666,11 +666,9 @@ does not clear it. ``wr_full`` is unconnected in the lane, and inside the
 FIFO it is forced while the write side holds, so the code reaches nothing
 while both sides hold. ``make prove-idle-lanes`` proves ``rd_hold`` and
 ``wr_hold`` of that FIFO in every reachable state, with ``scan_en`` and
-``test_mode`` at 0. The proof reads only the handshake flops, which the
-mutant leaves alone, so it holds for the mutant too. On this RTL the
-proof's own read fails, because ``ebuf_read.sv`` uses ``start_go`` at line 334
-before its declaration at line 364. The same proof run with ``read_slang
---compat vcs``, as sign-off reads the RTL, held both tasks in 6 s.
+``test_mode`` at 0, and held on the RTL of commit 81254b0 in 7 s. The
+proof reads only the handshake flops, which the mutant leaves alone, so it
+holds for the mutant too.
 
 Mutant 91 sets ``cw_start`` to 1 on an edge at which both ``rst_n`` and
 ``lane_tx_rst_n`` were low. ``lane_tx_rst_n`` then falls to 0 and each
@@ -717,11 +715,11 @@ and join_credits too, with no check failing there.
 11.3 Count and time
 -------------------
 
-No sign-off mutant run was made on this bench. With mutants 26, 9 and 95
-caught, the draw above would give 24 of 30 over all modules, against the
-bar of 26, and 19 of 20 in control logic. Mutants 2, 16 and 17 are
-equivalent by the proof of section 8.2 and count as survivors in sign-off's
-draw. Without them the bench catches 24 of 27.
+Whole run 60 (commit 81254b0) drew the same mutants and caught 24 of 30
+over all modules, against the bar of 26, and 19 of 20 in control logic,
+with survivors 2, 12, 16, 17, 36 and 37 and, in control logic, 91. Mutants
+2, 16 and 17 are equivalent by the proof of section 8.2 and count as
+survivors in sign-off's draw. Without them the bench catches 24 of 27.
 
 The new steps add 2 us of simulated time to the symmetric run (25 to 27 us)
 and none to resets, against about 500 us over the twelve runs. ``make sim``

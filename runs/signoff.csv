@@ -62,19 +62,19 @@ retimer,bench_tx_b_lane_gbps,40
 retimer,bench_tx_b_latency_ns,23.04
 retimer,bench_tx_b_refeed_ns,205.33
 retimer,bench_wide_gbps,120
-retimer,cell_area_um2,2111.1
+retimer,cell_area_um2,2121.78
 retimer,core_area_um2,49452.6
 retimer,die_area_um2,50422.1
 retimer,excepted_endpoints,366
 retimer,exceptions,14
-retimer,hold_slack_ns,0.008592
+retimer,hold_slack_ns,0.008784
 retimer,max_delays_ns,18.3412
 retimer,period_ns,0.9412
-retimer,power_mw,94.1992
-retimer,setup_slack_ns,0.154851
-retimer,synth_cells,12218
-retimer,timed_endpoints,13475
-retimer,wire_length_um,227314
+retimer,power_mw,94.2103
+retimer,setup_slack_ns,0.081072
+retimer,synth_cells,12349
+retimer,timed_endpoints,13499
+retimer,wire_length_um,228185
 retimer_eco1,bench_lane_gbps,40
 retimer_eco1,bench_late_join_latency_ns,23.06
 retimer_eco1,bench_late_join_settle_ns,3250
