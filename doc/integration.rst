@@ -100,16 +100,16 @@ every pair is asynchronous. The uncertainty is the specification's, for
 hold and setup. Insertion is from the block's pin to the registers, with
 the lane's own tree included for core_clk, and from the partition pin for
 the PHY clocks, as ``make clock-report`` gives it on the layout of the
-third release 1.6 candidate (runs 57 and 58, ``runs/release16_fixes.rst``).
+fourth release 1.6 candidate (runs 59 and 60, ``runs/release16_drops.rst``).
 
 =============== ======== =========== ============== =============================== ===============================
 Clock           Period   Source      Uncertainty    Insertion at SS                 Insertion at FF
 =============== ======== =========== ============== =============================== ===============================
-``core_clk``    0.941 ns core PLL    8 / 30 ps      296 to 362 ps, mean 346 ps      166 to 208 ps, mean 200 ps
+``core_clk``    0.941 ns core PLL    8 / 30 ps      303 to 370 ps, mean 351 ps      170 to 211 ps, mean 203 ps
 ``rx_clk[i]``   1.600 ns PHY of      8 / 40 ps      165 to 169 ps, skew 4.0 ps      88 to 94 ps, skew 5.7 ps
                          lane ``i``
-``tx_clk_a``,   1.600 ns transmit    8 / 40 ps      123 to 151 ps, skew 2.9 ps      60 to 84 ps, skew 2.3 ps
-``tx_clk_b``             PLL                        in a lane, 1.6 ps in the top    in a lane, 1.7 ps in the top
+``tx_clk_a``,   1.600 ns transmit    8 / 40 ps      109 to 153 ps, skew 2.9 ps      55 to 84 ps, skew 2.3 ps
+``tx_clk_b``             PLL                        in a lane, 1.5 ps in the top    in a lane, 1.3 ps in the top
 ``hclk``        5.000 ns fabric      10 / 150 ps    not balanced                    not balanced
 =============== ======== =========== ============== =============================== ===============================
 
@@ -120,11 +120,11 @@ and its four SRAMs, and the free branch holds the rest of the top.
 =============== =============== ===============
 Region          Skew at SS      Skew at FF
 =============== =============== ===============
-Block           66.1 ps         42.5 ps
-Free branch     14.4 ps         7.4 ps
+Block           66.5 ps         40.8 ps
+Free branch     13.8 ps         9.9 ps
 Each lane       3.7 ps          4.6 ps
-Down half       55.2 ps         30.5 ps
-Up half         66.1 ps         42.3 ps
+Down half       60.4 ps         40.4 ps
+Up half         61.3 ps         40.6 ps
 =============== =============== ===============
 
 Each regional gate's enable has the setup and hold slack below with
@@ -133,16 +133,16 @@ propagated clocks.
 =============== =============== =============== =============== ===============
 Gate            Setup at SS     Hold at SS      Setup at FF     Hold at FF
 =============== =============== =============== =============== ===============
-``u_cg_lane0``  589.0 ps        232.6 ps        739.2 ps        118.8 ps
-``u_cg_lane1``  530.2 ps        281.5 ps        714.6 ps        143.6 ps
-``u_cg_lane2``  493.1 ps        317.5 ps        702.2 ps        156.4 ps
-``u_cg_lane3``  551.1 ps        266.8 ps        729.1 ps        133.2 ps
-``u_cg_lane4``  531.0 ps        288.3 ps        713.3 ps        141.5 ps
-``u_cg_lane5``  525.6 ps        285.2 ps        714.0 ps        143.8 ps
-``u_cg_lane6``  518.2 ps        294.0 ps        715.2 ps        144.3 ps
-``u_cg_lane7``  565.2 ps        250.8 ps        728.9 ps        129.9 ps
-``u_cg_down``   517.9 ps        303.5 ps        709.2 ps        154.9 ps
-``u_cg_up``     443.2 ps        369.3 ps        674.4 ps        189.5 ps
+``u_cg_lane0``  535.9 ps        277.7 ps        721.4 ps        139.2 ps
+``u_cg_lane1``  523.9 ps        287.9 ps        714.6 ps        144.2 ps
+``u_cg_lane2``  564.6 ps        254.1 ps        729.3 ps        129.9 ps
+``u_cg_lane3``  541.1 ps        273.0 ps        720.4 ps        139.9 ps
+``u_cg_lane4``  513.1 ps        297.4 ps        706.7 ps        150.6 ps
+``u_cg_lane5``  521.0 ps        291.3 ps        709.2 ps        149.0 ps
+``u_cg_lane6``  565.3 ps        253.5 ps        729.7 ps        129.6 ps
+``u_cg_lane7``  534.1 ps        279.0 ps        718.9 ps        141.3 ps
+``u_cg_down``   509.9 ps        311.8 ps        703.9 ps        160.5 ps
+``u_cg_up``     518.3 ps        306.1 ps        705.4 ps        158.5 ps
 =============== =============== =============== =============== ===============
 
 Every clock must run while any reset that reaches its domain is asserted.
@@ -153,7 +153,7 @@ which is safe but delays the lane's rejoin. In ``shift`` mode every clock
 root runs at 100 MHz.
 
 The chip balances its ``core_clk`` tree to the mean arrival at the block's
-registers, 346 ps at SS and 200 ps at FF, which the
+registers, 351 ps at SS and 203 ps at FF, which the
 ``lane_dir`` and ``lane_state`` budget assumes. ``make clock-report`` gives
 these figures with the skew of each of the ten gated regions, the ungated
 branch and each regional gate's enable slack.
@@ -604,8 +604,8 @@ underflow with every crossing slow (specification, section 5.1).
 10. Known limits and open items
 ===============================
 
-In the third release 1.6 candidate (commit 0c05bcc) the lane is signed off
-(SIGNOFF PASS, run 57). The top is SIGNOFF OPEN (run 58), because its goals
+In the fourth release 1.6 candidate (commit 81254b0) the lane is signed off
+(SIGNOFF PASS, run 59). The top is SIGNOFF OPEN (run 60), because its goals
 and mutants are missed, so the candidate is not released and release 1.5
 stays the released design. Every bench run passes on the RTL and on the
 netlists of both levels. The open items are listed below, and
@@ -614,14 +614,14 @@ netlists of both levels. The open items are listed below, and
 ======================== =============================================================
 Item                     State
 ======================== =============================================================
-Top cells and area       14,980 placed cells and 2,111.1 um2 against goals of 14,200
+Top cells and area       15,211 placed cells and 2,121.8 um2 against goals of 14,200
                          and 1,990 um2
-Top mutants              24 of 30 against 26, 18 of 20 in control logic; two survivors
-                         equivalent by ``make prove-idle-lanes``, which sign-off's
-                         proof leaves undecided, and six not read
-Top SRAM leads           SRAMs 4, 6 and 7 at 26.0, 26.0 and 6.7 ps at SS against
-                         30 ps, and SRAMs 3, 4, 6 and 7 at 19.8, 20.4, 20.4 and
-                         5.8 ps at FF against 22 ps
+Top mutants              24 of 30 against 26, 19 of 20 in control logic; three
+                         survivors equivalent by ``make prove-idle-lanes``, which
+                         sign-off's proof leaves undecided, and three read as
+                         unobservable
+Top SRAM leads           SRAM 3 at 29.4 ps at SS against 30 ps, and SRAMs 3 and 7
+                         at 15.4 and 18.3 ps at FF against 22 ps
 Slow crossings           a start held by the sequencer adds up to two core cycles,
                          31.63 ns in the reference model (DR-74)
 Slow crossings, depth 8  the transmitters underflow, since 8 credits do not cover

@@ -466,18 +466,19 @@ The lane's figures equal run 42's but for its power at the workload
 11.1 Release
 ------------
 
-The release 1.6 candidate is the design of commit 0c05bcc, the third
+The release 1.6 candidate is the design of commit 81254b0, the fourth
 candidate. It is not released, because the top is SIGNOFF OPEN on its
 goals and mutants (section 11.2), and release 1.5 stays the released
 design. Its figures come from a clone of that commit: ``make final-lane
 views-lane final-retimer FLOW_THREADS=8`` built both levels, ``signoff run
-signoff/lane.toml -j 14 --record`` (run 57) and then ``signoff run
-signoff/retimer.toml -j 14 --record`` (run 58) judged them, and the
+signoff/lane.toml -j 10 --record`` (run 59) and then ``signoff run
+signoff/retimer.toml -j 14 --record`` (run 60) judged them, and the
 project checks followed. A clean clone of the same commit with ``build/``
 empty gave the same routed DEFs byte for byte. Later commits change
-records and documents only. The second candidate, commit fdab05a (runs 55
-and 56), had three faults that this one mends (section 11.5), and the
-first, commit 96b4d69 (runs 51 to 53), thirteen (section 11.6).
+records and documents only. The third candidate, commit 0c05bcc (runs 57
+and 58), had two faults that this one mends (section 11.5), the second,
+commit fdab05a (runs 55 and 56), three (section 11.6), and the first,
+commit 96b4d69 (runs 51 to 53), thirteen (section 11.7).
 
 The changes against release 1.5:
 
@@ -530,12 +531,21 @@ The changes against release 1.5:
   boundary pauses the reads for three core cycles at most (DR-85).
 * The floorplan puts each unmirrored SRAM's origin on both the site grid
   and an M5 track, where its pins route clean.
+* A skip drop is judged in the first decision cycle at a boundary only
+  (DR-94). A drop that falls due before the second skip codeword's header
+  is written waits at the boundary for it, while every fed lane has more
+  than 8 words in use, so a join's debt is paid at every ``CREDITS`` value
+  (DR-93).
+* The bench gains the join_credits run in the sign-off list and the
+  hold_drops run in ``make sim-depths``, and the ahb steps run at the start
+  of the resets run, so the sign-off list keeps twelve runs.
 
 Each fix of the first candidate is in ``runs/release16.rst``, each mend of
 the second, with the line that its check fails with on the first
-candidate's RTL, in ``runs/release16_mends.rst``, and each mend of the
-third, with the line on the second candidate's RTL, in
-``runs/release16_fixes.rst``.
+candidate's RTL, in ``runs/release16_mends.rst``, each mend of the third,
+with the line on the second candidate's RTL, in
+``runs/release16_fixes.rst``, and each mend of the fourth, with the line on
+the third candidate's RTL, in ``runs/release16_drops.rst``.
 
 11.2 Verdicts
 -------------
@@ -543,43 +553,43 @@ third, with the line on the second candidate's RTL, in
 ================ =============== =====================================================
 Level            Verdict         Open
 ================ =============== =====================================================
-``lane``         SIGNOFF PASS    none (run 57)
+``lane``         SIGNOFF PASS    none (run 59)
 ``retimer``      SIGNOFF OPEN    goals: placed cells and area; mutants: 24 of 30
-                                 (run 58)
+                                 (run 60)
 ================ =============== =====================================================
 
-Both misses of run 58 are on the pending list (``signoff/pending``), with
+Both misses of run 60 are on the pending list (``signoff/pending``), with
 their figures and causes. The project checks passed flat timing, the SLVT
 share, the IR split, scan shift, reset-x, the hold cell count, the placed
-cell count and the spare check, and failed the clock report on the leads
-of SRAMs 4, 6 and 7 at SS and 3, 4, 6 and 7 at FF. ``make views
-check-views`` read every view back. ``signoff run --release`` was not run.
+cell count and the spare check, and failed the clock report on the lead
+of SRAM 3 at SS and of SRAMs 3 and 7 at FF. ``make views check-views``
+read every view back. ``signoff run --release`` was not run.
 
 11.3 Figures
 ------------
 
-The table compares both levels' figures with the second candidate and with
+The table compares both levels' figures with the third candidate and with
 the goals of the release (the area and power plan, section 6).
-``runs/release16_fixes.rst``, section 3, gives the runs' lines.
+``runs/release16_drops.rst``, section 3, gives the runs' lines.
 
 =========================== ============== ============== ==============
-Figure                      Runs 55, 56    Runs 57, 58    Goal
+Figure                      Runs 57, 58    Runs 59, 60    Goal
 =========================== ============== ============== ==============
-Top synthesized cells       12,075         12,218
-Top placed cells            14,762         14,980         at most 14,200
-Top hold buffers            577            694            at most 1,000
-Top cell area (um2)         2,086.4        2,111.1        at most 1,990
-Top setup, func SS (ps)     +138.2         +154.9         at least +38.4
-Top hold, func FF (ps)      +9.4           +8.6           at least +6.1
-Block skew, SS / FF (ps)    68.4 / 40.3    66.1 / 42.5    at most 77.2
+Top synthesized cells       12,218         12,349
+Top placed cells            14,980         15,211         at most 14,200
+Top hold buffers            694            595            at most 1,000
+Top cell area (um2)         2,111.1        2,121.8        at most 1,990
+Top setup, func SS (ps)     +154.9         +81.1          at least +38.4
+Top hold, func FF (ps)      +8.6           +8.8           at least +6.1
+Block skew, SS / FF (ps)    66.1 / 42.5    66.5 / 40.8    at most 77.2
                                                           at SS
-SRAM lead, SS (ps)          23.3 to 41.5   6.7 to 46.4    30 to 60
-SRAM lead, FF (ps)          14.0 to 30.8   5.8 to 31.3    22 to 40
-Top power (mW)              94.06          94.20          at most 105
-Lane placed cells           13,926         13,921         at most 14,706
-Lane cell area (um2)        2,456.6        2,453.8        at most 2,498.4
-Lane power (mW)             6.1086         6.1177         at most 6.1221
-Lane setup, func SS (ps)    +31.0          +38.4          at least 0
+SRAM lead, SS (ps)          6.7 to 46.4    29.4 to 42.1   30 to 60
+SRAM lead, FF (ps)          5.8 to 31.3    15.4 to 28.6   22 to 40
+Top power (mW)              94.20          94.21          at most 105
+Lane placed cells           13,921         13,921         at most 14,706
+Lane cell area (um2)        2,453.8        2,453.8        at most 2,498.4
+Lane power (mW)             6.1177         6.1177         at most 6.1221
+Lane setup, func SS (ps)    +38.4          +38.4          at least 0
 Workload latency (ns)       22.58          22.58          at most 30
 =========================== ============== ============== ==============
 
@@ -589,18 +599,30 @@ Workload latency (ns)       22.58          22.58          at most 30
 * The top's placed cells and area miss their goals.
 * The top's mutants catch 24 of 30 against 26. Survivors 16 and 17 are
   equivalent by ``make prove-idle-lanes``, which sign-off's proof leaves
-  undecided; 9, 12, 35 and 36, and the control survivors 91 and 95, were
-  not read.
-* SRAMs 4, 6 and 7 lead their partitions by less than the specification's
-  range at SS, and SRAMs 3, 4, 6 and 7 at FF.
+  undecided, 2 by the same proof, and 12, 36 and 37 are read as
+  unobservable (``runs/mutants.rst``, section 11).
+* SRAM 3 leads its partition by less than the specification's range at
+  SS, and SRAMs 3 and 7 at FF.
 * Three runs of the seed regression fail on testbench expectations
   (``runs/seeds.rst``, section 9).
 * ``make model`` fails on the Murphi pointer model's clean run
-  (``runs/release16_fixes.rst``, section 4).
+  (``runs/release16_drops.rst``, section 4).
 * DR-74 and DR-76 stay open, and DR-77 for its reset chains.
 * ``signoff run --release`` was not run.
 
-11.5 Second candidate
+11.5 Third candidate
+--------------------
+
+The third candidate, commit 0c05bcc, was judged in a clone by ``signoff run
+signoff/lane.toml -j 14 --record`` (run 57) and then ``signoff run
+signoff/retimer.toml -j 14 --record`` (run 58). The lane was SIGNOFF PASS,
+and the top SIGNOFF OPEN on its placed cells (14,980), its area (2,111.1
+um2) and its mutants (24 of 30). Its figures are in the table of section
+11.3 of this release. Its testbench later showed two more faults, DR-93's
+debt drop at ``CREDITS`` above the reset value and DR-94's drop after a
+hold at depth 8, which the fourth candidate mends.
+
+11.6 Second candidate
 ---------------------
 
 The second candidate, commit fdab05a, was judged in a clean clone by
@@ -609,11 +631,12 @@ signoff/retimer.toml -j 7 --record`` (run 56) side by side. The lane was
 SIGNOFF PASS. The top was SIGNOFF FAIL on its levels check, which found no
 lane run because the top was started beside the lane's, and open on its
 placed cells (14,762) and area (2,086.4 um2), its gate-level slow_crossings
-run (DR-91) and its mutants (23 of 30). Its figures are in the table of
-section 11.3. Its testbench later showed two more faults, DR-85's hold and
-drop at one boundary and DR-92's level, which the third candidate mends.
+run (DR-91) and its mutants (23 of 30). Its figures are in
+``runs/release16_fixes.rst``, section 3. Its testbench later showed two
+more faults, DR-85's hold and drop at one boundary and DR-92's level,
+which the third candidate mends with DR-91.
 
-11.6 First candidate
+11.7 First candidate
 --------------------
 
 The first candidate, commit 96b4d69, was judged by one ``make signoff
