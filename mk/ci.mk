@@ -20,16 +20,17 @@ CI_STEPS := signoff-ci-lane signoff-ci-lane-mutants signoff-ci-retimer signoff-c
 # of its own, and most of a build is one long compiler job, so the top's
 # plain bench, its coverage bench and each level's mutated bench build side
 # by side in queues of their own. The lane builds only its coverage bench,
-# and the short steps follow it. Synthesis keeps its own four threads for its
-# few seconds.
+# and the short steps follow it. The FIFO depth runs follow the top's plain
+# bench, since the depth-8 and depth-24 runs of hold_drops take minutes.
+# Synthesis keeps its own four threads for its few seconds.
 CI_QUEUES := top lane bench cover rest
 
 CI_QUEUE_top   := signoff-ci-retimer-mutants
 CI_QUEUE_lane  := signoff-ci-lane-mutants test-model test-fifo
-CI_QUEUE_bench := signoff-ci-retimer
+CI_QUEUE_bench := signoff-ci-retimer sim-depths
 CI_QUEUE_cover := signoff-ci-retimer-coverage
 CI_QUEUE_rest  := signoff-ci-lane synth-lane place-lane eq-lane-placed check-floorplan-lane early-lane \
-	synth-retimer early-retimer sim-depths prove-idle-lanes selftest-prove
+	synth-retimer early-retimer prove-idle-lanes selftest-prove
 
 CI_WIDTH_top   ?= 5
 CI_WIDTH_lane  ?= 3
