@@ -604,7 +604,7 @@ Workload latency (ns)       22.58          22.58          at most 30
 * SRAM 3 leads its partition by less than the specification's range at
   SS, and SRAMs 3 and 7 at FF.
 * Three runs of the seed regression fail on testbench expectations
-  (``runs/seeds.rst``, section 9).
+  (``runs/seeds.rst``, section 10).
 * ``make model`` fails on the Murphi pointer model's clean run
   (``runs/release16_drops.rst``, section 4).
 * DR-74 and DR-76 stay open, and DR-77 for its reset chains.

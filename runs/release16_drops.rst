@@ -161,10 +161,10 @@ checks gave:
   SS and 40.8 ps at FF.
 
 ``make sim-depths`` passes every run, join_credits and hold_drops at
-depths 8 and 24 included. ``make sim-seeds`` gave 153 of 156 on the bench
-before the checks of section 11 of the mutant record, with the three
-failures of the third candidate's record (reversal at seed 1, ppm at seeds
-1 and 7). ``signoff run --release`` was not run.
+depths 8 and 24 included. ``make sim-seeds`` gave 153 of 156, with the
+three failures of the third candidate's record (reversal at seed 1, ppm at
+seeds 1 and 7; ``runs/seeds.rst``, section 10). ``signoff run --release``
+was not run.
 
 4. Weaknesses and open items
 ============================

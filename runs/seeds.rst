@@ -340,3 +340,30 @@ tx_reset       P       P   P   P   P   P   P   P   P   P   P   P   P
 join_late      P       P   P   P   P   P   P   P   P   P   P   P   P
 slow_crossings P       P   P   P   P   P   P   P   P   P   P   P   P
 ============== ======= === === === === === === === === === === === ===
+
+10. Release 1.6, fourth candidate
+=================================
+
+The regression was run with ``make sim-seeds SEED_JOBS=6`` on the RTL and
+bench of commit 81254b0, the fourth release 1.6 candidate, in which
+join_credits takes the place of ahb, whose steps now open the resets run.
+Of 156 runs, 153 passed, in 143.80 s after the bench build. The three
+failures of section 9 fail with the same lines at the same seeds, and
+they stay in as listed misses. join_credits passes at every seed.
+
+============== ======= === === === === === === === === === === === ===
+Run            default 1   2   3   4   5   6   7   8   9   10  11  12
+============== ======= === === === === === === === === === === === ===
+workload       P       P   P   P   P   P   P   P   P   P   P   P   P
+symmetric      P       P   P   P   P   P   P   P   P   P   P   P   P
+reversal       P       F   P   P   P   P   P   P   P   P   P   P   P
+skew           P       P   P   P   P   P   P   P   P   P   P   P   P
+ppm            P       F   P   P   P   P   P   F   P   P   P   P   P
+lockloss       P       P   P   P   P   P   P   P   P   P   P   P   P
+slip_repeat    P       P   P   P   P   P   P   P   P   P   P   P   P
+resets         P       P   P   P   P   P   P   P   P   P   P   P   P
+tx_reset       P       P   P   P   P   P   P   P   P   P   P   P   P
+join_late      P       P   P   P   P   P   P   P   P   P   P   P   P
+slow_crossings P       P   P   P   P   P   P   P   P   P   P   P   P
+join_credits   P       P   P   P   P   P   P   P   P   P   P   P   P
+============== ======= === === === === === === === === === === === ===

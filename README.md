@@ -50,7 +50,7 @@ rest on its typical-only timing model and are estimates.
 | Latency with slow synchronizers | at most 30 ns | 28.80 ns at the bench's seed, 26.32 ns with the lanes' synchronizers alone slow; 29.75 ns at worst in the reference model | bench slow_crossings, run 60; `make test-model` |
 | Latency after a late join | at most 30 ns | 23.06 ns, settled 3,250 ns after the join repeat; at most 30 ns after each join at every CREDITS value from 11 to 24 | bench join_late and join_credits, run 60 |
 | Throughput at FIFO depths 8, 16 and 24 | unchanged | 40.00 / 120.00 Gb/s at each, latency at most 22.58 ns, with the read pauses at depth 8 and join_credits and hold_drops at depths 8 and 24; with slow crossings at 16 and 24 only | `make sim-depths` in the landing checks |
-| Every bench run at 13 seeds | pass | 153 of 156 (reversal at seed 1, ppm at 1 and 7 fail) | `make sim-seeds`, `runs/seeds.rst`, section 9 |
+| Every bench run at 13 seeds | pass | 153 of 156 (reversal at seed 1, ppm at 1 and 7 fail) | `make sim-seeds`, `runs/seeds.rst`, section 10 |
 | Top hold buffers and delay cells | at most 1,000 | 595 | `make check-cells-retimer`, run 60 build |
 | Top placed cells, spares included | goal at most 14,200 | 15,211 (goal missed) | goal, run 60 |
 | Top cell area | goal at most 1,990 um2 | 2,121.8 um2 (goal missed) | goal, run 60 |
@@ -116,7 +116,7 @@ Open (`signoff/pending` gives the figure and cause):
 * SRAM 3 leads its partition by less than the specification's range at
   SS (29.4 ps), and SRAMs 3 and 7 at FF (15.4 and 18.3 ps).
 * Three runs of the seed regression fail on testbench expectations
-  (`runs/seeds.rst`, section 9), and the new runs reach their faults only
+  (`runs/seeds.rst`, section 10), and the new runs reach their faults only
   at some values, phases or seeds (`runs/release16_drops.rst`, section 4).
 * `make model` fails: the Murphi pointer model's clean run stops on a
   transmit underflow, not yet settled as a model artifact or a credit
