@@ -48,7 +48,7 @@ rest on its typical-only timing model and are estimates.
 | Throughput, one lane | at least 40 Gb/s | 40.00 Gb/s | bench workload, run 60 |
 | Latency, PHY receive to PHY transmit | at most 30 ns | 22.58 ns (workload), 23.48 ns after a transmit reset | bench workload and tx_reset, run 60 |
 | Latency with slow synchronizers | at most 30 ns | 28.80 ns at the bench's seed, 26.32 ns with the lanes' synchronizers alone slow; 29.75 ns at worst in the reference model | bench slow_crossings, run 60; `make test-model` |
-| Latency after a late join | at most 30 ns | 23.06 ns, settled 3,250 ns after the join repeat; at most 30 ns after each join at every CREDITS value from 11 to 24 | bench join_late and join_credits, run 60 |
+| Latency after a late join | at most 30 ns | 23.06 ns, settled 3,250 ns after the join repeat; at most 30 ns after each join at CREDITS 11, 13, 16 and 24 | bench join_late and join_credits, run 60 |
 | Throughput at FIFO depths 8, 16 and 24 | unchanged | 40.00 / 120.00 Gb/s at each, latency at most 22.58 ns, with the read pauses at depth 8 and join_credits and hold_drops at depths 8 and 24; with slow crossings at 16 and 24 only | `make sim-depths` in the landing checks |
 | Every bench run at 13 seeds | pass | 153 of 156 (reversal at seed 1, ppm at 1 and 7 fail) | `make sim-seeds`, `runs/seeds.rst`, section 10 |
 | Top hold buffers and delay cells | at most 1,000 | 595 | `make check-cells-retimer`, run 60 build |
