@@ -371,3 +371,35 @@ signoff-ci-retimer           225      539
 ============================ ======== ========
 
 The top's mutants are the long pole, within the 20-minute aim.
+
+Landing checks of the fourth release 1.6 candidate
+==================================================
+
+``.ci/run`` in a clean clone of commit 81254b0, with an empty HOME and a
+bare PATH, passed 17 of 17 steps in 1,442 s, over the 20-minute aim, with
+no other run on the machine. The bench gained join_credits and the checks
+of two surviving mutants, and ``make sim-depths`` gained join_credits and
+hold_drops at depths 8 and 24, whose hold_drops runs took about 160 s
+each. ``sim-depths`` then made the last queue the long pole (1,441 s), so
+it now follows the top's plain bench. In a clean clone of commit 6f5a204,
+with an empty HOME and a bare PATH, the checks passed 17 of 17 in 1,441 s.
+
+The table gives the wall and processor seconds of the longest steps in
+both runs.
+
+============================ ========== ========== ========== ==========
+Step                         81254b0    81254b0    6f5a204    6f5a204
+                             wall (s)   CPU (s)    wall (s)   CPU (s)
+============================ ========== ========== ========== ==========
+signoff-ci-retimer-mutants   1,329      4,873      1,439      5,156
+signoff-ci-lane-mutants      798        1,846      923        2,119
+signoff-ci-lane              515        793        605        933
+signoff-ci-retimer-coverage  523        793        598        912
+signoff-ci-retimer           403        727        455        839
+sim-depths                   653        1,141      419        1,158
+============================ ========== ========== ========== ==========
+
+The top's mutants are now the long pole, over the 20-minute aim. With
+``sim-depths`` beside them, the machine was busier during that step, and
+it took 110 s longer, so the move gained nothing in all. Each pass of the
+bench in the mutant check grew with the new runs and steps.

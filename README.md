@@ -101,7 +101,7 @@ Closed:
 * The project's own checks: flat timing, scan shift, reset-x on RTL and
   netlist, SLVT share, IR split, the hold cell count and the spare check
   pass, and the clock report on the lane.
-* The landing checks pass (`runs/landing_checks.rst`).
+* The landing checks pass 17 of 17 (`runs/landing_checks.rst`).
 * Hand-off views of both levels (`make views`, read back by
   `make check-views`).
 
@@ -122,6 +122,8 @@ Open (`signoff/pending` gives the figure and cause):
   transmit underflow, not yet settled as a model artifact or a credit
   margin, and three planted faults are not caught because it stops first
   (`runs/release16_drops.rst`, section 4).
+* The landing checks take 1,441 s, over the aim of 20 minutes, with the
+  top's mutants the long pole.
 * DR-74 and DR-76 are open, DR-77 for its reset chains.
 * `signoff run --release` was not run.
 
@@ -148,8 +150,9 @@ and 2 of the CI machine's 15 cores, with each level's mutants and the
 top's coverage as steps of their own. Each step leaves its log, status and times in `build/ci/`, and
 the logs are printed in order at the end with the count of passed and
 failed steps. The queues and their times are in `runs/landing_checks.rst`;
-at commit 0c05bcc the landing checks passed 17 of 17 in a clean clone with
-an empty HOME, in 1,166 s, within the aim of 20 minutes. Other targets:
+at commit 6f5a204 the landing checks passed 17 of 17 in a clean clone with
+an empty HOME, in 1,441 s, over the aim of 20 minutes, with the top's
+mutants the long pole. Other targets:
 
 | Target | Result |
 |---|---|
