@@ -149,26 +149,22 @@ DEPTH_PAUSE_LOG := $(SIM_DIR)/depth8/pauses_seed6.log
 $(DEPTH_PAUSE_LOG): $(SIM_DIR)/depth8/V$(SIM_TOP) FORCE
 	$(call depth_run,workload,+steps=pauses +seed=6)
 
-# Rejoins at each CREDITS value at the smallest and the largest depth. At
-# depth 8 the reset value is DEPTH, so the sets start on 8 at four phases.
-DEPTH_JOIN_DEPTHS := 8 24
-DEPTH_JOIN_LOGS   := $(foreach depth,$(DEPTH_JOIN_DEPTHS),$(SIM_DIR)/depth$(depth)/join_credits.log)
+# Rejoins at each CREDITS value, and skip drops in drift while XBAR_APPLY is
+# written back to back, at the smallest and the largest depth. At depth 8
+# the reset value of CREDITS is DEPTH, so the sets start on 8 at four
+# phases. Each hold_drops run takes about 220 us of traffic.
+DEPTH_ENDS      := 8 24
+DEPTH_END_RUNS  := join_credits hold_drops
+DEPTH_END_LOGS  := $(foreach run,$(DEPTH_END_RUNS),$(foreach depth,$(DEPTH_ENDS),$(SIM_DIR)/depth$(depth)/$(run).log))
 
 $(SIM_DIR)/depth%/join_credits.log: $(SIM_DIR)/depth%/V$(SIM_TOP) FORCE
 	$(call depth_run,join_credits,)
 
-# Skip drops in drift while XBAR_APPLY is written back to back, at the
-# smallest and the largest depth. Each run takes about 220 us of traffic.
-HOLD_DEPTHS := 8 24
-HOLD_LOGS   := $(foreach depth,$(HOLD_DEPTHS),$(SIM_DIR)/depth$(depth)/hold_drops.log)
-
 $(SIM_DIR)/depth%/hold_drops.log: $(SIM_DIR)/depth%/V$(SIM_TOP) FORCE
-	@start=$$(date +%s.%N); \
-	$< +test=hold_drops +period_ns=$(SIM_PERIOD) > $@ 2>&1; \
-	echo "RUN SECONDS $$(echo "$$(date +%s.%N) - $$start" | bc)" >> $@
+	$(call depth_run,hold_drops,)
 
 .PHONY: depth-logs depth-logs-slow
-depth-logs: $(DEPTH_LOGS) $(DEPTH_PAUSE_LOG) $(DEPTH_JOIN_LOGS) $(HOLD_LOGS)
+depth-logs: $(DEPTH_LOGS) $(DEPTH_PAUSE_LOG) $(DEPTH_END_LOGS)
 depth-logs-slow: $(DEPTH_SLOW_LOGS)
 
 # A depth run's log passes on a last line of BENCH PASS with no failure
@@ -201,6 +197,18 @@ define depth_verdict
 	exit $$failed
 endef
 
+# The verdict of one run at DEPTH_ENDS, printed without stopping. $(1)
+# names the run and $(2) describes it.
+define depth_end_verdict
+	@for depth in $(DEPTH_ENDS); do \
+	  log=$(SIM_DIR)/depth$$depth/$(1).log; \
+	  seconds=$$(awk '$$1 == "RUN" && $$2 == "SECONDS" {print $$3}' $$log); \
+	  if $(call depth_log_passed,$$log); then verdict=PASS; else verdict=FAIL; fi; \
+	  printf 'depth %-3s %s  $(2)  %6.2f s\n' $$depth $$verdict "$${seconds:-0}"; \
+	  [ $$verdict = PASS ] || grep -m1 -e 'BENCH FAIL' -e '%Error' $$log | sed 's/^/          /'; \
+	done; true
+endef
+
 .PHONY: sim-depths sim-depths-slow
 sim-depths:
 	@$(MAKE) --no-print-directory -j $(DEPTH_JOBS) depth-logs
@@ -210,26 +218,11 @@ sim-depths:
 	  echo 'depth 8   FAIL  read pauses at seed 6'; \
 	  grep -m1 -e 'BENCH FAIL' -e '%Error' $(DEPTH_PAUSE_LOG) | sed 's/^/          /' || true; \
 	fi
-	@for depth in $(DEPTH_JOIN_DEPTHS); do \
-	  log=$(SIM_DIR)/depth$$depth/join_credits.log; \
-	  seconds=$$(awk '$$1 == "RUN" && $$2 == "SECONDS" {print $$3}' $$log); \
-	  if $(call depth_log_passed,$$log); then verdict=PASS; else verdict=FAIL; fi; \
-	  printf 'depth %-3s %s  rejoins at each CREDITS value  %6.2f s\n' $$depth $$verdict "$${seconds:-0}"; \
-	  [ $$verdict = PASS ] || grep -m1 -e 'BENCH FAIL' -e '%Error' $$log | sed 's/^/          /'; \
-	done; true
-	@for depth in $(HOLD_DEPTHS); do \
-	  log=$(SIM_DIR)/depth$$depth/hold_drops.log; \
-	  seconds=$$(awk '$$1 == "RUN" && $$2 == "SECONDS" {print $$3}' $$log); \
-	  if $(call depth_log_passed,$$log); then \
-	    printf 'depth %-3s PASS  drops with crossbar holds  %6.2f s\n' $$depth "$${seconds:-0}"; \
-	  else \
-	    printf 'depth %-3s FAIL  drops with crossbar holds  %6.2f s\n' $$depth "$${seconds:-0}"; \
-	    grep -m1 -e 'BENCH FAIL' -e '%Error' $$log | sed 's/^/          /' || true; \
-	  fi; \
-	done; true
+	$(call depth_end_verdict,join_credits,rejoins at each CREDITS value)
+	$(call depth_end_verdict,hold_drops,drops with crossbar holds)
 	$(call depth_verdict,workload)
 	@$(call depth_log_passed,$(DEPTH_PAUSE_LOG))
-	@for log in $(DEPTH_JOIN_LOGS) $(HOLD_LOGS); do $(call depth_log_passed,$$log) || exit 1; done
+	@for log in $(DEPTH_END_LOGS); do $(call depth_log_passed,$$log) || exit 1; done
 
 # The same with the synchronizers slowed: every one two cycles slow by
 # default, or CROSSINGS=buses for the FIFO pointers and lane status alone,
